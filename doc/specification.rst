@@ -1,0 +1,330 @@
+RDOQ subsystem specification
+############################
+
+The subsystem quantizes HEVC transform coefficients with rate-distortion
+optimization. Two engines, one for each candidate partition, receive
+coefficient TUs over a 16-lane LVDS link, decide levels, costs and last
+positions, and return them over a matching transmit link. The C++ model
+under ``model/`` implements every rule on this page and is the reference for
+every value that leaves the device. Where this page and the model disagree,
+the disagreement is a defect in both until one is corrected.
+
+Quantization
+============
+
+Operands
+--------
+
+Coefficients are 16-bit two's complement values at a bit depth of 8. A TU
+has size N = 2^L with L from 2 to 5, a QP from 0 to 51 (a descriptor QP above
+51 is used as 51), a component (luma or chroma), a scan and a sign hiding
+enable.
+
+Each position p of a TU is processed by one lane with three operands.
+
+============  ======  =======================================================
+Operand       Width   Value
+============  ======  =======================================================
+a             16      magnitude of the coefficient, 0 to 32768
+s             17      quantization scale, ``scale[QP mod 6]`` in this release
+w             16      distortion weight, Q8 (256 is 1.0), 256 in this release
+============  ======  =======================================================
+
+``scale`` is 26214, 23302, 20560, 18396, 16384, 14564 for QP mod 6 equal to
+0 to 5. The shift is Q = 21 + floor(QP / 6) - L, from 16 to 27.
+
+Lane arithmetic
+---------------
+
+All quantities are integers. ``>>`` is an arithmetic shift that rounds toward
+minus infinity.
+
+========  ======================================================  =========
+Name      Definition                                              Width
+========  ======================================================  =========
+y         a * s (hard product P1)                                 33
+u         min(y >> (Q - 8), 2^23 - 1), the level in Q8            23
+lmax      min((u + 128) >> 8, 32767)                              15
+f         u - 256 * lmax                                          9, signed
+dlt       2 * f + 256                                             10
+g         lmax * (256 * lmax + 2 * f) for lmax < 32, else 2^17-1  18
+gs        min(g, 2^17 - 1)                                        17
+wg        (w * gs) >> 8 (hard product P2)                         25
+wd        (w * dlt) >> 8 (hard product P3)                        18
+========  ======================================================  =========
+
+``g`` is the distortion removed by coding ``lmax`` instead of zero, in Q8
+units of the squared level. It is exact for levels below 32 and saturates
+above. It is a 5 by 13 bit product built in logic. ``dlt`` is the
+distortion added by stepping from ``lmax`` down to ``lmax - 1``. Weighted
+distortion changes used below are:
+
+====================  =========================
+Step                  Weighted change
+====================  =========================
+lmax to lmax - 1      ``wd``
+lmax to lmax + 1      ``2 * w - wd``
+lmax - 1 to lmax - 2  ``wd + 2 * w``
+lmax to 0             ``wg``
+lmax - 1 to 0         ``wg - wd``
+====================  =========================
+
+Every cost on this page is a signed integer in Q8 units of the squared
+quantized level at the TU's flat step, with the weighted distortion of the
+uncoded TU as its zero.
+
+Rate tables
+-----------
+
+Rates are context free. Each component has its own table, and every entry
+is a 16-bit unsigned cost that already contains lambda. Firmware loads the
+tables into a shadow bank and commits them (see `Table banks`_).
+
+=============  =======  ==================================================
+Entry          Count    Meaning
+=============  =======  ==================================================
+sig            2        significance flag 0 and 1
+level          8        level 1 to 8, all bins but significance and sign
+escape         15       level above 8, added to ``level[7]``
+sign           1        sign bin
+csbf           2        coded group flag 0 and 1
+cbf            2        coded TU flag 0 and 1
+last4          4        last position coordinate, 4x4 TU
+last8          8        last position coordinate, 8x8 TU
+last16         16       last position coordinate, 16x16 TU
+last32         32       last position coordinate, 32x32 TU
+=============  =======  ==================================================
+
+The rate of a level is
+
+* R(0) = sig[0],
+* R(l) = sig[1] + lvl(l) + sign for l of 1 or more,
+
+with lvl(l) = level[l - 1] for l up to 8 and
+lvl(l) = level[7] + escape[floor(log2(l - 8))] above 8. The last position
+(x, y) costs lastN[x] + lastN[y] for a TU of size N, for every scan.
+
+Lambda enters only through these entries. At a bit depth of 8 the squared
+error that one level step causes in the residual is Qstep^2 = 2^((QP-4)/3)
+for every TU size, and the usual lambda is proportional to the same power of
+two, so lambda in level units does not depend on QP. One table per component
+therefore serves every QP of a slice, and a lambda change is a table commit.
+The default tables hold ``round(23 * bits)`` for the bin estimates listed in
+the model (23 is 0.09 level^2 per bit in Q8).
+
+Lane decision
+-------------
+
+Each lane computes the cost of its candidates relative to leaving the
+position at zero, for a position inside the coded part of the TU:
+
+* J(0) = sig[0],
+* J(lmax) = -wg + R(lmax) when lmax is 1 or more,
+* J(lmax - 1) = -(wg - wd) + R(lmax - 1) when lmax is 2 or more.
+
+The lane picks the level l* with the smallest cost, and the smaller level on
+a tie. Its cost is J*. A lane with l* of 1 or more is a last position
+candidate with JL = J* - sig[1] + lastN[x] + lastN[y], because the
+significance flag of the last position is not coded. The level carries the
+sign of the coefficient.
+
+Group decision
+--------------
+
+Groups are 4x4 and processed in reverse scan order, from the highest group
+index down to group 0, which holds the DC position. Lane j of a group is
+in-group scan position j. For each group g:
+
+1. CG = sum of J* over the 16 lanes.
+2. A group other than group 0 is zeroed if it has no nonzero l* or if
+   csbf[0] <= CG + csbf[1]. A zeroed group has all levels zero and group
+   cost GC = csbf[0]. A kept group has GC = CG + csbf[1]. Group 0 is never
+   zeroed and has GC = CG.
+3. In a kept group, each candidate lane j has
+   E(j) = sum of J* over lanes 0 to j-1, plus JL(j), minus GC. The group's
+   candidate is the smallest E(j), the lowest j on a tie.
+
+The loop from group to group carries two values, the running sum R of GC
+over the groups already processed (the higher ones) and the best last
+position B with its value VB. For each group with a candidate, V = E - R,
+and the group's candidate replaces the best when there is none yet or
+V <= VB. Then R = R + GC. The comparison uses ``<=``, so the lower position
+wins a tie.
+
+TU decision
+-----------
+
+After group 0, R is the sum of GC over the TU. The coded cost is
+JC = VB + R + cbf[1], and the uncoded cost is JZ = cbf[0]. The TU is coded
+if a best position exists and JC < JZ. Otherwise every level is zero, the
+last position is 0 and the cost is JZ.
+
+A coded TU is truncated after its last position K: every level at a scan
+position above K is zero. Groups above K's group are dropped whole.
+
+Sign hiding
+-----------
+
+With sign hiding enabled, every kept group up to and including K's group is
+examined after truncation. Let first and last be the lowest and highest
+in-group scan positions with a nonzero level. The sign of the level at first
+is hidden when last - first >= 4. The sum of the absolute levels of the group
+must then be even for a positive sign and odd for a negative one. When the
+parity is wrong, exactly one level is moved by one step, the one with the
+smallest change of cost:
+
+==================================  =======================================
+Move                                Allowed when
+==================================  =======================================
+l to l + 1, l >= 1                  l < 32767
+l to l - 1, l >= 1                  not (l = 1 and j is first or last)
+0 to 1                              first < j < last and lmax <= 2
+==================================  =======================================
+
+The change of cost is the weighted distortion change from the table in
+`Lane arithmetic`_ plus R(new) - R(old). For 0 to 1 the distortion change
+is ``2 * w - wd`` when lmax is 0, ``-wg`` when lmax is 1 and ``-(wg - wd)``
+when lmax is 2. A tie goes to the lowest j, and then to the downward move.
+The moved level keeps the coefficient's sign. The chosen change is added to
+the TU cost.
+
+Reported cost
+-------------
+
+The cost J of a coded TU is JC plus its sign hiding changes. The result
+record reports it as a mantissa and an exponent,
+``m = sat26((J * M[QP mod 6]) >> 12)`` and ``e = floor(QP / 6)``, with
+M = 100, 127, 163, 203, 256, 324 and ``sat26`` saturating to 26-bit two's
+complement. The value m * 4^e / 16 is the squared error in the residual
+domain plus lambda times rate in the same unit, so costs of TUs of any size
+and QP compare directly. M is 256 * 2^28 / scale^2 rounded, so the
+conversion is a shift and a constant product with six values, which is built
+in logic.
+
+Order of processing
+===================
+
+The engine takes one group per cycle in reverse scan order and leaves at most
+two idle cycles between TUs. The group stage decides levels, zeroing, the
+group's last candidate and its sign hiding as if the group were kept whole.
+At the end of the TU, K's group is truncated and its sign hiding is decided
+again, while the next TU's first groups enter. The TU is then committed to
+the level buffer whole.
+
+Link
+====
+
+The word, block, descriptor and record formats are in the interface
+description. This section gives the rules that both boards follow.
+
+Transmitter
+-----------
+
+After its reset a transmitter sends a preamble of 8192 TRAIN words and a
+marker. It then sends blocks, and TRAIN words when it has nothing to send.
+Every 12,000 words (100 us) it sends a burst of 64 TRAIN words and a marker,
+at the first block boundary after the interval ends. Blocks are numbered per
+candidate from 0 after a reset, with ``rst`` set in the first block of each
+candidate, and the sequence number wraps from 65535 to 0. A TU may span any
+number of blocks of its candidate. Tags are numbered per candidate from the
+first TU after a reset and wrap from 65535 to 0.
+
+Receive block check
+-------------------
+
+The receiver keeps for each candidate c an expected sequence number E(c),
+an expected tag T(c), the open TU (if any) with its remaining word count, a
+resync flag, and the payload-error bit of c's last trailer. Every flag and
+number starts cleared, with resync set. Words are handled in order:
+
+1. Outside a block, a word is a header if its sync matches, its CRC-8
+   checks and its length is 1 to 256. Any other word outside a block is
+   skipped. A word with the sync and a bad CRC is counted as a header error.
+2. A header with ``rst`` set starts candidate c afresh. An open TU of c is
+   completed as damaged, T(c) is cleared and resync is set.
+3. Otherwise, if ``seq`` differs from E(c) and E(c) is set, the difference
+   modulo 2^16 is counted as missing blocks. An open TU of c is completed as
+   damaged and resync is set.
+4. If neither rule 2 nor rule 3 applied and ``perr`` differs from the stored
+   error bit of c's last trailer, a protocol error is counted.
+5. The payload and trailer are stored. E(c) becomes ``seq`` + 1.
+6. If the CRC-32 fails or ``err`` is set, the block is dropped and counted.
+   An open TU of c is completed as damaged and resync is set. The stored
+   error bit becomes 1 for ``err`` set and is left unchanged for a CRC
+   failure. Otherwise it becomes ``err``.
+7. Otherwise the payload is released. With resync set, the words before
+   ``first`` are discarded, and the whole block when ``first`` is 0x1FF,
+   in which case resync stays set. Without resync, words go to the open TU
+   until it ends, and a word that follows a finished TU is a descriptor. A
+   descriptor opens a TU of N * N / 4 coefficient words. A descriptor whose
+   tag differs from T(c), when T(c) is set, first releases a lost report for
+   tags T(c) to tag - 1. T(c) becomes tag + 1. When a TU without resync
+   starts at an offset that differs from ``first``, a protocol error is
+   counted and the words are used as they stand.
+
+Completing a TU as damaged sends zero coefficient words for the rest of it
+and marks it damaged. A lost report holds at most 65,535 tags. The receiver
+releases each candidate's TUs in arrival order.
+
+Alignment and training
+----------------------
+
+The receiver trains each lane's input delay to the centre of the eye on
+TRAIN words, then slips each lane to the nibble boundary of a marker and
+delays the early lanes so that every lane's marker falls in the same word.
+It accepts a skew between lanes of up to two bit periods plus one word.
+
+While aligned, it checks every marker. A marker that is not aligned on every
+lane, or 30,000 words without an aligned marker, makes the receiver complete
+every open TU as damaged and train again. A search of the delay taps runs
+coarse then fine over the TRAIN words of successive bursts, so a receiver
+can train on bursts alone.
+
+Unit interfaces
+===============
+
+Every unit boundary inside the device uses one of the following. A transfer
+happens on a clock edge where valid and ready are both high.
+
+Link-side word
+--------------
+
+A 72-bit word in the rx or tx domain: bits 63:0 are a link payload word,
+bit 64 (sot) marks a TU's first word, bit 65 (eot) its last word, bit 66
+(dmg) marks a damaged TU and is set on its last word, bit 67 (lost) marks a
+lost report, and bits 71:68 are zero. A lost report is a single word with
+sot, eot and lost set, the first lost tag in bits 63:48 and the count in bits
+15:0.
+
+Core-side word pair
+-------------------
+
+Two link-side words per core cycle, 144 bits, with ``valid[1:0]`` of 01 or
+11. Word 0 is bits 71:0 and comes first.
+
+Group beat
+----------
+
+From a tile buffer to its engine, one 4x4 group per cycle in reverse scan
+order: ``coeff`` (256 bits, in-group scan position j in bits 16j+15:16j),
+``index`` (6 bits, group scan index), ``first`` (highest group of the TU),
+``last`` (group 0), ``desc`` (the TU descriptor), ``dmg`` and ``lost``. A
+lost report is a single beat with ``first`` and ``last`` set, ``lost`` set
+and the lost word in ``desc``.
+
+Level write and commit
+----------------------
+
+From an engine to its level buffer: a level write carries ``index`` and 16
+signed levels in in-group scan order, and a commit carries the 64-bit result
+record. Groups are written in any order before the commit, a group may be
+written again, and the commit makes the TU visible to the packer. Groups
+above the last position's group are read as zero whatever was written.
+
+Register bus
+------------
+
+A single master in clk_core: ``valid``, ``write``, ``addr`` (16 bits),
+``wdata`` (32 bits) held until ``ack``, which returns ``rdata`` (32 bits).
+The decoder acknowledges an unmapped address after 16 cycles with read data
+0xBAD0_ADD5.
