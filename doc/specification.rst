@@ -328,3 +328,79 @@ A single master in clk_core: ``valid``, ``write``, ``addr`` (16 bits),
 ``wdata`` (32 bits) held until ``ack``, which returns ``rdata`` (32 bits).
 The decoder acknowledges an unmapped address after 16 cycles with read data
 0xBAD0_ADD5.
+
+Table banks
+===========
+
+Each engine holds an active and a shadow copy of both rate tables. The
+register bus writes only the shadow copy. A write of 1 to TABLE_COMMIT marks
+a commit pending. At the start of its next TU the engine copies the shadow
+bank into the active bank, increments the 2-bit table epoch and clears the
+pending bit, and the TU is then processed entirely with the new tables. A
+second commit written while one is pending is merged with it. Every result
+record and trace record carries the epoch of the tables that produced it,
+so a trace shows where a change took effect. The tables reset to the model's
+default tables with epoch 0.
+
+Output order
+============
+
+The level buffer's order register selects scan or raster order. A write
+takes effect at the next TU that the packer starts, and the record's order
+bit gives the order of its own level words. In scan order a coded TU sends
+ceil((K + 1) / 4) level words. In raster order it sends N * N / 4 words.
+
+Trace and replay
+================
+
+Each engine emits one trace record per group at its group stage, in
+processing order, with the fields of the interface description. The trace
+unit writes them into a 64 MB ring in SDRAM with full-page bursts. Capture
+stops on command, and the end pointer and wrap count are latched when it
+stops, so the frozen ring can be read back without being overwritten. A
+readback request while capture runs is refused with a status bit.
+
+A trace holds decisions and an input CRC, not the input, because the input
+rate is beyond the SDRAM. Replay therefore runs the model over the stimulus
+that produced the trace (the upstream stream file or the injected tiles) and
+matches each record by tag, group index and input CRC. A replay passes when
+every record of the trace matches the model's record for the same tag and
+group exactly, in the same order for each engine. Records whose input CRC
+does not match come from input that differs from the stimulus and are
+reported separately from decision mismatches.
+
+Resets of one domain
+====================
+
+Every domain has its own reset, asserted asynchronously and released in its
+own clock. A board reset asserts all of them. No port accepts a transfer
+while the logic behind it is in reset, and every crossing FIFO reopens only
+when both of its sides are out of reset.
+
+=======  ==================================================================
+Domain   Effect of its reset alone
+=======  ==================================================================
+rx       The receive link drops the block in progress and retrains on the
+         next bursts. Both inbound FIFOs are emptied through their
+         handshake, and a TU that was partly delivered to the core is
+         completed as damaged by the bridge. Expected sequence numbers and
+         tags are cleared, so the first header after the reset resyncs
+         without counting a gap. Receive counters are kept.
+tx       The transmit link restarts with a preamble and sets ``rst`` in the
+         first block of each candidate. Both outbound FIFOs are emptied.
+         TUs that were in them or partly sent are lost to the downstream
+         board, which sees the restart.
+core     Engines, buffers and the register bus restart. Tables return to
+         their defaults with epoch 0. Inbound FIFOs are emptied, and the
+         receive link resyncs each candidate at its next block.
+sdram    The trace ring and its pointers are lost and capture stops. Trace
+         records arriving meanwhile are counted as dropped.
+usb      The host bridge drops any command in progress. The register bus
+         master completes or abandons its current access before the core
+         side accepts a new one.
+=======  ==================================================================
+
+The clock monitor asserts the rx reset after 64 core cycles without an rx
+clock edge and releases it when edges return. A stop shorter than the
+monitor's window does not reset the domain, so the receiver's marker check
+is what restores alignment after it.
