@@ -404,3 +404,93 @@ The clock monitor asserts the rx reset after 64 core cycles without an rx
 clock edge and releases it when edges return. A stop shorter than the
 monitor's window does not reset the domain, so the receiver's marker check
 is what restores alignment after it.
+
+Budgets
+=======
+
+Link load
+---------
+
+The link moves 16 x 480 Mb/s / 64 = 120 M words/s. Framing costs 2 words
+in 258 and training costs 68 words in every 12,068, so the payload capacity
+is 120 x 256 / 258 x 12,000 / 12,068 = 118.4 M words/s.
+
+At 1080p60 4:2:0 each candidate carries 1920 x 1080 x 1.5 / 16 x 60 =
+11.664 M groups/s, 4 coefficient words per group, plus one descriptor per
+TU. With a mean TU of g groups the two candidates need
+2 x 11.664 x (4 + 1 / g) M words/s.
+
+==================  ===============  ========
+Mean groups per TU  Words (M/s)      Load
+==================  ===============  ========
+1 (every TU 4x4)    116.6            98.5%
+2                   105.0            88.7%
+4                   99.1             83.7%
+16                  94.8             80.1%
+==================  ===============  ========
+
+A result record is the size of a descriptor and at most as many level words
+leave as coefficient words arrive, so the transmit link never carries more
+than the receive link delivered. The 1.5% left at g = 1 covers a 100 ppm
+offset between the boards' oscillators 15 times over.
+
+Core-side rates
+---------------
+
+Every core-side path moves two words per 54 MHz cycle, 108 M words/s, so a
+candidate's 58.3 M words/s at g = 1 loads it to 54%. The engine takes one
+group per cycle and at most two idle cycles per TU. At g = 1 it needs
+3 x 11.664 = 35.0 M cycles/s of 54 M, a load of 65%. Larger TUs load it
+less.
+
+Buffers
+-------
+
+A tile buffer holds 1,024 rows of four words, 16,384 coefficients or 1,024
+groups. A 64x64 CTU in 4:2:0 is 384 groups, so a tile buffer holds two CTUs
+with 256 groups to spare. The level buffer has the same size. The
+descriptor queue and the record store each hold 256 TUs, and the engine
+stalls when 256 TUs are resident in its level buffer.
+
+Trace and host
+--------------
+
+Both engines write 2 x 11.664 M records of 64 bits a second, 1.49 Gb/s. The
+32-bit SDRAM at 125 MHz gives 4.0 Gb/s, of which 70% (2.8 Gb/s) is assumed
+usable with full-page bursts, refresh and bank turnaround. The 64 MB ring
+holds 8.4 M records, 0.36 s or 21 frames. The USB FIFO moves 3.2 Gb/s raw
+and is assumed to sustain 1.3 Gb/s, so reading a full ring takes about
+0.41 s, which is why readback runs only on a frozen ring.
+
+Quantization matrices
+=====================
+
+The later change loads per-position quantization matrices over the register
+bus. It must add less than a tenth of an engine's LUTs and no multiplier.
+
+With a matrix entry m the position's scale is scale[QP mod 6] x 16 / m and
+its distortion weight is (m / 16)^2, both lane operands already. Storing the
+scale for every QP mod 6 would take six 17-bit values per position. Instead
+the lane pre-scales its magnitude by C[QP mod 6] = 256, 228, 201, 180, 160,
+142 (256 times scale[k] / scale[0], each at most four signed powers of two)
+in logic, and the stored scale is scale[0] x 16 / m for every QP. Each
+position then needs one 17-bit scale and one 16-bit weight.
+
+The matrices of HEVC give 254 distinct groups (6 of 4x4, 24 of 8x8, 96 of
+16x16 and 128 of 32x32 after upsampling), so a store of 254 entries of
+16 x 33 bits serves every TU. It is 15 EBR per engine as 512 x 36 tiles,
+which the device's 80 spare EBR cover for both engines.
+
+==============================  ============
+Addition per engine             LUTs (est.)
+==============================  ============
+pre-scale, 16 lanes             800
+operand select, 16 x 17 bits    272
+group address generation        150
+register bus load path          100
+total                           1,322
+==============================  ============
+
+The total is 8.8% of the planned 15,000 LUTs of an engine. The figure is an
+estimate and must be checked against the engine's synthesized size, which
+the bar is measured against.
