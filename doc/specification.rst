@@ -426,13 +426,13 @@ Mean groups per TU  Words (M/s)      Load
 1 (every TU 4x4)    116.6            98.5%
 2                   105.0            88.7%
 4                   99.1             83.7%
-16                  94.8             80.1%
+16                  94.8             80.0%
 ==================  ===============  ========
 
 A result record is the size of a descriptor and at most as many level words
 leave as coefficient words arrive, so the transmit link never carries more
 than the receive link delivered. The 1.5% left at g = 1 covers a 100 ppm
-offset between the boards' oscillators 15 times over.
+X.
 
 Core-side rates
 ---------------
