@@ -432,7 +432,7 @@ Mean groups per TU  Words (M/s)      Load
 A result record is the size of a descriptor and at most as many level words
 leave as coefficient words arrive, so the transmit link never carries more
 than the receive link delivered. The 1.5% left at g = 1 covers a 100 ppm
-X.
+offset between the boards' oscillators 150 times over.
 
 Core-side rates
 ---------------
