@@ -7,6 +7,8 @@
 namespace rdoq {
 
 constexpr int kTableEntries = 90;
+constexpr int kMaxQp = 51;
+constexpr int kMaxLevel = 32767;
 
 struct RateTable {
     uint16_t sig[2];
@@ -23,6 +25,9 @@ struct RateTable {
     uint16_t entry(int index) const;
     void set_entry(int index, uint16_t value);
     uint16_t last(int log2_size, int coordinate) const;
+
+    // R(l) of the specification, including R(0) = sig[0]
+    int64_t rate(int level) const;
 };
 
 struct Tables {
@@ -30,6 +35,9 @@ struct Tables {
 };
 
 Tables default_tables();
+
+// bin estimate in bits behind each default entry, component 0 luma, 1 chroma
+double default_bits(int component, int index);
 
 struct TuDesc {
     uint16_t tag = 0;
@@ -77,6 +85,13 @@ TuResult quantize_tu(const TuDesc &desc, const std::vector<int16_t> &coeff_raste
                      const Tables &tables,
                      const std::vector<LaneOperands> &operands = {});
 
+// first-release operands of a TU, one per raster position
+std::vector<LaneOperands> flat_operands(const TuDesc &desc);
+
+// m and e of the result record for a cost J at a QP
+int32_t cost_mantissa(int64_t cost, int qp);
+int cost_exponent(int qp);
+
 struct RecordFields {
     uint16_t tag = 0;
     int last_pos = 0;
@@ -97,7 +112,28 @@ RecordFields decode_record(uint64_t word);
 std::vector<uint64_t> output_words(const TuResult &result, bool raster, bool damaged,
                                    int epoch);
 
+// record of a lost report, count in the cost field
+uint64_t lost_record(uint16_t first_tag, int count, bool raster, int epoch);
+
+// level words that follow a record
+int level_word_count(const RecordFields &record);
+
 uint64_t encode_trace(const TuResult &result, const GroupTrace &group, int engine, int epoch);
+
+struct TraceFields {
+    uint16_t tag = 0;
+    int group = 0;
+    int engine = 0;
+    int epoch = 0;
+    bool zeroed = false;
+    bool has_candidate = false;
+    int candidate_pos = 0;
+    int nonzero = 0;
+    int abs_sum = 0;
+    uint16_t input_crc = 0;
+};
+
+TraceFields decode_trace(uint64_t word);
 
 uint8_t crc8_header(uint64_t header);
 uint32_t crc32_block(const std::vector<uint64_t> &payload, uint32_t trailer_flags);
