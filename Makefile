@@ -1,0 +1,78 @@
+BUILD := $(CURDIR)/build
+TOP_BUILD := $(BUILD)/top
+FULL := $(BUILD)/full
+DEVICE := --85k --package CABGA554 --speed 7
+LPF := constraints/rdoq_top.lpf
+SEED ?= 1
+RELEASE_SEEDS := 1 2 3 4
+
+# sources
+COMMON_RTL := rtl/common/rdoq_pkg.sv $(filter-out rtl/common/rdoq_pkg.sv,$(wildcard rtl/common/*.sv))
+UNIT_DIRS := engine link bridge tile level host trace top
+UNIT_RTL := $(foreach unit,$(UNIT_DIRS),$(wildcard rtl/$(unit)/*.sv))
+ASIC_MEM := $(wildcard rtl/mem/*.sv)
+FPGA_MEM := $(wildcard rtl/mem/fpga/*.sv)
+PRIMITIVES := $(wildcard sim/ecp5/*.v)
+
+# stand-in units replace the unit files of the same name
+STANDIN_DIR ?=
+STANDINS := $(if $(STANDIN_DIR),$(wildcard $(STANDIN_DIR)/*.sv))
+UNIT_RTL := $(filter-out $(addprefix %/,$(notdir $(STANDINS))),$(UNIT_RTL)) $(STANDINS)
+
+SIM_RTL := $(COMMON_RTL) $(ASIC_MEM) $(UNIT_RTL)
+SYNTH_RTL := $(COMMON_RTL) $(FPGA_MEM) $(UNIT_RTL)
+
+.PHONY: all lint test synth pins pack pnr bitstream model release pin-table clean-top clean-full
+
+all: test
+
+lint:
+	mkdir -p $(TOP_BUILD)/lint
+	verilator --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  -Wno-PINCONNECTEMPTY -Wno-MULTITOP --Mdir $(TOP_BUILD)/lint --top-module rdoq_top \
+	  $(PRIMITIVES) $(SIM_RTL)
+
+test:
+	bash scripts/run_ci.sh
+
+# full image
+$(FULL)/rdoq_top.json: flow/full/synth.tcl $(SYNTH_RTL) scripts/unit_report.py
+	mkdir -p $(FULL)
+	SYNTH_SOURCES="$(SYNTH_RTL)" SYNTH_OUT=$(FULL) yosys -q -l $(FULL)/synth.log -c flow/full/synth.tcl
+	python3 scripts/unit_report.py --stat $(FULL)/hierarchy.json --top rdoq_top | tee $(FULL)/units.txt
+
+synth: $(FULL)/rdoq_top.json
+
+pins: $(FULL)/rdoq_top.json
+	python3 scripts/check_pins.py --lpf $(LPF) --rtl rtl/top/rdoq_top.sv
+	python3 scripts/check_pins.py --lpf $(LPF) --json $(FULL)/rdoq_top.json
+
+pin-table:
+	python3 scripts/pin_table.py --lpf $(LPF) --output doc/pin_table.rst
+
+pack: $(FULL)/rdoq_top.json
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only \
+	  --report $(FULL)/pack.json -l $(FULL)/pack.log -q
+
+pnr: $(FULL)/rdoq_top.json
+	SEED=$(SEED) FULL=$(FULL) LPF=$(LPF) bash flow/full/pnr.sh
+
+bitstream: pnr
+	ecppack --compress --input $(FULL)/seed$(SEED)/rdoq_top.config --bit $(FULL)/rdoq_top.bit
+
+model:
+	$(MAKE) -C formal/link
+
+release:
+	test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release needs a clean checkout"; exit 1; }
+	$(MAKE) lint
+	$(MAKE) test
+	for seed in $(RELEASE_SEEDS); do $(MAKE) pnr SEED=$$seed || exit 1; done
+	python3 scripts/pnr_summary.py $(foreach seed,$(RELEASE_SEEDS),$(FULL)/seed$(seed)/report.json)
+	$(MAKE) bitstream SEED=1
+
+clean-top:
+	rm -rf $(TOP_BUILD)
+
+clean-full:
+	rm -rf $(FULL)

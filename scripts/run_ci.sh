@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+logs=build/top/ci
+mkdir -p "$logs"
+known=.ci/known_misses
+passed=0
+failed=0
+missed=0
+
+run_step() {
+  local name=$1 limit=$2
+  shift 2
+  local start=$SECONDS
+  if timeout "$limit" "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+    return
+  fi
+  local code=$?
+  [ "$code" -eq 124 ] && echo "timed out after $limit s" >> "$logs/$name.log"
+  if [ -f "$known" ] && grep -q "^$name " "$known"; then
+    missed=$((missed + 1))
+    echo "KNOWN MISS $name: $(grep "^$name " "$known" | cut -d' ' -f2-)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (exit $code, $((SECONDS - start)) s), last lines of $logs/$name.log:"
+  fi
+  tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+}
+
+# model and unit tests
+run_step model 600 make -C model BUILD="$root/build/model"
+for makefile in tests/*/Makefile; do
+  unit=$(basename "$(dirname "$makefile")")
+  run_step "tests-$unit" 1200 make -C "tests/$unit" check
+done
+
+# rtl and pins
+run_step lint 600 make lint
+run_step pin-table 120 bash -c "python3 scripts/pin_table.py --lpf constraints/rdoq_top.lpf \
+  --output $logs/pin_table.rst && diff -u doc/pin_table.rst $logs/pin_table.rst"
+
+# full image
+run_step synth 2400 make synth
+run_step pins 300 make pins
+run_step pack 900 make pack
+
+[ "$missed" -gt 0 ] && echo "$missed known misses, listed in $known"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
