@@ -5,11 +5,13 @@ MODEL_BUILD ?= $(BUILD)/model
 CXX ?= g++
 CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra
 
-TESTS := lane_test decision_test sign_hiding_test scan_test
+TESTS := lane_test decision_test sign_hiding_test scan_test format_test
 BINARIES := $(addprefix $(BUILD)/,$(TESTS))
 LIBRARY := $(MODEL_BUILD)/librdoq_model.a
 MODEL_FILES := $(wildcard $(MODEL)/src/*.cpp $(MODEL)/include/rdoq/*.h) $(MODEL)/Makefile
 SUPPORT := check.h check_main.cpp support.h $(wildcard $(MODEL)/include/rdoq/*.h)
+
+MAKEFLAGS += --no-print-directory
 
 .PHONY: all check
 
