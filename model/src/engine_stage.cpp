@@ -65,7 +65,8 @@ void EngineStage::finish_tu(bool damaged) {
         for (int lane = 0; lane < 4; lane++)
             coeff[index * 4 + lane] = int16_t(uint16_t(words_[index] >> (16 * lane)));
 
-    TuResult result = quantize_tu(desc_, coeff, tables_);
+    TuResult result = config_.operands ? quantize_tu(desc_, coeff, tables_, config_.operands(desc_))
+                                       : quantize_tu(desc_, coeff, tables_);
     std::vector<LinkWord> out = tu_words(output_words(result, raster_, damaged, epoch_), damaged);
     output_.insert(output_.end(), out.begin(), out.end());
     for (const GroupTrace &group : result.groups)

@@ -172,7 +172,11 @@ std::vector<Tu> edge_tus(uint32_t seed, int candidate) {
     };
     for (int log2_size = 2; log2_size <= 5; log2_size++) {
         int area = 1 << (2 * log2_size);
+        // candidate 1 leaves the large filled TUs to candidate 0 to keep the stream short
+        bool fills = candidate == 0 || log2_size <= 3;
         for (int qp : {0, 22, 51, 63}) {
+            if (!fills)
+                break;
             add(log2_size, qp, true, 0,
                 [](Tu &tu) { std::fill(tu.coeff.begin(), tu.coeff.end(), 32767); });
             add(log2_size, qp, true, 1,
@@ -198,7 +202,7 @@ std::vector<Tu> edge_tus(uint32_t seed, int candidate) {
     for (int log2_size = 2; log2_size <= 5; log2_size++)
         for (int scan = 0; scan < 3; scan++)
             for (int distance = 3; distance <= 5; distance++)
-                for (int variant = 0; variant < 4; variant++) {
+                for (int variant = 0; variant < (log2_size <= 3 ? 4 : 2); variant++) {
                     int qp = 12 + 6 * variant;
                     add(log2_size, qp, true, scan, [&](Tu &tu) {
                         int first = variant;
@@ -217,6 +221,8 @@ std::vector<Tu> edge_tus(uint32_t seed, int candidate) {
                 }
 
     // largest levels the first-release scales reach, 13107 at QP 0 in 32x32
+    if (candidate == 1)
+        return tus;
     add(5, 0, true, 0, [&](Tu &tu) {
         for (int index = 0; index < 1024; index++) tu.coeff[index] = index % 3 ? 32767 : -32768;
     });

@@ -353,6 +353,34 @@ void check_engine() {
         }
     }
     check(orders, "scan and raster level words");
+
+    // lane operands reach the 15-bit level limit that flat scales cannot
+    TuDesc desc;
+    desc.log2_size = 5;
+    desc.sign_hiding = true;
+    std::vector<int16_t> coeff(1024, 0);
+    coeff[0] = -32768;
+    coeff[5] = 32767;
+    std::vector<LaneOperands> operands(1024, LaneOperands{131071, 256});
+    TuResult big = quantize_tu(desc, coeff, default_tables(), operands);
+    TuResult flat = quantize_tu(desc, coeff, default_tables(), flat_operands(desc));
+    TuResult plain_result = quantize_tu(desc, coeff, default_tables());
+    check(big.coded && big.levels[0] <= -32766 && big.levels[5] >= 32766 &&
+              flat.levels == plain_result.levels && flat.cost == plain_result.cost,
+          "lane operands: saturated levels, and flat operands equal the default");
+
+    EngineConfig matrix_config;
+    matrix_config.operands = [](const TuDesc &tu) {
+        std::vector<LaneOperands> result = flat_operands(tu);
+        for (size_t index = 0; index < result.size(); index++)
+            result[index].weight = 256 + uint32_t(index % 7) * 64;
+        return result;
+    };
+    EngineStage weighted(matrix_config), flat_stage;
+    weighted.push(words[0]);
+    flat_stage.push(words[0]);
+    check(weighted.output() != flat_stage.output() && weighted.records() == flat_stage.records(),
+          "engine stage applies per-position operands");
 }
 
 }  // namespace

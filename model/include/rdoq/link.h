@@ -4,6 +4,7 @@
 
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <random>
 #include <set>
 #include <string>
@@ -217,6 +218,8 @@ struct EngineConfig {
     std::vector<TableCommit> commits;
     bool raster = false;
     std::vector<OrderChange> order_changes;
+    // per-position operands of a TU, for quantization matrices; unset means flat
+    std::function<std::vector<LaneOperands>(const TuDesc &)> operands;
 };
 
 class EngineStage {
