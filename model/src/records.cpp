@@ -116,6 +116,10 @@ std::vector<uint64_t> output_words(const TuResult &result, bool raster, bool dam
     std::vector<uint64_t> words{encode_record(record)};
     int count = level_word_count(record);
     int log2_size = result.desc.log2_size;
+    std::vector<bool> sent(size_t(1) << (2 * log2_size), false);
+    if (raster)
+        for (int position = 0; position <= result.last_pos && position < int(sent.size()); position++)
+            sent[scan_to_raster(log2_size, result.desc.scan, position)] = true;
     for (int index = 0; index < count; index++) {
         uint64_t word = 0;
         for (int lane = 0; lane < 4; lane++) {
@@ -123,6 +127,8 @@ std::vector<uint64_t> output_words(const TuResult &result, bool raster, bool dam
             int raster_index;
             if (raster) {
                 raster_index = position;
+                if (!sent[raster_index])
+                    continue;
             } else {
                 if (position > result.last_pos)
                     continue;
