@@ -31,10 +31,14 @@ else
     [ "$status" = 0 ] || [ "$smoke_failed" != 0 ] || fail "smoke test exit status"
 fi
 
-# a planted difference must be caught
+# planted differences must be caught, one in each group of checks
 "$smoke" --plant > "$work/plant.log"
-[ $? != 0 ] && grep -q '^FAIL' "$work/plant.log"
-expect $? "smoke test misses a planted difference"
+status=$?
+for name in "descriptor encode and decode" "hidden sign parity" "link round trip with fixed:256" \
+    "fault drop:0:3 outcome" "table epochs" "output link round trip"; do
+    [ $status != 0 ] && grep "^FAIL" "$work/plant.log" | grep -q "$name"
+    expect $? "smoke test misses a planted fault in: $name"
+done
 
 # stimulus, link and run through the tool
 cd "$work"

@@ -75,7 +75,7 @@ void check_fields() {
         desc.qp = int(random() % 64);
         desc.sign_hiding = random() % 2;
         uint64_t word = encode_descriptor(desc);
-        TuDesc back = decode_descriptor(word);
+        TuDesc back = decode_descriptor(plant && trial == 7 ? word ^ 1ull << 40 : word);
         descriptors &= back.tag == desc.tag && back.log2_size == desc.log2_size &&
                        back.component == desc.component && back.scan == desc.scan &&
                        back.qp == desc.qp && back.sign_hiding == desc.sign_hiding &&
@@ -145,6 +145,8 @@ void check_results(const std::vector<Tu> &tus, const char *name) {
     bool truncation = true, hiding = true, mantissa = true, groups = true;
     for (const Tu &tu : tus) {
         TuResult result = quantize_tu(tu.desc, tu.coeff, tables);
+        if (plant && result.coded && tu.desc.sign_hiding && result.levels[0] > 1)
+            result.levels[0]++;
         int size = 1 << tu.desc.log2_size;
         int area = size * size;
         groups &= int(result.groups.size()) == area / 16 && result.groups.front().group == area / 16 - 1;
@@ -246,7 +248,7 @@ void check_faults(const std::vector<LinkWord> streams[2]) {
         Received received = receive(transmit(streams[0], streams[1], config));
         bool counters = true;
         for (auto &entry : expect.counters)
-            counters &= counter(received.counters, entry.first) == entry.second;
+            counters &= counter(received.counters, entry.first) == entry.second + (plant ? 1 : 0);
         bool well_formed0, well_formed1;
         std::vector<TuSpan> tus0 = spans(received.candidate[0], &well_formed0);
         spans(received.candidate[1], &well_formed1);
@@ -310,7 +312,7 @@ void check_engine() {
     for (const LinkWord &word : scheduled.output())
         if (word.sot) {
             RecordFields record = decode_record(word.data);
-            int epoch = index < 10 ? 0 : index < 25 ? 1 : 2;
+            int epoch = index < (plant ? 11 : 10) ? 0 : index < 25 ? 1 : 2;
             schedule &= record.epoch == epoch && record.raster == (index >= 20);
             index++;
         }
@@ -327,8 +329,10 @@ void check_engine() {
     TxConfig out_config;
     out_config.stamp_tags = false;
     out_config.policy = parse_policy("random:1:256:3");
-    Received downstream = receive(transmit(plain[0].output(), plain[1].output(), out_config),
-                                  Payload::Record);
+    std::vector<uint64_t> out_link = transmit(plain[0].output(), plain[1].output(), out_config);
+    if (plant)
+        out_link[out_link.size() - 20] ^= 1ull << 9;
+    Received downstream = receive(out_link, Payload::Record);
     check(downstream.candidate[0] == plain[0].output() && downstream.candidate[1] == plain[1].output(),
           "output link round trip through the downstream decoder");
 
