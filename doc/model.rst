@@ -434,7 +434,9 @@ Link
    damaged, sets resync on both candidates and waits for the next marker.
    Alignment of single lanes is not modelled.
 #. The downstream decoder takes a TU's length from its result record and
-   advances the expected tag by the count of a lost record.
+   advances the expected tag by the count of a lost record. It sets ``dmg``
+   on the last word of a TU whose record has ``dmg`` set, so that its output
+   equals the engine stage's output.
 
 Engine stage
 ------------

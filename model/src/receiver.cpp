@@ -178,6 +178,7 @@ void LinkReceiver::release(Candidate &state, int candidate) {
             LinkWord out;
             out.data = word;
             out.eot = --state.remaining == 0;
+            out.dmg = out.eot && state.marked;
             output_[candidate].push_back(out);
             continue;
         }
@@ -201,6 +202,7 @@ void LinkReceiver::start_tu(Candidate &state, int candidate, uint64_t word) {
 
     int words;
     uint16_t advance = 1;
+    state.marked = false;
     if (payload_ == Payload::Descriptor) {
         words = 1 << (2 * decode_descriptor(word).log2_size - 2);
     } else {
@@ -208,6 +210,7 @@ void LinkReceiver::start_tu(Candidate &state, int candidate, uint64_t word) {
         words = level_word_count(record);
         if (record.lost)
             advance = uint16_t(record.cost_mantissa);
+        state.marked = record.damaged;
     }
     state.tag = uint16_t(tag + advance);
     state.tag_set = true;
@@ -216,6 +219,7 @@ void LinkReceiver::start_tu(Candidate &state, int candidate, uint64_t word) {
     out.data = word;
     out.sot = true;
     out.eot = words == 0;
+    out.dmg = out.eot && state.marked;
     output_[candidate].push_back(out);
     state.remaining = words;
 }

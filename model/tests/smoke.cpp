@@ -335,6 +335,10 @@ void check_engine() {
     Received downstream = receive(out_link, Payload::Record);
     check(downstream.candidate[0] == plain[0].output() && downstream.candidate[1] == plain[1].output(),
           "output link round trip through the downstream decoder");
+    Received damaged_downstream =
+        receive(transmit(plain[0].output(), stage.output(), out_config), Payload::Record);
+    check(damaged_downstream.candidate[1] == stage.output() && damaged > 0,
+          "damaged and lost records through the downstream decoder");
 
     // raster words carry every position, scan words stop at K
     bool orders = true;

@@ -176,6 +176,7 @@ private:
         bool tag_set = false;
         uint16_t tag = 0;
         int remaining = 0;
+        bool marked = false;  // record of the open TU has dmg set
         bool resync = true;
         bool error_bit = false;
     };
