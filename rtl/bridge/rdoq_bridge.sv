@@ -1,4 +1,6 @@
-module rdoq_bridge (
+module rdoq_bridge #(
+  parameter int DEPTH = 2048
+) (
   // inbound, rx to core
   input  logic         rx_clk,
   input  logic         rx_rst_n,
@@ -28,4 +30,122 @@ module rdoq_bridge (
   output logic [11:0]  out_high_water,
   input  logic         high_water_clear
 );
+
+  import rdoq_pkg::*;
+
+  localparam int LW = $clog2(DEPTH) + 1;
+
+  // inbound writer drops the tail of a TU cut by a flush
+  logic          in_w_open;
+  logic          in_w_ready;
+  logic          in_skip;
+  logic          in_keep;
+  logic [LW-1:0] in_w_level;
+
+  assign rx_ready = in_w_ready;
+  assign in_keep = rx_valid && (!in_skip || rx_word[FLAG_SOT]);
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n)
+      in_skip <= 1'b1;
+    else if (!in_w_open)
+      in_skip <= 1'b1;
+    else if (rx_valid && rx_ready && rx_word[FLAG_SOT])
+      in_skip <= 1'b0;
+  end
+
+  logic         in_r_clear;
+  logic         in_r_open;
+  logic [1:0]   in_r_valid;
+  logic [1:0]   in_r_take;
+  logic [143:0] in_r_data;
+  logic [LW:0]  in_r_level;
+
+  cdc_fifo #(.WIDTH(72), .DEPTH(DEPTH), .WRITE_LANES(1), .READ_LANES(2)) u_inbound (
+    .wclk(rx_clk), .wrst_n(rx_rst_n), .w_open(in_w_open),
+    .w_valid(in_keep), .w_ready(in_w_ready), .w_data(rx_word), .w_level(in_w_level),
+    .rclk(core_clk), .rrst_n(core_rst_n), .r_open(in_r_open), .r_clear(in_r_clear),
+    .r_valid(in_r_valid), .r_take(in_r_take), .r_data(in_r_data), .r_level(in_r_level)
+  );
+
+  rdoq_bridge_tail #(.LANES(2), .RECORD(1'b0)) u_inbound_tail (
+    .clk(core_clk), .rst_n(core_rst_n),
+    .fifo_clear(in_r_clear), .fifo_valid(in_r_valid), .fifo_take(in_r_take),
+    .fifo_data(in_r_data),
+    .out_valid(core_in_valid), .out_ready(core_in_ready), .out_data(core_in_data)
+  );
+
+  // outbound writer, the same skip per lane with the kept words packed low
+  logic          out_w_open;
+  logic          out_w_ready;
+  logic          out_skip;
+  logic          out_skip_mid;
+  logic [1:0]    out_keep;
+  logic [1:0]    out_w_valid;
+  logic [143:0]  out_w_data;
+  logic [LW-1:0] out_w_level;
+
+  assign core_out_ready = out_w_ready;
+  assign out_keep[0] = core_out_valid[0] && (!out_skip || core_out_data[FLAG_SOT]);
+  assign out_skip_mid = out_skip && !(core_out_valid[0] && core_out_data[FLAG_SOT]);
+  assign out_keep[1] = core_out_valid[1] && (!out_skip_mid || core_out_data[72 + FLAG_SOT]);
+
+  always_comb begin
+    out_w_data = core_out_data;
+    out_w_valid = out_keep;
+    if (!out_keep[0]) begin
+      out_w_data[71:0] = core_out_data[143:72];
+      out_w_valid = {1'b0, out_keep[1]};
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      out_skip <= 1'b1;
+    else if (!out_w_open)
+      out_skip <= 1'b1;
+    else if (core_out_ready && core_out_valid[0])
+      out_skip <= out_skip_mid && !(core_out_valid[1] && core_out_data[72 + FLAG_SOT]);
+  end
+
+  logic        out_r_clear;
+  logic        out_r_open;
+  logic        out_r_valid;
+  logic        out_r_take;
+  logic [71:0] out_r_data;
+  logic [LW:0] out_r_level;
+
+  cdc_fifo #(.WIDTH(72), .DEPTH(DEPTH), .WRITE_LANES(2), .READ_LANES(1)) u_outbound (
+    .wclk(core_clk), .wrst_n(core_rst_n), .w_open(out_w_open),
+    .w_valid(out_w_valid), .w_ready(out_w_ready), .w_data(out_w_data), .w_level(out_w_level),
+    .rclk(tx_clk), .rrst_n(tx_rst_n), .r_open(out_r_open), .r_clear(out_r_clear),
+    .r_valid(out_r_valid), .r_take(out_r_take), .r_data(out_r_data), .r_level(out_r_level)
+  );
+
+  rdoq_bridge_tail #(.LANES(1), .RECORD(1'b1)) u_outbound_tail (
+    .clk(tx_clk), .rst_n(tx_rst_n),
+    .fifo_clear(out_r_clear), .fifo_valid(out_r_valid), .fifo_take(out_r_take),
+    .fifo_data(out_r_data),
+    .out_valid(tx_valid), .out_ready(tx_ready), .out_data(tx_word)
+  );
+
+  // high-water marks
+  logic [11:0] in_level;
+  logic [11:0] out_level;
+
+  assign in_level = (in_r_level > (LW+1)'(4095)) ? 12'hFFF : in_r_level[11:0];
+  assign out_level = (out_w_level > LW'(4095)) ? 12'hFFF : out_w_level[11:0];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      in_high_water <= '0;
+      out_high_water <= '0;
+    end else begin
+      if (high_water_clear || in_level > in_high_water)
+        in_high_water <= in_level;
+      if (high_water_clear || out_level > out_high_water)
+        out_high_water <= out_level;
+    end
+  end
+
 endmodule

@@ -1,0 +1,116 @@
+module cdc_fifo #(
+  parameter int WIDTH = 72,
+  parameter int DEPTH = 2048,
+  parameter int WRITE_LANES = 1,
+  parameter int READ_LANES = 1,
+  parameter int SETTLE = 4,
+  localparam int BANK_DEPTH = DEPTH / 2,
+  localparam int LW = $clog2(DEPTH) + 1
+) (
+  input  logic                         wclk,
+  input  logic                         wrst_n,
+  output logic                         w_open,
+  input  logic [WRITE_LANES-1:0]       w_valid,
+  output logic                         w_ready,
+  input  logic [WRITE_LANES*WIDTH-1:0] w_data,
+  output logic [LW-1:0]                w_level,
+
+  input  logic                         rclk,
+  input  logic                         rrst_n,
+  output logic                         r_open,
+  output logic                         r_clear,
+  output logic [READ_LANES-1:0]        r_valid,
+  input  logic [READ_LANES-1:0]        r_take,
+  output logic [READ_LANES*WIDTH-1:0]  r_data,
+  output logic [LW:0]                  r_level
+);
+
+  localparam int AW = $clog2(BANK_DEPTH);
+
+  logic w_clear;
+
+  cdc_reset_handshake #(.SETTLE(SETTLE)) u_handshake (
+    .a_clk(wclk), .a_rst_n(wrst_n), .a_open(w_open), .a_clear(w_clear),
+    .b_clk(rclk), .b_rst_n(rrst_n), .b_open(r_open), .b_clear(r_clear)
+  );
+
+  logic [1:0]       bank_wen;
+  logic [WIDTH-1:0] bank_wdata [2];
+  logic [1:0]       bank_full;
+  logic [AW:0]      bank_wlevel [2];
+  logic [1:0]       bank_rvalid;
+  logic [WIDTH-1:0] bank_rdata [2];
+  logic [1:0]       bank_pop;
+  logic [AW+1:0]    bank_rlevel [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    cdc_fifo_bank #(.WIDTH(WIDTH), .DEPTH(BANK_DEPTH)) u_bank (
+      .wclk(wclk), .wclear(w_clear), .wen(bank_wen[b]), .wdata(bank_wdata[b]),
+      .wfull(bank_full[b]), .wlevel(bank_wlevel[b]),
+      .rclk(rclk), .rrst_n(rrst_n), .rclear(r_clear), .ropen(r_open),
+      .rvalid(bank_rvalid[b]), .rdata(bank_rdata[b]), .rpop(bank_pop[b]),
+      .rlevel(bank_rlevel[b])
+    );
+  end
+
+  // write lanes, word 0 goes to the bank after the last one written
+  logic write_bank;
+  logic [1:0] lane_valid;
+
+  assign w_ready = w_open && !bank_full[0] && !bank_full[1];
+
+  if (WRITE_LANES == 1) begin : g_write_one
+    assign lane_valid = {1'b0, w_valid[0]};
+    assign bank_wdata[0] = w_data;
+    assign bank_wdata[1] = w_data;
+  end else begin : g_write_two
+    assign lane_valid = {w_valid[1] & w_valid[0], w_valid[0]};
+    assign bank_wdata[0] = write_bank ? w_data[WIDTH +: WIDTH] : w_data[0 +: WIDTH];
+    assign bank_wdata[1] = write_bank ? w_data[0 +: WIDTH] : w_data[WIDTH +: WIDTH];
+  end
+
+  assign bank_wen[0] = w_ready && (write_bank ? lane_valid[1] : lane_valid[0]);
+  assign bank_wen[1] = w_ready && (write_bank ? lane_valid[0] : lane_valid[1]);
+
+  always_ff @(posedge wclk) begin
+    if (w_clear)
+      write_bank <= 1'b0;
+    else if (w_ready && lane_valid[0] && !lane_valid[1])
+      write_bank <= ~write_bank;
+  end
+
+  assign w_level = bank_wlevel[0] + bank_wlevel[1];
+
+  // read lanes, the same rotation on the read side
+  logic read_bank;
+  logic [1:0] lane_take;
+
+  logic [1:0] ordered_valid;
+  assign ordered_valid[0] = read_bank ? bank_rvalid[1] : bank_rvalid[0];
+  assign ordered_valid[1] = ordered_valid[0] && (read_bank ? bank_rvalid[0] : bank_rvalid[1]);
+
+  if (READ_LANES == 1) begin : g_read_one
+    assign r_valid = ordered_valid[0];
+    assign r_data = read_bank ? bank_rdata[1] : bank_rdata[0];
+    assign lane_take = {1'b0, r_take[0] & ordered_valid[0]};
+  end else begin : g_read_two
+    assign r_valid = ordered_valid;
+    assign r_data = read_bank ? {bank_rdata[0], bank_rdata[1]} : {bank_rdata[1], bank_rdata[0]};
+    assign lane_take = {r_take[1] & r_take[0] & ordered_valid[1], r_take[0] & ordered_valid[0]};
+  end
+
+  assign bank_pop[0] = read_bank ? lane_take[1] : lane_take[0];
+  assign bank_pop[1] = read_bank ? lane_take[0] : lane_take[1];
+
+  always_ff @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n)
+      read_bank <= 1'b0;
+    else if (r_clear)
+      read_bank <= 1'b0;
+    else if (lane_take[0] && !lane_take[1])
+      read_bank <= ~read_bank;
+  end
+
+  assign r_level = bank_rlevel[0] + bank_rlevel[1];
+
+endmodule

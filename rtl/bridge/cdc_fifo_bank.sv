@@ -1,0 +1,121 @@
+module cdc_fifo_bank #(
+  parameter int WIDTH = 72,
+  parameter int DEPTH = 1024,
+  localparam int AW = $clog2(DEPTH)
+) (
+  input  logic             wclk,
+  input  logic             wclear,
+  input  logic             wen,
+  input  logic [WIDTH-1:0] wdata,
+  output logic             wfull,
+  output logic [AW:0]      wlevel,
+
+  input  logic             rclk,
+  input  logic             rrst_n,
+  input  logic             rclear,
+  input  logic             ropen,
+  output logic             rvalid,
+  output logic [WIDTH-1:0] rdata,
+  input  logic             rpop,
+  output logic [AW+1:0]    rlevel
+);
+
+  function automatic logic [AW:0] to_gray(input logic [AW:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [AW:0] from_gray(input logic [AW:0] value);
+    logic [AW:0] result;
+    result[AW] = value[AW];
+    for (int i = AW - 1; i >= 0; i--)
+      result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  // pointers have no reset and change only by one gray step or by a clear
+  // while the other side is closed
+  logic [AW:0] wptr;
+  logic [AW:0] wptr_gray;
+  logic [AW:0] rptr;
+  logic [AW:0] rptr_gray;
+  logic [AW:0] rptr_gray_wside;
+  logic [AW:0] wptr_gray_rside;
+
+  cdc_sync #(.WIDTH(AW + 1)) u_rptr_sync (.clk(wclk), .d(rptr_gray), .q(rptr_gray_wside));
+  cdc_sync #(.WIDTH(AW + 1)) u_wptr_sync (.clk(rclk), .d(wptr_gray), .q(wptr_gray_rside));
+
+  // write side
+  always_ff @(posedge wclk) begin
+    if (wclear) begin
+      wptr <= '0;
+      wptr_gray <= '0;
+    end else if (wen) begin
+      wptr <= wptr + 1'b1;
+      wptr_gray <= to_gray(wptr + 1'b1);
+    end
+  end
+
+  assign wfull = wptr_gray == {~rptr_gray_wside[AW:AW-1], rptr_gray_wside[AW-2:0]};
+  assign wlevel = wptr - from_gray(rptr_gray_wside);
+
+  // storage
+  logic             read_issue;
+  logic [WIDTH-1:0] ram_data;
+
+  sram_1r1w_2clk #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_ram (
+    .wclk(wclk), .we(wen), .waddr(wptr[AW-1:0]), .wdata(wdata),
+    .rclk(rclk), .re(read_issue), .raddr(rptr[AW-1:0]), .rdata(ram_data)
+  );
+
+  // read side prefetch queue
+  logic [WIDTH-1:0] queue [4];
+  logic [2:0]       count;
+  logic [1:0]       head;
+  logic             inflight;
+  logic             empty;
+
+  assign empty = rptr_gray == wptr_gray_rside;
+  assign read_issue = ropen && !empty && (count + inflight < 3'd4);
+
+  always_ff @(posedge rclk) begin
+    if (rclear) begin
+      rptr <= '0;
+      rptr_gray <= '0;
+    end else if (read_issue) begin
+      rptr <= rptr + 1'b1;
+      rptr_gray <= to_gray(rptr + 1'b1);
+    end
+  end
+
+  logic pop;
+  assign pop = rpop && rvalid;
+
+  always_ff @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n) begin
+      count <= '0;
+      head <= '0;
+      inflight <= 1'b0;
+    end else if (rclear) begin
+      count <= '0;
+      head <= '0;
+      inflight <= 1'b0;
+    end else begin
+      inflight <= read_issue;
+      count <= count + inflight - pop;
+      if (pop)
+        head <= head + 1'b1;
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (inflight)
+      queue[head + count[1:0]] <= ram_data;
+  end
+
+  assign rvalid = ropen && (count != 0);
+  assign rdata = queue[head];
+  logic [AW:0] ram_level;
+  assign ram_level = from_gray(wptr_gray_rside) - rptr;
+  assign rlevel = ram_level + (AW+2)'(count) + (AW+2)'(inflight);
+
+endmodule

@@ -1,0 +1,105 @@
+module rdoq_bridge_tail #(
+  parameter int LANES = 1,
+  // 0: lengths from TU descriptors, 1: lengths from result records
+  parameter bit RECORD = 1'b0
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  fifo_clear,
+  input  logic [LANES-1:0]      fifo_valid,
+  output logic [LANES-1:0]      fifo_take,
+  input  logic [LANES*72-1:0]   fifo_data,
+
+  output logic [LANES-1:0]      out_valid,
+  input  logic                  out_ready,
+  output logic [LANES*72-1:0]   out_data
+);
+
+  import rdoq_pkg::*;
+
+  // words still owed by the TU on this side, after its first word
+  function automatic logic [8:0] tu_length(input logic [71:0] word);
+    logic [1:0] size;
+    logic [8:0] length;
+    if (RECORD) begin
+      size = word[37:36];
+      if (word[32] || !word[34])
+        length = '0;
+      else if (word[35])
+        length = 9'd4 << (2 * size);
+      else
+        length = {1'b0, word[47:40]} + 9'd1;
+    end else begin
+      size = word[47:46];
+      length = word[FLAG_LOST] ? 9'd0 : 9'd4 << (2 * size);
+    end
+    return length;
+  endfunction
+
+  function automatic logic [8:0] track(input logic [8:0] remaining, input logic [71:0] word);
+    logic [8:0] next;
+    if (word[FLAG_SOT])
+      next = tu_length(word);
+    else if (remaining != 0)
+      next = remaining - 1'b1;
+    else
+      next = remaining;
+    if (word[FLAG_EOT])
+      next = '0;
+    return next;
+  endfunction
+
+  logic [8:0] remaining;
+  logic       completing;
+  logic [8:0] remaining_after;
+  logic [1:0] filler_count;
+
+  // normal delivery
+  always_comb begin
+    remaining_after = remaining;
+    if (!completing) begin
+      for (int i = 0; i < LANES; i++)
+        if (fifo_take[i])
+          remaining_after = track(remaining_after, fifo_data[i*72 +: 72]);
+    end else if (out_ready) begin
+      remaining_after = remaining - 9'(filler_count);
+    end
+  end
+
+  assign fifo_take = (completing || !out_ready) ? '0 : fifo_valid;
+
+  // zero filler after a flush that cut a TU
+  assign filler_count = (LANES == 2 && remaining >= 9'd2) ? 2'd2 : 2'd1;
+
+  always_comb begin
+    out_data = fifo_data;
+    out_valid = completing ? '0 : fifo_valid;
+    if (completing) begin
+      out_data = '0;
+      for (int i = 0; i < LANES; i++) begin
+        if (i < filler_count) begin
+          out_valid[i] = 1'b1;
+          if (remaining == 9'(i + 1)) begin
+            out_data[i*72 + FLAG_EOT] = 1'b1;
+            out_data[i*72 + FLAG_DMG] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+      completing <= 1'b0;
+    end else begin
+      remaining <= remaining_after;
+      if (fifo_clear && remaining_after != 0)
+        completing <= 1'b1;
+      else if (remaining_after == 0)
+        completing <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,55 @@
+ROOT := $(abspath ../..)
+BUILD := $(ROOT)/build/bridge
+RTL := $(ROOT)/rtl/common/rdoq_pkg.sv \
+       $(ROOT)/rtl/common/cdc_sync.sv \
+       $(ROOT)/rtl/common/cdc_sync_reset.sv \
+       $(ROOT)/rtl/mem/sram_1r1w_2clk.sv \
+       $(ROOT)/rtl/bridge/cdc_reset_handshake.sv \
+       $(ROOT)/rtl/bridge/cdc_fifo_bank.sv \
+       $(ROOT)/rtl/bridge/cdc_fifo.sv \
+       $(ROOT)/rtl/bridge/rdoq_bridge_tail.sv \
+       $(ROOT)/rtl/bridge/rdoq_bridge.sv
+
+# nominal clocks, then the out-of-context targets, then a slow core
+RUNS := nominal:+seed=1 \
+        fast:+seed=2+rx_period=6.25+core_period=13.9+tx_period=6.25 \
+        slow_core:+seed=3+core_period=25.0+rx_period=7.9
+
+.PHONY: check lint clean
+
+check: $(BUILD)/tb_bridge.vvp
+	@rm -f $(BUILD)/results.txt
+	@for run in $(RUNS); do \
+	  name=$${run%%:*}; args=$$(echo $${run#*:} | tr '+' ' ' | sed 's/ / +/g'); \
+	  echo "== $$name"; \
+	  ( cd $(BUILD) && timeout 1200 vvp -n tb_bridge.vvp $$args > $$name.log 2>&1 ); status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(BUILD)/$$name.log | sed "s/^/$$name: /"; \
+	  if ! grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/$$name.log || [ $$status -ne 0 ]; then \
+	    echo "$$name: run did not finish (status $$status)"; echo "0 passed, 1 failed" >> $(BUILD)/results.txt; \
+	  else grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/$$name.log | tail -1 >> $(BUILD)/results.txt; fi; \
+	done
+	@grep -v '^#' plants.txt | while read -r name file expr; do \
+	  dir=$(BUILD)/planted/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  for f in $(RTL); do cp $$f $$dir/; done; \
+	  sed -i "$$expr" $$dir/$$(basename $$file); \
+	  if cmp -s $$dir/$$(basename $$file) $(ROOT)/rtl/$$file; then \
+	    echo "FAIL planted $$name: expression no longer matches"; echo "0 passed, 1 failed" >> $(BUILD)/results.txt; continue; fi; \
+	  iverilog -g2012 -o $$dir/tb.vvp -s tb_bridge $(addprefix $$dir/,$(notdir $(RTL))) tb_bridge.sv 2>/dev/null; \
+	  ( cd $$dir && timeout 600 vvp -n tb.vvp +seed=1 > run.log 2>&1 ); \
+	  if grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $$dir/run.log; then \
+	    echo "PASS planted $$name caught"; echo "1 passed, 0 failed" >> $(BUILD)/results.txt; \
+	  else echo "FAIL planted $$name not caught"; echo "0 passed, 1 failed" >> $(BUILD)/results.txt; fi; \
+	done
+	@awk '{p += $$1; f += $$3} END {printf "%d passed, %d failed\n", p, f; exit (f != 0 || p == 0)}' $(BUILD)/results.txt
+
+$(BUILD)/tb_bridge.vvp: tb_bridge.sv $(RTL) | $(BUILD)
+	iverilog -g2012 -o $@ -s tb_bridge $(RTL) tb_bridge.sv
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module rdoq_bridge $(RTL)
+
+$(BUILD):
+	mkdir -p $@
+
+clean:
+	rm -rf $(BUILD)
