@@ -20,16 +20,32 @@ module sram_1r1w_2clk_mixed #(
   logic [WIDTH-1:0] mem [DEPTH];
 
   // wide words hold the lower address in the low bits
-  always_ff @(posedge wclk) begin
-    if (we)
-      for (int i = 0; i < WRITE_WORDS; i++)
-        mem[waddr * WRITE_WORDS + i] <= wdata[i*WIDTH +: WIDTH];
+  if (WRITE_WORDS == 2) begin : g_wide_write
+    always_ff @(posedge wclk) begin
+      if (we) begin
+        mem[{waddr, 1'b0}] <= wdata[WIDTH-1:0];
+        mem[{waddr, 1'b1}] <= wdata[2*WIDTH-1:WIDTH];
+      end
+    end
+  end else begin : g_narrow_write
+    always_ff @(posedge wclk) begin
+      if (we)
+        mem[waddr] <= wdata;
+    end
   end
 
-  always_ff @(posedge rclk) begin
-    if (re)
-      for (int i = 0; i < READ_WORDS; i++)
-        rdata[i*WIDTH +: WIDTH] <= mem[raddr * READ_WORDS + i];
+  if (READ_WORDS == 2) begin : g_wide_read
+    always_ff @(posedge rclk) begin
+      if (re) begin
+        rdata[WIDTH-1:0] <= mem[{raddr, 1'b0}];
+        rdata[2*WIDTH-1:WIDTH] <= mem[{raddr, 1'b1}];
+      end
+    end
+  end else begin : g_narrow_read
+    always_ff @(posedge rclk) begin
+      if (re)
+        rdata <= mem[raddr];
+    end
   end
 
   if (!((WRITE_WORDS == 1 && READ_WORDS == 2) || (WRITE_WORDS == 2 && READ_WORDS == 1))) begin : g_bad_ratio

@@ -1,0 +1,57 @@
+ROOT := $(abspath ../..)
+BUILD := $(ROOT)/build/buffers/tests/mem
+VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style --top-module mem_tb
+
+ASIC_SOURCES := $(ROOT)/rtl/mem/sram_1r1w.sv $(ROOT)/rtl/mem/sram_1r1w_2clk.sv \
+                $(ROOT)/rtl/mem/sram_1r1w_2clk_mixed.sv
+FPGA_SOURCES := $(wildcard $(ROOT)/rtl/mem/fpga/*.sv) $(ROOT)/sim/ecp5/DP16KD.v
+TOPS := sram_1r1w sram_1r1w_2clk sram_1r1w_2clk_mixed sram_1r1w_2clk_mixed
+
+# Each case is name:view:depth:width:kind. The asic and fpga views are
+# simulated as written. The yosys view is the asic view after synth_ecp5 up to
+# LUT mapping, run on the DP16KD model, which checks the model against the
+# tile configurations that Yosys itself chooses. The planted view holds a read
+# address fault and must fail.
+CASES := asic_1024x72_1clk:asic:1024:72:0 fpga_1024x72_1clk:fpga:1024:72:0 \
+         asic_512x36_1clk:asic:512:36:0 fpga_512x36_1clk:fpga:512:36:0 \
+         fpga_256x36_1clk:fpga:256:36:0 fpga_256x64_1clk:fpga:256:64:0 \
+         fpga_4096x10_1clk:fpga:4096:10:0 fpga_16384x3_1clk:fpga:16384:3:0 \
+         asic_2048x72_2clk:asic:2048:72:1 fpga_2048x72_2clk:fpga:2048:72:1 \
+         asic_2048x72_up:asic:2048:72:2 fpga_2048x72_up:fpga:2048:72:2 \
+         asic_2048x72_down:asic:2048:72:3 fpga_2048x72_down:fpga:2048:72:3 \
+         yosys_512x36_1clk:yosys:512:36:0 yosys_1024x72_1clk:yosys:1024:72:0 \
+         yosys_2048x72_up:yosys:2048:72:2 yosys_2048x72_down:yosys:2048:72:3 \
+         planted_256x36_1clk:planted:256:36:0
+
+.PHONY: check clean
+check:
+	@mkdir -p $(BUILD); pass=0; fail=0; \
+	for c in $(CASES); do \
+	  set -- $$(echo $$c | tr ':' ' '); \
+	  name=$$1; view=$$2; depth=$$3; width=$$4; kind=$$5; defines=""; ok=1; \
+	  case $$view in \
+	    asic) src="$(ASIC_SOURCES)";; \
+	    fpga) src="$(FPGA_SOURCES)";; \
+	    planted) src="planted/sram_1r1w.sv";; \
+	    yosys) top=$$(echo $(TOPS) | cut -d' ' -f$$((kind+1))); \
+	      words="-G WRITE_WORDS=$$([ $$kind = 3 ] && echo 2 || echo 1) -G READ_WORDS=$$([ $$kind = 2 ] && echo 2 || echo 1)"; \
+	      [ $$kind -lt 2 ] && words=""; \
+	      yosys -q -p "read_slang --top $$top -G DEPTH=$$depth -G WIDTH=$$width $$words $(ASIC_SOURCES); \
+	        synth_ecp5 -top $$top -run :map_ffs; select -assert-min 1 t:DP16KD; \
+	        write_verilog -noattr $(BUILD)/$$name.v" > $(BUILD)/$$name.yosys.log 2>&1 || ok=0; \
+	      src="$(BUILD)/$$name.v $(ROOT)/sim/ecp5/DP16KD.v"; defines="-DNETLIST";; \
+	  esac; \
+	  if [ $$ok = 1 ] && $(VERILATOR) $$defines -GDEPTH=$$depth -GWIDTH=$$width -GKIND=$$kind \
+	       --Mdir $(BUILD)/$$name -o sim mem_tb.sv $$src > $(BUILD)/$$name.build.log 2>&1 && \
+	     $(BUILD)/$$name/sim > $(BUILD)/$$name.log 2>&1; then result=pass; else result=fail; fi; \
+	  expected=pass; [ $$view = planted ] && expected=fail; \
+	  if [ $$result = $$expected ]; then \
+	    echo "pass $$name ($$result as expected)"; pass=$$((pass+1)); \
+	  else \
+	    echo "FAIL $$name ($$result, see $(BUILD)/$$name.log)"; fail=$$((fail+1)); \
+	  fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+clean:
+	rm -rf $(BUILD)
