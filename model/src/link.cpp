@@ -310,7 +310,7 @@ void LinkTransmitter::build_block(int candidate) {
     // block length
     int length = policy.length;
     if (policy.kind == BlockPolicy::Random)
-        length = std::uniform_int_distribution<int>(policy.min_length, policy.length)(random_);
+        length = policy.min_length + int(random_() % uint32_t(policy.length - policy.min_length + 1));
     length = int(std::min<size_t>(size_t(length), queue.size()));
     if (policy.kind == BlockPolicy::TuEnd) {
         int cut = 0;

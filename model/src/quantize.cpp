@@ -117,7 +117,7 @@ Lane lane_decide(int16_t coefficient, uint32_t scale, uint32_t weight, int shift
     return lane;
 }
 
-// weighted distortion of level relative to zero, as the lane arithmetic defines it
+// weighted distortion change of a one-step move
 int64_t distortion_step(const Lane &lane, int from, int to) {
     int64_t w = lane.w;
     if (to == from + 1) {

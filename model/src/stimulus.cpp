@@ -39,7 +39,8 @@ Plane synthetic_plane(int width, int height, uint32_t seed) {
     plane.height = height;
     plane.sample.resize(size_t(width) * height);
     std::mt19937 random(seed);
-    std::uniform_real_distribution<double> uniform(0.0, 1.0);
+    // library distributions differ between standard libraries, so draw directly
+    auto uniform = [](std::mt19937 &source) { return source() / 4294967296.0; };
 
     // smooth background, a few textured discs and hard edges, and noise
     double fx = 0.01 + 0.05 * uniform(random);

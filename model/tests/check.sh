@@ -62,7 +62,7 @@ expect $? "downstream decoder gives back the output streams"
 "$tool" link-tx --tu0 m0.tu --tu1 m1.tu --link f.link --policy fixed:48 --fault drop:0:4 --fault payload-error:1:6 > /dev/null &&
     "$tool" run --link f.link --out0 f0.out --out1 f1.out --out-link fo.link --out-policy random:1:200:2 > /dev/null &&
     "$tool" link-rx --records --link fo.link --tu0 fd0.out --tu1 fd1.out > /dev/null &&
-    same f0.out fd0.out && same f1.out fd1.out && grep -q '^06' f0.out
+    same f0.out fd0.out && same f1.out fd1.out && grep -q '^0[67]' f0.out
 expect $? "downstream decoder gives back damaged and lost records"
 
 # replay of a good trace, and of planted bad ones

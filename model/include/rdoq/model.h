@@ -26,7 +26,7 @@ struct RateTable {
     void set_entry(int index, uint16_t value);
     uint16_t last(int log2_size, int coordinate) const;
 
-    // R(l) of the specification, including R(0) = sig[0]
+    // rate of a level, with R(0) = sig[0]
     int64_t rate(int level) const;
 };
 
