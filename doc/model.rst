@@ -170,7 +170,9 @@ Kind       Content
 mixed      Picture TUs of every size, both components, every scan, QP 0 to 51
            and some above 51, sign hiding on and off. Each TU steps through
            the settings in turn, so 64 TUs cover every combination of size,
-           component, scan and sign hiding.
+           component, scan and sign hiding. The QP steps through 0 to 51
+           every 52 TUs, and about one TU in 16 takes a QP from 52 to 63
+           instead.
 edge       Full-scale TUs (32767, -32768 and both alternating) at QP 0, 22, 51
            and 63, all-zero TUs, single coefficients, sign hiding cases with
            the first and last nonzero levels 3, 4 and 5 positions apart in
@@ -381,8 +383,8 @@ Performance
 ===========
 
 ``rdoq_model frame`` runs both engines over a 1080p 4:2:0 frame of 388,800
-groups, including the result words and trace records, in about 1.1 s on one
-core of the build machine. Generating the frame takes about 1.4 s more.
+groups, including the result words and trace records, in about 1 s on one
+core of the build machine. Generating the frame takes about 1 s more.
 ``make check`` fails if the command takes longer than 20 s.
 
 Decisions

@@ -140,7 +140,7 @@ std::array<std::vector<Tu>, 2> picture_streams(const StimulusConfig &config, boo
             desc.component = step / 4 % 2;
             desc.scan = step / 8 % 4;
             desc.sign_hiding = step / 32 % 2 != 0;
-            desc.qp = int((step * 13 + config.seed) % 52);
+            desc.qp = int((step * 7 + config.seed) % 52);
             if (random() % 16 == 0)
                 desc.qp = 52 + int(random() % 12);
             streams[candidate].push_back(picture_tu(desc.component ? chroma : luma, random, desc));
