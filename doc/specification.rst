@@ -64,10 +64,16 @@ Step                  Weighted change
 ====================  =========================
 lmax to lmax - 1      ``wd``
 lmax to lmax + 1      ``2 * w - wd``
+lmax - 1 to lmax      ``-wd``
 lmax - 1 to lmax - 2  ``wd + 2 * w``
 lmax to 0             ``wg``
 lmax - 1 to 0         ``wg - wd``
 ====================  =========================
+
+A move down to zero uses the last two rows, from lmax or from lmax - 1.
+With the first-release scales the largest reachable level is 13,107
+(32,768 x 26,214 at the smallest shift), so levels up to the 16-bit limit
+need per-position scales.
 
 Every cost on this page is a signed integer in Q8 units of the squared
 quantized level at the TU's flat step, with the weighted distortion of the
@@ -227,7 +233,10 @@ at the first block boundary after the interval ends. Blocks are numbered per
 candidate from 0 after a reset, with ``rst`` set in the first block of each
 candidate, and the sequence number wraps from 65535 to 0. A TU may span any
 number of blocks of its candidate. Tags are numbered per candidate from the
-first TU after a reset and wrap from 65535 to 0.
+first TU after a reset and wrap from 65535 to 0. Bursts start at least
+12,000 words apart, counted from the end of the preamble. When both
+candidates have data, blocks alternate between them. A transmitter reset
+abandons the rest of a TU that was partly sent.
 
 Receive block check
 -------------------
@@ -245,13 +254,15 @@ number starts cleared, with resync set. Words are handled in order:
 3. Otherwise, if ``seq`` differs from E(c) and E(c) is set, the difference
    modulo 2^16 is counted as missing blocks. An open TU of c is completed as
    damaged and resync is set.
-4. If neither rule 2 nor rule 3 applied and ``perr`` differs from the stored
-   error bit of c's last trailer, a protocol error is counted.
+4. If E(c) is set, neither rule 2 nor rule 3 applied and ``perr`` differs
+   from the stored error bit of c's last trailer, a protocol error is
+   counted. A receiver that has just been reset therefore counts nothing.
 5. The payload and trailer are stored. E(c) becomes ``seq`` + 1.
 6. If the CRC-32 fails or ``err`` is set, the block is dropped and counted.
    An open TU of c is completed as damaged and resync is set. The stored
    error bit becomes 1 for ``err`` set and is left unchanged for a CRC
-   failure. Otherwise it becomes ``err``.
+   failure, which takes precedence when both occur. Otherwise it becomes
+   ``err``.
 7. Otherwise the payload is released. With resync set, the words before
    ``first`` are discarded, and the whole block when ``first`` is 0x1FF,
    in which case resync stays set. Without resync, words go to the open TU
@@ -260,7 +271,9 @@ number starts cleared, with resync set. Words are handled in order:
    tag differs from T(c), when T(c) is set, first releases a lost report for
    tags T(c) to tag - 1. T(c) becomes tag + 1. When a TU without resync
    starts at an offset that differs from ``first``, a protocol error is
-   counted and the words are used as they stand.
+   counted and the words are used as they stand. A ``first`` that points
+   where no TU starts is not an error by itself. Under resync a ``first`` at
+   or beyond the block length is treated as 0x1FF.
 
 Completing a TU as damaged sends zero coefficient words for the rest of it
 and marks it damaged. A lost report holds at most 65,535 tags. The receiver
@@ -341,6 +354,12 @@ second commit written while one is pending is merged with it. Every result
 record and trace record carries the epoch of the tables that produced it,
 so a trace shows where a change took effect. The tables reset to the model's
 default tables with epoch 0.
+
+A commit takes effect only at a TU with a descriptor, never at a lost
+report, and several commits pending at one TU advance the epoch once. A lost
+record carries the active epoch and the current order, and the TU count that
+schedules commits and order changes in the model counts every record, lost
+ones included.
 
 Output order
 ============

@@ -127,7 +127,7 @@ void LinkReceiver::header_word(uint64_t word) {
         counters_.missing_blocks += uint16_t(header_.seq - state.expected);
         complete_damaged(candidate);
         state.resync = true;
-    } else if (header_.perr != state.error_bit) {
+    } else if (state.expected_set && header_.perr != state.error_bit) {
         counters_.protocol_errors++;
     }
 
