@@ -1,0 +1,18 @@
+module drives_logic (
+  input  logic clk,
+  input  logic enable,
+  input  logic data,
+  output logic mixed,
+  output logic q
+);
+
+  logic gated;
+
+  clock_gate gate (.clk_in(clk), .enable, .test_enable(1'b0), .clk_out(gated));
+
+  always_ff @(posedge gated)
+    q <= data;
+
+  assign mixed = gated & data;
+
+endmodule
