@@ -1,0 +1,167 @@
+package rdoq_engine_pkg;
+
+  // lane costs and move changes, group sums, tu sums
+  localparam int COST_WIDTH = 27;
+  localparam int GROUP_WIDTH = 32;
+  localparam int TU_WIDTH = 38;
+
+  localparam int TABLE_ENTRIES = 90;
+  localparam int ENTRY_SIG = 0;
+  localparam int ENTRY_LEVEL = 2;
+  localparam int ENTRY_ESCAPE = 10;
+  localparam int ENTRY_SIGN = 25;
+  localparam int ENTRY_CSBF = 26;
+  localparam int ENTRY_CBF = 28;
+  localparam int ENTRY_LAST4 = 30;
+  localparam int ENTRY_LAST8 = 34;
+  localparam int ENTRY_LAST16 = 42;
+  localparam int ENTRY_LAST32 = 58;
+
+  `include "rdoq_engine_defaults.svh"
+
+  localparam logic [16:0] SCALE [6] = '{17'd26214, 17'd23302, 17'd20560, 17'd18396,
+                                        17'd16384, 17'd14564};
+  localparam logic [15:0] FLAT_WEIGHT = 16'd256;
+
+  typedef logic [15:0] entry_t;
+  typedef entry_t table_t [TABLE_ENTRIES];
+
+  typedef struct packed {
+    logic [15:0] tag;
+    logic [15:0] count;
+    logic [1:0]  size;
+    logic        comp;
+    logic [1:0]  scan;
+    logic        sbh;
+    logic [3:0]  qp_div;
+    logic [2:0]  qp_mod;
+    logic [3:0]  shift;
+    logic [1:0]  epoch;
+    logic        dmg;
+    logic        lost;
+  } tu_t;
+
+  // one pipeline slot: a group beat, a lost report, or one of the two slots
+  // that follow every tu (fix-up write, then commit)
+  typedef struct packed {
+    logic       group;
+    logic       lost;
+    logic       first;
+    logic       last;
+    logic       fix;
+    logic       commit;
+    logic [5:0] index;
+  } slot_t;
+
+  // rates seen by the lanes, with lambda already inside
+  typedef struct packed {
+    logic [7:0][15:0]  level;
+    logic [14:0][15:0] escape;
+    logic [16:0]       base;
+    logic [17:0]       rate_one;
+    logic [15:0]       sig0;
+    logic [15:0]       sig1;
+  } rates_t;
+
+  typedef struct packed {
+    logic [15:0] csbf0;
+    logic [15:0] csbf1;
+    logic [15:0] cbf0;
+    logic [15:0] cbf1;
+  } flags_t;
+
+  typedef struct packed {
+    logic       escape;
+    logic [2:0] low;
+    logic [3:0] octave;
+  } rate_index_t;
+
+  // lvl(l) = level[min(l, 8) - 1] + escape[floor(log2(l - 8))] above 8
+  function automatic rate_index_t rate_index(input logic [15:0] value);
+    rate_index_t index;
+    logic [15:0] excess;
+    excess = value - 16'd8;
+    index.escape = value > 16'd8;
+    index.low = index.escape ? 3'd7 : 3'(value - 16'd1);
+    index.octave = '0;
+    for (int k = 0; k < 15; k++)
+      if (excess[k])
+        index.octave = 4'(k);
+    return index;
+  endfunction
+
+  typedef struct packed {
+    logic        valid;
+    logic [COST_WIDTH-1:0] cost;
+    logic [3:0]  lane;
+    logic        down;
+  } move_t;
+
+  // the lower lane wins a tie, so a must come from the lower lanes
+  function automatic move_t move_min(input move_t a, input move_t b);
+    if (b.valid && (!a.valid || $signed(b.cost) < $signed(a.cost)))
+      return b;
+    return a;
+  endfunction
+
+  typedef struct packed {
+    logic        valid;
+    logic [GROUP_WIDTH-1:0] value;
+    logic [3:0]  lane;
+  } last_t;
+
+  function automatic last_t last_min(input last_t a, input last_t b);
+    if (b.valid && (!a.valid || $signed(b.value) < $signed(a.value)))
+      return b;
+    return a;
+  endfunction
+
+  function automatic logic [15:0] crc16_group(input logic [255:0] coeff);
+    logic [15:0] crc;
+    logic [7:0] data;
+    crc = 16'hFFFF;
+    for (int k = 0; k < 32; k++) begin
+      data = k[0] ? coeff[16*(k/2) +: 8] : coeff[16*(k/2) + 8 +: 8];
+      crc = crc ^ {data, 8'h00};
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        crc = crc[15] ? {crc[14:0], 1'b0} ^ 16'h1021 : {crc[14:0], 1'b0};
+    end
+    return crc;
+  endfunction
+
+  // in-group scan position to (x, y), 4x4 up-right diagonal
+  localparam logic [3:0] DIAG4 [16] = '{4'h0, 4'h4, 4'h1, 4'h8, 4'h5, 4'h2, 4'hC, 4'h9,
+                                        4'h6, 4'h3, 4'hD, 4'hA, 4'h7, 4'hE, 4'hB, 4'hF};
+
+  function automatic logic [1:0] inner_x(input int lane, input logic [1:0] scan);
+    case (scan)
+      2'd1: return 2'(lane % 4);
+      2'd2: return 2'(lane / 4);
+      default: return DIAG4[lane][1:0];
+    endcase
+  endfunction
+
+  function automatic logic [1:0] inner_y(input int lane, input logic [1:0] scan);
+    case (scan)
+      2'd1: return 2'(lane / 4);
+      2'd2: return 2'(lane % 4);
+      default: return DIAG4[lane][3:2];
+    endcase
+  endfunction
+
+  // group scan index to (x, y) of a diagonal grid of side 2^size, as y * 8 + x
+  function automatic logic [5:0] diag_group(input int size, input int index);
+    int side, count;
+    side = 1 << size;
+    count = 0;
+    for (int diagonal = 0; diagonal < 2 * side - 1; diagonal++)
+      for (int y = side - 1; y >= 0; y--)
+        if (y <= diagonal && diagonal - y < side) begin
+          if (count == index)
+            return 6'(y * 8 + diagonal - y);
+          count++;
+        end
+    return '0;
+  endfunction
+
+endpackage

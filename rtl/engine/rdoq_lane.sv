@@ -1,0 +1,302 @@
+module rdoq_lane
+  import rdoq_engine_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  advance,
+
+  input  logic [15:0]           coeff,
+  input  logic [16:0]           scale,
+  input  logic [15:0]           weight,
+  input  logic [3:0]            shift,
+  input  rates_t                rates_s5,
+  input  rates_t                rates_s7,
+  input  rates_t                rates_s8,
+  input  rates_t                rates_s10,
+  input  rates_t                rates_s11,
+  input  logic signed [17:0]    last_cost,
+
+  output logic [14:0]           level,
+  output logic                  negative,
+  output logic [COST_WIDTH-1:0] cost,
+  output logic [COST_WIDTH-1:0] last_value,
+  output logic [COST_WIDTH-1:0] up_cost,
+  output logic [COST_WIDTH-1:0] down_cost,
+  output logic                  up_allowed,
+  output logic                  down_allowed
+);
+
+  typedef logic signed [COST_WIDTH-1:0] cost_t;
+
+  // s1: magnitude and operands
+  logic [15:0] magnitude_s1;
+  logic [16:0] scale_s1;
+  logic negative_s [1:13];
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      magnitude_s1 <= coeff[15] ? 16'(-coeff) : coeff;
+      scale_s1 <= scale;
+      negative_s[1] <= coeff[15];
+    end
+
+  // s2: p1 = a * s
+  logic signed [35:0] product_s2;
+
+  always_ff @(posedge clk)
+    if (advance)
+      product_s2 <= $signed({2'b0, magnitude_s1}) * $signed({1'b0, scale_s1});
+
+  // s3: level in q8, saturated
+  logic [22:0] u_s3;
+  logic [24:0] shifted;
+
+  assign shifted = product_s2[32:8] >> shift;
+
+  always_ff @(posedge clk)
+    if (advance)
+      u_s3 <= |shifted[24:23] ? 23'h7F_FFFF : shifted[22:0];
+
+  // s4: lmax, f, dlt
+  logic [15:0] rounded;
+  logic [14:0] lmax_s4;
+  logic signed [8:0] f_s4;
+  logic [9:0] dlt_s4;
+
+  assign rounded = {1'b0, u_s3[22:8]} + 16'(u_s3[7]);
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      if (rounded[15]) begin
+        lmax_s4 <= 15'h7FFF;
+        f_s4 <= {1'b0, u_s3[7:0]};
+        dlt_s4 <= {1'b0, u_s3[7:0], 1'b0} + 10'd256;
+      end else begin
+        lmax_s4 <= rounded[14:0];
+        f_s4 <= {u_s3[7], u_s3[7:0]};
+        dlt_s4 <= 10'($signed({u_s3[7:0], 1'b0}) + 10'sd256);
+      end
+    end
+
+  // s5: multiplicand of g and the rate indices
+  logic [14:0] lmax_s [5:12];
+  logic [9:0] dlt_s [5:7];
+  logic [12:0] m13_s5;
+  logic big_s5, big_s6;
+  rate_index_t index_high_s5, index_low_s5;
+  rate_index_t index_up_s [5:10];
+  rate_index_t index_down_s [5:10];
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      lmax_s[5] <= lmax_s4;
+      dlt_s[5] <= dlt_s4;
+      m13_s5 <= {lmax_s4[4:0], 8'b0} + {{3{f_s4[8]}}, f_s4, 1'b0};
+      big_s5 <= lmax_s4 >= 15'd32;
+      index_high_s5 <= rate_index({1'b0, lmax_s4});
+      index_low_s5 <= rate_index({1'b0, lmax_s4} - 16'd1);
+      index_up_s[5] <= rate_index({1'b0, lmax_s4} + 16'd1);
+      index_down_s[5] <= rate_index({1'b0, lmax_s4} - 16'd2);
+    end
+
+  // s6: partial sums of the 5 x 13 product, rate lookups
+  logic [17:0] partial_a_s6, partial_b_s6;
+  logic [15:0] level_high_s6, escape_high_s6, level_low_s6, escape_low_s6;
+
+  function automatic logic [17:0] term(input logic bit_value, input logic [12:0] m13,
+                                       input int position);
+    return bit_value ? 18'(m13) << position : 18'd0;
+  endfunction
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      partial_a_s6 <= term(lmax_s[5][0], m13_s5, 0) + term(lmax_s[5][1], m13_s5, 1) +
+                      term(lmax_s[5][2], m13_s5, 2);
+      partial_b_s6 <= term(lmax_s[5][3], m13_s5, 3) + term(lmax_s[5][4], m13_s5, 4);
+      big_s6 <= big_s5;
+      level_high_s6 <= rates_s5.level[index_high_s5.low];
+      escape_high_s6 <= index_high_s5.escape ? rates_s5.escape[index_high_s5.octave] : 16'd0;
+      level_low_s6 <= rates_s5.level[index_low_s5.low];
+      escape_low_s6 <= index_low_s5.escape ? rates_s5.escape[index_low_s5.octave] : 16'd0;
+    end
+
+  // s7: g saturated, lvl of lmax and lmax - 1
+  logic [17:0] g;
+  logic [16:0] gs_s7;
+  logic [16:0] lvl_high_s [7:11];
+  logic [16:0] lvl_low_s [7:11];
+
+  // kept so that synthesis does not fold the flat weight of this release into
+  // shifts, because the later weights per position need the multipliers
+  (* keep *) logic [15:0] weight_s7;
+
+  assign g = partial_a_s6 + partial_b_s6;
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      gs_s7 <= big_s6 || g[17] ? 17'h1FFFF : g[16:0];
+      lvl_high_s[7] <= 17'(level_high_s6) + 17'(escape_high_s6);
+      lvl_low_s[7] <= 17'(level_low_s6) + 17'(escape_low_s6);
+      weight_s7 <= weight;
+    end
+
+  // s8: p2 = w * gs, p3 = w * dlt, and the rates R(lmax), R(lmax - 1)
+  logic signed [35:0] product_g, product_dlt;
+  logic [24:0] wg_s [8:10];
+  logic [17:0] wd_s [8:10];
+  logic [16:0] twice_weight_s [8:10];
+  logic [17:0] rate_high_s [8:12];
+  logic [17:0] rate_low_s [8:12];
+
+  assign product_g = $signed({2'b0, weight_s7}) * $signed({1'b0, gs_s7});
+  assign product_dlt = $signed({2'b0, weight_s7}) * $signed({8'b0, dlt_s[7]});
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      wg_s[8] <= product_g[32:8];
+      wd_s[8] <= product_dlt[25:8];
+      twice_weight_s[8] <= {weight_s7, 1'b0};
+      rate_high_s[8] <= 18'(rates_s7.base) + 18'(lvl_high_s[7]);
+      rate_low_s[8] <= lmax_s[7] >= 15'd2 ? 18'(rates_s7.base) + 18'(lvl_low_s[7]) :
+                                            18'(rates_s7.sig0);
+    end
+
+  // s9: candidate costs
+  cost_t cost_high_s9, cost_low_s9, cost_zero_s9;
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      cost_high_s9 <= cost_t'(rate_high_s[8]) - cost_t'(wg_s[8]);
+      cost_low_s9 <= cost_t'(rate_low_s[8]) + cost_t'(wd_s[8]) - cost_t'(wg_s[8]);
+      cost_zero_s9 <= cost_t'(rates_s8.sig0);
+    end
+
+  // s10: lane decision, the smaller level wins a tie
+  logic pick_low, pick_high;
+  logic [14:0] level_s [10:13];
+  cost_t cost_s [10:13];
+  logic at_high_s [10:12];
+  logic at_low_s [10:12];
+
+  always_comb begin
+    pick_low = lmax_s[9] >= 15'd2 && cost_low_s9 < cost_zero_s9;
+    pick_high = lmax_s[9] >= 15'd1 &&
+                (pick_low ? cost_high_s9 < cost_low_s9 : cost_high_s9 < cost_zero_s9);
+  end
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      level_s[10] <= pick_high ? lmax_s[9] : pick_low ? lmax_s[9] - 15'd1 : 15'd0;
+      cost_s[10] <= pick_high ? cost_high_s9 : pick_low ? cost_low_s9 : cost_zero_s9;
+      at_high_s[10] <= pick_high;
+      at_low_s[10] <= pick_low && !pick_high;
+    end
+
+  // s11: third rate lookup, last position value, distortion steps
+  rate_index_t index_third;
+  logic [15:0] level_third_s11, escape_third_s11;
+  cost_t last_value_s [11:13];
+  cost_t step_up_s [11:12];
+  cost_t step_down_s [11:12];
+
+  assign index_third = at_high_s[10] ? index_up_s[10] : index_down_s[10];
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      level_third_s11 <= rates_s10.level[index_third.low];
+      escape_third_s11 <= index_third.escape ? rates_s10.escape[index_third.octave] : 16'd0;
+      last_value_s[11] <= cost_s[10] + cost_t'(last_cost);
+
+      if (at_high_s[10]) begin
+        step_up_s[11] <= cost_t'(twice_weight_s[10]) - cost_t'(wd_s[10]);
+        step_down_s[11] <= lmax_s[10] == 15'd1 ? cost_t'(wg_s[10]) : cost_t'(wd_s[10]);
+      end else if (at_low_s[10]) begin
+        step_up_s[11] <= -cost_t'(wd_s[10]);
+        step_down_s[11] <= lmax_s[10] == 15'd2 ? cost_t'(wg_s[10]) - cost_t'(wd_s[10]) :
+                                                 cost_t'(wd_s[10]) + cost_t'(twice_weight_s[10]);
+      end else begin
+        step_down_s[11] <= '0;
+        case (lmax_s[10])
+          15'd0: step_up_s[11] <= cost_t'(twice_weight_s[10]) - cost_t'(wd_s[10]);
+          15'd1: step_up_s[11] <= -cost_t'(wg_s[10]);
+          default: step_up_s[11] <= cost_t'(wd_s[10]) - cost_t'(wg_s[10]);
+        endcase
+      end
+    end
+
+  // s12: rate changes of the moves
+  cost_t rate_up_s12, rate_down_s12;
+  logic [16:0] lvl_third;
+
+  assign lvl_third = 17'(level_third_s11) + 17'(escape_third_s11);
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      if (at_high_s[11]) begin
+        rate_up_s12 <= cost_t'(lvl_third) - cost_t'(lvl_high_s[11]);
+        rate_down_s12 <= cost_t'(rate_low_s[11]) - cost_t'(rate_high_s[11]);
+      end else if (at_low_s[11]) begin
+        rate_up_s12 <= cost_t'(rate_high_s[11]) - cost_t'(rate_low_s[11]);
+        rate_down_s12 <= lmax_s[11] == 15'd2 ? cost_t'(rates_s11.sig0) - cost_t'(rate_low_s[11]) :
+                                               cost_t'(lvl_third) - cost_t'(lvl_low_s[11]);
+      end else begin
+        rate_up_s12 <= cost_t'(rates_s11.rate_one) - cost_t'(rates_s11.sig0);
+        rate_down_s12 <= '0;
+      end
+    end
+
+  // s13: move costs
+  always_ff @(posedge clk)
+    if (advance) begin
+      up_cost <= step_up_s[12] + rate_up_s12;
+      down_cost <= step_down_s[12] + rate_down_s12;
+      up_allowed <= at_high_s[12] ? lmax_s[12] != 15'h7FFF :
+                    at_low_s[12] || lmax_s[12] <= 15'd2;
+      down_allowed <= at_high_s[12] || at_low_s[12];
+    end
+
+  // pipeline carries
+  always_ff @(posedge clk)
+    if (advance) begin
+      for (int s = 2; s <= 13; s++)
+        negative_s[s] <= negative_s[s-1];
+      for (int s = 6; s <= 12; s++)
+        lmax_s[s] <= lmax_s[s-1];
+      for (int s = 6; s <= 7; s++)
+        dlt_s[s] <= dlt_s[s-1];
+      for (int s = 6; s <= 10; s++) begin
+        index_up_s[s] <= index_up_s[s-1];
+        index_down_s[s] <= index_down_s[s-1];
+      end
+      for (int s = 8; s <= 11; s++) begin
+        lvl_high_s[s] <= lvl_high_s[s-1];
+        lvl_low_s[s] <= lvl_low_s[s-1];
+      end
+      for (int s = 9; s <= 10; s++) begin
+        wg_s[s] <= wg_s[s-1];
+        wd_s[s] <= wd_s[s-1];
+        twice_weight_s[s] <= twice_weight_s[s-1];
+      end
+      for (int s = 9; s <= 12; s++) begin
+        rate_high_s[s] <= rate_high_s[s-1];
+        rate_low_s[s] <= rate_low_s[s-1];
+      end
+      for (int s = 11; s <= 13; s++) begin
+        level_s[s] <= level_s[s-1];
+        cost_s[s] <= cost_s[s-1];
+      end
+      for (int s = 11; s <= 12; s++) begin
+        at_high_s[s] <= at_high_s[s-1];
+        at_low_s[s] <= at_low_s[s-1];
+      end
+      for (int s = 12; s <= 13; s++)
+        last_value_s[s] <= last_value_s[s-1];
+      step_up_s[12] <= step_up_s[11];
+      step_down_s[12] <= step_down_s[11];
+    end
+
+  assign level = level_s[13];
+  assign negative = negative_s[13];
+  assign cost = cost_s[13];
+  assign last_value = last_value_s[13];
+
+endmodule

@@ -1,0 +1,51 @@
+ROOT := $(abspath ../..)
+BUILD := $(ROOT)/build/engine
+MODEL_BUILD := $(BUILD)/model
+MODEL_LIB := $(MODEL_BUILD)/librdoq_model.a
+SIM := $(BUILD)/sim/Vrdoq_engine
+
+RTL := $(ROOT)/rtl/common/rdoq_pkg.sv \
+       $(ROOT)/rtl/engine/rdoq_engine_pkg.sv \
+       $(ROOT)/rtl/mem/sram_1r1w.sv \
+       $(ROOT)/rtl/engine/rdoq_lane.sv \
+       $(ROOT)/rtl/engine/rdoq_engine_tables.sv \
+       $(ROOT)/rtl/engine/rdoq_engine.sv
+HEADERS := $(ROOT)/rtl/engine/rdoq_engine_defaults.svh
+
+VERILATOR_FLAGS := --cc --exe --build -j 4 -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+                   --top-module rdoq_engine -I$(ROOT)/rtl/engine \
+                   -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include" -O3
+
+SEEDS := 1 2 3 4 5 6
+PLANTS := record level trace register lost
+
+.PHONY: all sim check defaults lint clean
+
+all: sim
+
+$(MODEL_LIB): $(wildcard $(ROOT)/model/src/*.cpp $(ROOT)/model/include/rdoq/*.h)
+	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD) $(MODEL_LIB)
+
+sim: $(SIM)
+
+$(SIM): $(RTL) $(HEADERS) tb_engine.cpp $(MODEL_LIB)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/sim $(RTL) tb_engine.cpp \
+	    -LDFLAGS "$(MODEL_LIB)" -o Vrdoq_engine > $(BUILD)/verilator.log 2>&1 || \
+	    { tail -40 $(BUILD)/verilator.log; exit 1; }
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module rdoq_engine -I$(ROOT)/rtl/engine $(RTL)
+
+$(BUILD)/gen_defaults: gen_defaults.cpp $(MODEL_LIB)
+	@mkdir -p $(BUILD)
+	$(CXX) -std=c++17 -O2 -I$(ROOT)/model/include $< $(MODEL_LIB) -o $@
+
+defaults: $(BUILD)/gen_defaults
+	$< > $(ROOT)/rtl/engine/rdoq_engine_defaults.svh
+
+check: $(SIM) $(BUILD)/gen_defaults
+	sh check.sh $(SIM) $(BUILD)/gen_defaults $(ROOT)/rtl/engine/rdoq_engine_defaults.svh \
+	    "$(SEEDS)" "$(PLANTS)" $(BUILD)/check
+
+clean:
+	rm -rf $(BUILD)/sim $(BUILD)/check $(BUILD)/gen_defaults

@@ -1,0 +1,79 @@
+#!/bin/sh
+# check.sh SIM GEN_DEFAULTS DEFAULTS SEEDS PLANTS OUT
+sim=$1
+gen=$2
+defaults=$3
+seeds=$4
+plants=$5
+out=$6
+mkdir -p "$out"
+passed=0
+failed=0
+
+# counts from the last line of a run, which must be present
+tally() {
+    line=$(tail -n 1 "$1")
+    case "$line" in
+    *" passed, "*" failed")
+        p=${line%% passed*}
+        f=${line#*passed, }
+        f=${f%% failed}
+        passed=$((passed + p))
+        failed=$((failed + f))
+        ;;
+    *)
+        echo "no result line in $1"
+        failed=$((failed + 1))
+        ;;
+    esac
+}
+
+expect_failure() {
+    if "$sim" $2 > "$out/$1.log" 2>&1; then
+        echo "planted fault $1 was not caught"
+        failed=$((failed + 1))
+    elif grep -q " passed, [1-9][0-9]* failed" "$out/$1.log"; then
+        passed=$((passed + 1))
+    else
+        echo "planted fault $1 ended without a result line"
+        failed=$((failed + 1))
+    fi
+}
+
+# default tables against the model, and the same compare on a changed copy
+"$gen" > "$out/defaults.svh"
+if cmp -s "$out/defaults.svh" "$defaults"; then
+    passed=$((passed + 1))
+else
+    echo "rdoq_engine_defaults.svh differs from the model's default tables"
+    failed=$((failed + 1))
+fi
+sed '4s/16.d[0-9]*/16'"'"'d65535/' "$defaults" > "$out/defaults_changed.svh"
+if cmp -s "$out/defaults.svh" "$out/defaults_changed.svh"; then
+    echo "changed default table not caught"
+    failed=$((failed + 1))
+else
+    passed=$((passed + 1))
+fi
+
+for seed in $seeds; do
+    "$sim" --seed="$seed" --tus=1500 > "$out/seed$seed.log" 2>&1
+    tally "$out/seed$seed.log"
+done
+
+"$sim" --seed=11 --tus=1500 --input-stall=0 --output-stall=0 --no-tables > "$out/rate.log" 2>&1
+tally "$out/rate.log"
+"$sim" --seed=12 --tus=800 --input-stall=70 --output-stall=70 > "$out/slow.log" 2>&1
+tally "$out/slow.log"
+for size in 2 3 4 5; do
+    "$sim" --seed=$((20 + size)) --tus=400 --size=$size > "$out/size$size.log" 2>&1
+    tally "$out/size$size.log"
+done
+
+for plant in $plants; do
+    expect_failure "plant_$plant" "--seed=3 --tus=300 --plant=$plant"
+done
+expect_failure plant_gap "--seed=3 --tus=100 --input-stall=0 --output-stall=0 --no-tables --plant=gap"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
