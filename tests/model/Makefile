@@ -13,7 +13,7 @@ SUPPORT := check.h check_main.cpp support.h $(wildcard $(MODEL)/include/rdoq/*.h
 
 MAKEFLAGS += --no-print-directory
 
-.PHONY: all check
+.PHONY: all check plant
 
 all: $(BINARIES)
 
@@ -27,3 +27,6 @@ $(BUILD)/%: %.cpp $(SUPPORT) $(LIBRARY)
 
 check:
 	@sh run.sh "$(BUILD)" "$(MODEL)" $(TESTS)
+
+plant:
+	@sh plant.sh "$(BUILD)"
