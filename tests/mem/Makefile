@@ -32,7 +32,7 @@ check:
 	  case $$view in \
 	    asic) src="$(ASIC_SOURCES)";; \
 	    fpga) src="$(FPGA_SOURCES)";; \
-	    planted) src="planted/sram_1r1w.sv";; \
+	    planted) src="$(ROOT)/tests/cases/mem/planted_sram_1r1w.sv";; \
 	    yosys) top=$$(echo $(TOPS) | cut -d' ' -f$$((kind+1))); \
 	      words="-G WRITE_WORDS=$$([ $$kind = 3 ] && echo 2 || echo 1) -G READ_WORDS=$$([ $$kind = 2 ] && echo 2 || echo 1)"; \
 	      [ $$kind -lt 2 ] && words=""; \
