@@ -438,6 +438,69 @@ TEST(header_crc_error_skips_block)
     EXPECT_EQ(receiver.counters().missing_blocks, 1u);
 }
 
+TEST(first_beyond_length_under_resync)
+{
+    // seq 1 is missing; seq 2 has first 200 in a 2-word block, which under resync
+    // counts as 0x1FF, so the block is discarded and seq 3 resumes at first 0
+    auto t0 = tu(0), t1 = tu(1), t2 = tu(2);
+    Stream stream;
+    stream.add({0, 0, true, false, 0, join({t0, slice(t1, 0, 3)})});
+    stream.add({2, 0, false, false, 200, slice(t1, 3, 5)});
+    stream.add({3, 0, false, false, 0, t2});
+    auto receiver = receive_stream(stream);
+
+    Expected expected;
+    add_good(expected, t0);
+    add_damaged(expected, t1, 3);
+    add_good(expected, t2);
+    EXPECT_OUTPUT(receiver.output(0), expected);
+    EXPECT_EQ(receiver.counters().missing_blocks, 1u);
+    EXPECT_EQ(receiver.counters().protocol_errors, 0u);
+}
+
+TEST(first_without_tu_start_is_not_an_error)
+{
+    // seq 1 only continues T1, yet its header says first 2
+    auto t0 = tu(0), t1 = tu(1), t2 = tu(2);
+    Stream stream;
+    stream.add({0, 0, true, false, 0, join({t0, slice(t1, 0, 1)})});
+    stream.add({1, 0, false, false, 2, slice(t1, 1, 4)});
+    stream.add({2, 0, false, false, 1, join({slice(t1, 4, 5), t2})});
+    auto receiver = receive_stream(stream);
+
+    Expected expected;
+    add_good(expected, t0);
+    add_good(expected, t1);
+    add_good(expected, t2);
+    EXPECT_OUTPUT(receiver.output(0), expected);
+    EXPECT_EQ(receiver.counters().protocol_errors, 0u);
+}
+
+TEST(marker_timeout_damages_open_tu)
+{
+    // T1 is open when the markers stop: after 29,000 words only its three released
+    // words have left, after 31,000 it has been completed as damaged and alignment is gone
+    auto t0 = tu(0), t1 = tu(1);
+    Stream stream;
+    stream.add({0, 0, true, false, 0, join({t0, slice(t1, 0, 3)})});
+
+    rdoq::LinkReceiver receiver(rdoq::Payload::Descriptor, true);
+    receiver.push(stream.words);
+    receiver.push(std::vector<uint64_t>(29000, kTrain));
+    Expected open;
+    add_good(open, t0);
+    for (size_t index = 0; index < 3; ++index)
+        open.push_back(link_word(t1[index], index == 0, false));
+    EXPECT_OUTPUT(receiver.output(0), open);
+
+    receiver.push(std::vector<uint64_t>(2000, kTrain));
+    Expected expected;
+    add_good(expected, t0);
+    add_damaged(expected, t1, 3);
+    EXPECT_OUTPUT(receiver.output(0), expected);
+    EXPECT_EQ(receiver.aligned(), false);
+}
+
 namespace {
 
 struct ParsedBlock {
@@ -568,8 +631,9 @@ TEST(transmitter_restart_sends_preamble_and_rst)
 
 TEST(transmitter_training_bursts)
 {
-    // markers after the preamble come at block boundaries, 64 TRAIN words after the
-    // last block, and every 12,000 words (plus at most one block and the burst)
+    // bursts of 64 TRAIN words and a marker sit between blocks. They start at least
+    // 12,000 words apart, counted from the end of the preamble, and no later than the
+    // first block boundary after that, allowing the previous burst's own 68 words.
     rdoq::TxConfig config;
     config.policy.kind = rdoq::BlockPolicy::Fixed;
     config.policy.length = 256;
@@ -600,11 +664,12 @@ TEST(transmitter_training_bursts)
         }
     }
     EXPECT_TRUE(markers.size() >= 2);
-    size_t previous = 8192;
+    size_t previous = 8196;
     for (size_t marker : markers) {
-        EXPECT_TRUE(marker - previous >= 12000);
-        EXPECT_TRUE(marker - previous <= 12000 + 258 + 64);
-        previous = marker;
+        size_t start = marker - 64;
+        EXPECT_TRUE(start >= previous + 12000);
+        EXPECT_TRUE(start <= previous + 12000 + 68 + 257);
+        previous = start;
     }
 }
 
