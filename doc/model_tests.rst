@@ -38,11 +38,12 @@ decision_test.cpp        14     group zeroing at and one above the csbf tie, emp
                                 boundary, ties between and within groups, JC equal to JZ,
                                 a TU with no candidate, truncation in K's group, last
                                 position rates and scans, group trace fields and input CRCs
-sign_hiding_test.cpp     18     distance 4 and 3, parity already right, sign hiding off,
+sign_hiding_test.cpp     19     distance 4 and 3, parity already right, sign hiding off,
                                 parity fixed by -1, by +1 on a level and by 0 to 1, the
                                 forbidden moves, 0 to 1 with lmax of 0, 1, 2 and 3, move
                                 ties, the up move from lmax - 1, a clipped level, hiding
-                                decided after truncation, every kept group up to K's group
+                                decided after truncation, every kept group up to K's group,
+                                a move to zero from lmax - 1 with a weight of 255
 scan_test.cpp            8      4x4 diagonal, horizontal and vertical scans, group order
                                 of 8x8, 16x16 and 32x32 TUs, rate table entry order,
                                 default tables

@@ -200,3 +200,21 @@ TEST(every_kept_group_up_to_last_is_hidden)
     EXPECT_LEVELS(result, {{0, -2}, {9, 1}, {36, -2}, {45, 1}});
     EXPECT_OUTCOME(result, true, 52, -512, -32, 1);
 }
+
+TEST(move_to_zero_from_lmax_minus_one_uses_its_own_row)
+{
+    // j 2 (raster 1, a 50, weight 255): u 400, lmax 2, f -112, dlt 32, g 576,
+    // wg = 146880 >> 8 = 573, wd = 8160 >> 8 = 31. sig[1] 500, level[1] 100:
+    // J(1) = -542 + 500 beats J(2) = -573 + 600 and J(0) = 0, so the lane holds 1.
+    // Its move to zero costs wg - wd - 500 = 42; the lmax - 1 to lmax - 2 row
+    // would give wd + 2 * w - 500 = 41. Other moves: j 2 up 69, j 0 and j 4 (a 100,
+    // level 3) up 192, zero lanes 756. JC: CG -4034, E(4) = -500, so -4534 + 42.
+    rdoq::RateTable table{};
+    table.sig[1] = 500;
+    table.level[1] = 100;
+    auto operands = uniform_operands(2, 16384, 256);
+    operands[1].weight = 255;
+    auto result = run(make_desc(2, 4, true), {{0, 100}, {1, 50}, {5, 100}}, same_tables(table), operands);
+    EXPECT_LEVELS(result, {{0, 3}, {5, 3}});
+    EXPECT_OUTCOME(result, true, 4, -4492, -281, 0);
+}
