@@ -1,0 +1,368 @@
+module rdoq_sdram_ctrl #(
+  parameter int INIT_CYCLES = 25000,
+  parameter int INIT_REFRESHES = 8,
+  parameter int REFRESH_INTERVAL = 880,
+  parameter int T_RCD = 3,
+  parameter int T_RP = 3,
+  parameter int T_RAS = 6,
+  parameter int T_RFC = 9,
+  parameter int T_WR = 2,
+  parameter int T_MRD = 2,
+  parameter int READ_LATENCY = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        ready,
+
+  // write stream, word address {row, bank, column}
+  input  logic        wr_valid,
+  input  logic [23:0] wr_address,
+  input  logic [31:0] wr_data,
+  output logic        wr_take,
+
+  // read chunk inside one page, length 1 to 64
+  input  logic        rd_request,
+  input  logic [23:0] rd_address,
+  input  logic [6:0]  rd_length,
+  output logic        rd_accept,
+  output logic        rd_valid,
+  output logic [31:0] rd_data,
+
+  output logic [12:0] sdram_a,
+  output logic [1:0]  sdram_ba,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic        sdram_dqm,
+  inout  wire  [31:0] sdram_dq
+);
+
+  // {ras_n, cas_n, we_n}
+  localparam logic [2:0] CMD_NOP = 3'b111;
+  localparam logic [2:0] CMD_ACTIVE = 3'b011;
+  localparam logic [2:0] CMD_READ = 3'b101;
+  localparam logic [2:0] CMD_WRITE = 3'b100;
+  localparam logic [2:0] CMD_TERMINATE = 3'b110;
+  localparam logic [2:0] CMD_PRECHARGE = 3'b010;
+  localparam logic [2:0] CMD_REFRESH = 3'b001;
+  localparam logic [2:0] CMD_MODE = 3'b000;
+
+  // full page, sequential, cas latency 3, programmed write bursts
+  localparam logic [12:0] MODE_VALUE = 13'b000_0_00_011_0_111;
+
+  typedef enum logic [2:0] {
+    INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH, INIT_MODE,
+    IDLE, WRITE, READ, READ_DRAIN
+  } state_t;
+
+  state_t state, state_next;
+
+  logic [4:0] delay, delay_next;
+  logic [14:0] init_count;
+  logic [3:0] refreshes_left, refreshes_left_next;
+  logic [9:0] refresh_timer;
+  logic refresh_due, refresh_done;
+  logic [3:0] ras_age, write_age;
+  logic activated, wrote;
+
+  logic row_open, row_open_next;
+  logic [14:0] open_page, open_page_next;
+  logic [6:0] read_left, read_left_next;
+  logic [READ_LATENCY-1:0] read_pipe;
+  logic read_beat;
+
+  logic [2:0] command;
+  logic [12:0] address;
+  logic [1:0] bank;
+  logic dqm, drive;
+
+  // column of the last beat taken
+  logic wrote_last_column;
+  logic [8:0] last_column;
+
+  assign wrote_last_column = last_column == 9'h1FF;
+
+  // requests against the open row
+  logic [14:0] write_page, read_page;
+  logic [12:0] write_row, read_row;
+  logic [8:0] write_column, read_column;
+  logic [1:0] write_bank, read_bank;
+  logic write_hit, read_hit, precharge_ok;
+
+  assign {write_page, write_column} = wr_address;
+  assign {read_page, read_column} = rd_address;
+  assign {write_row, write_bank} = write_page;
+  assign {read_row, read_bank} = read_page;
+  assign write_hit = row_open && open_page == write_page;
+  assign read_hit = row_open && open_page == read_page;
+  assign precharge_ok = ras_age >= 4'(T_RAS) && write_age >= 4'(T_WR);
+
+  always_comb begin
+    state_next = state;
+    delay_next = delay;
+    refreshes_left_next = refreshes_left;
+    row_open_next = row_open;
+    open_page_next = open_page;
+    read_left_next = read_left;
+    command = CMD_NOP;
+    address = '0;
+    bank = '0;
+    dqm = 1'b1;
+    drive = 1'b0;
+    wr_take = 1'b0;
+    rd_accept = 1'b0;
+    refresh_done = 1'b0;
+    activated = 1'b0;
+    wrote = 1'b0;
+    read_beat = 1'b0;
+
+    if (delay != 0) begin
+      delay_next = delay - 1'b1;
+    end else begin
+      case (state)
+        INIT_WAIT: begin
+          if (init_count == 0)
+            state_next = INIT_PRECHARGE;
+        end
+
+        INIT_PRECHARGE: begin
+          command = CMD_PRECHARGE;
+          address[10] = 1'b1;
+          delay_next = 5'(T_RP - 1);
+          refreshes_left_next = 4'(INIT_REFRESHES);
+          state_next = INIT_REFRESH;
+        end
+
+        INIT_REFRESH: begin
+          if (refreshes_left == 0) begin
+            state_next = INIT_MODE;
+          end else begin
+            command = CMD_REFRESH;
+            refreshes_left_next = refreshes_left - 1'b1;
+            delay_next = 5'(T_RFC - 1);
+          end
+        end
+
+        INIT_MODE: begin
+          command = CMD_MODE;
+          address = MODE_VALUE;
+          delay_next = 5'(T_MRD - 1);
+          state_next = IDLE;
+        end
+
+        IDLE: begin
+          if (refresh_due) begin
+            if (!row_open) begin
+              command = CMD_REFRESH;
+              refresh_done = 1'b1;
+              delay_next = 5'(T_RFC - 1);
+            end else if (precharge_ok) begin
+              command = CMD_PRECHARGE;
+              address[10] = 1'b1;
+              row_open_next = 1'b0;
+              delay_next = 5'(T_RP - 1);
+            end
+          end else if (wr_valid) begin
+            if (write_hit) begin
+              command = CMD_WRITE;
+              address = {4'b0, write_column};
+              bank = write_bank;
+              dqm = 1'b0;
+              drive = 1'b1;
+              wr_take = 1'b1;
+              wrote = 1'b1;
+              state_next = WRITE;
+            end else if (row_open) begin
+              if (precharge_ok) begin
+                command = CMD_PRECHARGE;
+                address[10] = 1'b1;
+                row_open_next = 1'b0;
+                delay_next = 5'(T_RP - 1);
+              end
+            end else begin
+              command = CMD_ACTIVE;
+              address = write_row;
+              bank = write_bank;
+              activated = 1'b1;
+              row_open_next = 1'b1;
+              open_page_next = write_page;
+              delay_next = 5'(T_RCD - 1);
+            end
+          end else if (rd_request) begin
+            if (read_hit) begin
+              command = CMD_READ;
+              address = {4'b0, read_column};
+              bank = read_bank;
+              dqm = 1'b0;
+              rd_accept = 1'b1;
+              read_beat = 1'b1;
+              read_left_next = rd_length;
+              state_next = READ;
+            end else if (row_open) begin
+              if (precharge_ok) begin
+                command = CMD_PRECHARGE;
+                address[10] = 1'b1;
+                row_open_next = 1'b0;
+                delay_next = 5'(T_RP - 1);
+              end
+            end else begin
+              command = CMD_ACTIVE;
+              address = read_row;
+              bank = read_bank;
+              activated = 1'b1;
+              row_open_next = 1'b1;
+              open_page_next = read_page;
+              delay_next = 5'(T_RCD - 1);
+            end
+          end
+        end
+
+        // one beat a cycle until the stream stops, the page ends or a refresh is due,
+        // and a terminate after the last column so the burst never wraps to column 0
+        WRITE: begin
+          if (wr_valid && !refresh_due && !wrote_last_column) begin
+            dqm = 1'b0;
+            drive = 1'b1;
+            wr_take = 1'b1;
+            wrote = 1'b1;
+          end else begin
+            command = CMD_TERMINATE;
+            state_next = IDLE;
+          end
+        end
+
+        // the terminate goes out as many cycles after the read as there are words
+        READ: begin
+          dqm = 1'b0;
+          if (read_left == 7'd1) begin
+            command = CMD_TERMINATE;
+            state_next = READ_DRAIN;
+          end else begin
+            read_beat = 1'b1;
+            read_left_next = read_left - 1'b1;
+          end
+        end
+
+        // the bus turns round only after the last word is in
+        READ_DRAIN: begin
+          dqm = 1'b0;
+          if (read_pipe == '0)
+            state_next = IDLE;
+        end
+
+        default: state_next = IDLE;
+      endcase
+    end
+  end
+
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      last_column <= '0;
+    else if (wr_take)
+      last_column <= write_column;
+    else if (state == IDLE)
+      last_column <= '0;
+  end
+
+  // state and timers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= INIT_WAIT;
+      delay <= '0;
+      init_count <= 15'(INIT_CYCLES);
+      refreshes_left <= '0;
+      row_open <= 1'b0;
+      open_page <= '0;
+      read_left <= '0;
+      ras_age <= '0;
+      write_age <= '1;
+      ready <= 1'b0;
+    end else begin
+      state <= state_next;
+      delay <= delay_next;
+      refreshes_left <= refreshes_left_next;
+      row_open <= row_open_next;
+      open_page <= open_page_next;
+      read_left <= read_left_next;
+      if (init_count != 0)
+        init_count <= init_count - 1'b1;
+      if (activated)
+        ras_age <= 4'd1;
+      else if (ras_age != 4'hF)
+        ras_age <= ras_age + 1'b1;
+      if (wrote)
+        write_age <= 4'd1;
+      else if (write_age != 4'hF)
+        write_age <= write_age + 1'b1;
+      if (state == INIT_MODE && delay == 0)
+        ready <= 1'b1;
+    end
+  end
+
+  // refresh every interval, counted from the end of initialization
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refresh_timer <= 10'(REFRESH_INTERVAL);
+      refresh_due <= 1'b0;
+    end else if (!ready) begin
+      refresh_timer <= 10'(REFRESH_INTERVAL);
+    end else begin
+      if (refresh_timer == 0) begin
+        refresh_timer <= 10'(REFRESH_INTERVAL);
+        refresh_due <= 1'b1;
+      end else begin
+        refresh_timer <= refresh_timer - 1'b1;
+      end
+      if (refresh_done)
+        refresh_due <= 1'b0;
+    end
+  end
+
+  // outputs from flops
+  logic [31:0] dq_out;
+  logic dq_drive;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {sdram_ras_n, sdram_cas_n, sdram_we_n} <= CMD_NOP;
+      sdram_a <= '0;
+      sdram_ba <= '0;
+      sdram_dqm <= 1'b1;
+      dq_drive <= 1'b0;
+    end else begin
+      {sdram_ras_n, sdram_cas_n, sdram_we_n} <= command;
+      sdram_a <= address;
+      sdram_ba <= bank;
+      sdram_dqm <= dqm;
+      dq_drive <= drive;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drive)
+      dq_out <= wr_data;
+  end
+
+  assign sdram_dq = dq_drive ? dq_out : 'z;
+
+  // read capture on the falling edge, where the data eye of the shifted sdram clock sits
+  logic [31:0] dq_fall, dq_in;
+
+  always_ff @(negedge clk)
+    dq_fall <= sdram_dq;
+
+  always_ff @(posedge clk)
+    dq_in <= dq_fall;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      read_pipe <= '0;
+    else
+      read_pipe <= {read_pipe[READ_LATENCY-2:0], read_beat};
+  end
+
+  assign rd_valid = read_pipe[READ_LATENCY-1];
+  assign rd_data = dq_in;
+
+endmodule

@@ -1,0 +1,276 @@
+module rdoq_trace_ring #(
+  parameter int RING_LOG2 = 24,
+  parameter int CHUNK = 64
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // records and commands from the core side
+  input  logic        fifo_open,
+  input  logic        fifo_valid,
+  input  logic [64:0] fifo_data,
+  output logic        fifo_take,
+
+  // controller
+  input  logic        ctrl_ready,
+  output logic        wr_valid,
+  output logic [23:0] wr_address,
+  output logic [31:0] wr_data,
+  input  logic        wr_take,
+  output logic        rd_request,
+  output logic [23:0] rd_address,
+  output logic [6:0]  rd_length,
+  input  logic        rd_accept,
+  input  logic        rd_valid,
+  input  logic [31:0] rd_data,
+
+  // readback words to the core side
+  input  logic        readback_open,
+  output logic        readback_push,
+  output logic [31:0] readback_word,
+  input  logic        readback_ready,
+  input  logic        readback_almost_full,
+
+  // status
+  output logic        capturing,
+  output logic        frozen,
+  output logic        wrapped,
+  output logic        reading,
+  output logic [7:0]  commands_done,
+  output logic [31:0] records,
+  output logic [24:0] end_pointer,
+  output logic [31:0] wrap_count,
+  output logic [24:0] trace_words,
+  output logic [24:0] position
+);
+
+  // command words, as written by rdoq_trace_capture
+  localparam logic [3:0] COMMAND_START = 4'h1;
+  localparam logic [3:0] COMMAND_STOP = 4'h2;
+  localparam logic [3:0] COMMAND_READ = 4'h3;
+  localparam logic [3:0] COMMAND_SEEK = 4'h4;
+
+  localparam logic [24:0] RING_WORDS = 25'd1 << RING_LOG2;
+  localparam logic [23:0] RING_MASK = 24'(RING_WORDS - 1);
+
+  // record being written, low word first
+  logic held, upper;
+  logic [63:0] record;
+  logic [23:0] write_address;
+
+  assign wr_valid = held && capturing;
+  assign wr_address = write_address;
+  assign wr_data = upper ? record[63:32] : record[31:0];
+  assign end_pointer = {1'b0, write_address};
+
+  // commands wait for the record in hand and for any readback
+  logic head_record, head_command, command_go, load;
+  logic [3:0] command;
+
+  assign head_record = fifo_valid && !fifo_data[64];
+  assign head_command = fifo_valid && fifo_data[64];
+  assign command = fifo_data[63:60];
+  assign command_go = head_command && !held && !reading;
+  assign load = head_record && (!held || (wr_take && upper));
+
+  // records that reach an idle ring cannot occur, because the core side
+  // writes records only after a start, but they are taken to keep the fifo moving
+  assign fifo_take = load || command_go || (head_record && !capturing);
+
+  // a fifo flush while capturing stops the capture as a command would
+  logic close_stop;
+
+  assign close_stop = !fifo_open && capturing && !held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+      upper <= 1'b0;
+      record <= '0;
+      write_address <= '0;
+      capturing <= 1'b0;
+      frozen <= 1'b0;
+      wrapped <= 1'b0;
+      wrap_count <= '0;
+      records <= '0;
+      commands_done <= '0;
+    end else begin
+      // words out
+      if (wr_take) begin
+        upper <= !upper;
+        write_address <= (write_address + 1'b1) & RING_MASK;
+        if (write_address == RING_MASK) begin
+          wrapped <= 1'b1;
+          wrap_count <= wrap_count + 1'b1;
+        end
+        if (upper) begin
+          held <= 1'b0;
+          records <= records + 1'b1;
+        end
+      end
+
+      if (load && capturing) begin
+        held <= 1'b1;
+        record <= fifo_data[63:0];
+      end
+
+      if (!fifo_open)
+        commands_done <= '0;
+
+      if (close_stop) begin
+        capturing <= 1'b0;
+        frozen <= 1'b1;
+      end
+
+      // commands in order with the records
+      if (command_go) begin
+        commands_done <= commands_done + 1'b1;
+        case (command)
+          COMMAND_START: begin
+            capturing <= 1'b1;
+            frozen <= 1'b0;
+            wrapped <= 1'b0;
+            write_address <= '0;
+            wrap_count <= '0;
+            records <= '0;
+          end
+          COMMAND_STOP: begin
+            if (capturing)
+              frozen <= 1'b1;
+            capturing <= 1'b0;
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // frozen ring, oldest word first
+  logic [23:0] oldest;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest <= '0;
+      trace_words <= '0;
+    end else begin
+      oldest <= wrapped ? write_address : '0;
+      trace_words <= !frozen ? '0 : wrapped ? RING_WORDS : end_pointer;
+    end
+  end
+
+  // readback
+  typedef enum logic [2:0] {RB_IDLE, RB_PLAN, RB_SIZE, RB_REQUEST, RB_WAIT, RB_ZERO} rb_state_t;
+  rb_state_t rb_state;
+
+  logic [16:0] words_left;
+  logic [6:0] chunk, in_flight;
+  logic [23:0] chunk_address;
+  logic [24:0] available;
+  logic [9:0] page_left;
+  logic [6:0] limit;
+
+  assign reading = rb_state != RB_IDLE;
+  assign rd_request = rb_state == RB_REQUEST;
+  assign rd_address = chunk_address;
+  assign rd_length = chunk;
+
+  always_comb begin
+    limit = 7'(CHUNK);
+    if (words_left < 17'(limit))
+      limit = 7'(words_left);
+    if (available < 25'(limit))
+      limit = 7'(available);
+    if (page_left < 10'(limit))
+      limit = 7'(page_left);
+  end
+
+  always_comb begin
+    readback_push = 1'b0;
+    readback_word = rd_data;
+    if (rb_state == RB_WAIT && rd_valid) begin
+      readback_push = 1'b1;
+    end else if (rb_state == RB_ZERO && words_left != 0 && readback_ready && !readback_almost_full) begin
+      readback_push = 1'b1;
+      readback_word = '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_state <= RB_IDLE;
+      words_left <= '0;
+      position <= '0;
+      chunk <= '0;
+      in_flight <= '0;
+      chunk_address <= '0;
+      available <= '0;
+      page_left <= '0;
+    end else begin
+      if (rd_valid && in_flight != 0)
+        in_flight <= in_flight - 1'b1;
+
+      case (rb_state)
+        RB_IDLE: begin
+          if (command_go && command == COMMAND_READ && fifo_data[16:0] != 0) begin
+            words_left <= fifo_data[16:0];
+            rb_state <= RB_PLAN;
+          end
+          if (command_go && command == COMMAND_SEEK)
+            position <= fifo_data[24:0];
+          if (command_go && (command == COMMAND_STOP || command == COMMAND_START))
+            position <= '0;
+        end
+
+        RB_PLAN: begin
+          chunk_address <= (oldest + position[23:0]) & RING_MASK;
+          available <= trace_words > position ? trace_words - position : '0;
+          page_left <= 10'd512 - 10'((oldest[8:0] + position[8:0]) & 9'h1FF);
+          rb_state <= RB_SIZE;
+        end
+
+        RB_SIZE: begin
+          if (words_left == 0) begin
+            rb_state <= RB_IDLE;
+          end else if (available == 0) begin
+            rb_state <= RB_ZERO;
+          end else if (!readback_almost_full) begin
+            chunk <= limit;
+            rb_state <= RB_REQUEST;
+          end
+        end
+
+        RB_REQUEST: begin
+          if (rd_accept) begin
+            in_flight <= chunk;
+            position <= position + 25'(chunk);
+            words_left <= words_left - 17'(chunk);
+            rb_state <= RB_WAIT;
+          end
+        end
+
+        RB_WAIT: begin
+          if (in_flight == 0 || (in_flight == 7'd1 && rd_valid))
+            rb_state <= RB_PLAN;
+        end
+
+        RB_ZERO: begin
+          if (readback_push) begin
+            words_left <= words_left - 1'b1;
+            position <= position + 1'b1;
+          end
+          if (words_left == 0)
+            rb_state <= RB_IDLE;
+        end
+
+        default: rb_state <= RB_IDLE;
+      endcase
+
+      // a core side reset ends the readback, and words still due are dropped
+      if (!readback_open && rb_state != RB_IDLE && rb_state != RB_WAIT) begin
+        rb_state <= RB_IDLE;
+        words_left <= '0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,60 @@
+ROOT := $(abspath ../..)
+BUILD := $(ROOT)/build/trace
+RTL := $(ROOT)/rtl/common/rdoq_pkg.sv \
+       $(ROOT)/rtl/common/cdc_sync.sv \
+       $(ROOT)/rtl/common/cdc_sync_reset.sv \
+       $(ROOT)/rtl/common/reset_sync.sv \
+       $(ROOT)/rtl/mem/sram_1r1w_2clk.sv \
+       $(ROOT)/rtl/bridge/cdc_reset_handshake.sv \
+       $(ROOT)/rtl/bridge/cdc_fifo_bank.sv \
+       $(ROOT)/rtl/bridge/cdc_fifo.sv \
+       $(ROOT)/rtl/host/rdoq_cdc_fifo.sv \
+       $(ROOT)/rtl/trace/rdoq_sdram_ctrl.sv \
+       $(ROOT)/rtl/trace/rdoq_trace_ring.sv \
+       $(ROOT)/rtl/trace/rdoq_trace_capture.sv \
+       $(ROOT)/rtl/trace/rdoq_trace.sv
+MODEL := $(ROOT)/sim/sdram/sdram_model.sv
+
+# run name, ring size in words (log2), initialization cycles, test
+RUNS := rate:24:25000:rate wrap:12:2500:wrap reset:12:2500:reset
+
+.PHONY: check lint clean
+
+check: $(foreach run,$(RUNS),$(BUILD)/$(word 1,$(subst :, ,$(run))).vvp) $(BUILD)/tb_sdram_model.vvp
+	@rm -f $(BUILD)/results.txt
+	@for run in $(RUNS); do \
+	  name=$$(echo $$run | cut -d: -f1); test=$$(echo $$run | cut -d: -f4); \
+	  echo "== $$name"; \
+	  ( cd $(BUILD) && timeout 900 vvp -n $$name.vvp +$$test > $$name.log 2>&1 ); status=$$?; \
+	  grep -E '^(PASS|FAIL|  )' $(BUILD)/$$name.log | sed "s/^/$$name: /"; \
+	  if ! grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/$$name.log || [ $$status -ne 0 ]; then \
+	    echo "$$name: run did not finish (status $$status)"; echo "0 passed, 1 failed" >> $(BUILD)/results.txt; \
+	  else grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/$$name.log | tail -1 >> $(BUILD)/results.txt; fi; \
+	done
+	@echo "== sdram model"
+	@( cd $(BUILD) && timeout 300 vvp -n tb_sdram_model.vvp > sdram_model.log 2>&1 ); status=$$?; \
+	grep -E '^(PASS|FAIL)' $(BUILD)/sdram_model.log | sed "s/^/sdram model: /"; \
+	if ! grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/sdram_model.log || [ $$status -ne 0 ]; then \
+	  echo "sdram model: run did not finish (status $$status)"; echo "0 passed, 1 failed" >> $(BUILD)/results.txt; \
+	else grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/sdram_model.log | tail -1 >> $(BUILD)/results.txt; fi
+	@awk '{p += $$1; f += $$3} END {printf "%d passed, %d failed\n", p, f; exit (f != 0 || p == 0)}' $(BUILD)/results.txt
+
+define run_rule
+$(BUILD)/$(word 1,$(subst :, ,$(1))).vvp: tb_trace.sv $(RTL) $(MODEL) | $(BUILD)
+	iverilog -g2012 -o $$@ -s tb_trace -Ptb_trace.RING_LOG2=$(word 2,$(subst :, ,$(1))) \
+	  -Ptb_trace.INIT_CYCLES=$(word 3,$(subst :, ,$(1))) $(RTL) $(MODEL) tb_trace.sv
+endef
+$(foreach run,$(RUNS),$(eval $(call run_rule,$(run))))
+
+$(BUILD)/tb_sdram_model.vvp: tb_sdram_model.sv $(MODEL) | $(BUILD)
+	iverilog -g2012 -o $@ -s tb_sdram_model $(MODEL) tb_sdram_model.sv
+
+lint:
+	verilator --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  -Wno-PINCONNECTEMPTY --top-module rdoq_trace $(RTL)
+
+$(BUILD):
+	mkdir -p $@
+
+clean:
+	rm -rf $(BUILD)
