@@ -1,0 +1,40 @@
+ROOT := $(abspath ../..)
+BUILD := $(ROOT)/build/rx_link
+MODEL := $(ROOT)/build/model/librdoq_model.a
+SIM := $(BUILD)/sim/Vtb_rx_link
+
+RTL := $(ROOT)/rtl/common/rdoq_pkg.sv $(ROOT)/rtl/mem/sram_1r1w.sv \
+       $(addprefix $(ROOT)/sim/ecp5/,DELAYF.v IDDRX2F.v ECLKSYNCB.v CLKDIVF.v) \
+       $(addprefix $(ROOT)/rtl/link/,rdoq_rx_train.sv rdoq_rx_check.sv rdoq_rx_release.sv \
+         rdoq_rx_regs.sv rdoq_rx_clock_monitor.sv rdoq_rx_fabric.sv rdoq_rx_link.sv)
+
+SCENARIOS := faults clock_stop rx_reset overflow retrain
+
+.PHONY: all check model ooc clean
+
+all: $(SIM)
+
+model:
+	$(MAKE) -C $(ROOT)/model
+
+$(MODEL): model
+
+$(SIM): $(RTL) tb_rx_link.sv tb_model.cpp $(MODEL)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module tb_rx_link -Mdir $(BUILD)/sim -j 4 \
+	  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include" \
+	  $(RTL) tb_rx_link.sv tb_model.cpp $(MODEL) -o Vtb_rx_link > $(BUILD)/verilate.log 2>&1 \
+	  || (tail -30 $(BUILD)/verilate.log; exit 1)
+
+check: $(SIM)
+	sh run.sh $(SIM) $(BUILD)/runs $(SCENARIOS)
+
+ooc:
+	@mkdir -p $(BUILD)/ooc
+	yosys -q -l $(BUILD)/ooc/yosys.log -c ooc.tcl
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 160 \
+	  --json $(BUILD)/ooc/rx_fabric.json --report $(BUILD)/ooc/timing.json \
+	  -l $(BUILD)/ooc/nextpnr.log --seed 1
+
+clean:
+	rm -rf $(BUILD)/sim $(BUILD)/runs
