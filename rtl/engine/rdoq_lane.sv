@@ -27,24 +27,24 @@ module rdoq_lane
 
   typedef logic signed [COST_WIDTH-1:0] cost_t;
 
-  // s1: magnitude and operands
-  logic [15:0] magnitude_s1;
-  logic [16:0] scale_s1;
+  // s1 to s2: p1 = a * s
+  logic [15:0] magnitude;
+  logic signed [35:0] product_s2;
   logic negative_s [1:13];
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      magnitude_s1 <= coeff[15] ? 16'(-coeff) : coeff;
-      scale_s1 <= scale;
-      negative_s[1] <= coeff[15];
-    end
+  assign magnitude = coeff[15] ? 16'(-coeff) : coeff;
 
-  // s2: p1 = a * s
-  logic signed [35:0] product_s2;
+  rdoq_lane_product p1 (
+    .clk,
+    .enable(advance),
+    .a({2'b0, magnitude}),
+    .b({1'b0, scale}),
+    .product(product_s2)
+  );
 
   always_ff @(posedge clk)
     if (advance)
-      product_s2 <= $signed({2'b0, magnitude_s1}) * $signed({1'b0, scale_s1});
+      negative_s[1] <= coeff[15];
 
   // s3: level in q8, saturated
   logic [22:0] u_s3;
@@ -79,7 +79,7 @@ module rdoq_lane
 
   // s5: multiplicand of g and the rate indices
   logic [14:0] lmax_s [5:12];
-  logic [9:0] dlt_s [5:7];
+  logic [9:0] dlt_s [5:6];
   logic [12:0] m13_s5;
   logic big_s5, big_s6;
   rate_index_t index_high_s5, index_low_s5;
@@ -119,41 +119,53 @@ module rdoq_lane
       escape_low_s6 <= index_low_s5.escape ? rates_s5.escape[index_low_s5.octave] : 16'd0;
     end
 
-  // s7: g saturated, lvl of lmax and lmax - 1
+  // s7: lvl of lmax and lmax - 1, s7 to s8: p2 = w * gs, p3 = w * dlt
   logic [17:0] g;
-  logic [16:0] gs_s7;
+  logic [16:0] gs;
   logic [16:0] lvl_high_s [7:11];
   logic [16:0] lvl_low_s [7:11];
-
-  // kept so that synthesis does not fold the flat weight of this release into
-  // shifts, because the later weights per position need the multipliers
-  (* keep *) logic [15:0] weight_s7;
+  logic signed [35:0] product_g, product_dlt;
 
   assign g = partial_a_s6 + partial_b_s6;
+  assign gs = big_s6 || g[17] ? 17'h1FFFF : g[16:0];
+
+  rdoq_lane_product p2 (
+    .clk,
+    .enable(advance),
+    .a({2'b0, weight}),
+    .b({1'b0, gs}),
+    .product(product_g)
+  );
+
+  rdoq_lane_product p3 (
+    .clk,
+    .enable(advance),
+    .a({2'b0, weight}),
+    .b({8'b0, dlt_s[6]}),
+    .product(product_dlt)
+  );
+
+  logic [15:0] weight_s7;
 
   always_ff @(posedge clk)
     if (advance) begin
-      gs_s7 <= big_s6 || g[17] ? 17'h1FFFF : g[16:0];
+      weight_s7 <= weight;
       lvl_high_s[7] <= 17'(level_high_s6) + 17'(escape_high_s6);
       lvl_low_s[7] <= 17'(level_low_s6) + 17'(escape_low_s6);
-      weight_s7 <= weight;
     end
 
-  // s8: p2 = w * gs, p3 = w * dlt, and the rates R(lmax), R(lmax - 1)
-  logic signed [35:0] product_g, product_dlt;
+  // s8: the rates R(lmax), R(lmax - 1)
   logic [24:0] wg_s [8:10];
   logic [17:0] wd_s [8:10];
+
+  assign wg_s[8] = product_g[32:8];
+  assign wd_s[8] = product_dlt[25:8];
   logic [16:0] twice_weight_s [8:10];
   logic [17:0] rate_high_s [8:12];
   logic [17:0] rate_low_s [8:12];
 
-  assign product_g = $signed({2'b0, weight_s7}) * $signed({1'b0, gs_s7});
-  assign product_dlt = $signed({2'b0, weight_s7}) * $signed({8'b0, dlt_s[7]});
-
   always_ff @(posedge clk)
     if (advance) begin
-      wg_s[8] <= product_g[32:8];
-      wd_s[8] <= product_dlt[25:8];
       twice_weight_s[8] <= {weight_s7, 1'b0};
       rate_high_s[8] <= 18'(rates_s7.base) + 18'(lvl_high_s[7]);
       rate_low_s[8] <= lmax_s[7] >= 15'd2 ? 18'(rates_s7.base) + 18'(lvl_low_s[7]) :
@@ -261,8 +273,7 @@ module rdoq_lane
         negative_s[s] <= negative_s[s-1];
       for (int s = 6; s <= 12; s++)
         lmax_s[s] <= lmax_s[s-1];
-      for (int s = 6; s <= 7; s++)
-        dlt_s[s] <= dlt_s[s-1];
+      dlt_s[6] <= dlt_s[5];
       for (int s = 6; s <= 10; s++) begin
         index_up_s[s] <= index_up_s[s-1];
         index_down_s[s] <= index_down_s[s-1];

@@ -1,11 +1,12 @@
 #!/bin/sh
-# check.sh SIM GEN_DEFAULTS DEFAULTS SEEDS PLANTS OUT
+# check.sh SIM SIM_FPGA GEN_DEFAULTS DEFAULTS SEEDS PLANTS OUT
 sim=$1
-gen=$2
-defaults=$3
-seeds=$4
-plants=$5
-out=$6
+sim_fpga=$2
+gen=$3
+defaults=$4
+seeds=$5
+plants=$6
+out=$7
 mkdir -p "$out"
 passed=0
 failed=0
@@ -69,6 +70,9 @@ for size in 2 3 4 5; do
     "$sim" --seed=$((20 + size)) --tus=400 --size=$size > "$out/size$size.log" 2>&1
     tally "$out/size$size.log"
 done
+
+"$sim_fpga" --seed=31 --tus=1000 > "$out/fpga.log" 2>&1
+tally "$out/fpga.log"
 
 for plant in $plants; do
     expect_failure "plant_$plant" "--seed=3 --tus=300 --plant=$plant"

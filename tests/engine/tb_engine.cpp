@@ -3,6 +3,7 @@
 #include "rdoq/stimulus.h"
 #include "verilated.h"
 
+#include <algorithm>
 #include <array>
 #include <cstdarg>
 #include <cstdio>
@@ -36,6 +37,7 @@ struct Item {
     uint16_t lost_tag = 0;
     int lost_count = 0;
     uint64_t start_cycle = 0;
+    uint64_t end_cycle = 0;
 };
 
 struct Commit {
@@ -102,6 +104,8 @@ class Bench {
     bool item_failed_ = false;
     bool planted_ = false;
 
+    uint64_t latency_min_ = ~uint64_t(0);
+    uint64_t latency_max_ = 0;
     int idle_cycles_ = 0;
     int worst_gap_ = 0;
     bool last_was_end_ = false;
@@ -304,6 +308,9 @@ void Bench::check_commit(uint64_t record) {
     }
     const Item &item = items_[open_.front()];
     open_.pop_front();
+    uint64_t latency = cycle_ - item.end_cycle;
+    latency_min_ = std::min(latency_min_, latency);
+    latency_max_ = std::max(latency_max_, latency);
     rdoq::RecordFields fields = rdoq::decode_record(record);
 
     int number = epoch_number(fields.epoch);
@@ -498,6 +505,7 @@ int Bench::run() {
             last_was_end_ = true;
             if (item.lost) {
                 item.start_cycle = cycle_;
+                item.end_cycle = cycle_;
                 open_.push_back(next_item_++);
             } else {
                 int groups = 1 << (2 * item.desc.log2_size - 4);
@@ -506,6 +514,7 @@ int Bench::run() {
                     next_group_ = groups - 1;
                 }
                 if (next_group_ == 0) {
+                    item.end_cycle = cycle_;
                     next_group_ = -1;
                     open_.push_back(next_item_++);
                 } else {
@@ -539,8 +548,9 @@ int Bench::run() {
     else
         passed_++;
 
-    std::printf("seed %u: %zu items, %zu commits, %llu cycles\n", options_.seed, items_.size(),
-                commits_.size() - 1, (unsigned long long)cycle_);
+    std::printf("seed %u: %zu items, %zu commits, %llu cycles, last beat to commit %llu to %llu cycles\n",
+                options_.seed, items_.size(), commits_.size() - 1, (unsigned long long)cycle_,
+                (unsigned long long)latency_min_, (unsigned long long)latency_max_);
     std::printf("%d passed, %d failed\n", passed_, failed_);
     return failed_ ? 1 : 0;
 }
