@@ -23,4 +23,492 @@ module rdoq_tile_buffer (
   output logic         rb_ack,
   output logic [31:0]  rb_rdata
 );
+
+  import rdoq_pkg::*;
+  import rdoq_scan_pkg::*;
+  import rdoq_secded_pkg::*;
+
+  localparam int SLOTS = 1024;
+  localparam int QUEUE_DEPTH = 256;
+
+  function automatic logic [6:0] groups_of(input logic [1:0] size);
+    return 7'd1 << (2 * size);
+  endfunction
+
+  function automatic logic [8:0] words_of(input logic [1:0] size);
+    return 9'd4 << (2 * size);
+  endfunction
+
+  // queue entries: {lost, dmg, 6'b0, descriptor[63:36]} or {lost, 3'b0, tag, count}
+  typedef logic [35:0] entry_t;
+
+  logic accept;
+  assign accept = |in_valid && in_ready;
+
+  // receive state
+  logic        open_tu;
+  logic [7:0]  word_index;
+  logic [1:0]  open_size;
+  logic [27:0] open_desc;
+  logic [10:0] write_base;
+  logic [10:0] release_base;
+  logic        held_valid;
+  logic [63:0] held_word;
+
+  // next receive state and what this word pair produces
+  logic        next_open;
+  logic [7:0]  next_index;
+  logic [1:0]  next_size;
+  logic [27:0] next_desc;
+  logic [10:0] next_base;
+  logic        next_held_valid;
+  logic [63:0] next_held_word;
+  logic        pair_valid;
+  logic [63:0] pair_even, pair_odd;
+  logic [6:0]  pair_index;
+  logic [9:0]  pair_base;
+  logic [1:0]  pair_size;
+  logic [1:0]  entry_count;
+  entry_t      entries [2];
+  logic [1:0]  framing_count;
+
+  always_comb begin
+    next_open = open_tu;
+    next_index = word_index;
+    next_size = open_size;
+    next_desc = open_desc;
+    next_base = write_base;
+    next_held_valid = held_valid;
+    next_held_word = held_word;
+    pair_valid = 1'b0;
+    pair_even = held_word;
+    pair_odd = '0;
+    pair_index = '0;
+    pair_base = write_base[9:0];
+    pair_size = open_size;
+    entry_count = '0;
+    entries[0] = '0;
+    entries[1] = '0;
+    framing_count = '0;
+
+    for (int w = 0; w < 2; w++) begin
+      logic [71:0] word;
+      logic        last;
+      word = in_data[72*w +: 72];
+      last = 1'b0;
+      if (accept && in_valid[w]) begin
+        if (!next_open && word[FLAG_LOST]) begin
+          entries[entry_count[0]] = {1'b1, 3'b000, word[63:48], word[15:0]};
+          entry_count = entry_count + 1'b1;
+          if (!word[FLAG_SOT] || !word[FLAG_EOT])
+            framing_count = framing_count + 1'b1;
+        end else if (!next_open) begin
+          next_open = 1'b1;
+          next_index = '0;
+          next_size = word[47:46];
+          next_desc = word[63:36];
+          if (!word[FLAG_SOT] || word[FLAG_EOT])
+            framing_count = framing_count + 1'b1;
+        end else begin
+          // even words wait for their odd neighbour, so every bank write is
+          // an aligned pair and the two words never share a bank
+          last = 9'(next_index) == words_of(next_size) - 9'd1;
+          if (!next_index[0]) begin
+            next_held_valid = 1'b1;
+            next_held_word = word[63:0];
+          end else begin
+            pair_valid = 1'b1;
+            pair_even = next_held_word;
+            pair_odd = word[63:0];
+            pair_index = next_index[7:1];
+            pair_base = next_base[9:0];
+            pair_size = next_size;
+            next_held_valid = 1'b0;
+          end
+          if (word[FLAG_SOT] || word[FLAG_EOT] != last)
+            framing_count = framing_count + 1'b1;
+          next_index = next_index + 1'b1;
+          if (last) begin
+            next_open = 1'b0;
+            entries[entry_count[0]] = {1'b0, word[FLAG_DMG], 6'd0, next_desc};
+            entry_count = entry_count + 1'b1;
+            next_base = next_base + 11'(groups_of(next_size));
+          end
+        end
+      end
+    end
+  end
+
+  // descriptor queue writes, with one entry held back when a pair completes two
+  logic        queue_write_valid, queue_hold_valid;
+  entry_t      queue_write_entry, queue_hold_entry;
+  logic [8:0]  queue_wptr, queue_rptr;
+  logic [8:0]  queue_used;
+  logic [10:0] slots_used;
+
+  assign queue_used = queue_wptr - queue_rptr;
+  assign slots_used = write_base - release_base;
+
+  // room for a whole 32x32 TU and for two more queue entries
+  assign in_ready = !queue_hold_valid && slots_used <= 11'(SLOTS - 64) &&
+                    queue_used <= 9'(QUEUE_DEPTH - 4);
+
+  logic       pair_valid_q;
+  logic [63:0] pair_even_q, pair_odd_q;
+  logic [6:0] pair_index_q;
+  logic [9:0] pair_base_q;
+  logic [1:0] pair_size_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_tu <= 1'b0;
+      word_index <= '0;
+      open_size <= '0;
+      write_base <= '0;
+      held_valid <= 1'b0;
+      queue_write_valid <= 1'b0;
+      queue_hold_valid <= 1'b0;
+      queue_wptr <= '0;
+      pair_valid_q <= 1'b0;
+    end else begin
+      open_tu <= next_open;
+      word_index <= next_index;
+      open_size <= next_size;
+      write_base <= next_base;
+      held_valid <= next_held_valid;
+      pair_valid_q <= pair_valid;
+
+      if (queue_write_valid)
+        queue_wptr <= queue_wptr + 1'b1;
+      if (entry_count != 0) begin
+        queue_write_valid <= 1'b1;
+        queue_hold_valid <= entry_count == 2'd2;
+      end else begin
+        queue_write_valid <= queue_hold_valid;
+        queue_hold_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    open_desc <= next_desc;
+    held_word <= next_held_word;
+    pair_even_q <= pair_even;
+    pair_odd_q <= pair_odd;
+    pair_index_q <= pair_index;
+    pair_base_q <= pair_base;
+    pair_size_q <= pair_size;
+    if (entry_count != 0) begin
+      queue_write_entry <= entries[0];
+      queue_hold_entry <= entries[1];
+    end else begin
+      queue_write_entry <= queue_hold_entry;
+    end
+  end
+
+  // bank writes
+  logic [7:0]  even_word;
+  logic [7:0]  even_row;
+  logic [2:0]  even_column;
+  logic [5:0]  even_position;
+  logic [1:0]  even_bank, odd_bank;
+  logic [9:0]  even_slot, odd_slot;
+  logic [71:0] even_code, odd_code;
+
+  always_comb begin
+    even_word = {pair_index_q, 1'b0};
+    even_row = even_word >> pair_size_q;
+    even_column = 3'(even_word & ((8'd1 << pair_size_q) - 8'd1));
+    even_position = 6'(({2'b00, even_row[7:2]} << pair_size_q) | {5'd0, even_column});
+    even_bank = even_row[1:0] + even_column[1:0];
+    odd_bank = even_bank + 2'd1;
+    even_slot = pair_base_q + 10'(even_position);
+    odd_slot = pair_size_q == 2'd0 ? even_slot : even_slot + 10'd1;
+  end
+
+  // single and double bit error injection for tests
+  logic [31:0] inject;
+  logic [3:0]  bank_we;
+  logic [9:0]  bank_waddr [4];
+  logic [71:0] bank_wdata [4];
+  logic [71:0] inject_mask;
+  logic        inject_now;
+
+  always_comb begin
+    inject_mask = '0;
+    if (inject[7])
+      inject_mask[inject[6:0]] = 1'b1;
+    if (inject[15])
+      inject_mask[inject[14:8]] = inject_mask[inject[14:8]] ^ 1'b1;
+    even_code = encode(pair_even_q);
+    odd_code = encode(pair_odd_q);
+    inject_now = inject[31] && pair_valid_q &&
+                 (inject[17:16] == even_bank || inject[17:16] == odd_bank);
+    for (int b = 0; b < 4; b++) begin
+      bank_we[b] = pair_valid_q && (2'(b) == even_bank || 2'(b) == odd_bank);
+      bank_waddr[b] = 2'(b) == even_bank ? even_slot : odd_slot;
+      bank_wdata[b] = 2'(b) == even_bank ? even_code : odd_code;
+      if (inject[31] && inject[17:16] == 2'(b))
+        bank_wdata[b] = bank_wdata[b] ^ inject_mask;
+    end
+  end
+
+  // descriptor queue and its prefetch
+  logic        queue_read, queue_read_pending;
+  entry_t      queue_rdata;
+  entry_t [2:0] fifo;
+  logic [1:0]  fifo_head, fifo_tail;
+  logic [1:0]  fifo_count;
+  logic        fifo_pop;
+
+  assign queue_read = queue_used != '0 && 3'(fifo_count) + 3'(queue_read_pending) < 3'd3;
+
+  sram_1r1w #(.DEPTH(QUEUE_DEPTH), .WIDTH(36)) queue (
+    .clk,
+    .we(queue_write_valid),
+    .waddr(queue_wptr[7:0]),
+    .wdata(queue_write_entry),
+    .re(queue_read),
+    .raddr(queue_rptr[7:0]),
+    .rdata(queue_rdata)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_rptr <= '0;
+      queue_read_pending <= 1'b0;
+      fifo_head <= '0;
+      fifo_tail <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (queue_read)
+        queue_rptr <= queue_rptr + 1'b1;
+      queue_read_pending <= queue_read;
+      if (queue_read_pending)
+        fifo_tail <= fifo_tail == 2'd2 ? 2'd0 : fifo_tail + 2'd1;
+      if (fifo_pop)
+        fifo_head <= fifo_head == 2'd2 ? 2'd0 : fifo_head + 2'd1;
+      fifo_count <= fifo_count + 2'(queue_read_pending) - 2'(fifo_pop);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (queue_read_pending)
+      fifo[fifo_tail] <= queue_rdata;
+
+  // reader, one group per cycle in reverse scan order
+  logic        advance;
+  logic        cur_valid, cur_lost, cur_dmg;
+  logic [27:0] cur_desc;
+  logic [31:0] cur_lost_word;
+  logic [5:0]  cur_group;
+  logic [5:0]  cur_groups_minus_one;
+  logic [9:0]  cur_base;
+  logic [9:0]  read_base;
+  logic        issue, issue_done;
+  logic [1:0]  cur_size, cur_scan;
+  logic [5:0]  issue_position;
+  logic [9:0]  issue_slot;
+  entry_t      head;
+
+  assign advance = !grp_valid || grp_ready;
+  assign issue = advance && cur_valid;
+  assign issue_done = issue && (cur_lost || cur_group == '0);
+  assign fifo_pop = advance && (!cur_valid || issue_done) && fifo_count != '0;
+  assign head = fifo[fifo_head];
+  assign cur_size = cur_desc[11:10];
+  assign cur_scan = cur_desc[8:7];
+  assign issue_position = grid_position(cur_size, cur_scan, cur_group);
+  assign issue_slot = cur_base + 10'(issue_position);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_valid <= 1'b0;
+      read_base <= '0;
+      release_base <= '0;
+    end else begin
+      if (issue_done && !cur_lost)
+        release_base <= release_base + 11'(groups_of(cur_size));
+      if (fifo_pop) begin
+        cur_valid <= 1'b1;
+        if (!head[35])
+          read_base <= read_base + 10'(groups_of(head[11:10]));
+      end else if (issue_done) begin
+        cur_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      cur_lost <= head[35];
+      cur_dmg <= head[34];
+      cur_desc <= head[27:0];
+      cur_lost_word <= head[31:0];
+      cur_group <= 6'(groups_of(head[11:10]) - 7'd1);
+      cur_groups_minus_one <= 6'(groups_of(head[11:10]) - 7'd1);
+      cur_base <= read_base;
+    end else if (issue) begin
+      cur_group <= cur_group - 1'b1;
+    end
+  end
+
+  // banks
+  logic [71:0] bank_rdata [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    sram_1r1w #(.DEPTH(SLOTS), .WIDTH(72)) bank (
+      .clk,
+      .we(bank_we[b]),
+      .waddr(bank_waddr[b]),
+      .wdata(bank_wdata[b]),
+      .re(issue && !cur_lost),
+      .raddr(issue_slot),
+      .rdata(bank_rdata[b])
+    );
+  end
+
+  // read stage
+  typedef struct packed {
+    logic        lost;
+    logic        dmg;
+    logic        first;
+    logic        last;
+    logic [5:0]  index;
+    logic [63:0] desc;
+    logic [1:0]  rotation;
+    logic [1:0]  scan;
+  } meta_t;
+
+  logic  read_valid, decode_valid;
+  meta_t read_meta, decode_meta;
+  logic [63:0] decoded [4];
+  logic [3:0]  bank_corrected, bank_uncorrectable;
+  logic [63:0] decode_data [4];
+  logic [3:0]  decode_corrected;
+  logic [3:0]  decode_uncorrectable;
+
+  for (genvar b = 0; b < 4; b++) begin : g_decode
+    rdoq_secded_decode decode (
+      .word(bank_rdata[b]),
+      .data(decoded[b]),
+      .corrected(bank_corrected[b]),
+      .uncorrectable(bank_uncorrectable[b])
+    );
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      decode_valid <= 1'b0;
+      grp_valid <= 1'b0;
+    end else if (advance) begin
+      read_valid <= issue;
+      decode_valid <= read_valid;
+      grp_valid <= decode_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      read_meta.lost <= cur_lost;
+      read_meta.dmg <= cur_dmg;
+      read_meta.first <= cur_group == cur_groups_minus_one;
+      read_meta.last <= cur_group == '0;
+      read_meta.index <= cur_lost ? '0 : cur_group;
+      read_meta.desc <= cur_lost ? {cur_lost_word[31:16], 32'd0, cur_lost_word[15:0]}
+                                 : {cur_desc, 36'd0};
+      read_meta.rotation <= 2'(issue_position & ((6'd1 << cur_size) - 6'd1));
+      read_meta.scan <= cur_scan;
+
+      decode_meta <= read_meta;
+      for (int b = 0; b < 4; b++)
+        decode_data[b] <= decoded[b];
+      decode_corrected <= read_meta.lost ? '0 : bank_corrected;
+      decode_uncorrectable <= read_meta.lost ? '0 : bank_uncorrectable;
+    end
+  end
+
+  // undo the bank skew, then put the group into in-group scan order
+  logic [63:0]  group_rows [4];
+  logic [255:0] group_lanes;
+  logic         ecc_damaged;
+
+  always_comb begin
+    for (int row = 0; row < 4; row++)
+      group_rows[row] = decode_data[2'(row) + decode_meta.rotation];
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [3:0] position;
+      position = group_position(decode_meta.scan, 4'(lane));
+      group_lanes[16*lane +: 16] = group_rows[position[3:2]][16*position[1:0] +: 16];
+    end
+  end
+
+  // an uncorrectable group damages the rest of its TU, and the last beat is final
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ecc_damaged <= 1'b0;
+    else if (advance && decode_valid)
+      ecc_damaged <= (ecc_damaged || |decode_uncorrectable) && !decode_meta.last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && decode_valid) begin
+      grp_coeff <= decode_meta.lost ? '0 : group_lanes;
+      grp_index <= decode_meta.index;
+      grp_first <= decode_meta.first;
+      grp_last <= decode_meta.last;
+      grp_desc <= decode_meta.desc;
+      grp_dmg <= decode_meta.dmg || |decode_uncorrectable || ecc_damaged;
+      grp_lost <= decode_meta.lost;
+    end
+  end
+
+  // registers and counters
+  logic [31:0] corrected_count, uncorrectable_count, framing_errors;
+  logic [2:0]  corrected_now, uncorrectable_now;
+
+  assign corrected_now = 3'($countones(decode_corrected));
+  assign uncorrectable_now = 3'($countones(decode_uncorrectable));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_ack <= 1'b0;
+      rb_rdata <= '0;
+      inject <= '0;
+      corrected_count <= '0;
+      uncorrectable_count <= '0;
+      framing_errors <= '0;
+    end else begin
+      if (advance && decode_valid && corrected_count != '1)
+        corrected_count <= corrected_count + 32'(corrected_now);
+      if (advance && decode_valid && uncorrectable_count != '1)
+        uncorrectable_count <= uncorrectable_count + 32'(uncorrectable_now);
+      if (framing_count != '0 && framing_errors != '1)
+        framing_errors <= framing_errors + 32'(framing_count);
+      if (inject_now)
+        inject[31] <= 1'b0;
+
+      rb_ack <= rb_valid && !rb_ack;
+      if (rb_valid && !rb_ack) begin
+        case (rb_addr)
+          10'h000: rb_rdata <= {5'd0, slots_used, 7'd0, queue_used};
+          10'h001: rb_rdata <= corrected_count;
+          10'h002: rb_rdata <= uncorrectable_count;
+          10'h003: rb_rdata <= inject;
+          10'h004: rb_rdata <= framing_errors;
+          default: rb_rdata <= UNMAPPED_DATA;
+        endcase
+        if (rb_write)
+          case (rb_addr)
+            10'h001: corrected_count <= '0;
+            10'h002: uncorrectable_count <= '0;
+            10'h003: inject <= rb_wdata;
+            10'h004: framing_errors <= '0;
+            default: ;
+          endcase
+      end
+    end
+  end
+
 endmodule
