@@ -56,6 +56,9 @@ link_test.cpp            21     the receive block check rules (clean stream, mis
                                 resync with first 0x1FF or past the block, first offset
                                 errors, header CRC errors, marker timeout) and the
                                 transmitter framing, restart, bursts and a fault round trip
+engine_test.cpp          7      table commits at a TU, past a lost report, merged and
+                                wrapping the epoch, order changes from their record, the
+                                damaged flag, trace records per group
 =======================  =====  ==========================================================
 
 The link streams are built word by word from the header, trailer and
@@ -108,8 +111,9 @@ Bug    Test binary       Change
 12     format_test       raster level words stop after K's word
 13     link_test         a CRC failure sets the stored error bit
 14     link_test         missing blocks counted one short
-15     run.sh            the model does not build
-16     run.sh            a test binary aborts
+15     engine_test       a table commit lands on a lost report
+16     run.sh            the model does not build
+17     run.sh            a test binary aborts
 =====  ================  ===============================================
 
 Each change is matched on the text of one model line. When the model is
@@ -121,7 +125,8 @@ Limits
 
 The link tests drive the receiver with alignment already reached and do not
 exercise lane training, deskew or a marker that is misaligned on one lane.
-The table banks, output order changes and the engine stage are not covered
-here. A result computed with per-position weights other than 256 is checked
+The engine stage tests take the meaning of a commit or order change index
+from the model's own description (the number of records given out before the
+TU), because the specification leaves it to the model. A result computed with per-position weights other than 256 is checked
 at one point only, because the specification fixes the weight at 256 in
 this release.

@@ -5,7 +5,7 @@ MODEL_BUILD ?= $(BUILD)/model
 CXX ?= g++
 CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra
 
-TESTS := lane_test decision_test sign_hiding_test scan_test format_test link_test
+TESTS := lane_test decision_test sign_hiding_test scan_test format_test link_test engine_test
 BINARIES := $(addprefix $(BUILD)/,$(TESTS))
 LIBRARY := $(MODEL_BUILD)/librdoq_model.a
 MODEL_FILES := $(wildcard $(MODEL)/src/*.cpp $(MODEL)/include/rdoq/*.h) $(MODEL)/Makefile

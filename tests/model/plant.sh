@@ -145,8 +145,9 @@ plant 12 format_test src/records.cpp 's/return 1 << (2 \* record.log2_size - 2);
 plant 13 link_test src/receiver.cpp 's/^        if (crc_ok)$/        if (true)/' "CRC failure sets the stored error bit"
 plant 14 link_test src/receiver.cpp 's/uint16_t(header_.seq - state.expected)/uint16_t(header_.seq - state.expected - 1)/' \
     "missing blocks counted one short"
-plant_runner 15 lane_test src/quantize.cpp 's/(u + 128) >> 8/(u + 128) >> 8 +/' "model does not build"
-plant_runner 16 scan_test src/tables.cpp 's/^Tables default_tables() {$/&\n    __builtin_trap();/' "binary aborts"
+plant 15 engine_test src/engine_stage.cpp 's/if (!tu_start)/if (false)/' "a commit lands on a lost report"
+plant_runner 16 lane_test src/quantize.cpp 's/(u + 128) >> 8/(u + 128) >> 8 +/' "model does not build"
+plant_runner 17 scan_test src/tables.cpp 's/^Tables default_tables() {$/&\n    __builtin_trap();/' "binary aborts"
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]
