@@ -126,7 +126,8 @@ Limits
 The link tests drive the receiver with alignment already reached and do not
 exercise lane training, deskew or a marker that is misaligned on one lane.
 The engine stage tests take the meaning of a commit or order change index
-from the model's own description (the number of records given out before the
-TU), because the specification leaves it to the model. A result computed with per-position weights other than 256 is checked
-at one point only, because the specification fixes the weight at 256 in
-this release.
+from the RDOQ bit-exact model document (Engine stage), where it is the
+number of records given out before the TU, because the specification leaves
+it open. Weights other than
+256 are checked in three cases only, because the specification fixes the
+weight at 256 in this release.
