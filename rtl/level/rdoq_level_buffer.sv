@@ -20,4 +20,476 @@ module rdoq_level_buffer (
   output logic         rb_ack,
   output logic [31:0]  rb_rdata
 );
+
+  import rdoq_pkg::*;
+  import rdoq_scan_pkg::*;
+
+  localparam int SLOTS = 1024;
+  localparam int RECORDS = 256;
+
+  function automatic logic [6:0] groups_of(input logic [1:0] size);
+    return 7'd1 << (2 * size);
+  endfunction
+
+  // record fields
+  localparam int REC_LOST = 32;
+  localparam int REC_DMG = 33;
+  localparam int REC_CODED = 34;
+  localparam int REC_ORDER = 35;
+
+  // write side
+  logic        accept, write_accept, commit_accept;
+  logic [10:0] write_base, release_base;
+  logic [10:0] slots_used;
+  logic [8:0]  record_wptr, record_done, record_release;
+  logic [8:0]  resident;
+  logic        commit_low, commit_high;
+  logic [63:0] commit_record;
+  logic [1:0]  commit_scan;
+  logic [1:0]  tu_scan;
+
+  assign slots_used = write_base - release_base;
+  assign resident = record_wptr - record_release;
+  assign lvl_ready = !commit_low && resident != 9'(RECORDS) && slots_used <= 11'(SLOTS - 64);
+  assign accept = lvl_valid && lvl_ready;
+  assign write_accept = accept && !lvl_commit;
+  assign commit_accept = accept && lvl_commit;
+
+  // level writes carry the TU descriptor in lvl_record, which gives the
+  // size and scan that place the group
+  logic        write_valid;
+  logic [5:0]  write_index;
+  logic [255:0] write_levels;
+  logic [1:0]  write_size, write_scan;
+  logic [9:0]  write_slot;
+  logic [7:0]  write_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_base <= '0;
+      record_wptr <= '0;
+      record_done <= '0;
+      commit_low <= 1'b0;
+      commit_high <= 1'b0;
+      tu_scan <= '0;
+    end else begin
+      write_valid <= write_accept;
+      commit_low <= commit_accept;
+      commit_high <= commit_low;
+      if (commit_high)
+        record_done <= record_done + 1'b1;
+      if (write_accept)
+        tu_scan <= lvl_record[44:43];
+      if (commit_accept) begin
+        record_wptr <= record_wptr + 1'b1;
+        if (!lvl_record[REC_LOST])
+          write_base <= write_base + 11'(groups_of(lvl_record[37:36]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_index <= lvl_index;
+    write_levels <= lvl_levels;
+    write_size <= lvl_record[47:46];
+    write_scan <= lvl_record[44:43];
+    write_slot <= write_base[9:0] + 10'(lvl_index);
+    write_tag <= record_wptr[7:0];
+    if (commit_accept) begin
+      commit_record <= lvl_record;
+      commit_scan <= tu_scan;
+    end
+  end
+
+  // group rows in raster order, row i of group column x in bank (i + x) mod 4
+  logic [1:0]  write_rotation;
+  logic [63:0] write_rows [4];
+  logic [71:0] bank_wdata [4];
+
+  always_comb begin
+    write_rotation = 2'(grid_position(write_size, write_scan, write_index) &
+                        ((6'd1 << write_size) - 6'd1));
+    for (int row = 0; row < 4; row++)
+      for (int column = 0; column < 4; column++) begin
+        logic [3:0] lane;
+        lane = group_lane(write_scan, 4'(4 * row + column));
+        write_rows[row][16*column +: 16] = write_levels[16*lane +: 16];
+      end
+    for (int b = 0; b < 4; b++)
+      bank_wdata[b] = {write_tag, write_rows[2'(b) - write_rotation]};
+  end
+
+  // record store, two 36-bit halves per record
+  logic        record_we;
+  logic [8:0]  record_waddr;
+  logic [35:0] record_wdata;
+  logic        record_re;
+  logic [8:0]  record_raddr;
+  logic [35:0] record_rdata;
+
+  assign record_we = commit_low || commit_high;
+  assign record_waddr = {record_wptr[7:0] - 8'd1, commit_high};
+  assign record_wdata = commit_high ? {6'd0, commit_scan, commit_record[63:36]}
+                                    : commit_record[35:0];
+
+  sram_1r1w #(.DEPTH(2 * RECORDS), .WIDTH(36)) records (
+    .clk,
+    .we(record_we), .waddr(record_waddr), .wdata(record_wdata),
+    .re(record_re), .raddr(record_raddr), .rdata(record_rdata)
+  );
+
+  // record prefetch
+  logic [8:0]  record_rptr;
+  logic        fetch_start, fetch_high, fetch_capture;
+  logic [35:0] fetch_low;
+  logic [1:0][65:0] prefetch;
+  logic        prefetch_head, prefetch_tail;
+  logic [1:0]  prefetch_count;
+  logic        prefetch_pop;
+
+  assign fetch_start = !fetch_high && record_done != record_rptr &&
+                       3'(prefetch_count) + 3'(fetch_capture) < 3'd2;
+  assign record_re = fetch_start || fetch_high;
+  assign record_raddr = {record_rptr[7:0], fetch_high};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_rptr <= '0;
+      fetch_high <= 1'b0;
+      fetch_capture <= 1'b0;
+      prefetch_head <= 1'b0;
+      prefetch_tail <= 1'b0;
+      prefetch_count <= '0;
+    end else begin
+      fetch_high <= fetch_start;
+      fetch_capture <= fetch_high;
+      if (fetch_high)
+        record_rptr <= record_rptr + 1'b1;
+      if (fetch_capture)
+        prefetch_tail <= !prefetch_tail;
+      if (prefetch_pop)
+        prefetch_head <= !prefetch_head;
+      prefetch_count <= prefetch_count + 2'(fetch_capture) - 2'(prefetch_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_high)
+      fetch_low <= record_rdata;
+    if (fetch_capture)
+      prefetch[prefetch_tail] <= {record_rdata[29:0], fetch_low};
+  end
+
+  // packer issue, one record or one aligned pair of level words per cycle
+  logic        advance;
+  logic        raster_order;
+  logic        cur_valid, cur_levels;
+  logic [63:0] cur_record;
+  logic [1:0]  cur_scan, cur_size;
+  logic [9:0]  cur_base;
+  logic [7:0]  cur_tag;
+  logic        cur_raster;
+  logic [6:0]  cur_op, cur_last_op;
+  logic        cur_odd;
+  logic [9:0]  pack_base;
+  logic [7:0]  pack_tag;
+  logic        issue, issue_done;
+  logic [65:0] head;
+  logic        head_lost, head_coded, head_raster;
+  logic [1:0]  head_size;
+  logic [9:0]  head_last;
+  logic [8:0]  head_words;
+
+  assign head = prefetch[prefetch_head];
+  assign head_lost = head[REC_LOST];
+  assign head_coded = head[REC_CODED];
+  assign head_size = head[37:36];
+  assign head_last = head[47:38];
+  assign head_raster = raster_order;
+  assign head_words = head_lost || !head_coded ? 9'd0 :
+                      head_raster ? 9'd4 << (2 * head_size) : 9'(head_last[9:2]) + 9'd1;
+
+  assign issue = advance && cur_valid;
+  assign issue_done = issue && (cur_levels ? cur_op == cur_last_op
+                                           : cur_record[REC_LOST] || !cur_record[REC_CODED]);
+  assign prefetch_pop = advance && (!cur_valid || issue_done) && prefetch_count != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_valid <= 1'b0;
+      cur_levels <= 1'b0;
+      pack_base <= '0;
+      pack_tag <= '0;
+      release_base <= '0;
+      record_release <= '0;
+    end else begin
+      if (issue_done) begin
+        record_release <= record_release + 1'b1;
+        if (!cur_record[REC_LOST])
+          release_base <= release_base + 11'(groups_of(cur_size));
+      end
+      if (prefetch_pop) begin
+        cur_valid <= 1'b1;
+        cur_levels <= 1'b0;
+        pack_tag <= pack_tag + 1'b1;
+        if (!head_lost)
+          pack_base <= pack_base + 10'(groups_of(head_size));
+      end else if (issue_done) begin
+        cur_valid <= 1'b0;
+      end else if (issue) begin
+        cur_levels <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_pop) begin
+      cur_record <= head[63:0];
+      cur_scan <= head[65:64];
+      cur_size <= head_size;
+      cur_base <= pack_base;
+      cur_tag <= pack_tag;
+      cur_raster <= head_raster;
+      cur_op <= '0;
+      cur_last_op <= 7'((head_words - 9'd1) >> 1);
+      cur_odd <= head_words[0];
+    end else if (issue && cur_levels) begin
+      cur_op <= cur_op + 1'b1;
+    end
+  end
+
+  // read addresses and the levels each word keeps
+  logic [9:0]  last_position;
+  logic [5:0]  last_group;
+  logic [3:0]  last_lane;
+  logic [9:0]  bank_raddr [4];
+  logic [1:0]  read_rotation;
+  logic [7:0]  read_keep;
+  logic [7:0]  raster_word;
+  logic [7:0]  raster_row;
+  logic [2:0]  raster_column;
+  logic [5:0]  raster_group [2];
+  logic [5:0]  scan_group;
+  logic [1:0]  raster_bank;
+
+  logic [7:0] raster_keep;
+  logic [1:0] keep_row [2];
+  logic [3:0] keep_lane [8];
+
+  assign last_position = cur_record[47:38];
+  assign last_group = last_position[9:4];
+  assign last_lane = last_position[3:0];
+
+  always_comb begin
+    raster_word = {cur_op, 1'b0};
+    raster_row = raster_word >> cur_size;
+    raster_column = 3'(raster_word & ((8'd1 << cur_size) - 8'd1));
+    raster_bank = raster_row[1:0] + raster_column[1:0];
+    scan_group = cur_op[6:1];
+    for (int w = 0; w < 2; w++)
+      raster_group[w] = cur_size == 2'd0 ? 6'd0 :
+                        grid_index(cur_size, cur_scan,
+                                   6'(({2'b00, raster_row[7:2]} << cur_size) | 8'(raster_column + 3'(w))));
+  end
+
+  always_comb begin
+    read_keep = '0;
+    if (cur_raster) begin
+      read_rotation = raster_bank;
+      for (int b = 0; b < 4; b++)
+        bank_raddr[b] = cur_base + 10'(2'(b) == raster_bank + 2'd1 ? raster_group[1] : raster_group[0]);
+      read_keep = raster_keep;
+    end else begin
+      read_rotation = 2'(grid_position(cur_size, cur_scan, scan_group) & ((6'd1 << cur_size) - 6'd1));
+      for (int b = 0; b < 4; b++)
+        bank_raddr[b] = cur_base + 10'(scan_group);
+      for (int lane = 0; lane < 8; lane++)
+        read_keep[lane] = {scan_group, cur_op[0], 3'(lane)} <= last_position;
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      keep_row[w] = cur_size == 2'd0 ? raster_row[1:0] + 2'(w) : raster_row[1:0];
+      for (int column = 0; column < 4; column++) begin
+        keep_lane[4*w + column] = group_lane(cur_scan, {keep_row[w], 2'(column)});
+        raster_keep[4*w + column] = raster_group[w] < last_group ||
+                                    (raster_group[w] == last_group && keep_lane[4*w + column] <= last_lane);
+      end
+    end
+  end
+
+  // level store
+  logic [71:0] bank_rdata [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    sram_1r1w #(.DEPTH(SLOTS), .WIDTH(72)) bank (
+      .clk,
+      .we(write_valid),
+      .waddr(write_slot),
+      .wdata(bank_wdata[b]),
+      .re(issue && cur_levels),
+      .raddr(bank_raddr[b]),
+      .rdata(bank_rdata[b])
+    );
+  end
+
+  // read pipeline
+  typedef struct packed {
+    logic        levels;
+    logic        raster;
+    logic        half;
+    logic [1:0]  scan;
+    logic [1:0]  rotation;
+    logic [7:0]  keep;
+    logic [7:0]  tag;
+    logic [1:0]  count;
+    logic        more;
+    logic [71:0] record;
+    logic        last_eot;
+    logic        last_dmg;
+  } op_t;
+
+  op_t         read_op, rows_op;
+  logic        read_valid, rows_valid;
+  logic [3:0][71:0] rows;
+  logic [71:0] record_word;
+  logic        record_last;
+
+  assign record_last = cur_record[REC_LOST] || !cur_record[REC_CODED];
+  assign record_word = {4'd0, cur_record[REC_LOST], cur_record[REC_DMG] && record_last, record_last, 1'b1,
+                        cur_record[63:36], cur_raster, cur_record[34:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      rows_valid <= 1'b0;
+    end else if (advance) begin
+      read_valid <= issue;
+      rows_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      read_op.levels <= cur_levels;
+      read_op.raster <= cur_raster;
+      read_op.half <= cur_op[0];
+      read_op.scan <= cur_scan;
+      read_op.rotation <= read_rotation;
+      read_op.keep <= read_keep;
+      read_op.tag <= cur_tag;
+      read_op.count <= cur_levels && cur_op == cur_last_op && cur_odd ? 2'd1 : cur_levels ? 2'd2 : 2'd1;
+      read_op.more <= cur_levels ? cur_op != cur_last_op : !record_last;
+      read_op.record <= record_word;
+      read_op.last_eot <= cur_levels && cur_op == cur_last_op;
+      read_op.last_dmg <= cur_record[REC_DMG];
+
+      rows_op <= read_op;
+      for (int row = 0; row < 4; row++)
+        rows[row] <= bank_rdata[2'(row) + read_op.rotation];
+    end
+  end
+
+  // words of the op, with levels past the last position and groups never
+  // written for this TU read as zero
+  logic [71:0] op_words [2];
+  logic [63:0] lane_words [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [3:0] position;
+      position = group_position(rows_op.scan, 4'(lane));
+      lane_words[lane / 4][16*(lane % 4) +: 16] = rows[position[3:2]][16*position[1:0] +: 16];
+    end
+
+    for (int w = 0; w < 2; w++) begin
+      logic [63:0] levels;
+      logic        written;
+      logic        last_word;
+      if (rows_op.raster) begin
+        levels = rows[w][63:0];
+        written = rows[w][71:64] == rows_op.tag;
+      end else begin
+        levels = lane_words[{rows_op.half, 1'(w)}];
+        written = rows[0][71:64] == rows_op.tag && rows[1][71:64] == rows_op.tag &&
+                  rows[2][71:64] == rows_op.tag && rows[3][71:64] == rows_op.tag;
+      end
+      for (int column = 0; column < 4; column++)
+        if (!written || !rows_op.keep[4*w + column])
+          levels[16*column +: 16] = '0;
+      last_word = rows_op.last_eot && 2'(w) == rows_op.count - 2'd1;
+      op_words[w] = {4'd0, 1'b0, last_word && rows_op.last_dmg, last_word, 1'b0, levels};
+    end
+
+    if (!rows_op.levels) begin
+      op_words[0] = rows_op.record;
+      op_words[1] = '0;
+    end
+  end
+
+  // Words leave in pairs. A word that does not fill a pair waits in held when
+  // more words of its TU follow, so a record shares a pair with its first level.
+  logic        held_valid, held_more;
+  logic [71:0] held_word;
+
+  assign advance = out_valid == 2'b00 || out_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 2'b00;
+      held_valid <= 1'b0;
+    end else if (advance) begin
+      logic [1:0] available;
+      available = 2'(held_valid) + (rows_valid ? rows_op.count : 2'd0);
+      out_valid <= 2'b00;
+      held_valid <= 1'b0;
+      if (available >= 2'd2)
+        out_valid <= 2'b11;
+      else if (available == 2'd1 && !(held_valid ? held_more : rows_op.more))
+        out_valid <= 2'b01;
+      else if (available == 2'd1)
+        held_valid <= 1'b1;
+      if (available == 2'd3)
+        held_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (held_valid) begin
+        out_data <= {op_words[0], held_word};
+        if (rows_valid && rows_op.count == 2'd2) begin
+          held_word <= op_words[1];
+          held_more <= rows_op.more;
+        end
+      end else begin
+        out_data <= {op_words[1], op_words[0]};
+        held_word <= op_words[0];
+        held_more <= rows_op.more;
+      end
+    end
+  end
+
+  // registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_ack <= 1'b0;
+      rb_rdata <= '0;
+      raster_order <= 1'b0;
+    end else begin
+      rb_ack <= rb_valid && !rb_ack;
+      if (rb_valid && !rb_ack) begin
+        case (rb_addr)
+          10'h000: rb_rdata <= {31'd0, raster_order};
+          10'h001: rb_rdata <= {5'd0, slots_used, 7'd0, resident};
+          default: rb_rdata <= UNMAPPED_DATA;
+        endcase
+        if (rb_write && rb_addr == 10'h000)
+          raster_order <= rb_wdata[0];
+      end
+    end
+  end
+
 endmodule

@@ -384,7 +384,7 @@ module rdoq_tile_buffer (
   meta_t read_meta, decode_meta;
   logic [63:0] decoded [4];
   logic [3:0]  bank_corrected, bank_uncorrectable;
-  logic [63:0] decode_data [4];
+  logic [3:0][63:0] decode_data;
   logic [3:0]  decode_corrected;
   logic [3:0]  decode_uncorrectable;
 
