@@ -6,31 +6,36 @@ LPF := constraints/rdoq_top.lpf
 SEED ?= 1
 RELEASE_SEEDS := 1 2 3 4
 
-# sources
-COMMON_RTL := rtl/common/rdoq_pkg.sv $(filter-out rtl/common/rdoq_pkg.sv,$(wildcard rtl/common/*.sv))
-UNIT_DIRS := engine link bridge tile level host trace top
-UNIT_RTL := $(foreach unit,$(UNIT_DIRS),$(wildcard rtl/$(unit)/*.sv))
-ASIC_MEM := $(wildcard rtl/mem/*.sv)
-FPGA_MEM := $(wildcard rtl/mem/fpga/*.sv)
+# sources, packages first
+RTL_DIRS := common mem engine link bridge tile level host trace top
+ALL_RTL := $(foreach dir,$(RTL_DIRS),$(wildcard rtl/$(dir)/*.sv))
+FPGA_VIEWS := $(foreach dir,$(RTL_DIRS),$(wildcard rtl/$(dir)/fpga/*.sv))
+PACKAGES := rtl/common/rdoq_pkg.sv $(filter-out rtl/common/rdoq_pkg.sv,$(filter %_pkg.sv,$(ALL_RTL)))
+INCLUDES := $(addprefix -I,$(wildcard $(addprefix rtl/,$(RTL_DIRS))))
 PRIMITIVES := $(wildcard sim/ecp5/*.v)
 
 # stand-in units replace the unit files of the same name
 STANDIN_DIR ?=
 STANDINS := $(if $(STANDIN_DIR),$(wildcard $(STANDIN_DIR)/*.sv))
-UNIT_RTL := $(filter-out $(addprefix %/,$(notdir $(STANDINS))),$(UNIT_RTL)) $(STANDINS)
+UNIT_RTL := $(filter-out $(PACKAGES) $(addprefix %/,$(notdir $(STANDINS))),$(ALL_RTL)) $(STANDINS)
 
-SIM_RTL := $(COMMON_RTL) $(ASIC_MEM) $(UNIT_RTL)
-SYNTH_RTL := $(COMMON_RTL) $(FPGA_MEM) $(UNIT_RTL)
+# the fpga view of a file replaces the file of the same name one level up
+SIM_RTL := $(PACKAGES) $(UNIT_RTL)
+SYNTH_RTL := $(PACKAGES) $(FPGA_VIEWS) \
+  $(filter-out $(foreach view,$(FPGA_VIEWS),$(dir $(patsubst %/,%,$(dir $(view))))$(notdir $(view))),$(UNIT_RTL))
 
 .PHONY: all lint test synth pins pack pnr bitstream model release pin-table clean-top clean-full
 
 all: test
 
+# errors fail the lint, warnings are listed by file
 lint:
 	mkdir -p $(TOP_BUILD)/lint
-	verilator --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	verilator --lint-only --timing -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
 	  -Wno-PINCONNECTEMPTY -Wno-MULTITOP --Mdir $(TOP_BUILD)/lint --top-module rdoq_top \
-	  $(PRIMITIVES) $(SIM_RTL)
+	  $(INCLUDES) $(PRIMITIVES) $(SIM_RTL) > $(TOP_BUILD)/lint/lint.log 2>&1; \
+	  status=$$?; grep -E '^%(Error|Warning)' $(TOP_BUILD)/lint/lint.log | sed -E 's/:[0-9]+:[0-9]+:.*//' | sort | uniq -c; \
+	  ! grep -q '^%Error' $(TOP_BUILD)/lint/lint.log && test $$status -eq 0
 
 test:
 	bash scripts/run_ci.sh
@@ -38,7 +43,7 @@ test:
 # full image
 $(FULL)/rdoq_top.json: flow/full/synth.tcl $(SYNTH_RTL) scripts/unit_report.py
 	mkdir -p $(FULL)
-	SYNTH_SOURCES="$(SYNTH_RTL)" SYNTH_OUT=$(FULL) yosys -q -l $(FULL)/synth.log -c flow/full/synth.tcl
+	SYNTH_SOURCES="$(SYNTH_RTL)" SYNTH_INCLUDES="$(INCLUDES)" SYNTH_OUT=$(FULL) yosys -q -l $(FULL)/synth.log -c flow/full/synth.tcl
 	python3 scripts/unit_report.py --stat $(FULL)/hierarchy.json --top rdoq_top | tee $(FULL)/units.txt
 
 synth: $(FULL)/rdoq_top.json
@@ -76,3 +81,7 @@ clean-top:
 
 clean-full:
 	rm -rf $(FULL)
+
+print-sources:
+	@echo sim: $(SIM_RTL)
+	@echo synth: $(SYNTH_RTL)

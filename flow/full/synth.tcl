@@ -1,0 +1,35 @@
+yosys -import
+
+set out $::env(SYNTH_OUT)
+set sources $::env(SYNTH_SOURCES)
+set includes $::env(SYNTH_INCLUDES)
+
+# primitives come from the tool library and stay black boxes
+set library [file join [exec yosys-config --datdir] ecp5]
+# DP16KD is declared only in the simulation library, so its black box is cut out of it
+set handle [open $library/cells_sim.v]
+regexp {\(\* blackbox \*\)\s*module DP16KD\(.*?endmodule} [read $handle] dp16kd
+close $handle
+set handle [open $out/dp16kd.v w]
+puts $handle $dp16kd
+close $handle
+
+read_slang --top rdoq_top --keep-hierarchy -D SYNTHESIS {*}$includes -v $library/cells_bb.v -v $out/dp16kd.v {*}$sources
+hierarchy -check -top rdoq_top
+
+# clock gates become enables before anything else touches them
+if {[file exists flow/yosys/clock_gate.tcl]} {
+  source flow/yosys/clock_gate.tcl
+}
+
+# per-unit figures before flattening
+synth_ecp5 -nowidelut -noflatten -top rdoq_top
+tee -q -o $out/hierarchy.json stat -json
+tee -q -o $out/hierarchy.txt stat
+
+flatten
+hierarchy -top rdoq_top -purge_lib
+opt_clean -purge
+stat
+check -assert
+write_json $out/rdoq_top.json

@@ -1,0 +1,304 @@
+module rdoq_host_core (
+  input  logic         clk,
+  input  logic         rst_n,
+  // command side reset, also asserted while the usb domain is in reset
+  input  logic         link_rst_n,
+
+  // words from the host
+  input  logic         cmd_valid,
+  output logic         cmd_ready,
+  input  logic [31:0]  cmd_data,
+
+  // words to the host
+  output logic         resp_valid,
+  input  logic         resp_ready,
+  output logic [31:0]  resp_data,
+
+  // register bus master
+  output logic         bus_valid,
+  output logic         bus_write,
+  output logic [15:0]  bus_addr,
+  output logic [31:0]  bus_wdata,
+  input  logic         bus_ack,
+  input  logic [31:0]  bus_rdata,
+
+  // test tiles, one core-side word pair per engine
+  output logic [1:0]   inject0_valid,
+  input  logic         inject0_ready,
+  output logic [143:0] inject0_data,
+  output logic [1:0]   inject1_valid,
+  input  logic         inject1_ready,
+  output logic [143:0] inject1_data,
+
+  // trace readback
+  input  logic         trace_present,
+  output logic         readback_start,
+  output logic [15:0]  readback_words,
+  input  logic         readback_valid,
+  output logic         readback_ready,
+  input  logic [31:0]  readback_data,
+  input  logic         readback_last,
+
+  // host registers
+  input  logic         rb_valid,
+  input  logic         rb_write,
+  input  logic [7:0]   rb_addr,
+  input  logic [31:0]  rb_wdata,
+  output logic         rb_ack,
+  output logic [31:0]  rb_rdata,
+
+  input  logic         order_error
+);
+
+  import rdoq_pkg::*;
+
+  localparam logic [3:0] OP_NOP = 4'h0;
+  localparam logic [3:0] OP_WRITE = 4'h1;
+  localparam logic [3:0] OP_READ = 4'h2;
+  localparam logic [3:0] OP_TILE = 4'h3;
+  localparam logic [3:0] OP_TRACE = 4'h4;
+  localparam logic [3:0] OP_ECHO = 4'h5;
+  localparam logic [3:0] OP_ERROR = 4'hF;
+
+  localparam logic [3:0] STATUS_OK = 4'h0;
+  localparam logic [3:0] STATUS_TRACE_REFUSED = 4'h1;
+  localparam logic [3:0] STATUS_BAD_COMMAND = 4'h2;
+
+  typedef enum logic [2:0] {HEADER, WRITE_DATA, BUS, REPLY_HEADER, REPLY_DATA, TILE_LOW, TILE_HIGH, TRACE_DATA} state_t;
+  state_t state;
+
+  logic [31:0] header, reply_data, write_data;
+  logic [15:0] tile_words;
+  logic tile_engine, bus_busy, bus_done;
+  logic [31:0] tile_low;
+  logic [9:0] remaining [2];
+
+  // tile words
+  logic [63:0] tile_word;
+  logic [71:0] link_word;
+  logic tile_ready, tile_start, tile_end;
+
+  assign tile_word = {cmd_data, tile_low};
+  assign tile_start = remaining[tile_engine] == 0;
+  assign tile_end = tile_start ? 1'b0 : remaining[tile_engine] == 10'd1;
+  assign link_word = {4'b0, 1'b0, 1'b0, tile_end, tile_start, tile_word};
+  assign tile_ready = tile_engine ? inject1_ready : inject0_ready;
+
+  always_comb begin
+    inject0_valid = 2'b00;
+    inject1_valid = 2'b00;
+    if (state == TILE_HIGH && cmd_valid) begin
+      inject0_valid = {1'b0, !tile_engine};
+      inject1_valid = {1'b0, tile_engine};
+    end
+  end
+
+  assign inject0_data = {72'b0, link_word};
+  assign inject1_data = {72'b0, link_word};
+
+  always_comb begin
+    case (state)
+      HEADER, WRITE_DATA, TILE_LOW: cmd_ready = 1'b1;
+      TILE_HIGH: cmd_ready = tile_ready;
+      default: cmd_ready = 1'b0;
+    endcase
+  end
+
+  assign resp_valid = state == REPLY_HEADER || state == REPLY_DATA || (state == TRACE_DATA && readback_valid);
+  assign resp_data = state == REPLY_HEADER ? header : state == TRACE_DATA ? readback_data : reply_data;
+
+  // the trace unit takes a request only while it reports itself present
+  logic trace_accept;
+
+  assign trace_accept = trace_present && cmd_data[15:0] != 0;
+  assign readback_start = state == HEADER && cmd_valid && cmd_data[31:28] == OP_TRACE && trace_accept;
+  assign readback_words = cmd_data[15:0];
+  assign readback_ready = state == TRACE_DATA && resp_ready;
+
+  // coefficient words of a TU of size code s
+  function automatic logic [9:0] tu_words(input logic [1:0] size);
+    return 10'd4 << (2 * size);
+  endfunction
+
+  // counters
+  logic [31:0] commands, bad_commands, injected;
+  logic clear_counts;
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      state <= HEADER;
+      header <= '0;
+      reply_data <= '0;
+      write_data <= '0;
+      tile_words <= '0;
+      tile_engine <= 1'b0;
+      tile_low <= '0;
+      remaining[0] <= '0;
+      remaining[1] <= '0;
+      commands <= '0;
+      bad_commands <= '0;
+      injected <= '0;
+    end else begin
+      if (clear_counts) begin
+        commands <= '0;
+        bad_commands <= '0;
+        injected <= '0;
+      end
+
+      case (state)
+        HEADER: begin
+          if (cmd_valid) begin
+            header <= cmd_data;
+            commands <= commands + 1'b1;
+            case (cmd_data[31:28])
+              OP_NOP: ;
+              OP_WRITE: state <= WRITE_DATA;
+              OP_READ: state <= BUS;
+              OP_TILE: begin
+                tile_engine <= cmd_data[24];
+                tile_words <= cmd_data[15:0];
+                if (cmd_data[15:0] != 0)
+                  state <= TILE_LOW;
+              end
+              OP_TRACE: begin
+                header <= {OP_TRACE, trace_accept ? STATUS_OK : STATUS_TRACE_REFUSED, 8'h00, cmd_data[15:0]};
+                state <= REPLY_HEADER;
+              end
+              OP_ECHO: state <= REPLY_HEADER;
+              default: begin
+                header <= {OP_ERROR, STATUS_BAD_COMMAND, cmd_data[31:28], 4'h0, cmd_data[15:0]};
+                bad_commands <= bad_commands + 1'b1;
+                state <= REPLY_HEADER;
+              end
+            endcase
+          end
+        end
+
+        WRITE_DATA: begin
+          if (cmd_valid) begin
+            write_data <= cmd_data;
+            state <= BUS;
+          end
+        end
+
+        BUS: begin
+          if (bus_done) begin
+            reply_data <= bus_rdata;
+            if (header[31:28] == OP_READ) begin
+              header <= {OP_READ, STATUS_OK, 8'h00, header[15:0]};
+              state <= REPLY_HEADER;
+            end else begin
+              state <= HEADER;
+            end
+          end
+        end
+
+        REPLY_HEADER: begin
+          if (resp_ready) begin
+            if (header[31:28] == OP_READ)
+              state <= REPLY_DATA;
+            else if (header[31:28] == OP_TRACE && header[27:24] == STATUS_OK)
+              state <= TRACE_DATA;
+            else
+              state <= HEADER;
+          end
+        end
+
+        TRACE_DATA: begin
+          if (readback_valid && resp_ready && readback_last)
+            state <= HEADER;
+        end
+
+        REPLY_DATA: begin
+          if (resp_ready)
+            state <= HEADER;
+        end
+
+        TILE_LOW: begin
+          if (cmd_valid) begin
+            tile_low <= cmd_data;
+            state <= TILE_HIGH;
+          end
+        end
+
+        TILE_HIGH: begin
+          if (cmd_valid && tile_ready) begin
+            injected <= injected + 1'b1;
+            tile_words <= tile_words - 1'b1;
+            if (tile_start)
+              remaining[tile_engine] <= tu_words(cmd_data[15:14]);
+            else
+              remaining[tile_engine] <= remaining[tile_engine] - 1'b1;
+            state <= tile_words == 16'd1 ? HEADER : TILE_LOW;
+          end
+        end
+
+        default: state <= HEADER;
+      endcase
+    end
+  end
+
+  // bus master
+  // An access in flight is finished even when the command side is reset,
+  // because the bus protocol holds valid until the ack. Its result is then
+  // marked stale so that it never completes a later command.
+  logic issue, stale;
+
+  assign issue = (state == BUS) && !bus_busy && !bus_done;
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n)
+      stale <= 1'b1;
+    else if (issue)
+      stale <= 1'b0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_valid <= 1'b0;
+      bus_busy <= 1'b0;
+      bus_done <= 1'b0;
+      bus_write <= 1'b0;
+      bus_addr <= '0;
+      bus_wdata <= '0;
+    end else begin
+      bus_done <= 1'b0;
+      if (issue) begin
+        bus_valid <= 1'b1;
+        bus_busy <= 1'b1;
+        bus_write <= header[31:28] == OP_WRITE;
+        bus_addr <= header[15:0];
+        bus_wdata <= write_data;
+      end else if (bus_valid && bus_ack) begin
+        bus_valid <= 1'b0;
+        bus_busy <= 1'b0;
+        bus_done <= !stale;
+      end
+    end
+  end
+
+  // host registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_ack <= 1'b0;
+      rb_rdata <= '0;
+      clear_counts <= 1'b0;
+    end else begin
+      rb_ack <= 1'b0;
+      clear_counts <= 1'b0;
+      if (rb_valid && !rb_ack) begin
+        rb_ack <= 1'b1;
+        case (rb_addr)
+          8'h00: rb_rdata <= {30'b0, trace_present, order_error};
+          8'h01: rb_rdata <= commands;
+          8'h02: rb_rdata <= bad_commands;
+          8'h03: rb_rdata <= injected;
+          default: rb_rdata <= UNMAPPED_DATA;
+        endcase
+        if (rb_write && rb_addr == 8'h00)
+          clear_counts <= 1'b1;
+      end
+    end
+  end
+
+endmodule
