@@ -128,6 +128,5 @@ exercise lane training, deskew or a marker that is misaligned on one lane.
 The engine stage tests take the meaning of a commit or order change index
 from the RDOQ bit-exact model document (Engine stage), where it is the
 number of records given out before the TU, because the specification leaves
-it open. Weights other than
-256 are checked in three cases only, because the specification fixes the
-weight at 256 in this release.
+it open. Weights other than 256 are checked in three cases only, because the
+specification fixes the weight at 256 in this release.
