@@ -93,9 +93,33 @@ module rdoq_sdram_ctrl #(
   assign {read_page, read_column} = rd_address;
   assign {write_row, write_bank} = write_page;
   assign {read_row, read_bank} = read_page;
-  assign write_hit = row_open && open_page == write_page;
-  assign read_hit = row_open && open_page == read_page;
   assign precharge_ok = ras_age >= 4'(T_RAS) && write_age >= 4'(T_WR);
+
+  // The row compares are registered. They are used only in IDLE, where the
+  // addresses and the open row have not moved for a cycle, because a write
+  // address moves only on a take, the ring never raises wr_valid in the cycle
+  // that restarts its address, and every activate and precharge is followed by
+  // a delay of at least one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_hit <= 1'b0;
+      read_hit <= 1'b0;
+    end else begin
+      write_hit <= row_open_next && open_page_next == write_page;
+      read_hit <= row_open_next && open_page_next == read_page;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (state == IDLE && delay == 0 && !refresh_due) begin
+      if (wr_valid && write_hit != (row_open && open_page == write_page))
+        $error("rdoq_sdram_ctrl: registered write row compare is stale");
+      if (!wr_valid && rd_request && read_hit != (row_open && open_page == read_page))
+        $error("rdoq_sdram_ctrl: registered read row compare is stale");
+    end
+  end
+`endif
 
   always_comb begin
     state_next = state;

@@ -63,19 +63,35 @@ module rdoq_trace_ring #(
   assign wr_data = upper ? record[63:32] : record[31:0];
   assign end_pointer = {1'b0, write_address};
 
-  // commands wait for the record in hand and for any readback
-  logic head_record, head_command, command_go, load;
+  // the fifo head is staged in a register, which keeps the fifo read logic
+  // out of the paths into the controller
+  logic staged;
+  logic [64:0] stage;
+  logic head_record, head_command, command_go, load, discard;
   logic [3:0] command;
 
-  assign head_record = fifo_valid && !fifo_data[64];
-  assign head_command = fifo_valid && fifo_data[64];
-  assign command = fifo_data[63:60];
+  assign fifo_take = fifo_valid && !staged;
+  assign head_record = staged && !stage[64];
+  assign head_command = staged && stage[64];
+  assign command = stage[63:60];
   assign command_go = head_command && !held && !reading;
-  assign load = head_record && (!held || (wr_take && upper));
+  assign load = head_record && capturing && (!held || (wr_take && upper));
 
   // records that reach an idle ring cannot occur, because the core side
-  // writes records only after a start, but they are taken to keep the fifo moving
-  assign fifo_take = load || command_go || (head_record && !capturing);
+  // writes records only after a start, but they are dropped to keep the fifo moving
+  assign discard = head_record && !capturing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged <= 1'b0;
+      stage <= '0;
+    end else if (fifo_take) begin
+      staged <= 1'b1;
+      stage <= fifo_data;
+    end else if (load || command_go || discard || !fifo_open) begin
+      staged <= 1'b0;
+    end
+  end
 
   // a fifo flush while capturing stops the capture as a command would
   logic close_stop;
@@ -109,9 +125,9 @@ module rdoq_trace_ring #(
         end
       end
 
-      if (load && capturing) begin
+      if (load) begin
         held <= 1'b1;
-        record <= fifo_data[63:0];
+        record <= stage[63:0];
       end
 
       if (!fifo_open)
@@ -159,7 +175,7 @@ module rdoq_trace_ring #(
   end
 
   // readback
-  typedef enum logic [2:0] {RB_IDLE, RB_PLAN, RB_SIZE, RB_REQUEST, RB_WAIT, RB_ZERO} rb_state_t;
+  typedef enum logic [2:0] {RB_IDLE, RB_PLAN, RB_CLAMP, RB_SIZE, RB_REQUEST, RB_WAIT, RB_ZERO} rb_state_t;
   rb_state_t rb_state;
 
   logic [16:0] words_left;
@@ -167,7 +183,7 @@ module rdoq_trace_ring #(
   logic [23:0] chunk_address;
   logic [24:0] available;
   logic [9:0] page_left;
-  logic [6:0] limit;
+  logic [6:0] words_clamped, available_clamped, page_clamped, limit;
 
   assign reading = rb_state != RB_IDLE;
   assign rd_request = rb_state == RB_REQUEST;
@@ -175,13 +191,11 @@ module rdoq_trace_ring #(
   assign rd_length = chunk;
 
   always_comb begin
-    limit = 7'(CHUNK);
-    if (words_left < 17'(limit))
-      limit = 7'(words_left);
-    if (available < 25'(limit))
-      limit = 7'(available);
-    if (page_left < 10'(limit))
-      limit = 7'(page_left);
+    limit = words_clamped;
+    if (available_clamped < limit)
+      limit = available_clamped;
+    if (page_clamped < limit)
+      limit = page_clamped;
   end
 
   always_comb begin
@@ -205,18 +219,21 @@ module rdoq_trace_ring #(
       chunk_address <= '0;
       available <= '0;
       page_left <= '0;
+      words_clamped <= '0;
+      available_clamped <= '0;
+      page_clamped <= '0;
     end else begin
       if (rd_valid && in_flight != 0)
         in_flight <= in_flight - 1'b1;
 
       case (rb_state)
         RB_IDLE: begin
-          if (command_go && command == COMMAND_READ && fifo_data[16:0] != 0) begin
-            words_left <= fifo_data[16:0];
+          if (command_go && command == COMMAND_READ && stage[16:0] != 0) begin
+            words_left <= stage[16:0];
             rb_state <= RB_PLAN;
           end
           if (command_go && command == COMMAND_SEEK)
-            position <= fifo_data[24:0];
+            position <= stage[24:0];
           if (command_go && (command == COMMAND_STOP || command == COMMAND_START))
             position <= '0;
         end
@@ -225,6 +242,13 @@ module rdoq_trace_ring #(
           chunk_address <= (oldest + position[23:0]) & RING_MASK;
           available <= trace_words > position ? trace_words - position : '0;
           page_left <= 10'd512 - 10'((oldest[8:0] + position[8:0]) & 9'h1FF);
+          rb_state <= RB_CLAMP;
+        end
+
+        RB_CLAMP: begin
+          words_clamped <= words_left < 17'(CHUNK) ? 7'(words_left) : 7'(CHUNK);
+          available_clamped <= available < 25'(CHUNK) ? 7'(available) : 7'(CHUNK);
+          page_clamped <= page_left < 10'(CHUNK) ? 7'(page_left) : 7'(CHUNK);
           rb_state <= RB_SIZE;
         end
 

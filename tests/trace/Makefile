@@ -18,7 +18,7 @@ MODEL := $(ROOT)/sim/sdram/sdram_model.sv
 # run name, ring size in words (log2), initialization cycles, test
 RUNS := rate:24:25000:rate wrap:12:2500:wrap reset:12:2500:reset
 
-.PHONY: check lint clean
+.PHONY: check lint timing clean
 
 check: $(foreach run,$(RUNS),$(BUILD)/$(word 1,$(subst :, ,$(run))).vvp) $(BUILD)/tb_sdram_model.vvp
 	@rm -f $(BUILD)/results.txt
@@ -48,6 +48,24 @@ $(foreach run,$(RUNS),$(eval $(call run_rule,$(run))))
 
 $(BUILD)/tb_sdram_model.vvp: tb_sdram_model.sv $(MODEL) | $(BUILD)
 	iverilog -g2012 -o $@ -s tb_sdram_model $(MODEL) tb_sdram_model.sv
+
+# out of context at the unit targets, sdram side 167 MHz and core side 72 MHz
+OOC := $(BUILD)/ooc
+SEEDS ?= 1 2
+SYNTH_RTL := $(subst /rtl/mem/sram_1r1w_2clk.sv,/rtl/mem/fpga/ebr_tile.sv $(ROOT)/rtl/mem/fpga/sram_1r1w_2clk.sv,$(RTL))
+
+$(OOC)/rdoq_trace.json: ooc.tcl $(SYNTH_RTL)
+	mkdir -p $(OOC)
+	OOC_OUT=$(OOC) OOC_SOURCES="$(SYNTH_RTL)" yosys -q -l $(OOC)/synth.log -c ooc.tcl > /dev/null
+
+$(OOC)/seed%.json: $(OOC)/rdoq_trace.json ooc_clocks.py
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json $< \
+	  --pre-pack ooc_clocks.py --seed $* --report $@ -l $(OOC)/seed$*.log > /dev/null 2>&1 || true
+
+timing: $(foreach seed,$(SEEDS),$(OOC)/seed$(seed).json)
+	@grep -A12 'Local Count' $(OOC)/utilization.txt | grep -E 'LUT4|CCU2C|TRELLIS|DP16KD'
+	@for seed in $(SEEDS); do grep 'Max frequency' $(OOC)/seed$$seed.log | tail -2 | sed "s/^/seed $$seed: /"; done
+	@! grep -q 'FAIL at' $(foreach seed,$(SEEDS),$(OOC)/seed$(seed).log)
 
 lint:
 	verilator --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \

@@ -17,11 +17,11 @@ module tb_trace;
   localparam logic [7:0] REG_RING_WORDS = 8'h09;
   localparam logic [7:0] REG_HIGH_WATER = 8'h0A;
 
-  // board delays of the nominal corner, in ns
+  // clocks and the nominal corner of the pad and board delays, in ns
   real core_period = 18.518;
   real sdram_period = 8.0;
-  real phase = 5.4;
-  real clock_out = 4.0;
+  real phase = 5.0;
+  real clock_out = 4.25;
   real board = 0.5;
 
   logic clk_core = 1'b0;
@@ -53,9 +53,9 @@ module tb_trace;
 
   sdram_model #(
     .T_INIT(INIT_CYCLES * 8.0 - 100.0),
-    .T_IN_DELAY(4.0 + 0.5),
-    .T_AC(5.4 + 0.5 + 1.2),
-    .T_OH(2.5 + 0.5 + 1.2),
+    .T_IN_DELAY(4.25 + 0.5),
+    .T_AC(5.4 + 0.5 + 1.3),
+    .T_OH(2.5 + 0.5 + 1.3),
     .ROW_BITS(8)
   ) memory (
     .clk(sdram_clk), .a(sdram_a), .ba(sdram_ba), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
