@@ -1,0 +1,176 @@
+Clock and reset plan
+####################
+
+The image has five clock domains. Four PLLs derive the core, transmit,
+SDRAM and USB clocks, and the receive clock comes from the forwarded clock
+pin without a PLL, because a PLL could not relock within the 1 ms that the
+link has to realign after the upstream board restarts.
+
+Clocks
+======
+
+===============  =========  ====================================  ==================
+Clock            Frequency  Source                                Constraint
+===============  =========  ====================================  ==================
+osc_25m          25 MHz     board oscillator on W2 (LLC PLL)      PORT osc_25m
+clk_core         54 MHz     core PLL, CLKOS                       NET clk_core
+clk_tx_pll       240 MHz    transmit PLL, CLKOP, to the tx edge   NET clk_tx_pll
+tx_sclk          120 MHz    CLKDIVF in the transmit link          NET tx_sclk
+rx_clk (eclk)    240 MHz    forwarded clock on H2/H1              PORT rx_clk
+rx_sclk          120 MHz    CLKDIVF in the receive link           NET rx_sclk
+clk_sdram        125 MHz    SDRAM PLL, CLKOP                      NET clk_sdram
+clk_sdram_shift  125 MHz    SDRAM PLL, CLKOS, 180 degrees         NET clk_sdram_shift
+clk_usb          100 MHz    USB PLL from usb_clk on A2            PORT usb_clk, NET clk_usb
+===============  =========  ====================================  ==================
+
+The ``FREQUENCY`` lines in ``constraints/rdoq_top.lpf`` give every clock its
+own constraint. nextpnr also derives the PLL outputs from the input
+constraints, and the two must agree.
+
+PLL settings
+============
+
+Every PLL uses feedback from CLKOP, so f(CLKOP) = f(in) / CLKI_DIV x
+CLKFB_DIV and the VCO runs at f(CLKOP) x CLKOP_DIV. The ECP5 family data
+sheet allows a phase detector input (PFD) of 3.125 to 400 MHz and a VCO of
+400 to 800 MHz.
+
+=====  =====  ========  =======  =========  =========  =========  ======  ==========================
+PLL    Input  CLKI_DIV  PFD      CLKFB_DIV  CLKOP      CLKOP_DIV  VCO     CLKOS
+=====  =====  ========  =======  =========  =========  =========  ======  ==========================
+core   25     5         5 MHz    27         135 MHz    4          540     DIV 10, 54.000 MHz
+tx     25     5         5 MHz    48         240 MHz    3          720     unused
+sdram  25     1         25 MHz   5          125 MHz    5          625     DIV 5, CPHASE 6, FPHASE 4
+usb    100    1         100 MHz  1          100 MHz    6          600     unused
+=====  =====  ========  =======  =========  =========  =========  ======  ==========================
+
+The core clock cannot be taken from CLKOP directly, because 54 MHz from
+25 MHz needs a ratio of 54/25 and the smallest legal PFD is 3.125 MHz.
+With a PFD of 5 MHz, 135 MHz on CLKOP keeps the VCO at 540 MHz, which
+divides to exactly 54 MHz on CLKOS. CLKOP then only closes the loop.
+
+The SDRAM pin clock is CLKOS of the SDRAM PLL. Its phase is set in steps
+of one VCO period (CPHASE, 1.6 ns) and one eighth of it (FPHASE, 0.2 ns),
+counted from CPHASE = CLKOS_DIV - 1 for zero phase. CPHASE 6 and FPHASE 4
+give 2 x 1.6 + 4 x 0.2 = 4.0 ns, half of the 8 ns period. The clock leaves
+through an ODDRX1F (D0 = 1, D1 = 0), so it has the same output path as the
+SDRAM command and data pins. The phase is a parameter of ``rdoq_clocks``
+and can be moved once the board is measured.
+
+The oscillator reaches the core PLL through its dedicated input and the
+transmit and SDRAM PLLs over the primary clock network. The USB clock pin
+is the ULC PLL input, so the USB PLL is placed at the upper-left corner.
+
+Resets
+======
+
+Each domain has one active-low reset, asserted asynchronously and released
+by a three-stage ``reset_sync`` in its own clock. The board reset asserts
+all of them.
+
+======  =========  ================================================================
+Domain  Clock      Asserted by
+======  =========  ================================================================
+core    clk_core   reset_n, core PLL not locked
+rx      rx_sclk    reset_n, DOMAIN_RESET bit 0, ``rx_clock_lost`` from the rx link
+tx      tx_sclk    reset_n, tx PLL not locked, DOMAIN_RESET bit 1
+sdram   clk_sdram  reset_n, SDRAM PLL not locked, DOMAIN_RESET bit 2
+usb     clk_usb    reset_n, USB PLL not locked, DOMAIN_RESET bit 3 (64 core cycles)
+======  =========  ================================================================
+
+The receive clock monitor runs in clk_core and raises ``rx_clock_lost``
+after 64 core cycles without an rx_sclk edge. The rx reset is then held
+until edges return, and it is released in rx_sclk three edges later. The
+USB reset bit is a pulse, because the host reaches the register through the
+domain that it resets.
+
+A crossing FIFO of the host bridge takes the AND of both domain resets as
+the asynchronous reset of both of its sides, and each side leaves reset in
+its own clock. A reset of either domain therefore empties both sides at
+once, and neither side accepts a word until both domains are out of reset.
+
+Clock crossings of the top level
+================================
+
+================================  ================  ==============  ===============================
+Signal                            From              To              Method
+================================  ================  ==============  ===============================
+PLL lock flags                    PLL (async)       clk_core        two-flop ``cdc_sync``
+domain reset states               each domain       clk_core        two-flop ``cdc_sync``
+reset requests, rx_clock_lost     clk_core          each domain     asynchronous assertion, ``reset_sync``
+host commands (32 bits)           clk_usb           clk_core        gray-pointer FIFO, 512 words
+host responses (32 bits)          clk_core          clk_usb         gray-pointer FIFO, 512 words
+USB order error flag              clk_usb           clk_core        two-flop ``cdc_sync_reset``
+================================  ================  ==============  ===============================
+
+Each gray pointer is 10 bits wide and changes one bit per write or read. The
+routed skew between the bits of a pointer must stay within one period of
+the destination clock (10 ns into clk_usb, 18.5 ns into clk_core). The
+crossings inside the bridges, links and trace unit are listed with those
+units.
+
+USB FIFO timing budget
+======================
+
+The FT601 drives and samples its FIFO bus on the rising edge of its 100 MHz
+clock. Figures marked (a) are assumed until they are checked against the
+FT600Q-FT601Q data sheet (245 synchronous FIFO timing), the board layout and
+the routed delays.
+
+=======================================  ===============  ====
+Figure                                   Value            Note
+=======================================  ===============  ====
+clock period                             10.0 ns
+FT601 clock to output (data, flags)      1.0 to 7.0 ns    (a)
+FT601 input setup / hold                 1.0 / 0.0 ns     (a)
+board delay, clock and each signal       0.5 ns           (a)
+ECP5 clock pin to register, no PLL       3.0 to 5.0 ns    (a)
+clock at register with the USB PLL       -0.5 to +0.5 ns  (a)
+pad to input register                    t_in             (a)
+output register to pad                   3.0 to 6.0 ns    (a)
+register setup / hold                    0.2 / 0.1 ns     (a)
+=======================================  ===============  ====
+
+Times are counted from the FT601 clock edge, so the clock reaches the
+registers at 0.5 ns plus their insertion delay.
+
+==========================  ==========================  =====================
+Path                        Without PLL                 With the USB PLL
+==========================  ==========================  =====================
+input setup                 +5.8 - t_in                 +2.3 - t_in
+input hold                  -4.1 + t_in                 +0.4 + t_in
+output setup at the FT601   -3.0 ns                     +1.5 ns
+output hold at the FT601    +7.0 ns                     +3.5 ns
+==========================  ==========================  =====================
+
+Without a PLL the output setup fails by 3.0 ns and the input hold fails
+unless the inputs are delayed by more than 4.1 ns, so the USB clock goes
+through the fourth PLL, which removes the insertion delay. With the PLL the
+input setup needs t_in of at most 2.1 ns to keep 0.2 ns of margin. The FIFO
+bus registers are fabric flip-flops, so their routed pad delays must be
+read from the place and route report against that figure.
+
+Floorplan
+=========
+
+nextpnr has no region constraints in the LPF, but its Python interface
+creates rectangular regions and constrains cells to them. The full place
+and route runs ``flow/full/floorplan.py`` before placement. Its regions are
+on the tile grid (x from 0 at the left edge to 126, y from 0 at the top
+to 95).
+
+========  ======  ======  ==================================================
+Region    x       y       Cells
+========  ======  ======  ==================================================
+receive   2-22    2-93    receive link
+transmit  104-124 2-93    transmit link
+trace     23-103  2-11    trace capture and SDRAM controller
+lane0     23-103  12-51   engine 0, tile buffer 0, level buffer 0
+lane1     23-103  52-85   engine 1, tile buffer 1, level buffer 1
+host      23-103  86-93   host bridge
+========  ======  ======  ==================================================
+
+The speed bridges and the top-level logic are left free, because each
+bridge has one side in a link domain and one in the core. The script prints
+the slices, EBR and multipliers inside each region, and each lane needs 48
+MULT18X18D and 38 EBR.

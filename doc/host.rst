@@ -1,0 +1,191 @@
+Host bridge and register path
+#############################
+
+The host reaches the device through a 32-bit FT601 FIFO bridge in its 245
+synchronous mode. Every word that the host sends belongs to a command, and
+every word that the device returns belongs to a response. The USB side
+runs in clk_usb and only moves words. Commands are parsed in clk_core, where
+the register bus master, the test-tile injector and the trace readback
+sit, and the two domains are joined by two 512-word gray-pointer FIFOs.
+
+Commands
+========
+
+A command starts with a header word. Bits 31:28 of the header are the
+opcode.
+
+=======  ==========  ===========================  ===================  ====================
+Opcode   Command     Header bits 27:0             Words that follow    Response
+=======  ==========  ===========================  ===================  ====================
+0x0      NOP         ignored                      none                 none
+0x1      WRITE       15:0 register address        data                 none
+0x2      READ        15:0 register address        none                 header, data
+0x3      TILE        24 engine, 15:0 word count   2 x count            none
+0x4      TRACE       15:0 word count              none                 header, count words
+0x5      ECHO        any                          none                 the header itself
+other    -           -                            none                 error header
+=======  ==========  ===========================  ===================  ====================
+
+A response header carries the opcode in bits 31:28, a status in bits 27:24
+and the address or count of the command in bits 15:0.
+
+======  ==================================================================
+Status  Meaning
+======  ==================================================================
+0x0     done
+0x1     trace readback refused, because the trace unit is not ready (a
+        capture runs, no trace is held, or the count is zero); no words
+        follow
+0x2     unknown opcode; the error header has opcode 0xF and the unknown
+        opcode in bits 23:20
+======  ==================================================================
+
+Writes are posted. A host that needs to know that a write has taken
+effect follows it with a READ or an ECHO, because the device handles
+commands strictly in order.
+
+Test tiles
+==========
+
+A TILE command carries ``count`` 64-bit link payload words, each sent as two
+32-bit words with the low half first. The words are TUs exactly as they
+leave the receive link: a descriptor followed by N * N / 4 coefficient
+words. The injector marks the descriptor as the first word of a TU and the
+last coefficient word as its last, from the size field of the descriptor,
+and it keeps this count for each engine across TILE commands, so a TU may
+be split over several commands. Injected TUs are never damaged or lost.
+
+Bit 0 (engine 0) and bit 1 (engine 1) of CONTROL select the host instead of
+the speed bridge as the source of that engine's tile buffer. While the
+host is selected, the bridge sees no ready and holds its words. The select
+must be changed only between TUs on both sources. A TILE command for an
+engine whose select is clear waits until it is set, and the commands behind
+it wait too.
+
+Trace readback
+==============
+
+A TRACE command for ``count`` words starts a readback of the frozen trace
+ring when the trace unit reports itself ready. The response header is then
+followed by exactly ``count`` words from the trace unit. Otherwise only the
+refused header is returned.
+
+Register path
+=============
+
+The register bus master issues one access at a time and holds ``valid``
+until ``ack``. The decoder registers the request, passes it to the unit
+that owns the address and returns that unit's ``ack`` and ``rdata`` one
+cycle later. The ranges are those of the interface description, with
+engine 1, tile buffer 1 and level buffer 1 at 0x2000-0x27FF, 0x2800-0x2BFF
+and 0x2C00-0x2FFF.
+
+An address outside every range is acknowledged in the sixteenth cycle after
+``valid`` rises, with read data 0xBAD0_ADD5, and a write to it has no
+effect. A unit that has not acknowledged 1,024 cycles after ``valid`` rose
+is answered in the same way, and STATUS bit 6 is set. Offsets that a unit
+of the top level does not implement are acknowledged at once with
+0xBAD0_ADD5.
+
+Global registers
+----------------
+
+=======  ============  ======  ==================================================
+Address  Name          Access  Bits
+=======  ============  ======  ==================================================
+0x0000   ID            R       0x5244_4F51
+0x0001   VERSION       R       0x0001_0000
+0x0002   CONTROL       RW      1:0 host feeds tile buffer 1, 0; 11:8 test select
+0x0003   DOMAIN_RESET  RW      0 rx, 1 tx, 2 sdram held in reset while set;
+                               3 usb reset pulse (write 1, reads 1 while active);
+                               8 rx, 9 tx, 10 sdram, 11 usb in reset now (R)
+0x0004   STATUS        R/W1C   0 core, 1 tx, 2 sdram, 3 usb PLL locked;
+                               4 rx clock lost now; 5 rx clock lost since cleared;
+                               6 register bus timeout since cleared;
+                               8 rx, 9 tx, 10 sdram, 11 usb in reset now
+0x0005   SCRATCH       RW      31:0
+=======  ============  ======  ==================================================
+
+Writing 1 to STATUS bit 5 or 6 clears it unless its cause is still present.
+The USB reset pulse lasts 64 core cycles. A write of DOMAIN_RESET bit 3 is
+taken, the USB side then drops everything that it holds, and the host must
+wait for the pulse to end before it sends again.
+
+The test select of CONTROL chooses what the test header shows.
+
+======  =====================================================================
+Select  test[7:0]
+======  =====================================================================
+0       DOMAIN_RESET bits 11:8 (7:4), STATUS bits 3:0 (3:0)
+1       rx valid (7:6), rx ready (5:4), tx valid (3:2), tx ready (1:0)
+2       host select (7:6), injector ready (5:4), trace valid (3:2), bus valid, ack
+======  =====================================================================
+
+The LEDs show the core heartbeat (led[0], about 1.6 Hz), the receive
+clock present (led[1]), the core, transmit and SDRAM PLLs locked (led[2])
+and the USB PLL locked (led[3]).
+
+Speed bridge registers
+----------------------
+
+Bridge b uses offsets 0x10 x b within 0x0300-0x03FF.
+
+=======  ===============  ======  ========================================
+Offset   Name             Access  Bits
+=======  ===============  ======  ========================================
+0x00     IN_HIGH_WATER    R       11:0 highest inbound FIFO level
+0x01     OUT_HIGH_WATER   R       11:0 highest outbound FIFO level
+0x02     HIGH_WATER_CLR   W       0 clears both high-water marks
+=======  ===============  ======  ========================================
+
+Host bridge registers
+---------------------
+
+=======  ===============  ======  ================================================
+Address  Name             Access  Bits
+=======  ===============  ======  ================================================
+0x0500   HOST_STATUS      R/W     0 USB write order error; 1 trace ready;
+                                  a write clears the three counters
+0x0501   COMMANDS         R       command headers taken
+0x0502   BAD_COMMANDS     R       headers with an unknown opcode
+0x0503   INJECTED         R       link words injected into either tile buffer
+=======  ===============  ======  ================================================
+
+USB signalling
+==============
+
+The bridge drives the FIFO bus only while it writes, and it leaves one idle
+cycle between the two directions.
+
+* Read: OE_N is asserted one cycle before RD_N. A word is taken at every
+  rising edge where RD_N and RXF_N are both low. Reading stops when RXF_N
+  is high or when the command FIFO has fewer than 8 free words, which
+  covers the words still in flight.
+* Write: WR_N is asserted with a word on the bus and all byte enables high,
+  and the word is taken at an edge where TXE_N is low. A write burst ends
+  after 32 words so that commands are not held up.
+
+The bridge learns whether a word was taken one cycle after it presents the
+next one, so up to two words are unresolved. When a word is refused, the
+bridge presents it again, and it ignores the outcome of the word that it
+had already presented behind it. That is only correct while the FT601
+holds TXE_N high for at least two edges once it raises it, which is
+assumed until checked against the FT600Q-FT601Q data sheet. A word taken
+behind a refused one sets HOST_STATUS bit 0.
+
+Resets
+======
+
+A USB reset, from the board, the USB PLL or DOMAIN_RESET, empties both
+host FIFOs and drops the command that is being parsed. A register access
+already on the bus is completed, and its result is discarded. A core reset
+does the same and also resets the registers. Tile words of a TU cut by
+either reset are not completed, so the tile buffer must be reset with the
+core or fed the rest of the TU.
+
+Rates
+=====
+
+The FIFO bus moves 3.2 Gb/s at most. The command parser takes one 32-bit
+word per core cycle, 1.73 Gb/s, and the injector passes one link word every
+two core cycles, 27 M words a second into either tile buffer.
