@@ -1,0 +1,24 @@
+ROOT := $(abspath ../..)
+BUILD := $(ROOT)/build/top/tests/host
+
+SOURCES := $(ROOT)/rtl/common/rdoq_pkg.sv $(ROOT)/rtl/common/cdc_sync.sv $(ROOT)/rtl/common/cdc_sync_reset.sv \
+  $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/mem/sram_1r1w_2clk.sv $(wildcard $(ROOT)/rtl/host/*.sv)
+
+.PHONY: check clean
+
+$(BUILD)/tb_host: tb_host.sv $(SOURCES)
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_host \
+	  --Mdir $(BUILD)/obj -o $@ $(SOURCES) tb_host.sv
+
+# the second run breaks the fifo model's full flag and must fail
+check: $(BUILD)/tb_host
+	$(BUILD)/tb_host | tee $(BUILD)/run.log
+	grep -q "^PASS host bridge" $(BUILD)/run.log
+	$(BUILD)/tb_host +single_edge_full > $(BUILD)/single_edge_full.log 2>&1 || true
+	grep "^FAIL" $(BUILD)/single_edge_full.log | head -3
+	grep -q "^FAIL host bridge" $(BUILD)/single_edge_full.log
+	@echo "2 passed, 0 failed"
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,230 @@
+`timescale 1ns/1ps
+module tb_host;
+
+  logic clk_usb = 0, clk_core = 0;
+  logic usb_rst_n = 0, core_rst_n = 0;
+
+  always #5 clk_usb = ~clk_usb;
+  always #9.259 clk_core = ~clk_core;
+
+  // ft601 model
+  wire [31:0] usb_data;
+  wire [3:0] usb_be;
+  logic usb_txe_n = 1, usb_rxf_n = 1;
+  logic usb_wr_n, usb_rd_n, usb_oe_n;
+  logic [31:0] to_device [$];
+  logic [31:0] from_device [$];
+  logic [31:0] bus_out;
+  int blocked = 0;
+  int seed = 1;
+  int refused = 0;
+  // +single_edge_full breaks the assumption that a full fifo stays full for two edges
+  bit single_edge_full = $test$plusargs("single_edge_full");
+
+  assign usb_data = !usb_oe_n ? bus_out : 'z;
+  assign usb_be = !usb_oe_n ? 4'hF : 'z;
+
+  always @(posedge clk_usb) begin
+    logic take_read, take_write;
+    take_read = !usb_rd_n && !usb_rxf_n && !usb_oe_n;
+    take_write = !usb_wr_n && !usb_txe_n;
+    if (take_write)
+      from_device.push_back(usb_data);
+    if (!usb_wr_n && usb_txe_n)
+      refused++;
+    if (take_read)
+      void'(to_device.pop_front());
+    // the fifo stays full for two to five edges at a time
+    if (blocked > 0)
+      blocked--;
+    else if ($urandom(seed) % 16 == 0)
+      blocked = single_edge_full ? 1 : 2 + $urandom % 4;
+    seed++;
+    #1;
+    usb_rxf_n <= to_device.size() == 0;
+    bus_out <= to_device.size() != 0 ? to_device[0] : 32'hDEAD_BEEF;
+    usb_txe_n <= blocked > 0;
+  end
+
+  // register target
+  logic bus_valid, bus_write, bus_ack = 0;
+  logic [15:0] bus_addr;
+  logic [31:0] bus_wdata, bus_rdata = 0;
+  logic [31:0] registers [logic [15:0]];
+  int wait_cycles = 0;
+
+  always @(posedge clk_core) begin
+    bus_ack <= 0;
+    if (bus_valid && !bus_ack) begin
+      if (wait_cycles < 3) begin
+        wait_cycles <= wait_cycles + 1;
+      end else begin
+        wait_cycles <= 0;
+        bus_ack <= 1;
+        if (bus_write)
+          registers[bus_addr] = bus_wdata;
+        bus_rdata <= registers.exists(bus_addr) ? registers[bus_addr] : 32'hBAD0_ADD5;
+      end
+    end
+  end
+
+  // tile sinks
+  logic [1:0] inject0_valid, inject1_valid;
+  logic [143:0] inject0_data, inject1_data;
+  logic inject0_ready, inject1_ready;
+  logic [71:0] sunk [2][$];
+
+  always @(posedge clk_core) begin
+    inject0_ready <= $urandom % 3 != 0;
+    inject1_ready <= 1;
+    if (inject0_valid[0] && inject0_ready)
+      sunk[0].push_back(inject0_data[71:0]);
+    if (inject1_valid[0] && inject1_ready)
+      sunk[1].push_back(inject1_data[71:0]);
+  end
+
+  logic rb_ack, readback_start, readback_ready;
+  logic [31:0] rb_rdata;
+  logic [15:0] readback_words;
+  logic trace_present = 0;
+
+  rdoq_host dut (
+    .clk_usb, .usb_rst_n, .clk_core, .core_rst_n,
+    .usb_data, .usb_be, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
+    .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata,
+    .inject0_valid, .inject0_ready, .inject0_data,
+    .inject1_valid, .inject1_ready, .inject1_data,
+    .trace_present, .readback_start, .readback_words,
+    .readback_valid(1'b0), .readback_ready, .readback_data(32'h0), .readback_last(1'b0),
+    .rb_valid(1'b0), .rb_write(1'b0), .rb_addr(8'h0), .rb_wdata(32'h0), .rb_ack, .rb_rdata
+  );
+
+  int errors = 0;
+
+  task automatic expect_word(input logic [31:0] value, input string what);
+    int waited = 0;
+    while (from_device.size() == 0 && waited < 20000) begin
+      @(posedge clk_usb);
+      waited++;
+    end
+    if (from_device.size() == 0) begin
+      $display("FAIL %s: no word", what);
+      errors++;
+    end else begin
+      logic [31:0] got = from_device.pop_front();
+      if (got !== value) begin
+        $display("FAIL %s: got %08h, expected %08h", what, got, value);
+        errors++;
+      end
+    end
+  endtask
+
+  initial begin
+    repeat (10) @(posedge clk_core);
+    usb_rst_n = 1;
+    core_rst_n = 1;
+    repeat (20) @(posedge clk_core);
+
+    // register write, read back
+    to_device.push_back(32'h1000_0010);
+    to_device.push_back(32'h1234_5678);
+    to_device.push_back(32'h2000_0010);
+    expect_word(32'h2000_0010, "read header");
+    expect_word(32'h1234_5678, "read data");
+
+    // unmapped read, echo and an unknown opcode
+    to_device.push_back(32'h2000_0777);
+    to_device.push_back(32'h5ABC_DEF0);
+    to_device.push_back(32'h9000_0042);
+    expect_word(32'h2000_0777, "unmapped header");
+    expect_word(32'hBAD0_ADD5, "unmapped data");
+    expect_word(32'h5ABC_DEF0, "echo");
+    expect_word(32'hF290_0042, "bad opcode");
+
+    // a 4x4 tu into engine 0, split over two commands
+    to_device.push_back(32'h3000_0002);
+    to_device.push_back(32'h0000_0000);
+    to_device.push_back(32'h0001_0000);
+    to_device.push_back(32'h1111_1111);
+    to_device.push_back(32'h2222_2222);
+    to_device.push_back(32'h3000_0003);
+    for (int i = 0; i < 3; i++) begin
+      to_device.push_back(32'hA000_0000 + i);
+      to_device.push_back(32'hB000_0000 + i);
+    end
+
+    // a trace request while no trace is held
+    to_device.push_back(32'h4000_0010);
+    expect_word(32'h4100_0010, "trace refused");
+
+    // many reads, so that the write window meets a full fifo
+    for (int i = 0; i < 200; i++) begin
+      to_device.push_back(32'h1000_0100 + i);
+      to_device.push_back(32'hC000_0000 + i);
+      to_device.push_back(32'h2000_0100 + i);
+    end
+    for (int i = 0; i < 200; i++) begin
+      expect_word(32'h2000_0100 + i, "burst header");
+      expect_word(32'hC000_0000 + i, "burst data");
+    end
+
+    if (sunk[0].size() != 5) begin
+      $display("FAIL tile: %0d words reached engine 0", sunk[0].size());
+      errors++;
+    end else begin
+      if (sunk[0][0] !== {8'h01, 64'h0001_0000_0000_0000}) begin
+        $display("FAIL tile descriptor %018h", sunk[0][0]);
+        errors++;
+      end
+      if (sunk[0][4] !== {8'h02, 64'hB000_0002_A000_0002}) begin
+        $display("FAIL tile last word %018h", sunk[0][4]);
+        errors++;
+      end
+      for (int i = 1; i < 4; i++)
+        if (sunk[0][i][71:64] !== 8'h00) begin
+          $display("FAIL tile flags on word %0d", i);
+          errors++;
+        end
+    end
+    if (sunk[1].size() != 0) begin
+      $display("FAIL tile: %0d words reached engine 1", sunk[1].size());
+      errors++;
+    end
+
+    // a usb reset in mid-stream, then a read in the first commands after it
+    for (int i = 0; i < 20; i++)
+      to_device.push_back(32'h5000_0000 + i);
+    repeat (30) @(posedge clk_usb);
+    usb_rst_n = 0;
+    repeat (5) @(posedge clk_usb);
+    usb_rst_n = 1;
+    to_device.delete();
+    repeat (100) @(posedge clk_core);
+    from_device.delete();
+    to_device.push_back(32'h2000_0010);
+    expect_word(32'h2000_0010, "read after reset header");
+    expect_word(32'h1234_5678, "read after reset data");
+
+    if (refused == 0) begin
+      $display("FAIL no write was refused, the window was not exercised");
+      errors++;
+    end
+    if (dut.order_error_core) begin
+      $display("FAIL order error flagged");
+      errors++;
+    end
+
+    if (errors == 0)
+      $display("PASS host bridge");
+    else
+      $display("FAIL host bridge, %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("FAIL time-out");
+    $finish;
+  end
+
+endmodule
