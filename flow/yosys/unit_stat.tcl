@@ -24,3 +24,4 @@ tee -q -o $out/$top.pre.json stat -json
 synth_ecp5 -nowidelut -top $top
 tee -q -o $out/$top.post.json stat -json
 tee -q -o $out/$top.stat.txt stat
+write_json $out/$top.json

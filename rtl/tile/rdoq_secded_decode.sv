@@ -7,23 +7,21 @@ module rdoq_secded_decode (
 
   import rdoq_secded_pkg::*;
 
-  logic [7:0] syndrome;
-  logic       data_error;
+  logic [7:0]  syndrome;
+  logic [63:0] match;
+  logic        check_error;
 
   assign syndrome = check_bits(word[63:0]) ^ word[71:64];
 
-  always_comb begin
-    data = word[63:0];
-    data_error = 1'b0;
-    for (int i = 0; i < 64; i++)
-      if (syndrome == COLUMNS[i]) begin
-        data[i] = ~word[i];
-        data_error = 1'b1;
-      end
+  for (genvar i = 0; i < 64; i++) begin : g_match
+    assign match[i] = syndrome == COLUMNS[i];
   end
 
+  assign data = word[63:0] ^ match;
+
   // a single check bit error has a syndrome of weight one
-  assign corrected = data_error || $countones(syndrome) == 1;
+  assign check_error = syndrome != '0 && (syndrome & (syndrome - 8'd1)) == '0;
+  assign corrected = |match || check_error;
   assign uncorrectable = syndrome != '0 && !corrected;
 
 endmodule

@@ -149,9 +149,14 @@ module rdoq_tile_buffer (
   assign queue_used = queue_wptr - queue_rptr;
   assign slots_used = write_base - release_base;
 
-  // room for a whole 32x32 TU and for two more queue entries
-  assign in_ready = !queue_hold_valid && slots_used <= 11'(SLOTS - 64) &&
-                    queue_used <= 9'(QUEUE_DEPTH - 4);
+  // Room for a whole 32x32 TU and for two more queue entries. Both limits are
+  // taken from the next state into flops, which keeps the counters off the
+  // path from in_ready into the word parse.
+  logic        slots_ok, queue_ok;
+  logic [10:0] next_release;
+  logic [8:0]  next_queue_used;
+
+  assign in_ready = !queue_hold_valid && slots_ok && queue_ok;
 
   logic       pair_valid_q;
   logic [63:0] pair_even_q, pair_odd_q;
@@ -170,7 +175,11 @@ module rdoq_tile_buffer (
       queue_hold_valid <= 1'b0;
       queue_wptr <= '0;
       pair_valid_q <= 1'b0;
+      slots_ok <= 1'b1;
+      queue_ok <= 1'b1;
     end else begin
+      slots_ok <= next_base - next_release <= 11'(SLOTS - 64);
+      queue_ok <= next_queue_used <= 9'(QUEUE_DEPTH - 4);
       open_tu <= next_open;
       word_index <= next_index;
       open_size <= next_size;
@@ -320,6 +329,8 @@ module rdoq_tile_buffer (
   assign cur_scan = cur_desc[8:7];
   assign issue_position = grid_position(cur_size, cur_scan, cur_group);
   assign issue_slot = cur_base + 10'(issue_position);
+  assign next_release = release_base + (issue_done && !cur_lost ? 11'(groups_of(cur_size)) : 11'd0);
+  assign next_queue_used = queue_used + 9'(queue_write_valid) - 9'(queue_read);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -380,8 +391,9 @@ module rdoq_tile_buffer (
     logic [1:0]  scan;
   } meta_t;
 
-  logic  read_valid, decode_valid;
-  meta_t read_meta, decode_meta;
+  logic  read_valid, raw_valid, decode_valid;
+  meta_t read_meta, raw_meta, decode_meta;
+  logic [3:0][71:0] raw_data;
   logic [63:0] decoded [4];
   logic [3:0]  bank_corrected, bank_uncorrectable;
   logic [3:0][63:0] decode_data;
@@ -390,7 +402,7 @@ module rdoq_tile_buffer (
 
   for (genvar b = 0; b < 4; b++) begin : g_decode
     rdoq_secded_decode decode (
-      .word(bank_rdata[b]),
+      .word(raw_data[b]),
       .data(decoded[b]),
       .corrected(bank_corrected[b]),
       .uncorrectable(bank_uncorrectable[b])
@@ -400,11 +412,13 @@ module rdoq_tile_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
+      raw_valid <= 1'b0;
       decode_valid <= 1'b0;
       grp_valid <= 1'b0;
     end else if (advance) begin
       read_valid <= issue;
-      decode_valid <= read_valid;
+      raw_valid <= read_valid;
+      decode_valid <= raw_valid;
       grp_valid <= decode_valid;
     end
   end
@@ -421,11 +435,17 @@ module rdoq_tile_buffer (
       read_meta.rotation <= 2'(issue_position & ((6'd1 << cur_size) - 6'd1));
       read_meta.scan <= cur_scan;
 
-      decode_meta <= read_meta;
+      // the tile output has no register of its own, so it is registered
+      // before the check bits are decoded
+      raw_meta <= read_meta;
+      for (int b = 0; b < 4; b++)
+        raw_data[b] <= bank_rdata[b];
+
+      decode_meta <= raw_meta;
       for (int b = 0; b < 4; b++)
         decode_data[b] <= decoded[b];
-      decode_corrected <= read_meta.lost ? '0 : bank_corrected;
-      decode_uncorrectable <= read_meta.lost ? '0 : bank_uncorrectable;
+      decode_corrected <= raw_meta.lost ? '0 : bank_corrected;
+      decode_uncorrectable <= raw_meta.lost ? '0 : bank_uncorrectable;
     end
   end
 
