@@ -1,7 +1,8 @@
 module rdoq_engine
   import rdoq_engine_pkg::*;
 #(
-  parameter int ENGINE_ID = 0
+  parameter int ENGINE_ID = 0,
+  parameter int DRAIN_ADVANCES = 10
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -55,6 +56,88 @@ module rdoq_engine
   slot_t slot [0:LAST_STAGE+1];
   tu_t tu [1:LAST_STAGE];
 
+  // table banks and the rate files of the lanes
+  typedef enum logic [1:0] {RUN, DRAIN, LOAD} table_state_t;
+
+  logic [1:0][TABLE_ENTRIES-1:0][15:0] active;
+  logic [1:0] epoch;
+  logic pending;
+  logic apply;
+  table_state_t table_state;
+  logic [4:0] table_count;
+  logic commit_wait;
+  logic applied;
+  rate_write_t rate_write;
+
+  rdoq_engine_tables tables (
+    .clk, .rst_n,
+    .rb_valid, .rb_write, .rb_addr, .rb_wdata, .rb_ack, .rb_rdata,
+    .apply,
+    .active,
+    .epoch,
+    .pending
+  );
+
+  // a commit holds the tu that starts after it until the lookups have drained
+  // and the rate files are reloaded, because they keep one bank only. That tu
+  // then goes in even if another commit arrived meanwhile, which waits for the
+  // next tu, so every tu start steps the epoch at most once.
+  assign commit_wait = pending && grp_first && !grp_lost && !applied;
+  assign apply = table_state == DRAIN && table_count == '0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      table_state <= LOAD;
+      table_count <= '0;
+      applied <= 1'b0;
+    end else begin
+      if (apply)
+        applied <= 1'b1;
+      else if (grp_valid && grp_ready)
+        applied <= 1'b0;
+
+      case (table_state)
+        RUN:
+          if (grp_valid && commit_wait && gap == 2'd0) begin
+            table_state <= DRAIN;
+            table_count <= 5'(DRAIN_ADVANCES);
+          end
+        DRAIN:
+          if (table_count == '0)
+            table_state <= LOAD;
+          else if (advance)
+            table_count <= table_count - 5'd1;
+        default: begin
+          table_count <= table_count + 5'd1;
+          if (table_count == 5'd31)
+            table_state <= RUN;
+        end
+      endcase
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rate_write <= '0;
+    end else begin
+      rate_write.level_we <= table_state == LOAD && !table_count[3];
+      rate_write.escape_we <= table_state == LOAD && table_count[3:0] != 4'd15;
+      rate_write.addr <= table_count;
+      rate_write.level <= active[table_count[4]][ENTRY_LEVEL + 32'(table_count[2:0])];
+      rate_write.escape <= table_count[3:0] == 4'd15 ? 16'd0 :
+                           active[table_count[4]][ENTRY_ESCAPE + 32'(table_count[3:0])];
+    end
+
+`ifndef SYNTHESIS
+  // the last beat before a commit is in s3 when the drain starts, and must be
+  // past its working table load in s4 and its last lookup in s10 before the
+  // active bank or the rate files change
+  always_ff @(posedge clk)
+    if (rst_n && (apply || rate_write.level_we || rate_write.escape_we))
+      for (int s = 0; s <= 10; s++)
+        assert (!slot[s].group)
+        else $error("rate tables changed under a beat in stage %0d", s);
+`endif
+
   // input slot, with two idle slots after every tu
   logic accept;
   logic [1:0] gap;
@@ -62,7 +145,7 @@ module rdoq_engine
   logic [63:0] desc_s0;
   logic dmg_s0, lost_s0;
 
-  assign grp_ready = advance && gap == 2'd0;
+  assign grp_ready = advance && gap == 2'd0 && table_state == RUN && !commit_wait;
   assign accept = grp_valid && grp_ready;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -117,27 +200,10 @@ module rdoq_engine
       tu[1].qp_div <= qp_div;
       tu[1].qp_mod <= qp_mod;
       tu[1].shift <= 4'd3 + qp_div - 4'(desc_s0[47:46]);
-      tu[1].epoch <= '0;
+      tu[1].epoch <= epoch;
       tu[1].dmg <= dmg_s0;
       tu[1].lost <= lost_s0;
     end
-
-  // table banks, switched at the tu start in s3
-  logic [1:0][TABLE_ENTRIES-1:0][15:0] active;
-  logic [1:0] epoch;
-  logic pending;
-  logic tu_start;
-
-  assign tu_start = advance && slot[3].group && slot[3].first;
-
-  rdoq_engine_tables tables (
-    .clk, .rst_n,
-    .rb_valid, .rb_write, .rb_addr, .rb_wdata, .rb_ack, .rb_rdata,
-    .tu_start,
-    .active,
-    .epoch,
-    .pending
-  );
 
   // pipeline carries of slot and context
   always_ff @(posedge clk or negedge rst_n)
@@ -153,7 +219,6 @@ module rdoq_engine
     if (advance) begin
       for (int s = 2; s <= LAST_STAGE; s++)
         tu[s] <= tu[s-1];
-      tu[4].epoch <= slot[3].group && slot[3].first && pending ? epoch + 2'd1 : epoch;
     end
 
   // s5: working tables of the tu
@@ -169,10 +234,6 @@ module rdoq_engine
 
   always_ff @(posedge clk)
     if (advance) begin
-      for (int i = 0; i < 8; i++)
-        rates[5].level[i] <= selected[ENTRY_LEVEL + i];
-      for (int i = 0; i < 15; i++)
-        rates[5].escape[i] <= selected[ENTRY_ESCAPE + i];
       rates[5].base <= 17'(selected[ENTRY_SIG + 1]) + 17'(selected[ENTRY_SIGN]);
       rates[5].rate_one <= 18'(selected[ENTRY_SIG + 1]) + 18'(selected[ENTRY_SIGN]) +
                            18'(selected[ENTRY_LEVEL]);
@@ -249,10 +310,11 @@ module rdoq_engine
       .scale(SCALE[qp_mod]),
       .weight(FLAT_WEIGHT),
       .shift(tu[2].shift),
-      .rates_s5(rates[5]),
+      .rate_write,
+      .comp_s5(tu[5].comp),
+      .comp_s10(tu[10].comp),
       .rates_s7(rates[7]),
       .rates_s8(rates[8]),
-      .rates_s10(rates[10]),
       .rates_s11(rates[11]),
       .last_cost(last_cost_s[10][j]),
       .level(lane_level[j]),

@@ -53,10 +53,8 @@ package rdoq_engine_pkg;
     logic [5:0] index;
   } slot_t;
 
-  // rates seen by the lanes, with lambda already inside
+  // rates of a tu that the lanes take from registers rather than the rate files
   typedef struct packed {
-    logic [7:0][15:0]  level;
-    logic [14:0][15:0] escape;
     logic [16:0]       base;
     logic [17:0]       rate_one;
     logic [15:0]       sig0;
@@ -75,6 +73,14 @@ package rdoq_engine_pkg;
     logic [2:0] low;
     logic [3:0] octave;
   } rate_index_t;
+
+  typedef struct packed {
+    logic        level_we;
+    logic        escape_we;
+    logic [4:0]  addr;
+    logic [15:0] level;
+    logic [15:0] escape;
+  } rate_write_t;
 
   // lvl(l) = level[min(l, 8) - 1] + escape[floor(log2(l - 8))] above 8
   function automatic rate_index_t rate_index(input logic [15:0] value);

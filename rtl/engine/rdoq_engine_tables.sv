@@ -11,7 +11,7 @@ module rdoq_engine_tables
   output logic                             rb_ack,
   output logic [31:0]                      rb_rdata,
 
-  input  logic                             tu_start,
+  input  logic                             apply,
   output logic [1:0][TABLE_ENTRIES-1:0][15:0] active,
   output logic [1:0]                       epoch,
   output logic                             pending
@@ -84,7 +84,7 @@ module rdoq_engine_tables
 
   assign rb_ack = state == ACK;
 
-  // shadow bank, then the copy at the first tu start after a commit
+  // shadow bank, and its copy into the active bank
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       shadow <= DEFAULT_BANK;
@@ -95,14 +95,14 @@ module rdoq_engine_tables
       if (start && rb_write && is_entry)
         shadow[entry_comp][entry_index] <= rb_wdata[15:0];
 
-      if (tu_start && pending) begin
+      if (apply && pending) begin
         active <= shadow;
         epoch <= epoch + 2'd1;
       end
 
       if (start && rb_write && is_status && rb_wdata[0])
         pending <= 1'b1;
-      else if (tu_start)
+      else if (apply)
         pending <= 1'b0;
     end
 

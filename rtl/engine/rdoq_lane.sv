@@ -8,10 +8,11 @@ module rdoq_lane
   input  logic [16:0]           scale,
   input  logic [15:0]           weight,
   input  logic [3:0]            shift,
-  input  rates_t                rates_s5,
+  input  rate_write_t           rate_write,
+  input  logic                  comp_s5,
+  input  logic                  comp_s10,
   input  rates_t                rates_s7,
   input  rates_t                rates_s8,
-  input  rates_t                rates_s10,
   input  rates_t                rates_s11,
   input  logic signed [17:0]    last_cost,
 
@@ -101,6 +102,33 @@ module rdoq_lane
   // s6: partial sums of the 5 x 13 product, rate lookups
   logic [17:0] partial_a_s6, partial_b_s6;
   logic [15:0] level_high_s6, escape_high_s6, level_low_s6, escape_low_s6;
+  logic [15:0] level_high, escape_high, level_low, escape_low;
+
+  rdoq_lane_rate_file high_rates (
+    .clk,
+    .level_we(rate_write.level_we),
+    .escape_we(rate_write.escape_we),
+    .waddr(rate_write.addr),
+    .level_wdata(rate_write.level),
+    .escape_wdata(rate_write.escape),
+    .comp(comp_s5),
+    .index(index_high_s5),
+    .level(level_high),
+    .escape(escape_high)
+  );
+
+  rdoq_lane_rate_file low_rates (
+    .clk,
+    .level_we(rate_write.level_we),
+    .escape_we(rate_write.escape_we),
+    .waddr(rate_write.addr),
+    .level_wdata(rate_write.level),
+    .escape_wdata(rate_write.escape),
+    .comp(comp_s5),
+    .index(index_low_s5),
+    .level(level_low),
+    .escape(escape_low)
+  );
 
   function automatic logic [17:0] term(input logic bit_value, input logic [12:0] m13,
                                        input int position);
@@ -113,10 +141,10 @@ module rdoq_lane
                       term(lmax_s[5][2], m13_s5, 2);
       partial_b_s6 <= term(lmax_s[5][3], m13_s5, 3) + term(lmax_s[5][4], m13_s5, 4);
       big_s6 <= big_s5;
-      level_high_s6 <= rates_s5.level[index_high_s5.low];
-      escape_high_s6 <= index_high_s5.escape ? rates_s5.escape[index_high_s5.octave] : 16'd0;
-      level_low_s6 <= rates_s5.level[index_low_s5.low];
-      escape_low_s6 <= index_low_s5.escape ? rates_s5.escape[index_low_s5.octave] : 16'd0;
+      level_high_s6 <= level_high;
+      escape_high_s6 <= escape_high;
+      level_low_s6 <= level_low;
+      escape_low_s6 <= escape_low;
     end
 
   // s7: lvl of lmax and lmax - 1, s7 to s8: p2 = w * gs, p3 = w * dlt
@@ -206,16 +234,30 @@ module rdoq_lane
   // s11: third rate lookup, last position value, distortion steps
   rate_index_t index_third;
   logic [15:0] level_third_s11, escape_third_s11;
+  logic [15:0] level_third, escape_third;
   cost_t last_value_s [11:13];
   cost_t step_up_s [11:12];
   cost_t step_down_s [11:12];
 
   assign index_third = at_high_s[10] ? index_up_s[10] : index_down_s[10];
 
+  rdoq_lane_rate_file third_rates (
+    .clk,
+    .level_we(rate_write.level_we),
+    .escape_we(rate_write.escape_we),
+    .waddr(rate_write.addr),
+    .level_wdata(rate_write.level),
+    .escape_wdata(rate_write.escape),
+    .comp(comp_s10),
+    .index(index_third),
+    .level(level_third),
+    .escape(escape_third)
+  );
+
   always_ff @(posedge clk)
     if (advance) begin
-      level_third_s11 <= rates_s10.level[index_third.low];
-      escape_third_s11 <= index_third.escape ? rates_s10.escape[index_third.octave] : 16'd0;
+      level_third_s11 <= level_third;
+      escape_third_s11 <= escape_third;
       last_value_s[11] <= cost_s[10] + cost_t'(last_cost);
 
       if (at_high_s[10]) begin

@@ -8,24 +8,28 @@ RTL := $(ROOT)/rtl/common/rdoq_pkg.sv \
        $(ROOT)/rtl/engine/rdoq_engine_pkg.sv \
        $(ROOT)/rtl/mem/sram_1r1w.sv \
        $(ROOT)/rtl/engine/rdoq_lane_product.sv \
+       $(ROOT)/rtl/engine/rdoq_lane_rate_file.sv \
        $(ROOT)/rtl/engine/rdoq_lane.sv \
        $(ROOT)/rtl/engine/rdoq_engine_tables.sv \
        $(ROOT)/rtl/engine/rdoq_engine.sv
 HEADERS := $(ROOT)/rtl/engine/rdoq_engine_defaults.svh
+
+# a drain too short for the pipeline, which the engine's assertion must catch
+SIM_SHORT := $(BUILD)/sim_short/Vrdoq_engine
 
 # the fpga view of the products, on a model of the multiplier cell
 SIM_FPGA := $(BUILD)/sim_fpga/Vrdoq_engine
 RTL_FPGA := $(subst $(ROOT)/rtl/engine/rdoq_lane_product.sv,$(ROOT)/rtl/engine/fpga/rdoq_lane_product.sv \
               $(CURDIR)/models/MULT18X18D.sv,$(RTL))
 
-VERILATOR_FLAGS := --cc --exe --build -j 4 -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+VERILATOR_FLAGS := --cc --exe --build -j 4 --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
                    --top-module rdoq_engine -I$(ROOT)/rtl/engine \
                    -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include" -O3
 
 SEEDS := 1 2 3 4 5 6
 PLANTS := record level trace register lost
 
-.PHONY: all sim sim-fpga check defaults lint clean
+.PHONY: all sim sim-fpga sim-short check defaults lint clean
 
 all: sim
 
@@ -46,6 +50,13 @@ $(SIM_FPGA): $(RTL_FPGA) $(HEADERS) tb_engine.cpp $(MODEL_LIB)
 	    -LDFLAGS "$(MODEL_LIB)" -o Vrdoq_engine > $(BUILD)/verilator_fpga.log 2>&1 || \
 	    { tail -40 $(BUILD)/verilator_fpga.log; exit 1; }
 
+sim-short: $(SIM_SHORT)
+
+$(SIM_SHORT): $(RTL) $(HEADERS) tb_engine.cpp $(MODEL_LIB)
+	verilator $(VERILATOR_FLAGS) -GDRAIN_ADVANCES=4 --Mdir $(BUILD)/sim_short $(RTL) tb_engine.cpp \
+	    -LDFLAGS "$(MODEL_LIB)" -o Vrdoq_engine > $(BUILD)/verilator_short.log 2>&1 || \
+	    { tail -40 $(BUILD)/verilator_short.log; exit 1; }
+
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module rdoq_engine -I$(ROOT)/rtl/engine $(RTL)
 
@@ -56,9 +67,9 @@ $(BUILD)/gen_defaults: gen_defaults.cpp $(MODEL_LIB)
 defaults: $(BUILD)/gen_defaults
 	$< > $(ROOT)/rtl/engine/rdoq_engine_defaults.svh
 
-check: $(SIM) $(SIM_FPGA) $(BUILD)/gen_defaults
-	sh check.sh $(SIM) $(SIM_FPGA) $(BUILD)/gen_defaults $(ROOT)/rtl/engine/rdoq_engine_defaults.svh \
+check: $(SIM) $(SIM_FPGA) $(SIM_SHORT) $(BUILD)/gen_defaults
+	sh check.sh $(SIM) $(SIM_FPGA) $(SIM_SHORT) $(BUILD)/gen_defaults $(ROOT)/rtl/engine/rdoq_engine_defaults.svh \
 	    "$(SEEDS)" "$(PLANTS)" $(BUILD)/check
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/sim_fpga $(BUILD)/check $(BUILD)/gen_defaults
+	rm -rf $(BUILD)/sim $(BUILD)/sim_fpga $(BUILD)/sim_short $(BUILD)/check $(BUILD)/gen_defaults

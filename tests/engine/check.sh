@@ -1,12 +1,13 @@
 #!/bin/sh
-# check.sh SIM SIM_FPGA GEN_DEFAULTS DEFAULTS SEEDS PLANTS OUT
+# check.sh SIM SIM_FPGA SIM_SHORT GEN_DEFAULTS DEFAULTS SEEDS PLANTS OUT
 sim=$1
 sim_fpga=$2
-gen=$3
-defaults=$4
-seeds=$5
-plants=$6
-out=$7
+sim_short=$3
+gen=$4
+defaults=$5
+seeds=$6
+plants=$7
+out=$8
 mkdir -p "$out"
 passed=0
 failed=0
@@ -30,10 +31,12 @@ tally() {
 }
 
 expect_failure() {
-    if "$sim" $2 > "$out/$1.log" 2>&1; then
+    if ${3:-$sim} $2 > "$out/$1.log" 2>&1; then
         echo "planted fault $1 was not caught"
         failed=$((failed + 1))
     elif grep -q " passed, [1-9][0-9]* failed" "$out/$1.log"; then
+        passed=$((passed + 1))
+    elif grep -q "rate tables changed under a beat" "$out/$1.log"; then
         passed=$((passed + 1))
     else
         echo "planted fault $1 ended without a result line"
@@ -64,6 +67,8 @@ done
 
 "$sim" --seed=11 --tus=1500 --input-stall=0 --output-stall=0 --no-tables > "$out/rate.log" 2>&1
 tally "$out/rate.log"
+"$sim" --seed=13 --tus=1500 --input-stall=0 --output-stall=0 > "$out/rate_commits.log" 2>&1
+tally "$out/rate_commits.log"
 "$sim" --seed=12 --tus=800 --input-stall=70 --output-stall=70 > "$out/slow.log" 2>&1
 tally "$out/slow.log"
 for size in 2 3 4 5; do
@@ -78,6 +83,7 @@ for plant in $plants; do
     expect_failure "plant_$plant" "--seed=3 --tus=300 --plant=$plant"
 done
 expect_failure plant_gap "--seed=3 --tus=100 --input-stall=0 --output-stall=0 --no-tables --plant=gap"
+expect_failure plant_drain "--seed=3 --tus=300" "$sim_short"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

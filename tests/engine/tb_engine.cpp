@@ -18,6 +18,10 @@
 
 namespace {
 
+// idle input cycles allowed before the tu that takes a table commit: the
+// lookups drain for 10 advances and the rate files reload in 32 cycles
+constexpr int kCommitGap = 46;
+
 struct Options {
     uint32_t seed = 1;
     int tus = 400;
@@ -38,6 +42,7 @@ struct Item {
     int lost_count = 0;
     uint64_t start_cycle = 0;
     uint64_t end_cycle = 0;
+    int gap_before = 0;
 };
 
 struct Commit {
@@ -108,6 +113,7 @@ class Bench {
     uint64_t latency_max_ = 0;
     int idle_cycles_ = 0;
     int worst_gap_ = 0;
+    int worst_commit_gap_ = 0;
     bool last_was_end_ = false;
 };
 
@@ -257,10 +263,13 @@ void Bench::drive_registers() {
     if (!rb_busy_ && registers_.empty() && options_.table_traffic && percent(rng_) < 3) {
         // shadow writes while tus are in flight, then a commit, then polls
         if (!commit_pending_) {
-            int count = 1 + int(rng_() % 8);
+            // some commits rewrite every level and escape entry, so that a lookup
+            // made across the switch is seen
+            bool whole = percent(rng_) < 30;
+            int count = whole ? 46 : 1 + int(rng_() % 8);
             for (int n = 0; n < count; n++) {
-                int comp = int(rng_() % 2);
-                int index = int(rng_() % rdoq::kTableEntries);
+                int comp = whole ? n / 23 : int(rng_() % 2);
+                int index = whole ? 2 + n % 23 : int(rng_() % rdoq::kTableEntries);
                 uint16_t value = percent(rng_) < 10 ? uint16_t(rng_()) : uint16_t(rng_() % 700);
                 shadow_.component[comp].set_entry(index, value);
                 registers_.push_back({true, uint16_t(0x100 + 0x80 * comp + index), value, false, 0, 0});
@@ -324,6 +333,16 @@ void Bench::check_commit(uint64_t record) {
              number + 1, fields.epoch);
     if (item.lost && number != last_epoch_number_)
         fail("lost report moved the epoch");
+    if (options_.input_stall == 0 && options_.output_stall == 0) {
+        int allowed = number != last_epoch_number_ ? kCommitGap : 2;
+        if (options_.plant == "gap")
+            allowed--;
+        worst_gap_ = std::max(worst_gap_, item.gap_before);
+        if (number != last_epoch_number_)
+            worst_commit_gap_ = std::max(worst_commit_gap_, item.gap_before);
+        if (item.gap_before > allowed)
+            fail("%d idle cycles before tu %u, %d allowed", item.gap_before, item.desc.tag, allowed);
+    }
     last_epoch_number_ = number;
 
     if (item.lost) {
@@ -492,10 +511,12 @@ int Bench::run() {
             if (!dut_->grp_ready) {
                 idle_cycles_++;
             } else {
-                if (idle_cycles_ > worst_gap_)
-                    worst_gap_ = idle_cycles_;
-                if (!last_was_end_ && idle_cycles_ > 0)
+                if (!last_was_end_ && idle_cycles_ > 0) {
+                    item_failed_ = false;
                     fail("%d idle cycles inside a tu", idle_cycles_);
+                    failed_++;
+                }
+                items_[next_item_].gap_before = idle_cycles_;
                 idle_cycles_ = 0;
             }
         }
@@ -540,9 +561,6 @@ int Bench::run() {
     item_failed_ = false;
     if (!traces_.empty() || !expected_traces_.empty())
         fail("%zu trace records left, %zu expected left", traces_.size(), expected_traces_.size());
-    int allowed_gap = options_.plant == "gap" ? 1 : 2;
-    if (options_.input_stall == 0 && options_.output_stall == 0 && worst_gap_ > allowed_gap)
-        fail("%d idle cycles between tus", worst_gap_);
     if (item_failed_)
         failed_++;
     else
@@ -551,6 +569,9 @@ int Bench::run() {
     std::printf("seed %u: %zu items, %zu commits, %llu cycles, last beat to commit %llu to %llu cycles\n",
                 options_.seed, items_.size(), commits_.size() - 1, (unsigned long long)cycle_,
                 (unsigned long long)latency_min_, (unsigned long long)latency_max_);
+    if (options_.input_stall == 0 && options_.output_stall == 0)
+        std::printf("worst idle cycles before a tu %d, before a tu with new tables %d\n",
+                    worst_gap_, worst_commit_gap_);
     std::printf("%d passed, %d failed\n", passed_, failed_);
     return failed_ ? 1 : 0;
 }
