@@ -10,8 +10,9 @@ TOPS := sram_1r1w sram_1r1w_2clk sram_1r1w_2clk_mixed sram_1r1w_2clk_mixed
 # Each case is name:view:depth:width:kind. The asic and fpga views are
 # simulated as written. The yosys view is the asic view after synth_ecp5 up to
 # LUT mapping, run on the DP16KD model, which checks the model against the
-# tile configurations that Yosys itself chooses. The planted view holds a read
-# address fault and must fail.
+# tile configurations that Yosys itself chooses. The pdpw view runs the
+# PDPW16KD model alone. The planted view holds a read address fault and must
+# fail.
 CASES := asic_1024x72_1clk:asic:1024:72:0 fpga_1024x72_1clk:fpga:1024:72:0 \
          asic_512x36_1clk:asic:512:36:0 fpga_512x36_1clk:fpga:512:36:0 \
          fpga_256x36_1clk:fpga:256:36:0 fpga_256x64_1clk:fpga:256:64:0 \
@@ -21,6 +22,7 @@ CASES := asic_1024x72_1clk:asic:1024:72:0 fpga_1024x72_1clk:fpga:1024:72:0 \
          asic_2048x72_down:asic:2048:72:3 fpga_2048x72_down:fpga:2048:72:3 \
          yosys_512x36_1clk:yosys:512:36:0 yosys_1024x72_1clk:yosys:1024:72:0 \
          yosys_2048x72_up:yosys:2048:72:2 yosys_2048x72_down:yosys:2048:72:3 \
+         model_pdpw16kd_512x36:pdpw:512:36:4 \
          planted_256x36_1clk:planted:256:36:0
 
 .PHONY: check clean
@@ -32,6 +34,7 @@ check:
 	  case $$view in \
 	    asic) src="$(ASIC_SOURCES)";; \
 	    fpga) src="$(FPGA_SOURCES)";; \
+	    pdpw) src="pdpw_ram.sv $(ROOT)/sim/ecp5/PDPW16KD.v";; \
 	    planted) src="$(ROOT)/tests/cases/mem/planted_sram_1r1w.sv";; \
 	    yosys) top=$$(echo $(TOPS) | cut -d' ' -f$$((kind+1))); \
 	      words="-G WRITE_WORDS=$$([ $$kind = 3 ] && echo 2 || echo 1) -G READ_WORDS=$$([ $$kind = 2 ] && echo 2 || echo 1)"; \

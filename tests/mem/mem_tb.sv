@@ -4,7 +4,8 @@ module mem_tb;
 
   parameter int DEPTH = 1024;
   parameter int WIDTH = 72;
-  // 0 one clock, 1 two clocks, 2 narrow write and wide read, 3 wide write and narrow read
+  // 0 one clock, 1 two clocks, 2 narrow write and wide read, 3 wide write and
+  // narrow read, 4 the PDPW16KD model alone
   parameter int KIND = 0;
   parameter int CYCLES = 20000;
 
@@ -13,7 +14,7 @@ module mem_tb;
   localparam int WADDR_WIDTH = $clog2(DEPTH / WRITE_WORDS);
   localparam int RADDR_WIDTH = $clog2(DEPTH / READ_WORDS);
   localparam real WRITE_PERIOD = 10.0;
-  localparam real READ_PERIOD = KIND == 0 ? 10.0 : 7.3;
+  localparam real READ_PERIOD = KIND == 0 || KIND == 4 ? 10.0 : 7.3;
 
   logic wclk = 0, rclk = 0;
   logic we = 0, re = 0;
@@ -23,7 +24,7 @@ module mem_tb;
   logic [READ_WORDS*WIDTH-1:0] rdata;
 
   always #(WRITE_PERIOD / 2) wclk = ~wclk;
-  if (KIND == 0) begin : g_one_clock
+  if (KIND == 0 || KIND == 4) begin : g_one_clock
     assign rclk = wclk;
   end else begin : g_two_clocks
     always #(READ_PERIOD / 2) rclk = ~rclk;
@@ -44,6 +45,8 @@ module mem_tb;
   end else if (KIND == 1) begin : g_dual
     sram_1r1w_2clk `MEM_PARAMS dut (
       .wclk, .we, .waddr, .wdata, .rclk, .re, .raddr, .rdata);
+  end else if (KIND == 4) begin : g_pdpw
+    pdpw_ram dut (.clk(wclk), .we, .waddr, .wdata, .re, .raddr, .rdata);
   end else begin : g_mixed
     sram_1r1w_2clk_mixed `MIXED_PARAMS dut (
       .wclk, .we, .waddr, .wdata, .rclk, .re, .raddr, .rdata);
