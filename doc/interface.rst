@@ -48,8 +48,8 @@ Bits      Name   Meaning
 28:20     len    payload words, 1 to 256
 19:11     first  payload offset of the first TU that starts here, 0x1FF none
 10:8      -      zero
-7:0       hcrc   CRC-8 (polynomial 0x07, initial value 0) over bits 63:8,
-                 most significant byte first
+7:0       hcrc   CRC-8 (polynomial 0x07, initial value 0, not reflected, no
+                 final XOR) over bits 63:8, most significant byte first
 ========  =====  ===========================================================
 
 Block trailer
@@ -125,7 +125,8 @@ Bits      Name    Meaning
 36:33     pos     in-group scan position of the group's candidate, 0 if none
 32:28     nz      nonzero l* before zeroing, 0 to 16
 27:16     sum     sum of absolute l* before zeroing, saturated at 4095
-15:0      icrc    CRC-16 (polynomial 0x1021, initial 0xFFFF) over the 16 input
+15:0      icrc    CRC-16 (polynomial 0x1021, initial 0xFFFF, not reflected, no
+                  final XOR) over the 16 input
                   coefficients in in-group scan order, each most significant
                   byte first
 ========  ======  ==========================================================

@@ -137,8 +137,10 @@ sign of the coefficient.
 Group decision
 --------------
 
-Groups are 4x4 and processed in reverse scan order, from the highest group
-index down to group 0, which holds the DC position. Lane j of a group is
+Groups are 4x4. The TU's scan orders the groups over the group grid as it
+orders positions inside a group, as in HEVC. Groups are processed in reverse
+scan order, from the highest group index down to group 0, which holds the DC
+position. Lane j of a group is
 in-group scan position j. For each group g:
 
 1. CG = sum of J* over the 16 lanes.
@@ -191,7 +193,8 @@ The change of cost is the weighted distortion change from the table in
 `Lane arithmetic`_ plus R(new) - R(old). For 0 to 1 the distortion change
 is ``2 * w - wd`` when lmax is 0, ``-wg`` when lmax is 1 and ``-(wg - wd)``
 when lmax is 2. A tie goes to the lowest j, and then to the downward move.
-The moved level keeps the coefficient's sign. The chosen change is added to
+The moved level keeps the coefficient's sign, and a level moved up from a
+zero coefficient is positive. The chosen change is added to
 the TU cost.
 
 Reported cost
@@ -275,7 +278,9 @@ number starts cleared, with resync set. Words are handled in order:
    where no TU starts is not an error by itself. Under resync a ``first`` at
    or beyond the block length is treated as 0x1FF.
 
-Completing a TU as damaged sends zero coefficient words for the rest of it
+Words of an open TU leave as each block is released, so a TU that is later
+cut has already delivered its first words. Completing a TU as damaged sends
+zero coefficient words for the rest of it
 and marks it damaged. A lost report holds at most 65,535 tags. The receiver
 releases each candidate's TUs in arrival order.
 
