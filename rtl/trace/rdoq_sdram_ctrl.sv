@@ -58,53 +58,54 @@ module rdoq_sdram_ctrl #(
   state_t state, state_next;
 
   logic [4:0] delay, delay_next;
+  logic waited;
   logic [14:0] init_count;
   logic [3:0] refreshes_left, refreshes_left_next;
   logic [9:0] refresh_timer;
   logic refresh_due, refresh_done;
-  logic [3:0] ras_age, write_age;
-  logic activated, wrote;
+  logic [2:0] ras_wait, recovery_wait;
+  logic ras_done, recovery_done, activated, wrote;
 
   logic row_open, row_open_next;
   logic [14:0] open_page, open_page_next;
   logic [6:0] read_left, read_left_next;
   logic [READ_LATENCY-1:0] read_pipe;
-  logic read_beat;
+  logic read_beat, page_full;
 
   logic [2:0] command;
   logic [12:0] address;
   logic [1:0] bank;
   logic dqm, drive;
 
-  // column of the last beat taken
-  logic wrote_last_column;
-  logic [8:0] last_column;
-
-  assign wrote_last_column = last_column == 9'h1FF;
-
   // requests against the open row
   logic [14:0] write_page, read_page;
   logic [12:0] write_row, read_row;
   logic [8:0] write_column, read_column;
   logic [1:0] write_bank, read_bank;
-  logic write_hit, read_hit, precharge_ok;
+  logic write_hit, read_hit;
 
   assign {write_page, write_column} = wr_address;
   assign {read_page, read_column} = rd_address;
   assign {write_row, write_bank} = write_page;
   assign {read_row, read_bank} = read_page;
-  assign precharge_ok = ras_age >= 4'(T_RAS) && write_age >= 4'(T_WR);
 
-  // The row compares are registered. They are used only in IDLE, where the
-  // addresses and the open row have not moved for a cycle, because a write
-  // address moves only on a take, the ring never raises wr_valid in the cycle
-  // that restarts its address, and every activate and precharge is followed by
-  // a delay of at least one cycle.
+  // IDLE decides from requests and row compares registered a cycle earlier.
+  // They cannot be stale there: a request falls only when it is served, a
+  // write address moves only on a take, the ring never raises wr_valid in the
+  // cycle that restarts its address, and every activate and precharge is
+  // followed by a delay of at least one cycle. A request that has just risen
+  // waits one cycle.
+  logic write_request, read_request;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_request <= 1'b0;
+      read_request <= 1'b0;
       write_hit <= 1'b0;
       read_hit <= 1'b0;
     end else begin
+      write_request <= wr_valid && !wr_take;
+      read_request <= rd_request && !rd_accept;
       write_hit <= row_open_next && open_page_next == write_page;
       read_hit <= row_open_next && open_page_next == read_page;
     end
@@ -112,14 +113,61 @@ module rdoq_sdram_ctrl #(
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (state == IDLE && delay == 0 && !refresh_due) begin
-      if (wr_valid && write_hit != (row_open && open_page == write_page))
+    if (state == IDLE && waited) begin
+      if (write_request && !wr_valid)
+        $error("rdoq_sdram_ctrl: registered write request is stale");
+      if (read_request && !rd_request)
+        $error("rdoq_sdram_ctrl: registered read request is stale");
+      if (write_request && write_hit != (row_open && open_page == write_page))
         $error("rdoq_sdram_ctrl: registered write row compare is stale");
-      if (!wr_valid && rd_request && read_hit != (row_open && open_page == read_page))
+      if (read_request && read_hit != (row_open && open_page == read_page))
         $error("rdoq_sdram_ctrl: registered read row compare is stale");
     end
   end
 `endif
+
+  // decisions in IDLE, writes ahead of reads
+  logic idle, want_write, want_read, hit, miss, start_write, start_read;
+  logic do_precharge, do_activate, do_refresh;
+
+  assign idle = state == IDLE && waited;
+  assign want_write = !refresh_due && write_request;
+  assign want_read = !refresh_due && !write_request && read_request;
+  assign hit = write_request ? write_hit : read_hit;
+  assign start_write = idle && want_write && write_hit;
+  assign start_read = idle && want_read && read_hit;
+  assign miss = refresh_due || ((write_request || read_request) && !hit);
+  assign do_precharge = idle && row_open && miss && ras_done && recovery_done;
+  assign do_activate = idle && !row_open && (want_write || want_read);
+  assign do_refresh = idle && !row_open && refresh_due;
+
+  // address and bank follow the request alone, since the command decides
+  // whether they matter, and A10 stays high for precharge all
+  always_comb begin
+    bank = write_request ? write_bank : read_bank;
+    address = 13'h400;
+    if (state == INIT_MODE) begin
+      bank = 2'b00;
+      address = MODE_VALUE;
+    end else if (state != INIT_WAIT && state != INIT_PRECHARGE && state != INIT_REFRESH) begin
+      if (!row_open)
+        address = write_request ? write_row : read_row;
+      else if (!miss)
+        address = {4'b0, write_request ? write_column : read_column};
+    end
+  end
+
+  // every command that sets a delay sets one of a cycle or more
+  logic load_delay;
+
+  assign load_delay = state == INIT_PRECHARGE || state == INIT_MODE ||
+                      (state == INIT_REFRESH && waited && refreshes_left != 0) ||
+                      do_refresh || do_precharge || do_activate;
+
+  assign wr_take = start_write || (state == WRITE && wr_valid && !refresh_due && !page_full);
+  assign rd_accept = start_read;
+  assign activated = do_activate;
+  assign wrote = wr_take;
 
   always_comb begin
     state_next = state;
@@ -129,35 +177,29 @@ module rdoq_sdram_ctrl #(
     open_page_next = open_page;
     read_left_next = read_left;
     command = CMD_NOP;
-    address = '0;
-    bank = '0;
     dqm = 1'b1;
     drive = 1'b0;
-    wr_take = 1'b0;
-    rd_accept = 1'b0;
     refresh_done = 1'b0;
-    activated = 1'b0;
-    wrote = 1'b0;
     read_beat = 1'b0;
 
-    if (delay != 0) begin
+    if (!waited)
       delay_next = delay - 1'b1;
-    end else begin
-      case (state)
-        INIT_WAIT: begin
-          if (init_count == 0)
-            state_next = INIT_PRECHARGE;
-        end
 
-        INIT_PRECHARGE: begin
-          command = CMD_PRECHARGE;
-          address[10] = 1'b1;
-          delay_next = 5'(T_RP - 1);
-          refreshes_left_next = 4'(INIT_REFRESHES);
-          state_next = INIT_REFRESH;
-        end
+    case (state)
+      INIT_WAIT: begin
+        if (init_count == 0)
+          state_next = INIT_PRECHARGE;
+      end
 
-        INIT_REFRESH: begin
+      INIT_PRECHARGE: begin
+        command = CMD_PRECHARGE;
+        delay_next = 5'(T_RP - 1);
+        refreshes_left_next = 4'(INIT_REFRESHES);
+        state_next = INIT_REFRESH;
+      end
+
+      INIT_REFRESH: begin
+        if (waited) begin
           if (refreshes_left == 0) begin
             state_next = INIT_MODE;
           end else begin
@@ -166,127 +208,75 @@ module rdoq_sdram_ctrl #(
             delay_next = 5'(T_RFC - 1);
           end
         end
+      end
 
-        INIT_MODE: begin
-          command = CMD_MODE;
-          address = MODE_VALUE;
-          delay_next = 5'(T_MRD - 1);
+      INIT_MODE: begin
+        command = CMD_MODE;
+        delay_next = 5'(T_MRD - 1);
+        state_next = IDLE;
+      end
+
+      IDLE: begin
+        if (do_refresh) begin
+          command = CMD_REFRESH;
+          refresh_done = 1'b1;
+          delay_next = 5'(T_RFC - 1);
+        end else if (do_precharge) begin
+          command = CMD_PRECHARGE;
+          row_open_next = 1'b0;
+          delay_next = 5'(T_RP - 1);
+        end else if (do_activate) begin
+          command = CMD_ACTIVE;
+          row_open_next = 1'b1;
+          open_page_next = write_request ? write_page : read_page;
+          delay_next = 5'(T_RCD - 1);
+        end else if (start_write) begin
+          command = CMD_WRITE;
+          dqm = 1'b0;
+          drive = 1'b1;
+          state_next = WRITE;
+        end else if (start_read) begin
+          command = CMD_READ;
+          dqm = 1'b0;
+          read_beat = 1'b1;
+          read_left_next = rd_length;
+          state_next = READ;
+        end
+      end
+
+      // one beat a cycle until the stream stops, the page ends or a refresh is
+      // due, and a terminate after the last column so the burst never wraps
+      WRITE: begin
+        if (wr_take) begin
+          dqm = 1'b0;
+          drive = 1'b1;
+        end else begin
+          command = CMD_TERMINATE;
           state_next = IDLE;
         end
+      end
 
-        IDLE: begin
-          if (refresh_due) begin
-            if (!row_open) begin
-              command = CMD_REFRESH;
-              refresh_done = 1'b1;
-              delay_next = 5'(T_RFC - 1);
-            end else if (precharge_ok) begin
-              command = CMD_PRECHARGE;
-              address[10] = 1'b1;
-              row_open_next = 1'b0;
-              delay_next = 5'(T_RP - 1);
-            end
-          end else if (wr_valid) begin
-            if (write_hit) begin
-              command = CMD_WRITE;
-              address = {4'b0, write_column};
-              bank = write_bank;
-              dqm = 1'b0;
-              drive = 1'b1;
-              wr_take = 1'b1;
-              wrote = 1'b1;
-              state_next = WRITE;
-            end else if (row_open) begin
-              if (precharge_ok) begin
-                command = CMD_PRECHARGE;
-                address[10] = 1'b1;
-                row_open_next = 1'b0;
-                delay_next = 5'(T_RP - 1);
-              end
-            end else begin
-              command = CMD_ACTIVE;
-              address = write_row;
-              bank = write_bank;
-              activated = 1'b1;
-              row_open_next = 1'b1;
-              open_page_next = write_page;
-              delay_next = 5'(T_RCD - 1);
-            end
-          end else if (rd_request) begin
-            if (read_hit) begin
-              command = CMD_READ;
-              address = {4'b0, read_column};
-              bank = read_bank;
-              dqm = 1'b0;
-              rd_accept = 1'b1;
-              read_beat = 1'b1;
-              read_left_next = rd_length;
-              state_next = READ;
-            end else if (row_open) begin
-              if (precharge_ok) begin
-                command = CMD_PRECHARGE;
-                address[10] = 1'b1;
-                row_open_next = 1'b0;
-                delay_next = 5'(T_RP - 1);
-              end
-            end else begin
-              command = CMD_ACTIVE;
-              address = read_row;
-              bank = read_bank;
-              activated = 1'b1;
-              row_open_next = 1'b1;
-              open_page_next = read_page;
-              delay_next = 5'(T_RCD - 1);
-            end
-          end
+      // the terminate goes out as many cycles after the read as there are words
+      READ: begin
+        dqm = 1'b0;
+        if (read_left == 7'd1) begin
+          command = CMD_TERMINATE;
+          state_next = READ_DRAIN;
+        end else begin
+          read_beat = 1'b1;
+          read_left_next = read_left - 1'b1;
         end
+      end
 
-        // one beat a cycle until the stream stops, the page ends or a refresh is due,
-        // and a terminate after the last column so the burst never wraps to column 0
-        WRITE: begin
-          if (wr_valid && !refresh_due && !wrote_last_column) begin
-            dqm = 1'b0;
-            drive = 1'b1;
-            wr_take = 1'b1;
-            wrote = 1'b1;
-          end else begin
-            command = CMD_TERMINATE;
-            state_next = IDLE;
-          end
-        end
+      // the bus turns round only after the last word is in
+      READ_DRAIN: begin
+        dqm = 1'b0;
+        if (read_pipe == '0)
+          state_next = IDLE;
+      end
 
-        // the terminate goes out as many cycles after the read as there are words
-        READ: begin
-          dqm = 1'b0;
-          if (read_left == 7'd1) begin
-            command = CMD_TERMINATE;
-            state_next = READ_DRAIN;
-          end else begin
-            read_beat = 1'b1;
-            read_left_next = read_left - 1'b1;
-          end
-        end
-
-        // the bus turns round only after the last word is in
-        READ_DRAIN: begin
-          dqm = 1'b0;
-          if (read_pipe == '0)
-            state_next = IDLE;
-        end
-
-        default: state_next = IDLE;
-      endcase
-    end
-  end
-
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      last_column <= '0;
-    else if (wr_take)
-      last_column <= write_column;
-    else if (state == IDLE)
-      last_column <= '0;
+      default: state_next = IDLE;
+    endcase
   end
 
   // state and timers
@@ -294,32 +284,44 @@ module rdoq_sdram_ctrl #(
     if (!rst_n) begin
       state <= INIT_WAIT;
       delay <= '0;
+      waited <= 1'b1;
       init_count <= 15'(INIT_CYCLES);
       refreshes_left <= '0;
       row_open <= 1'b0;
       open_page <= '0;
       read_left <= '0;
-      ras_age <= '0;
-      write_age <= '1;
+      ras_wait <= '0;
+      recovery_wait <= '0;
+      ras_done <= 1'b1;
+      recovery_done <= 1'b1;
+      page_full <= 1'b0;
       ready <= 1'b0;
     end else begin
       state <= state_next;
       delay <= delay_next;
+      waited <= load_delay ? 1'b0 : waited || delay == 5'd1;
       refreshes_left <= refreshes_left_next;
       row_open <= row_open_next;
       open_page <= open_page_next;
       read_left <= read_left_next;
       if (init_count != 0)
         init_count <= init_count - 1'b1;
+
+      // activate to precharge, and last write beat to precharge
       if (activated)
-        ras_age <= 4'd1;
-      else if (ras_age != 4'hF)
-        ras_age <= ras_age + 1'b1;
+        ras_wait <= 3'(T_RAS - 1);
+      else if (ras_wait != 0)
+        ras_wait <= ras_wait - 1'b1;
+      ras_done <= !activated && ras_wait <= 3'd1;
       if (wrote)
-        write_age <= 4'd1;
-      else if (write_age != 4'hF)
-        write_age <= write_age + 1'b1;
-      if (state == INIT_MODE && delay == 0)
+        recovery_wait <= 3'(T_WR - 1);
+      else if (recovery_wait != 0)
+        recovery_wait <= recovery_wait - 1'b1;
+      recovery_done <= !wrote && recovery_wait <= 3'd1;
+
+      if (wr_take)
+        page_full <= write_column == 9'h1FF;
+      if (state == INIT_MODE)
         ready <= 1'b1;
     end
   end

@@ -198,14 +198,22 @@ module rdoq_trace_ring #(
       limit = page_clamped;
   end
 
-  always_comb begin
-    readback_push = 1'b0;
-    readback_word = rd_data;
-    if (rb_state == RB_WAIT && rd_valid) begin
-      readback_push = 1'b1;
-    end else if (rb_state == RB_ZERO && words_left != 0 && readback_ready && !readback_almost_full) begin
-      readback_push = 1'b1;
-      readback_word = '0;
+  // Words reach the fifo from flops, and its level mark is sampled a cycle
+  // late. Only this side adds words, so the late mark can hide at most one
+  // word, which the slack above a chunk covers.
+  logic almost_full, zero_push;
+
+  assign zero_push = rb_state == RB_ZERO && words_left != 0 && !almost_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      almost_full <= 1'b1;
+      readback_push <= 1'b0;
+      readback_word <= '0;
+    end else begin
+      almost_full <= readback_almost_full || !readback_ready;
+      readback_push <= (rb_state == RB_WAIT && rd_valid) || zero_push;
+      readback_word <= zero_push ? '0 : rd_data;
     end
   end
 
@@ -257,7 +265,7 @@ module rdoq_trace_ring #(
             rb_state <= RB_IDLE;
           end else if (available == 0) begin
             rb_state <= RB_ZERO;
-          end else if (!readback_almost_full) begin
+          end else if (!almost_full) begin
             chunk <= limit;
             rb_state <= RB_REQUEST;
           end
@@ -278,7 +286,7 @@ module rdoq_trace_ring #(
         end
 
         RB_ZERO: begin
-          if (readback_push) begin
+          if (zero_push) begin
             words_left <= words_left - 1'b1;
             position <= position + 1'b1;
           end

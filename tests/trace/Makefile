@@ -27,6 +27,8 @@ check: $(foreach run,$(RUNS),$(BUILD)/$(word 1,$(subst :, ,$(run))).vvp) $(BUILD
 	  echo "== $$name"; \
 	  ( cd $(BUILD) && timeout 900 vvp -n $$name.vvp +$$test > $$name.log 2>&1 ); status=$$?; \
 	  grep -E '^(PASS|FAIL|  )' $(BUILD)/$$name.log | sed "s/^/$$name: /"; \
+	  if grep -q '^ERROR' $(BUILD)/$$name.log; then \
+	    grep '^ERROR' $(BUILD)/$$name.log | head -3 | sed "s/^/$$name: /"; echo "0 passed, 1 failed" >> $(BUILD)/results.txt; fi; \
 	  if ! grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/$$name.log || [ $$status -ne 0 ]; then \
 	    echo "$$name: run did not finish (status $$status)"; echo "0 passed, 1 failed" >> $(BUILD)/results.txt; \
 	  else grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/$$name.log | tail -1 >> $(BUILD)/results.txt; fi; \
