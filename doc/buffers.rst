@@ -1,0 +1,416 @@
+Memories, clock gates and buffers
+#################################
+
+The RTL uses ASIC-style memory wrappers and a latch-based clock gate cell.
+The FPGA build replaces the wrappers with explicitly instantiated DP16KD
+tiles and turns every clock gate into clock enables with a Yosys pass. The
+coefficient tile buffer and the level buffer with its output packer sit on
+either side of each engine and are built on these wrappers.
+
+Memory wrappers
+===============
+
+Every memory in the design is an instance of one of the modules below. Both
+views have the same ports. The ASIC view (``rtl/mem``) is a behavioural model
+of a compiled SRAM, and the FPGA view (``rtl/mem/fpga``) is built from
+DP16KD tiles.
+
+==========================  ================================================
+Module                      Function
+==========================  ================================================
+``sram_1r1w``               one write port and one read port on ``clk``
+``sram_1r1w_2clk``          write port on ``wclk``, read port on ``rclk``
+``sram_1r1w_2clk_mixed``    as ``sram_1r1w_2clk``, one port twice as wide
+==========================  ================================================
+
+===========  ===  ==============================  ===========================
+Port         Dir  Width                           Function
+===========  ===  ==============================  ===========================
+``clk``      in   1                               clock of both ports
+``wclk``     in   1                               write clock (two clocks)
+``rclk``     in   1                               read clock (two clocks)
+``we``       in   1                               write enable
+``waddr``    in   ``$clog2(DEPTH)``               write address
+``wdata``    in   ``WIDTH``                       write data
+``re``       in   1                               read enable
+``raddr``    in   ``$clog2(DEPTH)``               read address
+``rdata``    out  ``WIDTH``                       read data
+===========  ===  ==============================  ===========================
+
+A read returns its data one cycle after the edge that samples ``re`` and
+``raddr``, and ``rdata`` holds its value while ``re`` is low. A read of the
+address written in the same cycle has no defined value. The ASIC view returns
+x in that case so that simulation shows any dependence on it. The
+two-clock wrapper leaves the same hazard to the caller, which must keep a
+read away from an address while it may be written.
+
+The mixed wrapper takes ``DEPTH`` and ``WIDTH`` of the narrow word and
+``WRITE_WORDS`` and ``READ_WORDS`` of 1 and 2 (either way round). A wide
+word holds the narrow word at the even address in its low half. The speed
+bridges use it as 2,048 x 72 on the link side and 1,024 x 144 on the core
+side.
+
+FPGA mapping
+------------
+
+Each wrapper picks the widest DP16KD shape whose depth covers ``DEPTH`` and
+places as many tiles side by side as ``WIDTH`` needs. At 512 words and below
+the tile is used in its 36-bit pseudo dual-port mode, the 36-bit port
+spanning both data buses in the same way as Yosys's own ECP5 memory mapping.
+PDPW16KD is not used, because Yosys and nextpnr lower its 36-bit read to the
+two output buses in opposite halves. Reads use the tile without its output
+register. The mixed wrapper uses 2,048 x 9 and 1,024 x 18 ports on each tile
+and accepts a narrow depth of 1,025 to 2,048 only.
+
+=================  =======================  =============  =====
+Depth              Tile shape               Sizes in use   EBR
+=================  =======================  =============  =====
+up to 512          512 x 36                 256 x 36       1
+                                            512 x 36       1
+                                            512 x 64       2
+up to 1,024        1,024 x 18               1,024 x 72     4
+up to 2,048        2,048 x 9                2,048 x 72     8
+up to 4,096        4,096 x 4
+up to 8,192        8,192 x 2
+up to 16,384       16,384 x 1
+mixed, 2,048       2,048 x 9 / 1,024 x 18   2,048 x 72     8
+=================  =======================  =============  =====
+
+A 256-entry queue of 64-bit words needs two tiles, because one tile moves at
+most 36 bits in and 36 bits out per cycle. The level buffer therefore keeps
+its records as two 36-bit halves in a single 512 x 36 wrapper, and the tile
+buffer stores only the 28 used bits of each descriptor.
+
+The behavioural models ``sim/ecp5/DP16KD.v`` and ``sim/ecp5/PDPW16KD.v``
+keep the tile as 2,048 bytes of nine bits, so mixed widths address the same
+storage as the hardware does. A read of an address written in the same cycle
+returns old data in these models.
+
+Clock gate
+==========
+
+``clock_gate`` (``rtl/common/clock_gate.sv``) has ports ``clk_in``,
+``enable``, ``test_enable`` and ``clk_out``. The ASIC view latches
+``enable | test_enable`` while ``clk_in`` is low and ANDs it with
+``clk_in``, so the enable that counts is the one present at the rising edge.
+
+The FPGA build runs the Yosys pass ``clock_gate_to_enable``
+(``flow/yosys/clock_gate_to_enable.cc``) after ``proc``.
+``flow/yosys/clock_gate.tcl`` builds the plugin if needed, loads it and runs
+the pass. Every sink of a gate's ``clk_out`` is reclocked by ``clk_in`` with
+the gate term ``enable | test_enable`` added to its enable.
+
+===================================  =====================================================
+Sink of ``clk_out``                  Conversion
+===================================  =====================================================
+flop without enable                  enable becomes the gate term
+flop with enable                     enable ANDed with the gate term
+flop with synchronous reset          reset and load both held back by the gate term
+flop with asynchronous reset, load   asynchronous part unchanged, enable as above
+memory write port                    write enable of every bit ANDed with the gate term
+memory read port                     read enable ANDed with the gate term
+DP16KD or PDPW16KD clock pin         CE and OCE of that port ANDed with the gate term
+``clk_in`` of another gate           the two gates merge into one with both terms
+input port of a submodule            a gate is placed inside the submodule on that port,
+                                     its term arriving on a new port, and the submodule
+                                     is copied first if it has other instances
+===================================  =====================================================
+
+The pass refuses, with an error naming the gate and the sink, a gated clock
+that drives logic, a module output, a latch, a falling-edge flop or memory
+port, an inverted DP16KD clock, a DP16KD port whose output reset is in use,
+a black box, or a loop of gates. All gates are checked before anything is
+changed, so a refused design is left as it was read. The module
+``clock_gate`` and its per-instance copies are removed once no instance is
+left.
+
+Build check
+===========
+
+``flow/yosys/unit_stat.tcl`` reads a unit with the FPGA memory view, runs the
+clock gate pass, writes ``stat -json`` before and after ``synth_ecp5
+-nowidelut`` and writes the netlist. ``flow/yosys/check_stat.py`` reads both
+statistics files and prints the EBR, DSP, LUT4 and flop counts of the unit.
+It fails when any of the following holds:
+
+* a ``$mem`` cell of any version remains after the pass, which means a
+  memory was written outside the wrappers,
+* a ``TRELLIS_DPR16X4`` cell appears after synthesis, which means a memory
+  landed in LUT RAM,
+* a clock gate cell remains at either point,
+* a cell type other than the ECP5 primitives appears after synthesis,
+* the EBR count differs from the one given with ``--ebr``,
+* a statistics file is missing or cannot be parsed.
+
+``make -C flow/yosys units`` runs the check on both buffers with 17 EBR
+expected for each.
+
+Coefficient tile buffer
+=======================
+
+The tile buffer (``rtl/tile/rdoq_tile_buffer.sv``) receives core-side word
+pairs from the speed bridge and sends one group beat per cycle to the engine.
+It holds coefficients in a ring of 1,024 group slots over four banks of
+1,024 x 72 (64 data bits and 8 check bits), and descriptors in a 256-entry
+queue of one EBR.
+
+Storage
+-------
+
+A TU of N x N coefficients takes G = (N/4)^2 consecutive slots of the ring,
+starting where the previous TU ended. Group (x, y) of the group grid lies in
+slot base + y * N/4 + x, and each of its four rows is one 72-bit word in a
+different bank at that slot address. Word k of TU row r is placed in bank
+(r + k) mod 4, so row i of group column x is in bank (i + x) mod 4.
+
+The skew alone does not keep the two words of a cycle apart. In an 8 x 8 TU
+the last word of one row (k = 1) and the first of the next (k = 0) both map
+to bank (r + 1) mod 4, and a pair straddles a row whenever the descriptor
+occupied the other half of a pair. Coefficient words are therefore realigned
+before they are written: an even word waits in a holding register until its
+odd neighbour arrives, and every bank write is the aligned pair (2j, 2j + 1)
+of one TU, which always lies in two adjacent banks. A TU has an even number
+of words, so nothing is left waiting at its end.
+
+Each word is coded with a Hsiao (72, 64) code. A single-bit error is
+corrected and counted, and a double-bit error is detected and counted. A
+beat that holds an uncorrectable word is sent with ``dmg`` set, and so is
+every later beat of the same TU.
+
+Descriptor queue
+----------------
+
+The descriptor is held until the TU's last word arrives and is then written
+to the queue with the ``dmg`` flag of that word, so the engine only sees
+complete TUs. A lost report goes to the queue directly.
+
+=======  ====================  =======================
+Bits     TU entry              Lost report entry
+=======  ====================  =======================
+35       0                     1
+34       ``dmg``               0
+33:32    0                     0
+31:28    0                     first lost tag, 15:12
+27:16    descriptor, 63:52     first lost tag, 11:0
+15:0     descriptor, 51:36     lost count
+=======  ====================  =======================
+
+Bits 35:0 of a descriptor are zero in the TU format, so nothing is lost. A word
+pair that completes two entries (a lost report next to a TU end or another
+lost report) writes one entry at once and the other in the following cycle.
+
+Reading
+-------
+
+A TU is taken from the queue, and its groups are read from group index G - 1
+down to 0. The group grid follows the TU's scan, and so does the order of
+the 16 lanes within each group (lane j is in-group scan position j). Scan 3
+is read as scan 0. Each beat carries ``index`` (the group's scan index),
+``first`` on group G - 1, ``last`` on group 0, ``desc`` (the descriptor with
+bits 35:0 zero) and ``dmg``. The engine must take the TU's damage from the
+beat with ``last`` set, because an uncorrectable word can set ``dmg`` part
+way through a TU. A lost report leaves as a single beat with ``first``,
+``last`` and ``lost`` set, zero coefficients, index 0 and the lost word
+(tag in bits 63:48, count in bits 15:0) in ``desc``.
+
+The read pipeline has four register stages: the issue, the bank word, the
+corrected word and the beat register that drives ``grp_*``. ``grp_ready``
+enables every stage and the bank read enables, so it must come from a flop
+in the engine.
+
+Rates and stalls
+----------------
+
+The input accepts two words per cycle and the output sends one group per
+cycle, at the same time. Descriptors are read ahead into a three-entry
+buffer, so the next TU starts in the cycle after the last group of the
+previous one. A TU of N x N takes N^2/4 + 1 words and N^2/16 beats, so the
+output is never the slower side.
+
+``in_ready`` is low when any of the following holds:
+
+* more than 960 group slots are in use, which leaves room for a 32 x 32 TU
+  that is still arriving,
+* more than 252 queue entries are in use, counting those about to be
+  written,
+* a second queue entry from the previous pair is still being written.
+
+A slot is free again once the read of the TU's last group has been issued.
+
+Registers
+---------
+
+Offsets are within the tile buffer's range of the register map.
+
+======  ================  ======  ===================================================
+Offset  Name              Access  Meaning
+======  ================  ======  ===================================================
+0x000   STATUS            R       bits 8:0 queue entries in use, bits 26:16 slots in use
+0x001   ECC_CORRECTED     R, W    corrected words, saturating, a write clears it
+0x002   ECC_DETECTED      R, W    uncorrectable words, saturating, a write clears it
+0x003   ECC_INJECT        RW      error injection, see below
+0x004   FRAMING           R, W    words whose sot or eot disagrees with the word
+                                  count, saturating, a write clears it
+======  ================  ======  ===================================================
+
+ECC_INJECT flips bits in the next word written to one bank: bits 6:0 give a
+bit position (0 to 71) and bit 7 enables it, bits 14:8 and bit 15 give a
+second one, and bits 17:16 select the bank. Bit 31 arms the injection and is
+cleared by the hardware when the word has been written. A word is framed by
+its count, taken from the descriptor's size, and a framing error is only
+counted. Any other offset reads 0xBAD0_ADD5. Every access is acknowledged in
+the cycle after ``rb_valid`` rises.
+
+Level buffer and output packer
+==============================
+
+The level buffer (``rtl/level/rdoq_level_buffer.sv``) stores the levels
+that the engine writes, one group at a time in any order, and sends each
+committed TU as its result record and level words. It holds 1,024 group
+slots in four banks of 1,024 x 72 with the same skew as the tile buffer, and
+a record store of 256 entries in one EBR.
+
+Level writes and commits
+------------------------
+
+A beat with ``lvl_commit`` low writes the 16 levels of group ``lvl_index``
+(lane j is in-group scan position j). During a level write ``lvl_record``
+must carry the TU's descriptor, as received in ``grp_desc``, because the
+group's place in the banks depends on the TU's size and scan and neither is
+otherwise known before the commit. A beat with ``lvl_commit`` high carries
+the result record and ignores ``lvl_index`` and ``lvl_levels``. The level
+writes of a TU come after the commit of the previous TU.
+
+Group g of a TU is kept in slot base + g. The levels are stored as raster
+rows, row i of group column x in bank (i + x) mod 4, and the spare byte of
+each bank word holds the index of the TU's record. When the packer reads a
+word whose byte belongs to another TU, the group was not written for this TU
+and reads as zero. A stale word is only taken for a written one if its slot
+was last written exactly a multiple of 256 TUs earlier.
+
+The record is written to the store as two halves in the two cycles after the
+commit, with the TU's scan in the spare bits of the upper half.
+``lvl_ready`` is low when any of the following holds:
+
+* 256 TUs are resident, counted from their commit until the packer has
+  issued their last word,
+* more than 960 group slots are in use,
+* the cycle follows a commit.
+
+Packer
+------
+
+The packer takes one TU at a time in commit order and sends its record,
+with bit 35 set from the output order, followed by its level words.
+
+============================  ===========================================
+Case                          Level words
+============================  ===========================================
+scan order                    scan positions 0 to K, four per word, the
+                              last word padded with zeros
+raster order                  all N^2/4 words of the TU, levels after K
+                              (in scan order) set to zero
+not coded, or lost report     none
+============================  ===========================================
+
+In both orders a level is also zero when its group lies above K's group,
+whatever was written there. Each word carries the core-side flags: ``sot`` on
+the record, ``eot`` on the last word of the TU (the record itself when there
+are no level words), ``dmg`` on that last word when the record's ``dmg`` bit
+is set, and ``lost`` on a lost report.
+
+The packer issues the record in one cycle and then one aligned pair of level
+words per cycle, so a TU with L level words takes 1 + ceil(L / 2) cycles.
+Words leave in pairs: a word that does not fill a pair waits for the next
+word of its TU, so the record shares a pair with the first level word, and
+the last word of one TU shares a pair with the next record when that record
+is ready. Output pairs carry ``out_valid`` of 11, and 01 only at the end of a
+TU with no further word ready. ``out_ready`` enables the whole read pipeline,
+in the same way as ``grp_ready`` in the tile buffer.
+
+Records are read ahead into a two-entry buffer at two cycles per record, so
+a run of TUs without level words leaves at one TU every two cycles.
+
+Registers
+---------
+
+======  ======  ======  ===================================================
+Offset  Name    Access  Meaning
+======  ======  ======  ===================================================
+0x000   ORDER   RW      bit 0: 0 scan order (reset), 1 raster order
+0x001   STATUS  R       bits 8:0 resident TUs, bits 26:16 slots in use
+======  ======  ======  ===================================================
+
+A write to ORDER takes effect at the next TU that the packer starts, which is
+the first TU whose record has not yet been read from the store, and the
+record's order bit shows which order applies. Any other offset reads
+0xBAD0_ADD5.
+
+Resources and timing
+====================
+
+Each buffer was synthesized with ``synth_ecp5 -nowidelut`` and placed and
+routed out of context with ``nextpnr-ecp5 --85k --package CABGA554
+--speed 7 --out-of-context --freq 72`` on seed 1 (``make -C flow/yosys
+timing``).
+
+==============================  =====  ========  =====  =====  ============
+Unit                            EBR    Plan EBR  LUT4   Plan   Fmax (MHz)
+==============================  =====  ========  =====  =====  ============
+Coefficient tile buffer         17     17        4,028  3,000  73.8
+Level buffer and output packer  17     17        2,955  2,400  89.4
+==============================  =====  ========  =====  =====  ============
+
+The tile buffer uses 1,739 flops and the level buffer 1,406. Both are over
+their LUT estimates. In the tile buffer most of the excess is in the four
+SECDED decoders and in undoing the bank skew and the scan order of a whole
+group in one cycle. The tile buffer's critical path runs from ``in_ready``
+through the two-word parse into the ring pointers.
+
+The first tile buffer run reached 55.7 MHz. Its critical path started at the
+5.05 ns clock-to-out of a DP16KD read port without output register and ran
+through the SECDED decode. Registering the bank words before the decode and
+matching all syndrome columns in parallel gave 64.2 MHz, and moving the ring
+and queue limits of ``in_ready`` into flops gave 73.8 MHz.
+
+======================  ===========  ===========
+Tile buffer run         Fmax (MHz)   Path
+======================  ===========  ===========
+first                   55.7         DP16KD read to SECDED decode
+bank word registered    64.2         queue pointers to ``in_ready``
+limits in flops         73.8         ``in_ready`` to word parse
+======================  ===========  ===========
+
+Only one seed was run for each unit.
+
+Verification
+============
+
+=================================  =============================================================
+Command                            Content
+=================================  =============================================================
+``make -C tests/mem check``        random traffic on every wrapper in both views, the ASIC view
+                                   as mapped by Yosys on the DP16KD model, the PDPW16KD model,
+                                   and a planted read address fault that must fail
+``make -C tests/gate_pass check``  conversion of a design with every flop kind, a memory, a
+                                   chained gate and a gated submodule, proved equal to the
+                                   latch-gated original by a SAT miter on both Yosys front
+                                   ends, a DP16KD behind a gate compared in simulation, six
+                                   designs that must be refused, the build check on a good unit
+                                   and on five bad inputs, and two planted conversion faults
+                                   that must be caught
+``make -C tests/tile check``       reorder against the model's scan table, which is first
+                                   checked against one written from the HEVC scan definition,
+                                   the bank and slot of every word written, single and double
+                                   bit errors through ECC_INJECT, the stall condition and both
+                                   rates, on both memory views, and a planted skew fault that
+                                   must be caught
+``make -C tests/level check``      both orders against the model's ``output_words``, order
+                                   switches between TUs, rewrites, garbage above K, groups
+                                   never written, the 256-TU stall and the raster output rate,
+                                   on both memory views, and a planted zeroing fault that must
+                                   be caught
+=================================  =============================================================
+
+The SAT miter covers 24 steps of the global clock, 12 cycles of the design,
+and is not an unbounded proof.
