@@ -11,12 +11,11 @@ module rdoq_rx_check (
   output logic [1:0]   store_write,
   output logic [8:0]   store_address,
   output logic [63:0]  store_data,
-  input  logic [1:0]   slot_done_0,
-  input  logic [1:0]   slot_done_1,
+  input  logic [1:0]   word_released,
 
   // block records, one queue per candidate
   output logic [1:0]   record_push,
-  output logic [21:0]  record,
+  output logic [29:0]  record,
   input  logic [1:0]   record_empty,
 
   // counter events per candidate
@@ -206,13 +205,14 @@ module rdoq_rx_check (
   logic [1:0] expected_valid;
   logic [15:0] expected_seq [2];
   logic [1:0] last_error;
-  logic [1:0] slot_busy [2];
+  logic [8:0] write_pointer [2];
+  logic [9:0] store_used [2];
   logic [1:0] pending_cut;
   logic [1:0] pending_clear;
 
   logic        block_cand;
   logic [15:0] block_seq;
-  logic        block_slot;
+  logic [8:0]  block_start;
   logic        block_store;
   logic [8:0]  block_len;
   logic [8:0]  block_first;
@@ -243,13 +243,15 @@ module rdoq_rx_check (
       expected_seq[0] <= '0;
       expected_seq[1] <= '0;
       last_error <= '0;
-      slot_busy[0] <= '0;
-      slot_busy[1] <= '0;
+      write_pointer[0] <= '0;
+      write_pointer[1] <= '0;
+      store_used[0] <= '0;
+      store_used[1] <= '0;
       pending_cut <= '0;
       pending_clear <= '0;
       block_cand <= 1'b0;
       block_seq <= '0;
-      block_slot <= 1'b0;
+      block_start <= '0;
       block_store <= 1'b0;
       block_len <= '0;
       block_first <= '0;
@@ -279,11 +281,19 @@ module rdoq_rx_check (
       count_missing <= '0;
       count_protocol <= '0;
       count_overflow <= '0;
-      store_address <= {block_slot, c_offset};
+      store_address <= block_start + {1'b0, c_offset};
       store_data <= c_word;
 
-      slot_busy[0] <= slot_busy[0] & ~slot_done_0;
-      slot_busy[1] <= slot_busy[1] & ~slot_done_1;
+      // store space per candidate, reserved at the header and freed word by word on release
+      for (int c = 0; c < 2; c++) begin
+        logic [9:0] used;
+        used = store_used[c] - 10'(word_released[c]);
+        if (c_header && cand_c == c[0] && store_used[c] + {1'b0, c_word[28:20]} <= 10'd512)
+          used = used + {1'b0, c_word[28:20]};
+        if ((c_trailer && trailer_bad || c_abort && block_open) && block_store && block_cand == c[0])
+          used = used - {1'b0, block_len};
+        store_used[c] <= used;
+      end
 
       if (c_header_error)
         count_header_error[c_error_cand] <= 1'b1;
@@ -306,15 +316,10 @@ module rdoq_rx_check (
         end else if (c_word[29] != last_error[cand_c])
           count_protocol[cand_c] <= 1'b1;
         block_seq <= field_seq_c;
-        block_store <= 1'b1;
-        if (!slot_busy[cand_c][0]) begin
-          block_slot <= 1'b0;
-          slot_busy[cand_c][0] <= 1'b1;
-        end else if (!slot_busy[cand_c][1]) begin
-          block_slot <= 1'b1;
-          slot_busy[cand_c][1] <= 1'b1;
-        end else
-          block_store <= 1'b0;
+        block_start <= write_pointer[cand_c];
+        block_store <= store_used[cand_c] + {1'b0, c_word[28:20]} <= 10'd512;
+        if (store_used[cand_c] + {1'b0, c_word[28:20]} <= 10'd512)
+          write_pointer[cand_c] <= write_pointer[cand_c] + c_word[28:20];
       end
 
       if (c_payload && block_store)
@@ -336,7 +341,7 @@ module rdoq_rx_check (
         if (!trailer_bad && block_store) begin
           count_accepted[block_cand] <= 1'b1;
           record_push[block_cand] <= 1'b1;
-          record <= {1'b1, block_slot, block_len, block_first[8:0],
+          record <= {1'b1, block_start, block_len, block_first[8:0],
                      block_cut | pending_cut[block_cand], block_clear | pending_clear[block_cand]};
           pending_cut[block_cand] <= 1'b0;
           pending_clear[block_cand] <= 1'b0;
@@ -344,7 +349,7 @@ module rdoq_rx_check (
           if (!trailer_bad)
             count_overflow[block_cand] <= 1'b1;
           if (block_store)
-            slot_busy[block_cand][block_slot] <= 1'b0;
+            write_pointer[block_cand] <= block_start;
           pending_cut[block_cand] <= 1'b1;
           pending_clear[block_cand] <= pending_clear[block_cand] | block_clear;
         end
@@ -352,12 +357,12 @@ module rdoq_rx_check (
         // a cut with no payload waits for an empty queue or rides on the next block
         if ((pending_cut[0] || pending_clear[0]) && record_empty[0] && record_push == '0) begin
           record_push[0] <= 1'b1;
-          record <= {20'd0, pending_cut[0], pending_clear[0]};
+          record <= {28'd0, pending_cut[0], pending_clear[0]};
           pending_cut[0] <= 1'b0;
           pending_clear[0] <= 1'b0;
         end else if ((pending_cut[1] || pending_clear[1]) && record_empty[1] && record_push == '0) begin
           record_push[1] <= 1'b1;
-          record <= {20'd0, pending_cut[1], pending_clear[1]};
+          record <= {28'd0, pending_cut[1], pending_clear[1]};
           pending_cut[1] <= 1'b0;
           pending_clear[1] <= 1'b0;
         end
@@ -367,7 +372,7 @@ module rdoq_rx_check (
       if (c_abort && block_open) begin
         block_open <= 1'b0;
         if (block_store)
-          slot_busy[block_cand][block_slot] <= 1'b0;
+          write_pointer[block_cand] <= block_start;
       end
       if (c_link_down) begin
         pending_cut <= 2'b11;

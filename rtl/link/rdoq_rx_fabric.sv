@@ -107,9 +107,9 @@ module rdoq_rx_fabric #(
   logic [1:0]  store_write;
   logic [8:0]  store_address;
   logic [63:0] store_data;
-  logic [1:0]  slot_done [2];
+  logic [1:0]  word_released;
   logic [1:0]  record_push;
-  logic [21:0] record;
+  logic [29:0] record;
   logic [1:0]  record_empty;
   logic [1:0]  count_accepted;
   logic [1:0]  count_header_error;
@@ -130,8 +130,7 @@ module rdoq_rx_fabric #(
     .store_write(store_write),
     .store_address(store_address),
     .store_data(store_data),
-    .slot_done_0(slot_done[0]),
-    .slot_done_1(slot_done[1]),
+    .word_released(word_released),
     .record_push(record_push),
     .record(record),
     .record_empty(record_empty),
@@ -165,7 +164,7 @@ module rdoq_rx_fabric #(
       .record_push(record_push[c]),
       .record(record),
       .record_empty(record_empty[c]),
-      .slot_done(slot_done[c]),
+      .word_released(word_released[c]),
       .out_valid(out_valid[c]),
       .out_ready(out_ready[c]),
       .out_word(out_word[c]),

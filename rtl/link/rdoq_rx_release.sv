@@ -7,9 +7,9 @@ module rdoq_rx_release (
   input  logic [63:0]  store_data,
 
   input  logic         record_push,
-  input  logic [21:0]  record,
+  input  logic [29:0]  record,
   output logic         record_empty,
-  output logic [1:0]   slot_done,
+  output logic         word_released,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -27,7 +27,7 @@ module rdoq_rx_release (
   localparam logic [8:0] FIRST_NONE = 9'h1FF;
 
   // record queue
-  logic [21:0] queue [4];
+  logic [29:0] queue [4];
   logic [1:0] queue_head;
   logic [1:0] queue_tail;
   logic [2:0] queue_count;
@@ -50,7 +50,7 @@ module rdoq_rx_release (
 
   assign record_empty = queue_count == 0;
 
-  // block store, two slots of 256 words
+  // block store, a ring of 512 words
   logic        read_enable;
   logic [8:0]  read_address;
   logic [63:0] read_data;
@@ -96,16 +96,17 @@ module rdoq_rx_release (
   assign out_valid = out_count != 0;
   assign out_word = out_queue[out_head];
 
-  // release sequencer
+  // read side: one record at a time, payload blocks back to back
   typedef enum logic [1:0] {IDLE, PAD, READ} state_t;
 
   state_t state;
   logic        rec_payload;
-  logic        rec_slot;
+  logic [8:0]  rec_start;
   logic [8:0]  rec_last;
   logic [8:0]  rec_first;
   logic        rec_cut;
   logic        rec_clear;
+  logic [8:0]  issue_offset;
 
   logic        resync;
   logic        tag_valid;
@@ -113,69 +114,77 @@ module rdoq_rx_release (
   logic [8:0]  tu_remaining;
   logic        tu_started;
 
-  logic [8:0]  issue_offset;
-  logic        issue_done;
-  logic        generation;
+  // words in flight from the store to the release stage
+  localparam int TAG_BITS = 19;
+
   logic        read_valid_1;
-  logic        read_gen_1;
-  logic [8:0]  read_offset_1;
-  logic        word_valid;
-  logic        word_gen;
-  logic [8:0]  word_offset;
-  logic [63:0] word;
+  logic [TAG_BITS-1:0] read_tag_1;
+  logic [TAG_BITS-1:0] read_tag;
+  logic [63+TAG_BITS:0] in_queue [4];
+  logic [1:0]  in_head;
+  logic [1:0]  in_tail;
+  logic [2:0]  in_count;
+  logic        in_pop;
+  logic        pipe_empty;
   logic        hold_valid;
   logic [63:0] hold_word;
-  logic        last_done;
 
-  logic        use_word;
+  logic [63:0] word;
+  logic        word_first;
+  logic [8:0]  word_offset;
+  logic [8:0]  word_block_first;
   logic        room;
+  logic        record_plain;
 
-  assign room = out_count <= 5'd11;
-  assign use_word = word_valid && word_gen == generation;
-  assign queue_pop = state == IDLE && queue_count != 0;
-  assign read_enable = state == READ && !issue_done && room;
-  assign read_address = {rec_slot, issue_offset[7:0]};
+  assign room = out_count <= 5'd11 && in_count + 3'(read_valid_1) <= 3'd2;
+  assign record_plain = !queue[queue_head][1] && !queue[queue_head][0] && queue[queue_head][29];
+  assign pipe_empty = !read_valid_1 && in_count == 0 && !hold_valid && state != READ;
+  assign queue_pop = state == IDLE && queue_count != 0 && (record_plain || pipe_empty);
+  assign read_enable = state == READ && room;
+  assign read_address = rec_start + issue_offset;
+  assign read_tag = {issue_offset == 9'd0, issue_offset, rec_first};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       read_valid_1 <= 1'b0;
-      read_gen_1 <= 1'b0;
-      read_offset_1 <= '0;
-      word_valid <= 1'b0;
-      word_gen <= 1'b0;
-      word_offset <= '0;
-      word <= '0;
+      read_tag_1 <= '0;
+      in_head <= '0;
+      in_tail <= '0;
+      in_count <= '0;
     end else begin
       read_valid_1 <= read_enable;
-      read_gen_1 <= generation;
-      read_offset_1 <= issue_offset;
-      word_valid <= read_valid_1;
-      word_gen <= read_gen_1;
-      word_offset <= read_offset_1;
-      word <= read_data;
+      read_tag_1 <= read_tag;
+      if (read_valid_1) begin
+        in_queue[in_tail] <= {read_tag_1, read_data};
+        in_tail <= in_tail + 1'b1;
+      end
+      if (in_pop)
+        in_head <= in_head + 1'b1;
+      in_count <= in_count + 3'(read_valid_1) - 3'(in_pop);
     end
+
+  assign {word_first, word_offset, word_block_first, word} =
+         {in_queue[in_head][63+TAG_BITS:64], in_queue[in_head][63:0]};
+  assign in_pop = in_count != 0 && !hold_valid;
+  assign word_released = in_pop;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state <= IDLE;
       rec_payload <= 1'b0;
-      rec_slot <= 1'b0;
+      rec_start <= '0;
       rec_last <= '0;
       rec_first <= '0;
       rec_cut <= 1'b0;
       rec_clear <= 1'b0;
+      issue_offset <= '0;
       resync <= 1'b1;
       tag_valid <= 1'b0;
       tag_expected <= '0;
       tu_remaining <= '0;
       tu_started <= 1'b0;
-      issue_offset <= '0;
-      issue_done <= 1'b0;
-      generation <= 1'b0;
       hold_valid <= 1'b0;
       hold_word <= '0;
-      last_done <= 1'b0;
-      slot_done <= '0;
       out_push <= 1'b0;
       out_push_word <= '0;
       count_damaged <= 1'b0;
@@ -184,7 +193,6 @@ module rdoq_rx_release (
       count_protocol <= 1'b0;
       count_resync <= 1'b0;
     end else begin
-      slot_done <= '0;
       out_push <= 1'b0;
       count_damaged <= 1'b0;
       count_lost <= 1'b0;
@@ -192,11 +200,13 @@ module rdoq_rx_release (
       count_resync <= 1'b0;
 
       case (state)
+        // a record with a cut or clear waits until the words ahead of it are out
         IDLE:
-          if (queue_count != 0) begin
-            {rec_payload, rec_slot, rec_last, rec_first, rec_cut, rec_clear} <= queue[queue_head];
+          if (queue_pop) begin
+            {rec_payload, rec_start, rec_last, rec_first, rec_cut, rec_clear} <= queue[queue_head];
             rec_last <= queue[queue_head][19:11] - 1'b1;
-            state <= PAD;
+            issue_offset <= '0;
+            state <= record_plain ? READ : PAD;
           end
 
         // damaged completion of the open TU, then the record's own flags
@@ -217,84 +227,66 @@ module rdoq_rx_release (
               resync <= 1'b1;
             if (rec_clear)
               tag_valid <= 1'b0;
-            if (rec_payload) begin
-              state <= READ;
-              issue_offset <= '0;
-              issue_done <= 1'b0;
-              tu_started <= 1'b0;
-              last_done <= 1'b0;
-            end else
-              state <= IDLE;
+            state <= rec_payload ? READ : IDLE;
           end
 
-        READ: begin
+        READ:
           if (read_enable) begin
             issue_offset <= issue_offset + 1'b1;
             if (issue_offset == rec_last)
-              issue_done <= 1'b1;
+              state <= IDLE;
           end
-
-          // a lost report goes out ahead of the descriptor held back here
-          if (hold_valid) begin
-            out_push <= 1'b1;
-            out_push_word <= {8'h01, hold_word};
-            hold_valid <= 1'b0;
-          end else if (use_word) begin
-            logic [15:0] tag;
-            logic start;
-            tag = word[63:48];
-            start = 1'b0;
-            if (resync) begin
-              if (rec_first != FIRST_NONE && word_offset == rec_first) begin
-                resync <= 1'b0;
-                count_resync <= 1'b1;
-                start = 1'b1;
-              end
-            end else if (tu_remaining != 0) begin
-              out_push <= 1'b1;
-              out_push_word <= {6'b0, tu_remaining == 9'd1, 1'b0, word};
-              tu_remaining <= tu_remaining - 1'b1;
-            end else begin
-              start = 1'b1;
-              if (!tu_started && word_offset != rec_first)
-                count_protocol <= 1'b1;
-            end
-
-            if (start) begin
-              tu_started <= 1'b1;
-              tag_valid <= 1'b1;
-              tag_expected <= tag + 1'b1;
-              tu_remaining <= 9'd4 << (2 * word[47:46]);
-              if (tag_valid && tag != tag_expected) begin
-                out_push <= 1'b1;
-                out_push_word <= {4'h0, 4'b1011, tag_expected, 32'h0, tag - tag_expected};
-                count_lost <= 1'b1;
-                lost_tags <= tag - tag_expected;
-                hold_valid <= 1'b1;
-                hold_word <= word;
-                generation <= ~generation;
-                issue_offset <= word_offset + 1'b1;
-                issue_done <= word_offset == rec_last;
-              end else begin
-                out_push <= 1'b1;
-                out_push_word <= {8'h01, word};
-              end
-            end
-
-            if (word_offset == rec_last)
-              last_done <= 1'b1;
-          end
-
-          // block end
-          if (last_done && !hold_valid) begin
-            slot_done[rec_slot] <= 1'b1;
-            state <= IDLE;
-          end
-        end
 
         default:
           state <= IDLE;
       endcase
+
+      // release stage, rule 7 word by word
+      if (hold_valid) begin
+        out_push <= 1'b1;
+        out_push_word <= {8'h01, hold_word};
+        hold_valid <= 1'b0;
+      end else if (in_pop) begin
+        logic [15:0] tag;
+        logic start;
+        logic started;
+        tag = word[63:48];
+        start = 1'b0;
+        started = tu_started && !word_first;
+        tu_started <= started;
+        if (resync) begin
+          if (word_block_first != FIRST_NONE && word_offset == word_block_first) begin
+            resync <= 1'b0;
+            count_resync <= 1'b1;
+            start = 1'b1;
+          end
+        end else if (tu_remaining != 0) begin
+          out_push <= 1'b1;
+          out_push_word <= {6'b0, tu_remaining == 9'd1, 1'b0, word};
+          tu_remaining <= tu_remaining - 1'b1;
+        end else begin
+          start = 1'b1;
+          if (!started && word_offset != word_block_first)
+            count_protocol <= 1'b1;
+        end
+
+        if (start) begin
+          tu_started <= 1'b1;
+          tag_valid <= 1'b1;
+          tag_expected <= tag + 1'b1;
+          tu_remaining <= 9'd4 << (2 * word[47:46]);
+          out_push <= 1'b1;
+          if (tag_valid && tag != tag_expected) begin
+            // the lost report goes out first and the descriptor a cycle later
+            out_push_word <= {4'h0, 4'b1011, tag_expected, 32'h0, tag - tag_expected};
+            count_lost <= 1'b1;
+            lost_tags <= tag - tag_expected;
+            hold_valid <= 1'b1;
+            hold_word <= word;
+          end else
+            out_push_word <= {8'h01, word};
+        end
+      end
     end
 
 endmodule

@@ -31,7 +31,7 @@ check: $(SIM)
 
 ooc:
 	@mkdir -p $(BUILD)/ooc
-	yosys -q -l $(BUILD)/ooc/yosys.log -c ooc.tcl
+	cd $(ROOT) && yosys -q -l $(BUILD)/ooc/yosys.log -c tests/rx_link/ooc.tcl
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 160 \
 	  --json $(BUILD)/ooc/rx_fabric.json --report $(BUILD)/ooc/timing.json \
 	  -l $(BUILD)/ooc/nextpnr.log --seed 1

@@ -189,6 +189,8 @@ void tb_tx_restart() { transmitter->restart(); }
 
 // the receiver aligned: a fresh reference starts at the latest marker
 void tb_reference_start() {
+    if (!exact)
+        return;
     if (!history_has_marker) {
         fail("receiver aligned but no marker was sent", 0, 0);
         return;

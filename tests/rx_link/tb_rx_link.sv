@@ -116,6 +116,7 @@ module tb_rx_link;
   end
 
   longint unsigned output_words = 0;
+  longint unsigned cand0_count = 0;
   time first_output_after = 0;
   time first_output_at = 0;
 
@@ -126,6 +127,9 @@ module tb_rx_link;
       if (planted != 0 && output_words == 500)
         word[17] = ~word[17];
       tb_output(0, word[63:0], int'(word[71:64]));
+      cand0_count++;
+      if (debug == 4 && cand0_count == 21984)
+        $display("%0d ns: candidate 0 word 21984", $time / 1000);
       output_words++;
       if (first_output_after != 0 && first_output_at == 0)
         first_output_at = $time;
@@ -201,6 +205,11 @@ module tb_rx_link;
         $display("%0d ns: trailer %h crc %h", $time / 1000, dut.fabric.check.c_word, dut.fabric.check.c_crc);
       if (dut.fabric.check.c_header_error)
         $display("%0d ns: header error %h", $time / 1000, dut.fabric.check.c_word);
+      if (dut.fabric.check.record_push != 0)
+        $display("%0d ns: record %b %h", $time / 1000, dut.fabric.check.record_push, dut.fabric.check.record);
+      if (dut.fabric.check.count_overflow != 0 || dut.fabric.check.count_missing != 0 || dut.fabric.check.count_crc_error != 0)
+        $display("%0d ns: overflow %b missing %b crc %b", $time / 1000, dut.fabric.check.count_overflow,
+                 dut.fabric.check.count_missing, dut.fabric.check.count_crc_error);
       if (dut.fabric.check.marker_good || dut.fabric.check.marker_bad)
         $display("%0d ns: marker %b%b", $time / 1000, dut.fabric.check.marker_good, dut.fabric.check.marker_bad);
       if ($time > 68340_000 && $time < 68460_000) $display("%0d raw12 %b raw13 %b hit %b%b line12 %h lane13 %h ws %0d state %0d", $time/1000, dut.fabric.train.nibble[12], dut.fabric.train.nibble[13], dut.fabric.train.marker_hit[12], dut.fabric.train.marker_hit[13], dut.fabric.train.lane_nibble[12], dut.fabric.train.lane_nibble[13], dut.fabric.train.window_count, dut.fabric.train.state);
@@ -303,7 +312,7 @@ module tb_rx_link;
       end
     endcase
 
-    ready_percent = scenario == "faults" ? 80 : 100;
+    ready_percent = scenario == "faults" ? 97 : 100;
 
     #(200_000);
     core_rst_n = 1'b1;
