@@ -53,14 +53,18 @@ module rdoq_trace_ring #(
   localparam logic [24:0] RING_WORDS = 25'd1 << RING_LOG2;
   localparam logic [23:0] RING_MASK = 24'(RING_WORDS - 1);
 
-  // record being written, low word first
-  logic held, upper;
+  // The low word goes out of the record and the high word out of its own
+  // register, so the record refills while the high word waits and the
+  // controller's take reaches only a few flops.
+  logic filled, upper, pending, took_record, crossed_end;
   logic [63:0] record;
+  logic [31:0] high_word;
   logic [23:0] write_address;
 
-  assign wr_valid = held && capturing;
+  assign pending = filled || upper;
+  assign wr_valid = capturing && pending;
   assign wr_address = write_address;
-  assign wr_data = upper ? record[63:32] : record[31:0];
+  assign wr_data = upper ? high_word : record[31:0];
   assign end_pointer = {1'b0, write_address};
 
   // the fifo head is staged in a register, which keeps the fifo read logic
@@ -74,8 +78,8 @@ module rdoq_trace_ring #(
   assign head_record = staged && !stage[64];
   assign head_command = staged && stage[64];
   assign command = stage[63:60];
-  assign command_go = head_command && !held && !reading;
-  assign load = head_record && capturing && (!held || (wr_take && upper));
+  assign command_go = head_command && !pending && !reading;
+  assign load = head_record && capturing && !filled;
 
   // records that reach an idle ring cannot occur, because the core side
   // writes records only after a start, but they are dropped to keep the fifo moving
@@ -93,17 +97,25 @@ module rdoq_trace_ring #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (load)
+      record <= stage[63:0];
+    if (!upper)
+      high_word <= record[63:32];
+  end
+
   // a fifo flush while capturing stops the capture as a command would
   logic close_stop;
 
-  assign close_stop = !fifo_open && capturing && !held;
+  assign close_stop = !fifo_open && capturing && !pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held <= 1'b0;
+      filled <= 1'b0;
       upper <= 1'b0;
-      record <= '0;
       write_address <= '0;
+      took_record <= 1'b0;
+      crossed_end <= 1'b0;
       capturing <= 1'b0;
       frozen <= 1'b0;
       wrapped <= 1'b0;
@@ -111,23 +123,22 @@ module rdoq_trace_ring #(
       records <= '0;
       commands_done <= '0;
     end else begin
-      // words out
+      // words out, counted a cycle later
       if (wr_take) begin
         upper <= !upper;
         write_address <= (write_address + 1'b1) & RING_MASK;
-        if (write_address == RING_MASK) begin
-          wrapped <= 1'b1;
-          wrap_count <= wrap_count + 1'b1;
-        end
-        if (upper) begin
-          held <= 1'b0;
-          records <= records + 1'b1;
-        end
+        if (!upper)
+          filled <= 1'b0;
       end
-
-      if (load) begin
-        held <= 1'b1;
-        record <= stage[63:0];
+      if (load)
+        filled <= 1'b1;
+      took_record <= wr_take && upper;
+      crossed_end <= wr_take && write_address == RING_MASK;
+      if (took_record)
+        records <= records + 1'b1;
+      if (crossed_end) begin
+        wrapped <= 1'b1;
+        wrap_count <= wrap_count + 1'b1;
       end
 
       if (!fifo_open)
