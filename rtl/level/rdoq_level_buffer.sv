@@ -50,7 +50,10 @@ module rdoq_level_buffer (
 
   assign slots_used = write_base - release_base;
   assign resident = record_wptr - record_release;
-  assign lvl_ready = !commit_low && resident != 9'(RECORDS) && slots_used <= 11'(SLOTS - 64);
+  logic running;
+
+  assign lvl_ready = running && !commit_low && resident != 9'(RECORDS) &&
+                     slots_used <= 11'(SLOTS - 64);
   assign accept = lvl_valid && lvl_ready;
   assign write_accept = accept && !lvl_commit;
   assign commit_accept = accept && lvl_commit;
@@ -73,7 +76,9 @@ module rdoq_level_buffer (
       commit_low <= 1'b0;
       commit_high <= 1'b0;
       tu_scan <= '0;
+      running <= 1'b0;
     end else begin
+      running <= 1'b1;
       write_valid <= write_accept;
       commit_low <= commit_accept;
       commit_high <= commit_low;

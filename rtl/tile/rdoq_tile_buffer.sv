@@ -149,12 +149,10 @@ module rdoq_tile_buffer (
   assign queue_used = queue_wptr - queue_rptr;
   assign slots_used = write_base - release_base;
 
-  // Room for a whole 32x32 TU and for two more queue entries. Both limits are
-  // taken from the next state into flops, which keeps the counters off the
-  // path from in_ready into the word parse.
+  // The limits are registered to keep the counters off the path from in_ready
+  // into the word parse. Being a cycle late, they leave room for two 32x32 TUs
+  // and six queue entries.
   logic        slots_ok, queue_ok;
-  logic [10:0] next_release;
-  logic [8:0]  next_queue_used;
 
   assign in_ready = !queue_hold_valid && slots_ok && queue_ok;
 
@@ -175,11 +173,11 @@ module rdoq_tile_buffer (
       queue_hold_valid <= 1'b0;
       queue_wptr <= '0;
       pair_valid_q <= 1'b0;
-      slots_ok <= 1'b1;
-      queue_ok <= 1'b1;
+      slots_ok <= 1'b0;
+      queue_ok <= 1'b0;
     end else begin
-      slots_ok <= next_base - next_release <= 11'(SLOTS - 64);
-      queue_ok <= next_queue_used <= 9'(QUEUE_DEPTH - 4);
+      slots_ok <= slots_used <= 11'(SLOTS - 128);
+      queue_ok <= queue_used <= 9'(QUEUE_DEPTH - 6);
       open_tu <= next_open;
       word_index <= next_index;
       open_size <= next_size;
@@ -329,8 +327,6 @@ module rdoq_tile_buffer (
   assign cur_scan = cur_desc[8:7];
   assign issue_position = grid_position(cur_size, cur_scan, cur_group);
   assign issue_slot = cur_base + 10'(issue_position);
-  assign next_release = release_base + (issue_done && !cur_lost ? 11'(groups_of(cur_size)) : 11'd0);
-  assign next_queue_used = queue_used + 9'(queue_write_valid) - 9'(queue_read);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

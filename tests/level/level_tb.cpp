@@ -290,6 +290,28 @@ public:
         tick();
     }
 
+    // reset in mid-traffic: nothing is accepted or sent while reset is low
+    void reset_midway() {
+        top.rst_n = 0;
+        for (int i = 0; i < 3; i++) {
+            top.lvl_valid = 1;
+            top.out_ready = 1;
+            top.rb_valid = 0;
+            top.eval();
+            result.check("reset", !top.lvl_ready && !top.out_valid && !top.rb_ack, "port active in reset");
+            tick();
+        }
+        top.lvl_valid = 0;
+        top.rst_n = 1;
+        tus.clear();
+        beats.clear();
+        beat_tu.clear();
+        expected.clear();
+        expected_at = 0;
+        next_tu = 0;
+        order_history = {{cycle, false}};
+    }
+
     uint32_t reg_access(bool write, int address, uint32_t data) {
         top.rb_valid = 1;
         top.rb_write = write;
@@ -339,6 +361,21 @@ int main(int argc, char **argv) {
         result.check("registers", bench.reg_access(false, 0x3FF, 0) == 0xBAD0ADD5u, "unmapped offset");
         bench.reg_access(true, 0, 1);
         result.check("registers", bench.reg_access(false, 0, 0) == 1, "order readback");
+    }
+
+    // a reset in mid-traffic, with a level write offered in the first cycle after it
+    {
+        Bench bench(result);
+        bench.ready_percent = 60;
+        for (int round = 0; round < 5; round++) {
+            bench.reg_access(true, 0, uint32_t(pick(2)));
+            bench.add_random(20);
+            for (int i = 0; i < 100 + pick(400); i++)
+                bench.step();
+            bench.reset_midway();
+            bench.add_random(10);
+            bench.drain();
+        }
     }
 
     // a group at or below the last position that is never written reads as zero

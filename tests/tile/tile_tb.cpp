@@ -358,6 +358,28 @@ public:
         tick();
     }
 
+    // reset in mid-traffic: nothing is accepted or sent while reset is low
+    void reset_midway() {
+        top.rst_n = 0;
+        for (int i = 0; i < 3; i++) {
+            top.in_valid = 3;
+            top.grp_ready = 1;
+            top.rb_valid = 0;
+            top.eval();
+            result.check("reset", !top.in_ready && !top.grp_valid && !top.rb_ack, "port active in reset");
+            tick();
+        }
+        top.in_valid = 0;
+        top.rst_n = 1;
+        tus.clear();
+        input.clear();
+        word_owner.clear();
+        tu_base.clear();
+        base_total = 0;
+        next_beat_tu = 0;
+        next_beat_group = -1;
+    }
+
     uint32_t reg_access(bool write, int address, uint32_t data) {
         top.rb_valid = 1;
         top.rb_write = write;
@@ -410,6 +432,20 @@ int main(int argc, char **argv) {
         result.check("registers", bench.reg_access(false, 0x200, 0) == 0xBAD0ADD5u, "unmapped offset");
         uint32_t framing = bench.reg_access(false, 4, 0);
         result.check("flags", framing == 0, "framing errors counted on clean traffic");
+    }
+
+    // a reset in mid-traffic, with words offered in the first cycle after it
+    {
+        Bench bench(result);
+        bench.ready_percent = 60;
+        for (int round = 0; round < 5; round++) {
+            bench.add_random(30);
+            for (int i = 0; i < 150 + pick(300); i++)
+                bench.step();
+            bench.reset_midway();
+            bench.add_random(20);
+            bench.drain();
+        }
     }
 
     // single bit errors are corrected and counted
@@ -479,7 +515,32 @@ int main(int argc, char **argv) {
         int queued = status & 0x1FF, slots = status >> 16 & 0x7FF;
         char detail[80];
         std::snprintf(detail, sizeof detail, "queue %d slots %d", queued, slots);
-        result.check("stall", queued > 252 || slots > 960, detail);
+        result.check("stall", queued > 250 || slots > 896, detail);
+        bench.ready_percent = 100;
+        bench.drain();
+    }
+
+    // lost reports fill the descriptor queue two entries at a time
+    {
+        Bench bench(result);
+        bench.ready_percent = 0;
+        bench.always_pairs = true;
+        for (int i = 0; i < 400; i++) {
+            if (i % 8 == 0)
+                bench.add_tu(2, pick(4), false);
+            else
+                bench.add_lost(uint16_t(rng()), 1 + pick(50));
+        }
+        bool stalled = false;
+        for (int i = 0; i < 20000 && !stalled; i++) {
+            bench.step();
+            stalled = bench.low_ready_run >= 4;
+        }
+        uint32_t status = bench.reg_access(false, 0, 0);
+        int queued = status & 0x1FF;
+        char detail[80];
+        std::snprintf(detail, sizeof detail, "stalled %d queue %d", int(stalled), queued);
+        result.check("stall", stalled && queued > 250 && queued <= 256, detail);
         bench.ready_percent = 100;
         bench.drain();
     }
