@@ -34,8 +34,8 @@ module rdoq_rx_train #(
   localparam int PRIOR = 2;
   localparam int HISTORY = CONFIRM + PRIOR;
   localparam int PIPE = MOVE_LATENCY + CONFIRM;
-  localparam int FINE_TAPS = 12;
-  localparam int FINE_BACK = 9;
+  localparam int FINE_TAPS = 10;
+  localparam int FINE_BACK = 8;
 
   // captured nibbles and history
   logic [3:0] nibble [LANES];

@@ -1,0 +1,308 @@
+Receive link
+############
+
+The receive link takes the 16 LVDS data lanes and the forwarded clock on the
+left edge, trains each lane's input delay, gears each lane 4:1, aligns the
+lanes into 64-bit link words, checks every block and releases the TUs of each
+candidate to its speed bridge. It is ``rdoq_rx_link`` in ``rtl/link/``. The
+pad primitives are instantiated in that module and everything behind them is
+in ``rdoq_rx_fabric``, which is also the unit that is timed out of context.
+
+=========================  ====================================================
+Module                     Content
+=========================  ====================================================
+``rdoq_rx_link``           ECLKSYNCB, CLKDIVF, 16 DELAYF and 16 IDDRX2F
+``rdoq_rx_fabric``         resets, clock monitor, units below
+``rdoq_rx_clock_monitor``  gearing start sequence and clock loss, in core_clk
+``rdoq_rx_train``          delay search, nibble alignment, deskew
+``rdoq_rx_check``          framing, header and payload checks, rules 1 to 6
+``rdoq_rx_release``        block store and rule 7, one per candidate
+``rdoq_rx_regs``           counters and the register bus
+=========================  ====================================================
+
+Ports
+=====
+
+===============  ===  =====  ==================================================
+Port             Dir  Width  Function
+===============  ===  =====  ==================================================
+rx_clk_pad       in   1      forwarded 240 MHz clock, on a PCLK pair
+rx_data_pad      in   16     data lanes, lane i carries word bits 4i+3 to 4i
+core_clk         in   1      core clock, runs the start sequence and registers
+core_rst_n       in   1      core reset, also clears the link counters
+rx_clock_lost    out  1      rx_sclk has stopped, in core_clk
+rx_sclk          out  1      120 MHz word clock from CLKDIVF
+rx_rst_n         in   1      rx domain reset, released on rx_sclk
+cand0_valid      out  1      candidate 0 word valid
+cand0_ready      in   1      candidate 0 bridge ready
+cand0_word       out  72     candidate 0 link-side word
+cand1_*          \-   \-     the same for candidate 1
+rb_*             \-   \-     register bus, offsets 0x00 to 0xFF of the range
+===============  ===  =====  ==================================================
+
+Output words follow the link-side word of the specification: sot, eot, dmg and
+lost in bits 67:64, bits 71:68 zero. A word moves when valid and ready are both
+high on a rising edge of rx_sclk.
+
+Clocks and gearing
+==================
+
+rx_clk_pad drives ECLKSYNCB, whose output is the 240 MHz edge clock rx_eclk.
+CLKDIVF divides it by two into rx_sclk. No PLL is used. Each data lane passes
+through DELAYF (mode USER_DEFINED, 128 taps of an assumed 25 ps) into IDDRX2F,
+which delivers four bits per rx_sclk cycle with Q0 the earliest.
+
+The start sequence runs in core_clk because rx_sclk is the clock that may be
+missing. It holds CLKDIVF and the IDDRX2F cells in reset for 8 core cycles,
+asserts STOP for 8 cycles, releases the divider reset while the edge clock is
+stopped, waits 8 cycles and releases STOP, so the divider starts in step with
+the edge clock. The sequence runs after core reset and every time rx_sclk
+returns after a loss.
+
+The clock monitor watches bit 3 of a 4-bit counter clocked by rx_sclk. The
+counter has no reset and toggles its top bit every 8 rx_sclk cycles (15 MHz
+square wave, an edge every 3.6 core cycles). rx_clock_lost is asserted after
+64 core cycles without an edge, and during the start sequence, and is released
+on the first edge after the sequence. While it is asserted the rx domain is
+held in reset inside the link as well as by the top-level reset block.
+
+Training and alignment
+======================
+
+Training runs in three stages on TRAIN words. A word is taken as a training
+word when at least half of the counted lanes show the nibble 0x5 or 0xA twice
+in a row. A sample is used only when that holds for the 2 words before it and
+the 3 words after it, so the marker and any payload are never classified. A
+move of a tap reaches the captured nibbles 3 rx_sclk cycles after the MOVE
+pulse, and the search attributes each sample to its tap with that latency.
+When training words run out in the middle of a search, the lanes step back to
+the last fully classified tap and the search continues on the next burst.
+
+============  ==========  ========  ============================================
+Stage         Lanes       Dwell     Result
+============  ==========  ========  ============================================
+Coarse        all         2 words   first tap of the other phase (edge e)
+Fine, even    even lanes  4 words   edge e' from 10 taps, e - 8 to e + 1
+Fine, odd     odd lanes   4 words   edge e' from 10 taps, e - 8 to e + 1
+============  ==========  ========  ============================================
+
+The coarse stage ramps every lane from tap 0, one tap per two words. The first
+clean slot sets the lane's reference phase (0x5 or 0xA) and the first clean
+slot of the other phase marks the edge. In the fine stage a tap counts as
+reference, other or mixed from four samples, and the edge is the first tap of
+the window plus the reference count plus half the mixed count. The lane is
+then moved to e' + 42 taps when e' is below 64 and to e' - 42 otherwise, which
+is half a bit period (2083 ps / 25 ps / 2) and leaves at least 22 taps of
+margin at either end. During the fine stage the lanes being searched sit on
+their edges, so the training word detector counts only the other half (4 of
+8 lanes must agree).
+
+Alignment waits for the marker. On each lane the marker is the only place
+outside a block where eight zero bits are followed by a one, and the bit slip
+(0 to 3) is the position of that one in the nibble. The first lane to see it
+opens a window of four words. Every lane must report within the window, and
+each lane is then delayed by the difference between the latest arrival and its
+own, up to three words. Together with the slip this covers two bit periods of
+cable skew, the tap differences and one word. The word stream is held back
+three more words so that the header that follows the marker is kept.
+
+While aligned, markers are checked on the word stream outside blocks. A word
+with at least 14 zero nibbles after a TRAIN word starts a marker, and the next
+three words must be MARK0, MARK1 and MARK1 exactly. Any other word there is a
+misaligned marker. A misaligned marker, 30,000 words without a good marker, or
+a retrain request from the register bus sends the lanes back to tap 0 and
+starts training again. Every open TU is then completed as damaged and resync
+is set for both candidates, while the expected sequence numbers and tags are
+kept, so blocks sent during training count as missing.
+
+Time to the first payload word
+------------------------------
+
+A burst starts at the first block boundary after 12,000 words, so two burst
+starts are at most 12,000 + 257 = 12,257 words apart, and 12,258 words
+(102.15 us) is used below. A burst has 64 TRAIN words. The first sample of a
+burst is confirmed at its seventh word and the last three words before the
+marker are never confirmed, which leaves 54 words. One slot can be lost to the
+step back, so 52 words are counted.
+
+================================  ===============  ============================
+Step                              Words            Bursts
+================================  ===============  ============================
+wait for a whole burst            up to 12,258     1
+coarse, at most 96 taps x 2       192              4 (4 x 52 = 208)
+fine, even lanes, 10 x 4 + 6 + 7  53               1
+fine, odd lanes                   53               1
+marker of the next burst          68               1
+first TU start and its block      2 x 258 + 20     \-
+================================  ===============  ============================
+
+The coarse bound is one bit (83.3 taps) plus an edge region of up to 12 taps.
+The moves between stages fit in the gaps between bursts. The worst case from
+the release of a receiver reset alone, with bursts only, is 7 x 12,258 + 68 +
+536 = 86,410 words, 720 us. After a clock return the transmitter sends 8192
+TRAIN words and a marker. The start sequence and the first edge take under
+1 us, training needs under 600 words, so alignment is on the preamble marker at
+8196 words and the first payload word follows within the 536 words above:
+8732 words, 72.8 us, plus the start sequence. Both are under 1 ms. The
+testbench measures 862 us and 70.4 us for its cases (see `Verification`_).
+
+Block check and release
+=======================
+
+Rules 1 to 7 of the specification's Receive block check are applied in that
+order and match the C++ model (``rdoq::LinkReceiver``) word for word. The
+header CRC-8 is checked in the stage before framing. The CRC-32 is computed 64
+bits per cycle as the data term, one stage ahead, folded with the register
+term, and the trailer bits 63:32 are added in the trailer cycle. The outcome
+is applied one stage later, together with the header rules, so that no rule
+reads a value that the previous block is still writing.
+
+Each candidate has a 512-word block store (two DP16KD, four for the link) used
+as a ring. At the header the block's length is reserved. Payload words are
+written as they arrive. At the trailer a good block becomes a record for the
+release side and a failed block gives back its space. The release side reads
+the words of a record back to back, applies rule 7 and writes into a 16-word
+output queue in front of the bridge. A record that carries a damaged
+completion or a tag clear waits until the words ahead of it have passed.
+Space is returned one word at a time as words reach rule 7.
+
+Drops on overflow
+-----------------
+
+The wire cannot be stopped, so a block can only be dropped whole, and this
+rule is an addition to the specification. A block of candidate c is not stored
+when its length plus the words still reserved in c's store exceed 512 at the
+moment its header is checked. Its CRC, error bit and sequence number are
+handled exactly as for a stored block. If it passes rule 6 it is counted as an
+overflow drop and then treated as a block that failed rule 6: the open TU of c
+is completed as damaged and resync is set. The TUs lost with it are reported
+by tag at the next descriptor. Release stops while the output queue holds 12
+words or more, and that is the only way a slow bridge reaches the store.
+
+Registers
+=========
+
+Offsets are within the receive link range (0x0100 in the register map).
+Registers in rx_sclk are read through a request and acknowledge handshake that
+takes about 8 core cycles. If rx_sclk is stopped, a read completes after 64
+core cycles with data 0. Unmapped offsets read 0xBAD0_ADD5.
+
+=============  ===========  ======  ==============================================
+Offset         Name         Access  Content
+=============  ===========  ======  ==============================================
+0x00           STATUS       R       bit 0 rx_clock_lost, bit 1 aligned,
+                                    bit 2 training
+0x01           CONTROL      W       bit 0 clear all counters, bit 1 retrain
+0x02           LINK         R       15:0 realignments, 31:16 training failures
+0x10 + k       CAND0_k      R       counter k of candidate 0
+0x20 + k       CAND1_k      R       counter k of candidate 1
+0x40 + i       LANE_i       R       6:0 tap, 9:8 bit slip, 13:12 word delay
+=============  ===========  ======  ==============================================
+
+===  =======================  ==================================================
+k    Counter                  Counted when
+===  =======================  ==================================================
+0    blocks accepted          a block passes rule 6 and is stored (32 bits, wraps)
+1    header errors            a word outside a block has the sync and a bad CRC,
+                              by its candidate bit, which the CRC did not protect
+2    payload CRC errors       rule 6, CRC failure
+3    payload-error flags      rule 6, err set and CRC good
+4    missing blocks           rule 3, the sequence difference
+5    TUs damaged              a TU is completed as damaged
+6    TUs lost                 the tag count of every lost report
+7    protocol errors          rule 4 and rule 7 offset mismatch
+8    overflow drops           see `Drops on overflow`_
+9    resynchronizations       resync is cleared at a block's first offset
+===  =======================  ==================================================
+
+Counters 1 to 9 are 16 bits and saturate. Realignment is a property of the
+link, so it is counted once in LINK rather than per candidate.
+
+Clock crossings
+===============
+
+===============================  =============  =================================
+Signal                           Direction      Synchronizer
+===============================  =============  =================================
+divider bit 3                    rx to core     2 flops, then edge detect
+rx_rst_n and rx_clock_lost       to rx          asynchronous assert, 2-flop release
+core_rst_n (counters)            core to rx     asynchronous assert, 2-flop release
+STOP                             core to eclk   ECLKSYNCB internal resynchronizer
+CLKDIVF and IDDRX2F RST          core to eclk   released only while STOP holds
+                                                the edge clock
+register request toggle          core to rx     3 flops
+request address and flags        core to rx     held while the request is open
+acknowledge toggle               rx to core     2 flops
+read data, 32 bits               rx to core     held after the acknowledge
+aligned, training                rx to core     2 flops each, status only
+===============================  =============  =================================
+
+The core side opens a new request only when the acknowledge equals the
+request toggle, so a request that timed out is never mistaken for a new one.
+
+Resets
+======
+
+A reset of the rx domain alone (rx_rst_n low, or rx_clock_lost) clears
+training, framing, both stores and record queues, both output queues and every
+sequence, tag and error state, and sets resync for both candidates. cand0_valid
+and cand1_valid are low throughout, so no word is offered while the logic
+behind the ports is in reset. Words held in the stores or output queues are
+lost, and the link does not complete the open TUs, which the bridge completes
+through its own handshake. After the release, training starts again from tap
+0 and needs bursts as derived above. The first block of each candidate is not
+counted as missing, because the expected sequence numbers are cleared.
+
+The counters and the register handshake are reset by core_rst_n only, so they
+keep their values through an rx reset and a clock loss. Lane registers are
+part of the training logic and read 0 until the lanes are trained again. The
+register bus keeps working through an rx reset while rx_sclk runs, and a read
+in the first cycle after the reset ends is served normally. A core reset
+restarts the gearing sequence, which holds the rx domain in reset until
+rx_sclk runs again.
+
+Verification
+============
+
+The testbench in ``tests/rx_link/`` runs the whole link, with the behavioural
+models of the four primitives in ``sim/ecp5/``, under Verilator with timing.
+The transmitter and the reference receiver are the C++ model's
+``LinkTransmitter`` and ``LinkReceiver``. The pads are driven at 480 Mb/s with
+a fixed skew per lane of up to two bit periods, 0 to 120 ps of jitter on every
+edge and a bit period that wanders between 2080 and 2086 ps. The reference is
+started on the marker on which the receiver aligned, and in the exact cases
+every output word is compared with it, followed by the counter totals.
+``make -C tests/rx_link check`` runs the cases below and prints the totals.
+
+=============  ==============================================================
+Case           Content
+=============  ==============================================================
+faults         drop, header bit, payload bit, trailer flag, payload error,
+               sequence skip, truncated block and transmitter restart, with
+               the bridge ready 97% of cycles, exact
+clock_stop     forwarded clock stopped for 3 us in mid-traffic, transmitter
+               restarted, read with rx_sclk stopped, exact, time measured
+rx_reset       rx_rst_n pulsed at full load (bursts only), read in the first
+               cycle after the reset, exact, time measured
+overflow       candidate 0 bridge not ready for 4,000 words at full load,
+               TU-level check and overflow count
+retrain        retrain requested over the register bus, TU-level check and
+               realignment count
+planted        one output word corrupted, which the check must report
+=============  ==============================================================
+
+The TU-level check accepts any drop pattern but requires every TU to be sent
+whole or as a damaged prefix padded with zeros, in tag order, with lost
+reports covering every gap.
+
+Timing and resources
+====================
+
+``make -C tests/rx_link ooc`` synthesizes ``rdoq_rx_fabric`` with
+``synth_ecp5 -nowidelut`` and places and routes it out of context at 160 MHz
+for both clocks. The results are in `Results`_.
+
+Results
+-------
+
+See the run record in the final section below.
