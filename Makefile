@@ -4,6 +4,7 @@ FULL := $(BUILD)/full
 DEVICE := --85k --package CABGA554 --speed 7
 LPF := constraints/rdoq_top.lpf
 SEED ?= 1
+TIMING_ALLOW_FAIL ?= 0
 RELEASE_SEEDS := 1 2 3 4
 
 # sources, packages first
@@ -59,8 +60,9 @@ pack: $(FULL)/rdoq_top.json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only \
 	  --report $(FULL)/pack.json -l $(FULL)/pack.log -q
 
+# TIMING_ALLOW_FAIL=1 only for a first run, whose record must say so
 pnr: $(FULL)/rdoq_top.json
-	SEED=$(SEED) FULL=$(FULL) LPF=$(LPF) bash flow/full/pnr.sh
+	SEED=$(SEED) FULL=$(FULL) LPF=$(LPF) TIMING_ALLOW_FAIL=$(TIMING_ALLOW_FAIL) bash flow/full/pnr.sh
 
 bitstream: pnr
 	ecppack --compress --input $(FULL)/seed$(SEED)/rdoq_top.config --bit $(FULL)/rdoq_top.bit
@@ -69,6 +71,7 @@ model:
 	$(MAKE) -C formal/link
 
 release:
+	test "$(TIMING_ALLOW_FAIL)" = 0
 	test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release needs a clean checkout"; exit 1; }
 	$(MAKE) lint
 	$(MAKE) test

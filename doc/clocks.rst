@@ -159,18 +159,24 @@ and route runs ``flow/full/floorplan.py`` before placement. Its regions are
 on the tile grid (x from 0 at the left edge to 126, y from 0 at the top
 to 95).
 
-========  ======  ======  ==================================================
-Region    x       y       Cells
-========  ======  ======  ==================================================
-receive   2-22    2-93    receive link
-transmit  104-124 2-93    transmit link
-trace     23-103  2-11    trace capture and SDRAM controller
-lane0     23-103  12-51   engine 0, tile buffer 0, level buffer 0
-lane1     23-103  52-85   engine 1, tile buffer 1, level buffer 1
-host      23-103  86-93   host bridge
-========  ======  ======  ==================================================
+========  =======  ======  ==================================================
+Region    x        y       Cells
+========  =======  ======  ==================================================
+receive   2-22     2-93    receive link
+transmit  104-124  2-93    transmit link
+trace     23-103   2-25    trace capture and SDRAM controller
+lane0     4-120    14-47   engine 0, tile buffer 0, level buffer 0
+lane1     4-120    48-75   engine 1, tile buffer 1, level buffer 1
+host      23-103   76-93   host bridge
+========  =======  ======  ==================================================
 
-The speed bridges and the top-level logic are left free, because each
-bridge has one side in a link domain and one in the core. The script prints
-the slices, EBR and multipliers inside each region, and each lane needs 48
-MULT18X18D and 38 EBR.
+The device has its 156 multipliers in three rows of 52 (y = 10, 34 and 58)
+and its 208 block RAMs in four rows of 52 (y = 22, 46, 70 and 82). An
+engine needs 48 multipliers, so each lane spans almost the full width to
+take one whole multiplier row, and the lanes overlap the link regions at
+the edges and the trace region at the top. Engine 0 takes row 34 and block
+RAM rows 22 and 46, engine 1 takes row 58 and block RAM row 70, the trace
+unit takes block RAM row 22 and the host bridge row 82. The speed bridges
+and the top-level logic are left free, because each bridge has one side in
+a link domain and one in the core. The script prints the LUTs, block RAMs
+and multipliers inside each region.
