@@ -79,7 +79,7 @@ module cdc_fifo #(
       write_bank <= ~write_bank;
   end
 
-  assign w_level = bank_wlevel[0] + bank_wlevel[1];
+  assign w_level = LW'(bank_wlevel[0]) + LW'(bank_wlevel[1]);
 
   // read lanes, the same rotation on the read side
   logic read_bank;

@@ -36,8 +36,10 @@ module cdc_fifo_bank #(
   // while the other side is closed
   logic [AW:0] wptr;
   logic [AW:0] wptr_gray;
+  logic [AW:0] wptr_gray_ahead;
   logic [AW:0] rptr;
   logic [AW:0] rptr_gray;
+  logic [AW:0] rptr_gray_ahead;
   logic [AW:0] rptr_gray_wside;
   logic [AW:0] wptr_gray_rside;
 
@@ -45,18 +47,33 @@ module cdc_fifo_bank #(
   cdc_sync #(.WIDTH(AW + 1)) u_wptr_sync (.clk(rclk), .d(wptr_gray), .q(wptr_gray_rside));
 
   // write side
+  // the gray code of the pointer after the next step is kept ready
   always_ff @(posedge wclk) begin
     if (wclear) begin
       wptr <= '0;
       wptr_gray <= '0;
+      wptr_gray_ahead <= to_gray((AW+1)'(1));
     end else if (wen) begin
       wptr <= wptr + 1'b1;
-      wptr_gray <= to_gray(wptr + 1'b1);
+      wptr_gray <= wptr_gray_ahead;
+      wptr_gray_ahead <= to_gray(wptr + 2'd2);
     end
   end
 
-  assign wfull = wptr_gray == {~rptr_gray_wside[AW:AW-1], rptr_gray_wside[AW-2:0]};
-  assign wlevel = wptr - from_gray(rptr_gray_wside);
+  // full is registered from the pointer after this cycle's write, with both
+  // outcomes compared ahead so that wen only picks one
+  logic [AW:0] full_pattern;
+  logic        full_after_write;
+  logic        full_after_hold;
+
+  assign full_pattern = {~rptr_gray_wside[AW:AW-1], rptr_gray_wside[AW-2:0]};
+  assign full_after_write = wptr_gray_ahead == full_pattern;
+  assign full_after_hold = wptr_gray == full_pattern;
+
+  always_ff @(posedge wclk) begin
+    wfull <= wen ? full_after_write : full_after_hold;
+    wlevel <= wptr - from_gray(rptr_gray_wside);
+  end
 
   // storage
   logic             read_issue;
@@ -72,50 +89,74 @@ module cdc_fifo_bank #(
   logic [2:0]       count;
   logic [1:0]       head;
   logic             inflight;
+  logic             captured;
+  logic [WIDTH-1:0] capture;
   logic             empty;
+  logic             empty_after_issue;
+  logic             empty_after_hold;
 
-  assign empty = rptr_gray == wptr_gray_rside;
-  assign read_issue = ropen && !empty && (count + inflight < 3'd4);
+  assign empty_after_issue = rptr_gray_ahead == wptr_gray_rside;
+  assign empty_after_hold = rptr_gray == wptr_gray_rside;
+  assign read_issue = ropen && !empty && (count + inflight + captured < 3'd4);
+
+  // a cycle late to see new words, which is the safe side
+  always_ff @(posedge rclk) begin
+    if (rclear)
+      empty <= 1'b1;
+    else
+      empty <= read_issue ? empty_after_issue : empty_after_hold;
+  end
 
   always_ff @(posedge rclk) begin
     if (rclear) begin
       rptr <= '0;
       rptr_gray <= '0;
+      rptr_gray_ahead <= to_gray((AW+1)'(1));
     end else if (read_issue) begin
       rptr <= rptr + 1'b1;
-      rptr_gray <= to_gray(rptr + 1'b1);
+      rptr_gray <= rptr_gray_ahead;
+      rptr_gray_ahead <= to_gray(rptr + 2'd2);
     end
   end
 
   logic pop;
   assign pop = rpop && rvalid;
 
+  // the block RAM output goes straight into a capture register, because
+  // its clock-to-output leaves no room for logic at the link clock
   always_ff @(posedge rclk or negedge rrst_n) begin
     if (!rrst_n) begin
       count <= '0;
       head <= '0;
       inflight <= 1'b0;
+      captured <= 1'b0;
     end else if (rclear) begin
       count <= '0;
       head <= '0;
       inflight <= 1'b0;
+      captured <= 1'b0;
     end else begin
       inflight <= read_issue;
-      count <= count + inflight - pop;
+      captured <= inflight;
+      count <= count + captured - pop;
       if (pop)
         head <= head + 1'b1;
     end
   end
 
   always_ff @(posedge rclk) begin
-    if (inflight)
-      queue[head + count[1:0]] <= ram_data;
+    capture <= ram_data;
+    if (captured)
+      queue[head + count[1:0]] <= capture;
   end
 
   assign rvalid = ropen && (count != 0);
   assign rdata = queue[head];
+  // levels are statistics, so they are registered and a cycle late
   logic [AW:0] ram_level;
   assign ram_level = from_gray(wptr_gray_rside) - rptr;
-  assign rlevel = ram_level + (AW+2)'(count) + (AW+2)'(inflight);
+
+  always_ff @(posedge rclk)
+    rlevel <= ram_level + (AW+2)'(count) + (AW+2)'(inflight) + (AW+2)'(captured);
 
 endmodule

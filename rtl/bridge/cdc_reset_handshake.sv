@@ -59,16 +59,23 @@ module cdc_reset_handshake #(
   // pointers on side a are zeroed only once side b has closed
   assign a_clear = a_request & b_ack_seen;
 
+  logic a_settled;
+
   always_ff @(posedge a_clk or negedge a_rst_n) begin
-    if (!a_rst_n)
+    if (!a_rst_n) begin
       a_settle <= '0;
-    else if (a_request || a_release || b_request_seen)
+      a_settled <= 1'b0;
+    end else if (a_request || a_release || b_request_seen) begin
       a_settle <= '0;
-    else if (a_settle != SW'(SETTLE))
-      a_settle <= a_settle + 1'b1;
+      a_settled <= 1'b0;
+    end else begin
+      if (a_settle != SW'(SETTLE))
+        a_settle <= a_settle + 1'b1;
+      a_settled <= a_settle == SW'(SETTLE);
+    end
   end
 
-  assign a_open = (a_settle == SW'(SETTLE)) && !a_request && !a_release && !b_request_seen;
+  assign a_open = a_settled && !b_request_seen;
 
   // b_request falls one cycle before b_ack rises, so a never sees a stale request
   always_ff @(posedge b_clk or negedge b_rst_n) begin
@@ -87,15 +94,22 @@ module cdc_reset_handshake #(
 
   assign b_clear = a_request_seen;
 
+  logic b_settled;
+
   always_ff @(posedge b_clk or negedge b_rst_n) begin
-    if (!b_rst_n)
+    if (!b_rst_n) begin
       b_settle <= '0;
-    else if (b_request || b_ack || a_request_seen)
+      b_settled <= 1'b0;
+    end else if (b_request || b_ack || a_request_seen) begin
       b_settle <= '0;
-    else if (b_settle != SW'(SETTLE))
-      b_settle <= b_settle + 1'b1;
+      b_settled <= 1'b0;
+    end else begin
+      if (b_settle != SW'(SETTLE))
+        b_settle <= b_settle + 1'b1;
+      b_settled <= b_settle == SW'(SETTLE);
+    end
   end
 
-  assign b_open = (b_settle == SW'(SETTLE)) && !b_request && !b_ack && !a_request_seen;
+  assign b_open = b_settled && !a_request_seen;
 
 endmodule

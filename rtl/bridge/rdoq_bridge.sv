@@ -133,14 +133,15 @@ module rdoq_bridge #(
   logic [11:0] in_level;
   logic [11:0] out_level;
 
-  assign in_level = (in_r_level > (LW+1)'(4095)) ? 12'hFFF : in_r_level[11:0];
-  assign out_level = (out_w_level > LW'(4095)) ? 12'hFFF : out_w_level[11:0];
-
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      in_level <= '0;
+      out_level <= '0;
       in_high_water <= '0;
       out_high_water <= '0;
     end else begin
+      in_level <= (in_r_level > (LW+1)'(4095)) ? 12'hFFF : in_r_level[11:0];
+      out_level <= (out_w_level > LW'(4095)) ? 12'hFFF : out_w_level[11:0];
       if (high_water_clear || in_level > in_high_water)
         in_high_water <= in_level;
       if (high_water_clear || out_level > out_high_water)

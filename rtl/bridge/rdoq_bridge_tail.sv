@@ -50,21 +50,20 @@ module rdoq_bridge_tail #(
     return next;
   endfunction
 
-  logic [8:0] remaining;
-  logic       completing;
-  logic [8:0] remaining_after;
-  logic [1:0] filler_count;
+  logic [8:0]          remaining;
+  logic                completing;
+  logic                flush_seen;
+  logic [LANES-1:0]    taken;
+  logic [LANES*72-1:0] taken_data;
+  logic [8:0]          remaining_tracked;
+  logic [1:0]          filler_count;
 
-  // normal delivery
+  // words handed on are tracked a cycle later, off the output path
   always_comb begin
-    remaining_after = remaining;
-    if (!completing) begin
-      for (int i = 0; i < LANES; i++)
-        if (fifo_take[i])
-          remaining_after = track(remaining_after, fifo_data[i*72 +: 72]);
-    end else if (out_ready) begin
-      remaining_after = remaining - 9'(filler_count);
-    end
+    remaining_tracked = remaining;
+    for (int i = 0; i < LANES; i++)
+      if (taken[i])
+        remaining_tracked = track(remaining_tracked, taken_data[i*72 +: 72]);
   end
 
   assign fifo_take = (completing || !out_ready) ? '0 : fifo_valid;
@@ -89,17 +88,35 @@ module rdoq_bridge_tail #(
     end
   end
 
+  // no word is taken while the flush is seen, so the tracked count is
+  // settled one cycle after it rises
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      taken <= '0;
       remaining <= '0;
       completing <= 1'b0;
+      flush_seen <= 1'b0;
     end else begin
-      remaining <= remaining_after;
-      if (fifo_clear && remaining_after != 0)
-        completing <= 1'b1;
-      else if (remaining_after == 0)
-        completing <= 1'b0;
+      taken <= fifo_take;
+      if (completing) begin
+        if (out_ready) begin
+          remaining <= remaining - 9'(filler_count);
+          if (remaining == 9'(filler_count))
+            completing <= 1'b0;
+        end
+      end else begin
+        remaining <= remaining_tracked;
+        if (flush_seen && taken == '0 && remaining != 0)
+          completing <= 1'b1;
+      end
+      if (fifo_clear)
+        flush_seen <= 1'b1;
+      else if (taken == '0)
+        flush_seen <= 1'b0;
     end
   end
+
+  always_ff @(posedge clk)
+    taken_data <= fifo_data;
 
 endmodule

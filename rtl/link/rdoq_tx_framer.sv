@@ -1,0 +1,514 @@
+module rdoq_tx_framer
+  import rdoq_pkg::*;
+#(
+  parameter int PREAMBLE = PREAMBLE_WORDS,
+  parameter int INTERVAL = BURST_INTERVAL,
+  parameter int BURST = BURST_WORDS
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic [1:0]   cand_valid,
+  output logic [1:0]   cand_ready,
+  input  logic [143:0] cand_word,
+
+  input  logic [15:0]  close_idle,
+
+  output logic [63:0]  link_word,
+  output logic         running,
+  output logic [1:0]   block_sent,
+  output logic         error_sent,
+  output logic         marker_sent
+);
+
+  localparam logic [8:0] NO_FIRST = 9'h1FF;
+
+  // serial reference forms, used only to build the XOR masks below
+  function automatic logic [31:0] crc32_serial(input logic [31:0] crc, input logic [63:0] data,
+                                               input int bits);
+    logic [31:0] value;
+    value = crc;
+    for (int i = bits - 1; i >= 0; i--)
+      value = {value[30:0], 1'b0} ^ ((value[31] ^ data[i]) ? 32'h04C1_1DB7 : 32'h0);
+    return value;
+  endfunction
+
+  function automatic logic [7:0] crc8_serial(input logic [55:0] data);
+    logic [7:0] value;
+    value = '0;
+    for (int i = 55; i >= 0; i--)
+      value = {value[6:0], 1'b0} ^ ((value[7] ^ data[i]) ? 8'h07 : 8'h00);
+    return value;
+  endfunction
+
+  // bit i of each mask selects the inputs that feed output bit k
+  function automatic logic [63:0] data_mask(input int k, input int bits);
+    logic [63:0] mask;
+    logic [31:0] value;
+    mask = '0;
+    for (int i = 0; i < bits; i++) begin
+      value = crc32_serial(32'h0, 64'(1) << i, bits);
+      mask[i] = value[k];
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [31:0] state_mask(input int k, input int bits);
+    logic [31:0] mask;
+    logic [31:0] value;
+    for (int i = 0; i < 32; i++) begin
+      value = crc32_serial(32'(1) << i, 64'h0, bits);
+      mask[i] = value[k];
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [55:0] header_mask(input int k);
+    logic [55:0] mask;
+    logic [7:0] value;
+    for (int i = 0; i < 56; i++) begin
+      value = crc8_serial(56'(1) << i);
+      mask[i] = value[k];
+    end
+    return mask;
+  endfunction
+
+  logic        alive;
+  logic [7:0]  header_crc;
+  logic [31:0] crc;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      alive <= 1'b0;
+    else
+      alive <= 1'b1;
+  end
+
+  // candidate buffers, two 256-word block slots each
+  logic       slot_closed [2][2];
+  logic       slot_taken [2][2];
+  logic [8:0] slot_length [2][2];
+  logic [8:0] slot_first [2][2];
+  logic       slot_error [2][2];
+
+  logic       fill_slot [2];
+  logic [8:0] fill_count [2];
+  logic [8:0] fill_first [2];
+  logic       fill_error [2];
+  logic [15:0] idle_count [2];
+
+  logic       send_slot [2];
+  logic       prepare_go;
+  logic       prepare_cand;
+
+  logic       free_valid;
+  logic       free_cand;
+  logic       free_slot;
+
+  logic       read_enable [2];
+  logic [8:0] read_address;
+  logic [63:0] read_data [2];
+
+  for (genvar c = 0; c < 2; c++) begin : g_cand
+    logic [71:0] word;
+    logic        accept;
+    logic        full_close;
+    logic        idle_close;
+    logic [8:0]  first_next;
+    logic        error_next;
+
+    assign word = cand_word[c*72 +: 72];
+    assign cand_ready[c] = alive && !slot_closed[c][fill_slot[c]];
+    assign accept = cand_valid[c] && cand_ready[c];
+    assign first_next = (accept && word[FLAG_SOT] && fill_first[c] == NO_FIRST) ? fill_count[c] : fill_first[c];
+    assign error_next = fill_error[c] || (accept && word[FLAG_DMG]);
+    assign full_close = accept && fill_count[c] == 9'd255;
+    assign idle_close = !accept && fill_count[c] != 0 && idle_count[c] >= close_idle;
+
+    sram_1r1w_2clk #(.DEPTH(512), .WIDTH(64)) u_buffer (
+      .wclk(clk), .we(accept), .waddr({fill_slot[c], fill_count[c][7:0]}),
+      .wdata(word[63:0]),
+      .rclk(clk), .re(read_enable[c]), .raddr(read_address), .rdata(read_data[c])
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fill_slot[c] <= 1'b0;
+        fill_count[c] <= '0;
+        fill_first[c] <= NO_FIRST;
+        fill_error[c] <= 1'b0;
+        idle_count[c] <= '0;
+        for (int s = 0; s < 2; s++) begin
+          slot_closed[c][s] <= 1'b0;
+          slot_taken[c][s] <= 1'b0;
+          slot_length[c][s] <= '0;
+          slot_first[c][s] <= NO_FIRST;
+          slot_error[c][s] <= 1'b0;
+        end
+      end else begin
+        idle_count[c] <= (accept || fill_count[c] == 0) ? '0 : idle_count[c] + (idle_count[c] != 16'hFFFF);
+
+        if (full_close || idle_close) begin
+          slot_closed[c][fill_slot[c]] <= 1'b1;
+          slot_length[c][fill_slot[c]] <= fill_count[c] + accept;
+          slot_first[c][fill_slot[c]] <= first_next;
+          slot_error[c][fill_slot[c]] <= error_next;
+          fill_slot[c] <= ~fill_slot[c];
+          fill_count[c] <= '0;
+          fill_first[c] <= NO_FIRST;
+          fill_error[c] <= 1'b0;
+        end else begin
+          fill_count[c] <= fill_count[c] + accept;
+          fill_first[c] <= first_next;
+          fill_error[c] <= error_next;
+        end
+
+        // the slot is handed back once its last payload word has been read
+        if (free_valid && free_cand == c) begin
+          slot_closed[c][free_slot] <= 1'b0;
+          slot_taken[c][free_slot] <= 1'b0;
+        end
+        if (prepare_go && prepare_cand == c)
+          slot_taken[c][send_slot[c]] <= 1'b1;
+      end
+    end
+  end
+
+  // block choice, alternating when both candidates have a closed block
+  logic [1:0] available;
+  logic       last_cand;
+  logic [15:0] sequence_number [2];
+  logic [1:0] restart;
+  logic [1:0] last_error;
+
+  assign available[0] = slot_closed[0][send_slot[0]] && !slot_taken[0][send_slot[0]];
+  assign available[1] = slot_closed[1][send_slot[1]] && !slot_taken[1][send_slot[1]];
+  assign prepare_cand = (available == 2'b11) ? ~last_cand : available[1];
+
+  logic        stage_valid;
+  logic        stage_cand;
+  logic        stage_slot;
+  logic [8:0]  stage_length;
+  logic        stage_error;
+  logic [52:0] stage_fields;
+
+  logic        next_valid;
+  logic        next_cand;
+  logic        next_slot;
+  logic [8:0]  next_length;
+  logic        next_error;
+  logic [63:0] next_header;
+  logic        next_take;
+
+  assign prepare_go = (available != 2'b00) && (!stage_valid || !next_valid || next_take);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_slot[0] <= 1'b0;
+      send_slot[1] <= 1'b0;
+      last_cand <= 1'b1;
+      sequence_number[0] <= '0;
+      sequence_number[1] <= '0;
+      restart <= 2'b11;
+      last_error <= 2'b00;
+      stage_valid <= 1'b0;
+      stage_cand <= 1'b0;
+      stage_slot <= 1'b0;
+      stage_length <= '0;
+      stage_error <= 1'b0;
+      stage_fields <= '0;
+      next_valid <= 1'b0;
+      next_cand <= 1'b0;
+      next_slot <= 1'b0;
+      next_length <= '0;
+      next_error <= 1'b0;
+      next_header <= '0;
+    end else begin
+      if (prepare_go) begin
+        stage_valid <= 1'b1;
+        stage_cand <= prepare_cand;
+        stage_slot <= send_slot[prepare_cand];
+        stage_length <= slot_length[prepare_cand][send_slot[prepare_cand]];
+        stage_error <= slot_error[prepare_cand][send_slot[prepare_cand]];
+        stage_fields <= {HEADER_SYNC, sequence_number[prepare_cand], prepare_cand,
+                         restart[prepare_cand], last_error[prepare_cand],
+                         slot_length[prepare_cand][send_slot[prepare_cand]],
+                         slot_first[prepare_cand][send_slot[prepare_cand]]};
+        send_slot[prepare_cand] <= ~send_slot[prepare_cand];
+        sequence_number[prepare_cand] <= sequence_number[prepare_cand] + 1'b1;
+        restart[prepare_cand] <= 1'b0;
+        last_error[prepare_cand] <= slot_error[prepare_cand][send_slot[prepare_cand]];
+        last_cand <= prepare_cand;
+      end else if (!next_valid || next_take) begin
+        stage_valid <= 1'b0;
+      end
+
+      if (stage_valid && (!next_valid || next_take)) begin
+        next_valid <= 1'b1;
+        next_cand <= stage_cand;
+        next_slot <= stage_slot;
+        next_length <= stage_length;
+        next_error <= stage_error;
+        next_header <= {stage_fields, 3'b000, header_crc};
+      end else if (next_take) begin
+        next_valid <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_header_crc
+    localparam logic [55:0] MASK = header_mask(k);
+    assign header_crc[k] = ^({stage_fields, 3'b000} & MASK);
+  end
+
+  // block reader, header, payload and trailer into a short word queue
+  localparam logic [1:0] ITEM_HEADER = 2'd0;
+  localparam logic [1:0] ITEM_PAYLOAD = 2'd1;
+  localparam logic [1:0] ITEM_TRAILER = 2'd2;
+
+  logic        reader_active;
+  logic        reader_payload;
+  logic        reader_cand;
+  logic        reader_slot;
+  logic [8:0]  reader_length;
+  logic [8:0]  reader_index;
+  logic        reader_error;
+
+  logic        issue;
+  logic [1:0]  issue_type;
+  logic [63:0] issue_data;
+  logic        pending_valid;
+  logic [1:0]  pending_type;
+  logic [63:0] pending_data;
+  logic        pending_cand;
+  logic        arrive_valid;
+  logic [1:0]  arrive_type;
+  logic [63:0] arrive_data;
+  logic [63:0] capture [2];
+
+  logic [65:0] queue [4];
+  logic [2:0]  queue_count;
+  logic        queue_pop;
+
+  logic        queue_room;
+  assign queue_room = (queue_count + pending_valid + arrive_valid) < 3'd4;
+
+  assign next_take = queue_room && next_valid && !reader_active;
+  assign issue = queue_room && (reader_active || next_valid);
+
+  always_comb begin
+    issue_type = ITEM_HEADER;
+    issue_data = next_header;
+    if (reader_active && reader_payload) begin
+      issue_type = ITEM_PAYLOAD;
+      issue_data = '0;
+    end else if (reader_active) begin
+      issue_type = ITEM_TRAILER;
+      issue_data = {63'b0, reader_error};
+    end
+  end
+
+  assign read_address = {reader_slot, reader_index[7:0]};
+  assign read_enable[0] = issue && reader_active && reader_payload && reader_cand == 1'b0;
+  assign read_enable[1] = issue && reader_active && reader_payload && reader_cand == 1'b1;
+  assign free_valid = issue && reader_active && reader_payload && reader_index == reader_length - 1'b1;
+  assign free_cand = reader_cand;
+  assign free_slot = reader_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reader_active <= 1'b0;
+      reader_payload <= 1'b0;
+      reader_cand <= 1'b0;
+      reader_slot <= 1'b0;
+      reader_length <= '0;
+      reader_index <= '0;
+      reader_error <= 1'b0;
+    end else if (issue) begin
+      if (reader_active && reader_payload) begin
+        reader_index <= reader_index + 1'b1;
+        if (free_valid)
+          reader_payload <= 1'b0;
+      end else if (reader_active) begin
+        reader_active <= 1'b0;
+      end else begin
+        reader_active <= 1'b1;
+        reader_payload <= 1'b1;
+        reader_cand <= next_cand;
+        reader_slot <= next_slot;
+        reader_length <= next_length;
+        reader_index <= '0;
+        reader_error <= next_error;
+      end
+    end
+  end
+
+  // the block RAM output is captured before any logic, as its
+  // clock-to-output takes most of the link clock period
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      pending_type <= ITEM_HEADER;
+      pending_data <= '0;
+      pending_cand <= 1'b0;
+      arrive_valid <= 1'b0;
+      arrive_type <= ITEM_HEADER;
+      arrive_data <= '0;
+    end else begin
+      pending_valid <= issue;
+      pending_type <= issue_type;
+      pending_data <= issue_data;
+      pending_cand <= reader_cand;
+      arrive_valid <= pending_valid;
+      arrive_type <= pending_type;
+      arrive_data <= pending_type == ITEM_PAYLOAD ? '0 : pending_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture[0] <= read_data[0];
+    capture[1] <= read_data[1];
+  end
+
+  logic arrive_cand;
+  always_ff @(posedge clk)
+    arrive_cand <= pending_cand;
+
+  // entry 0 is the head, so the sequencer reads a flop and not a mux
+  logic [65:0] pending_item;
+  assign pending_item = {arrive_type, arrive_type == ITEM_PAYLOAD ? capture[arrive_cand] : arrive_data};
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (queue_pop) begin
+        if (arrive_valid && 3'(k + 1) == queue_count)
+          queue[k] <= pending_item;
+        else if (k < 3)
+          queue[k] <= queue[(k + 1) % 4];
+      end else if (arrive_valid && 3'(k) == queue_count) begin
+        queue[k] <= pending_item;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      queue_count <= '0;
+    else
+      queue_count <= queue_count + arrive_valid - queue_pop;
+  end
+
+  logic [65:0] head;
+  assign head = queue[0];
+
+  // payload and trailer CRC steps as flat XOR trees
+  logic [31:0] crc_payload;
+  logic [31:0] crc_trailer;
+
+  for (genvar k = 0; k < 32; k++) begin : g_crc
+    localparam logic [63:0] PAYLOAD_DATA = data_mask(k, 64);
+    localparam logic [31:0] PAYLOAD_STATE = state_mask(k, 64);
+    localparam logic [63:0] TRAILER_DATA = data_mask(k, 32);
+    localparam logic [31:0] TRAILER_STATE = state_mask(k, 32);
+    assign crc_payload[k] = ^(head[63:0] & PAYLOAD_DATA) ^ ^(crc & PAYLOAD_STATE);
+    assign crc_trailer[k] = (head[0] & TRAILER_DATA[0]) ^ ^(crc & TRAILER_STATE);
+  end
+
+  // word sequencer
+  typedef enum logic [2:0] {
+    SEND_PREAMBLE,
+    SEND_MARKER,
+    SEND_IDLE,
+    SEND_BLOCK,
+    SEND_BURST
+  } send_state_t;
+
+  send_state_t send_state;
+  logic [13:0] send_count;
+  logic [14:0] since_marker;
+  logic        block_start;
+
+  // a block starts once two more items are queued or on their way behind its
+  // header; the reader then keeps one word ahead of every pop
+  assign block_start = send_state == SEND_IDLE && since_marker < 15'(INTERVAL) &&
+                       queue_count != 0 && head[65:64] == ITEM_HEADER &&
+                       queue_count + pending_valid + arrive_valid >= 3'd3;
+  assign queue_pop = block_start || send_state == SEND_BLOCK;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_state <= SEND_PREAMBLE;
+      send_count <= '0;
+      since_marker <= '0;
+      crc <= '1;
+      link_word <= WORD_TRAIN;
+      running <= 1'b0;
+      block_sent <= 2'b00;
+      error_sent <= 1'b0;
+      marker_sent <= 1'b0;
+    end else begin
+      link_word <= WORD_TRAIN;
+      block_sent <= 2'b00;
+      error_sent <= 1'b0;
+      marker_sent <= 1'b0;
+      if (since_marker != '1)
+        since_marker <= since_marker + 1'b1;
+
+      case (send_state)
+        SEND_PREAMBLE: begin
+          send_count <= send_count + 1'b1;
+          if (send_count == 14'(PREAMBLE - 1)) begin
+            send_state <= SEND_MARKER;
+            send_count <= '0;
+          end
+        end
+
+        SEND_BURST: begin
+          send_count <= send_count + 1'b1;
+          if (send_count == 14'(BURST - 1)) begin
+            send_state <= SEND_MARKER;
+            send_count <= '0;
+          end
+        end
+
+        SEND_MARKER: begin
+          link_word <= send_count[1] ? WORD_MARK1 : WORD_MARK0;
+          send_count <= send_count + 1'b1;
+          if (send_count == 14'd3) begin
+            send_state <= SEND_IDLE;
+            send_count <= '0;
+            since_marker <= '0;
+            running <= 1'b1;
+            marker_sent <= 1'b1;
+          end
+        end
+
+        SEND_IDLE: begin
+          if (since_marker >= 15'(INTERVAL)) begin
+            send_state <= SEND_BURST;
+            send_count <= 14'd1;
+          end else if (block_start) begin
+            link_word <= head[63:0];
+            crc <= '1;
+            send_state <= SEND_BLOCK;
+            block_sent[head[31]] <= 1'b1;
+          end
+        end
+
+        SEND_BLOCK: begin
+          if (head[65:64] == ITEM_TRAILER) begin
+            link_word <= {31'b0, head[0], ~crc_trailer};
+            error_sent <= head[0];
+            send_state <= SEND_IDLE;
+          end else begin
+            link_word <= head[63:0];
+            crc <= crc_payload;
+          end
+        end
+
+        default: send_state <= SEND_IDLE;
+      endcase
+    end
+  end
+
+endmodule
