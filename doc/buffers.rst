@@ -227,13 +227,15 @@ buffer, so the next TU starts in the cycle after the last group of the
 previous one. A TU of N x N takes N^2/4 + 1 words and N^2/16 beats, so the
 output is never the slower side.
 
-``in_ready`` is low when any of the following holds:
+``in_ready`` is low in reset and when any of the following holds:
 
-* more than 960 group slots are in use, which leaves room for a 32 x 32 TU
-  that is still arriving,
-* more than 252 queue entries are in use, counting those about to be
-  written,
+* more than 896 group slots were in use in the previous cycle,
+* more than 250 queue entries were in use in the previous cycle,
 * a second queue entry from the previous pair is still being written.
+
+The two limits are registered, so they leave room for one more cycle of
+input on top of a 32 x 32 TU that is still arriving (64 slots each) and for
+the entries still on their way to the queue.
 
 A slot is free again once the read of the TU's last group has been issued.
 
@@ -290,7 +292,7 @@ was last written exactly a multiple of 256 TUs earlier.
 
 The record is written to the store as two halves in the two cycles after the
 commit, with the TU's scan in the spare bits of the upper half.
-``lvl_ready`` is low when any of the following holds:
+``lvl_ready`` is low in reset and when any of the following holds:
 
 * 256 TUs are resident, counted from their commit until the packer has
   issued their last word,
@@ -354,34 +356,52 @@ routed out of context with ``nextpnr-ecp5 --85k --package CABGA554
 --speed 7 --out-of-context --freq 72`` on seed 1 (``make -C flow/yosys
 timing``).
 
-==============================  =====  ========  =====  =====  ============
-Unit                            EBR    Plan EBR  LUT4   Plan   Fmax (MHz)
-==============================  =====  ========  =====  =====  ============
-Coefficient tile buffer         17     17        4,028  3,000  73.8
-Level buffer and output packer  17     17        2,955  2,400  89.4
-==============================  =====  ========  =====  =====  ============
+==============================  =====  ========  =====  =====  =====  ===========
+Unit                            EBR    Plan EBR  LUT4   Plan   FF     Fmax (MHz)
+==============================  =====  ========  =====  =====  =====  ===========
+Coefficient tile buffer         17     17        3,992  3,000  1,741  88.3
+Level buffer and output packer  17     17        2,977  2,400  1,407  87.9
+==============================  =====  ========  =====  =====  =====  ===========
 
-The tile buffer uses 1,739 flops and the level buffer 1,406. Both are over
-their LUT estimates. In the tile buffer most of the excess is in the four
-SECDED decoders and in undoing the bank skew and the scan order of a whole
-group in one cycle. The tile buffer's critical path runs from ``in_ready``
-through the two-word parse into the ring pointers.
+Both units are over their LUT estimates. In the tile buffer the four SECDED
+decoders take about 930 LUTs (232 each), and most of the rest goes to
+undoing the bank skew and the scan order of a whole group in one cycle and
+to steering the two coded words of a pair to their banks. Both critical
+paths now run from the read issue (the group counter or the packer's word
+counter) through the scan table and the slot adder to the DP16KD read
+address.
 
 The first tile buffer run reached 55.7 MHz. Its critical path started at the
 5.05 ns clock-to-out of a DP16KD read port without output register and ran
 through the SECDED decode. Registering the bank words before the decode and
-matching all syndrome columns in parallel gave 64.2 MHz, and moving the ring
-and queue limits of ``in_ready`` into flops gave 73.8 MHz.
+matching all syndrome columns in parallel moved the critical path to the
+input limits, which ran from the queue pointers through ``in_ready`` into the
+word parse. Computing the limits from the next state into flops still left
+the parse in front of the compare, and taking them from the registered
+counters a cycle late, with the margin given above, removed it.
 
-======================  ===========  ===========
-Tile buffer run         Fmax (MHz)   Path
-======================  ===========  ===========
-first                   55.7         DP16KD read to SECDED decode
-bank word registered    64.2         queue pointers to ``in_ready``
-limits in flops         73.8         ``in_ready`` to word parse
-======================  ===========  ===========
+============================  ===========  ==================================
+Tile buffer run               Fmax (MHz)   Critical path
+============================  ===========  ==================================
+first                         55.7         DP16KD read to SECDED decode
+bank words registered         64.2         queue pointers to ``in_ready``
+limits from the next state    73.8         ``in_ready`` to word parse to limits
+limits a cycle late           88.3         group counter to read address
+============================  ===========  ==================================
 
-Only one seed was run for each unit.
+The final netlists were also placed and routed on seeds 2 and 3.
+
+=====  =================  =================
+Seed   Tile buffer (MHz)  Level buffer (MHz)
+=====  =================  =================
+1      88.3               87.9
+2      88.3               92.1
+3      80.7               86.2
+=====  =================  =================
+
+Only the units alone were timed. Their ports are not constrained out of
+context, so the paths from ``grp_ready`` and ``out_ready`` into the pipeline
+enables are checked only in the full image.
 
 Verification
 ============
