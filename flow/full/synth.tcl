@@ -29,7 +29,7 @@ tee -q -o $out/hierarchy.txt stat
 
 flatten
 hierarchy -top rdoq_top -purge_lib
-opt_clean -purge
+opt_clean
 stat
 check -assert
 write_json $out/rdoq_top.json
