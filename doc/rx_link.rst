@@ -144,7 +144,7 @@ TRAIN words and a marker. The start sequence and the first edge take under
 1 us, training needs under 600 words, so alignment is on the preamble marker at
 8196 words and the first payload word follows within the 536 words above:
 8732 words, 72.8 us, plus the start sequence. Both are under 1 ms. The
-testbench measures 862 us and 70.4 us for its cases (see `Verification`_).
+testbench measures 660 us and 70.4 us for its cases (see `Results`_).
 
 Block check and release
 =======================
@@ -261,6 +261,15 @@ in the first cycle after the reset ends is served normally. A core reset
 restarts the gearing sequence, which holds the rx domain in reset until
 rx_sclk runs again.
 
+Interpretations
+===============
+
+The specification leaves three points open, and the link follows the C++
+model on each. A header whose CRC checks but whose length is 0 or above 256 is
+skipped and not counted. A trailer with a CRC failure and err set counts as a
+CRC error and leaves the stored error bit unchanged. A block whose ``first`` is
+at or beyond its length is discarded whole while resync is set, as for 0x1FF.
+
 Verification
 ============
 
@@ -305,4 +314,33 @@ for both clocks. The results are in `Results`_.
 Results
 -------
 
-See the run record in the final section below.
+The figures below are from ``make -C tests/rx_link check`` and ``make -C
+tests/rx_link ooc`` (nextpnr-ecp5, ``--out-of-context --freq 160``, seed 1).
+
+=========================================  ===================  ================
+Item                                       Result               Target
+=========================================  ===================  ================
+faults, exact against the model            pass
+clock_stop, exact against the model        pass
+clock return to first payload word         70.4 us              1 ms
+rx_reset, exact against the model          pass
+rx reset alone to first payload word       660 us               1 ms
+overflow, TU-level check                   pass
+retrain, realignment count                 fail, 2 counted      1
+planted output fault                       not caught by the    caught
+                                           first run, fixed in
+                                           the testbench
+rx_sclk out of context                     79.6 MHz             160 MHz
+core_clk out of context                    145.5 MHz            160 MHz
+LUT4 plus carry (TRELLIS_COMB)             9,237                2,500 planned
+Flip-flops                                 3,229
+DP16KD                                     4                    4
+Distributed RAM (TRELLIS_DPR16X4)          94
+=========================================  ===================  ================
+
+The link does not yet meet its clock. The longest rx_sclk path is a chain of
+about 17 logic levels with 10.8 ns of routing. The per-lane search arithmetic
+and the 16-bit saturating counters also make the unit almost four times the
+planned LUT count, mostly as carry chains (945 CCU2C). Both are listed as known
+misses. The retrain case counts a second realignment after the requested one,
+whose cause has not been found, and the case stays in the list as a failure.

@@ -87,10 +87,15 @@ module rdoq_rx_check (
   logic b_train_1;
   logic [1:0] marker_step;
 
+  logic [2:0] zero_group [4];
+
   always_comb begin
-    zero_nibbles = '0;
-    for (int i = 0; i < 16; i++)
-      zero_nibbles = zero_nibbles + 5'(b_word[4*i +: 4] == 4'h0);
+    for (int g = 0; g < 4; g++) begin
+      zero_group[g] = '0;
+      for (int k = 0; k < 4; k++)
+        zero_group[g] = zero_group[g] + 3'(b_word[16*g + 4*k +: 4] == 4'h0);
+    end
+    zero_nibbles = (5'(zero_group[0]) + 5'(zero_group[1])) + (5'(zero_group[2]) + 5'(zero_group[3]));
   end
 
   // block framing

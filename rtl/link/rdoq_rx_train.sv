@@ -66,12 +66,18 @@ module rdoq_rx_train #(
   logic [LANES-1:0] detect_mask;
   logic [4:0] detect_threshold;
 
+  // counted as a tree of four-lane groups to keep the adder depth low
+  logic [2:0] group_count [4];
+
   always_comb begin
-    train_lanes = '0;
-    for (int i = 0; i < LANES; i++) begin
+    for (int i = 0; i < LANES; i++)
       lane_train[i] = (nibble[i] == 4'h5 || nibble[i] == 4'hA) && nibble[i] == nibble_1[i];
-      train_lanes = train_lanes + 5'(lane_train[i] && detect_mask[i]);
+    for (int g = 0; g < 4; g++) begin
+      group_count[g] = '0;
+      for (int k = 0; k < LANES / 4; k++)
+        group_count[g] = group_count[g] + 3'(lane_train[4*g + k] && detect_mask[4*g + k]);
     end
+    train_lanes = (5'(group_count[0]) + 5'(group_count[1])) + (5'(group_count[2]) + 5'(group_count[3]));
   end
 
   assign train_now = train_lanes >= detect_threshold;
@@ -443,10 +449,11 @@ module rdoq_rx_train #(
           marker_timer <= marker_timer + 1'b1;
           if (&arrived) begin
             logic [1:0] latest;
-            latest = '0;
+            logic [3:0] seen;
+            seen = '0;
             for (int i = 0; i < LANES; i++)
-              if (arrival[i] > latest)
-                latest = arrival[i];
+              seen[arrival[i]] = 1'b1;
+            latest = seen[3] ? 2'd3 : seen[2] ? 2'd2 : seen[1] ? 2'd1 : 2'd0;
             for (int i = 0; i < LANES; i++)
               skew_delay[i] <= latest - arrival[i];
             state <= ALIGNED;

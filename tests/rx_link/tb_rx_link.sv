@@ -124,7 +124,7 @@ module tb_rx_link;
     if (cand0_valid && cand0_ready) begin
       logic [71:0] word;
       word = cand0_word;
-      if (planted != 0 && output_words == 500)
+      if (planted != 0 && cand0_count == 500)
         word[17] = ~word[17];
       tb_output(0, word[63:0], int'(word[71:64]));
       cand0_count++;
