@@ -56,13 +56,20 @@ module rdoq_engine
   slot_t slot [0:LAST_STAGE+1];
   tu_t tu [1:LAST_STAGE];
 
+  logic accept;
+  logic [1:0] gap;
+  logic [255:0] coeff_s0;
+  logic [63:0] desc_s0;
+  logic dmg_s0, lost_s0;
+
   // table banks and the rate files of the lanes
-  typedef enum logic [1:0] {RUN, DRAIN, LOAD} table_state_t;
+  typedef enum logic {RUN, DRAIN} table_state_t;
 
   logic [1:0][TABLE_ENTRIES-1:0][15:0] active;
   logic [1:0] epoch;
   logic pending;
-  logic apply;
+  logic copy_start;
+  logic tables_busy;
   table_state_t table_state;
   logic [4:0] table_count;
   logic commit_wait;
@@ -72,59 +79,44 @@ module rdoq_engine
   rdoq_engine_tables tables (
     .clk, .rst_n,
     .rb_valid, .rb_write, .rb_addr, .rb_wdata, .rb_ack, .rb_rdata,
-    .apply,
+    .copy_start,
+    .busy(tables_busy),
     .active,
+    .rate_write,
     .epoch,
     .pending
   );
 
   // a commit holds the tu that starts after it until the lookups have drained
-  // and the rate files are reloaded, because they keep one bank only. That tu
+  // and the active bank and rate files are copied from the shadow ram. That tu
   // then goes in even if another commit arrived meanwhile, which waits for the
   // next tu, so every tu start steps the epoch at most once.
   assign commit_wait = pending && grp_first && !grp_lost && !applied;
-  assign apply = table_state == DRAIN && table_count == '0;
+  assign copy_start = table_state == DRAIN && table_count == '0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      table_state <= LOAD;
+      table_state <= RUN;
       table_count <= '0;
       applied <= 1'b0;
     end else begin
-      if (apply)
+      if (copy_start)
         applied <= 1'b1;
       else if (grp_valid && grp_ready)
         applied <= 1'b0;
 
       case (table_state)
         RUN:
-          if (grp_valid && commit_wait && gap == 2'd0) begin
+          if (grp_valid && commit_wait && gap == 2'd0 && !tables_busy) begin
             table_state <= DRAIN;
             table_count <= 5'(DRAIN_ADVANCES);
           end
-        DRAIN:
+        default:
           if (table_count == '0)
-            table_state <= LOAD;
+            table_state <= RUN;
           else if (advance)
             table_count <= table_count - 5'd1;
-        default: begin
-          table_count <= table_count + 5'd1;
-          if (table_count == 5'd31)
-            table_state <= RUN;
-        end
       endcase
-    end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      rate_write <= '0;
-    end else begin
-      rate_write.level_we <= table_state == LOAD && !table_count[3];
-      rate_write.escape_we <= table_state == LOAD && table_count[3:0] != 4'd15;
-      rate_write.addr <= table_count;
-      rate_write.level <= active[table_count[4]][ENTRY_LEVEL + 32'(table_count[2:0])];
-      rate_write.escape <= table_count[3:0] == 4'd15 ? 16'd0 :
-                           active[table_count[4]][ENTRY_ESCAPE + 32'(table_count[3:0])];
     end
 
 `ifndef SYNTHESIS
@@ -132,20 +124,14 @@ module rdoq_engine
   // past its working table load in s4 and its last lookup in s10 before the
   // active bank or the rate files change
   always_ff @(posedge clk)
-    if (rst_n && (apply || rate_write.level_we || rate_write.escape_we))
+    if (rst_n && (copy_start || tables_busy))
       for (int s = 0; s <= 10; s++)
         assert (!slot[s].group)
         else $error("rate tables changed under a beat in stage %0d", s);
 `endif
 
   // input slot, with two idle slots after every tu
-  logic accept;
-  logic [1:0] gap;
-  logic [255:0] coeff_s0;
-  logic [63:0] desc_s0;
-  logic dmg_s0, lost_s0;
-
-  assign grp_ready = advance && gap == 2'd0 && table_state == RUN && !commit_wait;
+  assign grp_ready = advance && gap == 2'd0 && table_state == RUN && !tables_busy && !commit_wait;
   assign accept = grp_valid && grp_ready;
 
   always_ff @(posedge clk or negedge rst_n)

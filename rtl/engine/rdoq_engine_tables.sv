@@ -1,20 +1,22 @@
 module rdoq_engine_tables
   import rdoq_engine_pkg::*;
 (
-  input  logic                             clk,
-  input  logic                             rst_n,
+  input  logic                                clk,
+  input  logic                                rst_n,
 
-  input  logic                             rb_valid,
-  input  logic                             rb_write,
-  input  logic [10:0]                      rb_addr,
-  input  logic [31:0]                      rb_wdata,
-  output logic                             rb_ack,
-  output logic [31:0]                      rb_rdata,
+  input  logic                                rb_valid,
+  input  logic                                rb_write,
+  input  logic [10:0]                         rb_addr,
+  input  logic [31:0]                         rb_wdata,
+  output logic                                rb_ack,
+  output logic [31:0]                         rb_rdata,
 
-  input  logic                             apply,
+  input  logic                                copy_start,
+  output logic                                busy,
   output logic [1:0][TABLE_ENTRIES-1:0][15:0] active,
-  output logic [1:0]                       epoch,
-  output logic                             pending
+  output rate_write_t                         rate_write,
+  output logic [1:0]                          epoch,
+  output logic                                pending
 );
 
   function automatic logic [1:0][TABLE_ENTRIES-1:0][15:0] default_bank();
@@ -27,30 +29,64 @@ module rdoq_engine_tables
 
   localparam logic [1:0][TABLE_ENTRIES-1:0][15:0] DEFAULT_BANK = default_bank();
 
-  logic [1:0][TABLE_ENTRIES-1:0][15:0] shadow;
+  // sequencer: defaults into the shadow ram after reset, then copies of the
+  // shadow ram into the active bank and the lanes' rate files
+  typedef enum logic [1:0] {INIT, COPY, READY} sequence_t;
 
-  // decode
-  logic is_status, is_entry;
-  logic entry_comp;
-  logic [6:0] entry_index;
+  sequence_t phase;
+  logic [8:0] count;
+  logic copy_read, copy_data;
+  logic [7:0] copy_addr, data_addr;
+  logic [15:0] default_entry;
 
-  assign is_status = rb_addr == 11'h000;
-  assign entry_comp = rb_addr[7];
-  assign entry_index = rb_addr[6:0];
-  assign is_entry = rb_addr[10:8] == 3'b001 && entry_index < 7'(TABLE_ENTRIES);
+  assign busy = phase != READY;
+  assign copy_read = phase == COPY && count < 9'd180;
+  assign copy_addr = count < 9'd90 ? 8'(count) : 8'(9'd128 + count - 9'd90);
+  assign default_entry = count[6:0] < 7'(TABLE_ENTRIES) ?
+                         DEFAULT_BANK[count[7]][count[6:0]] : 16'd0;
 
-  // access sequence
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      phase <= INIT;
+      count <= '0;
+      copy_data <= 1'b0;
+      epoch <= '0;
+    end else begin
+      copy_data <= copy_read;
+      case (phase)
+        INIT: begin
+          count <= count + 9'd1;
+          if (count == 9'd255) begin
+            phase <= COPY;
+            count <= '0;
+          end
+        end
+        COPY: begin
+          count <= count + 9'd1;
+          if (count == 9'd180)
+            phase <= READY;
+        end
+        default:
+          if (copy_start) begin
+            phase <= COPY;
+            count <= '0;
+            epoch <= epoch + 2'd1;
+          end
+      endcase
+    end
+
+  // register access
   typedef enum logic [1:0] {IDLE, WAIT, ACK} state_t;
   state_t state;
   logic [3:0] wait_count;
   logic read_entry;
   logic [31:0] read_value;
   logic start;
-  logic [8:0] init_addr;
-  logic init_busy;
+  logic is_status, is_entry;
 
-  assign init_busy = !init_addr[8];
-  assign start = state == IDLE && rb_valid && !init_busy;
+  assign is_status = rb_addr == 11'h000;
+  assign is_entry = rb_addr[10:8] == 3'b001 && rb_addr[6:0] < 7'(TABLE_ENTRIES);
+  assign start = state == IDLE && rb_valid && !(busy && is_entry);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -58,6 +94,7 @@ module rdoq_engine_tables
       wait_count <= '0;
       read_entry <= 1'b0;
       read_value <= '0;
+      pending <= 1'b0;
     end else begin
       case (state)
         IDLE:
@@ -80,66 +117,70 @@ module rdoq_engine_tables
         default:
           state <= IDLE;
       endcase
+
+      if (start && rb_write && is_status && rb_wdata[0])
+        pending <= 1'b1;
+      else if (copy_start)
+        pending <= 1'b0;
     end
 
   assign rb_ack = state == ACK;
 
-  // shadow bank, and its copy into the active bank
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      shadow <= DEFAULT_BANK;
-      active <= DEFAULT_BANK;
-      epoch <= '0;
-      pending <= 1'b0;
-    end else begin
-      if (start && rb_write && is_entry)
-        shadow[entry_comp][entry_index] <= rb_wdata[15:0];
-
-      if (apply && pending) begin
-        active <= shadow;
-        epoch <= epoch + 2'd1;
-      end
-
-      if (start && rb_write && is_status && rb_wdata[0])
-        pending <= 1'b1;
-      else if (apply)
-        pending <= 1'b0;
-    end
-
-  // readback copy of the shadow bank, loaded with the defaults after reset
-  logic mirror_we;
-  logic [7:0] mirror_waddr;
-  logic [15:0] mirror_wdata, mirror_rdata;
-  logic [15:0] default_entry;
-
-  assign default_entry = init_addr[6:0] < 7'(TABLE_ENTRIES) ?
-                         DEFAULT_BANK[init_addr[7]][init_addr[6:0]] : 16'd0;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      init_addr <= '0;
-    else if (init_busy)
-      init_addr <= init_addr + 9'd1;
+  // shadow bank
+  logic shadow_we, shadow_re;
+  logic [7:0] shadow_waddr, shadow_raddr;
+  logic [15:0] shadow_wdata, shadow_rdata;
 
   always_comb begin
-    mirror_we = init_busy || (start && rb_write && is_entry);
-    mirror_waddr = init_busy ? init_addr[7:0] : rb_addr[7:0];
-    mirror_wdata = init_busy ? default_entry : rb_wdata[15:0];
+    shadow_we = phase == INIT || (start && rb_write && is_entry);
+    shadow_waddr = phase == INIT ? count[7:0] : rb_addr[7:0];
+    shadow_wdata = phase == INIT ? default_entry : rb_wdata[15:0];
+    shadow_re = copy_read || (start && !rb_write && is_entry);
+    shadow_raddr = copy_read ? copy_addr : rb_addr[7:0];
   end
 
   sram_1r1w #(
     .DEPTH(256),
     .WIDTH(16)
-  ) mirror (
+  ) shadow (
     .clk,
-    .we(mirror_we),
-    .waddr(mirror_waddr),
-    .wdata(mirror_wdata),
-    .re(start && !rb_write && is_entry),
-    .raddr(rb_addr[7:0]),
-    .rdata(mirror_rdata)
+    .we(shadow_we),
+    .waddr(shadow_waddr),
+    .wdata(shadow_wdata),
+    .re(shadow_re),
+    .raddr(shadow_raddr),
+    .rdata(shadow_rdata)
   );
 
-  assign rb_rdata = read_entry ? {16'b0, mirror_rdata} : read_value;
+  assign rb_rdata = read_entry ? {16'b0, shadow_rdata} : read_value;
+
+  // active bank and rate files, one entry a cycle
+  logic data_comp;
+  logic [6:0] data_entry;
+
+  always_ff @(posedge clk)
+    data_addr <= copy_addr;
+
+  assign data_comp = data_addr[7];
+  assign data_entry = data_addr[6:0];
+
+  always_ff @(posedge clk)
+    if (copy_data)
+      active[data_comp][data_entry] <= shadow_rdata;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rate_write <= '0;
+    end else begin
+      rate_write.level_we <= copy_data && data_entry >= 7'(ENTRY_LEVEL) &&
+                             data_entry < 7'(ENTRY_ESCAPE);
+      rate_write.escape_we <= copy_data && data_entry >= 7'(ENTRY_ESCAPE) &&
+                              data_entry < 7'(ENTRY_SIGN);
+      rate_write.addr <= data_entry < 7'(ENTRY_ESCAPE) ?
+                         {data_comp, 4'(data_entry - 7'(ENTRY_LEVEL))} :
+                         {data_comp, 4'(data_entry - 7'(ENTRY_ESCAPE))};
+      rate_write.level <= shadow_rdata;
+      rate_write.escape <= shadow_rdata;
+    end
 
 endmodule

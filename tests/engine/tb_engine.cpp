@@ -19,8 +19,9 @@
 namespace {
 
 // idle input cycles allowed before the tu that takes a table commit: the
-// lookups drain for 10 advances and the rate files reload in 32 cycles
-constexpr int kCommitGap = 46;
+// usual two, a drain of 10 advances and a copy of 180 entries from the
+// shadow ram with its read and write latency
+constexpr int kCommitGap = 195;
 
 struct Options {
     uint32_t seed = 1;
@@ -114,7 +115,7 @@ class Bench {
     int idle_cycles_ = 0;
     int worst_gap_ = 0;
     int worst_commit_gap_ = 0;
-    bool last_was_end_ = false;
+    bool last_was_end_ = true;
 };
 
 void Bench::fail(const char *format, ...) {
@@ -489,8 +490,8 @@ int Bench::run() {
     dut_->rst_n = 1;
     dut_->eval();
 
-    // the table copy kept for readback is loaded after reset
-    for (int n = 0; n < 300; n++)
+    // the shadow ram and the active bank are loaded after reset
+    for (int n = 0; n < 500; n++)
         tick();
 
     std::uniform_int_distribution<int> percent(0, 99);
