@@ -189,12 +189,13 @@ module rdoq_trace_ring #(
   typedef enum logic [2:0] {RB_IDLE, RB_PLAN, RB_CLAMP, RB_SIZE, RB_REQUEST, RB_WAIT, RB_ZERO} rb_state_t;
   rb_state_t rb_state;
 
-  logic [16:0] words_left;
-  logic [6:0] chunk, in_flight;
+  logic [16:0] words_left, zeros_left;
+  logic [6:0] chunk, in_flight, step;
   logic [23:0] chunk_address;
-  logic [24:0] available;
+  logic [24:0] available, new_position;
   logic [9:0] page_left;
   logic [6:0] words_clamped, available_clamped, page_clamped, limit;
+  logic set_position, stepping;
 
   assign reading = rb_state != RB_IDLE;
   assign rd_request = rb_state == RB_REQUEST;
@@ -214,7 +215,7 @@ module rdoq_trace_ring #(
   // word, which the slack above a chunk covers.
   logic almost_full, zero_push;
 
-  assign zero_push = rb_state == RB_ZERO && words_left != 0 && !almost_full;
+  assign zero_push = rb_state == RB_ZERO && zeros_left != 0 && !almost_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,11 +229,33 @@ module rdoq_trace_ring #(
     end
   end
 
+  // position and word count move a cycle after the event, and the plan
+  // states that read them follow a wait of several cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_position <= 1'b0;
+      new_position <= '0;
+      stepping <= 1'b0;
+      step <= '0;
+      position <= '0;
+    end else begin
+      set_position <= command_go && (command == COMMAND_SEEK || command == COMMAND_START ||
+                                     command == COMMAND_STOP);
+      new_position <= command == COMMAND_SEEK ? stage[24:0] : '0;
+      stepping <= rd_accept || zero_push;
+      step <= rd_accept ? chunk : 7'd1;
+      if (set_position)
+        position <= new_position;
+      else if (stepping)
+        position <= position + 25'(step);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rb_state <= RB_IDLE;
       words_left <= '0;
-      position <= '0;
+      zeros_left <= '0;
       chunk <= '0;
       in_flight <= '0;
       chunk_address <= '0;
@@ -251,10 +274,6 @@ module rdoq_trace_ring #(
             words_left <= stage[16:0];
             rb_state <= RB_PLAN;
           end
-          if (command_go && command == COMMAND_SEEK)
-            position <= stage[24:0];
-          if (command_go && (command == COMMAND_STOP || command == COMMAND_START))
-            position <= '0;
         end
 
         RB_PLAN: begin
@@ -271,10 +290,13 @@ module rdoq_trace_ring #(
           rb_state <= RB_SIZE;
         end
 
+        // words past the end of the trace read as zero
         RB_SIZE: begin
           if (words_left == 0) begin
             rb_state <= RB_IDLE;
           end else if (available == 0) begin
+            zeros_left <= words_left;
+            words_left <= '0;
             rb_state <= RB_ZERO;
           end else if (!almost_full) begin
             chunk <= limit;
@@ -285,7 +307,6 @@ module rdoq_trace_ring #(
         RB_REQUEST: begin
           if (rd_accept) begin
             in_flight <= chunk;
-            position <= position + 25'(chunk);
             words_left <= words_left - 17'(chunk);
             rb_state <= RB_WAIT;
           end
@@ -297,11 +318,9 @@ module rdoq_trace_ring #(
         end
 
         RB_ZERO: begin
-          if (zero_push) begin
-            words_left <= words_left - 1'b1;
-            position <= position + 1'b1;
-          end
-          if (words_left == 0)
+          if (zero_push)
+            zeros_left <= zeros_left - 1'b1;
+          if (zeros_left == 0)
             rb_state <= RB_IDLE;
         end
 
@@ -312,6 +331,7 @@ module rdoq_trace_ring #(
       if (!readback_open && rb_state != RB_IDLE && rb_state != RB_WAIT) begin
         rb_state <= RB_IDLE;
         words_left <= '0;
+        zeros_left <= '0;
       end
     end
   end
