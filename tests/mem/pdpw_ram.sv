@@ -1,4 +1,3 @@
-// the PDPW16KD model as a 512 x 36 memory, for the memory testbench
 module pdpw_ram (
   input  logic        clk,
   input  logic        we,

@@ -1,4 +1,3 @@
-// exposes the bank write ports of the tile buffer to the C++ harness
 module tile_top (
   input  logic         clk,
   input  logic         rst_n,
