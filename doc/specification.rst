@@ -333,9 +333,12 @@ and the lost word in ``desc``.
 Level write and commit
 ----------------------
 
-From an engine to its level buffer: a level write carries ``index`` and 16
-signed levels in in-group scan order, and a commit carries the 64-bit result
-record. Groups are written in any order before the commit, a group may be
+From an engine to its level buffer: a level write carries ``index``, 16
+signed levels in in-group scan order and the TU descriptor in ``record``,
+from which the level buffer takes the size and scan. A commit carries the
+64-bit result record in ``record``. A damaged TU is known only at the beat
+with ``last`` set, because the tile buffer can find an uncorrectable error
+late in the TU. Groups are written in any order before the commit, a group may be
 written again, and the commit makes the TU visible to the packer. Groups
 above the last position's group are read as zero whatever was written.
 
