@@ -327,9 +327,7 @@ rx_reset, exact against the model          pass
 rx reset alone to first payload word       660 us               1 ms
 overflow, TU-level check                   pass
 retrain, realignment count                 fail, 2 counted      1
-planted output fault                       not caught by the    caught
-                                           first run, fixed in
-                                           the testbench
+planted output fault                       caught               caught
 rx_sclk out of context                     79.6 MHz             160 MHz
 core_clk out of context                    145.5 MHz            160 MHz
 LUT4 plus carry (TRELLIS_COMB)             9,237                2,500 planned
