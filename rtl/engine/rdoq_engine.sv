@@ -36,7 +36,7 @@ module rdoq_engine
   output logic [31:0]  rb_rdata
 );
 
-  localparam int LAST_STAGE = 24;
+  localparam int LAST_STAGE = 20;
 
   typedef logic signed [COST_WIDTH-1:0] cost_t;
   typedef logic signed [GROUP_WIDTH-1:0] group_cost_t;
@@ -263,19 +263,21 @@ module rdoq_engine
         flags[s] <= flags[s-1];
     end
 
-  // s6, s7: last position rates of the group's columns and rows, then per lane
-  logic [3:0][15:0] last_x_s6, last_y_s6;
-  logic signed [17:0] last_cost_s [7:10][16];
+  // s6: last position rates of the group's columns and rows, s10: of every lane
+  logic [3:0][15:0] last_x_s [6:9], last_y_s [6:9];
+  logic signed [17:0] last_cost_s10 [16];
 
   always_ff @(posedge clk)
     if (advance) begin
-      last_x_s6 <= last_words_s5[group_x_s5];
-      last_y_s6 <= last_words_s5[group_y_s5];
+      last_x_s[6] <= last_words_s5[group_x_s5];
+      last_y_s[6] <= last_words_s5[group_y_s5];
+      for (int s = 7; s <= 9; s++) begin
+        last_x_s[s] <= last_x_s[s-1];
+        last_y_s[s] <= last_y_s[s-1];
+      end
       for (int j = 0; j < 16; j++)
-        last_cost_s[7][j] <= 18'(last_x_s6[inner_x(j, tu[6].scan)]) +
-                             18'(last_y_s6[inner_y(j, tu[6].scan)]) - 18'(rates[6].sig1);
-      for (int s = 8; s <= 10; s++)
-        last_cost_s[s] <= last_cost_s[s-1];
+        last_cost_s10[j] <= 18'(last_x_s[9][inner_x(j, tu[9].scan)]) +
+                            18'(last_y_s[9][inner_y(j, tu[9].scan)]) - 18'(rates[9].sig1);
     end
 
   // lanes
@@ -302,7 +304,7 @@ module rdoq_engine
       .rates_s7(rates[7]),
       .rates_s8(rates[8]),
       .rates_s11(rates[11]),
-      .last_cost(last_cost_s[10][j]),
+      .last_cost(last_cost_s10[j]),
       .level(lane_level[j]),
       .negative(lane_negative[j]),
       .cost(lane_cost[j]),
@@ -315,40 +317,40 @@ module rdoq_engine
   end
 
   // input crc for the trace
-  logic [15:0] crc_s [1:19];
+  logic [15:0] crc_s [1:17];
 
   always_ff @(posedge clk)
     if (advance) begin
       crc_s[1] <= crc16_group(coeff_s0);
-      for (int s = 2; s <= 19; s++)
+      for (int s = 2; s <= 17; s++)
         crc_s[s] <= crc_s[s-1];
     end
 
   // levels carried through the group stages
-  logic [14:0] level_s [14:20][16];
-  logic negative_s [14:20][16];
+  logic [14:0] level_s [12:18][16];
+  logic negative_s [12:18][16];
 
   always_ff @(posedge clk)
     if (advance) begin
       for (int j = 0; j < 16; j++) begin
-        level_s[14][j] <= lane_level[j];
-        negative_s[14][j] <= lane_negative[j];
+        level_s[12][j] <= lane_level[j];
+        negative_s[12][j] <= lane_negative[j];
       end
-      for (int s = 15; s <= 20; s++) begin
+      for (int s = 13; s <= 18; s++) begin
         level_s[s] <= level_s[s-1];
         negative_s[s] <= negative_s[s-1];
       end
     end
 
-  // s14: first and last nonzero, counts, parities, sums within quads
+  // s12: first and last nonzero, counts, parities, sums within quads
   logic [15:0] nonzero;
-  logic [3:0] first_s [14:19];
-  logic [3:0] last_s14;
-  logic any_s [14:19];
-  logic [4:0] count_s [14:19];
-  logic [15:0] parity_s [14:18];
-  logic [3:0][16:0] quad_level_s14;
-  logic [11:0] sum_s [15:19];
+  logic [3:0] first_s [12:17];
+  logic [3:0] last_s [12:14];
+  logic any_s [12:17];
+  logic [4:0] count_s [12:17];
+  logic [15:0] parity_s [12:16];
+  logic [3:0][16:0] quad_level_s12;
+  logic [11:0] sum_s [13:17];
   logic [18:0] level_total;
 
   always_comb
@@ -359,53 +361,54 @@ module rdoq_engine
     if (advance) begin
       logic [4:0] count;
       logic parity;
-      first_s[14] <= '0;
-      last_s14 <= '0;
+      first_s[12] <= '0;
+      last_s[12] <= '0;
       for (int j = 15; j >= 0; j--)
         if (nonzero[j])
-          first_s[14] <= 4'(j);
+          first_s[12] <= 4'(j);
       for (int j = 0; j < 16; j++)
         if (nonzero[j])
-          last_s14 <= 4'(j);
-      any_s[14] <= |nonzero;
+          last_s[12] <= 4'(j);
+      any_s[12] <= |nonzero;
       count = '0;
       parity = 1'b0;
       for (int j = 0; j < 16; j++) begin
         count = count + 5'(nonzero[j]);
         parity = parity ^ lane_level[j][0];
-        parity_s[14][j] <= parity;
+        parity_s[12][j] <= parity;
       end
-      count_s[14] <= count;
+      count_s[12] <= count;
       for (int q = 0; q < 4; q++)
-        quad_level_s14[q] <= 17'(lane_level[4*q]) + 17'(lane_level[4*q+1]) +
+        quad_level_s12[q] <= 17'(lane_level[4*q]) + 17'(lane_level[4*q+1]) +
                              17'(lane_level[4*q+2]) + 17'(lane_level[4*q+3]);
     end
 
-  assign level_total = 19'(quad_level_s14[0]) + 19'(quad_level_s14[1]) +
-                       19'(quad_level_s14[2]) + 19'(quad_level_s14[3]);
+  assign level_total = 19'(quad_level_s12[0]) + 19'(quad_level_s12[1]) +
+                       19'(quad_level_s12[2]) + 19'(quad_level_s12[3]);
 
   always_ff @(posedge clk)
     if (advance) begin
-      sum_s[15] <= level_total > 19'd4095 ? 12'd4095 : level_total[11:0];
-      for (int s = 15; s <= 19; s++) begin
+      sum_s[13] <= level_total > 19'd4095 ? 12'd4095 : level_total[11:0];
+      for (int s = 13; s <= 17; s++) begin
         first_s[s] <= first_s[s-1];
         any_s[s] <= any_s[s-1];
         count_s[s] <= count_s[s-1];
       end
-      for (int s = 16; s <= 19; s++)
+      for (int s = 14; s <= 17; s++)
         sum_s[s] <= sum_s[s-1];
-      for (int s = 15; s <= 18; s++)
+      for (int s = 13; s <= 16; s++)
         parity_s[s] <= parity_s[s-1];
+      for (int s = 13; s <= 14; s++)
+        last_s[s] <= last_s[s-1];
     end
 
-  // s14 to s16: in-group prefix sums of J* plus each lane's last value
-  group_cost_t quad_cost_s14 [4];
-  group_cost_t within_s14 [16];
-  group_cost_t offset_s15 [16];
-  group_cost_t half_s15, upper_s15;
-  group_cost_t last_value_s [16:17][16];
-  group_cost_t group_sum_s16;
-  group_cost_t quad_cost_s15_0;
+  // s12 to s14: in-group prefix sums of J* plus each lane's last value
+  group_cost_t quad_cost_s12 [4];
+  group_cost_t within_s12 [16];
+  group_cost_t offset_s13 [16];
+  group_cost_t half_s13, upper_s13, quad_cost_s13_0;
+  group_cost_t last_value_s [14:15][16];
+  group_cost_t group_sum_s14;
 
   always_ff @(posedge clk)
     if (advance) begin
@@ -416,96 +419,95 @@ module rdoq_engine
         x2 = group_cost_t'(lane_cost[4*q+2]);
         x3 = group_cost_t'(lane_cost[4*q+3]);
         pair = x0 + x1;
-        quad_cost_s14[q] <= pair + (x2 + x3);
-        within_s14[4*q] <= group_cost_t'(lane_last[4*q]);
-        within_s14[4*q+1] <= group_cost_t'(lane_last[4*q+1]) + x0;
-        within_s14[4*q+2] <= group_cost_t'(lane_last[4*q+2]) + pair;
-        within_s14[4*q+3] <= group_cost_t'(lane_last[4*q+3]) + x2 + pair;
+        quad_cost_s12[q] <= pair + (x2 + x3);
+        within_s12[4*q] <= group_cost_t'(lane_last[4*q]);
+        within_s12[4*q+1] <= group_cost_t'(lane_last[4*q+1]) + x0;
+        within_s12[4*q+2] <= group_cost_t'(lane_last[4*q+2]) + pair;
+        within_s12[4*q+3] <= group_cost_t'(lane_last[4*q+3]) + x2 + pair;
       end
 
       for (int j = 0; j < 16; j++)
         case (j / 4)
-          0: offset_s15[j] <= within_s14[j];
-          1: offset_s15[j] <= within_s14[j] + quad_cost_s14[0];
-          2: offset_s15[j] <= within_s14[j] + quad_cost_s14[1];
-          default: offset_s15[j] <= within_s14[j] + quad_cost_s14[2];
+          0: offset_s13[j] <= within_s12[j];
+          1: offset_s13[j] <= within_s12[j] + quad_cost_s12[0];
+          2: offset_s13[j] <= within_s12[j] + quad_cost_s12[1];
+          default: offset_s13[j] <= within_s12[j] + quad_cost_s12[2];
         endcase
-      half_s15 <= quad_cost_s14[0] + quad_cost_s14[1];
-      upper_s15 <= quad_cost_s14[2] + quad_cost_s14[3];
+      half_s13 <= quad_cost_s12[0] + quad_cost_s12[1];
+      upper_s13 <= quad_cost_s12[2] + quad_cost_s12[3];
+      quad_cost_s13_0 <= quad_cost_s12[0];
 
       for (int j = 0; j < 16; j++)
         case (j / 4)
-          0, 1: last_value_s[16][j] <= offset_s15[j];
-          2: last_value_s[16][j] <= offset_s15[j] + quad_cost_s15_0;
-          default: last_value_s[16][j] <= offset_s15[j] + half_s15;
+          0, 1: last_value_s[14][j] <= offset_s13[j];
+          2: last_value_s[14][j] <= offset_s13[j] + quad_cost_s13_0;
+          default: last_value_s[14][j] <= offset_s13[j] + half_s13;
         endcase
-      group_sum_s16 <= half_s15 + upper_s15;
-      quad_cost_s15_0 <= quad_cost_s14[0];
-      last_value_s[17] <= last_value_s[16];
+      group_sum_s14 <= half_s13 + upper_s13;
+      last_value_s[15] <= last_value_s[14];
     end
 
-  // s17: group zeroing, first half of the candidate minimum
-  logic zero_s [17:19];
-  group_cost_t kept_cost, group_cost_s [17:19];
-  last_t last_quarter_s17 [4];
-  logic [15:0] candidate_s16;
+  // s15: group zeroing, first half of the candidate minimum
+  logic zero_s [15:17];
+  group_cost_t kept_cost, group_cost_s [15:17];
+  last_t last_quarter_s15 [4];
+  logic [15:0] candidate_s14;
 
   always_ff @(posedge clk)
     if (advance)
       for (int j = 0; j < 16; j++)
-        candidate_s16[j] <= level_s[15][j] != 15'd0;
+        candidate_s14[j] <= level_s[13][j] != 15'd0;
 
-  assign kept_cost = group_sum_s16 + group_cost_t'(flags[16].csbf1);
+  assign kept_cost = group_sum_s14 + group_cost_t'(flags[14].csbf1);
 
   always_ff @(posedge clk)
     if (advance) begin
       logic zero;
-      zero = slot[16].index != 6'd0 &&
-             (!any_s[16] || $signed({1'b0, flags[16].csbf0}) <= kept_cost);
-      zero_s[17] <= zero;
-      group_cost_s[17] <= zero ? group_cost_t'(flags[16].csbf0) :
-                          slot[16].index == 6'd0 ? group_sum_s16 : kept_cost;
+      zero = slot[14].index != 6'd0 &&
+             (!any_s[14] || $signed({1'b0, flags[14].csbf0}) <= kept_cost);
+      zero_s[15] <= zero;
+      group_cost_s[15] <= zero ? group_cost_t'(flags[14].csbf0) :
+                          slot[14].index == 6'd0 ? group_sum_s14 : kept_cost;
       for (int q = 0; q < 4; q++) begin
         last_t a, b, c, d;
-        a = '{valid: candidate_s16[4*q], value: last_value_s[16][4*q], lane: 4'(4*q)};
-        b = '{valid: candidate_s16[4*q+1], value: last_value_s[16][4*q+1], lane: 4'(4*q+1)};
-        c = '{valid: candidate_s16[4*q+2], value: last_value_s[16][4*q+2], lane: 4'(4*q+2)};
-        d = '{valid: candidate_s16[4*q+3], value: last_value_s[16][4*q+3], lane: 4'(4*q+3)};
-        last_quarter_s17[q] <= last_min(last_min(a, b), last_min(c, d));
+        a = '{valid: candidate_s14[4*q], value: last_value_s[14][4*q], lane: 4'(4*q)};
+        b = '{valid: candidate_s14[4*q+1], value: last_value_s[14][4*q+1], lane: 4'(4*q+1)};
+        c = '{valid: candidate_s14[4*q+2], value: last_value_s[14][4*q+2], lane: 4'(4*q+2)};
+        d = '{valid: candidate_s14[4*q+3], value: last_value_s[14][4*q+3], lane: 4'(4*q+3)};
+        last_quarter_s15[q] <= last_min(last_min(a, b), last_min(c, d));
       end
     end
 
-  // s18: candidate minimum, s19: its value E
-  last_t last_best_s18;
-  group_cost_t best_value_s19;
-  group_cost_t group_best_s19;
-  logic candidate_s19;
-  logic [3:0] position_s [18:20];
+  // s16: candidate minimum, s17: its value E
+  last_t last_best_s16;
+  group_cost_t best_value_s17;
+  group_cost_t group_best_s17;
+  logic candidate_s17;
+  logic [3:0] position_s [16:18];
 
   always_ff @(posedge clk)
     if (advance) begin
-      last_best_s18 <= last_min(last_min(last_quarter_s17[0], last_quarter_s17[1]),
-                                last_min(last_quarter_s17[2], last_quarter_s17[3]));
-      zero_s[18] <= zero_s[17];
-      group_cost_s[18] <= group_cost_s[17];
+      last_best_s16 <= last_min(last_min(last_quarter_s15[0], last_quarter_s15[1]),
+                                last_min(last_quarter_s15[2], last_quarter_s15[3]));
+      zero_s[16] <= zero_s[15];
+      group_cost_s[16] <= group_cost_s[15];
 
-      best_value_s19 <= last_best_s18.value - group_cost_s[18];
-      group_best_s19 <= last_best_s18.value;
-      candidate_s19 <= last_best_s18.valid && !zero_s[18];
-      zero_s[19] <= zero_s[18];
-      group_cost_s[19] <= group_cost_s[18];
-      position_s[19] <= last_best_s18.valid && !zero_s[18] ? last_best_s18.lane : 4'd0;
-      position_s[20] <= position_s[19];
+      best_value_s17 <= last_best_s16.value - group_cost_s[16];
+      group_best_s17 <= last_best_s16.value;
+      candidate_s17 <= last_best_s16.valid && !zero_s[16];
+      zero_s[17] <= zero_s[16];
+      group_cost_s[17] <= group_cost_s[16];
+      position_s[17] <= last_best_s16.valid && !zero_s[16] ? last_best_s16.lane : 4'd0;
+      position_s[18] <= position_s[17];
     end
 
-  always_comb position_s[18] = last_best_s18.lane;
+  always_comb position_s[16] = last_best_s16.lane;
 
-  // sign hiding moves of each lane
-  move_t interior_s15 [16], at_last_s15 [16];
-  move_t interior_s [16:18][16], at_last_s [16:18][16];
-  logic [3:0] last_s15;
-  logic hide_whole_s [15:17];
-  logic negative_first_s [15:18];
+  // sign hiding moves of each lane, offered as if the lane were inside the
+  // masked range and as if it were its last nonzero level
+  move_t interior_s [14:16][16], at_last_s [14:16][16];
+  logic hide_whole_s [13:16];
+  logic negative_first_s [13:16];
 
   function automatic move_t pick_move(input logic up_ok, input logic down_ok,
                                       input cost_t up, input cost_t down, input int lane);
@@ -517,52 +519,39 @@ module rdoq_engine
     return move;
   endfunction
 
-  cost_t up_s14 [16], down_s14 [16];
-  logic up_allowed_s14 [16], down_allowed_s14 [16];
-
-  always_ff @(posedge clk)
-    if (advance)
-      for (int j = 0; j < 16; j++) begin
-        up_s14[j] <= lane_up[j];
-        down_s14[j] <= lane_down[j];
-        up_allowed_s14[j] <= lane_up_allowed[j];
-        down_allowed_s14[j] <= lane_down_allowed[j];
-      end
-
   always_ff @(posedge clk)
     if (advance) begin
+      hide_whole_s[13] <= tu[12].sbh && any_s[12] && last_s[12] - first_s[12] >= 4'd4 &&
+                          parity_s[12][15] != negative_s[12][first_s[12]];
+      negative_first_s[13] <= negative_s[12][first_s[12]];
+
       for (int j = 0; j < 16; j++) begin
         logic one, zero_level;
-        one = level_s[14][j] == 15'd1;
-        zero_level = level_s[14][j] == 15'd0;
-        interior_s15[j] <= pick_move(up_allowed_s14[j] && (!zero_level || 4'(j) > first_s[14]),
-                                   down_allowed_s14[j] && !(one && 4'(j) == first_s[14]),
-                                   up_s14[j], down_s14[j], j);
-        at_last_s15[j] <= pick_move(up_allowed_s14[j] && !zero_level,
-                                    down_allowed_s14[j] && !one,
-                                    up_s14[j], down_s14[j], j);
+        one = level_s[13][j] == 15'd1;
+        zero_level = level_s[13][j] == 15'd0;
+        interior_s[14][j] <= pick_move(lane_up_allowed[j] && (!zero_level || 4'(j) > first_s[13]),
+                                       lane_down_allowed[j] && !(one && 4'(j) == first_s[13]),
+                                       lane_up[j], lane_down[j], j);
+        at_last_s[14][j] <= pick_move(lane_up_allowed[j] && !zero_level,
+                                      lane_down_allowed[j] && !one,
+                                      lane_up[j], lane_down[j], j);
       end
-      last_s15 <= last_s14;
-      hide_whole_s[15] <= tu[14].sbh && any_s[14] && last_s14 - first_s[14] >= 4'd4 &&
-                          parity_s[14][15] != negative_s[14][first_s[14]];
-      negative_first_s[15] <= negative_s[14][first_s[14]];
-      interior_s[16] <= interior_s15;
-      at_last_s[16] <= at_last_s15;
-      for (int s = 17; s <= 18; s++) begin
+
+      for (int s = 15; s <= 16; s++) begin
         interior_s[s] <= interior_s[s-1];
         at_last_s[s] <= at_last_s[s-1];
       end
-      for (int s = 16; s <= 17; s++)
+      for (int s = 14; s <= 16; s++) begin
         hide_whole_s[s] <= hide_whole_s[s-1];
-      for (int s = 16; s <= 18; s++)
         negative_first_s[s] <= negative_first_s[s-1];
+      end
     end
 
   // a group hides as if kept whole up to its own last nonzero level, and once
   // more up to its own candidate, which is what K's group needs after truncation
-  move_t whole_quarter_s16 [4], whole_s17;
-  move_t cut_quarter_s19 [4], cut_s20;
-  logic hide_cut_s [19:20];
+  move_t whole_quarter_s15 [4], whole_s16;
+  move_t cut_quarter_s17 [4], cut_s18;
+  logic hide_cut_s [17:18];
 
   function automatic move_t masked(input move_t interior, input move_t at_last, input int lane,
                                    input logic [3:0] limit);
@@ -579,35 +568,35 @@ module rdoq_engine
     if (advance) begin
       for (int q = 0; q < 4; q++) begin
         move_t a, b, c, d;
-        a = masked(interior_s15[4*q], at_last_s15[4*q], 4*q, last_s15);
-        b = masked(interior_s15[4*q+1], at_last_s15[4*q+1], 4*q+1, last_s15);
-        c = masked(interior_s15[4*q+2], at_last_s15[4*q+2], 4*q+2, last_s15);
-        d = masked(interior_s15[4*q+3], at_last_s15[4*q+3], 4*q+3, last_s15);
-        whole_quarter_s16[q] <= move_min(move_min(a, b), move_min(c, d));
+        a = masked(interior_s[14][4*q], at_last_s[14][4*q], 4*q, last_s[14]);
+        b = masked(interior_s[14][4*q+1], at_last_s[14][4*q+1], 4*q+1, last_s[14]);
+        c = masked(interior_s[14][4*q+2], at_last_s[14][4*q+2], 4*q+2, last_s[14]);
+        d = masked(interior_s[14][4*q+3], at_last_s[14][4*q+3], 4*q+3, last_s[14]);
+        whole_quarter_s15[q] <= move_min(move_min(a, b), move_min(c, d));
       end
-      whole_s17 <= move_min(move_min(whole_quarter_s16[0], whole_quarter_s16[1]),
-                            move_min(whole_quarter_s16[2], whole_quarter_s16[3]));
+      whole_s16 <= move_min(move_min(whole_quarter_s15[0], whole_quarter_s15[1]),
+                            move_min(whole_quarter_s15[2], whole_quarter_s15[3]));
 
       for (int q = 0; q < 4; q++) begin
         move_t a, b, c, d;
-        a = masked(interior_s[18][4*q], at_last_s[18][4*q], 4*q, position_s[18]);
-        b = masked(interior_s[18][4*q+1], at_last_s[18][4*q+1], 4*q+1, position_s[18]);
-        c = masked(interior_s[18][4*q+2], at_last_s[18][4*q+2], 4*q+2, position_s[18]);
-        d = masked(interior_s[18][4*q+3], at_last_s[18][4*q+3], 4*q+3, position_s[18]);
-        cut_quarter_s19[q] <= move_min(move_min(a, b), move_min(c, d));
+        a = masked(interior_s[16][4*q], at_last_s[16][4*q], 4*q, position_s[16]);
+        b = masked(interior_s[16][4*q+1], at_last_s[16][4*q+1], 4*q+1, position_s[16]);
+        c = masked(interior_s[16][4*q+2], at_last_s[16][4*q+2], 4*q+2, position_s[16]);
+        d = masked(interior_s[16][4*q+3], at_last_s[16][4*q+3], 4*q+3, position_s[16]);
+        cut_quarter_s17[q] <= move_min(move_min(a, b), move_min(c, d));
       end
-      cut_s20 <= move_min(move_min(cut_quarter_s19[0], cut_quarter_s19[1]),
-                          move_min(cut_quarter_s19[2], cut_quarter_s19[3]));
-      hide_cut_s[19] <= tu[18].sbh && last_best_s18.valid &&
-                        position_s[18] - first_s[18] >= 4'd4 &&
-                        parity_s[18][position_s[18]] != negative_first_s[18];
-      hide_cut_s[20] <= hide_cut_s[19];
+      cut_s18 <= move_min(move_min(cut_quarter_s17[0], cut_quarter_s17[1]),
+                          move_min(cut_quarter_s17[2], cut_quarter_s17[3]));
+      hide_cut_s[17] <= tu[16].sbh && last_best_s16.valid &&
+                        position_s[16] - first_s[16] >= 4'd4 &&
+                        parity_s[16][position_s[16]] != negative_first_s[16];
+      hide_cut_s[18] <= hide_cut_s[17];
     end
 
-  // s18: levels of the group as written at the group stage
-  logic [255:0] write_levels_s [18:LAST_STAGE];
-  logic [5:0] write_index_s [18:LAST_STAGE];
-  cost_t whole_change_s [18:20];
+  // s17: levels of the group as written at the group stage
+  logic [255:0] write_levels_s [17:LAST_STAGE];
+  logic [5:0] write_index_s [17:LAST_STAGE];
+  cost_t whole_change_s [17:18];
 
   function automatic logic [15:0] signed_level(input logic [14:0] level, input logic negative);
     return negative ? -{1'b0, level} : {1'b0, level};
@@ -616,47 +605,46 @@ module rdoq_engine
   always_ff @(posedge clk)
     if (advance) begin
       logic hide;
-      hide = hide_whole_s[17] && whole_s17.valid && !zero_s[17];
+      hide = hide_whole_s[16] && whole_s16.valid && !zero_s[16];
       for (int j = 0; j < 16; j++) begin
         logic [14:0] level;
-        level = zero_s[17] ? 15'd0 : level_s[17][j];
-        if (hide && whole_s17.lane == 4'(j))
-          level = whole_s17.down ? level - 15'd1 : level + 15'd1;
-        write_levels_s[18][16*j +: 16] <= signed_level(level, negative_s[17][j]);
+        level = zero_s[16] ? 15'd0 : level_s[16][j];
+        if (hide && whole_s16.lane == 4'(j))
+          level = whole_s16.down ? level - 15'd1 : level + 15'd1;
+        write_levels_s[17][16*j +: 16] <= signed_level(level, negative_s[16][j]);
       end
-      write_index_s[18] <= slot[17].index;
-      whole_change_s[18] <= hide ? whole_s17.cost : '0;
-      for (int s = 19; s <= 20; s++)
-        whole_change_s[s] <= whole_change_s[s-1];
+      write_index_s[17] <= slot[16].index;
+      whole_change_s[17] <= hide ? whole_s16.cost : '0;
+      whole_change_s[18] <= whole_change_s[17];
     end
 
-  // s19 to s20: the loop, one add and one compare per group
+  // s17 to s18: the loop, one add and one compare per group
   tu_cost_t running;
   logic have_best;
   logic [5:0] best_group;
   logic [3:0] best_position;
-  logic replace_s20;
+  logic replace_s18;
   logic replace;
 
-  assign replace = slot[19].group && candidate_s19 &&
-                   (slot[19].first || !have_best || tu_cost_t'(best_value_s19) <= running);
+  assign replace = slot[17].group && candidate_s17 &&
+                   (slot[17].first || !have_best || tu_cost_t'(best_value_s17) <= running);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       have_best <= 1'b0;
-      replace_s20 <= 1'b0;
+      replace_s18 <= 1'b0;
     end else if (advance) begin
-      replace_s20 <= replace;
-      if (slot[19].group)
-        have_best <= slot[19].first ? candidate_s19 : have_best || candidate_s19;
+      replace_s18 <= replace;
+      if (slot[17].group)
+        have_best <= slot[17].first ? candidate_s17 : have_best || candidate_s17;
     end
 
   always_ff @(posedge clk)
-    if (advance && slot[19].group) begin
-      running <= replace ? tu_cost_t'(group_best_s19) : running + tu_cost_t'(group_cost_s[19]);
+    if (advance && slot[17].group) begin
+      running <= replace ? tu_cost_t'(group_best_s17) : running + tu_cost_t'(group_cost_s[17]);
       if (replace) begin
-        best_group <= slot[19].index;
-        best_position <= position_s[19];
+        best_group <= slot[17].index;
+        best_position <= position_s[17];
       end
     end
 
@@ -665,14 +653,14 @@ module rdoq_engine
     if (!rst_n)
       trc_valid <= 1'b0;
     else
-      trc_valid <= advance && slot[19].group;
+      trc_valid <= advance && slot[17].group;
 
   always_ff @(posedge clk)
     if (advance)
-      trc_data <= {tu[19].tag, slot[19].index, 1'(ENGINE_ID), tu[19].epoch, zero_s[19],
-                   candidate_s19, position_s[19], count_s[19], sum_s[19], crc_s[19]};
+      trc_data <= {tu[17].tag, slot[17].index, 1'(ENGINE_ID), tu[17].epoch, zero_s[17],
+                   candidate_s17, position_s[17], count_s[17], sum_s[17], crc_s[17]};
 
-  // s21: sign hiding sum since the best moved, and K's group kept for the fix-up
+  // s19: sign hiding sum since the best moved, and K's group kept for the fix-up
   tu_cost_t hidden_change;
   logic [14:0] kept_level [16];
   logic kept_negative [16];
@@ -681,14 +669,14 @@ module rdoq_engine
   logic kept_hide;
 
   always_ff @(posedge clk)
-    if (advance && slot[20].group) begin
-      hidden_change <= replace_s20 ? '0 : hidden_change + tu_cost_t'(whole_change_s[20]);
-      if (replace_s20) begin
-        kept_level <= level_s[20];
-        kept_negative <= negative_s[20];
-        kept_position <= position_s[20];
-        kept_move <= cut_s20;
-        kept_hide <= hide_cut_s[20] && cut_s20.valid;
+    if (advance && slot[18].group) begin
+      hidden_change <= replace_s18 ? '0 : hidden_change + tu_cost_t'(whole_change_s[18]);
+      if (replace_s18) begin
+        kept_level <= level_s[18];
+        kept_negative <= negative_s[18];
+        kept_position <= position_s[18];
+        kept_move <= cut_s18;
+        kept_hide <= hide_cut_s[18] && cut_s18.valid;
       end
     end
 
@@ -706,10 +694,9 @@ module rdoq_engine
     logic [2:0]  qp_mod;
   } ending_t;
 
-  ending_t ending_s [21:25];
-  tu_cost_t coded_cost_s21, coded_sum_s22, cost_s23;
-  tu_cost_t uncoded_s [21:22];
-  logic [46:0] part_a_s24, part_b_s24, product_s25;
+  ending_t ending_s [19:21];
+  tu_cost_t coded_cost_s19, uncoded_s19, cost_s20;
+  logic [46:0] part_a_s21, part_b_s21;
   logic [63:0] record;
 
   function automatic logic end_of(input slot_t value);
@@ -718,94 +705,86 @@ module rdoq_engine
 
   always_ff @(posedge clk)
     if (advance) begin
-      if (end_of(slot[20])) begin
-        ending_s[21].lost <= slot[20].lost;
-        ending_s[21].coded <= have_best;
-        ending_s[21].last <= {best_group, best_position};
-        ending_s[21].tag <= tu[20].tag;
-        ending_s[21].count <= tu[20].count;
-        ending_s[21].size <= tu[20].size;
-        ending_s[21].dmg <= tu[20].dmg;
-        ending_s[21].epoch <= tu[20].epoch;
-        ending_s[21].qp_div <= tu[20].qp_div;
-        ending_s[21].qp_mod <= tu[20].qp_mod;
-        coded_cost_s21 <= running + tu_cost_t'(flags[20].cbf1);
-        uncoded_s[21] <= tu_cost_t'(flags[20].cbf0);
+      if (end_of(slot[18])) begin
+        tu_cost_t coded_cost;
+        coded_cost = running + tu_cost_t'(flags[18].cbf1);
+        ending_s[19].lost <= slot[18].lost;
+        ending_s[19].coded <= have_best && coded_cost < tu_cost_t'(flags[18].cbf0);
+        ending_s[19].last <= {best_group, best_position};
+        ending_s[19].tag <= tu[18].tag;
+        ending_s[19].count <= tu[18].count;
+        ending_s[19].size <= tu[18].size;
+        ending_s[19].dmg <= tu[18].dmg;
+        ending_s[19].epoch <= tu[18].epoch;
+        ending_s[19].qp_div <= tu[18].qp_div;
+        ending_s[19].qp_mod <= tu[18].qp_mod;
+        coded_cost_s19 <= coded_cost;
+        uncoded_s19 <= tu_cost_t'(flags[18].cbf0);
       end
 
-      if (end_of(slot[21])) begin
-        ending_s[22] <= ending_s[21];
-        ending_s[22].coded <= ending_s[21].coded && coded_cost_s21 < uncoded_s[21];
-        coded_sum_s22 <= coded_cost_s21 + hidden_change;
-        uncoded_s[22] <= uncoded_s[21];
-      end
-
-      if (end_of(slot[22])) begin
-        ending_s[23] <= ending_s[22];
-        if (!ending_s[22].coded)
-          cost_s23 <= uncoded_s[22];
+      if (end_of(slot[19])) begin
+        ending_s[20] <= ending_s[19];
+        if (!ending_s[19].coded)
+          cost_s20 <= uncoded_s19;
         else if (kept_hide)
-          cost_s23 <= coded_sum_s22 + tu_cost_t'(cost_t'(kept_move.cost));
+          cost_s20 <= coded_cost_s19 + hidden_change + tu_cost_t'(cost_t'(kept_move.cost));
         else
-          cost_s23 <= coded_sum_s22;
+          cost_s20 <= coded_cost_s19 + hidden_change;
       end
 
       // cost times M[QP mod 6] from shifts and adds
-      if (end_of(slot[23])) begin
+      if (end_of(slot[20])) begin
         logic signed [46:0] j;
-        j = 47'(cost_s23);
-        ending_s[24] <= ending_s[23];
-        case (ending_s[23].qp_mod)
-          3'd0: begin part_a_s24 <= (j <<< 6) + (j <<< 5); part_b_s24 <= j <<< 2; end
-          3'd1: begin part_a_s24 <= j <<< 7; part_b_s24 <= -j; end
-          3'd2: begin part_a_s24 <= (j <<< 7) + (j <<< 5); part_b_s24 <= (j <<< 1) + j; end
-          3'd3: begin part_a_s24 <= (j <<< 7) + (j <<< 6); part_b_s24 <= (j <<< 3) + (j <<< 1) + j; end
-          3'd4: begin part_a_s24 <= j <<< 8; part_b_s24 <= '0; end
-          default: begin part_a_s24 <= (j <<< 8) + (j <<< 6); part_b_s24 <= j <<< 2; end
+        j = 47'(cost_s20);
+        ending_s[21] <= ending_s[20];
+        case (ending_s[20].qp_mod)
+          3'd0: begin part_a_s21 <= (j <<< 6) + (j <<< 5); part_b_s21 <= j <<< 2; end
+          3'd1: begin part_a_s21 <= j <<< 7; part_b_s21 <= -j; end
+          3'd2: begin part_a_s21 <= (j <<< 7) + (j <<< 5); part_b_s21 <= (j <<< 1) + j; end
+          3'd3: begin part_a_s21 <= (j <<< 7) + (j <<< 6); part_b_s21 <= (j <<< 3) + (j <<< 1) + j; end
+          3'd4: begin part_a_s21 <= j <<< 8; part_b_s21 <= '0; end
+          default: begin part_a_s21 <= (j <<< 8) + (j <<< 6); part_b_s21 <= j <<< 2; end
         endcase
       end
 
-      if (end_of(slot[24])) begin
-        ending_s[25] <= ending_s[24];
-        product_s25 <= part_a_s24 + part_b_s24;
-      end
-
-      if (end_of(slot[25])) begin
+      if (end_of(slot[21])) begin
+        logic signed [46:0] product;
         logic signed [34:0] scaled;
         logic [25:0] mantissa;
-        scaled = $signed(product_s25) >>> 12;
+        product = part_a_s21 + part_b_s21;
+        scaled = product[46:12];
         if (scaled > 35'sd33554431)
           mantissa = 26'h1FF_FFFF;
         else if (scaled < -35'sd33554432)
           mantissa = 26'h200_0000;
         else
           mantissa = scaled[25:0];
-        if (ending_s[25].lost)
-          record <= {ending_s[25].tag, 10'd0, 2'd0, 1'b0, 1'b0, 1'b0, 1'b1, ending_s[25].epoch,
-                     4'd0, 10'd0, ending_s[25].count};
+        if (ending_s[21].lost)
+          record <= {ending_s[21].tag, 10'd0, 2'd0, 1'b0, 1'b0, 1'b0, 1'b1, ending_s[21].epoch,
+                     4'd0, 10'd0, ending_s[21].count};
         else
-          record <= {ending_s[25].tag, ending_s[25].coded ? ending_s[25].last : 10'd0,
-                     ending_s[25].size, 1'b0, ending_s[25].coded, ending_s[25].dmg, 1'b0,
-                     ending_s[25].epoch, ending_s[25].qp_div, mantissa};
+          record <= {ending_s[21].tag, ending_s[21].coded ? ending_s[21].last : 10'd0,
+                     ending_s[21].size, 1'b0, ending_s[21].coded, ending_s[21].dmg, 1'b0,
+                     ending_s[21].epoch, ending_s[21].qp_div, mantissa};
       end
     end
 
-  // s22: fix-up write of K's group, or of group 0 when the tu is not coded
+  // s19: fix-up write of K's group, or of group 0 when the tu is not coded
   always_ff @(posedge clk)
     if (advance) begin
-      for (int s = 19; s <= LAST_STAGE; s++) begin
+      for (int s = 18; s <= LAST_STAGE; s++) begin
         write_levels_s[s] <= write_levels_s[s-1];
         write_index_s[s] <= write_index_s[s-1];
       end
-      if (slot[21].fix) begin
+      if (slot[18].fix) begin
         for (int j = 0; j < 16; j++) begin
           logic [14:0] level;
-          level = ending_s[22].coded && 4'(j) <= kept_position ? kept_level[j] : 15'd0;
-          if (ending_s[22].coded && kept_hide && kept_move.lane == 4'(j))
+          level = ending_s[19].coded && 4'(j) <= kept_position ? kept_level[j] : 15'd0;
+          if (ending_s[19].coded && kept_hide && kept_move.lane == 4'(j))
             level = kept_move.down ? level - 15'd1 : level + 15'd1;
-          write_levels_s[22][16*j +: 16] <= signed_level(level, kept_negative[j]);
+          write_levels_s[19][16*j +: 16] <= signed_level(level, kept_negative[j]);
         end
-        write_index_s[22] <= ending_s[22].coded ? ending_s[22].last[9:4] : 6'd0;
+        write_index_s[19] <= ending_s[19].coded ? ending_s[19].last[9:4] : 6'd0;
       end
     end
 

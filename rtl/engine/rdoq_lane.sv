@@ -31,7 +31,7 @@ module rdoq_lane
   // s1 to s2: p1 = a * s
   logic [15:0] magnitude;
   logic signed [35:0] product_s2;
-  logic negative_s [1:13];
+  logic negative_s [1:11];
 
   assign magnitude = coeff[15] ? 16'(-coeff) : coeff;
 
@@ -212,8 +212,8 @@ module rdoq_lane
 
   // s10: lane decision, the smaller level wins a tie
   logic pick_low, pick_high;
-  logic [14:0] level_s [10:13];
-  cost_t cost_s [10:13];
+  logic [14:0] level_s [10:11];
+  cost_t cost_s [10:11];
   logic at_high_s [10:12];
   logic at_low_s [10:12];
 
@@ -235,7 +235,7 @@ module rdoq_lane
   rate_index_t index_third;
   logic [15:0] level_third_s11, escape_third_s11;
   logic [15:0] level_third, escape_third;
-  cost_t last_value_s [11:13];
+  cost_t last_value_s [11:11];
   cost_t step_up_s [11:12];
   cost_t step_down_s [11:12];
 
@@ -311,7 +311,7 @@ module rdoq_lane
   // pipeline carries
   always_ff @(posedge clk)
     if (advance) begin
-      for (int s = 2; s <= 13; s++)
+      for (int s = 2; s <= 11; s++)
         negative_s[s] <= negative_s[s-1];
       for (int s = 6; s <= 12; s++)
         lmax_s[s] <= lmax_s[s-1];
@@ -333,23 +333,19 @@ module rdoq_lane
         rate_high_s[s] <= rate_high_s[s-1];
         rate_low_s[s] <= rate_low_s[s-1];
       end
-      for (int s = 11; s <= 13; s++) begin
-        level_s[s] <= level_s[s-1];
-        cost_s[s] <= cost_s[s-1];
-      end
+      level_s[11] <= level_s[10];
+      cost_s[11] <= cost_s[10];
       for (int s = 11; s <= 12; s++) begin
         at_high_s[s] <= at_high_s[s-1];
         at_low_s[s] <= at_low_s[s-1];
       end
-      for (int s = 12; s <= 13; s++)
-        last_value_s[s] <= last_value_s[s-1];
       step_up_s[12] <= step_up_s[11];
       step_down_s[12] <= step_down_s[11];
     end
 
-  assign level = level_s[13];
-  assign negative = negative_s[13];
-  assign cost = cost_s[13];
-  assign last_value = last_value_s[13];
+  assign level = level_s[11];
+  assign negative = negative_s[11];
+  assign cost = cost_s[11];
+  assign last_value = last_value_s[11];
 
 endmodule
