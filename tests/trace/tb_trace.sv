@@ -20,7 +20,7 @@ module tb_trace;
   // clocks and the nominal corner of the pad and board delays, in ns
   real core_period = 18.518;
   real sdram_period = 8.0;
-  real phase = 5.0;
+  real phase = 4.8;
   real clock_out = 4.25;
   real board = 0.5;
 

@@ -1,0 +1,364 @@
+Trace capture and SDRAM controller
+##################################
+
+The trace unit (``rtl/trace/rdoq_trace.sv``) writes the 64-bit trace record
+that each engine gives per group into a ring in the 64 MB SDR SDRAM, and
+reads a frozen ring back to the host bridge. It spans two clocks. The core
+side (``rdoq_trace_capture``) runs in clk_core and holds the registers, the
+capture state and the readback port. The SDRAM side (``rdoq_trace_ring`` and
+``rdoq_sdram_ctrl``) runs in clk_sdram at 125 MHz and owns the ring pointers
+and the memory. Two FIFOs and a status handshake connect them.
+
+Capture
+=======
+
+Both engines may give a record in the same core cycle and neither can be
+stalled. The record FIFO (the two-lane gray-pointer FIFO of the speed bridge,
+``cdc_fifo``) takes both in one cycle, engine 0 first, and holds 2,048
+entries of 65 bits in 8 EBR. Bit 64 marks a command word, so start, stop,
+readback and seek requests travel in order with the records and the SDRAM
+side never needs a separate crossing to learn where a capture ends.
+
+A record that arrives while the FIFO cannot take it is counted in DROPPED,
+and the tag, group and engine of the first and the last lost record are kept
+in DROP_FIRST and DROP_LAST. Records are never lost without being counted,
+with the exception given under `Resets`_.
+
+The SDRAM side drains the FIFO at up to one word per cycle. Its head is
+staged in a register, and each record leaves as two consecutive words, bits
+31:0 first. The record occupies two consecutive 32-bit word addresses, the
+low word at the even one.
+
+Ring
+====
+
+The ring holds 2^RING_LOG2 words (parameter, 24 for the full 64 MB, 12 in
+the wrap test). A start clears the write pointer, the wrap count and the
+record count. Each word written advances the pointer, and the pointer wraps
+to 0 at the end of the ring, incrementing the wrap count. A stop, or a flush
+of the record FIFO by a core reset, freezes the ring after the record in hand
+is written. No write reaches a frozen ring, so the end pointer and the wrap
+count stay as they were at the stop.
+
+A word address is {row, bank, column} with 13, 2 and 9 bits, so consecutive
+pages fall in consecutive banks and the ring size is always a whole number of
+pages.
+
+A frozen ring is read back from its oldest word. When the ring has wrapped,
+the oldest word is at the end pointer and the trace is the whole ring.
+Otherwise it starts at 0 and holds END_POINTER words. TRACE_WORDS gives that
+length.
+
+SDRAM controller
+================
+
+The controller issues every command from flops. CS_N is tied low and CKE
+high on the board, so a NOP is RAS_N, CAS_N and WE_N high, and the single
+DQM pin masks all four bytes. DQM is high except on write beats and during
+reads.
+
+After its reset the controller waits INIT_CYCLES (25,000 cycles, 200 us),
+precharges all banks, gives eight auto refreshes and loads the mode register
+with 0x037 (full-page bursts, sequential, CAS latency 3, programmed write
+bursts). It then serves writes ahead of reads, and a due refresh ahead of
+both.
+
+One row is open at a time. A write burst starts with WRITE at the column of
+the next word and goes on one word per cycle while words are available. It
+ends with BURST TERMINATE when the stream runs dry, a refresh falls due or
+column 511 has been written, the last case so that the burst never wraps to
+column 0. A later WRITE resumes at the next column of the same row without a
+new activate. A request for another row precharges all banks and activates
+the new row.
+
+A read chunk is 1 to 64 words inside one page. READ is followed by BURST
+TERMINATE as many cycles later as there are words, and the next command waits
+until the last word has been captured, which also turns the data bus round.
+
+Refresh falls due every 880 cycles (7.04 us). A write burst ends at once and
+a read chunk finishes first, so the longest interval between two refreshes is
+about 960 cycles (7.7 us), within the 7.81 us that 8,192 rows in 64 ms
+allow. Because every refresh first closes the open row, no row stays open
+longer than the refresh interval, far below the tRAS maximum.
+
+==================  ==============  ========  ==================================
+Parameter           Assumed figure  Cycles    Met by
+==================  ==============  ========  ==================================
+tRCD                20 ns           3         T_RCD = 3 (24 ns)
+tRP                 20 ns           3         T_RP = 3 (24 ns)
+tRAS min / max      42 ns / 100 us  6         T_RAS = 6 (48 ns), refresh closes rows
+tRC                 63 ns           9         T_RAS + T_RP (72 ns)
+tRFC                70 ns           9         T_RFC = 9 (72 ns)
+tWR                 15 ns           2         T_WR = 2 (16 ns)
+tMRD                2 tCK           2         T_MRD = 2
+Refresh interval    7.8125 us       976       880 plus at most about 80
+Power-up wait       100 us          12,500    INIT_CYCLES = 25,000
+==================  ==============  ========  ==================================
+
+Every figure in this table and in `SDRAM interface timing`_ is assumed for a
+typical -7 speed grade 512 Mb x32 part and must be checked against the data
+sheet of the device that is fitted.
+
+Readback
+========
+
+The host bridge reads the trace through the readback port in clk_core.
+``present`` is high while a frozen trace can be read: capture is stopped, the
+SDRAM side has reported the freeze for every command sent, no readback or
+seek is pending and both FIFOs are open. A pulse of ``readback_start`` with a
+word count of 1 to 65,535 in ``readback_words`` is accepted only in a cycle
+where ``present`` is high. The unit then sends exactly that many 32-bit words
+with ``readback_valid`` and ``readback_ready`` and marks the last with
+``readback_last``. A request while ``present`` is low is refused: no word is
+sent and the refused bit of STATUS is set. This is the case for every request
+while a capture runs. The bridge must therefore check ``present`` before it
+commits to a transfer of words to the host, as the command protocol's trace
+readback does with its no-trace status.
+
+Readback starts at READ_POSITION, a word offset from the oldest word that a
+stop sets to 0 and every word read advances, so consecutive requests walk
+through the trace. A write to READ_POSITION seeks. Words past the end of the
+trace read as 0.
+
+The SDRAM side reads chunks of up to 64 words into a 512-word readback FIFO
+(``rdoq_cdc_fifo``, 1 EBR), and only while the FIFO has 128 words free, so a
+chunk in flight always fits.
+
+Registers
+=========
+
+The trace range is 0x0400 to 0x04FF. Offsets not listed read 0xBAD0ADD5.
+
+======  ==============  ======  ================================================
+Offset  Name            Access  Meaning
+======  ==============  ======  ================================================
+0x00    STATUS          R       see below
+0x00    CONTROL         W       bit 0 start, bit 1 stop, bit 2 clear the refused
+                                and cut bits, bit 3 clear DROPPED, DROP_FIRST,
+                                DROP_LAST and HIGH_WATER
+0x01    DROPPED         R       records lost, saturating at 2^32 - 1
+0x02    DROP_FIRST      R       first lost record since the last clear: bits
+                                31:16 tag, 15:10 group, 9 engine, 0 valid
+0x03    DROP_LAST       R       last lost record, as DROP_FIRST
+0x04    RECORDS         R       records written since the start
+0x05    END_POINTER     R       write pointer in words, the end of a frozen ring
+0x06    WRAP_COUNT      R       wraps since the start
+0x07    TRACE_WORDS     R       words in the frozen trace, 0 when none
+0x08    READ_POSITION   RW      next readback word from the oldest, a write
+                                seeks and is refused unless a trace is present
+0x09    RING_WORDS      R       ring size in words
+0x0A    HIGH_WATER      R       highest record FIFO level since the last clear
+======  ==============  ======  ================================================
+
+=====  ================================================================
+Bit    STATUS
+=====  ================================================================
+0      capturing (start sent and no stop yet)
+1      frozen trace held
+2      frozen trace has wrapped
+3      a readback, seek or start was refused (sticky)
+4      ring lost by an SDRAM reset (sticky, cleared by a start)
+5      SDRAM initialized
+6      readback in progress
+7      a readback was cut short by a reset and padded (sticky)
+8      ``present``
+9      DROPPED is not zero
+10     the SDRAM side is capturing
+=====  ================================================================
+
+A start while a readback runs is refused. A stop while nothing is captured
+does nothing. RECORDS, END_POINTER, WRAP_COUNT, TRACE_WORDS, READ_POSITION and
+bits 1, 2, 5 and 10 of STATUS come from the SDRAM side through the status
+handshake and are up to about 20 core cycles old.
+
+Resets
+======
+
+An SDRAM reset alone loses the ring and its pointers and stops the capture.
+Both FIFOs close. The core side sets the lost bit, and every record that
+arrives while the record FIFO is closed is counted as dropped. Records that
+were already in the FIFO are lost with the ring and not counted, and so are
+the few written in the two core cycles before the reset is seen on the core
+side. Capture stays stopped after the reset. A readback in progress ends with
+the words still due sent as 0xFFFFFFFF, so the host never waits for words
+that cannot come, and the cut bit is set. The controller runs its full
+initialization again. The SDRAM itself gets no refresh while the domain is
+held in reset.
+
+A core reset alone flushes the record FIFO, which the SDRAM side treats as a
+stop, so the ring up to the reset stays readable. The core side restarts with
+its counters at 0 and sees the frozen trace as present once the FIFOs have
+reopened.
+
+No FIFO accepts a word while either of its sides is in reset or the flush
+handshake has not finished.
+
+Clock crossings
+===============
+
+=============================  =========================  ========================
+Crossing                       From, to                   Method
+=============================  =========================  ========================
+record FIFO pointers           clk_core, clk_sdram        gray pointers, two flops
+record FIFO flush              both                       ``cdc_reset_handshake``
+readback FIFO pointers         clk_sdram, clk_core        gray pointers, two flops
+readback FIFO resets           both                       ``reset_sync`` per side
+status snapshot toggle         clk_sdram, clk_core        two flops
+status acknowledge toggle      clk_core, clk_sdram        two flops
+status snapshot data (152 b)   clk_sdram, clk_core        held stable by the toggle
+=============================  =========================  ========================
+
+The snapshot register is loaded only when the core side has acknowledged the
+previous one and is sampled only after the toggle has crossed, so it is
+stable for at least two core cycles around the sample. Its routed delay must
+stay under one core period, like a gray pointer bit.
+
+SDRAM interface timing
+======================
+
+Every output (address, bank, RAS_N, CAS_N, WE_N, DQM, DQ and its output
+enable) leaves a flop clocked on the rising edge of clk_sdram. sdram_clk is
+the phase-shifted PLL output through an ODDRX1F. Read data is captured in a
+flop on the falling edge of clk_sdram and moved to the rising edge half a
+cycle later. The first word of a read is captured on the falling edge 4.5
+cycles after the edge that loads READ into the command flop (READ_LATENCY is
+6 on the rising-edge count).
+
+The top level must set sdram_clk to lag clk_sdram by 4.8 ns (216 degrees at
+125 MHz). With the 625 MHz VCO of the SDRAM PLL (1.6 ns per VCO period and
+the secondary output divided by 5) that is three VCO periods,
+``SDRAM_COARSE_PHASE = 7`` and ``SDRAM_FINE_PHASE = 0`` in ``rdoq_clocks``.
+The usable range is 4.0 to 5.5 ns, and the 180 degrees (4.0 ns) set today
+sits on its lower edge.
+
+==============================================  ============  ==========
+Figure (all assumed)                            Min           Max
+==============================================  ============  ==========
+FPGA output flop to pin, LVCMOS33 (t_out)       3.5 ns        5.0 ns
+PLL output to sdram_clk pin via ODDRX1F (t_ck)  3.5 ns        5.0 ns
+Board flight, clock and signals matched         0.5 ns        0.5 ns
+Board mismatch between clock and a signal       -0.2 ns       0.2 ns
+SDRAM input setup and hold (tIS, tIH)           1.5 ns        0.8 ns
+SDRAM access time at CAS latency 3 (tAC)                      5.4 ns
+SDRAM output hold (tOH)                         2.5 ns
+FPGA input pin to capture flop, with its setup  1.0 ns        2.0 ns
+and hold folded in (t_in)
+==============================================  ============  ==========
+
+With a phase lag p, commands and write data launched at time 0 reach the
+SDRAM between t_out min and t_out max, and the SDRAM samples them at
+p + t_ck. Setup needs p + t_ck min - 1.5 >= t_out max + 0.2, so p >= 3.2 ns.
+Hold needs p + t_ck max + 0.8 <= 8.0 + t_out min - 0.2, so p <= 5.5 ns.
+
+For reads the SDRAM drives each word from tAC after one of its clock edges
+until tOH after the next. The first word is therefore valid at the capture
+flop from p + t_ck max + 16 + 5.4 + 1.0 + 2.0 = p + 29.4 ns until
+p + t_ck min + 24 + 2.5 + 1.0 + 1.0 = p + 32.0 ns. The falling edge at 36 ns
+lies in that window for 4.0 <= p <= 6.6 ns.
+
+=============================  ===============  ==========
+Path at p = 4.8 ns             Requirement      Margin
+=============================  ===============  ==========
+command and write data setup   p >= 3.2 ns      1.6 ns
+command and write data hold    p <= 5.5 ns      0.7 ns
+read data setup                p <= 6.6 ns      1.8 ns
+read data hold                 p >= 4.0 ns      0.8 ns
+=============================  ===============  ==========
+
+The two hold margins are the smallest, and they pull in opposite directions,
+so a part or board faster than assumed moves the best phase and the range
+must be checked again with the real figures. The unit testbench runs the
+nominal corner only (p = 4.8 ns, t_out and t_ck 4.25 ns, t_in 1.3 ns), and the SDRAM model checks setup and hold on every command and
+write beat and drives unknown data outside the read window.
+
+Throughput
+==========
+
+At 1080p60 both engines give 23.3 M records/s, 46.7 M words/s, 37% of the
+125 M words/s of the bus. A refresh costs about 16 cycles in 880 (precharge,
+tRP, tRFC, then activate and tRCD) and a page change about 10 cycles in 512,
+so the controller can move about 96% of the bus, 3.8 Gb/s, well above the
+2.8 Gb/s usable that the specification assumes.
+
+The record FIFO absorbs bursts of both engines at one record per cycle each.
+The FIFO fills by about 0.9 records per core cycle in such a burst, so its
+2,048 entries cover about 2,300 cycles of it.
+
+Verification
+============
+
+``make -C tests/trace check`` builds the testbench with Icarus Verilog against
+the project's SDRAM model (``sim/sdram/sdram_model.sv``) and runs the
+following. The last line gives the totals and the exit status is non-zero on
+any failure. A simulation error message in any run counts as a failure.
+
+==========  ===========================================================
+Run         Content
+==========  ===========================================================
+rate        full 64 MB ring, real 200 us initialization, 60,000 core cycles
+            at 18% per engine plus a 500-cycle burst of both engines every
+            10,000 cycles (23.8 M records/s), stop, read back and compare
+            every record, then both engines at full rate to measure the
+            drain and check the drop count and first lost tag
+wrap        4,096-word ring wrapped three times, a readback request refused
+            while capturing, readback of the newest 2,048 records, a seek
+            and a read across the end of the trace
+reset       SDRAM reset alone for 2 us in mid-capture with both engines at
+            full rate, a register read, a readback request and a record in
+            the first core cycle after the reset, then a new capture and
+            readback
+sdram model legal sequence, then one deliberately bad sequence each for
+            tRCD, tRAS, tRP, tRC, tRFC, tWR, the refresh interval and control
+            hold, each of which the model must report
+==========  ===========================================================
+
+==========================================  ========================
+Result (nominal corner)                     Value
+==========================================  ========================
+offered load in the rate run                23.80 M records/s, 1.52 Gb/s
+records dropped at that load                0
+record FIFO high water at that load         441 of 2,048
+drain with both engines saturated           60.5 M records/s, 3.87 Gb/s
+refreshes during 1.11 ms of capture         157
+SDRAM model timing violations               0
+==========================================  ========================
+
+The controller also checks in simulation that the registered requests and row
+compares it decides from are never stale.
+
+Out-of-context timing
+=====================
+
+``make -C tests/trace timing`` synthesizes the unit alone
+(``synth_ecp5 -nowidelut``) and places and routes it with
+``nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 7`` at
+167 MHz for clk_sdram and 72 MHz for clk_core, seeds 1 and 2. Without pads
+the DQ tristate is turned into plain logic for this run, so the pad paths
+above are not part of it.
+
+=======  ==================  ==================
+Seed     clk_sdram (167)     clk_core (72)
+=======  ==================  ==================
+1        138.0 MHz, fail     107.1 MHz, pass
+2        132.8 MHz, fail     103.3 MHz, pass
+=======  ==================  ==================
+
+The unit uses about 1,880 LUT4, 280 CCU2C, 34 TRELLIS_DPR16X4, 1,410 flops
+and 9 DP16KD, against 3,500 LUTs and 8 EBR planned.
+
+The SDRAM side meets 125 MHz but not the 167 MHz target. Its worst path on
+both seeds is inside the readback FIFO's write side, where the full test
+(gray decode of the read pointer, subtraction, compare) drives the EBR write
+enable in the same cycle.
+
+Known issues
+============
+
+- clk_sdram misses the 167 MHz out-of-context target (133 to 138 MHz).
+- The unit uses 9 EBR against 8 planned, 8 for the record FIFO and 1 for the
+  readback FIFO.
+- The optional capture of input words for a chosen tag range is not built.
+- A dropped record leaves no marker in the ring itself, so replay must take
+  the lost range from DROP_FIRST, DROP_LAST and DROPPED.
+- The interface budget and the testbench cover one board corner, and every
+  SDRAM and pad figure is assumed.
