@@ -576,3 +576,6 @@ end;
 
 invariant "no open TU while resynchronising"
   forall c: Cand do !(rx[c].resync & rx[c].open) end;
+
+liveness "run can finish"
+  all_sent();
