@@ -52,7 +52,7 @@ module rdoq_engine
 
   localparam logic [3:0][63:0][5:0] DIAG_GROUP = diag_table();
 
-  logic advance;
+  logic room;
   slot_t slot [0:LAST_STAGE+1];
   tu_t tu [1:LAST_STAGE];
 
@@ -114,7 +114,7 @@ module rdoq_engine
         default:
           if (table_count == '0)
             table_state <= RUN;
-          else if (advance)
+          else
             table_count <= table_count - 5'd1;
       endcase
     end
@@ -131,14 +131,14 @@ module rdoq_engine
 `endif
 
   // input slot, with two idle slots after every tu
-  assign grp_ready = advance && gap == 2'd0 && table_state == RUN && !tables_busy && !commit_wait;
+  assign grp_ready = room && gap == 2'd0 && table_state == RUN && !tables_busy && !commit_wait;
   assign accept = grp_valid && grp_ready;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       slot[0] <= '0;
       gap <= '0;
-    end else if (advance) begin
+    end else begin
       slot[0].group <= accept && !grp_lost;
       slot[0].lost <= accept && grp_lost;
       slot[0].first <= accept && grp_first;
@@ -152,17 +152,16 @@ module rdoq_engine
         gap <= gap - 2'd1;
     end
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      coeff_s0 <= grp_coeff;
-      if (accept && grp_first) begin
-        desc_s0 <= grp_desc;
-        dmg_s0 <= grp_dmg;
-        lost_s0 <= grp_lost;
-      end else if (accept) begin
-        dmg_s0 <= dmg_s0 | grp_dmg;
-      end
+  always_ff @(posedge clk) begin
+    coeff_s0 <= grp_coeff;
+    if (accept && grp_first) begin
+      desc_s0 <= grp_desc;
+      dmg_s0 <= grp_dmg;
+      lost_s0 <= grp_lost;
+    end else if (accept) begin
+      dmg_s0 <= dmg_s0 | grp_dmg;
     end
+  end
 
   // tu context
   logic [5:0] qp;
@@ -175,37 +174,35 @@ module rdoq_engine
     qp_mod = 3'(qp % 6);
   end
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      tu[1].tag <= desc_s0[63:48];
-      tu[1].count <= desc_s0[15:0];
-      tu[1].size <= desc_s0[47:46];
-      tu[1].comp <= desc_s0[45];
-      tu[1].scan <= desc_s0[44:43] == 2'd3 ? 2'd0 : desc_s0[44:43];
-      tu[1].sbh <= desc_s0[36];
-      tu[1].qp_div <= qp_div;
-      tu[1].qp_mod <= qp_mod;
-      tu[1].shift <= 4'd3 + qp_div - 4'(desc_s0[47:46]);
-      tu[1].epoch <= epoch;
-      tu[1].dmg <= dmg_s0;
-      tu[1].lost <= lost_s0;
-    end
+  always_ff @(posedge clk) begin
+    tu[1].tag <= desc_s0[63:48];
+    tu[1].count <= desc_s0[15:0];
+    tu[1].size <= desc_s0[47:46];
+    tu[1].comp <= desc_s0[45];
+    tu[1].scan <= desc_s0[44:43] == 2'd3 ? 2'd0 : desc_s0[44:43];
+    tu[1].sbh <= desc_s0[36];
+    tu[1].qp_div <= qp_div;
+    tu[1].qp_mod <= qp_mod;
+    tu[1].shift <= 4'd3 + qp_div - 4'(desc_s0[47:46]);
+    tu[1].epoch <= epoch;
+    tu[1].dmg <= dmg_s0;
+    tu[1].lost <= lost_s0;
+  end
 
   // pipeline carries of slot and context
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       for (int s = 1; s <= LAST_STAGE + 1; s++)
         slot[s] <= '0;
-    end else if (advance) begin
+    end else begin
       for (int s = 1; s <= LAST_STAGE + 1; s++)
         slot[s] <= slot[s-1];
     end
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      for (int s = 2; s <= LAST_STAGE; s++)
-        tu[s] <= tu[s-1];
-    end
+  always_ff @(posedge clk) begin
+    for (int s = 2; s <= LAST_STAGE; s++)
+      tu[s] <= tu[s-1];
+  end
 
   // s5: working tables of the tu
   rates_t rates [5:11];
@@ -218,67 +215,64 @@ module rdoq_engine
   assign selected = active[tu[4].comp];
   assign diag = DIAG_GROUP[tu[4].size][slot[4].index];
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      rates[5].base <= 17'(selected[ENTRY_SIG + 1]) + 17'(selected[ENTRY_SIGN]);
-      rates[5].rate_one <= 18'(selected[ENTRY_SIG + 1]) + 18'(selected[ENTRY_SIGN]) +
-                           18'(selected[ENTRY_LEVEL]);
-      rates[5].sig0 <= selected[ENTRY_SIG];
-      rates[5].sig1 <= selected[ENTRY_SIG + 1];
-      flags[5].csbf0 <= selected[ENTRY_CSBF];
-      flags[5].csbf1 <= selected[ENTRY_CSBF + 1];
-      flags[5].cbf0 <= selected[ENTRY_CBF];
-      flags[5].cbf1 <= selected[ENTRY_CBF + 1];
+  always_ff @(posedge clk) begin
+    rates[5].base <= 17'(selected[ENTRY_SIG + 1]) + 17'(selected[ENTRY_SIGN]);
+    rates[5].rate_one <= 18'(selected[ENTRY_SIG + 1]) + 18'(selected[ENTRY_SIGN]) +
+                         18'(selected[ENTRY_LEVEL]);
+    rates[5].sig0 <= selected[ENTRY_SIG];
+    rates[5].sig1 <= selected[ENTRY_SIG + 1];
+    flags[5].csbf0 <= selected[ENTRY_CSBF];
+    flags[5].csbf1 <= selected[ENTRY_CSBF + 1];
+    flags[5].cbf0 <= selected[ENTRY_CBF];
+    flags[5].cbf1 <= selected[ENTRY_CBF + 1];
 
-      for (int x = 0; x < 8; x++)
-        for (int i = 0; i < 4; i++)
-          case (tu[4].size)
-            2'd0: last_words_s5[x][i] <= x == 0 ? selected[ENTRY_LAST4 + i] : 16'd0;
-            2'd1: last_words_s5[x][i] <= x < 2 ? selected[ENTRY_LAST8 + 4 * x + i] : 16'd0;
-            2'd2: last_words_s5[x][i] <= x < 4 ? selected[ENTRY_LAST16 + 4 * x + i] : 16'd0;
-            default: last_words_s5[x][i] <= selected[ENTRY_LAST32 + 4 * x + i];
-          endcase
+    for (int x = 0; x < 8; x++)
+      for (int i = 0; i < 4; i++)
+        case (tu[4].size)
+          2'd0: last_words_s5[x][i] <= x == 0 ? selected[ENTRY_LAST4 + i] : 16'd0;
+          2'd1: last_words_s5[x][i] <= x < 2 ? selected[ENTRY_LAST8 + 4 * x + i] : 16'd0;
+          2'd2: last_words_s5[x][i] <= x < 4 ? selected[ENTRY_LAST16 + 4 * x + i] : 16'd0;
+          default: last_words_s5[x][i] <= selected[ENTRY_LAST32 + 4 * x + i];
+        endcase
 
-      case (tu[4].scan)
-        2'd1: begin
-          group_x_s5 <= 3'(slot[4].index & ((6'd1 << tu[4].size) - 6'd1));
-          group_y_s5 <= 3'(slot[4].index >> tu[4].size);
-        end
-        2'd2: begin
-          group_y_s5 <= 3'(slot[4].index & ((6'd1 << tu[4].size) - 6'd1));
-          group_x_s5 <= 3'(slot[4].index >> tu[4].size);
-        end
-        default: begin
-          group_x_s5 <= diag[2:0];
-          group_y_s5 <= diag[5:3];
-        end
-      endcase
-    end
+    case (tu[4].scan)
+      2'd1: begin
+        group_x_s5 <= 3'(slot[4].index & ((6'd1 << tu[4].size) - 6'd1));
+        group_y_s5 <= 3'(slot[4].index >> tu[4].size);
+      end
+      2'd2: begin
+        group_y_s5 <= 3'(slot[4].index & ((6'd1 << tu[4].size) - 6'd1));
+        group_x_s5 <= 3'(slot[4].index >> tu[4].size);
+      end
+      default: begin
+        group_x_s5 <= diag[2:0];
+        group_y_s5 <= diag[5:3];
+      end
+    endcase
+  end
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      for (int s = 6; s <= 11; s++)
-        rates[s] <= rates[s-1];
-      for (int s = 6; s <= LAST_STAGE; s++)
-        flags[s] <= flags[s-1];
-    end
+  always_ff @(posedge clk) begin
+    for (int s = 6; s <= 11; s++)
+      rates[s] <= rates[s-1];
+    for (int s = 6; s <= LAST_STAGE; s++)
+      flags[s] <= flags[s-1];
+  end
 
   // s6: last position rates of the group's columns and rows, s10: of every lane
   logic [3:0][15:0] last_x_s [6:9], last_y_s [6:9];
   logic signed [17:0] last_cost_s10 [16];
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      last_x_s[6] <= last_words_s5[group_x_s5];
-      last_y_s[6] <= last_words_s5[group_y_s5];
-      for (int s = 7; s <= 9; s++) begin
-        last_x_s[s] <= last_x_s[s-1];
-        last_y_s[s] <= last_y_s[s-1];
-      end
-      for (int j = 0; j < 16; j++)
-        last_cost_s10[j] <= 18'(last_x_s[9][inner_x(j, tu[9].scan)]) +
-                            18'(last_y_s[9][inner_y(j, tu[9].scan)]) - 18'(rates[9].sig1);
+  always_ff @(posedge clk) begin
+    last_x_s[6] <= last_words_s5[group_x_s5];
+    last_y_s[6] <= last_words_s5[group_y_s5];
+    for (int s = 7; s <= 9; s++) begin
+      last_x_s[s] <= last_x_s[s-1];
+      last_y_s[s] <= last_y_s[s-1];
     end
+    for (int j = 0; j < 16; j++)
+      last_cost_s10[j] <= 18'(last_x_s[9][inner_x(j, tu[9].scan)]) +
+                          18'(last_y_s[9][inner_y(j, tu[9].scan)]) - 18'(rates[9].sig1);
+  end
 
   // lanes
   logic [14:0] lane_level [16];
@@ -293,7 +287,6 @@ module rdoq_engine
   for (genvar j = 0; j < 16; j++) begin : lanes
     rdoq_lane lane (
       .clk,
-      .advance,
       .coeff(coeff_s0[16*j +: 16]),
       .scale(SCALE[qp_mod]),
       .weight(FLAT_WEIGHT),
@@ -319,28 +312,26 @@ module rdoq_engine
   // input crc for the trace
   logic [15:0] crc_s [1:17];
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      crc_s[1] <= crc16_group(coeff_s0);
-      for (int s = 2; s <= 17; s++)
-        crc_s[s] <= crc_s[s-1];
-    end
+  always_ff @(posedge clk) begin
+    crc_s[1] <= crc16_group(coeff_s0);
+    for (int s = 2; s <= 17; s++)
+      crc_s[s] <= crc_s[s-1];
+  end
 
   // levels carried through the group stages
   logic [14:0] level_s [12:18][16];
   logic negative_s [12:18][16];
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      for (int j = 0; j < 16; j++) begin
-        level_s[12][j] <= lane_level[j];
-        negative_s[12][j] <= lane_negative[j];
-      end
-      for (int s = 13; s <= 18; s++) begin
-        level_s[s] <= level_s[s-1];
-        negative_s[s] <= negative_s[s-1];
-      end
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 16; j++) begin
+      level_s[12][j] <= lane_level[j];
+      negative_s[12][j] <= lane_negative[j];
     end
+    for (int s = 13; s <= 18; s++) begin
+      level_s[s] <= level_s[s-1];
+      negative_s[s] <= negative_s[s-1];
+    end
+  end
 
   // s12: first and last nonzero, counts, parities, sums within quads
   logic [15:0] nonzero;
@@ -357,50 +348,48 @@ module rdoq_engine
     for (int j = 0; j < 16; j++)
       nonzero[j] = lane_level[j] != 15'd0;
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      logic [4:0] count;
-      logic parity;
-      first_s[12] <= '0;
-      last_s[12] <= '0;
-      for (int j = 15; j >= 0; j--)
-        if (nonzero[j])
-          first_s[12] <= 4'(j);
-      for (int j = 0; j < 16; j++)
-        if (nonzero[j])
-          last_s[12] <= 4'(j);
-      any_s[12] <= |nonzero;
-      count = '0;
-      parity = 1'b0;
-      for (int j = 0; j < 16; j++) begin
-        count = count + 5'(nonzero[j]);
-        parity = parity ^ lane_level[j][0];
-        parity_s[12][j] <= parity;
-      end
-      count_s[12] <= count;
-      for (int q = 0; q < 4; q++)
-        quad_level_s12[q] <= 17'(lane_level[4*q]) + 17'(lane_level[4*q+1]) +
-                             17'(lane_level[4*q+2]) + 17'(lane_level[4*q+3]);
+  always_ff @(posedge clk) begin
+    logic [4:0] count;
+    logic parity;
+    first_s[12] <= '0;
+    last_s[12] <= '0;
+    for (int j = 15; j >= 0; j--)
+      if (nonzero[j])
+        first_s[12] <= 4'(j);
+    for (int j = 0; j < 16; j++)
+      if (nonzero[j])
+        last_s[12] <= 4'(j);
+    any_s[12] <= |nonzero;
+    count = '0;
+    parity = 1'b0;
+    for (int j = 0; j < 16; j++) begin
+      count = count + 5'(nonzero[j]);
+      parity = parity ^ lane_level[j][0];
+      parity_s[12][j] <= parity;
     end
+    count_s[12] <= count;
+    for (int q = 0; q < 4; q++)
+      quad_level_s12[q] <= 17'(lane_level[4*q]) + 17'(lane_level[4*q+1]) +
+                           17'(lane_level[4*q+2]) + 17'(lane_level[4*q+3]);
+  end
 
   assign level_total = 19'(quad_level_s12[0]) + 19'(quad_level_s12[1]) +
                        19'(quad_level_s12[2]) + 19'(quad_level_s12[3]);
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      sum_s[13] <= level_total > 19'd4095 ? 12'd4095 : level_total[11:0];
-      for (int s = 13; s <= 17; s++) begin
-        first_s[s] <= first_s[s-1];
-        any_s[s] <= any_s[s-1];
-        count_s[s] <= count_s[s-1];
-      end
-      for (int s = 14; s <= 17; s++)
-        sum_s[s] <= sum_s[s-1];
-      for (int s = 13; s <= 16; s++)
-        parity_s[s] <= parity_s[s-1];
-      for (int s = 13; s <= 14; s++)
-        last_s[s] <= last_s[s-1];
+  always_ff @(posedge clk) begin
+    sum_s[13] <= level_total > 19'd4095 ? 12'd4095 : level_total[11:0];
+    for (int s = 13; s <= 17; s++) begin
+      first_s[s] <= first_s[s-1];
+      any_s[s] <= any_s[s-1];
+      count_s[s] <= count_s[s-1];
     end
+    for (int s = 14; s <= 17; s++)
+      sum_s[s] <= sum_s[s-1];
+    for (int s = 13; s <= 16; s++)
+      parity_s[s] <= parity_s[s-1];
+    for (int s = 13; s <= 14; s++)
+      last_s[s] <= last_s[s-1];
+  end
 
   // s12 to s14: in-group prefix sums of J* plus each lane's last value
   group_cost_t quad_cost_s12 [4];
@@ -410,42 +399,41 @@ module rdoq_engine
   group_cost_t last_value_s [14:15][16];
   group_cost_t group_sum_s14;
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      for (int q = 0; q < 4; q++) begin
-        group_cost_t x0, x1, x2, x3, pair;
-        x0 = group_cost_t'(lane_cost[4*q]);
-        x1 = group_cost_t'(lane_cost[4*q+1]);
-        x2 = group_cost_t'(lane_cost[4*q+2]);
-        x3 = group_cost_t'(lane_cost[4*q+3]);
-        pair = x0 + x1;
-        quad_cost_s12[q] <= pair + (x2 + x3);
-        within_s12[4*q] <= group_cost_t'(lane_last[4*q]);
-        within_s12[4*q+1] <= group_cost_t'(lane_last[4*q+1]) + x0;
-        within_s12[4*q+2] <= group_cost_t'(lane_last[4*q+2]) + pair;
-        within_s12[4*q+3] <= group_cost_t'(lane_last[4*q+3]) + x2 + pair;
-      end
-
-      for (int j = 0; j < 16; j++)
-        case (j / 4)
-          0: offset_s13[j] <= within_s12[j];
-          1: offset_s13[j] <= within_s12[j] + quad_cost_s12[0];
-          2: offset_s13[j] <= within_s12[j] + quad_cost_s12[1];
-          default: offset_s13[j] <= within_s12[j] + quad_cost_s12[2];
-        endcase
-      half_s13 <= quad_cost_s12[0] + quad_cost_s12[1];
-      upper_s13 <= quad_cost_s12[2] + quad_cost_s12[3];
-      quad_cost_s13_0 <= quad_cost_s12[0];
-
-      for (int j = 0; j < 16; j++)
-        case (j / 4)
-          0, 1: last_value_s[14][j] <= offset_s13[j];
-          2: last_value_s[14][j] <= offset_s13[j] + quad_cost_s13_0;
-          default: last_value_s[14][j] <= offset_s13[j] + half_s13;
-        endcase
-      group_sum_s14 <= half_s13 + upper_s13;
-      last_value_s[15] <= last_value_s[14];
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      group_cost_t x0, x1, x2, x3, pair;
+      x0 = group_cost_t'(lane_cost[4*q]);
+      x1 = group_cost_t'(lane_cost[4*q+1]);
+      x2 = group_cost_t'(lane_cost[4*q+2]);
+      x3 = group_cost_t'(lane_cost[4*q+3]);
+      pair = x0 + x1;
+      quad_cost_s12[q] <= pair + (x2 + x3);
+      within_s12[4*q] <= group_cost_t'(lane_last[4*q]);
+      within_s12[4*q+1] <= group_cost_t'(lane_last[4*q+1]) + x0;
+      within_s12[4*q+2] <= group_cost_t'(lane_last[4*q+2]) + pair;
+      within_s12[4*q+3] <= group_cost_t'(lane_last[4*q+3]) + x2 + pair;
     end
+
+    for (int j = 0; j < 16; j++)
+      case (j / 4)
+        0: offset_s13[j] <= within_s12[j];
+        1: offset_s13[j] <= within_s12[j] + quad_cost_s12[0];
+        2: offset_s13[j] <= within_s12[j] + quad_cost_s12[1];
+        default: offset_s13[j] <= within_s12[j] + quad_cost_s12[2];
+      endcase
+    half_s13 <= quad_cost_s12[0] + quad_cost_s12[1];
+    upper_s13 <= quad_cost_s12[2] + quad_cost_s12[3];
+    quad_cost_s13_0 <= quad_cost_s12[0];
+
+    for (int j = 0; j < 16; j++)
+      case (j / 4)
+        0, 1: last_value_s[14][j] <= offset_s13[j];
+        2: last_value_s[14][j] <= offset_s13[j] + quad_cost_s13_0;
+        default: last_value_s[14][j] <= offset_s13[j] + half_s13;
+      endcase
+    group_sum_s14 <= half_s13 + upper_s13;
+    last_value_s[15] <= last_value_s[14];
+  end
 
   // s15: group zeroing, first half of the candidate minimum
   logic zero_s [15:17];
@@ -454,29 +442,27 @@ module rdoq_engine
   logic [15:0] candidate_s14;
 
   always_ff @(posedge clk)
-    if (advance)
-      for (int j = 0; j < 16; j++)
-        candidate_s14[j] <= level_s[13][j] != 15'd0;
+    for (int j = 0; j < 16; j++)
+      candidate_s14[j] <= level_s[13][j] != 15'd0;
 
   assign kept_cost = group_sum_s14 + group_cost_t'(flags[14].csbf1);
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      logic zero;
-      zero = slot[14].index != 6'd0 &&
-             (!any_s[14] || $signed({1'b0, flags[14].csbf0}) <= kept_cost);
-      zero_s[15] <= zero;
-      group_cost_s[15] <= zero ? group_cost_t'(flags[14].csbf0) :
-                          slot[14].index == 6'd0 ? group_sum_s14 : kept_cost;
-      for (int q = 0; q < 4; q++) begin
-        last_t a, b, c, d;
-        a = '{valid: candidate_s14[4*q], value: last_value_s[14][4*q], lane: 4'(4*q)};
-        b = '{valid: candidate_s14[4*q+1], value: last_value_s[14][4*q+1], lane: 4'(4*q+1)};
-        c = '{valid: candidate_s14[4*q+2], value: last_value_s[14][4*q+2], lane: 4'(4*q+2)};
-        d = '{valid: candidate_s14[4*q+3], value: last_value_s[14][4*q+3], lane: 4'(4*q+3)};
-        last_quarter_s15[q] <= last_min(last_min(a, b), last_min(c, d));
-      end
+  always_ff @(posedge clk) begin
+    logic zero;
+    zero = slot[14].index != 6'd0 &&
+           (!any_s[14] || $signed({1'b0, flags[14].csbf0}) <= kept_cost);
+    zero_s[15] <= zero;
+    group_cost_s[15] <= zero ? group_cost_t'(flags[14].csbf0) :
+                        slot[14].index == 6'd0 ? group_sum_s14 : kept_cost;
+    for (int q = 0; q < 4; q++) begin
+      last_t a, b, c, d;
+      a = '{valid: candidate_s14[4*q], value: last_value_s[14][4*q], lane: 4'(4*q)};
+      b = '{valid: candidate_s14[4*q+1], value: last_value_s[14][4*q+1], lane: 4'(4*q+1)};
+      c = '{valid: candidate_s14[4*q+2], value: last_value_s[14][4*q+2], lane: 4'(4*q+2)};
+      d = '{valid: candidate_s14[4*q+3], value: last_value_s[14][4*q+3], lane: 4'(4*q+3)};
+      last_quarter_s15[q] <= last_min(last_min(a, b), last_min(c, d));
     end
+  end
 
   // s16: candidate minimum, s17: its value E
   last_t last_best_s16;
@@ -485,21 +471,20 @@ module rdoq_engine
   logic candidate_s17;
   logic [3:0] position_s [16:18];
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      last_best_s16 <= last_min(last_min(last_quarter_s15[0], last_quarter_s15[1]),
-                                last_min(last_quarter_s15[2], last_quarter_s15[3]));
-      zero_s[16] <= zero_s[15];
-      group_cost_s[16] <= group_cost_s[15];
+  always_ff @(posedge clk) begin
+    last_best_s16 <= last_min(last_min(last_quarter_s15[0], last_quarter_s15[1]),
+                              last_min(last_quarter_s15[2], last_quarter_s15[3]));
+    zero_s[16] <= zero_s[15];
+    group_cost_s[16] <= group_cost_s[15];
 
-      best_value_s17 <= last_best_s16.value - group_cost_s[16];
-      group_best_s17 <= last_best_s16.value;
-      candidate_s17 <= last_best_s16.valid && !zero_s[16];
-      zero_s[17] <= zero_s[16];
-      group_cost_s[17] <= group_cost_s[16];
-      position_s[17] <= last_best_s16.valid && !zero_s[16] ? last_best_s16.lane : 4'd0;
-      position_s[18] <= position_s[17];
-    end
+    best_value_s17 <= last_best_s16.value - group_cost_s[16];
+    group_best_s17 <= last_best_s16.value;
+    candidate_s17 <= last_best_s16.valid && !zero_s[16];
+    zero_s[17] <= zero_s[16];
+    group_cost_s[17] <= group_cost_s[16];
+    position_s[17] <= last_best_s16.valid && !zero_s[16] ? last_best_s16.lane : 4'd0;
+    position_s[18] <= position_s[17];
+  end
 
   always_comb position_s[16] = last_best_s16.lane;
 
@@ -519,33 +504,32 @@ module rdoq_engine
     return move;
   endfunction
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      hide_whole_s[13] <= tu[12].sbh && any_s[12] && last_s[12] - first_s[12] >= 4'd4 &&
-                          parity_s[12][15] != negative_s[12][first_s[12]];
-      negative_first_s[13] <= negative_s[12][first_s[12]];
+  always_ff @(posedge clk) begin
+    hide_whole_s[13] <= tu[12].sbh && any_s[12] && last_s[12] - first_s[12] >= 4'd4 &&
+                        parity_s[12][15] != negative_s[12][first_s[12]];
+    negative_first_s[13] <= negative_s[12][first_s[12]];
 
-      for (int j = 0; j < 16; j++) begin
-        logic one, zero_level;
-        one = level_s[13][j] == 15'd1;
-        zero_level = level_s[13][j] == 15'd0;
-        interior_s[14][j] <= pick_move(lane_up_allowed[j] && (!zero_level || 4'(j) > first_s[13]),
-                                       lane_down_allowed[j] && !(one && 4'(j) == first_s[13]),
-                                       lane_up[j], lane_down[j], j);
-        at_last_s[14][j] <= pick_move(lane_up_allowed[j] && !zero_level,
-                                      lane_down_allowed[j] && !one,
-                                      lane_up[j], lane_down[j], j);
-      end
-
-      for (int s = 15; s <= 16; s++) begin
-        interior_s[s] <= interior_s[s-1];
-        at_last_s[s] <= at_last_s[s-1];
-      end
-      for (int s = 14; s <= 16; s++) begin
-        hide_whole_s[s] <= hide_whole_s[s-1];
-        negative_first_s[s] <= negative_first_s[s-1];
-      end
+    for (int j = 0; j < 16; j++) begin
+      logic one, zero_level;
+      one = level_s[13][j] == 15'd1;
+      zero_level = level_s[13][j] == 15'd0;
+      interior_s[14][j] <= pick_move(lane_up_allowed[j] && (!zero_level || 4'(j) > first_s[13]),
+                                     lane_down_allowed[j] && !(one && 4'(j) == first_s[13]),
+                                     lane_up[j], lane_down[j], j);
+      at_last_s[14][j] <= pick_move(lane_up_allowed[j] && !zero_level,
+                                    lane_down_allowed[j] && !one,
+                                    lane_up[j], lane_down[j], j);
     end
+
+    for (int s = 15; s <= 16; s++) begin
+      interior_s[s] <= interior_s[s-1];
+      at_last_s[s] <= at_last_s[s-1];
+    end
+    for (int s = 14; s <= 16; s++) begin
+      hide_whole_s[s] <= hide_whole_s[s-1];
+      negative_first_s[s] <= negative_first_s[s-1];
+    end
+  end
 
   // a group hides as if kept whole up to its own last nonzero level, and once
   // more up to its own candidate, which is what K's group needs after truncation
@@ -564,34 +548,33 @@ module rdoq_engine
     return none;
   endfunction
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      for (int q = 0; q < 4; q++) begin
-        move_t a, b, c, d;
-        a = masked(interior_s[14][4*q], at_last_s[14][4*q], 4*q, last_s[14]);
-        b = masked(interior_s[14][4*q+1], at_last_s[14][4*q+1], 4*q+1, last_s[14]);
-        c = masked(interior_s[14][4*q+2], at_last_s[14][4*q+2], 4*q+2, last_s[14]);
-        d = masked(interior_s[14][4*q+3], at_last_s[14][4*q+3], 4*q+3, last_s[14]);
-        whole_quarter_s15[q] <= move_min(move_min(a, b), move_min(c, d));
-      end
-      whole_s16 <= move_min(move_min(whole_quarter_s15[0], whole_quarter_s15[1]),
-                            move_min(whole_quarter_s15[2], whole_quarter_s15[3]));
-
-      for (int q = 0; q < 4; q++) begin
-        move_t a, b, c, d;
-        a = masked(interior_s[16][4*q], at_last_s[16][4*q], 4*q, position_s[16]);
-        b = masked(interior_s[16][4*q+1], at_last_s[16][4*q+1], 4*q+1, position_s[16]);
-        c = masked(interior_s[16][4*q+2], at_last_s[16][4*q+2], 4*q+2, position_s[16]);
-        d = masked(interior_s[16][4*q+3], at_last_s[16][4*q+3], 4*q+3, position_s[16]);
-        cut_quarter_s17[q] <= move_min(move_min(a, b), move_min(c, d));
-      end
-      cut_s18 <= move_min(move_min(cut_quarter_s17[0], cut_quarter_s17[1]),
-                          move_min(cut_quarter_s17[2], cut_quarter_s17[3]));
-      hide_cut_s[17] <= tu[16].sbh && last_best_s16.valid &&
-                        position_s[16] - first_s[16] >= 4'd4 &&
-                        parity_s[16][position_s[16]] != negative_first_s[16];
-      hide_cut_s[18] <= hide_cut_s[17];
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      move_t a, b, c, d;
+      a = masked(interior_s[14][4*q], at_last_s[14][4*q], 4*q, last_s[14]);
+      b = masked(interior_s[14][4*q+1], at_last_s[14][4*q+1], 4*q+1, last_s[14]);
+      c = masked(interior_s[14][4*q+2], at_last_s[14][4*q+2], 4*q+2, last_s[14]);
+      d = masked(interior_s[14][4*q+3], at_last_s[14][4*q+3], 4*q+3, last_s[14]);
+      whole_quarter_s15[q] <= move_min(move_min(a, b), move_min(c, d));
     end
+    whole_s16 <= move_min(move_min(whole_quarter_s15[0], whole_quarter_s15[1]),
+                          move_min(whole_quarter_s15[2], whole_quarter_s15[3]));
+
+    for (int q = 0; q < 4; q++) begin
+      move_t a, b, c, d;
+      a = masked(interior_s[16][4*q], at_last_s[16][4*q], 4*q, position_s[16]);
+      b = masked(interior_s[16][4*q+1], at_last_s[16][4*q+1], 4*q+1, position_s[16]);
+      c = masked(interior_s[16][4*q+2], at_last_s[16][4*q+2], 4*q+2, position_s[16]);
+      d = masked(interior_s[16][4*q+3], at_last_s[16][4*q+3], 4*q+3, position_s[16]);
+      cut_quarter_s17[q] <= move_min(move_min(a, b), move_min(c, d));
+    end
+    cut_s18 <= move_min(move_min(cut_quarter_s17[0], cut_quarter_s17[1]),
+                        move_min(cut_quarter_s17[2], cut_quarter_s17[3]));
+    hide_cut_s[17] <= tu[16].sbh && last_best_s16.valid &&
+                      position_s[16] - first_s[16] >= 4'd4 &&
+                      parity_s[16][position_s[16]] != negative_first_s[16];
+    hide_cut_s[18] <= hide_cut_s[17];
+  end
 
   // s17: levels of the group as written at the group stage
   logic [255:0] write_levels_s [17:LAST_STAGE];
@@ -602,21 +585,20 @@ module rdoq_engine
     return negative ? -{1'b0, level} : {1'b0, level};
   endfunction
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      logic hide;
-      hide = hide_whole_s[16] && whole_s16.valid && !zero_s[16];
-      for (int j = 0; j < 16; j++) begin
-        logic [14:0] level;
-        level = zero_s[16] ? 15'd0 : level_s[16][j];
-        if (hide && whole_s16.lane == 4'(j))
-          level = whole_s16.down ? level - 15'd1 : level + 15'd1;
-        write_levels_s[17][16*j +: 16] <= signed_level(level, negative_s[16][j]);
-      end
-      write_index_s[17] <= slot[16].index;
-      whole_change_s[17] <= hide ? whole_s16.cost : '0;
-      whole_change_s[18] <= whole_change_s[17];
+  always_ff @(posedge clk) begin
+    logic hide;
+    hide = hide_whole_s[16] && whole_s16.valid && !zero_s[16];
+    for (int j = 0; j < 16; j++) begin
+      logic [14:0] level;
+      level = zero_s[16] ? 15'd0 : level_s[16][j];
+      if (hide && whole_s16.lane == 4'(j))
+        level = whole_s16.down ? level - 15'd1 : level + 15'd1;
+      write_levels_s[17][16*j +: 16] <= signed_level(level, negative_s[16][j]);
     end
+    write_index_s[17] <= slot[16].index;
+    whole_change_s[17] <= hide ? whole_s16.cost : '0;
+    whole_change_s[18] <= whole_change_s[17];
+  end
 
   // s17 to s18: the loop, one add and one compare per group
   tu_cost_t running;
@@ -633,14 +615,14 @@ module rdoq_engine
     if (!rst_n) begin
       have_best <= 1'b0;
       replace_s18 <= 1'b0;
-    end else if (advance) begin
+    end else begin
       replace_s18 <= replace;
       if (slot[17].group)
         have_best <= slot[17].first ? candidate_s17 : have_best || candidate_s17;
     end
 
   always_ff @(posedge clk)
-    if (advance && slot[17].group) begin
+    if (slot[17].group) begin
       running <= replace ? tu_cost_t'(group_best_s17) : running + tu_cost_t'(group_cost_s[17]);
       if (replace) begin
         best_group <= slot[17].index;
@@ -653,12 +635,11 @@ module rdoq_engine
     if (!rst_n)
       trc_valid <= 1'b0;
     else
-      trc_valid <= advance && slot[17].group;
+      trc_valid <= slot[17].group;
 
   always_ff @(posedge clk)
-    if (advance)
-      trc_data <= {tu[17].tag, slot[17].index, 1'(ENGINE_ID), tu[17].epoch, zero_s[17],
-                   candidate_s17, position_s[17], count_s[17], sum_s[17], crc_s[17]};
+    trc_data <= {tu[17].tag, slot[17].index, 1'(ENGINE_ID), tu[17].epoch, zero_s[17],
+                 candidate_s17, position_s[17], count_s[17], sum_s[17], crc_s[17]};
 
   // s19: sign hiding sum since the best moved, and K's group kept for the fix-up
   tu_cost_t hidden_change;
@@ -669,7 +650,7 @@ module rdoq_engine
   logic kept_hide;
 
   always_ff @(posedge clk)
-    if (advance && slot[18].group) begin
+    if (slot[18].group) begin
       hidden_change <= replace_s18 ? '0 : hidden_change + tu_cost_t'(whole_change_s[18]);
       if (replace_s18) begin
         kept_level <= level_s[18];
@@ -703,121 +684,137 @@ module rdoq_engine
     return value.lost || (value.group && value.last);
   endfunction
 
-  always_ff @(posedge clk)
-    if (advance) begin
-      if (end_of(slot[18])) begin
-        tu_cost_t coded_cost;
-        coded_cost = running + tu_cost_t'(flags[18].cbf1);
-        ending_s[19].lost <= slot[18].lost;
-        ending_s[19].coded <= have_best && coded_cost < tu_cost_t'(flags[18].cbf0);
-        ending_s[19].last <= {best_group, best_position};
-        ending_s[19].tag <= tu[18].tag;
-        ending_s[19].count <= tu[18].count;
-        ending_s[19].size <= tu[18].size;
-        ending_s[19].dmg <= tu[18].dmg;
-        ending_s[19].epoch <= tu[18].epoch;
-        ending_s[19].qp_div <= tu[18].qp_div;
-        ending_s[19].qp_mod <= tu[18].qp_mod;
-        coded_cost_s19 <= coded_cost;
-        uncoded_s19 <= tu_cost_t'(flags[18].cbf0);
-      end
-
-      if (end_of(slot[19])) begin
-        ending_s[20] <= ending_s[19];
-        if (!ending_s[19].coded)
-          cost_s20 <= uncoded_s19;
-        else if (kept_hide)
-          cost_s20 <= coded_cost_s19 + hidden_change + tu_cost_t'(cost_t'(kept_move.cost));
-        else
-          cost_s20 <= coded_cost_s19 + hidden_change;
-      end
-
-      // cost times M[QP mod 6] from shifts and adds
-      if (end_of(slot[20])) begin
-        logic signed [46:0] j;
-        j = 47'(cost_s20);
-        ending_s[21] <= ending_s[20];
-        case (ending_s[20].qp_mod)
-          3'd0: begin part_a_s21 <= (j <<< 6) + (j <<< 5); part_b_s21 <= j <<< 2; end
-          3'd1: begin part_a_s21 <= j <<< 7; part_b_s21 <= -j; end
-          3'd2: begin part_a_s21 <= (j <<< 7) + (j <<< 5); part_b_s21 <= (j <<< 1) + j; end
-          3'd3: begin part_a_s21 <= (j <<< 7) + (j <<< 6); part_b_s21 <= (j <<< 3) + (j <<< 1) + j; end
-          3'd4: begin part_a_s21 <= j <<< 8; part_b_s21 <= '0; end
-          default: begin part_a_s21 <= (j <<< 8) + (j <<< 6); part_b_s21 <= j <<< 2; end
-        endcase
-      end
-
-      if (end_of(slot[21])) begin
-        logic signed [46:0] product;
-        logic signed [34:0] scaled;
-        logic [25:0] mantissa;
-        product = part_a_s21 + part_b_s21;
-        scaled = product[46:12];
-        if (scaled > 35'sd33554431)
-          mantissa = 26'h1FF_FFFF;
-        else if (scaled < -35'sd33554432)
-          mantissa = 26'h200_0000;
-        else
-          mantissa = scaled[25:0];
-        if (ending_s[21].lost)
-          record <= {ending_s[21].tag, 10'd0, 2'd0, 1'b0, 1'b0, 1'b0, 1'b1, ending_s[21].epoch,
-                     4'd0, 10'd0, ending_s[21].count};
-        else
-          record <= {ending_s[21].tag, ending_s[21].coded ? ending_s[21].last : 10'd0,
-                     ending_s[21].size, 1'b0, ending_s[21].coded, ending_s[21].dmg, 1'b0,
-                     ending_s[21].epoch, ending_s[21].qp_div, mantissa};
-      end
+  always_ff @(posedge clk) begin
+    if (end_of(slot[18])) begin
+      tu_cost_t coded_cost;
+      coded_cost = running + tu_cost_t'(flags[18].cbf1);
+      ending_s[19].lost <= slot[18].lost;
+      ending_s[19].coded <= have_best && coded_cost < tu_cost_t'(flags[18].cbf0);
+      ending_s[19].last <= {best_group, best_position};
+      ending_s[19].tag <= tu[18].tag;
+      ending_s[19].count <= tu[18].count;
+      ending_s[19].size <= tu[18].size;
+      ending_s[19].dmg <= tu[18].dmg;
+      ending_s[19].epoch <= tu[18].epoch;
+      ending_s[19].qp_div <= tu[18].qp_div;
+      ending_s[19].qp_mod <= tu[18].qp_mod;
+      coded_cost_s19 <= coded_cost;
+      uncoded_s19 <= tu_cost_t'(flags[18].cbf0);
     end
+
+    if (end_of(slot[19])) begin
+      ending_s[20] <= ending_s[19];
+      if (!ending_s[19].coded)
+        cost_s20 <= uncoded_s19;
+      else if (kept_hide)
+        cost_s20 <= coded_cost_s19 + hidden_change + tu_cost_t'(cost_t'(kept_move.cost));
+      else
+        cost_s20 <= coded_cost_s19 + hidden_change;
+    end
+
+    // cost times M[QP mod 6] from shifts and adds
+    if (end_of(slot[20])) begin
+      logic signed [46:0] j;
+      j = 47'(cost_s20);
+      ending_s[21] <= ending_s[20];
+      case (ending_s[20].qp_mod)
+        3'd0: begin part_a_s21 <= (j <<< 6) + (j <<< 5); part_b_s21 <= j <<< 2; end
+        3'd1: begin part_a_s21 <= j <<< 7; part_b_s21 <= -j; end
+        3'd2: begin part_a_s21 <= (j <<< 7) + (j <<< 5); part_b_s21 <= (j <<< 1) + j; end
+        3'd3: begin part_a_s21 <= (j <<< 7) + (j <<< 6); part_b_s21 <= (j <<< 3) + (j <<< 1) + j; end
+        3'd4: begin part_a_s21 <= j <<< 8; part_b_s21 <= '0; end
+        default: begin part_a_s21 <= (j <<< 8) + (j <<< 6); part_b_s21 <= j <<< 2; end
+      endcase
+    end
+
+    if (end_of(slot[21])) begin
+      logic signed [46:0] product;
+      logic signed [34:0] scaled;
+      logic [25:0] mantissa;
+      product = part_a_s21 + part_b_s21;
+      scaled = product[46:12];
+      if (scaled > 35'sd33554431)
+        mantissa = 26'h1FF_FFFF;
+      else if (scaled < -35'sd33554432)
+        mantissa = 26'h200_0000;
+      else
+        mantissa = scaled[25:0];
+      if (ending_s[21].lost)
+        record <= {ending_s[21].tag, 10'd0, 2'd0, 1'b0, 1'b0, 1'b0, 1'b1, ending_s[21].epoch,
+                   4'd0, 10'd0, ending_s[21].count};
+      else
+        record <= {ending_s[21].tag, ending_s[21].coded ? ending_s[21].last : 10'd0,
+                   ending_s[21].size, 1'b0, ending_s[21].coded, ending_s[21].dmg, 1'b0,
+                   ending_s[21].epoch, ending_s[21].qp_div, mantissa};
+    end
+  end
 
   // s19: fix-up write of K's group, or of group 0 when the tu is not coded
-  always_ff @(posedge clk)
-    if (advance) begin
-      for (int s = 18; s <= LAST_STAGE; s++) begin
-        write_levels_s[s] <= write_levels_s[s-1];
-        write_index_s[s] <= write_index_s[s-1];
-      end
-      if (slot[18].fix) begin
-        for (int j = 0; j < 16; j++) begin
-          logic [14:0] level;
-          level = ending_s[19].coded && 4'(j) <= kept_position ? kept_level[j] : 15'd0;
-          if (ending_s[19].coded && kept_hide && kept_move.lane == 4'(j))
-            level = kept_move.down ? level - 15'd1 : level + 15'd1;
-          write_levels_s[19][16*j +: 16] <= signed_level(level, kept_negative[j]);
-        end
-        write_index_s[19] <= ending_s[19].coded ? ending_s[19].last[9:4] : 6'd0;
-      end
+  always_ff @(posedge clk) begin
+    for (int s = 18; s <= LAST_STAGE; s++) begin
+      write_levels_s[s] <= write_levels_s[s-1];
+      write_index_s[s] <= write_index_s[s-1];
     end
+    if (slot[18].fix) begin
+      for (int j = 0; j < 16; j++) begin
+        logic [14:0] level;
+        level = ending_s[19].coded && 4'(j) <= kept_position ? kept_level[j] : 15'd0;
+        if (ending_s[19].coded && kept_hide && kept_move.lane == 4'(j))
+          level = kept_move.down ? level - 15'd1 : level + 15'd1;
+        write_levels_s[19][16*j +: 16] <= signed_level(level, kept_negative[j]);
+      end
+      write_index_s[19] <= ending_s[19].coded ? ending_s[19].last[9:4] : 6'd0;
+    end
+  end
 
-  // output with a skid register, so the pipeline enable is a flop
-  logic out_valid, skid_valid;
+  // output queue, with room for every slot in flight when the input takes a
+  // beat, so the pipeline itself never stalls
+  localparam int QUEUE_DEPTH = 32;
+  localparam int QUEUE_LIMIT = QUEUE_DEPTH - LAST_STAGE - 2;
+
   logic beat_valid;
-  logic [326:0] beat, out_beat, skid_beat;
+  logic [262:0] beat;
+  logic [262:0] queue [QUEUE_DEPTH];
+  logic [5:0] queue_write, queue_read, queue_count;
+  logic pop;
 
-  assign beat_valid = advance && (slot[LAST_STAGE].group ||
-                                  (slot[LAST_STAGE].fix && !tu[LAST_STAGE].lost) ||
-                                  slot[LAST_STAGE].commit);
+  assign beat_valid = slot[LAST_STAGE].group ||
+                      (slot[LAST_STAGE].fix && !tu[LAST_STAGE].lost) ||
+                      slot[LAST_STAGE].commit;
   assign beat = {slot[LAST_STAGE].commit, write_index_s[LAST_STAGE],
-                 write_levels_s[LAST_STAGE], record};
+                 slot[LAST_STAGE].commit ? {192'b0, record} : write_levels_s[LAST_STAGE]};
+  assign pop = lvl_valid && lvl_ready;
+
+  always_ff @(posedge clk)
+    if (beat_valid)
+      queue[queue_write[4:0]] <= beat;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (!out_valid || lvl_ready) begin
-      out_valid <= skid_valid || beat_valid;
-      skid_valid <= 1'b0;
-    end else if (beat_valid) begin
-      skid_valid <= 1'b1;
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+      room <= 1'b0;
+    end else begin
+      if (beat_valid)
+        queue_write <= queue_write + 6'd1;
+      if (pop)
+        queue_read <= queue_read + 6'd1;
+      queue_count <= queue_count + 6'(beat_valid) - 6'(pop);
+      room <= queue_count + 6'(beat_valid) - 6'(pop) <= 6'(QUEUE_LIMIT);
     end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!out_valid || lvl_ready)
-      out_beat <= skid_valid ? skid_beat : beat;
-    else if (beat_valid)
-      skid_beat <= beat;
+    if (rst_n)
+      assert (!(beat_valid && queue_count == 6'(QUEUE_DEPTH) && !pop))
+      else $error("output queue overflow");
+`endif
 
-  assign advance = !skid_valid;
-  assign lvl_valid = out_valid;
-  assign {lvl_commit, lvl_index, lvl_levels, lvl_record} = out_beat;
+  assign lvl_valid = queue_write != queue_read;
+  assign lvl_commit = queue[queue_read[4:0]][262];
+  assign lvl_index = queue[queue_read[4:0]][261:256];
+  assign lvl_levels = queue[queue_read[4:0]][255:0];
+  assign lvl_record = queue[queue_read[4:0]][63:0];
 
 endmodule

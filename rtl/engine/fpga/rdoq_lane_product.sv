@@ -1,6 +1,5 @@
 module rdoq_lane_product (
   input  logic               clk,
-  input  logic               enable,
   input  logic signed [17:0] a,
   input  logic signed [17:0] b,
   output logic signed [35:0] product
@@ -34,7 +33,7 @@ module rdoq_lane_product (
     .B2(b[2]), .B1(b[1]), .B0(b[0]),
     .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
     .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
-    .CE0(enable), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
+    .CE0(1'b1), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
     .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
     .P35(product[35]), .P34(product[34]), .P33(product[33]), .P32(product[32]),
     .P31(product[31]), .P30(product[30]), .P29(product[29]), .P28(product[28]),
