@@ -12,8 +12,9 @@ Word and lane mapping
 
 The link moves one 64-bit word per 120 MHz word clock. Lane i carries bits
 4i+3 to 4i of every word, bit 4i first in time, at 480 Mb/s DDR on a 240 MHz
-forwarded clock. The clock pair toggles continuously, with a rising edge at
-the centre of each bit of every lane at the transmitter.
+forwarded clock. The clock pair toggles continuously. At the transmitter it
+has an edge at the centre of each bit of every lane, rising in bits 4i and
+4i+2 and falling in bits 4i+1 and 4i+3.
 
 Word types
 ----------
@@ -168,8 +169,9 @@ usb_oe_n         out  1      USB FIFO data output enable
 Register map
 ============
 
-Registers are 32 bits wide at word addresses on the register bus. Each unit
-owns one range.
+Registers are 32 bits wide at word addresses on the register bus, which runs
+in clk_core with the host bridge as its only master. Each unit owns one range.
+Bits that a table does not name read as 0 and are ignored on a write.
 
 =============  ==========================================================
 Range          Unit
@@ -183,22 +185,802 @@ Range          Unit
 0x1000-0x17FF  engine 0
 0x1800-0x1BFF  tile buffer 0
 0x1C00-0x1FFF  level buffer and packer 0
-0x2000-0x2FFF  engine 1, tile buffer 1, level buffer 1, as for 0
+0x2000-0x27FF  engine 1
+0x2800-0x2BFF  tile buffer 1
+0x2C00-0x2FFF  level buffer and packer 1
 =============  ==========================================================
+
+Access timing
+-------------
+
+The decoder registers each request, passes it to the unit that owns the
+range and returns the unit's acknowledge and read data one cycle later.
+Counted from the cycle in which ``valid`` rises, an access is acknowledged
+as follows.
+
+==================================================  ==========================
+Access                                              Acknowledge (core cycles)
+==================================================  ==========================
+global, bridge, trace, host, tile and level          3
+registers, engine TABLE_STATUS and TABLE_COMMIT,
+receive STATUS, transmit STATUS, and any offset
+that these units leave unmapped
+engine table entry                                  3, or held while the
+                                                    engine copies a bank
+receive registers in rx_sclk                        about 8, 64 with data 0
+                                                    when rx_sclk is stopped
+transmit registers in tx_sclk                       about 8, 64 with data
+                                                    0xBAD0_ADD5 when the tx
+                                                    domain is in reset or
+                                                    has no clock
+unmapped offset inside an engine range              18
+address outside every range                         16
+unit silent for 1,024 cycles                        1,024, data 0xBAD0_ADD5,
+                                                    STATUS bit 6 set
+==================================================  ==========================
+
+In the tables, "at the acknowledge" means that the write has taken effect
+by the cycle in which the decoder acknowledges it. A read returns the value
+that the register held one or two cycles before that acknowledge. Unmapped offsets inside the ranges of the global, bridge,
+receive, transmit, trace, host, tile and level units read 0xBAD0_ADD5, and a
+write to them has no effect.
+
+Global registers
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 7 10 15 38
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Write takes effect
+     - Bits
+   * - 0x0000
+     - ID
+     - R
+     - 0x5244_4F51
+     - -
+     - 31:0 constant
+   * - 0x0001
+     - VERSION
+     - R
+     - 0x0001_0000
+     - -
+     - 31:0 constant
+   * - 0x0002
+     - CONTROL
+     - RW
+     - 0
+     - at the acknowledge
+     - 1:0 host feeds tile buffer 1, 0 in place of the speed bridge,
+       11:8 test header select
+   * - 0x0003
+     - DOMAIN_RESET
+     - RW
+     - 0
+     - reset asserted at the acknowledge, see `Domain reset bits`_
+     - 0 rx, 1 tx and 2 sdram held in reset while set, 3 usb reset pulse
+       (a write of 1 starts 64 core cycles of reset, reads 1 while it
+       lasts), 11:8 rx, tx, sdram and usb in reset now (read only)
+   * - 0x0004
+     - STATUS
+     - R, W1C
+     - see text
+     - at the acknowledge
+     - 3:0 core, tx, sdram and usb PLL locked, 4 rx clock lost now, 5 rx
+       clock lost since cleared, 6 register bus timeout since cleared,
+       11:8 rx, tx, sdram and usb in reset now
+   * - 0x0005
+     - SCRATCH
+     - RW
+     - 0
+     - at the acknowledge
+     - 31:0 no function
+
+A write of 1 to STATUS bit 5 or 6 clears it unless its cause is present in
+the same cycle. Bits 3:0 and 11:8 pass through two-flop synchronizers, so
+they lag their sources by two core cycles. Bit 5 reads 1 after every core
+reset, because the receive clock monitor reports the clock as lost while it
+restarts the receive gearing. The test select chooses the test header
+contents.
+
+======  =====================================================================
+Select  test[7:0]
+======  =====================================================================
+0, 3-F  DOMAIN_RESET bits 11:8 (7:4), STATUS bits 3:0 (3:0)
+1       rx valid (7:6), rx ready (5:4), tx valid (3:2), tx ready (1:0)
+2       host select (7:6), injector ready (5:4), trace valid (3:2), bus
+        valid (1), bus ack (0)
+======  =====================================================================
+
+The LEDs show the core heartbeat (led[0], bit 24 of a core cycle counter,
+1.6 Hz), the receive clock present (led[1]), the core, transmit and SDRAM
+PLLs locked (led[2]) and the USB PLL locked (led[3]).
+
+Receive link registers
+----------------------
+
+The counters live in rx_sclk and are read through a request and acknowledge
+handshake, which takes a snapshot of the selected register in rx_sclk, so a
+read never returns a value torn between two counts. They are cleared by a
+core reset and by CONTROL bit 0, never by an rx reset or a clock loss.
+Counter 0 of each candidate is 32 bits and wraps. All other counters are 16
+bits and saturate at 0xFFFF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 7 10 15 38
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Write takes effect
+     - Bits
+   * - 0x0100
+     - STATUS
+     - R
+     - 0x1
+     - -
+     - 0 rx clock lost, 1 aligned, 2 training
+   * - 0x0101
+     - CONTROL
+     - W
+     - 0
+     - in rx_sclk before the acknowledge
+     - 0 clear every receive counter, 1 retrain every lane. Reads 0.
+   * - 0x0102
+     - LINK
+     - R
+     - 0
+     - -
+     - 15:0 realignments, 31:16 training failures
+   * - 0x0110-0x0119
+     - CAND0_0 to CAND0_9
+     - R
+     - 0
+     - -
+     - counter k of candidate 0 at 0x0110 + k
+   * - 0x0120-0x0129
+     - CAND1_0 to CAND1_9
+     - R
+     - 0
+     - -
+     - counter k of candidate 1 at 0x0120 + k
+   * - 0x0140-0x014F
+     - LANE_0 to LANE_15
+     - R
+     - 0
+     - -
+     - 6:0 delay tap, 9:8 bit slip, 13:12 word delay of lane i at
+       0x0140 + i, 0 until the lane is trained
+
+===  =======================  ==================================================
+k    Counter                  Counted when
+===  =======================  ==================================================
+0    blocks accepted          a block passes rule 6 and is stored
+1    header errors            a word outside a block has the sync and a bad
+                              CRC, by its unprotected candidate bit
+2    payload CRC errors       rule 6, CRC failure
+3    payload-error flags      rule 6, err set and CRC good
+4    missing blocks           rule 3, the sequence difference
+5    TUs damaged              a TU is completed as damaged
+6    TUs lost                 the tag count of every lost report
+7    protocol errors          rule 4 and the rule 7 offset mismatch
+8    overflow drops           a good block not stored for lack of space
+9    resynchronizations       resync is cleared at a block's first offset
+===  =======================  ==================================================
+
+A CONTROL write is acknowledged once the rx_sclk side has served it, so the
+clear or the retrain has started when the acknowledge returns. A write of 0
+to CONTROL is acknowledged at once and does nothing.
+
+Transmit link registers
+-----------------------
+
+STATUS is answered in clk_core. The other registers live in tx_sclk, are
+reached through a four-phase handshake and are reset by the tx domain reset.
+The counters are 32 bits and wrap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 7 10 15 38
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Write takes effect
+     - Bits
+   * - 0x0200
+     - STATUS
+     - R
+     - 0
+     - -
+     - 0 transmit PLL locked, 1 gearing started, 2 running (the first
+       marker after the tx reset has been sent)
+   * - 0x0201
+     - CLOSE_IDLE
+     - RW
+     - 128
+     - in tx_sclk before the acknowledge
+     - 15:0 tx_sclk cycles without a word after which a partly filled
+       block is closed and sent. Takes effect in tx_sclk before the
+       acknowledge returns.
+   * - 0x0202
+     - BLOCKS0
+     - R
+     - 0
+     - -
+     - blocks of candidate 0 sent
+   * - 0x0203
+     - BLOCKS1
+     - R
+     - 0
+     - -
+     - blocks of candidate 1 sent
+   * - 0x0204
+     - MARKERS
+     - R
+     - 0
+     - -
+     - markers sent, preamble marker included
+   * - 0x0205
+     - ERROR_BLOCKS
+     - R
+     - 0
+     - -
+     - blocks sent with the trailer's err bit set
+
+A block is closed when it holds 256 payload words or when no word has been
+taken for CLOSE_IDLE cycles. A block that carries a word flagged damaged
+(``dmg``) is sent with err set.
+
+Speed bridge registers
+----------------------
+
+Levels are in 72-bit link-side words and saturate at 4,095. The inbound level
+is that of the rx to core FIFO seen from the core side, the outbound level
+that of the core to tx FIFO seen from the core side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 7 10 15 38
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Write takes effect
+     - Bits
+   * - 0x0300, 0x0310
+     - IN_HIGH_WATER
+     - R
+     - 0
+     - -
+     - 11:0 highest inbound level of bridge 0, 1
+   * - 0x0301, 0x0311
+     - OUT_HIGH_WATER
+     - R
+     - 0
+     - -
+     - 11:0 highest outbound level of bridge 0, 1
+   * - 0x0302, 0x0312
+     - HIGH_WATER_CLR
+     - W
+     - 0
+     - at the acknowledge
+     - 0 sets both marks of bridge 0, 1 to the present level. Reads 0.
+
+Trace registers
+---------------
+
+STATUS and CONTROL share offset 0x00. RECORDS, END_POINTER, WRAP_COUNT,
+TRACE_WORDS, READ_POSITION and STATUS bits 5 and 10 are copied from the
+SDRAM side as one snapshot and can be up to about 20 core cycles old. The
+other registers are in clk_core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 7 10 15 38
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Write takes effect
+     - Bits
+   * - 0x0400
+     - STATUS
+     - R
+     - 0
+     - -
+     - 0 capture started and not yet stopped, 1 frozen trace held, 2 frozen
+       trace has wrapped, 3 readback, seek or start refused (sticky), 4 ring
+       lost by an SDRAM reset (sticky, cleared by a start), 5 SDRAM
+       initialized, 6 readback in progress, 7 readback cut short and padded
+       (sticky), 8 trace present, 9 DROPPED not zero, 10 SDRAM side
+       capturing
+   * - 0x0400
+     - CONTROL
+     - W
+     - 0
+     - at the acknowledge, on the SDRAM side about 10 cycles later
+     - 0 start, 1 stop, 2 clear STATUS bits 3 and 7, 3 clear DROPPED,
+       DROP_FIRST, DROP_LAST and HIGH_WATER
+   * - 0x0401
+     - DROPPED
+     - R
+     - 0
+     - -
+     - records lost, saturating at 0xFFFF_FFFF
+   * - 0x0402
+     - DROP_FIRST
+     - R
+     - 0
+     - -
+     - first record lost since the last clear: 31:16 tag, 15:10 group, 9
+       engine, 0 valid
+   * - 0x0403
+     - DROP_LAST
+     - R
+     - 0
+     - -
+     - last record lost, fields as DROP_FIRST
+   * - 0x0404
+     - RECORDS
+     - R
+     - 0
+     - -
+     - records written since the start
+   * - 0x0405
+     - END_POINTER
+     - R
+     - 0
+     - -
+     - 24:0 ring write pointer in 32-bit words
+   * - 0x0406
+     - WRAP_COUNT
+     - R
+     - 0
+     - -
+     - ring wraps since the start
+   * - 0x0407
+     - TRACE_WORDS
+     - R
+     - 0
+     - -
+     - 24:0 words in the frozen trace, 0 when none
+   * - 0x0408
+     - READ_POSITION
+     - RW
+     - 0
+     - seek sent at the acknowledge
+     - 24:0 next readback word counted from the oldest. A write seeks when
+       a frozen trace is held and no readback or seek is pending, and sets
+       STATUS bit 3 otherwise.
+   * - 0x0409
+     - RING_WORDS
+     - R
+     - 0x0100_0000
+     - -
+     - ring size in 32-bit words
+   * - 0x040A
+     - HIGH_WATER
+     - R
+     - 0
+     - -
+     - 11:0 highest record FIFO level since the last clear
+
+A start is taken only while no readback runs, and a refused start sets
+STATUS bit 3. A start or stop goes to the SDRAM side in order with the
+records, so STATUS bit 0 changes in the cycle after the write while bit 10
+follows when the SDRAM side has acted on it. A stop while nothing is
+captured does nothing.
+
+Host bridge registers
+---------------------
+
+The counters are 32 bits, wrap, and are cleared by a core reset, by a USB
+reset and by any write to HOST_STATUS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 7 10 15 38
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Write takes effect
+     - Bits
+   * - 0x0500
+     - HOST_STATUS
+     - R, W
+     - 0
+     - at the acknowledge
+     - 0 a word was taken by the USB FIFO behind a refused one (sticky
+       until a USB or core reset), 1 trace present. A write clears the
+       three counters.
+   * - 0x0501
+     - COMMANDS
+     - R
+     - 0
+     - -
+     - command headers taken
+   * - 0x0502
+     - BAD_COMMANDS
+     - R
+     - 0
+     - -
+     - headers with an unknown opcode
+   * - 0x0503
+     - INJECTED
+     - R
+     - 0
+     - -
+     - link words injected into either tile buffer
 
 Engine registers
 ----------------
 
-===========  =====================  =======  ==================================
-Offset       Name                   Access   Meaning
-===========  =====================  =======  ==================================
-0x000        TABLE_COMMIT           W        write 1 to commit the shadow bank
-0x000        TABLE_STATUS           R        bits 1:0 active epoch, bit 8
-                                             commit pending
-0x100-0x159  LUMA_TABLE             RW       shadow luma rate table
-0x180-0x1D9  CHROMA_TABLE           RW       shadow chroma rate table
-===========  =====================  =======  ==================================
+Each engine keeps an active and a shadow copy of both rate tables, and the
+register bus reaches only the shadow copy. The first address of each row is
+that of engine 0 and the second that of engine 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 7 10 15 38
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Write takes effect
+     - Bits
+   * - 0x1000, 0x2000
+     - TABLE_COMMIT
+     - W
+     - 0
+     - at the next TU start, see `Table writes and commits`_
+     - 0 write 1 to mark a commit pending
+   * - 0x1000, 0x2000
+     - TABLE_STATUS
+     - R
+     - 0
+     - -
+     - 1:0 active epoch, 8 commit pending
+   * - 0x1100-0x1159, 0x2100-0x2159
+     - LUMA_TABLE
+     - RW
+     - model default
+     - at the next commit
+     - 15:0 shadow luma entry n at offset 0x100 + n
+   * - 0x1180-0x11D9, 0x2180-0x21D9
+     - CHROMA_TABLE
+     - RW
+     - model default
+     - at the next commit
+     - 15:0 shadow chroma entry n at offset 0x180 + n
 
 A rate table holds 90 entries in this order: sig[0..1], level[0..7],
 escape[0..14], sign, csbf[0..1], cbf[0..1], last4[0..3], last8[0..7],
-last16[0..15], last32[0..31]. Each entry is bits 15:0 of its register.
+last16[0..15], last32[0..31]. A write to an entry is seen by no TU until a
+commit. A pending commit takes effect at the next TU start with a
+descriptor (specification, Table banks): the engine holds that TU's first
+group, drains its pipeline, copies the shadow bank into the active bank and
+steps the epoch. The epoch and the pending bit change together in the cycle
+that the copy starts. After a core reset the engine loads the default tables
+into its shadow bank, and entry accesses are held until that is done,
+about 440 cycles.
+
+Tile buffer registers
+---------------------
+
+The counters are 32 bits and saturate. The first address of each row is that
+of tile buffer 0 and the second that of tile buffer 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 7 10 15 38
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Write takes effect
+     - Bits
+   * - 0x1800, 0x2800
+     - STATUS
+     - R
+     - 0
+     - -
+     - 8:0 descriptor queue entries in use, 26:16 group slots in use
+   * - 0x1801, 0x2801
+     - ECC_CORRECTED
+     - R, W
+     - 0
+     - at the acknowledge
+     - words with a corrected single-bit error, a write clears it
+   * - 0x1802, 0x2802
+     - ECC_DETECTED
+     - R, W
+     - 0
+     - at the acknowledge
+     - words with an uncorrectable error, a write clears it
+   * - 0x1803, 0x2803
+     - ECC_INJECT
+     - RW
+     - 0
+     - next word written to the bank
+     - 6:0 first bit, 7 first enable, 14:8 second bit, 15 second enable,
+       17:16 bank, 31 armed (cleared when the next word is written to the
+       bank)
+   * - 0x1804, 0x2804
+     - FRAMING
+     - R, W
+     - 0
+     - at the acknowledge
+     - words whose sot or eot disagrees with the count from the
+       descriptor, a write clears it
+
+Level buffer registers
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 7 10 15 38
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Write takes effect
+     - Bits
+   * - 0x1C00, 0x2C00
+     - ORDER
+     - RW
+     - 0
+     - next TU that the packer starts
+     - 0 output order, 0 scan, 1 raster. Takes effect at the next TU
+       that the packer starts.
+   * - 0x1C01, 0x2C01
+     - STATUS
+     - R
+     - 0
+     - -
+     - 8:0 TUs resident, 26:16 group slots in use
+
+Host command protocol
+=====================
+
+The command protocol over the USB FIFO is defined by the tables of the host
+bridge reference (Host bridge and register path, Commands and Test tiles),
+which are complete. Every word is 32 bits. A command is a header with the
+opcode in bits 31:28, followed by its data words, and a response is a header
+with the opcode in bits 31:28, a status in bits 27:24 and the command's
+address or count in bits 15:0.
+
+=======  ======  =====================================  ====================
+Opcode   Name    Header and data                        Response
+=======  ======  =====================================  ====================
+0x0      NOP     none                                   none
+0x1      WRITE   15:0 address, one data word            none
+0x2      READ    15:0 address                           header, data
+0x3      TILE    24 engine, 15:0 count, 2 x count       none
+                 words, low half first
+0x4      TRACE   15:0 count                             header, then count
+                                                        words if status 0
+0x5      ECHO    any                                    the header
+other    -       none                                   0xF header, status 2,
+                                                        opcode in 23:20
+=======  ======  =====================================  ====================
+
+Commands are handled one at a time in arrival order, and the words of one
+response are never interleaved with another. A TILE command with a count of
+0 and a NOP have no effect beyond the COMMANDS count. A TRACE command is
+refused with status 1 and no words when the trace is not present (a capture
+runs, nothing is frozen, a readback or seek is pending, the SDRAM side is
+not ready) or the count is 0.
+
+Contention and ordering
+=======================
+
+The cases below are every place where two requests can meet on one address
+or resource. Each gives what is observed at the ports and registers.
+
+Register accesses
+-----------------
+
+Register accesses are serialized. The host bridge is the only bus master
+and issues one access at a time, in command order, and waits for the
+acknowledge before it parses the next command. A READ that follows a WRITE
+to the same register therefore returns the written value, including for
+CLOSE_IDLE and the receive CONTROL, whose writes are applied in their own
+clock before the acknowledge returns. A write to DOMAIN_RESET, HIGH_WATER_CLR
+or a trace CONTROL bit starts an action that ends later, and a READ that
+follows may still show the old state of STATUS bits 8 to 11, the high-water
+marks or trace STATUS bit 10.
+
+A receive CONTROL write that times out because rx_sclk is stopped stays
+pending in the handshake and is carried out when rx_sclk returns, unless a
+core reset comes first. Every receive read while rx_sclk is stopped returns
+0 after 64 cycles.
+
+A transmit register access while the tx domain is in reset or has no clock
+returns 0xBAD0_ADD5 after 64 core cycles, and a write is then lost.
+
+Counters in another clock domain
+--------------------------------
+
+A read of a receive or transmit counter returns the value held in that
+counter's own clock at some cycle between the request and the acknowledge,
+never a value torn between two counts. The trace registers copied from the
+SDRAM side are a consistent set taken at one SDRAM cycle. A clear and a count
+in the same cycle leave the counter at 0, so the event of that cycle is not
+counted. This holds for the receive counters (CONTROL bit 0), the tile
+buffer counters, and the trace DROPPED count.
+
+Table writes and commits
+------------------------
+
+A shadow entry written before the engine starts copying is part of that
+commit. An entry write or read that arrives while the copy runs is held, so
+its acknowledge is delayed by up to 190 cycles, and a write then lands in the
+shadow bank for the next commit. A commit written while one is pending is
+merged with it and the epoch steps once. A commit written in the cycle that
+the copy starts stays pending and takes effect at the following TU start.
+A pending commit waits indefinitely while no TU arrives, and a lost report
+never applies it. TABLE_STATUS shows bit 8 set until the copy starts.
+
+Output order
+------------
+
+An ORDER write while a TU is being packed does not change that TU. The packer
+takes the order when it starts a TU, so the first TU that it starts after the
+write uses the new order, and its record's order bit shows it. TUs already
+committed and not yet started also use the new order.
+
+Receive link
+------------
+
+Blocks of the two candidates may follow each other with no gap, the header
+of one directly after the trailer of the other. Each block is checked against
+its own candidate's state and stored in its own block store, so both are
+accepted and neither affects the other's counters. The relative order of the
+two candidates' output words is free, because each candidate has its own
+bridge, engine and output.
+
+Trace capture
+-------------
+
+Both engines can give a trace record in the same core cycle. The record FIFO
+takes both, engine 0 first, so in the ring engine 0's record is at the lower
+address. When the FIFO is full, both records are counted in DROPPED, and
+DROP_FIRST takes engine 0's record and DROP_LAST engine 1's. Records that
+arrive while a capture is starting or stopping are neither written nor
+counted.
+
+A TRACE command while a capture runs is answered with status 1 and no words.
+The host bridge does not pass that request to the trace unit, so trace
+STATUS bit 3 stays clear. A READ_POSITION write or a start while a readback
+runs is refused and sets STATUS bit 3. A stop ends the capture after the
+record in hand, and a later TRACE command reads the frozen ring.
+
+SDRAM refresh
+-------------
+
+A refresh falls due every 880 SDRAM cycles and goes ahead of writes and
+reads. A write burst that is running when it falls due ends in the next
+cycle with BURST TERMINATE, followed by a precharge of all banks, the
+refresh, an activate of the same row and a WRITE at the next column. A read
+chunk of up to 64 words finishes first. No record is lost, because the record
+FIFO holds the records that arrive meanwhile.
+
+Domain reset bits
+-----------------
+
+A DOMAIN_RESET bit written while traffic runs resets its domain as in
+`Resets of one domain`_, and the domain stays in reset for as long as bits
+0 to 2 are set, or for 64 core cycles for bit 3. Bits 11:8 show the reset two
+core cycles after it is asserted, and after its release three cycles of the
+domain's own clock and two core cycles later.
+
+Test-tile injection
+-------------------
+
+While CONTROL bit e is set, tile buffer e takes its words from the host and
+the speed bridge of candidate e sees no ready. Link traffic for that
+candidate then backs up into the inbound FIFO (2,048 words) and the receive
+block store. Once the block store is full, further blocks of the candidate
+are dropped whole, counted in receive counter 8, and their TUs are reported
+as lost at the next descriptor. When the bit is cleared the held words
+continue. The select switches at once, so it must be changed only between
+TUs on both sources. A switch in the middle of a TU mixes words of two TUs in
+the tile buffer, which counts the mismatch in FRAMING and frames the words by
+their count. A TILE command for an engine whose select is clear waits until
+the select is set, and every command behind it waits too, so the host must
+set the select first.
+
+Transmit merge
+--------------
+
+The transmit link sends whole blocks. When both candidates have a closed
+block ready, it alternates between them, starting with candidate 0 after a tx
+reset. When only one has a block ready, that one is sent.
+
+Resets of one domain
+====================
+
+The table gives what a reset of each clock domain alone does, as seen at
+the ports and registers. Every reset is asserted asynchronously and released
+in its own clock after three edges. A board reset (reset_n) resets all of
+them, and the registers return to the reset values above.
+
+=======  ==================================================================
+Domain   Observed at the ports and registers
+=======  ==================================================================
+rx       The receive link drops the block in progress, retrains on the next
+         bursts and realigns on a marker (up to 720 us with bursts only).
+         Receive STATUS bit 1 (aligned) is 0 until the link realigns, LANE
+         registers read 0 until the lanes are trained, and the receive
+         counters and LINK keep their values. In the
+         engine output of each candidate, a TU that was partly delivered is
+         completed with zero coefficients and leaves with its record's dmg
+         bit set. The first header of each candidate after the reset is not
+         counted as a gap. Register reads of the receive link keep working
+         while rx_sclk runs.
+tx       The transmit lanes carry TRAIN words and the forwarded clock keeps
+         running. After the release the link sends 8192 TRAIN words and a
+         marker, then blocks numbered from 0 with ``rst`` set in the first
+         block of each candidate. CLOSE_IDLE returns to 128, the transmit
+         counters to 0 and STATUS bit 2 to 0. Both outbound FIFOs are
+         emptied, so the results that were in them or partly sent are lost
+         to the downstream board. The core side drops the rest of a TU that
+         it was writing and starts again at the next result record.
+core     Engines, buffers, the register bus and every register in clk_core
+         restart with their reset values, and the rate tables return to the
+         defaults with epoch 0. The receive gearing is restarted, which
+         resets the rx domain as well, clears the receive counters and makes
+         the link retrain. The inbound FIFOs are emptied. The outbound FIFOs
+         are emptied, and the transmit side completes a result it was
+         sending with zero level words in a block whose err bit is set. The
+         host FIFOs are emptied. The trace unit sees the flush as a stop, so
+         the ring up to the reset stays readable, and its counters restart
+         at 0.
+sdram    The SDRAM controller stops and the ring and its pointers are lost.
+         No refresh reaches the SDRAM while the domain is held in reset, and
+         the 200 us initialization runs again after the release. A capture
+         that was running stops and sets trace STATUS bit 4. Records that arrive
+         while the record FIFO is closed are counted in DROPPED. A readback
+         in progress ends with the remaining words sent as 0xFFFF_FFFF, and
+         STATUS bit 7 is set.
+usb      The USB side drops every word it holds and the host FIFOs are
+         emptied, so a command being parsed and any response not yet sent
+         are lost. A register access already on the bus is completed and
+         its result discarded. COMMANDS, BAD_COMMANDS, INJECTED and
+         HOST_STATUS bit 0 return to 0. Tile words of a TU cut by the reset
+         are not completed, so the tile buffer must be fed the rest of the
+         TU or reset with the core.
+=======  ==================================================================
+
+No port accepts a transfer while the logic behind it is in reset. The
+crossing FIFOs reopen only when both of their sides are out of reset, and
+the first access in the cycle after a reset ends is served normally.
+
+The clock monitor asserts the rx reset after 64 core cycles without an rx
+clock edge and releases it when edges return, which is the rx row above.
+
+Where the RTL differs from the specification
+--------------------------------------------
+
+The specification's table of resets of one domain differs from the RTL in
+three points. A core reset resets the rx domain too (through the restart of
+the receive gearing) and clears the receive counters, so the receive link
+retrains rather than only resyncing at the next block. A tx reset clears the
+transmit counters and CLOSE_IDLE. A core reset sends the remainder of a cut
+result as zero words in a block with err set, so the downstream board drops
+that block rather than only seeing a restart.
