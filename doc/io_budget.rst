@@ -1,0 +1,298 @@
+External interface timing budgets
+#################################
+
+nextpnr times each clock inside the device and says nothing about the pads,
+so every external interface of the image is budgeted here by hand. Each
+budget takes the I/O standard and drive of ``constraints/rdoq_top.lpf``, the
+clocking of the RTL and a set of device and board figures, and derives the
+margin at the pins. A figure marked (assumed) has not been taken from a data
+sheet and must be replaced by the measured or data sheet value before the
+board is released.
+
+==================  =========  =============================  ================
+Interface           Rate       Pins and standard              Clocking
+==================  =========  =============================  ================
+LVDS receive        480 Mb/s   16 pairs and a clock pair,     forwarded clock,
+                    DDR        bank 6, LVDS, 100 ohm on chip  ECLKSYNCB, no PLL
+LVDS transmit       480 Mb/s   16 pairs and a clock pair,     transmit PLL,
+                    DDR        banks 2 and 3, LVDS            ECLKSYNCB
+SDR SDRAM           125 MHz    52 pins, banks 0 and 1,        SDRAM PLL, pin
+                               LVCMOS33, 8 mA, fast slew      clock shifted
+USB FIFO            100 MHz    42 pins, banks 0, 4 and 8,     usb_clk through
+                               LVCMOS33, 8 mA, fast slew      the USB PLL
+==================  =========  =============================  ================
+
+LVDS receive
+============
+
+Each lane passes through its own DELAYF into an IDDRX2F clocked by the
+240 MHz edge clock of the forwarded clock, and the training logic places
+every lane's sampling point at the centre of its own eye. It finds an edge
+of the TRAIN pattern and moves the lane 42 taps (HALF_BIT_TAPS) away from it,
+which is half a bit at the assumed tap of 25 ps. The bit period is
+1 / 480 MHz = 2083 ps.
+
+Static skew
+-----------
+
+Training removes every skew that is constant while the link runs. The taps
+take up the part within one bit, and the bit slip (0 to 3 bits) and the word
+delay (up to 3 words) take up whole bits.
+
+======================================  ===================
+Source                                  Skew
+======================================  ===================
+cable, lane to lane                     4170 ps (2 bits)
+transmitter channel to channel          200 ps (assumed)
+board and package, lane to lane         100 ps (assumed)
+total                                   4470 ps, 2.15 bits
+======================================  ===================
+
+The receiver accepts up to two bits plus one word (specification, Alignment
+and training), 12,500 ps, so the static skew uses about a third of its
+reach. The coarse search must find an edge within 127 taps, which needs one
+bit plus the 12-tap edge region, so the real tap must be at least
+2083 / 115 = 18.1 ps.
+
+Eye after training
+------------------
+
+What training cannot remove closes the eye. Jitter and the sampling window
+close it from both sides, and the error in the 42-tap move shifts the
+sampling point to one side.
+
+==================================================  =====================
+Term                                                Closure (peak to peak)
+==================================================  =====================
+bit period                                          2083 ps
+upstream transmitter data jitter                    200 ps (assumed)
+forwarded clock jitter not shared with the data     100 ps (assumed)
+cable intersymbol interference and crosstalk        150 ps (assumed)
+IDDRX2F setup plus hold after training              200 ps (assumed)
+tap quantization, half a tap either way             25 ps
+edge estimate of the fine search, one tap           50 ps
+drift of tap and clock delay since training         150 ps (assumed)
+eye left                                            1208 ps, 604 ps each side
+==================================================  =====================
+
+The sampling point sits 42 taps from the edge, 1050 ps at 25 ps per tap,
+against the 1042 ps of half a bit. With the tap anywhere from 20 to
+30 ps (assumed) the move is 840 to 1260 ps, so the sampling point is up to
+218 ps off centre, and the margin on the near side is 604 - 218 = 386 ps.
+
+The IDDRX2F window above assumes that the per-lane training removes the
+clock-to-data skew that the family data sheet includes in its generic DDR
+receive figures. If instead the generic centred-receive window is taken at
+the example value of the ECP5 and ECP5-5G High-Speed I/O Interface
+technical note (0.32 ns setup and 0.32 ns hold at 400 MHz, 640 ps in all,
+assumed here), the eye loses another 220 ps on each side and the near-side
+margin becomes 166 ps.
+
+Training is repeated only on a misaligned marker, after 30,000 words without
+a good marker, or on request, so the drift term covers the whole time
+between trainings. The tap delay, the DELAYF insertion delay and the
+transmitter's jitter must be measured on the board. HALF_BIT_TAPS must then
+be set to half a bit in measured taps.
+
+LVDS transmit
+=============
+
+Every lane and the forwarded clock leave through an ODDRX2F driven by one
+ECLKSYNCB from the 240 MHz transmit PLL output and by tx_sclk from CLKDIVF.
+The clock lane sends 1, 0, 1, 0 in each word clock and passes through a
+DELAYF set to 42 taps, so its edges fall in the middle of the bits. The data
+lanes have no DELAYF.
+
+Lane skew
+---------
+
+=================================================  =====================
+Source                                             Skew, either way
+=================================================  =====================
+ODDRX2F output skew, lanes and clock of one bank   160 ps (assumed)
+edge clock between banks 2 and 3                   150 ps (assumed)
+package and board to the connector                 50 ps (assumed)
+total at the connector                             360 ps
+=================================================  =====================
+
+The 160 ps is the example aligned-transmit figure of the ECP5 and ECP5-5G
+High-Speed I/O Interface technical note at 400 MHz, and it is marked assumed
+because the family data sheet figure at 240 MHz has not been checked. The
+RTL drives both banks from a single ECLKSYNCB, while the pin plan gives each
+bank its own edge clock, so the bank-to-bank term depends on how the placed
+design reaches the second bank and must be read from the routed design.
+
+Forwarded clock phase
+---------------------
+
+The clock lane is delayed by 42 taps plus the fixed insertion delay of the
+DELAYF at tap 0 (t_d0, not known). With the tap at 20 to 30 ps (assumed)
+the clock edge follows the data transition at the connector by 840 to
+1260 ps plus t_d0, against the 1042 ps of half a bit. Together with the lane
+skew of 360 ps either way and a transmit PLL jitter of 100 ps (assumed), a
+receiver that samples every lane on the forwarded clock without per-lane
+training has a common window of 2083 - 720 - 100 - 420 = 843 ps, placed by
+t_d0.
+
+Downstream board
+----------------
+
+The downstream board must train each lane as this device does. It must take
+a lane-to-lane skew of 720 ps from the device plus its own cable skew of up
+to two bits, an unknown but constant clock-to-data phase, and 100 ps of
+transmit jitter (assumed). The framing, preamble and burst cadence are those
+of the specification (Link, Transmitter). A receiver without training is not
+supported until t_d0 and the tap are measured and the 42-tap setting is
+trimmed to them.
+
+SDR SDRAM
+=========
+
+Every SDRAM output (address, bank, RAS_N, CAS_N, WE_N, DQM, DQ and the DQ
+output enable) leaves a fabric flop clocked on the rising edge of clk_sdram
+(125 MHz, 8 ns). The pin clock sdram_clk is CLKOS of the SDRAM PLL through an
+ODDRX1F and lags clk_sdram by the phase p. The RTL sets CPHASE 6 and FPHASE
+4 with CLKOS_DIV 5 on a 625 MHz VCO, which is 2 x 1.6 + 4 x 0.2 = 4.0 ns
+(180 degrees). Read data is captured by a fabric flop on the falling edge of
+clk_sdram, 4.5 cycles (36 ns) after the edge that launches READ, and moved to
+the rising edge half a cycle later. The part is a 512 Mb x32 SDR SDRAM of
+speed grade -7 at CAS latency 3.
+
+===================================================  ===========  ===========
+Figure                                               Min          Max
+===================================================  ===========  ===========
+flop to pin, LVCMOS33 8 mA fast, with routing        3.5 ns       5.0 ns
+(t_out)                                              (assumed)    (assumed)
+CLKOS to sdram_clk pin through ODDRX1F (t_ck)        3.5 ns       5.0 ns
+                                                     (assumed)    (assumed)
+board flight of sdram_clk                            0.5 ns       0.5 ns
+                                                     (assumed)    (assumed)
+board flight of every other signal                   0.3 ns       0.7 ns
+                                                     (assumed)    (assumed)
+SDRAM input setup tIS and hold tIH                   1.5 ns       0.8 ns
+                                                     (assumed)    (assumed)
+SDRAM access time from clock tAC, CAS latency 3                   5.4 ns
+                                                                  (assumed)
+SDRAM output hold tOH                                2.5 ns
+                                                     (assumed)
+pin to capture flop, setup and hold included (t_in)  1.0 ns       2.0 ns
+                                                     (assumed)    (assumed)
+===================================================  ===========  ===========
+
+The SDRAM figures are typical of a -7 part and must be checked against the
+data sheet of the device that is fitted. The output paths are fabric flops,
+not I/O registers, so t_out includes the routed delay to the pad and must be
+read from the routed design for every pin.
+
+Writes and commands
+-------------------
+
+A command or write word launched at time 0 reaches the SDRAM between
+t_out,min + 0.3 and t_out,max + 0.7 ns and is sampled at p + t_ck + 0.5.
+
+* Setup: p + 3.5 + 0.5 >= 5.0 + 0.7 + 1.5, so p >= 3.2 ns.
+* Hold: the next word, launched at 8 ns, arrives no earlier than
+  8 + 3.5 + 0.3 = 11.8 ns and must follow the sampling edge by tIH, so
+  p + 5.0 + 0.5 + 0.8 <= 11.8 and p <= 5.5 ns.
+
+Reads
+-----
+
+With READ launched at 0, the SDRAM registers it at S = p + t_ck + 0.5. The
+first word is driven from S + 16 + tAC until S + 24 + tOH and returns to the
+FPGA pin over 0.3 to 0.7 ns.
+
+* Setup: p + 5.0 + 0.5 + 16 + 5.4 + 0.7 + 2.0 <= 36, so p <= 6.4 ns.
+* Hold: p + 3.5 + 0.5 + 24 + 2.5 + 0.3 + 1.0 >= 36, so p >= 4.2 ns.
+
+Margins
+-------
+
+The phase must lie between 4.2 and 5.5 ns.
+
+=============================  ===============  ============  ============
+Path                           Requirement      p = 4.0 ns    p = 4.8 ns
+                                                (RTL)
+=============================  ===============  ============  ============
+command and write setup        p >= 3.2 ns      0.8 ns        1.6 ns
+command and write hold         p <= 5.5 ns      1.5 ns        0.7 ns
+read setup                     p <= 6.4 ns      2.4 ns        1.6 ns
+read hold                      p >= 4.2 ns      -0.2 ns       0.6 ns
+=============================  ===============  ============  ============
+
+At the 4.0 ns that the RTL sets, read hold fails by 0.2 ns under these
+assumptions, and it has no margin even with a perfectly matched board. A
+phase of 4.8 ns (CPHASE 7, FPHASE 0) leaves at least 0.6 ns on every path.
+The phase is a parameter of ``rdoq_clocks`` (SDRAM_COARSE_PHASE,
+SDRAM_FINE_PHASE), so it can be moved once the board is measured.
+
+A refresh every 880 cycles (7.04 us) meets the 7.8 us per row that 8,192
+rows in 64 ms allow (assumed for the part), and 125 MHz is within the
+143 MHz of a -7 part at CAS latency 3.
+
+USB FIFO
+========
+
+The FT601 drives and samples its 245 synchronous FIFO bus on the rising edge
+of its 100 MHz clock (10 ns), which it drives on usb_clk. usb_clk enters on
+the ULC PLL input, and the USB PLL, with feedback from CLKOP through the
+clock network, aligns clk_usb at the flops with the clock at the pin. Inputs
+(data, byte enables, RXF_N, TXE_N) are sampled by fabric flops, and outputs
+(data, byte enables, WR_N, RD_N, OE_N) come from fabric flops. The bridge
+drives the bus only while it writes and leaves one idle cycle between the
+two directions. Times are counted from the FT601 clock edge.
+
+=========================================  ==================================
+Figure                                     Value
+=========================================  ==================================
+FT601 clock to output, data and flags      1.0 to 7.0 ns (assumed)
+FT601 input setup and hold                 1.0 ns and 0.0 ns (assumed)
+board delay, clock and each signal         0.5 ns (assumed)
+clk_usb at the flops with the USB PLL,     -0.5 to +0.5 ns (assumed)
+against usb_clk at the pin
+clock pin to flops without a PLL           3.0 to 5.0 ns (assumed)
+pin to input flop (t_in)                   1.0 to 2.0 ns (assumed)
+flop setup and hold                        0.2 ns and 0.1 ns (assumed)
+output flop to pin, LVCMOS33 8 mA fast     3.0 to 6.0 ns (assumed)
+=========================================  ==================================
+
+The FT601 figures must be checked against the FT600Q-FT601Q IC Datasheet
+(245 synchronous FIFO interface timing), and t_in, the output delays and the
+PLL alignment against the routed design and the board.
+
+With the USB PLL the clock reaches the flops between 0 and 1.0 ns.
+
+* Input setup: data launched at 0 reaches the flop by 0.5 + 7.0 + t_in and
+  is sampled at 10 + 0.0 at the earliest, so the margin is
+  10 - 7.5 - t_in - 0.2 = 2.3 - t_in.
+* Input hold: the next word reaches the flop at 10 + 0.5 + 1.0 + t_in at the
+  earliest, after the sampling edge at 11.0 and the hold of 0.1, so the
+  margin is 0.4 + t_in.
+* Output setup: a word launched at 1.0 at the latest reaches the FT601 by
+  1.0 + 6.0 + 0.5 = 7.5 ns, so the margin is 10 - 1.0 - 7.5 = 1.5 ns.
+* Output hold: a word launched at 0 at the earliest reaches the FT601 no
+  sooner than 3.5 ns, so the margin is 3.5 ns.
+
+Without a PLL the clock reaches the flops 3.5 to 5.5 ns after the FT601 edge,
+and the same sums give the right-hand column.
+
+====================  ======================  ======================
+Path                  With the USB PLL (RTL)  Without a PLL
+====================  ======================  ======================
+input setup           2.3 - t_in, 0.3 ns      5.8 - t_in, 3.8 ns
+input hold            0.4 + t_in, 1.4 ns      t_in - 4.1, -3.1 ns
+output setup          1.5 ns                  -3.0 ns
+output hold           3.5 ns                  7.0 ns
+====================  ======================  ======================
+
+The figures after the comma take the worst t_in of the table. Without a PLL
+output setup fails by 3.0 ns and input hold fails, which is why the RTL
+takes usb_clk through the fourth PLL. With it the smallest margin is input
+setup, 0.3 ns at the assumed t_in of 2.0 ns, so the routed delay from each
+input pad to its flop must stay under 2.1 ns for 0.2 ns of margin.
+
+At a turnaround the bridge releases the data pins with the edge that ends a
+write and asserts OE_N no earlier than one cycle later, so the FT601 cannot
+start driving until at least 10 ns plus its clock to output after the
+device stops. The USB data, byte enables and strobes have pull-ups in the
+LPF, so an idle or unpowered FIFO reads as inactive.
