@@ -1,0 +1,4 @@
+check:
+	python3 run_tests.py
+
+.PHONY: check
