@@ -508,7 +508,7 @@ other registers are in clk_core.
      - CONTROL
      - W
      - 0
-     - at the acknowledge, on the SDRAM side about 10 cycles later
+     - at the acknowledge, on the SDRAM side once the command has crossed the record FIFO
      - 0 start, 1 stop, 2 clear STATUS bits 3 and 7, 3 clear DROPPED,
        DROP_FIRST, DROP_LAST and HIGH_WATER
    * - 0x0401
@@ -800,10 +800,9 @@ and issues one access at a time, in command order, and waits for the
 acknowledge before it parses the next command. A READ that follows a WRITE
 to the same register therefore returns the written value, including for
 CLOSE_IDLE and the receive CONTROL, whose writes are applied in their own
-clock before the acknowledge returns. A write to DOMAIN_RESET, HIGH_WATER_CLR
-or a trace CONTROL bit starts an action that ends later, and a READ that
-follows may still show the old state of STATUS bits 8 to 11, the high-water
-marks or trace STATUS bit 10.
+clock before the acknowledge returns. A write to DOMAIN_RESET or to the trace
+CONTROL starts an action that ends later, and a READ that follows may still
+show the old state of STATUS bits 11:8 or of trace STATUS bit 10.
 
 A receive CONTROL write that times out because rx_sclk is stopped stays
 pending in the handshake and is carried out when rx_sclk returns, unless a
