@@ -339,22 +339,26 @@ above are not part of it.
 =======  ==================  ==================
 Seed     clk_sdram (167)     clk_core (72)
 =======  ==================  ==================
-1        138.0 MHz, fail     107.1 MHz, pass
-2        132.8 MHz, fail     103.3 MHz, pass
+1        131.7 MHz, fail     97.0 MHz, pass
+2        134.4 MHz, fail     94.2 MHz, pass
 =======  ==================  ==================
 
-The unit uses about 1,880 LUT4, 280 CCU2C, 34 TRELLIS_DPR16X4, 1,410 flops
-and 9 DP16KD, against 3,500 LUTs and 8 EBR planned.
+The unit uses 1,862 LUT4, 285 CCU2C (two LUTs each), 34 TRELLIS_DPR16X4,
+1,794 flops and 9 DP16KD, against 3,500 LUTs and 8 EBR planned.
 
-The SDRAM side meets 125 MHz but not the 167 MHz target. Its worst path on
-both seeds is inside the readback FIFO's write side, where the full test
-(gray decode of the read pointer, subtraction, compare) drives the EBR write
-enable in the same cycle.
+The SDRAM side meets its 125 MHz clock but not the 167 MHz target. On both
+seeds the worst path is inside the readback FIFO's write side, where the full
+test (gray decode of the read pointer, subtraction, compare) drives the EBR
+write enable in the same cycle (7.6 ns). With that test removed in a trial
+build, the unit reaches 132.7 MHz on seed 1 and is then limited by the
+controller's command decision, seven LUT levels from the registered requests
+into the delay counter (7.5 ns). Meeting 167 MHz needs the command decision
+taken a cycle ahead and a registered full flag in the readback FIFO.
 
 Known issues
 ============
 
-- clk_sdram misses the 167 MHz out-of-context target (133 to 138 MHz).
+- clk_sdram misses the 167 MHz out-of-context target (132 to 134 MHz).
 - The unit uses 9 EBR against 8 planned, 8 for the record FIFO and 1 for the
   readback FIFO.
 - The optional capture of input words for a chosen tag range is not built.

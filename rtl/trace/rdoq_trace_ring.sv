@@ -69,15 +69,13 @@ module rdoq_trace_ring #(
 
   // the fifo head is staged in a register, which keeps the fifo read logic
   // out of the paths into the controller
-  logic staged;
+  logic staged, is_record, is_start, is_stop, is_read, is_seek;
   logic [64:0] stage;
   logic head_record, head_command, command_go, load, discard;
-  logic [3:0] command;
 
   assign fifo_take = fifo_valid && !staged;
-  assign head_record = staged && !stage[64];
-  assign head_command = staged && stage[64];
-  assign command = stage[63:60];
+  assign head_record = staged && is_record;
+  assign head_command = staged && !is_record;
   assign command_go = head_command && !pending && !reading;
   assign load = head_record && capturing && !filled;
 
@@ -89,9 +87,19 @@ module rdoq_trace_ring #(
     if (!rst_n) begin
       staged <= 1'b0;
       stage <= '0;
+      is_record <= 1'b0;
+      is_start <= 1'b0;
+      is_stop <= 1'b0;
+      is_read <= 1'b0;
+      is_seek <= 1'b0;
     end else if (fifo_take) begin
       staged <= 1'b1;
       stage <= fifo_data;
+      is_record <= !fifo_data[64];
+      is_start <= fifo_data[64] && fifo_data[63:60] == COMMAND_START;
+      is_stop <= fifo_data[64] && fifo_data[63:60] == COMMAND_STOP;
+      is_read <= fifo_data[64] && fifo_data[63:60] == COMMAND_READ && fifo_data[16:0] != 0;
+      is_seek <= fifo_data[64] && fifo_data[63:60] == COMMAND_SEEK;
     end else if (load || command_go || discard || !fifo_open) begin
       staged <= 1'b0;
     end
@@ -152,22 +160,19 @@ module rdoq_trace_ring #(
       // commands in order with the records
       if (command_go) begin
         commands_done <= commands_done + 1'b1;
-        case (command)
-          COMMAND_START: begin
-            capturing <= 1'b1;
-            frozen <= 1'b0;
-            wrapped <= 1'b0;
-            write_address <= '0;
-            wrap_count <= '0;
-            records <= '0;
-          end
-          COMMAND_STOP: begin
-            if (capturing)
-              frozen <= 1'b1;
-            capturing <= 1'b0;
-          end
-          default: ;
-        endcase
+        if (is_start) begin
+          capturing <= 1'b1;
+          frozen <= 1'b0;
+          wrapped <= 1'b0;
+          write_address <= '0;
+          wrap_count <= '0;
+          records <= '0;
+        end
+        if (is_stop) begin
+          if (capturing)
+            frozen <= 1'b1;
+          capturing <= 1'b0;
+        end
       end
     end
   end
@@ -239,9 +244,8 @@ module rdoq_trace_ring #(
       step <= '0;
       position <= '0;
     end else begin
-      set_position <= command_go && (command == COMMAND_SEEK || command == COMMAND_START ||
-                                     command == COMMAND_STOP);
-      new_position <= command == COMMAND_SEEK ? stage[24:0] : '0;
+      set_position <= command_go && (is_seek || is_start || is_stop);
+      new_position <= is_seek ? stage[24:0] : '0;
       stepping <= rd_accept || zero_push;
       step <= rd_accept ? chunk : 7'd1;
       if (set_position)
@@ -270,7 +274,7 @@ module rdoq_trace_ring #(
 
       case (rb_state)
         RB_IDLE: begin
-          if (command_go && command == COMMAND_READ && stage[16:0] != 0) begin
+          if (command_go && is_read) begin
             words_left <= stage[16:0];
             rb_state <= RB_PLAN;
           end
