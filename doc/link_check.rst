@@ -36,9 +36,10 @@ protocol-plant-drop      no resync on a drop      fails     1,376       0 s
 check-plant-carry        no carry on a bad block  fails     6,496       0 s
 check-plant-gap          no resync on a gap       fails     12,386      0 s
 check-plant-refuse       refusal updates E(c)     fails     40,273      1 s
+check-plant-liveness     release waits for two    fails     425,002     44 s
 =======================  =======================  ========  ==========  ======
 
-The whole target takes about five minutes on one core, of which the two
+The whole target takes about seven minutes on one core, of which the two
 passing models take most. The run record is in
 ``runs/link-model-check.md``.
 
@@ -165,8 +166,9 @@ still to come. The sender resets, and the new stream's block 0, the only one
 with ``rst``, is lost. Block 1 carries the sequence number that E(c) expects,
 so neither rule 2 nor rule 3 applies, and the new stream's coefficient word
 completes the old TU, which leaves as good. When the sequence numbers do not
-match, rule 3 applies instead and the lost report starts at the old T(c),
-naming tags that were never sent or missing tags lost in the new stream.
+match, the same rules apply rule 3 instead, and the lost report starts at the
+old T(c). It then names tags that were never sent, or none at all when the
+new tag equals the old T(c). The model stops at the shorter trace above.
 Testbench case ``restart_first_block_lost.txt``.
 
 Retrain with an open TU (``protocol-retrain``). A TU is open when alignment is
@@ -243,11 +245,11 @@ Receive block check).
    the whole block. A refused block is counted as an overflow, changes no
    table, and makes the next admitted header of its candidate a gap under
    rule 3.
-6. The CRC-32 should also cover the header. Its CRC-8 passes 1 in 256 of the
-   header errors that it does not detect by its distance, and a wrong
-   ``cand`` or ``first`` then releases a good payload to the wrong candidate
-   or at the wrong offset. The models assume that every header error is
-   detected.
+6. The CRC-32 should also cover the header. A header error that the CRC-8
+   misses (about 1 in 256 of the errors beyond its detection distance) can
+   change ``cand`` or ``first``, and the payload then passes its CRC-32 and is
+   released to the wrong candidate or at the wrong offset. The models assume
+   that every header error is detected.
 7. Rule 7 should also treat a block whose ``first`` falls inside the open TU
    as a gap. The models did not need this once rules 1 to 5 were in place,
    but it bounds the damage of any framing fault that they do not cover.

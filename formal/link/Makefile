@@ -9,6 +9,7 @@ CHECK := $(HERE)/block_check.m
 .PHONY: protocol check
 .PHONY: protocol-restart-tag protocol-restart-epoch protocol-retrain protocol-perr
 .PHONY: protocol-plant-flag protocol-plant-drop check-plant-carry check-plant-gap check-plant-refuse
+.PHONY: check-plant-liveness
 
 model: models as-written planted
 
@@ -16,7 +17,8 @@ models: protocol check
 
 as-written: protocol-restart-tag protocol-restart-epoch protocol-retrain protocol-perr
 
-planted: protocol-plant-flag protocol-plant-drop check-plant-carry check-plant-gap check-plant-refuse
+planted: protocol-plant-flag protocol-plant-drop check-plant-carry check-plant-gap check-plant-refuse \
+  check-plant-liveness
 
 # proposed rules, no violation allowed
 protocol:
@@ -53,3 +55,6 @@ check-plant-gap:
 
 check-plant-refuse:
 	$(RUN) $@ $(CHECK) PLANT_REFUSE_AFTER_UPDATE "protocol error counted for a correct sender"
+
+check-plant-liveness:
+	$(RUN) $@ $(CHECK) PLANT_WAIT_FOR_TWO "liveness property \"run can finish\" violated"

@@ -2,6 +2,7 @@
 const PLANT_NO_CARRY: false;
 const PLANT_NO_GAP_RESYNC: false;
 const PLANT_REFUSE_AFTER_UPDATE: false;
+const PLANT_WAIT_FOR_TWO: false;
 
 -- sizes
 const CANDS: 2;
@@ -274,7 +275,7 @@ var tag: Tag;
 var carry: boolean;
 begin
   if !r_busy then
-    if queued = 0 then
+    if queued = 0 | (PLANT_WAIT_FOR_TWO & queued < 2) then
       return;
     endif;
     pop_queue(r_entry);

@@ -60,6 +60,7 @@ A release stage that applied a restart while the old stream's last word still sa
 | check-plant-carry | | violation, 6,496 states |
 | check-plant-gap | | violation, 12,386 states |
 | check-plant-refuse | | violation, 40,273 states |
+| check-plant-liveness | | liveness violation, 425,002 states |
 
 ```
 protocol-plant-flag: violation found as expected, "payload of a flagged or corrupted block released as good", 8 states, 9 rules fired in 0s.
@@ -69,7 +70,14 @@ check-plant-gap: violation found as expected, "coefficient word released as a de
 check-plant-refuse: violation found as expected, "protocol error counted for a correct sender", 40273 states, 186568 rules fired in 1s.
 ```
 
-The whole target took 5 min 14 s before the protocol model gained its liveness property, which raised its run from 86 s to 161 s:
+The liveness property was seen to fail with a release stage that waits for two checked blocks, so the last block of a run is never released:
+
+```
+	liveness property "run can finish" violated:
+check-plant-liveness: violation found as expected, "run can finish", 425002 states, 2476388 rules fired in 44s.
+```
+
+The whole target took 5 min 14 s before the protocol model gained its liveness property, which raised its run from 86 s to 161 s, and 6 min 29 s after, without the liveness plant (44 s):
 
 ```
 protocol: pass, 617220 states, 7645162 rules fired in 161s.
