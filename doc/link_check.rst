@@ -166,9 +166,11 @@ still to come. The sender resets, and the new stream's block 0, the only one
 with ``rst``, is lost. Block 1 carries the sequence number that E(c) expects,
 so neither rule 2 nor rule 3 applies, and the new stream's coefficient word
 completes the old TU, which leaves as good. When the sequence numbers do not
-match, the same rules apply rule 3 instead, and the lost report starts at the
-old T(c). It then names tags that were never sent, or none at all when the
-new tag equals the old T(c). The model stops at the shorter trace above.
+match, rule 3 applies instead, and the new stream's TUs are released as if
+they continued the old one, after a lost report counted from the old T(c) or
+with none at all. A run that collects every violation of this variant also
+reports that case ("TU of a restarted stream released without the
+restart").
 Testbench case ``restart_first_block_lost.txt``.
 
 Retrain with an open TU (``protocol-retrain``). A TU is open when alignment is
