@@ -2,7 +2,7 @@ module rdoq_engine
   import rdoq_engine_pkg::*;
 #(
   parameter int ENGINE_ID = 0,
-  parameter int DRAIN_ADVANCES = 10
+  parameter int DRAIN_CYCLES = 10
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -109,7 +109,7 @@ module rdoq_engine
         RUN:
           if (grp_valid && commit_wait && gap == 2'd0 && !tables_busy) begin
             table_state <= DRAIN;
-            table_count <= 5'(DRAIN_ADVANCES);
+            table_count <= 5'(DRAIN_CYCLES);
           end
         default:
           if (table_count == '0)

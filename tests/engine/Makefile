@@ -53,7 +53,7 @@ $(SIM_FPGA): $(RTL_FPGA) $(HEADERS) tb_engine.cpp $(MODEL_LIB)
 sim-short: $(SIM_SHORT)
 
 $(SIM_SHORT): $(RTL) $(HEADERS) tb_engine.cpp $(MODEL_LIB)
-	verilator $(VERILATOR_FLAGS) -GDRAIN_ADVANCES=4 --Mdir $(BUILD)/sim_short $(RTL) tb_engine.cpp \
+	verilator $(VERILATOR_FLAGS) -GDRAIN_CYCLES=4 --Mdir $(BUILD)/sim_short $(RTL) tb_engine.cpp \
 	    -LDFLAGS "$(MODEL_LIB)" -o Vrdoq_engine > $(BUILD)/verilator_short.log 2>&1 || \
 	    { tail -40 $(BUILD)/verilator_short.log; exit 1; }
 

@@ -19,7 +19,7 @@
 namespace {
 
 // idle input cycles allowed before the tu that takes a table commit: the
-// usual two, a drain of 10 advances and a copy of 180 entries from the
+// usual two, a drain of 10 cycles and a copy of 180 entries from the
 // shadow ram with its read and write latency
 constexpr int kCommitGap = 195;
 

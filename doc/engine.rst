@@ -1,0 +1,244 @@
+RDOQ engine
+###########
+
+The engine quantizes one 4x4 group per clock in sixteen lanes, one lane per
+in-group scan position. Groups arrive in reverse scan order from the tile
+buffer. Each lane quantizes its coefficient with three hard products, rates
+the candidate levels and picks its level. The group stage then sums the lane
+costs, decides group zeroing, finds the group's last position candidate and
+decides sign hiding. A loop of one add and one compare carries the running
+cost and the best last position from group to group. At the end of a TU the
+group that holds the last position is truncated and its sign hiding decided
+again while the next TU flows in behind it, and the TU is committed to the
+level buffer with its result record. The algorithm and all formats are those
+of the RDOQ subsystem specification and interface description. This page
+gives the implementation.
+
+Interfaces
+==========
+
+=============  ===  =====  ===================================================
+Port           Dir  Width  Function
+=============  ===  =====  ===================================================
+clk            in   1      core clock
+rst_n          in   1      core reset, asserted low asynchronously
+grp_*          in          group beat (specification, Group beat)
+grp_ready      out  1      beat accepted on a cycle with grp_valid high
+lvl_valid      out  1      level write or commit
+lvl_ready      in   1      level buffer ready, low holds the output queue
+lvl_commit     out  1      beat is the commit and carries lvl_record
+lvl_index      out  6      group index of a level write
+lvl_levels     out  256    16 signed levels in in-group scan order
+lvl_record     out  64     result record of the commit
+trc_valid      out  1      one pulse per trace record, no back-pressure
+trc_data       out  64     trace record
+rb_*                       register bus, engine offsets 0x000 to 0x7FF
+=============  ===  =====  ===================================================
+
+The record's order bit is always 0 here. The packer sets it when it chooses
+the output order.
+
+Parameters are ENGINE_ID (the trace record's engine bit) and DRAIN_CYCLES
+(see `Table banks`_), which must stay at 8 or more.
+
+Registers
+=========
+
+===========  ======================================================
+Offset       Behaviour in the engine
+===========  ======================================================
+0x000        write: bit 0 set marks a commit pending, read: bits 1:0
+             epoch, bit 8 pending
+0x100-0x159  shadow luma table entries 0 to 89, bits 15:0
+0x180-0x1D9  shadow chroma table entries 0 to 89, bits 15:0
+other        acknowledged after 16 cycles, read data 0xBAD0_ADD5
+===========  ======================================================
+
+Mapped registers are acknowledged in the cycle after the request. A write
+to the shadow tables is not seen by any TU until a commit.
+
+Pipeline
+========
+
+The pipeline has no enable. The input takes a beat only while the 32-entry
+output queue has room for every slot that can still be in flight, 21 slots
+from s0 to s20, so no stage ever has to hold. The queue is a distributed
+RAM of 263 bits (a commit keeps its record in the low bits of the levels),
+and lvl_valid, lvl_commit, lvl_index, lvl_levels and lvl_record are read
+from its head. With lvl_ready high the queue holds at most one beat and the
+input never waits for it.
+
+======  ===========================================================================
+Stage   Work
+======  ===========================================================================
+s0      beat register, descriptor held from the TU's first beat, damage flag
+        accumulated over the TU
+s1      magnitude and QP decode into the input registers of P1 (a * s), input CRC
+s2      P1 output register, y
+s3      shift by Q - 8 and saturation to 23 bits, u
+s4      lmax, f, dlt
+s5      5 x 13 multiplicand, rate indices of lmax - 2 to lmax + 1, working
+        registers of the TU loaded from the active bank
+s6      partial sums of g, lookups of lvl(lmax) and lvl(lmax - 1), last position
+        rates of the group's four columns and four rows
+s7      g saturated into the input registers of P2 (w * gs) and P3 (w * dlt),
+        lvl sums
+s8      P2 and P3 output registers, R(lmax) and R(lmax - 1)
+s9      candidate costs J(lmax), J(lmax - 1) and J(0)
+s10     lane decision, l* and J*, last position rate of every lane
+s11     JL, third lookup (lvl(lmax + 1) or lvl(lmax - 2)), distortion steps
+s12     first and last nonzero, counts, parities, sums within quads, rate
+        changes of the moves
+s13     prefix sums across quads, costs of the up and down moves
+s14     EG of every lane, group sum, best move of each lane
+s15     zeroing and group cost, candidate minimum first half, whole-group
+        sign hiding first half
+s16     candidate minimum, whole-group sign hiding decided
+s17     E, levels as written at the group stage, truncated sign hiding first
+        half, loop inputs, trace record
+s18     loop result, truncated sign hiding decided
+s19     sign hiding sum and K's group kept, TU decision, fix-up write
+s20     TU cost, slot to the output queue
+s21-22  constant product and record
+======  ===========================================================================
+
+After the last group of a TU the input takes no beat for two cycles. These
+two empty slots travel down the pipeline behind the last group. The first
+carries the fix-up write of K's group, built in s19 from the registers kept
+there, and the second carries the commit, whose record is ready when the
+slot reaches s20. The next TU's groups follow directly, so the fix-up of one
+TU overlaps the group stage of the next and the level port sees each TU as
+its group writes, one fix-up write and the commit, in that order.
+
+The latency from the cycle in which a TU's last group is accepted to the
+cycle in which its commit is on the level port is 24 cycles when the queue
+is empty.
+
+Lane arithmetic
+===============
+
+The three products are MULT18X18D cells instantiated through
+rdoq_lane_product, with their input and output registers in the cell. The
+FPGA view instantiates the cell so that the flat weight of 256 does not fold
+P2 and P3 into shifts. Every operand is an unsigned value of at most 17 bits,
+zero-extended to 18. The ASIC view is a behavioural two-stage product.
+
+=========  =========  ========================================================
+Signal     Width      Note
+=========  =========  ========================================================
+a          16         magnitude, 32768 for -32768
+y          33         P1 bits 32:0
+u          23         saturated
+lmax       15         (u + 128) >> 8, saturated at 32767
+f          9 signed   the low byte of u, sign-extended unless lmax saturates
+g          18         5 x 13 product as five shifted partial products
+wg, wd     25, 18     P2 bits 32:8, P3 bits 25:8
+J, JL      27 signed  lane costs and last position values
+moves      27 signed  up and down move costs
+EG, GC, E  32 signed  group values
+T, J       38 signed  loop value and TU cost
+=========  =========  ========================================================
+
+The 27-bit lane costs cover the full 16-bit weight, so the later
+quantization matrices need no wider datapath. A TU of 1,024 positions
+bounds the TU sums below 2^36.
+
+Group stage
+===========
+
+EG(j), the prefix sum of J* over lanes below j plus JL(j), is formed over
+three stages with two adder levels in each. The zeroing compare takes the
+group sum in s17. The candidate minimum is a tree of 15 compares over
+lanes with a nonzero level, in which the lower lane wins a tie, spread over
+s17 and s18, and E = EGmin - GC follows in s19.
+
+Sign hiding is decided twice for every group. Each lane offers its best
+move, the down move winning a tie. The whole-group decision masks the
+lanes above the group's last nonzero level and applies the last-lane rules
+to that lane. The truncated decision does the same at the group's own
+candidate position, which is where K falls if this group becomes K's group.
+Below the mask position the two decisions see the same lane moves, so both
+are trees of 15 compares over the same offers. The whole-group result goes
+into the level write of the group. The truncated result is kept with the
+group's levels when the group becomes the best, and becomes the fix-up.
+
+Loop
+====
+
+The loop keeps T = VB + R, the best value plus the running sum of group
+costs after the current group. A group with a candidate replaces the best
+when it has no best yet or when E <= T, which is the specification's
+V <= VB. T then becomes EGmin, the group's E + GC, and otherwise T + GC. The
+compare and the add run side by side from registered E, EGmin and GC, so
+the loop holds one 38-bit add, one 38-bit compare and a select. At the end
+of the TU the coded cost is JC = T + cbf[1]. A second register sums the
+whole-group sign hiding changes of the groups processed since the best last
+moved. Groups above K's group are dropped, so their changes never count.
+
+Table banks
+===========
+
+The shadow bank is a 256 x 16 block RAM at the register offsets' low eight
+bits, so register writes and reads go straight to it. After reset a
+sequencer writes the model's default tables into it over 256 cycles, from
+rdoq_engine_defaults.svh. That include is generated from the model's
+default_tables() by tests/engine/gen_defaults.cpp, and make -C tests/engine
+check fails when it no longer matches the model.
+
+The active bank holds all 90 entries of both components in 2,880 flops. The
+level and escape entries are also held in rate files, one per lookup and
+three per lane. Each holds both components, 16 words of level entries and
+32 of escape entries, and maps to 12 TRELLIS_DPR16X4 cells. The other
+entries used per TU (sig, sign, csbf, cbf and the last position table of
+the TU's size) are loaded from the active bank into working registers in s5
+and move down the pipeline with the TU.
+
+A commit waits for a TU start. When a commit is pending and the beat offered
+at the input is the first group of a TU, the input holds it for
+DRAIN_CYCLES cycles while the stages up to s10 empty. The epoch then steps,
+the pending bit clears and the sequencer copies the 180 entries from the
+shadow RAM into the active bank and the rate files, one a cycle. The held
+TU goes in when the copy ends, even if another commit was written
+meanwhile, so one TU start steps the epoch at most once. A lost report does
+not apply a commit. The same copy loads the active bank and the rate files
+after reset.
+
+A commit therefore leaves the input idle for 195 cycles before the TU that
+takes it, against two cycles before any other TU. Register accesses to table
+entries wait while the copy runs, and status and unmapped accesses do not.
+Holding the tables in registers or rate files with two banks would remove
+the wait, at 2,880 flops for the shadow bank and twice the rate file cells.
+
+The last beat before a held TU is in s3 when the drain starts. It must pass
+its working register load in s4 and its last lookup in s10 before the active
+bank or the rate files change, so DRAIN_CYCLES must be at least 8. An
+assertion in the RTL checks that no group is in s0 to s10 while the tables
+change, and a testbench build with a drain of 4 shows it firing.
+
+Resources
+=========
+
+The figures are those of the out-of-context run recorded in
+runs/engine-ooc.md, synth_ecp5 -nowidelut on the LFE5U-85F.
+
+Verification
+============
+
+The unit testbench drives the engine from a C++ harness linked with the
+model. It feeds the model's mixed and edge stimuli and random TUs of every
+size, scan, QP up to 63, component and sign hiding setting, lost reports
+and damaged TUs, with random stalls on both sides. It writes shadow entries
+while TUs are in flight, commits them, polls the status and reads entries
+back. Every level of every group up to K's group, every record and every
+trace record is compared with the model run on the tables of the record's
+epoch. A TU that starts after a commit was seen applied must carry its
+epoch. Runs without stalls bound the idle cycles before each TU.
+
+The checks are each shown to fail on a planted fault: a changed expected
+record, level, trace record, register value and lost count, a gap bound of
+one cycle, a drain of 4 that trips the assertion, and a changed default
+table.
+
+.. code-block:: sh
+
+   make -C tests/engine check
