@@ -200,7 +200,9 @@ module rdoq_tx_framer
   logic [63:0] next_header;
   logic        next_take;
 
-  assign prepare_go = (available != 2'b00) && (!stage_valid || !next_valid || next_take);
+  // a block is chosen only into an empty stage, which keeps the choice off
+  // the reader's timing
+  assign prepare_go = (available != 2'b00) && !stage_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -234,12 +236,16 @@ module rdoq_tx_framer
                          restart[prepare_cand], last_error[prepare_cand],
                          slot_length[prepare_cand][send_slot[prepare_cand]],
                          slot_first[prepare_cand][send_slot[prepare_cand]]};
-        send_slot[prepare_cand] <= ~send_slot[prepare_cand];
-        sequence_number[prepare_cand] <= sequence_number[prepare_cand] + 1'b1;
-        restart[prepare_cand] <= 1'b0;
-        last_error[prepare_cand] <= slot_error[prepare_cand][send_slot[prepare_cand]];
+        for (int c = 0; c < 2; c++) begin
+          if (prepare_cand == c) begin
+            send_slot[c] <= ~send_slot[c];
+            sequence_number[c] <= sequence_number[c] + 1'b1;
+            restart[c] <= 1'b0;
+            last_error[c] <= slot_error[c][send_slot[c]];
+          end
+        end
         last_cand <= prepare_cand;
-      end else if (!next_valid || next_take) begin
+      end else if (stage_valid && (!next_valid || next_take)) begin
         stage_valid <= 1'b0;
       end
 
@@ -272,6 +278,7 @@ module rdoq_tx_framer
   logic        reader_slot;
   logic [8:0]  reader_length;
   logic [8:0]  reader_index;
+  logic        reader_last;
   logic        reader_error;
 
   logic        issue;
@@ -286,12 +293,29 @@ module rdoq_tx_framer
   logic [63:0] arrive_data;
   logic [63:0] capture [2];
 
-  logic [65:0] queue [4];
-  logic [2:0]  queue_count;
+  logic        ready_valid;
+  logic [65:0] ready_item;
+  logic [31:0] ready_term;
+  logic [97:0] queue [8];
+  logic [2:0]  write_index;
+  logic [2:0]  read_index;
+  logic [3:0]  queue_count;
+  logic [3:0]  trailers_queued;
+  logic        head_valid;
+  logic [65:0] head;
+  logic [31:0] head_term;
+  logic        head_load;
   logic        queue_pop;
 
+  // room is registered with one place to spare for the issue it lets through
   logic        queue_room;
-  assign queue_room = (queue_count + pending_valid + arrive_valid) < 3'd4;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      queue_room <= 1'b0;
+    else
+      queue_room <= (queue_count + pending_valid + arrive_valid + ready_valid + issue) < 4'd7;
+  end
 
   assign next_take = queue_room && next_valid && !reader_active;
   assign issue = queue_room && (reader_active || next_valid);
@@ -311,7 +335,7 @@ module rdoq_tx_framer
   assign read_address = {reader_slot, reader_index[7:0]};
   assign read_enable[0] = issue && reader_active && reader_payload && reader_cand == 1'b0;
   assign read_enable[1] = issue && reader_active && reader_payload && reader_cand == 1'b1;
-  assign free_valid = issue && reader_active && reader_payload && reader_index == reader_length - 1'b1;
+  assign free_valid = issue && reader_active && reader_payload && reader_last;
   assign free_cand = reader_cand;
   assign free_slot = reader_slot;
 
@@ -323,10 +347,12 @@ module rdoq_tx_framer
       reader_slot <= 1'b0;
       reader_length <= '0;
       reader_index <= '0;
+      reader_last <= 1'b0;
       reader_error <= 1'b0;
     end else if (issue) begin
       if (reader_active && reader_payload) begin
         reader_index <= reader_index + 1'b1;
+        reader_last <= reader_index + 2'd2 == reader_length;
         if (free_valid)
           reader_payload <= 1'b0;
       end else if (reader_active) begin
@@ -338,6 +364,7 @@ module rdoq_tx_framer
         reader_slot <= next_slot;
         reader_length <= next_length;
         reader_index <= '0;
+        reader_last <= next_length == 9'd1;
         reader_error <= next_error;
       end
     end
@@ -374,43 +401,68 @@ module rdoq_tx_framer
   always_ff @(posedge clk)
     arrive_cand <= pending_cand;
 
-  // entry 0 is the head, so the sequencer reads a flop and not a mux
-  logic [65:0] pending_item;
-  assign pending_item = {arrive_type, arrive_type == ITEM_PAYLOAD ? capture[arrive_cand] : arrive_data};
+  // payload words get their CRC data term on the way into the queue, so the
+  // running CRC only folds in its own state at the link clock
+  logic [65:0] arrive_item;
+  assign arrive_item = {arrive_type, arrive_type == ITEM_PAYLOAD ? capture[arrive_cand] : arrive_data};
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (queue_pop) begin
-        if (arrive_valid && 3'(k + 1) == queue_count)
-          queue[k] <= pending_item;
-        else if (k < 3)
-          queue[k] <= queue[(k + 1) % 4];
-      end else if (arrive_valid && 3'(k) == queue_count) begin
-        queue[k] <= pending_item;
-      end
-    end
+  for (genvar k = 0; k < 32; k++) begin : g_data_term
+    localparam logic [63:0] MASK = data_mask(k, 64);
+    assign ready_term[k] = ^(ready_item[63:0] & MASK);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      queue_count <= '0;
+      ready_valid <= 1'b0;
     else
-      queue_count <= queue_count + arrive_valid - queue_pop;
+      ready_valid <= arrive_valid;
   end
 
-  logic [65:0] head;
-  assign head = queue[0];
+  always_ff @(posedge clk) begin
+    ready_item <= arrive_item;
+    if (ready_valid)
+      queue[write_index] <= {ready_term, ready_item};
+  end
+
+  // the head is a register of its own, loaded from the queue
+  assign head_load = queue_count != 0 && (!head_valid || queue_pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index <= '0;
+      queue_count <= '0;
+      trailers_queued <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      if (ready_valid)
+        write_index <= write_index + 1'b1;
+      if (head_load)
+        read_index <= read_index + 1'b1;
+      queue_count <= queue_count + ready_valid - head_load;
+      trailers_queued <= trailers_queued + (ready_valid && ready_item[65:64] == ITEM_TRAILER)
+                         - (head_load && queue[read_index][65:64] == ITEM_TRAILER);
+      if (head_load)
+        head_valid <= 1'b1;
+      else if (queue_pop)
+        head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load)
+      {head_term, head} <= queue[read_index];
+  end
 
   // payload and trailer CRC steps as flat XOR trees
   logic [31:0] crc_payload;
   logic [31:0] crc_trailer;
 
   for (genvar k = 0; k < 32; k++) begin : g_crc
-    localparam logic [63:0] PAYLOAD_DATA = data_mask(k, 64);
     localparam logic [31:0] PAYLOAD_STATE = state_mask(k, 64);
     localparam logic [63:0] TRAILER_DATA = data_mask(k, 32);
     localparam logic [31:0] TRAILER_STATE = state_mask(k, 32);
-    assign crc_payload[k] = ^(head[63:0] & PAYLOAD_DATA) ^ ^(crc & PAYLOAD_STATE);
+    assign crc_payload[k] = head_term[k] ^ ^(crc & PAYLOAD_STATE);
     assign crc_trailer[k] = (head[0] & TRAILER_DATA[0]) ^ ^(crc & TRAILER_STATE);
   end
 
@@ -427,12 +479,17 @@ module rdoq_tx_framer
   logic [13:0] send_count;
   logic [14:0] since_marker;
   logic        block_start;
+  logic        burst_due;
 
-  // a block starts once two more items are queued or on their way behind its
-  // header; the reader then keeps one word ahead of every pop
-  assign block_start = send_state == SEND_IDLE && since_marker < 15'(INTERVAL) &&
-                       queue_count != 0 && head[65:64] == ITEM_HEADER &&
-                       queue_count + pending_valid + arrive_valid >= 3'd3;
+  // a block starts once its trailer is queued, or once enough items are
+  // queued and on their way that the head can be reloaded on every pop
+  logic enough_behind;
+  assign enough_behind = queue_count >= 4'd1 &&
+                         queue_count + ready_valid >= 4'd2 &&
+                         queue_count + ready_valid + arrive_valid >= 4'd3 &&
+                         queue_count + ready_valid + arrive_valid + pending_valid >= 4'd4;
+  assign block_start = send_state == SEND_IDLE && !burst_due && head_valid &&
+                       head[65:64] == ITEM_HEADER && (trailers_queued != 0 || enough_behind);
   assign queue_pop = block_start || send_state == SEND_BLOCK;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -440,6 +497,7 @@ module rdoq_tx_framer
       send_state <= SEND_PREAMBLE;
       send_count <= '0;
       since_marker <= '0;
+      burst_due <= 1'b0;
       crc <= '1;
       link_word <= WORD_TRAIN;
       running <= 1'b0;
@@ -453,6 +511,7 @@ module rdoq_tx_framer
       marker_sent <= 1'b0;
       if (since_marker != '1)
         since_marker <= since_marker + 1'b1;
+      burst_due <= since_marker >= 15'(INTERVAL - 1);
 
       case (send_state)
         SEND_PREAMBLE: begin
@@ -478,13 +537,14 @@ module rdoq_tx_framer
             send_state <= SEND_IDLE;
             send_count <= '0;
             since_marker <= '0;
+            burst_due <= 1'b0;
             running <= 1'b1;
             marker_sent <= 1'b1;
           end
         end
 
         SEND_IDLE: begin
-          if (since_marker >= 15'(INTERVAL)) begin
+          if (burst_due) begin
             send_state <= SEND_BURST;
             send_count <= 14'd1;
           end else if (block_start) begin

@@ -92,7 +92,7 @@ module tb_tx_link;
   // the block queue never runs dry inside a block
   int underruns = 0;
   always @(posedge tx_sclk)
-    if (dut.u_control.u_framer.queue_pop && dut.u_control.u_framer.queue_count == 0)
+    if (dut.u_control.u_framer.queue_pop && !dut.u_control.u_framer.head_valid)
       underruns++;
 
   // traffic
