@@ -48,7 +48,7 @@ Bits      Name   Meaning
 29        perr   payload-error bit of this candidate's previous block
 28:20     len    payload words, 1 to 256
 19:11     first  payload offset of the first TU that starts here, 0x1FF none
-10:8      -      zero
+10:8      rep    restart epoch, incremented at every transmitter reset
 7:0       hcrc   CRC-8 (polynomial 0x07, initial value 0, not reflected, no
                  final XOR) over bits 63:8, most significant byte first
 ========  =====  ===========================================================

@@ -236,7 +236,10 @@ at the first block boundary after the interval ends. Blocks are numbered per
 candidate from 0 after a reset, with ``rst`` set in the first block of each
 candidate, and the sequence number wraps from 65535 to 0. A TU may span any
 number of blocks of its candidate. Tags are numbered per candidate from the
-first TU after a reset and wrap from 65535 to 0. Bursts start at least
+first TU after a reset, starting at 0, and wrap from 65535 to 0. The
+transmitter increments its 3-bit restart epoch ``rep`` at every reset and
+sends it in every header, so a receiver that misses the block carrying
+``rst`` still sees the restart. Bursts start at least
 12,000 words apart, counted from the end of the preamble. When both
 candidates have data, blocks alternate between them. A transmitter reset
 abandons the rest of a TU that was partly sent.
@@ -245,27 +248,34 @@ Receive block check
 -------------------
 
 The receiver keeps for each candidate c an expected sequence number E(c),
-an expected tag T(c), the open TU (if any) with its remaining word count, a
-resync flag, and the payload-error bit of c's last trailer. Every flag and
-number starts cleared, with resync set. Words are handled in order:
+an expected tag T(c), the restart epoch R(c) of its last header, the open TU
+(if any) with its remaining word count, a resync flag, a missed flag, and the
+payload-error bit of c's last trailer, which can also be unknown. Every
+number starts unset, resync is set and the error bit is unknown. Words are
+handled in order:
 
 1. Outside a block, a word is a header if its sync matches, its CRC-8
    checks and its length is 1 to 256. Any other word outside a block is
    skipped. A word with the sync and a bad CRC is counted as a header error.
-2. A header with ``rst`` set starts candidate c afresh. An open TU of c is
-   completed as damaged, T(c) is cleared and resync is set.
-3. Otherwise, if ``seq`` differs from E(c) and E(c) is set, the difference
-   modulo 2^16 is counted as missing blocks. An open TU of c is completed as
-   damaged and resync is set.
-4. If E(c) is set, neither rule 2 nor rule 3 applied and ``perr`` differs
-   from the stored error bit of c's last trailer, a protocol error is
-   counted. A receiver that has just been reset therefore counts nothing.
-5. The payload and trailer are stored. E(c) becomes ``seq`` + 1.
+2. A header with ``rst`` set, or whose ``rep`` differs from R(c) when R(c)
+   is set, starts candidate c afresh. An open TU of c is completed as
+   damaged, T(c) is set to 0, the error bit becomes unknown and resync is
+   set.
+3. Otherwise, if the missed flag is set, or ``seq`` differs from E(c) and
+   E(c) is set, the difference modulo 2^16 is counted as missing blocks (at
+   least one when only the missed flag is set). An open TU of c is completed
+   as damaged and resync is set.
+4. If E(c) is set, the error bit is known, neither rule 2 nor rule 3 applied
+   and ``perr`` differs from the error bit, a protocol error is counted.
+5. R(c) becomes ``rep`` and the missed flag is cleared. If the block does
+   not fit in the receiver's block store it is refused: it is skipped and
+   counted as an overflow, its candidate's missed flag is set, and no other
+   table changes. Otherwise the payload and trailer are stored and E(c)
+   becomes ``seq`` + 1.
 6. If the CRC-32 fails or ``err`` is set, the block is dropped and counted.
-   An open TU of c is completed as damaged and resync is set. The stored
-   error bit becomes 1 for ``err`` set and is left unchanged for a CRC
-   failure, which takes precedence when both occur. Otherwise it becomes
-   ``err``.
+   An open TU of c is completed as damaged and resync is set. The error bit
+   becomes 1 for ``err`` set with a good CRC, and unknown for a CRC
+   failure. Otherwise it becomes ``err``.
 7. Otherwise the payload is released. With resync set, the words before
    ``first`` are discarded, and the whole block when ``first`` is 0x1FF,
    in which case resync stays set. Without resync, words go to the open TU
@@ -277,6 +287,10 @@ number starts cleared, with resync set. Words are handled in order:
    counted and the words are used as they stand. A ``first`` that points
    where no TU starts is not an error by itself. Under resync a ``first`` at
    or beyond the block length is treated as 0x1FF.
+
+When the receiver loses alignment it abandons any block in progress,
+completes the open TU of each candidate as damaged, sets resync on both
+candidates and makes both error bits unknown.
 
 Words of an open TU leave as each block is released, so a TU that is later
 cut has already delivered its first words. Completing a TU as damaged sends
