@@ -306,7 +306,9 @@ wrap        4,096-word ring wrapped three times, a readback request refused
 reset       SDRAM reset alone for 2 us in mid-capture with both engines at
             full rate, a register read, a readback request and a record in
             the first core cycle after the reset, then a new capture and
-            readback
+            readback, then a core reset alone in mid-capture with a
+            register read and a readback request in the first cycle after
+            it, and a readback of the ring frozen by that reset
 sdram model legal sequence, then one deliberately bad sequence each for
             tRCD, tRAS, tRP, tRC, tRFC, tWR, the refresh interval and control
             hold, each of which the model must report

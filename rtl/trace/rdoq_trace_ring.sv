@@ -77,7 +77,7 @@ module rdoq_trace_ring #(
   assign head_record = staged && is_record;
   assign head_command = staged && !is_record;
   assign command_go = head_command && !pending && !reading;
-  assign load = head_record && capturing && !filled;
+  assign load = head_record && capturing && !filled && fifo_open;
 
   // records that reach an idle ring cannot occur, because the core side
   // writes records only after a start, but they are dropped to keep the fifo moving
@@ -112,7 +112,8 @@ module rdoq_trace_ring #(
       high_word <= record[63:32];
   end
 
-  // a fifo flush while capturing stops the capture as a command would
+  // a fifo flush while capturing stops the capture as a command would, and
+  // the staged word is dropped with the rest of the fifo
   logic close_stop;
 
   assign close_stop = !fifo_open && capturing && !pending;

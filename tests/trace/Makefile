@@ -67,7 +67,9 @@ $(OOC)/seed%.json: $(OOC)/rdoq_trace.json ooc_clocks.py
 timing: $(foreach seed,$(SEEDS),$(OOC)/seed$(seed).json)
 	@grep -A12 'Local Count' $(OOC)/utilization.txt | grep -E 'LUT4|CCU2C|TRELLIS|DP16KD'
 	@for seed in $(SEEDS); do grep 'Max frequency' $(OOC)/seed$$seed.log | tail -2 | sed "s/^/seed $$seed: /"; done
-	@! grep -q 'FAIL at' $(foreach seed,$(SEEDS),$(OOC)/seed$(seed).log)
+	@for seed in $(SEEDS); do \
+	  test "$$(grep 'Max frequency' $(OOC)/seed$$seed.log | tail -2 | grep -c 'PASS at')" -eq 2 || exit 1; \
+	done
 
 lint:
 	verilator --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \

@@ -418,6 +418,43 @@ module tb_trace;
     check(ok && errors == 0, $sformatf("sdram reset: %0d records read back, %0d mismatches", offered_count, errors));
   endtask
 
+  // core reset alone in mid-capture: the ring freezes and stays readable
+  task automatic test_core_reset();
+    logic [31:0] status, records;
+    int errors;
+    bit ok;
+
+    wait_ready(ok);
+    offered_count = 0;
+    start_capture();
+    drive(3000, 30, 0, 0);
+    recording = 1'b0;
+    @(posedge clk_core) #1 core_rst_n = 1'b0;
+    #1000;
+    @(posedge clk_core) #1 core_rst_n = 1'b1;
+
+    // first core cycle after the release: a register read and a readback request
+    @(posedge clk_core) #1;
+    rb_valid = 1'b1; rb_write = 1'b0; rb_addr = REG_STATUS;
+    readback_start = 1'b1;
+    readback_words = 16'd8;
+    @(posedge clk_core) #1;
+    readback_start = 1'b0;
+    while (!rb_ack) @(posedge clk_core);
+    status = rb_rdata;
+    #1 rb_valid = 1'b0;
+    check(!status[0] && !status[8], "core reset: nothing captured or present in the first cycle");
+
+    wait_status(8, 1'b1, 200, ok);
+    check(ok, "core reset: the frozen ring is present again");
+    reg_read(REG_RECORDS, records);
+    $display("  %0d records offered before the reset, %0d in the ring", offered_count, records);
+    check(records > 0 && records <= offered_count, "core reset: ring holds a prefix of the capture");
+    read_words(2 * records, ok);
+    errors = compare(0, records, 0);
+    check(ok && errors == 0, $sformatf("core reset: %0d records read back, %0d mismatches", records, errors));
+  endtask
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     reset_both();
@@ -429,6 +466,7 @@ module tb_trace;
       test_wrap();
     end else if ($test$plusargs("reset")) begin
       test_sdram_reset();
+      test_core_reset();
     end else begin
       check(1'b0, "test named on the command line");
     end
