@@ -6,5 +6,6 @@ rtl/mem/fpga/sram_1r1w.sv
 rtl/engine/fpga/rdoq_lane_product.sv
 rtl/engine/rdoq_lane_rate_file.sv
 rtl/engine/rdoq_lane.sv
+rtl/engine/rdoq_engine_last_file.sv
 rtl/engine/rdoq_engine_tables.sv
 rtl/engine/rdoq_engine.sv

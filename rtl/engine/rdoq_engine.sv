@@ -204,10 +204,9 @@ module rdoq_engine
       tu[s] <= tu[s-1];
   end
 
-  // s5: working tables of the tu
+  // s5: working registers of the tu
   rates_t rates [5:11];
   flags_t flags [5:LAST_STAGE];
-  logic [7:0][3:0][15:0] last_words_s5;
   logic [2:0] group_x_s5, group_y_s5;
   logic [TABLE_ENTRIES-1:0][15:0] selected;
   logic [5:0] diag;
@@ -225,15 +224,6 @@ module rdoq_engine
     flags[5].csbf1 <= selected[ENTRY_CSBF + 1];
     flags[5].cbf0 <= selected[ENTRY_CBF];
     flags[5].cbf1 <= selected[ENTRY_CBF + 1];
-
-    for (int x = 0; x < 8; x++)
-      for (int i = 0; i < 4; i++)
-        case (tu[4].size)
-          2'd0: last_words_s5[x][i] <= x == 0 ? selected[ENTRY_LAST4 + i] : 16'd0;
-          2'd1: last_words_s5[x][i] <= x < 2 ? selected[ENTRY_LAST8 + 4 * x + i] : 16'd0;
-          2'd2: last_words_s5[x][i] <= x < 4 ? selected[ENTRY_LAST16 + 4 * x + i] : 16'd0;
-          default: last_words_s5[x][i] <= selected[ENTRY_LAST32 + 4 * x + i];
-        endcase
 
     case (tu[4].scan)
       2'd1: begin
@@ -260,11 +250,30 @@ module rdoq_engine
 
   // s6: last position rates of the group's columns and rows, s10: of every lane
   logic [3:0][15:0] last_x_s [6:9], last_y_s [6:9];
+  logic [3:0][15:0] last_x, last_y;
   logic signed [17:0] last_cost_s10 [16];
 
+  rdoq_engine_last_file last_columns (
+    .clk,
+    .rate_write,
+    .comp(tu[5].comp),
+    .size(tu[5].size),
+    .column(group_x_s5),
+    .rates(last_x)
+  );
+
+  rdoq_engine_last_file last_rows (
+    .clk,
+    .rate_write,
+    .comp(tu[5].comp),
+    .size(tu[5].size),
+    .column(group_y_s5),
+    .rates(last_y)
+  );
+
   always_ff @(posedge clk) begin
-    last_x_s[6] <= last_words_s5[group_x_s5];
-    last_y_s[6] <= last_words_s5[group_y_s5];
+    last_x_s[6] <= last_x;
+    last_y_s[6] <= last_y;
     for (int s = 7; s <= 9; s++) begin
       last_x_s[s] <= last_x_s[s-1];
       last_y_s[s] <= last_y_s[s-1];
@@ -488,21 +497,21 @@ module rdoq_engine
 
   always_comb position_s[16] = last_best_s16.lane;
 
-  // sign hiding moves of each lane, offered as if the lane were inside the
-  // masked range and as if it were its last nonzero level
-  move_t interior_s [14:16][16], at_last_s [14:16][16];
+  // sign hiding moves of each lane, with the rules for a lane inside the
+  // range and for the lane at its end
+  typedef struct packed {
+    logic [COST_WIDTH-1:0] up;
+    logic [COST_WIDTH-1:0] down;
+    logic                  down_first;
+    logic                  up_inside;
+    logic                  down_inside;
+    logic                  up_last;
+    logic                  down_last;
+  } offer_t;
+
+  offer_t offer_s [14:16][16];
   logic hide_whole_s [13:16];
   logic negative_first_s [13:16];
-
-  function automatic move_t pick_move(input logic up_ok, input logic down_ok,
-                                      input cost_t up, input cost_t down, input int lane);
-    move_t move;
-    move.lane = 4'(lane);
-    move.valid = up_ok || down_ok;
-    move.down = down_ok && (!up_ok || down <= up);
-    move.cost = move.down ? down : up;
-    return move;
-  endfunction
 
   always_ff @(posedge clk) begin
     hide_whole_s[13] <= tu[12].sbh && any_s[12] && last_s[12] - first_s[12] >= 4'd4 &&
@@ -513,18 +522,17 @@ module rdoq_engine
       logic one, zero_level;
       one = level_s[13][j] == 15'd1;
       zero_level = level_s[13][j] == 15'd0;
-      interior_s[14][j] <= pick_move(lane_up_allowed[j] && (!zero_level || 4'(j) > first_s[13]),
-                                     lane_down_allowed[j] && !(one && 4'(j) == first_s[13]),
-                                     lane_up[j], lane_down[j], j);
-      at_last_s[14][j] <= pick_move(lane_up_allowed[j] && !zero_level,
-                                    lane_down_allowed[j] && !one,
-                                    lane_up[j], lane_down[j], j);
+      offer_s[14][j].up <= lane_up[j];
+      offer_s[14][j].down <= lane_down[j];
+      offer_s[14][j].down_first <= lane_down[j] <= lane_up[j];
+      offer_s[14][j].up_inside <= lane_up_allowed[j] && (!zero_level || 4'(j) > first_s[13]);
+      offer_s[14][j].down_inside <= lane_down_allowed[j] && !(one && 4'(j) == first_s[13]);
+      offer_s[14][j].up_last <= lane_up_allowed[j] && !zero_level;
+      offer_s[14][j].down_last <= lane_down_allowed[j] && !one;
     end
 
-    for (int s = 15; s <= 16; s++) begin
-      interior_s[s] <= interior_s[s-1];
-      at_last_s[s] <= at_last_s[s-1];
-    end
+    for (int s = 15; s <= 16; s++)
+      offer_s[s] <= offer_s[s-1];
     for (int s = 14; s <= 16; s++) begin
       hide_whole_s[s] <= hide_whole_s[s-1];
       negative_first_s[s] <= negative_first_s[s-1];
@@ -537,24 +545,25 @@ module rdoq_engine
   move_t cut_quarter_s17 [4], cut_s18;
   logic hide_cut_s [17:18];
 
-  function automatic move_t masked(input move_t interior, input move_t at_last, input int lane,
-                                   input logic [3:0] limit);
-    move_t none;
-    none = '0;
-    if (4'(lane) < limit)
-      return interior;
-    if (4'(lane) == limit)
-      return at_last;
-    return none;
+  function automatic move_t masked(input offer_t offer, input int lane, input logic [3:0] limit);
+    move_t move;
+    logic up_ok, down_ok;
+    up_ok = 4'(lane) < limit ? offer.up_inside : 4'(lane) == limit && offer.up_last;
+    down_ok = 4'(lane) < limit ? offer.down_inside : 4'(lane) == limit && offer.down_last;
+    move.lane = 4'(lane);
+    move.valid = up_ok || down_ok;
+    move.down = down_ok && (!up_ok || offer.down_first);
+    move.cost = move.down ? offer.down : offer.up;
+    return move;
   endfunction
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
       move_t a, b, c, d;
-      a = masked(interior_s[14][4*q], at_last_s[14][4*q], 4*q, last_s[14]);
-      b = masked(interior_s[14][4*q+1], at_last_s[14][4*q+1], 4*q+1, last_s[14]);
-      c = masked(interior_s[14][4*q+2], at_last_s[14][4*q+2], 4*q+2, last_s[14]);
-      d = masked(interior_s[14][4*q+3], at_last_s[14][4*q+3], 4*q+3, last_s[14]);
+      a = masked(offer_s[14][4*q], 4*q, last_s[14]);
+      b = masked(offer_s[14][4*q+1], 4*q+1, last_s[14]);
+      c = masked(offer_s[14][4*q+2], 4*q+2, last_s[14]);
+      d = masked(offer_s[14][4*q+3], 4*q+3, last_s[14]);
       whole_quarter_s15[q] <= move_min(move_min(a, b), move_min(c, d));
     end
     whole_s16 <= move_min(move_min(whole_quarter_s15[0], whole_quarter_s15[1]),
@@ -562,10 +571,10 @@ module rdoq_engine
 
     for (int q = 0; q < 4; q++) begin
       move_t a, b, c, d;
-      a = masked(interior_s[16][4*q], at_last_s[16][4*q], 4*q, position_s[16]);
-      b = masked(interior_s[16][4*q+1], at_last_s[16][4*q+1], 4*q+1, position_s[16]);
-      c = masked(interior_s[16][4*q+2], at_last_s[16][4*q+2], 4*q+2, position_s[16]);
-      d = masked(interior_s[16][4*q+3], at_last_s[16][4*q+3], 4*q+3, position_s[16]);
+      a = masked(offer_s[16][4*q], 4*q, position_s[16]);
+      b = masked(offer_s[16][4*q+1], 4*q+1, position_s[16]);
+      c = masked(offer_s[16][4*q+2], 4*q+2, position_s[16]);
+      d = masked(offer_s[16][4*q+3], 4*q+3, position_s[16]);
       cut_quarter_s17[q] <= move_min(move_min(a, b), move_min(c, d));
     end
     cut_s18 <= move_min(move_min(cut_quarter_s17[0], cut_quarter_s17[1]),

@@ -77,6 +77,8 @@ package rdoq_engine_pkg;
   typedef struct packed {
     logic        level_we;
     logic        escape_we;
+    logic        last_we;
+    logic [1:0]  last_lane;
     logic [4:0]  addr;
     logic [15:0] level;
     logic [15:0] escape;

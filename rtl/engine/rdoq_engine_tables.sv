@@ -176,9 +176,14 @@ module rdoq_engine_tables
                              data_entry < 7'(ENTRY_ESCAPE);
       rate_write.escape_we <= copy_data && data_entry >= 7'(ENTRY_ESCAPE) &&
                               data_entry < 7'(ENTRY_SIGN);
-      rate_write.addr <= data_entry < 7'(ENTRY_ESCAPE) ?
-                         {data_comp, 4'(data_entry - 7'(ENTRY_LEVEL))} :
-                         {data_comp, 4'(data_entry - 7'(ENTRY_ESCAPE))};
+      rate_write.last_we <= copy_data && data_entry >= 7'(ENTRY_LAST4);
+      rate_write.last_lane <= 2'(data_entry - 7'(ENTRY_LAST4));
+      if (data_entry >= 7'(ENTRY_LAST4))
+        rate_write.addr <= {data_comp, 4'((data_entry - 7'(ENTRY_LAST4)) >> 2)};
+      else if (data_entry >= 7'(ENTRY_ESCAPE))
+        rate_write.addr <= {data_comp, 4'(data_entry - 7'(ENTRY_ESCAPE))};
+      else
+        rate_write.addr <= {data_comp, 4'(data_entry - 7'(ENTRY_LEVEL))};
       rate_write.level <= shadow_rdata;
       rate_write.escape <= shadow_rdata;
     end
