@@ -37,6 +37,7 @@ module cdc_fifo_bank #(
   logic [AW:0] wptr;
   logic [AW:0] wptr_gray;
   logic [AW:0] wptr_gray_ahead;
+  logic [AW:0] wptr_published;
   logic [AW:0] rptr;
   logic [AW:0] rptr_gray;
   logic [AW:0] rptr_gray_ahead;
@@ -44,7 +45,7 @@ module cdc_fifo_bank #(
   logic [AW:0] wptr_gray_rside;
 
   cdc_sync #(.WIDTH(AW + 1)) u_rptr_sync (.clk(wclk), .d(rptr_gray), .q(rptr_gray_wside));
-  cdc_sync #(.WIDTH(AW + 1)) u_wptr_sync (.clk(rclk), .d(wptr_gray), .q(wptr_gray_rside));
+  cdc_sync #(.WIDTH(AW + 1)) u_wptr_sync (.clk(rclk), .d(wptr_published), .q(wptr_gray_rside));
 
   // write side
   // the gray code of the pointer after the next step is kept ready
@@ -75,12 +76,25 @@ module cdc_fifo_bank #(
     wlevel <= wptr - from_gray(rptr_gray_wside);
   end
 
+  // writes reach the block RAM a cycle late to keep its long enable route
+  // off the ready path, so the pointer is published a cycle late as well
+  logic             ram_we;
+  logic [AW-1:0]    ram_waddr;
+  logic [WIDTH-1:0] ram_wdata;
+
+  always_ff @(posedge wclk) begin
+    ram_we <= wen;
+    ram_waddr <= wptr[AW-1:0];
+    ram_wdata <= wdata;
+    wptr_published <= wptr_gray;
+  end
+
   // storage
   logic             read_issue;
   logic [WIDTH-1:0] ram_data;
 
   sram_1r1w_2clk #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_ram (
-    .wclk(wclk), .we(wen), .waddr(wptr[AW-1:0]), .wdata(wdata),
+    .wclk(wclk), .we(ram_we), .waddr(ram_waddr), .wdata(ram_wdata),
     .rclk(rclk), .re(read_issue), .raddr(rptr[AW-1:0]), .rdata(ram_data)
   );
 
