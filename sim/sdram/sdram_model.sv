@@ -1,8 +1,7 @@
 `timescale 1ns/1ps
 
-// 32-bit SDR SDRAM, 4 banks of 8,192 rows of 512 columns, cas latency 3,
-// full-page bursts only. Timing figures are those assumed for a -7 part.
 module sdram_model #(
+  // assumed figures of a -7 part
   parameter real T_RCD = 20.0,
   parameter real T_RP = 20.0,
   parameter real T_RAS = 42.0,
