@@ -289,8 +289,12 @@ Verification
 
 ``make -C tests/trace check`` builds the testbench with Icarus Verilog against
 the project's SDRAM model (``sim/sdram/sdram_model.sv``) and runs the
-following. The last line gives the totals and the exit status is non-zero on
-any failure. A simulation error message in any run counts as a failure.
+following. Icarus is used because the model drives unknown values outside the
+read data window and both sides share the DQ bus with board delays, which a
+two-state simulator cannot show. The last line gives the totals and the exit
+status is non-zero on any failure. A simulation error message in any run
+counts as a failure. The wrap and reset runs shorten the initialization wait
+to 2,500 cycles, and the model's power-up check with it.
 
 ==========  ===========================================================
 Run         Content
