@@ -782,15 +782,15 @@ module rdoq_engine
   localparam int QUEUE_LIMIT = QUEUE_DEPTH - LAST_STAGE - 2;
 
   logic beat_valid;
-  logic [262:0] beat;
-  logic [262:0] queue [QUEUE_DEPTH];
+  logic [266:0] beat;
+  logic [266:0] queue [QUEUE_DEPTH];
   logic [5:0] queue_write, queue_read, queue_count;
   logic pop;
 
   assign beat_valid = slot[LAST_STAGE].group ||
                       (slot[LAST_STAGE].fix && !tu[LAST_STAGE].lost) ||
                       slot[LAST_STAGE].commit;
-  assign beat = {slot[LAST_STAGE].commit, write_index_s[LAST_STAGE],
+  assign beat = {tu[LAST_STAGE].size, tu[LAST_STAGE].scan, slot[LAST_STAGE].commit, write_index_s[LAST_STAGE],
                  slot[LAST_STAGE].commit ? {192'b0, record} : write_levels_s[LAST_STAGE]};
   assign pop = lvl_valid && lvl_ready;
 
@@ -824,6 +824,9 @@ module rdoq_engine
   assign lvl_commit = queue[queue_read[4:0]][262];
   assign lvl_index = queue[queue_read[4:0]][261:256];
   assign lvl_levels = queue[queue_read[4:0]][255:0];
-  assign lvl_record = queue[queue_read[4:0]][63:0];
+  // level writes carry the TU's size and scan where the descriptor has them
+  assign lvl_record = lvl_commit ? queue[queue_read[4:0]][63:0]
+                                 : {16'b0, queue[queue_read[4:0]][266:265], 1'b0,
+                                    queue[queue_read[4:0]][264:263], 43'b0};
 
 endmodule
