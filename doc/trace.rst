@@ -267,9 +267,17 @@ read data hold                 p >= 4.0 ns      0.8 ns
 
 The two hold margins are the smallest, and they pull in opposite directions,
 so a part or board faster than assumed moves the best phase and the range
-must be checked again with the real figures. The unit testbench runs the
-nominal corner only (p = 4.8 ns, t_out and t_ck 4.25 ns, t_in 1.3 ns), and the SDRAM model checks setup and hold on every command and
-write beat and drives unknown data outside the read window.
+must be checked again with the real figures.
+
+The testbench runs the nominal corner (t_out and t_ck 4.25 ns, t_in 1.3 ns)
+and four corners at p = 4.8 ns: all delays slow, all fast, a late clock with
+early data, and an early clock with late data. The SDRAM model checks setup
+and hold on every command and write beat and drives unknown data outside the
+read window, so a capture outside the window fails the record compare. Two
+runs at phases outside the range (3.0 ns at the fast corner, 6.2 ns with a
+late clock) must fail, and do.
+
+
 
 Throughput
 ==========
@@ -370,5 +378,5 @@ Known issues
 - The optional capture of input words for a chosen tag range is not built.
 - A dropped record leaves no marker in the ring itself, so replay must take
   the lost range from DROP_FIRST, DROP_LAST and DROPPED.
-- The interface budget and the testbench cover one board corner, and every
-  SDRAM and pad figure is assumed.
+- Every SDRAM, pad and board figure of the interface budget is assumed, and
+  the top level still sets 180 degrees where 216 degrees is needed.

@@ -47,13 +47,18 @@ module sdram_model #(
   wire ras_pin, cas_pin, we_pin, dqm_pin;
   wire [31:0] dq_pin;
 
-  assign #(T_IN_DELAY) a_pin = a;
-  assign #(T_IN_DELAY) ba_pin = ba;
-  assign #(T_IN_DELAY) ras_pin = ras_n;
-  assign #(T_IN_DELAY) cas_pin = cas_n;
-  assign #(T_IN_DELAY) we_pin = we_n;
-  assign #(T_IN_DELAY) dqm_pin = dqm;
-  assign #(T_IN_DELAY) dq_pin = dq;
+  // a testbench may change these at time 0 to run another corner
+  real in_delay = T_IN_DELAY;
+  real access_time = T_AC;
+  real output_hold = T_OH;
+
+  assign #(in_delay) a_pin = a;
+  assign #(in_delay) ba_pin = ba;
+  assign #(in_delay) ras_pin = ras_n;
+  assign #(in_delay) cas_pin = cas_n;
+  assign #(in_delay) we_pin = we_n;
+  assign #(in_delay) dqm_pin = dqm;
+  assign #(in_delay) dq_pin = dq;
 
   task automatic violation(input string what);
     violations++;
@@ -286,11 +291,11 @@ module sdram_model #(
 
     // read data: old data held for tOH, new data valid after tAC
     if (read_beat[CAS_LATENCY-2] && !dqm_previous) begin
-      dq_drive <= #(T_OH) 'x;
-      dq_drive <= #(T_AC) read_word[CAS_LATENCY-2];
+      dq_drive <= #(output_hold) 'x;
+      dq_drive <= #(access_time) read_word[CAS_LATENCY-2];
     end else if (read_beat[CAS_LATENCY-1]) begin
-      dq_drive <= #(T_OH) 'x;
-      dq_drive <= #(T_AC) 'z;
+      dq_drive <= #(output_hold) 'x;
+      dq_drive <= #(access_time) 'z;
     end
     for (int i = CAS_LATENCY - 1; i > 0; i--) begin
       read_beat[i] = read_beat[i-1];

@@ -18,6 +18,16 @@ MODEL := $(ROOT)/sim/sdram/sdram_model.sv
 # run name, ring size in words (log2), initialization cycles, test
 RUNS := rate:24:25000:rate wrap:12:2500:wrap reset:12:2500:reset
 
+# pad delay corners of the interface budget at the chosen phase, on the wrap test
+CORNERS := slow:+clock_out=5.0+data_out=5.0+data_in=2.0 \
+           fast:+clock_out=3.5+data_out=3.5+data_in=1.0 \
+           late_clock:+clock_out=5.0+data_out=3.5+data_in=2.0 \
+           early_clock:+clock_out=3.5+data_out=5.0+data_in=1.0
+
+# phases outside the budget's range, which the testbench must fail
+BAD_PHASES := early:+phase=3.0+clock_out=3.5+data_out=3.5+data_in=1.0 \
+              late:+phase=6.2+clock_out=5.0+data_out=3.5+data_in=2.0
+
 .PHONY: check lint timing clean
 
 check: $(foreach run,$(RUNS),$(BUILD)/$(word 1,$(subst :, ,$(run))).vvp) $(BUILD)/tb_sdram_model.vvp
@@ -32,6 +42,23 @@ check: $(foreach run,$(RUNS),$(BUILD)/$(word 1,$(subst :, ,$(run))).vvp) $(BUILD
 	  if ! grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/$$name.log || [ $$status -ne 0 ]; then \
 	    echo "$$name: run did not finish (status $$status)"; echo "0 passed, 1 failed" >> $(BUILD)/results.txt; \
 	  else grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/$$name.log | tail -1 >> $(BUILD)/results.txt; fi; \
+	done
+	@for corner in $(CORNERS); do \
+	  name=$${corner%%:*}; args=$$(echo $${corner#*:} | sed 's/+/ +/g'); \
+	  echo "== corner $$name"; \
+	  ( cd $(BUILD) && timeout 600 vvp -n wrap.vvp +wrap $$args > corner_$$name.log 2>&1 ); status=$$?; \
+	  grep -E '^(PASS|FAIL|  corner)' $(BUILD)/corner_$$name.log | sed "s/^/$$name: /"; \
+	  if grep -q '^ERROR' $(BUILD)/corner_$$name.log; then echo "0 passed, 1 failed" >> $(BUILD)/results.txt; fi; \
+	  if ! grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/corner_$$name.log || [ $$status -ne 0 ]; then \
+	    echo "$$name: run did not finish (status $$status)"; echo "0 passed, 1 failed" >> $(BUILD)/results.txt; \
+	  else grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/corner_$$name.log | tail -1 >> $(BUILD)/results.txt; fi; \
+	done
+	@for bad in $(BAD_PHASES); do \
+	  name=$${bad%%:*}; args=$$(echo $${bad#*:} | sed 's/+/ +/g'); \
+	  ( cd $(BUILD) && timeout 600 vvp -n wrap.vvp +wrap $$args > bad_phase_$$name.log 2>&1 ); \
+	  if grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(BUILD)/bad_phase_$$name.log; then \
+	    echo "PASS phase outside the range caught: $$name"; echo "1 passed, 0 failed" >> $(BUILD)/results.txt; \
+	  else echo "FAIL phase outside the range not caught: $$name"; echo "0 passed, 1 failed" >> $(BUILD)/results.txt; fi; \
 	done
 	@echo "== sdram model"
 	@( cd $(BUILD) && timeout 300 vvp -n tb_sdram_model.vvp > sdram_model.log 2>&1 ); status=$$?; \

@@ -17,12 +17,24 @@ module tb_trace;
   localparam logic [7:0] REG_RING_WORDS = 8'h09;
   localparam logic [7:0] REG_HIGH_WATER = 8'h0A;
 
-  // clocks and the nominal corner of the pad and board delays, in ns
+  // clocks and the pad and board delays in ns, nominal unless a run names a corner
   real core_period = 18.518;
   real sdram_period = 8.0;
   real phase = 4.8;
   real clock_out = 4.25;
+  real data_out = 4.25;
+  real data_in = 1.3;
   real board = 0.5;
+
+  initial begin
+    void'($value$plusargs("clock_out=%f", clock_out));
+    void'($value$plusargs("data_out=%f", data_out));
+    void'($value$plusargs("data_in=%f", data_in));
+    void'($value$plusargs("phase=%f", phase));
+    memory.in_delay = data_out + board;
+    memory.access_time = 5.4 + board + data_in;
+    memory.output_hold = 2.5 + board + data_in;
+  end
 
   logic clk_core = 1'b0;
   logic clk_sdram = 1'b0;
@@ -53,9 +65,6 @@ module tb_trace;
 
   sdram_model #(
     .T_INIT(INIT_CYCLES * 8.0 - 100.0),
-    .T_IN_DELAY(4.25 + 0.5),
-    .T_AC(5.4 + 0.5 + 1.3),
-    .T_OH(2.5 + 0.5 + 1.3),
     .ROW_BITS(8)
   ) memory (
     .clk(sdram_clk), .a(sdram_a), .ba(sdram_ba), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
@@ -471,6 +480,8 @@ module tb_trace;
       check(1'b0, "test named on the command line");
     end
 
+    $display("  corner: phase %0.2f, clock out %0.2f, data out %0.2f, data in %0.2f ns", phase, clock_out,
+             data_out, data_in);
     check(memory.violations == 0, $sformatf("sdram model: %0d commands, %0d refreshes, %0d timing violations",
                                             memory.commands, memory.refreshes, memory.violations));
     $display("%0d passed, %0d failed", passed, failed);
