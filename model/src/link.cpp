@@ -50,7 +50,7 @@ uint64_t encode_header(const BlockHeader &header) {
     uint64_t word = uint64_t(kHeaderSync) << 48 | uint64_t(header.seq) << 32 |
                     uint64_t(header.candidate & 1) << 31 | uint64_t(header.rst) << 30 |
                     uint64_t(header.perr) << 29 | uint64_t(header.length & 0x1FF) << 20 |
-                    uint64_t(header.first & 0x1FF) << 11;
+                    uint64_t(header.first & 0x1FF) << 11 | uint64_t(header.rep & 7) << 8;
     return word | crc8_header(word);
 }
 
@@ -62,6 +62,7 @@ BlockHeader decode_header(uint64_t word) {
     header.perr = (word >> 29 & 1) != 0;
     header.length = int(word >> 20 & 0x1FF);
     header.first = int(word >> 11 & 0x1FF);
+    header.rep = int(word >> 8 & 7);
     return header;
 }
 
@@ -239,8 +240,14 @@ void LinkTransmitter::restart() {
         tag_[candidate] = 0;
         rst_[candidate] = true;
         perr_[candidate] = false;
+        skip_[candidate] = 0;
     }
+    rep_ = (rep_ + 1) & 7;
     preamble_ = true;
+}
+
+void LinkTransmitter::skip_sequence(int candidate, int count) {
+    skip_[candidate & 1] += count;
 }
 
 void LinkTransmitter::queue_training(int words) {
@@ -306,6 +313,8 @@ void LinkTransmitter::build_block(int candidate) {
 
     if (const Fault *fault = find_fault(FaultKind::SkipSequence, candidate, block))
         seq_[candidate] = uint16_t(seq_[candidate] + fault->count);
+    seq_[candidate] = uint16_t(seq_[candidate] + skip_[candidate]);
+    skip_[candidate] = 0;
 
     // block length
     int length = policy.length;
@@ -348,6 +357,7 @@ void LinkTransmitter::build_block(int candidate) {
     header.perr = perr_[candidate];
     header.length = length;
     header.first = first;
+    header.rep = rep_;
     rst_[candidate] = false;
 
     bool err = find_fault(FaultKind::PayloadError, candidate, block) != nullptr;

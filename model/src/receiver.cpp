@@ -1,5 +1,7 @@
 #include "rdoq/link.h"
 
+#include <utility>
+
 namespace rdoq {
 
 std::vector<std::pair<std::string, uint64_t>> counter_list(const RxCounters &counters) {
@@ -55,14 +57,25 @@ bool LinkReceiver::watch_marker(uint64_t word) {
 }
 
 void LinkReceiver::lose_alignment() {
+    if (!aligned_)
+        return;
     state_ = State::Outside;
     block_.clear();
     for (int candidate = 0; candidate < 2; candidate++) {
         complete_damaged(candidate);
         candidate_[candidate].resync = true;
+        candidate_[candidate].error_known = false;
     }
     aligned_ = false;
     counters_.realigns++;
+}
+
+void LinkReceiver::align() {
+    aligned_ = true;
+    since_marker_ = 0;
+    state_ = State::Outside;
+    recent_[0] = recent_[1] = recent_[2] = 1;
+    counters_.markers++;
 }
 
 void LinkReceiver::push(uint64_t word) {
@@ -118,17 +131,36 @@ void LinkReceiver::header_word(uint64_t word) {
     int candidate = header_.candidate;
     Candidate &state = candidate_[candidate];
 
-    if (header_.rst) {
+    // rules 2 to 4
+    bool restart = header_.rst || (state.epoch_set && header_.rep != state.epoch);
+    bool gap = state.missed || (state.expected_set && header_.seq != state.expected);
+    if (restart) {
         counters_.restarts++;
         complete_damaged(candidate);
-        state.tag_set = false;
+        state.tag_set = true;
+        state.tag = 0;
+        state.error_known = false;
         state.resync = true;
-    } else if (state.expected_set && header_.seq != state.expected) {
-        counters_.missing_blocks += uint16_t(header_.seq - state.expected);
+    } else if (gap) {
+        uint16_t missing = state.expected_set ? uint16_t(header_.seq - state.expected) : 0;
+        counters_.missing_blocks += missing == 0 ? 1 : missing;
         complete_damaged(candidate);
         state.resync = true;
-    } else if (state.expected_set && header_.perr != state.error_bit) {
+    } else if (state.expected_set && state.error_known && header_.perr != state.error_bit) {
         counters_.protocol_errors++;
+    }
+
+    // rule 5
+    state.epoch = header_.rep;
+    state.epoch_set = true;
+    state.missed = false;
+    refused_ = admit_ && !admit_(header_);
+    if (refused_) {
+        counters_.overflows++;
+        state.missed = true;
+    } else {
+        state.expected = uint16_t(header_.seq + 1);
+        state.expected_set = true;
     }
 
     block_.clear();
@@ -137,11 +169,12 @@ void LinkReceiver::header_word(uint64_t word) {
 }
 
 void LinkReceiver::trailer_word(uint64_t word) {
+    if (refused_)
+        return;
     int candidate = header_.candidate;
     Candidate &state = candidate_[candidate];
-    state.expected = uint16_t(header_.seq + 1);
-    state.expected_set = true;
 
+    // rule 6
     bool err = (word >> 32 & 1) != 0;
     bool crc_ok = crc32_block(block_, uint32_t(word >> 32)) == uint32_t(word);
     if (!crc_ok || err) {
@@ -152,10 +185,11 @@ void LinkReceiver::trailer_word(uint64_t word) {
             counters_.error_blocks++;
         complete_damaged(candidate);
         state.resync = true;
-        if (crc_ok)
-            state.error_bit = true;
+        state.error_known = crc_ok;
+        state.error_bit = true;
         return;
     }
+    state.error_known = true;
     state.error_bit = false;
     counters_.released_blocks++;
     release(state, candidate);

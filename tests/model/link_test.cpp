@@ -261,8 +261,8 @@ TEST(payload_error_flag_drops_block)
 TEST(flipped_trailer_flag_is_caught)
 {
     // the transmitter set err on seq 1 and a bit error cleared it in the trailer.
-    // The CRC covers the flag, so the block is dropped and the stored bit stays 0.
-    // Seq 2 then carries perr 1, which counts as a protocol error.
+    // The CRC covers the flag, so the block is dropped and the stored bit becomes
+    // unknown. Seq 2 carries perr 1, which is not compared while the bit is unknown.
     auto t0 = tu(0), t1 = tu(1), t2 = tu(2), t3 = tu(3);
     Stream stream;
     stream.add({0, 0, true, false, 0, join({t0, slice(t1, 0, 2)})});
@@ -280,7 +280,7 @@ TEST(flipped_trailer_flag_is_caught)
     add_good(expected, t3);
     EXPECT_OUTPUT(receiver.output(0), expected);
     EXPECT_EQ(receiver.counters().dropped_blocks, 1u);
-    EXPECT_EQ(receiver.counters().protocol_errors, 1u);
+    EXPECT_EQ(receiver.counters().protocol_errors, 0u);
 }
 
 TEST(error_bit_disagreement_is_protocol_error)

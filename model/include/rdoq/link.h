@@ -50,6 +50,7 @@ struct BlockHeader {
     bool perr = false;
     int length = 1;
     int first = kNoFirst;
+    int rep = 0;  // restart epoch, 3 bits
 };
 
 uint64_t encode_header(const BlockHeader &header);
@@ -108,6 +109,8 @@ public:
     bool busy() const;
     std::vector<uint64_t> drain();
     void restart();
+    // adds count to the sequence number of the candidate's next block
+    void skip_sequence(int candidate, int count);
 
     uint64_t words_sent() const { return words_sent_; }
     uint64_t blocks_built(int candidate) const { return built_[candidate]; }
@@ -127,6 +130,8 @@ private:
     bool rst_[2] = {true, true};
     bool perr_[2] = {false, false};
     bool in_tu_[2] = {false, false};
+    int skip_[2] = {0, 0};
+    int rep_ = 0;
     uint64_t built_[2] = {0, 0};
     int64_t since_burst_ = 0;
     std::set<size_t> restarted_;
@@ -152,6 +157,7 @@ struct RxCounters {
     uint64_t lost_tus = 0;
     uint64_t markers = 0;
     uint64_t realigns = 0;
+    uint64_t overflows = 0;
 };
 
 std::vector<std::pair<std::string, uint64_t>> counter_list(const RxCounters &counters);
@@ -163,6 +169,13 @@ public:
     void push(uint64_t word);
     void push(const std::vector<uint64_t> &words);
     void reset();
+
+    // Rule 5 asks whether a block fits in the block store. The model has no store, so
+    // a testbench supplies the answer for each header; without one every block fits.
+    void set_admission(std::function<bool(const BlockHeader &)> admit) { admit_ = std::move(admit); }
+    // alignment lost (failed marker or retrain), and regained on a marker just passed
+    void lose_alignment();
+    void align();
 
     const std::vector<LinkWord> &output(int candidate) const { return output_[candidate]; }
     std::vector<LinkWord> take(int candidate);
@@ -178,6 +191,10 @@ private:
         int remaining = 0;
         bool marked = false;  // record of the open TU has dmg set
         bool resync = true;
+        bool missed = false;
+        bool epoch_set = false;
+        int epoch = 0;
+        bool error_known = false;
         bool error_bit = false;
     };
 
@@ -189,9 +206,10 @@ private:
     void release(Candidate &state, int candidate);
     void start_tu(Candidate &state, int candidate, uint64_t word);
     void complete_damaged(int candidate);
-    void lose_alignment();
 
     Payload payload_;
+    std::function<bool(const BlockHeader &)> admit_;
+    bool refused_ = false;
     bool aligned_ = false;
     uint64_t since_marker_ = 0;
     uint64_t recent_[3] = {1, 1, 1};
