@@ -277,8 +277,6 @@ read window, so a capture outside the window fails the record compare. Two
 runs at phases outside the range (3.0 ns at the fast corner, 6.2 ns with a
 late clock) must fail, and do.
 
-
-
 Throughput
 ==========
 
@@ -321,6 +319,8 @@ reset       SDRAM reset alone for 2 us in mid-capture with both engines at
             readback, then a core reset alone in mid-capture with a
             register read and a readback request in the first cycle after
             it, and a readback of the ring frozen by that reset
+corners     the wrap run at the four pad delay corners, and at two phases
+            outside the range, which must fail
 sdram model legal sequence, then one deliberately bad sequence each for
             tRCD, tRAS, tRP, tRC, tRFC, tWR, the refresh interval and control
             hold, each of which the model must report
@@ -331,7 +331,7 @@ Result (nominal corner)                     Value
 ==========================================  ========================
 offered load in the rate run                23.80 M records/s, 1.52 Gb/s
 records dropped at that load                0
-record FIFO high water at that load         441 of 2,048
+record FIFO high water at that load         443 of 2,048
 drain with both engines saturated           60.5 M records/s, 3.87 Gb/s
 refreshes during 1.11 ms of capture         157
 SDRAM model timing violations               0
@@ -357,8 +357,9 @@ Seed     clk_sdram (167)     clk_core (72)
 2        134.4 MHz, fail     94.2 MHz, pass
 =======  ==================  ==================
 
-The unit uses 1,862 LUT4, 285 CCU2C (two LUTs each), 34 TRELLIS_DPR16X4,
-1,794 flops and 9 DP16KD, against 3,500 LUTs and 8 EBR planned.
+The unit uses 1,862 LUT4, 285 CCU2C, 34 TRELLIS_DPR16X4, 1,794 flops and
+9 DP16KD. Counting two LUTs for each carry cell and each distributed RAM that
+is about 2,500 LUTs, against 3,500 LUTs and 8 EBR planned.
 
 The SDRAM side meets its 125 MHz clock but not the 167 MHz target. On both
 seeds the worst path is inside the readback FIFO's write side, where the full
