@@ -73,6 +73,17 @@ module rdoq_tx_framer
     return mask;
   endfunction
 
+  typedef logic [63:0] mask_table_t [32];
+
+  function automatic mask_table_t data_masks();
+    mask_table_t table_value;
+    for (int k = 0; k < 32; k++)
+      table_value[k] = data_mask(k, 64);
+    return table_value;
+  endfunction
+
+  localparam mask_table_t DATA_MASKS = data_masks();
+
   logic        alive;
   logic [7:0]  header_crc;
   logic [31:0] crc;
@@ -295,6 +306,8 @@ module rdoq_tx_framer
 
   logic        ready_valid;
   logic [65:0] ready_item;
+  logic        staged_valid;
+  logic [65:0] staged_item;
   logic [31:0] ready_term;
   logic [97:0] queue [8];
   logic [2:0]  write_index;
@@ -314,7 +327,7 @@ module rdoq_tx_framer
     if (!rst_n)
       queue_room <= 1'b0;
     else
-      queue_room <= (queue_count + pending_valid + arrive_valid + ready_valid + issue) < 4'd7;
+      queue_room <= (queue_count + pending_valid + arrive_valid + ready_valid + staged_valid + issue) < 4'd8;
   end
 
   assign next_take = queue_room && next_valid && !reader_active;
@@ -352,7 +365,7 @@ module rdoq_tx_framer
     end else if (issue) begin
       if (reader_active && reader_payload) begin
         reader_index <= reader_index + 1'b1;
-        reader_last <= reader_index + 2'd2 == reader_length;
+        reader_last <= reader_index + 9'd2 == reader_length;
         if (free_valid)
           reader_payload <= 1'b0;
       end else if (reader_active) begin
@@ -406,22 +419,35 @@ module rdoq_tx_framer
   logic [65:0] arrive_item;
   assign arrive_item = {arrive_type, arrive_type == ITEM_PAYLOAD ? capture[arrive_cand] : arrive_data};
 
+  // the 64-input data terms are split over two stages, four partial
+  // parities and then their sum
+  logic [3:0]  partial [32];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 32; k++)
+      for (int g = 0; g < 4; g++)
+        partial[k][g] <= ^(ready_item[16*g +: 16] & DATA_MASKS[k][16*g +: 16]);
+    staged_item <= ready_item;
+  end
+
   for (genvar k = 0; k < 32; k++) begin : g_data_term
-    localparam logic [63:0] MASK = data_mask(k, 64);
-    assign ready_term[k] = ^(ready_item[63:0] & MASK);
+    assign ready_term[k] = ^partial[k];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       ready_valid <= 1'b0;
-    else
+      staged_valid <= 1'b0;
+    end else begin
       ready_valid <= arrive_valid;
+      staged_valid <= ready_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
     ready_item <= arrive_item;
-    if (ready_valid)
-      queue[write_index] <= {ready_term, ready_item};
+    if (staged_valid)
+      queue[write_index] <= {ready_term, staged_item};
   end
 
   // the head is a register of its own, loaded from the queue
@@ -435,13 +461,13 @@ module rdoq_tx_framer
       trailers_queued <= '0;
       head_valid <= 1'b0;
     end else begin
-      if (ready_valid)
+      if (staged_valid)
         write_index <= write_index + 1'b1;
       if (head_load)
         read_index <= read_index + 1'b1;
-      queue_count <= queue_count + ready_valid - head_load;
-      trailers_queued <= trailers_queued + (ready_valid && ready_item[65:64] == ITEM_TRAILER)
-                         - (head_load && queue[read_index][65:64] == ITEM_TRAILER);
+      queue_count <= queue_count + staged_valid - head_load;
+      trailers_queued <= trailers_queued + (staged_valid && staged_item[65:64] == ITEM_TRAILER)
+                         - (queue_pop && head[65:64] == ITEM_TRAILER);
       if (head_load)
         head_valid <= 1'b1;
       else if (queue_pop)
@@ -485,9 +511,10 @@ module rdoq_tx_framer
   // queued and on their way that the head can be reloaded on every pop
   logic enough_behind;
   assign enough_behind = queue_count >= 4'd1 &&
-                         queue_count + ready_valid >= 4'd2 &&
-                         queue_count + ready_valid + arrive_valid >= 4'd3 &&
-                         queue_count + ready_valid + arrive_valid + pending_valid >= 4'd4;
+                         queue_count + staged_valid >= 4'd2 &&
+                         queue_count + staged_valid + ready_valid >= 4'd3 &&
+                         queue_count + staged_valid + ready_valid + arrive_valid >= 4'd4 &&
+                         queue_count + staged_valid + ready_valid + arrive_valid + pending_valid >= 4'd5;
   assign block_start = send_state == SEND_IDLE && !burst_due && head_valid &&
                        head[65:64] == ITEM_HEADER && (trailers_queued != 0 || enough_behind);
   assign queue_pop = block_start || send_state == SEND_BLOCK;
