@@ -28,6 +28,12 @@ check: $(BUILD)/tb_bridge.vvp
 	    echo "$$name: run did not finish (status $$status)"; echo "0 passed, 1 failed" >> $(BUILD)/results.txt; \
 	  else grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/$$name.log | tail -1 >> $(BUILD)/results.txt; fi; \
 	done
+	@iverilog -g2012 -o $(BUILD)/skew.vvp -s tb_gray_skew tb_gray_skew.sv 2>/dev/null; \
+	( cd $(BUILD) && timeout 600 vvp -n skew.vvp > skew.log 2>&1 ); \
+	grep -E '^(PASS|FAIL)' $(BUILD)/skew.log | sed "s/^/gray skew: /"; \
+	if grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/skew.log; then \
+	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/skew.log >> $(BUILD)/results.txt; \
+	else echo "gray skew: run did not finish"; echo "0 passed, 1 failed" >> $(BUILD)/results.txt; fi
 	@grep -v '^#' plants.txt | while read -r name file expr; do \
 	  dir=$(BUILD)/planted/$$name; rm -rf $$dir; mkdir -p $$dir; \
 	  for f in $(RTL); do cp $$f $$dir/; done; \
