@@ -1,10 +1,12 @@
-# out-of-context timing of one unit: make UNIT=engine [FREQ=72] [SEEDS="1 2"]
+# out-of-context timing of one unit: make -j2 UNIT=engine [FREQ=72] [SEEDS="1 2"] [RUN=name]
 ROOT := $(abspath ../..)
 UNIT ?= engine
 TOP ?= rdoq_$(UNIT)
 FREQ ?= 72
 SEEDS ?= 1 2
-OUT := $(ROOT)/build/ooc/$(UNIT)
+ROUTER ?= router1
+RUN ?= $(UNIT)
+OUT := $(ROOT)/build/ooc/$(RUN)
 
 SOURCES := $(addprefix $(ROOT)/,$(shell cat $(UNIT).f))
 INCLUDES := $(sort $(dir $(SOURCES)))
@@ -22,7 +24,7 @@ $(OUT)/$(TOP).json: $(SOURCES) $(UNIT).f synth.tcl
 
 $(OUT)/seed%.json: $(OUT)/$(TOP).json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-	    --json $< --freq $(FREQ) --seed $* --report $@ -l $(OUT)/seed$*.log \
+	    --router $(ROUTER) --json $< --freq $(FREQ) --seed $* --report $@ -l $(OUT)/seed$*.log \
 	    > /dev/null 2>&1 || { tail -20 $(OUT)/seed$*.log; exit 1; }
 
 pnr: $(foreach seed,$(SEEDS),$(OUT)/seed$(seed).json)

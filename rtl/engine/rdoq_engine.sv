@@ -357,8 +357,18 @@ module rdoq_engine
     for (int j = 0; j < 16; j++)
       nonzero[j] = lane_level[j] != 15'd0;
 
+  // count in a tree, because a chain of 16 small adders does not meet timing
+  function automatic logic [4:0] count_ones(input logic [15:0] bits);
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] quads;
+    for (int k = 0; k < 8; k++)
+      pairs[k] = 2'(bits[2*k]) + 2'(bits[2*k+1]);
+    for (int k = 0; k < 4; k++)
+      quads[k] = 3'(pairs[2*k]) + 3'(pairs[2*k+1]);
+    return (5'(quads[0]) + 5'(quads[1])) + (5'(quads[2]) + 5'(quads[3]));
+  endfunction
+
   always_ff @(posedge clk) begin
-    logic [4:0] count;
     logic parity;
     first_s[12] <= '0;
     last_s[12] <= '0;
@@ -369,21 +379,19 @@ module rdoq_engine
       if (nonzero[j])
         last_s[12] <= 4'(j);
     any_s[12] <= |nonzero;
-    count = '0;
     parity = 1'b0;
     for (int j = 0; j < 16; j++) begin
-      count = count + 5'(nonzero[j]);
       parity = parity ^ lane_level[j][0];
       parity_s[12][j] <= parity;
     end
-    count_s[12] <= count;
+    count_s[12] <= count_ones(nonzero);
     for (int q = 0; q < 4; q++)
-      quad_level_s12[q] <= 17'(lane_level[4*q]) + 17'(lane_level[4*q+1]) +
-                           17'(lane_level[4*q+2]) + 17'(lane_level[4*q+3]);
+      quad_level_s12[q] <= (17'(lane_level[4*q]) + 17'(lane_level[4*q+1])) +
+                           (17'(lane_level[4*q+2]) + 17'(lane_level[4*q+3]));
   end
 
-  assign level_total = 19'(quad_level_s12[0]) + 19'(quad_level_s12[1]) +
-                       19'(quad_level_s12[2]) + 19'(quad_level_s12[3]);
+  assign level_total = (19'(quad_level_s12[0]) + 19'(quad_level_s12[1])) +
+                       (19'(quad_level_s12[2]) + 19'(quad_level_s12[3]));
 
   always_ff @(posedge clk) begin
     sum_s[13] <= level_total > 19'd4095 ? 12'd4095 : level_total[11:0];
@@ -420,7 +428,7 @@ module rdoq_engine
       within_s12[4*q] <= group_cost_t'(lane_last[4*q]);
       within_s12[4*q+1] <= group_cost_t'(lane_last[4*q+1]) + x0;
       within_s12[4*q+2] <= group_cost_t'(lane_last[4*q+2]) + pair;
-      within_s12[4*q+3] <= group_cost_t'(lane_last[4*q+3]) + x2 + pair;
+      within_s12[4*q+3] <= (group_cost_t'(lane_last[4*q+3]) + x2) + pair;
     end
 
     for (int j = 0; j < 16; j++)

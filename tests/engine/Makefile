@@ -18,7 +18,7 @@ HEADERS := $(ROOT)/rtl/engine/rdoq_engine_defaults.svh
 # a drain too short for the pipeline, which the engine's assertion must catch
 SIM_SHORT := $(BUILD)/sim_short/Vrdoq_engine
 
-# the fpga view of the products, on a model of the multiplier cell
+# the fpga view of the products, on a model of the multiplier cell, as engine 1
 SIM_FPGA := $(BUILD)/sim_fpga/Vrdoq_engine
 RTL_FPGA := $(subst $(ROOT)/rtl/engine/rdoq_lane_product.sv,$(ROOT)/rtl/engine/fpga/rdoq_lane_product.sv \
               $(CURDIR)/models/MULT18X18D.sv,$(RTL))
@@ -47,7 +47,7 @@ $(SIM): $(RTL) $(HEADERS) tb_engine.cpp $(MODEL_LIB)
 sim-fpga: $(SIM_FPGA)
 
 $(SIM_FPGA): $(RTL_FPGA) $(HEADERS) tb_engine.cpp $(MODEL_LIB)
-	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/sim_fpga $(RTL_FPGA) tb_engine.cpp \
+	verilator $(VERILATOR_FLAGS) -GENGINE_ID=1 --Mdir $(BUILD)/sim_fpga $(RTL_FPGA) tb_engine.cpp \
 	    -LDFLAGS "$(MODEL_LIB)" -o Vrdoq_engine > $(BUILD)/verilator_fpga.log 2>&1 || \
 	    { tail -40 $(BUILD)/verilator_fpga.log; exit 1; }
 

@@ -76,7 +76,7 @@ for size in 2 3 4 5; do
     tally "$out/size$size.log"
 done
 
-"$sim_fpga" --seed=31 --tus=1000 > "$out/fpga.log" 2>&1
+"$sim_fpga" --seed=31 --tus=1000 --engine=1 > "$out/fpga.log" 2>&1
 tally "$out/fpga.log"
 
 for plant in $plants; do

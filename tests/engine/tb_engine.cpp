@@ -32,6 +32,7 @@ struct Options {
     std::string plant;      // corrupt one observation to prove the checks fire
     int sign_hiding = -1;   // force sign hiding off (0) or on (1)
     int log2_size = 0;      // force one tu size
+    int engine = 0;         // ENGINE_ID the model was built with
 };
 
 struct Item {
@@ -414,7 +415,7 @@ void Bench::check_commit(uint64_t record) {
     written_.clear();
 
     for (const auto &group : result.groups)
-        expected_traces_.push_back(rdoq::encode_trace(result, group, 0, number & 3));
+        expected_traces_.push_back(rdoq::encode_trace(result, group, options_.engine, number & 3));
     if (options_.plant == "trace" && !planted_ && !expected_traces_.empty()) {
         expected_traces_.back() ^= uint64_t(1) << 20;
         planted_ = true;
@@ -598,6 +599,8 @@ int main(int argc, char **argv) {
             options.output_stall = std::atoi(v);
         else if (const char *v = value("--plant="))
             options.plant = v;
+        else if (const char *v = value("--engine="))
+            options.engine = std::atoi(v);
         else if (const char *v = value("--size="))
             options.log2_size = std::atoi(v);
         else if (const char *v = value("--sign-hiding="))
