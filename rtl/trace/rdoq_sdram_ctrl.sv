@@ -106,8 +106,8 @@ module rdoq_sdram_ctrl #(
     end else begin
       write_request <= wr_valid && !wr_take;
       read_request <= rd_request && !rd_accept;
-      write_hit <= row_open_next && open_page_next == write_page;
-      read_hit <= row_open_next && open_page_next == read_page;
+      write_hit <= row_open && open_page == write_page;
+      read_hit <= row_open && open_page == read_page;
     end
   end
 
