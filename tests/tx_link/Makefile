@@ -27,6 +27,20 @@ check: $(BUILD)/sim/tb
 	@if grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/check.log; then \
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/check.log >> $(BUILD)/results.txt; \
 	else echo "FAIL link check did not finish"; echo "0 passed, 1 failed" >> $(BUILD)/results.txt; fi
+	@$(MAKE) -s -C $(ROOT)/model > $(BUILD)/model_build.log 2>&1 && \
+	  $(CXX) -std=c++17 -O2 -I$(ROOT)/model/include model_check.cpp $(ROOT)/build/model/librdoq_model.a \
+	    -o $(BUILD)/model_check > $(BUILD)/model_check_build.log 2>&1 && \
+	  $(BUILD)/model_check $(BUILD) > $(BUILD)/model.log 2>&1; \
+	sed 's/^/model: /' $(BUILD)/model.log 2>/dev/null; \
+	if grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/model.log 2>/dev/null; then \
+	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/model.log >> $(BUILD)/results.txt; \
+	else echo "FAIL model decoder check did not run"; echo "0 passed, 1 failed" >> $(BUILD)/results.txt; fi
+	@rm -rf $(BUILD)/model_bad; mkdir -p $(BUILD)/model_bad; cp $(BUILD)/offered*.txt $(BUILD)/model_bad/; \
+	python3 flip_payload_bit.py $(BUILD)/link_words.txt $(BUILD)/model_bad/link_words.txt; \
+	if [ -x $(BUILD)/model_check ] && ! $(BUILD)/model_check $(BUILD)/model_bad > $(BUILD)/model_bad/model.log 2>&1 \
+	    && grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(BUILD)/model_bad/model.log; then \
+	  echo "PASS model check fails on a flipped payload bit"; echo "1 passed, 0 failed" >> $(BUILD)/results.txt; \
+	else echo "FAIL model check missed a flipped payload bit"; echo "0 passed, 1 failed" >> $(BUILD)/results.txt; fi
 	@grep -v '^#' plants.txt | while read -r name file expr; do \
 	  dir=$(BUILD)/planted/$$name; rm -rf $$dir; mkdir -p $$dir; \
 	  for f in $(RTL); do cp $$f $$dir/; done; \

@@ -305,6 +305,15 @@ def main():
     results.check("unmapped offset", registers.get(("end", 64)) == 0xBAD0ADD5)
     results.check("status shows lock, gearing and link running", registers.get(("end", 0)) == 7)
 
+    # the segment after the reset for the model's receiver
+    with open(f"{directory}/link_words.txt", "w") as handle:
+        for word in segments[1]:
+            handle.write(f"{word:016x}\n")
+    for cand in range(2):
+        with open(f"{directory}/offered{cand}.txt", "w") as handle:
+            for word in offered[cand][1]:
+                handle.write(f"{word:018x}\n")
+
     print(f"{results.passed} passed, {results.failed} failed")
     return 1 if results.failed else 0
 

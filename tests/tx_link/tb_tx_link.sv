@@ -102,17 +102,34 @@ module tb_tx_link;
   int  accepted [2] = '{0, 0};
   bit  saw_ready_in_reset = 1'b0;
 
+  // result records with their level words, tags counted per candidate
+  logic [15:0] tag [2] = '{16'd0, 16'd0};
+
   function automatic logic [71:0] next_word(input int c);
     logic [71:0] word;
+    int size;
+    int kind;
     word = {8'h00, $urandom, $urandom};
     if (tu_left[c] == 0) begin
-      tu_left[c] = $urandom_range(1, 40);
+      size = $urandom_range(0, 3);
+      kind = $urandom_range(0, 9);
+      word[63:48] = tag[c];
+      word[47:38] = $urandom_range(0, (16 << (2 * size)) - 1);
+      word[37:36] = size;
+      word[35] = kind >= 6;
+      word[34] = kind >= 1;
+      word[33:32] = 2'b00;
       word[64] = 1'b1;
+      tag[c]++;
+      tu_left[c] = !word[34] ? 0 : word[35] ? 4 << (2 * size) : (word[47:38] >> 2) + 1;
+      if (tu_left[c] == 0)
+        word[65] = 1'b1;
+    end else begin
+      tu_left[c]--;
+      if (tu_left[c] == 0)
+        word[65] = 1'b1;
     end
-    tu_left[c]--;
-    if (tu_left[c] == 0)
-      word[65] = 1'b1;
-    if (damage_next[c] > 0 && tu_left[c] == 0) begin
+    if (damage_next[c] > 0 && word[65]) begin
       word[66] = 1'b1;
       damage_next[c]--;
     end
@@ -132,6 +149,11 @@ module tb_tx_link;
       word = cand_word[c];
       if (!tx_rst_n && cand_ready[c])
         saw_ready_in_reset = 1'b1;
+      // the bridge hands over whole TUs only after a tx reset
+      if (!tx_rst_n && tu_left[c] != 0) begin
+        tu_left[c] = 0;
+        valid = 1'b0;
+      end
       if (cand_valid[c] && cand_ready[c]) begin
         $fdisplay(input_file, "W %0d %h", c, cand_word[c]);
         accepted[c]++;
