@@ -192,7 +192,9 @@ module rdoq_trace_ring #(
   end
 
   // readback
-  typedef enum logic [2:0] {RB_IDLE, RB_PLAN, RB_CLAMP, RB_SIZE, RB_REQUEST, RB_WAIT, RB_ZERO} rb_state_t;
+  typedef enum logic [2:0] {
+    RB_IDLE, RB_PLAN, RB_CLAMP, RB_LIMIT, RB_SIZE, RB_REQUEST, RB_WAIT, RB_ZERO
+  } rb_state_t;
   rb_state_t rb_state;
 
   logic [16:0] words_left, zeros_left;
@@ -208,13 +210,9 @@ module rdoq_trace_ring #(
   assign rd_address = chunk_address;
   assign rd_length = chunk;
 
-  always_comb begin
-    limit = words_clamped;
-    if (available_clamped < limit)
-      limit = available_clamped;
-    if (page_clamped < limit)
-      limit = page_clamped;
-  end
+  logic [6:0] first_limit;
+
+  assign limit = page_clamped < first_limit ? page_clamped : first_limit;
 
   // Words reach the fifo from flops, and its level mark is sampled a cycle
   // late. Only this side adds words, so the late mark can hide at most one
@@ -269,6 +267,7 @@ module rdoq_trace_ring #(
       words_clamped <= '0;
       available_clamped <= '0;
       page_clamped <= '0;
+      first_limit <= '0;
     end else begin
       if (rd_valid && in_flight != 0)
         in_flight <= in_flight - 1'b1;
@@ -292,6 +291,11 @@ module rdoq_trace_ring #(
           words_clamped <= words_left < 17'(CHUNK) ? 7'(words_left) : 7'(CHUNK);
           available_clamped <= available < 25'(CHUNK) ? 7'(available) : 7'(CHUNK);
           page_clamped <= page_left < 10'(CHUNK) ? 7'(page_left) : 7'(CHUNK);
+          rb_state <= RB_LIMIT;
+        end
+
+        RB_LIMIT: begin
+          first_limit <= available_clamped < words_clamped ? available_clamped : words_clamped;
           rb_state <= RB_SIZE;
         end
 
