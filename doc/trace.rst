@@ -353,27 +353,31 @@ above are not part of it.
 =======  ==================  ==================
 Seed     clk_sdram (167)     clk_core (72)
 =======  ==================  ==================
-1        131.7 MHz, fail     97.0 MHz, pass
-2        134.4 MHz, fail     94.2 MHz, pass
+1        123.6 MHz, fail     115.6 MHz, pass
+2        121.1 MHz, fail     111.6 MHz, pass
 =======  ==================  ==================
 
-The unit uses 1,862 LUT4, 285 CCU2C, 34 TRELLIS_DPR16X4, 1,794 flops and
+The unit uses 1,886 LUT4, 285 CCU2C, 34 TRELLIS_DPR16X4, 1,975 flops and
 9 DP16KD. Counting two LUTs for each carry cell and each distributed RAM that
 is about 2,500 LUTs, against 3,500 LUTs and 8 EBR planned.
 
-The SDRAM side meets its 125 MHz clock but not the 167 MHz target. On both
-seeds the worst path is inside the readback FIFO's write side, where the full
-test (gray decode of the read pointer, subtraction, compare) drives the EBR
-write enable in the same cycle (7.6 ns). With that test removed in a trial
-build, the unit reaches 132.7 MHz on seed 1 and is then limited by the
-controller's command decision, seven LUT levels from the registered requests
-into the delay counter (7.5 ns). Meeting 167 MHz needs the command decision
-taken a cycle ahead and a registered full flag in the readback FIFO.
+The SDRAM side misses the 167 MHz target, and on these seeds it has little
+margin at its own 125 MHz clock. On both seeds the worst path is inside the
+readback FIFO's write side (``rdoq_cdc_fifo``), where the full test (gray
+decode of the read pointer, subtraction, compare) drives the EBR write enable
+in the same cycle, 8.1 ns with 1.2 ns of routing to the EBR. In a trial build
+with that test removed, the unit reaches 155.5 and 152.2 MHz and is then
+limited by the record FIFO's EBR read in ``cdc_fifo_bank``, whose output
+register is not used (5.05 ns clock to output, 6.4 ns to the next flop). The
+worst path in the trace unit's own logic is shorter than both. Meeting 167 MHz
+needs a registered full flag in the readback FIFO and the EBR output register
+in the record FIFO's read path, both in the shared crossing cells.
 
 Known issues
 ============
 
-- clk_sdram misses the 167 MHz out-of-context target (132 to 134 MHz).
+- clk_sdram misses the 167 MHz out-of-context target (121 to 124 MHz), with
+  both limiting paths inside the shared FIFO cells.
 - The unit uses 9 EBR against 8 planned, 8 for the record FIFO and 1 for the
   readback FIFO.
 - The optional capture of input words for a chosen tag range is not built.
