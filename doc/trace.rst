@@ -366,12 +366,13 @@ margin at its own 125 MHz clock. On both seeds the worst path is inside the
 readback FIFO's write side (``rdoq_cdc_fifo``), where the full test (gray
 decode of the read pointer, subtraction, compare) drives the EBR write enable
 in the same cycle, 8.1 ns with 1.2 ns of routing to the EBR. In a trial build
-with that test removed, the unit reaches 155.5 and 152.2 MHz and is then
-limited by the record FIFO's EBR read in ``cdc_fifo_bank``, whose output
-register is not used (5.05 ns clock to output, 6.4 ns to the next flop). The
-worst path in the trace unit's own logic is shorter than both. Meeting 167 MHz
-needs a registered full flag in the readback FIFO and the EBR output register
-in the record FIFO's read path, both in the shared crossing cells.
+with that test removed, the unit reaches 155.5 MHz on seed 1, limited by the
+record FIFO's EBR read in ``cdc_fifo_bank``, whose output register is not
+used (5.05 ns clock to output, 6.4 ns to the next flop), and 152.2 MHz on
+seed 2, limited by the controller's command decision into its delay counter
+(6.6 ns). Meeting 167 MHz needs a registered full flag in the readback FIFO,
+the EBR output register in the record FIFO's read path, and the controller's
+command decision taken a cycle ahead.
 
 Known issues
 ============
