@@ -13,13 +13,13 @@ missed=0
 run_step() {
   local name=$1 limit=$2
   shift 2
-  local start=$SECONDS
-  if timeout "$limit" "$@" > "$logs/$name.log" 2>&1; then
+  local start=$SECONDS code=0
+  timeout "$limit" "$@" > "$logs/$name.log" 2>&1 || code=$?
+  if [ "$code" -eq 0 ]; then
     passed=$((passed + 1))
     echo "PASS $name ($((SECONDS - start)) s)"
     return
   fi
-  local code=$?
   [ "$code" -eq 124 ] && echo "timed out after $limit s" >> "$logs/$name.log"
   if [ -f "$known" ] && grep -q "^$name " "$known"; then
     missed=$((missed + 1))
