@@ -31,6 +31,11 @@ run_step() {
   tail -n 15 "$logs/$name.log" | sed 's/^/    /'
 }
 
+# the full-image synthesis runs beside the unit tests, as the second heavy process
+synth_start=$SECONDS
+( timeout 2400 make synth > "$logs/synth-full.log" 2>&1; echo $? > "$logs/synth.code" ) &
+synth_job=$!
+
 # model and unit tests
 run_step model 600 make -C model BUILD="$root/build/model"
 for makefile in tests/*/Makefile; do
@@ -44,7 +49,9 @@ run_step pin-table 120 bash -c "python3 scripts/pin_table.py --lpf constraints/r
   --output $logs/pin_table.rst && diff -u doc/pin_table.rst $logs/pin_table.rst"
 
 # full image
-run_step synth 2400 make synth
+wait "$synth_job"
+run_step synth 60 bash -c "tail -n 14 $logs/synth-full.log; exit \$(cat $logs/synth.code)"
+echo "    synthesis took $((SECONDS - synth_start)) s"
 run_step pins 300 make pins
 run_step pack 900 make pack
 
