@@ -123,14 +123,14 @@ module tb_gray_skew;
   real             base;
 
   initial begin
-    // the reviewed case: steps 001, 011, 010 with bit 1 on a 17 ns route and
+    // design review case S1: steps 001, 011, 010 with bit 1 on a 17 ns route and
     // bit 0 on a 1 ns route, sampled 12 ns after bit 1 changed
     delay[0] = 1000.0;
     delay[1] = 17000.0;
     delay[2] = 1000.0;
     delay[3] = 1000.0;
     run(2.0 * source_period + 12000.0 - sample_period, 4, false_samples, first_false, first_time);
-    result($sformatf("reviewed case without the skew bound reads a false pointer (%b at %0.1f ns)",
+    result($sformatf("design review case S1 without the skew bound reads a false pointer (%b at %0.1f ns)",
                      first_false[2:0], first_time / 1000.0),
            false_samples > 0 && first_false[2:0] == 3'b000);
 
@@ -139,7 +139,7 @@ module tb_gray_skew;
     delay[2] = 10000.0;
     delay[3] = 10000.0;
     run(2.0 * source_period + 12000.0 - sample_period, 4, false_samples, first_false, first_time);
-    result("reviewed case with routes of 10 to 17 ns reads no false pointer", false_samples == 0);
+    result("case S1 with routes of 10 to 17 ns reads no false pointer", false_samples == 0);
 
     // random routes, every one within one sample period, over a sweep of
     // sampling phases

@@ -1,0 +1,294 @@
+Speed bridge
+############
+
+Each engine has one speed bridge, ``rdoq_bridge`` in ``rtl/bridge/``. Its
+inbound FIFO carries link-side words from rx_sclk to clk_core and its
+outbound FIFO carries them from clk_core to tx_sclk. The link sides move one
+72-bit word per cycle and the core sides up to two words per cycle, so that
+one candidate's 58.3 M words/s fit into 54 MHz with room to spare (108 M
+words/s).
+
+=========================  =====================================================
+Module                     Content
+=========================  =====================================================
+``rdoq_bridge``            both FIFOs, writer resync, high-water marks
+``cdc_fifo``               dual-clock FIFO of two banks with one or two lanes a side
+``cdc_fifo_bank``          one bank: gray pointers, block RAM, read prefetch
+``cdc_reset_handshake``    flush handshake between the two sides of a FIFO
+``rdoq_bridge_tail``       TU tracking and the damaged completion on the read side
+``cdc_sync``               two-flop synchronizer without reset, for gray buses
+``cdc_sync_reset``         two-flop synchronizer with reset, for level flags
+``reset_sync``             reset synchronizer, asynchronous assertion
+=========================  =====================================================
+
+The three synchronizer cells are in ``rtl/common/`` and are used elsewhere in
+the design as well.
+
+Ports
+=====
+
+================  ===  =====  ==================================================
+Port              Dir  Width  Function
+================  ===  =====  ==================================================
+rx_clk            in   1      rx_sclk of the receive link
+rx_rst_n          in   1      rx domain reset
+rx_valid          in   1      inbound word valid
+rx_ready          out  1      inbound FIFO accepts a word
+rx_word           in   72     inbound link-side word
+core_clk          in   1      clk_core
+core_rst_n        in   1      core domain reset
+core_in_valid     out  2      01 or 11, word 0 in bits 71:0 comes first
+core_in_ready     in   1      takes every word marked valid
+core_in_data      out  144    inbound word pair
+core_out_valid    in   2      01 or 11
+core_out_ready    out  1      outbound FIFO accepts a pair
+core_out_data     in   144    outbound word pair, word 0 in bits 71:0
+tx_clk            in   1      tx_sclk of the transmit link
+tx_rst_n          in   1      tx domain reset
+tx_valid          out  1      outbound word valid
+tx_ready          in   1      transmit link takes the word
+tx_word           out  72     outbound link-side word
+in_high_water     out  12     largest inbound fill seen, in words, clk_core
+out_high_water    out  12     largest outbound fill seen, in words, clk_core
+high_water_clear  in   1      while high, both marks follow the present fill
+================  ===  =====  ==================================================
+
+The parameter ``DEPTH`` (2048) sets the words held by each FIFO. A word moves
+when valid and ready are both high on a rising edge. core_out_ready is high
+only with room for two words, so a pair is never split.
+
+Crossing FIFO
+=============
+
+A FIFO has two banks of ``sram_1r1w_2clk`` (1,024 x 72, four EBR each, eight
+per FIFO and sixteen per bridge). Consecutive words go to alternate banks, so
+a two-word side reads or writes one word in each bank per cycle, whatever
+the alignment of the pair. Each bank has its own write and read pointers,
+11 bits in gray code, and each pointer advances by at most one step per
+cycle of its own clock. The reader visits the banks in the same order as the
+writer, so the order of words is kept.
+
+Every pointer crossing goes through a two-flop ``cdc_sync`` without reset.
+Pointers are not reset either. They change only by one gray step, or are
+zeroed by the flush handshake at a time when the other side is closed, so the
+far side never samples a multi-bit jump.
+
+Writes reach the block RAM one cycle after they are accepted and the write
+pointer is published one cycle later as well, so a word is in the RAM before
+the reader can see it. The full flag is registered from the pointer after
+the write. On the read side each bank prefetches into a four-entry queue.
+The block RAM output goes into a capture register first, because its
+clock-to-output (5.05 ns) leaves no room for logic at 160 MHz. A read is
+issued while the queue, the read in flight and the capture register hold
+fewer than four words, which sustains one word per cycle per bank. A word
+written into an empty FIFO is offered on the far side after two write
+cycles and about six read cycles.
+
+In the core domain the inbound fill is the synchronized write pointers less
+the read pointers plus the prefetched words, and the outbound fill is the
+write pointers less the synchronized read pointers. Both are registered
+before they update the high-water marks, which are cleared by core reset.
+
+Flush handshake
+===============
+
+A reset on either side of a FIFO empties both sides, and the FIFO reopens
+only after both sides have left reset. The write side (a) leads every flush
+and the read side (b) follows.
+
+=======================  ======================================================
+Signal                   Meaning
+=======================  ======================================================
+a_request (a)            set by reset a or by a request from b, side a closed
+a_release (a)            b has acknowledged, waiting for b_ack to fall
+b_request (b)            set by reset b until b sees a_request
+b_ack (b)                b is closed and empty, set one cycle after b_request falls
+settle count (a and b)   4 cycles after the handshake before a side opens
+=======================  ======================================================
+
+1. A reset of side a sets a_request. A reset of side b sets b_request, and
+   side a sets a_request when it sees b_request.
+2. Side b sees a_request, zeroes its pointers and queue, clears b_request
+   and then sets b_ack.
+3. Side a sees b_ack, zeroes its pointers and clears a_request in the same
+   edge.
+4. Side b sees a_request fall, clears b_ack, counts four cycles and opens.
+5. Side a sees b_ack fall, counts four cycles and opens. A new b_request
+   during the release starts another round.
+
+A side in reset holds its flags, so step 2 or 3 waits until that side is out
+of reset, and neither side opens before both are out of reset. While a side
+is not open its ready or valid is low, and the first word after the flush is
+taken in the first cycle after the side opens. Side a zeroes its pointers
+only after side b has acknowledged, and side b opens at least six of its own
+cycles after side a zeroed them, so both sides start from zero. A reset
+asserted while the other side has no clock (a stopped rx_sclk) still closes
+that other side, because the request flags are set asynchronously.
+
+Damaged completion
+==================
+
+The read side tracks the TU it is delivering. When a flush caused by the
+write side cuts that TU, the read side completes it with zero words (data 0,
+no sot) and sets eot and dmg on the last one. The flush also drops the words
+still in the FIFO, so TUs that were queued whole disappear and the engine or
+the downstream receiver sees a gap in the tags.
+
+=========  ==========================================================  ==========
+FIFO       Remaining length after the TU's first word                  Side
+=========  ==========================================================  ==========
+inbound    4 << (2 x size) coefficient words, size in bits 47:46;      core
+           0 for a lost report
+outbound   0 when lost or not coded; 4 << (2 x size) in raster         tx
+           order; (last >> 2) + 1 in scan order
+=========  ==========================================================  ==========
+
+The outbound fields are those of the result record (size 37:36, order 35,
+coded 34, lost 32, last 47:38). The transmit link sets the trailer err bit of
+the block that carries a word with dmg, so a downstream receiver drops that
+block and completes the cut TU as damaged by its own rules. The packer must
+therefore leave bit 66 clear on outbound words, because damage of a TU is
+carried in its record.
+
+The write side keeps its own resync rule. After a flush it drops words until
+the next word with sot, so a TU cut on the write side never enters the FIFO
+headless. On the two-word core side the rule is applied per word and the
+kept word of a split pair is moved to word 0.
+
+Resets of one domain
+====================
+
+=======  ==================================================  ====================================================
+Reset    Inbound FIFO                                        Outbound FIFO
+=======  ==================================================  ====================================================
+rx       flushed; core side completes a cut TU as damaged;   not affected
+         words in the FIFO are lost
+core     flushed; rx side drops words up to the next sot;    flushed; tx side completes a cut TU as damaged and
+         high-water marks cleared                            the transmit link marks that block with err
+tx       not affected                                        flushed; core side drops words up to the next sot
+=======  ==================================================  ====================================================
+
+Clock crossings
+===============
+
+=========================  ==========  ==========  ===================================
+Signal                     From        To          Method
+=========================  ==========  ==========  ===================================
+write pointers, 2 x 11     write       read        gray code, ``cdc_sync``
+read pointers, 2 x 11      read        write       gray code, ``cdc_sync``
+a_request                  write       read        level, ``cdc_sync_reset``
+b_request, b_ack           read        write       levels, ``cdc_sync_reset``
+block RAM data             write       read        written before its pointer is published
+=========================  ==========  ==========  ===================================
+
+The writes are rx_sclk to clk_core for the inbound FIFO and clk_core to
+tx_sclk for the outbound FIFO.
+
+Route bounds of gray pointers
+-----------------------------
+
+A delay bound alone lets a crossing read a false pointer (case S1 of the
+design review). With the rx write pointer stepping every 8.33 ns through 001,
+011 and 010, bit 1 rising on a 17 ns route and bit 0 falling 8.3 ns later on a
+1 ns route, a core edge 12 ns after the first step samples 000. Both routes
+are within one core period, yet the sample mixes bits of values two steps
+apart. The rule for every gray pointer is therefore:
+
+* the routed delay of each bit is at most one period of the destination
+  clock, and
+* the arrival skew between the bits of one pointer is less than one period
+  of the source clock.
+
+With the skew bound, at most one step of the pointer is in flight at any
+time, and a sample that mixes it is one of the two adjacent values. The bounds
+per crossing are below. The routed-delay check of the netlist applies them to
+every bit of every pointer bus, and the handshake flags of a FIFO take the
+delay bound of the pointers in the same direction.
+
+========================  =============  =================  ==============
+Crossing                  Source period  Max delay per bit  Max skew
+========================  =============  =================  ==============
+rx to core                8.33 ns        18.5 ns            8.33 ns
+core to rx                18.5 ns        8.33 ns            18.5 ns
+core to tx                18.5 ns        8.33 ns            18.5 ns
+tx to core                8.33 ns        18.5 ns            8.33 ns
+usb to core               10 ns          18.5 ns            10 ns
+core to usb               18.5 ns        10 ns              18.5 ns
+sdram to core             8 ns           18.5 ns            8 ns
+core to sdram             18.5 ns        8 ns               18.5 ns
+========================  =============  =================  ==============
+
+The skew limits are strict (less than), and where the skew limit exceeds the
+delay limit the delay limit is the binding one.
+
+Timing and resources
+====================
+
+Out of context on the LFE5U-85F-7 (``synth_ecp5 -nowidelut``, nextpnr-ecp5
+``--out-of-context``), with the link sides constrained at 160 MHz and the
+core side at 72 MHz. ``make -C tests/bridge timing`` runs it.
+
+======  ==========  ==========  ==========
+Seed    rx_clk      tx_clk      core_clk
+======  ==========  ==========  ==========
+1       199.6 MHz   162.9 MHz   122.0 MHz
+2       172.5 MHz   164.6 MHz   124.5 MHz
+======  ==========  ==========  ==========
+
+===============  ======
+Resource         Count
+===============  ======
+LUT4             943
+CCU2C            178
+TRELLIS_FF       1,254
+TRELLIS_DPR16X4  72
+DP16KD           16
+===============  ======
+
+The tx side is limited by the block RAM clock-to-output into the capture
+register. The LUT4 and CCU2C cells together stay below the 2,400 LUTs planned
+for a bridge, and the EBR count matches the plan.
+
+Verification
+============
+
+``make -C tests/bridge check`` runs the testbench ``tb_bridge.sv`` in Icarus
+three times with unrelated drifting clocks (each period swings by 3% on its
+own triangle), random stalls on all four ports and TUs of random sizes with
+lost reports.
+
+=========  ==========  ==========  ==========
+Run        rx_clk      core_clk    tx_clk
+=========  ==========  ==========  ==========
+nominal    8.333 ns    18.5 ns     8.333 ns
+fast       6.25 ns     13.9 ns     6.25 ns
+slow_core  7.9 ns      25.0 ns     8.333 ns
+=========  ==========  ==========  ==========
+
+Each run holds the core side until the inbound FIFO is full and checks the
+high-water mark (2,040 to 2,056) and its clear. It then resets each domain
+alone six times in mid-traffic at random offsets, with valid and ready held
+high through the reset and in the first cycle after it, and finally stops
+rx_sclk for 18 us during a long rx reset. A scoreboard per direction accepts
+only the words sent, in order, except that after a reset the stream may jump
+to a later word with sot, and a cut TU may end in zero words with eot and dmg
+on the last, exactly as long as the tracked TU. No word sent after the reset
+ended may be skipped. Monitors check that no side accepts or delivers a word
+while its own domain is in reset, or four of its cycles after the other
+domain entered reset. After a final drain every word sent must be accounted
+for.
+
+``tb_gray_skew.sv`` drives a 4-bit gray pointer at 8.33 ns through a transport
+delay per bit and samples it every 18.5 ns. It reproduces the false 000 of
+case S1 of the design review, finds no false value when every route lies
+between 10 and 17 ns, and over 800 runs each of random routes within 18.5 ns
+finds false values in 471 runs with a skew above one source period and in none
+below.
+
+Five planted faults, listed in ``tests/bridge/plants.txt``, are each applied
+to a copy of the RTL and must make the testbench fail: no dmg on the filler,
+no writer resync, no read-side clear, no full flag and no request from a read
+side reset. The last ``make check`` printed 93 passed, 0 failed.
+
+The settle count is a margin that a zero-skew simulation cannot exercise, so
+no planted fault covers it.

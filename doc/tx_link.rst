@@ -1,0 +1,268 @@
+Transmit link
+#############
+
+The transmit link takes the result words of both candidates from their speed
+bridges, packs them into blocks, merges the two block streams and sends them
+as 64-bit link words over 16 LVDS lanes and a forwarded clock on the right
+edge. It is ``rdoq_tx_link`` in ``rtl/link/``. The clock and pad primitives
+are in ``rdoq_tx_gearing`` and everything behind them is in
+``rdoq_tx_control``, which is also the unit that is timed out of context.
+
+=====================  ========================================================
+Module                 Content
+=====================  ========================================================
+``rdoq_tx_link``       gearing and control
+``rdoq_tx_gearing``    start sequence, ECLKSYNCB, CLKDIVF, 17 ODDRX2F, DELAYF
+``rdoq_tx_control``    framer, counters, register bus
+``rdoq_tx_framer``     block buffers, block choice, header and CRCs, word sequence
+``rdoq_tx_regs``       register bus and its crossing into tx_sclk
+=====================  ========================================================
+
+Ports
+=====
+
+=============  ===  =====  ====================================================
+Port           Dir  Width  Function
+=============  ===  =====  ====================================================
+tx_pll_clk     in   1      240 MHz from the transmit PLL
+tx_pll_lock    in   1      transmit PLL locked, asynchronous
+tx_sclk        out  1      120 MHz word clock from CLKDIVF
+tx_rst_n       in   1      tx domain reset, released on tx_sclk
+core_clk       in   1      core clock, runs the start sequence and registers
+core_rst_n     in   1      core reset
+cand0_valid    in   1      candidate 0 word valid
+cand0_ready    out  1      candidate 0 word accepted
+cand0_word     in   72     candidate 0 link-side word
+cand1_*        \-   \-     the same for candidate 1
+tx_clk_pad     out  1      forwarded clock, LVDS
+tx_data_pad    out  16     data lanes, lane i carries word bits 4i+3 to 4i
+rb_*           \-   \-     register bus, offsets 0x00 to 0xFF of the range
+=============  ===  =====  ====================================================
+
+The candidate ports are in tx_sclk. A word moves when valid and ready are
+both high on a rising edge. Bits 63:0 become payload, sot marks a TU start
+for the header's first field and dmg sets the block's err bit. The other
+flags are not sent.
+
+Clocks and gearing
+==================
+
+tx_pll_clk drives ECLKSYNCB, whose output is the 240 MHz edge clock tx_eclk,
+and CLKDIVF divides it by two into tx_sclk. Each data lane is one ODDRX2F that
+takes four bits per tx_sclk cycle and sends D0 first, so bit 4i of every word
+leads on lane i.
+
+The start sequence runs in core_clk and is reset only by tx_pll_lock, so a
+core reset leaves the link running. While the PLL is unlocked, STOP and the
+divider and ODDRX2F resets are held. Sixteen core cycles after lock the
+divider reset is released with the edge clock stopped, and eight cycles later
+STOP is released, so every ODDRX2F starts on the same tx_sclk phase. The top
+level holds the tx reset while the PLL is unlocked.
+
+The forwarded clock is a further ODDRX2F sending 1, 0, 1, 0, which gives a
+240 MHz clock with its edges on the bit boundaries. It then passes a DELAYF
+in output mode with DEL_VALUE 42, half a bit (1.05 ns at the assumed 25 ps per
+tap), so every clock edge falls at the centre of a data bit at the pins. The
+rising edges sit in bits 4i and 4i+2 and the falling edges in bits 4i+1 and
+4i+3. Note that the interface description asks for a rising edge at the
+centre of each bit, which a 240 MHz clock can give only with both edges. The
+receiver trains its own delays, so a tap size other than 25 ps moves the clock
+away from the centre without breaking the link.
+
+Word sequence
+=============
+
+After tx reset the link sends 8192 TRAIN words and a marker. It then sends
+blocks when one is ready and TRAIN words otherwise. The word after a marker
+starts an interval count, and at the first block boundary at which 12,000
+words have been sent since the marker, the link sends 64 TRAIN words and a
+marker. A block that has started always finishes, so a burst comes at most
+257 words late. The payload capacity with full blocks is therefore at least
+120 M x 256/258 x (1 - 68/12,068) = 118.4 M words/s.
+
+A block is the header, 1 to 256 payload words and the trailer, sent back to
+back. Blocks follow each other without an idle word when the next one is
+ready.
+
+=========  ===================================================================
+Field      Value sent
+=========  ===================================================================
+seq        block count of the candidate since tx reset, from 0, wrapping
+rst        set in the first block of each candidate after tx reset
+perr       err of the candidate's previous block, 0 for its first block
+len        payload words of the block
+first      offset of the first payload word with sot, 0x1FF if none
+hcrc       CRC-8 of bits 63:8
+err        1 if a payload word of the block had dmg set
+pcrc       CRC-32 over the payload words and trailer bits 63:32
+=========  ===================================================================
+
+Block building
+--------------
+
+Each candidate has a buffer of two 256-word slots (512 x 64, two EBR). Words
+fill one slot, which is closed when it holds 256 words or when no word has
+arrived for CLOSE_IDLE cycles (128 after reset) while it holds at least one.
+The next words go to the other slot. cand_ready is low while the slot to fill
+is still closed, that is, while both slots wait or are being sent. A slot is
+handed back once the last of its payload words has been read.
+
+The err bit reports faults inside the device only. Damage of a TU from the
+link or the engine is carried in its result record, so the packer sends dmg
+clear on bit 66. The only word with dmg set is the zero filler with which the
+outbound bridge completes a TU cut by a core reset. The block that carries it
+is sent with err set, the downstream receiver drops it and completes the cut
+TU as damaged.
+
+Merge
+-----
+
+A closed slot is chosen as soon as the header pipeline has room. When both
+candidates have a closed slot waiting, the candidate that was not chosen last
+is taken. Each candidate has only two slots and the pipeline holds at most
+three chosen blocks, so a waiting block is sent after at most three blocks of
+the other candidate. Under full load the blocks alternate.
+
+Pipeline
+--------
+
+The chosen block's header is formed in two stages (fields, then the CRC-8).
+A reader then issues the header, the payload reads and the trailer, one item
+per cycle, through the block RAM, a capture register and two stages that form
+the 32-bit CRC data term of each payload word, into an eight-entry queue
+whose head is a register. The sequencer starts a block only when its trailer
+is queued or when enough items are queued and in flight that the head can be
+reloaded on every pop, and it folds each head's data term into the running
+CRC. The trailer CRC is the running CRC stepped over the 32 trailer bits,
+inverted. The CRC steps are XOR masks that the RTL derives at elaboration
+from the serial definition.
+
+Registers
+=========
+
+Offsets are from 0x0200. Offset 0x00 is answered in clk_core. The others live
+in tx_sclk and are reached through a four-phase request. An access that the
+tx domain does not answer within 64 core cycles (in reset or without a clock)
+ends with 0xBAD0_ADD5, and a write is then lost. Unmapped offsets read
+0xBAD0_ADD5.
+
+======  ==========  ======  ====================================================
+Offset  Name        Access  Meaning
+======  ==========  ======  ====================================================
+0x00    STATUS      R       bit 0 PLL locked, bit 1 gearing started, bit 2 link
+                            running (first marker sent since tx reset)
+0x01    CLOSE_IDLE  RW      idle cycles before a partly filled slot is closed,
+                            bits 15:0, 128 after tx reset
+0x02    BLOCKS0     R       blocks of candidate 0 sent since tx reset
+0x03    BLOCKS1     R       blocks of candidate 1 sent since tx reset
+0x04    MARKERS     R       markers sent since tx reset, the preamble's included
+0x05    ERR_BLOCKS  R       blocks sent with err set since tx reset
+======  ==========  ======  ====================================================
+
+Clock crossings
+===============
+
+=====================  ==========  ==========  =====================================
+Signal                 From        To          Method
+=====================  ==========  ==========  =====================================
+tx_pll_lock            PLL         core_clk    asynchronous reset of the start
+                                               sequence, ``cdc_sync_reset``
+STOP, divider reset    core_clk    tx_eclk     ECLKSYNCB resynchronizes STOP, the
+                                               reset is asynchronous
+register request       core_clk    tx_sclk     level, ``cdc_sync_reset``
+address, write data    core_clk    tx_sclk     held while the request is high
+register ack           tx_sclk     core_clk    level, ``cdc_sync_reset``
+read data              tx_sclk     core_clk    held from ack until the next request
+lock and running       async, tx   core_clk    levels, ``cdc_sync_reset``
+=====================  ==========  ==========  =====================================
+
+Resets of one domain
+====================
+
+A tx reset alone empties both block buffers and the header pipeline, drops
+cand_ready and sets the word stream to TRAIN within a cycle. A block being
+sent is cut, so the downstream receiver finds no trailer where it expects one,
+fails the CRC and completes the cut TU as damaged. Up to 512 words per
+candidate waiting in the buffers and the block on the wire are lost. After
+the reset the link sends the preamble again and numbers both candidates from
+0 with rst set. The counters and CLOSE_IDLE return to their reset values. The
+outbound bridge flushes at the same time and hands over whole TUs only.
+
+A core reset alone resets the register interface. An access in flight ends
+and the traffic is not touched. Loss of PLL lock stops the edge clock,
+restarts the start sequence and, through the top level, resets the tx domain.
+
+Timing and resources
+====================
+
+``rdoq_tx_control`` is placed and routed out of context with tx_sclk at
+160 MHz and core_clk at 72 MHz (``make -C tests/tx_link timing``). The gearing
+sits in the I/O cells and is timed with the pins in the full image.
+
+======  ==========  ==========
+Seed    tx_sclk     core_clk
+======  ==========  ==========
+1       148.2 MHz   220.9 MHz
+2       144.3 MHz   184.0 MHz
+======  ==========  ==========
+
+The 160 MHz target is not met. The limiting paths are the block RAM
+clock-to-output into the capture register (5.05 ns of the 6.25 ns period
+before routing) and the block-start decision that feeds the word multiplexer.
+A block RAM output register, which the memory wrapper does not offer with its
+one-cycle read latency, would remove the first. The link runs at 120 MHz, so
+the margin is 20 to 24% instead of a third.
+
+===============  ======
+Resource         Count
+===============  ======
+LUT4             1,510
+CCU2C            165
+TRELLIS_FF       1,305
+TRELLIS_DPR16X4  25
+DP16KD           4
+===============  ======
+
+The gearing adds 17 ODDRX2F, one DELAYF, ECLKSYNCB, CLKDIVF and a few flops.
+
+Verification
+============
+
+``make -C tests/tx_link check`` builds ``tb_tx_link.sv`` with Verilator and the
+models in ``sim/ecp5``. The testbench makes the 240 MHz clock with an
+EHXPLLL from a 25 MHz oscillator and offers result-record TUs with counted
+tags on both candidates: sparse traffic during and after the preamble, both
+candidates saturated, one candidate alone, a TU with dmg on its last word, a
+CLOSE_IDLE write and a tx reset in mid-block with words offered in the first
+cycle after it. It samples the 16 lanes on both edges of tx_clk_pad, as a
+receiver would, and records the time from the last data edge to each clock
+edge. ``check_link.py`` aligns the samples on the marker and checks:
+
+* clock edges between 0.9 and 1.2 ns after the data edges (1.05 ns measured),
+* no cand_ready while in reset and no empty queue inside a block,
+* the preamble, every marker, bursts of exactly 64 TRAIN words at the first
+  boundary after 12,000 words, and no header after the interval has ended,
+* header CRC-8, seq, rst, perr, len, first, trailer zeros, CRC-32 and err for
+  every block, against the words offered,
+* every offered word in order per candidate, with at most 768 words per
+  candidate lost at the reset and none at the end,
+* alternating full blocks with no idle word between them under full load,
+  blocks of one candidate when only it has traffic, short blocks when traffic
+  is sparse,
+* the register values against the decoded stream, an access during the tx
+  reset ending with 0xBAD0_ADD5, and the unmapped value.
+
+``model_check.cpp`` then feeds the words after the reset to the model's link
+receiver (``rdoq::LinkReceiver`` in record mode) and requires no header, CRC,
+protocol or missing-block count, no damaged TU and every offered word released
+unchanged. The receiver restarts its tags at 0 on a block with rst, but the
+records keep the tags of their TUs, so one leading lost report per candidate
+is expected and skipped. A copy of the link words with one payload bit
+inverted must fail this check.
+
+Six planted faults in ``tests/tx_link/plants.txt`` (CRC polynomial, burst
+length, first offset, perr, clock delay 0 and a merge that never takes
+candidate 1 alone) must each fail ``check_link.py``. A merge that always
+prefers candidate 0 when both wait is not caught, because with two slots per
+candidate and blocks chosen as they close it sends the same order in these
+traffic patterns. The last ``make check`` printed 44 passed, 0 failed.
