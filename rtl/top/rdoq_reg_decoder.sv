@@ -88,7 +88,7 @@ module rdoq_reg_decoder #(
           busy <= 1'b0;
           ack <= 1'b1;
           rdata <= target_rdata[target[3:0]];
-        end else if ((!mapped && count == COUNT_WIDTH'(14)) || count == COUNT_WIDTH'(TIMEOUT - 1)) begin
+        end else if ((!mapped && count == COUNT_WIDTH'(14)) || count == COUNT_WIDTH'(TIMEOUT - 2)) begin
           busy <= 1'b0;
           ack <= 1'b1;
           rdata <= UNMAPPED_DATA;
