@@ -16,7 +16,7 @@ module rdoq_rx_check (
   // block records, one queue per candidate
   output logic [1:0]   record_push,
   output logic [29:0]  record,
-  input  logic [1:0]   record_empty,
+  input  logic [1:0]   record_taken,
 
   // counter events per candidate
   output logic [1:0]   count_accepted,
@@ -98,6 +98,29 @@ module rdoq_rx_check (
     zero_nibbles = (5'(zero_group[0]) + 5'(zero_group[1])) + (5'(zero_group[2]) + 5'(zero_group[3]));
   end
 
+  // candidate state and block outcomes
+  logic [1:0]  expected_valid;
+  logic [15:0] expected_seq [2];
+  logic [1:0]  epoch_valid;
+  logic [2:0]  epoch [2];
+  logic [1:0]  missed;
+  logic [1:0]  error_known;
+  logic [1:0]  error_bit;
+  logic [8:0]  write_pointer [2];
+  logic [9:0]  store_used [2];
+  logic [2:0]  records_held [2];
+  logic [1:0]  pending_cut;
+  logic [1:0]  pending_zero;
+
+  logic        block_cand;
+  logic [8:0]  block_start;
+  logic        block_store;
+  logic [8:0]  block_len;
+  logic [8:0]  block_first;
+  logic        block_cut;
+  logic        block_zero;
+  logic        block_open;
+
   // block framing
   typedef enum logic [1:0] {OUTSIDE, PAYLOAD, TRAILER} frame_t;
 
@@ -117,6 +140,11 @@ module rdoq_rx_check (
   logic [63:0] c_word;
   logic [7:0] c_offset;
   logic [31:0] c_crc;
+  logic c_seq_match;
+  logic [15:0] c_seq_gap;
+  logic [15:0] c_seq_next;
+  logic c_epoch_match;
+  logic c_store_fits;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -139,6 +167,11 @@ module rdoq_rx_check (
       c_word <= '0;
       c_offset <= '0;
       c_crc <= '0;
+      c_seq_match <= 1'b0;
+      c_seq_gap <= '0;
+      c_seq_next <= '0;
+      c_epoch_match <= 1'b0;
+      c_store_fits <= 1'b0;
     end else begin
       c_header <= 1'b0;
       c_payload <= 1'b0;
@@ -148,6 +181,13 @@ module rdoq_rx_check (
       c_link_down <= 1'b0;
       c_word <= b_word;
       c_offset <= offset[7:0];
+
+      // header comparisons against the candidate tables, which no header changes for two more cycles
+      c_seq_match <= b_word[47:32] == expected_seq[b_word[31]];
+      c_seq_gap <= b_word[47:32] - expected_seq[b_word[31]];
+      c_seq_next <= b_word[47:32] + 1'b1;
+      c_epoch_match <= b_word[10:8] == epoch[b_word[31]];
+      c_store_fits <= store_used[b_word[31]] + {1'b0, b_word[28:20]} <= 10'd512;
       b_valid_1 <= b_valid;
       marker_good <= 1'b0;
       marker_bad <= 1'b0;
@@ -206,62 +246,54 @@ module rdoq_rx_check (
         endcase
     end
 
-  // candidate state and block outcomes
-  logic [1:0] expected_valid;
-  logic [15:0] expected_seq [2];
-  logic [1:0] last_error;
-  logic [8:0] write_pointer [2];
-  logic [9:0] store_used [2];
-  logic [1:0] pending_cut;
-  logic [1:0] pending_clear;
-
-  logic        block_cand;
-  logic [15:0] block_seq;
-  logic [8:0]  block_start;
-  logic        block_store;
-  logic [8:0]  block_len;
-  logic [8:0]  block_first;
-  logic        block_cut;
-  logic        block_clear;
-  logic        block_open;
-
-  logic        header_gap;
-  logic [15:0] gap;
   logic        crc_good;
   logic        trailer_error;
   logic        trailer_bad;
+  logic        cand_c;
+  logic        header_restart;
+  logic        header_gap;
+  logic        header_admit;
+  logic [15:0] header_missing;
 
-  logic [15:0] field_seq_c;
-  logic cand_c;
-
-  assign gap = field_seq_c - expected_seq[cand_c];
   assign crc_good = c_crc == c_word[31:0];
   assign trailer_error = c_word[32];
   assign trailer_bad = !crc_good || trailer_error;
-  assign field_seq_c = c_word[47:32];
   assign cand_c = c_word[31];
-  assign header_gap = expected_valid[cand_c] && field_seq_c != expected_seq[cand_c];
+
+  // rules 2 and 3 from the comparisons made a stage earlier
+  assign header_restart = c_word[30] || epoch_valid[cand_c] && !c_epoch_match;
+  assign header_gap = missed[cand_c] || expected_valid[cand_c] && !c_seq_match;
+  assign header_missing = expected_valid[cand_c] && !c_seq_match ? c_seq_gap : 16'd1;
+
+  // a block is refused when its words or its record would not fit
+  assign header_admit = c_store_fits && records_held[cand_c] + 3'(record_push[cand_c]) <= 3'd3;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       expected_valid <= '0;
       expected_seq[0] <= '0;
       expected_seq[1] <= '0;
-      last_error <= '0;
+      epoch_valid <= '0;
+      epoch[0] <= '0;
+      epoch[1] <= '0;
+      missed <= '0;
+      error_known <= '0;
+      error_bit <= '0;
       write_pointer[0] <= '0;
       write_pointer[1] <= '0;
       store_used[0] <= '0;
       store_used[1] <= '0;
+      records_held[0] <= '0;
+      records_held[1] <= '0;
       pending_cut <= '0;
-      pending_clear <= '0;
+      pending_zero <= '0;
       block_cand <= 1'b0;
-      block_seq <= '0;
       block_start <= '0;
       block_store <= 1'b0;
       block_len <= '0;
       block_first <= '0;
       block_cut <= 1'b0;
-      block_clear <= 1'b0;
+      block_zero <= 1'b0;
       block_open <= 1'b0;
       record_push <= '0;
       record <= '0;
@@ -277,6 +309,9 @@ module rdoq_rx_check (
       count_protocol <= '0;
       count_overflow <= '0;
     end else begin
+      logic [1:0] cut;
+      logic [1:0] zero;
+
       record_push <= '0;
       store_write <= '0;
       count_accepted <= '0;
@@ -288,101 +323,114 @@ module rdoq_rx_check (
       count_overflow <= '0;
       store_address <= block_start + {1'b0, c_offset};
       store_data <= c_word;
+      cut = pending_cut;
+      zero = pending_zero;
 
-      // store space per candidate, reserved at the header and freed word by word on release
+      // store space and records per candidate, reserved at the header and freed on release
       for (int c = 0; c < 2; c++) begin
         logic [9:0] used;
         used = store_used[c] - 10'(word_released[c]);
-        if (c_header && cand_c == c[0] && store_used[c] + {1'b0, c_word[28:20]} <= 10'd512)
+        if (c_header && header_admit && cand_c == c[0])
           used = used + {1'b0, c_word[28:20]};
-        if ((c_trailer && trailer_bad || c_abort && block_open) && block_store && block_cand == c[0])
+        if ((c_trailer && trailer_bad || c_abort) && block_open && block_store && block_cand == c[0])
           used = used - {1'b0, block_len};
         store_used[c] <= used;
+        records_held[c] <= records_held[c] + 3'(record_push[c]) - 3'(record_taken[c]);
       end
 
       if (c_header_error)
         count_header_error[c_error_cand] <= 1'b1;
 
-      // header, rules on reset, sequence and the previous error bit
+      // header: rules 2 to 5
       if (c_header) begin
         block_open <= 1'b1;
         block_cand <= cand_c;
         block_len <= c_word[28:20];
         block_first <= c_word[19:11];
-        block_cut <= 1'b0;
-        block_clear <= 1'b0;
-        if (c_word[30]) begin
-          block_cut <= 1'b1;
-          block_clear <= 1'b1;
-        end else if (header_gap) begin
-          block_cut <= 1'b1;
-          count_missing[cand_c] <= 1'b1;
-          missing_blocks <= gap;
-        end else if (c_word[29] != last_error[cand_c])
-          count_protocol[cand_c] <= 1'b1;
-        block_seq <= field_seq_c;
+        block_store <= header_admit;
         block_start <= write_pointer[cand_c];
-        block_store <= store_used[cand_c] + {1'b0, c_word[28:20]} <= 10'd512;
-        if (store_used[cand_c] + {1'b0, c_word[28:20]} <= 10'd512)
+        block_cut <= header_restart || header_gap;
+        block_zero <= header_restart;
+        if (header_restart)
+          error_known[cand_c] <= 1'b0;
+        else if (header_gap) begin
+          count_missing[cand_c] <= 1'b1;
+          missing_blocks <= header_missing;
+        end else if (expected_valid[cand_c] && error_known[cand_c] && c_word[29] != error_bit[cand_c])
+          count_protocol[cand_c] <= 1'b1;
+        epoch_valid[cand_c] <= 1'b1;
+        epoch[cand_c] <= c_word[10:8];
+        missed[cand_c] <= !header_admit;
+        if (header_admit) begin
+          expected_valid[cand_c] <= 1'b1;
+          expected_seq[cand_c] <= c_seq_next;
           write_pointer[cand_c] <= write_pointer[cand_c] + c_word[28:20];
+        end else begin
+          count_overflow[cand_c] <= 1'b1;
+          cut[cand_c] = cut[cand_c] | header_restart | header_gap;
+          zero[cand_c] = zero[cand_c] | header_restart;
+        end
       end
 
-      if (c_payload && block_store)
+      if (c_payload && block_open && block_store)
         store_write[block_cand] <= 1'b1;
 
-      // trailer, rule on crc and error bit, then release or drop
-      if (c_trailer) begin
+      // trailer: rule 6, then release or drop
+      if (c_trailer && block_open) begin
         block_open <= 1'b0;
-        expected_valid[block_cand] <= 1'b1;
-        expected_seq[block_cand] <= block_seq + 1'b1;
-        if (!crc_good)
-          count_crc_error[block_cand] <= 1'b1;
-        else if (trailer_error) begin
-          count_error_flag[block_cand] <= 1'b1;
-          last_error[block_cand] <= 1'b1;
-        end else
-          last_error[block_cand] <= 1'b0;
+        if (block_store) begin
+          if (!crc_good) begin
+            count_crc_error[block_cand] <= 1'b1;
+            error_known[block_cand] <= 1'b0;
+          end else begin
+            error_known[block_cand] <= 1'b1;
+            error_bit[block_cand] <= trailer_error;
+            if (trailer_error)
+              count_error_flag[block_cand] <= 1'b1;
+          end
 
-        if (!trailer_bad && block_store) begin
-          count_accepted[block_cand] <= 1'b1;
-          record_push[block_cand] <= 1'b1;
-          record <= {1'b1, block_start, block_len, block_first[8:0],
-                     block_cut | pending_cut[block_cand], block_clear | pending_clear[block_cand]};
-          pending_cut[block_cand] <= 1'b0;
-          pending_clear[block_cand] <= 1'b0;
-        end else begin
-          if (!trailer_bad)
-            count_overflow[block_cand] <= 1'b1;
-          if (block_store)
+          if (!trailer_bad) begin
+            count_accepted[block_cand] <= 1'b1;
+            record_push[block_cand] <= 1'b1;
+            record <= {1'b1, block_start, block_len, block_first,
+                       block_cut | cut[block_cand], block_zero | zero[block_cand]};
+            cut[block_cand] = 1'b0;
+            zero[block_cand] = 1'b0;
+          end else begin
             write_pointer[block_cand] <= block_start;
-          pending_cut[block_cand] <= 1'b1;
-          pending_clear[block_cand] <= pending_clear[block_cand] | block_clear;
+            cut[block_cand] = 1'b1;
+            zero[block_cand] = zero[block_cand] | block_zero;
+          end
         end
       end else begin
         // a cut with no payload waits for an empty queue or rides on the next block
-        if ((pending_cut[0] || pending_clear[0]) && record_empty[0] && record_push == '0) begin
-          record_push[0] <= 1'b1;
-          record <= {28'd0, pending_cut[0], pending_clear[0]};
-          pending_cut[0] <= 1'b0;
-          pending_clear[0] <= 1'b0;
-        end else if ((pending_cut[1] || pending_clear[1]) && record_empty[1] && record_push == '0) begin
-          record_push[1] <= 1'b1;
-          record <= {28'd0, pending_cut[1], pending_clear[1]};
-          pending_cut[1] <= 1'b0;
-          pending_clear[1] <= 1'b0;
-        end
+        logic pushed;
+        pushed = 1'b0;
+        for (int c = 0; c < 2; c++)
+          if ((cut[c] || zero[c]) && records_held[c] == 0 && record_push == '0 && !pushed) begin
+            pushed = 1'b1;
+            record_push[c] <= 1'b1;
+            record <= {28'd0, cut[c], zero[c]};
+            cut[c] = 1'b0;
+            zero[c] = 1'b0;
+          end
       end
 
-      // link lost inside a block or while idle
+      // alignment lost inside a block or between blocks
       if (c_abort && block_open) begin
         block_open <= 1'b0;
         if (block_store)
           write_pointer[block_cand] <= block_start;
+        cut[block_cand] = cut[block_cand] | block_cut;
+        zero[block_cand] = zero[block_cand] | block_zero;
       end
       if (c_link_down) begin
-        pending_cut <= 2'b11;
-        pending_clear <= pending_clear | (block_open && block_clear ? 2'b01 << block_cand : 2'b00);
+        cut = 2'b11;
+        error_known <= '0;
       end
+
+      pending_cut <= cut;
+      pending_zero <= zero;
     end
 
 endmodule

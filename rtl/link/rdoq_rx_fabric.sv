@@ -110,7 +110,7 @@ module rdoq_rx_fabric #(
   logic [1:0]  word_released;
   logic [1:0]  record_push;
   logic [29:0] record;
-  logic [1:0]  record_empty;
+  logic [1:0]  record_taken;
   logic [1:0]  count_accepted;
   logic [1:0]  count_header_error;
   logic [1:0]  count_crc_error;
@@ -133,7 +133,7 @@ module rdoq_rx_fabric #(
     .word_released(word_released),
     .record_push(record_push),
     .record(record),
-    .record_empty(record_empty),
+    .record_taken(record_taken),
     .count_accepted(count_accepted),
     .count_header_error(count_header_error),
     .count_crc_error(count_crc_error),
@@ -163,7 +163,7 @@ module rdoq_rx_fabric #(
       .store_data(store_data),
       .record_push(record_push[c]),
       .record(record),
-      .record_empty(record_empty[c]),
+      .record_taken(record_taken[c]),
       .word_released(word_released[c]),
       .out_valid(out_valid[c]),
       .out_ready(out_ready[c]),

@@ -8,7 +8,7 @@ module rdoq_rx_release (
 
   input  logic         record_push,
   input  logic [29:0]  record,
-  output logic         record_empty,
+  output logic         record_taken,
   output logic         word_released,
 
   output logic         out_valid,
@@ -48,7 +48,7 @@ module rdoq_rx_release (
       queue_count <= queue_count + 3'(record_push) - 3'(queue_pop);
     end
 
-  assign record_empty = queue_count == 0;
+  assign record_taken = queue_pop;
 
   // block store, a ring of 512 words
   logic        read_enable;
@@ -105,7 +105,7 @@ module rdoq_rx_release (
   logic [8:0]  rec_last;
   logic [8:0]  rec_first;
   logic        rec_cut;
-  logic        rec_clear;
+  logic        rec_zero;
   logic [8:0]  issue_offset;
 
   logic        resync;
@@ -176,7 +176,7 @@ module rdoq_rx_release (
       rec_last <= '0;
       rec_first <= '0;
       rec_cut <= 1'b0;
-      rec_clear <= 1'b0;
+      rec_zero <= 1'b0;
       issue_offset <= '0;
       resync <= 1'b1;
       tag_valid <= 1'b0;
@@ -200,10 +200,10 @@ module rdoq_rx_release (
       count_resync <= 1'b0;
 
       case (state)
-        // a record with a cut or clear waits until the words ahead of it are out
+        // a record with a cut or tag restart waits until the words ahead of it are out
         IDLE:
           if (queue_pop) begin
-            {rec_payload, rec_start, rec_last, rec_first, rec_cut, rec_clear} <= queue[queue_head];
+            {rec_payload, rec_start, rec_last, rec_first, rec_cut, rec_zero} <= queue[queue_head];
             rec_last <= queue[queue_head][19:11] - 1'b1;
             issue_offset <= '0;
             state <= record_plain ? READ : PAD;
@@ -225,8 +225,10 @@ module rdoq_rx_release (
           end else begin
             if (rec_cut)
               resync <= 1'b1;
-            if (rec_clear)
-              tag_valid <= 1'b0;
+            if (rec_zero) begin
+              tag_valid <= 1'b1;
+              tag_expected <= '0;
+            end
             state <= rec_payload ? READ : IDLE;
           end
 

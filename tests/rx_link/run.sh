@@ -1,15 +1,25 @@
 #!/bin/sh
-# run every scenario, then the planted fault that the checker must catch
+# usage: run.sh SIM OUTDIR SCENARIO...
 sim=$1
 out=$2
 shift 2
 mkdir -p "$out"
+rm -f "$out"/*.log
+
+# two simulations at a time, the planted fault with them
+for scenario in "$@" planted; do
+  echo "$scenario"
+done | xargs -P 2 -I {} sh -c '
+  if [ {} = planted ]; then
+    "$0" +scenario=faults +seed=3 +planted=1 > "$1/planted.log" 2>&1
+  else
+    "$0" +scenario={} +seed=3 > "$1/{}.log" 2>&1
+  fi' "$sim" "$out"
+
 passed=0
 failed=0
-
 for scenario in "$@"; do
-  if "$sim" +scenario="$scenario" +seed=3 > "$out/$scenario.log" 2>&1 &&
-     grep -q "^PASS $scenario" "$out/$scenario.log" && ! grep -q "^FAIL" "$out/$scenario.log"; then
+  if grep -q "^PASS $scenario\$" "$out/$scenario.log" && ! grep -q "^FAIL" "$out/$scenario.log"; then
     passed=$((passed + 1))
     echo "pass $scenario"
   else
@@ -20,8 +30,7 @@ for scenario in "$@"; do
 done
 
 # one corrupted output word must make the checker fail
-if "$sim" +scenario=faults +seed=3 +planted=1 > "$out/planted.log" 2>&1 &&
-   grep -q "^FAIL faults" "$out/planted.log"; then
+if grep -q "^FAIL faults" "$out/planted.log" && grep -q "word differs from the reference" "$out/planted.log"; then
   passed=$((passed + 1))
   echo "pass planted output fault caught"
 else

@@ -13,32 +13,34 @@
 
 namespace {
 
-struct Expected {
-    std::vector<rdoq::LinkWord> words;
-    size_t next = 0;
-};
+// The reference receiver takes the words that the receiver's own framing sees, a few
+// words late, so that it can follow the receiver's alignment losses and its block
+// admissions exactly. The wire check makes sure those words are the words sent.
+constexpr size_t kReferenceLag = 16;
 
-// per-candidate checker for streams whose drops depend on timing
-struct TuChecker {
-    std::map<int, std::vector<uint64_t>> tus;
-    bool started = false;
-    uint16_t next_tag = 0;
-    std::vector<rdoq::LinkWord> open;
-    uint64_t good = 0;
-    uint64_t damaged = 0;
-    uint64_t lost = 0;
+enum class Event { Word, Lose, Align };
+
+struct Item {
+    Event event = Event::Word;
+    uint64_t data = 0;
 };
 
 std::unique_ptr<rdoq::LinkTransmitter> transmitter;
-std::vector<std::unique_ptr<rdoq::LinkReceiver>> references;
-bool reference_live = false;
-std::deque<uint64_t> history;
-bool history_has_marker = false;
-Expected expected[2];
-TuChecker checker[2];
-bool exact = true;
-int failures = 0;
+std::unique_ptr<rdoq::LinkReceiver> reference;
+std::deque<Item> lag;
+std::deque<bool> decisions;
+bool stopping = false;
+
+std::deque<uint64_t> sent;
+uint64_t sent_base = 0;
+int64_t wire_next = -1;
+int wire_offset = 0;
+
+std::deque<rdoq::LinkWord> pending[2];
+std::vector<rdoq::LinkWord> expected[2];
+size_t next_expected[2] = {0, 0};
 uint64_t received[2] = {0, 0};
+int failures = 0;
 rdoq::RxCounters total;
 
 void fail(const char *what, int candidate, uint64_t index) {
@@ -48,10 +50,10 @@ void fail(const char *what, int candidate, uint64_t index) {
     failures++;
 }
 
-void collect(rdoq::LinkReceiver &receiver) {
+void collect() {
     for (int candidate = 0; candidate < 2; candidate++) {
-        std::vector<rdoq::LinkWord> words = receiver.take(candidate);
-        expected[candidate].words.insert(expected[candidate].words.end(), words.begin(), words.end());
+        std::vector<rdoq::LinkWord> words = reference->take(candidate);
+        expected[candidate].insert(expected[candidate].end(), words.begin(), words.end());
     }
 }
 
@@ -64,68 +66,55 @@ void add_counters(const rdoq::RxCounters &counters) {
     total.released_blocks += counters.released_blocks;
     total.damaged_tus += counters.damaged_tus;
     total.lost_tus += counters.lost_tus;
+    total.overflows += counters.overflows;
+    total.realigns += counters.realigns;
 }
 
-void check_tu(int candidate, const rdoq::LinkWord &word) {
-    TuChecker &state = checker[candidate];
-    if (word.lost) {
-        uint16_t first = uint16_t(word.data >> 48);
-        if (state.started && first != state.next_tag)
-            fail("lost report does not start at the expected tag", candidate, received[candidate]);
-        state.next_tag = uint16_t(first + (word.data & 0xFFFF));
-        state.started = true;
-        state.lost += word.data & 0xFFFF;
-        return;
+void apply(const Item &item) {
+    switch (item.event) {
+    case Event::Word: reference->push(item.data); break;
+    case Event::Lose: reference->lose_alignment(); break;
+    case Event::Align: reference->align(); break;
     }
-    state.open.push_back(word);
-    if (!word.eot)
-        return;
-    std::vector<rdoq::LinkWord> tu;
-    tu.swap(state.open);
-    uint16_t tag = uint16_t(tu.front().data >> 48);
-    if (!tu.front().sot)
-        fail("TU without sot", candidate, received[candidate]);
-    if (state.started && tag != state.next_tag)
-        fail("TU tag out of order", candidate, received[candidate]);
-    state.started = true;
-    state.next_tag = uint16_t(tag + 1);
-    auto found = state.tus.find(tag);
-    if (found == state.tus.end()) {
-        fail("TU tag never sent", candidate, received[candidate]);
-        return;
+    collect();
+}
+
+void advance(size_t keep) {
+    while (lag.size() > keep) {
+        Item item = lag.front();
+        lag.pop_front();
+        if (reference)
+            apply(item);
     }
-    const std::vector<uint64_t> &sent = found->second;
-    if (tu.size() != sent.size() || tu.front().data != sent.front()) {
-        fail("TU length or descriptor differs", candidate, received[candidate]);
-        return;
+}
+
+bool admit(const rdoq::BlockHeader &) {
+    if (decisions.empty()) {
+        if (!stopping)
+            fail("reference header without a receiver decision", 0, 0);
+        return true;
     }
-    bool dmg = tu.back().dmg;
-    for (size_t index = 1; index < tu.size(); index++) {
-        bool match = tu[index].data == sent[index];
-        if (!match && !(dmg && tu[index].data == 0))
-            fail(dmg ? "damaged TU word neither sent nor zero" : "TU word differs", candidate,
-                 received[candidate]);
-        if (tu[index].dmg && index + 1 != tu.size())
-            fail("dmg before eot", candidate, received[candidate]);
+    bool admitted = decisions.front();
+    decisions.pop_front();
+    return admitted;
+}
+
+void trim_sent() {
+    size_t keep = wire_next >= 0 ? size_t(int64_t(sent_base + sent.size()) - wire_next) + 64 : 256;
+    while (sent.size() > keep) {
+        sent.pop_front();
+        sent_base++;
     }
-    if (dmg)
-        state.damaged++;
-    else
-        state.good++;
 }
 
 }  // namespace
 
 extern "C" {
 
-// stimulus: random TUs for both candidates, a block policy and faults
-void tb_setup(int seed, int tus, int idle_words, int min_length, const char *faults, int exact_mode) {
+// TUs for both candidates, kept back until tb_feed hands them to the transmitter
+void tb_setup(int seed, int tus, int small, const char *policy, const char *faults) {
     rdoq::TxConfig config;
-    config.policy.kind = rdoq::BlockPolicy::Random;
-    config.policy.min_length = min_length;
-    config.policy.length = 256;
-    config.policy.seed = uint32_t(seed);
-    config.policy.idle_words = idle_words;
+    config.policy = rdoq::parse_policy(policy);
     std::string list(faults);
     size_t start = 0;
     while (start < list.size()) {
@@ -137,14 +126,13 @@ void tb_setup(int seed, int tus, int idle_words, int min_length, const char *fau
         start = end + 1;
     }
     transmitter = std::make_unique<rdoq::LinkTransmitter>(config);
-    exact = exact_mode != 0;
 
     std::mt19937 random(uint32_t(seed) * 7919u + 1);
     for (int candidate = 0; candidate < 2; candidate++) {
         for (int index = 0; index < tus; index++) {
             rdoq::TuDesc desc;
             int pick = int(random() % 20);
-            desc.log2_size = pick < 10 ? 2 : pick < 16 ? 3 : pick < 19 ? 4 : 5;
+            desc.log2_size = small ? 2 : pick < 10 ? 2 : pick < 16 ? 3 : pick < 19 ? 4 : 5;
             desc.component = int(random() & 1);
             desc.scan = int(random() % 3);
             desc.qp = int(random() % 52);
@@ -159,62 +147,108 @@ void tb_setup(int seed, int tus, int idle_words, int min_length, const char *fau
                     value = 0;
                 words.push_back(value);
             }
-            checker[candidate].tus[index & 0xFFFF] = words;
-            transmitter->push(candidate, rdoq::tu_words(words));
+            for (const rdoq::LinkWord &word : rdoq::tu_words(words))
+                pending[candidate].push_back(word);
         }
     }
 }
 
-// next link word, recorded for the reference
+// hand the next words of a candidate to the transmitter, every one for a negative count
+void tb_feed(int candidate, int count) {
+    while (!pending[candidate].empty() && count != 0) {
+        transmitter->push(candidate, pending[candidate].front());
+        pending[candidate].pop_front();
+        count--;
+    }
+}
+
+// as tb_feed, and one word more when the last one closed a TU, so a TU is left open
+void tb_feed_open(int candidate, int count) {
+    bool closed = false;
+    while (!pending[candidate].empty() && count != 0) {
+        closed = pending[candidate].front().eot;
+        transmitter->push(candidate, pending[candidate].front());
+        pending[candidate].pop_front();
+        count--;
+    }
+    if (closed)
+        tb_feed(candidate, 1);
+}
+
+int tb_pending(int candidate) { return int(pending[candidate].size()); }
+
 unsigned long long tb_tx_next() {
     uint64_t word = transmitter->next();
-    if (reference_live) {
-        references.back()->push(word);
-        collect(*references.back());
-        return word;
-    }
-    // keep the words from the latest marker on
-    history.push_back(word);
-    size_t size = history.size();
-    if (size >= 4 && history[size - 4] == rdoq::kMarkWord0 && history[size - 3] == rdoq::kMarkWord0 &&
-        history[size - 2] == rdoq::kMarkWord1 && word == rdoq::kMarkWord1) {
-        history.erase(history.begin(), history.end() - 4);
-        history_has_marker = true;
-    } else if (!history_has_marker && size > 16)
-        history.pop_front();
+    sent.push_back(word);
+    trim_sent();
     return word;
 }
 
 void tb_tx_restart() { transmitter->restart(); }
 
-// the receiver aligned: a fresh reference starts at the latest marker
-void tb_reference_start() {
-    if (!exact)
-        return;
-    if (!history_has_marker) {
+void tb_tx_skip(int candidate, int count) { transmitter->skip_sequence(candidate, count); }
+
+int tb_tx_busy() { return transmitter->busy() ? 1 : 0; }
+
+// the receiver's aligned word stream, one call per valid word
+// the first aligned word comes earlier by the latest lane's arrival in the marker window
+void tb_aligned(int latest) {
+    if (!reference) {
+        reference = std::make_unique<rdoq::LinkReceiver>(rdoq::Payload::Descriptor, true);
+        reference->set_admission(admit);
+    } else
+        lag.push_back({Event::Align, 0});
+
+    // the receiver aligns on the latest marker sent
+    int64_t marker = -1;
+    for (size_t index = sent.size(); index >= 4 && marker < 0; index--)
+        if (sent[index - 4] == rdoq::kMarkWord0 && sent[index - 3] == rdoq::kMarkWord0 &&
+            sent[index - 2] == rdoq::kMarkWord1 && sent[index - 1] == rdoq::kMarkWord1)
+            marker = int64_t(sent_base + index);
+    if (marker < 0)
         fail("receiver aligned but no marker was sent", 0, 0);
-        return;
-    }
-    references.push_back(std::make_unique<rdoq::LinkReceiver>());
-    for (uint64_t word : history)
-        references.back()->push(word);
-    collect(*references.back());
-    history.clear();
-    history_has_marker = false;
-    reference_live = true;
+    wire_next = marker < 0 ? -1 : marker + wire_offset - latest;
 }
+
+void tb_word(unsigned long long data) {
+    if (wire_next >= 0) {
+        if (wire_next < int64_t(sent_base) || wire_next >= int64_t(sent_base + sent.size()))
+            fail("aligned word outside the words sent", 0, 0);
+        else if (sent[size_t(wire_next - int64_t(sent_base))] != data) {
+            if (failures < 20)
+                std::printf("     aligned word %016llx, sent %016llx\n", data,
+                            (unsigned long long)sent[size_t(wire_next - int64_t(sent_base))]);
+            fail("aligned word differs from the word sent", 0, uint64_t(wire_next));
+        }
+        wire_next++;
+    }
+    lag.push_back({Event::Word, data});
+    advance(kReferenceLag);
+}
+
+void tb_lost() {
+    wire_next = -1;
+    if (reference)
+        lag.push_back({Event::Lose, 0});
+}
+
+void tb_decision(int admitted) { decisions.push_back(admitted != 0); }
 
 // the receiver went into reset or lost its clock: what it had not sent is gone
 void tb_reference_stop() {
-    if (reference_live)
-        add_counters(references.back()->counters());
-    reference_live = false;
-    for (int candidate = 0; candidate < 2; candidate++) {
-        expected[candidate].words.resize(expected[candidate].next);
-        checker[candidate].open.clear();
-        checker[candidate].started = false;
-    }
+    stopping = true;
+    advance(0);
+    stopping = false;
+    if (reference)
+        add_counters(reference->counters());
+    reference.reset();
+    decisions.clear();
+    wire_next = -1;
+    for (int candidate = 0; candidate < 2; candidate++)
+        expected[candidate].resize(next_expected[candidate]);
 }
+
+void tb_reference_clear() { total = rdoq::RxCounters(); }
 
 std::FILE *dump[2] = {nullptr, nullptr};
 
@@ -227,75 +261,88 @@ void tb_output(int candidate, unsigned long long data, int flags) {
     }
     if ((flags & 0xF0) != 0)
         fail("bits 71:68 set", candidate, received[candidate]);
-    if (!exact)
-        check_tu(candidate, word);
-    if (exact) {
-        Expected &stream = expected[candidate];
-        if (stream.next >= stream.words.size())
-            fail("word not expected", candidate, received[candidate]);
-        else if (stream.words[stream.next] != word) {
-            const rdoq::LinkWord &want = stream.words[stream.next];
+    std::vector<rdoq::LinkWord> &stream = expected[candidate];
+    size_t &next = next_expected[candidate];
+    while (next >= stream.size() && !lag.empty())
+        advance(lag.size() - 1);
+    if (next >= stream.size())
+        fail("word not expected", candidate, received[candidate]);
+    else {
+        if (stream[next] != word) {
             if (failures < 20)
-                std::printf("     got %016llx/%x want %016llx/%x\n", (unsigned long long)data, flags,
-                            (unsigned long long)want.data, want.flags());
+                std::printf("     got %016llx/%x want %016llx/%x\n", data, flags,
+                            (unsigned long long)stream[next].data, stream[next].flags());
             fail("word differs from the reference", candidate, received[candidate]);
-            stream.next++;
-        } else
-            stream.next++;
+        }
+        next++;
     }
     received[candidate]++;
 }
 
-// end of run: every expected word arrived, and counter totals
-int tb_finish(int check_counts) {
+// end of run: every expected word arrived
+int tb_finish() {
+    advance(0);
     if (std::getenv("TB_DUMP"))
         for (int candidate = 0; candidate < 2; candidate++) {
             std::FILE *file = std::fopen(candidate ? "want1.txt" : "want0.txt", "w");
-            for (const rdoq::LinkWord &word : expected[candidate].words)
+            for (const rdoq::LinkWord &word : expected[candidate])
                 std::fprintf(file, "%016llx %x\n", (unsigned long long)word.data, word.flags());
             std::fclose(file);
         }
-    if (reference_live)
-        add_counters(references.back()->counters());
-    reference_live = false;
     for (int candidate = 0; candidate < 2; candidate++) {
-        if (exact && expected[candidate].next != expected[candidate].words.size()) {
+        if (next_expected[candidate] != expected[candidate].size()) {
             std::printf("     candidate %d: %zu of %zu expected words arrived\n", candidate,
-                        expected[candidate].next, expected[candidate].words.size());
-            fail("missing output", candidate, expected[candidate].next);
+                        next_expected[candidate], expected[candidate].size());
+            fail("missing output", candidate, next_expected[candidate]);
         }
-        std::printf("     candidate %d: %llu words, %llu good TUs, %llu damaged, %llu lost\n",
-                    candidate, (unsigned long long)received[candidate],
-                    (unsigned long long)checker[candidate].good,
-                    (unsigned long long)checker[candidate].damaged,
-                    (unsigned long long)checker[candidate].lost);
+        uint64_t tus = 0, damaged = 0, lost = 0;
+        for (const rdoq::LinkWord &word : expected[candidate]) {
+            tus += word.eot && !word.lost;
+            damaged += word.dmg;
+            lost += word.lost ? word.data & 0xFFFF : 0;
+        }
+        std::printf("     candidate %d: %llu words, %llu TUs, %llu damaged, %llu lost\n", candidate,
+                    (unsigned long long)received[candidate], (unsigned long long)tus,
+                    (unsigned long long)damaged, (unsigned long long)lost);
     }
-    (void)check_counts;
     return failures;
 }
 
-// reference counter totals, in the order of the per-candidate register bank
+// reference counter totals, in the order of the per-candidate register bank, then realignments
 unsigned long long tb_reference_count(int index) {
-    if (reference_live) {
-        add_counters(references.back()->counters());
-        reference_live = false;
+    advance(0);
+    rdoq::RxCounters sum = total;
+    if (reference) {
+        const rdoq::RxCounters &live = reference->counters();
+        sum.released_blocks += live.released_blocks;
+        sum.header_errors += live.header_errors;
+        sum.crc_errors += live.crc_errors;
+        sum.error_blocks += live.error_blocks;
+        sum.missing_blocks += live.missing_blocks;
+        sum.damaged_tus += live.damaged_tus;
+        sum.lost_tus += live.lost_tus;
+        sum.protocol_errors += live.protocol_errors;
+        sum.overflows += live.overflows;
+        sum.realigns += live.realigns;
     }
     switch (index) {
-    case 0: return total.released_blocks;
-    case 1: return total.header_errors;
-    case 2: return total.crc_errors;
-    case 3: return total.error_blocks;
-    case 4: return total.missing_blocks;
-    case 5: return total.damaged_tus;
-    case 6: return total.lost_tus;
-    case 7: return total.protocol_errors;
+    case 0: return sum.released_blocks;
+    case 1: return sum.header_errors;
+    case 2: return sum.crc_errors;
+    case 3: return sum.error_blocks;
+    case 4: return sum.missing_blocks;
+    case 5: return sum.damaged_tus;
+    case 6: return sum.lost_tus;
+    case 7: return sum.protocol_errors;
+    case 8: return sum.overflows;
+    case 10: return sum.realigns;
     default: return 0;
     }
 }
 
-int tb_failures() { return failures; }
+void tb_set_wire_offset(int offset) { wire_offset = offset; }
 
-int tb_tx_busy() { return transmitter->busy() ? 1 : 0; }
+int tb_failures() { return failures; }
 
 void tb_fail(const char *what) { fail(what, 0, 0); }
 

@@ -1,17 +1,26 @@
 `timescale 1ps/1ps
 module tb_rx_link;
 
-  import "DPI-C" function void tb_setup(input int seed, input int tus, input int idle_words,
-                                        input int min_length, input string faults, input int exact_mode);
+  import "DPI-C" function void tb_setup(input int seed, input int tus, input int small_tus,
+                                        input string policy, input string faults);
+  import "DPI-C" function void tb_feed(input int candidate, input int count);
+  import "DPI-C" function void tb_feed_open(input int candidate, input int count);
+  import "DPI-C" function int tb_pending(input int candidate);
   import "DPI-C" function longint unsigned tb_tx_next();
   import "DPI-C" function void tb_tx_restart();
-  import "DPI-C" function void tb_reference_start();
-  import "DPI-C" function void tb_reference_stop();
-  import "DPI-C" function void tb_output(input int candidate, input longint unsigned data, input int flags);
-  import "DPI-C" function int tb_finish(input int check_counts);
-  import "DPI-C" function longint unsigned tb_reference_count(input int index);
-  import "DPI-C" function void tb_fail(input string what);
+  import "DPI-C" function void tb_tx_skip(input int candidate, input int count);
   import "DPI-C" function int tb_tx_busy();
+  import "DPI-C" function void tb_aligned(input int latest);
+  import "DPI-C" function void tb_word(input longint unsigned data);
+  import "DPI-C" function void tb_lost();
+  import "DPI-C" function void tb_decision(input int admitted);
+  import "DPI-C" function void tb_reference_stop();
+  import "DPI-C" function void tb_reference_clear();
+  import "DPI-C" function void tb_output(input int candidate, input longint unsigned data, input int flags);
+  import "DPI-C" function int tb_finish();
+  import "DPI-C" function longint unsigned tb_reference_count(input int index);
+  import "DPI-C" function void tb_set_wire_offset(input int offset);
+  import "DPI-C" function void tb_fail(input string what);
 
   localparam int CORE_HALF_PS = 9259;
 
@@ -45,14 +54,24 @@ module tb_rx_link;
   int skew_ps [16];
   int bit_ps = 2083;
   int jitter_ps = 60;
+  bit wander = 1'b1;
   bit tx_running = 1'b1;
   bit tx_stopped = 1'b0;
   longint unsigned words_sent = 0;
 
   initial begin
+    string skew;
     void'($value$plusargs("seed=%d", seed));
     for (int i = 0; i < 16; i++)
       skew_ps[i] = $urandom(seed * 16 + i) % 4167;
+    // matched lanes: every lane with the same skew, and without jitter or wander in the first case
+    if ($value$plusargs("scenario=%s", skew) && (skew == "matched" || skew == "matched_jitter"))
+      for (int i = 0; i < 16; i++)
+        skew_ps[i] = 0;
+    if (skew == "matched") begin
+      jitter_ps = 0;
+      wander = 1'b0;
+    end
   end
 
   // each lane replays its bits through its own queue, so skew may exceed a bit period
@@ -93,7 +112,7 @@ module tb_rx_link;
         send_word(tb_tx_next());
         words_sent++;
         drift_words++;
-        if (drift_words == 500) begin
+        if (drift_words == 500 && wander) begin
           drift_words = 0;
           bit_ps = bit_ps + int'($urandom_range(2)) - 1;
           if (bit_ps < 2080) bit_ps = 2080;
@@ -107,15 +126,14 @@ module tb_rx_link;
   end
 
   // bridge side
-  logic [1:0] ready_mode = 2'd0;
+  bit hold_cand0 = 1'b0;
   int ready_percent = 100;
 
   always @(posedge rx_sclk) begin
-    cand0_ready <= ready_mode == 2'd1 ? 1'b0 : ($urandom_range(99) < ready_percent);
+    cand0_ready <= !hold_cand0 && $urandom_range(99) < ready_percent;
     cand1_ready <= $urandom_range(99) < ready_percent;
   end
 
-  longint unsigned output_words = 0;
   longint unsigned cand0_count = 0;
   time first_output_after = 0;
   time first_output_at = 0;
@@ -128,15 +146,11 @@ module tb_rx_link;
         word[17] = ~word[17];
       tb_output(0, word[63:0], int'(word[71:64]));
       cand0_count++;
-      if (debug == 4 && cand0_count == 21984)
-        $display("%0d ns: candidate 0 word 21984", $time / 1000);
-      output_words++;
       if (first_output_after != 0 && first_output_at == 0)
         first_output_at = $time;
     end
     if (cand1_valid && cand1_ready) begin
       tb_output(1, cand1_word[63:0], int'(cand1_word[71:64]));
-      output_words++;
       if (first_output_after != 0 && first_output_at == 0)
         first_output_at = $time;
     end
@@ -147,13 +161,37 @@ module tb_rx_link;
     if (!dut.fabric.link_rst_n && (cand0_valid || cand1_valid))
       tb_fail("output valid during rx reset");
 
-  // the reference follows the receiver's own alignment
-  logic aligned_seen = 1'b0;
+  // the reference follows the receiver's aligned words and its header decisions
+  logic word_valid_seen = 1'b0;
+  int refusals = 0;
+  int refusals0 = 0;
 
   always @(posedge rx_sclk) begin
-    aligned_seen <= dut.fabric.aligned;
-    if (dut.fabric.aligned && !aligned_seen)
-      tb_reference_start();
+    word_valid_seen <= dut.fabric.train.word_valid;
+    if (dut.fabric.train.word_valid) begin
+      if (!word_valid_seen) begin
+        int latest;
+        latest = 0;
+        for (int i = 0; i < 16; i++)
+          if (int'(dut.fabric.train.arrival[i]) > latest)
+            latest = int'(dut.fabric.train.arrival[i]);
+        tb_aligned(latest);
+      end
+      tb_word(dut.fabric.train.word);
+    end else if (word_valid_seen)
+      tb_lost();
+    if (dut.fabric.check.c_header) begin
+      tb_decision(int'(dut.fabric.check.header_admit));
+      if (!dut.fabric.check.header_admit) begin
+        if (debug != 0)
+          $display("%0d ns: block of candidate %0d refused, store %0d + %0d, records %0d %0d", $time / 1000,
+                   dut.fabric.check.cand_c, dut.fabric.check.store_used[dut.fabric.check.cand_c],
+                   dut.fabric.check.c_word[28:20], dut.fabric.check.records_held[0], dut.fabric.check.records_held[1]);
+        refusals++;
+        if (!dut.fabric.check.cand_c)
+          refusals0++;
+      end
+    end
   end
 
   // training trace
@@ -163,58 +201,8 @@ module tb_rx_link;
   always @(posedge rx_sclk)
     if (debug != 0 && 4'(dut.fabric.train.state) != debug_state) begin
       debug_state <= 4'(dut.fabric.train.state);
-      $display("%0d ns: train state %0d stage %0d lane0 tap %0d eval %0d edge %0d ref %0d/%0d found %b fail %b",
-               $time / 1000, dut.fabric.train.state, dut.fabric.train.stage, dut.fabric.train.tap[0],
-               dut.fabric.train.eval_tap[0], dut.fabric.train.edge_tap[0], dut.fabric.train.ref_valid[0],
-               dut.fabric.train.ref_phase[0], ~dut.fabric.train.searching, dut.fabric.train.failed);
-    end
-
-  initial begin
-    #(5_000_000);
-    if (debug == 3) begin
-      repeat (4) begin @(posedge rx_clk_pad); $display("pad %t", $realtime); end
-      repeat (4) begin @(posedge dut.rx_eclk); $display("eclk %t", $realtime); end
-      repeat (4) begin @(posedge rx_sclk); $display("sclk %t", $realtime); end
-      repeat (4) begin @(posedge core_clk); $display("core %t", $realtime); end
-    end
-  end
-
-  always @(posedge rx_sclk)
-    if (debug == 2 && dut.fabric.train.state == 2 && $time < 12_000_000)
-      $display("%0d ns: end %b tap %0d eval %0d sample %h all5 %b allA %b conf %b lanes %0d nib %h",
-               $time / 1000, dut.fabric.train.slot_end, dut.fabric.train.tap[10], dut.fabric.train.eval_tap[10],
-               dut.fabric.train.sample_pipe[10][2], dut.fabric.train.slot_all5[10], dut.fabric.train.slot_allA[10],
-               dut.fabric.train.confirmed, dut.fabric.train.train_lanes, dut.fabric.train.ref_valid[10]);
-
-  always @(posedge core_clk)
-    if (debug == 6 && (rb_valid || rb_ack) && $time < 68600_000)
-      $display("%0d ns: core valid %b addr %h ack %b rdata %h busy %b issued %b toggle %b ack_sync %b", $time / 1000,
-               rb_valid, rb_addr, rb_ack, rb_rdata, dut.fabric.regs.busy, dut.fabric.regs.issued,
-               dut.fabric.regs.request_toggle, dut.fabric.regs.acknowledge_sync);
-
-  always @(posedge rx_sclk)
-    if (debug == 6 && dut.fabric.regs.serve)
-      $display("%0d ns: serve address %h selected %h ack %b sync %b", $time / 1000, dut.fabric.regs.request_address,
-               dut.fabric.regs.selected, dut.fabric.regs.acknowledge, dut.fabric.regs.request_sync);
-
-  always @(posedge rx_sclk)
-    if (debug == 4) begin
-      if (dut.fabric.check.c_header)
-        $display("%0d ns: header %h", $time / 1000, dut.fabric.check.c_word);
-      if (dut.fabric.check.c_trailer)
-        $display("%0d ns: trailer %h crc %h", $time / 1000, dut.fabric.check.c_word, dut.fabric.check.c_crc);
-      if (dut.fabric.check.c_header_error)
-        $display("%0d ns: header error %h", $time / 1000, dut.fabric.check.c_word);
-      if (dut.fabric.check.record_push != 0)
-        $display("%0d ns: record %b %h", $time / 1000, dut.fabric.check.record_push, dut.fabric.check.record);
-      if (dut.fabric.check.count_overflow != 0 || dut.fabric.check.count_missing != 0 || dut.fabric.check.count_crc_error != 0)
-        $display("%0d ns: overflow %b missing %b crc %b", $time / 1000, dut.fabric.check.count_overflow,
-                 dut.fabric.check.count_missing, dut.fabric.check.count_crc_error);
-      if (dut.fabric.check.marker_good || dut.fabric.check.marker_bad)
-        $display("%0d ns: marker %b%b", $time / 1000, dut.fabric.check.marker_good, dut.fabric.check.marker_bad);
-      if ($time > 68340_000 && $time < 68460_000) $display("%0d raw12 %b raw13 %b hit %b%b line12 %h lane13 %h ws %0d state %0d", $time/1000, dut.fabric.train.nibble[12], dut.fabric.train.nibble[13], dut.fabric.train.marker_hit[12], dut.fabric.train.marker_hit[13], dut.fabric.train.lane_nibble[12], dut.fabric.train.lane_nibble[13], dut.fabric.train.window_count, dut.fabric.train.state);
-      if (dut.fabric.train.word_valid && $time < 68600_000)
-        $display("%0d ns: valid, word %h", $time / 1000, dut.fabric.train.word);
+      $display("%0d ns: train state %0d stage %0d lane 0 tap %0d", $time / 1000,
+               dut.fabric.train.state, dut.fabric.train.stage, dut.fabric.train.tap[0]);
     end
 
   // register bus
@@ -242,16 +230,24 @@ module tb_rx_link;
 
   task automatic check_counters();
     logic [31:0] value [2];
-    string names [8];
+    string names [9];
     names = '{"blocks accepted", "header errors", "payload CRC errors", "payload-error flags",
-              "missing blocks", "TUs damaged", "TUs lost", "protocol errors"};
-    for (int k = 0; k < 8; k++) begin
+              "missing blocks", "TUs damaged", "TUs lost", "protocol errors", "overflow drops"};
+    for (int k = 0; k < 9; k++) begin
       bus(1'b0, 8'h10 + 8'(k), 32'h0, value[0]);
       bus(1'b0, 8'h20 + 8'(k), 32'h0, value[1]);
-      if (debug != 0)
-        $display("     read %h %h", value[0], value[1]);
-      expect_equal(names[k], value[0] + value[1], tb_reference_count(k));
+      // The reference counts both candidates together, so a saturated register is only
+      // checked against a reference total at least as large.
+      if (k != 0 && (value[0] == 32'hFFFF || value[1] == 32'hFFFF)) begin
+        if (tb_reference_count(k) < value[0] + value[1])
+          expect_equal(names[k], value[0] + value[1], tb_reference_count(k));
+        else
+          $display("     %s: saturated, reference %0d", names[k], tb_reference_count(k));
+      end else
+        expect_equal(names[k], value[0] + value[1], tb_reference_count(k));
     end
+    bus(1'b0, 8'h02, 32'h0, value[0]);
+    expect_equal("realignments", value[0][15:0], tb_reference_count(10));
   endtask
 
   task automatic wait_aligned(input time limit);
@@ -270,6 +266,11 @@ module tb_rx_link;
       @(posedge core_clk);
   endtask
 
+  task automatic wait_idle();
+    while (tb_tx_busy() != 0)
+      @(posedge core_clk);
+  endtask
+
   task automatic measure(input string what, input time start);
     time limit;
     limit = start + 64'd1_000_000_000;
@@ -285,32 +286,90 @@ module tb_rx_link;
     first_output_after = 0;
   endtask
 
+  task automatic retrain(input time limit);
+    logic [31:0] value;
+    time start;
+    start = $time;
+    bus(1'b1, 8'h01, 32'h2, value);
+    while (dut.fabric.aligned)
+      @(posedge core_clk);
+    wait_aligned(limit);
+    $display("     realigned after %0d ns", ($time - start) / 1000);
+  endtask
+
   initial begin
     logic [31:0] value;
     int failures;
+    string policy;
+    string faults;
+    int tus;
+    int small_tus;
 
     if (!$value$plusargs("scenario=%s", scenario))
       scenario = "faults";
     void'($value$plusargs("planted=%d", planted));
     void'($value$plusargs("debug=%d", debug));
 
+    policy = "random:1:256:1:80";
+    faults = "";
+    tus = 300;
+    small_tus = 0;
     case (scenario)
-      "faults":
-        tb_setup(seed, 900, 80, 1,
-                 {"drop:0:5,header-bit:1:7:12,payload-bit:0:9:3:17,trailer-flag:1:11,",
+      "faults": begin
+        tus = 900;
+        faults = {"drop:0:5,header-bit:1:7:12,payload-bit:0:9:3:17,trailer-flag:1:11,",
                   "payload-error:0:14,skip-sequence:1:16:3,truncate:0:20:5,restart:1:40,",
-                  "header-bit:0:24:40,payload-bit:1:28:0:63,drop:1:30,drop:1:31"}, 1);
-      "clock_stop", "rx_reset":
-        tb_setup(seed, scenario == "rx_reset" ? 4000 : 1600, scenario == "rx_reset" ? 0 : 40, 200, "", 1);
-      "overflow":
-        tb_setup(seed, 2600, 0, 200, "", 0);
-      "retrain":
-        tb_setup(seed, 1600, 40, 100, "", 0);
+                  "header-bit:0:24:40,payload-bit:1:28:0:63,drop:1:30,drop:1:31"};
+      end
+      "clock_stop": begin
+        tus = 1600;
+        policy = "random:200:256:1:40";
+      end
+      "rx_reset", "core_reset": begin
+        tus = 4000;
+        policy = "random:200:256:1:0";
+      end
+      "overflow": begin
+        tus = 2600;
+        policy = "random:200:256:1:0";
+      end
+      "overflow_short": begin
+        tus = 3000;
+        small_tus = 1;
+        policy = "random:1:4:1:0";
+      end
+      "retrain": begin
+        tus = 1600;
+        policy = "random:100:256:1:40";
+      end
+      "matched", "matched_jitter": begin
+        tus = 1600;
+        policy = "random:100:256:1:0";
+      end
+      "restart_dropped":
+        faults = "restart:0:6,payload-error:0:6,payload-bit:1:7:0:5";
+      "restart_lost": begin
+        small_tus = 1;
+        policy = "fixed:3:2";
+        faults = "restart:0:1,drop:0:1,header-bit:1:1:40";
+      end
+      "error_unknown":
+        faults = "payload-error:0:0,drop:0:0,trailer-flag:0:5,payload-error:1:8,trailer-flag:1:8";
+      "retrain_open": begin
+        tus = 200;
+        policy = "fixed:256:0";
+      end
+      "refused_wrap": begin
+        tus = 600;
+        policy = "fixed:256:0";
+      end
       default: begin
         $display("FAIL unknown scenario %s", scenario);
         $finish;
       end
     endcase
+    tb_setup(seed, tus, small_tus, policy, faults);
+    tb_set_wire_offset(-1);
 
     ready_percent = scenario == "faults" ? 97 : 100;
 
@@ -331,18 +390,17 @@ module tb_rx_link;
     if (value != 32'hBAD0_ADD5)
       tb_fail("unmapped offset");
     bus(1'b0, 8'h00, 32'h0, value);
-    if (debug == 6)
-      for (int k = 0; k < 4; k++) begin
-        logic [31:0] probe;
-        bus(1'b0, 8'h10 + 8'(k), 32'h0, probe);
-        $display("     probe %h %h at %0d ns", 8'h10 + 8'(k), probe, $time / 1000);
-      end
     if (value[1:0] != 2'b10)
       tb_fail("status after alignment");
 
-    case (scenario)
-      "faults": ;
+    // blocks start once the receiver is aligned, so it sees the first block of each candidate
+    if (scenario == "retrain_open")
+      tb_feed_open(0, 300);
+    else
+      tb_feed(0, -1);
+    tb_feed(1, -1);
 
+    case (scenario)
       "clock_stop": begin
         time back;
         wait_words(20_000);
@@ -378,27 +436,71 @@ module tb_rx_link;
         measure("rx reset alone, bursts only", released);
       end
 
-      "overflow": begin
+      // the receive counters are core registers, so the reference counts start again
+      "core_reset": begin
+        time released;
+        wait_words(30_000);
+        core_rst_n = 1'b0;
+        tb_reference_stop();
+        tb_reference_clear();
+        #(1_000_000);
+        @(posedge core_clk);
+        core_rst_n = 1'b1;
+        released = $time;
+        bus(1'b0, 8'h12, 32'h0, value);
+        if (value != 0)
+          tb_fail("counter after core reset");
+        measure("core reset alone, bursts only", released);
+      end
+
+      "overflow", "overflow_short": begin
         wait_words(10_000);
-        ready_mode = 2'd1;
+        hold_cand0 = 1'b1;
         wait_words(4_000);
-        ready_mode = 2'd0;
-        wait_words(20_000);
-        bus(1'b0, 8'h18, 32'h0, value);
-        $display("     overflow drops: %0d", value);
-        if (value == 0)
-          tb_fail("no overflow drop counted");
+        hold_cand0 = 1'b0;
+        $display("     blocks refused: %0d", refusals);
+        if (refusals == 0)
+          tb_fail("no block refused");
       end
 
       "retrain": begin
+        time start;
         wait_words(15_000);
-        bus(1'b1, 8'h01, 32'h2, value);
-        wait_aligned(64'd1_000_000_000);
-        wait_words(40_000);
-        bus(1'b0, 8'h02, 32'h0, value);
-        $display("     realignments: %0d", value[15:0]);
-        if (value[15:0] != 1)
-          tb_fail("realignment count");
+        start = $time;
+        retrain(64'd1_000_000_000);
+        measure("retrain request, bursts only", start);
+      end
+
+      "matched", "matched_jitter": begin
+        time start;
+        wait_words(2_000);
+        start = $time;
+        retrain(64'd1_000_000_000);
+        measure("retrain request, bursts only", start);
+      end
+
+      // a TU left open by the last block of candidate 0, then a retrain between blocks
+      // and one inside a block, with no block sent while the receiver trains
+      "retrain_open": begin
+        wait_idle();
+        wait_words(100);
+        retrain(64'd1_000_000_000);
+        tb_feed_open(0, 200);
+        while (!(dut.fabric.check.frame != 0 && dut.fabric.check.block_cand == 1'b0))
+          @(posedge rx_sclk);
+        retrain(64'd1_000_000_000);
+        tb_feed(0, -1);
+      end
+
+      // the first block of candidate 0 refused for a full store is followed by one whose
+      // sequence number wraps to the expected value
+      "refused_wrap": begin
+        wait_words(6_000);
+        hold_cand0 = 1'b1;
+        while (refusals0 == 0)
+          @(posedge rx_sclk);
+        tb_tx_skip(0, 65535);
+        hold_cand0 = 1'b0;
       end
 
       default: ;
@@ -406,15 +508,13 @@ module tb_rx_link;
 
     // let the last blocks drain, then compare
     tx_running = 1'b1;
-    while (tb_tx_busy() != 0)
-      @(posedge core_clk);
+    wait_idle();
     #(20_000_000);
-    if (scenario != "overflow" && scenario != "retrain")
-      check_counters();
+    check_counters();
     for (int i = 0; i < 16; i++)
       bus(1'b0, 8'h40 + 8'(i), 32'h0, value);
     $display("     lane 15: tap %0d slip %0d delay %0d", value[6:0], value[9:8], value[13:12]);
-    failures = tb_finish(1);
+    failures = tb_finish();
     if (failures == 0)
       $display("PASS %s", scenario);
     else
