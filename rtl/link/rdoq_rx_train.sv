@@ -4,7 +4,9 @@ module rdoq_rx_train #(
   parameter int MOVE_LATENCY = 3,
   // half a bit period in taps, 2083 ps / 25 ps / 2
   parameter int HALF_BIT_TAPS = 42,
-  parameter int ALIGN_TIMEOUT = 30000
+  parameter int ALIGN_TIMEOUT = 30000,
+  // words without a confirmed training word before a coarse search jumps ahead
+  parameter int WAIT_LIMIT = 16383
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -36,11 +38,13 @@ module rdoq_rx_train #(
   localparam int PIPE = MOVE_LATENCY + CONFIRM;
   localparam int FINE_TAPS = 10;
   localparam int FINE_BACK = 8;
+  localparam int SKIP_TAPS = 8;
 
   // captured nibbles and history
   logic [3:0] nibble [LANES];
   logic [3:0] nibble_1 [LANES];
   logic [3:0] nibble_2 [LANES];
+  logic [3:0] nibble_3 [LANES];
   logic [3:0] sample_pipe [LANES][CONFIRM];
 
   always_ff @(posedge clk) begin
@@ -48,6 +52,7 @@ module rdoq_rx_train #(
       nibble[i] <= raw[4*i +: 4];
       nibble_1[i] <= nibble[i];
       nibble_2[i] <= nibble_1[i];
+      nibble_3[i] <= nibble_2[i];
       sample_pipe[i][0] <= nibble[i];
       for (int k = 1; k < CONFIRM; k++)
         sample_pipe[i][k] <= sample_pipe[i][k-1];
@@ -92,17 +97,19 @@ module rdoq_rx_train #(
   assign train_recent = |train_history;
 
   // marker search, eight zeros then a one at the nibble boundary
+  // The four bits before the zeros must be the end of a training word, because a descriptor
+  // (bits 35:0 zero) and zero coefficients give the same zeros and a one on most lanes.
   logic [LANES-1:0] marker_hit;
   logic [1:0] marker_slip [LANES];
 
   always_comb
     for (int i = 0; i < LANES; i++) begin
-      logic [11:0] window;
-      window = {nibble[i], nibble_1[i], nibble_2[i]};
+      logic [15:0] window;
+      window = {nibble[i], nibble_1[i], nibble_2[i], nibble_3[i]};
       marker_hit[i] = 1'b0;
       marker_slip[i] = 2'd0;
       for (int s = 0; s < 4; s++)
-        if (window[s +: 8] == 8'h00 && window[s + 8]) begin
+        if (window[s +: 4] == 4'h5 && window[s + 4 +: 8] == 8'h00 && window[s + 12]) begin
           marker_hit[i] = train_recent;
           marker_slip[i] = 2'(s);
         end
@@ -146,6 +153,9 @@ module rdoq_rx_train #(
   assign detect_mask = stage == FINE ? (fine_group ? even_lanes : ~even_lanes) : '1;
   assign detect_threshold = stage == FINE ? 5'(LANES / 4) : 5'(LANES / 2);
   logic stage_done;
+  logic run_progress;
+  logic skip;
+  logic [13:0] wait_words;
   logic [3:0] wait_count;
   logic [PIPE:0] move_pipe;
   logic move_strobe;
@@ -185,6 +195,9 @@ module rdoq_rx_train #(
       stage <= COARSE;
       fine_group <= 1'b0;
       stage_done <= 1'b0;
+      run_progress <= 1'b0;
+      skip <= 1'b0;
+      wait_words <= '0;
       wait_count <= '0;
       move_pipe <= '0;
       move_strobe <= 1'b0;
@@ -257,15 +270,27 @@ module rdoq_rx_train #(
         end
 
         // start a ramp on confirmed training words
-        RAMP_WAIT:
+        // When every lane sits on its edge, as on a cable with matched lanes, no training
+        // word is confirmed there. A coarse search then jumps SKIP_TAPS ahead and leaves
+        // those taps unclassified, and the fine window still spans the edge.
+        RAMP_WAIT: begin
+          wait_words <= wait_words + 1'b1;
           if (confirmed) begin
             state <= RAMP_RUN;
-                  dwell_count <= '0;
+            dwell_count <= '0;
+            run_progress <= 1'b0;
+            wait_words <= '0;
             for (int i = 0; i < LANES; i++) begin
               slot_all5[i] <= sample_pipe[i][CONFIRM-1] == 4'h5;
               slot_allA[i] <= sample_pipe[i][CONFIRM-1] == 4'hA;
             end
+          end else if (stage == COARSE && wait_words == 14'(WAIT_LIMIT)) begin
+            state <= RAMP_DRAIN;
+            stage_done <= 1'b0;
+            skip <= 1'b1;
+            wait_words <= '0;
           end
+        end
 
         RAMP_RUN: begin
           // move issue, one tap per dwell
@@ -328,6 +353,8 @@ module rdoq_rx_train #(
           end
           if (slot_end && stage == FINE)
             fine_slots <= fine_slots + 1'b1;
+          if (slot_end)
+            run_progress <= 1'b1;
 
           // end of stage, or training words ran out
           if ((stage == COARSE && searching == '0) ||
@@ -337,6 +364,7 @@ module rdoq_rx_train #(
           end else if (sample_fail) begin
             state <= RAMP_DRAIN;
             stage_done <= 1'b0;
+            skip <= stage == COARSE && !run_progress && !slot_end;
           end
         end
 
@@ -344,9 +372,16 @@ module rdoq_rx_train #(
         RAMP_DRAIN:
           if (move_pipe == '0 && !move_strobe) begin
             state <= SEEK;
+            skip <= 1'b0;
             if (!stage_done) begin
               for (int i = 0; i < LANES; i++)
-                target[i] <= searching[i] ? eval_tap[i] : tap[i];
+                if (searching[i] && skip) begin
+                  logic [7:0] ahead;
+                  ahead = {1'b0, eval_tap[i]} + 8'(SKIP_TAPS);
+                  target[i] <= ahead > 8'd127 ? 7'd127 : ahead[6:0];
+                  eval_tap[i] <= ahead > 8'd127 ? 7'd127 : ahead[6:0];
+                end else
+                  target[i] <= searching[i] ? eval_tap[i] : tap[i];
               if (stage == FINE)
                 fine_moves <= fine_slots;
             end else if (stage == COARSE) begin
