@@ -31,8 +31,8 @@ Left side
 =========
 
 The receive link takes 16 data pairs and the forwarded clock pair in bank 6.
-The clock enters on H2/H1, the PCLKT6_0 pair, which reaches the bank's edge
-clock. Differential inputs are built on the true pin of an A/B or a C/D
+The clock enters on H2/H1, the PCLKT6_0 pair, a dedicated clock input of
+the bank. Differential inputs are built on the true pin of an A/B or a C/D
 pair, so the lanes use both kinds. Every receive pair has the on-chip
 100 ohm differential termination (``DIFFRESISTOR=100``).
 
