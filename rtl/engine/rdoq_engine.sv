@@ -370,14 +370,8 @@ module rdoq_engine
 
   always_ff @(posedge clk) begin
     logic parity;
-    first_s[12] <= '0;
-    last_s[12] <= '0;
-    for (int j = 15; j >= 0; j--)
-      if (nonzero[j])
-        first_s[12] <= 4'(j);
-    for (int j = 0; j < 16; j++)
-      if (nonzero[j])
-        last_s[12] <= 4'(j);
+    first_s[12] <= lowest_one(nonzero);
+    last_s[12] <= highest_one(nonzero);
     any_s[12] <= |nonzero;
     parity = 1'b0;
     for (int j = 0; j < 16; j++) begin

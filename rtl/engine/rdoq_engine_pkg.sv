@@ -91,10 +91,7 @@ package rdoq_engine_pkg;
     excess = value - 16'd8;
     index.escape = value > 16'd8;
     index.low = index.escape ? 3'd7 : 3'(value - 16'd1);
-    index.octave = '0;
-    for (int k = 0; k < 15; k++)
-      if (excess[k])
-        index.octave = 4'(k);
+    index.octave = highest_one({1'b0, excess[14:0]});
     return index;
   endfunction
 
@@ -124,10 +121,10 @@ package rdoq_engine_pkg;
     return a;
   endfunction
 
-  function automatic logic [15:0] crc16_group(input logic [255:0] coeff);
+  function automatic logic [15:0] crc16_serial(input logic [255:0] coeff, input logic [15:0] init);
     logic [15:0] crc;
     logic [7:0] data;
-    crc = 16'hFFFF;
+    crc = init;
     for (int k = 0; k < 32; k++) begin
       data = k[0] ? coeff[16*(k/2) +: 8] : coeff[16*(k/2) + 8 +: 8];
       crc = crc ^ {data, 8'h00};
@@ -135,6 +132,70 @@ package rdoq_engine_pkg;
         crc = crc[15] ? {crc[14:0], 1'b0} ^ 16'h1021 : {crc[14:0], 1'b0};
     end
     return crc;
+  endfunction
+
+  // the crc is linear, so each bit is the parity of a fixed set of input bits
+  // plus the bit that the initial value leaves; written serially it maps to
+  // a chain of more than 30 luts
+  function automatic logic [15:0][255:0] crc16_masks();
+    logic [15:0][255:0] masks;
+    logic [15:0] column;
+    for (int i = 0; i < 256; i++) begin
+      column = crc16_serial(256'(1) << i, 16'h0000);
+      for (int b = 0; b < 16; b++)
+        masks[b][i] = column[b];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [15:0][255:0] CRC16_MASKS = crc16_masks();
+  localparam logic [15:0] CRC16_INIT = crc16_serial('0, 16'hFFFF);
+
+  function automatic logic parity_tree(input logic [255:0] bits);
+    logic [63:0] level1;
+    logic [15:0] level2;
+    logic [3:0] level3;
+    for (int k = 0; k < 64; k++)
+      level1[k] = ^bits[4*k +: 4];
+    for (int k = 0; k < 16; k++)
+      level2[k] = ^level1[4*k +: 4];
+    for (int k = 0; k < 4; k++)
+      level3[k] = ^level2[4*k +: 4];
+    return ^level3;
+  endfunction
+
+  function automatic logic [15:0] crc16_group(input logic [255:0] coeff);
+    logic [15:0] crc;
+    for (int b = 0; b < 16; b++)
+      crc[b] = parity_tree(coeff & CRC16_MASKS[b]) ^ CRC16_INIT[b];
+    return crc;
+  endfunction
+
+  // lowest and highest set bit by halves, so the depth is four selects
+  function automatic logic [3:0] lowest_one(input logic [15:0] bits);
+    logic [7:0] half;
+    logic [3:0] quarter;
+    logic [1:0] pair;
+    lowest_one[3] = ~|bits[7:0];
+    half = lowest_one[3] ? bits[15:8] : bits[7:0];
+    lowest_one[2] = ~|half[3:0];
+    quarter = lowest_one[2] ? half[7:4] : half[3:0];
+    lowest_one[1] = ~|quarter[1:0];
+    pair = lowest_one[1] ? quarter[3:2] : quarter[1:0];
+    lowest_one[0] = ~pair[0];
+  endfunction
+
+  function automatic logic [3:0] highest_one(input logic [15:0] bits);
+    logic [7:0] half;
+    logic [3:0] quarter;
+    logic [1:0] pair;
+    highest_one[3] = |bits[15:8];
+    half = highest_one[3] ? bits[15:8] : bits[7:0];
+    highest_one[2] = |half[7:4];
+    quarter = highest_one[2] ? half[7:4] : half[3:0];
+    highest_one[1] = |quarter[3:2];
+    pair = highest_one[1] ? quarter[3:2] : quarter[1:0];
+    highest_one[0] = pair[1];
   endfunction
 
   // in-group scan position to (x, y), 4x4 up-right diagonal
