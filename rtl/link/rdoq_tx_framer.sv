@@ -248,7 +248,7 @@ module rdoq_tx_framer
                          slot_length[prepare_cand][send_slot[prepare_cand]],
                          slot_first[prepare_cand][send_slot[prepare_cand]]};
         for (int c = 0; c < 2; c++) begin
-          if (prepare_cand == c) begin
+          if (prepare_cand == 1'(c)) begin
             send_slot[c] <= ~send_slot[c];
             sequence_number[c] <= sequence_number[c] + 1'b1;
             restart[c] <= 1'b0;
@@ -278,7 +278,7 @@ module rdoq_tx_framer
     assign header_crc[k] = ^({stage_fields, 3'b000} & MASK);
   end
 
-  // block reader, header, payload and trailer into a short word queue
+  // block reader
   localparam logic [1:0] ITEM_HEADER = 2'd0;
   localparam logic [1:0] ITEM_PAYLOAD = 2'd1;
   localparam logic [1:0] ITEM_TRAILER = 2'd2;
@@ -320,7 +320,7 @@ module rdoq_tx_framer
   logic        head_load;
   logic        queue_pop;
 
-  // room is registered with one place to spare for the issue it lets through
+  // room is registered from the count after this cycle's issue
   logic        queue_room;
 
   always_ff @(posedge clk or negedge rst_n) begin

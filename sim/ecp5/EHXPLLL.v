@@ -60,11 +60,8 @@ module EHXPLLL #(
   output REFCLK,
   output CLKINTFB
 );
-  // The feedback is taken as the output named in FEEDBK_PATH, so the VCO runs
-  // at f(CLKI) * CLKFB_DIV * div(feedback) / CLKI_DIV. Phases are relative to
-  // CLKOP: an output leads by nothing and lags by its CPHASE + FPHASE / 8 VCO
-  // periods minus those of CLKOP. Lock follows 16 steady input periods, and is
-  // lost on RST, STDBY or an input period that moves by more than 1%.
+  // phases are modelled relative to CLKOP only, and lock comes after 16
+  // steady input periods instead of the device's lock time
   localparam integer FEEDBACK_DIV =
     FEEDBK_PATH == "CLKOS"  ? CLKOS_DIV :
     FEEDBK_PATH == "CLKOS2" ? CLKOS2_DIV :

@@ -1,7 +1,5 @@
 `timescale 1ps/1ps
 
-// A gray pointer crossing with a transport delay on every bit. A sample that
-// is not a pointer value the source held in the route window is false.
 module tb_gray_skew;
 
   localparam int BITS = 4;

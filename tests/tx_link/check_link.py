@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Decode the transmit link's pad samples and check them against the words offered."""
 
 import sys
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a link word dump with bit 0 of one payload word inverted."""
 
 import sys
 

@@ -1,5 +1,3 @@
-// Decodes the transmit link's words with the model's receiver and compares
-// each candidate's released words with the words the testbench offered.
 #include "rdoq/link.h"
 
 #include <cstdio>
