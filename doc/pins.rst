@@ -83,21 +83,21 @@ bitstream takes over.
 Standards, termination and drive
 ================================
 
-================  =========  ===========  ===============  ==========  =====
-Group             Standard   Termination  Drive            Pull        Slew
-================  =========  ===========  ===============  ==========  =====
-receive link      LVDS       100 ohm      -                none        -
-transmit link     LVDS       at receiver  LVDS             none        -
-oscillator        LVCMOS25   none         -                none        -
-reset             LVCMOS25   none         -                up          -
-LEDs, test        LVCMOS25   none         device default   default     -
-SDRAM outputs     LVCMOS33   none         8 mA             default     fast
-SDRAM data        LVCMOS33   none         8 mA             none        fast
-USB clock         LVCMOS33   none         -                none        -
-USB data, enables LVCMOS33   none         8 mA             up          fast
-USB flags         LVCMOS33   none         -                up          -
-USB strobes       LVCMOS33   none         8 mA             up          fast
-================  =========  ===========  ===============  ==========  =====
+=================  ========  ===========  ==============  =======  ====
+Group              Standard  Termination  Drive           Pull     Slew
+=================  ========  ===========  ==============  =======  ====
+receive link       LVDS      100 ohm      -               none     -
+transmit link      LVDS      at receiver  LVDS            none     -
+oscillator         LVCMOS25  none         -               none     -
+reset              LVCMOS25  none         -               up       -
+LEDs, test         LVCMOS25  none         device default  default  -
+SDRAM outputs      LVCMOS33  none         8 mA            default  fast
+SDRAM data         LVCMOS33  none         8 mA            none     fast
+USB clock          LVCMOS33  none         -               none     -
+USB data, enables  LVCMOS33  none         8 mA            up       fast
+USB flags          LVCMOS33  none         -               up       -
+USB strobes        LVCMOS33  none         8 mA            up       fast
+=================  ========  ===========  ==============  =======  ====
 
 The ECP5 has no on-chip termination for LVCMOS, so series resistors on the
 board are assumed for the SDRAM and USB lines. nextpnr accepts ``DRIVE``
