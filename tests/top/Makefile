@@ -1,0 +1,43 @@
+ROOT := $(abspath ../..)
+BUILD ?= $(ROOT)/build/tb_top
+MODEL_DIR ?= $(ROOT)/model
+MODEL_BUILD ?= $(ROOT)/build/model
+MODEL_LIB := $(MODEL_BUILD)/librdoq_model.a
+JOBS ?= 8
+
+RTL_ALL := $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/mem/*.sv) \
+           $(foreach unit,engine link bridge tile level host trace top,$(wildcard $(ROOT)/rtl/$(unit)/*.sv))
+RTL := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
+PRIMITIVES := $(wildcard $(ROOT)/sim/ecp5/*.v)
+SCENARIOS ?= clean faults drift full_rate_4x4 short_stop clock_stop
+
+VERILATOR_FLAGS := --binary --timing -j $(JOBS) --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
+  --x-assign unique --x-initial unique -O2 $(addprefix -I,$(sort $(dir $(RTL)))) \
+  -CFLAGS "-std=c++17 -O2 -I$(MODEL_DIR)/include" -LDFLAGS "$(MODEL_LIB)"
+
+.PHONY: all check clean
+
+all: $(BUILD)/tb_top
+
+$(MODEL_LIB):
+	$(MAKE) -C $(MODEL_DIR) BUILD=$(MODEL_BUILD)
+
+$(BUILD)/tb_top: tb_top.sv tb_dpi.cpp $(RTL) $(PRIMITIVES) $(MODEL_LIB)
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/obj -o $@ \
+	  $(PRIMITIVES) $(RTL) tb_top.sv $(abspath tb_dpi.cpp)
+
+check: $(BUILD)/tb_top
+	@passed=0; failed=0; \
+	for scenario in $(SCENARIOS); do \
+	  if $(BUILD)/tb_top +scenario=$$scenario +seed=1 > $(BUILD)/$$scenario.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "scenario $$scenario: pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "scenario $$scenario: FAIL"; grep -E "FAIL|Error|fatal" $(BUILD)/$$scenario.log | head -20; \
+	  fi; \
+	  grep -E "candidate|event" $(BUILD)/$$scenario.log; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)

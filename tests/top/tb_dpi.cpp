@@ -1,0 +1,325 @@
+#include "rdoq/link.h"
+#include "rdoq/model.h"
+#include "rdoq/stimulus.h"
+
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <map>
+#include <random>
+#include <string>
+#include <vector>
+
+using namespace rdoq;
+
+namespace {
+
+enum Command {
+    Done = 0,
+    WaitNs = 1,
+    UpstreamStopNs = 2,
+    UpstreamRestart = 3,
+    UpstreamSlipBits = 4,
+    UpstreamPpm = 5,
+    BoardReset = 6,
+    WaitDone = 7,
+    WaitHost = 8,
+    WaitAligned = 9,
+    Push = 10,
+};
+
+struct Step {
+    int command;
+    int64_t argument;
+};
+
+struct InputTu {
+    TuDesc desc;
+    std::vector<uint64_t> words;
+};
+
+struct Bench {
+    std::string scenario;
+    std::vector<std::vector<LinkWord>> pending[2];
+    bool tolerant = false;
+    LinkTransmitter transmitter;
+    std::vector<uint64_t> sent;
+    std::vector<InputTu> inputs[2];
+    // the testbench aligns on the first marker itself, so the decoder starts aligned
+    LinkReceiver downstream{Payload::Record, true};
+    std::vector<Tables> epochs;
+    std::deque<Step> steps;
+    std::deque<uint32_t> host_out;
+    std::vector<uint32_t> host_in;
+    std::vector<std::pair<std::string, double>> events;
+    int passed = 0;
+    int failed = 0;
+};
+
+Bench *bench = nullptr;
+
+void check(bool condition, const std::string &name) {
+    if (condition) {
+        bench->passed++;
+    } else {
+        bench->failed++;
+        std::printf("FAIL %s: %s\n", bench->scenario.c_str(), name.c_str());
+    }
+}
+
+std::vector<int16_t> tu_coefficients(const InputTu &tu) {
+    int size = 1 << tu.desc.log2_size;
+    std::vector<int16_t> raster(size * size);
+    for (size_t word = 1; word < tu.words.size(); word++)
+        for (int k = 0; k < 4; k++)
+            raster[(word - 1) * 4 + k] = int16_t(tu.words[word] >> (16 * k));
+    return raster;
+}
+
+void add_tus(StimulusKind kind, uint32_t seed, int count) {
+    StimulusConfig config;
+    config.kind = kind;
+    config.seed = seed;
+    config.tus = count;
+    std::array<std::vector<Tu>, 2> streams = generate(config);
+    for (int candidate = 0; candidate < 2; candidate++) {
+        uint16_t tag = uint16_t(bench->inputs[candidate].size());
+        for (Tu &tu : streams[candidate]) {
+            if (count > 0 && int(bench->inputs[candidate].size()) >= count)
+                break;
+            tu.desc.tag = tag++;
+            InputTu input;
+            input.desc = tu.desc;
+            input.words = tu_payload(tu);
+            bench->pending[candidate].push_back(tu_words(input.words));
+            bench->inputs[candidate].push_back(input);
+        }
+    }
+}
+
+// the downstream TU stream of one candidate, split into record and level words
+struct OutputTu {
+    RecordFields record;
+    std::vector<uint64_t> words;
+    bool downstream_gap = false;
+};
+
+std::vector<OutputTu> split(const std::vector<LinkWord> &words) {
+    std::vector<OutputTu> tus;
+    for (const LinkWord &word : words) {
+        if (word.lost) {
+            // a gap seen by the downstream receiver, not a lost record of the device
+            OutputTu gap;
+            gap.record.tag = uint16_t(word.data >> 48);
+            gap.record.cost_mantissa = int32_t(word.data & 0xFFFF);
+            gap.downstream_gap = true;
+            tus.push_back(gap);
+            continue;
+        }
+        if (word.sot) {
+            tus.push_back({decode_record(word.data), {}, false});
+        }
+        if (!tus.empty())
+            tus.back().words.push_back(word.data);
+    }
+    return tus;
+}
+
+void compare_candidate(int candidate) {
+    std::vector<OutputTu> outputs = split(bench->downstream.output(candidate));
+    const std::vector<InputTu> &inputs = bench->inputs[candidate];
+    std::string prefix = "candidate " + std::to_string(candidate) + " ";
+    size_t next = 0;
+    size_t exact = 0;
+    size_t tail = inputs.size() - inputs.size() / 4;
+    size_t tail_seen = 0;
+
+    for (const OutputTu &output : outputs) {
+        const RecordFields &record = output.record;
+        if (output.downstream_gap) {
+            check(false, prefix + "tags missing at the output link from " + std::to_string(record.tag) +
+                             ", " + std::to_string(record.cost_mantissa) + " TUs");
+            continue;
+        }
+        if (record.lost) {
+            for (int n = 0; n < record.cost_mantissa && next < inputs.size(); n++) {
+                check(inputs[next].desc.tag == uint16_t(record.tag + n), prefix + "lost tag in order");
+                check(bench->tolerant, prefix + "no loss expected, tag " + std::to_string(record.tag + n));
+                next++;
+            }
+            continue;
+        }
+        while (next < inputs.size() && inputs[next].desc.tag != record.tag) {
+            check(bench->tolerant, prefix + "TU missing, tag " + std::to_string(inputs[next].desc.tag));
+            next++;
+        }
+        if (next == inputs.size()) {
+            check(false, prefix + "unknown tag " + std::to_string(record.tag));
+            break;
+        }
+        const InputTu &input = inputs[next++];
+        if (record.damaged) {
+            check(bench->tolerant, prefix + "damaged TU, tag " + std::to_string(record.tag));
+            continue;
+        }
+        int epoch = record.epoch;
+        check(epoch < int(bench->epochs.size()), prefix + "epoch in range");
+        TuResult result = quantize_tu(input.desc, tu_coefficients(input),
+                                      bench->epochs[std::min(epoch, int(bench->epochs.size()) - 1)]);
+        std::vector<uint64_t> expected = output_words(result, record.raster, false, epoch);
+        bool same = expected == output.words;
+        check(same, prefix + "levels and record, tag " + std::to_string(record.tag));
+        if (!same && bench->failed < 20) {
+            std::printf("  expected %zu words, got %zu; record expected %016llx got %016llx\n",
+                        expected.size(), output.words.size(),
+                        (unsigned long long)expected[0], (unsigned long long)output.words[0]);
+        }
+        exact += same;
+        if (next > tail)
+            tail_seen++;
+    }
+    if (bench->tolerant) {
+        check(tail_seen == inputs.size() - tail, prefix + "last quarter delivered exactly");
+    } else {
+        check(next == inputs.size(), prefix + "every TU delivered");
+    }
+    std::printf("%s: candidate %d, %zu TUs sent, %zu records out, %zu exact\n",
+                bench->scenario.c_str(), candidate, inputs.size(), outputs.size(), exact);
+}
+
+}  // namespace
+
+extern "C" {
+
+int tb_setup(const char *scenario, int seed) {
+    bench = new Bench;
+    bench->scenario = scenario;
+    bench->epochs.push_back(default_tables());
+    std::string name = scenario;
+
+    TxConfig config;
+    config.stamp_tags = false;
+    if (name == "clean") {
+        config.policy.kind = BlockPolicy::Random;
+        config.policy.seed = uint32_t(seed);
+    } else if (name == "faults") {
+        config.faults = {parse_fault("payload-bit:0:3:17:5"), parse_fault("header-bit:1:4:40"),
+                         parse_fault("trailer-flag:0:6"), parse_fault("drop:1:7"),
+                         parse_fault("skip-sequence:0:9:2"), parse_fault("payload-error:1:10")};
+    } else if (name == "full_rate_4x4") {
+        config.policy.kind = BlockPolicy::Fixed;
+    } else if (name == "clock_stop" || name == "short_stop" || name == "drift") {
+        config.policy.kind = BlockPolicy::Fixed;
+    } else {
+        return 1;
+    }
+    bench->transmitter = LinkTransmitter(config);
+
+    if (name == "full_rate_4x4") {
+        add_tus(StimulusKind::Small, uint32_t(seed), 400);
+    } else if (name == "faults") {
+        add_tus(StimulusKind::Edge, uint32_t(seed), 0);
+    } else {
+        add_tus(StimulusKind::Mixed, uint32_t(seed), 24);
+    }
+
+    if (name == "clock_stop") {
+        bench->tolerant = true;
+        bench->steps = {{WaitNs, 150000}, {UpstreamStopNs, 20000}, {UpstreamRestart, 0}};
+    } else if (name == "short_stop") {
+        bench->tolerant = true;
+        bench->steps = {{WaitNs, 150000}, {UpstreamStopNs, 500}, {UpstreamSlipBits, 2}, {UpstreamRestart, 0}};
+    } else if (name == "drift") {
+        bench->steps = {{UpstreamPpm, 150}};
+    }
+    // traffic starts once the receiver has trained on the preamble
+    bench->steps.push_front({Push, 0});
+    bench->steps.push_front({WaitAligned, 1000000});
+    bench->steps.push_back({WaitDone, 3000000});
+    return 0;
+}
+
+uint64_t tb_upstream_word() {
+    uint64_t word = bench->transmitter.next();
+    bench->sent.push_back(word);
+    return word;
+}
+
+void tb_upstream_restart() {
+    bench->transmitter.restart();
+}
+
+void tb_downstream_word(uint64_t word) {
+    static const bool dump = std::getenv("TB_DUMP") != nullptr;
+    static uint64_t count = 0;
+    if (dump && count++ < 40000)
+        std::printf("down %016llx\n", (unsigned long long)word);
+    bench->downstream.push(word);
+}
+
+int tb_host_pending() {
+    return int(bench->host_out.size());
+}
+
+unsigned tb_host_peek() {
+    return bench->host_out.empty() ? 0u : bench->host_out.front();
+}
+
+unsigned tb_host_word() {
+    unsigned word = tb_host_peek();
+    if (!bench->host_out.empty())
+        bench->host_out.pop_front();
+    return word;
+}
+
+void tb_host_response(unsigned word) {
+    bench->host_in.push_back(word);
+}
+
+int tb_command(uint64_t *argument) {
+    while (!bench->steps.empty() && bench->steps.front().command == Push) {
+        for (int candidate = 0; candidate < 2; candidate++) {
+            for (const auto &words : bench->pending[candidate])
+                bench->transmitter.push(candidate, words);
+            bench->pending[candidate].clear();
+        }
+        bench->steps.pop_front();
+    }
+    if (bench->steps.empty())
+        return Done;
+    Step step = bench->steps.front();
+    bench->steps.pop_front();
+    *argument = uint64_t(step.argument);
+    return step.command;
+}
+
+void tb_event(const char *name, double time_ns) {
+    bench->events.push_back({name, time_ns});
+}
+
+int tb_done() {
+    size_t expected = bench->inputs[0].size() + bench->inputs[1].size();
+    size_t records = 0;
+    for (int candidate = 0; candidate < 2; candidate++)
+        for (const LinkWord &word : bench->downstream.output(candidate))
+            records += word.sot;
+    return records >= expected && !bench->transmitter.busy() && bench->pending[0].empty();
+}
+
+int tb_finish() {
+    for (const auto &counter : counter_list(bench->downstream.counters()))
+        if (counter.second)
+            std::printf("%s: downstream %s %llu\n", bench->scenario.c_str(), counter.first.c_str(),
+                        (unsigned long long)counter.second);
+    for (int candidate = 0; candidate < 2; candidate++)
+        compare_candidate(candidate);
+    for (const auto &event : bench->events)
+        std::printf("%s: event %s at %.1f us\n", bench->scenario.c_str(), event.first.c_str(), event.second);
+    std::printf("%s: %d passed, %d failed\n", bench->scenario.c_str(), bench->passed, bench->failed);
+    return bench->failed ? 1 : 0;
+}
+
+}

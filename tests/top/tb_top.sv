@@ -1,0 +1,286 @@
+`timescale 1ps/1fs
+
+module tb_top;
+
+  import "DPI-C" function int tb_setup(input string scenario, input int seed);
+  import "DPI-C" function longint unsigned tb_upstream_word();
+  import "DPI-C" function void tb_upstream_restart();
+  import "DPI-C" function void tb_downstream_word(input longint unsigned word);
+  import "DPI-C" function int tb_host_pending();
+  import "DPI-C" function int unsigned tb_host_word();
+  import "DPI-C" function void tb_host_response(input int unsigned word);
+  import "DPI-C" function int tb_command(output longint unsigned argument);
+  import "DPI-C" function void tb_event(input string name, input real time_ns);
+  import "DPI-C" function int tb_done();
+  import "DPI-C" function int tb_finish();
+
+  // tb_command codes
+  localparam int COMMAND_DONE = 0;
+  localparam int COMMAND_WAIT_NS = 1;
+  localparam int COMMAND_UPSTREAM_STOP_NS = 2;
+  localparam int COMMAND_UPSTREAM_RESTART = 3;
+  localparam int COMMAND_UPSTREAM_SLIP_BITS = 4;
+  localparam int COMMAND_UPSTREAM_PPM = 5;
+  localparam int COMMAND_BOARD_RESET = 6;
+  localparam int COMMAND_WAIT_DONE = 7;
+  localparam int COMMAND_WAIT_HOST = 8;
+  localparam int COMMAND_WAIT_ALIGNED = 9;
+
+  // board
+  logic        osc_25m = 1'b0;
+  logic        reset_n = 1'b0;
+  wire  [3:0]  led;
+  wire  [7:0]  test;
+  logic        rx_clk = 1'b0;
+  logic [15:0] rx_data = '0;
+  wire         tx_clk;
+  wire  [15:0] tx_data;
+  wire         sdram_clk;
+  wire  [12:0] sdram_a;
+  wire  [1:0]  sdram_ba;
+  wire         sdram_ras_n;
+  wire         sdram_cas_n;
+  wire         sdram_we_n;
+  wire         sdram_dqm;
+  wire  [31:0] sdram_dq;
+  logic        usb_clk = 1'b0;
+  wire  [31:0] usb_data;
+  wire  [3:0]  usb_be;
+  logic        usb_txe_n = 1'b1;
+  logic        usb_rxf_n = 1'b1;
+  wire         usb_wr_n;
+  wire         usb_rd_n;
+  wire         usb_oe_n;
+
+  rdoq_top dut (.*);
+
+  always #20000 osc_25m = ~osc_25m;
+  always #5000.05 usb_clk = ~usb_clk;
+
+  // upstream transmitter
+  realtime bit_period = 2083.333333;
+  realtime lane_skew [0:15];
+  bit      upstream_running = 1'b0;
+  int      upstream_slip = 0;
+  longint unsigned upstream_words [0:255];
+  longint  upstream_count = 0;
+  logic [63:0] upstream_word;
+  event    upstream_start;
+
+  // lane skew up to two bit periods, drawn per run
+  initial begin
+    int skew_seed;
+    if (!$value$plusargs("skew_seed=%d", skew_seed)) skew_seed = 1;
+    for (int i = 0; i < 16; i++)
+      lane_skew[i] = skew_seed == 0 ? 0.0 : real'($urandom(skew_seed * 16 + i) % 4167);
+  end
+
+  // each lane runs its own process so that its skew is a pure phase offset
+  for (genvar lane = 0; lane < 16; lane++) begin : upstream_lane
+    initial begin
+      longint word_index;
+      forever begin
+        wait (upstream_running);
+        #(lane_skew[lane]);
+        word_index = upstream_count;
+        while (upstream_running) begin
+          for (int bit_index = 0; bit_index < 4; bit_index++) begin
+            rx_data[lane] = upstream_bit(word_index, lane, bit_index);
+            #(bit_period);
+          end
+          word_index++;
+        end
+      end
+    end
+  end
+
+  function automatic logic upstream_bit(longint word_index, int lane, int bit_index);
+    longint position;
+    position = word_index * 4 + bit_index + upstream_slip;
+    return upstream_words[(position / 4) % 256][4 * lane + int'(position % 4)];
+  endfunction
+
+  // clock edges at the centre of each bit; the word source stays a word ahead
+  initial begin
+    forever begin
+      wait (upstream_running);
+      for (int n = 0; n < 4; n++) upstream_words[(upstream_count + n) % 256] = tb_upstream_word();
+      #(bit_period / 2);
+      while (upstream_running) begin
+        upstream_words[(upstream_count + 4) % 256] = tb_upstream_word();
+        for (int bit_index = 0; bit_index < 4; bit_index++) begin
+          rx_clk = ~rx_clk;
+          #(bit_period);
+        end
+        upstream_count++;
+      end
+    end
+  end
+
+  // downstream receiver: the forwarded clock has its edges at bit centres
+  realtime downstream_delay = 100.0;
+  logic [3:0] downstream_nibble [0:15];
+  logic [15:0] downstream_history [0:15];
+  int downstream_phase = -1;
+  int downstream_bits = 0;
+  logic [63:0] downstream_word;
+  longint downstream_words = 0;
+
+  always @(tx_clk) begin
+    logic [15:0] sample;
+    #(downstream_delay);
+    sample = tx_data;
+    downstream_receive(sample);
+  end
+
+  task automatic downstream_receive(input logic [15:0] sample);
+    bit marker_seen;
+    for (int lane = 0; lane < 16; lane++)
+      downstream_history[lane] = {sample[lane], downstream_history[lane][15:1]};
+
+    // the last training bit, nine zeros and a one on every lane open a word;
+    // payload can mimic this on a lane but not on all sixteen at once
+    marker_seen = 1'b1;
+    for (int lane = 0; lane < 16; lane++)
+      if (!(downstream_history[lane][15] && downstream_history[lane][14:6] == 9'h000 && downstream_history[lane][5]))
+        marker_seen = 1'b0;
+    if (marker_seen)
+      downstream_phase = 0;
+    else if (downstream_phase >= 0)
+      downstream_phase = (downstream_phase + 1) % 4;
+
+    if (downstream_phase >= 0) begin
+      for (int lane = 0; lane < 16; lane++)
+        downstream_word[4 * lane + downstream_phase] = sample[lane];
+      if (downstream_phase == 3) begin
+        tb_downstream_word(downstream_word);
+        downstream_words++;
+      end
+    end
+  endtask
+
+  // host side of the USB FIFO, modelled on a 32-bit synchronous FIFO
+  logic [31:0] host_drive;
+  logic        host_driving = 1'b0;
+  assign usb_data = host_driving ? host_drive : 'z;
+  assign usb_be = host_driving ? 4'hF : 'z;
+
+  always @(posedge usb_clk) begin
+    if (!usb_wr_n && !usb_txe_n) tb_host_response(usb_data);
+    if (!usb_rd_n && !usb_rxf_n) void'(tb_host_word());
+    #1000;
+    usb_txe_n <= 1'b0;
+    usb_rxf_n <= tb_host_pending() == 0;
+    host_driving <= !usb_oe_n;
+    host_drive <= tb_host_peek();
+  end
+
+  import "DPI-C" function int unsigned tb_host_peek();
+
+  // SDRAM data bus is left floating until the trace controller drives it
+  assign sdram_dq = 'z;
+
+  // progress report for debugging, every 20 us with +verbose
+  longint rx_words [2] = '{0, 0};
+  longint tile_beats [2] = '{0, 0};
+  longint level_commits [2] = '{0, 0};
+  longint tx_words_out [2] = '{0, 0};
+  bit verbose = 1'b0;
+
+  always @(posedge dut.rx_sclk) for (int c = 0; c < 2; c++)
+    if (dut.rx_valid[c] && dut.rx_ready[c]) rx_words[c]++;
+  always @(posedge dut.clk_core) begin
+    if (dut.g_lane[0].grp_valid && dut.g_lane[0].grp_ready) tile_beats[0]++;
+    if (dut.g_lane[1].grp_valid && dut.g_lane[1].grp_ready) tile_beats[1]++;
+    if (dut.g_lane[0].lvl_valid && dut.g_lane[0].lvl_ready && dut.g_lane[0].lvl_commit) level_commits[0]++;
+    if (dut.g_lane[1].lvl_valid && dut.g_lane[1].lvl_ready && dut.g_lane[1].lvl_commit) level_commits[1]++;
+  end
+  always @(posedge dut.tx_sclk) for (int c = 0; c < 2; c++)
+    if (dut.tx_valid[c] && dut.tx_ready[c]) tx_words_out[c]++;
+
+  initial begin
+    verbose = $test$plusargs("verbose");
+    forever begin
+      #20us;
+      if (verbose)
+        $display("%0t ns: train state %0d aligned %b, resets core %b rx %b tx %b, locks %b%b%b, rx lost %b, rx words %0d/%0d, beats %0d/%0d, commits %0d/%0d, tx words %0d/%0d, downstream words %0d",
+                 $realtime / 1000000.0, dut.rx_link.fabric.train.state, dut.rx_link.fabric.train.aligned, dut.core_rst_n, dut.rx_rst_n, dut.tx_rst_n, dut.core_locked, dut.tx_locked,
+                 dut.sdram_locked, dut.rx_clock_lost, rx_words[0], rx_words[1], tile_beats[0], tile_beats[1],
+                 level_commits[0], level_commits[1], tx_words_out[0], tx_words_out[1], downstream_words);
+    end
+  end
+
+  initial if ($test$plusargs("verbose")) begin
+    repeat (10) begin
+      #37us;
+      $display("train stage %0d state %0d taps %0d %0d %0d %0d slips %0d %0d %0d %0d searching %h failed %h",
+               dut.rx_link.fabric.train.stage, dut.rx_link.fabric.train.state,
+               dut.rx_link.fabric.train.tap[0], dut.rx_link.fabric.train.tap[1],
+               dut.rx_link.fabric.train.tap[2], dut.rx_link.fabric.train.tap[15],
+               dut.rx_link.fabric.train.slip[0], dut.rx_link.fabric.train.slip[1],
+               dut.rx_link.fabric.train.slip[2], dut.rx_link.fabric.train.slip[15],
+               dut.rx_link.fabric.train.searching, dut.rx_link.fabric.train.failed);
+    end
+  end
+
+  // scenario sequencer
+  int seed;
+  string scenario;
+  initial begin
+    longint unsigned argument;
+    int command;
+    if (!$value$plusargs("scenario=%s", scenario)) scenario = "clean";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (tb_setup(scenario, seed) != 0) $fatal(1, "unknown scenario %s", scenario);
+
+    reset_n = 1'b0;
+    #1us;
+    reset_n = 1'b1;
+    upstream_running = 1'b1;
+
+    forever begin
+      command = tb_command(argument);
+      case (command)
+        COMMAND_DONE: break;
+        COMMAND_WAIT_NS: #(real'(argument) * 1ns);
+        COMMAND_UPSTREAM_STOP_NS: begin
+          upstream_running = 1'b0;
+          tb_event("upstream_stop", $realtime / 1000000.0);
+          #(real'(argument) * 1ns);
+        end
+        COMMAND_UPSTREAM_RESTART: begin
+          tb_upstream_restart();
+          upstream_running = 1'b1;
+          tb_event("upstream_start", $realtime / 1000000.0);
+        end
+        COMMAND_UPSTREAM_SLIP_BITS: upstream_slip = int'(argument);
+        COMMAND_UPSTREAM_PPM: bit_period = 2083.333333 * (1.0 + real'(longint'(argument)) * 1e-6);
+        COMMAND_BOARD_RESET: begin
+          reset_n = 1'b0;
+          #1us;
+          reset_n = 1'b1;
+        end
+        COMMAND_WAIT_DONE: begin
+          for (longint waited = 0; waited < longint'(argument) && tb_done() == 0; waited += 5000)
+            #5us;
+          tb_event("done", $realtime / 1000000.0);
+        end
+        COMMAND_WAIT_ALIGNED: begin
+          for (longint waited = 0; waited < longint'(argument) && !dut.rx_link.fabric.train.aligned; waited += 1000)
+            #1us;
+          tb_event("aligned", $realtime / 1000000.0);
+        end
+        COMMAND_WAIT_HOST: begin
+          for (longint waited = 0; waited < longint'(argument) && tb_host_pending() != 0; waited += 1000)
+            #1us;
+          #2us;
+        end
+        default: $fatal(1, "bad command %0d", command);
+      endcase
+    end
+
+    if (tb_finish() != 0) $fatal(1, "testbench checks failed");
+    $finish;
+  end
+
+endmodule
