@@ -461,7 +461,7 @@ module rdoq_engine
   always_ff @(posedge clk) begin
     logic zero;
     zero = slot[14].index != 6'd0 &&
-           (!any_s[14] || $signed({1'b0, flags[14].csbf0}) <= kept_cost);
+           (!any_s[14] || group_cost_t'(flags[14].csbf0) <= kept_cost);
     zero_s[15] <= zero;
     group_cost_s[15] <= zero ? group_cost_t'(flags[14].csbf0) :
                         slot[14].index == 6'd0 ? group_sum_s14 : kept_cost;

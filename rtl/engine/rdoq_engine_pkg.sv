@@ -80,8 +80,7 @@ package rdoq_engine_pkg;
     logic        last_we;
     logic [1:0]  last_lane;
     logic [4:0]  addr;
-    logic [15:0] level;
-    logic [15:0] escape;
+    logic [15:0] data;
   } rate_write_t;
 
   // lvl(l) = level[min(l, 8) - 1] + escape[floor(log2(l - 8))] above 8

@@ -184,8 +184,7 @@ module rdoq_engine_tables
         rate_write.addr <= {data_comp, 4'(data_entry - 7'(ENTRY_ESCAPE))};
       else
         rate_write.addr <= {data_comp, 4'(data_entry - 7'(ENTRY_LEVEL))};
-      rate_write.level <= shadow_rdata;
-      rate_write.escape <= shadow_rdata;
+      rate_write.data <= shadow_rdata;
     end
 
 endmodule

@@ -6,8 +6,7 @@ module rdoq_lane_rate_file
   input  logic        level_we,
   input  logic        escape_we,
   input  logic [4:0]  waddr,
-  input  logic [15:0] level_wdata,
-  input  logic [15:0] escape_wdata,
+  input  logic [15:0] wdata,
 
   input  logic        comp,
   input  rate_index_t index,
@@ -21,9 +20,9 @@ module rdoq_lane_rate_file
 
   always_ff @(posedge clk) begin
     if (level_we)
-      level_entry[{waddr[4], waddr[2:0]}] <= level_wdata;
+      level_entry[{waddr[4], waddr[2:0]}] <= wdata;
     if (escape_we)
-      escape_entry[waddr] <= escape_wdata;
+      escape_entry[waddr] <= wdata;
   end
 
   assign level = level_entry[{comp, index.low}];

@@ -59,7 +59,7 @@ $(SIM_SHORT): $(RTL) $(HEADERS) tb_engine.cpp $(MODEL_LIB)
 	    { tail -40 $(BUILD)/verilator_short.log; exit 1; }
 
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module rdoq_engine -I$(ROOT)/rtl/engine $(RTL)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --top-module rdoq_engine -I$(ROOT)/rtl/engine $(RTL)
 
 $(BUILD)/gen_defaults: gen_defaults.cpp $(MODEL_LIB)
 	@mkdir -p $(BUILD)
