@@ -61,6 +61,28 @@ again once the engines come close to their estimate. The floorplan
 regions, the PLL placement and the LVDS pin rules have not been checked by
 a completed placement.
 
+Later run
+=========
+
+The CI run of commit c839c27, in a clean export with an empty home
+directory, took 1,088 s in all, with the synthesis (1,046 s) running beside
+the unit tests. The engines had shrunk to 88,379 LUTs, and the packer
+reported:
+
+.. code-block:: text
+
+   TRELLIS_COMB:  131922/  83640   157%
+   TRELLIS_FF:     84188/  83640   100%
+   DP16KD:           121/    208    58%
+
+========================  ========  ========
+Figure                    d331d07   c839c27
+========================  ========  ========
+LUTs, synthesis           127,311   122,928
+TRELLIS_COMB, packed      136,369   131,922
+TRELLIS_FF, packed        107,585   84,188
+========================  ========  ========
+
 Unchecked
 =========
 
