@@ -19,7 +19,7 @@ tx_sclk          120 MHz    CLKDIVF in the transmit link          NET tx_sclk
 rx_clk (eclk)    240 MHz    forwarded clock on H2/H1              PORT rx_clk
 rx_sclk          120 MHz    CLKDIVF in the receive link           NET rx_sclk
 clk_sdram        125 MHz    SDRAM PLL, CLKOP                      NET clk_sdram
-clk_sdram_shift  125 MHz    SDRAM PLL, CLKOS, 180 degrees         NET clk_sdram_shift
+clk_sdram_shift  125 MHz    SDRAM PLL, CLKOS, 216 degrees         NET clk_sdram_shift
 clk_usb          100 MHz    USB PLL from usb_clk on A2            PORT usb_clk, NET clk_usb
 ===============  =========  ====================================  ==================
 
@@ -40,7 +40,7 @@ PLL    Input  CLKI_DIV  PFD      CLKFB_DIV  CLKOP      CLKOP_DIV  VCO     CLKOS
 =====  =====  ========  =======  =========  =========  =========  ======  ==========================
 core   25     5         5 MHz    27         135 MHz    4          540     DIV 10, 54.000 MHz
 tx     25     5         5 MHz    48         240 MHz    3          720     unused
-sdram  25     1         25 MHz   5          125 MHz    5          625     DIV 5, CPHASE 6, FPHASE 4
+sdram  25     1         25 MHz   5          125 MHz    5          625     DIV 5, CPHASE 7, FPHASE 0
 usb    100    1         100 MHz  1          100 MHz    6          600     unused
 =====  =====  ========  =======  =========  =========  =========  ======  ==========================
 
@@ -51,11 +51,12 @@ divides to exactly 54 MHz on CLKOS. CLKOP then only closes the loop.
 
 The SDRAM pin clock is CLKOS of the SDRAM PLL. Its phase is set in steps
 of one VCO period (CPHASE, 1.6 ns) and one eighth of it (FPHASE, 0.2 ns),
-counted from CPHASE = CLKOS_DIV - 1 for zero phase. CPHASE 6 and FPHASE 4
-give 2 x 1.6 + 4 x 0.2 = 4.0 ns, half of the 8 ns period. The clock leaves
-through an ODDRX1F (D0 = 1, D1 = 0), so it has the same output path as the
-SDRAM command and data pins. The phase is a parameter of ``rdoq_clocks``
-and can be moved once the board is measured.
+counted from CPHASE = CLKOS_DIV - 1 for zero phase. CPHASE 7 and FPHASE 0
+give a lag of 3 x 1.6 = 4.8 ns (216 degrees), near the middle of the 4.0 to
+5.5 ns range that the SDRAM interface budget of the trace unit allows. The
+clock leaves through an ODDRX1F (D0 = 1, D1 = 0), so it has the same output
+path as the SDRAM command and data pins. The phase is a parameter of
+``rdoq_clocks`` and can be moved once the board is measured.
 
 The oscillator reaches the core PLL through its dedicated input and the
 transmit and SDRAM PLLs over the primary clock network. The USB clock pin

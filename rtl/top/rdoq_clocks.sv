@@ -1,6 +1,6 @@
 module rdoq_clocks #(
-  parameter int SDRAM_COARSE_PHASE = 6,
-  parameter int SDRAM_FINE_PHASE = 4
+  parameter int SDRAM_COARSE_PHASE = 7,
+  parameter int SDRAM_FINE_PHASE = 0
 ) (
   input  logic osc_25m,
   input  logic usb_clk,
@@ -46,7 +46,7 @@ module rdoq_clocks #(
     .locked(tx_locked)
   );
 
-  // sdram: 25 MHz x 5 = 125 MHz, vco 625 MHz, pin copy shifted by 2.5 vco periods (180 degrees)
+  // sdram: 25 MHz x 5 = 125 MHz, vco 625 MHz, pin copy late by 3 vco periods (4.8 ns, 216 degrees)
   rdoq_pll #(
     .INPUT_DIVIDE(1),
     .FEEDBACK_DIVIDE(5),
