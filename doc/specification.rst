@@ -326,7 +326,10 @@ bit 64 (sot) marks a TU's first word, bit 65 (eot) its last word, bit 66
 (dmg) marks a damaged TU and is set on its last word, bit 67 (lost) marks a
 lost report, and bits 71:68 are zero. A lost report is a single word with
 sot, eot and lost set, the first lost tag in bits 63:48 and the count in bits
-15:0.
+15:0. On the
+outbound path the dmg flag is clear, because damage travels in the result
+record. Only a TU cut by a reset is completed with dmg set, and the
+transmitter sends the block that carries it with ``err`` set.
 
 Core-side word pair
 -------------------

@@ -353,7 +353,6 @@ module rdoq_level_buffer (
     logic        more;
     logic [71:0] record;
     logic        last_eot;
-    logic        last_dmg;
   } op_t;
 
   op_t         read_op, rows_op;
@@ -363,7 +362,9 @@ module rdoq_level_buffer (
   logic        record_last;
 
   assign record_last = cur_record[REC_LOST] || !cur_record[REC_CODED];
-  assign record_word = {4'd0, cur_record[REC_LOST], cur_record[REC_DMG] && record_last, record_last, 1'b1,
+  // damage travels in the record, so the outbound dmg flag stays clear; the
+  // transmitter reserves it for TUs cut by a reset, which it sends with err set
+  assign record_word = {4'd0, cur_record[REC_LOST], 1'b0, record_last, 1'b1,
                         cur_record[63:36], cur_raster, cur_record[34:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -389,7 +390,6 @@ module rdoq_level_buffer (
       read_op.more <= cur_levels ? cur_op != cur_last_op : !record_last;
       read_op.record <= record_word;
       read_op.last_eot <= cur_levels && cur_op == cur_last_op;
-      read_op.last_dmg <= cur_record[REC_DMG];
 
       rows_op <= read_op;
       for (int row = 0; row < 4; row++)
@@ -425,7 +425,7 @@ module rdoq_level_buffer (
         if (!written || !rows_op.keep[4*w + column])
           levels[16*column +: 16] = '0;
       last_word = rows_op.last_eot && 2'(w) == rows_op.count - 2'd1;
-      op_words[w] = {4'd0, 1'b0, last_word && rows_op.last_dmg, last_word, 1'b0, levels};
+      op_words[w] = {4'd0, 1'b0, 1'b0, last_word, 1'b0, levels};
     end
 
     if (!rows_op.levels) begin

@@ -229,7 +229,7 @@ public:
         }
         const Tu &tu = tus[next_tu];
         bool first = expected_at == 0, last = expected_at + 1 == expected.size();
-        int want_flags = (first ? 1 : 0) | (last ? 2 : 0) | (last && tu.damaged && !tu.lost ? 4 : 0) |
+        int want_flags = (first ? 1 : 0) | (last ? 2 : 0) |
                          (tu.lost ? 8 : 0);
         std::snprintf(detail, sizeof detail, "tu %zu (%s, size %d, scan %d, K %d) word %zu: %016llx flags %x, want %016llx flags %x",
                       next_tu, tu.kind.c_str(), tu.result.desc.log2_size, tu.result.desc.scan, tu.result.last_pos,
