@@ -55,6 +55,7 @@ struct Bench {
     std::deque<uint32_t> host_out;
     std::vector<uint32_t> host_in;
     std::vector<std::pair<std::string, double>> events;
+    size_t expected_records = 0;
     int passed = 0;
     int failed = 0;
 };
@@ -190,6 +191,37 @@ void compare_candidate(int candidate) {
                 bench->scenario.c_str(), candidate, inputs.size(), outputs.size(), exact);
 }
 
+// every TU of the device's output against the model run over the words actually sent
+void compare_exact(int candidate) {
+    LinkReceiver receiver(Payload::Descriptor);
+    receiver.push(bench->sent);
+    EngineConfig config;
+    config.engine = candidate;
+    EngineStage stage(config);
+    stage.push(receiver.output(candidate));
+    std::vector<OutputTu> expected = split(stage.output());
+    std::vector<OutputTu> outputs = split(bench->downstream.output(candidate));
+    std::string prefix = "candidate " + std::to_string(candidate) + " ";
+
+    size_t count = std::min(expected.size(), outputs.size());
+    size_t exact = 0;
+    for (size_t n = 0; n < count; n++) {
+        bool same = expected[n].words == outputs[n].words && !outputs[n].downstream_gap;
+        check(same, prefix + "TU " + std::to_string(n) + " tag " + std::to_string(expected[n].record.tag));
+        if (!same && bench->failed < 12)
+            std::printf("  expected record %016llx (%zu words), got %016llx (%zu words)%s\n",
+                        (unsigned long long)expected[n].words[0], expected[n].words.size(),
+                        (unsigned long long)(outputs[n].words.empty() ? 0 : outputs[n].words[0]),
+                        outputs[n].words.size(), outputs[n].downstream_gap ? ", gap at the output" : "");
+        exact += same;
+    }
+    check(expected.size() == outputs.size(), prefix + "record count " + std::to_string(outputs.size()) +
+                                                 " against " + std::to_string(expected.size()));
+    std::printf("%s: candidate %d, %zu TUs sent, %zu records expected, %zu out, %zu exact\n",
+                bench->scenario.c_str(), candidate, bench->inputs[candidate].size(), expected.size(),
+                outputs.size(), exact);
+}
+
 }  // namespace
 
 extern "C" {
@@ -302,6 +334,16 @@ void tb_event(const char *name, double time_ns) {
 
 int tb_done() {
     size_t expected = bench->inputs[0].size() + bench->inputs[1].size();
+    if (!bench->tolerant && !bench->transmitter.busy() && bench->pending[0].empty()) {
+        if (bench->expected_records == 0) {
+            LinkReceiver receiver(Payload::Descriptor);
+            receiver.push(bench->sent);
+            for (int candidate = 0; candidate < 2; candidate++)
+                for (const LinkWord &word : receiver.output(candidate))
+                    bench->expected_records += word.sot;
+        }
+        expected = bench->expected_records;
+    }
     size_t records = 0;
     for (int candidate = 0; candidate < 2; candidate++)
         for (const LinkWord &word : bench->downstream.output(candidate))
@@ -314,8 +356,12 @@ int tb_finish() {
         if (counter.second)
             std::printf("%s: downstream %s %llu\n", bench->scenario.c_str(), counter.first.c_str(),
                         (unsigned long long)counter.second);
-    for (int candidate = 0; candidate < 2; candidate++)
-        compare_candidate(candidate);
+    for (int candidate = 0; candidate < 2; candidate++) {
+        if (bench->tolerant)
+            compare_candidate(candidate);
+        else
+            compare_exact(candidate);
+    }
     for (const auto &event : bench->events)
         std::printf("%s: event %s at %.1f us\n", bench->scenario.c_str(), event.first.c_str(), event.second);
     std::printf("%s: %d passed, %d failed\n", bench->scenario.c_str(), bench->passed, bench->failed);
