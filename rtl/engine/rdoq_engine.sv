@@ -36,7 +36,7 @@ module rdoq_engine
   output logic [31:0]  rb_rdata
 );
 
-  localparam int LAST_STAGE = 20;
+  localparam int LAST_STAGE = 24;
 
   typedef logic signed [COST_WIDTH-1:0] cost_t;
   typedef logic signed [GROUP_WIDTH-1:0] group_cost_t;
@@ -222,6 +222,7 @@ module rdoq_engine
     rates[5].sig1 <= selected[ENTRY_SIG + 1];
     flags[5].csbf0 <= selected[ENTRY_CSBF];
     flags[5].csbf1 <= selected[ENTRY_CSBF + 1];
+    flags[5].csbf_gap <= 17'(selected[ENTRY_CSBF]) - 17'(selected[ENTRY_CSBF + 1]);
     flags[5].cbf0 <= selected[ENTRY_CBF];
     flags[5].cbf1 <= selected[ENTRY_CBF + 1];
 
@@ -319,24 +320,24 @@ module rdoq_engine
   end
 
   // input crc for the trace
-  logic [15:0] crc_s [1:17];
+  logic [15:0] crc_s [1:19];
 
   always_ff @(posedge clk) begin
     crc_s[1] <= crc16_group(coeff_s0);
-    for (int s = 2; s <= 17; s++)
+    for (int s = 2; s <= 19; s++)
       crc_s[s] <= crc_s[s-1];
   end
 
   // levels carried through the group stages
-  logic [14:0] level_s [12:18][16];
-  logic negative_s [12:18][16];
+  logic [14:0] level_s [12:22][16];
+  logic negative_s [12:22][16];
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 16; j++) begin
       level_s[12][j] <= lane_level[j];
       negative_s[12][j] <= lane_negative[j];
     end
-    for (int s = 13; s <= 18; s++) begin
+    for (int s = 13; s <= 22; s++) begin
       level_s[s] <= level_s[s-1];
       negative_s[s] <= negative_s[s-1];
     end
@@ -344,13 +345,13 @@ module rdoq_engine
 
   // s12: first and last nonzero, counts, parities, sums within quads
   logic [15:0] nonzero;
-  logic [3:0] first_s [12:17];
+  logic [3:0] first_s [12:19];
   logic [3:0] last_s [12:14];
-  logic any_s [12:17];
-  logic [4:0] count_s [12:17];
-  logic [15:0] parity_s [12:16];
+  logic any_s [12:19];
+  logic [4:0] count_s [12:19];
+  logic [15:0] parity_s [12:18];
   logic [3:0][16:0] quad_level_s12;
-  logic [11:0] sum_s [13:17];
+  logic [11:0] sum_s [13:19];
   logic [18:0] level_total;
 
   always_comb
@@ -389,14 +390,14 @@ module rdoq_engine
 
   always_ff @(posedge clk) begin
     sum_s[13] <= level_total > 19'd4095 ? 12'd4095 : level_total[11:0];
-    for (int s = 13; s <= 17; s++) begin
+    for (int s = 13; s <= 19; s++) begin
       first_s[s] <= first_s[s-1];
       any_s[s] <= any_s[s-1];
       count_s[s] <= count_s[s-1];
     end
-    for (int s = 14; s <= 17; s++)
+    for (int s = 14; s <= 19; s++)
       sum_s[s] <= sum_s[s-1];
-    for (int s = 13; s <= 16; s++)
+    for (int s = 13; s <= 18; s++)
       parity_s[s] <= parity_s[s-1];
     for (int s = 13; s <= 14; s++)
       last_s[s] <= last_s[s-1];
@@ -446,10 +447,14 @@ module rdoq_engine
     last_value_s[15] <= last_value_s[14];
   end
 
-  // s15: group zeroing, first half of the candidate minimum
-  logic zero_s [15:17];
-  group_cost_t kept_cost, group_cost_s [15:17];
-  last_t last_quarter_s15 [4];
+  // s15: group zeroing, then one compare level a stage for the candidate
+  // minimum, because the lanes are gathered over long routes
+  logic zero_s [15:19];
+  group_cost_t kept_cost, group_cost_s [15:19];
+  last_t last_eighth_s15 [8];
+  last_t last_quarter_s16 [4];
+  last_t last_half_s17 [2];
+  last_t last_best_s18;
   logic [15:0] candidate_s14;
 
   always_ff @(posedge clk)
@@ -461,43 +466,43 @@ module rdoq_engine
   always_ff @(posedge clk) begin
     logic zero;
     zero = slot[14].index != 6'd0 &&
-           (!any_s[14] || group_cost_t'(flags[14].csbf0) <= kept_cost);
+           (!any_s[14] || group_sum_s14 >= group_cost_t'(flags[14].csbf_gap));
     zero_s[15] <= zero;
     group_cost_s[15] <= zero ? group_cost_t'(flags[14].csbf0) :
                         slot[14].index == 6'd0 ? group_sum_s14 : kept_cost;
-    for (int q = 0; q < 4; q++) begin
-      last_t a, b, c, d;
-      a = '{valid: candidate_s14[4*q], value: last_value_s[14][4*q], lane: 4'(4*q)};
-      b = '{valid: candidate_s14[4*q+1], value: last_value_s[14][4*q+1], lane: 4'(4*q+1)};
-      c = '{valid: candidate_s14[4*q+2], value: last_value_s[14][4*q+2], lane: 4'(4*q+2)};
-      d = '{valid: candidate_s14[4*q+3], value: last_value_s[14][4*q+3], lane: 4'(4*q+3)};
-      last_quarter_s15[q] <= last_min(last_min(a, b), last_min(c, d));
+    for (int k = 0; k < 8; k++) begin
+      last_t a, b;
+      a = '{valid: candidate_s14[2*k], value: last_value_s[14][2*k], lane: 4'(2*k)};
+      b = '{valid: candidate_s14[2*k+1], value: last_value_s[14][2*k+1], lane: 4'(2*k+1)};
+      last_eighth_s15[k] <= last_min(a, b);
+    end
+    for (int k = 0; k < 4; k++)
+      last_quarter_s16[k] <= last_min(last_eighth_s15[2*k], last_eighth_s15[2*k+1]);
+    for (int k = 0; k < 2; k++)
+      last_half_s17[k] <= last_min(last_quarter_s16[2*k], last_quarter_s16[2*k+1]);
+    last_best_s18 <= last_min(last_half_s17[0], last_half_s17[1]);
+    for (int s = 16; s <= 19; s++) begin
+      zero_s[s] <= zero_s[s-1];
+      group_cost_s[s] <= group_cost_s[s-1];
     end
   end
 
-  // s16: candidate minimum, s17: its value E
-  last_t last_best_s16;
-  group_cost_t best_value_s17;
-  group_cost_t group_best_s17;
-  logic candidate_s17;
-  logic [3:0] position_s [16:18];
+  // s19: the candidate's value E
+  group_cost_t best_value_s19;
+  group_cost_t group_best_s19;
+  logic candidate_s19;
+  logic [3:0] position_s [18:22];
 
   always_ff @(posedge clk) begin
-    last_best_s16 <= last_min(last_min(last_quarter_s15[0], last_quarter_s15[1]),
-                              last_min(last_quarter_s15[2], last_quarter_s15[3]));
-    zero_s[16] <= zero_s[15];
-    group_cost_s[16] <= group_cost_s[15];
-
-    best_value_s17 <= last_best_s16.value - group_cost_s[16];
-    group_best_s17 <= last_best_s16.value;
-    candidate_s17 <= last_best_s16.valid && !zero_s[16];
-    zero_s[17] <= zero_s[16];
-    group_cost_s[17] <= group_cost_s[16];
-    position_s[17] <= last_best_s16.valid && !zero_s[16] ? last_best_s16.lane : 4'd0;
-    position_s[18] <= position_s[17];
+    best_value_s19 <= last_best_s18.value - group_cost_s[18];
+    group_best_s19 <= last_best_s18.value;
+    candidate_s19 <= last_best_s18.valid && !zero_s[18];
+    position_s[19] <= last_best_s18.valid && !zero_s[18] ? last_best_s18.lane : 4'd0;
+    for (int s = 20; s <= 22; s++)
+      position_s[s] <= position_s[s-1];
   end
 
-  always_comb position_s[16] = last_best_s16.lane;
+  always_comb position_s[18] = last_best_s18.lane;
 
   // sign hiding moves of each lane, with the rules for a lane inside the
   // range and for the lane at its end
@@ -511,9 +516,9 @@ module rdoq_engine
     logic                  down_last;
   } offer_t;
 
-  offer_t offer_s [14:16][16];
-  logic hide_whole_s [13:16];
-  logic negative_first_s [13:16];
+  offer_t offer_s [14:18][16];
+  logic hide_whole_s [13:18];
+  logic negative_first_s [13:18];
 
   always_ff @(posedge clk) begin
     hide_whole_s[13] <= tu[12].sbh && any_s[12] && last_s[12] - first_s[12] >= 4'd4 &&
@@ -533,9 +538,9 @@ module rdoq_engine
       offer_s[14][j].down_last <= lane_down_allowed[j] && !one;
     end
 
-    for (int s = 15; s <= 16; s++)
+    for (int s = 15; s <= 18; s++)
       offer_s[s] <= offer_s[s-1];
-    for (int s = 14; s <= 16; s++) begin
+    for (int s = 14; s <= 18; s++) begin
       hide_whole_s[s] <= hide_whole_s[s-1];
       negative_first_s[s] <= negative_first_s[s-1];
     end
@@ -543,9 +548,9 @@ module rdoq_engine
 
   // a group hides as if kept whole up to its own last nonzero level, and once
   // more up to its own candidate, which is what K's group needs after truncation
-  move_t whole_quarter_s15 [4], whole_s16;
-  move_t cut_quarter_s17 [4], cut_s18;
-  logic hide_cut_s [17:18];
+  move_t whole_eighth_s15 [8], whole_quarter_s16 [4], whole_half_s17 [2], whole_s18;
+  move_t cut_eighth_s19 [8], cut_quarter_s20 [4], cut_half_s21 [2], cut_s22;
+  logic hide_cut_s [19:22];
 
   function automatic move_t masked(input offer_t offer, input int lane, input logic [3:0] limit);
     move_t move;
@@ -560,37 +565,35 @@ module rdoq_engine
   endfunction
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
-      move_t a, b, c, d;
-      a = masked(offer_s[14][4*q], 4*q, last_s[14]);
-      b = masked(offer_s[14][4*q+1], 4*q+1, last_s[14]);
-      c = masked(offer_s[14][4*q+2], 4*q+2, last_s[14]);
-      d = masked(offer_s[14][4*q+3], 4*q+3, last_s[14]);
-      whole_quarter_s15[q] <= move_min(move_min(a, b), move_min(c, d));
-    end
-    whole_s16 <= move_min(move_min(whole_quarter_s15[0], whole_quarter_s15[1]),
-                          move_min(whole_quarter_s15[2], whole_quarter_s15[3]));
+    for (int k = 0; k < 8; k++)
+      whole_eighth_s15[k] <= move_min(masked(offer_s[14][2*k], 2*k, last_s[14]),
+                                      masked(offer_s[14][2*k+1], 2*k+1, last_s[14]));
+    for (int k = 0; k < 4; k++)
+      whole_quarter_s16[k] <= move_min(whole_eighth_s15[2*k], whole_eighth_s15[2*k+1]);
+    for (int k = 0; k < 2; k++)
+      whole_half_s17[k] <= move_min(whole_quarter_s16[2*k], whole_quarter_s16[2*k+1]);
+    whole_s18 <= move_min(whole_half_s17[0], whole_half_s17[1]);
 
-    for (int q = 0; q < 4; q++) begin
-      move_t a, b, c, d;
-      a = masked(offer_s[16][4*q], 4*q, position_s[16]);
-      b = masked(offer_s[16][4*q+1], 4*q+1, position_s[16]);
-      c = masked(offer_s[16][4*q+2], 4*q+2, position_s[16]);
-      d = masked(offer_s[16][4*q+3], 4*q+3, position_s[16]);
-      cut_quarter_s17[q] <= move_min(move_min(a, b), move_min(c, d));
-    end
-    cut_s18 <= move_min(move_min(cut_quarter_s17[0], cut_quarter_s17[1]),
-                        move_min(cut_quarter_s17[2], cut_quarter_s17[3]));
-    hide_cut_s[17] <= tu[16].sbh && last_best_s16.valid &&
-                      position_s[16] - first_s[16] >= 4'd4 &&
-                      parity_s[16][position_s[16]] != negative_first_s[16];
-    hide_cut_s[18] <= hide_cut_s[17];
+    for (int k = 0; k < 8; k++)
+      cut_eighth_s19[k] <= move_min(masked(offer_s[18][2*k], 2*k, position_s[18]),
+                                    masked(offer_s[18][2*k+1], 2*k+1, position_s[18]));
+    for (int k = 0; k < 4; k++)
+      cut_quarter_s20[k] <= move_min(cut_eighth_s19[2*k], cut_eighth_s19[2*k+1]);
+    for (int k = 0; k < 2; k++)
+      cut_half_s21[k] <= move_min(cut_quarter_s20[2*k], cut_quarter_s20[2*k+1]);
+    cut_s22 <= move_min(cut_half_s21[0], cut_half_s21[1]);
+
+    hide_cut_s[19] <= tu[18].sbh && last_best_s18.valid &&
+                      position_s[18] - first_s[18] >= 4'd4 &&
+                      parity_s[18][position_s[18]] != negative_first_s[18];
+    for (int s = 20; s <= 22; s++)
+      hide_cut_s[s] <= hide_cut_s[s-1];
   end
 
-  // s17: levels of the group as written at the group stage
-  logic [255:0] write_levels_s [17:LAST_STAGE];
-  logic [5:0] write_index_s [17:LAST_STAGE];
-  cost_t whole_change_s [17:18];
+  // s19: levels of the group as written at the group stage
+  logic [255:0] write_levels_s [19:LAST_STAGE];
+  logic [5:0] write_index_s [19:LAST_STAGE];
+  cost_t whole_change_s [19:20];
 
   function automatic logic [15:0] signed_level(input logic [14:0] level, input logic negative);
     return negative ? -{1'b0, level} : {1'b0, level};
@@ -598,46 +601,49 @@ module rdoq_engine
 
   always_ff @(posedge clk) begin
     logic hide;
-    hide = hide_whole_s[16] && whole_s16.valid && !zero_s[16];
+    hide = hide_whole_s[18] && whole_s18.valid && !zero_s[18];
     for (int j = 0; j < 16; j++) begin
       logic [14:0] level;
-      level = zero_s[16] ? 15'd0 : level_s[16][j];
-      if (hide && whole_s16.lane == 4'(j))
-        level = whole_s16.down ? level - 15'd1 : level + 15'd1;
-      write_levels_s[17][16*j +: 16] <= signed_level(level, negative_s[16][j]);
+      level = zero_s[18] ? 15'd0 : level_s[18][j];
+      if (hide && whole_s18.lane == 4'(j))
+        level = whole_s18.down ? level - 15'd1 : level + 15'd1;
+      write_levels_s[19][16*j +: 16] <= signed_level(level, negative_s[18][j]);
     end
-    write_index_s[17] <= slot[16].index;
-    whole_change_s[17] <= hide ? whole_s16.cost : '0;
-    whole_change_s[18] <= whole_change_s[17];
+    write_index_s[19] <= slot[18].index;
+    whole_change_s[19] <= hide ? whole_s18.cost : '0;
+    whole_change_s[20] <= whole_change_s[19];
   end
 
-  // s17 to s18: the loop, one add and one compare per group
+  // s19 to s20: the loop, one add and one compare per group
   tu_cost_t running;
   logic have_best;
   logic [5:0] best_group;
   logic [3:0] best_position;
-  logic replace_s18;
+  logic replace_s [20:22];
   logic replace;
 
-  assign replace = slot[17].group && candidate_s17 &&
-                   (slot[17].first || !have_best || tu_cost_t'(best_value_s17) <= running);
+  assign replace = slot[19].group && candidate_s19 &&
+                   (slot[19].first || !have_best || tu_cost_t'(best_value_s19) <= running);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       have_best <= 1'b0;
-      replace_s18 <= 1'b0;
+      for (int s = 20; s <= 22; s++)
+        replace_s[s] <= 1'b0;
     end else begin
-      replace_s18 <= replace;
-      if (slot[17].group)
-        have_best <= slot[17].first ? candidate_s17 : have_best || candidate_s17;
+      replace_s[20] <= replace;
+      for (int s = 21; s <= 22; s++)
+        replace_s[s] <= replace_s[s-1];
+      if (slot[19].group)
+        have_best <= slot[19].first ? candidate_s19 : have_best || candidate_s19;
     end
 
   always_ff @(posedge clk)
-    if (slot[17].group) begin
-      running <= replace ? tu_cost_t'(group_best_s17) : running + tu_cost_t'(group_cost_s[17]);
+    if (slot[19].group) begin
+      running <= replace ? tu_cost_t'(group_best_s19) : running + tu_cost_t'(group_cost_s[19]);
       if (replace) begin
-        best_group <= slot[17].index;
-        best_position <= position_s[17];
+        best_group <= slot[19].index;
+        best_position <= position_s[19];
       end
     end
 
@@ -646,13 +652,13 @@ module rdoq_engine
     if (!rst_n)
       trc_valid <= 1'b0;
     else
-      trc_valid <= slot[17].group;
+      trc_valid <= slot[19].group;
 
   always_ff @(posedge clk)
-    trc_data <= {tu[17].tag, slot[17].index, 1'(ENGINE_ID), tu[17].epoch, zero_s[17],
-                 candidate_s17, position_s[17], count_s[17], sum_s[17], crc_s[17]};
+    trc_data <= {tu[19].tag, slot[19].index, 1'(ENGINE_ID), tu[19].epoch, zero_s[19],
+                 candidate_s19, position_s[19], count_s[19], sum_s[19], crc_s[19]};
 
-  // s19: sign hiding sum since the best moved, and K's group kept for the fix-up
+  // s21: sign hiding sum since the best moved, s23: K's group kept for the fix-up
   tu_cost_t hidden_change;
   logic [14:0] kept_level [16];
   logic kept_negative [16];
@@ -660,17 +666,17 @@ module rdoq_engine
   move_t kept_move;
   logic kept_hide;
 
-  always_ff @(posedge clk)
-    if (slot[18].group) begin
-      hidden_change <= replace_s18 ? '0 : hidden_change + tu_cost_t'(whole_change_s[18]);
-      if (replace_s18) begin
-        kept_level <= level_s[18];
-        kept_negative <= negative_s[18];
-        kept_position <= position_s[18];
-        kept_move <= cut_s18;
-        kept_hide <= hide_cut_s[18] && cut_s18.valid;
-      end
+  always_ff @(posedge clk) begin
+    if (slot[20].group)
+      hidden_change <= replace_s[20] ? '0 : hidden_change + tu_cost_t'(whole_change_s[20]);
+    if (slot[22].group && replace_s[22]) begin
+      kept_level <= level_s[22];
+      kept_negative <= negative_s[22];
+      kept_position <= position_s[22];
+      kept_move <= cut_s22;
+      kept_hide <= hide_cut_s[22] && cut_s22.valid;
     end
+  end
 
   // tu end: decision, cost and record
   typedef struct packed {
@@ -686,9 +692,11 @@ module rdoq_engine
     logic [2:0]  qp_mod;
   } ending_t;
 
-  ending_t ending_s [19:21];
-  tu_cost_t coded_cost_s19, uncoded_s19, cost_s20;
-  logic [46:0] part_a_s21, part_b_s21;
+  ending_t ending_s [21:25];
+  tu_cost_t coded_cost_s [21:23];
+  tu_cost_t uncoded_s [21:23];
+  tu_cost_t cost_s24;
+  logic [46:0] part_a_s25, part_b_s25;
   logic [63:0] record;
 
   function automatic logic end_of(input slot_t value);
@@ -696,53 +704,60 @@ module rdoq_engine
   endfunction
 
   always_ff @(posedge clk) begin
-    if (end_of(slot[18])) begin
+    if (end_of(slot[20])) begin
       tu_cost_t coded_cost;
-      coded_cost = running + tu_cost_t'(flags[18].cbf1);
-      ending_s[19].lost <= slot[18].lost;
-      ending_s[19].coded <= have_best && coded_cost < tu_cost_t'(flags[18].cbf0);
-      ending_s[19].last <= {best_group, best_position};
-      ending_s[19].tag <= tu[18].tag;
-      ending_s[19].count <= tu[18].count;
-      ending_s[19].size <= tu[18].size;
-      ending_s[19].dmg <= tu[18].dmg;
-      ending_s[19].epoch <= tu[18].epoch;
-      ending_s[19].qp_div <= tu[18].qp_div;
-      ending_s[19].qp_mod <= tu[18].qp_mod;
-      coded_cost_s19 <= coded_cost;
-      uncoded_s19 <= tu_cost_t'(flags[18].cbf0);
+      coded_cost = running + tu_cost_t'(flags[20].cbf1);
+      ending_s[21].lost <= slot[20].lost;
+      ending_s[21].coded <= have_best && coded_cost < tu_cost_t'(flags[20].cbf0);
+      ending_s[21].last <= {best_group, best_position};
+      ending_s[21].tag <= tu[20].tag;
+      ending_s[21].count <= tu[20].count;
+      ending_s[21].size <= tu[20].size;
+      ending_s[21].dmg <= tu[20].dmg;
+      ending_s[21].epoch <= tu[20].epoch;
+      ending_s[21].qp_div <= tu[20].qp_div;
+      ending_s[21].qp_mod <= tu[20].qp_mod;
+      coded_cost_s[21] <= coded_cost;
+      uncoded_s[21] <= tu_cost_t'(flags[20].cbf0);
     end
 
-    if (end_of(slot[19])) begin
-      ending_s[20] <= ending_s[19];
-      if (!ending_s[19].coded)
-        cost_s20 <= uncoded_s19;
+    for (int s = 22; s <= 23; s++)
+      if (end_of(slot[s-1])) begin
+        ending_s[s] <= ending_s[s-1];
+        coded_cost_s[s] <= coded_cost_s[s-1];
+        uncoded_s[s] <= uncoded_s[s-1];
+      end
+
+    if (end_of(slot[23])) begin
+      ending_s[24] <= ending_s[23];
+      if (!ending_s[23].coded)
+        cost_s24 <= uncoded_s[23];
       else if (kept_hide)
-        cost_s20 <= coded_cost_s19 + hidden_change + tu_cost_t'(cost_t'(kept_move.cost));
+        cost_s24 <= coded_cost_s[23] + hidden_change + tu_cost_t'(cost_t'(kept_move.cost));
       else
-        cost_s20 <= coded_cost_s19 + hidden_change;
+        cost_s24 <= coded_cost_s[23] + hidden_change;
     end
 
     // cost times M[QP mod 6] from shifts and adds
-    if (end_of(slot[20])) begin
+    if (end_of(slot[24])) begin
       logic signed [46:0] j;
-      j = 47'(cost_s20);
-      ending_s[21] <= ending_s[20];
-      case (ending_s[20].qp_mod)
-        3'd0: begin part_a_s21 <= (j <<< 6) + (j <<< 5); part_b_s21 <= j <<< 2; end
-        3'd1: begin part_a_s21 <= j <<< 7; part_b_s21 <= -j; end
-        3'd2: begin part_a_s21 <= (j <<< 7) + (j <<< 5); part_b_s21 <= (j <<< 1) + j; end
-        3'd3: begin part_a_s21 <= (j <<< 7) + (j <<< 6); part_b_s21 <= (j <<< 3) + (j <<< 1) + j; end
-        3'd4: begin part_a_s21 <= j <<< 8; part_b_s21 <= '0; end
-        default: begin part_a_s21 <= (j <<< 8) + (j <<< 6); part_b_s21 <= j <<< 2; end
+      j = 47'(cost_s24);
+      ending_s[25] <= ending_s[24];
+      case (ending_s[24].qp_mod)
+        3'd0: begin part_a_s25 <= (j <<< 6) + (j <<< 5); part_b_s25 <= j <<< 2; end
+        3'd1: begin part_a_s25 <= j <<< 7; part_b_s25 <= -j; end
+        3'd2: begin part_a_s25 <= (j <<< 7) + (j <<< 5); part_b_s25 <= (j <<< 1) + j; end
+        3'd3: begin part_a_s25 <= (j <<< 7) + (j <<< 6); part_b_s25 <= (j <<< 3) + (j <<< 1) + j; end
+        3'd4: begin part_a_s25 <= j <<< 8; part_b_s25 <= '0; end
+        default: begin part_a_s25 <= (j <<< 8) + (j <<< 6); part_b_s25 <= j <<< 2; end
       endcase
     end
 
-    if (end_of(slot[21])) begin
+    if (end_of(slot[25])) begin
       logic signed [46:0] product;
       logic signed [34:0] scaled;
       logic [25:0] mantissa;
-      product = part_a_s21 + part_b_s21;
+      product = part_a_s25 + part_b_s25;
       scaled = product[46:12];
       if (scaled > 35'sd33554431)
         mantissa = 26'h1FF_FFFF;
@@ -750,31 +765,31 @@ module rdoq_engine
         mantissa = 26'h200_0000;
       else
         mantissa = scaled[25:0];
-      if (ending_s[21].lost)
-        record <= {ending_s[21].tag, 10'd0, 2'd0, 1'b0, 1'b0, 1'b0, 1'b1, ending_s[21].epoch,
-                   4'd0, 10'd0, ending_s[21].count};
+      if (ending_s[25].lost)
+        record <= {ending_s[25].tag, 10'd0, 2'd0, 1'b0, 1'b0, 1'b0, 1'b1, ending_s[25].epoch,
+                   4'd0, 10'd0, ending_s[25].count};
       else
-        record <= {ending_s[21].tag, ending_s[21].coded ? ending_s[21].last : 10'd0,
-                   ending_s[21].size, 1'b0, ending_s[21].coded, ending_s[21].dmg, 1'b0,
-                   ending_s[21].epoch, ending_s[21].qp_div, mantissa};
+        record <= {ending_s[25].tag, ending_s[25].coded ? ending_s[25].last : 10'd0,
+                   ending_s[25].size, 1'b0, ending_s[25].coded, ending_s[25].dmg, 1'b0,
+                   ending_s[25].epoch, ending_s[25].qp_div, mantissa};
     end
   end
 
-  // s19: fix-up write of K's group, or of group 0 when the tu is not coded
+  // s24: fix-up write of K's group, or of group 0 when the tu is not coded
   always_ff @(posedge clk) begin
-    for (int s = 18; s <= LAST_STAGE; s++) begin
+    for (int s = 20; s <= LAST_STAGE; s++) begin
       write_levels_s[s] <= write_levels_s[s-1];
       write_index_s[s] <= write_index_s[s-1];
     end
-    if (slot[18].fix) begin
+    if (slot[23].fix) begin
       for (int j = 0; j < 16; j++) begin
         logic [14:0] level;
-        level = ending_s[19].coded && 4'(j) <= kept_position ? kept_level[j] : 15'd0;
-        if (ending_s[19].coded && kept_hide && kept_move.lane == 4'(j))
+        level = ending_s[24].coded && 4'(j) <= kept_position ? kept_level[j] : 15'd0;
+        if (ending_s[24].coded && kept_hide && kept_move.lane == 4'(j))
           level = kept_move.down ? level - 15'd1 : level + 15'd1;
-        write_levels_s[19][16*j +: 16] <= signed_level(level, kept_negative[j]);
+        write_levels_s[24][16*j +: 16] <= signed_level(level, kept_negative[j]);
       end
-      write_index_s[19] <= ending_s[19].coded ? ending_s[19].last[9:4] : 6'd0;
+      write_index_s[24] <= ending_s[24].coded ? ending_s[24].last[9:4] : 6'd0;
     end
   end
 

@@ -64,6 +64,7 @@ package rdoq_engine_pkg;
   typedef struct packed {
     logic [15:0] csbf0;
     logic [15:0] csbf1;
+    logic signed [16:0] csbf_gap;
     logic [15:0] cbf0;
     logic [15:0] cbf1;
   } flags_t;
