@@ -29,7 +29,8 @@ lvl_ready      in   1      level buffer ready, low holds the output queue
 lvl_commit     out  1      beat is the commit and carries lvl_record
 lvl_index      out  6      group index of a level write
 lvl_levels     out  256    16 signed levels in in-group scan order
-lvl_record     out  64     result record of the commit
+lvl_record     out  64     result record of a commit, and the TU's size and
+                           scan in descriptor positions on a level write
 trc_valid      out  1      one pulse per trace record, no back-pressure
 trc_data       out  64     trace record
 rb_*                       register bus, engine offsets 0x000 to 0x7FF
@@ -61,8 +62,8 @@ Pipeline
 ========
 
 The pipeline has no enable. The input takes a beat only while the 32-entry
-output queue has room for every slot that can still be in flight, 21 slots
-from s0 to s20, so no stage ever has to hold. The queue is a distributed
+output queue has room for every slot that can still be in flight, 25 slots
+from s0 to s24, so no stage ever has to hold. The queue is a distributed
 RAM of 263 bits (a commit keeps its record in the low bits of the levels),
 and lvl_valid, lvl_commit, lvl_index, lvl_levels and lvl_record are read
 from its head. With lvl_ready high the queue holds at most one beat and the
@@ -90,28 +91,37 @@ s11     JL, third lookup (lvl(lmax + 1) or lvl(lmax - 2)), distortion steps
 s12     first and last nonzero, counts, parities, sums within quads, rate
         changes of the moves
 s13     prefix sums across quads, costs of the up and down moves
-s14     EG of every lane, group sum, best move of each lane
-s15     zeroing and group cost, candidate minimum first half, whole-group
-        sign hiding first half
-s16     candidate minimum, whole-group sign hiding decided
-s17     E, levels as written at the group stage, truncated sign hiding first
-        half, loop inputs, trace record
-s18     loop result, truncated sign hiding decided
-s19     sign hiding sum and K's group kept, TU decision, fix-up write
-s20     TU cost, slot to the output queue
-s21-22  constant product and record
+s14     EG of every lane, group sum, sign hiding offer of each lane
+s15     zeroing and group cost, candidate minimum and whole-group sign hiding
+        over lane pairs
+s16     both trees over quarters
+s17     both trees over halves
+s18     group candidate, whole-group sign hiding decided
+s19     E, loop inputs, trace record, levels as written at the group stage,
+        truncated sign hiding over lane pairs
+s20     loop result, truncated sign hiding over quarters
+s21     sign hiding sum since the best moved, halves
+s22     truncated sign hiding decided
+s23     K's group kept, TU decision carried
+s24     TU cost, fix-up write, slot to the output queue
+s25-26  constant product and record
 ======  ===========================================================================
+
+The trees that gather the 16 lanes (the candidate minimum and both sign
+hiding decisions) resolve one compare level a stage, because the lanes are
+spread over the device and each hop between them costs several nanoseconds
+of routing.
 
 After the last group of a TU the input takes no beat for two cycles. These
 two empty slots travel down the pipeline behind the last group. The first
-carries the fix-up write of K's group, built in s19 from the registers kept
+carries the fix-up write of K's group, built in s23 from the registers kept
 there, and the second carries the commit, whose record is ready when the
-slot reaches s20. The next TU's groups follow directly, so the fix-up of one
+slot reaches s24. The next TU's groups follow directly, so the fix-up of one
 TU overlaps the group stage of the next and the level port sees each TU as
 its group writes, one fix-up write and the commit, in that order.
 
 The latency from the cycle in which a TU's last group is accepted to the
-cycle in which its commit is on the level port is 24 cycles when the queue
+cycle in which its commit is on the level port is 28 cycles when the queue
 is empty.
 
 Lane arithmetic
@@ -147,10 +157,11 @@ Group stage
 ===========
 
 EG(j), the prefix sum of J* over lanes below j plus JL(j), is formed over
-three stages with two adder levels in each. The zeroing compare takes the
-group sum in s17. The candidate minimum is a tree of 15 compares over
+three stages with at most two adder levels in each. The zeroing compare
+takes the group sum in s15 against csbf[0] - csbf[1], prepared with the
+TU's working registers. The candidate minimum is a tree of 15 compares over
 lanes with a nonzero level, in which the lower lane wins a tie, spread over
-s17 and s18, and E = EGmin - GC follows in s19.
+s15 to s18, and E = EGmin - GC follows in s19.
 
 Sign hiding is decided twice for every group. Each lane offers its best
 move, the down move winning a tie. The whole-group decision masks the
@@ -220,6 +231,30 @@ Resources
 
 The figures are those of the out-of-context run recorded in
 runs/engine-ooc.md, synth_ecp5 -nowidelut on the LFE5U-85F.
+
+==================  ========  ==========================================
+Resource            Used      Note
+==================  ========  ==========================================
+LUT4, logic         20,886
+LUT4, carry         17,956    8,978 CCU2C
+LUT4, RAM and RAMW  4,644     774 TRELLIS_DPR16X4
+LUT4 total          43,486    52% of the device
+flops               32,531
+MULT18X18D          48        three per lane
+DP16KD              1         shadow tables
+==================  ========  ==========================================
+
+Of the 774 RAM cells, 576 are the lanes' rate files, 132 the output queue
+and 64 the last position files. A lane synthesized alone takes 708 logic
+LUTs, 396 CCU2C and 1,290 flops, so the sixteen lanes hold about 24,000 of
+the logic and carry LUTs and 20,000 of the flops. Most of the carry LUTs are
+the 27-bit lane arithmetic, which is sized for a full 16-bit weight.
+
+The engine is about three times the plan's estimate of 15,000 LUTs, and two
+engines would not fit the device beside the other units. The figures above
+are reported as they are, and the specification's sizing of the later
+quantization-matrix change against a tenth of the engine must be read
+against them.
 
 Verification
 ============
