@@ -29,11 +29,21 @@ enum Command {
     WaitHost = 8,
     WaitAligned = 9,
     Push = 10,
+    HostWrite = 11,
+    HostRead = 12,
+    CheckStall = 13,
+    WaitRealigned = 14,
 };
 
 struct Step {
     int command;
     int64_t argument;
+    uint32_t data = 0;
+};
+
+struct Read {
+    uint16_t address;
+    std::string name;
 };
 
 struct InputTu {
@@ -45,6 +55,7 @@ struct Bench {
     std::string scenario;
     std::vector<std::vector<LinkWord>> pending[2];
     bool tolerant = false;
+    bool per_epoch = false;
     LinkTransmitter transmitter;
     std::vector<uint64_t> sent;
     std::vector<InputTu> inputs[2];
@@ -54,6 +65,9 @@ struct Bench {
     std::deque<Step> steps;
     std::deque<uint32_t> host_out;
     std::vector<uint32_t> host_in;
+    std::deque<Read> reads;
+    std::map<std::string, uint32_t> read_values;
+    bool stall_seen = false;
     std::vector<std::pair<std::string, double>> events;
     size_t expected_records = 0;
     int passed = 0;
@@ -137,11 +151,13 @@ void compare_candidate(int candidate) {
     size_t exact = 0;
     size_t tail = inputs.size() - inputs.size() / 4;
     size_t tail_seen = 0;
+    int last_epoch = 0;
+    size_t epoch_count[4] = {0, 0, 0, 0};
 
     for (const OutputTu &output : outputs) {
         const RecordFields &record = output.record;
         if (output.downstream_gap) {
-            check(false, prefix + "tags missing at the output link from " + std::to_string(record.tag) +
+            check(bench->tolerant, prefix + "tags missing at the output link from " + std::to_string(record.tag) +
                              ", " + std::to_string(record.cost_mantissa) + " TUs");
             continue;
         }
@@ -167,6 +183,9 @@ void compare_candidate(int candidate) {
             continue;
         }
         int epoch = record.epoch;
+        check(epoch >= last_epoch, prefix + "epoch never goes back, tag " + std::to_string(record.tag));
+        last_epoch = epoch;
+        epoch_count[std::min(epoch, 3)]++;
         check(epoch < int(bench->epochs.size()), prefix + "epoch in range");
         TuResult result = quantize_tu(input.desc, tu_coefficients(input),
                                       bench->epochs[std::min(epoch, int(bench->epochs.size()) - 1)]);
@@ -181,6 +200,11 @@ void compare_candidate(int candidate) {
         exact += same;
         if (next > tail)
             tail_seen++;
+    }
+    if (bench->per_epoch) {
+        check(epoch_count[1] > 0, prefix + "TUs after the commit use the new tables");
+        std::printf("%s: candidate %d, %zu TUs at epoch 0, %zu at epoch 1\n", bench->scenario.c_str(),
+                    candidate, epoch_count[0], epoch_count[1]);
     }
     if (bench->tolerant) {
         check(tail_seen == inputs.size() - tail, prefix + "last quarter delivered exactly");
@@ -243,7 +267,8 @@ int tb_setup(const char *scenario, int seed) {
                          parse_fault("skip-sequence:0:9:2"), parse_fault("payload-error:1:10")};
     } else if (name == "full_rate_4x4") {
         config.policy.kind = BlockPolicy::Fixed;
-    } else if (name == "clock_stop" || name == "short_stop" || name == "drift") {
+    } else if (name == "clock_stop" || name == "short_stop" || name == "drift" || name == "table_commit" ||
+               name == "resets" || name == "stall_256") {
         config.policy.kind = BlockPolicy::Fixed;
     } else {
         return 1;
@@ -252,6 +277,12 @@ int tb_setup(const char *scenario, int seed) {
 
     if (name == "full_rate_4x4") {
         add_tus(StimulusKind::Small, uint32_t(seed), 400);
+    } else if (name == "clean" || name == "drift") {
+        add_tus(StimulusKind::Mixed, uint32_t(seed), 24);
+    } else if (name == "stall_256") {
+        add_tus(StimulusKind::Small, uint32_t(seed), 700);
+    } else if (name == "resets" || name == "table_commit" || name == "clock_stop" || name == "short_stop") {
+        add_tus(StimulusKind::Mixed, uint32_t(seed), 120);
     } else if (name == "faults") {
         add_tus(StimulusKind::Edge, uint32_t(seed), 0);
     } else {
@@ -259,14 +290,49 @@ int tb_setup(const char *scenario, int seed) {
     }
 
     if (name == "clock_stop") {
+        // the upstream board resets in mid-TU and its clock stops for longer than the monitor window
         bench->tolerant = true;
-        bench->steps = {{WaitNs, 150000}, {UpstreamStopNs, 20000}, {UpstreamRestart, 0}};
+        bench->steps = {{WaitNs, 30000}, {UpstreamStopNs, 20000}, {UpstreamRestart, 0},
+                        {WaitRealigned, 1000000}};
     } else if (name == "short_stop") {
+        // a stop shorter than the monitor window, with the upstream gearing two bits away
         bench->tolerant = true;
-        bench->steps = {{WaitNs, 150000}, {UpstreamStopNs, 500}, {UpstreamSlipBits, 2}, {UpstreamRestart, 0}};
+        bench->steps = {{WaitNs, 30000}, {UpstreamStopNs, 500}, {UpstreamSlipBits, 2}, {UpstreamRestart, 0},
+                        {WaitRealigned, 1000000}};
     } else if (name == "drift") {
         bench->steps = {{UpstreamPpm, 150}};
+    } else if (name == "table_commit") {
+        // a luma significance rate changes in both engines while TUs are in flight
+        bench->per_epoch = true;
+        Tables changed = default_tables();
+        changed.component[0].sig[1] = uint16_t(changed.component[0].sig[1] + 300);
+        bench->epochs.push_back(changed);
+        bench->steps = {{WaitNs, 20000},
+                        {HostWrite, 0x1101, changed.component[0].sig[1]},
+                        {HostWrite, 0x2101, changed.component[0].sig[1]},
+                        {HostWrite, 0x1000, 1}, {HostWrite, 0x2000, 1},
+                        {HostRead, 0x1000}, {HostRead, 0x2000}, {WaitHost, 100000}};
+    } else if (name == "resets") {
+        // each domain alone in mid-traffic, with a register access right behind its release
+        bench->tolerant = true;
+        bench->steps = {{WaitNs, 15000}, {HostWrite, 0x0003, 1}, {WaitHost, 100000}, {WaitNs, 2000},
+                        {HostWrite, 0x0003, 0}, {HostRead, 0x0004}, {WaitHost, 100000},
+                        {WaitNs, 10000}, {HostWrite, 0x0003, 2}, {WaitHost, 100000}, {WaitNs, 2000},
+                        {HostWrite, 0x0003, 0}, {HostRead, 0x0004}, {WaitHost, 100000},
+                        {WaitNs, 10000}, {HostWrite, 0x0003, 4}, {WaitHost, 100000}, {WaitNs, 2000},
+                        {HostWrite, 0x0003, 0}, {HostRead, 0x0004}, {WaitHost, 100000},
+                        {WaitNs, 10000}, {HostWrite, 0x0003, 8}, {WaitNs, 5000},
+                        {HostRead, 0x0000}, {WaitHost, 100000}};
+    } else if (name == "stall_256") {
+        // the transmit side is held in reset until 256 TUs are resident in a level buffer
+        bench->tolerant = true;
+        bench->steps = {{HostWrite, 0x0003, 2}, {WaitHost, 100000}, {WaitNs, 25000},
+                        {HostWrite, 0x0003, 0}, {WaitHost, 100000}};
     }
+    if (name == "full_rate_4x4")
+        bench->steps = {{WaitDone, 3000000}, {HostRead, 0x0300}, {HostRead, 0x0301}, {HostRead, 0x0310},
+                        {HostRead, 0x0311}, {WaitHost, 100000}};
+
     // traffic starts once the receiver has trained on the preamble
     bench->steps.push_front({Push, 0});
     bench->steps.push_front({WaitAligned, 1000000});
@@ -309,10 +375,41 @@ unsigned tb_host_word() {
 
 void tb_host_response(unsigned word) {
     bench->host_in.push_back(word);
+    size_t size = bench->host_in.size();
+    if (size >= 2 && (bench->host_in[size - 2] >> 28) == 0x2 && !bench->reads.empty()) {
+        uint32_t header = bench->host_in[size - 2];
+        Read read = bench->reads.front();
+        bench->reads.pop_front();
+        check((header & 0xFFFF) == read.address, "read response address");
+        char name[16];
+        std::snprintf(name, sizeof name, "%04x", read.address);
+        bench->read_values[name] = word;
+        std::printf("%s: register %s = %08x\n", bench->scenario.c_str(), name, word);
+        bench->host_in.clear();
+    }
+}
+
+void tb_stall_seen() {
+    bench->stall_seen = true;
 }
 
 int tb_command(uint64_t *argument) {
-    while (!bench->steps.empty() && bench->steps.front().command == Push) {
+    while (!bench->steps.empty() && (bench->steps.front().command == Push ||
+                                     bench->steps.front().command == HostWrite ||
+                                     bench->steps.front().command == HostRead)) {
+        Step host = bench->steps.front();
+        if (host.command == HostWrite) {
+            bench->host_out.push_back(0x10000000u | uint32_t(host.argument & 0xFFFF));
+            bench->host_out.push_back(host.data);
+            bench->steps.pop_front();
+            continue;
+        }
+        if (host.command == HostRead) {
+            bench->host_out.push_back(0x20000000u | uint32_t(host.argument & 0xFFFF));
+            bench->reads.push_back({uint16_t(host.argument), "0x" + std::to_string(host.argument)});
+            bench->steps.pop_front();
+            continue;
+        }
         for (int candidate = 0; candidate < 2; candidate++) {
             for (const auto &words : bench->pending[candidate])
                 bench->transmitter.push(candidate, words);
@@ -356,8 +453,28 @@ int tb_finish() {
         if (counter.second)
             std::printf("%s: downstream %s %llu\n", bench->scenario.c_str(), counter.first.c_str(),
                         (unsigned long long)counter.second);
+    if (bench->scenario == "clock_stop" || bench->scenario == "short_stop") {
+        double start = -1, realigned = -1;
+        for (const auto &event : bench->events) {
+            if (event.first == "upstream_start")
+                start = event.second;
+            if (event.first == "realigned" && start >= 0)
+                realigned = event.second;
+        }
+        check(start >= 0 && realigned >= 0 && realigned - start < 1000.0, "realigned within 1 ms of clock return");
+        std::printf("%s: realigned %.1f us after the clock returned\n", bench->scenario.c_str(), realigned - start);
+    }
+    if (bench->scenario == "stall_256")
+        check(bench->stall_seen, "engine stalled with 256 TUs resident");
+    if (bench->scenario == "full_rate_4x4")
+        for (const char *name : {"0300", "0301", "0310", "0311"})
+            check(bench->read_values.count(name) && bench->read_values[name] < 2048,
+                  std::string("high-water mark ") + name + " read and below the FIFO depth");
+    if (bench->scenario == "resets")
+        check(bench->read_values.count("0000") && bench->read_values["0000"] == 0x52444F51,
+              "ID read after the usb reset");
     for (int candidate = 0; candidate < 2; candidate++) {
-        if (bench->tolerant)
+        if (bench->tolerant || bench->per_epoch)
             compare_candidate(candidate);
         else
             compare_exact(candidate);

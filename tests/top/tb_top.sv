@@ -12,6 +12,7 @@ module tb_top;
   import "DPI-C" function int tb_command(output longint unsigned argument);
   import "DPI-C" function void tb_event(input string name, input real time_ns);
   import "DPI-C" function int tb_done();
+  import "DPI-C" function void tb_stall_seen();
   import "DPI-C" function int tb_finish();
 
   // tb_command codes
@@ -25,6 +26,7 @@ module tb_top;
   localparam int COMMAND_WAIT_DONE = 7;
   localparam int COMMAND_WAIT_HOST = 8;
   localparam int COMMAND_WAIT_ALIGNED = 9;
+  localparam int COMMAND_WAIT_REALIGNED = 14;
 
   // board
   logic        osc_25m = 1'b0;
@@ -180,6 +182,11 @@ module tb_top;
   // SDRAM data bus is left floating until the trace controller drives it
   assign sdram_dq = 'z;
 
+  // the engine's stall at 256 resident TUs
+  always @(posedge dut.clk_core)
+    if (dut.g_lane[0].level_buffer.resident == 9'd256 && !dut.g_lane[0].lvl_ready)
+      tb_stall_seen();
+
   // progress report for debugging, every 20 us with +verbose
   longint rx_words [2] = '{0, 0};
   longint tile_beats [2] = '{0, 0};
@@ -269,6 +276,14 @@ module tb_top;
           for (longint waited = 0; waited < longint'(argument) && !dut.rx_link.fabric.train.aligned; waited += 1000)
             #1us;
           tb_event("aligned", $realtime / 1000000.0);
+        end
+        COMMAND_WAIT_REALIGNED: begin
+          for (longint waited = 0; waited < longint'(argument) && dut.rx_link.fabric.train.aligned; waited += 100)
+            #100ns;
+          tb_event("alignment_lost", $realtime / 1000000.0);
+          for (longint waited = 0; waited < longint'(argument) && !dut.rx_link.fabric.train.aligned; waited += 100)
+            #100ns;
+          tb_event("realigned", $realtime / 1000000.0);
         end
         COMMAND_WAIT_HOST: begin
           for (longint waited = 0; waited < longint'(argument) && tb_host_pending() != 0; waited += 1000)
