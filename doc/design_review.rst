@@ -126,3 +126,98 @@ Second review
      - Blocks are numbered per candidate and the receiver checks one
        expected sequence number per candidate.
      - open
+
+Model check of the link
+=======================
+
+The Murphi models of the link protocol and of the receive block checker
+found the following in the receive rules as first written. The run record
+and the models are described in the link protocol model check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The first block after a transmitter reset carries ``rst`` and is
+       dropped for ``err``. The next block resyncs past its first descriptor
+       and no lost report names the TU that was in the dropped block.
+     - high
+     - Tags start at 0 after a reset and a restart sets T(c) to 0.
+     - protocol model, counterexample case restart_block_dropped
+   * - M2
+     - The transmitter resets and its first block is lost. The next block's
+       sequence number matches E(c), so its words complete a TU of the old
+       stream.
+     - high
+     - A 3-bit restart epoch in every header. A change of epoch restarts
+       the candidate as ``rst`` does.
+     - protocol model, counterexample case restart_first_block_lost
+   * - M3
+     - Alignment is lost with a TU open. The TU is completed as damaged but
+       resync is not set, so the next block's coefficient word is taken as
+       a descriptor.
+     - high
+     - A retrain abandons the block in progress, sets resync on both
+       candidates and makes the error bits unknown.
+     - protocol model, counterexample case retrain_open_tu
+   * - M4
+     - After a lost ``rst`` block or a CRC failure the stored error bit is
+       stale, and a correct transmitter is counted as a protocol error.
+     - low
+     - The stored error bit can be unknown, and rule 4 is skipped while it
+       is.
+     - protocol model, counterexample case error_bit_unknown
+   * - M5
+     - Refused blocks leave E(c) unchanged. After 2^16 refusals the next
+       block looks continuous.
+     - medium
+     - A refused block sets a missed flag, and the next admitted header is
+       treated as a gap.
+     - exploratory block-checker run, counterexample case
+       refused_blocks_seq_wrap (not run at full length)
+
+Findings during design
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - In an 8x8 TU, word 1 of row r and word 0 of row r + 1 both fall in
+       bank (r + 1) mod 4, so a pair of adjacent raster words collides.
+     - medium
+     - The tile buffer holds each even word until its odd neighbour
+       arrives and writes aligned pairs.
+     - tile buffer testbench, bank and slot of every word
+   * - D2
+     - The level buffer marked the last word of a damaged TU with the dmg
+       flag, so the transmitter set ``err`` and the downstream board
+       dropped the whole block with its good TUs.
+     - high
+     - Outbound words keep dmg clear. Damage travels in the result record.
+     - top-level testbench, faults case
+   * - D3
+     - With every lane at the same skew (a matched cable) the receiver's
+       coarse tap search never completes.
+     - high
+     - open, see the known issues
+     - top-level testbench with zero skew (not yet in the CI list)
+   * - D4
+     - With the level buffer full for a long time the engine's output
+       queue overflows, because its credit allows for the pipeline but not
+       for a stalled head.
+     - high
+     - open, see the known issues
+     - top-level testbench, stall_256 case
