@@ -9,7 +9,7 @@ RTL_ALL := $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/mem/*.sv) 
            $(foreach unit,engine link bridge tile level host trace top,$(wildcard $(ROOT)/rtl/$(unit)/*.sv))
 RTL := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 PRIMITIVES := $(wildcard $(ROOT)/sim/ecp5/*.v)
-SCENARIOS ?= clean faults drift full_rate_4x4 short_stop clock_stop
+SCENARIOS ?= clean faults drift full_rate_4x4 table_commit short_stop clock_stop resets stall_256
 
 VERILATOR_FLAGS := --binary --timing -j $(JOBS) --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique -O2 $(addprefix -I,$(sort $(dir $(RTL)))) \
@@ -28,14 +28,16 @@ $(BUILD)/tb_top: tb_top.sv tb_dpi.cpp $(RTL) $(PRIMITIVES) $(MODEL_LIB)
 	  $(PRIMITIVES) $(RTL) tb_top.sv $(abspath tb_dpi.cpp)
 
 check: $(BUILD)/tb_top
+	@printf '%s\n' $(SCENARIOS) | xargs -P $(JOBS) -I{} sh -c \
+	  'timeout 1500 $(BUILD)/tb_top +scenario={} +seed=1 > $(BUILD)/{}.log 2>&1; echo $$? > $(BUILD)/{}.code'
 	@passed=0; failed=0; \
 	for scenario in $(SCENARIOS); do \
-	  if $(BUILD)/tb_top +scenario=$$scenario +seed=1 > $(BUILD)/$$scenario.log 2>&1; then \
+	  if [ "$$(cat $(BUILD)/$$scenario.code)" = 0 ]; then \
 	    passed=$$((passed + 1)); echo "scenario $$scenario: pass"; \
 	  else \
-	    failed=$$((failed + 1)); echo "scenario $$scenario: FAIL"; grep -E "FAIL|Error|fatal" $(BUILD)/$$scenario.log | head -20; \
+	    failed=$$((failed + 1)); echo "scenario $$scenario: FAIL"; grep -E "^FAIL|Error|fatal" $(BUILD)/$$scenario.log | head -8; \
 	  fi; \
-	  grep -E "candidate|event" $(BUILD)/$$scenario.log; \
+	  grep -E "candidate [01],|realigned|register|epoch" $(BUILD)/$$scenario.log | grep -v "^FAIL"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 

@@ -70,6 +70,8 @@ struct Bench {
     bool stall_seen = false;
     std::vector<std::pair<std::string, double>> events;
     size_t expected_records = 0;
+    size_t last_records = 0;
+    int quiet = 0;
     int passed = 0;
     int failed = 0;
 };
@@ -143,6 +145,13 @@ std::vector<OutputTu> split(const std::vector<LinkWord> &words) {
     return tus;
 }
 
+std::vector<uint64_t> expected_for(const InputTu &input, const RecordFields &record) {
+    int epoch = std::min(record.epoch, int(bench->epochs.size()) - 1);
+    TuResult result = quantize_tu(input.desc, tu_coefficients(input), bench->epochs[epoch]);
+    return output_words(result, record.raster, false, record.epoch);
+}
+
+// tolerant runs match TUs by content, because a restart renumbers the tags
 void compare_candidate(int candidate) {
     std::vector<OutputTu> outputs = split(bench->downstream.output(candidate));
     const std::vector<InputTu> &inputs = bench->inputs[candidate];
@@ -162,22 +171,9 @@ void compare_candidate(int candidate) {
             continue;
         }
         if (record.lost) {
-            for (int n = 0; n < record.cost_mantissa && next < inputs.size(); n++) {
-                check(inputs[next].desc.tag == uint16_t(record.tag + n), prefix + "lost tag in order");
-                check(bench->tolerant, prefix + "no loss expected, tag " + std::to_string(record.tag + n));
-                next++;
-            }
+            check(bench->tolerant, prefix + "no loss expected, tag " + std::to_string(record.tag));
             continue;
         }
-        while (next < inputs.size() && inputs[next].desc.tag != record.tag) {
-            check(bench->tolerant, prefix + "TU missing, tag " + std::to_string(inputs[next].desc.tag));
-            next++;
-        }
-        if (next == inputs.size()) {
-            check(false, prefix + "unknown tag " + std::to_string(record.tag));
-            break;
-        }
-        const InputTu &input = inputs[next++];
         if (record.damaged) {
             check(bench->tolerant, prefix + "damaged TU, tag " + std::to_string(record.tag));
             continue;
@@ -187,18 +183,31 @@ void compare_candidate(int candidate) {
         last_epoch = epoch;
         epoch_count[std::min(epoch, 3)]++;
         check(epoch < int(bench->epochs.size()), prefix + "epoch in range");
-        TuResult result = quantize_tu(input.desc, tu_coefficients(input),
-                                      bench->epochs[std::min(epoch, int(bench->epochs.size()) - 1)]);
-        std::vector<uint64_t> expected = output_words(result, record.raster, false, epoch);
-        bool same = expected == output.words;
-        check(same, prefix + "levels and record, tag " + std::to_string(record.tag));
-        if (!same && bench->failed < 20) {
-            std::printf("  expected %zu words, got %zu; record expected %016llx got %016llx\n",
-                        expected.size(), output.words.size(),
-                        (unsigned long long)expected[0], (unsigned long long)output.words[0]);
+
+        size_t found = inputs.size();
+        std::vector<uint64_t> expected;
+        size_t limit = bench->tolerant ? std::min(inputs.size(), next + 400) : std::min(inputs.size(), next + 1);
+        for (size_t index = next; index < limit; index++) {
+            expected = expected_for(inputs[index], record);
+            expected[0] = (expected[0] & 0x0000FFFFFFFFFFFFull) | uint64_t(record.tag) << 48;
+            if (expected == output.words && (bench->tolerant || inputs[index].desc.tag == record.tag)) {
+                found = index;
+                break;
+            }
         }
-        exact += same;
-        if (next > tail)
+        check(found < inputs.size(), prefix + "levels and record match an input TU, tag " + std::to_string(record.tag));
+        if (found == inputs.size()) {
+            if (bench->failed < 20 && next < inputs.size()) {
+                expected = expected_for(inputs[next], record);
+                std::printf("  next input expected %zu words, got %zu; record expected %016llx got %016llx\n",
+                            expected.size(), output.words.size(), (unsigned long long)expected[0],
+                            (unsigned long long)output.words[0]);
+            }
+            continue;
+        }
+        next = found + 1;
+        exact++;
+        if (found >= tail)
             tail_seen++;
     }
     if (bench->per_epoch) {
@@ -257,7 +266,6 @@ int tb_setup(const char *scenario, int seed) {
     std::string name = scenario;
 
     TxConfig config;
-    config.stamp_tags = false;
     if (name == "clean") {
         config.policy.kind = BlockPolicy::Random;
         config.policy.seed = uint32_t(seed);
@@ -445,7 +453,11 @@ int tb_done() {
     for (int candidate = 0; candidate < 2; candidate++)
         for (const LinkWord &word : bench->downstream.output(candidate))
             records += word.sot;
-    return records >= expected && !bench->transmitter.busy() && bench->pending[0].empty();
+    bool idle = !bench->transmitter.busy() && bench->pending[0].empty();
+    // a run with losses ends once the output has been quiet for 100 us
+    bench->quiet = records == bench->last_records && idle ? bench->quiet + 1 : 0;
+    bench->last_records = records;
+    return idle && (records >= expected || (bench->tolerant && bench->quiet >= 20));
 }
 
 int tb_finish() {
