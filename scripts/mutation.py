@@ -132,6 +132,17 @@ def run(selection, work):
     if not rows:
         sys.exit("fault table is empty")
     caught = missed = 0
+
+    # each check must pass on the unchanged tree, or a caught fault proves nothing
+    baseline = os.path.join(work, "baseline")
+    copy_tree(baseline)
+    healthy = {}
+    for check in sorted({row["check"] for row in rows if not selection or row["id"] in selection}):
+        result = subprocess.run(check, shell=True, cwd=baseline,
+                                stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+        healthy[check] = result.returncode == 0
+        print(f"baseline {check}: {'passes' if healthy[check] else 'FAILS'}")
+
     for row in rows:
         if selection and row["id"] not in selection:
             continue
@@ -153,6 +164,10 @@ def run(selection, work):
         lines[index] = indent + row["mutated"]
         with open(path, "w") as handle:
             handle.write("\n".join(lines))
+        if not healthy[row["check"]]:
+            print(f"fault {row['id']}: FAILED, its check fails without the fault")
+            missed += 1
+            continue
         result = subprocess.run(row["check"], shell=True, cwd=tree,
                                 stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
         if result.returncode != 0:
