@@ -38,10 +38,16 @@ synth_job=$!
 
 # model and unit tests
 run_step model 600 make -C model BUILD="$root/build/model"
-for makefile in tests/*/Makefile; do
-  unit=$(basename "$(dirname "$makefile")")
-  run_step "tests-$unit" 1200 make -C "tests/$unit" check
+# unit and top-level testbenches run four at a time, each into its own log
+units=$(for makefile in tests/*/Makefile; do basename "$(dirname "$makefile")"; done)
+printf '%s\n' $units | xargs -P 4 -I{} bash -c \
+  'start=$SECONDS; timeout 1800 make -C tests/{} check > '"$logs"'/run-{}.log 2>&1; echo "$? $((SECONDS - start))" > '"$logs"'/tests-{}.code'
+for unit in $units; do
+  read -r code took < "$logs/tests-$unit.code"
+  run_step "tests-$unit" 10 bash -c "echo 'ran in $took s'; exit $code"
+  [ "$code" -eq 0 ] || tail -n 15 "$logs/run-$unit.log" | sed 's/^/    /'
 done
+run_step mutation 3600 python3 scripts/mutation.py run
 
 # rtl and pins
 run_step lint 600 make lint
