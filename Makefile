@@ -25,7 +25,7 @@ SIM_RTL := $(PACKAGES) $(UNIT_RTL)
 SYNTH_RTL := $(PACKAGES) $(FPGA_VIEWS) \
   $(filter-out $(foreach view,$(FPGA_VIEWS),$(dir $(patsubst %/,%,$(dir $(view))))$(notdir $(view))),$(UNIT_RTL))
 
-.PHONY: all lint test synth pins pack pnr bitstream model release pin-table clean-top clean-full
+.PHONY: all lint test synth pins crossings pack pnr bitstream model release pin-table clean-top clean-full
 
 all: test
 
@@ -52,6 +52,10 @@ synth: $(FULL)/rdoq_top.json
 pins: $(FULL)/rdoq_top.json
 	python3 scripts/check_pins.py --lpf $(LPF) --rtl rtl/top/rdoq_top.sv
 	python3 scripts/check_pins.py --lpf $(LPF) --json $(FULL)/rdoq_top.json
+
+crossings: $(FULL)/rdoq_top.json
+	python3 scripts/check_crossings.py --json $< --clocks flow/checks/clocks.txt \
+	  --waivers flow/checks/crossing_waivers.txt --list $(FULL)/crossings.txt
 
 pin-table:
 	python3 scripts/pin_table.py --lpf $(LPF) --output doc/pin_table.rst

@@ -59,6 +59,7 @@ wait "$synth_job"
 run_step synth 60 bash -c "tail -n 14 $logs/synth-full.log; exit \$(cat $logs/synth.code)"
 echo "    synthesis took $((SECONDS - synth_start)) s"
 run_step pins 300 make pins
+run_step crossings 900 make crossings
 run_step pack 900 make pack
 
 [ "$missed" -gt 0 ] && echo "$missed known misses, listed in $known"
