@@ -433,10 +433,13 @@ rx       The receive link drops the block in progress and retrains on the
 tx       The transmit link restarts with a preamble and sets ``rst`` in the
          first block of each candidate. Both outbound FIFOs are emptied.
          TUs that were in them or partly sent are lost to the downstream
-         board, which sees the restart.
+         board, which sees the restart. Transmit counters clear and the
+         block-closing idle count returns to its reset value.
 core     Engines, buffers and the register bus restart. Tables return to
-         their defaults with epoch 0. Inbound FIFOs are emptied, and the
-         receive link resyncs each candidate at its next block.
+         their defaults with epoch 0. Inbound FIFOs are emptied. The receive
+         gearing start sequence runs again from the core clock, so the rx
+         domain is reset with it, the link retrains and the receive
+         counters clear.
 sdram    The trace ring and its pointers are lost and capture stops. Trace
          records arriving meanwhile are counted as dropped.
 usb      The host bridge drops any command in progress. The register bus
