@@ -302,29 +302,29 @@ status is non-zero on any failure. A simulation error message in any run
 counts as a failure. The wrap and reset runs shorten the initialization wait
 to 2,500 cycles, and the model's power-up check with it.
 
-==========  ===========================================================
-Run         Content
-==========  ===========================================================
-rate        full 64 MB ring, real 200 us initialization, 60,000 core cycles
-            at 18% per engine plus a 500-cycle burst of both engines every
-            10,000 cycles (23.8 M records/s), stop, read back and compare
-            every record, then both engines at full rate to measure the
-            drain and check the drop count and first lost tag
-wrap        4,096-word ring wrapped three times, a readback request refused
-            while capturing, readback of the newest 2,048 records, a seek
-            and a read across the end of the trace
-reset       SDRAM reset alone for 2 us in mid-capture with both engines at
-            full rate, a register read, a readback request and a record in
-            the first core cycle after the reset, then a new capture and
-            readback, then a core reset alone in mid-capture with a
-            register read and a readback request in the first cycle after
-            it, and a readback of the ring frozen by that reset
-corners     the wrap run at the four pad delay corners, and at two phases
-            outside the range, which must fail
-sdram model legal sequence, then one deliberately bad sequence each for
-            tRCD, tRAS, tRP, tRC, tRFC, tWR, the refresh interval and control
-            hold, each of which the model must report
-==========  ===========================================================
+============  ===========================================================
+Run           Content
+============  ===========================================================
+rate          full 64 MB ring, real 200 us initialization, 60,000 core cycles
+              at 18% per engine plus a 500-cycle burst of both engines every
+              10,000 cycles (23.8 M records/s), stop, read back and compare
+              every record, then both engines at full rate to measure the
+              drain and check the drop count and first lost tag
+wrap          4,096-word ring wrapped three times, a readback request refused
+              while capturing, readback of the newest 2,048 records, a seek
+              and a read across the end of the trace
+reset         SDRAM reset alone for 2 us in mid-capture with both engines at
+              full rate, a register read, a readback request and a record in
+              the first core cycle after the reset, then a new capture and
+              readback, then a core reset alone in mid-capture with a
+              register read and a readback request in the first cycle after
+              it, and a readback of the ring frozen by that reset
+corners       the wrap run at the four pad delay corners, and at two phases
+              outside the range, which must fail
+sdram model   legal sequence, then one deliberately bad sequence each for
+              tRCD, tRAS, tRP, tRC, tRFC, tWR, the refresh interval and control
+              hold, each of which the model must report
+============  ===========================================================
 
 ==========================================  ========================
 Result (nominal corner)                     Value
