@@ -31,31 +31,90 @@ module rdoq_rx_check (
 
   import rdoq_pkg::*;
 
-  function automatic logic [31:0] crc32_64(input logic [31:0] crc, input logic [63:0] data);
-    logic [31:0] c;
-    c = crc;
-    for (int i = 63; i >= 0; i--)
-      c = {c[30:0], 1'b0} ^ ((c[31] ^ data[i]) ? 32'h04C11DB7 : 32'h0);
-    return c;
+  // The checks are linear, so each crc bit is the parity of a constant mask over the
+  // register and the word. Masks give balanced xor trees, where the bit-serial loop
+  // left chains of eleven levels.
+  localparam logic [31:0] POLY32 = 32'h04C11DB7;
+
+  // the register after `bits` zero data bits, 32 bits of mask for each crc bit
+  function automatic logic [32*32-1:0] register_masks(input int bits);
+    logic [32*32-1:0] masks;
+    for (int j = 0; j < 32; j++) begin
+      logic [31:0] c;
+      c = 32'(1) << j;
+      for (int i = 0; i < bits; i++)
+        c = {c[30:0], 1'b0} ^ (c[31] ? POLY32 : 32'h0);
+      for (int k = 0; k < 32; k++)
+        masks[32*k + j] = c[k];
+    end
+    return masks;
   endfunction
 
-  function automatic logic [31:0] crc32_32(input logic [31:0] crc, input logic [31:0] data);
-    logic [31:0] c;
-    c = crc;
-    for (int i = 31; i >= 0; i--)
-      c = {c[30:0], 1'b0} ^ ((c[31] ^ data[i]) ? 32'h04C11DB7 : 32'h0);
-    return c;
+  // a zero register after `bits` data bits, most significant first, 64 bits of mask each
+  function automatic logic [32*64-1:0] data_masks(input int bits);
+    logic [32*64-1:0] masks;
+    masks = '0;
+    for (int j = 0; j < bits; j++) begin
+      logic [31:0] c;
+      c = '0;
+      for (int i = bits - 1; i >= 0; i--)
+        c = {c[30:0], 1'b0} ^ ((c[31] ^ (i == j)) ? POLY32 : 32'h0);
+      for (int k = 0; k < 32; k++)
+        masks[64*k + j] = c[k];
+    end
+    return masks;
   endfunction
 
-  function automatic logic [7:0] crc8_56(input logic [55:0] data);
-    logic [7:0] c;
-    c = '0;
-    for (int i = 55; i >= 0; i--)
-      c = {c[6:0], 1'b0} ^ ((c[7] ^ data[i]) ? 8'h07 : 8'h0);
-    return c;
+  function automatic logic [8*56-1:0] header_masks();
+    logic [8*56-1:0] masks;
+    for (int j = 0; j < 56; j++) begin
+      logic [7:0] c;
+      c = '0;
+      for (int i = 55; i >= 0; i--)
+        c = {c[6:0], 1'b0} ^ ((c[7] ^ (i == j)) ? 8'h07 : 8'h0);
+      for (int k = 0; k < 8; k++)
+        masks[56*k + j] = c[k];
+    end
+    return masks;
   endfunction
 
-  // word checks and the data half of the crc, one stage ahead
+  localparam logic [32*32-1:0] REGISTER_64 = register_masks(64);
+  localparam logic [32*32-1:0] REGISTER_32 = register_masks(32);
+  localparam logic [32*64-1:0] DATA_64 = data_masks(64);
+  localparam logic [32*64-1:0] DATA_32 = data_masks(32);
+  localparam logic [8*56-1:0] HEADER = header_masks();
+
+  // word checks and the data half of the crc, two stages ahead
+  logic [63:0] a_word;
+  logic        a_valid;
+  logic        a_sync;
+  logic        a_length_ok;
+  logic [7:0]  a_crc8;
+  logic [31:0] a_crc_data;
+  logic [31:0] a_crc_tail;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      a_word <= '0;
+      a_valid <= 1'b0;
+      a_sync <= 1'b0;
+      a_length_ok <= 1'b0;
+      a_crc8 <= '0;
+      a_crc_data <= '0;
+      a_crc_tail <= '0;
+    end else begin
+      a_word <= word;
+      a_valid <= word_valid;
+      a_sync <= word[63:48] == HEADER_SYNC;
+      a_length_ok <= word[28:20] != 9'd0 && word[28:20] <= 9'd256;
+      for (int k = 0; k < 8; k++)
+        a_crc8[k] <= ^(word[63:8] & HEADER[56*k +: 56]);
+      for (int k = 0; k < 32; k++) begin
+        a_crc_data[k] <= ^(word & DATA_64[64*k +: 64]);
+        a_crc_tail[k] <= ^(word[63:32] & DATA_32[64*k +: 32]);
+      end
+    end
+
   logic [63:0] b_word;
   logic        b_valid;
   logic        b_sync;
@@ -72,31 +131,67 @@ module rdoq_rx_check (
       b_crc_data <= '0;
       b_crc_tail <= '0;
     end else begin
-      b_word <= word;
-      b_valid <= word_valid;
-      b_sync <= word[63:48] == HEADER_SYNC;
-      b_header <= word[63:48] == HEADER_SYNC && crc8_56(word[63:8]) == word[7:0] &&
-                  word[28:20] != 9'd0 && word[28:20] <= 9'd256;
-      b_crc_data <= crc32_64(32'h0, word);
-      b_crc_tail <= crc32_32(32'h0, word[63:32]);
+      b_word <= a_word;
+      b_valid <= a_valid;
+      b_sync <= a_sync;
+      b_header <= a_sync && a_crc8 == a_word[7:0] && a_length_ok;
+      b_crc_data <= a_crc_data;
+      // the trailer's crc field folded in, so that a set bit below means a match
+      b_crc_tail <= a_crc_tail ^ a_word[31:0];
+    end
+
+  // register halves of the crc
+  logic [31:0] crc;
+  logic [31:0] crc_shifted;
+  logic [31:0] crc_tail;
+
+  always_comb
+    for (int k = 0; k < 32; k++) begin
+      crc_shifted[k] = ^(crc & REGISTER_64[32*k +: 32]);
+      crc_tail[k] = ^(crc & REGISTER_32[32*k +: 32]);
     end
 
   // marker check outside blocks: a mostly zero word after a training word
   // starts a marker, and every lane of the next three words must follow it
-  logic [4:0] zero_nibbles;
+  logic a_train;
+  logic a_mark0;
+  logic a_mark1;
+  logic [2:0] a_zero_group [4];
+  logic b_train;
+  logic b_mark0;
+  logic b_mark1;
+  logic b_mostly_zero;
   logic b_train_1;
   logic [1:0] marker_step;
 
-  logic [2:0] zero_group [4];
-
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      zero_group[g] = '0;
-      for (int k = 0; k < 4; k++)
-        zero_group[g] = zero_group[g] + 3'(b_word[16*g + 4*k +: 4] == 4'h0);
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      a_train <= 1'b0;
+      a_mark0 <= 1'b0;
+      a_mark1 <= 1'b0;
+      for (int g = 0; g < 4; g++)
+        a_zero_group[g] <= '0;
+      b_train <= 1'b0;
+      b_mark0 <= 1'b0;
+      b_mark1 <= 1'b0;
+      b_mostly_zero <= 1'b0;
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        logic [2:0] count;
+        count = '0;
+        for (int k = 0; k < 4; k++)
+          count = count + 3'(word[16*g + 4*k +: 4] == 4'h0);
+        a_zero_group[g] <= count;
+      end
+      a_train <= word == WORD_TRAIN;
+      a_mark0 <= word == WORD_MARK0;
+      a_mark1 <= word == WORD_MARK1;
+      b_train <= a_train;
+      b_mark0 <= a_mark0;
+      b_mark1 <= a_mark1;
+      b_mostly_zero <= (5'(a_zero_group[0]) + 5'(a_zero_group[1])) + (5'(a_zero_group[2]) + 5'(a_zero_group[3])) >=
+                       5'd14;
     end
-    zero_nibbles = (5'(zero_group[0]) + 5'(zero_group[1])) + (5'(zero_group[2]) + 5'(zero_group[3]));
-  end
 
   // candidate state and block outcomes
   logic [1:0]  expected_valid;
@@ -109,6 +204,9 @@ module rdoq_rx_check (
   logic [8:0]  write_pointer [2];
   logic [9:0]  store_used [2];
   logic [2:0]  records_held [2];
+  logic [1:0]  released;
+  logic [1:0]  taken;
+  logic [9:0]  store_change [2];
   logic [1:0]  pending_cut;
   logic [1:0]  pending_zero;
 
@@ -116,6 +214,7 @@ module rdoq_rx_check (
   logic [8:0]  block_start;
   logic        block_store;
   logic [8:0]  block_len;
+  logic [8:0]  block_last;
   logic [8:0]  block_first;
   logic        block_cut;
   logic        block_zero;
@@ -127,7 +226,6 @@ module rdoq_rx_check (
   frame_t frame;
   logic [8:0] offset;
   logic [8:0] last_offset;
-  logic [31:0] crc;
   logic b_valid_1;
 
   logic c_header;
@@ -139,12 +237,13 @@ module rdoq_rx_check (
   logic c_error_cand;
   logic [63:0] c_word;
   logic [7:0] c_offset;
-  logic [31:0] c_crc;
+  logic [3:0] c_crc_bad;
   logic c_seq_match;
   logic [15:0] c_seq_gap;
   logic [15:0] c_seq_next;
   logic c_epoch_match;
   logic c_store_fits;
+  logic c_records_fit;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -166,12 +265,13 @@ module rdoq_rx_check (
       c_error_cand <= 1'b0;
       c_word <= '0;
       c_offset <= '0;
-      c_crc <= '0;
+      c_crc_bad <= '0;
       c_seq_match <= 1'b0;
       c_seq_gap <= '0;
       c_seq_next <= '0;
       c_epoch_match <= 1'b0;
       c_store_fits <= 1'b0;
+      c_records_fit <= 1'b0;
     end else begin
       c_header <= 1'b0;
       c_payload <= 1'b0;
@@ -188,24 +288,26 @@ module rdoq_rx_check (
       c_seq_next <= b_word[47:32] + 1'b1;
       c_epoch_match <= b_word[10:8] == epoch[b_word[31]];
       c_store_fits <= store_used[b_word[31]] + {1'b0, b_word[28:20]} <= 10'd512;
+      c_records_fit <= records_held[b_word[31]] + 3'(record_push[b_word[31]]) +
+                       3'(c_trailer && block_open && block_store && block_cand == b_word[31]) <= 3'd3;
       b_valid_1 <= b_valid;
       marker_good <= 1'b0;
       marker_bad <= 1'b0;
-      b_train_1 <= b_valid && b_word == WORD_TRAIN;
+      b_train_1 <= b_valid && b_train;
 
       if (!b_valid || frame != OUTSIDE)
         marker_step <= '0;
       else if (marker_step == 2'd0) begin
-        if (b_train_1 && zero_nibbles >= 5'd14) begin
+        if (b_train_1 && b_mostly_zero) begin
           marker_step <= 2'd1;
-          if (b_word != WORD_MARK0) begin
+          if (!b_mark0) begin
             marker_bad <= 1'b1;
             marker_step <= 2'd0;
           end
         end
       end else begin
         marker_step <= marker_step + 1'b1;
-        if (b_word != (marker_step == 2'd1 ? WORD_MARK0 : WORD_MARK1)) begin
+        if (!(marker_step == 2'd1 ? b_mark0 : b_mark1)) begin
           marker_bad <= 1'b1;
           marker_step <= 2'd0;
         end else if (marker_step == 2'd3)
@@ -232,7 +334,7 @@ module rdoq_rx_check (
 
           PAYLOAD: begin
             c_payload <= 1'b1;
-            crc <= crc32_64(crc, 64'h0) ^ b_crc_data;
+            crc <= crc_shifted ^ b_crc_data;
             offset <= offset + 1'b1;
             if (offset == last_offset)
               frame <= TRAILER;
@@ -240,7 +342,8 @@ module rdoq_rx_check (
 
           default: begin
             c_trailer <= 1'b1;
-            c_crc <= ~(crc32_32(crc, 32'h0) ^ b_crc_tail);
+            for (int g = 0; g < 4; g++)
+              c_crc_bad[g] <= !(&(crc_tail[8*g +: 8] ^ b_crc_tail[8*g +: 8]));
             frame <= OUTSIDE;
           end
         endcase
@@ -255,7 +358,7 @@ module rdoq_rx_check (
   logic        header_admit;
   logic [15:0] header_missing;
 
-  assign crc_good = c_crc == c_word[31:0];
+  assign crc_good = c_crc_bad == '0;
   assign trailer_error = c_word[32];
   assign trailer_bad = !crc_good || trailer_error;
   assign cand_c = c_word[31];
@@ -266,7 +369,7 @@ module rdoq_rx_check (
   assign header_missing = expected_valid[cand_c] && !c_seq_match ? c_seq_gap : 16'd1;
 
   // a block is refused when its words or its record would not fit
-  assign header_admit = c_store_fits && records_held[cand_c] + 3'(record_push[cand_c]) <= 3'd3;
+  assign header_admit = c_store_fits && c_records_fit;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -285,12 +388,17 @@ module rdoq_rx_check (
       store_used[1] <= '0;
       records_held[0] <= '0;
       records_held[1] <= '0;
+      released <= '0;
+      taken <= '0;
+      store_change[0] <= '0;
+      store_change[1] <= '0;
       pending_cut <= '0;
       pending_zero <= '0;
       block_cand <= 1'b0;
       block_start <= '0;
       block_store <= 1'b0;
       block_len <= '0;
+      block_last <= '0;
       block_first <= '0;
       block_cut <= 1'b0;
       block_zero <= 1'b0;
@@ -309,8 +417,9 @@ module rdoq_rx_check (
       count_protocol <= '0;
       count_overflow <= '0;
     end else begin
-      logic [1:0] cut;
-      logic [1:0] zero;
+      logic [1:0] add_cut;
+      logic [1:0] add_zero;
+      logic [1:0] take;
 
       record_push <= '0;
       store_write <= '0;
@@ -323,19 +432,25 @@ module rdoq_rx_check (
       count_overflow <= '0;
       store_address <= block_start + {1'b0, c_offset};
       store_data <= c_word;
-      cut = pending_cut;
-      zero = pending_zero;
+      add_cut = '0;
+      add_zero = '0;
+      take = '0;
 
-      // store space and records per candidate, reserved at the header and freed on release
+      // Store space and records per candidate, reserved at the header and freed on release.
+      // Changes land a cycle late. A late release or free only makes the room look
+      // smaller, and the next header of a candidate is compared three cycles later.
+      released <= word_released;
+      taken <= record_taken;
       for (int c = 0; c < 2; c++) begin
-        logic [9:0] used;
-        used = store_used[c] - 10'(word_released[c]);
+        logic [9:0] change;
+        change = '0;
         if (c_header && header_admit && cand_c == c[0])
-          used = used + {1'b0, c_word[28:20]};
+          change = {1'b0, c_word[28:20]};
         if ((c_trailer && trailer_bad || c_abort) && block_open && block_store && block_cand == c[0])
-          used = used - {1'b0, block_len};
-        store_used[c] <= used;
-        records_held[c] <= records_held[c] + 3'(record_push[c]) - 3'(record_taken[c]);
+          change = -{1'b0, block_len};
+        store_change[c] <= change;
+        store_used[c] <= store_used[c] + store_change[c] - 10'(released[c]);
+        records_held[c] <= records_held[c] + 3'(record_push[c]) - 3'(taken[c]);
       end
 
       if (c_header_error)
@@ -346,6 +461,7 @@ module rdoq_rx_check (
         block_open <= 1'b1;
         block_cand <= cand_c;
         block_len <= c_word[28:20];
+        block_last <= c_word[28:20] - 1'b1;
         block_first <= c_word[19:11];
         block_store <= header_admit;
         block_start <= write_pointer[cand_c];
@@ -367,8 +483,8 @@ module rdoq_rx_check (
           write_pointer[cand_c] <= write_pointer[cand_c] + c_word[28:20];
         end else begin
           count_overflow[cand_c] <= 1'b1;
-          cut[cand_c] = cut[cand_c] | header_restart | header_gap;
-          zero[cand_c] = zero[cand_c] | header_restart;
+          add_cut[cand_c] = header_restart || header_gap;
+          add_zero[cand_c] = header_restart;
         end
       end
 
@@ -392,14 +508,13 @@ module rdoq_rx_check (
           if (!trailer_bad) begin
             count_accepted[block_cand] <= 1'b1;
             record_push[block_cand] <= 1'b1;
-            record <= {1'b1, block_start, block_len, block_first,
-                       block_cut | cut[block_cand], block_zero | zero[block_cand]};
-            cut[block_cand] = 1'b0;
-            zero[block_cand] = 1'b0;
+            record <= {1'b1, block_start, block_last, block_first,
+                       block_cut | pending_cut[block_cand], block_zero | pending_zero[block_cand]};
+            take[block_cand] = 1'b1;
           end else begin
             write_pointer[block_cand] <= block_start;
-            cut[block_cand] = 1'b1;
-            zero[block_cand] = zero[block_cand] | block_zero;
+            add_cut[block_cand] = 1'b1;
+            add_zero[block_cand] = block_zero;
           end
         end
       end else begin
@@ -407,12 +522,11 @@ module rdoq_rx_check (
         logic pushed;
         pushed = 1'b0;
         for (int c = 0; c < 2; c++)
-          if ((cut[c] || zero[c]) && records_held[c] == 0 && record_push == '0 && !pushed) begin
+          if ((pending_cut[c] || pending_zero[c]) && records_held[c] == 0 && record_push == '0 && !pushed) begin
             pushed = 1'b1;
             record_push[c] <= 1'b1;
-            record <= {28'd0, cut[c], zero[c]};
-            cut[c] = 1'b0;
-            zero[c] = 1'b0;
+            record <= {28'd0, pending_cut[c], pending_zero[c]};
+            take[c] = 1'b1;
           end
       end
 
@@ -421,16 +535,16 @@ module rdoq_rx_check (
         block_open <= 1'b0;
         if (block_store)
           write_pointer[block_cand] <= block_start;
-        cut[block_cand] = cut[block_cand] | block_cut;
-        zero[block_cand] = zero[block_cand] | block_zero;
+        add_cut[block_cand] = block_cut;
+        add_zero[block_cand] = block_zero;
       end
       if (c_link_down) begin
-        cut = 2'b11;
+        add_cut = 2'b11;
         error_known <= '0;
       end
 
-      pending_cut <= cut;
-      pending_zero <= zero;
+      pending_cut <= pending_cut & ~take | add_cut;
+      pending_zero <= pending_zero & ~take | add_zero;
     end
 
 endmodule

@@ -42,10 +42,15 @@ module rdoq_rx_regs #(
 
   import rdoq_pkg::*;
 
-  function automatic logic [15:0] saturate_add(input logic [15:0] value, input logic [16:0] amount);
-    logic [17:0] sum;
-    sum = {2'b0, value} + {1'b0, amount};
-    return sum > 18'hFFFF ? 16'hFFFF : sum[15:0];
+  function automatic logic [15:0] saturate_add(input logic [15:0] value, input logic [15:0] amount);
+    logic [16:0] sum;
+    sum = {1'b0, value} + {1'b0, amount};
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
+  // one event at a time, held at all ones
+  function automatic logic [15:0] bump(input logic [15:0] value, input logic event_seen);
+    return event_seen && !(&value) ? value + 1'b1 : value;
   endfunction
 
   // counters in rx_clk, cleared by the board reset and by request only
@@ -99,12 +104,32 @@ module rdoq_rx_regs #(
     endcase
   end
 
+  // request from core_clk: address and flags are held until acknowledged
   always_ff @(posedge rx_clk or negedge counter_rst_n)
     if (!counter_rst_n) begin
       request_sync <= '0;
       acknowledge <= 1'b0;
       retrain_request <= 1'b0;
       snapshot <= '0;
+    end else begin
+      request_sync <= {request_sync[1:0], request_toggle};
+      retrain_request <= 1'b0;
+      if (serve) begin
+        acknowledge <= request_sync[2];
+        snapshot <= selected;
+        retrain_request <= request_retrain;
+      end
+    end
+
+  // The counters clear synchronously, so the clear maps onto the flops' own reset. The
+  // reset synchronizer holds counter_rst_n low for two rx_clk edges after rx_clk
+  // returns, so a core reset still clears them when rx_clk was stopped.
+  logic clear;
+
+  assign clear = !counter_rst_n || serve && request_clear;
+
+  always_ff @(posedge rx_clk)
+    if (clear) begin
       realignments <= '0;
       train_failures <= '0;
       for (int c = 0; c < 2; c++) begin
@@ -113,39 +138,20 @@ module rdoq_rx_regs #(
           counter[c][k] <= '0;
       end
     end else begin
-      request_sync <= {request_sync[1:0], request_toggle};
-      retrain_request <= 1'b0;
-
       for (int c = 0; c < 2; c++) begin
         accepted[c] <= accepted[c] + 32'(count_accepted[c]);
-        counter[c][1] <= saturate_add(counter[c][1], 17'(count_header_error[c]));
-        counter[c][2] <= saturate_add(counter[c][2], 17'(count_crc_error[c]));
-        counter[c][3] <= saturate_add(counter[c][3], 17'(count_error_flag[c]));
-        counter[c][4] <= saturate_add(counter[c][4], count_missing[c] ? {1'b0, missing_blocks} : 17'd0);
-        counter[c][5] <= saturate_add(counter[c][5], 17'(count_damaged[c]));
-        counter[c][6] <= saturate_add(counter[c][6], count_lost[c] ? {1'b0, lost_tags[16*c +: 16]} : 17'd0);
-        counter[c][7] <= saturate_add(counter[c][7], 17'(count_protocol_check[c]) + 17'(count_protocol_release[c]));
-        counter[c][8] <= saturate_add(counter[c][8], 17'(count_overflow[c]));
-        counter[c][9] <= saturate_add(counter[c][9], 17'(count_resync[c]));
+        counter[c][1] <= bump(counter[c][1], count_header_error[c]);
+        counter[c][2] <= bump(counter[c][2], count_crc_error[c]);
+        counter[c][3] <= bump(counter[c][3], count_error_flag[c]);
+        counter[c][4] <= saturate_add(counter[c][4], count_missing[c] ? missing_blocks : 16'd0);
+        counter[c][5] <= bump(counter[c][5], count_damaged[c]);
+        counter[c][6] <= saturate_add(counter[c][6], count_lost[c] ? lost_tags[16*c +: 16] : 16'd0);
+        counter[c][7] <= saturate_add(counter[c][7], 16'(count_protocol_check[c]) + 16'(count_protocol_release[c]));
+        counter[c][8] <= bump(counter[c][8], count_overflow[c]);
+        counter[c][9] <= bump(counter[c][9], count_resync[c]);
       end
-      realignments <= saturate_add(realignments, 17'(realign_event));
-      train_failures <= saturate_add(train_failures, 17'(train_fail_event));
-
-      // request from core_clk: address and flags are held until acknowledged
-      if (serve) begin
-        acknowledge <= request_sync[2];
-        snapshot <= selected;
-        retrain_request <= request_retrain;
-        if (request_clear) begin
-          realignments <= '0;
-          train_failures <= '0;
-          for (int c = 0; c < 2; c++) begin
-            accepted[c] <= '0;
-            for (int k = 1; k <= 9; k++)
-              counter[c][k] <= '0;
-          end
-        end
-      end
+      realignments <= bump(realignments, realign_event);
+      train_failures <= bump(train_failures, train_fail_event);
     end
 
   // core_clk side

@@ -112,10 +112,13 @@ module rdoq_rx_release (
   logic        tag_valid;
   logic [15:0] tag_expected;
   logic [8:0]  tu_remaining;
+  logic        tu_open;
+  logic        tu_last;
   logic        tu_started;
 
-  // words in flight from the store to the release stage
-  localparam int TAG_BITS = 19;
+  // words in flight from the store to the release stage, with two flags each: the
+  // block's first word, and the word at the block's first TU offset
+  localparam int TAG_BITS = 2;
 
   logic        read_valid_1;
   logic [TAG_BITS-1:0] read_tag_1;
@@ -131,18 +134,28 @@ module rdoq_rx_release (
 
   logic [63:0] word;
   logic        word_first;
-  logic [8:0]  word_offset;
-  logic [8:0]  word_block_first;
+  logic        word_at_first;
+  logic        word_valid;
+  logic        word_taken;
+  logic        word_tag_ok;
   logic        room;
+  logic        lost_report;
+  logic [15:0] lost_from;
+  logic [15:0] lost_to;
+  logic        tag_advance;
+  logic [15:0] last_tag;
   logic        record_plain;
 
-  assign room = out_count <= 5'd11 && in_count + 3'(read_valid_1) <= 3'd2;
+  // Six words can follow a read into the 16-word queue: two ahead of it, the read, the
+  // rule 7 register, the push register and one lost report.
+  assign room = out_count <= 5'd10 && in_count + 3'(read_valid_1) <= 3'd2;
   assign record_plain = !queue[queue_head][1] && !queue[queue_head][0] && queue[queue_head][29];
-  assign pipe_empty = !read_valid_1 && in_count == 0 && !hold_valid && state != READ;
+  assign pipe_empty = !read_valid_1 && in_count == 0 && !word_valid && !hold_valid && !lost_report && !tag_advance &&
+                      state != READ;
   assign queue_pop = state == IDLE && queue_count != 0 && (record_plain || pipe_empty);
   assign read_enable = state == READ && room;
   assign read_address = rec_start + issue_offset;
-  assign read_tag = {issue_offset == 9'd0, issue_offset, rec_first};
+  assign read_tag = {issue_offset == 9'd0, issue_offset == rec_first};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -163,10 +176,26 @@ module rdoq_rx_release (
       in_count <= in_count + 3'(read_valid_1) - 3'(in_pop);
     end
 
-  assign {word_first, word_offset, word_block_first, word} =
-         {in_queue[in_head][63+TAG_BITS:64], in_queue[in_head][63:0]};
-  assign in_pop = in_count != 0 && !hold_valid;
+  // the word for rule 7 is registered out of the queue
+  assign word_taken = word_valid && !hold_valid && !lost_report;
+  assign in_pop = in_count != 0 && (!word_valid || word_taken);
   assign word_released = in_pop;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_first <= 1'b0;
+      word_at_first <= 1'b0;
+      word_tag_ok <= 1'b0;
+      word <= '0;
+    end else if (in_pop) begin
+      // The expected tag is settled here, because descriptors are at least five words
+      // apart and it moves a cycle after a descriptor is used.
+      word_valid <= 1'b1;
+      {word_first, word_at_first, word} <= in_queue[in_head];
+      word_tag_ok <= in_queue[in_head][63:48] == tag_expected;
+    end else if (word_taken)
+      word_valid <= 1'b0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -182,9 +211,16 @@ module rdoq_rx_release (
       tag_valid <= 1'b0;
       tag_expected <= '0;
       tu_remaining <= '0;
+      tu_open <= 1'b0;
+      tu_last <= 1'b0;
       tu_started <= 1'b0;
       hold_valid <= 1'b0;
       hold_word <= '0;
+      lost_report <= 1'b0;
+      lost_from <= '0;
+      lost_to <= '0;
+      tag_advance <= 1'b0;
+      last_tag <= '0;
       out_push <= 1'b0;
       out_push_word <= '0;
       count_damaged <= 1'b0;
@@ -204,19 +240,20 @@ module rdoq_rx_release (
         IDLE:
           if (queue_pop) begin
             {rec_payload, rec_start, rec_last, rec_first, rec_cut, rec_zero} <= queue[queue_head];
-            rec_last <= queue[queue_head][19:11] - 1'b1;
             issue_offset <= '0;
             state <= record_plain ? READ : PAD;
           end
 
         // damaged completion of the open TU, then the record's own flags
         PAD:
-          if (rec_cut && tu_remaining != 0) begin
+          if (rec_cut && tu_open) begin
             if (out_count <= 5'd13) begin
               out_push <= 1'b1;
               out_push_word <= '0;
               tu_remaining <= tu_remaining - 1'b1;
-              if (tu_remaining == 9'd1) begin
+              tu_open <= !tu_last;
+              tu_last <= tu_remaining == 9'd2;
+              if (tu_last) begin
                 out_push_word[FLAG_EOT] <= 1'b1;
                 out_push_word[FLAG_DMG] <= 1'b1;
                 count_damaged <= 1'b1;
@@ -243,12 +280,26 @@ module rdoq_rx_release (
           state <= IDLE;
       endcase
 
+      // A descriptor advances the expected tag a cycle later. The next one is at least
+      // four coefficient words behind, so it always sees the new value.
+      tag_advance <= 1'b0;
+      if (tag_advance)
+        tag_expected <= last_tag + 1'b1;
+
       // release stage, rule 7 word by word
-      if (hold_valid) begin
+      // a lost report goes out a cycle after its descriptor arrives and the descriptor after it
+      if (lost_report) begin
+        out_push <= 1'b1;
+        out_push_word <= {4'h0, 4'b1011, lost_from, 32'h0, lost_to - lost_from};
+        count_lost <= 1'b1;
+        lost_tags <= lost_to - lost_from;
+        lost_report <= 1'b0;
+        hold_valid <= 1'b1;
+      end else if (hold_valid) begin
         out_push <= 1'b1;
         out_push_word <= {8'h01, hold_word};
         hold_valid <= 1'b0;
-      end else if (in_pop) begin
+      end else if (word_taken) begin
         logic [15:0] tag;
         logic start;
         logic started;
@@ -257,36 +308,40 @@ module rdoq_rx_release (
         started = tu_started && !word_first;
         tu_started <= started;
         if (resync) begin
-          if (word_block_first != FIRST_NONE && word_offset == word_block_first) begin
+          if (word_at_first) begin
             resync <= 1'b0;
             count_resync <= 1'b1;
             start = 1'b1;
           end
-        end else if (tu_remaining != 0) begin
+        end else if (tu_open) begin
           out_push <= 1'b1;
-          out_push_word <= {6'b0, tu_remaining == 9'd1, 1'b0, word};
+          out_push_word <= {6'b0, tu_last, 1'b0, word};
           tu_remaining <= tu_remaining - 1'b1;
+          tu_open <= !tu_last;
+          tu_last <= tu_remaining == 9'd2;
         end else begin
           start = 1'b1;
-          if (!started && word_offset != word_block_first)
+          if (!started && !word_at_first)
             count_protocol <= 1'b1;
         end
 
         if (start) begin
           tu_started <= 1'b1;
           tag_valid <= 1'b1;
-          tag_expected <= tag + 1'b1;
+          tag_advance <= 1'b1;
+          last_tag <= tag;
           tu_remaining <= 9'd4 << (2 * word[47:46]);
-          out_push <= 1'b1;
-          if (tag_valid && tag != tag_expected) begin
-            // the lost report goes out first and the descriptor a cycle later
-            out_push_word <= {4'h0, 4'b1011, tag_expected, 32'h0, tag - tag_expected};
-            count_lost <= 1'b1;
-            lost_tags <= tag - tag_expected;
-            hold_valid <= 1'b1;
+          tu_open <= 1'b1;
+          tu_last <= 1'b0;
+          if (tag_valid && !word_tag_ok) begin
+            lost_report <= 1'b1;
+            lost_from <= tag_expected;
+            lost_to <= tag;
             hold_word <= word;
-          end else
+          end else begin
+            out_push <= 1'b1;
             out_push_word <= {8'h01, word};
+          end
         end
       end
     end

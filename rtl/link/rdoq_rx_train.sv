@@ -35,7 +35,10 @@ module rdoq_rx_train #(
   localparam int CONFIRM = 3;
   localparam int PRIOR = 2;
   localparam int HISTORY = CONFIRM + PRIOR;
-  localparam int PIPE = MOVE_LATENCY + CONFIRM;
+  // the lane count takes two registered stages, so a sample is taken that much later
+  localparam int DETECT = 2;
+  localparam int SAMPLE = CONFIRM + DETECT - 1;
+  localparam int PIPE = MOVE_LATENCY + SAMPLE + 1;
   localparam int FINE_TAPS = 10;
   localparam int FINE_BACK = 8;
   localparam int SKIP_TAPS = 8;
@@ -45,7 +48,7 @@ module rdoq_rx_train #(
   logic [3:0] nibble_1 [LANES];
   logic [3:0] nibble_2 [LANES];
   logic [3:0] nibble_3 [LANES];
-  logic [3:0] sample_pipe [LANES][CONFIRM];
+  logic [3:0] sample_pipe [LANES][SAMPLE+1];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
@@ -54,14 +57,13 @@ module rdoq_rx_train #(
       nibble_2[i] <= nibble_1[i];
       nibble_3[i] <= nibble_2[i];
       sample_pipe[i][0] <= nibble[i];
-      for (int k = 1; k < CONFIRM; k++)
+      for (int k = 1; k <= SAMPLE; k++)
         sample_pipe[i][k] <= sample_pipe[i][k-1];
     end
   end
 
   // training word detection across lanes
   logic [LANES-1:0] lane_train;
-  logic [4:0] train_lanes;
   logic train_now;
   logic [HISTORY-1:0] train_history;
   logic confirmed;
@@ -71,27 +73,31 @@ module rdoq_rx_train #(
   logic [LANES-1:0] detect_mask;
   logic [4:0] detect_threshold;
 
-  // counted as a tree of four-lane groups to keep the adder depth low
+  // counted in four-lane groups, then summed a cycle later
   logic [2:0] group_count [4];
 
-  always_comb begin
+  always_comb
     for (int i = 0; i < LANES; i++)
       lane_train[i] = (nibble[i] == 4'h5 || nibble[i] == 4'hA) && nibble[i] == nibble_1[i];
-    for (int g = 0; g < 4; g++) begin
-      group_count[g] = '0;
-      for (int k = 0; k < LANES / 4; k++)
-        group_count[g] = group_count[g] + 3'(lane_train[4*g + k] && detect_mask[4*g + k]);
-    end
-    train_lanes = (5'(group_count[0]) + 5'(group_count[1])) + (5'(group_count[2]) + 5'(group_count[3]));
-  end
-
-  assign train_now = train_lanes >= detect_threshold;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
+      for (int g = 0; g < 4; g++)
+        group_count[g] <= '0;
+      train_now <= 1'b0;
       train_history <= '0;
-    else
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        logic [2:0] count;
+        count = '0;
+        for (int k = 0; k < LANES / 4; k++)
+          count = count + 3'(lane_train[4*g + k] && detect_mask[4*g + k]);
+        group_count[g] <= count;
+      end
+      train_now <= (5'(group_count[0]) + 5'(group_count[1])) + (5'(group_count[2]) + 5'(group_count[3])) >=
+                   detect_threshold;
       train_history <= {train_history[HISTORY-2:0], train_now};
+    end
 
   assign confirmed = train_now && &train_history;
   assign train_recent = |train_history;
@@ -102,23 +108,22 @@ module rdoq_rx_train #(
   logic [LANES-1:0] marker_hit;
   logic [1:0] marker_slip [LANES];
 
-  always_comb
+  always_ff @(posedge clk)
     for (int i = 0; i < LANES; i++) begin
       logic [15:0] window;
       window = {nibble[i], nibble_1[i], nibble_2[i], nibble_3[i]};
-      marker_hit[i] = 1'b0;
-      marker_slip[i] = 2'd0;
+      marker_hit[i] <= 1'b0;
+      marker_slip[i] <= 2'd0;
       for (int s = 0; s < 4; s++)
         if (window[s +: 4] == 4'h5 && window[s + 4 +: 8] == 8'h00 && window[s + 12]) begin
-          marker_hit[i] = train_recent;
-          marker_slip[i] = 2'(s);
+          marker_hit[i] <= train_recent;
+          marker_slip[i] <= 2'(s);
         end
     end
 
   // per-lane search state
   logic [6:0] tap [LANES];
   logic [6:0] target [LANES];
-  logic [6:0] eval_tap [LANES];
   logic [6:0] edge_tap [LANES];
   logic [LANES-1:0] searching;
   logic [LANES-1:0] failed;
@@ -126,8 +131,8 @@ module rdoq_rx_train #(
   logic [LANES-1:0] ref_phase;
   logic [LANES-1:0] slot_all5;
   logic [LANES-1:0] slot_allA;
-  logic [4:0] count_ref [LANES];
-  logic [4:0] count_mixed [LANES];
+  logic [3:0] count_ref [LANES];
+  logic [3:0] count_mixed [LANES];
 
   // alignment state
   logic [1:0] slip [LANES];
@@ -136,13 +141,17 @@ module rdoq_rx_train #(
   logic [LANES-1:0] arrived;
 
   typedef enum logic [3:0] {
-    LOAD, RAMP_WAIT, RAMP_RUN, RAMP_DRAIN, SEEK, SETTLE, ALIGN, ALIGN_CLOSE, ALIGN_CHECK, ALIGNED
+    LOAD, RAMP_WAIT, RAMP_RUN, RAMP_DRAIN, PLAN, SEEK, SETTLE, ALIGN, ALIGN_CLOSE, ALIGN_CHECK, ALIGNED
   } state_t;
 
   typedef enum logic [1:0] {COARSE, FINE, CENTRE} stage_t;
 
+  // what the planner computes for each lane in turn
+  typedef enum logic [1:0] {STEP_BACK, STEP_AHEAD, TO_WINDOW, TO_CENTRE} plan_t;
+
   state_t state;
   stage_t stage;
+  plan_t plan;
   logic fine_group;
   logic [LANES-1:0] even_lanes;
 
@@ -152,6 +161,7 @@ module rdoq_rx_train #(
 
   assign detect_mask = stage == FINE ? (fine_group ? even_lanes : ~even_lanes) : '1;
   assign detect_threshold = stage == FINE ? 5'(LANES / 4) : 5'(LANES / 2);
+
   logic stage_done;
   logic run_progress;
   logic skip;
@@ -160,39 +170,134 @@ module rdoq_rx_train #(
   logic [PIPE:0] move_pipe;
   logic move_strobe;
   logic [1:0] dwell_count;
-  logic [4:0] fine_moves;
-  logic [4:0] fine_slots;
+  logic [3:0] fine_moves;
+  logic [3:0] fine_slots;
+  logic [6:0] coarse_tap;
   logic [14:0] marker_timer;
   logic [1:0] window_count;
+
+  // planner, one lane a cycle, then a cycle to write the result
+  logic [4:0] plan_lane;
+  logic [3:0] plan_write_lane;
+  logic plan_write;
+  logic [6:0] plan_target;
+  logic plan_window;
 
   logic slot_end;
   logic sample_fail;
   logic [LANES-1:0] lane_at_target;
+  logic [LANES-1:0] lane_below_target;
   logic all_at_target;
+  logic targets_settling;
+  logic timer_reset;
+  logic timer_near;
   logic retrain;
-  logic misaligned;
+  logic retrain_requested;
 
   assign slot_end = move_pipe[PIPE];
   assign sample_fail = state == RAMP_RUN && !confirmed;
 
-  always_comb begin
-    for (int i = 0; i < LANES; i++)
-      lane_at_target[i] = tap[i] == target[i];
-    all_at_target = &lane_at_target;
+  // Compares are registered. Moves come every other cycle, so a compare is never stale
+  // when a move is decided, and a new target is seen two cycles after it is written.
+  always_ff @(posedge clk)
+    for (int i = 0; i < LANES; i++) begin
+      lane_at_target[i] <= tap[i] == target[i];
+      lane_below_target[i] <= tap[i] < target[i];
+    end
+
+  assign all_at_target = &lane_at_target;
+
+  // A retrain acts a cycle after its cause, and the marker timeout is compared two
+  // cycles early to keep its 30,000 words exact.
+  assign timer_reset = !(state == ALIGN || state == ALIGN_CLOSE || state == ALIGN_CHECK || state == ALIGNED) ||
+                       (state == ALIGN_CHECK && &arrived) || (state == ALIGNED && marker_good);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      timer_near <= 1'b0;
+      retrain <= 1'b0;
+      retrain_requested <= 1'b0;
+    end else begin
+      retrain_requested <= retrain_request;
+      timer_near <= marker_timer == 15'(ALIGN_TIMEOUT - 3) && !timer_reset;
+      retrain <= retrain_request || (state == ALIGNED && marker_bad) || (timer_near && !timer_reset);
+    end
+
+  // shared target arithmetic: lane n is read through two 4:1 stages in cycles n and
+  // n + 1, summed in n + 2, finished in n + 3 and written in n + 4
+  logic [3:0] quad_lane;
+  logic quad_valid;
+  logic [6:0] quad_edge [4];
+  logic [6:0] quad_tap [4];
+  logic [3:0] quad_ref [4];
+  logic [2:0] quad_mixed [4];
+  logic [3:0] quad_searching;
+  logic [3:0] read_lane;
+  logic read_valid;
+  logic [6:0] read_edge;
+  logic [6:0] read_tap;
+  logic [3:0] read_ref;
+  logic [2:0] read_mixed;
+  logic read_searching;
+  logic [3:0] sum_lane;
+  logic sum_valid;
+  logic [7:0] sum;
+  logic sum_low;
+  logic [6:0] sum_tap;
+  logic sum_searching;
+  logic [6:0] plan_next;
+  logic plan_busy;
+
+  assign plan_busy = quad_valid || read_valid || sum_valid || plan_write || targets_settling;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      quad_edge[g] <= edge_tap[4*g + int'(plan_lane[1:0])];
+      quad_tap[g] <= tap[4*g + int'(plan_lane[1:0])];
+      quad_ref[g] <= count_ref[4*g + int'(plan_lane[1:0])];
+      quad_mixed[g] <= count_mixed[4*g + int'(plan_lane[1:0])][3:1];
+      quad_searching[g] <= searching[4*g + int'(plan_lane[1:0])];
+    end
+    read_edge <= quad_edge[quad_lane[3:2]];
+    read_tap <= quad_tap[quad_lane[3:2]];
+    read_ref <= quad_ref[quad_lane[3:2]];
+    read_mixed <= quad_mixed[quad_lane[3:2]];
+    read_searching <= quad_searching[quad_lane[3:2]];
+
+    case (plan)
+      STEP_BACK: sum <= stage == COARSE ? {1'b0, coarse_tap} : {1'b0, read_edge} + 8'(fine_slots);
+      STEP_AHEAD: sum <= {1'b0, coarse_tap} + 8'(SKIP_TAPS);
+      TO_WINDOW: sum <= {1'b0, read_edge} - 8'(FINE_BACK);
+      default: sum <= {1'b0, read_edge} + {4'b0, read_ref} + {5'b0, read_mixed};
+    endcase
+    sum_low <= plan == TO_WINDOW && read_edge < 7'(FINE_BACK);
+    sum_tap <= read_tap;
+    sum_searching <= read_searching;
   end
 
-  // markers are checked on the word stream outside blocks while aligned
-  assign misaligned = marker_bad || marker_timer == 15'(ALIGN_TIMEOUT - 1);
-
-  assign retrain = retrain_request ||
-                   (state == ALIGNED && misaligned) ||
-                   ((state == ALIGN || state == ALIGN_CLOSE || state == ALIGN_CHECK) && marker_timer == 15'(ALIGN_TIMEOUT - 1));
+  always_comb begin
+    plan_next = sum_tap;
+    case (plan)
+      STEP_BACK:
+        if (sum_searching)
+          plan_next = sum[6:0];
+      STEP_AHEAD:
+        if (sum_searching)
+          plan_next = sum > 8'd127 ? 7'd127 : sum[6:0];
+      TO_WINDOW:
+        plan_next = sum_low ? 7'd0 : sum > 8'(127 - FINE_TAPS) ? 7'(127 - FINE_TAPS) : sum[6:0];
+      default:
+        if (sum_searching)
+          plan_next = sum < 8'd64 ? 7'(sum + 8'(HALF_BIT_TAPS)) : 7'(sum - 8'(HALF_BIT_TAPS));
+    endcase
+  end
 
   // search sequencer
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state <= LOAD;
       stage <= COARSE;
+      plan <= STEP_BACK;
       fine_group <= 1'b0;
       stage_done <= 1'b0;
       run_progress <= 1'b0;
@@ -204,8 +309,21 @@ module rdoq_rx_train #(
       dwell_count <= '0;
       fine_moves <= '0;
       fine_slots <= '0;
+      coarse_tap <= '0;
       marker_timer <= '0;
       window_count <= '0;
+      plan_lane <= '0;
+      quad_lane <= '0;
+      quad_valid <= 1'b0;
+      read_lane <= '0;
+      read_valid <= 1'b0;
+      sum_lane <= '0;
+      sum_valid <= 1'b0;
+      plan_write_lane <= '0;
+      plan_write <= 1'b0;
+      targets_settling <= 1'b0;
+      plan_target <= '0;
+      plan_window <= 1'b0;
       delay_loadn <= 1'b0;
       delay_move <= '0;
       delay_direction <= '0;
@@ -221,7 +339,6 @@ module rdoq_rx_train #(
       for (int i = 0; i < LANES; i++) begin
         tap[i] <= '0;
         target[i] <= '0;
-        eval_tap[i] <= '0;
         edge_tap[i] <= '0;
         count_ref[i] <= '0;
         count_mixed[i] <= '0;
@@ -236,11 +353,28 @@ module rdoq_rx_train #(
       train_fail_event <= 1'b0;
       move_pipe <= {move_pipe[PIPE-1:0], 1'b0};
 
-      if (retrain && state != LOAD) begin
+      targets_settling <= plan_write;
+
+      // planner results land four cycles after their lane is read
+      read_valid <= quad_valid;
+      read_lane <= quad_lane;
+      sum_valid <= read_valid;
+      sum_lane <= read_lane;
+      plan_write <= sum_valid;
+      plan_write_lane <= sum_lane;
+      plan_target <= plan_next;
+      quad_valid <= 1'b0;
+      if (plan_write) begin
+        target[plan_write_lane] <= plan_target;
+        if (plan_window)
+          edge_tap[plan_write_lane] <= plan_target;
+      end
+
+      if (retrain) begin
         state <= LOAD;
         wait_count <= '0;
         realign_event <= state == ALIGNED;
-        train_fail_event <= !retrain_request && state != ALIGNED;
+        train_fail_event <= !retrain_requested && state != ALIGNED && state != LOAD;
       end else
       case (state)
 
@@ -254,10 +388,11 @@ module rdoq_rx_train #(
           failed <= '0;
           ref_valid <= '0;
           marker_timer <= '0;
+          coarse_tap <= '0;
+          wait_words <= '0;
           for (int i = 0; i < LANES; i++) begin
             tap[i] <= '0;
             target[i] <= '0;
-            eval_tap[i] <= '0;
             count_ref[i] <= '0;
             count_mixed[i] <= '0;
           end
@@ -269,7 +404,6 @@ module rdoq_rx_train #(
           end
         end
 
-        // start a ramp on confirmed training words
         // When every lane sits on its edge, as on a cable with matched lanes, no training
         // word is confirmed there. A coarse search then jumps SKIP_TAPS ahead and leaves
         // those taps unclassified, and the fine window still spans the edge.
@@ -281,8 +415,8 @@ module rdoq_rx_train #(
             run_progress <= 1'b0;
             wait_words <= '0;
             for (int i = 0; i < LANES; i++) begin
-              slot_all5[i] <= sample_pipe[i][CONFIRM-1] == 4'h5;
-              slot_allA[i] <= sample_pipe[i][CONFIRM-1] == 4'hA;
+              slot_all5[i] <= sample_pipe[i][SAMPLE] == 4'h5;
+              slot_allA[i] <= sample_pipe[i][SAMPLE] == 4'hA;
             end
           end else if (stage == COARSE && wait_words == 14'(WAIT_LIMIT)) begin
             state <= RAMP_DRAIN;
@@ -298,7 +432,7 @@ module rdoq_rx_train #(
             dwell_count <= dwell_count + 1'b1;
             if (stage == COARSE || dwell_count == 2'd2) begin
               dwell_count <= '0;
-              if (stage == COARSE || fine_moves < 5'(FINE_TAPS)) begin
+              if (stage == COARSE || fine_moves < 4'(FINE_TAPS)) begin
                 move_strobe <= 1'b1;
                 move_pipe[0] <= 1'b1;
                 if (stage == FINE)
@@ -316,15 +450,14 @@ module rdoq_rx_train #(
           // slot close and classification
           for (int i = 0; i < LANES; i++) begin
             logic is5, isA, clean_ref, clean_opp;
-            is5 = sample_pipe[i][CONFIRM-1] == 4'h5;
-            isA = sample_pipe[i][CONFIRM-1] == 4'hA;
+            is5 = sample_pipe[i][SAMPLE] == 4'h5;
+            isA = sample_pipe[i][SAMPLE] == 4'hA;
             clean_ref = ref_phase[i] ? slot_allA[i] : slot_all5[i];
             clean_opp = ref_phase[i] ? slot_all5[i] : slot_allA[i];
             if (slot_end) begin
               slot_all5[i] <= is5;
               slot_allA[i] <= isA;
               if (searching[i]) begin
-                eval_tap[i] <= eval_tap[i] + 1'b1;
                 if (stage == COARSE) begin
                   if (!ref_valid[i]) begin
                     if (slot_all5[i] || slot_allA[i]) begin
@@ -333,9 +466,9 @@ module rdoq_rx_train #(
                     end
                   end else if (clean_opp) begin
                     searching[i] <= 1'b0;
-                    edge_tap[i] <= eval_tap[i];
+                    edge_tap[i] <= coarse_tap;
                   end
-                  if (eval_tap[i] == 7'd127 && !(ref_valid[i] && clean_opp)) begin
+                  if (coarse_tap == 7'd127 && !(ref_valid[i] && clean_opp)) begin
                     searching[i] <= 1'b0;
                     failed[i] <= 1'b1;
                   end
@@ -351,14 +484,17 @@ module rdoq_rx_train #(
               slot_allA[i] <= slot_allA[i] && isA;
             end
           end
-          if (slot_end && stage == FINE)
-            fine_slots <= fine_slots + 1'b1;
-          if (slot_end)
+          if (slot_end) begin
             run_progress <= 1'b1;
+            if (stage == FINE)
+              fine_slots <= fine_slots + 1'b1;
+            else if (coarse_tap != 7'd127)
+              coarse_tap <= coarse_tap + 1'b1;
+          end
 
           // end of stage, or training words ran out
           if ((stage == COARSE && searching == '0) ||
-              (stage == FINE && fine_slots == 5'(FINE_TAPS))) begin
+              (stage == FINE && fine_slots == 4'(FINE_TAPS))) begin
             state <= RAMP_DRAIN;
             stage_done <= 1'b1;
           end else if (sample_fail) begin
@@ -368,75 +504,76 @@ module rdoq_rx_train #(
           end
         end
 
-        // let moves in flight land, then step back or on
+        // let moves in flight land, then plan the step back or on
         RAMP_DRAIN:
           if (move_pipe == '0 && !move_strobe) begin
-            state <= SEEK;
+            state <= PLAN;
+            plan_lane <= '0;
             skip <= 1'b0;
             if (!stage_done) begin
-              for (int i = 0; i < LANES; i++)
-                if (searching[i] && skip) begin
-                  logic [7:0] ahead;
-                  ahead = {1'b0, eval_tap[i]} + 8'(SKIP_TAPS);
-                  target[i] <= ahead > 8'd127 ? 7'd127 : ahead[6:0];
-                  eval_tap[i] <= ahead > 8'd127 ? 7'd127 : ahead[6:0];
-                end else
-                  target[i] <= searching[i] ? eval_tap[i] : tap[i];
+              plan <= skip ? STEP_AHEAD : STEP_BACK;
               if (stage == FINE)
                 fine_moves <= fine_slots;
             end else if (stage == COARSE) begin
+              plan <= TO_WINDOW;
               if (failed != '0) begin
                 state <= LOAD;
                 wait_count <= '0;
                 train_fail_event <= 1'b1;
               end
-              stage <= FINE;
-              fine_group <= 1'b0;
-              searching <= even_lanes;
-              fine_moves <= '0;
-              fine_slots <= '0;
-              for (int i = 0; i < LANES; i++) begin
-                logic [6:0] start;
-                start = edge_tap[i] < 7'(FINE_BACK) ? 7'd0 : edge_tap[i] - 7'(FINE_BACK);
-                if (start > 7'(127 - FINE_TAPS))
-                  start = 7'(127 - FINE_TAPS);
-                target[i] <= start;
-                eval_tap[i] <= start;
-                edge_tap[i] <= start;
-                count_ref[i] <= '0;
-                count_mixed[i] <= '0;
-              end
-            end else begin
-              // one half of the lanes is centred, then the other half searches
-              fine_group <= 1'b1;
-              searching <= ~even_lanes;
-              fine_moves <= '0;
-              fine_slots <= '0;
-              if (fine_group)
-                stage <= CENTRE;
-              for (int i = 0; i < LANES; i++) begin
-                logic [7:0] edge_fine;
-                edge_fine = {1'b0, edge_tap[i]} + {3'b0, count_ref[i]} + {4'b0, count_mixed[i][4:1]};
-                target[i] <= tap[i];
-                if (searching[i])
-                  target[i] <= edge_fine < 8'd64 ? 7'(edge_fine + 8'(HALF_BIT_TAPS))
-                                                 : 7'(edge_fine - 8'(HALF_BIT_TAPS));
-              end
-            end
+            end else
+              plan <= TO_CENTRE;
           end
+
+        PLAN: begin
+          plan_lane <= plan_lane + 1'b1;
+          quad_lane <= plan_lane[3:0];
+          quad_valid <= !plan_lane[4];
+          plan_window <= plan == TO_WINDOW;
+
+          // the stage moves on only when the last lane has left the pipeline
+          if (plan_lane == 5'd20) begin
+            state <= SEEK;
+            case (plan)
+              STEP_AHEAD:
+                coarse_tap <= coarse_tap > 7'(127 - SKIP_TAPS) ? 7'd127 : coarse_tap + 7'(SKIP_TAPS);
+              TO_WINDOW: begin
+                stage <= FINE;
+                fine_group <= 1'b0;
+                searching <= even_lanes;
+                fine_moves <= '0;
+                fine_slots <= '0;
+                for (int i = 0; i < LANES; i++) begin
+                  count_ref[i] <= '0;
+                  count_mixed[i] <= '0;
+                end
+              end
+              // one half of the lanes is centred, then the other half searches
+              TO_CENTRE: begin
+                fine_group <= 1'b1;
+                searching <= ~even_lanes;
+                fine_moves <= '0;
+                fine_slots <= '0;
+                if (fine_group)
+                  stage <= CENTRE;
+              end
+              default: ;
+            endcase
+          end
+        end
 
         // every lane steps towards its own target
         SEEK:
-          if (all_at_target) begin
+          if (all_at_target && !plan_busy) begin
             state <= SETTLE;
             wait_count <= '0;
-          end else if (!move_strobe) begin
+          end else if (!move_strobe && !plan_busy) begin
             move_strobe <= 1'b1;
             for (int i = 0; i < LANES; i++)
               if (!lane_at_target[i]) begin
                 delay_move[i] <= 1'b1;
-                delay_direction[i] <= target[i] < tap[i];
-                tap[i] <= target[i] < tap[i] ? tap[i] - 1'b1 : tap[i] + 1'b1;
+                delay_direction[i] <= !lane_below_target[i];
+                tap[i] <= lane_below_target[i] ? tap[i] + 1'b1 : tap[i] - 1'b1;
               end
           end
 

@@ -30,12 +30,26 @@ $(SIM): $(RTL) tb_rx_link.sv tb_model.cpp $(MODEL)
 check: $(SIM)
 	sh run.sh $(SIM) $(BUILD)/runs $(SCENARIOS)
 
-ooc:
-	@mkdir -p $(BUILD)/ooc
-	cd $(ROOT) && yosys -q -l $(BUILD)/ooc/yosys.log -c tests/rx_link/ooc.tcl
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 160 \
-	  --json $(BUILD)/ooc/rx_fabric.json --report $(BUILD)/ooc/timing.json \
-	  -l $(BUILD)/ooc/nextpnr.log --seed 1
+# out of context at 160 MHz, two seeds side by side: make -j2 ooc
+SEEDS := 1 2
+OOC := $(BUILD)/ooc
+
+ooc: $(foreach seed,$(SEEDS),$(OOC)/seed$(seed).log)
+	@for seed in $(SEEDS); do \
+	  echo "seed $$seed:" $$(grep -h "Max frequency for clock" $(OOC)/seed$$seed.log | tail -2 | \
+	    sed -E "s/.*clock +'([a-z_]+)': ([0-9.]+) MHz.*/\\1 \\2 MHz/"), \
+	    $$(grep -h "TRELLIS_COMB:" $(OOC)/seed$$seed.log | tail -1 | awk '{print $$2}') comb; \
+	done
+
+$(OOC)/rx_fabric.json: $(filter $(ROOT)/rtl/%,$(RTL)) ooc.tcl
+	@mkdir -p $(OOC)
+	cd $(ROOT) && yosys -q -l $(OOC)/yosys.log -c tests/rx_link/ooc.tcl
+
+$(OOC)/seed%.log: $(OOC)/rx_fabric.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 160 \
+	  --json $< --report $(OOC)/timing$*.json -l $@.part --seed $* > /dev/null 2>&1 || \
+	  { grep "Max frequency" $@.part | tail -2; exit 1; }
+	mv $@.part $@
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/runs

@@ -161,6 +161,14 @@ module tb_rx_link;
     if (!dut.fabric.link_rst_n && (cand0_valid || cand1_valid))
       tb_fail("output valid during rx reset");
 
+  // the output queues and record queues must never overflow
+  always @(posedge rx_sclk) begin
+    if (dut.fabric.candidate[0].release_unit.out_count > 16 || dut.fabric.candidate[1].release_unit.out_count > 16)
+      tb_fail("output queue overflow");
+    if (dut.fabric.candidate[0].release_unit.queue_count > 4 || dut.fabric.candidate[1].release_unit.queue_count > 4)
+      tb_fail("record queue overflow");
+  end
+
   // the reference follows the receiver's aligned words and its header decisions
   logic word_valid_seen = 1'b0;
   int refusals = 0;
@@ -369,7 +377,7 @@ module tb_rx_link;
       end
     endcase
     tb_setup(seed, tus, small_tus, policy, faults);
-    tb_set_wire_offset(-1);
+    tb_set_wire_offset(0);
 
     ready_percent = scenario == "faults" ? 97 : 100;
 
