@@ -221,3 +221,14 @@ Findings during design
      - high
      - open, see the known issues
      - top-level testbench, stall_256 case
+   * - D5
+     - A candidate that runs alone at the full link rate (the other has
+       nothing to send) delivers 120 M words/s against the 108 M words/s of
+       its core-side path, and after about 210 us the receive link refuses
+       blocks.
+     - medium
+     - No change to the design. The limit is stated in the specification's
+       core-side rates, and the faults case runs the link at 86% so that
+       its single-candidate tail stays inside it.
+     - top-level testbench, faults case (overflow counter read 5 at full
+       rate, 0 at 86%)

@@ -230,16 +230,17 @@ Resources
 =========
 
 The figures are those of the out-of-context run recorded in
-runs/engine-ooc.md, synth_ecp5 -nowidelut on the LFE5U-85F.
+runs/engine-ooc.md, synth_ecp5 -nowidelut on the LFE5U-85F. That run
+reaches 52 MHz, not the 72 MHz target.
 
 ==================  ========  ==========================================
 Resource            Used      Note
 ==================  ========  ==========================================
-LUT4, logic         20,886
-LUT4, carry         17,956    8,978 CCU2C
+LUT4, logic         20,851
+LUT4, carry         17,950    8,975 CCU2C
 LUT4, RAM and RAMW  4,644     774 TRELLIS_DPR16X4
-LUT4 total          43,486    52% of the device
-flops               32,531
+LUT4 total          43,445    52% of the device
+flops               37,686
 MULT18X18D          48        three per lane
 DP16KD              1         shadow tables
 ==================  ========  ==========================================

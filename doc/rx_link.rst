@@ -71,12 +71,13 @@ Training and alignment
 
 Training runs in three stages on TRAIN words. A word is taken as a training
 word when at least half of the counted lanes show the nibble 0x5 or 0xA twice
-in a row. A sample is used only when that holds for the 2 words before it and
-the 3 words after it, so the marker and any payload are never classified. A
-move of a tap reaches the captured nibbles 3 rx_sclk cycles after the MOVE
-pulse, and the search attributes each sample to its tap with that latency.
-When training words run out in the middle of a search, the lanes step back to
-the last fully classified tap and the search continues on the next burst.
+in a row. The lane count is registered, and a sample is used only when that
+holds for the 2 words before it and the 3 words after it, so the marker and
+any payload are never classified. A move of a tap reaches the captured
+nibbles 3 rx_sclk cycles after the MOVE pulse, and the search attributes each
+sample to its tap 7 cycles after the move. When training words run out in the
+middle of a search, the lanes step back to the first tap not yet classified
+and the search continues on the next burst.
 
 ============  ==========  ========  ============================================
 Stage         Lanes       Dwell     Result
@@ -97,11 +98,34 @@ margin at either end. During the fine stage the lanes being searched sit on
 their edges, so the training word detector counts only the other half (4 of
 8 lanes must agree).
 
+Every lane moves one tap at a time towards a target. The targets of a step
+back, of the fine window and of the centre are computed by one datapath
+shared by the 16 lanes, one lane per cycle, in the 18 cycles before the lanes
+move. The moves between stages fit in the gaps between bursts.
+
+Matched lanes
+-------------
+
+When every lane has the same skew, every lane reaches its edge at the same
+tap and no word there is confirmed as a training word. A coarse ramp that
+fails before it has classified a single tap therefore moves the searching
+lanes 8 taps ahead, past the edge, and leaves those taps unclassified. A
+coarse stage that waits 16,384 words without a confirmed training word, which
+happens when every lane sits on its edge at tap 0, does the same. The edge
+is then found at most 8 taps late, and the fine window, which starts 8 taps
+before it, still holds the edge.
+
+Alignment
+---------
+
 Alignment waits for the marker. On each lane the marker is the only place
-outside a block where eight zero bits are followed by a one, and the bit slip
-(0 to 3) is the position of that one in the nibble. The first lane to see it
-opens a window of four words. Every lane must report within the window, and
-each lane is then delayed by the difference between the latest arrival and its
+outside a block where eight zero bits follow the end of a training word (the
+bits 1, 0, 1, 0) and are followed by a one, and the bit slip (0 to 3) is the
+position of that one in the nibble. The training bits are required because a
+descriptor (bits 35:0 zero) followed by a zero coefficient word and an odd
+one gives eight zeros and a one on most lanes. The first lane to see it opens
+a window of four words. Every lane must report within the window, and each
+lane is then delayed by the difference between the latest arrival and its
 own, up to three words. Together with the slip this covers two bit periods of
 cable skew, the tap differences and one word. The word stream is held back
 three more words so that the header that follows the marker is kept.
@@ -111,9 +135,10 @@ with at least 14 zero nibbles after a TRAIN word starts a marker, and the next
 three words must be MARK0, MARK1 and MARK1 exactly. Any other word there is a
 misaligned marker. A misaligned marker, 30,000 words without a good marker, or
 a retrain request from the register bus sends the lanes back to tap 0 and
-starts training again. Every open TU is then completed as damaged and resync
-is set for both candidates, while the expected sequence numbers and tags are
-kept, so blocks sent during training count as missing.
+starts training again, a cycle after its cause. The block check then handles
+the loss of alignment as the specification's Receive block check states. The
+expected sequence numbers, tags and restart epochs are kept, so blocks sent
+during training count as missing.
 
 Time to the first payload word
 ------------------------------
@@ -137,47 +162,93 @@ first TU start and its block      2 x 258 + 20     \-
 ================================  ===============  ============================
 
 The coarse bound is one bit (83.3 taps) plus an edge region of up to 12 taps.
-The moves between stages fit in the gaps between bursts. The worst case from
-the release of a receiver reset alone, with bursts only, is 7 x 12,258 + 68 +
-536 = 86,410 words, 720 us. After a clock return the transmitter sends 8192
-TRAIN words and a marker. The start sequence and the first edge take under
-1 us, training needs under 600 words, so alignment is on the preamble marker at
-8196 words and the first payload word follows within the 536 words above:
-8732 words, 72.8 us, plus the start sequence. Both are under 1 ms. The
-testbench measures 660 us and 70.4 us for its cases (see `Results`_).
+The worst case from the release of a receiver reset alone, with bursts only,
+is 7 x 12,258 + 68 + 536 = 86,410 words, 720 us. Matched lanes can add the
+16,384-word wait at tap 0 and one burst lost at the edge that follows, which
+gives 86,410 + 16,384 + 12,258 = 115,052 words, 959 us. After a clock return
+the transmitter sends 8192 TRAIN words and a marker. The start sequence and
+the first edge take under 1 us, training needs under 600 words, so alignment
+is on the preamble marker at 8196 words and the first payload word follows
+within the 536 words above: 8732 words, 72.8 us, plus the start sequence. All
+are under 1 ms. The testbench measures its cases in `Results`_.
 
 Block check and release
 =======================
 
 Rules 1 to 7 of the specification's Receive block check are applied in that
 order and match the C++ model (``rdoq::LinkReceiver``) word for word. The
-header CRC-8 is checked in the stage before framing. The CRC-32 is computed 64
-bits per cycle as the data term, one stage ahead, folded with the register
-term, and the trailer bits 63:32 are added in the trailer cycle. The outcome
-is applied one stage later, together with the header rules, so that no rule
-reads a value that the previous block is still writing.
+check runs in three stages. The first forms the header CRC-8 and the data
+terms of the CRC-32 of each word, every bit as the parity of a constant mask,
+so each is a balanced XOR tree. The second frames blocks, folds the data term
+into the CRC register and compares the sequence number, the restart epoch and
+the store room against the candidate's tables. The third applies rules 2 to 6
+and writes the store. No header of a candidate reads a table that the
+previous header of that candidate is still writing, because two headers of
+one candidate are at least three words apart.
+
+Each candidate keeps the following tables in the check.
+
+==============  =====  ========================================================
+Table           Bits   Content
+==============  =====  ========================================================
+E(c)            1+16   expected sequence number, set at the header of an
+                       admitted block
+R(c)            1+3    restart epoch of the last header
+missed          1      a block was refused since the last admitted header
+error bit       1+1    payload-error bit of the last trailer, and whether it is
+                       known
+pending         2      damaged completion and tag restart not yet passed to
+                       the release side
+==============  =====  ========================================================
+
+T(c), the open TU, its remaining words and resync live in the release side.
+A header that starts a candidate afresh (rule 2) or shows a gap (rule 3)
+marks its block with a cut, and rule 2 also with a tag restart. The release
+side completes the open TU as damaged for a cut, sets resync, and sets T(c)
+to 0 for a tag restart, before it releases any word of the block. A block
+that fails rule 6 passes its cut on to the next block of its candidate, or
+to a record without payload when the candidate's record queue is empty.
 
 Each candidate has a 512-word block store (two DP16KD, four for the link) used
 as a ring. At the header the block's length is reserved. Payload words are
 written as they arrive. At the trailer a good block becomes a record for the
 release side and a failed block gives back its space. The release side reads
 the words of a record back to back, applies rule 7 and writes into a 16-word
-output queue in front of the bridge. A record that carries a damaged
-completion or a tag clear waits until the words ahead of it have passed.
-Space is returned one word at a time as words reach rule 7.
+output queue in front of the bridge. A record that carries a cut or a tag
+restart waits until the words ahead of it have passed. Space is returned one
+word at a time as words reach rule 7. A lost report leaves a cycle after its
+descriptor reaches rule 7, and the descriptor a cycle after the report.
 
-Drops on overflow
------------------
+When alignment is lost, the block in progress is abandoned and gives back
+its space, both candidates get a cut, and both error bits become unknown. An
+abandoned block keeps the tag restart of its header, and E(c) keeps the
+value that its header set.
 
-The wire cannot be stopped, so a block can only be dropped whole, and this
-rule is an addition to the specification. A block of candidate c is not stored
-when its length plus the words still reserved in c's store exceed 512 at the
-moment its header is checked. Its CRC, error bit and sequence number are
-handled exactly as for a stored block. If it passes rule 6 it is counted as an
-overflow drop and then treated as a block that failed rule 6: the open TU of c
-is completed as damaged and resync is set. The TUs lost with it are reported
-by tag at the next descriptor. Release stops while the output queue holds 12
-words or more, and that is the only way a slow bridge reaches the store.
+Refused blocks
+--------------
+
+The wire cannot be stopped, so a block that does not fit is refused at its
+header (rule 5). A block of candidate c does not fit when its length plus
+the words still reserved in c's store exceed 512, or when c's record queue of
+4 entries could not take its record. The room is compared a cycle before the
+header is checked, against counts that give back released words a cycle late,
+so a block is refused only when it would not fit. A refused block is counted
+as an overflow and sets the missed flag of its candidate. Its header has
+already applied rules 2 to 4, and R(c) takes its epoch, but E(c), the error
+bit and the store do not change. Its payload and trailer are skipped without
+a CRC check. The next admitted header of the candidate then counts as a gap.
+Release stops while the output queue holds 11 words or more, and that is the
+only way a slow bridge reaches the store.
+
+Note that a run of refused blocks is counted as missing more than once,
+because E(c) does not move: the k-th header of a run adds k to the missing
+count. This follows the specification's rule 3 as written.
+
+A single candidate that sends 256-word blocks back to back fills its store,
+because the release of one block starts only after its trailer, when the next
+block's header is already due. Blocks of the two candidates alternate at full
+load, so this happens only when one candidate is idle, and its bridge (108 M
+words/s) could not take the stream in any case.
 
 Registers
 =========
@@ -207,11 +278,13 @@ k    Counter                  Counted when
                               by its candidate bit, which the CRC did not protect
 2    payload CRC errors       rule 6, CRC failure
 3    payload-error flags      rule 6, err set and CRC good
-4    missing blocks           rule 3, the sequence difference
+4    missing blocks           rule 3, the sequence difference, or 1 when only
+                              the missed flag is set
 5    TUs damaged              a TU is completed as damaged
 6    TUs lost                 the tag count of every lost report
 7    protocol errors          rule 4 and rule 7 offset mismatch
-8    overflow drops           see `Drops on overflow`_
+8    overflow drops           rule 5, a block refused at its header (see
+                              `Refused blocks`_)
 9    resynchronizations       resync is cleared at a block's first offset
 ===  =======================  ==================================================
 
@@ -245,30 +318,46 @@ Resets
 
 A reset of the rx domain alone (rx_rst_n low, or rx_clock_lost) clears
 training, framing, both stores and record queues, both output queues and every
-sequence, tag and error state, and sets resync for both candidates. cand0_valid
-and cand1_valid are low throughout, so no word is offered while the logic
-behind the ports is in reset. Words held in the stores or output queues are
-lost, and the link does not complete the open TUs, which the bridge completes
-through its own handshake. After the release, training starts again from tap
-0 and needs bursts as derived above. The first block of each candidate is not
-counted as missing, because the expected sequence numbers are cleared.
+sequence, tag, epoch, missed and error state, and sets resync for both
+candidates, as the specification's Resets of one domain table requires.
+cand0_valid and cand1_valid are low throughout, so no word is offered while
+the logic behind the ports is in reset. Words held in the stores or output
+queues are lost, and the link does not complete the open TUs, which the bridge
+completes through its own handshake. After the release, training starts again
+from tap 0 and needs bursts as derived above. The first block of each
+candidate is not counted as missing, because the expected sequence numbers
+are cleared. The counters and the register handshake are reset by core_rst_n
+only, so they keep their values through an rx reset and a clock loss. Lane
+registers are part of the training logic and read 0 until the lanes are
+trained again. The register bus keeps working through an rx reset while
+rx_sclk runs, and a read in the first cycle after the reset ends is served
+normally.
 
-The counters and the register handshake are reset by core_rst_n only, so they
-keep their values through an rx reset and a clock loss. Lane registers are
-part of the training logic and read 0 until the lanes are trained again. The
-register bus keeps working through an rx reset while rx_sclk runs, and a read
-in the first cycle after the reset ends is served normally. A core reset
-restarts the gearing sequence, which holds the rx domain in reset until
-rx_sclk runs again.
+A core reset alone retrains the link fully. The clock monitor restarts with
+the gearing start sequence, which resets CLKDIVF and the IDDRX2F cells and
+asserts rx_clock_lost, so the rx domain is held in reset as above until the
+first rx_sclk edge after the sequence. The lanes then train again on the
+next bursts, up to 959 us as derived above, and the counters, the lane
+registers and the register handshake start from zero. A read in the first
+core cycle after the reset is served, with data 0 while rx_sclk is stopped.
+The specification's table says only that the receive link resyncs each
+candidate at its next block. The full retrain is kept because the start
+sequence lives in core_clk: a core reset can follow a restart of the core
+PLL, and a divider released outside the sequence can start out of step with
+the edge clock, which would shift every word.
 
 Interpretations
 ===============
 
-The specification leaves three points open, and the link follows the C++
-model on each. A header whose CRC checks but whose length is 0 or above 256 is
-skipped and not counted. A trailer with a CRC failure and err set counts as a
-CRC error and leaves the stored error bit unchanged. A block whose ``first`` is
-at or beyond its length is discarded whole while resync is set, as for 0x1FF.
+The specification leaves these points open, and the link follows the C++
+model on each.
+
+* A header whose CRC checks but whose length is 0 or above 256 is skipped and
+  not counted.
+* E(c) is set at the header of an admitted block (rule 5), so a block
+  abandoned when alignment is lost still counts as received.
+* A refused block updates R(c), because rule 5 sets R(c) before it refuses.
+* A CRC failure with ``err`` set counts as a CRC error only.
 
 Verification
 ============
@@ -278,31 +367,61 @@ models of the four primitives in ``sim/ecp5/``, under Verilator with timing.
 The transmitter and the reference receiver are the C++ model's
 ``LinkTransmitter`` and ``LinkReceiver``. The pads are driven at 480 Mb/s with
 a fixed skew per lane of up to two bit periods, 0 to 120 ps of jitter on every
-edge and a bit period that wanders between 2080 and 2086 ps. The reference is
-started on the marker on which the receiver aligned, and in the exact cases
-every output word is compared with it, followed by the counter totals.
-``make -C tests/rx_link check`` runs the cases below and prints the totals.
+edge and a bit period that wanders between 2080 and 2086 ps. The transmitter
+sends blocks only after the receiver has aligned, so the receiver sees the
+first block of each candidate.
 
-=============  ==============================================================
-Case           Content
-=============  ==============================================================
-faults         drop, header bit, payload bit, trailer flag, payload error,
-               sequence skip, truncated block and transmitter restart, with
-               the bridge ready 97% of cycles, exact
-clock_stop     forwarded clock stopped for 3 us in mid-traffic, transmitter
-               restarted, read with rx_sclk stopped, exact, time measured
-rx_reset       rx_rst_n pulsed at full load (bursts only), read in the first
-               cycle after the reset, exact, time measured
-overflow       candidate 0 bridge not ready for 4,000 words at full load,
-               TU-level check and overflow count
-retrain        retrain requested over the register bus, TU-level check and
-               realignment count
-planted        one output word corrupted, which the check must report
-=============  ==============================================================
+The reference takes the words that leave the alignment stage, 16 words late,
+with the same alignment losses and the same admission decision at every
+header, because neither the point where a retrain hits the stream nor the
+room in the store is defined by the specification. A separate check compares
+every aligned word with the word sent, starting at the marker on which the
+receiver aligned. Every output word is compared with the reference, and the
+counters with the reference totals at the end. A counter that reads 0xFFFF is
+only checked to be no larger than the reference total. ``make -C
+tests/rx_link check`` runs the cases below, two at a time, and prints the
+totals.
 
-The TU-level check accepts any drop pattern but requires every TU to be sent
-whole or as a damaged prefix padded with zeros, in tag order, with lost
-reports covering every gap.
+================  ===========================================================
+Case              Content
+================  ===========================================================
+faults            drop, header bit, payload bit, trailer flag, payload error,
+                  sequence skip, truncated block and transmitter restart,
+                  with the bridge ready 97% of cycles
+clock_stop        forwarded clock stopped for 3 us in mid-traffic,
+                  transmitter restarted, read with rx_sclk stopped, time
+                  measured
+rx_reset          rx_rst_n pulsed at full load (bursts only), read in the
+                  first cycle after the reset, time measured
+core_reset        core_rst_n pulsed at full load, counters cleared, read in
+                  the first cycle after the reset, time measured
+overflow          candidate 0 bridge not ready for 4,000 words at full load
+overflow_short    the same with blocks of 1 to 4 words, which fill the record
+                  queue before the store
+retrain           retrain requested over the register bus, realignment count
+matched           every lane with the same skew, no jitter and a steady bit
+                  period, then a retrain on bursts only, time measured
+matched_jitter    every lane with the same skew and 0 to 120 ps of jitter
+restart_dropped   restart block with ``err`` set on candidate 0 and with a
+                  payload bit error on candidate 1 (case
+                  ``restart_block_dropped.txt``)
+restart_lost      restart whose block carrying ``rst`` is dropped on
+                  candidate 0 and unreadable on candidate 1, with a TU open
+                  from the old stream (``restart_first_block_lost.txt``)
+error_unknown     rst block with ``err`` dropped before any block arrived,
+                  and a flipped trailer flag with ``err`` clear and with
+                  ``err`` set (``error_bit_unknown.txt``)
+retrain_open      retrain with a TU open, once between blocks and once
+                  inside a block, with no block sent during training
+                  (``retrain_open_tu.txt``)
+refused_wrap      a block refused for a full store, and the next block of
+                  the candidate numbered so that its sequence number matches
+                  E(c) (``refused_blocks_seq_wrap.txt`` with one refusal)
+planted           one output word corrupted, which the check must report
+================  ===========================================================
+
+The refused-block case of ``tests/cases/link/`` at full length, with 65,536
+blocks refused in a row, is not run.
 
 Timing and resources
 ====================

@@ -485,7 +485,13 @@ Core-side rates
 ---------------
 
 Every core-side path moves two words per 54 MHz cycle, 108 M words/s, so a
-candidate's 58.3 M words/s at g = 1 loads it to 54%. The engine takes one
+candidate's 58.3 M words/s at g = 1 loads it to 54%. A single candidate can fill
+the whole link only in bursts. At 120 M words/s in and 108 M words/s out,
+the 2,048-word inbound FIFO and the 512-word block store of a candidate
+absorb about 210 us of it, after which the receive link refuses blocks
+(rule 5) and the next descriptor reports their TUs lost. The upstream
+board must therefore keep each candidate's share of the link below 90%
+averaged over 200 us, which 1080p60 traffic does with a wide margin. The engine takes one
 group per cycle and at most two idle cycles per TU. At g = 1 it needs
 3 x 11.664 = 35.0 M cycles/s of 54 M, a load of 65%. Larger TUs load it
 less.

@@ -270,6 +270,8 @@ int tb_setup(const char *scenario, int seed) {
         config.policy.kind = BlockPolicy::Random;
         config.policy.seed = uint32_t(seed);
     } else if (name == "faults") {
+        // idle words keep a candidate that runs alone below the core-side rate
+        config.policy.idle_words = 40;
         config.faults = {parse_fault("payload-bit:0:3:17:5"), parse_fault("header-bit:1:4:40"),
                          parse_fault("trailer-flag:0:6"), parse_fault("drop:1:7"),
                          parse_fault("skip-sequence:0:9:2"), parse_fault("payload-error:1:10")};
@@ -337,6 +339,14 @@ int tb_setup(const char *scenario, int seed) {
         bench->steps = {{HostWrite, 0x0003, 2}, {WaitHost, 100000}, {WaitNs, 25000},
                         {HostWrite, 0x0003, 0}, {WaitHost, 100000}};
     }
+    if (name == "faults") {
+        bench->steps = {{WaitDone, 3000000}};
+        for (int k = 0; k < 10; k++) {
+            bench->steps.push_back({HostRead, 0x0110 + k});
+            bench->steps.push_back({HostRead, 0x0120 + k});
+        }
+        bench->steps.push_back({WaitHost, 100000});
+    }
     if (name == "full_rate_4x4")
         bench->steps = {{WaitDone, 3000000}, {HostRead, 0x0300}, {HostRead, 0x0301}, {HostRead, 0x0310},
                         {HostRead, 0x0311}, {WaitHost, 100000}};
@@ -364,6 +374,10 @@ void tb_downstream_word(uint64_t word) {
     if (dump && count++ < 40000)
         std::printf("down %016llx\n", (unsigned long long)word);
     bench->downstream.push(word);
+}
+
+int tb_host_busy() {
+    return int(bench->host_out.size() + bench->reads.size());
 }
 
 int tb_host_pending() {

@@ -7,6 +7,7 @@ module tb_top;
   import "DPI-C" function void tb_upstream_restart();
   import "DPI-C" function void tb_downstream_word(input longint unsigned word);
   import "DPI-C" function int tb_host_pending();
+  import "DPI-C" function int tb_host_busy();
   import "DPI-C" function int unsigned tb_host_word();
   import "DPI-C" function void tb_host_response(input int unsigned word);
   import "DPI-C" function int tb_command(output longint unsigned argument);
@@ -286,7 +287,7 @@ module tb_top;
           tb_event("realigned", $realtime / 1000000.0);
         end
         COMMAND_WAIT_HOST: begin
-          for (longint waited = 0; waited < longint'(argument) && tb_host_pending() != 0; waited += 1000)
+          for (longint waited = 0; waited < longint'(argument) && tb_host_busy() != 0; waited += 1000)
             #1us;
           #2us;
         end
