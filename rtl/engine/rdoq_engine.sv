@@ -152,27 +152,39 @@ module rdoq_engine
         gap <= gap - 2'd1;
     end
 
+  // QP / 6 and QP mod 6 from a table, with QP above 51 read as 51
+  function automatic logic [63:0][6:0] qp_table();
+    logic [63:0][6:0] table_value;
+    for (int code = 0; code < 64; code++) begin
+      int qp;
+      qp = code > 51 ? 51 : code;
+      table_value[code] = {4'(qp / 6), 3'(qp % 6)};
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [63:0][6:0] QP_TABLE = qp_table();
+
+  // the decode and the scale are registered with the descriptor, because the
+  // scale fans out to the 16 multipliers
+  logic [3:0] qp_div;
+  logic [2:0] qp_mod;
+  logic [16:0] scale_s0;
+
   always_ff @(posedge clk) begin
     coeff_s0 <= grp_coeff;
     if (accept && grp_first) begin
       desc_s0 <= grp_desc;
       dmg_s0 <= grp_dmg;
       lost_s0 <= grp_lost;
+      {qp_div, qp_mod} <= QP_TABLE[grp_desc[42:37]];
+      scale_s0 <= SCALE[QP_TABLE[grp_desc[42:37]][2:0]];
     end else if (accept) begin
       dmg_s0 <= dmg_s0 | grp_dmg;
     end
   end
 
   // tu context
-  logic [5:0] qp;
-  logic [3:0] qp_div;
-  logic [2:0] qp_mod;
-
-  always_comb begin
-    qp = desc_s0[42:37] > 6'd51 ? 6'd51 : desc_s0[42:37];
-    qp_div = 4'(qp / 6);
-    qp_mod = 3'(qp % 6);
-  end
 
   always_ff @(posedge clk) begin
     tu[1].tag <= desc_s0[63:48];
@@ -298,7 +310,7 @@ module rdoq_engine
     rdoq_lane lane (
       .clk,
       .coeff(coeff_s0[16*j +: 16]),
-      .scale(SCALE[qp_mod]),
+      .scale(scale_s0),
       .weight(FLAT_WEIGHT),
       .shift(tu[2].shift),
       .rate_write,
