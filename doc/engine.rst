@@ -72,9 +72,9 @@ input never waits for it.
 ======  ===========================================================================
 Stage   Work
 ======  ===========================================================================
-s0      beat register, descriptor held from the TU's first beat, damage flag
-        accumulated over the TU
-s1      magnitude and QP decode into the input registers of P1 (a * s), input CRC
+s0      beat register, descriptor, QP decode and scale held from the TU's first
+        beat, damage flag accumulated over the TU
+s1      magnitude and scale into the input registers of P1 (a * s), input CRC
 s2      P1 output register, y
 s3      shift by Q - 8 and saturation to 23 bits, u
 s4      lmax, f, dlt

@@ -1,0 +1,115 @@
+# Engine out of context at 72 MHz
+
+The engine was synthesized alone with `synth_ecp5 -nowidelut` and placed
+and routed with `nextpnr-ecp5 --out-of-context --85k --package CABGA554
+--speed 7 --placer static --freq 72`, through `make -j2 -C flow/ooc
+RUN=<name> SEEDS="1 2" ROUTER=router2 pnr`. The target is not met. The best
+routed result is 54.48 MHz on seed 2 of commit 54d0733, against 72 MHz.
+
+## Causes and fixes
+
+The first netlist had only 16 multipliers. The weight of this release is
+the constant 256, so Yosys folded P2 and P3 into shifts. The products are
+now MULT18X18D cells instantiated through `rdoq_lane_product`, with the
+input and output registers inside the cell, and the count is 48.
+
+The first placement estimated 33.8 MHz and used 55,000 LUTs and 46,900
+flops. Two causes were found without a routed report. The level and
+escape lookups were 23-way multiplexers over registers, about 19,000 LUTs
+in the lanes, and moved into distributed RAM. The whole pipeline had one
+clock enable, which reached every flop. The pipeline now never stalls: the
+input takes a beat only while a 32-entry output queue has room for every
+slot in flight. The shadow tables moved into the block RAM that already
+served register reads, and the group stage starts two stages earlier.
+
+The placement estimate stayed near 31 MHz. ABC reported 34 LUT levels on
+the longest path, which was the input CRC written as a serial loop. The
+nonzero count was also a chain of 16 adders. Both are now balanced trees,
+as are the priority encoders, and the mapping depth fell to 13 levels.
+
+The first routed report, seed 2 of d63bf95, put the critical path in the
+truncated sign hiding tree, from the group's candidate position through the
+lane mask and two compare levels:
+
+```
+Info:   clk-to-q  0.46  0.46 Source last_best_s16_TRELLIS_FF_Q_34.Q
+Info:    routing  2.56  3.02 Net last_best_s16[1] (52,28) -> (59,31)
+Info:    routing  4.08  8.97 Net negative_first_s[16]_LUT4_A_D_LUT4_Z_D_...
+Info:                          Sink cut_quarter_s17[3]_TRELLIS_FF_Q_29.DI
+Info: 6.32 ns logic, 15.96 ns routing
+ERROR: Max frequency for clock 'clk': 44.89 MHz (FAIL at 72.00 MHz)
+```
+
+Routing is 72% of the path. The engine covers more than half of the device,
+so the group stage gathers its 16 lanes over long wires. The stages that
+combine lanes (the candidate minimum and both sign hiding trees) held a mask
+and two compare levels each, which is three long hops. Commit 54d0733 takes
+one compare level a stage in all three trees and moves the store of K's
+group and the TU end back to match. Seed 1 then routes at 52.18 MHz, and
+its critical path is inside one lane, the decision in s10:
+
+```
+Info:   clk-to-q  0.46  0.46 Source lanes[7].lane.cost_high_s9_TRELLIS_FF_Q_16.Q
+Info:    routing  4.04  4.50 Net lanes[7].lane.cost_high_s9[19] (69,67) -> (70,66)
+Info:    routing  3.11  11.63 Net lanes[7].lane.pick_high_LUT4_Z_D[2] (72,66) -> (26,69)
+Info:    routing  4.09  15.92 Net lanes[7].lane.pick_high (26,69) -> (67,69)
+Info: 3.26 ns logic, 15.90 ns routing
+ERROR: Max frequency for clock 'clk': 52.18 MHz (FAIL at 72.00 MHz)
+```
+
+Here the logic is 3.3 ns, a compare and a select, but the placer has spread
+the lane's decision over 45 columns. Seed 2 of the same commit routes at
+54.48 MHz, and its path runs from the descriptor through a divider by 6 and
+the scale table to the B inputs of the 16 P1 multipliers:
+
+```
+Info:   clk-to-q  0.46  0.46 Source desc_s0_TRELLIS_FF_Q.Q
+Info:    routing  1.73  12.93 Net qp_div[0] (26,32) -> (29,45)
+Info:    routing  3.28  18.29 Net lanes[0].lane.scale[11] (29,57) -> (44,34)
+Info:                          Sink lanes[3].lane.p1.multiplier.B11
+Info: 5.80 ns logic, 12.55 ns routing
+ERROR: Max frequency for clock 'clk': 54.48 MHz (FAIL at 72.00 MHz)
+```
+
+Commit ec523eb decodes the QP from a 64-entry table and registers the scale
+with the descriptor, so only the fan-out to the multipliers is left on that
+path. The lane path of seed 1 has no structural cause that more stages
+would remove. What remains there is placement: a region per lane next to its
+three multipliers, or a smaller engine. Neither was run.
+
+## Figures
+
+| Step | Commit | LUT4 logic | CCU2C | DPR16X4 | Flops | MULT | Fmax |
+|---|---|---|---|---|---|---|---|
+| first netlist | c920df6 | 35,882 | 8,407 | 0 | 47,868 | 16 | not placed |
+| instantiated products | d2bdf38 | 36,991 | 9,000 | 0 | 46,911 | 48 | 33.8 placed |
+| rate files in RAM | c9ca858 | 24,297 | 9,004 | 576 | 44,763 | 48 | stopped |
+| no enable, shadow in RAM | 3659859 | 23,703 | 8,978 | 708 | 34,814 | 48 | 31.6 placed |
+| last files, masked offers | cf15a8c | 20,770 | 9,090 | 772 | 32,505 | 48 | 30.7 placed |
+| balanced CRC and encoders | d63bf95 | 20,886 | 8,978 | 774 | 32,531 | 48 | 44.89 routed |
+| one compare level a stage | 54d0733 | 20,851 | 8,975 | 774 | 37,686 | 48 | 52.18 and 54.48 routed |
+
+"placed" is nextpnr's estimate after placement, and the two routed figures
+of 54d0733 are seeds 1 and 2. Seed 1 reports:
+
+```
+Info:     Total LUT4s:     43445/83640    51%
+Info:         logic LUTs:  20851/83640    24%
+Info:         carry LUTs:  17950/83640    21%
+Info:           RAM LUTs:   3096/10455    29%
+Info:          RAMW LUTs:   1548/20910     7%
+Info:      Total DFFs:     37686/83640    45%
+Info: 	              DP16KD:       1/    208     0%
+Info: 	          MULT18X18D:      48/    156    30%
+```
+
+## Not met or not checked
+
+The 72 MHz target is not met on any seed. The engine uses about three times
+the 15,000 LUTs of the plan, so two engines would not fit beside the other
+units. The runs of d63bf95 and later used router2 to save time, and the
+first used router1. Hold was not reported separately by nextpnr. The fix in
+ec523eb was simulated with the unit testbench but is in no routed figure
+above unless a row for it appears. Commit 593dd18 changed no logic that the
+d63bf95 run saw apart from merging two identical copy data registers and a
+width cast.
