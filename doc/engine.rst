@@ -39,6 +39,10 @@ rb_*                       register bus, engine offsets 0x000 to 0x7FF
 The record's order bit is always 0 here. The packer sets it when it chooses
 the output order.
 
+While a commit is pending, grp_ready looks at grp_first and grp_lost of the
+offered beat, so that the commit waits for a TU start and not for a lost
+report. grp_ready never depends on grp_valid.
+
 Parameters are ENGINE_ID (the trace record's engine bit) and DRAIN_CYCLES
 (see `Table banks`_), which must stay at 8 or more.
 
