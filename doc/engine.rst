@@ -272,7 +272,10 @@ while TUs are in flight, commits them, polls the status and reads entries
 back. Every level of every group up to K's group, every record and every
 trace record is compared with the model run on the tables of the record's
 epoch. A TU that starts after a commit was seen applied must carry its
-epoch. Runs without stalls bound the idle cycles before each TU.
+epoch. Runs without stalls bound the idle cycles before each TU. Two runs
+reset the core in mid-traffic five times, drop what was in flight, read the
+status and two default entries from the first cycle after the release, and
+go on with the tables back at their defaults and epoch 0.
 
 The checks are each shown to fail on a planted fault: a changed expected
 record, level, trace record, register value and lost count, a gap bound of

@@ -71,6 +71,10 @@ tally "$out/rate.log"
 tally "$out/rate_commits.log"
 "$sim" --seed=12 --tus=800 --input-stall=70 --output-stall=70 > "$out/slow.log" 2>&1
 tally "$out/slow.log"
+"$sim" --seed=14 --tus=1500 --resets=5 > "$out/resets.log" 2>&1
+tally "$out/resets.log"
+"$sim" --seed=15 --tus=1500 --resets=5 --input-stall=0 --output-stall=0 > "$out/resets_rate.log" 2>&1
+tally "$out/resets_rate.log"
 for size in 2 3 4 5; do
     "$sim" --seed=$((20 + size)) --tus=400 --size=$size > "$out/size$size.log" 2>&1
     tally "$out/size$size.log"

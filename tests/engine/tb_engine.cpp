@@ -33,6 +33,7 @@ struct Options {
     int sign_hiding = -1;   // force sign hiding off (0) or on (1)
     int log2_size = 0;      // force one tu size
     int engine = 0;         // ENGINE_ID the model was built with
+    int resets = 0;         // core resets at random points of the traffic
 };
 
 struct Item {
@@ -45,6 +46,7 @@ struct Item {
     uint64_t start_cycle = 0;
     uint64_t end_cycle = 0;
     int gap_before = 0;
+    bool after_reset = false;
 };
 
 struct Commit {
@@ -81,6 +83,7 @@ class Bench {
     void observe();
     void check_commit(uint64_t record);
     int epoch_number(int epoch);
+    void reset_midway();
 
     Options options_;
     std::mt19937 rng_;
@@ -99,6 +102,8 @@ class Bench {
     rdoq::Tables shadow_;
     std::vector<Commit> commits_;
     int last_epoch_number_ = 0;
+    int epoch_base_ = 0;
+    bool reset_pending_ = false;
     bool commit_pending_ = false;
 
     std::deque<RegisterOp> registers_;
@@ -305,11 +310,48 @@ void Bench::drive_registers() {
 
 int Bench::epoch_number(int epoch) {
     int n = last_epoch_number_;
-    if ((n & 3) == epoch)
+    if (((n - epoch_base_) & 3) == epoch)
         return n;
-    if (n + 1 < int(commits_.size()) && ((n + 1) & 3) == epoch)
+    if (n + 1 < int(commits_.size()) && ((n + 1 - epoch_base_) & 3) == epoch)
         return n + 1;
     return -1;
+}
+
+// a core reset in mid-traffic: everything in flight is dropped, the tables
+// return to their defaults with epoch 0, and the first accesses after the
+// release read the status and a default entry
+void Bench::reset_midway() {
+    dut_->rst_n = 0;
+    dut_->grp_valid = 0;
+    dut_->rb_valid = 0;
+    dut_->eval();
+    for (int n = 0; n < 3; n++)
+        tick();
+    dut_->rst_n = 1;
+    dut_->eval();
+
+    open_.clear();
+    written_.clear();
+    traces_.clear();
+    expected_traces_.clear();
+    registers_.clear();
+    rb_busy_ = false;
+    commit_pending_ = false;
+    if (next_group_ >= 0) {
+        next_item_++;
+        next_group_ = -1;
+    }
+    if (next_item_ < items_.size())
+        items_[next_item_].after_reset = true;
+    last_was_end_ = true;
+    idle_cycles_ = 0;
+    shadow_ = rdoq::default_tables();
+    epoch_base_ = int(commits_.size());
+    commits_.push_back({shadow_, cycle_, 0});
+    last_epoch_number_ = epoch_base_;
+    registers_.push_back({false, 0x000, 0, true, 0, 0});
+    registers_.push_back({false, 0x105, 0, true, shadow_.component[0].entry(5), 0});
+    registers_.push_back({false, 0x1C0, 0, true, shadow_.component[1].entry(0x40), 0});
 }
 
 void Bench::check_commit(uint64_t record) {
@@ -339,6 +381,8 @@ void Bench::check_commit(uint64_t record) {
         int allowed = number != last_epoch_number_ ? kCommitGap : 2;
         if (options_.plant == "gap")
             allowed--;
+        if (item.after_reset)
+            allowed = 1000;
         worst_gap_ = std::max(worst_gap_, item.gap_before);
         if (number != last_epoch_number_)
             worst_commit_gap_ = std::max(worst_commit_gap_, item.gap_before);
@@ -353,7 +397,7 @@ void Bench::check_commit(uint64_t record) {
             count++;
             planted_ = true;
         }
-        uint64_t expect = rdoq::lost_record(item.lost_tag, count, false, number & 3);
+        uint64_t expect = rdoq::lost_record(item.lost_tag, count, false, (number - epoch_base_) & 3);
         if (record != expect)
             fail("lost record %016llx, expected %016llx", (unsigned long long)record,
                  (unsigned long long)expect);
@@ -364,7 +408,7 @@ void Bench::check_commit(uint64_t record) {
     }
 
     rdoq::TuResult result = rdoq::quantize_tu(item.desc, item.coeff, commits_[number].tables);
-    std::vector<uint64_t> words = rdoq::output_words(result, false, item.damaged, number & 3);
+    std::vector<uint64_t> words = rdoq::output_words(result, false, item.damaged, (number - epoch_base_) & 3);
     uint64_t expect = words[0];
     if (options_.plant == "record" && !planted_) {
         expect ^= 1;
@@ -415,7 +459,7 @@ void Bench::check_commit(uint64_t record) {
     written_.clear();
 
     for (const auto &group : result.groups)
-        expected_traces_.push_back(rdoq::encode_trace(result, group, options_.engine, number & 3));
+        expected_traces_.push_back(rdoq::encode_trace(result, group, options_.engine, (number - epoch_base_) & 3));
     if (options_.plant == "trace" && !planted_ && !expected_traces_.empty()) {
         expected_traces_.back() ^= uint64_t(1) << 20;
         planted_ = true;
@@ -498,8 +542,14 @@ int Bench::run() {
     std::uniform_int_distribution<int> percent(0, 99);
     uint64_t limit = uint64_t(items_.size()) * 200 + 100000;
     uint64_t last_progress = 0;
+    int resets_left = options_.resets;
     while ((next_item_ < items_.size() || !open_.empty() || rb_busy_ || !registers_.empty()) &&
            cycle_ < limit) {
+        if (resets_left > 0 && next_item_ > 0 && percent(rng_) == 0 && rng_() % 8 == 0) {
+            resets_left--;
+            reset_midway();
+            last_progress = cycle_;
+        }
         drive_input();
         drive_registers();
         dut_->lvl_ready = percent(rng_) >= options_.output_stall;
@@ -568,8 +618,9 @@ int Bench::run() {
     else
         passed_++;
 
-    std::printf("seed %u: %zu items, %zu commits, %llu cycles, last beat to commit %llu to %llu cycles\n",
-                options_.seed, items_.size(), commits_.size() - 1, (unsigned long long)cycle_,
+    std::printf("seed %u: %zu items, %zu commits, %d resets, %llu cycles, last beat to commit %llu to %llu cycles\n",
+                options_.seed, items_.size(), commits_.size() - 1, options_.resets - resets_left,
+                (unsigned long long)cycle_,
                 (unsigned long long)latency_min_, (unsigned long long)latency_max_);
     if (options_.input_stall == 0 && options_.output_stall == 0)
         std::printf("worst idle cycles before a tu %d, before a tu with new tables %d\n",
@@ -601,6 +652,8 @@ int main(int argc, char **argv) {
             options.plant = v;
         else if (const char *v = value("--engine="))
             options.engine = std::atoi(v);
+        else if (const char *v = value("--resets="))
+            options.resets = std::atoi(v);
         else if (const char *v = value("--size="))
             options.log2_size = std::atoi(v);
         else if (const char *v = value("--sign-hiding="))
