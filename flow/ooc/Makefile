@@ -5,6 +5,7 @@ TOP ?= rdoq_$(UNIT)
 FREQ ?= 72
 SEEDS ?= 1 2
 ROUTER ?= router1
+MULTIPLIERS ?= $(if $(filter engine,$(UNIT)),48)
 RUN ?= $(UNIT)
 OUT := $(ROOT)/build/ooc/$(RUN)
 
@@ -30,7 +31,7 @@ $(OUT)/seed%.json: $(OUT)/$(TOP).json
 pnr: $(foreach seed,$(SEEDS),$(OUT)/seed$(seed).json)
 
 report: pnr
-	sh summary.sh $(OUT) $(FREQ) $(SEEDS)
+	MULTIPLIERS=$(MULTIPLIERS) sh summary.sh $(OUT) $(FREQ) $(SEEDS)
 
 clean:
 	rm -rf $(OUT)

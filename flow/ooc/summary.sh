@@ -1,11 +1,18 @@
 #!/bin/sh
-# summary.sh OUT FREQ SEEDS...
+# summary.sh OUT FREQ SEEDS..., with MULTIPLIERS set to the exact MULT18X18D count expected
 out=$1
 freq=$2
 shift 2
 status=0
 grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|MULT18X18D|DP16KD)$" "$out/utilization.txt" ||
     { echo "no cell counts in $out/utilization.txt"; status=1; }
+if [ -n "$MULTIPLIERS" ]; then
+    count=$(awk '$2 == "MULT18X18D" {print $1}' "$out/utilization.txt")
+    if [ "${count:-0}" != "$MULTIPLIERS" ]; then
+        echo "MULT18X18D count ${count:-0}, expected $MULTIPLIERS"
+        status=1
+    fi
+fi
 for seed in "$@"; do
     python3 - "$out/seed$seed.json" "$freq" "$seed" <<'PY' || status=1
 import json, sys

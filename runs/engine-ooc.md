@@ -103,6 +103,11 @@ Info: 	              DP16KD:       1/    208     0%
 Info: 	          MULT18X18D:      48/    156    30%
 ```
 
+`make report` runs `flow/ooc/summary.sh`, which fails when a seed misses
+the frequency or, for the engine, when the MULT18X18D count is not exactly
+48. With MULTIPLIERS=47 it reports `MULT18X18D count 48, expected 47` and
+fails, which is how that check was seen to work.
+
 ## Not met or not checked
 
 The 72 MHz target is not met on any seed. The engine uses about three times
