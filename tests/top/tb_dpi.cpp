@@ -351,8 +351,16 @@ int tb_setup(const char *scenario, int seed) {
         bench->steps = {{WaitDone, 3000000}, {HostRead, 0x0300}, {HostRead, 0x0301}, {HostRead, 0x0310},
                         {HostRead, 0x0311}, {WaitHost, 100000}};
 
-    // traffic starts once the receiver has trained on the preamble
-    bench->steps.push_front({Push, 0});
+    // traffic starts once the receiver has trained on the preamble; runs with
+    // a disturbance keep their last quarter back until the link has recovered
+    if (bench->tolerant) {
+        bench->steps.push_back({WaitNs, 20000});
+        bench->steps.push_back({WaitAligned, 2000000});
+        bench->steps.push_back({Push, 0});
+        bench->steps.push_front({Push, int64_t(bench->inputs[0].size() - bench->inputs[0].size() / 4)});
+    } else {
+        bench->steps.push_front({Push, 0});
+    }
     bench->steps.push_front({WaitAligned, 1000000});
     bench->steps.push_back({WaitDone, 3000000});
     return 0;
@@ -432,10 +440,13 @@ int tb_command(uint64_t *argument) {
             bench->steps.pop_front();
             continue;
         }
+        // a push of n TUs per candidate, or of all that are pending
         for (int candidate = 0; candidate < 2; candidate++) {
-            for (const auto &words : bench->pending[candidate])
-                bench->transmitter.push(candidate, words);
-            bench->pending[candidate].clear();
+            auto &pending = bench->pending[candidate];
+            size_t count = host.argument > 0 ? std::min(pending.size(), size_t(host.argument)) : pending.size();
+            for (size_t n = 0; n < count; n++)
+                bench->transmitter.push(candidate, pending[n]);
+            pending.erase(pending.begin(), pending.begin() + long(count));
         }
         bench->steps.pop_front();
     }
