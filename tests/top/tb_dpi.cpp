@@ -266,7 +266,7 @@ int tb_setup(const char *scenario, int seed) {
     std::string name = scenario;
 
     TxConfig config;
-    if (name == "clean") {
+    if (name == "clean" || name == "matched") {
         config.policy.kind = BlockPolicy::Random;
         config.policy.seed = uint32_t(seed);
     } else if (name == "faults") {
@@ -287,7 +287,7 @@ int tb_setup(const char *scenario, int seed) {
 
     if (name == "full_rate_4x4") {
         add_tus(StimulusKind::Small, uint32_t(seed), 400);
-    } else if (name == "clean" || name == "drift") {
+    } else if (name == "clean" || name == "drift" || name == "matched") {
         add_tus(StimulusKind::Mixed, uint32_t(seed), 24);
     } else if (name == "stall_256") {
         add_tus(StimulusKind::Small, uint32_t(seed), 700);

@@ -73,7 +73,10 @@ module tb_top;
   // lane skew up to two bit periods, drawn per run
   initial begin
     int skew_seed;
+    string run;
     if (!$value$plusargs("skew_seed=%d", skew_seed)) skew_seed = 1;
+    // matched lanes: every lane at the same skew
+    if ($value$plusargs("scenario=%s", run) && run == "matched") skew_seed = 0;
     for (int i = 0; i < 16; i++)
       lane_skew[i] = skew_seed == 0 ? 0.0 : real'($urandom(skew_seed * 16 + i) % 4167);
   end
