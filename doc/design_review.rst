@@ -25,56 +25,69 @@ Plan review
      - Two words per core cycle on every core-side path (144-bit bridge
        ports), bank (row + group column) mod 4, descriptors in their own
        queue.
-     - open
+     - top-level testbench, full_rate_4x4 case: 400 4x4 TUs per candidate
+       at the full link rate, inbound high-water mark 36 words, no loss.
+       The full-length run is not done.
    * - R2
      - A lambda write at group 20 of a 64-group TU mixes two tables in one
        TU, and the trace cannot show where the change took effect.
      - high
      - Shadow banks committed at each engine's next TU start, epoch in
        result and trace records.
-     - open
+     - top-level testbench, table_commit case: a rate table written and
+       committed in flight, 12 and 11 TUs at epoch 0 then the rest at
+       epoch 1, every TU exact for its epoch
    * - R3
      - Capture writes 1.49 Gb/s and readback reads at most 1.31 Gb/s, so a
        64 MB readback of a live ring mixes two captures.
      - high
      - Readback only from a frozen ring with latched end pointer and wrap
        count. A request during capture is refused.
-     - open
+     - trace unit testbench (ring wrap, stop, readback, a readback
+       refused during capture). Not yet run through the top level.
    * - R4
      - The clock monitor's toggle was reset with the rx domain and froze.
        With it outside, a one-sided FIFO reset left 3,136 entries visible.
      - high
      - Monitor on a free-running divider that no reset touches. A reset on
        either side empties both sides through a handshake.
-     - open
+     - top-level testbench, clock_stop case (realigned 68 us after the
+       clock returned) and resets case (each domain alone in mid-
+       traffic), speed bridge testbench (each side reset alone six times
+       with a transfer in the first cycle after)
    * - R5
      - A bit error clears a trailer's payload-error flag and the payload
        CRC still passes, so a bad block leaves as good.
      - medium
      - The CRC-32 covers the payload and the trailer flags. A disagreement
        with the next header's copy is a protocol error.
-     - open
+     - top-level testbench, faults case (a flipped trailer flag drops the
+       block, output exact against the model), link model tests, protocol
+       model
    * - R6
      - Scale, distortion weight and lambda weight as lane operands need six
        products per lane, against three.
      - medium
      - Lane arithmetic fixed in the specification with three products.
        Lambda folded into the rate tables.
-     - open
+     - engine synthesis: 48 MULT18X18D per engine. The LUT figure is
+       three times the estimate, see the known issues.
    * - R7
      - 21 frames of trace hold records and an input CRC only, and the input
        cannot be stored at 5.97 Gb/s.
      - medium
      - Replay over the stimulus that produced the trace, matching records
        by tag, group and input CRC.
-     - open
+     - model tool replay, tested by the model smoke test. A trace
+       captured in the top-level testbench has not been replayed yet.
    * - R8
      - With 4x4 TUs a level buffer holds 1,024 TUs, whose records need
        64 Kb with no block RAM left.
      - medium
      - A 256-entry record store per level buffer and a 256-entry descriptor
        queue per tile buffer. The engine stalls at 256 resident TUs.
-     - open
+     - top-level testbench, stall_256 case, which fails: the engine
+       output queue overflows (D4)
 
 Second review
 =============
@@ -95,7 +108,9 @@ Second review
      - high
      - The arrival skew between the bits of each Gray pointer is bounded to
        less than one source clock period, as well as the delay bound.
-     - open
+     - speed bridge testbench, gray-pointer skew case (a false pointer in
+       471 of 800 runs above the skew bound, none below). The routed skew
+       check is not written yet.
    * - S2
      - With matrix entries 16 and 32 two lanes have steps S and 2S, and
        costs in level units add unlike units.
@@ -103,7 +118,8 @@ Second review
      - Costs are in units of the flat step for every position. A
        distortion weight is a lane operand from the first release, applied
        by the second and third products, and set to 1.0.
-     - open
+     - model tests of the lane arithmetic with weights, engine synthesis
+       with P2 and P3 as hard products
    * - S3
      - A 0.5 us stop of the upstream clock is shorter than the monitor's
        64-cycle window, the upstream gearing restarts two bits away, and
@@ -111,21 +127,24 @@ Second review
      - high
      - The receiver checks the marker of every burst and retrains after a
        misaligned marker or 30,000 words without an aligned one.
-     - open
+     - top-level testbench, short_stop case: a 0.5 us stop with the
+       gearing two bits away, realigned 269 us after the clock returned
    * - S4
      - A 4x4 diagonal TU with K = 2 has a nonzero level at scan position 1
        in raster word 1, so a raster packer that stops at K loses it.
      - medium
      - Raster order sends every word with levels after K set to zero. The
        record carries the TU size and the order.
-     - open
+     - level buffer testbench against the model in both orders, model
+       format tests of raster padding
    * - S5
      - With blocks numbered per link, a corrupt header hides which
        candidate lost data.
      - medium
      - Blocks are numbered per candidate and the receiver checks one
        expected sequence number per candidate.
-     - open
+     - receive link testbench and the faults case of the top-level
+       testbench, one expected sequence number per candidate
 
 Model check of the link
 =======================
@@ -212,8 +231,9 @@ Findings during design
      - With every lane at the same skew (a matched cable) the receiver's
        coarse tap search never completes.
      - high
-     - open, see the known issues
-     - top-level testbench with zero skew (not yet in the CI list)
+     - The training controller counts matched lanes as trained and aligns
+       only on a marker that follows training bits.
+     - top-level testbench, matched case
    * - D4
      - With the level buffer full for a long time the engine's output
        queue overflows, because its credit allows for the pipeline but not
