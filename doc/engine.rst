@@ -234,8 +234,8 @@ Resources
 =========
 
 The figures are those of the out-of-context run recorded in
-runs/engine-ooc.md, synth_ecp5 -nowidelut on the LFE5U-85F. That run
-reaches 52 MHz, not the 72 MHz target.
+runs/engine-ooc.md, synth_ecp5 -nowidelut on the LFE5U-85F. The routed
+runs reach 51 to 56 MHz, not the 72 MHz target.
 
 ==================  ========  ==========================================
 Resource            Used      Note

@@ -4,7 +4,8 @@ The engine was synthesized alone with `synth_ecp5 -nowidelut` and placed
 and routed with `nextpnr-ecp5 --out-of-context --85k --package CABGA554
 --speed 7 --placer static --freq 72`, through `make -j2 -C flow/ooc
 RUN=<name> SEEDS="1 2" ROUTER=router2 pnr`. The target is not met. The best
-routed result is 54.48 MHz on seed 2 of commit 54d0733, against 72 MHz.
+routed result is 55.94 MHz on seed 3 of commit 54d0733, against 72 MHz.
+The last logic change, ec523eb, routes at 51.23 MHz on seed 2.
 
 ## Causes and fixes
 
@@ -71,11 +72,21 @@ Info: 5.80 ns logic, 12.55 ns routing
 ERROR: Max frequency for clock 'clk': 54.48 MHz (FAIL at 72.00 MHz)
 ```
 
+Seed 3 routes at 55.94 MHz with the same lane decision as seed 1, lane 7
+again, 3.58 ns of logic and 14.30 ns of routing. Yosys merged the select of
+lmax or lmax - 1 into the subtractor, so the decision drives a 15-bit carry
+chain before the level register.
+
 Commit ec523eb decodes the QP from a 64-entry table and registers the scale
-with the descriptor, so only the fan-out to the multipliers is left on that
-path. The lane path of seed 1 has no structural cause that more stages
-would remove. What remains there is placement: a region per lane next to its
-three multipliers, or a smaller engine. Neither was run.
+with the descriptor. Its seed 2 routes at 51.23 MHz, with the critical path
+back in the first level of the truncated sign hiding tree, from the group's
+candidate position in s18 (3.85 ns logic, 15.67 ns routing). The spread from
+51 to 56 MHz over seeds is placement.
+
+The next fixes, not run, are lmax - 1 registered in s9 so that the decision
+only selects registered values, the candidate position registered once
+more before the mask of the truncated tree, and a placement region per lane
+next to its three multipliers.
 
 ## Figures
 
@@ -85,12 +96,14 @@ three multipliers, or a smaller engine. Neither was run.
 | instantiated products | d2bdf38 | 36,991 | 9,000 | 0 | 46,911 | 48 | 33.8 placed |
 | rate files in RAM | c9ca858 | 24,297 | 9,004 | 576 | 44,763 | 48 | stopped |
 | no enable, shadow in RAM | 3659859 | 23,703 | 8,978 | 708 | 34,814 | 48 | 31.6 placed |
-| last files, masked offers | cf15a8c | 20,770 | 9,090 | 772 | 32,505 | 48 | 30.7 placed |
+| last files, masked offers | cf15a8c | 20,770 | 9,090 | 772 | 32,505 | 48 | 30.7 placed, heap placer |
 | balanced CRC and encoders | d63bf95 | 20,886 | 8,978 | 774 | 32,531 | 48 | 44.89 routed |
-| one compare level a stage | 54d0733 | 20,851 | 8,975 | 774 | 37,686 | 48 | 52.18 and 54.48 routed |
+| one compare level a stage | 54d0733 | 20,851 | 8,975 | 774 | 37,686 | 48 | 52.18, 54.48, 55.94 routed |
+| QP table, scale registered | ec523eb | 21,177 | 8,964 | 774 | 37,700 | 48 | 51.23 routed |
 
-"placed" is nextpnr's estimate after placement, and the two routed figures
-of 54d0733 are seeds 1 and 2. Seed 1 reports:
+"placed" is nextpnr's estimate after placement. The routed figures of
+54d0733 are seeds 1, 2 and 3, and that of ec523eb is seed 2. Seed 1 of
+54d0733 reports:
 
 ```
 Info:     Total LUT4s:     43445/83640    51%
@@ -113,8 +126,6 @@ fails, which is how that check was seen to work.
 The 72 MHz target is not met on any seed. The engine uses about three times
 the 15,000 LUTs of the plan, so two engines would not fit beside the other
 units. The runs of d63bf95 and later used router2 to save time, and the
-first used router1. Hold was not reported separately by nextpnr. The fix in
-ec523eb was simulated with the unit testbench but is in no routed figure
-above unless a row for it appears. Commit 593dd18 changed no logic that the
+first used router1. Hold was not reported separately by nextpnr. Commit 593dd18 changed no logic that the
 d63bf95 run saw apart from merging two identical copy data registers and a
 width cast.
