@@ -45,7 +45,7 @@ check: model
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 
 model:
-	@$(MAKE) -s -C $(ROOT)/model $(MODEL) > /dev/null
+	@$(MAKE) -s -C $(ROOT)/model BUILD=$(patsubst %/,%,$(dir $(MODEL))) $(MODEL) > /dev/null
 
 clean:
 	rm -rf $(BUILD)
