@@ -121,7 +121,10 @@ module rdoq_rx_release (
   localparam int TAG_BITS = 2;
 
   logic        read_valid_1;
+  logic        read_valid_2;
+  logic [63:0] read_data_2;
   logic [TAG_BITS-1:0] read_tag_1;
+  logic [TAG_BITS-1:0] read_tag_2;
   logic [TAG_BITS-1:0] read_tag;
   logic [63+TAG_BITS:0] in_queue [4];
   logic [1:0]  in_head;
@@ -146,34 +149,42 @@ module rdoq_rx_release (
   logic [15:0] last_tag;
   logic        record_plain;
 
-  // Six words can follow a read into the 16-word queue: two ahead of it, the read, the
-  // rule 7 register, the push register and one lost report.
-  assign room = out_count <= 5'd10 && in_count + 3'(read_valid_1) <= 3'd2;
+  // Seven words can follow a read into the 16-word queue: three ahead of it, the read,
+  // the rule 7 register, the push register and one lost report.
+  assign room = out_count <= 5'd9 && in_count + 3'(read_valid_1) + 3'(read_valid_2) <= 3'd3;
   assign record_plain = !queue[queue_head][1] && !queue[queue_head][0] && queue[queue_head][29];
-  assign pipe_empty = !read_valid_1 && in_count == 0 && !word_valid && !hold_valid && !lost_report && !tag_advance &&
+  assign pipe_empty = !read_valid_1 && !read_valid_2 && in_count == 0 && !word_valid && !hold_valid && !lost_report && !tag_advance &&
                       state != READ;
   assign queue_pop = state == IDLE && queue_count != 0 && (record_plain || pipe_empty);
   assign read_enable = state == READ && room;
   assign read_address = rec_start + issue_offset;
   assign read_tag = {issue_offset == 9'd0, issue_offset == rec_first};
 
+  // The block RAM has no output register and a long clock to output, so its data is
+  // registered before it goes anywhere.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       read_valid_1 <= 1'b0;
+      read_valid_2 <= 1'b0;
       read_tag_1 <= '0;
+      read_tag_2 <= '0;
+      read_data_2 <= '0;
       in_head <= '0;
       in_tail <= '0;
       in_count <= '0;
     end else begin
       read_valid_1 <= read_enable;
       read_tag_1 <= read_tag;
-      if (read_valid_1) begin
-        in_queue[in_tail] <= {read_tag_1, read_data};
+      read_valid_2 <= read_valid_1;
+      read_tag_2 <= read_tag_1;
+      read_data_2 <= read_data;
+      if (read_valid_2) begin
+        in_queue[in_tail] <= {read_tag_2, read_data_2};
         in_tail <= in_tail + 1'b1;
       end
       if (in_pop)
         in_head <= in_head + 1'b1;
-      in_count <= in_count + 3'(read_valid_1) - 3'(in_pop);
+      in_count <= in_count + 3'(read_valid_2) - 3'(in_pop);
     end
 
   // the word for rule 7 is registered out of the queue

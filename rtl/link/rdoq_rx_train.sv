@@ -38,7 +38,8 @@ module rdoq_rx_train #(
   // the lane count takes two registered stages, so a sample is taken that much later
   localparam int DETECT = 2;
   localparam int SAMPLE = CONFIRM + DETECT - 1;
-  localparam int PIPE = MOVE_LATENCY + SAMPLE + 1;
+  // the lanes step a cycle after the move is decided
+  localparam int PIPE = MOVE_LATENCY + SAMPLE + 2;
   localparam int FINE_TAPS = 10;
   localparam int FINE_BACK = 8;
   localparam int SKIP_TAPS = 8;
@@ -185,6 +186,20 @@ module rdoq_rx_train #(
 
   logic slot_end;
   logic sample_fail;
+  logic [LANES-1:0] event_ref;
+  logic [LANES-1:0] event_edge;
+  logic [LANES-1:0] event_fail;
+  logic [LANES-1:0] event_count_ref;
+  logic [LANES-1:0] event_count_mixed;
+  logic [LANES-1:0] slot_phase;
+  logic [6:0] event_tap;
+  logic [LANES-1:0] tap_top;
+  logic ramp_move;
+  logic seek_move;
+  logic step_ramp;
+  logic step_seek;
+  logic seek_ready;
+  logic [LANES-1:0] lane_down;
   logic [LANES-1:0] lane_at_target;
   logic [LANES-1:0] lane_below_target;
   logic all_at_target;
@@ -203,6 +218,10 @@ module rdoq_rx_train #(
     for (int i = 0; i < LANES; i++) begin
       lane_at_target[i] <= tap[i] == target[i];
       lane_below_target[i] <= tap[i] < target[i];
+      tap_top[i] <= tap[i] == 7'd127;
+      lane_down[i] <= state == SEEK && !(tap[i] < target[i]);
+      if (slot_end)
+        slot_phase[i] <= slot_allA[i];
     end
 
   assign all_at_target = &lane_at_target;
@@ -292,6 +311,26 @@ module rdoq_rx_train #(
     endcase
   end
 
+  // the seek starts a cycle after the planner is idle
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      seek_ready <= 1'b0;
+    else
+      seek_ready <= state == SEEK && !plan_busy;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      step_ramp <= 1'b0;
+      step_seek <= 1'b0;
+    end else begin
+      step_ramp <= ramp_move && !retrain;
+      step_seek <= seek_move && !retrain;
+    end
+
+  // moves of the ramp and of the seek, every other cycle
+  assign ramp_move = state == RAMP_RUN && !move_strobe && (stage == COARSE || dwell_count == 2'd2 && fine_moves < 4'(FINE_TAPS));
+  assign seek_move = state == SEEK && !move_strobe && seek_ready;
+
   // search sequencer
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -336,6 +375,12 @@ module rdoq_rx_train #(
       slot_all5 <= '0;
       slot_allA <= '0;
       arrived <= '0;
+      event_ref <= '0;
+      event_edge <= '0;
+      event_fail <= '0;
+      event_count_ref <= '0;
+      event_count_mixed <= '0;
+      event_tap <= '0;
       for (int i = 0; i < LANES; i++) begin
         tap[i] <= '0;
         target[i] <= '0;
@@ -368,6 +413,39 @@ module rdoq_rx_train #(
         target[plan_write_lane] <= plan_target;
         if (plan_window)
           edge_tap[plan_write_lane] <= plan_target;
+      end
+
+      // lane steps, one tap each
+      for (int i = 0; i < LANES; i++)
+        if (step_ramp && searching[i] && !tap_top[i] || step_seek && !lane_at_target[i]) begin
+          delay_move[i] <= 1'b1;
+          delay_direction[i] <= lane_down[i];
+          tap[i] <= lane_down[i] ? tap[i] - 1'b1 : tap[i] + 1'b1;
+        end
+
+      // classification of a closed slot, applied a cycle later
+      event_ref <= '0;
+      event_edge <= '0;
+      event_fail <= '0;
+      event_count_ref <= '0;
+      event_count_mixed <= '0;
+      for (int i = 0; i < LANES; i++) begin
+        if (event_ref[i]) begin
+          ref_valid[i] <= 1'b1;
+          ref_phase[i] <= slot_phase[i];
+        end
+        if (event_edge[i]) begin
+          searching[i] <= 1'b0;
+          edge_tap[i] <= event_tap;
+        end
+        if (event_fail[i]) begin
+          searching[i] <= 1'b0;
+          failed[i] <= 1'b1;
+        end
+        if (event_count_ref[i])
+          count_ref[i] <= count_ref[i] + 1'b1;
+        if (event_count_mixed[i])
+          count_mixed[i] <= count_mixed[i] + 1'b1;
       end
 
       if (retrain) begin
@@ -437,12 +515,6 @@ module rdoq_rx_train #(
                 move_pipe[0] <= 1'b1;
                 if (stage == FINE)
                   fine_moves <= fine_moves + 1'b1;
-                for (int i = 0; i < LANES; i++)
-                  if (searching[i] && tap[i] != 7'd127) begin
-                    delay_move[i] <= 1'b1;
-                    delay_direction[i] <= 1'b0;
-                    tap[i] <= tap[i] + 1'b1;
-                  end
               end
             end
           end
@@ -459,24 +531,12 @@ module rdoq_rx_train #(
               slot_allA[i] <= isA;
               if (searching[i]) begin
                 if (stage == COARSE) begin
-                  if (!ref_valid[i]) begin
-                    if (slot_all5[i] || slot_allA[i]) begin
-                      ref_valid[i] <= 1'b1;
-                      ref_phase[i] <= slot_allA[i];
-                    end
-                  end else if (clean_opp) begin
-                    searching[i] <= 1'b0;
-                    edge_tap[i] <= coarse_tap;
-                  end
-                  if (coarse_tap == 7'd127 && !(ref_valid[i] && clean_opp)) begin
-                    searching[i] <= 1'b0;
-                    failed[i] <= 1'b1;
-                  end
+                  event_ref[i] <= !ref_valid[i] && (slot_all5[i] || slot_allA[i]);
+                  event_edge[i] <= ref_valid[i] && clean_opp;
+                  event_fail[i] <= coarse_tap == 7'd127 && !(ref_valid[i] && clean_opp);
                 end else begin
-                  if (clean_ref)
-                    count_ref[i] <= count_ref[i] + 1'b1;
-                  else if (!clean_opp)
-                    count_mixed[i] <= count_mixed[i] + 1'b1;
+                  event_count_ref[i] <= clean_ref;
+                  event_count_mixed[i] <= !clean_ref && !clean_opp;
                 end
               end
             end else begin
@@ -485,6 +545,7 @@ module rdoq_rx_train #(
             end
           end
           if (slot_end) begin
+            event_tap <= coarse_tap;
             run_progress <= 1'b1;
             if (stage == FINE)
               fine_slots <= fine_slots + 1'b1;
@@ -564,18 +625,11 @@ module rdoq_rx_train #(
 
         // every lane steps towards its own target
         SEEK:
-          if (all_at_target && !plan_busy) begin
+          if (all_at_target && seek_ready) begin
             state <= SETTLE;
             wait_count <= '0;
-          end else if (!move_strobe && !plan_busy) begin
+          end else if (!move_strobe && seek_ready)
             move_strobe <= 1'b1;
-            for (int i = 0; i < LANES; i++)
-              if (!lane_at_target[i]) begin
-                delay_move[i] <= 1'b1;
-                delay_direction[i] <= !lane_below_target[i];
-                tap[i] <= lane_below_target[i] ? tap[i] + 1'b1 : tap[i] - 1'b1;
-              end
-          end
 
         SETTLE: begin
           wait_count <= wait_count + 1'b1;

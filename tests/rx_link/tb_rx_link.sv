@@ -351,7 +351,7 @@ module tb_rx_link;
         policy = "random:100:256:1:40";
       end
       "matched", "matched_jitter": begin
-        tus = 1600;
+        tus = 4000;
         policy = "random:100:256:1:0";
       end
       "restart_dropped":
