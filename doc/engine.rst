@@ -43,8 +43,10 @@ While a commit is pending, grp_ready looks at grp_first and grp_lost of the
 offered beat, so that the commit waits for a TU start and not for a lost
 report. grp_ready never depends on grp_valid.
 
-Parameters are ENGINE_ID (the trace record's engine bit) and DRAIN_CYCLES
-(see `Table banks`_), which must stay at 8 or more.
+Parameters are ENGINE_ID (the trace record's engine bit), DRAIN_CYCLES
+(see `Table banks`_), which must stay at 8 or more, and QUEUE_SLOTS (see
+`Pipeline`_), which must stay at 28 and is lowered only by a testbench
+build.
 
 Registers
 =========
@@ -66,12 +68,15 @@ Pipeline
 ========
 
 The pipeline has no enable. The input takes a beat only while the 32-entry
-output queue has room for every slot that can still be in flight, 25 slots
-from s0 to s24, so no stage ever has to hold. The queue is a distributed
-RAM of 263 bits (a commit keeps its record in the low bits of the levels),
-and lvl_valid, lvl_commit, lvl_index, lvl_levels and lvl_record are read
-from its head. With lvl_ready high the queue holds at most one beat and the
-input never waits for it.
+output queue holds at most 4 beats, so no stage ever has to hold. While the
+head is held, every slot that can still write must find room: the 25 slots
+in s0 to s24, the beat being taken and the two slots that follow a TU's
+last beat without a check of the queue, 28 in all (QUEUE_SLOTS). The queue
+is a distributed RAM of 267 bits (a commit keeps its record in the low bits
+of the levels), and lvl_valid, lvl_commit, lvl_index, lvl_levels and
+lvl_record are read from its head. A level write carries the TU's size and
+scan in lvl_record bits 47:46 and 44:43. With lvl_ready high the queue
+holds at most one beat and the input never waits for it.
 
 ======  ===========================================================================
 Stage   Work
@@ -275,12 +280,16 @@ epoch. A TU that starts after a commit was seen applied must carry its
 epoch. Runs without stalls bound the idle cycles before each TU. Two runs
 reset the core in mid-traffic five times, drop what was in flight, read the
 status and two default entries from the first cycle after the release, and
-go on with the tables back at their defaults and epoch 0.
+go on with the tables back at their defaults and epoch 0. Two runs hold
+lvl_ready low for 256 cycles at a time, as the level buffer can, one of
+them with the input never idle so that the pipeline is full when the head
+stops.
 
 The checks are each shown to fail on a planted fault: a changed expected
 record, level, trace record, register value and lost count, a gap bound of
-one cycle, a drain of 4 that trips the assertion, and a changed default
-table.
+one cycle, a drain of 4 that trips the assertion, a queue credit of 26
+slots (the count before the two slots after a TU were included) that
+overflows the queue under the 256-cycle hold, and a changed default table.
 
 .. code-block:: sh
 

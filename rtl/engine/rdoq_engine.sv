@@ -2,7 +2,8 @@ module rdoq_engine
   import rdoq_engine_pkg::*;
 #(
   parameter int ENGINE_ID = 0,
-  parameter int DRAIN_CYCLES = 10
+  parameter int DRAIN_CYCLES = 10,
+  parameter int QUEUE_SLOTS = 28
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -806,9 +807,11 @@ module rdoq_engine
   end
 
   // output queue, with room for every slot in flight when the input takes a
-  // beat, so the pipeline itself never stalls
+  // beat, so the pipeline itself never stalls. The 25 slots in s0 to s24, the
+  // beat taken and the two slots that follow a tu's last beat without asking
+  // for room can all still write while the head is held, 28 in all.
   localparam int QUEUE_DEPTH = 32;
-  localparam int QUEUE_LIMIT = QUEUE_DEPTH - LAST_STAGE - 2;
+  localparam int QUEUE_LIMIT = QUEUE_DEPTH - QUEUE_SLOTS;
 
   logic beat_valid;
   logic [266:0] beat;

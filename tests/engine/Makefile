@@ -18,6 +18,10 @@ HEADERS := $(ROOT)/rtl/engine/rdoq_engine_defaults.svh
 # a drain too short for the pipeline, which the engine's assertion must catch
 SIM_SHORT := $(BUILD)/sim_short/Vrdoq_engine
 
+# a queue credit that leaves out the two slots after a tu, which the
+# overflow assertion must catch while the head is held
+SIM_QUEUE := $(BUILD)/sim_queue/Vrdoq_engine
+
 # the fpga view of the products, on a model of the multiplier cell, as engine 1
 SIM_FPGA := $(BUILD)/sim_fpga/Vrdoq_engine
 RTL_FPGA := $(subst $(ROOT)/rtl/engine/rdoq_lane_product.sv,$(ROOT)/rtl/engine/fpga/rdoq_lane_product.sv \
@@ -30,7 +34,7 @@ VERILATOR_FLAGS := --cc --exe --build -j 4 --assert -Wall -Wno-fatal -Wno-UNUSED
 SEEDS := 1 2 3 4 5 6
 PLANTS := record level trace register lost
 
-.PHONY: all sim sim-fpga sim-short check defaults lint clean
+.PHONY: all sim sim-fpga sim-short sim-queue check defaults lint clean
 
 all: sim
 
@@ -58,6 +62,13 @@ $(SIM_SHORT): $(RTL) $(HEADERS) tb_engine.cpp $(MODEL_LIB)
 	    -LDFLAGS "$(MODEL_LIB)" -o Vrdoq_engine > $(BUILD)/verilator_short.log 2>&1 || \
 	    { tail -40 $(BUILD)/verilator_short.log; exit 1; }
 
+sim-queue: $(SIM_QUEUE)
+
+$(SIM_QUEUE): $(RTL) $(HEADERS) tb_engine.cpp $(MODEL_LIB)
+	verilator $(VERILATOR_FLAGS) -GQUEUE_SLOTS=26 --Mdir $(BUILD)/sim_queue $(RTL) tb_engine.cpp \
+	    -LDFLAGS "$(MODEL_LIB)" -o Vrdoq_engine > $(BUILD)/verilator_queue.log 2>&1 || \
+	    { tail -40 $(BUILD)/verilator_queue.log; exit 1; }
+
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --top-module rdoq_engine -I$(ROOT)/rtl/engine $(RTL)
 
@@ -68,9 +79,9 @@ $(BUILD)/gen_defaults: gen_defaults.cpp $(MODEL_LIB)
 defaults: $(BUILD)/gen_defaults
 	$< > $(ROOT)/rtl/engine/rdoq_engine_defaults.svh
 
-check: $(SIM) $(SIM_FPGA) $(SIM_SHORT) $(BUILD)/gen_defaults
-	sh check.sh $(SIM) $(SIM_FPGA) $(SIM_SHORT) $(BUILD)/gen_defaults $(ROOT)/rtl/engine/rdoq_engine_defaults.svh \
+check: $(SIM) $(SIM_FPGA) $(SIM_SHORT) $(SIM_QUEUE) $(BUILD)/gen_defaults
+	sh check.sh $(SIM) $(SIM_FPGA) $(SIM_SHORT) $(SIM_QUEUE) $(BUILD)/gen_defaults $(ROOT)/rtl/engine/rdoq_engine_defaults.svh \
 	    "$(SEEDS)" "$(PLANTS)" $(BUILD)/check
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/sim_fpga $(BUILD)/sim_short $(BUILD)/check $(BUILD)/gen_defaults
+	rm -rf $(BUILD)/sim $(BUILD)/sim_fpga $(BUILD)/sim_short $(BUILD)/sim_queue $(BUILD)/check $(BUILD)/gen_defaults

@@ -1,13 +1,14 @@
 #!/bin/sh
-# check.sh SIM SIM_FPGA SIM_SHORT GEN_DEFAULTS DEFAULTS SEEDS PLANTS OUT
+# check.sh SIM SIM_FPGA SIM_SHORT SIM_QUEUE GEN_DEFAULTS DEFAULTS SEEDS PLANTS OUT
 sim=$1
 sim_fpga=$2
 sim_short=$3
-gen=$4
-defaults=$5
-seeds=$6
-plants=$7
-out=$8
+sim_queue=$4
+gen=$5
+defaults=$6
+seeds=$7
+plants=$8
+out=$9
 mkdir -p "$out"
 passed=0
 failed=0
@@ -36,7 +37,7 @@ expect_failure() {
         failed=$((failed + 1))
     elif grep -q " passed, [1-9][0-9]* failed" "$out/$1.log"; then
         passed=$((passed + 1))
-    elif grep -q "rate tables changed under a beat" "$out/$1.log"; then
+    elif grep -q "rate tables changed under a beat\|output queue overflow" "$out/$1.log"; then
         passed=$((passed + 1))
     else
         echo "planted fault $1 ended without a result line"
@@ -71,6 +72,11 @@ tally "$out/rate.log"
 tally "$out/rate_commits.log"
 "$sim" --seed=12 --tus=800 --input-stall=70 --output-stall=70 > "$out/slow.log" 2>&1
 tally "$out/slow.log"
+# the level buffer holding lvl_ready low for 256 cycles at a time
+"$sim" --seed=16 --tus=1500 --hold=256 --input-stall=0 --output-stall=0 > "$out/hold.log" 2>&1
+tally "$out/hold.log"
+"$sim" --seed=17 --tus=1500 --hold=256 > "$out/hold_stalls.log" 2>&1
+tally "$out/hold_stalls.log"
 "$sim" --seed=14 --tus=1500 --resets=5 > "$out/resets.log" 2>&1
 tally "$out/resets.log"
 "$sim" --seed=15 --tus=1500 --resets=5 --input-stall=0 --output-stall=0 > "$out/resets_rate.log" 2>&1
@@ -88,6 +94,7 @@ for plant in $plants; do
 done
 expect_failure plant_gap "--seed=3 --tus=100 --input-stall=0 --output-stall=0 --no-tables --plant=gap"
 expect_failure plant_drain "--seed=3 --tus=300" "$sim_short"
+expect_failure plant_queue "--seed=16 --tus=1500 --hold=256 --input-stall=0 --output-stall=0" "$sim_queue"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -28,6 +28,7 @@ struct Options {
     int tus = 400;
     int input_stall = 25;   // percent of cycles without a beat offered
     int output_stall = 25;  // percent of cycles with lvl_ready low
+    int hold = 0;           // length of the long lvl_ready holds, none when 0
     bool table_traffic = true;
     std::string plant;      // corrupt one observation to prove the checks fire
     int sign_hiding = -1;   // force sign hiding off (0) or on (1)
@@ -119,6 +120,7 @@ class Bench {
     uint64_t latency_min_ = ~uint64_t(0);
     uint64_t latency_max_ = 0;
     int idle_cycles_ = 0;
+    int hold_left_ = 0;
     int worst_gap_ = 0;
     int worst_commit_gap_ = 0;
     bool last_was_end_ = true;
@@ -377,7 +379,7 @@ void Bench::check_commit(uint64_t record) {
              number + 1, fields.epoch);
     if (item.lost && number != last_epoch_number_)
         fail("lost report moved the epoch");
-    if (options_.input_stall == 0 && options_.output_stall == 0) {
+    if (options_.input_stall == 0 && options_.output_stall == 0 && options_.hold == 0) {
         int allowed = number != last_epoch_number_ ? kCommitGap : 2;
         if (options_.plant == "gap")
             allowed--;
@@ -552,14 +554,21 @@ int Bench::run() {
         }
         drive_input();
         drive_registers();
-        dut_->lvl_ready = percent(rng_) >= options_.output_stall;
+        if (hold_left_ == 0 && options_.hold > 0 && percent(rng_) == 0)
+            hold_left_ = options_.hold;
+        if (hold_left_ > 0) {
+            hold_left_--;
+            dut_->lvl_ready = 0;
+        } else {
+            dut_->lvl_ready = percent(rng_) >= options_.output_stall;
+        }
         dut_->eval();
 
         bool beat = dut_->grp_valid && dut_->grp_ready;
         observe();
 
         // idle cycles seen at the input while a beat is offered and the output is free
-        if (options_.input_stall == 0 && options_.output_stall == 0 && dut_->grp_valid) {
+        if (options_.input_stall == 0 && options_.output_stall == 0 && options_.hold == 0 && dut_->grp_valid) {
             if (!dut_->grp_ready) {
                 idle_cycles_++;
             } else {
@@ -622,7 +631,7 @@ int Bench::run() {
                 options_.seed, items_.size(), commits_.size() - 1, options_.resets - resets_left,
                 (unsigned long long)cycle_,
                 (unsigned long long)latency_min_, (unsigned long long)latency_max_);
-    if (options_.input_stall == 0 && options_.output_stall == 0)
+    if (options_.input_stall == 0 && options_.output_stall == 0 && options_.hold == 0)
         std::printf("worst idle cycles before a tu %d, before a tu with new tables %d\n",
                     worst_gap_, worst_commit_gap_);
     std::printf("%d passed, %d failed\n", passed_, failed_);
@@ -648,6 +657,8 @@ int main(int argc, char **argv) {
             options.input_stall = std::atoi(v);
         else if (const char *v = value("--output-stall="))
             options.output_stall = std::atoi(v);
+        else if (const char *v = value("--hold="))
+            options.hold = std::atoi(v);
         else if (const char *v = value("--plant="))
             options.plant = v;
         else if (const char *v = value("--engine="))
