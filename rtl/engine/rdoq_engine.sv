@@ -218,7 +218,7 @@ module rdoq_engine
   end
 
   // s5: working registers of the tu
-  rates_t rates [5:11];
+  rates_t rates [5:9];
   flags_t flags [5:LAST_STAGE];
   logic [2:0] group_x_s5, group_y_s5;
   logic [TABLE_ENTRIES-1:0][15:0] selected;
@@ -229,8 +229,8 @@ module rdoq_engine
 
   always_ff @(posedge clk) begin
     rates[5].base <= 17'(selected[ENTRY_SIG + 1]) + 17'(selected[ENTRY_SIGN]);
-    rates[5].rate_one <= 18'(selected[ENTRY_SIG + 1]) + 18'(selected[ENTRY_SIGN]) +
-                         18'(selected[ENTRY_LEVEL]);
+    rates[5].zero_down <= 19'(selected[ENTRY_SIG]) - 19'(selected[ENTRY_SIG + 1]) -
+                          (19'(selected[ENTRY_SIGN]) + 19'(selected[ENTRY_LEVEL]));
     rates[5].sig0 <= selected[ENTRY_SIG];
     rates[5].sig1 <= selected[ENTRY_SIG + 1];
     flags[5].csbf0 <= selected[ENTRY_CSBF];
@@ -256,7 +256,7 @@ module rdoq_engine
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 6; s <= 11; s++)
+    for (int s = 6; s <= 9; s++)
       rates[s] <= rates[s-1];
     for (int s = 6; s <= LAST_STAGE; s++)
       flags[s] <= flags[s-1];
@@ -318,8 +318,7 @@ module rdoq_engine
       .comp_s5(tu[5].comp),
       .comp_s10(tu[10].comp),
       .rates_s7(rates[7]),
-      .rates_s8(rates[8]),
-      .rates_s11(rates[11]),
+      .rates_s9(rates[9]),
       .last_cost(last_cost_s10[j]),
       .level(lane_level[j]),
       .negative(lane_negative[j]),

@@ -1,9 +1,12 @@
 package rdoq_engine_pkg;
 
-  // lane costs and move changes, group sums, tu sums
-  localparam int COST_WIDTH = 27;
-  localparam int GROUP_WIDTH = 32;
-  localparam int TU_WIDTH = 38;
+  // widths for the flat weight of 256; a full 16-bit weight needs 25, 18, 27,
+  // 31 and 37 bits
+  localparam int WG_WIDTH = 17;
+  localparam int WD_WIDTH = 10;
+  localparam int COST_WIDTH = 20;
+  localparam int GROUP_WIDTH = 24;
+  localparam int TU_WIDTH = 30;
 
   localparam int TABLE_ENTRIES = 90;
   localparam int ENTRY_SIG = 0;
@@ -55,10 +58,10 @@ package rdoq_engine_pkg;
 
   // rates of a tu that the lanes take from registers rather than the rate files
   typedef struct packed {
-    logic [16:0]       base;
-    logic [17:0]       rate_one;
-    logic [15:0]       sig0;
-    logic [15:0]       sig1;
+    logic [16:0]        base;
+    logic signed [18:0] zero_down;
+    logic [15:0]        sig0;
+    logic [15:0]        sig1;
   } rates_t;
 
   typedef struct packed {
@@ -84,13 +87,14 @@ package rdoq_engine_pkg;
     logic [15:0] data;
   } rate_write_t;
 
-  // lvl(l) = level[min(l, 8) - 1] + escape[floor(log2(l - 8))] above 8
-  function automatic rate_index_t rate_index(input logic [15:0] value);
+  // lvl(l) = level[min(l, 8) - 1] + escape[floor(log2(l - 8))] above 8, for
+  // l = level + offset; the sign of l - 8 replaces a separate compare
+  function automatic rate_index_t rate_index(input logic [14:0] level, input int offset);
     rate_index_t index;
-    logic [15:0] excess;
-    excess = value - 16'd8;
-    index.escape = value > 16'd8;
-    index.low = index.escape ? 3'd7 : 3'(value - 16'd1);
+    logic [16:0] excess;
+    excess = {2'b0, level} + 17'(offset - 8);
+    index.escape = !excess[16] && excess != '0;
+    index.low = index.escape ? 3'd7 : 3'(level) + 3'(offset - 1);
     index.octave = highest_one({1'b0, excess[14:0]});
     return index;
   endfunction

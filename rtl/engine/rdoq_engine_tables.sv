@@ -174,8 +174,10 @@ module rdoq_engine_tables
     end else begin
       rate_write.level_we <= copy_data && data_entry >= 7'(ENTRY_LEVEL) &&
                              data_entry < 7'(ENTRY_ESCAPE);
+      // the sign entry also writes a zero to octave 15, the rate files' word
+      // for a level without escape
       rate_write.escape_we <= copy_data && data_entry >= 7'(ENTRY_ESCAPE) &&
-                              data_entry < 7'(ENTRY_SIGN);
+                              data_entry <= 7'(ENTRY_SIGN);
       rate_write.last_we <= copy_data && data_entry >= 7'(ENTRY_LAST4);
       rate_write.last_lane <= 2'(data_entry - 7'(ENTRY_LAST4));
       if (data_entry >= 7'(ENTRY_LAST4))
@@ -184,7 +186,7 @@ module rdoq_engine_tables
         rate_write.addr <= {data_comp, 4'(data_entry - 7'(ENTRY_ESCAPE))};
       else
         rate_write.addr <= {data_comp, 4'(data_entry - 7'(ENTRY_LEVEL))};
-      rate_write.data <= shadow_rdata;
+      rate_write.data <= data_entry == 7'(ENTRY_SIGN) ? 16'd0 : shadow_rdata;
     end
 
 endmodule

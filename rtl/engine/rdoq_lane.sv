@@ -11,8 +11,7 @@ module rdoq_lane
   input  logic                  comp_s5,
   input  logic                  comp_s10,
   input  rates_t                rates_s7,
-  input  rates_t                rates_s8,
-  input  rates_t                rates_s11,
+  input  rates_t                rates_s9,
   input  logic signed [17:0]    last_cost,
 
   output logic [14:0]           level,
@@ -74,29 +73,26 @@ module rdoq_lane
   end
 
   // s5: multiplicand of g and the rate indices
-  logic [14:0] lmax_s [5:12];
+  logic [14:0] lmax_s [5:9];
   logic [9:0] dlt_s [5:6];
   logic [12:0] m13_s5;
   logic big_s5, big_s6;
   rate_index_t index_high_s5, index_low_s5;
-  rate_index_t index_up_s [5:10];
-  rate_index_t index_down_s [5:10];
 
   always_ff @(posedge clk) begin
     lmax_s[5] <= lmax_s4;
     dlt_s[5] <= dlt_s4;
     m13_s5 <= {lmax_s4[4:0], 8'b0} + {{3{f_s4[8]}}, f_s4, 1'b0};
     big_s5 <= lmax_s4 >= 15'd32;
-    index_high_s5 <= rate_index({1'b0, lmax_s4});
-    index_low_s5 <= rate_index({1'b0, lmax_s4} - 16'd1);
-    index_up_s[5] <= rate_index({1'b0, lmax_s4} + 16'd1);
-    index_down_s[5] <= rate_index({1'b0, lmax_s4} - 16'd2);
+    index_high_s5 <= rate_index(lmax_s4, 0);
+    index_low_s5 <= rate_index(lmax_s4, -1);
   end
 
-  // s6: partial sums of the 5 x 13 product, rate lookups
+  // s6: partial sums of the 5 x 13 product, lvl of lmax and lmax - 1
   logic [17:0] partial_a_s6, partial_b_s6;
-  logic [15:0] level_high_s6, escape_high_s6, level_low_s6, escape_low_s6;
   logic [15:0] level_high, escape_high, level_low, escape_low;
+  logic [16:0] lvl_high_s [6:9];
+  logic [16:0] lvl_low_s [6:9];
 
   rdoq_lane_rate_file high_rates (
     .clk,
@@ -132,17 +128,13 @@ module rdoq_lane
                     term(lmax_s[5][2], m13_s5, 2);
     partial_b_s6 <= term(lmax_s[5][3], m13_s5, 3) + term(lmax_s[5][4], m13_s5, 4);
     big_s6 <= big_s5;
-    level_high_s6 <= level_high;
-    escape_high_s6 <= escape_high;
-    level_low_s6 <= level_low;
-    escape_low_s6 <= escape_low;
+    lvl_high_s[6] <= 17'(level_high) + 17'(escape_high);
+    lvl_low_s[6] <= 17'(level_low) + 17'(escape_low);
   end
 
-  // s7: lvl of lmax and lmax - 1, s7 to s8: p2 = w * gs, p3 = w * dlt
+  // s6 to s8: p2 = w * gs, p3 = w * dlt
   logic [17:0] g;
   logic [16:0] gs;
-  logic [16:0] lvl_high_s [7:11];
-  logic [16:0] lvl_low_s [7:11];
   logic signed [35:0] product_g, product_dlt;
 
   assign g = partial_a_s6 + partial_b_s6;
@@ -162,69 +154,99 @@ module rdoq_lane
     .product(product_dlt)
   );
 
-  logic [15:0] weight_s7;
+  // s8: the rates R(lmax), R(lmax - 1); J(lmax - 1) is never used for an
+  // lmax below 2, so R(lmax - 1) needs no case for it
+  logic [WG_WIDTH-1:0] wg;
+  logic [WD_WIDTH-1:0] wd;
+  logic [17:0] rate_high_s8, rate_low_s8;
+
+  assign wg = product_g[8 +: WG_WIDTH];
+  assign wd = product_dlt[8 +: WD_WIDTH];
 
   always_ff @(posedge clk) begin
-    weight_s7 <= weight;
-    lvl_high_s[7] <= 17'(level_high_s6) + 17'(escape_high_s6);
-    lvl_low_s[7] <= 17'(level_low_s6) + 17'(escape_low_s6);
+    rate_high_s8 <= 18'(rates_s7.base) + 18'(lvl_high_s[7]);
+    rate_low_s8 <= 18'(rates_s7.base) + 18'(lvl_low_s[7]);
   end
 
-  // s8: the rates R(lmax), R(lmax - 1)
-  logic [24:0] wg_s [8:10];
-  logic [17:0] wd_s [8:10];
-
-  assign wg_s[8] = product_g[32:8];
-  assign wd_s[8] = product_dlt[25:8];
-  logic [16:0] twice_weight_s [8:10];
-  logic [17:0] rate_high_s [8:12];
-  logic [17:0] rate_low_s [8:12];
-
-  always_ff @(posedge clk) begin
-    twice_weight_s[8] <= {weight_s7, 1'b0};
-    rate_high_s[8] <= 18'(rates_s7.base) + 18'(lvl_high_s[7]);
-    rate_low_s[8] <= lmax_s[7] >= 15'd2 ? 18'(rates_s7.base) + 18'(lvl_low_s[7]) :
-                                          18'(rates_s7.sig0);
-  end
-
-  // s9: candidate costs
+  // s9: candidate costs, and the distortion of one step up from lmax and of
+  // one step down from lmax - 1; J(0) is sig[0] of the tu, from the engine
   cost_t cost_high_s9, cost_low_s9, cost_zero_s9;
+  logic signed [WD_WIDTH:0] step_up_s9;
+  logic [WD_WIDTH:0] step_down_s9;
+  cost_t weight_twice;
+
+  assign cost_zero_s9 = cost_t'(rates_s9.sig0);
+  assign weight_twice = cost_t'({weight, 1'b0});
 
   always_ff @(posedge clk) begin
-    cost_high_s9 <= cost_t'(rate_high_s[8]) - cost_t'(wg_s[8]);
-    cost_low_s9 <= cost_t'(rate_low_s[8]) + cost_t'(wd_s[8]) - cost_t'(wg_s[8]);
-    cost_zero_s9 <= cost_t'(rates_s8.sig0);
+    cost_high_s9 <= cost_t'(rate_high_s8) - cost_t'(wg);
+    cost_low_s9 <= cost_t'(rate_low_s8) + cost_t'(wd) - cost_t'(wg);
+    step_up_s9 <= (WD_WIDTH+1)'(weight_twice) - (WD_WIDTH+1)'(wd);
+    step_down_s9 <= (WD_WIDTH+1)'(weight_twice) + (WD_WIDTH+1)'(wd);
   end
 
-  // s10: lane decision, the smaller level wins a tie
-  logic pick_low, pick_high;
+  // s10: lane decision, the smaller level wins a tie, and the moves as the
+  // change between two candidate costs, or as a distortion step plus the
+  // third lookup where the new level is not a candidate
   logic [14:0] level_s [10:11];
   cost_t cost_s [10:11];
   logic at_high_s [10:12];
   logic at_low_s [10:12];
-
-  always_comb begin
-    pick_low = lmax_s[9] >= 15'd2 && cost_low_s9 < cost_zero_s9;
-    pick_high = lmax_s[9] >= 15'd1 &&
-                (pick_low ? cost_high_s9 < cost_low_s9 : cost_high_s9 < cost_zero_s9);
-  end
+  logic one_s [10:12];
+  logic two_s [10:12];
+  logic top_s [10:12];
+  logic zero_s [10:12];
+  rate_index_t index_up_s10, index_down_s10;
+  cost_t up_known_s [10:11];
+  cost_t down_known_s [10:11];
+  logic third_down_s [10:11];
 
   always_ff @(posedge clk) begin
+    logic one, two, zero, pick_low, pick_high, at_high, at_low;
+    cost_t other, up_a, up_b, down_a, down_b;
+
+    one = lmax_s[9] == 15'd1;
+    two = lmax_s[9] == 15'd2;
+    zero = lmax_s[9] == 15'd0;
+    pick_low = lmax_s[9] >= 15'd2 && cost_low_s9 < cost_zero_s9;
+    other = pick_low ? cost_low_s9 : cost_zero_s9;
+    pick_high = !zero && cost_high_s9 < other;
+    at_high = pick_high;
+    at_low = pick_low && !pick_high;
+
     level_s[10] <= pick_high ? lmax_s[9] : pick_low ? lmax_s[9] - 15'd1 : 15'd0;
-    cost_s[10] <= pick_high ? cost_high_s9 : pick_low ? cost_low_s9 : cost_zero_s9;
-    at_high_s[10] <= pick_high;
-    at_low_s[10] <= pick_low && !pick_high;
+    cost_s[10] <= pick_high ? cost_high_s9 : other;
+    at_high_s[10] <= at_high;
+    at_low_s[10] <= at_low;
+    one_s[10] <= one;
+    two_s[10] <= two;
+    zero_s[10] <= zero;
+    top_s[10] <= lmax_s[9] == 15'h7FFF;
+    index_up_s10 <= rate_index(lmax_s[9], 1);
+    index_down_s10 <= rate_index(lmax_s[9], -2);
+
+    // a move from zero is allowed only up to 1 and for lmax up to 2, and a
+    // move that is not allowed leaves its value unused
+    if (at_high) begin
+      up_a = cost_t'(step_up_s9);
+      up_b = cost_t'(lvl_high_s[9]);
+      down_a = one ? cost_zero_s9 : cost_low_s9;
+      down_b = cost_high_s9;
+    end else begin
+      up_a = at_low || one ? cost_high_s9 : zero ? cost_t'(step_up_s9) : cost_low_s9;
+      up_b = at_low ? cost_low_s9 : zero ? cost_t'(rates_s9.zero_down) : cost_zero_s9;
+      down_a = two ? cost_zero_s9 : cost_t'(step_down_s9);
+      down_b = two ? cost_low_s9 : cost_t'(lvl_low_s[9]);
+    end
+    up_known_s[10] <= up_a - up_b;
+    down_known_s[10] <= down_a - down_b;
+    third_down_s[10] <= at_low && !two;
   end
 
-  // s11: third rate lookup, last position value, distortion steps
-  rate_index_t index_third;
-  logic [15:0] level_third_s11, escape_third_s11;
+  // s11: third rate lookup, last position value
   logic [15:0] level_third, escape_third;
-  cost_t last_value_s [11:11];
-  cost_t step_up_s [11:12];
-  cost_t step_down_s [11:12];
-
-  assign index_third = at_high_s[10] ? index_up_s[10] : index_down_s[10];
+  logic [16:0] lvl_third_s11;
+  cost_t last_value_s11;
 
   rdoq_lane_rate_file third_rates (
     .clk,
@@ -233,59 +255,29 @@ module rdoq_lane
     .waddr(rate_write.addr),
     .wdata(rate_write.data),
     .comp(comp_s10),
-    .index(index_third),
+    .index(at_high_s[10] ? index_up_s10 : index_down_s10),
     .level(level_third),
     .escape(escape_third)
   );
 
   always_ff @(posedge clk) begin
-    level_third_s11 <= level_third;
-    escape_third_s11 <= escape_third;
-    last_value_s[11] <= cost_s[10] + cost_t'(last_cost);
-
-    if (at_high_s[10]) begin
-      step_up_s[11] <= cost_t'(twice_weight_s[10]) - cost_t'(wd_s[10]);
-      step_down_s[11] <= lmax_s[10] == 15'd1 ? cost_t'(wg_s[10]) : cost_t'(wd_s[10]);
-    end else if (at_low_s[10]) begin
-      step_up_s[11] <= -cost_t'(wd_s[10]);
-      step_down_s[11] <= lmax_s[10] == 15'd2 ? cost_t'(wg_s[10]) - cost_t'(wd_s[10]) :
-                                               cost_t'(wd_s[10]) + cost_t'(twice_weight_s[10]);
-    end else begin
-      step_down_s[11] <= '0;
-      case (lmax_s[10])
-        15'd0: step_up_s[11] <= cost_t'(twice_weight_s[10]) - cost_t'(wd_s[10]);
-        15'd1: step_up_s[11] <= -cost_t'(wg_s[10]);
-        default: step_up_s[11] <= cost_t'(wd_s[10]) - cost_t'(wg_s[10]);
-      endcase
-    end
+    lvl_third_s11 <= 17'(level_third) + 17'(escape_third);
+    last_value_s11 <= cost_s[10] + cost_t'(last_cost);
   end
 
-  // s12: rate changes of the moves
-  cost_t rate_up_s12, rate_down_s12;
-  logic [16:0] lvl_third;
-
-  assign lvl_third = 17'(level_third_s11) + 17'(escape_third_s11);
+  // s12: move costs, s13: carried to the output
+  cost_t up_cost_s12, down_cost_s12;
 
   always_ff @(posedge clk) begin
-    if (at_high_s[11]) begin
-      rate_up_s12 <= cost_t'(lvl_third) - cost_t'(lvl_high_s[11]);
-      rate_down_s12 <= cost_t'(rate_low_s[11]) - cost_t'(rate_high_s[11]);
-    end else if (at_low_s[11]) begin
-      rate_up_s12 <= cost_t'(rate_high_s[11]) - cost_t'(rate_low_s[11]);
-      rate_down_s12 <= lmax_s[11] == 15'd2 ? cost_t'(rates_s11.sig0) - cost_t'(rate_low_s[11]) :
-                                             cost_t'(lvl_third) - cost_t'(lvl_low_s[11]);
-    end else begin
-      rate_up_s12 <= cost_t'(rates_s11.rate_one) - cost_t'(rates_s11.sig0);
-      rate_down_s12 <= '0;
-    end
+    up_cost_s12 <= up_known_s[11] + (at_high_s[11] ? cost_t'(lvl_third_s11) : '0);
+    down_cost_s12 <= down_known_s[11] + (third_down_s[11] ? cost_t'(lvl_third_s11) : '0);
   end
 
-  // s13: move costs
   always_ff @(posedge clk) begin
-    up_cost <= step_up_s[12] + rate_up_s12;
-    down_cost <= step_down_s[12] + rate_down_s12;
-    up_allowed <= at_high_s[12] ? lmax_s[12] != 15'h7FFF :
-                  at_low_s[12] || lmax_s[12] <= 15'd2;
+    up_cost <= up_cost_s12;
+    down_cost <= down_cost_s12;
+    up_allowed <= at_high_s[12] ? !top_s[12] :
+                  at_low_s[12] || zero_s[12] || one_s[12] || two_s[12];
     down_allowed <= at_high_s[12] || at_low_s[12];
   end
 
@@ -293,39 +285,31 @@ module rdoq_lane
   always_ff @(posedge clk) begin
     for (int s = 2; s <= 11; s++)
       negative_s[s] <= negative_s[s-1];
-    for (int s = 6; s <= 12; s++)
+    for (int s = 6; s <= 9; s++)
       lmax_s[s] <= lmax_s[s-1];
     dlt_s[6] <= dlt_s[5];
-    for (int s = 6; s <= 10; s++) begin
-      index_up_s[s] <= index_up_s[s-1];
-      index_down_s[s] <= index_down_s[s-1];
-    end
-    for (int s = 8; s <= 11; s++) begin
+    for (int s = 7; s <= 9; s++) begin
       lvl_high_s[s] <= lvl_high_s[s-1];
       lvl_low_s[s] <= lvl_low_s[s-1];
     end
-    for (int s = 9; s <= 10; s++) begin
-      wg_s[s] <= wg_s[s-1];
-      wd_s[s] <= wd_s[s-1];
-      twice_weight_s[s] <= twice_weight_s[s-1];
-    end
-    for (int s = 9; s <= 12; s++) begin
-      rate_high_s[s] <= rate_high_s[s-1];
-      rate_low_s[s] <= rate_low_s[s-1];
-    end
     level_s[11] <= level_s[10];
     cost_s[11] <= cost_s[10];
+    up_known_s[11] <= up_known_s[10];
+    down_known_s[11] <= down_known_s[10];
+    third_down_s[11] <= third_down_s[10];
     for (int s = 11; s <= 12; s++) begin
       at_high_s[s] <= at_high_s[s-1];
       at_low_s[s] <= at_low_s[s-1];
+      one_s[s] <= one_s[s-1];
+      two_s[s] <= two_s[s-1];
+      top_s[s] <= top_s[s-1];
+      zero_s[s] <= zero_s[s-1];
     end
-    step_up_s[12] <= step_up_s[11];
-    step_down_s[12] <= step_down_s[11];
   end
 
   assign level = level_s[11];
   assign negative = negative_s[11];
   assign cost = cost_s[11];
-  assign last_value = last_value_s[11];
+  assign last_value = last_value_s11;
 
 endmodule

@@ -26,6 +26,7 @@ module rdoq_lane_rate_file
   end
 
   assign level = level_entry[{comp, index.low}];
-  assign escape = index.escape ? escape_entry[{comp, index.octave}] : 16'd0;
+  // octave 15 is never reached and holds zero, which stands for no escape
+  assign escape = escape_entry[{comp, index.escape ? index.octave : 4'd15}];
 
 endmodule
