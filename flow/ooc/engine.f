@@ -7,5 +7,6 @@ rtl/engine/fpga/rdoq_lane_product.sv
 rtl/engine/rdoq_lane_rate_file.sv
 rtl/engine/rdoq_lane.sv
 rtl/engine/rdoq_engine_last_file.sv
+rtl/engine/rdoq_engine_delay.sv
 rtl/engine/rdoq_engine_tables.sv
 rtl/engine/rdoq_engine.sv

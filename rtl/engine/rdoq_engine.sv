@@ -147,6 +147,7 @@ module rdoq_engine
       slot[0].fix <= gap == 2'd2;
       slot[0].commit <= gap == 2'd1;
       slot[0].index <= grp_index;
+      slot[0].number <= slot[0].number + 4'(accept && grp_first);
       if (accept && grp_last)
         gap <= 2'd2;
       else if (gap != 2'd0)
@@ -217,9 +218,43 @@ module rdoq_engine
       tu[s] <= tu[s-1];
   end
 
+  // what the tu end and the trace need of a tu is kept in small rams by tu
+  // number rather than carried down the pipeline; a tu takes at least three
+  // slots, so at most nine numbers are in flight
+  typedef struct packed {
+    logic [15:0] tag;
+    logic [1:0]  epoch;
+  } trace_context_t;
+
+  typedef struct packed {
+    logic [15:0] count;
+    logic [1:0]  size;
+    logic        dmg;
+    logic [3:0]  qp_div;
+  } record_context_t;
+
+  typedef struct packed {
+    logic [1:0]  size;
+    logic [1:0]  scan;
+    logic        lost;
+    logic [2:0]  qp_mod;
+  } output_context_t;
+
+  trace_context_t trace_context [16], record_trace_context [16];
+  record_context_t record_context [16];
+  output_context_t output_context [16];
+
+  always_ff @(posedge clk)
+    if (slot[1].group || slot[1].lost) begin
+      trace_context[slot[1].number] <= '{tu[1].tag, tu[1].epoch};
+      record_trace_context[slot[1].number] <= '{tu[1].tag, tu[1].epoch};
+      record_context[slot[1].number] <= '{tu[1].count, tu[1].size, tu[1].dmg, tu[1].qp_div};
+      output_context[slot[1].number] <= '{tu[1].size, tu[1].scan, tu[1].lost, tu[1].qp_mod};
+    end
+
   // s5: working registers of the tu
   rates_t rates [5:9];
-  flags_t flags [5:LAST_STAGE];
+  flags_t flags [5:5];
   logic [2:0] group_x_s5, group_y_s5;
   logic [TABLE_ENTRIES-1:0][15:0] selected;
   logic [5:0] diag;
@@ -255,46 +290,75 @@ module rdoq_engine
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     for (int s = 6; s <= 9; s++)
       rates[s] <= rates[s-1];
-    for (int s = 6; s <= LAST_STAGE; s++)
-      flags[s] <= flags[s-1];
-  end
 
-  // s6: last position rates of the group's columns and rows, s10: of every lane
-  logic [3:0][15:0] last_x_s [6:9], last_y_s [6:9];
-  logic [3:0][15:0] last_x, last_y;
+  typedef struct packed {
+    logic [15:0] csbf0;
+    logic [15:0] csbf1;
+    logic signed [16:0] csbf_gap;
+  } group_flags_t;
+
+  typedef struct packed {
+    logic [15:0] cbf0;
+    logic [15:0] cbf1;
+  } tu_flags_t;
+
+  group_flags_t group_flags [16];
+  tu_flags_t tu_flags [16];
+  group_flags_t group_flags_s14;
+  tu_flags_t tu_flags_s20;
+
+  always_ff @(posedge clk)
+    if (slot[5].group || slot[5].lost) begin
+      group_flags[slot[5].number] <= '{flags[5].csbf0, flags[5].csbf1, flags[5].csbf_gap};
+      tu_flags[slot[5].number] <= '{flags[5].cbf0, flags[5].cbf1};
+    end
+
+  assign group_flags_s14 = group_flags[slot[14].number];
+  assign tu_flags_s20 = tu_flags[slot[20].number];
+
+  // s9: last position rates of the group's columns and rows, less sig[1] on
+  // the rows, s10: of every lane. A vertical scan swaps the two addresses so
+  // that every scan but the diagonal maps lanes alike.
+  logic [2:0] group_x_s [6:8], group_y_s [6:8];
+  logic [3:0][15:0] last_a, last_b;
+  logic [3:0][15:0] last_a_s9;
+  logic signed [3:0][17:0] last_b_s9;
   logic signed [17:0] last_cost_s10 [16];
 
   rdoq_engine_last_file last_columns (
     .clk,
     .rate_write,
-    .comp(tu[5].comp),
-    .size(tu[5].size),
-    .column(group_x_s5),
-    .rates(last_x)
+    .comp(tu[8].comp),
+    .size(tu[8].size),
+    .column(tu[8].scan == 2'd2 ? group_y_s[8] : group_x_s[8]),
+    .rates(last_a)
   );
 
   rdoq_engine_last_file last_rows (
     .clk,
     .rate_write,
-    .comp(tu[5].comp),
-    .size(tu[5].size),
-    .column(group_y_s5),
-    .rates(last_y)
+    .comp(tu[8].comp),
+    .size(tu[8].size),
+    .column(tu[8].scan == 2'd2 ? group_x_s[8] : group_y_s[8]),
+    .rates(last_b)
   );
 
   always_ff @(posedge clk) begin
-    last_x_s[6] <= last_x;
-    last_y_s[6] <= last_y;
-    for (int s = 7; s <= 9; s++) begin
-      last_x_s[s] <= last_x_s[s-1];
-      last_y_s[s] <= last_y_s[s-1];
+    group_x_s[6] <= group_x_s5;
+    group_y_s[6] <= group_y_s5;
+    for (int s = 7; s <= 8; s++) begin
+      group_x_s[s] <= group_x_s[s-1];
+      group_y_s[s] <= group_y_s[s-1];
     end
+    last_a_s9 <= last_a;
+    for (int i = 0; i < 4; i++)
+      last_b_s9[i] <= 18'(last_b[i]) - 18'(rates[8].sig1);
     for (int j = 0; j < 16; j++)
-      last_cost_s10[j] <= 18'(last_x_s[9][inner_x(j, tu[9].scan)]) +
-                          18'(last_y_s[9][inner_y(j, tu[9].scan)]) - 18'(rates[9].sig1);
+      last_cost_s10[j] <= 18'(last_a_s9[tu[9].scan == 2'd0 ? DIAG4[j][1:0] : 2'(j % 4)]) +
+                          last_b_s9[tu[9].scan == 2'd0 ? DIAG4[j][3:2] : 2'(j / 4)];
   end
 
   // lanes
@@ -332,28 +396,51 @@ module rdoq_engine
   end
 
   // input crc for the trace
-  logic [15:0] crc_s [1:19];
+  logic [15:0] crc_s1, crc_s19;
 
-  always_ff @(posedge clk) begin
-    crc_s[1] <= crc16_group(coeff_s0);
-    for (int s = 2; s <= 19; s++)
-      crc_s[s] <= crc_s[s-1];
-  end
+  always_ff @(posedge clk)
+    crc_s1 <= crc16_group(coeff_s0);
 
-  // levels carried through the group stages
-  logic [14:0] level_s [12:22][16];
-  logic negative_s [12:22][16];
+  rdoq_engine_delay #(
+    .WIDTH(16),
+    .DELAY(18)
+  ) crc_ring (
+    .clk,
+    .rst_n,
+    .d(crc_s1),
+    .q(crc_s19)
+  );
+
+  // levels in a ring that gives them back at s23 for the write and for K's
+  // group, and only the flags of each level up to s13
+  logic [15:0] nonzero_s [12:13];
+  logic [15:0] one_s [12:13];
+  logic negative_s12 [16];
+  logic [255:0] ring_in, ring_s23;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 16; j++) begin
-      level_s[12][j] <= lane_level[j];
-      negative_s[12][j] <= lane_negative[j];
+      nonzero_s[12][j] <= lane_level[j] != 15'd0;
+      one_s[12][j] <= lane_level[j] == 15'd1;
+      negative_s12[j] <= lane_negative[j];
     end
-    for (int s = 13; s <= 22; s++) begin
-      level_s[s] <= level_s[s-1];
-      negative_s[s] <= negative_s[s-1];
-    end
+    nonzero_s[13] <= nonzero_s[12];
+    one_s[13] <= one_s[12];
   end
+
+  always_comb
+    for (int j = 0; j < 16; j++)
+      ring_in[16*j +: 16] = {lane_negative[j], lane_level[j]};
+
+  rdoq_engine_delay #(
+    .WIDTH(256),
+    .DELAY(12)
+  ) level_ring (
+    .clk,
+    .rst_n,
+    .d(ring_in),
+    .q(ring_s23)
+  );
 
   // s12: first and last nonzero, counts, parities, sums within quads
   logic [15:0] nonzero;
@@ -415,48 +502,53 @@ module rdoq_engine
       last_s[s] <= last_s[s-1];
   end
 
-  // s12 to s14: in-group prefix sums of J* plus each lane's last value
-  group_cost_t quad_cost_s12 [4];
-  group_cost_t within_s12 [16];
-  group_cost_t offset_s13 [16];
-  group_cost_t half_s13, upper_s13, quad_cost_s13_0;
-  group_cost_t last_value_s [14:15][16];
+  // s12 to s14: in-group prefix sums of J* plus each lane's last value, a
+  // bit wider at each level; four lane values stay within 21 bits, eight
+  // within 22, and the group within 23
+  typedef logic signed [COST_WIDTH:0] quad_cost_t;
+  typedef logic signed [COST_WIDTH+1:0] half_cost_t;
+
+  quad_cost_t quad_cost_s12 [4];
+  quad_cost_t within_s12 [16];
+  half_cost_t offset_s13 [16];
+  half_cost_t half_s13, upper_s13;
+  quad_cost_t quad_cost_s13_0;
+  group_cost_t last_value_s [14:14][16];
   group_cost_t group_sum_s14;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      group_cost_t x0, x1, x2, x3, pair;
-      x0 = group_cost_t'(lane_cost[4*q]);
-      x1 = group_cost_t'(lane_cost[4*q+1]);
-      x2 = group_cost_t'(lane_cost[4*q+2]);
-      x3 = group_cost_t'(lane_cost[4*q+3]);
+      quad_cost_t x0, x1, x2, x3, pair;
+      x0 = quad_cost_t'(lane_cost[4*q]);
+      x1 = quad_cost_t'(lane_cost[4*q+1]);
+      x2 = quad_cost_t'(lane_cost[4*q+2]);
+      x3 = quad_cost_t'(lane_cost[4*q+3]);
       pair = x0 + x1;
       quad_cost_s12[q] <= pair + (x2 + x3);
-      within_s12[4*q] <= group_cost_t'(lane_last[4*q]);
-      within_s12[4*q+1] <= group_cost_t'(lane_last[4*q+1]) + x0;
-      within_s12[4*q+2] <= group_cost_t'(lane_last[4*q+2]) + pair;
-      within_s12[4*q+3] <= (group_cost_t'(lane_last[4*q+3]) + x2) + pair;
+      within_s12[4*q] <= quad_cost_t'(lane_last[4*q]);
+      within_s12[4*q+1] <= quad_cost_t'(lane_last[4*q+1]) + x0;
+      within_s12[4*q+2] <= quad_cost_t'(lane_last[4*q+2]) + pair;
+      within_s12[4*q+3] <= (quad_cost_t'(lane_last[4*q+3]) + x2) + pair;
     end
 
     for (int j = 0; j < 16; j++)
       case (j / 4)
-        0: offset_s13[j] <= within_s12[j];
-        1: offset_s13[j] <= within_s12[j] + quad_cost_s12[0];
-        2: offset_s13[j] <= within_s12[j] + quad_cost_s12[1];
-        default: offset_s13[j] <= within_s12[j] + quad_cost_s12[2];
+        0: offset_s13[j] <= half_cost_t'(within_s12[j]);
+        1: offset_s13[j] <= half_cost_t'(within_s12[j]) + half_cost_t'(quad_cost_s12[0]);
+        2: offset_s13[j] <= half_cost_t'(within_s12[j]) + half_cost_t'(quad_cost_s12[1]);
+        default: offset_s13[j] <= half_cost_t'(within_s12[j]) + half_cost_t'(quad_cost_s12[2]);
       endcase
-    half_s13 <= quad_cost_s12[0] + quad_cost_s12[1];
-    upper_s13 <= quad_cost_s12[2] + quad_cost_s12[3];
+    half_s13 <= half_cost_t'(quad_cost_s12[0]) + half_cost_t'(quad_cost_s12[1]);
+    upper_s13 <= half_cost_t'(quad_cost_s12[2]) + half_cost_t'(quad_cost_s12[3]);
     quad_cost_s13_0 <= quad_cost_s12[0];
 
     for (int j = 0; j < 16; j++)
       case (j / 4)
-        0, 1: last_value_s[14][j] <= offset_s13[j];
-        2: last_value_s[14][j] <= offset_s13[j] + quad_cost_s13_0;
-        default: last_value_s[14][j] <= offset_s13[j] + half_s13;
+        0, 1: last_value_s[14][j] <= group_cost_t'(offset_s13[j]);
+        2: last_value_s[14][j] <= group_cost_t'(offset_s13[j]) + group_cost_t'(quad_cost_s13_0);
+        default: last_value_s[14][j] <= group_cost_t'(offset_s13[j]) + group_cost_t'(half_s13);
       endcase
-    group_sum_s14 <= half_s13 + upper_s13;
-    last_value_s[15] <= last_value_s[14];
+    group_sum_s14 <= group_cost_t'(half_s13) + group_cost_t'(upper_s13);
   end
 
   // s15: group zeroing, then one compare level a stage for the candidate
@@ -471,16 +563,16 @@ module rdoq_engine
 
   always_ff @(posedge clk)
     for (int j = 0; j < 16; j++)
-      candidate_s14[j] <= level_s[13][j] != 15'd0;
+      candidate_s14[j] <= nonzero_s[13][j];
 
-  assign kept_cost = group_sum_s14 + group_cost_t'(flags[14].csbf1);
+  assign kept_cost = group_sum_s14 + group_cost_t'(group_flags_s14.csbf1);
 
   always_ff @(posedge clk) begin
     logic zero;
     zero = slot[14].index != 6'd0 &&
-           (!any_s[14] || group_sum_s14 >= group_cost_t'(flags[14].csbf_gap));
+           (!any_s[14] || group_sum_s14 >= group_cost_t'(group_flags_s14.csbf_gap));
     zero_s[15] <= zero;
-    group_cost_s[15] <= zero ? group_cost_t'(flags[14].csbf0) :
+    group_cost_s[15] <= zero ? group_cost_t'(group_flags_s14.csbf0) :
                         slot[14].index == 6'd0 ? group_sum_s14 : kept_cost;
     for (int k = 0; k < 8; k++) begin
       last_t a, b;
@@ -534,13 +626,13 @@ module rdoq_engine
 
   always_ff @(posedge clk) begin
     hide_whole_s[13] <= tu[12].sbh && any_s[12] && last_s[12] - first_s[12] >= 4'd4 &&
-                        parity_s[12][15] != negative_s[12][first_s[12]];
-    negative_first_s[13] <= negative_s[12][first_s[12]];
+                        parity_s[12][15] != negative_s12[first_s[12]];
+    negative_first_s[13] <= negative_s12[first_s[12]];
 
     for (int j = 0; j < 16; j++) begin
       logic one, zero_level;
-      one = level_s[13][j] == 15'd1;
-      zero_level = level_s[13][j] == 15'd0;
+      one = one_s[13][j];
+      zero_level = !nonzero_s[13][j];
       offer_s[14][j].up <= lane_up[j];
       offer_s[14][j].down <= lane_down[j];
       offer_s[14][j].down_first <= lane_down[j] <= lane_up[j];
@@ -602,26 +694,26 @@ module rdoq_engine
       hide_cut_s[s] <= hide_cut_s[s-1];
   end
 
-  // s19: levels of the group as written at the group stage
-  logic [255:0] write_levels_s [19:LAST_STAGE];
-  logic [5:0] write_index_s [19:LAST_STAGE];
+  // s19: whole-group sign hiding as applied to the group's level write
+  logic whole_hide_s [19:23];
+  logic whole_zero_s [19:23];
+  logic [3:0] whole_lane_s [19:23];
+  logic whole_down_s [19:23];
   cost_t whole_change_s [19:20];
-
-  function automatic logic [15:0] signed_level(input logic [14:0] level, input logic negative);
-    return negative ? -{1'b0, level} : {1'b0, level};
-  endfunction
 
   always_ff @(posedge clk) begin
     logic hide;
     hide = hide_whole_s[18] && whole_s18.valid && !zero_s[18];
-    for (int j = 0; j < 16; j++) begin
-      logic [14:0] level;
-      level = zero_s[18] ? 15'd0 : level_s[18][j];
-      if (hide && whole_s18.lane == 4'(j))
-        level = whole_s18.down ? level - 15'd1 : level + 15'd1;
-      write_levels_s[19][16*j +: 16] <= signed_level(level, negative_s[18][j]);
+    whole_hide_s[19] <= hide;
+    whole_zero_s[19] <= zero_s[18];
+    whole_lane_s[19] <= whole_s18.lane;
+    whole_down_s[19] <= whole_s18.down;
+    for (int s = 20; s <= 23; s++) begin
+      whole_hide_s[s] <= whole_hide_s[s-1];
+      whole_zero_s[s] <= whole_zero_s[s-1];
+      whole_lane_s[s] <= whole_lane_s[s-1];
+      whole_down_s[s] <= whole_down_s[s-1];
     end
-    write_index_s[19] <= slot[18].index;
     whole_change_s[19] <= hide ? whole_s18.cost : '0;
     whole_change_s[20] <= whole_change_s[19];
   end
@@ -631,7 +723,7 @@ module rdoq_engine
   logic have_best;
   logic [5:0] best_group;
   logic [3:0] best_position;
-  logic replace_s [20:22];
+  logic replace_s [20:23];
   logic replace;
 
   assign replace = slot[19].group && candidate_s19 &&
@@ -640,11 +732,11 @@ module rdoq_engine
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       have_best <= 1'b0;
-      for (int s = 20; s <= 22; s++)
+      for (int s = 20; s <= 23; s++)
         replace_s[s] <= 1'b0;
     end else begin
       replace_s[20] <= replace;
-      for (int s = 21; s <= 22; s++)
+      for (int s = 21; s <= 23; s++)
         replace_s[s] <= replace_s[s-1];
       if (slot[19].group)
         have_best <= slot[19].first ? candidate_s19 : have_best || candidate_s19;
@@ -666,11 +758,17 @@ module rdoq_engine
     else
       trc_valid <= slot[19].group;
 
-  always_ff @(posedge clk)
-    trc_data <= {tu[19].tag, slot[19].index, 1'(ENGINE_ID), tu[19].epoch, zero_s[19],
-                 candidate_s19, position_s[19], count_s[19], sum_s[19], crc_s[19]};
+  trace_context_t trace_s19;
 
-  // s21: sign hiding sum since the best moved, s23: K's group kept for the fix-up
+  assign trace_s19 = trace_context[slot[19].number];
+
+  always_ff @(posedge clk)
+    trc_data <= {trace_s19.tag, slot[19].index, 1'(ENGINE_ID), trace_s19.epoch, zero_s[19],
+                 candidate_s19, position_s[19], count_s[19], sum_s[19], crc_s19};
+
+  // s21: sign hiding sum since the best moved, s23 and s24: K's group kept for
+  // the fix-up, its levels one stage later than its move because they come
+  // from the ring
   tu_cost_t hidden_change;
   logic [14:0] kept_level [16];
   logic kept_negative [16];
@@ -681,9 +779,12 @@ module rdoq_engine
   always_ff @(posedge clk) begin
     if (slot[20].group)
       hidden_change <= replace_s[20] ? '0 : hidden_change + tu_cost_t'(whole_change_s[20]);
+    if (slot[23].group && replace_s[23])
+      for (int j = 0; j < 16; j++) begin
+        kept_level[j] <= ring_s23[16*j +: 15];
+        kept_negative[j] <= ring_s23[16*j + 15];
+      end
     if (slot[22].group && replace_s[22]) begin
-      kept_level <= level_s[22];
-      kept_negative <= negative_s[22];
       kept_position <= position_s[22];
       kept_move <= cut_s22;
       kept_hide <= hide_cut_s[22] && cut_s22.valid;
@@ -692,24 +793,27 @@ module rdoq_engine
 
   // tu end: decision, cost and record
   typedef struct packed {
-    logic        lost;
     logic        coded;
     logic [9:0]  last;
-    logic [15:0] tag;
-    logic [15:0] count;
-    logic [1:0]  size;
-    logic        dmg;
-    logic [1:0]  epoch;
-    logic [3:0]  qp_div;
-    logic [2:0]  qp_mod;
   } ending_t;
 
   ending_t ending_s [21:25];
   tu_cost_t coded_cost_s [21:23];
   tu_cost_t uncoded_s [21:23];
   tu_cost_t cost_s24;
-  logic [46:0] part_a_s25, part_b_s25;
+
+  // the largest factor M is 324, nine bits
+  localparam int PRODUCT_WIDTH = TU_WIDTH + 9;
+
+  logic [PRODUCT_WIDTH-1:0] part_a_s25, part_b_s25;
   logic [63:0] record;
+  output_context_t output_s24;
+  trace_context_t trace_s25;
+  record_context_t record_s25;
+
+  assign output_s24 = output_context[slot[24].number];
+  assign trace_s25 = record_trace_context[slot[25].number];
+  assign record_s25 = record_context[slot[25].number];
 
   function automatic logic end_of(input slot_t value);
     return value.lost || (value.group && value.last);
@@ -718,19 +822,11 @@ module rdoq_engine
   always_ff @(posedge clk) begin
     if (end_of(slot[20])) begin
       tu_cost_t coded_cost;
-      coded_cost = running + tu_cost_t'(flags[20].cbf1);
-      ending_s[21].lost <= slot[20].lost;
-      ending_s[21].coded <= have_best && coded_cost < tu_cost_t'(flags[20].cbf0);
+      coded_cost = running + tu_cost_t'(tu_flags_s20.cbf1);
+      ending_s[21].coded <= have_best && coded_cost < tu_cost_t'(tu_flags_s20.cbf0);
       ending_s[21].last <= {best_group, best_position};
-      ending_s[21].tag <= tu[20].tag;
-      ending_s[21].count <= tu[20].count;
-      ending_s[21].size <= tu[20].size;
-      ending_s[21].dmg <= tu[20].dmg;
-      ending_s[21].epoch <= tu[20].epoch;
-      ending_s[21].qp_div <= tu[20].qp_div;
-      ending_s[21].qp_mod <= tu[20].qp_mod;
       coded_cost_s[21] <= coded_cost;
-      uncoded_s[21] <= tu_cost_t'(flags[20].cbf0);
+      uncoded_s[21] <= tu_cost_t'(tu_flags_s20.cbf0);
     end
 
     for (int s = 22; s <= 23; s++)
@@ -752,10 +848,10 @@ module rdoq_engine
 
     // cost times M[QP mod 6] from shifts and adds
     if (end_of(slot[24])) begin
-      logic signed [46:0] j;
-      j = 47'(cost_s24);
+      logic signed [PRODUCT_WIDTH-1:0] j;
+      j = PRODUCT_WIDTH'(cost_s24);
       ending_s[25] <= ending_s[24];
-      case (ending_s[24].qp_mod)
+      case (output_s24.qp_mod)
         3'd0: begin part_a_s25 <= (j <<< 6) + (j <<< 5); part_b_s25 <= j <<< 2; end
         3'd1: begin part_a_s25 <= j <<< 7; part_b_s25 <= -j; end
         3'd2: begin part_a_s25 <= (j <<< 7) + (j <<< 5); part_b_s25 <= (j <<< 1) + j; end
@@ -766,43 +862,61 @@ module rdoq_engine
     end
 
     if (end_of(slot[25])) begin
-      logic signed [46:0] product;
-      logic signed [34:0] scaled;
+      logic signed [PRODUCT_WIDTH-1:0] product;
+      logic signed [PRODUCT_WIDTH-13:0] scaled;
       logic [25:0] mantissa;
       product = part_a_s25 + part_b_s25;
-      scaled = product[46:12];
-      if (scaled > 35'sd33554431)
+      scaled = product[PRODUCT_WIDTH-1:12];
+      if (scaled > (PRODUCT_WIDTH-12)'(33554431))
         mantissa = 26'h1FF_FFFF;
-      else if (scaled < -35'sd33554432)
+      else if (scaled < -(PRODUCT_WIDTH-12)'(33554432))
         mantissa = 26'h200_0000;
       else
         mantissa = scaled[25:0];
-      if (ending_s[25].lost)
-        record <= {ending_s[25].tag, 10'd0, 2'd0, 1'b0, 1'b0, 1'b0, 1'b1, ending_s[25].epoch,
-                   4'd0, 10'd0, ending_s[25].count};
+      if (slot[25].lost)
+        record <= {trace_s25.tag, 10'd0, 2'd0, 1'b0, 1'b0, 1'b0, 1'b1, trace_s25.epoch,
+                   4'd0, 10'd0, record_s25.count};
       else
-        record <= {ending_s[25].tag, ending_s[25].coded ? ending_s[25].last : 10'd0,
-                   ending_s[25].size, 1'b0, ending_s[25].coded, ending_s[25].dmg, 1'b0,
-                   ending_s[25].epoch, ending_s[25].qp_div, mantissa};
+        record <= {trace_s25.tag, ending_s[25].coded ? ending_s[25].last : 10'd0,
+                   record_s25.size, 1'b0, ending_s[25].coded, record_s25.dmg, 1'b0,
+                   trace_s25.epoch, record_s25.qp_div, mantissa};
     end
   end
 
-  // s24: fix-up write of K's group, or of group 0 when the tu is not coded
+  // s24: level write of a group, or the fix-up write of K's group (group 0
+  // when the tu is not coded), through one adder per lane
+  logic [255:0] write_levels_s24;
+  logic [5:0] write_index_s24;
+
   always_ff @(posedge clk) begin
-    for (int s = 20; s <= LAST_STAGE; s++) begin
-      write_levels_s[s] <= write_levels_s[s-1];
-      write_index_s[s] <= write_index_s[s-1];
-    end
-    if (slot[23].fix) begin
-      for (int j = 0; j < 16; j++) begin
-        logic [14:0] level;
+    for (int j = 0; j < 16; j++) begin
+      logic [14:0] level;
+      logic negative, moved, down;
+      logic [15:0] base;
+      logic [15:0] step;
+      if (slot[23].fix) begin
         level = ending_s[24].coded && 4'(j) <= kept_position ? kept_level[j] : 15'd0;
-        if (ending_s[24].coded && kept_hide && kept_move.lane == 4'(j))
-          level = kept_move.down ? level - 15'd1 : level + 15'd1;
-        write_levels_s[24][16*j +: 16] <= signed_level(level, kept_negative[j]);
+        negative = kept_negative[j];
+        moved = ending_s[24].coded && kept_hide && kept_move.lane == 4'(j);
+        down = kept_move.down;
+      end else begin
+        level = whole_zero_s[23] ? 15'd0 : ring_s23[16*j +: 15];
+        negative = ring_s23[16*j + 15];
+        moved = whole_hide_s[23] && whole_lane_s[23] == 4'(j);
+        down = whole_down_s[23];
       end
-      write_index_s[24] <= ending_s[24].coded ? ending_s[24].last[9:4] : 6'd0;
+      // -(l + d) is ~l + 1 - d, so the sign and the move share one add
+      base = negative ? ~{1'b0, level} : {1'b0, level};
+      if (!moved)
+        step = negative ? 16'd1 : 16'd0;
+      else if (negative)
+        step = down ? 16'd2 : 16'd0;
+      else
+        step = down ? 16'hFFFF : 16'd1;
+      write_levels_s24[16*j +: 16] <= base + step;
     end
+    write_index_s24 <= !slot[23].fix ? slot[23].index :
+                       ending_s[24].coded ? ending_s[24].last[9:4] : 6'd0;
   end
 
   // output queue, with room for every slot in flight when the input takes a
@@ -819,10 +933,10 @@ module rdoq_engine
   logic pop;
 
   assign beat_valid = slot[LAST_STAGE].group ||
-                      (slot[LAST_STAGE].fix && !tu[LAST_STAGE].lost) ||
+                      (slot[LAST_STAGE].fix && !output_s24.lost) ||
                       slot[LAST_STAGE].commit;
-  assign beat = {tu[LAST_STAGE].size, tu[LAST_STAGE].scan, slot[LAST_STAGE].commit, write_index_s[LAST_STAGE],
-                 slot[LAST_STAGE].commit ? {192'b0, record} : write_levels_s[LAST_STAGE]};
+  assign beat = {output_s24.size, output_s24.scan, slot[LAST_STAGE].commit, write_index_s24,
+                 slot[LAST_STAGE].commit ? {192'b0, record} : write_levels_s24};
   assign pop = lvl_valid && lvl_ready;
 
   always_ff @(posedge clk)

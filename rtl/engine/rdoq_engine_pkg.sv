@@ -54,6 +54,7 @@ package rdoq_engine_pkg;
     logic       fix;
     logic       commit;
     logic [5:0] index;
+    logic [3:0] number;
   } slot_t;
 
   // rates of a tu that the lanes take from registers rather than the rate files

@@ -11,6 +11,7 @@ RTL := $(ROOT)/rtl/common/rdoq_pkg.sv \
        $(ROOT)/rtl/engine/rdoq_lane_rate_file.sv \
        $(ROOT)/rtl/engine/rdoq_lane.sv \
        $(ROOT)/rtl/engine/rdoq_engine_last_file.sv \
+       $(ROOT)/rtl/engine/rdoq_engine_delay.sv \
        $(ROOT)/rtl/engine/rdoq_engine_tables.sv \
        $(ROOT)/rtl/engine/rdoq_engine.sv
 HEADERS := $(ROOT)/rtl/engine/rdoq_engine_defaults.svh
