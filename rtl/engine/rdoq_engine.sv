@@ -253,7 +253,7 @@ module rdoq_engine
     end
 
   // s5: working registers of the tu
-  rates_t rates [5:9];
+  rates_t rates [5:8];
   flags_t flags [5:5];
   logic [2:0] group_x_s5, group_y_s5;
   logic [TABLE_ENTRIES-1:0][15:0] selected;
@@ -291,7 +291,7 @@ module rdoq_engine
   end
 
   always_ff @(posedge clk)
-    for (int s = 6; s <= 9; s++)
+    for (int s = 6; s <= 8; s++)
       rates[s] <= rates[s-1];
 
   typedef struct packed {
@@ -382,7 +382,7 @@ module rdoq_engine
       .comp_s5(tu[5].comp),
       .comp_s10(tu[10].comp),
       .rates_s7(rates[7]),
-      .rates_s9(rates[9]),
+      .rates_s8(rates[8]),
       .last_cost(last_cost_s10[j]),
       .level(lane_level[j]),
       .negative(lane_negative[j]),

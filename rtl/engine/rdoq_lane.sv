@@ -11,7 +11,7 @@ module rdoq_lane
   input  logic                  comp_s5,
   input  logic                  comp_s10,
   input  rates_t                rates_s7,
-  input  rates_t                rates_s9,
+  input  rates_t                rates_s8,
   input  logic signed [17:0]    last_cost,
 
   output logic [14:0]           level,
@@ -169,16 +169,20 @@ module rdoq_lane
   end
 
   // s9: candidate costs, and the distortion of one step up from lmax and of
-  // one step down from lmax - 1; J(0) is sig[0] of the tu, from the engine
+  // one step down from lmax - 1. J(0) and sig[0] - R(1) are registered in
+  // every lane, because the engine's copy is too far away to start the
+  // decision from.
   cost_t cost_high_s9, cost_low_s9, cost_zero_s9;
+  logic signed [18:0] zero_down_s9;
   logic signed [WD_WIDTH:0] step_up_s9;
   logic [WD_WIDTH:0] step_down_s9;
   cost_t weight_twice;
 
-  assign cost_zero_s9 = cost_t'(rates_s9.sig0);
   assign weight_twice = cost_t'({weight, 1'b0});
 
   always_ff @(posedge clk) begin
+    cost_zero_s9 <= cost_t'(rates_s8.sig0);
+    zero_down_s9 <= rates_s8.zero_down;
     cost_high_s9 <= cost_t'(rate_high_s8) - cost_t'(wg);
     cost_low_s9 <= cost_t'(rate_low_s8) + cost_t'(wd) - cost_t'(wg);
     step_up_s9 <= (WD_WIDTH+1)'(weight_twice) - (WD_WIDTH+1)'(wd);
@@ -210,7 +214,7 @@ module rdoq_lane
     zero = lmax_s[9] == 15'd0;
     pick_low = lmax_s[9] >= 15'd2 && cost_low_s9 < cost_zero_s9;
     other = pick_low ? cost_low_s9 : cost_zero_s9;
-    pick_high = !zero && cost_high_s9 < other;
+    pick_high = !zero && (pick_low ? cost_high_s9 < cost_low_s9 : cost_high_s9 < cost_zero_s9);
     at_high = pick_high;
     at_low = pick_low && !pick_high;
 
@@ -234,7 +238,7 @@ module rdoq_lane
       down_b = cost_high_s9;
     end else begin
       up_a = at_low || one ? cost_high_s9 : zero ? cost_t'(step_up_s9) : cost_low_s9;
-      up_b = at_low ? cost_low_s9 : zero ? cost_t'(rates_s9.zero_down) : cost_zero_s9;
+      up_b = at_low ? cost_low_s9 : zero ? cost_t'(zero_down_s9) : cost_zero_s9;
       down_a = two ? cost_zero_s9 : cost_t'(step_down_s9);
       down_b = two ? cost_low_s9 : cost_t'(lvl_low_s[9]);
     end
