@@ -336,7 +336,7 @@ int tb_setup(const char *scenario, int seed) {
     } else if (name == "stall_256") {
         // the transmit side is held in reset until 256 TUs are resident in a level buffer
         bench->tolerant = true;
-        bench->steps = {{HostWrite, 0x0003, 2}, {WaitHost, 100000}, {WaitNs, 25000},
+        bench->steps = {{HostWrite, 0x0003, 2}, {WaitHost, 100000}, {WaitNs, 45000},
                         {HostWrite, 0x0003, 0}, {WaitHost, 100000}};
     }
     if (name == "faults") {

@@ -187,9 +187,13 @@ module tb_top;
   assign sdram_dq = 'z;
 
   // the engine's stall at 256 resident TUs
-  always @(posedge dut.clk_core)
+  int resident_peak = 0;
+  always @(posedge dut.clk_core) begin
+    if (int'(dut.g_lane[0].level_buffer.resident) > resident_peak)
+      resident_peak = int'(dut.g_lane[0].level_buffer.resident);
     if (dut.g_lane[0].level_buffer.resident == 9'd256 && !dut.g_lane[0].lvl_ready)
       tb_stall_seen();
+  end
 
   // progress report for debugging, every 20 us with +verbose
   longint rx_words [2] = '{0, 0};
@@ -298,6 +302,7 @@ module tb_top;
       endcase
     end
 
+    $display("%s: level buffer 0 peak residency %0d TUs", scenario, resident_peak);
     if (tb_finish() != 0) $fatal(1, "testbench checks failed");
     $finish;
   end
