@@ -86,16 +86,9 @@ Plan review
      - medium
      - A 256-entry record store per level buffer and a 256-entry descriptor
        queue per tile buffer. The engine stalls at 256 resident TUs.
-     - top-level testbench, stall_256 case, which fails: the engine
-       output queue overflows (D4)
-
-Second review
-=============
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 34 8 30 22
-
+     - top-level testbench, stall_256 case: the transmit side is held in
+       reset until level buffer 0 holds 256 TUs and the engine stalls,
+       then every TU is exact
    * - ID
      - Failing case
      - Severity
@@ -239,8 +232,9 @@ Findings during design
        queue overflows, because its credit allows for the pipeline but not
        for a stalled head.
      - high
-     - open, see the known issues
-     - top-level testbench, stall_256 case
+     - The queue credit counts the two slots that follow every TU.
+     - top-level testbench, stall_256 case (256 TUs resident, engine
+       stalled, every TU exact after the transmit side is released)
    * - D5
      - A candidate that runs alone at the full link rate (the other has
        nothing to send) delivers 120 M words/s against the 108 M words/s of
