@@ -128,7 +128,7 @@ a window of four words. Every lane must report within the window, and each
 lane is then delayed by the difference between the latest arrival and its
 own, up to three words. Together with the slip this covers two bit periods of
 cable skew, the tap differences and one word. The word stream is held back
-three more words so that the header that follows the marker is kept.
+four more words so that the header that follows the marker is kept.
 
 While aligned, markers are checked on the word stream outside blocks. A word
 with at least 14 zero nibbles after a TRAIN word starts a marker, and the next
@@ -237,7 +237,7 @@ as an overflow and sets the missed flag of its candidate. Its header has
 already applied rules 2 to 4, and R(c) takes its epoch, but E(c), the error
 bit and the store do not change. Its payload and trailer are skipped without
 a CRC check. The next admitted header of the candidate then counts as a gap.
-Release stops while the output queue holds 11 words or more, and that is the
+Release stops while the output queue holds 10 words or more, and that is the
 only way a slow bridge reaches the store.
 
 Note that a run of refused blocks is counted as missing more than once,
@@ -426,38 +426,47 @@ blocks refused in a row, is not run.
 Timing and resources
 ====================
 
-``make -C tests/rx_link ooc`` synthesizes ``rdoq_rx_fabric`` with
+``make -C tests/rx_link -j2 ooc`` synthesizes ``rdoq_rx_fabric`` with
 ``synth_ecp5 -nowidelut`` and places and routes it out of context at 160 MHz
-for both clocks. The results are in `Results`_.
+for both clocks with ``--placer static``, seeds 1 and 2 side by side, and
+prints the figures of each seed. The target fails the make when a clock
+misses 160 MHz. The run record is ``runs/rx-link-ooc.md``.
+
+The paths that limit rx_sclk run from the training sequencer to the tap and
+classification registers of the 16 lanes, which are spread over a wide area,
+so that routing takes about 70% of each path. The block RAM of each store has
+no output register and a clock to output of about 5 ns, so its data is
+registered in the release side before any logic.
 
 Results
 -------
 
 The figures below are from ``make -C tests/rx_link check`` and ``make -C
-tests/rx_link ooc`` (nextpnr-ecp5, ``--out-of-context --freq 160``, seed 1).
+tests/rx_link -j2 ooc``.
 
 =========================================  ===================  ================
 Item                                       Result               Target
 =========================================  ===================  ================
-faults, exact against the model            pass
-clock_stop, exact against the model        pass
-clock return to first payload word         70.4 us              1 ms
-rx_reset, exact against the model          pass
-rx reset alone to first payload word       660 us               1 ms
-overflow, TU-level check                   pass
-retrain, realignment count                 fail, 2 counted      1
+every case of the table above              pass                 pass
 planted output fault                       caught               caught
-rx_sclk out of context                     79.6 MHz             160 MHz
-core_clk out of context                    145.5 MHz            160 MHz
-LUT4 plus carry (TRELLIS_COMB)             9,237                2,500 planned
-Flip-flops                                 3,229
+clock return to first payload word         70 us                1 ms
+rx reset alone to first payload word       659 us               1 ms
+core reset alone to first payload word     658 us               1 ms
+matched lanes, retrain to first word       690 us               1 ms
+matched lanes with jitter, the same        690 us               1 ms
+rx_sclk out of context, seeds 1 and 2      134.9, 140.9 MHz     160 MHz
+core_clk out of context, seeds 1 and 2     205.6, 211.7 MHz     160 MHz
+LUT4 plus carry (TRELLIS_COMB)             7,650                2,500 planned
+Flip-flops                                 4,243
 DP16KD                                     4                    4
-Distributed RAM (TRELLIS_DPR16X4)          94
+Distributed RAM (TRELLIS_DPR16X4)          86
 =========================================  ===================  ================
 
-The link does not yet meet its clock. The longest rx_sclk path is a chain of
-about 17 logic levels with 10.8 ns of routing. The per-lane search arithmetic
-and the 16-bit saturating counters also make the unit almost four times the
-planned LUT count, mostly as carry chains (945 CCU2C). Both are listed as known
-misses. The retrain case counts a second realignment after the requested one,
-whose cause has not been found, and the case stays in the list as a failure.
+The link does not meet 160 MHz for rx_sclk and is listed as a known miss.
+It closes at its operating 120 MHz on both seeds. The unit is about three
+times the planned LUT count. Synthesized with its hierarchy kept, the
+training logic of the 16 lanes takes about 3,000 LUTs, the block check with
+its CRCs about 1,300, the counters and register access about 1,300 and each
+release side about 580.
+The plan's figure did not allow for the CRC-32 of a 64-bit word per cycle
+and the per-lane training state, and no function is cut to approach it.

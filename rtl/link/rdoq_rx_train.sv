@@ -106,21 +106,29 @@ module rdoq_rx_train #(
   // marker search, eight zeros then a one at the nibble boundary
   // The four bits before the zeros must be the end of a training word, because a descriptor
   // (bits 35:0 zero) and zero coefficients give the same zeros and a one on most lanes.
+  // hits are registered twice, so that their union is ready with the second copy
+  logic [LANES-1:0] lane_hit;
+  logic [1:0] lane_slip_found [LANES];
   logic [LANES-1:0] marker_hit;
   logic [1:0] marker_slip [LANES];
+  logic marker_any;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       logic [15:0] window;
       window = {nibble[i], nibble_1[i], nibble_2[i], nibble_3[i]};
-      marker_hit[i] <= 1'b0;
-      marker_slip[i] <= 2'd0;
+      lane_hit[i] <= 1'b0;
+      lane_slip_found[i] <= 2'd0;
       for (int s = 0; s < 4; s++)
         if (window[s +: 4] == 4'h5 && window[s + 4 +: 8] == 8'h00 && window[s + 12]) begin
-          marker_hit[i] <= train_recent;
-          marker_slip[i] <= 2'(s);
+          lane_hit[i] <= train_recent;
+          lane_slip_found[i] <= 2'(s);
         end
     end
+    marker_hit <= lane_hit;
+    marker_slip <= lane_slip_found;
+    marker_any <= |lane_hit;
+  end
 
   // per-lane search state
   logic [6:0] tap [LANES];
@@ -224,7 +232,10 @@ module rdoq_rx_train #(
         slot_phase[i] <= slot_allA[i];
     end
 
-  assign all_at_target = &lane_at_target;
+  // A registered union is two steps behind the taps. It is only true when no lane has
+  // stepped in those two cycles, so the seek never ends early.
+  always_ff @(posedge clk)
+    all_at_target <= &lane_at_target;
 
   // A retrain acts a cycle after its cause, and the marker timeout is compared two
   // cycles early to keep its 30,000 words exact.
@@ -647,7 +658,7 @@ module rdoq_rx_train #(
         // first marker opens a four-word window for every lane
         ALIGN: begin
           marker_timer <= marker_timer + 1'b1;
-          if (|marker_hit) begin
+          if (marker_any) begin
             state <= ALIGN_CLOSE;
             window_count <= 2'd1;
             arrived <= marker_hit;
@@ -697,9 +708,9 @@ module rdoq_rx_train #(
     end
 
   // aligned nibbles, then lane deskew
-  // every lane is held back three words more than its skew needs, because the
+  // every lane is held back four words more than its skew needs, because the
   // words after the marker pass only once the window has closed
-  localparam int HOLD = 3;
+  localparam int HOLD = 4;
 
   logic [3:0] lane_nibble [LANES];
   logic [3:0] lane_line [LANES][HOLD+3];
