@@ -232,7 +232,7 @@ header (rule 5). A block of candidate c does not fit when its length plus
 the words still reserved in c's store exceed 512, or when c's record queue of
 4 entries could not take its record. The room is compared a cycle before the
 header is checked, against counts that give back released words a cycle late,
-so a block is refused only when it would not fit. A refused block is counted
+so the room can look a few words smaller than it is, never larger. A refused block is counted
 as an overflow and sets the missed flag of its candidate. Its header has
 already applied rules 2 to 4, and R(c) takes its epoch, but E(c), the error
 bit and the store do not change. Its payload and trailer are skipped without
@@ -241,8 +241,8 @@ Release stops while the output queue holds 10 words or more, and that is the
 only way a slow bridge reaches the store.
 
 Note that a run of refused blocks is counted as missing more than once,
-because E(c) does not move: the k-th header of a run adds k to the missing
-count. This follows the specification's rule 3 as written.
+because E(c) does not move: the header that follows k refused blocks adds k
+to the missing count. This follows the specification's rule 3 as written.
 
 A single candidate that sends 256-word blocks back to back fills its store,
 because the release of one block starts only after its trailer, when the next
