@@ -169,20 +169,27 @@ module rdoq_lane
   end
 
   // s9: candidate costs, and the distortion of one step up from lmax and of
-  // one step down from lmax - 1. J(0) and sig[0] - R(1) are registered in
-  // every lane, because the engine's copy is too far away to start the
-  // decision from.
+  // one step down from lmax - 1
   cost_t cost_high_s9, cost_low_s9, cost_zero_s9;
+  logic [15:0] sig0_s9;
   logic signed [18:0] zero_down_s9;
   logic signed [WD_WIDTH:0] step_up_s9;
   logic [WD_WIDTH:0] step_down_s9;
   cost_t weight_twice;
 
+  // J(0) and sig[0] - R(1) are registered in every lane, so that the decision
+  // does not start from the engine's copy across the device. keep stops
+  // synthesis from merging the sixteen copies back into one.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    sig0_s9 <= rates_s8.sig0;
+    zero_down_s9 <= rates_s8.zero_down;
+  end
+
+  assign cost_zero_s9 = cost_t'(sig0_s9);
   assign weight_twice = cost_t'({weight, 1'b0});
 
   always_ff @(posedge clk) begin
-    cost_zero_s9 <= cost_t'(rates_s8.sig0);
-    zero_down_s9 <= rates_s8.zero_down;
     cost_high_s9 <= cost_t'(rate_high_s8) - cost_t'(wg);
     cost_low_s9 <= cost_t'(rate_low_s8) + cost_t'(wd) - cost_t'(wg);
     step_up_s9 <= (WD_WIDTH+1)'(weight_twice) - (WD_WIDTH+1)'(wd);
