@@ -9,9 +9,9 @@ RTL_ALL := $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/mem/*.sv) 
            $(foreach unit,engine link bridge tile level host trace top,$(wildcard $(ROOT)/rtl/$(unit)/*.sv))
 RTL := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 PRIMITIVES := $(wildcard $(ROOT)/sim/ecp5/*.v)
-SCENARIOS ?= clean matched faults drift full_rate_4x4 table_commit short_stop clock_stop resets stall_256
+SCENARIOS ?= clean matched faults drift full_rate_4x4 table_commit short_stop clock_stop resets stall_256 trace
 
-VERILATOR_FLAGS := --binary --timing -j $(JOBS) --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
+VERILATOR_FLAGS := --binary --timing -j $(JOBS) --top-module tb_top -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --x-assign unique --x-initial unique -O2 $(addprefix -I,$(sort $(dir $(RTL)))) \
   -CFLAGS "-std=c++17 -O2 -I$(MODEL_DIR)/include" -LDFLAGS "$(MODEL_LIB)"
 
@@ -22,10 +22,10 @@ all: $(BUILD)/tb_top
 $(MODEL_LIB):
 	$(MAKE) -C $(MODEL_DIR) BUILD=$(MODEL_BUILD)
 
-$(BUILD)/tb_top: tb_top.sv tb_dpi.cpp $(RTL) $(PRIMITIVES) $(MODEL_LIB)
+$(BUILD)/tb_top: tb_top.sv tb_sdram.sv tb_dpi.cpp $(RTL) $(PRIMITIVES) $(MODEL_LIB)
 	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/obj -o $@ \
-	  $(PRIMITIVES) $(RTL) tb_top.sv $(abspath tb_dpi.cpp)
+	  $(PRIMITIVES) $(RTL) tb_sdram.sv tb_top.sv $(abspath tb_dpi.cpp)
 
 check: $(BUILD)/tb_top
 	@printf '%s\n' $(SCENARIOS) | xargs -P $(JOBS) -I{} sh -c \

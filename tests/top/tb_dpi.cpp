@@ -9,6 +9,7 @@
 #include <cstring>
 #include <deque>
 #include <map>
+#include <tuple>
 #include <random>
 #include <string>
 #include <vector>
@@ -31,6 +32,7 @@ enum Command {
     Push = 10,
     HostWrite = 11,
     HostRead = 12,
+    TraceRead = 15,
     CheckStall = 13,
     WaitRealigned = 14,
 };
@@ -68,6 +70,11 @@ struct Bench {
     std::deque<Read> reads;
     std::map<std::string, uint32_t> read_values;
     bool stall_seen = false;
+    std::vector<uint64_t> trace_expected;
+    std::vector<uint32_t> trace_words;
+    uint32_t trace_wanted = 0;
+    bool trace_header = false;
+    int sdram_violations = 0;
     std::vector<std::pair<std::string, double>> events;
     size_t expected_records = 0;
     size_t last_records = 0;
@@ -278,7 +285,7 @@ int tb_setup(const char *scenario, int seed) {
     } else if (name == "full_rate_4x4") {
         config.policy.kind = BlockPolicy::Fixed;
     } else if (name == "clock_stop" || name == "short_stop" || name == "drift" || name == "table_commit" ||
-               name == "resets" || name == "stall_256") {
+               name == "resets" || name == "stall_256" || name == "trace") {
         config.policy.kind = BlockPolicy::Fixed;
     } else {
         return 1;
@@ -291,7 +298,8 @@ int tb_setup(const char *scenario, int seed) {
         add_tus(StimulusKind::Mixed, uint32_t(seed), 24);
     } else if (name == "stall_256") {
         add_tus(StimulusKind::Small, uint32_t(seed), 700);
-    } else if (name == "resets" || name == "table_commit" || name == "clock_stop" || name == "short_stop") {
+    } else if (name == "resets" || name == "table_commit" || name == "clock_stop" || name == "short_stop" ||
+               name == "trace") {
         add_tus(StimulusKind::Mixed, uint32_t(seed), 120);
     } else if (name == "faults") {
         add_tus(StimulusKind::Edge, uint32_t(seed), 0);
@@ -351,6 +359,25 @@ int tb_setup(const char *scenario, int seed) {
         bench->steps = {{WaitDone, 3000000}, {HostRead, 0x0300}, {HostRead, 0x0301}, {HostRead, 0x0310},
                         {HostRead, 0x0311}, {WaitHost, 100000}};
 
+    if (name == "trace") {
+        // capture the whole run into the SDRAM ring, read it back and replay it against the model
+        bench->steps = {{WaitNs, 260000}, {HostWrite, 0x0400, 1}, {WaitHost, 100000}, {Push, 0},
+                        {WaitDone, 3000000}, {WaitNs, 5000}, {HostWrite, 0x0400, 2}, {WaitHost, 100000},
+                        {WaitNs, 5000}, {HostRead, 0x0400}, {HostRead, 0x0407}, {WaitHost, 100000},
+                        {TraceRead, 0}, {WaitHost, 2000000}};
+        for (int candidate = 0; candidate < 2; candidate++) {
+            EngineConfig engine;
+            engine.engine = candidate;
+            EngineStage stage(engine);
+            for (const auto &words : bench->pending[candidate])
+                stage.push(words);
+            for (uint64_t record : stage.trace())
+                bench->trace_expected.push_back(record);
+        }
+        bench->steps.push_front({WaitAligned, 1000000});
+        return 0;
+    }
+
     // traffic starts once the receiver has trained on the preamble; runs with
     // a disturbance keep their last quarter back until the link has recovered
     if (bench->tolerant) {
@@ -385,7 +412,7 @@ void tb_downstream_word(uint64_t word) {
 }
 
 int tb_host_busy() {
-    return int(bench->host_out.size() + bench->reads.size());
+    return int(bench->host_out.size() + bench->reads.size() + bench->trace_wanted);
 }
 
 int tb_host_pending() {
@@ -404,6 +431,18 @@ unsigned tb_host_word() {
 }
 
 void tb_host_response(unsigned word) {
+    if (bench->trace_wanted && !bench->trace_header && (word >> 28) == 0x4) {
+        bench->trace_header = true;
+        check(((word >> 24) & 0xF) == 0, "trace readback accepted");
+        if (((word >> 24) & 0xF) != 0)
+            bench->trace_wanted = 0;
+        return;
+    }
+    if (bench->trace_header && bench->trace_wanted) {
+        bench->trace_words.push_back(word);
+        bench->trace_wanted--;
+        return;
+    }
     bench->host_in.push_back(word);
     size_t size = bench->host_in.size();
     if (size >= 2 && (bench->host_in[size - 2] >> 28) == 0x2 && !bench->reads.empty()) {
@@ -419,6 +458,10 @@ void tb_host_response(unsigned word) {
     }
 }
 
+void tb_sdram_violations(int count) {
+    bench->sdram_violations = count;
+}
+
 void tb_stall_seen() {
     bench->stall_seen = true;
 }
@@ -426,11 +469,19 @@ void tb_stall_seen() {
 int tb_command(uint64_t *argument) {
     while (!bench->steps.empty() && (bench->steps.front().command == Push ||
                                      bench->steps.front().command == HostWrite ||
-                                     bench->steps.front().command == HostRead)) {
+                                     bench->steps.front().command == HostRead ||
+                                     bench->steps.front().command == TraceRead)) {
         Step host = bench->steps.front();
         if (host.command == HostWrite) {
             bench->host_out.push_back(0x10000000u | uint32_t(host.argument & 0xFFFF));
             bench->host_out.push_back(host.data);
+            bench->steps.pop_front();
+            continue;
+        }
+        if (host.command == TraceRead) {
+            uint32_t count = uint32_t(bench->trace_expected.size() * 2);
+            bench->host_out.push_back(0x40000000u | (count & 0xFFFF));
+            bench->trace_wanted = count;
             bench->steps.pop_front();
             continue;
         }
@@ -500,6 +551,33 @@ int tb_finish() {
         }
         check(start >= 0 && realigned >= 0 && realigned - start < 1000.0, "realigned within 1 ms of clock return");
         std::printf("%s: realigned %.1f us after the clock returned\n", bench->scenario.c_str(), realigned - start);
+    }
+    if (bench->scenario == "trace") {
+        std::map<std::tuple<int, int, int, int>, uint64_t> expected;
+        for (uint64_t record : bench->trace_expected) {
+            TraceFields fields = decode_trace(record);
+            expected[{fields.engine, fields.tag, fields.group, fields.input_crc}] = record;
+        }
+        size_t matched = 0, mismatched = 0, unknown = 0;
+        for (size_t n = 0; n + 1 < bench->trace_words.size(); n += 2) {
+            uint64_t record = uint64_t(bench->trace_words[n]) | uint64_t(bench->trace_words[n + 1]) << 32;
+            TraceFields fields = decode_trace(record);
+            auto found = expected.find({fields.engine, fields.tag, fields.group, fields.input_crc});
+            if (found == expected.end())
+                unknown++;
+            else if (found->second == record)
+                matched++;
+            else
+                mismatched++;
+        }
+        check(bench->trace_words.size() == bench->trace_expected.size() * 2, "trace read back in full");
+        check(matched == bench->trace_expected.size() && mismatched == 0 && unknown == 0, "trace replays identically");
+        for (size_t n = 0; n < 6 && n + 1 < bench->trace_words.size(); n += 2)
+            std::printf("  read %08x %08x, expected record %zu %016llx\n", bench->trace_words[n],
+                        bench->trace_words[n + 1], n / 2,
+                        (unsigned long long)(n / 2 < bench->trace_expected.size() ? bench->trace_expected[n / 2] : 0));
+        std::printf("trace: %zu records expected, %zu words read, %zu matched, %zu differ, %zu unknown\n",
+                    bench->trace_expected.size(), bench->trace_words.size(), matched, mismatched, unknown);
     }
     if (bench->scenario == "stall_256")
         check(bench->stall_seen, "engine stalled with 256 TUs resident");

@@ -13,6 +13,7 @@ module tb_top;
   import "DPI-C" function int tb_command(output longint unsigned argument);
   import "DPI-C" function void tb_event(input string name, input real time_ns);
   import "DPI-C" function int tb_done();
+  import "DPI-C" function void tb_sdram_violations(input int count);
   import "DPI-C" function void tb_stall_seen();
   import "DPI-C" function int tb_finish();
 
@@ -183,8 +184,17 @@ module tb_top;
 
   import "DPI-C" function int unsigned tb_host_peek();
 
-  // SDRAM data bus is left floating until the trace controller drives it
-  assign sdram_dq = 'z;
+  // SDRAM, with the device's write data taken behind its pad
+  logic [31:0] sdram_read_data;
+  logic        sdram_read_enable;
+
+  tb_sdram sdram (
+    .clk(sdram_clk), .a(sdram_a), .ba(sdram_ba), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
+    .we_n(sdram_we_n), .dqm(sdram_dqm), .dq(dut.trace.ctrl.dq_out),
+    .dq_out(sdram_read_data), .dq_enable(sdram_read_enable)
+  );
+
+  assign sdram_dq = sdram_read_enable ? sdram_read_data : 'z;
 
   // the engine's stall at 256 resident TUs
   int resident_peak = 0;
@@ -303,6 +313,7 @@ module tb_top;
     end
 
     $display("%s: level buffer 0 peak residency %0d TUs", scenario, resident_peak);
+    $display("%s: sdram %0d words written, %0d read", scenario, sdram.writes, sdram.reads);
     if (tb_finish() != 0) $fatal(1, "testbench checks failed");
     $finish;
   end
