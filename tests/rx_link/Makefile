@@ -21,6 +21,7 @@ model:
 $(MODEL): model
 
 $(SIM): $(RTL) tb_rx_link.sv tb_model.cpp $(MODEL)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  --top-module tb_rx_link -Mdir $(BUILD)/sim -j 4 \
 	  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include" \
