@@ -254,7 +254,7 @@ module rdoq_engine
 
   // s5: working registers of the tu
   rates_t rates [5:8];
-  flags_t flags [5:5];
+  flags_t flags_s5;
   logic [2:0] group_x_s5, group_y_s5;
   logic [TABLE_ENTRIES-1:0][15:0] selected;
   logic [5:0] diag;
@@ -268,11 +268,11 @@ module rdoq_engine
                           (19'(selected[ENTRY_SIGN]) + 19'(selected[ENTRY_LEVEL]));
     rates[5].sig0 <= selected[ENTRY_SIG];
     rates[5].sig1 <= selected[ENTRY_SIG + 1];
-    flags[5].csbf0 <= selected[ENTRY_CSBF];
-    flags[5].csbf1 <= selected[ENTRY_CSBF + 1];
-    flags[5].csbf_gap <= 17'(selected[ENTRY_CSBF]) - 17'(selected[ENTRY_CSBF + 1]);
-    flags[5].cbf0 <= selected[ENTRY_CBF];
-    flags[5].cbf1 <= selected[ENTRY_CBF + 1];
+    flags_s5.csbf0 <= selected[ENTRY_CSBF];
+    flags_s5.csbf1 <= selected[ENTRY_CSBF + 1];
+    flags_s5.csbf_gap <= 17'(selected[ENTRY_CSBF]) - 17'(selected[ENTRY_CSBF + 1]);
+    flags_s5.cbf0 <= selected[ENTRY_CBF];
+    flags_s5.cbf1 <= selected[ENTRY_CBF + 1];
 
     case (tu[4].scan)
       2'd1: begin
@@ -312,8 +312,8 @@ module rdoq_engine
 
   always_ff @(posedge clk)
     if (slot[5].group || slot[5].lost) begin
-      group_flags[slot[5].number] <= '{flags[5].csbf0, flags[5].csbf1, flags[5].csbf_gap};
-      tu_flags[slot[5].number] <= '{flags[5].cbf0, flags[5].cbf1};
+      group_flags[slot[5].number] <= '{flags_s5.csbf0, flags_s5.csbf1, flags_s5.csbf_gap};
+      tu_flags[slot[5].number] <= '{flags_s5.cbf0, flags_s5.cbf1};
     end
 
   assign group_flags_s14 = group_flags[slot[14].number];

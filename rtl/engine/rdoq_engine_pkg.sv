@@ -207,22 +207,6 @@ package rdoq_engine_pkg;
   localparam logic [3:0] DIAG4 [16] = '{4'h0, 4'h4, 4'h1, 4'h8, 4'h5, 4'h2, 4'hC, 4'h9,
                                         4'h6, 4'h3, 4'hD, 4'hA, 4'h7, 4'hE, 4'hB, 4'hF};
 
-  function automatic logic [1:0] inner_x(input int lane, input logic [1:0] scan);
-    case (scan)
-      2'd1: return 2'(lane % 4);
-      2'd2: return 2'(lane / 4);
-      default: return DIAG4[lane][1:0];
-    endcase
-  endfunction
-
-  function automatic logic [1:0] inner_y(input int lane, input logic [1:0] scan);
-    case (scan)
-      2'd1: return 2'(lane / 4);
-      2'd2: return 2'(lane % 4);
-      default: return DIAG4[lane][3:2];
-    endcase
-  endfunction
-
   // group scan index to (x, y) of a diagonal grid of side 2^size, as y * 8 + x
   function automatic logic [5:0] diag_group(input int size, input int index);
     int side, count;
