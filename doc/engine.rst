@@ -87,32 +87,34 @@ s1      magnitude and scale into the input registers of P1 (a * s), input CRC
 s2      P1 output register, y
 s3      shift by Q - 8 and saturation to 23 bits, u
 s4      lmax, f, dlt
-s5      5 x 13 multiplicand, rate indices of lmax - 2 to lmax + 1, working
+s5      5 x 13 multiplicand, rate indices of lmax and lmax - 1, working
         registers of the TU loaded from the active bank
-s6      partial sums of g, lookups of lvl(lmax) and lvl(lmax - 1), last position
-        rates of the group's four columns and four rows
-s7      g saturated into the input registers of P2 (w * gs) and P3 (w * dlt),
-        lvl sums
+s6      partial sums of g, lvl(lmax) and lvl(lmax - 1)
+s7      g saturated into the input registers of P2 (w * gs) and P3 (w * dlt)
 s8      P2 and P3 output registers, R(lmax) and R(lmax - 1)
-s9      candidate costs J(lmax), J(lmax - 1) and J(0)
-s10     lane decision, l* and J*, last position rate of every lane
-s11     JL, third lookup (lvl(lmax + 1) or lvl(lmax - 2)), distortion steps
-s12     first and last nonzero, counts, parities, sums within quads, rate
-        changes of the moves
-s13     prefix sums across quads, costs of the up and down moves
+s9      candidate costs J(lmax) and J(lmax - 1), distortion steps 2w - wd and
+        2w + wd, last position rates of the group's four columns and four rows
+s10     lane decision, l* and J*, known parts of the moves, rate indices of
+        lmax + 1 and lmax - 2, last position rate of every lane
+s11     JL, third lookup (lvl(lmax + 1) or lvl(lmax - 2))
+s12     first and last nonzero, counts, parities, sums within quads, level
+        flags, costs of the up and down moves
+s13     prefix sums across quads
 s14     EG of every lane, group sum, sign hiding offer of each lane
 s15     zeroing and group cost, candidate minimum and whole-group sign hiding
         over lane pairs
 s16     both trees over quarters
 s17     both trees over halves
 s18     group candidate, whole-group sign hiding decided
-s19     E, loop inputs, trace record, levels as written at the group stage,
-        truncated sign hiding over lane pairs
+s19     E, loop inputs, trace record, whole-group sign hiding as applied to
+        the group, truncated sign hiding over lane pairs
 s20     loop result, truncated sign hiding over quarters
 s21     sign hiding sum since the best moved, halves
 s22     truncated sign hiding decided
-s23     K's group kept, TU decision carried
-s24     TU cost, fix-up write, slot to the output queue
+s23     K's move and position kept, TU decision carried, levels back from the
+        ring
+s24     K's levels kept, TU cost, level write of a group or fix-up write, slot
+        to the output queue
 s25-26  constant product and record
 ======  ===========================================================================
 
@@ -125,13 +127,41 @@ After the last group of a TU the input takes no beat for two cycles. These
 two empty slots travel down the pipeline behind the last group. The first
 carries the fix-up write of K's group, built in s23 from the registers kept
 there, and the second carries the commit, whose record is ready when the
-slot reaches s24. The next TU's groups follow directly, so the fix-up of one
+slot reaches s24. The level write of a group and the fix-up write go
+through the same adder per lane in s23, which forms the signed level with
+its sign hiding step in one add (-(l + d) is ~l + 1 - d). The next TU's groups follow directly, so the fix-up of one
 TU overlaps the group stage of the next and the level port sees each TU as
 its group writes, one fix-up write and the commit, in that order.
 
 The latency from the cycle in which a TU's last group is accepted to the
 cycle in which its commit is on the level port is 28 cycles when the queue
 is empty.
+
+Values that are only carried from stage to stage are kept in distributed
+RAM rather than in registers where that is the smaller. A ring
+(rdoq_engine_delay) is written every cycle at a free-running address and
+read DELAY slots behind it, so it returns exactly what a chain of DELAY
+registers would. Per-TU values are written by TU number, a 4-bit count of
+TU starts that every slot carries. A TU takes at least three slots, so at
+most nine numbers are in flight between s1 and s25 and 16 entries never
+wrap onto a live TU.
+
+=====================  =======  ===========  ==============================
+Store                  Width    Written      Read
+=====================  =======  ===========  ==============================
+level ring             256      s11          s23 (write levels, K's group)
+CRC ring               16       s1           s19 (trace)
+trace context          18       s1           s19 (tag, epoch)
+record context         18+23    s1           s25 (tag, epoch, count, size,
+                                             damage, QP / 6)
+output context         8        s1           s24 (size, scan, lost, QP mod 6)
+group flags            49       s5           s14 (csbf0, csbf1, their gap)
+TU flags               32       s5           s20 (cbf0, cbf1)
+=====================  =======  ===========  ==============================
+
+Only group and lost slots write the per-TU stores, so the idle slots
+behind a TU never write tables that a commit has changed into the entry of
+a TU still in flight.
 
 Lane arithmetic
 ===============
@@ -151,24 +181,38 @@ u          23         saturated
 lmax       15         (u + 128) >> 8, saturated at 32767
 f          9 signed   the low byte of u, sign-extended unless lmax saturates
 g          18         5 x 13 product as five shifted partial products
-wg, wd     25, 18     P2 bits 32:8, P3 bits 25:8
-J, JL      27 signed  lane costs and last position values
-moves      27 signed  up and down move costs
-EG, GC, E  32 signed  group values
-T, J       38 signed  loop value and TU cost
+wg, wd     17, 10     P2 bits 24:8, P3 bits 17:8
+J, JL      20 signed  lane costs and last position values
+moves      20 signed  up and down move costs
+EG, GC, E  24 signed  group values
+T, J       30 signed  loop value and TU cost
 =========  =========  ========================================================
 
-The 27-bit lane costs cover the full 16-bit weight, so the later
-quantization matrices need no wider datapath. A TU of 1,024 positions
-bounds the TU sums below 2^36.
+The widths hold the flat weight of 256 and table entries of up to 65,535
+(WG_WIDTH to TU_WIDTH in rdoq_engine_pkg). A lane cost then lies between
+-131,071 and 262,906, a move cost within 393,977 of zero and E within
+3,276,766, so 20 and 24 bits hold them with a bit to spare. A TU of 64
+groups keeps T and the TU cost within 2^28. The in-group sums are one bit
+wider than the lane costs over four lanes and two bits over eight. A 16-bit
+weight, as the quantization matrices need, widens wg and wd to the
+specification's 25 and 18 bits and the costs to 27, 31 and 37 bits.
+
+Each lane registers J(0) = sig[0] and sig[0] - R(1) from the TU's working
+registers in s9, so that the decision starts from a register inside the
+lane rather than from one shared by all sixteen. The moves
+are formed in s10 from the candidate costs wherever the new level is also a
+candidate (for example J(lmax) - J(lmax - 1) for the up move from
+lmax - 1), and as a distortion step minus lvl of the present level where it
+is not, in which case the third lookup is added in s12. A move that is not
+allowed leaves its value unused, so no case is built for it.
 
 Group stage
 ===========
 
 EG(j), the prefix sum of J* over lanes below j plus JL(j), is formed over
 three stages with at most two adder levels in each. The zeroing compare
-takes the group sum in s15 against csbf[0] - csbf[1], prepared with the
-TU's working registers. The candidate minimum is a tree of 15 compares over
+takes the group sum in s15 against csbf[0] - csbf[1], read from the group
+flags of the TU. The candidate minimum is a tree of 15 compares over
 lanes with a nonzero level, in which the lower lane wins a tie, spread over
 s15 to s18, and E = EGmin - GC follows in s19.
 
@@ -182,6 +226,11 @@ are trees of 15 compares over the same offers. The whole-group result goes
 into the level write of the group. The truncated result is kept with the
 group's levels when the group becomes the best, and becomes the fix-up.
 
+The truncated decision cannot be left to the two idle slots and the whole
+tree. K's group is known only when the TU's last group passes s19, by which
+time the idle slots behind it are already past the tree in s15 to s18, and
+the fix-up write must reach the level port before the next TU's writes.
+
 Loop
 ====
 
@@ -190,7 +239,7 @@ costs after the current group. A group with a candidate replaces the best
 when it has no best yet or when E <= T, which is the specification's
 V <= VB. T then becomes EGmin, the group's E + GC, and otherwise T + GC. The
 compare and the add run side by side from registered E, EGmin and GC, so
-the loop holds one 38-bit add, one 38-bit compare and a select. At the end
+the loop holds one 30-bit add, one 30-bit compare and a select. At the end
 of the TU the coded cost is JC = T + cbf[1]. A second register sums the
 whole-group sign hiding changes of the groups processed since the best last
 moved. Groups above K's group are dropped, so their changes never count.
@@ -205,13 +254,17 @@ rdoq_engine_defaults.svh. That include is generated from the model's
 default_tables() by tests/engine/gen_defaults.cpp, and make -C tests/engine
 check fails when it no longer matches the model.
 
-The active bank holds all 90 entries of both components in 2,880 flops. The
-level and escape entries are also held in rate files, one per lookup and
-three per lane. Each holds both components, 16 words of level entries and
-32 of escape entries, and maps to 12 TRELLIS_DPR16X4 cells. The other
-entries used per TU (sig, sign, csbf, cbf and the last position table of
-the TU's size) are loaded from the active bank into working registers in s5
-and move down the pipeline with the TU.
+The active bank holds all 90 entries of both components in the RTL, of
+which synthesis keeps the eight per component that the working registers
+read (sig, sign, level[0], csbf and cbf) in 256 flops. The level and escape
+entries are also held in rate files, one per lookup and three per lane. Each
+holds both components, 16 words of level entries and 32 of escape entries,
+and maps to 12 TRELLIS_DPR16X4 cells. Escape word 15 of each component is
+never reached by a level and is written with zero when the sign entry is
+copied, so a level without escape reads it instead of masking the lookup.
+The last position entries are held in two last position files of four
+32-word lanes, read in s9 at the group's column and row. The working
+registers of a TU are loaded from the active bank in s5.
 
 A commit waits for a TU start. When a commit is pending and the beat offered
 at the input is the first group of a TU, the input holds it for
@@ -238,33 +291,32 @@ change, and a testbench build with a drain of 4 shows it firing.
 Resources
 =========
 
-The figures are those of the out-of-context run recorded in
-runs/engine-ooc.md, synth_ecp5 -nowidelut on the LFE5U-85F. The routed
-runs reach 51 to 56 MHz, not the 72 MHz target.
+The figures are those of synth_ecp5 -nowidelut on the LFE5U-85F at commit
+9092c89, recorded in runs/engine-area.md with the routed timing.
 
 ==================  ========  ==========================================
 Resource            Used      Note
 ==================  ========  ==========================================
-LUT4, logic         20,851
-LUT4, carry         17,950    8,975 CCU2C
-LUT4, RAM and RAMW  4,644     774 TRELLIS_DPR16X4
-LUT4 total          43,445    52% of the device
-flops               37,686
+LUT4, logic         17,651
+LUT4, carry         11,268    5,634 CCU2C
+LUT4, RAM and RAMW  5,310     885 TRELLIS_DPR16X4
+LUT4 total          34,229    41% of the device
+flops               22,076
 MULT18X18D          48        three per lane
 DP16KD              1         shadow tables
 ==================  ========  ==========================================
 
-Of the 774 RAM cells, 576 are the lanes' rate files, 132 the output queue
-and 64 the last position files. A lane synthesized alone takes 708 logic
-LUTs, 396 CCU2C and 1,290 flops, so the sixteen lanes hold about 24,000 of
-the logic and carry LUTs and 20,000 of the flops. Most of the carry LUTs are
-the 27-bit lane arithmetic, which is sized for a full 16-bit weight.
+Of the 885 RAM cells, 576 are the lanes' rate files, 134 the output queue,
+64 the last position files, 64 the level ring, 8 the CRC ring and 39 the
+per-TU stores. A lane synthesized alone takes 693 logic LUTs, 245 CCU2C,
+36 RAM cells and 779 flops, 1,399 LUTs in all, so the sixteen lanes hold
+22,384 of the LUTs and 12,464 of the flops.
 
-The engine is about three times the plan's estimate of 15,000 LUTs, and two
-engines would not fit the device beside the other units. The figures above
-are reported as they are, and the specification's sizing of the later
-quantization-matrix change against a tenth of the engine must be read
-against them.
+The engine is more than twice the plan's estimate of 15,000 LUTs. The
+lanes alone exceed it, and two engines do not fit the device beside the
+other units. The specification's sizing of the later quantization-matrix
+change against a tenth of the engine must be read against these figures,
+and that change must also widen the costs as given in `Lane arithmetic`_.
 
 Verification
 ============

@@ -1,0 +1,164 @@
+# Engine area
+
+The first full image needed 136,369 LUT cells and 107,585 flops after
+packing against 83,640 of each, and the two engines were 92,738 of its LUTs.
+This record gives where the engine's area went, what was changed, and the
+size and out-of-context timing that result. Every figure is from
+`synth_ecp5 -nowidelut`, with LUT-equivalents counting LUT4 once, CCU2C
+twice and TRELLIS_DPR16X4 six times. Every step was checked bit-exact with
+`make -C tests/engine check` (68,755 passed, 0 failed).
+
+## Where the area was
+
+At bb8f65a the engine synthesized to 20,851 LUT4, 8,975 CCU2C, 774
+DPR16X4 and 37,686 flops, 43,445 LUT-equivalents. One lane synthesized
+alone took 708 LUT4, 396 CCU2C, 36 DPR16X4 and 1,290 flops (1,716
+LUT-equivalents), so the sixteen lanes held 27,456 LUT-equivalents and
+20,640 flops, and the engine's own logic about 16,000 and 17,000.
+
+Most of the flops were values carried unchanged from stage to stage:
+
+| Values | Bits | Stages | Flops |
+|---|---|---|---|
+| levels and signs, s12 to s22 | 256 | 11 | 2,816 |
+| levels as written and index, s19 to s24 | 262 | 6 | 1,572 |
+| sign hiding offers, s14 to s18 | 944 | 5 | 4,720 |
+| descriptor fields, each to its last use, up to s24 | 53 | up to 24 | about 960 |
+| table flags, to s14 and s20 | 81 | 10 and 16 | about 1,000 |
+| input CRC, s1 to s19 | 16 | 19 | 304 |
+| last position rates, s6 to s9 | 128 | 4 | 512 |
+| per lane: lmax, the lmax + 1 and lmax - 2 indices, both lvl, both R, wg, wd, steps and rate changes | | 2 to 8 | 814 of 1,290 |
+
+The costs were 27 bits wide everywhere (group values 32, TU values 38),
+which a 16-bit weight needs. The weight of this release is 256, for which
+20, 24 and 30 bits hold every value. Each lane kept its own 27-bit copy of
+J(0) = sig[0] and computed rate_one - sig[0] itself, both of them per-TU
+values. It built every case of the distortion step and of the rate change
+of both moves as a separate adder and then added the two, three adders a
+move after the muxes. The levels were given their sign hiding step and
+their sign twice, at the group write in s19 and at the fix-up in s24, each
+time with an increment, a decrement and a negation per lane.
+
+Sign hiding is decided twice per group, once whole and once truncated at
+the group's candidate. The truncated decision cannot move into the two idle
+slots after a TU on the whole-group tree. K's group is known when the last
+group passes s19, when the idle slots are already past the tree in s15 to
+s18, and the fix-up write must reach the level port before the next TU's
+writes. Both trees stay.
+
+## Changes
+
+| Commit | Change |
+|---|---|
+| f84a5ff | queue credit counts the two slots after a TU (a fault, see below) |
+| bd7d7d9 | costs sized for the weight of 256, moves from candidate costs |
+| 6432158 | levels, CRC and per-TU values in distributed RAM, one write adder per lane, narrower in-group sums |
+| 8614a74, 9092c89 | a local copy of sig[0] and sig[0] - R(1) in every lane, kept apart in synthesis |
+
+The lane now forms each move with one subtract. Where the new level is also
+a candidate it is the difference of two candidate costs (J(lmax) -
+J(lmax - 1) for the up move from lmax - 1), and otherwise a distortion step
+less the present lvl, to which the third lookup is added later. The lane
+carries no R or wg past s9. Escape word 15 of each component reads as zero,
+so the rate files need no mask.
+
+The engine keeps the levels in a 16-deep ring from s11 to s23, the CRC in a
+32-deep ring, and the descriptor fields and table flags in 16-entry RAMs
+addressed by a 4-bit TU number. The group write and the fix-up write share
+one add per lane, which applies the sign and the sign hiding step together.
+The last position rates are read in s9 instead of s5, and a vertical scan
+swaps the row and column addresses so that only the diagonal scan maps
+lanes differently. Only level flags pass s12.
+
+## Figures
+
+| Step | Commit | LUT4 | CCU2C | DPR16X4 | Flops | LUT-equivalents | Fmax (MHz) |
+|---|---|---|---|---|---|---|---|
+| start | bb8f65a | 20,851 | 8,975 | 774 | 37,686 | 43,445 | 52.18 and 54.48 routed (54d0733) |
+| lane widths and moves | bd7d7d9 | 19,504 | 6,097 | 774 | 28,182 | 36,342 | not placed |
+| rings and TU stores | 6432158 | 17,212 | 5,474 | 885 | 21,551 | 33,470 | 49.88 routed, seed 1 |
+| local sig[0] | 9092c89 | 17,651 | 5,634 | 885 | 22,076 | 34,229 | 60.15 and 64.19 routed |
+
+| Lane alone | LUT4 | CCU2C | DPR16X4 | Flops | LUT-equivalents |
+|---|---|---|---|---|---|
+| bb8f65a | 708 | 396 | 36 | 1,290 | 1,716 |
+| 9092c89 | 693 | 245 | 36 | 779 | 1,399 |
+
+The engine keeps 48 MULT18X18D and 1 DP16KD. The routed runs used
+`make -j2 -C flow/ooc RUN=engine-area SEEDS="1 2" ROUTER=router2 report`
+(`--placer static`, 72 MHz).
+
+Commit cf25a5b after it only renames a register and drops two unused
+package functions. Seed 1 of 9092c89 reports:
+
+```
+Info:     Total LUT4s:     34229/83640    40%
+Info:         logic LUTs:  17651/83640    21%
+Info:         carry LUTs:  11268/83640    13%
+Info:           RAM LUTs:   3540/10455    33%
+Info:          RAMW LUTs:   1770/20910     8%
+Info:      Total DFFs:     22076/83640    26%
+seed 1: clk 60.15 MHz against 72.00 MHz
+seed 2: clk 64.19 MHz against 72.00 MHz
+seed 1: TRELLIS_COMB 36917 of 83640
+```
+
+The first routed run of 6432158 failed at 49.88 MHz. Its path started at
+the engine's shared sig[0] register, crossed 4.7 ns of routing to lane 12,
+and went through two chained compares and the move subtract of s10. Each
+lane now has its own copy, which Yosys merged back into one until the
+registers were marked keep in 9092c89, and the compares run side by side.
+Seed 1 then fails in the whole-group sign hiding tree, on the group's last
+nonzero position fanned out to the masks of the lanes:
+
+```
+Info:    routing  4.48  4.94 Net last_s[3][9] (47,18) -> (104,18)
+Info:                          Sink whole_eighth_s15[0]_TRELLIS_FF_Q_49.DI
+Info: 3.93 ns logic, 12.70 ns routing
+```
+
+Seed 2 fails inside lane 10, from lmax through the decision and the move
+operand select to the move subtract in s10, with 3.51 ns of logic and
+12.06 ns of routing. That subtract is new in s10. Moving it to s11 would
+cost about 110 flops a lane for the operands it reads.
+
+## Queue overflow under a held head
+
+With lvl_ready held low for 256 cycles and the input never idle, the unit
+testbench stopped on the assertion "output queue overflow". The input took
+a beat while the queue held 6 entries, counting the 25 slots in s0 to s24
+and the beat itself, but not the fix-up and commit slots that follow a TU's
+last beat without asking for room. These 28 slots can all write while the
+head is held, so the queue now admits a beat only at 4 entries or fewer. A
+testbench build with the old credit (QUEUE_SLOTS=26) is kept as a planted
+fault and overflows on the same run. Level writes still carry the TU's size
+and scan in lvl_record bits 47:46 and 44:43.
+
+## Not met or not checked
+
+The target of 20,000 LUT-equivalents and 16,000 flops per engine is not
+met. The sixteen lanes alone are 22,384 LUT-equivalents, of which 3,456 are
+the 48 rate files of three lookups per lane and about 7,800 the lane
+adders. With this lane structure the engine cannot reach 20,000, and two
+engines of this size beside the other units do not fit the device either.
+The 72 MHz target is not met, at 60.15 and 64.19 MHz on seeds 1 and 2
+with router2. Hold was not reported separately. No full image was
+synthesized with the smaller engine. The top-level testbench was not run by this work, so its
+stall_256 case is covered only through the unit testbench's 256-cycle
+holds.
+
+Steps that were tried and measured but not kept: computing the third rate
+index after the decision saved 7 LUT-equivalents a lane and moved the last
+lookup past s10, which would have raised the minimum drain to 10 cycles.
+
+## Next steps
+
+* Hold the sign hiding offers of s15 to s18 in a ring (2,880 flops for
+  about 960 LUT-equivalents), if the flops become the tighter limit.
+* Narrow the lane's candidate and move arithmetic further by carrying the
+  level as lmax and a flag, which removes the decrement of every lane.
+* A region per lane next to its three multipliers, as the timing record
+  proposes, which the smaller engine makes easier to place.
+* Reconsider the lane count or the rate lookups against the plan: 16 lanes
+  with three lookups each cannot meet 15,000 or 20,000 LUTs in this
+  structure.
