@@ -219,8 +219,8 @@ module rdoq_engine
   end
 
   // what the tu end and the trace need of a tu is kept in small rams by tu
-  // number rather than carried down the pipeline; a tu takes at least three
-  // slots, so at most nine numbers are in flight
+  // number rather than carried down the pipeline. A tu takes at least three
+  // slots, so at most nine numbers are in flight.
   typedef struct packed {
     logic [15:0] tag;
     logic [1:0]  epoch;
@@ -502,9 +502,9 @@ module rdoq_engine
       last_s[s] <= last_s[s-1];
   end
 
-  // s12 to s14: in-group prefix sums of J* plus each lane's last value, a
-  // bit wider at each level; four lane values stay within 21 bits, eight
-  // within 22, and the group within 23
+  // s12 to s14: in-group prefix sums of J* plus each lane's last value, a bit
+  // wider at each level. Four lane values stay within 21 bits, eight within
+  // 22 and the group within 23.
   typedef logic signed [COST_WIDTH:0] quad_cost_t;
   typedef logic signed [COST_WIDTH+1:0] half_cost_t;
 

@@ -8,8 +8,8 @@ module rdoq_engine_delay #(
   output logic [WIDTH-1:0] q
 );
 
-  // a ring in distributed ram rather than DELAY stages of flops; q is d of
-  // DELAY cycles before, read asynchronously one slot behind the write
+  // a ring in distributed ram rather than DELAY stages of flops. q is d of
+  // DELAY cycles before, read asynchronously behind the write.
   localparam int DEPTH = DELAY <= 16 ? 16 : 32;
   localparam int BITS = $clog2(DEPTH);
 

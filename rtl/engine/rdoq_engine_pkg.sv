@@ -1,7 +1,7 @@
 package rdoq_engine_pkg;
 
-  // widths for the flat weight of 256; a full 16-bit weight needs 25, 18, 27,
-  // 31 and 37 bits
+  // widths for the flat weight of 256, where a full 16-bit weight needs 25,
+  // 18, 27, 31 and 37 bits
   localparam int WG_WIDTH = 17;
   localparam int WD_WIDTH = 10;
   localparam int COST_WIDTH = 20;
@@ -89,7 +89,7 @@ package rdoq_engine_pkg;
   } rate_write_t;
 
   // lvl(l) = level[min(l, 8) - 1] + escape[floor(log2(l - 8))] above 8, for
-  // l = level + offset; the sign of l - 8 replaces a separate compare
+  // l = level + offset. The sign of l - 8 stands in for a separate compare.
   function automatic rate_index_t rate_index(input logic [14:0] level, input int offset);
     rate_index_t index;
     logic [16:0] excess;

@@ -154,8 +154,8 @@ module rdoq_lane
     .product(product_dlt)
   );
 
-  // s8: the rates R(lmax), R(lmax - 1); J(lmax - 1) is never used for an
-  // lmax below 2, so R(lmax - 1) needs no case for it
+  // s8: the rates R(lmax), R(lmax - 1). J(lmax - 1) is never used for an
+  // lmax below 2, so R(lmax - 1) needs no case for it.
   logic [WG_WIDTH-1:0] wg;
   logic [WD_WIDTH-1:0] wd;
   logic [17:0] rate_high_s8, rate_low_s8;
