@@ -143,13 +143,16 @@ adders. With this lane structure the engine cannot reach 20,000, and two
 engines of this size beside the other units do not fit the device either.
 The 72 MHz target is not met, at 60.15 and 64.19 MHz on seeds 1 and 2
 with router2. Hold was not reported separately. No full image was
-synthesized with the smaller engine. The top-level testbench was not run by this work, so its
-stall_256 case is covered only through the unit testbench's 256-cycle
-holds.
+synthesized with the smaller engine.
 
-Steps that were tried and measured but not kept: computing the third rate
-index after the decision saved 7 LUT-equivalents a lane and moved the last
-lookup past s10, which would have raised the minimum drain to 10 cycles.
+The top-level testbench (`make -C tests/top check`) was run at commit
+f1e750c. Ten scenarios pass, stall_256 among them with 700 exact records on
+each candidate, and trace stays a known miss in the SDRAM model, as listed
+in tests/top/known_misses.txt.
+
+Computing the third rate index after the decision was tried and not kept.
+It saved 7 LUT-equivalents a lane and moved the last lookup past s10,
+which raises the minimum drain to 10 cycles.
 
 ## Next steps
 
