@@ -93,3 +93,22 @@ Unchecked
 * Whether one transmit edge clock can reach the lanes of both banks 2 and
   3, since the transmit link uses a single ECLKSYNCB.
 * The bitstream.
+
+After the first engine reduction
+================================
+
+The CI run of commit 2d5fbb5 synthesized the image in 1,063 s with the
+engine after its first area changes (queue credit, costs sized for the
+weight of 256, carried values in distributed RAM). Pack reported:
+
+.. code-block:: text
+
+   DP16KD:        121/   208    58%
+   MULT18X18D:     96/   156    61%
+   TRELLIS_FF:  61754/ 83640    73%
+   TRELLIS_COMB: 109345/ 83640   130%
+
+The per-unit table of that run gives the two engines 69,908 LUT
+equivalents, down from 92,738, and the receive link 7,323 after its rework.
+The flip-flops now fit, and the LUT cells are still 1.3 times the device,
+so place and route was not attempted again.
