@@ -127,6 +127,10 @@ Pipeline
 --------
 
 The chosen block's header is formed in two stages (fields, then the CRC-8).
+Its restart epoch ``rep`` comes from a 3-bit counter that advances at every
+release of the tx reset and is cleared only by configuration, so it changes
+at each transmitter reset and a downstream board that loses the block with
+``rst`` still sees the restart.
 A reader then issues the header, the payload reads and the trailer, one item
 per cycle, through the block RAM, a capture register and two stages that form
 the 32-bit CRC data term of each payload word, into an eight-entry queue

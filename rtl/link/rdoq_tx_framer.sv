@@ -266,16 +266,32 @@ module rdoq_tx_framer
         next_slot <= stage_slot;
         next_length <= stage_length;
         next_error <= stage_error;
-        next_header <= {stage_fields, 3'b000, header_crc};
+        next_header <= {stage_fields, restart_epoch, header_crc};
       end else if (next_take) begin
         next_valid <= 1'b0;
       end
     end
   end
 
+  // restart epoch: counts the releases of the tx reset and is cleared only by
+  // configuration, because the downstream board must see it change when a
+  // block carrying rst is lost
+  logic [2:0] restart_epoch = 3'd0;
+  logic       in_reset;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      in_reset <= 1'b1;
+    else
+      in_reset <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (in_reset && rst_n)
+      restart_epoch <= restart_epoch + 3'd1;
+
   for (genvar k = 0; k < 8; k++) begin : g_header_crc
     localparam logic [55:0] MASK = header_mask(k);
-    assign header_crc[k] = ^({stage_fields, 3'b000} & MASK);
+    assign header_crc[k] = ^({stage_fields, restart_epoch} & MASK);
   end
 
   // block reader

@@ -109,6 +109,7 @@ def read_input(path):
 def decode(words, lead):
     """Walk the word stream; return blocks, markers and framing faults."""
     blocks = []
+    segment_epoch = None
     markers = []
     faults = []
     # the gearing's first words and the tail of a block cut by the reset
@@ -142,8 +143,14 @@ def decode(words, lead):
                 faults.append(f"header at {i} after the interval ended")
             header = word
             length = (header >> 20) & 0x1FF
-            if crc8(header >> 8, 56) != header & 0xFF or header & 0x700:
-                faults.append(f"header crc or zero field at {i}: {header:016x}")
+            if crc8(header >> 8, 56) != header & 0xFF:
+                faults.append(f"header crc at {i}: {header:016x}")
+            # the restart epoch stays the same between two transmitter resets
+            epoch = (header >> 8) & 0x7
+            if segment_epoch is None:
+                segment_epoch = epoch
+            elif epoch != segment_epoch:
+                faults.append(f"restart epoch changed inside a segment at {i}: {header:016x}")
             if not 1 <= length <= 256:
                 faults.append(f"header length {length} at {i}")
                 i += 1
@@ -153,6 +160,7 @@ def decode(words, lead):
             payload = words[i + 1:i + 1 + length]
             trailer = words[i + 1 + length]
             blocks.append({
+                "epoch": epoch,
                 "index": i,
                 "seq": (header >> 32) & 0xFFFF,
                 "cand": (header >> 31) & 1,
@@ -263,6 +271,11 @@ def main():
             results.check(f"segment {number}: candidate {cand} payload in order ({position} words, "
                           f"{lost} not sent)", not faults and 0 <= lost <= limit,
                           "; ".join(faults[:3]))
+
+    epochs = [blocks[0]["epoch"] for blocks in all_blocks if blocks]
+    results.check("restart epoch changes at every transmitter reset",
+                  len(epochs) == len(all_blocks) and all(a != b for a, b in zip(epochs, epochs[1:])),
+                  f"epochs {epochs}")
 
     blocks = all_blocks[0]
 
