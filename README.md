@@ -91,10 +91,13 @@ commit (`bash .ci/run` on a clean clone, empty HOME), unless a record in
    No place and route, timing, hold or bitstream result exists for the
    image, and the floorplan is untested. The reduction of the engine under
    way is recorded in `runs/engine-area.md`.
-2. The engine misses its out-of-context target: 55.94 MHz at best against
-   72 MHz, with 70 to 80% of each critical path in routing because one
-   engine spreads over half the device (`runs/engine-ooc.md`,
-   `runs/engine-placement.md`).
+2. The engine misses its out-of-context target: 64.19 MHz at best against
+   72 MHz after the area reduction (`runs/engine-area.md`), with most of
+   each critical path in routing because one engine spreads over half the
+   device (`runs/engine-ooc.md`, `runs/engine-placement.md`). The engine is
+   34,229 LUT equivalents and 22,076 flip-flops against a plan of 15,000
+   LUTs, and its sixteen lanes alone are 22,384, so the lane structure
+   itself must change to reach the plan.
 3. A table commit stalls the engine's input for 195 cycles before the TU
    that takes the new tables, beyond the two idle cycles per TU of the
    specification. Commits are rare, but the figure is not met.
@@ -105,11 +108,7 @@ commit (`bash .ci/run` on a clean clone, empty HOME), unless a record in
 5. Units above their estimates: receive link 7,650 LUTs against 2,500,
    tile buffers 4,200 against 1,500 each, level buffers 3,200 against
    1,200 each, the trace unit 9 EBR against 8.
-6. The transmit link does not yet send the restart epoch ``rep`` (it sends
-   0), so a downstream board that misses the first block after a transmit
-   reset is not protected as review finding M2 requires. The receive link
-   and the model follow the revised rules.
-7. The structural clock-crossing check (`make crossings`) lists every
+6. The structural clock-crossing check (`make crossings`) lists every
    crossing of the synthesized image and reports 11 groups that are not
    two-flop synchronizers, gray pointers or FIFO memories: register-bus
    handshakes into the rx and tx domains, the trace status snapshot and
@@ -117,33 +116,33 @@ commit (`bash .ci/run` on a clean clone, empty HOME), unless a record in
    a fix. The routed delay and gray-pointer skew bounds (second review
    case S1) are not checked, since no routed image exists. This step is a
    listed known miss in CI.
-8. The top-level trace case captures 5,100 records and reads 10,200 words
+7. The top-level trace case captures 5,100 records and reads 10,200 words
    back through the USB bridge, but every word reads as zero, so the
    replay of a captured trace (review findings R3 and R7 at the top level)
    fails. It is a listed known miss of the top-level testbench. The trace
    unit's own testbench passes capture, wrap, stop, refused readback and
    readback.
-9. Not run: full-length runs in Verilator, line coverage, the smoke test on
+8. Not run: full-length runs in Verilator, line coverage, the smoke test on
    the synthesized netlist and the four-state Icarus run. The project's
    DELAYF model passes only one edge under Icarus, which the four-state run
    will hit.
-10. The I/O budgets in `doc/io_budget.rst` rest on assumed device, FT601
+9. The I/O budgets in `doc/io_budget.rst` rest on assumed device, FT601
     and SDRAM figures. The USB input setup margin is 0.3 ns at the assumed
     pad delay, and the host bridge assumes the FT601 holds TXE_N high for
     at least two clock edges.
-11. A transmit reset flushes whole TUs from the outbound FIFOs, and the
+10. A transmit reset flushes whole TUs from the outbound FIFOs, and the
     downstream board sees only a tag gap for them, with no lost report.
-12. A single candidate running alone at the full link rate overflows its
+11. A single candidate running alone at the full link rate overflows its
     core-side path after about 210 us (specification, core-side rates).
     Balanced 1080p60 traffic is far inside the limit.
-13. A TILE command sent before its engine is selected blocks every command
+12. A TILE command sent before its engine is selected blocks every command
     behind it until a reset. Register reads that time out return 0 in the
     receive range and 0xBAD0_ADD5 in the transmit range.
-14. The Murphi block-checker model is cut to two TUs on candidate 0 and one
+13. The Murphi block-checker model is cut to two TUs on candidate 0 and one
     on candidate 1 with one fault per run, and leaves out alignment loss.
     The refused-block sequence wrap needs a full-length run that has not
     been made. A run of refused blocks counts as missing more than once.
-15. The per-position quantization matrices are sized in the specification
+14. The per-position quantization matrices are sized in the specification
     (about 1,300 LUTs and 15 EBR per engine) but not built. The engine's
     cost paths are now sized for the first release's weight of 256, so the
     change must also widen them back to the specification's widths, and its
