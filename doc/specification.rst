@@ -546,4 +546,7 @@ total                           1,322
 
 The total is 8.8% of the planned 15,000 LUTs of an engine. The figure is an
 estimate and must be checked against the engine's synthesized size, which
-the bar is measured against.
+the bar is measured against. It assumes cost paths already wide enough for a
+16-bit weight. An engine whose costs are sized for the first release's
+weight of 256 (20-bit lane costs) must also widen them to the widths of
+`Lane arithmetic`_, and that growth counts against the same bar.
