@@ -33,7 +33,6 @@ enum Command {
     HostWrite = 11,
     HostRead = 12,
     TraceRead = 15,
-    CheckStall = 13,
     WaitRealigned = 14,
 };
 
@@ -74,7 +73,6 @@ struct Bench {
     std::vector<uint32_t> trace_words;
     uint32_t trace_wanted = 0;
     bool trace_header = false;
-    int sdram_violations = 0;
     std::vector<std::pair<std::string, double>> events;
     size_t expected_records = 0;
     size_t last_records = 0;
@@ -456,10 +454,6 @@ void tb_host_response(unsigned word) {
         std::printf("%s: register %s = %08x\n", bench->scenario.c_str(), name, word);
         bench->host_in.clear();
     }
-}
-
-void tb_sdram_violations(int count) {
-    bench->sdram_violations = count;
 }
 
 void tb_stall_seen() {

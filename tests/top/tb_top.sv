@@ -13,7 +13,6 @@ module tb_top;
   import "DPI-C" function int tb_command(output longint unsigned argument);
   import "DPI-C" function void tb_event(input string name, input real time_ns);
   import "DPI-C" function int tb_done();
-  import "DPI-C" function void tb_sdram_violations(input int count);
   import "DPI-C" function void tb_stall_seen();
   import "DPI-C" function int tb_finish();
 
@@ -69,7 +68,6 @@ module tb_top;
   longint unsigned upstream_words [0:255];
   longint  upstream_count = 0;
   logic [63:0] upstream_word;
-  event    upstream_start;
 
   // lane skew up to two bit periods, drawn per run
   initial begin
