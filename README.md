@@ -59,7 +59,7 @@ Icarus Verilog 13, rumur from Debian for `make model`. Build outputs go to
 
 ## Status
 
-Figures below come from commit 2d5fbb5 and the CI run of that
+Figures below come from commit 30dacd8 and the CI run of that
 commit (`bash .ci/run` on a clean clone, empty HOME), unless a record in
 `runs/` names another.
 
@@ -74,8 +74,8 @@ commit (`bash .ci/run` on a clean clone, empty HOME), unless a record in
 | SRAM wrappers, clock-gate pass, per-unit report | built and tested; every memory lands in EBR |
 | Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, a 256-TU stall, matched and skewed lanes, clock stops and a reset of each domain alone (10 cases pass; the trace case is a listed miss) |
 | Realignment without host action | 68 us after a 20 us upstream clock stop, 269 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification |
-| Synthesis and pack of the whole image | run in CI (synthesis 1,063 s); after packing 109,345 LUT cells (130% of the device), 61,754 flip-flops (73%), 121 EBR, 96 MULT18X18D; the image does not fit (see the known issues) |
-| CI run | 24 passed, 0 failed, one known miss (`.ci/known_misses`), about 22 minutes on this machine |
+| Synthesis and pack of the whole image | run in CI (synthesis 1,105 s); after packing 109,315 LUT cells (130% of the device), 61,767 flip-flops (73%), 121 EBR, 96 MULT18X18D; the image does not fit (see the known issues) |
+| CI run | 24 passed, 0 failed, one known miss (`.ci/known_misses`), about 23 minutes on this machine |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
 | Place and route of the full image | not possible yet, the image is 1.6 times the device |
 
@@ -85,8 +85,8 @@ commit (`bash .ci/run` on a clean clone, empty HOME), unless a record in
 1. The image does not fit. The first full image needed 136,369 LUT cells
    and 107,585 flip-flops against 83,640 of each
    (`runs/full/first_full_image.rst`). After the engine's first area
-   reduction the CI run of 2d5fbb5 packs to 109,345 LUT cells (130%) and
-   61,754 flip-flops (73%), with the two engines at 69,908 LUT equivalents
+   reduction the CI run of 30dacd8 packs to 109,315 LUT cells (130%) and
+   61,767 flip-flops (73%), with the two engines at 69,862 LUT equivalents
    against a plan of 30,000.
    No place and route, timing, hold or bitstream result exists for the
    image, and the floorplan is untested. The reduction of the engine under
