@@ -3,14 +3,12 @@
 #include "rdoq/stimulus.h"
 
 #include <algorithm>
-#include <cmath>
 #include <cstdio>
 #include <cstdlib>
-#include <cstring>
 #include <deque>
 #include <map>
+#include <memory>
 #include <tuple>
-#include <random>
 #include <string>
 #include <vector>
 
@@ -44,7 +42,6 @@ struct Step {
 
 struct Read {
     uint16_t address;
-    std::string name;
 };
 
 struct InputTu {
@@ -74,7 +71,7 @@ struct Bench {
     uint32_t trace_wanted = 0;
     bool trace_header = false;
     std::vector<std::pair<std::string, double>> events;
-    size_t expected_records = 0;
+    std::unique_ptr<LinkReceiver> model_receiver;
     size_t last_records = 0;
     int quiet = 0;
     int passed = 0;
@@ -82,6 +79,16 @@ struct Bench {
 };
 
 Bench *bench = nullptr;
+
+// the model's receive block check over the words sent, run once the transmitter is idle;
+// the idle words sent after that cannot change its output
+const LinkReceiver &model_receiver() {
+    if (!bench->model_receiver) {
+        bench->model_receiver = std::make_unique<LinkReceiver>(Payload::Descriptor);
+        bench->model_receiver->push(bench->sent);
+    }
+    return *bench->model_receiver;
+}
 
 void check(bool condition, const std::string &name) {
     if (condition) {
@@ -231,12 +238,10 @@ void compare_candidate(int candidate) {
 
 // every TU of the device's output against the model run over the words actually sent
 void compare_exact(int candidate) {
-    LinkReceiver receiver(Payload::Descriptor);
-    receiver.push(bench->sent);
     EngineConfig config;
     config.engine = candidate;
     EngineStage stage(config);
-    stage.push(receiver.output(candidate));
+    stage.push(model_receiver().output(candidate));
     std::vector<OutputTu> expected = split(stage.output());
     std::vector<OutputTu> outputs = split(bench->downstream.output(candidate));
     std::string prefix = "candidate " + std::to_string(candidate) + " ";
@@ -481,7 +486,7 @@ int tb_command(uint64_t *argument) {
         }
         if (host.command == HostRead) {
             bench->host_out.push_back(0x20000000u | uint32_t(host.argument & 0xFFFF));
-            bench->reads.push_back({uint16_t(host.argument), "0x" + std::to_string(host.argument)});
+            bench->reads.push_back({uint16_t(host.argument)});
             bench->steps.pop_front();
             continue;
         }
@@ -510,14 +515,10 @@ void tb_event(const char *name, double time_ns) {
 int tb_done() {
     size_t expected = bench->inputs[0].size() + bench->inputs[1].size();
     if (!bench->tolerant && !bench->transmitter.busy() && bench->pending[0].empty()) {
-        if (bench->expected_records == 0) {
-            LinkReceiver receiver(Payload::Descriptor);
-            receiver.push(bench->sent);
-            for (int candidate = 0; candidate < 2; candidate++)
-                for (const LinkWord &word : receiver.output(candidate))
-                    bench->expected_records += word.sot;
-        }
-        expected = bench->expected_records;
+        expected = 0;
+        for (int candidate = 0; candidate < 2; candidate++)
+            for (const LinkWord &word : model_receiver().output(candidate))
+                expected += word.sot;
     }
     size_t records = 0;
     for (int candidate = 0; candidate < 2; candidate++)
