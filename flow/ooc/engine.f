@@ -3,6 +3,7 @@ rtl/engine/rdoq_engine_pkg.sv
 rtl/mem/fpga/ebr_tile.sv
 rtl/mem/fpga/sram_1r1w_2clk.sv
 rtl/mem/fpga/sram_1r1w.sv
+rtl/mem/fpga/sram_1rw1r.sv
 rtl/engine/fpga/rdoq_lane_product.sv
 rtl/engine/rdoq_lane_rate_file.sv
 rtl/engine/rdoq_lane.sv

@@ -263,7 +263,6 @@ module rdoq_engine
   assign diag = DIAG_GROUP[tu[4].size][slot[4].index];
 
   always_ff @(posedge clk) begin
-    rates[5].base <= 17'(selected[ENTRY_SIG + 1]) + 17'(selected[ENTRY_SIGN]);
     rates[5].zero_down <= 19'(selected[ENTRY_SIG]) - 19'(selected[ENTRY_SIG + 1]) -
                           (19'(selected[ENTRY_SIGN]) + 19'(selected[ENTRY_LEVEL]));
     rates[5].sig0 <= selected[ENTRY_SIG];
@@ -381,7 +380,6 @@ module rdoq_engine
       .rate_write,
       .comp_s5(tu[5].comp),
       .comp_s10(tu[10].comp),
-      .rates_s7(rates[7]),
       .rates_s8(rates[8]),
       .last_cost(last_cost_s10[j]),
       .level(lane_level[j]),

@@ -59,7 +59,6 @@ package rdoq_engine_pkg;
 
   // rates of a tu that the lanes take from registers rather than the rate files
   typedef struct packed {
-    logic [16:0]        base;
     logic signed [18:0] zero_down;
     logic [15:0]        sig0;
     logic [15:0]        sig1;
@@ -83,9 +82,12 @@ package rdoq_engine_pkg;
     logic        level_we;
     logic        escape_we;
     logic        last_we;
+    logic        rate_we;
     logic [1:0]  last_lane;
     logic [4:0]  addr;
-    logic [15:0] data;
+    logic [17:0] data;
+    logic [5:0]  rate_addr;
+    logic [17:0] rate_data;
   } rate_write_t;
 
   // lvl(l) = level[min(l, 8) - 1] + escape[floor(log2(l - 8))] above 8, for
@@ -98,6 +100,14 @@ package rdoq_engine_pkg;
     index.low = index.escape ? 3'd7 : 3'(level) + 3'(offset - 1);
     index.octave = highest_one({1'b0, excess[14:0]});
     return index;
+  endfunction
+
+  // word of R(l) in a lane's table ram: l itself up to 8, and the escape
+  // octave floor(log2(l - 8)) above, for l = level + offset
+  function automatic logic [4:0] rate_address(input logic [14:0] level, input int offset);
+    rate_index_t index;
+    index = rate_index(level, offset);
+    return index.escape ? {1'b1, index.octave} : {1'b0, 4'(level) + 4'(offset)};
   endfunction
 
   typedef struct packed {

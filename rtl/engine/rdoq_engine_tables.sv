@@ -39,9 +39,18 @@ module rdoq_engine_tables
   logic [7:0] copy_addr, data_addr;
   logic [15:0] default_entry;
 
+  // each component is copied sign first, so that the rates R(l) written to
+  // the lanes can add sig[1] and sign to the level entries that follow
+  logic copy_comp;
+  logic [6:0] copy_step, copy_entry;
+
   assign busy = phase != READY;
   assign copy_read = phase == COPY && count < 9'd180;
-  assign copy_addr = count < 9'd90 ? 8'(count) : 8'(9'd128 + count - 9'd90);
+  assign copy_comp = count >= 9'd90;
+  assign copy_step = copy_comp ? 7'(count - 9'd90) : 7'(count);
+  assign copy_entry = copy_step == 7'd0 ? 7'(ENTRY_SIGN) :
+                      copy_step <= 7'(ENTRY_ESCAPE + 15) ? copy_step - 7'd1 : copy_step;
+  assign copy_addr = {copy_comp, copy_entry};
   assign default_entry = count[6:0] < 7'(TABLE_ENTRIES) ?
                          DEFAULT_BANK[count[7]][count[6:0]] : 16'd0;
 
@@ -168,16 +177,35 @@ module rdoq_engine_tables
     if (copy_data)
       active[data_comp][data_entry] <= shadow_rdata;
 
+  // R(l) of both lookups in the lane table rams: sig[0] for l = 0,
+  // sig[1] + sign + level[l - 1] up to 8, and the value at 8 plus
+  // escape[octave] above it
+  logic [15:0] sign_entry;
+  logic [16:0] rate_base;
+  logic [17:0] rate_top;
+  logic is_level, is_escape;
+
+  assign is_level = data_entry >= 7'(ENTRY_LEVEL) && data_entry < 7'(ENTRY_ESCAPE);
+  assign is_escape = data_entry >= 7'(ENTRY_ESCAPE) && data_entry < 7'(ENTRY_SIGN);
+
+  always_ff @(posedge clk)
+    if (copy_data) begin
+      if (data_entry == 7'(ENTRY_SIGN))
+        sign_entry <= shadow_rdata;
+      if (data_entry == 7'(ENTRY_SIG + 1))
+        rate_base <= 17'(sign_entry) + 17'(shadow_rdata);
+      if (data_entry == 7'(ENTRY_ESCAPE - 1))
+        rate_top <= 18'(rate_base) + 18'(shadow_rdata);
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       rate_write <= '0;
     end else begin
-      rate_write.level_we <= copy_data && data_entry >= 7'(ENTRY_LEVEL) &&
-                             data_entry < 7'(ENTRY_ESCAPE);
+      rate_write.level_we <= copy_data && is_level;
       // the sign entry also writes a zero to octave 15, the rate files' word
-      // for a level without escape
-      rate_write.escape_we <= copy_data && data_entry >= 7'(ENTRY_ESCAPE) &&
-                              data_entry <= 7'(ENTRY_SIGN);
+      // for a level without escape, and to the unused word 15 of the table ram
+      rate_write.escape_we <= copy_data && (is_escape || data_entry == 7'(ENTRY_SIGN));
       rate_write.last_we <= copy_data && data_entry >= 7'(ENTRY_LAST4);
       rate_write.last_lane <= 2'(data_entry - 7'(ENTRY_LAST4));
       if (data_entry >= 7'(ENTRY_LAST4))
@@ -186,7 +214,29 @@ module rdoq_engine_tables
         rate_write.addr <= {data_comp, 4'(data_entry - 7'(ENTRY_ESCAPE))};
       else
         rate_write.addr <= {data_comp, 4'(data_entry - 7'(ENTRY_LEVEL))};
-      rate_write.data <= data_entry == 7'(ENTRY_SIGN) ? 16'd0 : shadow_rdata;
+      if (is_level)
+        rate_write.data <= 18'(rate_base) + 18'(shadow_rdata);
+      else
+        rate_write.data <= data_entry == 7'(ENTRY_SIGN) ? 18'd0 : 18'(shadow_rdata);
+
+      rate_write.rate_we <= copy_data && (is_level || is_escape || data_entry == 7'(ENTRY_SIG) ||
+                                          data_entry == 7'(ENTRY_SIGN));
+      if (is_escape)
+        rate_write.rate_addr <= {data_comp, 1'b1, 4'(data_entry - 7'(ENTRY_ESCAPE))};
+      else if (is_level)
+        rate_write.rate_addr <= {data_comp, 1'b0, 4'(data_entry - 7'(ENTRY_LEVEL) + 7'd1)};
+      else if (data_entry == 7'(ENTRY_SIGN))
+        rate_write.rate_addr <= {data_comp, 5'd15};
+      else
+        rate_write.rate_addr <= {data_comp, 5'd0};
+      if (is_escape)
+        rate_write.rate_data <= rate_top + 18'(shadow_rdata);
+      else if (is_level)
+        rate_write.rate_data <= 18'(rate_base) + 18'(shadow_rdata);
+      else if (data_entry == 7'(ENTRY_SIGN))
+        rate_write.rate_data <= 18'd0;
+      else
+        rate_write.rate_data <= 18'(shadow_rdata);
     end
 
 endmodule

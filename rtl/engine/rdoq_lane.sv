@@ -10,7 +10,6 @@ module rdoq_lane
   input  rate_write_t           rate_write,
   input  logic                  comp_s5,
   input  logic                  comp_s10,
-  input  rates_t                rates_s7,
   input  rates_t                rates_s8,
   input  logic signed [17:0]    last_cost,
 
@@ -72,51 +71,29 @@ module rdoq_lane
     end
   end
 
-  // s5: multiplicand of g and the rate indices
+  // s5: multiplicand of g and the table addresses of lmax and lmax - 1
   logic [14:0] lmax_s [5:9];
   logic [9:0] dlt_s [5:6];
   logic [12:0] m13_s5;
   logic big_s5, big_s6;
-  rate_index_t index_high_s5, index_low_s5;
+  logic [4:0] address_high_s5, address_low_s5;
 
   always_ff @(posedge clk) begin
     lmax_s[5] <= lmax_s4;
     dlt_s[5] <= dlt_s4;
     m13_s5 <= {lmax_s4[4:0], 8'b0} + {{3{f_s4[8]}}, f_s4, 1'b0};
     big_s5 <= lmax_s4 >= 15'd32;
-    index_high_s5 <= rate_index(lmax_s4, 0);
-    index_low_s5 <= rate_index(lmax_s4, -1);
+    address_high_s5 <= rate_address(lmax_s4, 0);
+    address_low_s5 <= rate_address(lmax_s4, -1);
   end
 
-  // s6: partial sums of the 5 x 13 product, lvl of lmax and lmax - 1
+  // s6: partial sums of the 5 x 13 product, s6 to s8: R(lmax) and R(lmax - 1)
+  // from the lane's table ram, whose port a also takes the table writes
   logic [17:0] partial_a_s6, partial_b_s6;
-  logic [15:0] level_high, escape_high, level_low, escape_low;
-  logic [16:0] lvl_high_s [6:9];
-  logic [16:0] lvl_low_s [6:9];
-
-  rdoq_lane_rate_file high_rates (
-    .clk,
-    .level_we(rate_write.level_we),
-    .escape_we(rate_write.escape_we),
-    .waddr(rate_write.addr),
-    .wdata(rate_write.data),
-    .comp(comp_s5),
-    .index(index_high_s5),
-    .level(level_high),
-    .escape(escape_high)
-  );
-
-  rdoq_lane_rate_file low_rates (
-    .clk,
-    .level_we(rate_write.level_we),
-    .escape_we(rate_write.escape_we),
-    .waddr(rate_write.addr),
-    .wdata(rate_write.data),
-    .comp(comp_s5),
-    .index(index_low_s5),
-    .level(level_low),
-    .escape(escape_low)
-  );
+  logic [5:0] address_high_s6, address_low_s6;
+  logic [17:0] rate_high, rate_low;
+  logic [17:0] rate_high_s [8:9];
+  logic [17:0] rate_low_s [8:9];
 
   function automatic logic [17:0] term(input logic bit_value, input logic [12:0] m13,
                                        input int position);
@@ -128,9 +105,22 @@ module rdoq_lane
                     term(lmax_s[5][2], m13_s5, 2);
     partial_b_s6 <= term(lmax_s[5][3], m13_s5, 3) + term(lmax_s[5][4], m13_s5, 4);
     big_s6 <= big_s5;
-    lvl_high_s[6] <= 17'(level_high) + 17'(escape_high);
-    lvl_low_s[6] <= 17'(level_low) + 17'(escape_low);
+    address_high_s6 <= {comp_s5, address_high_s5};
+    address_low_s6 <= {comp_s5, address_low_s5};
   end
+
+  sram_1rw1r #(
+    .DEPTH(64),
+    .WIDTH(18)
+  ) rates (
+    .clk,
+    .we_a(rate_write.rate_we),
+    .addr_a(rate_write.rate_we ? rate_write.rate_addr : address_high_s6),
+    .wdata_a(rate_write.rate_data),
+    .rdata_a(rate_high),
+    .addr_b(address_low_s6),
+    .rdata_b(rate_low)
+  );
 
   // s6 to s8: p2 = w * gs, p3 = w * dlt
   logic [17:0] g;
@@ -154,18 +144,19 @@ module rdoq_lane
     .product(product_dlt)
   );
 
-  // s8: the rates R(lmax), R(lmax - 1). J(lmax - 1) is never used for an
-  // lmax below 2, so R(lmax - 1) needs no case for it.
+  // R(lmax - 1) is never used for an lmax below 2, so its address needs no
+  // case for it
   logic [WG_WIDTH-1:0] wg;
   logic [WD_WIDTH-1:0] wd;
-  logic [17:0] rate_high_s8, rate_low_s8;
 
   assign wg = product_g[8 +: WG_WIDTH];
   assign wd = product_dlt[8 +: WD_WIDTH];
 
   always_ff @(posedge clk) begin
-    rate_high_s8 <= 18'(rates_s7.base) + 18'(lvl_high_s[7]);
-    rate_low_s8 <= 18'(rates_s7.base) + 18'(lvl_low_s[7]);
+    rate_high_s[8] <= rate_high;
+    rate_low_s[8] <= rate_low;
+    rate_high_s[9] <= rate_high_s[8];
+    rate_low_s[9] <= rate_low_s[8];
   end
 
   // s9: candidate costs, and the distortion of one step up from lmax and of
@@ -190,8 +181,8 @@ module rdoq_lane
   assign weight_twice = cost_t'({weight, 1'b0});
 
   always_ff @(posedge clk) begin
-    cost_high_s9 <= cost_t'(rate_high_s8) - cost_t'(wg);
-    cost_low_s9 <= cost_t'(rate_low_s8) + cost_t'(wd) - cost_t'(wg);
+    cost_high_s9 <= cost_t'(rate_high_s[8]) - cost_t'(wg);
+    cost_low_s9 <= cost_t'(rate_low_s[8]) + cost_t'(wd) - cost_t'(wg);
     step_up_s9 <= (WD_WIDTH+1)'(weight_twice) - (WD_WIDTH+1)'(wd);
     step_down_s9 <= (WD_WIDTH+1)'(weight_twice) + (WD_WIDTH+1)'(wd);
   end
@@ -240,23 +231,24 @@ module rdoq_lane
     // move that is not allowed leaves its value unused
     if (at_high) begin
       up_a = cost_t'(step_up_s9);
-      up_b = cost_t'(lvl_high_s[9]);
+      up_b = cost_t'(rate_high_s[9]);
       down_a = one ? cost_zero_s9 : cost_low_s9;
       down_b = cost_high_s9;
     end else begin
       up_a = at_low || one ? cost_high_s9 : zero ? cost_t'(step_up_s9) : cost_low_s9;
       up_b = at_low ? cost_low_s9 : zero ? cost_t'(zero_down_s9) : cost_zero_s9;
       down_a = two ? cost_zero_s9 : cost_t'(step_down_s9);
-      down_b = two ? cost_low_s9 : cost_t'(lvl_low_s[9]);
+      down_b = two ? cost_low_s9 : cost_t'(rate_low_s[9]);
     end
     up_known_s[10] <= up_a - up_b;
     down_known_s[10] <= down_a - down_b;
     third_down_s[10] <= at_low && !two;
   end
 
-  // s11: third rate lookup, last position value
-  logic [15:0] level_third, escape_third;
-  logic [16:0] lvl_third_s11;
+  // s11: third lookup, R(lmax + 1) or R(lmax - 2), last position value
+  logic [17:0] level_third;
+  logic [15:0] escape_third;
+  logic [17:0] rate_third_s11;
   cost_t last_value_s11;
 
   rdoq_lane_rate_file third_rates (
@@ -272,7 +264,7 @@ module rdoq_lane
   );
 
   always_ff @(posedge clk) begin
-    lvl_third_s11 <= 17'(level_third) + 17'(escape_third);
+    rate_third_s11 <= level_third + 18'(escape_third);
     last_value_s11 <= cost_s[10] + cost_t'(last_cost);
   end
 
@@ -280,8 +272,8 @@ module rdoq_lane
   cost_t up_cost_s12, down_cost_s12;
 
   always_ff @(posedge clk) begin
-    up_cost_s12 <= up_known_s[11] + (at_high_s[11] ? cost_t'(lvl_third_s11) : '0);
-    down_cost_s12 <= down_known_s[11] + (third_down_s[11] ? cost_t'(lvl_third_s11) : '0);
+    up_cost_s12 <= up_known_s[11] + (at_high_s[11] ? cost_t'(rate_third_s11) : '0);
+    down_cost_s12 <= down_known_s[11] + (third_down_s[11] ? cost_t'(rate_third_s11) : '0);
   end
 
   always_ff @(posedge clk) begin
@@ -299,10 +291,6 @@ module rdoq_lane
     for (int s = 6; s <= 9; s++)
       lmax_s[s] <= lmax_s[s-1];
     dlt_s[6] <= dlt_s[5];
-    for (int s = 7; s <= 9; s++) begin
-      lvl_high_s[s] <= lvl_high_s[s-1];
-      lvl_low_s[s] <= lvl_low_s[s-1];
-    end
     level_s[11] <= level_s[10];
     cost_s[11] <= cost_s[10];
     up_known_s[11] <= up_known_s[10];

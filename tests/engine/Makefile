@@ -7,6 +7,7 @@ SIM := $(BUILD)/sim/Vrdoq_engine
 RTL := $(ROOT)/rtl/common/rdoq_pkg.sv \
        $(ROOT)/rtl/engine/rdoq_engine_pkg.sv \
        $(ROOT)/rtl/mem/sram_1r1w.sv \
+       $(ROOT)/rtl/mem/sram_1rw1r.sv \
        $(ROOT)/rtl/engine/rdoq_lane_product.sv \
        $(ROOT)/rtl/engine/rdoq_lane_rate_file.sv \
        $(ROOT)/rtl/engine/rdoq_lane.sv \
@@ -23,10 +24,12 @@ SIM_SHORT := $(BUILD)/sim_short/Vrdoq_engine
 # overflow assertion must catch while the head is held
 SIM_QUEUE := $(BUILD)/sim_queue/Vrdoq_engine
 
-# the fpga view of the products, on a model of the multiplier cell, as engine 1
+# the fpga views of the products and the lane table rams, on models of the
+# multiplier and block ram cells, as engine 1
 SIM_FPGA := $(BUILD)/sim_fpga/Vrdoq_engine
-RTL_FPGA := $(subst $(ROOT)/rtl/engine/rdoq_lane_product.sv,$(ROOT)/rtl/engine/fpga/rdoq_lane_product.sv \
-              $(CURDIR)/models/MULT18X18D.sv,$(RTL))
+RTL_FPGA := $(subst $(ROOT)/rtl/mem/sram_1rw1r.sv,$(ROOT)/rtl/mem/fpga/sram_1rw1r.sv $(ROOT)/sim/ecp5/DP16KD.v, \
+              $(subst $(ROOT)/rtl/engine/rdoq_lane_product.sv,$(ROOT)/rtl/engine/fpga/rdoq_lane_product.sv \
+              $(CURDIR)/models/MULT18X18D.sv,$(RTL)))
 
 VERILATOR_FLAGS := --cc --exe --build -j 4 --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
                    --top-module rdoq_engine -I$(ROOT)/rtl/engine \
