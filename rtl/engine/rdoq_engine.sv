@@ -926,8 +926,7 @@ module rdoq_engine
 
   logic beat_valid;
   logic [266:0] beat;
-  logic [266:0] queue [QUEUE_DEPTH];
-  logic [5:0] queue_write, queue_read, queue_count;
+  logic [5:0] queue_count;
   logic pop;
 
   assign beat_valid = slot[LAST_STAGE].group ||
@@ -935,26 +934,56 @@ module rdoq_engine
                       slot[LAST_STAGE].commit;
   assign beat = {output_s24.size, output_s24.scan, slot[LAST_STAGE].commit, write_index_s24,
                  slot[LAST_STAGE].commit ? {192'b0, record} : write_levels_s24};
-  assign pop = lvl_valid && lvl_ready;
 
-  always_ff @(posedge clk)
-    if (beat_valid)
-      queue[queue_write[4:0]] <= beat;
+  // the queue is a block ram read one beat ahead of the head. A beat is read
+  // only when the head will be free in the next cycle, and it is the head
+  // straight from the ram's output in that cycle, so one beat a cycle leaves
+  // while lvl_ready stays high.
+  logic [4:0] ram_write, ram_read;
+  logic [5:0] stored;
+  logic fetch, fetched;
+  logic head_valid;
+  logic [266:0] ram_data, head_data, head;
+
+  assign fetch = stored != '0 && (!lvl_valid || pop);
+
+  sram_1r1w #(
+    .DEPTH(QUEUE_DEPTH),
+    .WIDTH(267)
+  ) queue (
+    .clk,
+    .we(beat_valid),
+    .waddr(ram_write),
+    .wdata(beat),
+    .re(fetch),
+    .raddr(ram_read),
+    .rdata(ram_data)
+  );
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      queue_write <= '0;
-      queue_read <= '0;
+      ram_write <= '0;
+      ram_read <= '0;
+      stored <= '0;
+      fetched <= 1'b0;
+      head_valid <= 1'b0;
       queue_count <= '0;
       room <= 1'b0;
     end else begin
       if (beat_valid)
-        queue_write <= queue_write + 6'd1;
-      if (pop)
-        queue_read <= queue_read + 6'd1;
+        ram_write <= ram_write + 5'd1;
+      if (fetch)
+        ram_read <= ram_read + 5'd1;
+      stored <= stored + 6'(beat_valid) - 6'(fetch);
+      fetched <= fetch;
+      head_valid <= lvl_valid && !pop;
       queue_count <= queue_count + 6'(beat_valid) - 6'(pop);
       room <= queue_count + 6'(beat_valid) - 6'(pop) <= 6'(QUEUE_LIMIT);
     end
+
+  always_ff @(posedge clk)
+    if (fetched && !pop)
+      head_data <= ram_data;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
@@ -963,13 +992,13 @@ module rdoq_engine
       else $error("output queue overflow");
 `endif
 
-  assign lvl_valid = queue_write != queue_read;
-  assign lvl_commit = queue[queue_read[4:0]][262];
-  assign lvl_index = queue[queue_read[4:0]][261:256];
-  assign lvl_levels = queue[queue_read[4:0]][255:0];
+  assign pop = lvl_valid && lvl_ready;
+  assign head = fetched ? ram_data : head_data;
+  assign lvl_valid = head_valid || fetched;
+  assign lvl_commit = head[262];
+  assign lvl_index = head[261:256];
+  assign lvl_levels = head[255:0];
   // level writes carry the TU's size and scan where the descriptor has them
-  assign lvl_record = lvl_commit ? queue[queue_read[4:0]][63:0]
-                                 : {16'b0, queue[queue_read[4:0]][266:265], 1'b0,
-                                    queue[queue_read[4:0]][264:263], 43'b0};
+  assign lvl_record = lvl_commit ? head[63:0] : {16'b0, head[266:265], 1'b0, head[264:263], 43'b0};
 
 endmodule
