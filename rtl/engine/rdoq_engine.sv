@@ -326,6 +326,7 @@ module rdoq_engine
   logic [3:0][15:0] last_a_s9;
   logic signed [3:0][17:0] last_b_s9;
   logic signed [17:0] last_cost_s10 [16];
+  logic signed [17:0] lane_last_cost [16];
 
   rdoq_engine_last_file last_columns (
     .clk,
@@ -355,10 +356,15 @@ module rdoq_engine
     last_a_s9 <= last_a;
     for (int i = 0; i < 4; i++)
       last_b_s9[i] <= 18'(last_b[i]) - 18'(rates[8].sig1);
-    for (int j = 0; j < 16; j++)
-      last_cost_s10[j] <= 18'(last_a_s9[tu[9].scan == 2'd0 ? DIAG4[j][1:0] : 2'(j % 4)]) +
-                          last_b_s9[tu[9].scan == 2'd0 ? DIAG4[j][3:2] : 2'(j / 4)];
+    for (int p = 0; p < 16; p++)
+      last_cost_s10[p] <= 18'(last_a_s9[p % 4]) + last_b_s9[p / 4];
   end
+
+  // the sums are formed by position in the group, and a diagonal scan takes
+  // them in its own order
+  always_comb
+    for (int j = 0; j < 16; j++)
+      lane_last_cost[j] = tu[10].scan == 2'd0 ? last_cost_s10[DIAG4[j]] : last_cost_s10[j];
 
   // lanes
   logic [14:0] lane_level [16];
@@ -381,7 +387,7 @@ module rdoq_engine
       .comp_s5(tu[5].comp),
       .comp_s10(tu[10].comp),
       .rates_s8(rates[8]),
-      .last_cost(last_cost_s10[j]),
+      .last_cost(lane_last_cost[j]),
       .level(lane_level[j]),
       .negative(lane_negative[j]),
       .cost(lane_cost[j]),
@@ -885,34 +891,43 @@ module rdoq_engine
   // when the tu is not coded), through one adder per lane
   logic [255:0] write_levels_s24;
   logic [5:0] write_index_s24;
+  logic [15:0] write_level [16];
+  logic [15:0] write_step [16];
+  logic write_negative [16];
+  logic [15:0] write_sum [16];
 
-  always_ff @(posedge clk) begin
+  always_comb
     for (int j = 0; j < 16; j++) begin
-      logic [14:0] level;
-      logic negative, moved, down;
-      logic [15:0] base;
-      logic [15:0] step;
+      logic moved, down;
       if (slot[23].fix) begin
-        level = ending_s[24].coded && 4'(j) <= kept_position ? kept_level[j] : 15'd0;
-        negative = kept_negative[j];
+        write_level[j] = {1'b0, ending_s[24].coded && 4'(j) <= kept_position ? kept_level[j] : 15'd0};
+        write_negative[j] = kept_negative[j];
         moved = ending_s[24].coded && kept_hide && kept_move.lane == 4'(j);
         down = kept_move.down;
       end else begin
-        level = whole_zero_s[23] ? 15'd0 : ring_s23[16*j +: 15];
-        negative = ring_s23[16*j + 15];
+        write_level[j] = {1'b0, whole_zero_s[23] ? 15'd0 : ring_s23[16*j +: 15]};
+        write_negative[j] = ring_s23[16*j + 15];
         moved = whole_hide_s[23] && whole_lane_s[23] == 4'(j);
         down = whole_down_s[23];
       end
       // -(l + d) is ~l + 1 - d, so the sign and the move share one add
-      base = negative ? ~{1'b0, level} : {1'b0, level};
       if (!moved)
-        step = negative ? 16'd1 : 16'd0;
-      else if (negative)
-        step = down ? 16'd2 : 16'd0;
+        write_step[j] = write_negative[j] ? 16'd1 : 16'd0;
+      else if (write_negative[j])
+        write_step[j] = down ? 16'd2 : 16'd0;
       else
-        step = down ? 16'hFFFF : 16'd1;
-      write_levels_s24[16*j +: 16] <= base + step;
+        write_step[j] = down ? 16'hFFFF : 16'd1;
     end
+
+  for (genvar j = 0; j < 16; j++) begin : write_adders
+    rdoq_flip_add #(.WIDTH(16)) add (
+      .a(write_step[j]), .b(write_level[j]), .invert(write_negative[j]), .sum(write_sum[j])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 16; j++)
+      write_levels_s24[16*j +: 16] <= write_sum[j];
     write_index_s24 <= !slot[23].fix ? slot[23].index :
                        ending_s[24].coded ? ending_s[24].last[9:4] : 6'd0;
   end

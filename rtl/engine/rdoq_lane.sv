@@ -95,15 +95,26 @@ module rdoq_lane
   logic [17:0] rate_high_s [8:9];
   logic [17:0] rate_low_s [8:9];
 
-  function automatic logic [17:0] term(input logic bit_value, input logic [12:0] m13,
-                                       input int position);
-    return bit_value ? 18'(m13) << position : 18'd0;
-  endfunction
+  logic [17:0] first_term, third_term, partial_a, partial_b, partial_ab;
+
+  assign first_term = lmax_s[5][0] ? 18'(m13_s5) : 18'd0;
+  assign third_term = lmax_s[5][3] ? 18'(m13_s5) << 3 : 18'd0;
+
+  rdoq_gated_add #(.WIDTH(18)) add_1 (
+    .a(first_term), .b(18'(m13_s5) << 1), .enable(lmax_s[5][1]), .sum(partial_ab)
+  );
+
+  rdoq_gated_add #(.WIDTH(18)) add_2 (
+    .a(partial_ab), .b(18'(m13_s5) << 2), .enable(lmax_s[5][2]), .sum(partial_a)
+  );
+
+  rdoq_gated_add #(.WIDTH(18)) add_4 (
+    .a(third_term), .b(18'(m13_s5) << 4), .enable(lmax_s[5][4]), .sum(partial_b)
+  );
 
   always_ff @(posedge clk) begin
-    partial_a_s6 <= term(lmax_s[5][0], m13_s5, 0) + term(lmax_s[5][1], m13_s5, 1) +
-                    term(lmax_s[5][2], m13_s5, 2);
-    partial_b_s6 <= term(lmax_s[5][3], m13_s5, 3) + term(lmax_s[5][4], m13_s5, 4);
+    partial_a_s6 <= partial_a;
+    partial_b_s6 <= partial_b;
     big_s6 <= big_s5;
     address_high_s6 <= {comp_s5, address_high_s5};
     address_low_s6 <= {comp_s5, address_low_s5};
@@ -270,10 +281,20 @@ module rdoq_lane
 
   // s12: move costs, s13: carried to the output
   cost_t up_cost_s12, down_cost_s12;
+  logic [COST_WIDTH-1:0] up_sum, down_sum;
+
+  rdoq_gated_add #(.WIDTH(COST_WIDTH)) up_add (
+    .a(up_known_s[11]), .b(COST_WIDTH'(rate_third_s11)), .enable(at_high_s[11]), .sum(up_sum)
+  );
+
+  rdoq_gated_add #(.WIDTH(COST_WIDTH)) down_add (
+    .a(down_known_s[11]), .b(COST_WIDTH'(rate_third_s11)), .enable(third_down_s[11]),
+    .sum(down_sum)
+  );
 
   always_ff @(posedge clk) begin
-    up_cost_s12 <= up_known_s[11] + (at_high_s[11] ? cost_t'(rate_third_s11) : '0);
-    down_cost_s12 <= down_known_s[11] + (third_down_s[11] ? cost_t'(rate_third_s11) : '0);
+    up_cost_s12 <= up_sum;
+    down_cost_s12 <= down_sum;
   end
 
   always_ff @(posedge clk) begin

@@ -9,6 +9,8 @@ RTL := $(ROOT)/rtl/common/rdoq_pkg.sv \
        $(ROOT)/rtl/mem/sram_1r1w.sv \
        $(ROOT)/rtl/mem/sram_1rw1r.sv \
        $(ROOT)/rtl/engine/rdoq_lane_product.sv \
+       $(ROOT)/rtl/engine/rdoq_gated_add.sv \
+       $(ROOT)/rtl/engine/rdoq_flip_add.sv \
        $(ROOT)/rtl/engine/rdoq_lane_rate_file.sv \
        $(ROOT)/rtl/engine/rdoq_lane.sv \
        $(ROOT)/rtl/engine/rdoq_engine_last_file.sv \
@@ -24,12 +26,15 @@ SIM_SHORT := $(BUILD)/sim_short/Vrdoq_engine
 # overflow assertion must catch while the head is held
 SIM_QUEUE := $(BUILD)/sim_queue/Vrdoq_engine
 
-# the fpga views of the products and the lane table rams, on models of the
-# multiplier and block ram cells, as engine 1
+# the fpga views of the products, the lane table rams and the fused adders, on
+# models of the multiplier, block ram and carry cells, as engine 1
 SIM_FPGA := $(BUILD)/sim_fpga/Vrdoq_engine
 RTL_FPGA := $(subst $(ROOT)/rtl/mem/sram_1rw1r.sv,$(ROOT)/rtl/mem/fpga/sram_1rw1r.sv $(ROOT)/sim/ecp5/DP16KD.v, \
               $(subst $(ROOT)/rtl/engine/rdoq_lane_product.sv,$(ROOT)/rtl/engine/fpga/rdoq_lane_product.sv \
-              $(CURDIR)/models/MULT18X18D.sv,$(RTL)))
+              $(CURDIR)/models/MULT18X18D.sv, \
+              $(subst $(ROOT)/rtl/engine/rdoq_gated_add.sv,$(ROOT)/rtl/engine/fpga/rdoq_gated_add.sv \
+              $(ROOT)/sim/ecp5/CCU2C.v, \
+              $(subst $(ROOT)/rtl/engine/rdoq_flip_add.sv,$(ROOT)/rtl/engine/fpga/rdoq_flip_add.sv,$(RTL)))))
 
 VERILATOR_FLAGS := --cc --exe --build -j 4 --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
                    --top-module rdoq_engine -I$(ROOT)/rtl/engine \
@@ -38,7 +43,7 @@ VERILATOR_FLAGS := --cc --exe --build -j 4 --assert -Wall -Wno-fatal -Wno-UNUSED
 SEEDS := 1 2 3 4 5 6
 PLANTS := record level trace register lost
 
-.PHONY: all sim sim-fpga sim-short sim-queue check defaults lint clean
+.PHONY: all sim sim-fpga sim-short sim-queue check fused defaults lint clean
 
 all: sim
 
@@ -83,9 +88,23 @@ $(BUILD)/gen_defaults: gen_defaults.cpp $(MODEL_LIB)
 defaults: $(BUILD)/gen_defaults
 	$< > $(ROOT)/rtl/engine/rdoq_engine_defaults.svh
 
-check: $(SIM) $(SIM_FPGA) $(SIM_SHORT) $(SIM_QUEUE) $(BUILD)/gen_defaults
+check: $(SIM) $(SIM_FPGA) $(SIM_SHORT) $(SIM_QUEUE) $(BUILD)/gen_defaults fused
 	sh check.sh $(SIM) $(SIM_FPGA) $(SIM_SHORT) $(SIM_QUEUE) $(BUILD)/gen_defaults $(ROOT)/rtl/engine/rdoq_engine_defaults.svh \
 	    "$(SEEDS)" "$(PLANTS)" $(BUILD)/check
+
+# the fused adders' fpga views proved equal to their asic views, and a view
+# with one wrong lut bit that the proof must reject
+fused:
+	@mkdir -p $(BUILD)/fused_planted
+	TMPDIR=/tmp yosys -q -l $(BUILD)/fused.log -c fused_adds.tcl -- $(ROOT) $(ROOT)/rtl/engine/fpga > /dev/null
+	@grep -c ": equivalent" $(BUILD)/fused.log | grep -qx 3 || { echo "fused adder proof incomplete"; exit 1; }
+	cp $(ROOT)/rtl/engine/fpga/rdoq_gated_add.sv $(ROOT)/rtl/engine/fpga/rdoq_flip_add.sv $(BUILD)/fused_planted/
+	sed -i "s/16'h6AAA/16'h6AAE/" $(BUILD)/fused_planted/rdoq_gated_add.sv
+	@if TMPDIR=/tmp yosys -q -l $(BUILD)/fused_planted.log -c fused_adds.tcl -- $(ROOT) $(BUILD)/fused_planted \
+	    > /dev/null 2>&1; then echo "planted fused adder fault not caught"; exit 1; fi
+	@grep -q "SAT proof finished - model found: FAIL" $(BUILD)/fused_planted.log || \
+	    { echo "planted fused adder run ended without a failed proof"; exit 1; }
+	@echo "fused adders: 3 proofs pass, the planted fault fails"
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/sim_fpga $(BUILD)/sim_short $(BUILD)/sim_queue $(BUILD)/check $(BUILD)/gen_defaults
