@@ -371,6 +371,8 @@ module rdoq_engine
   logic lane_negative [16];
   cost_t lane_cost [16];
   cost_t lane_last [16];
+  logic [5:0] lane_third_address [16];
+  logic [17:0] lane_third [16];
   cost_t lane_up [16];
   cost_t lane_down [16];
   logic lane_up_allowed [16];
@@ -388,6 +390,8 @@ module rdoq_engine
       .comp_s10(tu[10].comp),
       .rates_s8(rates[8]),
       .last_cost(lane_last_cost[j]),
+      .rate_third(lane_third[j]),
+      .third_address(lane_third_address[j]),
       .level(lane_level[j]),
       .negative(lane_negative[j]),
       .cost(lane_cost[j]),
@@ -396,6 +400,23 @@ module rdoq_engine
       .down_cost(lane_down[j]),
       .up_allowed(lane_up_allowed[j]),
       .down_allowed(lane_down_allowed[j])
+    );
+  end
+
+  // third lookups of two lanes in one table ram, written through port a with
+  // the lanes' own
+  for (genvar k = 0; k < 8; k++) begin : third_rates
+    sram_1rw1r #(
+      .DEPTH(64),
+      .WIDTH(18)
+    ) rates (
+      .clk,
+      .we_a(rate_write.rate_we),
+      .addr_a(rate_write.rate_we ? rate_write.rate_addr : lane_third_address[2*k]),
+      .wdata_a(rate_write.rate_data),
+      .rdata_a(lane_third[2*k]),
+      .addr_b(lane_third_address[2*k+1]),
+      .rdata_b(lane_third[2*k+1])
     );
   end
 

@@ -22,7 +22,7 @@ module rdoq_engine_last_file
 
     always_ff @(posedge clk)
       if (rate_write.last_we && rate_write.last_lane == 2'(i))
-        entry[rate_write.addr] <= rate_write.data[15:0];
+        entry[rate_write.addr] <= rate_write.data;
 
     assign rates[i] = entry[raddr];
   end

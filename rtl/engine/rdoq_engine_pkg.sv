@@ -79,13 +79,11 @@ package rdoq_engine_pkg;
   } rate_index_t;
 
   typedef struct packed {
-    logic        level_we;
-    logic        escape_we;
     logic        last_we;
-    logic        rate_we;
     logic [1:0]  last_lane;
     logic [4:0]  addr;
-    logic [17:0] data;
+    logic [15:0] data;
+    logic        rate_we;
     logic [5:0]  rate_addr;
     logic [17:0] rate_data;
   } rate_write_t;

@@ -202,23 +202,13 @@ module rdoq_engine_tables
     if (!rst_n) begin
       rate_write <= '0;
     end else begin
-      rate_write.level_we <= copy_data && is_level;
-      // the sign entry also writes a zero to octave 15, the rate files' word
-      // for a level without escape, and to the unused word 15 of the table ram
-      rate_write.escape_we <= copy_data && (is_escape || data_entry == 7'(ENTRY_SIGN));
       rate_write.last_we <= copy_data && data_entry >= 7'(ENTRY_LAST4);
       rate_write.last_lane <= 2'(data_entry - 7'(ENTRY_LAST4));
-      if (data_entry >= 7'(ENTRY_LAST4))
-        rate_write.addr <= {data_comp, 4'((data_entry - 7'(ENTRY_LAST4)) >> 2)};
-      else if (data_entry >= 7'(ENTRY_ESCAPE))
-        rate_write.addr <= {data_comp, 4'(data_entry - 7'(ENTRY_ESCAPE))};
-      else
-        rate_write.addr <= {data_comp, 4'(data_entry - 7'(ENTRY_LEVEL))};
-      if (is_level)
-        rate_write.data <= 18'(rate_base) + 18'(shadow_rdata);
-      else
-        rate_write.data <= data_entry == 7'(ENTRY_SIGN) ? 18'd0 : 18'(shadow_rdata);
+      rate_write.addr <= {data_comp, 4'((data_entry - 7'(ENTRY_LAST4)) >> 2)};
+      rate_write.data <= shadow_rdata;
 
+      // the sign entry writes a zero to word 15, which no level reads, so
+      // that every word of the table rams is defined
       rate_write.rate_we <= copy_data && (is_level || is_escape || data_entry == 7'(ENTRY_SIG) ||
                                           data_entry == 7'(ENTRY_SIGN));
       if (is_escape)

@@ -12,7 +12,9 @@ module rdoq_lane
   input  logic                  comp_s10,
   input  rates_t                rates_s8,
   input  logic signed [17:0]    last_cost,
+  input  logic [17:0]           rate_third,
 
+  output logic [5:0]            third_address,
   output logic [14:0]           level,
   output logic                  negative,
   output logic [COST_WIDTH-1:0] cost,
@@ -209,7 +211,7 @@ module rdoq_lane
   logic two_s [10:12];
   logic top_s [10:12];
   logic zero_s [10:12];
-  rate_index_t index_up_s10, index_down_s10;
+  logic [4:0] address_up_s10, address_down_s10;
   cost_t up_known_s [10:11];
   cost_t down_known_s [10:11];
   logic third_down_s [10:11];
@@ -235,8 +237,8 @@ module rdoq_lane
     two_s[10] <= two;
     zero_s[10] <= zero;
     top_s[10] <= lmax_s[9] == 15'h7FFF;
-    index_up_s10 <= rate_index(lmax_s[9], 1);
-    index_down_s10 <= rate_index(lmax_s[9], -2);
+    address_up_s10 <= rate_address(lmax_s[9], 1);
+    address_down_s10 <= rate_address(lmax_s[9], -2);
 
     // a move from zero is allowed only up to 1 and for lmax up to 2, and a
     // move that is not allowed leaves its value unused
@@ -256,39 +258,26 @@ module rdoq_lane
     third_down_s[10] <= at_low && !two;
   end
 
-  // s11: third lookup, R(lmax + 1) or R(lmax - 2), last position value
-  logic [17:0] level_third;
-  logic [15:0] escape_third;
-  logic [17:0] rate_third_s11;
+  // s11: third lookup, R(lmax + 1) or R(lmax - 2), in a table ram that the
+  // engine shares between two lanes and whose data arrives in s12, and the
+  // last position value
   cost_t last_value_s11;
 
-  rdoq_lane_rate_file third_rates (
-    .clk,
-    .level_we(rate_write.level_we),
-    .escape_we(rate_write.escape_we),
-    .waddr(rate_write.addr),
-    .wdata(rate_write.data),
-    .comp(comp_s10),
-    .index(at_high_s[10] ? index_up_s10 : index_down_s10),
-    .level(level_third),
-    .escape(escape_third)
-  );
+  assign third_address = {comp_s10, at_high_s[10] ? address_up_s10 : address_down_s10};
 
-  always_ff @(posedge clk) begin
-    rate_third_s11 <= level_third + 18'(escape_third);
+  always_ff @(posedge clk)
     last_value_s11 <= cost_s[10] + cost_t'(last_cost);
-  end
 
   // s12: move costs, s13: carried to the output
   cost_t up_cost_s12, down_cost_s12;
   logic [COST_WIDTH-1:0] up_sum, down_sum;
 
   rdoq_gated_add #(.WIDTH(COST_WIDTH)) up_add (
-    .a(up_known_s[11]), .b(COST_WIDTH'(rate_third_s11)), .enable(at_high_s[11]), .sum(up_sum)
+    .a(up_known_s[11]), .b(COST_WIDTH'(rate_third)), .enable(at_high_s[11]), .sum(up_sum)
   );
 
   rdoq_gated_add #(.WIDTH(COST_WIDTH)) down_add (
-    .a(down_known_s[11]), .b(COST_WIDTH'(rate_third_s11)), .enable(third_down_s[11]),
+    .a(down_known_s[11]), .b(COST_WIDTH'(rate_third)), .enable(third_down_s[11]),
     .sum(down_sum)
   );
 

@@ -11,7 +11,6 @@ RTL := $(ROOT)/rtl/common/rdoq_pkg.sv \
        $(ROOT)/rtl/engine/rdoq_lane_product.sv \
        $(ROOT)/rtl/engine/rdoq_gated_add.sv \
        $(ROOT)/rtl/engine/rdoq_flip_add.sv \
-       $(ROOT)/rtl/engine/rdoq_lane_rate_file.sv \
        $(ROOT)/rtl/engine/rdoq_lane.sv \
        $(ROOT)/rtl/engine/rdoq_engine_last_file.sv \
        $(ROOT)/rtl/engine/rdoq_engine_delay.sv \
