@@ -7,6 +7,7 @@ rtl/mem/fpga/sram_1rw1r.sv
 rtl/engine/fpga/rdoq_lane_product.sv
 rtl/engine/fpga/rdoq_gated_add.sv
 rtl/engine/fpga/rdoq_flip_add.sv
+rtl/engine/fpga/rdoq_select_sub.sv
 rtl/engine/rdoq_lane.sv
 rtl/engine/rdoq_engine_last_file.sv
 rtl/engine/rdoq_engine_delay.sv

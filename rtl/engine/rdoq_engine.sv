@@ -263,8 +263,6 @@ module rdoq_engine
   assign diag = DIAG_GROUP[tu[4].size][slot[4].index];
 
   always_ff @(posedge clk) begin
-    rates[5].zero_down <= 19'(selected[ENTRY_SIG]) - 19'(selected[ENTRY_SIG + 1]) -
-                          (19'(selected[ENTRY_SIGN]) + 19'(selected[ENTRY_LEVEL]));
     rates[5].sig0 <= selected[ENTRY_SIG];
     rates[5].sig1 <= selected[ENTRY_SIG + 1];
     flags_s5.csbf0 <= selected[ENTRY_CSBF];

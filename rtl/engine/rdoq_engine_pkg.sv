@@ -59,7 +59,6 @@ package rdoq_engine_pkg;
 
   // rates of a tu that the lanes take from registers rather than the rate files
   typedef struct packed {
-    logic signed [18:0] zero_down;
     logic [15:0]        sig0;
     logic [15:0]        sig1;
   } rates_t;

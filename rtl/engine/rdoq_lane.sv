@@ -176,19 +176,16 @@ module rdoq_lane
   // one step down from lmax - 1
   cost_t cost_high_s9, cost_low_s9, cost_zero_s9;
   logic [15:0] sig0_s9;
-  logic signed [18:0] zero_down_s9;
   logic signed [WD_WIDTH:0] step_up_s9;
   logic [WD_WIDTH:0] step_down_s9;
   cost_t weight_twice;
 
-  // J(0) and sig[0] - R(1) are registered in every lane, so that the decision
-  // does not start from the engine's copy across the device. keep stops
-  // synthesis from merging the sixteen copies back into one.
+  // J(0) is registered in every lane, so that the decision does not start
+  // from the engine's copy across the device. keep stops synthesis from
+  // merging the sixteen copies back into one.
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     sig0_s9 <= rates_s8.sig0;
-    zero_down_s9 <= rates_s8.zero_down;
-  end
 
   assign cost_zero_s9 = cost_t'(sig0_s9);
   assign weight_twice = cost_t'({weight, 1'b0});
@@ -214,12 +211,15 @@ module rdoq_lane
   logic [4:0] address_up_s10, address_down_s10;
   cost_t up_known_s [10:11];
   cost_t down_known_s [10:11];
+  logic up_third_s [10:11];
   logic third_down_s [10:11];
 
-  always_ff @(posedge clk) begin
-    logic one, two, zero, pick_low, pick_high, at_high, at_low;
-    cost_t other, up_a, up_b, down_a, down_b;
+  logic one, two, zero, pick_low, pick_high, at_high, at_low;
+  logic up_select, down_select;
+  cost_t other, up_first, up_base, down_first, down_base;
+  logic [COST_WIDTH-1:0] up_known, down_known;
 
+  always_comb begin
     one = lmax_s[9] == 15'd1;
     two = lmax_s[9] == 15'd2;
     zero = lmax_s[9] == 15'd0;
@@ -229,6 +229,29 @@ module rdoq_lane
     at_high = pick_high;
     at_low = pick_low && !pick_high;
 
+    // a move from zero is allowed only up to 1 and for lmax up to 2, and a
+    // move that is not allowed leaves its value unused. The move up from an
+    // lmax of 0 reads R(0) from the lane's table ram and R(1) from the third
+    // lookup, like the move up from lmax.
+    up_select = at_low || (one && !at_high);
+    up_first = at_high || zero ? cost_t'(step_up_s9) : cost_low_s9;
+    up_base = at_high || zero ? cost_t'(rate_high_s[9]) : at_low ? cost_low_s9 : cost_zero_s9;
+    down_select = at_high ? one : two;
+    down_first = at_high ? cost_low_s9 : cost_t'(step_down_s9);
+    down_base = at_high ? cost_high_s9 : two ? cost_low_s9 : cost_t'(rate_low_s[9]);
+  end
+
+  // the first operand's last select sits in the subtractor's carry cells
+  rdoq_select_sub #(.WIDTH(COST_WIDTH)) up_sub (
+    .a0(up_first), .a1(cost_high_s9), .select(up_select), .b(up_base), .difference(up_known)
+  );
+
+  rdoq_select_sub #(.WIDTH(COST_WIDTH)) down_sub (
+    .a0(down_first), .a1(cost_zero_s9), .select(down_select), .b(down_base),
+    .difference(down_known)
+  );
+
+  always_ff @(posedge clk) begin
     level_s[10] <= pick_high ? lmax_s[9] : pick_low ? lmax_s[9] - 15'd1 : 15'd0;
     cost_s[10] <= pick_high ? cost_high_s9 : other;
     at_high_s[10] <= at_high;
@@ -239,22 +262,9 @@ module rdoq_lane
     top_s[10] <= lmax_s[9] == 15'h7FFF;
     address_up_s10 <= rate_address(lmax_s[9], 1);
     address_down_s10 <= rate_address(lmax_s[9], -2);
-
-    // a move from zero is allowed only up to 1 and for lmax up to 2, and a
-    // move that is not allowed leaves its value unused
-    if (at_high) begin
-      up_a = cost_t'(step_up_s9);
-      up_b = cost_t'(rate_high_s[9]);
-      down_a = one ? cost_zero_s9 : cost_low_s9;
-      down_b = cost_high_s9;
-    end else begin
-      up_a = at_low || one ? cost_high_s9 : zero ? cost_t'(step_up_s9) : cost_low_s9;
-      up_b = at_low ? cost_low_s9 : zero ? cost_t'(zero_down_s9) : cost_zero_s9;
-      down_a = two ? cost_zero_s9 : cost_t'(step_down_s9);
-      down_b = two ? cost_low_s9 : cost_t'(rate_low_s[9]);
-    end
-    up_known_s[10] <= up_a - up_b;
-    down_known_s[10] <= down_a - down_b;
+    up_known_s[10] <= up_known;
+    down_known_s[10] <= down_known;
+    up_third_s[10] <= at_high || zero;
     third_down_s[10] <= at_low && !two;
   end
 
@@ -263,7 +273,7 @@ module rdoq_lane
   // last position value
   cost_t last_value_s11;
 
-  assign third_address = {comp_s10, at_high_s[10] ? address_up_s10 : address_down_s10};
+  assign third_address = {comp_s10, up_third_s[10] ? address_up_s10 : address_down_s10};
 
   always_ff @(posedge clk)
     last_value_s11 <= cost_s[10] + cost_t'(last_cost);
@@ -273,7 +283,7 @@ module rdoq_lane
   logic [COST_WIDTH-1:0] up_sum, down_sum;
 
   rdoq_gated_add #(.WIDTH(COST_WIDTH)) up_add (
-    .a(up_known_s[11]), .b(COST_WIDTH'(rate_third)), .enable(at_high_s[11]), .sum(up_sum)
+    .a(up_known_s[11]), .b(COST_WIDTH'(rate_third)), .enable(up_third_s[11]), .sum(up_sum)
   );
 
   rdoq_gated_add #(.WIDTH(COST_WIDTH)) down_add (
@@ -305,6 +315,7 @@ module rdoq_lane
     cost_s[11] <= cost_s[10];
     up_known_s[11] <= up_known_s[10];
     down_known_s[11] <= down_known_s[10];
+    up_third_s[11] <= up_third_s[10];
     third_down_s[11] <= third_down_s[10];
     for (int s = 11; s <= 12; s++) begin
       at_high_s[s] <= at_high_s[s-1];
