@@ -197,9 +197,8 @@ module rdoq_lane
     step_down_s9 <= (WD_WIDTH+1)'(weight_twice) + (WD_WIDTH+1)'(wd);
   end
 
-  // s10: lane decision, the smaller level wins a tie, and the moves as the
-  // change between two candidate costs, or as a distortion step plus the
-  // third lookup where the new level is not a candidate
+  // s10: lane decision, the smaller level wins a tie. The three compares run
+  // side by side, so that the decision is one carry chain deep.
   logic [14:0] level_s [10:11];
   cost_t cost_s [10:11];
   logic at_high_s [10:12];
@@ -209,51 +208,33 @@ module rdoq_lane
   logic top_s [10:12];
   logic zero_s [10:12];
   logic [4:0] address_up_s10, address_down_s10;
-  cost_t up_known_s [10:11];
-  cost_t down_known_s [10:11];
   logic up_third_s [10:11];
   logic third_down_s [10:11];
+  cost_t cost_high_s10, cost_low_s10;
+  logic [17:0] rate_high_s10, rate_low_s10;
+  logic signed [WD_WIDTH:0] step_up_s10;
+  logic [WD_WIDTH:0] step_down_s10;
+  logic [15:0] sig0_s10;
 
   logic one, two, zero, pick_low, pick_high, at_high, at_low;
-  logic up_select, down_select;
-  cost_t other, up_first, up_base, down_first, down_base;
-  logic [COST_WIDTH-1:0] up_known, down_known;
+  logic low_below_zero, high_below_low, high_below_zero;
 
   always_comb begin
     one = lmax_s[9] == 15'd1;
     two = lmax_s[9] == 15'd2;
     zero = lmax_s[9] == 15'd0;
-    pick_low = lmax_s[9] >= 15'd2 && cost_low_s9 < cost_zero_s9;
-    other = pick_low ? cost_low_s9 : cost_zero_s9;
-    pick_high = !zero && (pick_low ? cost_high_s9 < cost_low_s9 : cost_high_s9 < cost_zero_s9);
+    low_below_zero = cost_low_s9 < cost_zero_s9;
+    high_below_low = cost_high_s9 < cost_low_s9;
+    high_below_zero = cost_high_s9 < cost_zero_s9;
+    pick_low = lmax_s[9] >= 15'd2 && low_below_zero;
+    pick_high = !zero && (pick_low ? high_below_low : high_below_zero);
     at_high = pick_high;
     at_low = pick_low && !pick_high;
-
-    // a move from zero is allowed only up to 1 and for lmax up to 2, and a
-    // move that is not allowed leaves its value unused. The move up from an
-    // lmax of 0 reads R(0) from the lane's table ram and R(1) from the third
-    // lookup, like the move up from lmax.
-    up_select = at_low || (one && !at_high);
-    up_first = at_high || zero ? cost_t'(step_up_s9) : cost_low_s9;
-    up_base = at_high || zero ? cost_t'(rate_high_s[9]) : at_low ? cost_low_s9 : cost_zero_s9;
-    down_select = at_high ? one : two;
-    down_first = at_high ? cost_low_s9 : cost_t'(step_down_s9);
-    down_base = at_high ? cost_high_s9 : two ? cost_low_s9 : cost_t'(rate_low_s[9]);
   end
-
-  // the first operand's last select sits in the subtractor's carry cells
-  rdoq_select_sub #(.WIDTH(COST_WIDTH)) up_sub (
-    .a0(up_first), .a1(cost_high_s9), .select(up_select), .b(up_base), .difference(up_known)
-  );
-
-  rdoq_select_sub #(.WIDTH(COST_WIDTH)) down_sub (
-    .a0(down_first), .a1(cost_zero_s9), .select(down_select), .b(down_base),
-    .difference(down_known)
-  );
 
   always_ff @(posedge clk) begin
     level_s[10] <= pick_high ? lmax_s[9] : pick_low ? lmax_s[9] - 15'd1 : 15'd0;
-    cost_s[10] <= pick_high ? cost_high_s9 : other;
+    cost_s[10] <= pick_high ? cost_high_s9 : pick_low ? cost_low_s9 : cost_zero_s9;
     at_high_s[10] <= at_high;
     at_low_s[10] <= at_low;
     one_s[10] <= one;
@@ -262,10 +243,54 @@ module rdoq_lane
     top_s[10] <= lmax_s[9] == 15'h7FFF;
     address_up_s10 <= rate_address(lmax_s[9], 1);
     address_down_s10 <= rate_address(lmax_s[9], -2);
-    up_known_s[10] <= up_known;
-    down_known_s[10] <= down_known;
     up_third_s[10] <= at_high || zero;
     third_down_s[10] <= at_low && !two;
+    cost_high_s10 <= cost_high_s9;
+    cost_low_s10 <= cost_low_s9;
+    rate_high_s10 <= rate_high_s[9];
+    rate_low_s10 <= rate_low_s[9];
+    step_up_s10 <= step_up_s9;
+    step_down_s10 <= step_down_s9;
+    sig0_s10 <= sig0_s9;
+  end
+
+  // s11: the moves, as the change between two candidate costs, or as a
+  // distortion step less R of the present level where the new level is not a
+  // candidate, to which the third lookup is added in s12. A move from zero is
+  // allowed only up to 1 and for lmax up to 2, and a move that is not allowed
+  // leaves its value unused. The move up from an lmax of 0 reads R(0) from
+  // the lane's table ram and R(1) from the third lookup, like the move up
+  // from lmax.
+  logic up_select, down_select;
+  cost_t cost_zero_s10, up_first, up_base, down_first, down_base;
+  logic [COST_WIDTH-1:0] up_known, down_known;
+  cost_t up_known_s11, down_known_s11;
+
+  assign cost_zero_s10 = cost_t'(sig0_s10);
+
+  always_comb begin
+    up_select = at_low_s[10] || (one_s[10] && !at_high_s[10]);
+    up_first = at_high_s[10] || zero_s[10] ? cost_t'(step_up_s10) : cost_low_s10;
+    up_base = at_high_s[10] || zero_s[10] ? cost_t'(rate_high_s10) :
+              at_low_s[10] ? cost_low_s10 : cost_zero_s10;
+    down_select = at_high_s[10] ? one_s[10] : two_s[10];
+    down_first = at_high_s[10] ? cost_low_s10 : cost_t'(step_down_s10);
+    down_base = at_high_s[10] ? cost_high_s10 : two_s[10] ? cost_low_s10 : cost_t'(rate_low_s10);
+  end
+
+  // the first operand's last select sits in the subtractor's carry cells
+  rdoq_select_sub #(.WIDTH(COST_WIDTH)) up_sub (
+    .a0(up_first), .a1(cost_high_s10), .select(up_select), .b(up_base), .difference(up_known)
+  );
+
+  rdoq_select_sub #(.WIDTH(COST_WIDTH)) down_sub (
+    .a0(down_first), .a1(cost_zero_s10), .select(down_select), .b(down_base),
+    .difference(down_known)
+  );
+
+  always_ff @(posedge clk) begin
+    up_known_s11 <= up_known;
+    down_known_s11 <= down_known;
   end
 
   // s11: third lookup, R(lmax + 1) or R(lmax - 2), in a table ram that the
@@ -283,11 +308,11 @@ module rdoq_lane
   logic [COST_WIDTH-1:0] up_sum, down_sum;
 
   rdoq_gated_add #(.WIDTH(COST_WIDTH)) up_add (
-    .a(up_known_s[11]), .b(COST_WIDTH'(rate_third)), .enable(up_third_s[11]), .sum(up_sum)
+    .a(up_known_s11), .b(COST_WIDTH'(rate_third)), .enable(up_third_s[11]), .sum(up_sum)
   );
 
   rdoq_gated_add #(.WIDTH(COST_WIDTH)) down_add (
-    .a(down_known_s[11]), .b(COST_WIDTH'(rate_third)), .enable(third_down_s[11]),
+    .a(down_known_s11), .b(COST_WIDTH'(rate_third)), .enable(third_down_s[11]),
     .sum(down_sum)
   );
 
@@ -313,8 +338,6 @@ module rdoq_lane
     dlt_s[6] <= dlt_s[5];
     level_s[11] <= level_s[10];
     cost_s[11] <= cost_s[10];
-    up_known_s[11] <= up_known_s[10];
-    down_known_s[11] <= down_known_s[10];
     up_third_s[11] <= up_third_s[10];
     third_down_s[11] <= third_down_s[10];
     for (int s = 11; s <= 12; s++) begin
