@@ -12,8 +12,8 @@ words/s).
 Module                     Content
 =========================  =====================================================
 ``rdoq_bridge``            both FIFOs, writer resync, high-water marks
-``cdc_fifo``               dual-clock FIFO of two banks with one or two lanes a side
-``cdc_fifo_bank``          one bank: gray pointers, block RAM, read prefetch
+``cdc_fifo``               dual-clock FIFO of one or two banks, one or two lanes a side
+``cdc_fifo_bank``          one bank: gray pointers, block RAM, output latch and capture
 ``cdc_reset_handshake``    flush handshake between the two sides of a FIFO
 ``rdoq_bridge_tail``       TU tracking and the damaged completion on the read side
 ``cdc_sync``               two-flop synchronizer without reset, for gray buses
@@ -22,7 +22,9 @@ Module                     Content
 =========================  =====================================================
 
 The three synchronizer cells are in ``rtl/common/`` and are used elsewhere in
-the design as well.
+the design as well. ``cdc_fifo`` is also the crossing FIFO of the host bridge
+and of the trace unit's records, and ``cdc_reset_handshake`` also empties the
+transmit link's register handshake.
 
 Ports
 =====
@@ -63,31 +65,59 @@ Crossing FIFO
 A FIFO has two banks of ``sram_1r1w_2clk`` (1,024 x 72, four EBR each, eight
 per FIFO and sixteen per bridge). Consecutive words go to alternate banks, so
 a two-word side reads or writes one word in each bank per cycle, whatever
-the alignment of the pair. Each bank has its own write and read pointers,
-11 bits in gray code, and each pointer advances by at most one step per
-cycle of its own clock. The reader visits the banks in the same order as the
-writer, so the order of words is kept.
+the alignment of the pair. The first valid word of a write goes to the bank
+after the last one written and a second word to the other bank, and lane 1
+alone counts as a first word. The outbound writer can therefore drop word 0
+of a pair without moving word 1. Each bank has its own write and read
+pointers, 11 bits in gray code, and each pointer advances by at most one step
+per cycle of its own clock. The reader visits the banks in the same order as
+the writer, so the order of words is kept. A FIFO with one lane on each side
+has a single bank of the full depth.
 
 Every pointer crossing goes through a two-flop ``cdc_sync`` without reset.
 Pointers are not reset either. They change only by one gray step, or are
 zeroed by the flush handshake at a time when the other side is closed, so the
-far side never samples a multi-bit jump.
+far side never samples a multi-bit jump. Each side keeps its pointer after the
+next step ready in binary and in gray, so one incrementer serves the step and
+the full or empty compare.
 
 Writes reach the block RAM one cycle after they are accepted and the write
 pointer is published one cycle later as well, so a word is in the RAM before
 the reader can see it. The full flag is registered from the pointer after
-the write. On the read side each bank prefetches into a four-entry queue.
-The block RAM output goes into a capture register first, because its
-clock-to-output (5.05 ns) leaves no room for logic at 160 MHz. A read is
-issued while the queue, the read in flight and the capture register hold
-fewer than four words, which sustains one word per cycle per bank. A word
-written into an empty FIFO is offered on the far side after two write
-cycles and about six read cycles.
+the write.
+
+On the read side a bank holds up to two words that it has read, one in the
+block RAM output latch, which keeps its value while no read is issued, and
+one in a capture register. The block RAM output goes into the capture
+register with no logic between, because its clock-to-output (5.05 ns) leaves
+no room for logic at 160 MHz. A read is issued when the bank is not empty and
+its latch is free or moves on in the same cycle, and the latch moves into the
+capture register when that is free.
+
+===============================  ==============================================
+Reader                           Pop seen by the bank
+===============================  ==============================================
+two lanes (inbound, core)        in the same cycle, one word per cycle per bank
+one lane, one bank (host)        in the same cycle, one word per cycle
+one lane, two banks (outbound)   a cycle late
+===============================  ==============================================
+
+A one-lane reader of two banks takes them in turn, so each bank needs a word
+only every other cycle, and the late pop keeps the reader's ready off the
+block RAM enable at the link clock. A word written into an empty FIFO is
+offered on the far side after two write cycles and about five read cycles.
 
 In the core domain the inbound fill is the synchronized write pointers less
-the read pointers plus the prefetched words, and the outbound fill is the
-write pointers less the synchronized read pointers. Both are registered
-before they update the high-water marks, which are cleared by core reset.
+the read pointers plus the words held in the latches and capture registers,
+and the outbound fill is the write pointers less the synchronized read
+pointers. Both are registered before they update the high-water marks, which
+are cleared by core reset. A fill never exceeds DEPTH + 4 words (2,052), so
+the 12-bit marks need no clamp. The parameters WRITE_LEVEL and READ_LEVEL
+leave out the fill of a side that nothing reads.
+
+With BLANK set, the input r_blank reads every lane's data as zero. The read
+side of the bridge uses it for its zero filler, so that the lane rotation and
+the zeroing share one LUT per bit.
 
 Flush handshake
 ===============
@@ -130,7 +160,8 @@ Damaged completion
 
 The read side tracks the TU it is delivering. When a flush caused by the
 write side cuts that TU, the read side completes it with zero words (data 0,
-no sot) and sets eot and dmg on the last one. The flush also drops the words
+no sot) and sets eot and dmg on the last one. While it completes, it takes no
+word from the FIFO and holds r_blank high. The flush also drops the words
 still in the FIFO, so TUs that were queued whole disappear and the engine or
 the downstream receiver sees a gap in the tags.
 
@@ -152,8 +183,8 @@ carried in its record.
 
 The write side keeps its own resync rule. After a flush it drops words until
 the next word with sot, so a TU cut on the write side never enters the FIFO
-headless. On the two-word core side the rule is applied per word and the
-kept word of a split pair is moved to word 0.
+headless. On the two-word core side the rule is applied per word, and a
+kept word 1 of a split pair is written alone.
 
 Resets of one domain
 ====================
@@ -180,6 +211,42 @@ a_request                  write       read        level, ``cdc_sync_reset``
 b_request, b_ack           read        write       levels, ``cdc_sync_reset``
 block RAM data             write       read        written before its pointer is published
 =========================  ==========  ==========  ===================================
+
+Crossing check
+--------------
+
+``scripts/check_crossings.py`` reads the synthesized netlist, finds every
+register input whose source register or pad lies in another clock domain
+(``flow/checks/clocks.txt``) and groups the bits by source, sink and kind.
+
+===============  ===========================================================  =====
+Kind             Netlist structure                                            Fails
+===============  ===========================================================  =====
+synchronizer     a flop samples the source flop with no logic between, and a  no
+                 second flop of the sink domain samples it, neither with an
+                 enable
+handshake        a flop with an enable samples the source flop with no logic  no
+                 between, the enable is formed in the sink domain from the
+                 second flop of a synchronizer fed from the source domain,
+                 and the source flop has an enable of its own
+fifo-memory      a block RAM written in one domain and read in another, or a  no
+                 distributed RAM read through its address in another domain
+async-reset      the source drives an asynchronous reset                      no
+pad-input        the source is a pad                                          no
+single-flop      a flop samples the source flop with no logic between and     yes
+                 nothing above applies
+unsynchronized   logic between the source and the sampling flop, or a sink    yes
+                 that is not a flop
+===============  ===========================================================  =====
+
+A failing group passes only with a waiver in
+``flow/checks/crossing_waivers.txt`` whose pattern matches every source of
+the group. The 36-bit mode of DP16KD reads on port B through both output
+buses and writes on port A through both input buses, and the check gives
+those pins the clock of their port. A group of synchronizers is not proven to
+carry a gray-coded or level signal, and a handshake is not proven to keep its
+source register stable until the capture. Both rest on the design and on the
+testbenches named with each crossing.
 
 The writes are rx_sclk to clk_core for the inbound FIFO and clk_core to
 tx_sclk for the outbound FIFO.
@@ -231,23 +298,30 @@ core side at 72 MHz. ``make -C tests/bridge timing`` runs it.
 ======  ==========  ==========  ==========
 Seed    rx_clk      tx_clk      core_clk
 ======  ==========  ==========  ==========
-1       199.6 MHz   162.9 MHz   122.0 MHz
-2       172.5 MHz   164.6 MHz   124.5 MHz
+1       197.5 MHz   161.8 MHz   139.6 MHz
+2       202.5 MHz   164.5 MHz   135.8 MHz
 ======  ==========  ==========  ==========
+
+The tx side is limited by the block RAM clock-to-output into the capture
+register, with 0.2 to 0.4 ns to spare.
+
+The full image synthesizes each module alone and then flattens the design,
+so the unit is counted the same way below, with LUT4 once, CCU2C twice and
+TRELLIS_DPR16X4 six times.
 
 ===============  ======
 Resource         Count
 ===============  ======
-LUT4             943
-CCU2C            178
-TRELLIS_FF       1,254
-TRELLIS_DPR16X4  72
+LUT4             916
+CCU2C            137
+TRELLIS_FF       1,378
+TRELLIS_DPR16X4  0
 DP16KD           16
+LUT equivalents  1,190
 ===============  ======
 
-The tx side is limited by the block RAM clock-to-output into the capture
-register. The LUT4 and CCU2C cells together stay below the 2,400 LUTs planned
-for a bridge, and the EBR count matches the plan.
+A bridge is planned at 1,200 LUTs and 16 EBR. Synthesized as one flat design
+it takes 869 LUT4 and 137 CCU2C.
 
 Verification
 ============
@@ -266,7 +340,10 @@ slow_core  7.9 ns      25.0 ns     8.333 ns
 =========  ==========  ==========  ==========
 
 Each run holds the core side until the inbound FIFO is full and checks the
-high-water mark (2,040 to 2,056) and its clear. It then resets each domain
+high-water mark (2,040 to 2,056) and its clear. It then fills both FIFOs
+behind stalled readers and releases them, and requires two words in every
+core cycle on the inbound side (one fewer is allowed at the edges of the
+window) and one word in every tx cycle on the outbound side. It then resets each domain
 alone six times in mid-traffic at random offsets, with valid and ready held
 high through the reset and in the first cycle after it, and finally stops
 rx_sclk for 18 us during a long rx reset. A scoreboard per direction accepts
@@ -285,10 +362,11 @@ between 10 and 17 ns, and over 800 runs each of random routes within 18.5 ns
 finds false values in 471 runs with a skew above one source period and in none
 below.
 
-Five planted faults, listed in ``tests/bridge/plants.txt``, are each applied
+Six planted faults, listed in ``tests/bridge/plants.txt``, are each applied
 to a copy of the RTL and must make the testbench fail: no dmg on the filler,
-no writer resync, no read-side clear, no full flag and no request from a read
-side reset. The last ``make check`` printed 93 passed, 0 failed.
+no writer resync, no read-side clear, no full flag, no request from a read
+side reset and a pop taken a cycle late on every reader. The last
+``make check`` printed 100 passed, 0 failed.
 
 The settle count is a margin that a zero-skew simulation cannot exercise, so
 no planted fault covers it.

@@ -6,7 +6,10 @@ synchronous mode. Every word that the host sends belongs to a command, and
 every word that the device returns belongs to a response. The USB side
 runs in clk_usb and only moves words. Commands are parsed in clk_core, where
 the register bus master, the test-tile injector and the trace readback
-sit, and the two domains are joined by two 512-word gray-pointer FIFOs.
+sit, and the two domains are joined by two 512-word crossing FIFOs. Both are
+the ``cdc_fifo`` of the speed bridge with one lane a side, so each is a
+single bank of one EBR (512 x 36) with gray pointers, read in the
+destination domain, and takes the bridge's flush handshake.
 
 Commands
 ========
@@ -160,7 +163,9 @@ cycle between the two directions.
 * Read: OE_N is asserted one cycle before RD_N. A word is taken at every
   rising edge where RD_N and RXF_N are both low. Reading stops when RXF_N
   is high or when the command FIFO has fewer than 8 free words, which
-  covers the words still in flight.
+  covers the words still in flight. The fill that the USB side sees is
+  registered and a cycle behind its writes. In the testbench no word is lost
+  with a margin of 4 or more, so 8 leaves 4 words to spare.
 * Write: WR_N is asserted with a word on the bus and all byte enables high,
   and the word is taken at an edge where TXE_N is low. A write burst ends
   after 32 words so that commands are not held up.
@@ -177,11 +182,30 @@ Resets
 ======
 
 A USB reset, from the board, the USB PLL or DOMAIN_RESET, empties both
-host FIFOs and drops the command that is being parsed. A register access
+host FIFOs through their flush handshake, and a FIFO side takes no word until
+both domains are out of reset and the handshake has settled (see the speed
+bridge, flush handshake). The USB state machine is held while either FIFO is
+closed in clk_usb, and the command parser while either is closed in
+clk_core, so the command that is being parsed is dropped. A register access
 already on the bus is completed, and its result is discarded. A core reset
-does the same and also resets the registers. Tile words of a TU cut by
+does the same and also resets the registers. Words that the USB side had
+taken from the FT601 but not yet written into the command FIFO when a reset
+began are lost, and so are responses not yet sent. Tile words of a TU cut by
 either reset are not completed, so the tile buffer must be reset with the
 core or fed the rest of the TU.
+
+Clock crossings
+===============
+
+=================  ========  ========  =============================================
+Signal             From      To        Method
+=================  ========  ========  =============================================
+command words      clk_usb   clk_core  ``cdc_fifo``, EBR read in clk_core
+response words     clk_core  clk_usb   ``cdc_fifo``, EBR read in clk_usb
+FIFO pointers      each      other     gray code, two-flop ``cdc_sync``
+flush flags        each      other     levels, ``cdc_sync_reset``
+USB order error    clk_usb   clk_core  level, ``cdc_sync_reset``
+=================  ========  ========  =============================================
 
 Rates
 =====
@@ -189,3 +213,39 @@ Rates
 The FIFO bus moves 3.2 Gb/s at most. The command parser takes one 32-bit
 word per core cycle, 1.73 Gb/s, and the injector passes one link word every
 two core cycles, 27 M words a second into either tile buffer.
+
+Verification
+============
+
+``make -C tests/host check`` builds ``tb_host.sv`` with Verilator. An FT601
+model refuses writes for two to five edges at random, and the register
+target answers after four cycles. The testbench writes and reads a register,
+reads an unmapped address, sends an ECHO and an unknown opcode, injects a
+4x4 TU split over two TILE commands, asks for a trace while none is held and
+sends 200 writes and reads, so that the write window meets a full FT601. A
+TILE command of 257 link words behind a stalled tile buffer then fills the
+command FIFO past its almost-full mark, and every word must reach the
+engine. A core reset and a USB reset follow, each in mid-stream with a READ
+sent as the reset ends, and the READ must be answered. A second run breaks
+the FT601 model's assumption that TXE_N stays high for two edges and must
+fail. The last ``make check`` printed 2 passed, 0 failed.
+
+Resources
+=========
+
+``rdoq_host`` synthesized alone with ``synth_ecp5 -nowidelut``, each module
+first and then flattened as in the full image (the build of the unit report).
+
+===============  ============  =====
+Resource         Earlier FIFO  Now
+===============  ============  =====
+LUT4             810           826
+CCU2C            97            92
+TRELLIS_FF       911           1,062
+TRELLIS_DPR16X4  0             0
+DP16KD           2             2
+===============  ============  =====
+
+The flops added are the flush handshake of each FIFO, the pointers kept one
+step ahead and published a cycle late, and the registered write address.
+

@@ -104,8 +104,9 @@ Each candidate has a buffer of two 256-word slots (512 x 64, two EBR). Words
 fill one slot, which is closed when it holds 256 words or when no word has
 arrived for CLOSE_IDLE cycles (128 after reset) while it holds at least one.
 The next words go to the other slot. cand_ready is low while the slot to fill
-is still closed, that is, while both slots wait or are being sent. A slot is
-handed back once the last of its payload words has been read.
+is still closed, that is, while both slots wait or are being sent. It is a
+register, loaded from the slot that will be filled in the next cycle. A slot
+is handed back once the last of its payload words has been read.
 
 The err bit reports faults inside the device only. Damage of a TU from the
 link or the engine is carried in its result record, so the packer sends dmg
@@ -117,7 +118,9 @@ TU as damaged.
 Merge
 -----
 
-A closed slot is chosen as soon as the header pipeline has room. When both
+A closed slot is chosen as soon as the header pipeline has room, from a
+registered copy of the send slots that is one cycle old. Two choices are at
+least two cycles apart, so the copy always includes the previous one. When both
 candidates have a closed slot waiting, the candidate that was not chosen last
 is taken. Each candidate has only two slots and the pipeline holds at most
 three chosen blocks, so a waiting block is sent after at most three blocks of
@@ -136,19 +139,21 @@ per cycle, through the block RAM, a capture register and two stages that form
 the 32-bit CRC data term of each payload word, into an eight-entry queue
 whose head is a register. The sequencer starts a block only when its trailer
 is queued or when enough items are queued and in flight that the head can be
-reloaded on every pop, and it folds each head's data term into the running
-CRC. The trailer CRC is the running CRC stepped over the 32 trailer bits,
-inverted. The CRC steps are XOR masks that the RTL derives at elaboration
+reloaded on every pop. Both conditions are registered from the counts of the
+next cycle, with the head load of the current cycle applied last. The
+sequencer folds each head's data term into the running CRC. The trailer CRC
+is the running CRC stepped over the 32 trailer bits, inverted. The CRC steps are XOR masks that the RTL derives at elaboration
 from the serial definition.
 
 Registers
 =========
 
 Offsets are from 0x0200. Offset 0x00 is answered in clk_core. The others live
-in tx_sclk and are reached through a four-phase request. An access that the
-tx domain does not answer within 64 core cycles (in reset or without a clock)
-ends with 0xBAD0_ADD5, and a write is then lost. Unmapped offsets read
-0xBAD0_ADD5.
+in tx_sclk and are reached through a toggle handshake, one access at a time.
+An access that the tx domain does not answer within 64 core cycles (in reset,
+closed by a flush or without a clock) ends with 0xBAD0_ADD5, and a write is
+then lost. Unmapped offsets read 0xBAD0_ADD5. A new CLOSE_IDLE takes effect one
+cycle after the tx side writes it.
 
 ======  ==========  ======  ====================================================
 Offset  Name        Access  Meaning
@@ -171,14 +176,75 @@ Signal                 From        To          Method
 =====================  ==========  ==========  =====================================
 tx_pll_lock            PLL         core_clk    asynchronous reset of the start
                                                sequence, ``cdc_sync_reset``
-STOP, divider reset    core_clk    tx_eclk     ECLKSYNCB resynchronizes STOP, the
-                                               reset is asynchronous
-register request       core_clk    tx_sclk     level, ``cdc_sync_reset``
-address, write data    core_clk    tx_sclk     held while the request is high
-register ack           tx_sclk     core_clk    level, ``cdc_sync_reset``
-read data              tx_sclk     core_clk    held from ack until the next request
+STOP                   core_clk    tx_eclk     ECLKSYNCB resynchronizes STOP
+gearing reset          core_clk    tx_sclk     released only while STOP holds,
+                                               waived in the crossing check
+request toggle         core_clk    tx_sclk     toggle, ``cdc_sync``
+write, address, data   core_clk    tx_sclk     held, captured after the toggle
+answer toggle          tx_sclk     core_clk    toggle, ``cdc_sync``
+answer data            tx_sclk     core_clk    held, captured after the toggle
+flush flags            both        both        levels, ``cdc_reset_handshake``
 lock and running       async, tx   core_clk    levels, ``cdc_sync_reset``
 =====================  ==========  ==========  =====================================
+
+Register handshake
+------------------
+
+The core side takes an access only while its side of the handshake is open
+and no request is outstanding, that is, while the request toggle equals the
+synchronized answer toggle. It then loads the write flag, address bits 2:0 and
+write data bits 15:0 into request registers and inverts the request toggle in
+the same edge. The tx side sees the toggle through two flops. In the first
+cycle in which the synchronized toggle differs from its last copy, it loads
+the request registers into registers of its own, and in the next cycle it
+makes the access, loads the read value into the answer register and sets the
+answer toggle equal to the request toggle. The core side sees the answer
+toggle through two flops, loads the answer register into a register of its
+own in the first cycle in which the toggles agree, and acknowledges the bus a
+cycle later.
+
+Each bus is stable whenever it is sampled, without any bound on the routed
+delay other than the ones below.
+
+* The request registers load only when no request is outstanding, and the
+  next load needs the answer toggle of the current request, which the tx side
+  sets only after its capture. They are sampled at least two tx_sclk cycles
+  after the toggle left the same edge, so their routed delay and skew must
+  stay below two tx_sclk periods (16.7 ns).
+* The answer register loads only in the cycle after a request arrives, and
+  the next request needs a new request toggle, which the core side sends only
+  after its capture. It is sampled at least two core_clk cycles after the
+  answer toggle left the same edge, so its routed delay and skew must stay
+  below two core_clk periods (37 ns).
+
+Both toggles are cleared only by the flush handshake of
+``cdc_reset_handshake`` (see the speed bridge, flush handshake), never by a
+reset alone, so a reset of one domain cannot look like a request or an
+answer. A reset of either domain closes both sides, zeroes the request toggle
+on the core side after the tx side has closed, and zeroes the last copy and
+the answer toggle on the tx side. A request that arrives while the tx side is
+closed waits, and the core side ends an access with 0xBAD0_ADD5 when its side
+closes. The structural crossing check classifies both captures as
+handshakes, because each capture register samples the far register with no
+logic between, its enable comes from the second flop of the toggle's
+synchronizer, and the far register has an enable of its own.
+
+Gearing reset
+-------------
+
+gear_reset drives RST of CLKDIVF and of all 17 ODDRX2F cells from a core_clk
+flop, so the crossing check reports it as unsynchronized, and
+``flow/checks/crossing_waivers.txt`` waives it on the following argument.
+gear_reset and STOP are both set asynchronously while tx_pll_lock is low.
+After lock, gear_reset falls 16 core cycles (296 ns) after the synchronized
+lock, and STOP falls 8 core cycles (148 ns) later. ECLKSYNCB stops tx_eclk a
+few tx_pll_clk cycles after STOP rises, so when gear_reset falls the edge
+clock and tx_sclk, which CLKDIVF derives from it, have been stopped for far
+longer than any setup or recovery window and stay stopped for 148 ns more.
+No clock edge of the gearing therefore meets the release. The assertion can
+meet a running edge, which at most resets a cell one edge later, and the top
+level holds the tx domain in reset while the PLL is unlocked, so nothing is
+sent meanwhile.
 
 Resets of one domain
 ====================
@@ -200,29 +266,38 @@ Timing and resources
 ====================
 
 ``rdoq_tx_control`` is placed and routed out of context with tx_sclk at
-160 MHz and core_clk at 72 MHz (``make -C tests/tx_link timing``). The gearing
-sits in the I/O cells and is timed with the pins in the full image.
+160 MHz and core_clk at 72 MHz (``make -C tests/tx_link timing``, nextpnr's
+default heap placer). The static placer of the full image was run on the same
+netlist as well. The gearing sits in the I/O cells and is timed with the pins
+in the full image.
 
-======  ==========  ==========
-Seed    tx_sclk     core_clk
-======  ==========  ==========
-1       148.2 MHz   220.9 MHz
-2       144.3 MHz   184.0 MHz
-======  ==========  ==========
+======  ===========  ===========  ============  ===========
+Seed    tx_sclk      core_clk     tx_sclk       core_clk
+        heap         heap         static        static
+======  ===========  ===========  ============  ===========
+1       165.5 MHz    207.0 MHz    155.6 MHz     216.7 MHz
+2       153.9 MHz    182.0 MHz    160.5 MHz     192.7 MHz
+======  ===========  ===========  ============  ===========
 
-The 160 MHz target is not met. The limiting paths are the block RAM
-clock-to-output into the capture register (5.05 ns of the 6.25 ns period
-before routing) and the block-start decision that feeds the word multiplexer.
-A block RAM output register, which the memory wrapper does not offer with its
-one-cycle read latency, would remove the first. The link runs at 120 MHz, so
-the margin is 20 to 24% instead of a third.
+The 160 MHz target is met on one seed and missed on the other with each
+placer.
+The block start, the slot close and the block choice are registered a cycle
+ahead (see block building, merge and pipeline), and on every failing run the
+limiting path is now the block RAM clock-to-output (5.05 ns on DOB) into the
+capture register, with 1.38 to 1.45 ns of routing between the EBR row and the
+flop. The EBR output register would remove that path. A trial build outside
+the tree, with REGMODE OUTREG on both ports of the 36-bit read tiles and the
+capture register dropped, reached 180.3 and 161.7 MHz with the heap placer and
+172.2 and 171.8 MHz with the static placer on seeds 1 and 2, but the memory
+wrapper does not offer the output register yet. The link runs at 120 MHz, so
+the margin on the missed seeds is 28 to 30% instead of a third.
 
 ===============  ======
 Resource         Count
 ===============  ======
-LUT4             1,510
-CCU2C            165
-TRELLIS_FF       1,305
+LUT4             1,491
+CCU2C            173
+TRELLIS_FF       1,453
 TRELLIS_DPR16X4  25
 DP16KD           4
 ===============  ======
@@ -254,19 +329,25 @@ edge. ``check_link.py`` aligns the samples on the marker and checks:
   blocks of one candidate when only it has traffic, short blocks when traffic
   is sparse,
 * the register values against the decoded stream, an access during the tx
-  reset ending with 0xBAD0_ADD5, and the unmapped value.
+  reset ending with 0xBAD0_ADD5, and the unmapped value,
+* for every capture of the register handshake, that the request registers
+  still hold what they held when the request toggle left, and that the
+  answer register still holds what it held when the answer toggle left.
 
 ``model_check.cpp`` then feeds the words after the reset to the model's link
 receiver (``rdoq::LinkReceiver`` in record mode) and requires no header, CRC,
 protocol or missing-block count, no damaged TU and every offered word released
-unchanged. The receiver restarts its tags at 0 on a block with rst, but the
-records keep the tags of their TUs, so one leading lost report per candidate
-is expected and skipped. A copy of the link words with one payload bit
+unchanged. Words offered in the first cycle after the reset may be the tail
+of a TU that the reset cut, which no receiver can complete, so offered words
+before the first one with sot are skipped. The receiver restarts its tags at 0
+on a block with rst, but the records keep the tags of their TUs, so one
+leading lost report per candidate is expected and skipped. A copy of the link words with one payload bit
 inverted must fail this check.
 
-Six planted faults in ``tests/tx_link/plants.txt`` (CRC polynomial, burst
-length, first offset, perr, clock delay 0 and a merge that never takes
-candidate 1 alone) must each fail ``check_link.py``. A merge that always
+Seven planted faults in ``tests/tx_link/plants.txt`` (CRC polynomial, burst
+length, first offset, perr, clock delay 0, a merge that never takes
+candidate 1 alone and request registers loaded a cycle after their toggle)
+must each fail ``check_link.py``. A merge that always
 prefers candidate 0 when both wait is not caught, because with two slots per
 candidate and blocks chosen as they close it sends the same order in these
-traffic patterns. The last ``make check`` printed 44 passed, 0 failed.
+traffic patterns. The last ``make check`` printed 47 passed, 0 failed.

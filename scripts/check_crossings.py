@@ -54,10 +54,28 @@ def load(path, top):
     return module, names, aliases, drivers
 
 
+def parameter(cell, name, default=None):
+    value = cell.get("parameters", {}).get(name)
+    if value is None:
+        return default
+    if isinstance(value, int):
+        return value
+    text = str(value).strip()
+    if text and set(text) <= {"0", "1"}:
+        return int(text, 2)
+    try:
+        return int(text)
+    except ValueError:
+        return text
+
+
 def clock_of(cell, pin):
     clocks = SEQUENTIAL.get(cell["type"])
     if clocks is None:
         return None
+    # a 36-bit DP16KD write port takes its upper half on the DIB pins
+    if cell["type"] == "DP16KD" and pin.startswith("DIB") and parameter(cell, "DATA_WIDTH_A") == 36:
+        return "CLKA"
     for clock, pattern in clocks.items():
         if pattern is None or pattern.match(pin):
             return clock
@@ -67,12 +85,50 @@ def clock_of(cell, pin):
 def output_clock(cell, pin):
     if cell["type"] == "TRELLIS_FF":
         return "CLK"
+    # and a 36-bit DP16KD read port drives its lower half on the DOA pins
+    if cell["type"] == "DP16KD" and pin.startswith("DOA") and parameter(cell, "DATA_WIDTH_B") == 36:
+        return "CLKB"
     for prefix, clock in OUTPUT_CLOCK.get(cell["type"], {}).items():
         if pin.startswith(prefix):
             return clock
     if cell["type"] == "TRELLIS_DPR16X4" and pin.startswith("DO"):
         return "WCK"
     return None
+
+
+def enable_of(cell):
+    """The clock-enable bit of a flip-flop, or None when it has no enable."""
+    if cell["type"] != "TRELLIS_FF":
+        return None
+    if str(cell.get("parameters", {}).get("CEMUX", "1")).strip() not in ("CE", "INV"):
+        return None
+    bits = cell["connections"].get("CE", [])
+    if not bits or not isinstance(bits[0], int):
+        return None
+    return bits[0]
+
+
+def block_ram_ports(cell):
+    """Write clocks and (output pin, clock) pairs of a block RAM."""
+    connections = cell["connections"]
+
+    def driven(pin):
+        bits = connections.get(pin, [])
+        return bool(bits) and bits[0] != "0"
+
+    if cell["type"] == "PDPW16KD":
+        writes = ["CLKW"]
+    else:
+        writes = []
+        if driven("WEA"):
+            writes.append("CLKA")
+        if parameter(cell, "DATA_WIDTH_A") != 36 and driven("WEB"):
+            writes.append("CLKB")
+    reads = []
+    for pin, bits in connections.items():
+        if cell.get("port_directions", {}).get(pin) == "output" and bits and isinstance(bits[0], int):
+            reads.append((pin, output_clock(cell, pin)))
+    return writes, reads
 
 
 def main():
@@ -161,6 +217,73 @@ def main():
         cache[bit] = found
         return found
 
+    # flip-flops by the bit on their data input, to follow synchronizer stages
+    data_readers = collections.defaultdict(list)
+    for name, cell in cells.items():
+        if cell["type"] == "TRELLIS_FF":
+            for pin in ("DI", "M"):
+                bits = cell["connections"].get(pin, [])
+                if bits and isinstance(bits[0], int):
+                    data_readers[bits[0]].append(name)
+
+    def flop_domain(name):
+        return domain_of(cells[name]["connections"]["CLK"][0])
+
+    def data_driver(name):
+        """The flip-flop whose output drives this flip-flop's data input with no logic between."""
+        for pin in ("DI", "M"):
+            bits = cells[name]["connections"].get(pin, [])
+            if bits and isinstance(bits[0], int):
+                driver = drivers.get(bits[0])
+                if driver and cells[driver[0]]["type"] == "TRELLIS_FF" and driver[1] == "Q":
+                    return driver[0]
+        return None
+
+    def synchronized_from(name):
+        """Source domain of a synchronizer chain that ends in this flip-flop: two or more
+        flip-flops of one domain without enables in a row, the first sampling another domain."""
+        domain = flop_domain(name)
+        current = name
+        for stage in range(1, 5):
+            if cells[current]["type"] != "TRELLIS_FF" or enable_of(cells[current]) is not None or \
+                    flop_domain(current) != domain:
+                return None
+            previous = data_driver(current)
+            if previous is None:
+                return None
+            if flop_domain(previous) != domain:
+                return flop_domain(previous) if stage >= 2 else None
+            current = previous
+        return None
+
+    def classify(sink_name, sink, pin, bit, source_cell, source_domain, sink_domain):
+        if sink["type"] == "TRELLIS_FF" and pin == "LSR":
+            return "async-reset"
+        if sink["type"] != "TRELLIS_FF" or pin not in ("DI", "M"):
+            return "unsynchronized"
+        # the sink samples the source register with no logic between
+        driver = drivers.get(bit)
+        if driver is None or driver[0] != source_cell:
+            return "unsynchronized"
+
+        # a synchronizer: a second stage in the sink domain samples the first,
+        # and neither stage has an enable
+        capture_enable = enable_of(sink)
+        if capture_enable is None:
+            for reader in data_readers[sink["connections"]["Q"][0]]:
+                if flop_domain(reader) == sink_domain and enable_of(cells[reader]) is None:
+                    return "synchronizer"
+            return "single-flop"
+
+        # a handshake: the source register holds its value between loads, and
+        # the sink captures it only when a synchronizer from the source domain
+        # allows it
+        if cells[source_cell]["type"] == "TRELLIS_FF" and enable_of(cells[source_cell]) is not None:
+            for domain, qualifier, _, _ in sources(capture_enable):
+                if domain == sink_domain and qualifier and synchronized_from(qualifier) == source_domain:
+                    return "handshake"
+        return "single-flop"
+
     crossings = collections.defaultdict(list)
     for cell_name, cell in cells.items():
         if cell["type"] not in SEQUENTIAL:
@@ -184,9 +307,23 @@ def main():
                     elif source_cell and cells[source_cell]["type"] == "TRELLIS_DPR16X4":
                         kind = "fifo-memory"
                     else:
-                        kind = classify(cells, drivers, cell_name, cell, pin, bit, source_cell, sink_domain, domain_of)
+                        kind = classify(cell_name, cell, pin, bit, source_cell, source_domain, sink_domain)
                     crossings[(source_domain, sink_domain, kind)].append(
                         (names.get(source_bit, str(source_bit)), cell_name, pin, names.get(bit, str(bit))))
+
+    # a block RAM written in one domain and read in another is a FIFO memory,
+    # listed by its read data bits
+    for cell_name, cell in cells.items():
+        if cell["type"] not in ("DP16KD", "PDPW16KD"):
+            continue
+        writes, reads = block_ram_ports(cell)
+        for write_clock in writes:
+            write_domain = domain_of(cell["connections"][write_clock][0])
+            for pin, read_clock in reads:
+                read_domain = domain_of(cell["connections"][read_clock][0])
+                if read_domain != write_domain:
+                    crossings[(write_domain, read_domain, "fifo-memory")].append(
+                        (cell_name, cell_name, pin, names.get(cell["connections"][pin][0], pin)))
 
     failures = 0
     if unknown_clocks:
@@ -220,25 +357,6 @@ def main():
 
     print(f"crossings: {len(crossings)} groups, {failures} failed")
     return 1 if failures else 0
-
-
-def classify(cells, drivers, sink_name, sink, pin, bit, source_cell, sink_domain, domain_of):
-    if sink["type"] == "TRELLIS_FF" and pin == "LSR":
-        return "async-reset"
-    if sink["type"] != "TRELLIS_FF" or pin not in ("DI", "M"):
-        return "unsynchronized"
-    # a first synchronizer stage samples the source register with no logic between
-    driver = drivers.get(bit)
-    if driver is None or driver[0] != source_cell:
-        return "unsynchronized"
-
-    # and a second stage in the sink domain samples the first with no logic between
-    output = sink["connections"]["Q"][0]
-    for other_name, other in cells.items():
-        if other["type"] == "TRELLIS_FF" and other["connections"].get("DI", [None])[0] == output and \
-                domain_of(other["connections"]["CLK"][0]) == sink_domain:
-            return "synchronizer"
-    return "single-flop"
 
 
 if __name__ == "__main__":

@@ -1,6 +1,10 @@
 module cdc_fifo_bank #(
   parameter int WIDTH = 72,
   parameter int DEPTH = 1024,
+  // 1: a pop frees the capture register in the same cycle
+  parameter bit FAST_POP = 1'b1,
+  parameter bit WRITE_LEVEL = 1'b1,
+  parameter bit READ_LEVEL = 1'b1,
   localparam int AW = $clog2(DEPTH)
 ) (
   input  logic             wclk,
@@ -35,12 +39,14 @@ module cdc_fifo_bank #(
   // pointers have no reset and change only by one gray step or by a clear
   // while the other side is closed
   logic [AW:0] wptr;
+  logic [AW:0] wptr_next;
   logic [AW:0] wptr_gray;
-  logic [AW:0] wptr_gray_ahead;
+  logic [AW:0] wptr_gray_next;
   logic [AW:0] wptr_published;
   logic [AW:0] rptr;
+  logic [AW:0] rptr_next;
   logic [AW:0] rptr_gray;
-  logic [AW:0] rptr_gray_ahead;
+  logic [AW:0] rptr_gray_next;
   logic [AW:0] rptr_gray_wside;
   logic [AW:0] wptr_gray_rside;
 
@@ -48,16 +54,19 @@ module cdc_fifo_bank #(
   cdc_sync #(.WIDTH(AW + 1)) u_wptr_sync (.clk(rclk), .d(wptr_published), .q(wptr_gray_rside));
 
   // write side
-  // the gray code of the pointer after the next step is kept ready
+  // the pointer after the next step is kept ready in binary and gray, so one
+  // incrementer serves both
   always_ff @(posedge wclk) begin
     if (wclear) begin
       wptr <= '0;
+      wptr_next <= (AW+1)'(1);
       wptr_gray <= '0;
-      wptr_gray_ahead <= to_gray((AW+1)'(1));
+      wptr_gray_next <= to_gray((AW+1)'(1));
     end else if (wen) begin
-      wptr <= wptr + 1'b1;
-      wptr_gray <= wptr_gray_ahead;
-      wptr_gray_ahead <= to_gray(wptr + 2'd2);
+      wptr <= wptr_next;
+      wptr_next <= wptr_next + 1'b1;
+      wptr_gray <= wptr_gray_next;
+      wptr_gray_next <= to_gray(wptr_next + 1'b1);
     end
   end
 
@@ -68,12 +77,17 @@ module cdc_fifo_bank #(
   logic        full_after_hold;
 
   assign full_pattern = {~rptr_gray_wside[AW:AW-1], rptr_gray_wside[AW-2:0]};
-  assign full_after_write = wptr_gray_ahead == full_pattern;
+  assign full_after_write = wptr_gray_next == full_pattern;
   assign full_after_hold = wptr_gray == full_pattern;
 
-  always_ff @(posedge wclk) begin
+  always_ff @(posedge wclk)
     wfull <= wen ? full_after_write : full_after_hold;
-    wlevel <= wptr - from_gray(rptr_gray_wside);
+
+  if (WRITE_LEVEL) begin : g_write_level
+    always_ff @(posedge wclk)
+      wlevel <= wptr - from_gray(rptr_gray_wside);
+  end else begin : g_no_write_level
+    assign wlevel = '0;
   end
 
   // writes reach the block RAM a cycle late to keep its long enable route
@@ -98,20 +112,28 @@ module cdc_fifo_bank #(
     .rclk(rclk), .re(read_issue), .raddr(rptr[AW-1:0]), .rdata(ram_data)
   );
 
-  // read side prefetch queue
-  logic [WIDTH-1:0] queue [4];
-  logic [2:0]       count;
-  logic [1:0]       head;
-  logic             inflight;
-  logic             captured;
-  logic [WIDTH-1:0] capture;
-  logic             empty;
-  logic             empty_after_issue;
-  logic             empty_after_hold;
+  // read side
+  // A word waits in the block RAM output latch (held) until the capture
+  // register is free. The latch keeps its value while no read is issued, so
+  // the bank buffers two words without a queue.
+  logic held;
+  logic captured;
+  logic move;
+  logic pop;
+  logic empty;
+  logic empty_after_issue;
+  logic empty_after_hold;
 
-  assign empty_after_issue = rptr_gray_ahead == wptr_gray_rside;
+  assign pop = rpop && rvalid;
+  if (FAST_POP) begin : g_fast_pop
+    assign move = held && (!captured || pop);
+  end else begin : g_registered_pop
+    assign move = held && !captured;
+  end
+
+  assign empty_after_issue = rptr_gray_next == wptr_gray_rside;
   assign empty_after_hold = rptr_gray == wptr_gray_rside;
-  assign read_issue = ropen && !empty && (count + inflight + captured < 3'd4);
+  assign read_issue = ropen && !empty && (!held || move);
 
   // a cycle late to see new words, which is the safe side
   always_ff @(posedge rclk) begin
@@ -124,53 +146,54 @@ module cdc_fifo_bank #(
   always_ff @(posedge rclk) begin
     if (rclear) begin
       rptr <= '0;
+      rptr_next <= (AW+1)'(1);
       rptr_gray <= '0;
-      rptr_gray_ahead <= to_gray((AW+1)'(1));
+      rptr_gray_next <= to_gray((AW+1)'(1));
     end else if (read_issue) begin
-      rptr <= rptr + 1'b1;
-      rptr_gray <= rptr_gray_ahead;
-      rptr_gray_ahead <= to_gray(rptr + 2'd2);
+      rptr <= rptr_next;
+      rptr_next <= rptr_next + 1'b1;
+      rptr_gray <= rptr_gray_next;
+      rptr_gray_next <= to_gray(rptr_next + 1'b1);
     end
   end
 
-  logic pop;
-  assign pop = rpop && rvalid;
-
-  // the block RAM output goes straight into a capture register, because
-  // its clock-to-output leaves no room for logic at the link clock
   always_ff @(posedge rclk or negedge rrst_n) begin
     if (!rrst_n) begin
-      count <= '0;
-      head <= '0;
-      inflight <= 1'b0;
+      held <= 1'b0;
       captured <= 1'b0;
     end else if (rclear) begin
-      count <= '0;
-      head <= '0;
-      inflight <= 1'b0;
+      held <= 1'b0;
       captured <= 1'b0;
     end else begin
-      inflight <= read_issue;
-      captured <= inflight;
-      count <= count + captured - pop;
-      if (pop)
-        head <= head + 1'b1;
+      if (read_issue)
+        held <= 1'b1;
+      else if (move)
+        held <= 1'b0;
+      if (move)
+        captured <= 1'b1;
+      else if (pop)
+        captured <= 1'b0;
     end
   end
 
+  // the block RAM output goes straight into the capture register, because
+  // its clock-to-output leaves no room for logic at the link clock
   always_ff @(posedge rclk) begin
-    capture <= ram_data;
-    if (captured)
-      queue[head + count[1:0]] <= capture;
+    if (move)
+      rdata <= ram_data;
   end
 
-  assign rvalid = ropen && (count != 0);
-  assign rdata = queue[head];
-  // levels are statistics, so they are registered and a cycle late
-  logic [AW:0] ram_level;
-  assign ram_level = from_gray(wptr_gray_rside) - rptr;
+  assign rvalid = ropen && captured;
 
-  always_ff @(posedge rclk)
-    rlevel <= ram_level + (AW+2)'(count) + (AW+2)'(inflight) + (AW+2)'(captured);
+  // levels are statistics, so they are registered and a cycle late
+  if (READ_LEVEL) begin : g_read_level
+    logic [AW:0] ram_level;
+    assign ram_level = from_gray(wptr_gray_rside) - rptr;
+
+    always_ff @(posedge rclk)
+      rlevel <= (AW+2)'(ram_level) + (AW+2)'(held) + (AW+2)'(captured);
+  end else begin : g_no_read_level
+    assign rlevel = '0;
+  end
 
 endmodule

@@ -60,44 +60,38 @@ module rdoq_bridge #(
   logic [1:0]   in_r_take;
   logic [143:0] in_r_data;
   logic [LW:0]  in_r_level;
+  logic         in_r_blank;
 
-  cdc_fifo #(.WIDTH(72), .DEPTH(DEPTH), .WRITE_LANES(1), .READ_LANES(2)) u_inbound (
+  cdc_fifo #(
+    .WIDTH(72), .DEPTH(DEPTH), .WRITE_LANES(1), .READ_LANES(2), .WRITE_LEVEL(1'b0), .BLANK(1'b1)
+  ) u_inbound (
     .wclk(rx_clk), .wrst_n(rx_rst_n), .w_open(in_w_open),
     .w_valid(in_keep), .w_ready(in_w_ready), .w_data(rx_word), .w_level(in_w_level),
     .rclk(core_clk), .rrst_n(core_rst_n), .r_open(in_r_open), .r_clear(in_r_clear),
-    .r_valid(in_r_valid), .r_take(in_r_take), .r_data(in_r_data), .r_level(in_r_level)
+    .r_valid(in_r_valid), .r_take(in_r_take), .r_data(in_r_data), .r_level(in_r_level),
+    .r_blank(in_r_blank)
   );
 
   rdoq_bridge_tail #(.LANES(2), .RECORD(1'b0)) u_inbound_tail (
     .clk(core_clk), .rst_n(core_rst_n),
     .fifo_clear(in_r_clear), .fifo_valid(in_r_valid), .fifo_take(in_r_take),
-    .fifo_data(in_r_data),
+    .fifo_data(in_r_data), .fifo_blank(in_r_blank),
     .out_valid(core_in_valid), .out_ready(core_in_ready), .out_data(core_in_data)
   );
 
-  // outbound writer, the same skip per lane with the kept words packed low
+  // outbound writer, the same skip per lane; the FIFO takes lane 1 alone as
+  // the next word
   logic          out_w_open;
   logic          out_w_ready;
   logic          out_skip;
   logic          out_skip_mid;
   logic [1:0]    out_keep;
-  logic [1:0]    out_w_valid;
-  logic [143:0]  out_w_data;
   logic [LW-1:0] out_w_level;
 
   assign core_out_ready = out_w_ready;
   assign out_keep[0] = core_out_valid[0] && (!out_skip || core_out_data[FLAG_SOT]);
   assign out_skip_mid = out_skip && !(core_out_valid[0] && core_out_data[FLAG_SOT]);
   assign out_keep[1] = core_out_valid[1] && (!out_skip_mid || core_out_data[72 + FLAG_SOT]);
-
-  always_comb begin
-    out_w_data = core_out_data;
-    out_w_valid = out_keep;
-    if (!out_keep[0]) begin
-      out_w_data[71:0] = core_out_data[143:72];
-      out_w_valid = {1'b0, out_keep[1]};
-    end
-  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n)
@@ -114,24 +108,32 @@ module rdoq_bridge #(
   logic        out_r_take;
   logic [71:0] out_r_data;
   logic [LW:0] out_r_level;
+  logic        out_r_blank;
 
-  cdc_fifo #(.WIDTH(72), .DEPTH(DEPTH), .WRITE_LANES(2), .READ_LANES(1)) u_outbound (
+  cdc_fifo #(
+    .WIDTH(72), .DEPTH(DEPTH), .WRITE_LANES(2), .READ_LANES(1), .READ_LEVEL(1'b0), .BLANK(1'b1)
+  ) u_outbound (
     .wclk(core_clk), .wrst_n(core_rst_n), .w_open(out_w_open),
-    .w_valid(out_w_valid), .w_ready(out_w_ready), .w_data(out_w_data), .w_level(out_w_level),
+    .w_valid(out_keep), .w_ready(out_w_ready), .w_data(core_out_data), .w_level(out_w_level),
     .rclk(tx_clk), .rrst_n(tx_rst_n), .r_open(out_r_open), .r_clear(out_r_clear),
-    .r_valid(out_r_valid), .r_take(out_r_take), .r_data(out_r_data), .r_level(out_r_level)
+    .r_valid(out_r_valid), .r_take(out_r_take), .r_data(out_r_data), .r_level(out_r_level),
+    .r_blank(out_r_blank)
   );
 
   rdoq_bridge_tail #(.LANES(1), .RECORD(1'b1)) u_outbound_tail (
     .clk(tx_clk), .rst_n(tx_rst_n),
     .fifo_clear(out_r_clear), .fifo_valid(out_r_valid), .fifo_take(out_r_take),
-    .fifo_data(out_r_data),
+    .fifo_data(out_r_data), .fifo_blank(out_r_blank),
     .out_valid(tx_valid), .out_ready(tx_ready), .out_data(tx_word)
   );
 
-  // high-water marks
+  // high-water marks; a fill never exceeds DEPTH + 4 words
   logic [11:0] in_level;
   logic [11:0] out_level;
+
+  if (DEPTH + 4 > 4095) begin : g_too_deep
+    $error("rdoq_bridge reports fill levels in 12 bits");
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -140,8 +142,8 @@ module rdoq_bridge #(
       in_high_water <= '0;
       out_high_water <= '0;
     end else begin
-      in_level <= (in_r_level > (LW+1)'(4095)) ? 12'hFFF : in_r_level[11:0];
-      out_level <= (out_w_level > LW'(4095)) ? 12'hFFF : out_w_level[11:0];
+      in_level <= 12'(in_r_level);
+      out_level <= 12'(out_w_level);
       if (high_water_clear || in_level > in_high_water)
         in_high_water <= in_level;
       if (high_water_clear || out_level > out_high_water)

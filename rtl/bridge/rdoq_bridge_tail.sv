@@ -10,6 +10,8 @@ module rdoq_bridge_tail #(
   input  logic [LANES-1:0]      fifo_valid,
   output logic [LANES-1:0]      fifo_take,
   input  logic [LANES*72-1:0]   fifo_data,
+  // the FIFO reads its data as zero while this is high
+  output logic                  fifo_blank,
 
   output logic [LANES-1:0]      out_valid,
   input  logic                  out_ready,
@@ -71,11 +73,12 @@ module rdoq_bridge_tail #(
   // zero filler after a flush that cut a TU
   assign filler_count = (LANES == 2 && remaining >= 9'd2) ? 2'd2 : 2'd1;
 
+  assign fifo_blank = completing;
+
   always_comb begin
     out_data = fifo_data;
     out_valid = completing ? '0 : fifo_valid;
     if (completing) begin
-      out_data = '0;
       for (int i = 0; i < LANES; i++) begin
         if (i < filler_count) begin
           out_valid[i] = 1'b1;

@@ -42,14 +42,14 @@ module rdoq_host (
   output logic [31:0]  rb_rdata
 );
 
-  // usb side
+  // usb side, held while either FIFO is closed
   logic rx_valid, rx_almost_full, tx_valid, tx_ready, order_error;
   logic [31:0] rx_data, tx_data;
-  logic usb_side_rst_n;
+  logic usb_open;
 
   rdoq_usb_fifo usb (
     .clk(clk_usb),
-    .rst_n(usb_side_rst_n),
+    .rst_n(usb_open),
     .usb_data, .usb_be, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .rx_valid, .rx_data, .rx_almost_full,
     .tx_valid, .tx_ready, .tx_data,
@@ -57,41 +57,47 @@ module rdoq_host (
   );
 
   // crossings
+  // A reset of either domain empties both FIFOs, and each side opens only
+  // once both domains are out of reset.
+  localparam int DEPTH = 512;
+  localparam int SLACK = 8;
+
+  logic cmd_usb_open, cmd_core_open, resp_core_open, resp_usb_open;
   logic cmd_valid, cmd_ready, resp_valid, resp_ready;
   logic [31:0] cmd_word, resp_data;
-  logic cmd_core_rst_n, resp_core_rst_n, resp_usb_rst_n;
+  logic [$clog2(DEPTH):0] cmd_level;
+  logic core_open;
 
-  rdoq_cdc_fifo #(.WIDTH(32), .DEPTH(512), .SLACK(8)) commands (
-    .wr_clk(clk_usb),
-    .wr_domain_rst_n(usb_rst_n),
-    .wr_valid(rx_valid),
-    .wr_ready(),
-    .wr_almost_full(rx_almost_full),
-    .wr_data(rx_data),
-    .rd_clk(clk_core),
-    .rd_domain_rst_n(core_rst_n),
-    .rd_valid(cmd_valid),
-    .rd_ready(cmd_ready),
-    .rd_data(cmd_word),
-    .wr_rst_n(usb_side_rst_n),
-    .rd_rst_n(cmd_core_rst_n)
+  cdc_fifo #(.WIDTH(32), .DEPTH(DEPTH), .READ_LEVEL(1'b0)) commands (
+    .wclk(clk_usb), .wrst_n(usb_rst_n), .w_open(cmd_usb_open),
+    .w_valid(rx_valid), .w_ready(), .w_data(rx_data), .w_level(cmd_level),
+    .rclk(clk_core), .rrst_n(core_rst_n), .r_open(cmd_core_open), .r_clear(),
+    .r_valid(cmd_valid), .r_take(cmd_ready && core_open), .r_data(cmd_word), .r_level()
   );
 
-  rdoq_cdc_fifo #(.WIDTH(32), .DEPTH(512)) responses (
-    .wr_clk(clk_core),
-    .wr_domain_rst_n(core_rst_n),
-    .wr_valid(resp_valid),
-    .wr_ready(resp_ready),
-    .wr_almost_full(),
-    .wr_data(resp_data),
-    .rd_clk(clk_usb),
-    .rd_domain_rst_n(usb_rst_n),
-    .rd_valid(tx_valid),
-    .rd_ready(tx_ready),
-    .rd_data(tx_data),
-    .wr_rst_n(resp_core_rst_n),
-    .rd_rst_n(resp_usb_rst_n)
+  // the level is a cycle behind the writes, which the slack covers
+  assign rx_almost_full = cmd_level >= ($clog2(DEPTH) + 1)'(DEPTH - SLACK);
+
+  cdc_fifo #(.WIDTH(32), .DEPTH(DEPTH), .WRITE_LEVEL(1'b0), .READ_LEVEL(1'b0)) responses (
+    .wclk(clk_core), .wrst_n(core_rst_n), .w_open(resp_core_open),
+    .w_valid(resp_valid), .w_ready(resp_ready), .w_data(resp_data), .w_level(),
+    .rclk(clk_usb), .rrst_n(usb_rst_n), .r_open(resp_usb_open), .r_clear(),
+    .r_valid(tx_valid), .r_take(tx_ready), .r_data(tx_data), .r_level()
   );
+
+  always_ff @(posedge clk_usb or negedge usb_rst_n) begin
+    if (!usb_rst_n)
+      usb_open <= 1'b0;
+    else
+      usb_open <= cmd_usb_open && resp_usb_open;
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n)
+      core_open <= 1'b0;
+    else
+      core_open <= cmd_core_open && resp_core_open;
+  end
 
   // order error, seen in clk_core
   logic order_error_core;
@@ -104,7 +110,7 @@ module rdoq_host (
   rdoq_host_core core (
     .clk(clk_core),
     .rst_n(core_rst_n),
-    .link_rst_n(cmd_core_rst_n & resp_core_rst_n),
+    .link_rst_n(core_open),
     .cmd_valid, .cmd_ready, .cmd_data(cmd_word),
     .resp_valid, .resp_ready, .resp_data,
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata,

@@ -84,16 +84,9 @@ module rdoq_tx_framer
 
   localparam mask_table_t DATA_MASKS = data_masks();
 
-  logic        alive;
   logic [7:0]  header_crc;
   logic [31:0] crc;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      alive <= 1'b0;
-    else
-      alive <= 1'b1;
-  end
+  logic [2:0]  restart_epoch = 3'd0;
 
   // candidate buffers, two 256-word block slots each
   logic       slot_closed [2][2];
@@ -107,6 +100,28 @@ module rdoq_tx_framer
   logic [8:0] fill_first [2];
   logic       fill_error [2];
   logic [15:0] idle_count [2];
+  // registered forms of fill_first == NO_FIRST, fill_count == 0,
+  // fill_count == 255 and idle_count >= close_idle, which keep the compares
+  // off the accept path
+  logic       fill_unset [2];
+  logic       fill_empty [2];
+  logic       fill_last [2];
+  logic       idle_reached [2];
+
+  // close_idle less one, so that the compare of the next idle count is a
+  // single carry chain; a new limit takes effect a cycle late
+  logic [15:0] idle_limit;
+  logic        idle_limit_zero;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_limit <= 16'hFFFF;
+      idle_limit_zero <= 1'b0;
+    end else begin
+      idle_limit <= close_idle - 1'b1;
+      idle_limit_zero <= close_idle == 0;
+    end
+  end
 
   logic       send_slot [2];
   logic       prepare_go;
@@ -129,12 +144,11 @@ module rdoq_tx_framer
     logic        error_next;
 
     assign word = cand_word[c*72 +: 72];
-    assign cand_ready[c] = alive && !slot_closed[c][fill_slot[c]];
     assign accept = cand_valid[c] && cand_ready[c];
-    assign first_next = (accept && word[FLAG_SOT] && fill_first[c] == NO_FIRST) ? fill_count[c] : fill_first[c];
+    assign first_next = (accept && word[FLAG_SOT] && fill_unset[c]) ? fill_count[c] : fill_first[c];
     assign error_next = fill_error[c] || (accept && word[FLAG_DMG]);
-    assign full_close = accept && fill_count[c] == 9'd255;
-    assign idle_close = !accept && fill_count[c] != 0 && idle_count[c] >= close_idle;
+    assign full_close = accept && fill_last[c];
+    assign idle_close = !accept && !fill_empty[c] && idle_reached[c];
 
     sram_1r1w_2clk #(.DEPTH(512), .WIDTH(64)) u_buffer (
       .wclk(clk), .we(accept), .waddr({fill_slot[c], fill_count[c][7:0]}),
@@ -149,6 +163,11 @@ module rdoq_tx_framer
         fill_first[c] <= NO_FIRST;
         fill_error[c] <= 1'b0;
         idle_count[c] <= '0;
+        fill_unset[c] <= 1'b1;
+        fill_empty[c] <= 1'b1;
+        fill_last[c] <= 1'b0;
+        idle_reached[c] <= 1'b0;
+        cand_ready[c] <= 1'b0;
         for (int s = 0; s < 2; s++) begin
           slot_closed[c][s] <= 1'b0;
           slot_taken[c][s] <= 1'b0;
@@ -157,7 +176,17 @@ module rdoq_tx_framer
           slot_error[c][s] <= 1'b0;
         end
       end else begin
-        idle_count[c] <= (accept || fill_count[c] == 0) ? '0 : idle_count[c] + (idle_count[c] != 16'hFFFF);
+        idle_count[c] <= (accept || fill_empty[c]) ? '0 : idle_count[c] + (idle_count[c] != 16'hFFFF);
+        idle_reached[c] <= idle_limit_zero || (!accept && !fill_empty[c] && idle_count[c] >= idle_limit);
+
+        // ready is registered from the fill slot of the next cycle, which a
+        // close moves to the other slot and a read may hand back now
+        if (full_close || idle_close)
+          cand_ready[c] <= !slot_closed[c][!fill_slot[c]] ||
+                           (free_valid && free_cand == c && free_slot == !fill_slot[c]);
+        else
+          cand_ready[c] <= !slot_closed[c][fill_slot[c]] ||
+                           (free_valid && free_cand == c && free_slot == fill_slot[c]);
 
         if (full_close || idle_close) begin
           slot_closed[c][fill_slot[c]] <= 1'b1;
@@ -168,10 +197,19 @@ module rdoq_tx_framer
           fill_count[c] <= '0;
           fill_first[c] <= NO_FIRST;
           fill_error[c] <= 1'b0;
+          fill_unset[c] <= 1'b1;
+          fill_empty[c] <= 1'b1;
+          fill_last[c] <= 1'b0;
         end else begin
           fill_count[c] <= fill_count[c] + accept;
           fill_first[c] <= first_next;
           fill_error[c] <= error_next;
+          if (accept && word[FLAG_SOT])
+            fill_unset[c] <= 1'b0;
+          if (accept) begin
+            fill_empty[c] <= 1'b0;
+            fill_last[c] <= fill_count[c] == 9'd254;
+          end
         end
 
         // the slot is handed back once its last payload word has been read
@@ -192,8 +230,32 @@ module rdoq_tx_framer
   logic [1:0] restart;
   logic [1:0] last_error;
 
-  assign available[0] = slot_closed[0][send_slot[0]] && !slot_taken[0][send_slot[0]];
-  assign available[1] = slot_closed[1][send_slot[1]] && !slot_taken[1][send_slot[1]];
+  // The choice works from a registered copy of the send slots, a cycle old.
+  // Two choices are at least two cycles apart, so the copy always shows the
+  // outcome of the previous choice.
+  logic [8:0] offer_length [2];
+  logic [8:0] offer_first [2];
+  logic       offer_error [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      available <= 2'b00;
+      for (int c = 0; c < 2; c++) begin
+        offer_length[c] <= '0;
+        offer_first[c] <= NO_FIRST;
+        offer_error[c] <= 1'b0;
+      end
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        available[c] <= slot_closed[c][send_slot[c]] && !slot_taken[c][send_slot[c]] &&
+                        !(prepare_go && prepare_cand == 1'(c));
+        offer_length[c] <= slot_length[c][send_slot[c]];
+        offer_first[c] <= slot_first[c][send_slot[c]];
+        offer_error[c] <= slot_error[c][send_slot[c]];
+      end
+    end
+  end
+
   assign prepare_cand = (available == 2'b11) ? ~last_cand : available[1];
 
   logic        stage_valid;
@@ -241,12 +303,11 @@ module rdoq_tx_framer
         stage_valid <= 1'b1;
         stage_cand <= prepare_cand;
         stage_slot <= send_slot[prepare_cand];
-        stage_length <= slot_length[prepare_cand][send_slot[prepare_cand]];
-        stage_error <= slot_error[prepare_cand][send_slot[prepare_cand]];
+        stage_length <= offer_length[prepare_cand];
+        stage_error <= offer_error[prepare_cand];
         stage_fields <= {HEADER_SYNC, sequence_number[prepare_cand], prepare_cand,
                          restart[prepare_cand], last_error[prepare_cand],
-                         slot_length[prepare_cand][send_slot[prepare_cand]],
-                         slot_first[prepare_cand][send_slot[prepare_cand]]};
+                         offer_length[prepare_cand], offer_first[prepare_cand]};
         for (int c = 0; c < 2; c++) begin
           if (prepare_cand == 1'(c)) begin
             send_slot[c] <= ~send_slot[c];
@@ -276,8 +337,7 @@ module rdoq_tx_framer
   // restart epoch: counts the releases of the tx reset and is cleared only by
   // configuration, because the downstream board must see it change when a
   // block carrying rst is lost
-  logic [2:0] restart_epoch = 3'd0;
-  logic       in_reset;
+  logic in_reset;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -469,12 +529,16 @@ module rdoq_tx_framer
   // the head is a register of its own, loaded from the queue
   assign head_load = queue_count != 0 && (!head_valid || queue_pop);
 
+  logic [3:0] trailers_next;
+  logic       trailer_waiting;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= '0;
       read_index <= '0;
       queue_count <= '0;
       trailers_queued <= '0;
+      trailer_waiting <= 1'b0;
       head_valid <= 1'b0;
     end else begin
       if (staged_valid)
@@ -482,8 +546,8 @@ module rdoq_tx_framer
       if (head_load)
         read_index <= read_index + 1'b1;
       queue_count <= queue_count + staged_valid - head_load;
-      trailers_queued <= trailers_queued + (staged_valid && staged_item[65:64] == ITEM_TRAILER)
-                         - (queue_pop && head[65:64] == ITEM_TRAILER);
+      trailers_queued <= trailers_next;
+      trailer_waiting <= trailers_next != 0;
       if (head_load)
         head_valid <= 1'b1;
       else if (queue_pop)
@@ -518,21 +582,48 @@ module rdoq_tx_framer
   } send_state_t;
 
   send_state_t send_state;
+
+  // a trailer leaves the head only inside a block, since a block starts on
+  // a header, so the count after this cycle needs no pop decision
+  assign trailers_next = trailers_queued + (staged_valid && staged_item[65:64] == ITEM_TRAILER)
+                         - (send_state == SEND_BLOCK && head[65:64] == ITEM_TRAILER);
+
   logic [13:0] send_count;
   logic [14:0] since_marker;
   logic        block_start;
   logic        burst_due;
 
-  // a block starts once its trailer is queued, or once enough items are
-  // queued and on their way that the head can be reloaded on every pop
+  // A block starts once its trailer is queued, or once enough items are
+  // queued and on their way that the head can be reloaded on every pop. Both
+  // conditions are registered from the counts of the next cycle, with the
+  // head load of this cycle chosen last, to keep the start decision short.
+  function automatic logic enough(input logic [3:0] queued, input logic staged, input logic ready,
+                                  input logic arriving, input logic pending);
+    return queued >= 4'd1 &&
+           queued + staged >= 4'd2 &&
+           queued + staged + ready >= 4'd3 &&
+           queued + staged + ready + arriving >= 4'd4 &&
+           queued + staged + ready + arriving + pending >= 4'd5;
+  endfunction
+
   logic enough_behind;
-  assign enough_behind = queue_count >= 4'd1 &&
-                         queue_count + staged_valid >= 4'd2 &&
-                         queue_count + staged_valid + ready_valid >= 4'd3 &&
-                         queue_count + staged_valid + ready_valid + arrive_valid >= 4'd4 &&
-                         queue_count + staged_valid + ready_valid + arrive_valid + pending_valid >= 4'd5;
+  logic enough_if_load;
+  logic enough_if_hold;
+
+  assign enough_if_load = enough(queue_count + staged_valid - 1'b1, ready_valid, arrive_valid,
+                                 pending_valid, issue);
+  assign enough_if_hold = enough(queue_count + staged_valid, ready_valid, arrive_valid,
+                                 pending_valid, issue);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      enough_behind <= 1'b0;
+    else
+      enough_behind <= head_load ? enough_if_load : enough_if_hold;
+  end
+
   assign block_start = send_state == SEND_IDLE && !burst_due && head_valid &&
-                       head[65:64] == ITEM_HEADER && (trailers_queued != 0 || enough_behind);
+                       head[65:64] == ITEM_HEADER && (trailer_waiting || enough_behind);
   assign queue_pop = block_start || send_state == SEND_BLOCK;
 
   always_ff @(posedge clk or negedge rst_n) begin

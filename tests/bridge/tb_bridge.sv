@@ -333,6 +333,29 @@ module tb_bridge;
       tx_force--;
   end
 
+  // delivered words per reader cycle while measuring
+  bit measuring = 1'b0;
+  int core_cycles = 0;
+  int core_words = 0;
+  int tx_cycles = 0;
+  int tx_words = 0;
+
+  always @(posedge core_clk) begin
+    if (measuring) begin
+      core_cycles++;
+      if (core_in_ready && core_in_valid[0])
+        core_words += core_in_valid[1] ? 2 : 1;
+    end
+  end
+
+  always @(posedge tx_clk) begin
+    if (measuring) begin
+      tx_cycles++;
+      if (tx_ready && tx_valid)
+        tx_words++;
+    end
+  end
+
   // no transfer while either side of a crossing is in reset; the far side
   // gets a few of its own cycles to see the request
   int rx_in_core_reset = 0;
@@ -488,6 +511,29 @@ module tb_bridge;
     @(negedge core_clk) high_water_clear = 1'b0;
     #2000;
     result($sformatf("high water clear (%0d)", in_high_water), in_high_water < hold_high_water);
+
+    // both FIFOs filled behind stalled readers, then read at full rate
+    core_hold = 1'b1;
+    tx_busy_percent = 100;
+    rx_busy_percent = 0;
+    core_out_busy_percent = 0;
+    #40000;
+    core_in_busy_percent = 0;
+    tx_busy_percent = 0;
+    core_hold = 1'b0;
+    #500;
+    measuring = 1'b1;
+    #4000;
+    measuring = 1'b0;
+    result($sformatf("inbound rate, %0d words in %0d core cycles", core_words, core_cycles),
+           core_words >= 2 * core_cycles - 2);
+    result($sformatf("outbound rate, %0d words in %0d tx cycles", tx_words, tx_cycles),
+           tx_words >= tx_cycles - 1);
+    rx_busy_percent = 10;
+    core_out_busy_percent = 10;
+    core_in_busy_percent = 10;
+    tx_busy_percent = 10;
+    #10000;
 
     // each side reset alone in mid-traffic, several times at odd offsets
     for (int round = 0; round < 6; round++) begin

@@ -1,7 +1,11 @@
 ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/crossings
 CASES := $(ROOT)/tests/cases/crossings
-CHECK := python3 $(ROOT)/scripts/check_crossings.py --top two_clocks --clocks $(CASES)/clocks.txt
+CHECK := python3 $(ROOT)/scripts/check_crossings.py --clocks $(CASES)/clocks.txt
+
+# handshake variants that the check must take and refuse
+GOOD_HANDSHAKES := THIRD_STAGE
+BAD_HANDSHAKES := FREE_SOURCE UNQUALIFIED ENABLED_STAGES
 
 .PHONY: check
 
@@ -10,14 +14,42 @@ $(BUILD)/good.json $(BUILD)/bad.json: $(CASES)/two_clocks.v
 	yosys -q -p "read_verilog $<; synth_ecp5 -top two_clocks -json $(BUILD)/good.json"
 	yosys -q -p "read_verilog -DBAD $<; synth_ecp5 -top two_clocks -json $(BUILD)/bad.json"
 
-check: $(BUILD)/good.json $(BUILD)/bad.json
+$(BUILD)/handshake.json: $(CASES)/handshake.v
+	mkdir -p $(BUILD)
+	yosys -q -p "read_verilog $<; synth_ecp5 -top handshake -json $@"
+
+$(BUILD)/handshake_%.json: $(CASES)/handshake.v
+	mkdir -p $(BUILD)
+	yosys -q -p "read_verilog -D$* $<; synth_ecp5 -top handshake -json $@"
+
+check: $(BUILD)/good.json $(BUILD)/bad.json $(BUILD)/handshake.json \
+       $(foreach variant,$(GOOD_HANDSHAKES) $(BAD_HANDSHAKES),$(BUILD)/handshake_$(variant).json)
 	@passed=0; failed=0; \
-	if $(CHECK) --json $(BUILD)/good.json > $(BUILD)/good.log; then passed=$$((passed + 1)); \
+	if $(CHECK) --top two_clocks --json $(BUILD)/good.json > $(BUILD)/good.log; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "FAIL: a two-flop synchronizer was refused"; cat $(BUILD)/good.log; fi; \
-	if $(CHECK) --json $(BUILD)/bad.json > $(BUILD)/bad.log; then failed=$$((failed + 1)); \
+	if $(CHECK) --top two_clocks --json $(BUILD)/bad.json > $(BUILD)/bad.log; then failed=$$((failed + 1)); \
 	echo "FAIL: an unsynchronized crossing passed"; cat $(BUILD)/bad.log; else passed=$$((passed + 1)); fi; \
 	if grep -q "usb      core     synchronizer" $(BUILD)/good.log; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "FAIL: the synchronizer is not listed"; fi; \
-	if $(CHECK) --json $(BUILD)/good.json --clocks /dev/null > $(BUILD)/noclock.log; then failed=$$((failed + 1)); \
-	echo "FAIL: unknown clock nets passed"; else passed=$$((passed + 1)); fi; \
+	if $(CHECK) --top two_clocks --json $(BUILD)/good.json --clocks /dev/null > $(BUILD)/noclock.log; then \
+	failed=$$((failed + 1)); echo "FAIL: unknown clock nets passed"; else passed=$$((passed + 1)); fi; \
+	if $(CHECK) --top handshake --json $(BUILD)/handshake.json > $(BUILD)/handshake.log; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "FAIL: a qualified handshake or a 36-bit block RAM was refused"; \
+	cat $(BUILD)/handshake.log; fi; \
+	if grep -q "core     usb      handshake          8" $(BUILD)/handshake.log; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "FAIL: the handshake is not listed"; fi; \
+	if grep -q "core     usb      fifo-memory" $(BUILD)/handshake.log && \
+	  ! grep -q "pad      usb" $(BUILD)/handshake.log; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "FAIL: the block RAM ports are given the wrong clocks"; fi; \
+	for variant in $(GOOD_HANDSHAKES); do \
+	  if $(CHECK) --top handshake --json $(BUILD)/handshake_$$variant.json > $(BUILD)/handshake_$$variant.log && \
+	    grep -q "core     usb      handshake" $(BUILD)/handshake_$$variant.log; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAIL: handshake variant $$variant refused"; \
+	    cat $(BUILD)/handshake_$$variant.log; fi; \
+	done; \
+	for variant in $(BAD_HANDSHAKES); do \
+	  if $(CHECK) --top handshake --json $(BUILD)/handshake_$$variant.json > $(BUILD)/handshake_$$variant.log; then \
+	    failed=$$((failed + 1)); echo "FAIL: handshake variant $$variant passed"; \
+	  else passed=$$((passed + 1)); fi; \
+	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

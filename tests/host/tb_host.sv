@@ -73,9 +73,10 @@ module tb_host;
   logic [143:0] inject0_data, inject1_data;
   logic inject0_ready, inject1_ready;
   logic [71:0] sunk [2][$];
+  bit hold_inject = 0;
 
   always @(posedge clk_core) begin
-    inject0_ready <= $urandom % 3 != 0;
+    inject0_ready <= !hold_inject && $urandom % 3 != 0;
     inject1_ready <= 1;
     if (inject0_valid[0] && inject0_ready)
       sunk[0].push_back(inject0_data[71:0]);
@@ -190,6 +191,67 @@ module tb_host;
       $display("FAIL tile: %0d words reached engine 1", sunk[1].size());
       errors++;
     end
+
+    // a tile of 257 link words behind a stalled tile buffer fills the command
+    // FIFO, and no word may be lost past its almost-full mark
+    sunk[0].delete();
+    hold_inject = 1;
+    to_device.push_back(32'h3000_0101);
+    to_device.push_back(32'h0000_0000);
+    to_device.push_back(32'h0000_C000);
+    for (int i = 1; i < 257; i++) begin
+      to_device.push_back(32'hD000_0000 + i);
+      to_device.push_back(32'hE000_0000 + i);
+    end
+    begin
+      int full_cycles = 0;
+      repeat (2000) @(posedge clk_usb) full_cycles += dut.rx_almost_full;
+      if (full_cycles == 0) begin
+        $display("FAIL command FIFO never reached its almost-full mark");
+        errors++;
+      end
+    end
+    hold_inject = 0;
+    to_device.push_back(32'h5000_0777);
+    expect_word(32'h5000_0777, "echo after the long tile");
+    if (sunk[0].size() != 257) begin
+      $display("FAIL long tile: %0d of 257 words reached engine 0", sunk[0].size());
+      errors++;
+    end else begin
+      if (sunk[0][0] !== {8'h01, 64'h0000_C000_0000_0000}) begin
+        $display("FAIL long tile descriptor %018h", sunk[0][0]);
+        errors++;
+      end
+      for (int i = 1; i < 257; i++)
+        if (sunk[0][i] !== {6'b0, i == 256, 1'b0, 32'hE000_0000 + i, 32'hD000_0000 + i}) begin
+          $display("FAIL long tile word %0d: %018h", i, sunk[0][i]);
+          errors++;
+          break;
+        end
+    end
+
+    // a core reset in mid-stream, with a read sent as it ends; echoes from
+    // before the reset may or may not come back
+    for (int i = 0; i < 20; i++)
+      to_device.push_back(32'h5000_0000 + i);
+    repeat (30) @(posedge clk_usb);
+    core_rst_n = 0;
+    repeat (5) @(posedge clk_core);
+    to_device.delete();
+    @(negedge clk_core);
+    core_rst_n = 1;
+    to_device.push_back(32'h2000_0010);
+    begin
+      int waited = 0;
+      while (waited < 20000 && (from_device.size() == 0 || from_device[0][31:8] == 24'h5000_00)) begin
+        if (from_device.size() != 0)
+          void'(from_device.pop_front());
+        @(posedge clk_usb);
+        waited++;
+      end
+    end
+    expect_word(32'h2000_0010, "read after core reset header");
+    expect_word(32'h1234_5678, "read after core reset data");
 
     // a usb reset in mid-stream, then a read in the first commands after it
     for (int i = 0; i < 20; i++)

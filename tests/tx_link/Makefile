@@ -6,8 +6,10 @@ MODELS := $(ROOT)/sim/ecp5/ODDRX2F.v \
           $(ROOT)/sim/ecp5/CLKDIVF.v \
           $(ROOT)/sim/ecp5/DELAYF.v
 RTL := $(ROOT)/rtl/common/rdoq_pkg.sv \
+       $(ROOT)/rtl/common/cdc_sync.sv \
        $(ROOT)/rtl/common/cdc_sync_reset.sv \
        $(ROOT)/rtl/common/reset_sync.sv \
+       $(ROOT)/rtl/bridge/cdc_reset_handshake.sv \
        $(ROOT)/rtl/mem/sram_1r1w_2clk.sv \
        $(ROOT)/rtl/link/rdoq_tx_gearing.sv \
        $(ROOT)/rtl/link/rdoq_tx_framer.sv \

@@ -206,6 +206,9 @@ def main():
     results.check(f"clock edges mid-bit ({edges[1]} to {edges[2]} ps over {edges[0]} edges)",
                   int(edges[0]) > 1000 and EDGE_MIN_PS <= float(edges[1]) and float(edges[2]) <= EDGE_MAX_PS)
     results.check("no ready during reset", info.get("READY_IN_RESET") == ["0"])
+    held = [int(value) for value in info.get("HELD_BUSES", ["0", "-1"])]
+    results.check(f"register buses held while sampled ({held[0]} captures, {held[1]} changed)",
+                  held[0] > 0 and held[1] == 0)
     results.check("block queue never empty inside a block", info.get("UNDERRUNS") == ["0"])
 
     all_blocks = []

@@ -54,6 +54,16 @@ int main(int argc, char **argv) {
             offered.push_back(rdoq::LinkWord::from(std::stoull(line.substr(line.size() - 16), nullptr, 16),
                                                    uint8_t(std::stoul(high, nullptr, 16))));
         }
+        // words offered in the first cycle after the reset may be the tail of
+        // a TU that the reset cut, which no receiver can complete
+        size_t headless = 0;
+        while (headless < offered.size() && !offered[headless].sot)
+            headless++;
+        if (headless != 0) {
+            std::printf("NOTE candidate %d: %zu words of a TU cut by the reset skipped\n", candidate, headless);
+            offered.erase(offered.begin(), offered.begin() + headless);
+        }
+
         // the receiver restarts its tags at 0 on rst, while records keep the
         // tags of their TUs, so one lost report may lead the stream
         std::vector<rdoq::LinkWord> released = receiver.output(candidate);

@@ -168,6 +168,49 @@ module tb_tx_link;
     end
   end
 
+  // the tx side must capture exactly the request that was held when its
+  // toggle left, and the answer must not move before the core side takes it
+  logic        sent_request = 1'b0;
+  logic [19:0] sent_fields = '0;
+  logic        sent_answer_toggle = 1'b0;
+  logic [31:0] sent_answer = '0;
+  int          hold_violations = 0;
+  int          held_captures = 0;
+
+  always @(posedge core_clk) begin
+    #1;
+    if (dut.u_control.u_regs.request !== sent_request) begin
+      sent_request = dut.u_control.u_regs.request;
+      sent_fields = {dut.u_control.u_regs.request_write, dut.u_control.u_regs.request_addr,
+                     dut.u_control.u_regs.request_wdata};
+    end
+  end
+
+  always @(posedge tx_sclk) begin
+    if (dut.u_control.u_regs.arrived) begin
+      held_captures++;
+      if ({dut.u_control.u_regs.request_write, dut.u_control.u_regs.request_addr,
+           dut.u_control.u_regs.request_wdata} !== sent_fields)
+        hold_violations++;
+    end
+  end
+
+  always @(posedge tx_sclk) begin
+    #1;
+    if (dut.u_control.u_regs.answer_toggle !== sent_answer_toggle) begin
+      sent_answer_toggle = dut.u_control.u_regs.answer_toggle;
+      sent_answer = dut.u_control.u_regs.answer;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (dut.u_control.u_regs.answered) begin
+      held_captures++;
+      if (dut.u_control.u_regs.answer !== sent_answer)
+        hold_violations++;
+    end
+  end
+
   // register bus
   task automatic register_access(input bit write, input logic [7:0] addr, input logic [31:0] data,
                                  output logic [31:0] value);
@@ -268,6 +311,7 @@ module tb_tx_link;
 
     $fdisplay(input_file, "EDGES %0d %0t %0t", measured_edges, edge_delay_min, edge_delay_max);
     $fdisplay(input_file, "READY_IN_RESET %0d", saw_ready_in_reset);
+    $fdisplay(input_file, "HELD_BUSES %0d %0d", held_captures, hold_violations);
     $fdisplay(input_file, "UNDERRUNS %0d", underruns);
     $fclose(samples_file);
     $fclose(input_file);

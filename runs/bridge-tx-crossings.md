@@ -1,0 +1,108 @@
+# Speed bridge area, host FIFOs, transmit register path and crossings
+
+The image does not fit, and the structural crossing check reported eleven failing groups. This record covers the speed bridges, the host bridge's crossing FIFOs, the transmit link's register path and timing, and the check itself. Unit figures come from `synth_ecp5 -nowidelut` of the unit alone, and out-of-context timing from `make -C tests/bridge timing` and `make -C tests/tx_link timing` (nextpnr-ecp5 `--out-of-context`, heap placer, seeds 1 and 2). "Before" is commit e759e6b, "after" the working tree that this record describes.
+
+## Speed bridge
+
+Each module was synthesized alone and then flattened, which is how the full image is built and counted. The LUT equivalent counts LUT4 once, CCU2C twice and TRELLIS_DPR16X4 six times, as the unit report does. Of 2,073 LUT equivalents per bridge, the four-entry read queues of the four banks took 432 (72 TRELLIS_DPR16X4), the lane rotations and the zero filler of the read side sat in different modules and took two LUT levels per bit (about 360 LUTs), every pointer had two incrementers, and each FIFO formed the fill level of both sides although only the core side is read.
+
+Each bank now keeps the word it has read in the block RAM output latch, which holds its value while no read is issued, and moves it into the capture register when that is free. Two words per bank need no queue. A two-lane reader sees its pop in the same cycle and still takes one word per cycle per bank. The one-lane reader on tx_sclk takes the banks in turn, so each bank sees its pop a cycle late and the reader's ready stays off the block RAM enable. The FIFO's read data can be forced to zero by the tail, so rotation and filler share one LUT per bit, the write side takes lane 1 alone so the outbound writer no longer shifts a kept word, one incrementer serves each pointer, and the unused level of each FIFO is left out. The testbench now also requires two words per core cycle inbound and one per tx cycle outbound from full FIFOs, and a planted late pop must fail it.
+
+| Speed bridge, one | Before | After |
+|---|---|---|
+| LUT4 | 1,285 | 916 |
+| CCU2C | 178 | 137 |
+| TRELLIS_DPR16X4 | 72 | 0 |
+| TRELLIS_FF | 1,326 | 1,378 |
+| DP16KD | 16 | 16 |
+| LUT equivalents | 2,073 | 1,190 |
+| same, per module before flattening (unit report) | 2,227 | 1,218 |
+
+```
+seed 1: Info: Max frequency for clock   'rx_clk': 197.47 MHz (PASS at 160.00 MHz)
+seed 1: Info: Max frequency for clock   'tx_clk': 161.79 MHz (PASS at 160.00 MHz)
+seed 1: Info: Max frequency for clock 'core_clk': 139.59 MHz (PASS at 72.00 MHz)
+seed 2: Info: Max frequency for clock   'rx_clk': 202.51 MHz (PASS at 160.00 MHz)
+seed 2: Info: Max frequency for clock   'tx_clk': 164.53 MHz (PASS at 160.00 MHz)
+seed 2: Info: Max frequency for clock 'core_clk': 135.80 MHz (PASS at 72.00 MHz)
+```
+
+Before, the same run gave 199.6, 162.9 and 122.0 MHz on seed 1 and 172.5, 164.6 and 124.5 MHz on seed 2. In the unit report of the full image the two bridges count 2,476 LUT equivalents, against 4,374 in the earlier full run, the transmit link 2,062 against 1,940 (an older framer) and the host bridge 1,015 as before. tx_clk is still limited by the block RAM clock-to-output into the capture register, with 0.2 to 0.4 ns to spare.
+
+## Host FIFOs
+
+The host's command and response FIFOs (`rdoq_cdc_fifo`, reset by the AND of both domain resets) are replaced by `cdc_fifo` with one lane a side, one bank and one EBR each, so they take the bridge's flush handshake. `rdoq_cdc_fifo.sv` is removed, since the trace unit's readback FIFO no longer uses it. The USB state machine and the command parser are held while either FIFO is closed in their domain, and the parser takes a command word only while it runs. The fill that the USB side uses for its 8-word slack is now registered, a cycle late. A new testbench case fills the command FIFO behind a stalled tile buffer and loses no word with a slack of 4 or more (3 loses words), and a core reset in mid-stream is followed by a READ that must be answered.
+
+| Host bridge | Before | After |
+|---|---|---|
+| LUT4 | 810 | 826 |
+| CCU2C | 97 | 92 |
+| TRELLIS_FF | 911 | 1,062 |
+| DP16KD | 2 | 2 |
+
+The reported "memory_data -> held" groups were not flops read across domains. Each host FIFO was one DP16KD in 36-bit mode, whose port B read returns its lower half on the DOA pins, and the check took every DOA pin for a port A (write clock) output and every DIB pin for a port B input. The check now gives those pins the clock of their port.
+
+## Transmit register path
+
+`rdoq_tx_regs` moved write flag, address and data into tx_sclk on a level request and read them there combinationally while the request was high, and returned the read data the same way, so the check saw the buses feed close_idle, the read multiplexer and rb_rdata through logic. The path is now a toggle handshake. The core side loads a request register set only while no request is outstanding and inverts the request toggle in the same edge. The tx side loads its own copies in the first cycle after the synchronized toggle changes, makes the access from them a cycle later and returns an answer register and an answer toggle, which the core side captures the same way. Both toggles are cleared only by `cdc_reset_handshake`, so a reset of one domain cannot look like a request or an answer. The testbench checks every capture against the value held when its toggle left, and a planted fault that loads the request registers a cycle after the toggle must fail it. The transmit link document (registers, register handshake) gives the stability argument for each bus.
+
+## Transmit link timing
+
+The limiting path at 149.7 and 153.2 MHz went from the head of the block pipeline through the block start condition (five chained small sums) into the head load and its enables. With that registered, the next runs ended on paths from the fill counters through the idle compare (a 16-bit carry chain) and the zero and full compares into the slot close and cand_ready, and from the slot flags through the block choice into the header fields. The start condition and the trailer count are now registered from the counts of the next cycle with the head load applied last, the idle compare is against a registered CLOSE_IDLE less one, fill_count == 0, == 255 and fill_first == NO_FIRST are flags, cand_ready is a register loaded from the next fill slot, and the block choice works from a registered copy of the send slots. The test's model check now skips offered words that precede the first sot after the reset, the tail of a TU that the reset cut, which the new cycle timing offered on candidate 1 and no receiver can complete.
+
+| rdoq_tx_control | Before | After |
+|---|---|---|
+| LUT4 | 1,520 | 1,491 |
+| CCU2C | 165 | 173 |
+| TRELLIS_DPR16X4 | 25 | 25 |
+| TRELLIS_FF | 1,318 | 1,453 |
+| DP16KD | 4 | 4 |
+| tx_sclk, heap placer, seed 1 | 149.70 MHz | 165.54 MHz |
+| tx_sclk, heap placer, seed 2 | 153.16 MHz | 153.87 MHz |
+| tx_sclk, static placer, seed 1 | 137.78 MHz | 155.57 MHz |
+| tx_sclk, static placer, seed 2 | 137.02 MHz | 160.46 MHz |
+| core_clk, heap placer, seeds 1 and 2 | 200.1, 204.3 MHz | 207.0, 182.0 MHz |
+
+"Before" for the transmit link is e759e6b with the restart epoch declared ahead of its first use, because that commit's framer does not elaborate in `read_slang` without `--allow-use-before-declare` and `make -C tests/tx_link timing` stopped there. The whole link (`rdoq_tx_link` with the gearing, built per module and flattened as the unit report does) went from 1,544 LUT4, 168 CCU2C, 25 TRELLIS_DPR16X4 and 1,327 flops to 1,556, 176, 25 and 1,462, that is from 2,030 to 2,058 LUT equivalents.
+
+```
+seed 2: ERROR: Max frequency for clock  'tx_sclk': 153.87 MHz (FAIL at 160.00 MHz)
+clk-to-q  5.05  5.05 Source u_framer.g_cand[0].u_buffer.g_tile[0].tile.tile.DOB7
+routing  1.45  6.50 Net u_framer.read_data[89] (58,22) -> (58,7)
+```
+
+Every failing run after the changes ends on the block RAM clock-to-output into the capture register. A second register per candidate between the capture register and the candidate select was tried and dropped: it did not pull the capture flops towards the EBR row (154.06 and 164.55 MHz with the heap placer, 161.60 and 158.63 MHz with the static placer, with the same path limiting) and cost 195 flops. A trial outside the tree with REGMODE OUTREG on both ports of the 36-bit read tiles, and the capture register dropped, reached the target on all four runs:
+
+```
+heap1: Max frequency for clock  'tx_sclk': 180.25 MHz (PASS at 160.00 MHz)
+heap2: Max frequency for clock  'tx_sclk': 161.73 MHz (PASS at 160.00 MHz)
+static1: Max frequency for clock  'tx_sclk': 172.21 MHz (PASS at 160.00 MHz)
+static2: Max frequency for clock  'tx_sclk': 171.82 MHz (PASS at 160.00 MHz)
+```
+
+With REGMODE OUTREG on port B alone nextpnr still timed DOA at 4.85 ns (127 to 135 MHz), so the 36-bit read mode needs both. The memory wrapper offers neither a second read cycle nor the register, and the wrapper is not part of this work.
+
+## Crossing check
+
+The check misclassified the 36-bit block RAMs (see the host FIFOs), and it had no class for a handshake. It now gives DOA and DIB the clock of their port in 36-bit mode, lists every block RAM whose ports sit in two domains as a FIFO memory, and classifies a handshake when a flop with an enable samples the source flop with no logic between, the enable is formed in the sink domain from a synchronizer chain (two or more enable-less flops in a row) fed from the source domain, and the source flop has an enable of its own. A flop with an enable no longer counts as a synchronizer stage. `make -C tests/crossings check` synthesizes `tests/cases/crossings/handshake.v` with a toggle handshake and a 36-bit dual-clock DP16KD, which must pass and be listed as handshake and fifo-memory, a variant whose capture is enabled from the third flop of the chain, which must pass, and three variants that must fail: a free-running source register, a capture enabled by an unrelated sink-domain counter, and a two-flop chain with enables. The checker of e759e6b run on the good case reports the handshake and the DOA read as single-flop and the DIB pins as a pad crossing.
+
+On the netlist of the earlier full run (`build/xing`, 30 groups, 11 failed), the new check alone leaves 5 failed. The full image of the working tree at the time of this record, built with `flow/full/synth.tcl` into a separate folder (9 min 10 s, with other units changing at the same time), gives 31 groups and 2 failed, the gearing resets of both links (`rx_link.gear_reset`, 16 bits, and `tx_link.u_gearing.gear_reset`, 17 bits). Both were inside the 417-bit and 657-bit failing groups before. They drive RST of CLKDIVF and the ODDRX2F or IDDRX2F cells from clk_core and are released only while ECLKSYNCB holds the edge clock stopped, which the transmit and receive link documents argue under clock crossings. They are waived in `flow/checks/crossing_waivers.txt` with that reference, and the check then passes:
+
+```
+core     tx       handshake         20  tx_link.u_control.u_regs.request_addr
+core     tx       unsynchronized    17  tx_link.u_gearing.gear_reset  waived: gearing reset, ...
+tx       core     handshake         32  tx_link.u_control.u_regs.answer
+core     usb      fifo-memory       36  host.responses.g_bank[0].u_bank.u_ram.g_tile[0].tile.tile
+crossings: 31 groups, 0 failed
+```
+
+The receive link's register path and the trace unit's status snapshot, reworked by their own units at the same time, are classified as handshakes (rx to core 32 bits, core to rx 10 bits, sdram to core 152 bits). The rx request bus passes only since synchronizer chains longer than two flops are followed, because its toggle is compared on the third flop.
+
+## Not met or not checked
+
+- tx_sclk misses 160 MHz on one seed with each placer (153.87 MHz heap seed 2, 155.57 MHz static seed 1), limited by the block RAM clock-to-output into the capture register. The EBR output register would close it, as the trial shows, and needs a memory wrapper option. The trace unit's clk_sdram (155.1 and 156.1 MHz against 167 MHz, static placer, with that unit's own changes in the working tree) ends on the same path inside `cdc_fifo_bank`.
+- The speed bridge's tx_clk passes with 0.2 to 0.4 ns on the same kind of path.
+- The transmit link grew by 28 LUT equivalents and 135 flops for its registered decisions and the handshake, and the host bridge by 151 flops with about the same LUTs. The speed bridges came down to 1,190 LUT equivalents each.
+- The check does not prove that a synchronized bus is gray-coded or a level, nor that a handshake's source stays stable until the capture. The transmit handshake has a testbench check for the latter, the other handshakes rely on their units.
+- The routed delay and skew bounds of the crossings were not checked, since no routed image exists, and the host bridge and the full image were not placed and routed.
+- The full-image figures include other units in the middle of their own changes, so the totals in `units.txt` of that run (76,951 LUT equivalents, 184 EBR) are no measure of this work.
