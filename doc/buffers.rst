@@ -175,7 +175,8 @@ of words, so nothing is left waiting at its end.
 Each word is coded with a Hsiao (72, 64) code. A single-bit error is
 corrected and counted, and a double-bit error is detected and counted. A
 beat that holds an uncorrectable word is sent with ``dmg`` set, and so is
-every later beat of the same TU.
+every later beat of the same TU. The syndrome is decoded in fields of three,
+three and two bits, so each data bit is matched and flipped in one LUT.
 
 Descriptor queue
 ----------------
@@ -190,12 +191,14 @@ Bits     TU entry              Lost report entry
 35       0                     1
 34       ``dmg``               0
 33:32    0                     0
-31:28    0                     first lost tag, 15:12
-27:16    descriptor, 63:52     first lost tag, 11:0
-15:0     descriptor, 51:36     lost count
+31:28    0                     lost count, 15:12
+27:12    descriptor, 63:48     first lost tag
+11:0     descriptor, 47:36     lost count, 11:0
 =======  ====================  =======================
 
-Bits 35:0 of a descriptor are zero in the TU format, so nothing is lost. A word
+Bits 35:0 of a descriptor are zero in the TU format, so nothing is lost. The
+tag of a lost report sits under descriptor bits 63:48, so both kinds of
+entry reach ``desc`` without a multiplexer. A word
 pair that completes two entries (a lost report next to a TU end or another
 lost report) writes one entry at once and the other in the following cycle.
 
@@ -214,17 +217,20 @@ way through a TU. A lost report leaves as a single beat with ``first``,
 (tag in bits 63:48, count in bits 15:0) in ``desc``.
 
 The read pipeline has four register stages: the issue, the bank word, the
-corrected word and the beat register that drives ``grp_*``. ``grp_ready``
-enables every stage and the bank read enables, so it must come from a flop
-in the engine.
+corrected word and the beat register that drives ``grp_*``. The bank word of
+a lost report is cleared instead of read. Between the corrected word and the
+beat, the skew is undone by a rotation by two banks and then by one, and the
+lanes are then taken from the rows in scan order. ``grp_ready`` enables every
+stage and the bank read enables, so it must come from a flop in the engine.
 
 Rates and stalls
 ----------------
 
 The input accepts two words per cycle and the output sends one group per
-cycle, at the same time. Descriptors are read ahead into a three-entry
-buffer, so the next TU starts in the cycle after the last group of the
-previous one. A TU of N x N takes N^2/4 + 1 words and N^2/16 beats, so the
+cycle, at the same time. Descriptors are read ahead into a two-entry
+buffer. A queue read is issued whenever its entry will find room, counting an
+entry taken in the same cycle, so the next TU starts in the cycle after the
+last group of the previous one. A TU of N x N takes N^2/4 + 1 words and N^2/16 beats, so the
 output is never the slower side.
 
 ``in_ready`` is low in reset and when any of the following holds:
@@ -318,17 +324,22 @@ not coded, or lost report     none
 In both orders a level is also zero when its group lies above K's group,
 whatever was written there. Each word carries the core-side flags: ``sot`` on
 the record, ``eot`` on the last word of the TU (the record itself when there
-are no level words), ``dmg`` on that last word when the record's ``dmg`` bit
-is set, and ``lost`` on a lost report.
+are no level words) and ``lost`` on a lost report. The ``dmg`` flag stays
+clear, because damage travels in the record's ``dmg`` bit.
 
 The packer issues the record in one cycle and then one aligned pair of level
 words per cycle, so a TU with L level words takes 1 + ceil(L / 2) cycles.
-Words leave in pairs: a word that does not fill a pair waits for the next
-word of its TU, so the record shares a pair with the first level word, and
-the last word of one TU shares a pair with the next record when that record
-is ready. Output pairs carry ``out_valid`` of 11, and 01 only at the end of a
-TU with no further word ready. ``out_ready`` enables the whole read pipeline,
-in the same way as ``grp_ready`` in the tile buffer.
+Each issue leaves as one output beat: the record alone with ``out_valid`` of
+01, level words in pairs with 11, and an odd last word with 01. The output
+rate is set by the issue, so it is the same as if words were packed across
+beats. ``out_ready`` enables the whole read pipeline, in the same way as
+``grp_ready`` in the tile buffer.
+
+In raster order both words of a pair are read from their own slots, each
+bank taking the address of the word it holds. In scan order all four banks
+read the group's slot. The rows are rotated back by two banks and then by
+one, and a raster word is taken from a row as it stands, a scan word from
+the lanes of its half group.
 
 Records are read ahead into a two-entry buffer at two cycles per record, so
 a run of TUs without level words leaves at one TU every two cycles.
@@ -351,27 +362,57 @@ record's order bit shows which order applies. Any other offset reads
 Resources and timing
 ====================
 
-Each buffer was synthesized with ``synth_ecp5 -nowidelut`` and placed and
-routed out of context with ``nextpnr-ecp5 --85k --package CABGA554
---speed 7 --out-of-context --freq 72`` on seed 1 (``make -C flow/yosys
-timing``).
+Each buffer is synthesized alone by ``make -C flow/yosys units``, which also
+checks its 17 EBR, and placed and routed out of context with
+``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer
+static --freq 72`` on seeds 1 and 2. LUTs count each LUT4 once, each CCU2C
+twice and each TRELLIS_DPR16X4 six times, and neither unit has any
+TRELLIS_DPR16X4. The plan is half of the requirements' estimate for two
+units. The run and the figures before it are recorded in
+``runs/buffers-area.md``.
 
-==============================  =====  ========  =====  =====  =====  ===========
-Unit                            EBR    Plan EBR  LUT4   Plan   FF     Fmax (MHz)
-==============================  =====  ========  =====  =====  =====  ===========
-Coefficient tile buffer         17     17        3,992  3,000  1,741  88.3
-Level buffer and output packer  17     17        2,977  2,400  1,407  87.9
-==============================  =====  ========  =====  =====  =====  ===========
+==============================  ===  =====  =====  =====  =====  =====  ======  ======
+Unit                            EBR  LUT4   CCU2C  LUTs   Plan   FF     Seed 1  Seed 2
+==============================  ===  =====  =====  =====  =====  =====  ======  ======
+Coefficient tile buffer         17   2,885  127    3,139  1,500  1,947  88.8    85.5
+Level buffer and output packer  17   2,389  94     2,577  1,200  1,292  82.7    87.4
+==============================  ===  =====  =====  =====  =====  =====  ======  ======
 
-Both units are over their LUT estimates. In the tile buffer the four SECDED
-decoders take about 930 LUTs (232 each), and most of the rest goes to
-undoing the bank skew and the scan order of a whole group in one cycle and
-to steering the two coded words of a pair to their banks. Both critical
-paths now run from the read issue (the group counter or the packer's word
-counter) through the scan table and the slot adder to the DP16KD read
-address.
+The seed columns give Fmax in MHz against the 72 MHz target. Both units
+remain above their plan. The parts below were measured by removing each one
+from the RTL and synthesizing again.
 
-The first tile buffer run reached 55.7 MHz. Its critical path started at the
+=========================================================  =====
+Part                                                       LUTs
+=========================================================  =====
+tile buffer, four SECDED decoders                          718
+tile buffer, skew and scan reorder of a group              689
+tile buffer, two SECDED encoders                           162
+tile buffer, error counters and their register reads       221
+tile buffer, injection mask decode                         119
+level buffer, scan to raster rows and skew on the write    971
+level buffer, skew and word selection on the read          948
+level buffer, levels kept up to the last position          157
+=========================================================  =====
+
+The plan cannot be met with four banks skewed by four and SECDED on each
+bank. One group per cycle needs four decoders, each with at least 72 LUTs
+of syndrome and 64 of flips, and undoing a skew of four over 256 bits takes
+two LUTs per bit, so these two parts need about 1,060 LUTs of the 1,500
+planned for the tile buffer. The level buffer rotates a whole group on both
+sides, which alone is 1,024 LUTs of the 1,200 planned. The steering of a
+coded pair into its two banks takes one LUT per bit, with the injection
+flip in the same LUT, and the per-bank flip masks that allow this are 288
+flops. The error counters are cleared synchronously, so their adders drive
+the flops directly.
+
+The critical paths of the tile buffer run from the group counter through the
+scan table and the slot adder to the DP16KD read address (seed 1), and from
+the queue state through the word parse into the framing counter (seed 2).
+Those of the level buffer run from the packer's word counter or the record
+through the grid lookup and the slot adder to the read address.
+
+The first tile buffer design reached 55.7 MHz. Its critical path started at the
 5.05 ns clock-to-out of a DP16KD read port without output register and ran
 through the SECDED decode. Registering the bank words before the decode and
 matching all syndrome columns in parallel moved the critical path to the
@@ -389,15 +430,8 @@ limits from the next state    73.8         ``in_ready`` to word parse to limits
 limits a cycle late           88.3         group counter to read address
 ============================  ===========  ==================================
 
-The final netlists were also placed and routed on seeds 2 and 3.
-
-=====  =================  =================
-Seed   Tile buffer (MHz)  Level buffer (MHz)
-=====  =================  =================
-1      88.3               87.9
-2      88.3               92.1
-3      80.7               86.2
-=====  =================  =================
+These runs were made on seed 1 without ``--placer static``, before the area
+reduction.
 
 Only the units alone were timed. Their ports are not constrained out of
 context, so the paths from ``grp_ready`` and ``out_ready`` into the pipeline
@@ -421,10 +455,10 @@ Command                            Content
                                    that must be caught
 ``make -C tests/tile check``       reorder against the model's scan table, which is first
                                    checked against one written from the HEVC scan definition,
-                                   the bank and slot of every word written, single and double
-                                   bit errors through ECC_INJECT, the stall condition and both
-                                   rates, on both memory views, and a planted skew fault that
-                                   must be caught
+                                   the bank and slot of every word written, lost reports with
+                                   counts above 1,023, single and double bit errors through
+                                   ECC_INJECT, the stall condition and both rates, on both
+                                   memory views, and a planted skew fault that must be caught
 ``make -C tests/level check``      both orders against the model's ``output_words``, order
                                    switches between TUs, rewrites, garbage above K, groups
                                    never written, the 256-TU stall and the raster output rate,

@@ -298,19 +298,25 @@ module rdoq_level_buffer (
                                    6'(({2'b00, raster_row[7:2]} << cur_size) | 8'(raster_column + 3'(w))));
   end
 
+  // one slot adder for each word of a raster pair, shared by a scan read
+  logic [9:0] read_slot [2];
+  logic       scan_before, scan_at;
+
+  assign scan_before = cur_op < last_position[9:3];
+  assign scan_at = cur_op == last_position[9:3];
+
   always_comb begin
-    read_keep = '0;
+    for (int w = 0; w < 2; w++)
+      read_slot[w] = cur_base + 10'(cur_raster ? raster_group[w] : scan_group);
+    for (int b = 0; b < 4; b++)
+      bank_raddr[b] = cur_raster && 2'(b) == raster_bank + 2'd1 ? read_slot[1] : read_slot[0];
     if (cur_raster) begin
       read_rotation = raster_bank;
-      for (int b = 0; b < 4; b++)
-        bank_raddr[b] = cur_base + 10'(2'(b) == raster_bank + 2'd1 ? raster_group[1] : raster_group[0]);
       read_keep = raster_keep;
     end else begin
       read_rotation = 2'(grid_position(cur_size, cur_scan, scan_group) & ((6'd1 << cur_size) - 6'd1));
-      for (int b = 0; b < 4; b++)
-        bank_raddr[b] = cur_base + 10'(scan_group);
       for (int lane = 0; lane < 8; lane++)
-        read_keep[lane] = {scan_group, cur_op[0], 3'(lane)} <= last_position;
+        read_keep[lane] = scan_before || (scan_at && 3'(lane) <= last_position[2:0]);
     end
   end
 
@@ -350,14 +356,16 @@ module rdoq_level_buffer (
     logic [7:0]  keep;
     logic [7:0]  tag;
     logic [1:0]  count;
-    logic        more;
     logic [71:0] record;
     logic        last_eot;
   } op_t;
 
   op_t         read_op, rows_op;
   logic        read_valid, rows_valid;
-  logic [3:0][71:0] rows;
+  logic [3:0]  bank_written;
+  logic [63:0] half_rows [4];
+  logic [3:0][63:0] rows;
+  logic [2:0]  rows_written;
   logic [71:0] record_word;
   logic        record_last;
 
@@ -387,40 +395,43 @@ module rdoq_level_buffer (
       read_op.keep <= read_keep;
       read_op.tag <= cur_tag;
       read_op.count <= cur_levels && cur_op == cur_last_op && cur_odd ? 2'd1 : cur_levels ? 2'd2 : 2'd1;
-      read_op.more <= cur_levels ? cur_op != cur_last_op : !record_last;
       read_op.record <= record_word;
       read_op.last_eot <= cur_levels && cur_op == cur_last_op;
 
       rows_op <= read_op;
       for (int row = 0; row < 4; row++)
-        rows[row] <= bank_rdata[2'(row) + read_op.rotation];
+        rows[row] <= read_op.rotation[0] ? half_rows[2'(row + 1)] : half_rows[row];
+      rows_written <= {&bank_written, bank_written[read_op.rotation + 2'd1],
+                       bank_written[read_op.rotation]};
     end
   end
 
-  // words of the op, with levels past the last position and groups never
-  // written for this TU read as zero
+  // tags compared per bank, then the skew undone in two steps
+  always_comb
+    for (int b = 0; b < 4; b++) begin
+      bank_written[b] = bank_rdata[b][71:64] == read_op.tag;
+      half_rows[b] = read_op.rotation[1] ? bank_rdata[2'(b + 2)][63:0] : bank_rdata[b][63:0];
+    end
+
+  // Words of the op, with levels past the last position and groups never
+  // written for this TU read as zero. A raster word is a row as it stands, a
+  // scan word takes its lanes from the rows.
   logic [71:0] op_words [2];
-  logic [63:0] lane_words [4];
+  logic [63:0] slot_words [2];
 
   always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
+    for (int slot = 0; slot < 8; slot++) begin
       logic [3:0] position;
-      position = group_position(rows_op.scan, 4'(lane));
-      lane_words[lane / 4][16*(lane % 4) +: 16] = rows[position[3:2]][16*position[1:0] +: 16];
+      position = rows_op.raster ? 4'(slot) : group_position(rows_op.scan, {rows_op.half, 3'(slot)});
+      slot_words[slot / 4][16*(slot % 4) +: 16] = rows[position[3:2]][16*position[1:0] +: 16];
     end
 
     for (int w = 0; w < 2; w++) begin
       logic [63:0] levels;
       logic        written;
       logic        last_word;
-      if (rows_op.raster) begin
-        levels = rows[w][63:0];
-        written = rows[w][71:64] == rows_op.tag;
-      end else begin
-        levels = lane_words[{rows_op.half, 1'(w)}];
-        written = rows[0][71:64] == rows_op.tag && rows[1][71:64] == rows_op.tag &&
-                  rows[2][71:64] == rows_op.tag && rows[3][71:64] == rows_op.tag;
-      end
+      levels = slot_words[w];
+      written = rows_op.raster ? rows_written[w] : rows_written[2];
       for (int column = 0; column < 4; column++)
         if (!written || !rows_op.keep[4*w + column])
           levels[16*column +: 16] = '0;
@@ -434,48 +445,19 @@ module rdoq_level_buffer (
     end
   end
 
-  // Words leave in pairs. A word that does not fill a pair waits in held when
-  // more words of its TU follow, so a record shares a pair with its first level.
-  logic        held_valid, held_more;
-  logic [71:0] held_word;
-
+  // each op leaves as one output beat, a record or a lone last word as 01
   assign advance = out_valid == 2'b00 || out_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       out_valid <= 2'b00;
-      held_valid <= 1'b0;
-    end else if (advance) begin
-      logic [1:0] available;
-      available = 2'(held_valid) + (rows_valid ? rows_op.count : 2'd0);
-      out_valid <= 2'b00;
-      held_valid <= 1'b0;
-      if (available >= 2'd2)
-        out_valid <= 2'b11;
-      else if (available == 2'd1 && !(held_valid ? held_more : rows_op.more))
-        out_valid <= 2'b01;
-      else if (available == 2'd1)
-        held_valid <= 1'b1;
-      if (available == 2'd3)
-        held_valid <= 1'b1;
-    end
+    else if (advance)
+      out_valid <= !rows_valid ? 2'b00 : rows_op.count == 2'd2 ? 2'b11 : 2'b01;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (held_valid) begin
-        out_data <= {op_words[0], held_word};
-        if (rows_valid && rows_op.count == 2'd2) begin
-          held_word <= op_words[1];
-          held_more <= rows_op.more;
-        end
-      end else begin
-        out_data <= {op_words[1], op_words[0]};
-        held_word <= op_words[0];
-        held_more <= rows_op.more;
-      end
-    end
-  end
+  always_ff @(posedge clk)
+    if (advance)
+      out_data <= {op_words[1], op_words[0]};
 
   // registers
   always_ff @(posedge clk or negedge rst_n) begin

@@ -7,21 +7,26 @@ module rdoq_secded_decode (
 
   import rdoq_secded_pkg::*;
 
-  logic [7:0]  syndrome;
-  logic [63:0] match;
-  logic        check_error;
+  logic [7:0] syndrome;
+  logic [7:0] upper, middle;
+  logic [3:0] lower;
 
   assign syndrome = check_bits(word[63:0]) ^ word[71:64];
 
-  for (genvar i = 0; i < 64; i++) begin : g_match
-    assign match[i] = syndrome == COLUMNS[i];
+  // The syndrome is decoded in fields of three, three and two bits, so a
+  // data bit needs one lut for its match and its flip.
+  always_comb begin
+    for (int value = 0; value < 8; value++) begin
+      upper[value] = syndrome[7:5] == 3'(value);
+      middle[value] = syndrome[4:2] == 3'(value);
+    end
+    for (int value = 0; value < 4; value++)
+      lower[value] = syndrome[1:0] == 2'(value);
+    for (int i = 0; i < 64; i++)
+      data[i] = word[i] ^ (upper[COLUMNS[i][7:5]] & middle[COLUMNS[i][4:2]] & lower[COLUMNS[i][1:0]]);
   end
 
-  assign data = word[63:0] ^ match;
-
-  // a single check bit error has a syndrome of weight one
-  assign check_error = syndrome != '0 && (syndrome & (syndrome - 8'd1)) == '0;
-  assign corrected = |match || check_error;
+  assign corrected = CORRECTABLE[syndrome];
   assign uncorrectable = syndrome != '0 && !corrected;
 
 endmodule

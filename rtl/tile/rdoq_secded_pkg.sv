@@ -37,8 +37,21 @@ package rdoq_secded_pkg;
     return masks;
   endfunction
 
+  // syndromes of a single error, in a data column or a check bit
+  function automatic logic [255:0] make_correctable(input column_table_t columns);
+    logic [255:0] table_bits;
+    for (int value = 0; value < 256; value++) begin
+      table_bits[value] = $countones(8'(value)) == 1;
+      for (int i = 0; i < 64; i++)
+        if (columns[i] == 8'(value))
+          table_bits[value] = 1'b1;
+    end
+    return table_bits;
+  endfunction
+
   localparam column_table_t COLUMNS = make_columns();
   localparam mask_table_t MASKS = make_masks(COLUMNS);
+  localparam logic [255:0] CORRECTABLE = make_correctable(COLUMNS);
 
   function automatic logic [7:0] check_bits(input logic [63:0] data);
     logic [7:0] check;

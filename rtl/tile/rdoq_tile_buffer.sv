@@ -39,7 +39,8 @@ module rdoq_tile_buffer (
     return 9'd4 << (2 * size);
   endfunction
 
-  // queue entries: {lost, dmg, 6'b0, descriptor[63:36]} or {lost, 3'b0, tag, count}
+  // queue entries: {lost, dmg, 6'b0, descriptor[63:36]} or
+  // {lost, 3'b0, count[15:12], tag, count[11:0]}, so the tag sits under descriptor[63:48]
   typedef logic [35:0] entry_t;
 
   logic accept;
@@ -62,9 +63,8 @@ module rdoq_tile_buffer (
   logic [27:0] next_desc;
   logic [10:0] next_base;
   logic        next_held_valid;
-  logic [63:0] next_held_word;
-  logic        pair_valid;
-  logic [63:0] pair_even, pair_odd;
+  logic        held_load, held_second;
+  logic        pair_valid, pair_first;
   logic [6:0]  pair_index;
   logic [9:0]  pair_base;
   logic [1:0]  pair_size;
@@ -79,10 +79,10 @@ module rdoq_tile_buffer (
     next_desc = open_desc;
     next_base = write_base;
     next_held_valid = held_valid;
-    next_held_word = held_word;
+    held_load = 1'b0;
+    held_second = 1'b0;
     pair_valid = 1'b0;
-    pair_even = held_word;
-    pair_odd = '0;
+    pair_first = 1'b0;
     pair_index = '0;
     pair_base = write_base[9:0];
     pair_size = open_size;
@@ -98,7 +98,7 @@ module rdoq_tile_buffer (
       last = 1'b0;
       if (accept && in_valid[w]) begin
         if (!next_open && word[FLAG_LOST]) begin
-          entries[entry_count[0]] = {1'b1, 3'b000, word[63:48], word[15:0]};
+          entries[entry_count[0]] = {1'b1, 3'b000, word[15:12], word[63:48], word[11:0]};
           entry_count = entry_count + 1'b1;
           if (!word[FLAG_SOT] || !word[FLAG_EOT])
             framing_count = framing_count + 1'b1;
@@ -115,11 +115,11 @@ module rdoq_tile_buffer (
           last = 9'(next_index) == words_of(next_size) - 9'd1;
           if (!next_index[0]) begin
             next_held_valid = 1'b1;
-            next_held_word = word[63:0];
+            held_load = 1'b1;
+            held_second = w == 1;
           end else begin
             pair_valid = 1'b1;
-            pair_even = next_held_word;
-            pair_odd = word[63:0];
+            pair_first = w == 0;
             pair_index = next_index[7:1];
             pair_base = next_base[9:0];
             pair_size = next_size;
@@ -199,9 +199,12 @@ module rdoq_tile_buffer (
 
   always_ff @(posedge clk) begin
     open_desc <= next_desc;
-    held_word <= next_held_word;
-    pair_even_q <= pair_even;
-    pair_odd_q <= pair_odd;
+    if (held_load)
+      held_word <= held_second ? in_data[135:72] : in_data[63:0];
+
+    // a pair completed by the first word takes the held word with it
+    pair_even_q <= pair_first ? held_word : in_data[63:0];
+    pair_odd_q <= pair_first ? in_data[63:0] : in_data[135:72];
     pair_index_q <= pair_index;
     pair_base_q <= pair_base;
     pair_size_q <= pair_size;
@@ -233,42 +236,76 @@ module rdoq_tile_buffer (
     odd_slot = pair_size_q == 2'd0 ? even_slot : even_slot + 10'd1;
   end
 
-  // single and double bit error injection for tests
+  // Error injection for tests. Each bank has its own flip mask, zero except
+  // in the selected bank while the injection is armed, so the flip shares the
+  // lut of the bank steering. The masks are cleared synchronously until the
+  // first edge after reset, unless written then, and no bank is written
+  // before that edge.
   logic [31:0] inject;
   logic [3:0]  bank_we;
   logic [9:0]  bank_waddr [4];
   logic [71:0] bank_wdata [4];
-  logic [71:0] inject_mask;
-  logic        inject_now;
+  logic [3:0][71:0] inject_mask;
+  logic [71:0] written_mask;
+  logic        inject_write, inject_now;
+  logic        register_access;
+  logic        running;
+
+  assign register_access = rb_valid && !rb_ack;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      running <= 1'b0;
+    else
+      running <= 1'b1;
+
+  assign inject_write = register_access && rb_write && rb_addr == 10'h003;
+  assign inject_now = inject[31] && bank_we[inject[17:16]];
+
+  // the two bit positions are decoded as 16 bits by 5 before the mask is formed
+  logic [4:0]  flip_high [2];
+  logic [15:0] flip_low [2];
 
   always_comb begin
-    inject_mask = '0;
-    if (inject[7])
-      inject_mask[inject[6:0]] = 1'b1;
-    if (inject[15])
-      inject_mask[inject[14:8]] = inject_mask[inject[14:8]] ^ 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      for (int value = 0; value < 5; value++)
+        flip_high[k][value] = rb_wdata[8*k + 7] && rb_wdata[8*k + 4 +: 3] == 3'(value);
+      for (int value = 0; value < 16; value++)
+        flip_low[k][value] = rb_wdata[8*k +: 4] == 4'(value);
+    end
+    for (int i = 0; i < 72; i++)
+      written_mask[i] = (flip_high[0][i / 16] && flip_low[0][i % 16]) ^
+                        (flip_high[1][i / 16] && flip_low[1][i % 16]);
+  end
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < 4; b++)
+      if (inject_write ? !rb_wdata[31] || rb_wdata[17:16] != 2'(b) : !running || inject_now)
+        inject_mask[b] <= '0;
+      else if (inject_write)
+        inject_mask[b] <= written_mask;
+
+  always_comb begin
     even_code = encode(pair_even_q);
     odd_code = encode(pair_odd_q);
-    inject_now = inject[31] && pair_valid_q &&
-                 (inject[17:16] == even_bank || inject[17:16] == odd_bank);
     for (int b = 0; b < 4; b++) begin
       bank_we[b] = pair_valid_q && (2'(b) == even_bank || 2'(b) == odd_bank);
       bank_waddr[b] = 2'(b) == even_bank ? even_slot : odd_slot;
-      bank_wdata[b] = 2'(b) == even_bank ? even_code : odd_code;
-      if (inject[31] && inject[17:16] == 2'(b))
-        bank_wdata[b] = bank_wdata[b] ^ inject_mask;
+      bank_wdata[b] = (2'(b) == even_bank ? even_code : odd_code) ^ inject_mask[b];
     end
   end
 
   // descriptor queue and its prefetch
   logic        queue_read, queue_read_pending;
   entry_t      queue_rdata;
-  entry_t [2:0] fifo;
-  logic [1:0]  fifo_head, fifo_tail;
+  entry_t [1:0] fifo;
+  logic        fifo_head, fifo_tail;
   logic [1:0]  fifo_count;
   logic        fifo_pop;
 
-  assign queue_read = queue_used != '0 && 3'(fifo_count) + 3'(queue_read_pending) < 3'd3;
+  // a read is issued when the entry it brings will find room, counting the pop of this cycle
+  assign queue_read = queue_used != '0 &&
+                      3'(fifo_count) + 3'(queue_read_pending) - 3'(fifo_pop) < 3'd2;
 
   sram_1r1w #(.DEPTH(QUEUE_DEPTH), .WIDTH(36)) queue (
     .clk,
@@ -292,9 +329,9 @@ module rdoq_tile_buffer (
         queue_rptr <= queue_rptr + 1'b1;
       queue_read_pending <= queue_read;
       if (queue_read_pending)
-        fifo_tail <= fifo_tail == 2'd2 ? 2'd0 : fifo_tail + 2'd1;
+        fifo_tail <= !fifo_tail;
       if (fifo_pop)
-        fifo_head <= fifo_head == 2'd2 ? 2'd0 : fifo_head + 2'd1;
+        fifo_head <= !fifo_head;
       fifo_count <= fifo_count + 2'(queue_read_pending) - 2'(fifo_pop);
     end
   end
@@ -305,11 +342,9 @@ module rdoq_tile_buffer (
 
   // reader, one group per cycle in reverse scan order
   logic        advance;
-  logic        cur_valid, cur_lost, cur_dmg;
-  logic [27:0] cur_desc;
-  logic [31:0] cur_lost_word;
+  logic        cur_valid, cur_lost, cur_dmg, cur_first;
+  logic [31:0] cur_word;
   logic [5:0]  cur_group;
-  logic [5:0]  cur_groups_minus_one;
   logic [9:0]  cur_base;
   logic [9:0]  read_base;
   logic        issue, issue_done;
@@ -323,8 +358,8 @@ module rdoq_tile_buffer (
   assign issue_done = issue && (cur_lost || cur_group == '0);
   assign fifo_pop = advance && (!cur_valid || issue_done) && fifo_count != '0;
   assign head = fifo[fifo_head];
-  assign cur_size = cur_desc[11:10];
-  assign cur_scan = cur_desc[8:7];
+  assign cur_size = cur_word[11:10];
+  assign cur_scan = cur_word[8:7];
   assign issue_position = grid_position(cur_size, cur_scan, cur_group);
   assign issue_slot = cur_base + 10'(issue_position);
 
@@ -350,12 +385,12 @@ module rdoq_tile_buffer (
     if (fifo_pop) begin
       cur_lost <= head[35];
       cur_dmg <= head[34];
-      cur_desc <= head[27:0];
-      cur_lost_word <= head[31:0];
+      cur_first <= 1'b1;
+      cur_word <= head[31:0];
       cur_group <= 6'(groups_of(head[11:10]) - 7'd1);
-      cur_groups_minus_one <= 6'(groups_of(head[11:10]) - 7'd1);
       cur_base <= read_base;
     end else if (issue) begin
+      cur_first <= 1'b0;
       cur_group <= cur_group - 1'b1;
     end
   end
@@ -382,7 +417,7 @@ module rdoq_tile_buffer (
     logic        first;
     logic        last;
     logic [5:0]  index;
-    logic [63:0] desc;
+    logic [31:0] word;
     logic [1:0]  rotation;
     logic [1:0]  scan;
   } meta_t;
@@ -423,36 +458,39 @@ module rdoq_tile_buffer (
     if (advance) begin
       read_meta.lost <= cur_lost;
       read_meta.dmg <= cur_dmg;
-      read_meta.first <= cur_group == cur_groups_minus_one;
-      read_meta.last <= cur_group == '0;
+      read_meta.first <= cur_first;
+      read_meta.last <= cur_lost || cur_group == '0;
       read_meta.index <= cur_lost ? '0 : cur_group;
-      read_meta.desc <= cur_lost ? {cur_lost_word[31:16], 32'd0, cur_lost_word[15:0]}
-                                 : {cur_desc, 36'd0};
+      read_meta.word <= cur_word;
       read_meta.rotation <= 2'(issue_position & ((6'd1 << cur_size) - 6'd1));
       read_meta.scan <= cur_scan;
 
-      // the tile output has no register of its own, so it is registered
-      // before the check bits are decoded
+      // The tile output has no register of its own, so it is registered
+      // before the check bits are decoded. A lost report reads no bank and
+      // is cleared here.
       raw_meta <= read_meta;
       for (int b = 0; b < 4; b++)
-        raw_data[b] <= bank_rdata[b];
+        raw_data[b] <= read_meta.lost ? '0 : bank_rdata[b];
 
       decode_meta <= raw_meta;
       for (int b = 0; b < 4; b++)
         decode_data[b] <= decoded[b];
-      decode_corrected <= raw_meta.lost ? '0 : bank_corrected;
-      decode_uncorrectable <= raw_meta.lost ? '0 : bank_uncorrectable;
+      decode_corrected <= bank_corrected;
+      decode_uncorrectable <= bank_uncorrectable;
     end
   end
 
-  // undo the bank skew, then put the group into in-group scan order
+  // undo the bank skew in two steps, then put the group into in-group scan order
+  logic [63:0]  half_rows [4];
   logic [63:0]  group_rows [4];
   logic [255:0] group_lanes;
   logic         ecc_damaged;
 
   always_comb begin
     for (int row = 0; row < 4; row++)
-      group_rows[row] = decode_data[2'(row) + decode_meta.rotation];
+      half_rows[row] = decode_meta.rotation[1] ? decode_data[2'(row + 2)] : decode_data[row];
+    for (int row = 0; row < 4; row++)
+      group_rows[row] = decode_meta.rotation[0] ? half_rows[2'(row + 1)] : half_rows[row];
     for (int lane = 0; lane < 16; lane++) begin
       logic [3:0] position;
       position = group_position(decode_meta.scan, 4'(lane));
@@ -470,11 +508,12 @@ module rdoq_tile_buffer (
 
   always_ff @(posedge clk) begin
     if (advance && decode_valid) begin
-      grp_coeff <= decode_meta.lost ? '0 : group_lanes;
+      grp_coeff <= group_lanes;
       grp_index <= decode_meta.index;
       grp_first <= decode_meta.first;
       grp_last <= decode_meta.last;
-      grp_desc <= decode_meta.desc;
+      grp_desc <= {decode_meta.word[27:12], decode_meta.lost ? 12'd0 : decode_meta.word[11:0], 20'd0,
+                   decode_meta.lost ? {decode_meta.word[31:28], decode_meta.word[11:0]} : 16'd0};
       grp_dmg <= decode_meta.dmg || |decode_uncorrectable || ecc_damaged;
       grp_lost <= decode_meta.lost;
     end
@@ -484,29 +523,45 @@ module rdoq_tile_buffer (
   logic [31:0] corrected_count, uncorrectable_count, framing_errors;
   logic [2:0]  corrected_now, uncorrectable_now;
 
-  assign corrected_now = 3'($countones(decode_corrected));
-  assign uncorrectable_now = 3'($countones(decode_uncorrectable));
+  assign corrected_now = advance && decode_valid ? 3'($countones(decode_corrected)) : '0;
+  assign uncorrectable_now = advance && decode_valid ? 3'($countones(decode_uncorrectable)) : '0;
+
+  // An increment is cut to what is left below all ones, so the counters
+  // saturate without a mux behind the adder. They are cleared synchronously
+  // until the first edge after reset, which leaves the adder output straight
+  // on the flops.
+  function automatic logic [31:0] saturating_add(input logic [31:0] count, input logic [2:0] increment);
+    logic [2:0] room;
+    room = &count[31:3] ? ~count[2:0] : 3'd7;
+    return count + 32'(increment > room ? room : increment);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!running || (register_access && rb_write && rb_addr == 10'h001))
+      corrected_count <= '0;
+    else
+      corrected_count <= saturating_add(corrected_count, corrected_now);
+    if (!running || (register_access && rb_write && rb_addr == 10'h002))
+      uncorrectable_count <= '0;
+    else
+      uncorrectable_count <= saturating_add(uncorrectable_count, uncorrectable_now);
+    if (!running || (register_access && rb_write && rb_addr == 10'h004))
+      framing_errors <= '0;
+    else
+      framing_errors <= saturating_add(framing_errors, 3'(framing_count));
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rb_ack <= 1'b0;
       rb_rdata <= '0;
       inject <= '0;
-      corrected_count <= '0;
-      uncorrectable_count <= '0;
-      framing_errors <= '0;
     end else begin
-      if (advance && decode_valid && corrected_count != '1)
-        corrected_count <= corrected_count + 32'(corrected_now);
-      if (advance && decode_valid && uncorrectable_count != '1)
-        uncorrectable_count <= uncorrectable_count + 32'(uncorrectable_now);
-      if (framing_count != '0 && framing_errors != '1)
-        framing_errors <= framing_errors + 32'(framing_count);
       if (inject_now)
         inject[31] <= 1'b0;
 
-      rb_ack <= rb_valid && !rb_ack;
-      if (rb_valid && !rb_ack) begin
+      rb_ack <= register_access;
+      if (register_access) begin
         case (rb_addr)
           10'h000: rb_rdata <= {5'd0, slots_used, 7'd0, queue_used};
           10'h001: rb_rdata <= corrected_count;
@@ -515,14 +570,8 @@ module rdoq_tile_buffer (
           10'h004: rb_rdata <= framing_errors;
           default: rb_rdata <= UNMAPPED_DATA;
         endcase
-        if (rb_write)
-          case (rb_addr)
-            10'h001: corrected_count <= '0;
-            10'h002: uncorrectable_count <= '0;
-            10'h003: inject <= rb_wdata;
-            10'h004: framing_errors <= '0;
-            default: ;
-          endcase
+        if (rb_write && rb_addr == 10'h003)
+          inject <= rb_wdata;
       end
     end
   end

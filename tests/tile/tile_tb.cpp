@@ -181,7 +181,7 @@ public:
     void add_random(int count, int max_log2 = 5) {
         for (int i = 0; i < count; i++) {
             if (pick(20) == 0)
-                add_lost(uint16_t(rng()), 1 + pick(100));
+                add_lost(uint16_t(rng()), pick(2) ? 1 + pick(100) : pick(65536));
             else
                 add_tu(2 + pick(max_log2 - 1), pick(4), pick(8) == 0);
         }
