@@ -219,14 +219,26 @@ module rdoq_lane
   logic one, two, zero, pick_low, pick_high, at_high, at_low;
   logic low_below_zero, high_below_low, high_below_zero;
 
+  // the small values of lmax are decoded a stage ahead, off the decision's
+  // path
+  logic one_s9, two_s9, zero_s9, above_one_s9, top_s9;
+
+  always_ff @(posedge clk) begin
+    one_s9 <= lmax_s[8] == 15'd1;
+    two_s9 <= lmax_s[8] == 15'd2;
+    zero_s9 <= lmax_s[8] == 15'd0;
+    above_one_s9 <= lmax_s[8] >= 15'd2;
+    top_s9 <= lmax_s[8] == 15'h7FFF;
+  end
+
   always_comb begin
-    one = lmax_s[9] == 15'd1;
-    two = lmax_s[9] == 15'd2;
-    zero = lmax_s[9] == 15'd0;
+    one = one_s9;
+    two = two_s9;
+    zero = zero_s9;
     low_below_zero = cost_low_s9 < cost_zero_s9;
     high_below_low = cost_high_s9 < cost_low_s9;
     high_below_zero = cost_high_s9 < cost_zero_s9;
-    pick_low = lmax_s[9] >= 15'd2 && low_below_zero;
+    pick_low = above_one_s9 && low_below_zero;
     pick_high = !zero && (pick_low ? high_below_low : high_below_zero);
     at_high = pick_high;
     at_low = pick_low && !pick_high;
@@ -240,7 +252,7 @@ module rdoq_lane
     one_s[10] <= one;
     two_s[10] <= two;
     zero_s[10] <= zero;
-    top_s[10] <= lmax_s[9] == 15'h7FFF;
+    top_s[10] <= top_s9;
     address_up_s10 <= rate_address(lmax_s[9], 1);
     address_down_s10 <= rate_address(lmax_s[9], -2);
     up_third_s[10] <= at_high || zero;
