@@ -26,7 +26,8 @@ with the exception given under `Resets`_.
 
 The SDRAM side drains the FIFO at up to one word per cycle. Its head is
 staged in a register, and each record leaves as two consecutive words, bits
-31:0 first. The record occupies two consecutive 32-bit word addresses, the
+31:0 first. A command word waits in the stage until the records before it
+are written and no readback runs, and takes effect a cycle later. The record occupies two consecutive 32-bit word addresses, the
 low word at the even one.
 
 Ring
@@ -63,6 +64,21 @@ with 0x037 (full-page bursts, sequential, CAS latency 3, programmed write
 bursts). It then serves writes ahead of reads, and a due refresh ahead of
 both.
 
+Every command out of IDLE is planned one cycle before it goes out. The plan
+is made in the last cycle of the wait that the previous command set, or in
+any later cycle in IDLE, from requests and row compares registered a cycle
+earlier, and is held in one flag per command with the address, bank and
+delay to load. The issue cycle only decodes those flags. After a timed
+command the plan costs nothing, because it overlaps the wait. A request that
+arrives while the controller is idle, and the first command after a burst,
+go out one cycle later than an unplanned decision would send them. The plan
+cannot go stale before its issue: a request falls only when it is served, a
+write address moves only on a take, the ring never raises wr_valid in the
+cycle that restarts its address, no command goes out while a plan is made,
+and every command that changes the row state is followed by a wait of at
+least one cycle. The tRAS and tWR counters are read at the plan as they will
+be at the issue.
+
 One row is open at a time. A write burst starts with WRITE at the column of
 the next word and goes on one word per cycle while words are available. It
 ends with BURST TERMINATE when the stream runs dry, a refresh falls due or
@@ -71,7 +87,7 @@ column 0. A later WRITE resumes at the next column of the same row without a
 new activate. A request for another row precharges all banks and activates
 the new row.
 
-A read chunk is 1 to 64 words inside one page. READ is followed by BURST
+A read chunk is 1 to 32 words inside one page. READ is followed by BURST
 TERMINATE as many cycles later as there are words, and the next command waits
 until the last word has been captured, which also turns the data bus round.
 
@@ -120,9 +136,22 @@ stop sets to 0 and every word read advances, so consecutive requests walk
 through the trace. A write to READ_POSITION seeks. Words past the end of the
 trace read as 0.
 
-The SDRAM side reads chunks of up to 64 words into a 512-word readback FIFO
-(``rdoq_cdc_fifo``, 1 EBR), and only while the FIFO has 128 words free, so a
-chunk in flight always fits.
+The SDRAM side reads chunks of up to 32 words into a 64-word readback FIFO
+(``rdoq_trace_readback_fifo``) held in distributed RAM (32 TRELLIS_DPR16X4),
+and requests a chunk only while the FIFO's room flag is set. The flag and the
+full flag are registered in two steps from the write pointer and the
+synchronized read pointer, so they lag the writes by up to three words. Room
+is therefore reported while at most 64 - 36 - 3 = 25 words are counted, and
+a chunk can find at most 25 + 3 words already in the FIFO, one of them still
+in the ring's push register. The 32 words of the chunk then fill it to 60 of
+64, below the full mark, which is never reached in operation. A word offered
+while the FIFO is full is dropped, and simulation reports it as an error. The
+write enable sees only the full flop, and the read side moves one word per
+clk_core cycle through a single output register.
+
+At that size the SDRAM side refills a chunk in about 45 clk_sdram cycles
+(89 M words/s), faster than clk_core can take words (54 M words/s), so the
+readback runs at the rate of the host.
 
 Registers
 =========
@@ -186,9 +215,11 @@ initialization again. The SDRAM itself gets no refresh while the domain is
 held in reset.
 
 A core reset alone flushes the record FIFO, which the SDRAM side treats as a
-stop, so the ring up to the reset stays readable. The core side restarts with
-its counters at 0 and sees the frozen trace as present once the FIFOs have
-reopened.
+stop, so the ring up to the reset stays readable. A readback in progress
+ends after the chunk already requested from the controller, whose words are
+dropped, so that a read request never falls before it is served. The core
+side restarts with its counters at 0 and sees the frozen trace as present
+once the FIFOs have reopened.
 
 No FIFO accepts a word while either of its sides is in reset or the flush
 handshake has not finished.
@@ -196,22 +227,54 @@ handshake has not finished.
 Clock crossings
 ===============
 
-=============================  =========================  ========================
+=============================  =========================  ==========================
 Crossing                       From, to                   Method
-=============================  =========================  ========================
+=============================  =========================  ==========================
 record FIFO pointers           clk_core, clk_sdram        gray pointers, two flops
 record FIFO flush              both                       ``cdc_reset_handshake``
 readback FIFO pointers         clk_sdram, clk_core        gray pointers, two flops
+readback FIFO memory           clk_sdram, clk_core        read after its pointer
 readback FIFO resets           both                       ``reset_sync`` per side
 status snapshot toggle         clk_sdram, clk_core        two flops
 status acknowledge toggle      clk_core, clk_sdram        two flops
-status snapshot data (152 b)   clk_sdram, clk_core        held stable by the toggle
-=============================  =========================  ========================
+status snapshot data (152 b)   clk_sdram, clk_core        toggle handshake
+=============================  =========================  ==========================
 
-The snapshot register is loaded only when the core side has acknowledged the
-previous one and is sampled only after the toggle has crossed, so it is
-stable for at least two core cycles around the sample. Its routed delay must
-stay under one core period, like a gray pointer bit.
+The status snapshot crosses by a toggle handshake. In clk_sdram the
+snapshot register (``status_sdram``) loads the live state and inverts the
+toggle ``publish`` in the same cycle, and only while ``publish`` equals the
+synchronized acknowledge. In clk_core the toggle passes a two-flop
+synchronizer, and the cycle in which it differs from the acknowledge
+``taken`` copies the register into ``status_core`` and inverts ``taken``.
+The copy samples the register directly, with no logic between.
+
+The bus is stable whenever it is sampled. The register last changed at the
+clk_sdram edge that inverted ``publish``, and clk_core sees that inversion
+only after two of its own edges, so the bus has settled for at least one
+core period (18.5 ns) before the sample, less the skew between the toggle
+and the data routes. The register cannot change again until the inverted
+``taken`` has crossed two clk_sdram flops, at least two SDRAM periods
+(16 ns) after the sample. The register has no reset and does not load
+while the SDRAM domain is in reset, so an SDRAM reset cannot change it under
+a sample either. If the cleared ``publish`` differs from ``taken``, the core
+side copies the last snapshot once more, whole, and the record FIFO, which
+the same reset closes, then hides it. The routed delay of every data bit must stay under one core period, as
+for a gray pointer bit.
+
+A closed record FIFO means that the SDRAM side may hold stale state, so the
+core side counts a copy only once a snapshot has been taken while the FIFO
+is open, and reads zeros otherwise.
+
+The readback FIFO memory is written in clk_sdram in the same edge as the
+write pointer moves, and clk_core reads a word only after that pointer has
+passed its two synchronizer flops, so the word is stable when read.
+
+The crossing check (``make crossings``) must accept the 152 snapshot bits
+as a handshake: a source register with a load enable, sampled with no logic
+between by a register whose enable comes from a two-flop synchronizer of the
+source domain. A check that knows only synchronizers and FIFO memories
+reports them as single-flop captures, and they then need the waiver
+``sdram core (^|\.)status_sdram$`` with this section as its reason.
 
 SDRAM interface timing
 ======================
@@ -228,8 +291,8 @@ The top level must set sdram_clk to lag clk_sdram by 4.8 ns (216 degrees at
 125 MHz). With the 625 MHz VCO of the SDRAM PLL (1.6 ns per VCO period and
 the secondary output divided by 5) that is three VCO periods,
 ``SDRAM_COARSE_PHASE = 7`` and ``SDRAM_FINE_PHASE = 0`` in ``rdoq_clocks``.
-The usable range is 4.0 to 5.5 ns, and the 180 degrees (4.0 ns) set today
-sits on its lower edge.
+The usable range is 4.0 to 5.5 ns. The top level sets these values, and the
+top-level testbench shows the pin clock 4.8 ns after clk_sdram.
 
 ==============================================  ============  ==========
 Figure (all assumed)                            Min           Max
@@ -284,7 +347,9 @@ At 1080p60 both engines give 23.3 M records/s, 46.7 M words/s, 37% of the
 125 M words/s of the bus. A refresh costs about 16 cycles in 880 (precharge,
 tRP, tRFC, then activate and tRCD) and a page change about 10 cycles in 512,
 so the controller can move about 96% of the bus, 3.8 Gb/s, well above the
-2.8 Gb/s usable that the specification assumes.
+2.8 Gb/s usable that the specification assumes. The planning cycle adds one
+cycle to each burst that starts from IDLE, which lowers the measured drain
+rate by about 0.1%.
 
 The record FIFO absorbs bursts of both engines at one record per cycle each.
 The FIFO fills by about 0.9 records per core cycle in such a burst, so its
@@ -308,8 +373,10 @@ Run           Content
 rate          full 64 MB ring, real 200 us initialization, 60,000 core cycles
               at 18% per engine plus a 500-cycle burst of both engines every
               10,000 cycles (23.8 M records/s), stop, read back and compare
-              every record, then both engines at full rate to measure the
-              drain and check the drop count and first lost tag
+              every record with the host ready 7 cycles in 8 and check that
+              the readback reaches 1.3 Gb/s, then both engines at full rate
+              to measure the drain and check the drop count and first lost
+              tag
 wrap          4,096-word ring wrapped three times, a readback request refused
               while capturing, readback of the newest 2,048 records, a seek
               and a read across the end of the trace
@@ -331,58 +398,76 @@ Result (nominal corner)                     Value
 ==========================================  ========================
 offered load in the rate run                23.80 M records/s, 1.52 Gb/s
 records dropped at that load                0
-record FIFO high water at that load         443 of 2,048
-drain with both engines saturated           60.5 M records/s, 3.87 Gb/s
+record FIFO high water at that load         446 of 2,048
+readback with the host ready 7 cycles in 8  47.2 M words/s, 1.51 Gb/s
+drain with both engines saturated           60.4 M records/s, 3.87 Gb/s
 refreshes during 1.11 ms of capture         157
 SDRAM model timing violations               0
 ==========================================  ========================
 
-The controller also checks in simulation that the registered requests and row
-compares it decides from are never stale.
+The readback rate is the host's own (54 MHz x 7 / 8 = 47.25 M words/s), so
+the trace unit does not hold it back.
+
+In simulation the controller checks that the registered requests and row
+compares it plans from are never stale, that every plan is still valid when
+it is issued and names one command, and that no precharge is issued before
+tRAS or tWR. The readback FIFO reports a word written while it is full, and
+the ring checks its registered write request against the flags it is made
+of. Each of these messages fails the run.
+
+The top-level testbench (``make -C tests/top check SCENARIOS=trace``)
+captures 5,100 records of 240 TUs through the real top level, reads the frozen
+ring back with a TRACE command and replays it against the model. It passes
+when every record matches the model's record of the same engine, tag, group
+and input CRC, and each engine's records come back in the model's order. Its
+SDRAM is a functional model that samples commands and write data at the pin
+clock edge and drives read data 11.95 ns after it (clock pad and flight,
+access time, flight and input pad at their nominal figures). The capture
+point of the controller depends on those delays, so a model without them
+returns each word one beat early.
 
 Out-of-context timing
 =====================
 
 ``make -C tests/trace timing`` synthesizes the unit alone
 (``synth_ecp5 -nowidelut``) and places and routes it with
-``nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 7`` at
-167 MHz for clk_sdram and 72 MHz for clk_core, seeds 1 and 2. Without pads
-the DQ tristate is turned into plain logic for this run, so the pad paths
-above are not part of it.
+``nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 7
+--placer static`` at 167 MHz for clk_sdram and 72 MHz for clk_core, seeds 1
+and 2. Without pads the DQ tristate is turned into plain logic for this run,
+so the pad paths above are not part of it. The figures below come from that
+target on commit 6a644d4 with the trace unit as described here.
 
 =======  ==================  ==================
 Seed     clk_sdram (167)     clk_core (72)
 =======  ==================  ==================
-1        123.6 MHz, fail     115.6 MHz, pass
-2        121.1 MHz, fail     111.6 MHz, pass
+1        163.5 MHz, fail     114.5 MHz, pass
+2        158.5 MHz, fail     131.3 MHz, pass
 =======  ==================  ==================
 
-The unit uses 1,886 LUT4, 285 CCU2C, 34 TRELLIS_DPR16X4, 1,975 flops and
-9 DP16KD. Counting two LUTs for each carry cell and each distributed RAM that
-is about 2,500 LUTs, against 3,500 LUTs and 8 EBR planned.
+The unit uses 1,707 LUT4, 296 CCU2C, 66 TRELLIS_DPR16X4, 1,975 flops and
+8 DP16KD. Counting two LUTs for each carry cell and six for each distributed
+RAM, as the per-unit report does, that is 2,695 LUTs against 3,500 planned.
 
-The SDRAM side misses the 167 MHz target, and on these seeds it has little
-margin at its own 125 MHz clock. On both seeds the worst path is inside the
-readback FIFO's write side (``rdoq_cdc_fifo``), where the full test (gray
-decode of the read pointer, subtraction, compare) drives the EBR write enable
-in the same cycle, 8.1 ns with 1.2 ns of routing to the EBR. In a trial build
-with that test removed, the unit reaches 155.5 MHz on seed 1, limited by the
-record FIFO's EBR read in ``cdc_fifo_bank``, whose output register is not
-used (5.05 ns clock to output, 6.4 ns to the next flop), and 152.2 MHz on
-seed 2, limited by the controller's command decision into its delay counter
-(6.6 ns). Meeting 167 MHz needs a registered full flag in the readback FIFO,
-the EBR output register in the record FIFO's read path, and the controller's
-command decision taken a cycle ahead.
+On both seeds the worst SDRAM path is the record FIFO's block RAM read in
+``cdc_fifo_bank``, whose output register is not used: 5.05 ns from clock to
+output and 1.1 to 1.3 ns of routing to the capture flop, which leaves no
+room at 5.99 ns. The trace unit's own paths close above 167 MHz. With the
+block RAM output register enabled on that read port (``REGMODE_B`` set to
+``OUTREG`` through a parameter of ``sram_1r1w_2clk`` and ``ebr_tile``) and
+the capture flop of ``cdc_fifo_bank`` removed, so that the read latency
+stays at two cycles, the same target gives 173.6 MHz on seed 1 and
+188.7 MHz on seed 2 for clk_sdram, with 1,722 LUT4 and 1,845 flops. That
+change belongs to the shared FIFO cells and is not made here.
 
 Known issues
 ============
 
-- clk_sdram misses the 167 MHz out-of-context target (121 to 124 MHz), with
-  both limiting paths inside the shared FIFO cells.
-- The unit uses 9 EBR against 8 planned, 8 for the record FIFO and 1 for the
-  readback FIFO.
+- clk_sdram misses the 167 MHz out-of-context target (158.5 and 163.5 MHz),
+  limited only by the unregistered block RAM read of the record FIFO, which
+  the shared FIFO cells must change.
+- A crossing check that does not recognize handshakes needs the waiver given
+  under `Clock crossings`_ for the status snapshot bits.
 - The optional capture of input words for a chosen tag range is not built.
 - A dropped record leaves no marker in the ring itself, so replay must take
   the lost range from DROP_FIRST, DROP_LAST and DROPPED.
-- Every SDRAM, pad and board figure of the interface budget is assumed, and
-  the top level still sets 180 degrees where 216 degrees is needed.
+- Every SDRAM, pad and board figure of the interface budget is assumed.

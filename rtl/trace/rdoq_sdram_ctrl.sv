@@ -26,6 +26,7 @@ module rdoq_sdram_ctrl #(
   input  logic [6:0]  rd_length,
   output logic        rd_accept,
   output logic        rd_valid,
+  output logic        rd_last,
   output logic [31:0] rd_data,
 
   output logic [12:0] sdram_a,
@@ -64,13 +65,13 @@ module rdoq_sdram_ctrl #(
   logic [9:0] refresh_timer;
   logic refresh_due, refresh_done;
   logic [2:0] ras_wait, recovery_wait;
-  logic ras_done, recovery_done, activated, wrote;
+  logic activated, wrote;
 
   logic row_open, row_open_next;
   logic [14:0] open_page, open_page_next;
   logic [6:0] read_left, read_left_next;
-  logic [READ_LATENCY-1:0] read_pipe;
-  logic read_beat, page_full;
+  logic [READ_LATENCY-1:0] read_pipe, last_pipe;
+  logic read_beat, last_beat, page_full;
 
   logic [2:0] command;
   logic [12:0] address;
@@ -89,12 +90,13 @@ module rdoq_sdram_ctrl #(
   assign {write_row, write_bank} = write_page;
   assign {read_row, read_bank} = read_page;
 
-  // IDLE decides from requests and row compares registered a cycle earlier.
-  // They cannot be stale there: a request falls only when it is served, a
-  // write address moves only on a take, the ring never raises wr_valid in the
-  // cycle that restarts its address, and every activate and precharge is
-  // followed by a delay of at least one cycle. A request that has just risen
-  // waits one cycle.
+  // The next command is planned in the cycle before IDLE may issue it, from
+  // requests and row compares registered a cycle earlier, and issued from the
+  // plan registers. Neither can be stale: a request falls only when it is
+  // served, a write address moves only on a take, the ring never raises
+  // wr_valid in the cycle that restarts its address, no command goes out while
+  // a plan is made, and every activate and precharge is followed by a delay of
+  // at least one cycle. A request that has just risen waits a cycle.
   logic write_request, read_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -111,9 +113,79 @@ module rdoq_sdram_ctrl #(
     end
   end
 
+  // plan in IDLE when the wait ends at the next edge, writes ahead of reads
+  logic plan, planned, want_write, want_read, hit, miss;
+  logic plan_refresh, plan_precharge, plan_activate, plan_write, plan_read, plan_single, plan_timed;
+  logic [4:0] plan_wait;
+  logic [12:0] plan_address;
+  logic [1:0] plan_bank;
+  logic [14:0] plan_page;
+
+  // A plan is made only in IDLE and nothing leaves IDLE before it is issued,
+  // so a plan flag is high exactly in its issue cycle.
+  assign plan = state == IDLE && !planned && (waited || delay == 5'd1);
+
+  assign want_write = !refresh_due && write_request;
+  assign want_read = !refresh_due && !write_request && read_request;
+  assign hit = write_request ? write_hit : read_hit;
+  assign miss = refresh_due || ((write_request || read_request) && !hit);
+
+  // the activate and write timers are read as they will be at the issue
+  logic next_refresh, next_precharge, next_activate, next_write, next_read;
+
+  assign next_refresh = !row_open && refresh_due;
+  assign next_precharge = row_open && miss && ras_wait <= 3'd1 && recovery_wait <= 3'd1;
+  assign next_activate = !row_open && (want_write || want_read);
+  assign next_write = want_write && write_hit;
+  assign next_read = want_read && read_hit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_refresh <= 1'b0;
+      plan_precharge <= 1'b0;
+      plan_activate <= 1'b0;
+      plan_write <= 1'b0;
+      plan_read <= 1'b0;
+      plan_timed <= 1'b0;
+      planned <= 1'b0;
+    end else if (plan) begin
+      plan_refresh <= next_refresh;
+      plan_precharge <= next_precharge;
+      plan_activate <= next_activate;
+      plan_write <= next_write;
+      plan_read <= next_read;
+      plan_timed <= next_refresh || next_precharge || next_activate;
+      planned <= next_refresh || next_precharge || next_activate || next_write || next_read;
+    end else begin
+      plan_refresh <= 1'b0;
+      plan_precharge <= 1'b0;
+      plan_activate <= 1'b0;
+      plan_write <= 1'b0;
+      plan_read <= 1'b0;
+      plan_timed <= 1'b0;
+      planned <= 1'b0;
+    end
+  end
+
+  // A10 stays high for precharge all
+  always_ff @(posedge clk) begin
+    if (plan) begin
+      plan_wait <= next_refresh ? 5'(T_RFC - 1) : next_precharge ? 5'(T_RP - 1) : 5'(T_RCD - 1);
+      plan_single <= rd_length == 7'd1;
+      plan_bank <= write_request ? write_bank : read_bank;
+      plan_page <= write_request ? write_page : read_page;
+      if (!row_open)
+        plan_address <= write_request ? write_row : read_row;
+      else if (!miss)
+        plan_address <= {4'b0, write_request ? write_column : read_column};
+      else
+        plan_address <= 13'h400;
+    end
+  end
+
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (state == IDLE && waited) begin
+    if (plan) begin
       if (write_request && !wr_valid)
         $error("rdoq_sdram_ctrl: registered write request is stale");
       if (read_request && !rd_request)
@@ -123,55 +195,63 @@ module rdoq_sdram_ctrl #(
       if (read_request && read_hit != (row_open && open_page == read_page))
         $error("rdoq_sdram_ctrl: registered read row compare is stale");
     end
+    if (planned) begin
+      if (int'(plan_refresh) + int'(plan_precharge) + int'(plan_activate) + int'(plan_write) + int'(plan_read) > 1)
+        $error("rdoq_sdram_ctrl: more than one command planned");
+      if (state != IDLE)
+        $error("rdoq_sdram_ctrl: plan held outside IDLE");
+      if (!waited)
+        $error("rdoq_sdram_ctrl: plan issued before the wait ended");
+      if (plan_write && !(wr_valid && row_open && wr_address == {open_page, plan_address[8:0]}))
+        $error("rdoq_sdram_ctrl: planned write is stale");
+      if (plan_read && !(rd_request && row_open && rd_address == {open_page, plan_address[8:0]}))
+        $error("rdoq_sdram_ctrl: planned read is stale");
+      if ((plan_activate || plan_refresh) && row_open)
+        $error("rdoq_sdram_ctrl: planned activate or refresh with a row open");
+      if (plan_precharge && (ras_wait != 0 || recovery_wait != 0))
+        $error("rdoq_sdram_ctrl: planned precharge before tRAS or tWR");
+    end
   end
 `endif
 
-  // decisions in IDLE, writes ahead of reads
-  logic idle, want_write, want_read, hit, miss, start_write, start_read;
-  logic do_precharge, do_activate, do_refresh;
-
-  assign idle = state == IDLE && waited;
-  assign want_write = !refresh_due && write_request;
-  assign want_read = !refresh_due && !write_request && read_request;
-  assign hit = write_request ? write_hit : read_hit;
-  assign start_write = idle && want_write && write_hit;
-  assign start_read = idle && want_read && read_hit;
-  assign miss = refresh_due || ((write_request || read_request) && !hit);
-  assign do_precharge = idle && row_open && miss && ras_done && recovery_done;
-  assign do_activate = idle && !row_open && (want_write || want_read);
-  assign do_refresh = idle && !row_open && refresh_due;
-
-  // address and bank follow the request alone, since the command decides
-  // whether they matter, and A10 stays high for precharge all
   always_comb begin
-    bank = write_request ? write_bank : read_bank;
-    address = 13'h400;
+    bank = plan_bank;
+    address = plan_address;
     if (state == INIT_MODE) begin
       bank = 2'b00;
       address = MODE_VALUE;
-    end else if (state != INIT_WAIT && state != INIT_PRECHARGE && state != INIT_REFRESH) begin
-      if (!row_open)
-        address = write_request ? write_row : read_row;
-      else if (!miss)
-        address = {4'b0, write_request ? write_column : read_column};
+    end else if (state == INIT_WAIT || state == INIT_PRECHARGE || state == INIT_REFRESH) begin
+      address = 13'h400;
     end
   end
 
   // every command that sets a delay sets one of a cycle or more
-  logic load_delay;
+  logic load_delay, init_delay;
+  logic [4:0] init_wait;
 
-  assign load_delay = state == INIT_PRECHARGE || state == INIT_MODE ||
-                      (state == INIT_REFRESH && waited && refreshes_left != 0) ||
-                      do_refresh || do_precharge || do_activate;
+  assign init_delay = state == INIT_PRECHARGE || state == INIT_MODE ||
+                      (state == INIT_REFRESH && waited && refreshes_left != 0);
+  assign init_wait = state == INIT_PRECHARGE ? 5'(T_RP - 1) : state == INIT_MODE ? 5'(T_MRD - 1) :
+                     5'(T_RFC - 1);
+  assign load_delay = init_delay || plan_timed;
 
-  assign wr_take = start_write || (state == WRITE && wr_valid && !refresh_due && !page_full);
-  assign rd_accept = start_read;
-  assign activated = do_activate;
+  always_comb begin
+    delay_next = delay;
+    if (plan_timed)
+      delay_next = plan_wait;
+    else if (init_delay)
+      delay_next = init_wait;
+    else if (!waited)
+      delay_next = delay - 1'b1;
+  end
+
+  assign wr_take = plan_write || (state == WRITE && wr_valid && !refresh_due && !page_full);
+  assign rd_accept = plan_read;
+  assign activated = plan_activate;
   assign wrote = wr_take;
 
   always_comb begin
     state_next = state;
-    delay_next = delay;
     refreshes_left_next = refreshes_left;
     row_open_next = row_open;
     open_page_next = open_page;
@@ -181,9 +261,7 @@ module rdoq_sdram_ctrl #(
     drive = 1'b0;
     refresh_done = 1'b0;
     read_beat = 1'b0;
-
-    if (!waited)
-      delay_next = delay - 1'b1;
+    last_beat = 1'b0;
 
     case (state)
       INIT_WAIT: begin
@@ -193,7 +271,6 @@ module rdoq_sdram_ctrl #(
 
       INIT_PRECHARGE: begin
         command = CMD_PRECHARGE;
-        delay_next = 5'(T_RP - 1);
         refreshes_left_next = 4'(INIT_REFRESHES);
         state_next = INIT_REFRESH;
       end
@@ -205,40 +282,41 @@ module rdoq_sdram_ctrl #(
           end else begin
             command = CMD_REFRESH;
             refreshes_left_next = refreshes_left - 1'b1;
-            delay_next = 5'(T_RFC - 1);
           end
         end
       end
 
       INIT_MODE: begin
         command = CMD_MODE;
-        delay_next = 5'(T_MRD - 1);
         state_next = IDLE;
       end
 
+      // the plan flags are exclusive
       IDLE: begin
-        if (do_refresh) begin
+        if (plan_refresh) begin
           command = CMD_REFRESH;
           refresh_done = 1'b1;
-          delay_next = 5'(T_RFC - 1);
-        end else if (do_precharge) begin
+        end
+        if (plan_precharge) begin
           command = CMD_PRECHARGE;
           row_open_next = 1'b0;
-          delay_next = 5'(T_RP - 1);
-        end else if (do_activate) begin
+        end
+        if (plan_activate) begin
           command = CMD_ACTIVE;
           row_open_next = 1'b1;
-          open_page_next = write_request ? write_page : read_page;
-          delay_next = 5'(T_RCD - 1);
-        end else if (start_write) begin
+          open_page_next = plan_page;
+        end
+        if (plan_write) begin
           command = CMD_WRITE;
           dqm = 1'b0;
           drive = 1'b1;
           state_next = WRITE;
-        end else if (start_read) begin
+        end
+        if (plan_read) begin
           command = CMD_READ;
           dqm = 1'b0;
           read_beat = 1'b1;
+          last_beat = plan_single;
           read_left_next = rd_length;
           state_next = READ;
         end
@@ -264,6 +342,7 @@ module rdoq_sdram_ctrl #(
           state_next = READ_DRAIN;
         end else begin
           read_beat = 1'b1;
+          last_beat = read_left == 7'd2;
           read_left_next = read_left - 1'b1;
         end
       end
@@ -292,8 +371,6 @@ module rdoq_sdram_ctrl #(
       read_left <= '0;
       ras_wait <= '0;
       recovery_wait <= '0;
-      ras_done <= 1'b1;
-      recovery_done <= 1'b1;
       page_full <= 1'b0;
       ready <= 1'b0;
     end else begin
@@ -312,12 +389,10 @@ module rdoq_sdram_ctrl #(
         ras_wait <= 3'(T_RAS - 1);
       else if (ras_wait != 0)
         ras_wait <= ras_wait - 1'b1;
-      ras_done <= !activated && ras_wait <= 3'd1;
       if (wrote)
         recovery_wait <= 3'(T_WR - 1);
       else if (recovery_wait != 0)
         recovery_wait <= recovery_wait - 1'b1;
-      recovery_done <= !wrote && recovery_wait <= 3'd1;
 
       if (wr_take)
         page_full <= write_column == 9'h1FF;
@@ -365,10 +440,10 @@ module rdoq_sdram_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drive)
-      dq_out <= wr_data;
-  end
+  // the data register loads in every cycle, since the output enable decides
+  // whether a word reaches the bus, and so the take drives no enable here
+  always_ff @(posedge clk)
+    dq_out <= wr_data;
 
   assign sdram_dq = dq_drive ? dq_out : 'z;
 
@@ -382,13 +457,17 @@ module rdoq_sdram_ctrl #(
     dq_in <= dq_fall;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       read_pipe <= '0;
-    else
+      last_pipe <= '0;
+    end else begin
       read_pipe <= {read_pipe[READ_LATENCY-2:0], read_beat};
+      last_pipe <= {last_pipe[READ_LATENCY-2:0], last_beat};
+    end
   end
 
   assign rd_valid = read_pipe[READ_LATENCY-1];
+  assign rd_last = last_pipe[READ_LATENCY-1];
   assign rd_data = dq_in;
 
 endmodule

@@ -45,7 +45,7 @@ module rdoq_trace #(
   localparam int RECORD_DEPTH = 2048;
   localparam int LEVEL_WIDTH = $clog2(RECORD_DEPTH) + 1;
 
-  logic record_open, record_ready, ring_open, ring_clear, ring_valid, ring_take;
+  logic record_open, record_ready, ring_open, ring_clear, ring_valid, ring_ready;
   logic [1:0] record_valid;
   logic [129:0] record_data;
   logic [LEVEL_WIDTH-1:0] record_level;
@@ -58,19 +58,20 @@ module rdoq_trace #(
     .wclk(clk_core), .wrst_n(core_rst_n), .w_open(record_open),
     .w_valid(record_valid), .w_ready(record_ready), .w_data(record_data), .w_level(record_level),
     .rclk(clk_sdram), .rrst_n(sdram_rst_n), .r_open(ring_open), .r_clear(ring_clear),
-    .r_valid(ring_valid), .r_take(ring_take), .r_data(ring_data), .r_level(ring_level)
+    .r_valid(ring_valid), .r_take(ring_ready), .r_data(ring_data), .r_level(ring_level)
   );
 
-  // readback fifo, sized so that a chunk always fits above the slack mark
-  logic words_push, words_ready, words_almost_full, words_sdram_open;
+  // readback fifo, in distributed ram, with room for a chunk above the slack mark
+  localparam int READ_CHUNK = 32;
+
+  logic words_push, words_room, words_sdram_open;
   logic [31:0] words_in;
   logic words_valid, words_take, words_core_reset_n, words_sdram_reset_n, words_core_open;
   logic [31:0] words_out;
 
-  rdoq_cdc_fifo #(.WIDTH(32), .DEPTH(512), .SLACK(128)) words (
+  rdoq_trace_readback_fifo #(.WIDTH(32), .DEPTH(2 * READ_CHUNK), .SLACK(READ_CHUNK + 4)) words (
     .wr_clk(clk_sdram), .wr_domain_rst_n(sdram_rst_n),
-    .wr_valid(words_push), .wr_ready(words_ready), .wr_almost_full(words_almost_full),
-    .wr_data(words_in),
+    .wr_valid(words_push), .wr_data(words_in), .wr_room(words_room),
     .rd_clk(clk_core), .rd_domain_rst_n(core_rst_n),
     .rd_valid(words_valid), .rd_ready(words_take), .rd_data(words_out),
     .wr_rst_n(words_sdram_reset_n), .rd_rst_n(words_core_reset_n)
@@ -86,7 +87,7 @@ module rdoq_trace #(
   );
 
   // sdram side
-  logic ctrl_ready, wr_valid, wr_take, rd_request, rd_accept, rd_valid;
+  logic ctrl_ready, wr_valid, wr_take, rd_request, rd_accept, rd_valid, rd_last;
   logic [23:0] wr_address, rd_address;
   logic [31:0] wr_data, rd_data;
   logic [6:0] rd_length;
@@ -96,13 +97,13 @@ module rdoq_trace #(
   logic [31:0] records_written, wrap_count;
   logic [24:0] end_pointer, trace_words, position;
 
-  rdoq_trace_ring #(.RING_LOG2(RING_LOG2)) ring (
+  rdoq_trace_ring #(.RING_LOG2(RING_LOG2), .CHUNK(READ_CHUNK)) ring (
     .clk(clk_sdram), .rst_n(sdram_rst_n),
-    .fifo_open(ring_open), .fifo_valid(ring_valid), .fifo_data(ring_data), .fifo_take(ring_take),
+    .fifo_open(ring_open), .fifo_valid(ring_valid), .fifo_data(ring_data), .fifo_ready(ring_ready),
     .ctrl_ready, .wr_valid, .wr_address, .wr_data, .wr_take,
-    .rd_request, .rd_address, .rd_length, .rd_accept, .rd_valid, .rd_data,
+    .rd_request, .rd_address, .rd_length, .rd_accept, .rd_valid, .rd_last, .rd_data,
     .readback_open(words_sdram_open), .readback_push(words_push), .readback_word(words_in),
-    .readback_ready(words_ready), .readback_almost_full(words_almost_full),
+    .readback_room(words_room),
     .capturing, .frozen, .wrapped, .reading, .commands_done,
     .records(records_written), .end_pointer, .wrap_count, .trace_words, .position
   );
@@ -110,18 +111,18 @@ module rdoq_trace #(
   rdoq_sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES), .READ_LATENCY(READ_LATENCY)) ctrl (
     .clk(clk_sdram), .rst_n(sdram_rst_n), .ready(ctrl_ready),
     .wr_valid, .wr_address, .wr_data, .wr_take,
-    .rd_request, .rd_address, .rd_length, .rd_accept, .rd_valid, .rd_data,
+    .rd_request, .rd_address, .rd_length, .rd_accept, .rd_valid, .rd_last, .rd_data,
     .sdram_a, .sdram_ba, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_dqm, .sdram_dq
   );
 
   // status to the core side
-  // The snapshot is loaded only while the core side has acknowledged the last
-  // one, and it is read there only after the toggle has crossed, so the bus
-  // is stable for two core cycles when sampled.
+  // The snapshot register loads only while the toggle and its acknowledge
+  // agree, and the core side samples it only after the toggle has crossed its
+  // two flops, so the bus is stable when sampled.
   localparam int STATUS_WIDTH = 5 + 8 + 32 + 25 + 32 + 25 + 25;
 
   logic [STATUS_WIDTH-1:0] status_live, status_sdram, status_core;
-  logic publish, publish_seen, taken, taken_seen;
+  logic publish, publish_seen, taken, taken_seen, load_status, take_status, status_open;
 
   assign status_live = {ctrl_ready, capturing, frozen, wrapped, reading, commands_done,
                         records_written, end_pointer, wrap_count, trace_words, position};
@@ -130,31 +131,56 @@ module rdoq_trace #(
     .clk(clk_sdram), .rst_n(sdram_rst_n), .d(taken), .q(taken_seen)
   );
 
+  // The snapshot register has no reset and stands still while the domain is
+  // in reset, so that an sdram reset never changes the bus under a sample.
+  logic status_running;
+
   always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
-    if (!sdram_rst_n) begin
+    if (!sdram_rst_n)
+      status_running <= 1'b0;
+    else
+      status_running <= 1'b1;
+  end
+
+  assign load_status = status_running && taken_seen == publish;
+
+  always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
+    if (!sdram_rst_n)
       publish <= 1'b0;
-      status_sdram <= '0;
-    end else if (taken_seen == publish) begin
+    else if (load_status)
       publish <= !publish;
+  end
+
+  always_ff @(posedge clk_sdram) begin
+    if (load_status)
       status_sdram <= status_live;
-    end
   end
 
   cdc_sync_reset #(.WIDTH(1)) publish_sync (
     .clk(clk_core), .rst_n(core_rst_n), .d(publish), .q(publish_seen)
   );
 
-  // a closed record fifo means the other side may hold stale state
+  assign take_status = publish_seen != taken;
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       taken <= 1'b0;
       status_core <= '0;
-    end else if (publish_seen != taken) begin
+    end else if (take_status) begin
       taken <= publish_seen;
-      status_core <= record_open ? status_sdram : '0;
-    end else if (!record_open) begin
-      status_core <= '0;
+      status_core <= status_sdram;
     end
+  end
+
+  // a closed record fifo means the other side may hold stale state, so the
+  // copy counts only once a snapshot has been taken with the fifo open
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n)
+      status_open <= 1'b0;
+    else if (!record_open)
+      status_open <= 1'b0;
+    else if (take_status)
+      status_open <= 1'b1;
   end
 
   logic sdram_ready, sdram_capturing, sdram_frozen, sdram_wrapped, sdram_reading;
@@ -164,7 +190,7 @@ module rdoq_trace #(
 
   assign {sdram_ready, sdram_capturing, sdram_frozen, sdram_wrapped, sdram_reading, sdram_commands,
           sdram_records, sdram_end_pointer, sdram_wrap_count, sdram_trace_words,
-          sdram_position} = status_core;
+          sdram_position} = status_open ? status_core : '0;
 
   // core side
   rdoq_trace_capture #(.RING_LOG2(RING_LOG2), .LEVEL_WIDTH(LEVEL_WIDTH)) capture (

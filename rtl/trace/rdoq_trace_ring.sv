@@ -9,7 +9,7 @@ module rdoq_trace_ring #(
   input  logic        fifo_open,
   input  logic        fifo_valid,
   input  logic [64:0] fifo_data,
-  output logic        fifo_take,
+  output logic        fifo_ready,
 
   // controller
   input  logic        ctrl_ready,
@@ -22,14 +22,14 @@ module rdoq_trace_ring #(
   output logic [6:0]  rd_length,
   input  logic        rd_accept,
   input  logic        rd_valid,
+  input  logic        rd_last,
   input  logic [31:0] rd_data,
 
   // readback words to the core side
   input  logic        readback_open,
   output logic        readback_push,
   output logic [31:0] readback_word,
-  input  logic        readback_ready,
-  input  logic        readback_almost_full,
+  input  logic        readback_room,
 
   // status
   output logic        capturing,
@@ -57,51 +57,67 @@ module rdoq_trace_ring #(
   // register, so the record refills while the high word waits and the
   // controller's take reaches only a few flops.
   logic filled, upper, pending, took_record, crossed_end;
+  logic filled_next, upper_next, capturing_next;
   logic [63:0] record;
   logic [31:0] high_word;
   logic [23:0] write_address;
 
   assign pending = filled || upper;
-  assign wr_valid = capturing && pending;
   assign wr_address = write_address;
   assign wr_data = upper ? high_word : record[31:0];
   assign end_pointer = {1'b0, write_address};
 
-  // the fifo head is staged in a register, which keeps the fifo read logic
-  // out of the paths into the controller
+  // The fifo head is staged in a register, which keeps the fifo read logic
+  // out of the paths into the controller. The stage loads in every cycle that
+  // it is empty, so the fifo's valid drives a single flag, and the command
+  // type is decoded from the stage.
   logic staged, is_record, is_start, is_stop, is_read, is_seek;
   logic [64:0] stage;
   logic head_record, head_command, command_go, load, discard;
 
-  assign fifo_take = fifo_valid && !staged;
+  // the fifo pops only where it is valid, so its ready is the empty stage alone
+  assign fifo_ready = !staged;
   assign head_record = staged && is_record;
   assign head_command = staged && !is_record;
-  assign command_go = head_command && !pending && !reading;
   assign load = head_record && capturing && !filled && fifo_open;
+
+  // A staged command waits until the ring has drained and no readback runs.
+  // Neither can change back while the command is staged, so the test is
+  // registered and the command goes a cycle later.
+  logic command_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      command_ready <= 1'b0;
+    else
+      command_ready <= head_command && !pending && !reading && !command_go;
+  end
+
+  assign command_go = command_ready && staged;
+
+  // a read of no words is dropped by the core side and needs no check here
+  assign is_start = stage[63:60] == COMMAND_START;
+  assign is_stop = stage[63:60] == COMMAND_STOP;
+  assign is_read = stage[63:60] == COMMAND_READ;
+  assign is_seek = stage[63:60] == COMMAND_SEEK;
 
   // records that reach an idle ring cannot occur, because the core side
   // writes records only after a start, but they are dropped to keep the fifo moving
   assign discard = head_record && !capturing;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       staged <= 1'b0;
-      stage <= '0;
-      is_record <= 1'b0;
-      is_start <= 1'b0;
-      is_stop <= 1'b0;
-      is_read <= 1'b0;
-      is_seek <= 1'b0;
-    end else if (fifo_take) begin
-      staged <= 1'b1;
+    else if (!staged)
+      staged <= fifo_valid;
+    else if (load || command_go || discard || !fifo_open)
+      staged <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!staged) begin
       stage <= fifo_data;
       is_record <= !fifo_data[64];
-      is_start <= fifo_data[64] && fifo_data[63:60] == COMMAND_START;
-      is_stop <= fifo_data[64] && fifo_data[63:60] == COMMAND_STOP;
-      is_read <= fifo_data[64] && fifo_data[63:60] == COMMAND_READ && fifo_data[16:0] != 0;
-      is_seek <= fifo_data[64] && fifo_data[63:60] == COMMAND_SEEK;
-    end else if (load || command_go || discard || !fifo_open) begin
-      staged <= 1'b0;
     end
   end
 
@@ -118,14 +134,46 @@ module rdoq_trace_ring #(
 
   assign close_stop = !fifo_open && capturing && !pending;
 
+  // wr_valid is a flop loaded from the next values of the flags it is made
+  // of, which keeps the controller's burst decision short
+  always_comb begin
+    upper_next = wr_take ? !upper : upper;
+    filled_next = load || (filled && !(wr_take && !upper));
+    capturing_next = capturing;
+    if (close_stop)
+      capturing_next = 1'b0;
+    if (command_go && is_start)
+      capturing_next = 1'b1;
+    if (command_go && is_stop)
+      capturing_next = 1'b0;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       filled <= 1'b0;
       upper <= 1'b0;
+      capturing <= 1'b0;
+      wr_valid <= 1'b0;
+    end else begin
+      filled <= filled_next;
+      upper <= upper_next;
+      capturing <= capturing_next;
+      wr_valid <= capturing_next && (filled_next || upper_next);
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (wr_valid != (capturing && pending))
+      $error("rdoq_trace_ring: registered write request disagrees with its flags");
+  end
+`endif
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_address <= '0;
       took_record <= 1'b0;
       crossed_end <= 1'b0;
-      capturing <= 1'b0;
       frozen <= 1'b0;
       wrapped <= 1'b0;
       wrap_count <= '0;
@@ -133,14 +181,8 @@ module rdoq_trace_ring #(
       commands_done <= '0;
     end else begin
       // words out, counted a cycle later
-      if (wr_take) begin
-        upper <= !upper;
+      if (wr_take)
         write_address <= (write_address + 1'b1) & RING_MASK;
-        if (!upper)
-          filled <= 1'b0;
-      end
-      if (load)
-        filled <= 1'b1;
       took_record <= wr_take && upper;
       crossed_end <= wr_take && write_address == RING_MASK;
       if (took_record)
@@ -153,27 +195,21 @@ module rdoq_trace_ring #(
       if (!fifo_open)
         commands_done <= '0;
 
-      if (close_stop) begin
-        capturing <= 1'b0;
+      if (close_stop)
         frozen <= 1'b1;
-      end
 
       // commands in order with the records
       if (command_go) begin
         commands_done <= commands_done + 1'b1;
         if (is_start) begin
-          capturing <= 1'b1;
           frozen <= 1'b0;
           wrapped <= 1'b0;
           write_address <= '0;
           wrap_count <= '0;
           records <= '0;
         end
-        if (is_stop) begin
-          if (capturing)
-            frozen <= 1'b1;
-          capturing <= 1'b0;
-        end
+        if (is_stop && capturing)
+          frozen <= 1'b1;
       end
     end
   end
@@ -198,36 +234,33 @@ module rdoq_trace_ring #(
   rb_state_t rb_state;
 
   logic [16:0] words_left, zeros_left;
-  logic [6:0] chunk, in_flight, step;
+  logic [6:0] chunk, step;
   logic [23:0] chunk_address;
   logic [24:0] available, new_position;
   logic [9:0] page_left;
-  logic [6:0] words_clamped, available_clamped, page_clamped, limit;
-  logic set_position, stepping;
+  logic [6:0] words_clamped, available_clamped, page_clamped, first_limit, limit;
+  logic set_position, stepping, zeros_pending, no_words, none_available, abort;
 
   assign reading = rb_state != RB_IDLE;
   assign rd_request = rb_state == RB_REQUEST;
   assign rd_address = chunk_address;
   assign rd_length = chunk;
 
-  logic [6:0] first_limit;
-
   assign limit = page_clamped < first_limit ? page_clamped : first_limit;
 
-  // Words reach the fifo from flops, and its level mark is sampled a cycle
-  // late. Only this side adds words, so the late mark can hide at most one
-  // word, which the slack above a chunk covers.
-  logic almost_full, zero_push;
+  // Words reach the fifo a cycle after they are pushed here, and its room
+  // flag is registered from the pointer after each write. Only this side adds
+  // words, so the flag can miss at most the one word in the push register,
+  // which the slack above a chunk covers.
+  logic zero_push;
 
-  assign zero_push = rb_state == RB_ZERO && zeros_left != 0 && !almost_full;
+  assign zero_push = rb_state == RB_ZERO && zeros_pending && readback_room;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      almost_full <= 1'b1;
       readback_push <= 1'b0;
       readback_word <= '0;
     end else begin
-      almost_full <= readback_almost_full || !readback_ready;
       readback_push <= (rb_state == RB_WAIT && rd_valid) || zero_push;
       readback_word <= zero_push ? '0 : rd_data;
     end
@@ -254,95 +287,92 @@ module rdoq_trace_ring #(
     end
   end
 
+  // A core side reset ends the readback, and words still due are dropped.
+  // A chunk already requested is read first, so that a request never falls
+  // before the controller serves it.
+  assign abort = !readback_open && rb_state != RB_IDLE && rb_state != RB_REQUEST && rb_state != RB_WAIT;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rb_state <= RB_IDLE;
-      words_left <= '0;
-      zeros_left <= '0;
-      chunk <= '0;
-      in_flight <= '0;
-      chunk_address <= '0;
-      available <= '0;
-      page_left <= '0;
-      words_clamped <= '0;
-      available_clamped <= '0;
-      page_clamped <= '0;
-      first_limit <= '0;
+    end else if (abort) begin
+      rb_state <= RB_IDLE;
     end else begin
-      if (rd_valid && in_flight != 0)
-        in_flight <= in_flight - 1'b1;
-
       case (rb_state)
-        RB_IDLE: begin
-          if (command_go && is_read) begin
-            words_left <= stage[16:0];
-            rb_state <= RB_PLAN;
-          end
-        end
-
-        RB_PLAN: begin
-          chunk_address <= (oldest + position[23:0]) & RING_MASK;
-          available <= trace_words > position ? trace_words - position : '0;
-          page_left <= 10'd512 - 10'((oldest[8:0] + position[8:0]) & 9'h1FF);
-          rb_state <= RB_CLAMP;
-        end
-
-        RB_CLAMP: begin
-          words_clamped <= words_left < 17'(CHUNK) ? 7'(words_left) : 7'(CHUNK);
-          available_clamped <= available < 25'(CHUNK) ? 7'(available) : 7'(CHUNK);
-          page_clamped <= page_left < 10'(CHUNK) ? 7'(page_left) : 7'(CHUNK);
-          rb_state <= RB_LIMIT;
-        end
-
-        RB_LIMIT: begin
-          first_limit <= available_clamped < words_clamped ? available_clamped : words_clamped;
-          rb_state <= RB_SIZE;
-        end
+        RB_IDLE: if (command_go && is_read) rb_state <= RB_PLAN;
+        RB_PLAN: rb_state <= RB_CLAMP;
+        RB_CLAMP: rb_state <= RB_LIMIT;
+        RB_LIMIT: rb_state <= RB_SIZE;
 
         // words past the end of the trace read as zero
         RB_SIZE: begin
-          if (words_left == 0) begin
+          if (no_words)
             rb_state <= RB_IDLE;
-          end else if (available == 0) begin
-            zeros_left <= words_left;
-            words_left <= '0;
+          else if (none_available)
             rb_state <= RB_ZERO;
-          end else if (!almost_full) begin
-            chunk <= limit;
+          else if (readback_room)
             rb_state <= RB_REQUEST;
-          end
         end
 
-        RB_REQUEST: begin
-          if (rd_accept) begin
-            in_flight <= chunk;
-            words_left <= words_left - 17'(chunk);
-            rb_state <= RB_WAIT;
-          end
-        end
-
-        RB_WAIT: begin
-          if (in_flight == 0 || (in_flight == 7'd1 && rd_valid))
-            rb_state <= RB_PLAN;
-        end
-
-        RB_ZERO: begin
-          if (zero_push)
-            zeros_left <= zeros_left - 1'b1;
-          if (zeros_left == 0)
-            rb_state <= RB_IDLE;
-        end
-
+        RB_REQUEST: if (rd_accept) rb_state <= RB_WAIT;
+        RB_WAIT: if (rd_valid && rd_last) rb_state <= RB_PLAN;
+        RB_ZERO: if (!zeros_pending) rb_state <= RB_IDLE;
         default: rb_state <= RB_IDLE;
       endcase
-
-      // a core side reset ends the readback, and words still due are dropped
-      if (!readback_open && rb_state != RB_IDLE && rb_state != RB_WAIT) begin
-        rb_state <= RB_IDLE;
-        words_left <= '0;
-        zeros_left <= '0;
-      end
     end
+  end
+
+  // chunk planning, one step per state, so every register has one load
+  logic [25:0] past_end;
+
+  // the borrow says whether the position is short of the end, on a carry chain
+  assign past_end = {1'b0, position} - {1'b0, trace_words};
+
+  always_ff @(posedge clk) begin
+    if (rb_state == RB_IDLE)
+      words_left <= 17'(stage[15:0]);
+    else if (rd_accept)
+      words_left <= words_left - 17'(chunk);
+
+    // the difference counts only where the trace reaches past the position
+    if (rb_state == RB_PLAN) begin
+      chunk_address <= (oldest + position[23:0]) & RING_MASK;
+      available <= trace_words - position;
+      none_available <= !past_end[25];
+      no_words <= words_left == 0;
+    end
+
+    if (rb_state == RB_CLAMP) begin
+      words_clamped <= words_left < 17'(CHUNK) ? 7'(words_left) : 7'(CHUNK);
+      available_clamped <= available < 25'(CHUNK) ? 7'(available) : 7'(CHUNK);
+      page_left <= 10'd512 - 10'(chunk_address[8:0]);
+    end
+
+    if (rb_state == RB_LIMIT) begin
+      first_limit <= available_clamped < words_clamped ? available_clamped : words_clamped;
+      page_clamped <= page_left < 10'(CHUNK) ? 7'(page_left) : 7'(CHUNK);
+    end
+
+    if (rb_state == RB_SIZE)
+      zeros_left <= words_left;
+    else if (zero_push)
+      zeros_left <= zeros_left - 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      chunk <= 7'd1;
+    else if (rb_state == RB_SIZE)
+      chunk <= limit;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      zeros_pending <= 1'b0;
+    else if (rb_state == RB_SIZE)
+      zeros_pending <= 1'b1;
+    else if (zero_push)
+      zeros_pending <= zeros_left != 17'd1;
   end
 
 endmodule

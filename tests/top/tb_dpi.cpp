@@ -554,9 +554,13 @@ int tb_finish() {
             expected[{fields.engine, fields.tag, fields.group, fields.input_crc}] = record;
         }
         size_t matched = 0, mismatched = 0, unknown = 0;
+        std::vector<uint64_t> read_order[2], model_order[2];
+        for (uint64_t record : bench->trace_expected)
+            model_order[decode_trace(record).engine & 1].push_back(record);
         for (size_t n = 0; n + 1 < bench->trace_words.size(); n += 2) {
             uint64_t record = uint64_t(bench->trace_words[n]) | uint64_t(bench->trace_words[n + 1]) << 32;
             TraceFields fields = decode_trace(record);
+            read_order[fields.engine & 1].push_back(record);
             auto found = expected.find({fields.engine, fields.tag, fields.group, fields.input_crc});
             if (found == expected.end())
                 unknown++;
@@ -567,6 +571,8 @@ int tb_finish() {
         }
         check(bench->trace_words.size() == bench->trace_expected.size() * 2, "trace read back in full");
         check(matched == bench->trace_expected.size() && mismatched == 0 && unknown == 0, "trace replays identically");
+        check(read_order[0] == model_order[0] && read_order[1] == model_order[1],
+              "trace records in the model's order for each engine");
         for (size_t n = 0; n < 6 && n + 1 < bench->trace_words.size(); n += 2)
             std::printf("  read %08x %08x, expected record %zu %016llx\n", bench->trace_words[n],
                         bench->trace_words[n + 1], n / 2,

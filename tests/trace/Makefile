@@ -8,7 +8,7 @@ RTL := $(ROOT)/rtl/common/rdoq_pkg.sv \
        $(ROOT)/rtl/bridge/cdc_reset_handshake.sv \
        $(ROOT)/rtl/bridge/cdc_fifo_bank.sv \
        $(ROOT)/rtl/bridge/cdc_fifo.sv \
-       $(ROOT)/rtl/host/rdoq_cdc_fifo.sv \
+       $(ROOT)/rtl/trace/rdoq_trace_readback_fifo.sv \
        $(ROOT)/rtl/trace/rdoq_sdram_ctrl.sv \
        $(ROOT)/rtl/trace/rdoq_trace_ring.sv \
        $(ROOT)/rtl/trace/rdoq_trace_capture.sv \
@@ -88,7 +88,7 @@ $(OOC)/rdoq_trace.json: ooc.tcl $(SYNTH_RTL)
 	OOC_OUT=$(OOC) OOC_SOURCES="$(SYNTH_RTL)" yosys -q -l $(OOC)/synth.log -c ooc.tcl > /dev/null
 
 $(OOC)/seed%.json: $(OOC)/rdoq_trace.json ooc_clocks.py
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json $< \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --json $< \
 	  --pre-pack ooc_clocks.py --seed $* --report $@ -l $(OOC)/seed$*.log > /dev/null 2>&1 || true
 
 timing: $(foreach seed,$(SEEDS),$(OOC)/seed$(seed).json)

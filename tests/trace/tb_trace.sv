@@ -267,8 +267,14 @@ module tb_trace;
     check(dropped == 0 && records == offered_count, "rate: every record written, none dropped");
     check(memory.refreshes - refreshes >= int'(elapsed / 7812.5), "rate: refresh kept pace");
 
+    started = $realtime;
     read_words(2 * offered_count, ok);
+    elapsed = $realtime - started;
+    rate = 2 * offered_count / elapsed * 1000.0;
+    $display("  read back %0d words in %0.1f us, %0.2f M words/s (%0.3f Gb/s) with the host ready 7 cycles in 8",
+             2 * offered_count, elapsed / 1000.0, rate, rate * 32.0 / 1000.0);
     check(ok, "rate: readback of the whole trace");
+    check(rate * 32.0 / 1000.0 >= 1.3, "rate: readback at least 1.3 Gb/s");
     errors = compare(0, offered_count, 0);
     check(errors == 0, $sformatf("rate: %0d records compared, %0d mismatches", offered_count, errors));
   endtask

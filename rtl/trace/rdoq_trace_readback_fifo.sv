@@ -1,15 +1,14 @@
-module rdoq_cdc_fifo #(
-  parameter int WIDTH = 36,
-  parameter int DEPTH = 512,
-  parameter int SLACK = 4,
+module rdoq_trace_readback_fifo #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH = 64,
+  parameter int SLACK = 36,
   localparam int ADDR_WIDTH = $clog2(DEPTH)
 ) (
   input  logic             wr_clk,
   input  logic             wr_domain_rst_n,
   input  logic             wr_valid,
-  output logic             wr_ready,
-  output logic             wr_almost_full,
   input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_room,
 
   input  logic             rd_clk,
   input  logic             rd_domain_rst_n,
@@ -43,89 +42,100 @@ module rdoq_cdc_fifo #(
     return result;
   endfunction
 
+  // distributed ram, written in wr_clk and read without a clock
+  (* ram_style = "distributed" *)
+  logic [WIDTH-1:0] memory [DEPTH];
+
   logic [ADDR_WIDTH:0] wr_pointer, wr_gray, rd_gray_synced, rd_pointer_seen;
-  logic [ADDR_WIDTH:0] rd_pointer, rd_gray, wr_gray_synced, wr_pointer_seen;
+  logic [ADDR_WIDTH:0] rd_pointer, rd_gray, wr_gray_synced;
 
   // write side
-  logic write;
+  // The fill level and both flags are registered in two steps, so they lag
+  // the writes by up to three words. The thresholds allow for that, and the
+  // write enable sees only the full flop.
+  localparam int LAG = 3;
+
+  logic write, full;
+  logic [ADDR_WIDTH:0] used;
+
+  assign write = wr_valid && !full;
 
   cdc_sync_reset #(.WIDTH(ADDR_WIDTH + 1)) rd_gray_sync (
     .clk(wr_clk), .rst_n(wr_rst_n), .d(rd_gray), .q(rd_gray_synced)
   );
 
-  assign rd_pointer_seen = from_gray(rd_gray_synced);
-  assign wr_ready = wr_rst_n && (wr_pointer - rd_pointer_seen) != (ADDR_WIDTH + 1)'(DEPTH);
-  assign wr_almost_full = !wr_rst_n || (wr_pointer - rd_pointer_seen) >= (ADDR_WIDTH + 1)'(DEPTH - SLACK);
-  assign write = wr_valid && wr_ready;
-
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_pointer <= '0;
       wr_gray <= '0;
-    end else if (write) begin
-      wr_pointer <= wr_pointer + 1'b1;
-      wr_gray <= to_gray(wr_pointer + 1'b1);
+      rd_pointer_seen <= '0;
+      used <= '0;
+      full <= 1'b1;
+      wr_room <= 1'b0;
+    end else begin
+      if (write) begin
+        wr_pointer <= wr_pointer + 1'b1;
+        wr_gray <= to_gray(wr_pointer + 1'b1);
+      end
+      rd_pointer_seen <= from_gray(rd_gray_synced);
+      used <= wr_pointer - rd_pointer_seen;
+      full <= used > (ADDR_WIDTH + 1)'(DEPTH - LAG);
+      wr_room <= used <= (ADDR_WIDTH + 1)'(DEPTH - SLACK - LAG);
     end
   end
 
-  // storage
+  always_ff @(posedge wr_clk) begin
+    if (write)
+      memory[wr_pointer[ADDR_WIDTH-1:0]] <= wr_data;
+  end
+
+`ifndef SYNTHESIS
+  // words offered to a closed fifo are dropped by design, to a full one never
+  logic opened;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n)
+      opened <= 1'b0;
+    else
+      opened <= 1'b1;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (opened && wr_valid && full)
+      $error("rdoq_trace_readback_fifo: word written while full");
+  end
+`endif
+
+  // read side, one output register
+  // The word at the read pointer was written at least two read clocks before
+  // its pointer step is seen here, so the ram output is stable when sampled.
   logic fetch;
-  logic [WIDTH-1:0] memory_data;
 
-  sram_1r1w_2clk #(.DEPTH(DEPTH), .WIDTH(WIDTH)) storage (
-    .wclk(wr_clk),
-    .we(write),
-    .waddr(wr_pointer[ADDR_WIDTH-1:0]),
-    .wdata(wr_data),
-    .rclk(rd_clk),
-    .re(fetch),
-    .raddr(rd_pointer[ADDR_WIDTH-1:0]),
-    .rdata(memory_data)
-  );
-
-  // read side with a two-word prefetch
   cdc_sync_reset #(.WIDTH(ADDR_WIDTH + 1)) wr_gray_sync (
     .clk(rd_clk), .rst_n(rd_rst_n), .d(wr_gray), .q(wr_gray_synced)
   );
 
-  assign wr_pointer_seen = from_gray(wr_gray_synced);
-
-  logic [WIDTH-1:0] held [2];
-  logic [1:0] held_count;
-  logic in_flight, pop;
-
-  assign rd_valid = held_count != 0;
-  assign rd_data = held[0];
-  assign pop = rd_valid && rd_ready;
-  assign fetch = rd_rst_n && rd_pointer != wr_pointer_seen &&
-                 (2'(held_count) + 2'(in_flight) - 2'(pop)) < 2'd2;
+  assign fetch = rd_gray != wr_gray_synced && (!rd_valid || rd_ready);
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_pointer <= '0;
       rd_gray <= '0;
-      in_flight <= 1'b0;
-      held_count <= '0;
+      rd_valid <= 1'b0;
     end else begin
       if (fetch) begin
         rd_pointer <= rd_pointer + 1'b1;
         rd_gray <= to_gray(rd_pointer + 1'b1);
+        rd_valid <= 1'b1;
+      end else if (rd_ready) begin
+        rd_valid <= 1'b0;
       end
-      in_flight <= fetch;
-      held_count <= held_count + 2'(in_flight) - 2'(pop);
     end
   end
 
   always_ff @(posedge rd_clk) begin
-    if (pop)
-      held[0] <= held[1];
-    // held_count + in_flight never exceeds two
-    if (in_flight) begin
-      if (held_count == 2'd0 || pop)
-        held[0] <= memory_data;
-      else
-        held[1] <= memory_data;
-    end
+    if (fetch)
+      rd_data <= memory[rd_pointer[ADDR_WIDTH-1:0]];
   end
 
 endmodule
