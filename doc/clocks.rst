@@ -85,10 +85,10 @@ until edges return, and it is released in rx_sclk three edges later. The
 USB reset bit is a pulse, because the host reaches the register through the
 domain that it resets.
 
-A crossing FIFO of the host bridge takes the AND of both domain resets as
-the asynchronous reset of both of its sides, and each side leaves reset in
-its own clock. A reset of either domain therefore empties both sides at
-once, and neither side accepts a word until both domains are out of reset.
+The host bridge's two crossing FIFOs are the speed bridge's cdc_fifo with
+one lane a side and one block RAM each, so they share its flush handshake.
+A reset of either domain empties both sides, and neither side accepts a
+word until both domains are out of reset.
 
 Clock crossings of the top level
 ================================
@@ -99,8 +99,8 @@ Signal                            From              To              Method
 PLL lock flags                    PLL (async)       clk_core        two-flop ``cdc_sync``
 domain reset states               each domain       clk_core        two-flop ``cdc_sync``
 reset requests, rx_clock_lost     clk_core          each domain     asynchronous assertion, ``reset_sync``
-host commands (32 bits)           clk_usb           clk_core        gray-pointer FIFO, 512 words
-host responses (32 bits)          clk_core          clk_usb         gray-pointer FIFO, 512 words
+host commands (32 bits)           clk_usb           clk_core        cdc_fifo, gray pointers, 512 words
+host responses (32 bits)          clk_core          clk_usb         cdc_fifo, gray pointers, 512 words
 USB order error flag              clk_usb           clk_core        two-flop ``cdc_sync_reset``
 ================================  ================  ==============  ===============================
 

@@ -382,7 +382,7 @@ Transmit link registers
 -----------------------
 
 STATUS is answered in clk_core. The other registers live in tx_sclk, are
-reached through a four-phase handshake and are reset by the tx domain reset.
+reached through a toggle handshake and are reset by the tx domain reset.
 The counters are 32 bits and wrap.
 
 .. list-table::
@@ -876,7 +876,7 @@ A refresh falls due every 880 SDRAM cycles and goes ahead of writes and
 reads. A write burst that is running when it falls due ends in the next
 cycle with BURST TERMINATE, followed by a precharge of all banks, the
 refresh, an activate of the same row and a WRITE at the next column. A read
-chunk of up to 64 words finishes first. No record is lost, because the record
+chunk of up to 32 words finishes first. No record is lost, because the record
 FIFO holds the records that arrive meanwhile.
 
 Domain reset bits
