@@ -72,11 +72,13 @@ output queue holds at most 4 beats, so no stage ever has to hold. While the
 head is held, every slot that can still write must find room: the 25 slots
 in s0 to s24, the beat being taken and the two slots that follow a TU's
 last beat without a check of the queue, 28 in all (QUEUE_SLOTS). The queue
-is a distributed RAM of 267 bits (a commit keeps its record in the low bits
-of the levels), and lvl_valid, lvl_commit, lvl_index, lvl_levels and
-lvl_record are read from its head. A level write carries the TU's size and
-scan in lvl_record bits 47:46 and 44:43. With lvl_ready high the queue
-holds at most one beat and the input never waits for it.
+is a 32 x 267 block RAM (a commit keeps its record in the low bits of the
+levels). A beat is fetched from it whenever the head will be free in the
+next cycle, and lvl_valid, lvl_commit, lvl_index, lvl_levels and lvl_record
+come from the RAM's output in the cycle after the fetch and from a head
+register while the beat waits. A level write carries the TU's size and scan
+in lvl_record bits 47:46 and 44:43. With lvl_ready high one beat a cycle
+leaves and the input never waits for the queue.
 
 ======  ===========================================================================
 Stage   Work
@@ -87,18 +89,20 @@ s1      magnitude and scale into the input registers of P1 (a * s), input CRC
 s2      P1 output register, y
 s3      shift by Q - 8 and saturation to 23 bits, u
 s4      lmax, f, dlt
-s5      5 x 13 multiplicand, rate indices of lmax and lmax - 1, working
+s5      5 x 13 multiplicand, table addresses of lmax and lmax - 1, working
         registers of the TU loaded from the active bank
-s6      partial sums of g, lvl(lmax) and lvl(lmax - 1)
-s7      g saturated into the input registers of P2 (w * gs) and P3 (w * dlt)
+s6      partial sums of g, addresses into the lane's table RAM
+s7      g saturated into the input registers of P2 (w * gs) and P3 (w * dlt),
+        table RAM read
 s8      P2 and P3 output registers, R(lmax) and R(lmax - 1)
 s9      candidate costs J(lmax) and J(lmax - 1), distortion steps 2w - wd and
         2w + wd, last position rates of the group's four columns and four rows
-s10     lane decision, l* and J*, known parts of the moves, rate indices of
-        lmax + 1 and lmax - 2, last position rate of every lane
-s11     JL, third lookup (lvl(lmax + 1) or lvl(lmax - 2))
+s10     lane decision, l* and J*, table addresses of lmax + 1 and lmax - 2,
+        last position sums of the group's 16 positions
+s11     JL, known parts of the moves, third lookup address (R(lmax + 1) or
+        R(lmax - 2))
 s12     first and last nonzero, counts, parities, sums within quads, level
-        flags, costs of the up and down moves
+        flags, costs of the up and down moves with the third lookup
 s13     prefix sums across quads
 s14     EG of every lane, group sum, sign hiding offer of each lane
 s15     zeroing and group cost, candidate minimum and whole-group sign hiding
@@ -134,7 +138,7 @@ TU overlaps the group stage of the next and the level port sees each TU as
 its group writes, one fix-up write and the commit, in that order.
 
 The latency from the cycle in which a TU's last group is accepted to the
-cycle in which its commit is on the level port is 28 cycles when the queue
+cycle in which its commit is on the level port is 29 cycles when the queue
 is empty.
 
 Values that are only carried from stage to stage are kept in distributed
@@ -197,14 +201,32 @@ wider than the lane costs over four lanes and two bits over eight. A 16-bit
 weight, as the quantization matrices need, widens wg and wd to the
 specification's 25 and 18 bits and the costs to 27, 31 and 37 bits.
 
-Each lane registers J(0) = sig[0] and sig[0] - R(1) from the TU's working
-registers in s9, so that the decision starts from a register inside the
-lane rather than from one shared by all sixteen. The moves
-are formed in s10 from the candidate costs wherever the new level is also a
+Each lane reads R(l) = sig[1] + sign + lvl(l) whole, with R(0) = sig[0],
+from a 64 x 18 table RAM of its own (word l up to 8, and word 16 plus the
+escape octave above it). Port a reads R(lmax) and port b R(lmax - 1), so
+J(lmax) is one subtraction and J(lmax - 1) two. The third lookup reads the
+same words from a RAM that two lanes share, one port each.
+
+Each lane registers J(0) = sig[0] from the TU's working registers in s9,
+so that the decision starts from a register inside the lane rather than
+from one shared by all sixteen. The three compares of the decision run side
+by side. The moves are formed in s11 from registered operands, as the
+difference of two candidate costs wherever the new level is also a
 candidate (for example J(lmax) - J(lmax - 1) for the up move from
-lmax - 1), and as a distortion step minus lvl of the present level where it
-is not, in which case the third lookup is added in s12. A move that is not
-allowed leaves its value unused, so no case is built for it.
+lmax - 1), and otherwise as a distortion step less R of the present level,
+to which the third lookup is added in s12. The move up from an lmax of 0
+takes the second form too, since the lane's RAM holds R(0) and the third
+lookup reads R(1). A move that is not allowed leaves its value unused, so
+no case is built for it.
+
+Three adders have an FPGA view that places a select in the carry cell's own
+LUT, which synthesis would otherwise leave as a LUT ahead of the adder:
+rdoq_gated_add (a + (enable ? b : 0)) for the partial products of g and
+the third lookup's add, rdoq_flip_add (a + (invert ? ~b : b)) for the
+level write, and rdoq_select_sub ((select ? a1 : a0) - b) for the moves.
+Each FPGA view is proved equal to its ASIC view against the synthesis
+library's model of the carry cell (make -C tests/engine fused), and a
+view with one wrong table bit is seen to fail the proof.
 
 Group stage
 ===========
@@ -256,35 +278,37 @@ check fails when it no longer matches the model.
 
 The active bank holds all 90 entries of both components in the RTL, of
 which synthesis keeps the eight per component that the working registers
-read (sig, sign, level[0], csbf and cbf) in 256 flops. The level and escape
-entries are also held in rate files, one per lookup and three per lane. Each
-holds both components, 16 words of level entries and 32 of escape entries,
-and maps to 12 TRELLIS_DPR16X4 cells. Escape word 15 of each component is
-never reached by a level and is written with zero when the sign entry is
-copied, so a level without escape reads it instead of masking the lookup.
-The last position entries are held in two last position files of four
-32-word lanes, read in s9 at the group's column and row. The working
-registers of a TU are loaded from the active bank in s5.
+read (sig, sign, level[0], csbf and cbf) in 256 flops. The rates R(l) of
+both components are held in the lanes' table RAMs, 16 of them for the
+first two lookups and 8 shared ones for the third, all with the same
+contents and written together through port a. The last position entries
+are held in two last position files of four 32-word lanes, read in s9 at
+the group's column and row. The working registers of a TU are loaded from
+the active bank in s5.
 
 A commit waits for a TU start. When a commit is pending and the beat offered
 at the input is the first group of a TU, the input holds it for
 DRAIN_CYCLES cycles while the stages up to s10 empty. The epoch then steps,
 the pending bit clears and the sequencer copies the 180 entries from the
-shadow RAM into the active bank and the rate files, one a cycle. The held
-TU goes in when the copy ends, even if another commit was written
-meanwhile, so one TU start steps the epoch at most once. A lost report does
-not apply a commit. The same copy loads the active bank and the rate files
-after reset.
+shadow RAM into the active bank, the table RAMs and the last position
+files, one a cycle. It reads each component's sign entry first, then sig[0],
+sig[1], the level and the escape entries, so that the words it writes can
+carry sig[1] + sign (and level[7] above 8) as they go. The sign entry also
+writes word 15, which no level reads, so that every word of the table RAMs
+is defined. The held TU goes in when the copy ends, even if another commit
+was written meanwhile, so one TU start steps the epoch at most once. A lost
+report does not apply a commit. The same copy loads the tables after reset.
 
 A commit therefore leaves the input idle for 195 cycles before the TU that
 takes it, against two cycles before any other TU. Register accesses to table
 entries wait while the copy runs, and status and unmapped accesses do not.
-Holding the tables in registers or rate files with two banks would remove
-the wait, at 2,880 flops for the shadow bank and twice the rate file cells.
+Both ports of every table RAM are read in each group slot, so a second bank
+could only be filled in the idle slots between TUs.
 
 The last beat before a held TU is in s3 when the drain starts. It must pass
-its working register load in s4 and its last lookup in s10 before the active
-bank or the rate files change, so DRAIN_CYCLES must be at least 8. An
+its working register load in s4 and present its third lookup address in
+s10 before the active bank or the table RAMs change, so DRAIN_CYCLES must be
+at least 8. An
 assertion in the RTL checks that no group is in s0 to s10 while the tables
 change, and a testbench build with a drain of 4 shows it firing.
 
@@ -292,31 +316,35 @@ Resources
 =========
 
 The figures are those of synth_ecp5 -nowidelut on the LFE5U-85F at commit
-9092c89, recorded in runs/engine-area.md with the routed timing.
+ae1fa4b, recorded in runs/engine-area.md with the routed timing.
 
 ==================  ========  ==========================================
 Resource            Used      Note
 ==================  ========  ==========================================
-LUT4, logic         17,651
-LUT4, carry         11,268    5,634 CCU2C
-LUT4, RAM and RAMW  5,310     885 TRELLIS_DPR16X4
-LUT4 total          34,229    41% of the device
-flops               22,076
+LUT4, logic         14,182
+LUT4, carry         10,198    5,099 CCU2C
+LUT4, RAM and RAMW  1,050     175 TRELLIS_DPR16X4
+LUT4 total          25,430    30% of the device
+flops               21,401
 MULT18X18D          48        three per lane
-DP16KD              1         shadow tables
+DP16KD              33        16 lane table RAMs, 8 shared third-lookup
+                              RAMs, 8 output queue tiles, shadow tables
 ==================  ========  ==========================================
 
-Of the 885 RAM cells, 576 are the lanes' rate files, 134 the output queue,
-64 the last position files, 64 the level ring, 8 the CRC ring and 39 the
-per-TU stores. A lane synthesized alone takes 693 logic LUTs, 245 CCU2C,
-36 RAM cells and 779 flops, 1,399 LUTs in all, so the sixteen lanes hold
-22,384 of the LUTs and 12,464 of the flops.
+Of the 175 RAM cells, 64 are the last position files, 64 the level ring,
+8 the CRC ring and 39 the per-TU stores. A lane synthesized alone takes 481
+logic LUTs, 212 CCU2C and 723 flops, 905 LUTs in all, so the sixteen lanes
+hold 14,480 of the LUTs.
 
-The engine is more than twice the plan's estimate of 15,000 LUTs. The
-lanes alone exceed it, and two engines do not fit the device beside the
-other units. The specification's sizing of the later quantization-matrix
-change against a tenth of the engine must be read against these figures,
-and that change must also widen the costs as given in `Lane arithmetic`_.
+The engine is still 1.7 times the plan's estimate of 15,000 LUTs, and it
+holds 33 EBR against the plan's 4. The 24 table RAMs replace 576 RAM cells
+of distributed rate files and their adders, and the 8 queue tiles 134 RAM
+cells. With the EBR of both engines the image holds 184 of the device's 208
+(the CI synthesis of the image), which leaves fewer than the 30 that the
+specification's sizing of the quantization-matrix change takes, so that
+change must first take the queue back out of block RAM or into the level
+buffer. The same change must
+also widen the costs as given in `Lane arithmetic`_.
 
 Verification
 ============

@@ -531,8 +531,11 @@ position then needs one 17-bit scale and one 16-bit weight.
 
 The matrices of HEVC give 254 distinct groups (6 of 4x4, 24 of 8x8, 96 of
 16x16 and 128 of 32x32 after upsampling), so a store of 254 entries of
-16 x 33 bits serves every TU. It is 15 EBR per engine as 512 x 36 tiles,
-which the device's 80 spare EBR cover for both engines.
+16 x 33 bits serves every TU. It is 15 EBR per engine as 512 x 36 tiles.
+The image now holds 184 of the device's 208 EBR, because each engine keeps
+its rate lookups and its output queue in block RAM, so the change must
+first free 6 EBR, for example by taking the engines' output queues into the
+level buffers (8 EBR each).
 
 ==============================  ============
 Addition per engine             LUTs (est.)

@@ -165,3 +165,61 @@ which raises the minimum drain to 10 cycles.
 * Reconsider the lane count or the rate lookups against the plan: 16 lanes
   with three lookups each cannot meet 15,000 or 20,000 LUTs in this
   structure.
+
+## Second reduction
+
+The first reduction left the engine at 34,229 LUT-equivalents, two and a
+quarter times the plan, and the image 1.3 times the device. The lanes were
+22,384 of it, and within a lane the three rate lookups (36 DPR16X4 and
+four adders), the AND gates of the 5 x 13 partial products, the muxes in
+front of the move subtractors and the gates in front of the third lookup's
+adds were the largest parts. Each step below was checked with
+`make -C tests/engine check` (70,383 passed, 0 failed after each).
+
+| Commit | Change | Lane LUTs | Engine LUTs |
+|---|---|---|---|
+| 9092c89 | start | 1,399 | 34,229 |
+| d802430 | R(lmax) and R(lmax - 1) from one DP16KD per lane, sig[1] and sign folded into the words | 1,164 | |
+| 2817b60 | output queue in eight block RAM tiles, fetched a beat ahead | | |
+| bb5cbf9 | gates and sign flips inside the carry cells (rdoq_gated_add, rdoq_flip_add) | 1,106 | 28,667 |
+| bfc6636 | third lookup from a block RAM shared by two lanes | 996 | |
+| 6a644d4 | last select of each move operand inside the subtractor (rdoq_select_sub), move up from zero through the third lookup | 901 | 25,464 |
+| b8338bf, ae1fa4b | decision compares side by side, moves a stage later, lmax flags a stage earlier | 905 | 25,430 |
+
+The fused adders rely on the CCU2C's two LUTs: with D high the four-input
+LUT gives the propagate and its low four bits, read as a two-input LUT on A
+and B, give the generate. Yosys maps an adder with C and D unused, so a
+select or gate in front of it costs a LUT per bit. The FPGA views place it
+in the carry cell, and `make -C tests/engine fused` proves each view equal
+to its ASIC view against Yosys's own CCU2C model (five widths), with a view
+holding one wrong table bit seen to fail.
+
+The out-of-context runs used `make -j2 -C flow/ooc UNIT=engine SEEDS="1 2"
+ROUTER=router2 report` (`--placer static`, 72 MHz):
+
+| Commit | Seed 1 | Seed 2 | Limiting path |
+|---|---|---|---|
+| 9092c89 | 60.15 | 64.19 | whole-group sign hiding mask, lane move subtract |
+| bb5cbf9 | 68.51 | 66.79 | lane s10: decision into the move subtractor |
+| 6a644d4 | 68.06 | 66.41 | lane s10: chained compares, decision, select into the subtractor |
+| b8338bf | 68.93 | 75.18 | lane s10: lmax equality trees into the decision |
+| ae1fa4b | 72.64 | 77.22 | table copy: shadow RAM output through rate_base into the table words |
+
+```
+seed 1: clk 72.64 MHz against 72.00 MHz
+seed 2: clk 77.22 MHz against 72.00 MHz
+seed 1: DP16KD 33 of 208
+seed 1: TRELLIS_COMB 27836 of 83640
+seed 1: TRELLIS_FF 21401 of 83640
+```
+
+Both seeds now meet the engine's out-of-context target. Seed 1 has 0.14 ns
+to spare, on the table copy, which runs only while the pipeline is drained.
+Hold was not reported separately.
+
+The engine holds 33 EBR against the plan's 4: 16 lane table RAMs, 8 shared
+third-lookup RAMs, 8 output queue tiles and the shadow tables. It is still
+25,430 LUT-equivalents against the plan's 15,000, so the image is not yet
+shown to fit; the full-image figures are in the README. Taking the output
+queue into the level buffer (a credit instead of lvl_ready) would save its
+8 tiles and about 300 LUTs per engine and is not done.
