@@ -13,7 +13,7 @@ Module                     Content
 =========================  =====================================================
 ``rdoq_bridge``            both FIFOs, writer resync, high-water marks
 ``cdc_fifo``               dual-clock FIFO of one or two banks, one or two lanes a side
-``cdc_fifo_bank``          one bank: gray pointers, block RAM, output latch and capture
+``cdc_fifo_bank``          one bank: gray pointers, block RAM with output latch and register
 ``cdc_reset_handshake``    flush handshake between the two sides of a FIFO
 ``rdoq_bridge_tail``       TU tracking and the damaged completion on the read side
 ``cdc_sync``               two-flop synchronizer without reset, for gray buses
@@ -88,11 +88,13 @@ the write.
 
 On the read side a bank holds up to two words that it has read, one in the
 block RAM output latch, which keeps its value while no read is issued, and
-one in a capture register. The block RAM output goes into the capture
-register with no logic between, because its clock-to-output (5.05 ns) leaves
-no room for logic at 160 MHz. A read is issued when the bank is not empty and
-its latch is free or moves on in the same cycle, and the latch moves into the
-capture register when that is free.
+one in the memory's output register (``OUTPUT_REGISTER`` of
+``sram_1r1w_2clk``, REGMODE OUTREG on the tiles), which is loaded only while
+its ``oce`` is high and serves as the capture register. The 5.05 ns from the
+clock to the latch output are therefore spent inside the tile, and the read
+data leave it from a register. A read is issued when the bank is not empty
+and its latch is free or moves on in the same cycle, and the latch moves into
+the output register when that is free.
 
 ===============================  ==============================================
 Reader                           Pop seen by the bank
@@ -108,7 +110,7 @@ block RAM enable at the link clock. A word written into an empty FIFO is
 offered on the far side after two write cycles and about five read cycles.
 
 In the core domain the inbound fill is the synchronized write pointers less
-the read pointers plus the words held in the latches and capture registers,
+the read pointers plus the words held in the latches and output registers,
 and the outbound fill is the write pointers less the synchronized read
 pointers. Both are registered before they update the high-water marks, which
 are cleared by core reset. A fill never exceeds DEPTH + 4 words (2,052), so
@@ -293,17 +295,25 @@ Timing and resources
 
 Out of context on the LFE5U-85F-7 (``synth_ecp5 -nowidelut``, nextpnr-ecp5
 ``--out-of-context``), with the link sides constrained at 160 MHz and the
-core side at 72 MHz. ``make -C tests/bridge timing`` runs it.
+core side at 72 MHz. ``make -C tests/bridge timing`` runs it with nextpnr's
+default heap placer, and the same netlist was also placed with
+``--placer static``, the placer of the full image.
 
-======  ==========  ==========  ==========
-Seed    rx_clk      tx_clk      core_clk
-======  ==========  ==========  ==========
-1       197.5 MHz   161.8 MHz   139.6 MHz
-2       202.5 MHz   164.5 MHz   135.8 MHz
-======  ==========  ==========  ==========
+======  =======  ==========  ==========  ==========
+Seed    Placer   rx_clk      tx_clk      core_clk
+======  =======  ==========  ==========  ==========
+1       heap     175.7 MHz   204.0 MHz   142.6 MHz
+2       heap     184.1 MHz   192.7 MHz   131.0 MHz
+1       static   181.9 MHz   198.9 MHz   141.1 MHz
+2       static   187.8 MHz   180.4 MHz   141.3 MHz
+======  =======  ==========  ==========  ==========
 
-The tx side is limited by the block RAM clock-to-output into the capture
-register, with 0.2 to 0.4 ns to spare.
+The figures come from commit 30aff1a with the block RAM output register
+added, recorded in the speed bridge and transmit link run record under the
+block RAM output register. With the read registered inside the
+tile, no clock is limited by a block RAM path. The tx side now ends on the
+pop path, from the FIFO's read state through the tail's take back into the
+enables of that state.
 
 The full image synthesizes each module alone and then flattens the design,
 so the unit is counted the same way below, with LUT4 once, CCU2C twice and
@@ -312,16 +322,16 @@ TRELLIS_DPR16X4 six times.
 ===============  ======
 Resource         Count
 ===============  ======
-LUT4             916
+LUT4             918
 CCU2C            137
-TRELLIS_FF       1,378
+TRELLIS_FF       1,090
 TRELLIS_DPR16X4  0
 DP16KD           16
-LUT equivalents  1,190
+LUT equivalents  1,192
 ===============  ======
 
 A bridge is planned at 1,200 LUTs and 16 EBR. Synthesized as one flat design
-it takes 869 LUT4 and 137 CCU2C.
+it takes 859 LUT4, 137 CCU2C and 1,018 flops.
 
 Verification
 ============

@@ -435,36 +435,33 @@ Out-of-context timing
 --placer static`` at 167 MHz for clk_sdram and 72 MHz for clk_core, seeds 1
 and 2. Without pads the DQ tristate is turned into plain logic for this run,
 so the pad paths above are not part of it. The figures below come from that
-target on commit 6a644d4 with the trace unit as described here.
+target on commit 30aff1a with the block RAM output register added to the
+crossing FIFO, recorded in the trace unit's run record under the block RAM
+output register.
 
 =======  ==================  ==================
 Seed     clk_sdram (167)     clk_core (72)
 =======  ==================  ==================
-1        163.5 MHz, fail     114.5 MHz, pass
-2        158.5 MHz, fail     131.3 MHz, pass
+1        185.8 MHz, pass     131.8 MHz, pass
+2        196.6 MHz, pass     131.0 MHz, pass
 =======  ==================  ==================
 
-The unit uses 1,707 LUT4, 296 CCU2C, 66 TRELLIS_DPR16X4, 1,975 flops and
+The unit uses 1,686 LUT4, 276 CCU2C, 32 TRELLIS_DPR16X4, 1,871 flops and
 8 DP16KD. Counting two LUTs for each carry cell and six for each distributed
-RAM, as the per-unit report does, that is 2,695 LUTs against 3,500 planned.
+RAM, as the per-unit report does, that is 2,430 LUTs against 3,500 planned.
 
-On both seeds the worst SDRAM path is the record FIFO's block RAM read in
-``cdc_fifo_bank``, whose output register is not used: 5.05 ns from clock to
-output and 1.1 to 1.3 ns of routing to the capture flop, which leaves no
-room at 5.99 ns. The trace unit's own paths close above 167 MHz. With the
-block RAM output register enabled on that read port (``REGMODE_B`` set to
-``OUTREG`` through a parameter of ``sram_1r1w_2clk`` and ``ebr_tile``) and
-the capture flop of ``cdc_fifo_bank`` removed, so that the read latency
-stays at two cycles, the same target gives 173.6 MHz on seed 1 and
-188.7 MHz on seed 2 for clk_sdram, with 1,722 LUT4 and 1,845 flops. That
-change belongs to the shared FIFO cells and is not made here.
+The record FIFO's banks (``cdc_fifo_bank``) read through the block RAM output
+register, which takes the place of their capture flops and keeps the read
+latency at two cycles. Before that change the worst SDRAM path on both seeds
+was the block RAM clock-to-output (5.05 ns) with 1.1 to 1.3 ns of routing to
+the capture flop, and the same target gave 160.7 and 158.7 MHz. No limiting
+path now starts at a block RAM. The worst SDRAM path runs from the ring's
+write address into the controller's read plan, 5.38 ns of which 3.88 ns are
+routing.
 
 Known issues
 ============
 
-- clk_sdram misses the 167 MHz out-of-context target (158.5 and 163.5 MHz),
-  limited only by the unregistered block RAM read of the record FIFO, which
-  the shared FIFO cells must change.
 - A crossing check that does not recognize handshakes needs the waiver given
   under `Clock crossings`_ for the status snapshot bits.
 - The optional capture of input words for a chosen tag range is not built.

@@ -135,13 +135,16 @@ release of the tx reset and is cleared only by configuration, so it changes
 at each transmitter reset and a downstream board that loses the block with
 ``rst`` still sees the restart.
 A reader then issues the header, the payload reads and the trailer, one item
-per cycle, through the block RAM, a capture register and two stages that form
-the 32-bit CRC data term of each payload word, into an eight-entry queue
-whose head is a register. The sequencer starts a block only when its trailer
-is queued or when enough items are queued and in flight that the head can be
-reloaded on every pop. Both conditions are registered from the counts of the
-next cycle, with the head load of the current cycle applied last. The
-sequencer folds each head's data term into the running CRC. The trailer CRC
+per cycle, through the block RAM and two stages that form the 32-bit CRC data
+term of each payload word, into an eight-entry queue whose head is a
+register. The buffers use the block RAM output register
+(``OUTPUT_REGISTER`` of ``sram_1r1w_2clk``, REGMODE OUTREG on both ports of
+the 36-bit tiles, always enabled) in place of a capture flop, so a payload
+read still takes two cycles and its data leave the EBR from a register. The
+sequencer starts a block only when its trailer is queued or when enough
+items are queued and in flight that the head can be reloaded on every pop.
+Both conditions are registered from the counts of the next cycle, with the
+head load of the current cycle applied last. The sequencer folds each head's data term into the running CRC. The trailer CRC
 is the running CRC stepped over the 32 trailer bits, inverted. The CRC steps are XOR masks that the RTL derives at elaboration
 from the serial definition.
 
@@ -269,35 +272,33 @@ Timing and resources
 160 MHz and core_clk at 72 MHz (``make -C tests/tx_link timing``, nextpnr's
 default heap placer). The static placer of the full image was run on the same
 netlist as well. The gearing sits in the I/O cells and is timed with the pins
-in the full image.
+in the full image. The figures come from commit 30aff1a with the block RAM
+output register added, recorded in the speed bridge and transmit link run
+record under the block RAM output register.
 
 ======  ===========  ===========  ============  ===========
 Seed    tx_sclk      core_clk     tx_sclk       core_clk
         heap         heap         static        static
 ======  ===========  ===========  ============  ===========
-1       165.5 MHz    207.0 MHz    155.6 MHz     216.7 MHz
-2       153.9 MHz    182.0 MHz    160.5 MHz     192.7 MHz
+1       163.7 MHz    205.9 MHz    160.2 MHz     189.0 MHz
+2       173.7 MHz    202.6 MHz    170.2 MHz     201.7 MHz
 ======  ===========  ===========  ============  ===========
 
-The 160 MHz target is met on one seed and missed on the other with each
-placer.
-The block start, the slot close and the block choice are registered a cycle
-ahead (see block building, merge and pipeline), and on every failing run the
-limiting path is now the block RAM clock-to-output (5.05 ns on DOB) into the
-capture register, with 1.38 to 1.45 ns of routing between the EBR row and the
-flop. The EBR output register would remove that path. A trial build outside
-the tree, with REGMODE OUTREG on both ports of the 36-bit read tiles and the
-capture register dropped, reached 180.3 and 161.7 MHz with the heap placer and
-172.2 and 171.8 MHz with the static placer on seeds 1 and 2, but the memory
-wrapper does not offer the output register yet. The link runs at 120 MHz, so
-the margin on the missed seeds is 28 to 30% instead of a third.
+The 160 MHz target is met on both seeds with each placer, by 0.006 ns only
+on seed 1 with the static placer. The block start, the slot close and the
+block choice are registered a cycle ahead (see block building, merge and
+pipeline), and the buffer read leaves the EBR from its output register, so
+no limiting path starts at a block RAM. The limiting paths are now short
+logic paths, with 3.6 to 4.5 ns of their 5.8 to 6.2 ns in routing, from the
+queue and head state into the link word and the head load, and from the fill
+state of candidate 0 into its own registers.
 
 ===============  ======
 Resource         Count
 ===============  ======
-LUT4             1,491
+LUT4             1,500
 CCU2C            173
-TRELLIS_FF       1,453
+TRELLIS_FF       1,325
 TRELLIS_DPR16X4  25
 DP16KD           4
 ===============  ======

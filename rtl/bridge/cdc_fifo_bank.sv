@@ -104,12 +104,14 @@ module cdc_fifo_bank #(
   end
 
   // storage
-  logic             read_issue;
-  logic [WIDTH-1:0] ram_data;
+  // The memory's output register is the capture register, because the
+  // block RAM clock-to-output leaves no room for routing at the link clock.
+  logic read_issue;
+  logic move;
 
-  sram_1r1w_2clk #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_ram (
+  sram_1r1w_2clk #(.DEPTH(DEPTH), .WIDTH(WIDTH), .OUTPUT_REGISTER(1'b1)) u_ram (
     .wclk(wclk), .we(ram_we), .waddr(ram_waddr), .wdata(ram_wdata),
-    .rclk(rclk), .re(read_issue), .raddr(rptr[AW-1:0]), .rdata(ram_data)
+    .rclk(rclk), .re(read_issue), .raddr(rptr[AW-1:0]), .oce(move), .rdata(rdata)
   );
 
   // read side
@@ -118,7 +120,6 @@ module cdc_fifo_bank #(
   // the bank buffers two words without a queue.
   logic held;
   logic captured;
-  logic move;
   logic pop;
   logic empty;
   logic empty_after_issue;
@@ -174,13 +175,6 @@ module cdc_fifo_bank #(
       else if (pop)
         captured <= 1'b0;
     end
-  end
-
-  // the block RAM output goes straight into the capture register, because
-  // its clock-to-output leaves no room for logic at the link clock
-  always_ff @(posedge rclk) begin
-    if (move)
-      rdata <= ram_data;
   end
 
   assign rvalid = ropen && captured;

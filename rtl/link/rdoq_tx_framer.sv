@@ -150,7 +150,9 @@ module rdoq_tx_framer
     assign full_close = accept && fill_last[c];
     assign idle_close = !accept && !fill_empty[c] && idle_reached[c];
 
-    sram_1r1w_2clk #(.DEPTH(512), .WIDTH(64)) u_buffer (
+    // the output register takes the place of a capture flop, because the
+    // block RAM clock-to-output takes most of the link clock period
+    sram_1r1w_2clk #(.DEPTH(512), .WIDTH(64), .OUTPUT_REGISTER(1'b1)) u_buffer (
       .wclk(clk), .we(accept), .waddr({fill_slot[c], fill_count[c][7:0]}),
       .wdata(word[63:0]),
       .rclk(clk), .re(read_enable[c]), .raddr(read_address), .rdata(read_data[c])
@@ -378,7 +380,6 @@ module rdoq_tx_framer
   logic        arrive_valid;
   logic [1:0]  arrive_type;
   logic [63:0] arrive_data;
-  logic [63:0] capture [2];
 
   logic        ready_valid;
   logic [65:0] ready_item;
@@ -459,8 +460,7 @@ module rdoq_tx_framer
     end
   end
 
-  // the block RAM output is captured before any logic, as its
-  // clock-to-output takes most of the link clock period
+  // item pipeline, level with the two-cycle buffer read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
@@ -481,11 +481,6 @@ module rdoq_tx_framer
     end
   end
 
-  always_ff @(posedge clk) begin
-    capture[0] <= read_data[0];
-    capture[1] <= read_data[1];
-  end
-
   logic arrive_cand;
   always_ff @(posedge clk)
     arrive_cand <= pending_cand;
@@ -493,7 +488,7 @@ module rdoq_tx_framer
   // payload words get their CRC data term on the way into the queue, so the
   // running CRC only folds in its own state at the link clock
   logic [65:0] arrive_item;
-  assign arrive_item = {arrive_type, arrive_type == ITEM_PAYLOAD ? capture[arrive_cand] : arrive_data};
+  assign arrive_item = {arrive_type, arrive_type == ITEM_PAYLOAD ? read_data[arrive_cand] : arrive_data};
 
   // the 64-input data terms are split over two stages, four partial
   // parities and then their sum

@@ -7,6 +7,8 @@ module mem_tb;
   // 0 one clock, 1 two clocks, 2 narrow write and wide read, 3 wide write and
   // narrow read, 4 the PDPW16KD model alone
   parameter int KIND = 0;
+  // 1: the output register is on and oce is driven at random
+  parameter bit OUTREG = 1'b0;
   parameter int CYCLES = 20000;
 
   localparam int WRITE_WORDS = KIND == 3 ? 2 : 1;
@@ -17,7 +19,7 @@ module mem_tb;
   localparam real READ_PERIOD = KIND == 0 || KIND == 4 ? 10.0 : 7.3;
 
   logic wclk = 0, rclk = 0;
-  logic we = 0, re = 0;
+  logic we = 0, re = 0, oce = 1;
   logic [WADDR_WIDTH-1:0] waddr = 0;
   logic [RADDR_WIDTH-1:0] raddr = 0;
   logic [WRITE_WORDS*WIDTH-1:0] wdata = 0;
@@ -35,16 +37,26 @@ module mem_tb;
   `define MEM_PARAMS
   `define MIXED_PARAMS
 `else
-  `define MEM_PARAMS #(.DEPTH(DEPTH), .WIDTH(WIDTH))
+  `define MEM_PARAMS #(.DEPTH(DEPTH), .WIDTH(WIDTH), .OUTPUT_REGISTER(OUTREG))
   `define MIXED_PARAMS #(.DEPTH(DEPTH), .WIDTH(WIDTH), .WRITE_WORDS(WRITE_WORDS), .READ_WORDS(READ_WORDS))
 `endif
 
   if (KIND == 0) begin : g_single
-    sram_1r1w `MEM_PARAMS dut (
-      .clk(wclk), .we, .waddr, .wdata, .re, .raddr, .rdata);
+    if (OUTREG) begin : g_outreg
+      sram_1r1w `MEM_PARAMS dut (
+        .clk(wclk), .we, .waddr, .wdata, .re, .raddr, .oce, .rdata);
+    end else begin : g_plain
+      sram_1r1w `MEM_PARAMS dut (
+        .clk(wclk), .we, .waddr, .wdata, .re, .raddr, .rdata);
+    end
   end else if (KIND == 1) begin : g_dual
-    sram_1r1w_2clk `MEM_PARAMS dut (
-      .wclk, .we, .waddr, .wdata, .rclk, .re, .raddr, .rdata);
+    if (OUTREG) begin : g_outreg
+      sram_1r1w_2clk `MEM_PARAMS dut (
+        .wclk, .we, .waddr, .wdata, .rclk, .re, .raddr, .oce, .rdata);
+    end else begin : g_plain
+      sram_1r1w_2clk `MEM_PARAMS dut (
+        .wclk, .we, .waddr, .wdata, .rclk, .re, .raddr, .rdata);
+    end
   end else if (KIND == 4) begin : g_pdpw
     pdpw_ram dut (.clk(wclk), .we, .waddr, .wdata, .re, .raddr, .rdata);
   end else begin : g_mixed
@@ -98,17 +110,47 @@ module mem_tb;
   logic [READ_WORDS*WIDTH-1:0] previous;
   realtime                     read_at;
 
+  // with the output register, the words in the read latch and in the output
+  // register as the reference sees them, and which of them are known
+  logic [READ_WORDS*WIDTH-1:0] latch_word = 0, out_word = 0;
+  logic [READ_WORDS-1:0]       latch_known = 0, out_known = 0;
+
   initial begin
     repeat (3) @(posedge rclk);
     forever begin
       @(negedge rclk);
       re <= ($urandom % 3) != 0;
       raddr <= RADDR_WIDTH'($urandom);
+      oce <= OUTREG ? ($urandom % 4) != 0 : 1'b1;
       previous = rdata;
       @(posedge rclk);
       read_at = $realtime;
       #0.1;
-      if (!re) begin
+      if (OUTREG) begin
+        if (oce) begin
+          out_word = latch_word;
+          out_known = latch_known;
+        end
+        if (re) begin
+          for (int w = 0; w < READ_WORDS; w++) begin
+            automatic int index = raddr * READ_WORDS + w;
+            latch_word[w*WIDTH +: WIDTH] = model[index];
+            latch_known[w] = known[index] && written_at[index] <= read_at - WRITE_PERIOD;
+          end
+        end
+        for (int w = 0; w < READ_WORDS; w++) begin
+          if (!out_known[w]) begin
+            skipped++;
+          end else if (rdata[w*WIDTH +: WIDTH] === out_word[w*WIDTH +: WIDTH]) begin
+            passed++;
+          end else begin
+            failed++;
+            if (failed < 10)
+              $display("output register mismatch at %t: got %h expected %h (re %b, oce %b)",
+                       read_at, rdata[w*WIDTH +: WIDTH], out_word[w*WIDTH +: WIDTH], re, oce);
+          end
+        end
+      end else if (!re) begin
         if (rdata === previous) begin
           passed++;
         end else begin

@@ -1,6 +1,7 @@
 module ebr_tile #(
   parameter int WRITE_WIDTH = 18,
-  parameter int READ_WIDTH = 18
+  parameter int READ_WIDTH = 18,
+  parameter bit OUTPUT_REGISTER = 1'b0
 ) (
   input  logic        wclk,
   input  logic        we,
@@ -10,8 +11,15 @@ module ebr_tile #(
   input  logic        rclk,
   input  logic        re,
   input  logic [13:0] raddr,
+  input  logic        oce,
   output logic [35:0] rdata
 );
+
+  // A 36-bit read takes both halves through the port B output register under
+  // OCEB, as in nextpnr's PDPW16KD mapping, but nextpnr times DOA by
+  // REGMODE_A, so that mode is set as well.
+  localparam string READ_REGMODE = OUTPUT_REGISTER ? "OUTREG" : "NOREG";
+  localparam string WRITE_REGMODE = OUTPUT_REGISTER && READ_WIDTH == 36 ? "OUTREG" : "NOREG";
 
   // port addresses count bits, with the byte enables in the low bits
   logic [13:0] write_address;
@@ -33,8 +41,8 @@ module ebr_tile #(
   DP16KD #(
     .DATA_WIDTH_A(WRITE_WIDTH),
     .DATA_WIDTH_B(READ_WIDTH),
-    .REGMODE_A("NOREG"),
-    .REGMODE_B("NOREG"),
+    .REGMODE_A(WRITE_REGMODE),
+    .REGMODE_B(READ_REGMODE),
     .RESETMODE("SYNC"),
     .ASYNC_RESET_RELEASE("SYNC"),
     .CSDECODE_A("0b000"),
@@ -61,7 +69,7 @@ module ebr_tile #(
     .DOA5(doa[5]), .DOA4(doa[4]), .DOA3(doa[3]), .DOA2(doa[2]),
     .DOA1(doa[1]), .DOA0(doa[0]),
 
-    .CLKB(rclk), .CEB(re), .WEB(1'b0), .OCEB(1'b1), .RSTB(1'b0),
+    .CLKB(rclk), .CEB(re), .WEB(1'b0), .OCEB(OUTPUT_REGISTER ? oce : 1'b1), .RSTB(1'b0),
     .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
     .ADB13(read_address[13]), .ADB12(read_address[12]), .ADB11(read_address[11]),
     .ADB10(read_address[10]), .ADB9(read_address[9]), .ADB8(read_address[8]),

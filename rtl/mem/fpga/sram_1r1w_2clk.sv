@@ -1,6 +1,8 @@
 module sram_1r1w_2clk #(
   parameter int DEPTH = 2048,
   parameter int WIDTH = 72,
+  // 1: rdata comes from the tiles' output registers, loaded while oce is high
+  parameter bit OUTPUT_REGISTER = 1'b0,
   localparam int ADDR_WIDTH = $clog2(DEPTH)
 ) (
   input  logic                  wclk,
@@ -11,6 +13,7 @@ module sram_1r1w_2clk #(
   input  logic                  rclk,
   input  logic                  re,
   input  logic [ADDR_WIDTH-1:0] raddr,
+  input  logic                  oce = 1'b1,
   output logic [WIDTH-1:0]      rdata
 );
 
@@ -42,13 +45,15 @@ module sram_1r1w_2clk #(
 
     ebr_tile #(
       .WRITE_WIDTH(TILE_WIDTH),
-      .READ_WIDTH(TILE_WIDTH)
+      .READ_WIDTH(TILE_WIDTH),
+      .OUTPUT_REGISTER(OUTPUT_REGISTER)
     ) tile (
       .wclk, .we,
       .waddr(write_address),
       .wdata(36'(write_data[t*TILE_WIDTH +: TILE_WIDTH])),
       .rclk, .re,
       .raddr(read_address),
+      .oce,
       .rdata(tile_rdata)
     );
 

@@ -66,6 +66,7 @@ module sram_1r1w_2clk_mixed #(
       .wdata({18'd0, tile_wdata}),
       .rclk, .re,
       .raddr(read_address),
+      .oce(1'b1),
       .rdata(tile_rdata)
     );
 

@@ -106,3 +106,46 @@ The receive link's register path and the trace unit's status snapshot, reworked 
 - The check does not prove that a synchronized bus is gray-coded or a level, nor that a handshake's source stays stable until the capture. The transmit handshake has a testbench check for the latter, the other handshakes rely on their units.
 - The routed delay and skew bounds of the crossings were not checked, since no routed image exists, and the host bridge and the full image were not placed and routed.
 - The full-image figures include other units in the middle of their own changes, so the totals in `units.txt` of that run (76,951 LUT equivalents, 184 EBR) are no measure of this work.
+
+## Block RAM output register
+
+The failing runs above all ended on the block RAM clock-to-output (5.05 ns, REGMODE NOREG) into a capture flop. The memory wrappers now take `OUTPUT_REGISTER` (default 0) and an input `oce` (default 1). In the ASIC views the output register is one more register in the read clock, loaded while `oce` is high whatever `re` does, so the read latch holds while `re` is low and the register copies it. The FPGA views set REGMODE_B to OUTREG, drive OCEB from `oce` and, for the 36-bit read tiles, set REGMODE_A to OUTREG as well, because nextpnr times DOA by REGMODE_A. With the parameter off every netlist is the same as before except for unused `oce` wires. `cdc_fifo_bank` now uses the output register as its capture register with `oce` = `move`, and the transmit framer's candidate buffers use it, always enabled, in place of `capture`. Read latency and every port of both blocks are unchanged.
+
+Runs: "before" is commit 30aff1a (its `rtl/mem`, `rtl/bridge`, `rtl/common`, `rtl/host` and transmit link files, copied before the change), "after" the same with this change: the synthesis script of each unit's `timing` target into a separate folder, then nextpnr-ecp5 `--out-of-context --placer static`, seeds 1 and 2; `make -C tests/tx_link timing` (heap placer) equivalent and `make -C tests/bridge timing` on the new netlist; flat `synth_ecp5 -nowidelut` counts.
+
+```
+before static2: clk-to-q  5.05  5.05 Source u_outbound.g_bank[0].u_bank.u_ram.g_tile[2].tile.tile.DOB4
+before static2: ERROR: Max frequency for clock   'tx_clk': 158.50 MHz (FAIL at 160.00 MHz)
+after  static1: Info: Max frequency for clock  'tx_sclk': 160.15 MHz (PASS at 160.00 MHz)
+after  static2: Info: Max frequency for clock   'tx_clk': 180.41 MHz (PASS at 160.00 MHz)
+```
+
+| Clock, placer, seed | Before | After |
+|---|---|---|
+| transmit link tx_sclk, static 1 | 155.57 MHz | 160.15 MHz |
+| transmit link tx_sclk, static 2 | 160.46 MHz | 170.15 MHz |
+| transmit link tx_sclk, heap 1 / 2 | 165.54 / 153.87 MHz (section above) | 163.69 / 173.67 MHz |
+| transmit link core_clk, static 1 / 2 | 216.73 / 192.72 MHz | 189.00 / 201.69 MHz |
+| bridge tx_clk, static 1 / 2 | 164.26 / 158.50 MHz | 198.93 / 180.41 MHz |
+| bridge rx_clk, static 1 / 2 | 216.92 / 191.13 MHz | 181.92 / 187.79 MHz |
+| bridge core_clk, static 1 / 2 | 131.72 / 139.47 MHz | 141.12 / 141.32 MHz |
+| bridge, heap 1 / 2 (rx, tx, core) | 197.5, 161.8, 139.6 / 202.5, 164.5, 135.8 MHz (section above) | 175.65, 204.00, 142.55 / 184.09, 192.68, 130.99 MHz |
+
+| Resources | Before | After |
+|---|---|---|
+| rdoq_tx_control, flat: LUT4, CCU2C, DPR16X4, FF, DP16KD | 1,491, 173, 25, 1,453, 4 | 1,500, 173, 25, 1,325, 4 |
+| rdoq_tx_link, per module then flattened: LUT4, FF | 1,556, 1,462 | 1,562, 1,334 |
+| rdoq_bridge, flat: LUT4, CCU2C, FF, DP16KD | 869, 137, 1,306, 16 | 859, 137, 1,018, 16 |
+| rdoq_bridge, per module then flattened: LUT4, FF | 916, 1,378 | 918, 1,090 |
+
+Before the change every limiting tx path started at a DOB pin with 1.04 to 1.38 ns of routing. After it no limiting path of any clock starts at a block RAM. The tx_sclk paths are now logic from the queue, head and fill state into the link word, the head load and the fill registers, 5.8 to 6.2 ns with 3.6 to 4.5 ns of routing, and the bridge's tx_clk path is the pop loop from the FIFO read state through the tail's take.
+
+Checks: `make -C tests/mem check` 35 passed (new cases with the register on, `oce` random, in both views at 512 x 64, 1,024 x 72, 1,024 x 65, 512 x 32 and 4,096 x 10, one and two clocks, and through Yosys; an ASIC view whose register ignores `oce` and an FPGA view with OCEB tied high must and do fail). `make -C tests/bridge check` 100 passed, `make -C tests/tx_link check` 47 passed, `make -C tests/host check` passed. Outside the tree, the old and new `cdc_fifo` (five lane and clock configurations with resets) and `rdoq_tx_framer` (two seeds) were run in lockstep on random traffic with every output compared every cycle: no difference in 0.6 to 1.3 million compares each, while a copy with `oce` tied high differed at once and a framer copy without the register failed. The structural crossing check on the units alone gives the same groups as before and no failure (bridge 9, transmit control 6, host 6). `make -C tests/top check SCENARIOS="clean faults trace resets full_rate_4x4"` (own build folder, the working tree of the other units as it stood) passed all five, the trace replay included.
+
+Not met or not checked:
+
+- tx_sclk passes on static seed 1 by 0.006 ns. The remaining paths are short logic with most of the delay in routing. Static seeds 3 and 4, run for information, gave 163.51 and 162.79 MHz.
+- The bridge's rx_clk came out lower on both static seeds (182 and 188 MHz against 217 and 191 MHz), with no block RAM on its path. It is placement spread.
+- The host FIFOs (512 x 32, one 36-bit tile per FIFO, two clocks) now also read through the output register with a variable enable on OCEB and OCEA tied high. That both halves of a 36-bit read follow CLKB and OCEB rests on the project's DP16KD model and on nextpnr's PDPW16KD mapping, which connects only OCEB. It has not been tried on a device, and the host was not timed.
+- The full image was not synthesized or placed with this change, and the routed crossing bounds stay unchecked.
+- The memory wrappers' own page (memories, clock gates and buffers) still describes the read without the output register.

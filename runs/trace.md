@@ -81,3 +81,28 @@ Each new check was run once on a scratch copy with one change: readback FIFO sla
 - The readback chunk is now 32 words, so the interface description's "read chunk of up to 64 words" under SDRAM refresh is out of date, and the README's trace entries (timing, 9 EBR, status crossing, known miss) need the figures above.
 - The working tree's FIFO merge in `rtl/bridge` was simulated with this unit but not timed with it.
 - The SDRAM figures stay assumed, and no four-state run or gate-level simulation was made.
+
+## Block RAM output register
+
+The record FIFO's banks (`cdc_fifo_bank` in `rtl/bridge`) now read through the block RAM output register, `OUTPUT_REGISTER` of `sram_1r1w_2clk` with REGMODE_B OUTREG and OCEB driven by the bank's move, which takes the place of the capture flop and keeps the read at two cycles. This is the scratch change described above, made in the shared cells. Runs: "before" is commit 30aff1a (the trace unit as committed after the work above), "after" the same with this change: `make -C tests/trace timing` (static placer) into a separate build folder, and the same synthesis and place and route of the copy.
+
+```
+before seed1: clk-to-q  5.05  5.05 Source records.g_bank[1].u_bank.u_ram.g_tile[1].tile.tile.DOB17
+before seed1: ERROR: Max frequency for clock 'clk_sdram': 160.69 MHz (FAIL at 167.00 MHz)
+after  seed1: Info: Max frequency for clock 'clk_sdram': 185.80 MHz (PASS at 167.00 MHz)
+after  seed2: Info: Max frequency for clock 'clk_sdram': 196.58 MHz (PASS at 167.00 MHz)
+```
+
+| Item | Before | After |
+|---|---|---|
+| clk_sdram, seed 1 | 160.69 MHz | 185.80 MHz |
+| clk_sdram, seed 2 | 158.65 MHz | 196.58 MHz |
+| clk_core, seed 1 | 121.91 MHz | 131.75 MHz |
+| clk_core, seed 2 | 122.79 MHz | 131.03 MHz |
+| LUT4 | 1,696 | 1,686 |
+| CCU2C | 276 | 276 |
+| TRELLIS_DPR16X4 | 32 | 32 |
+| TRELLIS_FF | 2,001 | 1,871 |
+| DP16KD | 8 | 8 |
+
+The worst SDRAM path now runs from the ring's write address into the controller's read plan (5.38 ns, 3.88 ns of it routing) and no limiting path starts at a block RAM. `make -C tests/trace check` gives 95 passed, 0 failed, and the structural crossing check on the unit alone gives the same seven groups as before with no failure. `make -C tests/top check SCENARIOS="clean faults trace resets full_rate_4x4"` passed all five scenarios with this change, the trace case with 120 exact records per candidate. The full image was not synthesized, and the SDRAM figures stay assumed.
