@@ -87,7 +87,7 @@ s0      beat register, descriptor, QP decode and scale held from the TU's first
         beat, damage flag accumulated over the TU
 s1      magnitude and scale into the input registers of P1 (a * s), input CRC
 s2      P1 output register, y
-s3      shift by Q - 8 and saturation to 23 bits, u
+s3      shift by Q - 8 in steps of three bits and saturation to 23 bits, u
 s4      lmax, f, dlt
 s5      5 x 13 multiplicand, table addresses of lmax and lmax - 1, working
         registers of the TU loaded from the active bank
@@ -176,11 +176,19 @@ FPGA view instantiates the cell so that the flat weight of 256 does not fold
 P2 and P3 into shifts. Every operand is an unsigned value of at most 17 bits,
 zero-extended to 18. The ASIC view is a behavioural two-stage product.
 
+The shift by Q - 8 = 8 + t, with t = 3 + QP / 6 - log2(N / 4) from 0 to 11,
+is split between the scale and the lane. The engine registers the TU's
+scale shifted left by 2 - t mod 3, at most 104,856, and the lane takes P1
+bits 35:10 shifted right by 3 * (t / 3), a four-way select instead of a
+shifter of twelve. This holds for scales below 2^15, which every
+first-release scale is. The quantization-matrix scales of up to 17 bits
+need the lane's full shifter back, about 30 LUTs a lane.
+
 =========  =========  ========================================================
 Signal     Width      Note
 =========  =========  ========================================================
 a          16         magnitude, 32768 for -32768
-y          33         P1 bits 32:0
+y          33         a * s, held in P1 as a * s << (2 - t mod 3)
 u          23         saturated
 lmax       15         (u + 128) >> 8, saturated at 32767
 f          9 signed   the low byte of u, sign-extended unless lmax saturates

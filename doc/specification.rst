@@ -532,7 +532,10 @@ position then needs one 17-bit scale and one 16-bit weight.
 The matrices of HEVC give 254 distinct groups (6 of 4x4, 24 of 8x8, 96 of
 16x16 and 128 of 32x32 after upsampling), so a store of 254 entries of
 16 x 33 bits serves every TU. It is 15 EBR per engine as 512 x 36 tiles.
-The image now holds 184 of the device's 208 EBR, because each engine keeps
+The engine's lanes split the shift by Q - 8 between the scale and a
+four-way select, which holds for scales below 2^15 only, so the change also
+restores a full shifter in each lane, about 480 LUTs an engine. The image
+now holds 184 of the device's 208 EBR, because each engine keeps
 its rate lookups and its output queue in block RAM, so the change must
 first free 6 EBR, for example by taking the engines' output queues into the
 level buffers (8 EBR each).

@@ -168,10 +168,18 @@ module rdoq_engine
   localparam logic [63:0][6:0] QP_TABLE = qp_table();
 
   // the decode and the scale are registered with the descriptor, because the
-  // scale fans out to the 16 multipliers
+  // scale fans out to the 16 multipliers. The lanes shift P1 right by
+  // Q - 8 = 8 + shift, with shift = 3 + QP / 6 - log2(N / 4) from 0 to 11.
+  // The scale takes shift mod 3 of it, as a left shift by 2 - shift mod 3,
+  // which a first-release scale below 2^15 leaves within the multiplier's
+  // 17 bits, and the lanes take the rest in steps of 3 bits.
   logic [3:0] qp_div;
   logic [2:0] qp_mod;
   logic [16:0] scale_s0;
+  logic [1:0] coarse_s0;
+  logic [3:0] shift;
+
+  assign shift = 4'd3 + QP_TABLE[grp_desc[42:37]][6:3] - 4'(grp_desc[47:46]);
 
   always_ff @(posedge clk) begin
     coeff_s0 <= grp_coeff;
@@ -180,7 +188,8 @@ module rdoq_engine
       dmg_s0 <= grp_dmg;
       lost_s0 <= grp_lost;
       {qp_div, qp_mod} <= QP_TABLE[grp_desc[42:37]];
-      scale_s0 <= SCALE[QP_TABLE[grp_desc[42:37]][2:0]];
+      scale_s0 <= SCALE[QP_TABLE[grp_desc[42:37]][2:0]] << (2 - shift % 3);
+      coarse_s0 <= 2'(shift / 3);
     end else if (accept) begin
       dmg_s0 <= dmg_s0 | grp_dmg;
     end
@@ -197,7 +206,7 @@ module rdoq_engine
     tu[1].sbh <= desc_s0[36];
     tu[1].qp_div <= qp_div;
     tu[1].qp_mod <= qp_mod;
-    tu[1].shift <= 4'd3 + qp_div - 4'(desc_s0[47:46]);
+    tu[1].shift <= coarse_s0;
     tu[1].epoch <= epoch;
     tu[1].dmg <= dmg_s0;
     tu[1].lost <= lost_s0;

@@ -38,7 +38,7 @@ package rdoq_engine_pkg;
     logic        sbh;
     logic [3:0]  qp_div;
     logic [2:0]  qp_mod;
-    logic [3:0]  shift;
+    logic [1:0]  shift;
     logic [1:0]  epoch;
     logic        dmg;
     logic        lost;

@@ -6,7 +6,7 @@ module rdoq_lane
   input  logic [15:0]           coeff,
   input  logic [16:0]           scale,
   input  logic [15:0]           weight,
-  input  logic [3:0]            shift,
+  input  logic [1:0]            shift,
   input  rate_write_t           rate_write,
   input  logic                  comp_s5,
   input  logic                  comp_s10,
@@ -44,14 +44,21 @@ module rdoq_lane
   always_ff @(posedge clk)
     negative_s[1] <= coeff[15];
 
-  // s3: level in q8, saturated
+  // s3: level in q8, saturated. P1 holds a * s << (2 - shift mod 3), so
+  // u is P1 >> (10 + 3 * (shift / 3)).
   logic [22:0] u_s3;
-  logic [24:0] shifted;
+  logic [25:0] shifted;
 
-  assign shifted = product_s2[32:8] >> shift;
+  always_comb
+    case (shift)
+      2'd0: shifted = product_s2[35:10];
+      2'd1: shifted = 26'(product_s2[35:13]);
+      2'd2: shifted = 26'(product_s2[35:16]);
+      default: shifted = 26'(product_s2[35:19]);
+    endcase
 
   always_ff @(posedge clk)
-    u_s3 <= |shifted[24:23] ? 23'h7F_FFFF : shifted[22:0];
+    u_s3 <= |shifted[25:23] ? 23'h7F_FFFF : shifted[22:0];
 
   // s4: lmax, f, dlt
   logic [15:0] rounded;
