@@ -115,8 +115,8 @@ s19     E, loop inputs, trace record, whole-group sign hiding as applied to
 s20     loop result, truncated sign hiding over quarters
 s21     sign hiding sum since the best moved, halves
 s22     truncated sign hiding decided
-s23     K's move and position kept, TU decision carried, levels back from the
-        ring
+s23     K's move and position kept, TU decision carried, levels carried
+        from s11
 s24     K's levels kept, TU cost, level write of a group or fix-up write, slot
         to the output queue
 s25-26  constant product and record
@@ -141,8 +141,10 @@ The latency from the cycle in which a TU's last group is accepted to the
 cycle in which its commit is on the level port is 29 cycles when the queue
 is empty.
 
-Values that are only carried from stage to stage are kept in distributed
-RAM rather than in registers where that is the smaller. A ring
+The levels are carried from s11 to s23 in 3,072 flops rather than in a
+64-cell distributed RAM ring, because the image is short of LUTs and not of
+flops. Other values that are only carried from stage to stage are kept in
+distributed RAM rather than in registers where that is the smaller. A ring
 (rdoq_engine_delay) is written every cycle at a free-running address and
 read DELAY slots behind it, so it returns exactly what a chain of DELAY
 registers would. Per-TU values are written by TU number, a 4-bit count of
@@ -153,7 +155,6 @@ wrap onto a live TU.
 =====================  =======  ===========  ==============================
 Store                  Width    Written      Read
 =====================  =======  ===========  ==============================
-level ring             256      s11          s23 (write levels, K's group)
 CRC ring               16       s1           s19 (trace)
 trace context          18       s1           s19 (tag, epoch)
 record context         18+23    s1           s25 (tag, epoch, count, size,
@@ -339,10 +340,10 @@ DP16KD              33        16 lane table RAMs, 8 shared third-lookup
                               RAMs, 8 output queue tiles, shadow tables
 ==================  ========  ==========================================
 
-Of the 175 RAM cells, 64 are the last position files, 64 the level ring,
-8 the CRC ring and 39 the per-TU stores. A lane synthesized alone takes 481
-logic LUTs, 212 CCU2C and 723 flops, 905 LUTs in all, so the sixteen lanes
-hold 14,480 of the LUTs.
+Of the 175 RAM cells, 64 are the last position files, 64 the level ring
+(since carried in flops), 8 the CRC ring and 39 the per-TU stores. A lane
+synthesized alone takes 481 logic LUTs, 212 CCU2C and 723 flops, 905 LUTs
+in all, so the sixteen lanes hold 14,480 of the LUTs.
 
 The engine is still 1.7 times the plan's estimate of 15,000 LUTs, and it
 holds 33 EBR against the plan's 4. The 24 table RAMs replace 576 RAM cells

@@ -443,12 +443,14 @@ module rdoq_engine
     .q(crc_s19)
   );
 
-  // levels in a ring that gives them back at s23 for the write and for K's
-  // group, and only the flags of each level up to s13
+  // levels carried in flops to s23 for the write and for K's group, and only
+  // the flags of each level up to s13. A ring in distributed ram would take
+  // 64 ram cells, and the image is short of luts rather than of flops.
   logic [15:0] nonzero_s [12:13];
   logic [15:0] one_s [12:13];
   logic negative_s12 [16];
   logic [255:0] ring_in, ring_s23;
+  logic [255:0] level_s [12:23];
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 16; j++) begin
@@ -464,15 +466,13 @@ module rdoq_engine
     for (int j = 0; j < 16; j++)
       ring_in[16*j +: 16] = {lane_negative[j], lane_level[j]};
 
-  rdoq_engine_delay #(
-    .WIDTH(256),
-    .DELAY(12)
-  ) level_ring (
-    .clk,
-    .rst_n,
-    .d(ring_in),
-    .q(ring_s23)
-  );
+  always_ff @(posedge clk) begin
+    level_s[12] <= ring_in;
+    for (int s = 13; s <= 23; s++)
+      level_s[s] <= level_s[s-1];
+  end
+
+  assign ring_s23 = level_s[23];
 
   // s12: first and last nonzero, counts, parities, sums within quads
   logic [15:0] nonzero;
