@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import ast
 import json
 import re
 import struct
@@ -35,6 +36,25 @@ def colour(name):
     return GREY
 
 
+def read_regions(path):
+    # the REGIONS list of the floorplan script, read without running it
+    tree = ast.parse(open(path).read())
+    for node in tree.body:
+        if isinstance(node, ast.Assign) and any(getattr(t, "id", None) == "REGIONS" for t in node.targets):
+            return ast.literal_eval(node.value)
+    raise SystemExit("no REGIONS list in " + path)
+
+
+def outline(pixels, width, scale, x0, y0, x1, y1):
+    left, top, right, bottom = x0 * scale, y0 * scale, (x1 + 1) * scale - 1, (y1 + 1) * scale - 1
+    for x in range(left, right + 1):
+        for y in (top, bottom):
+            pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = bytes((0, 0, 0))
+    for y in range(top, bottom + 1):
+        for x in (left, right):
+            pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = bytes((0, 0, 0))
+
+
 def write_png(path, width, height, pixels):
     rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
 
@@ -55,6 +75,7 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--scale", type=int, default=4)
     parser.add_argument("--by", choices=["unit", "lane"], default="unit")
+    parser.add_argument("--regions", help="floorplan script whose REGIONS are outlined")
     arguments = parser.parse_args()
 
     with open(arguments.json) as handle:
@@ -85,6 +106,9 @@ def main():
             for dx in range(scale - 1):
                 offset = ((y * scale + dy) * width + x * scale + dx) * 3
                 pixels[offset:offset + 3] = bytes(rgb)
+    if arguments.regions:
+        for _, _, x0, y0, x1, y1 in read_regions(arguments.regions):
+            outline(pixels, width, scale, x0, y0, x1, y1)
     write_png(arguments.png, width, height, pixels)
     print(f"{placed} cells in {len(tiles)} tiles drawn into {arguments.png}")
 

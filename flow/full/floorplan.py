@@ -1,41 +1,76 @@
-# regions as (name, cell name prefixes, x0, y0, x1, y1) on the LFE5U-85F tile grid,
-# where x runs from the left edge (0) to the right edge (126) and y from the top (0) to the bottom (95).
-# The multipliers sit in rows 10, 34 and 58 and the block RAMs in rows 22, 46, 70 and 82, 52 to a row,
-# so each lane spans nearly the whole width to reach one full multiplier row and overlaps the link edges.
+# regions as (name, cell name prefixes, x0, y0, x1, y1) on the LFE5U-85F tile grid, where x runs from the
+# left edge (0) to the right edge (126) and y from the top (0) to the bottom (95). Logic fills x 2-124 and
+# y 2-93, the multipliers sit in rows 10, 34 and 58 and the block RAMs in rows 22, 46, 70 and 82, 52 to a row.
+# An engine needs 48 multipliers, almost a whole row, so each lane spans the full width and the lanes split
+# the device at row 46: lane 0 holds multiplier rows 10 and 34 and block RAM rows 22 and 46, lane 1 holds
+# multiplier row 58 and block RAM rows 70 and 82. The link, trace and host regions overlap the lanes.
 REGIONS = [
     ("receive", ["rx_link."], 2, 2, 22, 93),
     ("transmit", ["tx_link."], 104, 2, 124, 93),
     ("trace", ["trace."], 23, 2, 103, 25),
-    ("lane0", ["g_lane[0].engine.", "g_lane[0].tile_buffer.", "g_lane[0].level_buffer."], 4, 14, 120, 47),
-    ("lane1", ["g_lane[1].engine.", "g_lane[1].tile_buffer.", "g_lane[1].level_buffer."], 4, 48, 120, 75),
+    ("lane0", ["g_lane[0].engine.", "g_lane[0].tile_buffer.", "g_lane[0].level_buffer."], 2, 2, 124, 46),
+    ("lane1", ["g_lane[1].engine.", "g_lane[1].tile_buffer.", "g_lane[1].level_buffer."], 2, 47, 124, 93),
     ("host", ["host."], 23, 76, 103, 93),
 ]
 
-
-def bel_counts(x0, y0, x1, y1):
-    counts = {}
-    for bel in ctx.getBels():
-        location = ctx.getBelLocation(bel)
-        if x0 <= location.x <= x1 and y0 <= location.y <= y1:
-            kind = ctx.getBelType(bel)
-            counts[kind] = counts.get(kind, 0) + 1
-    return counts
-
+KINDS = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D"]
 
 # the cell map iterator of this nextpnr build has no __iter__, so it is walked by hand
-names = []
-cells = iter(ctx.cells)
+cells = {}
+walk = iter(ctx.cells)
 while True:
     try:
-        names.append(next(cells).first)
+        entry = next(walk)
     except StopIteration:
         break
+    cells[entry.first] = entry.second
+
+# bel counts per region
+capacity = {region[0]: dict.fromkeys(KINDS, 0) for region in REGIONS}
+device = dict.fromkeys(KINDS, 0)
+for bel in ctx.getBels():
+    kind = str(ctx.getBelType(bel))
+    if kind not in device:
+        continue
+    device[kind] += 1
+    location = ctx.getBelLocation(bel)
+    for region, _, x0, y0, x1, y1 in REGIONS:
+        if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+            capacity[region][kind] += 1
+
+# regions and their cells
+demand = {region[0]: dict.fromkeys(KINDS, 0) for region in REGIONS}
+used = dict.fromkeys(KINDS, 0)
+for name, cell in cells.items():
+    kind = str(cell.type)
+    if kind in used:
+        used[kind] += 1
 for region, prefixes, x0, y0, x1, y1 in REGIONS:
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    members = [name for name in names if any(name.startswith(prefix) for prefix in prefixes)]
+    # edge clock cells of the links are already on their sites from packing
+    members = [name for name in cells
+               if any(name.startswith(prefix) for prefix in prefixes) and "BEL" not in cells[name].attrs]
+    if not members:
+        raise RuntimeError(f"floorplan: no cell matches region {region}")
     for name in members:
         ctx.constrainCellToRegion(name, region)
-    counts = bel_counts(x0, y0, x1, y1)
-    print(f"floorplan: {region} x {x0}-{x1} y {y0}-{y1}, {len(members)} cells, "
-          f"{counts.get('TRELLIS_COMB', 0)} LUTs, {counts.get('DP16KD', 0)} EBR, "
-          f"{counts.get('MULT18X18D', 0)} MULT18X18D")
+        kind = str(cells[name].type)
+        if kind in demand[region]:
+            demand[region][kind] += 1
+
+# regions that cannot hold their cells stop the run here, not after an hour of placement
+failed = []
+print(f"floorplan: {'region':9} {'x':>7} {'y':>6}  " + "  ".join(f"{kind:>20}" for kind in KINDS))
+for region, _, x0, y0, x1, y1 in REGIONS:
+    figures = "  ".join(f"{demand[region][kind]:>9} / {capacity[region][kind]:>8}" for kind in KINDS)
+    print(f"floorplan: {region:9} {x0:>3}-{x1:<3} {y0:>2}-{y1:<2}  {figures}")
+    for kind in KINDS:
+        if demand[region][kind] > capacity[region][kind]:
+            failed.append(f"{region} needs {demand[region][kind]} {kind} and holds {capacity[region][kind]}")
+figures = "  ".join(f"{used[kind]:>9} / {device[kind]:>8}" for kind in KINDS)
+print(f"floorplan: {'device':9} {'':>7} {'':>6}  {figures}")
+for kind in KINDS:
+    if used[kind] > device[kind]:
+        failed.append(f"the image needs {used[kind]} {kind} and the device holds {device[kind]}")
+if failed:
+    raise RuntimeError("floorplan: " + "; ".join(failed))

@@ -10,9 +10,10 @@ if [ "${TIMING_ALLOW_FAIL:-0}" = 1 ]; then
   allow=(--timing-allow-fail)
 fi
 
+# the PLL and floorplan scripts print their sites and region table on stdout, nextpnr logs on stderr and in pnr.log
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$FULL/rdoq_top.json" --lpf "$LPF" \
   --placer static --seed "$SEED" \
-  --pre-place flow/full/floorplan.py \
-  --report "$out/report.json" --textcfg "$out/rdoq_top.config" \
-  -l "$out/pnr.log" "${allow[@]}"
+  --pre-pack flow/full/plls.py --pre-place flow/full/floorplan.py \
+  --report "$out/report.json" --detailed-timing-report --textcfg "$out/rdoq_top.config" --write "$out/rdoq_top_routed.json" \
+  -l "$out/pnr.log" "${allow[@]}" > "$out/floorplan.txt"
