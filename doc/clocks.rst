@@ -59,8 +59,10 @@ path as the SDRAM command and data pins. The phase is a parameter of
 ``rdoq_clocks`` and can be moved once the board is measured.
 
 The oscillator reaches the core PLL through its dedicated input and the
-transmit and SDRAM PLLs over the primary clock network. The USB clock pin
-is the ULC PLL input, so the USB PLL is placed at the upper-left corner.
+transmit and SDRAM PLLs over general routing. The USB clock pin is the ULC
+PLL input, so the USB PLL is placed at the upper-left corner. The full
+place and route pins all four PLLs before packing (``flow/full/plls.py``),
+so that the packer places each clock buffer beside its PLL.
 
 Resets
 ======
@@ -166,18 +168,18 @@ Region    x        y       Cells
 receive   2-22     2-93    receive link
 transmit  104-124  2-93    transmit link
 trace     23-103   2-25    trace capture and SDRAM controller
-lane0     4-120    14-47   engine 0, tile buffer 0, level buffer 0
-lane1     4-120    48-75   engine 1, tile buffer 1, level buffer 1
+lane0     2-124    2-46    engine 0, tile buffer 0, level buffer 0
+lane1     2-124    47-93   engine 1, tile buffer 1, level buffer 1
 host      23-103   76-93   host bridge
 ========  =======  ======  ==================================================
 
 The device has its 156 multipliers in three rows of 52 (y = 10, 34 and 58)
-and its 208 block RAMs in four rows of 52 (y = 22, 46, 70 and 82). An
-engine needs 48 multipliers, so each lane spans almost the full width to
-take one whole multiplier row, and the lanes overlap the link regions at
-the edges and the trace region at the top. Engine 0 takes row 34 and block
-RAM rows 22 and 46, engine 1 takes row 58 and block RAM row 70, the trace
-unit takes block RAM row 22 and the host bridge row 82. The speed bridges
-and the top-level logic are left free, because each bridge has one side in
-a link domain and one in the core. The script prints the LUTs, block RAMs
-and multipliers inside each region.
+and its 208 block RAMs in four rows of 52 (y = 22, 46, 70 and 82). Each
+lane spans the full width of the logic, so lane 0 holds multiplier rows 10
+and 34 and block RAM rows 22 and 46, and lane 1 multiplier row 58 and block
+RAM rows 70 and 82, and the lanes overlap the link, trace and host regions.
+The speed bridges and the top-level logic are left free, because each
+bridge has one side in a link domain and one in the core. The script writes
+the LUTs, flip-flops, block RAMs and multipliers that each region needs and
+holds to floorplan.txt beside the log, and stops the run before placement
+when a region or the device cannot hold its cells.
