@@ -223,3 +223,16 @@ third-lookup RAMs, 8 output queue tiles and the shadow tables. It is still
 shown to fit; the full-image figures are in the README. Taking the output
 queue into the level buffer (a credit instead of lvl_ready) would save its
 8 tiles and about 300 LUTs per engine and is not done.
+
+After packing, the engine of ae1fa4b is 27,836 TRELLIS_COMB against 25,430
+LUT4 before packing. The 2,406 more are carry cells that nextpnr adds: a
+registered adder of 8 to 32 bits packed alone comes to 4 TRELLIS_COMB more
+than its CCU2C cells whatever its carry-in and carry-out, and the engine's
+netlist has 582 carry chains (26 in each lane, 160 in the group stage). So
+every adder, compare or counter that is kept as its own chain costs 4 LUT
+cells of the device beyond its width. The four table addresses of a lane
+(a 17-bit subtraction and a priority encoder each) come to 131
+LUT-equivalents and 16 packed cells more, 147 in all, measured by
+replacing them with a stand-in function in a lane synthesized alone; they
+are the largest item of the lane that is not arithmetic of the
+specification.
