@@ -158,7 +158,10 @@ USB signalling
 ==============
 
 The bridge drives the FIFO bus only while it writes, and it leaves one idle
-cycle between the two directions.
+cycle between the two directions. Every bus register (data in and out,
+RXF_N, TXE_N, WR_N, RD_N and OE_N) sits in the I/O cell of its pin, and only
+the output enable of the data and byte enable pins comes from the fabric.
+The timing is derived in External interface timing budgets (USB FIFO).
 
 * Read: OE_N is asserted one cycle before RD_N. A word is taken at every
   rising edge where RD_N and RXF_N are both low. Reading stops when RXF_N

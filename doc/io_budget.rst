@@ -148,21 +148,24 @@ trimmed to them.
 SDR SDRAM
 =========
 
-Every SDRAM output (address, bank, RAS_N, CAS_N, WE_N, DQM, DQ and the DQ
-output enable) leaves a fabric flop clocked on the rising edge of clk_sdram
-(125 MHz, 8 ns). The pin clock sdram_clk is CLKOS of the SDRAM PLL through an
-ODDRX1F and lags clk_sdram by the phase p. The RTL sets CPHASE 6 and FPHASE
-4 with CLKOS_DIV 5 on a 625 MHz VCO, which is 2 x 1.6 + 4 x 0.2 = 4.0 ns
-(180 degrees). Read data is captured by a fabric flop on the falling edge of
-clk_sdram, 4.5 cycles (36 ns) after the edge that launches READ, and moved to
-the rising edge half a cycle later. The part is a 512 Mb x32 SDR SDRAM of
-speed grade -7 at CAS latency 3.
+Every SDRAM output (address, bank, RAS_N, CAS_N, WE_N, DQM and DQ) leaves an
+output register in its own I/O cell, clocked on the rising edge of clk_sdram
+(125 MHz, 8 ns). The DQ output enable is the one exception. It comes from a
+fabric flop through the tristate inverter that nextpnr adds, as explained
+under Pad registers below. The pin clock sdram_clk is CLKOS of the SDRAM PLL
+through an ODDRX1F and lags clk_sdram by the phase p. The RTL sets CPHASE 7
+and FPHASE 0 with CLKOS_DIV 5 on a 625 MHz VCO, which is 3 x 1.6 = 4.8 ns
+(216 degrees). Read data is captured by the input register of each DQ I/O
+cell on the falling edge of clk_sdram, 4.5 cycles (36 ns) after the edge
+that launches READ, and moved to a fabric flop on the rising edge half a
+cycle later. The part is a 512 Mb x32 SDR SDRAM of speed grade -7 at CAS
+latency 3.
 
 ===================================================  ===========  ===========
 Figure                                               Min          Max
 ===================================================  ===========  ===========
-flop to pin, LVCMOS33 8 mA fast, with routing        3.5 ns       5.0 ns
-(t_out)                                              (assumed)    (assumed)
+I/O cell output register to pin, LVCMOS33 8 mA       3.5 ns       5.0 ns
+fast (t_out)                                         (assumed)    (assumed)
 CLKOS to sdram_clk pin through ODDRX1F (t_ck)        3.5 ns       5.0 ns
                                                      (assumed)    (assumed)
 board flight of sdram_clk                            0.5 ns       0.5 ns
@@ -175,14 +178,16 @@ SDRAM access time from clock tAC, CAS latency 3                   5.4 ns
                                                                   (assumed)
 SDRAM output hold tOH                                2.5 ns
                                                      (assumed)
-pin to capture flop, setup and hold included (t_in)  1.0 ns       2.0 ns
-                                                     (assumed)    (assumed)
+pin to I/O cell input register, setup and hold       1.0 ns       2.0 ns
+included (t_in)                                      (assumed)    (assumed)
 ===================================================  ===========  ===========
 
 The SDRAM figures are typical of a -7 part and must be checked against the
-data sheet of the device that is fitted. The output paths are fabric flops,
-not I/O registers, so t_out includes the routed delay to the pad and must be
-read from the routed design for every pin.
+data sheet of the device that is fitted. Because every register sits next to
+its pad, t_out and t_in hold no fabric routing and are I/O cell figures,
+which must be checked against the ECP5 and ECP5-5G Family Data Sheet. With
+fabric flops the routed delays of the place and route rehearsal (0.94 to
+4.51 ns from the DQ pads, 1.57 to 6.41 ns to them) fell outside both ranges.
 
 Writes and commands
 -------------------
@@ -212,7 +217,7 @@ The phase must lie between 4.2 and 5.5 ns.
 
 =============================  ===============  ============  ============
 Path                           Requirement      p = 4.0 ns    p = 4.8 ns
-                                                (RTL)
+                                                              (RTL)
 =============================  ===============  ============  ============
 command and write setup        p >= 3.2 ns      0.8 ns        1.6 ns
 command and write hold         p <= 5.5 ns      1.5 ns        0.7 ns
@@ -220,11 +225,11 @@ read setup                     p <= 6.4 ns      2.4 ns        1.6 ns
 read hold                      p >= 4.2 ns      -0.2 ns       0.6 ns
 =============================  ===============  ============  ============
 
-At the 4.0 ns that the RTL sets, read hold fails by 0.2 ns under these
-assumptions, and it has no margin even with a perfectly matched board. A
-phase of 4.8 ns (CPHASE 7, FPHASE 0) leaves at least 0.6 ns on every path.
-The phase is a parameter of ``rdoq_clocks`` (SDRAM_COARSE_PHASE,
-SDRAM_FINE_PHASE), so it can be moved once the board is measured.
+At a phase of 4.0 ns read hold fails by 0.2 ns under these assumptions.
+The 4.8 ns that the RTL sets (CPHASE 7, FPHASE 0) leaves at least 0.6 ns on
+every path. The phase is a parameter of ``rdoq_clocks``
+(SDRAM_COARSE_PHASE, SDRAM_FINE_PHASE), so it can be moved once the board
+is measured.
 
 A refresh every 880 cycles (7.04 us) meets the 7.8 us per row that 8,192
 rows in 64 ms allow (assumed for the part), and 125 MHz is within the
@@ -236,11 +241,14 @@ USB FIFO
 The FT601 drives and samples its 245 synchronous FIFO bus on the rising edge
 of its 100 MHz clock (10 ns), which it drives on usb_clk. usb_clk enters on
 the ULC PLL input, and the USB PLL, with feedback from CLKOP through the
-clock network, aligns clk_usb at the flops with the clock at the pin. Inputs
-(data, byte enables, RXF_N, TXE_N) are sampled by fabric flops, and outputs
-(data, byte enables, WR_N, RD_N, OE_N) come from fabric flops. The bridge
-drives the bus only while it writes and leaves one idle cycle between the
-two directions. Times are counted from the FT601 clock edge.
+clock network, aligns clk_usb at the registers with the clock at the pin.
+Every input (data, RXF_N, TXE_N) is sampled by the input register of its
+own I/O cell, and every output (data, WR_N, RD_N, OE_N) leaves the output
+register of its own I/O cell. The byte enables drive a constant high, so
+they need no output register. The data and byte enable output enables are
+the exception, described under Pad registers below. The bridge drives the
+bus only while it writes and leaves one idle cycle between the two
+directions. Times are counted from the FT601 clock edge.
 
 =========================================  ==================================
 Figure                                     Value
@@ -248,51 +256,122 @@ Figure                                     Value
 FT601 clock to output, data and flags      1.0 to 7.0 ns (assumed)
 FT601 input setup and hold                 1.0 ns and 0.0 ns (assumed)
 board delay, clock and each signal         0.5 ns (assumed)
-clk_usb at the flops with the USB PLL,     -0.5 to +0.5 ns (assumed)
-against usb_clk at the pin
-clock pin to flops without a PLL           3.0 to 5.0 ns (assumed)
-pin to input flop (t_in)                   1.0 to 2.0 ns (assumed)
-flop setup and hold                        0.2 ns and 0.1 ns (assumed)
-output flop to pin, LVCMOS33 8 mA fast     3.0 to 6.0 ns (assumed)
+clk_usb at the registers with the USB      -0.5 to +0.5 ns (assumed)
+PLL, against usb_clk at the pin
+clock pin to registers without a PLL       3.0 to 5.0 ns (assumed)
+pin to I/O cell input register (t_in)      0.5 to 1.0 ns (assumed)
+input register setup and hold              0.2 ns and 0.1 ns (assumed)
+I/O cell output register to pin,           2.5 to 5.0 ns (assumed)
+LVCMOS33 8 mA fast (t_out)
 =========================================  ==================================
 
 The FT601 figures must be checked against the FT600Q-FT601Q IC Datasheet
-(245 synchronous FIFO interface timing), and t_in, the output delays and the
-PLL alignment against the routed design and the board.
+(245 synchronous FIFO interface timing), t_in and t_out against the ECP5 and
+ECP5-5G Family Data Sheet, and the PLL alignment against the board.
 
-With the USB PLL the clock reaches the flops between 0 and 1.0 ns.
+With the USB PLL the clock reaches the registers between 0 and 1.0 ns.
 
-* Input setup: data launched at 0 reaches the flop by 0.5 + 7.0 + t_in and
-  is sampled at 10 + 0.0 at the earliest, so the margin is
+* Input setup: data launched at 0 reaches the register by 0.5 + 7.0 + t_in
+  and is sampled at 10 + 0.0 at the earliest, so the margin is
   10 - 7.5 - t_in - 0.2 = 2.3 - t_in.
-* Input hold: the next word reaches the flop at 10 + 0.5 + 1.0 + t_in at the
-  earliest, after the sampling edge at 11.0 and the hold of 0.1, so the
-  margin is 0.4 + t_in.
+* Input hold: the next word reaches the register at 10 + 0.5 + 1.0 + t_in
+  at the earliest, after the sampling edge at 11.0 and the hold of 0.1, so
+  the margin is 0.4 + t_in.
 * Output setup: a word launched at 1.0 at the latest reaches the FT601 by
-  1.0 + 6.0 + 0.5 = 7.5 ns, so the margin is 10 - 1.0 - 7.5 = 1.5 ns.
+  1.0 + t_out + 0.5, so the margin is 10 - 1.0 - 1.5 - t_out = 7.5 - t_out.
 * Output hold: a word launched at 0 at the earliest reaches the FT601 no
-  sooner than 3.5 ns, so the margin is 3.5 ns.
+  sooner than t_out + 0.5, so the margin is 0.5 + t_out.
 
-Without a PLL the clock reaches the flops 3.5 to 5.5 ns after the FT601 edge,
-and the same sums give the right-hand column.
+Without a PLL the clock reaches the registers 3.5 to 5.5 ns after the FT601
+edge, and the same sums give the right-hand column.
 
 ====================  ======================  ======================
 Path                  With the USB PLL (RTL)  Without a PLL
 ====================  ======================  ======================
-input setup           2.3 - t_in, 0.3 ns      5.8 - t_in, 3.8 ns
-input hold            0.4 + t_in, 1.4 ns      t_in - 4.1, -3.1 ns
-output setup          1.5 ns                  -3.0 ns
-output hold           3.5 ns                  7.0 ns
+input setup           2.3 - t_in, 1.3 ns      5.8 - t_in, 4.8 ns
+input hold            0.4 + t_in, 0.9 ns      t_in - 4.1, -3.6 ns
+output setup          7.5 - t_out, 2.5 ns     3.0 - t_out, -2.0 ns
+output hold           0.5 + t_out, 3.0 ns     4.0 + t_out, 6.5 ns
 ====================  ======================  ======================
 
-The figures after the comma take the worst t_in of the table. Without a PLL
-output setup fails by 3.0 ns and input hold fails, which is why the RTL
-takes usb_clk through the fourth PLL. With it the smallest margin is input
-setup, 0.3 ns at the assumed t_in of 2.0 ns, so the routed delay from each
-input pad to its flop must stay under 2.1 ns for 0.2 ns of margin.
+The figures after the comma take the worst end of each assumed range. The
+smallest margin with the PLL is input hold, 0.9 ns. Without a PLL output setup
+and input hold fail, which is why the RTL takes usb_clk through the fourth
+PLL.
 
-At a turnaround the bridge releases the data pins with the edge that ends a
-write and asserts OE_N no earlier than one cycle later, so the FT601 cannot
-start driving until at least 10 ns plus its clock to output after the
-device stops. The USB data, byte enables and strobes have pull-ups in the
-LPF, so an idle or unpowered FIFO reads as inactive.
+In the place and route rehearsal (commit bb5cbf9, seed 2) the bus
+registers were fabric flops, with 1.52 to 5.37 ns from a data pad to its
+register, 5.87 and 6.17 ns from RXF_N and TXE_N, and up to 9.31 ns from a
+register to a data pad. Taking those routed delays alone as t_in and t_out,
+input setup failed by up to 3.9 ns (TXE_N) and output setup by up to
+1.8 ns. These delays no longer apply, because no bus register is placed in
+the fabric.
+
+Pad registers
+=============
+
+Each USB and SDRAM bus register named above is a flop with the
+``syn_useioff`` attribute, which nextpnr packs into the I/O logic of its
+pin (SIOLOGIC on the top and bottom edges, mode IREG_OREG). A data pin carries its input and output registers in one
+IOLOGIC, and the SDRAM DQ input register is clocked through the inverting
+clock mux of its I/O cell for the falling-edge capture. For nextpnr to pack
+a register, its output must drive nothing but its pad, or its input must be
+the only load of its pad, and it must have no clock enable. The RTL
+therefore keeps a fabric copy of WR_N, RD_N and OE_N for its own state, and
+the data output registers load in every cycle. A word loaded while no strobe
+follows is never sampled by the FT601 or the SDRAM.
+
+Packing the full image (``flow/full/synth.tcl``, then ``nextpnr-ecp5
+--pack-only`` with ``constraints/rdoq_top.lpf``, on the working tree at
+commit 58b4639 with these registers) gives this I/O logic:
+
+==================================  =====  ======================================
+Pins                                Cells  Registers
+==================================  =====  ======================================
+usb_data                            32     input and output
+usb_rxf_n, usb_txe_n                2      input
+usb_wr_n, usb_rd_n, usb_oe_n        3      output
+sdram_dq                            32     input (inverted clock) and output
+sdram_a, sdram_ba, RAS_N, CAS_N,    19     output
+WE_N, DQM
+sdram_clk                           1      ODDRX1F
+==================================  =====  ======================================
+
+No flop with the attribute was left in the fabric, and the T input of each
+of the 68 bidirectional pins (usb_data, usb_be, sdram_dq) is driven by a
+LUT.
+
+The output enables of the bidirectional pins stay in the fabric. The
+synthesis flow infers each tristate pin as a ``$_TBUF_``, and nextpnr
+0.11.1 turns that into the pin's T input through an inverting LUT that it
+adds, so a flop can never drive T directly. An ODDRX1F cannot drive T
+either, since nextpnr accepts its output only on the pin's data input, and
+the tristate register of the DDR I/O cells (TSHX2DQA) exists only in the
+DQS mode. The enable is one fabric flop, and each pin's T comes from a LUT
+with that flop as its only input, so T cannot glitch. Its delay is covered
+by the protocol, not by a register:
+
+* USB turn-on: the enable rises one edge before the first WR_N and data
+  leave their registers, and the FT601 samples the first word one cycle
+  after that, so the T path, launched up to 1.0 ns late, may take
+  20 - 1.0 - 1.0 - 0.5 = 17.5 ns. OE_N rises at least one cycle before the
+  enable, at the FT601 by 1.0 + 5.0 + 0.5 = 6.5 ns, so the FT601 must
+  release the bus within 10.5 - 6.5 = 4.0 ns plus the shortest T path.
+* USB turn-off: the enable falls at the edge that ends a write, and OE_N
+  falls no sooner than the next edge, so the FT601 sees OE_N low no sooner
+  than 10 + 2.5 + 0.5 = 13.0 ns after it. The pins must be released by then,
+  so the T path must stay under 13.0 - 1.0 - 0.5 = 11.5 ns plus the FT601's
+  output turn-on time.
+* SDRAM turn-on: the enable rises at the edge that sends WRITE with the
+  first data word, so the T path must meet the write setup of the first
+  word by itself. At p = 4.8 ns the pin must be driven by
+  p + 3.5 + 0.5 - 1.5 - 0.7 = 6.6 ns, against the 5.0 ns of t_out.
+* SDRAM turn-off: the enable falls with the terminate after the last write
+  beat, and a READ reaches the pins at least two edges later, so the SDRAM
+  drives the bus no sooner than four cycles after the enable falls.
+
+The routed delay of each T path has not been read from a routed design.
+SDRAM turn-on is the tightest of them.
+
+The USB data, byte enables and strobes have pull-ups in the LPF, so an idle
+or unpowered FIFO reads as inactive.

@@ -53,10 +53,10 @@ length.
 SDRAM controller
 ================
 
-The controller issues every command from flops. CS_N is tied low and CKE
-high on the board, so a NOP is RAS_N, CAS_N and WE_N high, and the single
-DQM pin masks all four bytes. DQM is high except on write beats and during
-reads.
+The controller issues every command from I/O cell registers. CS_N is tied
+low and CKE high on the board, so a NOP is RAS_N, CAS_N and WE_N high, and
+the single DQM pin masks all four bytes. DQM is high except on write beats
+and during reads.
 
 After its reset the controller waits INIT_CYCLES (25,000 cycles, 200 us),
 precharges all banks, gives eight auto refreshes and loads the mode register
@@ -279,13 +279,15 @@ reports them as single-flop captures, and they then need the waiver
 SDRAM interface timing
 ======================
 
-Every output (address, bank, RAS_N, CAS_N, WE_N, DQM, DQ and its output
-enable) leaves a flop clocked on the rising edge of clk_sdram. sdram_clk is
-the phase-shifted PLL output through an ODDRX1F. Read data is captured in a
-flop on the falling edge of clk_sdram and moved to the rising edge half a
-cycle later. The first word of a read is captured on the falling edge 4.5
-cycles after the edge that loads READ into the command flop (READ_LATENCY is
-6 on the rising-edge count).
+Every output (address, bank, RAS_N, CAS_N, WE_N, DQM and DQ) leaves an
+output register in its I/O cell, clocked on the rising edge of clk_sdram.
+The DQ output enable leaves a fabric flop on the same edge. sdram_clk is
+the phase-shifted PLL output through an ODDRX1F. Read data is captured in
+the input register of each DQ I/O cell on the falling edge of clk_sdram and
+moved to a fabric flop on the rising edge half a cycle later. The first
+word of a read is captured on the falling edge 4.5 cycles after the edge
+that loads READ into the command register (READ_LATENCY is 6 on the
+rising-edge count).
 
 The top level must set sdram_clk to lag clk_sdram by 4.8 ns (216 degrees at
 125 MHz). With the 625 MHz VCO of the SDRAM PLL (1.6 ns per VCO period and
@@ -297,14 +299,14 @@ top-level testbench shows the pin clock 4.8 ns after clk_sdram.
 ==============================================  ============  ==========
 Figure (all assumed)                            Min           Max
 ==============================================  ============  ==========
-FPGA output flop to pin, LVCMOS33 (t_out)       3.5 ns        5.0 ns
+FPGA output register to pin, LVCMOS33 (t_out)   3.5 ns        5.0 ns
 PLL output to sdram_clk pin via ODDRX1F (t_ck)  3.5 ns        5.0 ns
 Board flight, clock and signals matched         0.5 ns        0.5 ns
 Board mismatch between clock and a signal       -0.2 ns       0.2 ns
 SDRAM input setup and hold (tIS, tIH)           1.5 ns        0.8 ns
 SDRAM access time at CAS latency 3 (tAC)                      5.4 ns
 SDRAM output hold (tOH)                         2.5 ns
-FPGA input pin to capture flop, with its setup  1.0 ns        2.0 ns
+FPGA input pin to capture register, with setup  1.0 ns        2.0 ns
 and hold folded in (t_in)
 ==============================================  ============  ==========
 

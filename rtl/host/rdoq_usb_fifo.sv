@@ -24,9 +24,14 @@ module rdoq_usb_fifo (
 );
 
   // pad registers
-  logic [31:0] data_in, data_out;
-  logic txe_in, rxf_in;
+  // These sit in the i/o cells, so each output register drives only its pad,
+  // loads without an enable and has a fabric twin where the logic needs the value.
+  (* syn_useioff *) logic [31:0] data_in;
+  (* syn_useioff *) logic [31:0] data_out;
+  (* syn_useioff *) logic txe_in, rxf_in;
+  (* syn_useioff *) logic write_pad_n, read_pad_n, enable_pad_n;
   logic write_strobe, read_strobe, output_enable, drive;
+  logic read_next, enable_next;
 
   always_ff @(posedge clk) begin
     data_in <= usb_data;
@@ -36,9 +41,9 @@ module rdoq_usb_fifo (
 
   assign usb_data = drive ? data_out : 'z;
   assign usb_be = drive ? 4'b1111 : 'z;
-  assign usb_wr_n = ~write_strobe;
-  assign usb_rd_n = ~read_strobe;
-  assign usb_oe_n = ~output_enable;
+  assign usb_wr_n = write_pad_n;
+  assign usb_rd_n = read_pad_n;
+  assign usb_oe_n = enable_pad_n;
 
   // what the chip saw at the last edge
   logic write_seen, read_seen;
@@ -91,6 +96,7 @@ module rdoq_usb_fifo (
   assign open_words = refused ? 2'd0 : presented - 2'(accepted);
   assign present = state == WRITE && !txe_in && open_words < 2'd2 && 3'(open_words) < kept && !burst[5];
 
+  // a word loaded while no strobe follows is never sampled by the chip
   always_ff @(posedge clk) begin
     if (accepted) begin
       for (int i = 0; i < 3; i++)
@@ -98,8 +104,25 @@ module rdoq_usb_fifo (
     end
     if (load)
       queue[kept[1:0]] <= tx_data;
-    if (present)
-      data_out <= queue[open_words + 2'(accepted)];
+    data_out <= queue[open_words + 2'(accepted)];
+  end
+
+  // read strobe and output enable one edge ahead
+  assign read_next = state == READ_OPEN || (state == READ && !rxf_in && !rx_almost_full);
+  assign enable_next = state == READ_CLOSE ? 1'b0 :
+                       state == IDLE && !(queued != 0 && !txe_in) && !rxf_in && !rx_almost_full ? 1'b1 :
+                       output_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pad_n <= 1'b1;
+      read_pad_n <= 1'b1;
+      enable_pad_n <= 1'b1;
+    end else begin
+      write_pad_n <= !present;
+      read_pad_n <= !read_next;
+      enable_pad_n <= !enable_next;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -118,7 +141,12 @@ module rdoq_usb_fifo (
       queued <= kept + 3'(load);
       presented <= open_words + 2'(present);
       write_strobe <= present;
-      read_strobe <= 1'b0;
+      read_strobe <= read_next;
+      output_enable <= enable_next;
+`ifndef SYNTHESIS
+      if ({write_pad_n, read_pad_n, enable_pad_n} != ~{write_strobe, read_strobe, output_enable})
+        $error("rdoq_usb_fifo: strobe pad register differs from its fabric copy");
+`endif
 
       if (refused)
         ignore_next <= write_strobe;
@@ -134,27 +162,18 @@ module rdoq_usb_fifo (
             drive <= 1'b1;
             state <= WRITE;
           end else if (!rxf_in && !rx_almost_full) begin
-            output_enable <= 1'b1;
             state <= READ_OPEN;
           end
         end
 
-        READ_OPEN: begin
-          read_strobe <= 1'b1;
-          state <= READ;
-        end
+        READ_OPEN: state <= READ;
 
         READ: begin
           if (rxf_in || rx_almost_full)
             state <= READ_CLOSE;
-          else
-            read_strobe <= 1'b1;
         end
 
-        READ_CLOSE: begin
-          output_enable <= 1'b0;
-          state <= IDLE;
-        end
+        READ_CLOSE: state <= IDLE;
 
         WRITE: begin
           if (present)

@@ -420,25 +420,36 @@ module rdoq_sdram_ctrl #(
     end
   end
 
-  // outputs from flops
-  logic [31:0] dq_out;
+  // pad registers
+  // Every register here sits in an i/o cell, so each drives only its own pad or
+  // is the only load of its pad, and none has a clock enable.
+  (* syn_useioff *) logic [2:0] command_pad;
+  (* syn_useioff *) logic [12:0] address_pad;
+  (* syn_useioff *) logic [1:0] bank_pad;
+  (* syn_useioff *) logic dqm_pad;
+  (* syn_useioff *) logic [31:0] dq_out;
   logic dq_drive;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      {sdram_ras_n, sdram_cas_n, sdram_we_n} <= CMD_NOP;
-      sdram_a <= '0;
-      sdram_ba <= '0;
-      sdram_dqm <= 1'b1;
+      command_pad <= CMD_NOP;
+      address_pad <= '0;
+      bank_pad <= '0;
+      dqm_pad <= 1'b1;
       dq_drive <= 1'b0;
     end else begin
-      {sdram_ras_n, sdram_cas_n, sdram_we_n} <= command;
-      sdram_a <= address;
-      sdram_ba <= bank;
-      sdram_dqm <= dqm;
+      command_pad <= command;
+      address_pad <= address;
+      bank_pad <= bank;
+      dqm_pad <= dqm;
       dq_drive <= drive;
     end
   end
+
+  assign {sdram_ras_n, sdram_cas_n, sdram_we_n} = command_pad;
+  assign sdram_a = address_pad;
+  assign sdram_ba = bank_pad;
+  assign sdram_dqm = dqm_pad;
 
   // the data register loads in every cycle, since the output enable decides
   // whether a word reaches the bus, and so the take drives no enable here
@@ -448,7 +459,8 @@ module rdoq_sdram_ctrl #(
   assign sdram_dq = dq_drive ? dq_out : 'z;
 
   // read capture on the falling edge, where the data eye of the shifted sdram clock sits
-  logic [31:0] dq_fall, dq_in;
+  (* syn_useioff *) logic [31:0] dq_fall;
+  logic [31:0] dq_in;
 
   always_ff @(negedge clk)
     dq_fall <= sdram_dq;

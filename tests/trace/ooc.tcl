@@ -22,6 +22,11 @@ tribuf -formal
 chformal -remove
 
 synth_ecp5 -nowidelut -top rdoq_trace
+
+# the sdram pad registers have no pads to join here, and nextpnr stops on an
+# i/o cell register that it cannot place, so they stay fabric flops
+setattr -unset syn_useioff
+
 tee -q -o $out/utilization.txt stat
 check -assert
 write_json $out/rdoq_trace.json
