@@ -35,7 +35,7 @@ Port              Dir  Width  Function
 rx_clk            in   1      rx_sclk of the receive link
 rx_rst_n          in   1      rx domain reset
 rx_valid          in   1      inbound word valid
-rx_ready          out  1      inbound FIFO accepts a word
+rx_ready          out  1      inbound FIFO accepts a word, a register
 rx_word           in   72     inbound link-side word
 core_clk          in   1      clk_core
 core_rst_n        in   1      core domain reset
@@ -47,9 +47,9 @@ core_out_ready    out  1      outbound FIFO accepts a pair
 core_out_data     in   144    outbound word pair, word 0 in bits 71:0
 tx_clk            in   1      tx_sclk of the transmit link
 tx_rst_n          in   1      tx domain reset
-tx_valid          out  1      outbound word valid
+tx_valid          out  1      outbound word valid, a register
 tx_ready          in   1      transmit link takes the word
-tx_word           out  72     outbound link-side word
+tx_word           out  72     outbound link-side word, a register
 in_high_water     out  12     largest inbound fill seen, in words, clk_core
 out_high_water    out  12     largest outbound fill seen, in words, clk_core
 high_water_clear  in   1      while high, both marks follow the present fill
@@ -58,6 +58,14 @@ high_water_clear  in   1      while high, both marks follow the present fill
 The parameter ``DEPTH`` (2048) sets the words held by each FIFO. A word moves
 when valid and ready are both high on a rising edge. core_out_ready is high
 only with room for two words, so a pair is never split.
+
+In the full image the receive link sits at the left edge, the transmit link
+at the right edge and the bridges between them, so each link port pays a long
+route. Every signal toward a link therefore leaves a register, and every
+signal from a link reaches a register of the bridge through at most two LUT
+levels (rx_valid one, rx_word none, tx_ready two, into the load enable of the
+port register). No path leaves one of these units and comes back in the same
+cycle.
 
 Crossing FIFO
 =============
@@ -84,7 +92,8 @@ the full or empty compare.
 Writes reach the block RAM one cycle after they are accepted and the write
 pointer is published one cycle later as well, so a word is in the RAM before
 the reader can see it. The full flag is registered from the pointer after
-the write.
+the write. The host bridge, the trace unit and the outbound FIFO use it as
+their write ready.
 
 On the read side a bank holds up to two words that it has read, one in the
 block RAM output latch, which keeps its value while no read is issued, and
@@ -108,18 +117,70 @@ A one-lane reader of two banks takes them in turn, so each bank needs a word
 only every other cycle, and the late pop keeps the reader's ready off the
 block RAM enable at the link clock. A word written into an empty FIFO is
 offered on the far side after two write cycles and about five read cycles.
+The inbound capture register and the outbound port register each add one
+cycle of the link clock.
 
 In the core domain the inbound fill is the synchronized write pointers less
 the read pointers plus the words held in the latches and output registers,
 and the outbound fill is the write pointers less the synchronized read
 pointers. Both are registered before they update the high-water marks, which
-are cleared by core reset. A fill never exceeds DEPTH + 4 words (2,052), so
-the 12-bit marks need no clamp. The parameters WRITE_LEVEL and READ_LEVEL
-leave out the fill of a side that nothing reads.
+are cleared by core reset. While the core side of a FIFO is closed its fill
+is taken as zero, because the flush clears the pointers of the two sides at
+different times and their difference is then no fill (the testbench recorded
+marks of up to 3,672 words without this). A fill never exceeds DEPTH + 4
+words (2,052), so the 12-bit marks need no clamp. The parameters WRITE_LEVEL
+and READ_LEVEL leave out the fill of a side that nothing reads.
 
 With BLANK set, the input r_blank reads every lane's data as zero. The read
 side of the bridge uses it for its zero filler, so that the lane rotation and
 the zeroing share one LUT per bit.
+
+Inbound write port
+------------------
+
+The bridge captures rx_valid AND rx_ready and rx_word in a register, and the
+inbound FIFO (``READY_LAG`` = 1 of ``cdc_fifo``) writes the word from there in
+the next cycle whenever its side is open. rx_ready is a register loaded from the
+write level of each bank, so it does not depend on the write of the same
+cycle. The level is the write pointer less the read pointer, decoded from
+gray one cycle after its synchronizer and subtracted in the next. The read
+pointer only lags, which overstates the level. The write pointer is the
+binding term:
+
+=====================================  =========================================
+Cycle                                  Word in it
+=====================================  =========================================
+n - 3                                  last write that the level of n - 1 counts
+n - 2, n - 1, n                        written, not counted by rx_ready of n
+n + 1                                  the word taken in cycle n is written
+=====================================  =========================================
+
+A word taken under rx_ready in cycle n can therefore meet up to 3 + 1 = 4
+words that the level did not count. With one write lane the words alternate
+between the two banks, so each bank receives two of them. rx_ready is loaded
+high only while every bank holds at most 1,024 - 2 = 1,022 words, and no bank
+ever holds more than 1,024. A slack of one word per bank loses words in the
+testbench (planted fault ``short_ready_slack``). With the core side stopped
+and rx_valid high, the banks fill to 1,023 or 1,024 words each, and the fill
+seen by the core side reaches 2,052 with the four words in the read latches
+and output registers.
+
+rx_ready is low in the cycle after reset and falls one cycle after the write
+side closes, so a word taken in that cycle is dropped with the flushed words,
+as the writer's resync rule drops every word up to the next sot. It rises one
+cycle after the side opens.
+
+Outbound read port
+------------------
+
+The outbound tail drives tx_valid and tx_word from a two-entry skid buffer.
+tx_ready only loads the port register, either from the spare entry or from the
+FIFO, and the FIFO's read sees only whether the spare entry is free. While
+tx_ready stays high the buffer passes one word per tx cycle and the spare
+entry stays empty. A flush drops the FIFO words in both entries at the cycle
+that the read side closes, so tx_valid falls one tx cycle after it did without
+the buffer, three tx cycles after the core reset. Zero fillers in the buffer
+are kept, because they already stand in for words that the flush dropped.
 
 Flush handshake
 ===============
@@ -151,16 +212,20 @@ settle count (a and b)   4 cycles after the handshake before a side opens
 A side in reset holds its flags, so step 2 or 3 waits until that side is out
 of reset, and neither side opens before both are out of reset. While a side
 is not open its ready or valid is low, and the first word after the flush is
-taken in the first cycle after the side opens. Side a zeroes its pointers
-only after side b has acknowledged, and side b opens at least six of its own
-cycles after side a zeroed them, so both sides start from zero. A reset
+taken in the first cycle after the side opens (one cycle later on rx_ready
+and tx_valid, which are registered, see the inbound write port and the
+outbound read port). Side a zeroes its pointers only after side b has
+acknowledged, and side b opens at least six of its own cycles after side a
+zeroed them, so both sides start from zero. A reset
 asserted while the other side has no clock (a stopped rx_sclk) still closes
 that other side, because the request flags are set asynchronously.
 
 Damaged completion
 ==================
 
-The read side tracks the TU it is delivering. When a flush caused by the
+The read side tracks the TU it is delivering. On the outbound side the words
+are tracked as they leave tx_word, so the words that the flush drops from
+the skid buffer are owed by the filler as well. When a flush caused by the
 write side cuts that TU, the read side completes it with zero words (data 0,
 no sot) and sets eot and dmg on the last one. While it completes, it takes no
 word from the FIFO and holds r_blank high. The flush also drops the words
@@ -302,18 +367,19 @@ default heap placer, and the same netlist was also placed with
 ======  =======  ==========  ==========  ==========
 Seed    Placer   rx_clk      tx_clk      core_clk
 ======  =======  ==========  ==========  ==========
-1       heap     175.7 MHz   204.0 MHz   142.6 MHz
-2       heap     184.1 MHz   192.7 MHz   131.0 MHz
-1       static   181.9 MHz   198.9 MHz   141.1 MHz
-2       static   187.8 MHz   180.4 MHz   141.3 MHz
+1       heap     188.5 MHz   189.4 MHz   127.9 MHz
+2       heap     178.3 MHz   169.5 MHz   124.0 MHz
+1       static   188.4 MHz   183.7 MHz   138.6 MHz
+2       static   181.0 MHz   197.5 MHz   131.5 MHz
 ======  =======  ==========  ==========  ==========
 
-The figures come from commit 30aff1a with the block RAM output register
-added, recorded in the speed bridge and transmit link run record under the
-block RAM output register. With the read registered inside the
-tile, no clock is limited by a block RAM path. The tx side now ends on the
-pop path, from the FIFO's read state through the tail's take back into the
-enables of that state.
+The figures come from the working tree of commit 753fd37 with the
+registered link ports, recorded in the speed bridge and transmit link run
+record under the link port registers (``make -C tests/bridge timing``, and
+the same with ``PLACER=static``). No limiting path starts or ends at a link
+port. rx_clk ends on the decode of the synchronized read pointer for the
+write level (5.3 to 5.6 ns, 1.92 ns of it logic), and tx_clk on the take
+from the FIFO into the skid buffer (5.1 to 5.9 ns).
 
 The full image synthesizes each module alone and then flattens the design,
 so the unit is counted the same way below, with LUT4 once, CCU2C twice and
@@ -322,16 +388,19 @@ TRELLIS_DPR16X4 six times.
 ===============  ======
 Resource         Count
 ===============  ======
-LUT4             918
-CCU2C            137
-TRELLIS_FF       1,090
+LUT4             984
+CCU2C            159
+TRELLIS_FF       1,354
 TRELLIS_DPR16X4  0
 DP16KD           16
-LUT equivalents  1,192
+LUT equivalents  1,302
 ===============  ======
 
-A bridge is planned at 1,200 LUTs and 16 EBR. Synthesized as one flat design
-it takes 859 LUT4, 137 CCU2C and 1,018 flops.
+A bridge is planned at 1,200 LUTs and 16 EBR, so it is 102 LUT equivalents
+over the plan. The registered link ports cost 66 LUT4, 22 CCU2C (the write
+level of the two inbound banks) and 264 flops (the inbound capture register,
+the outbound skid buffer and the level pipeline). Synthesized as one flat
+design it takes 930 LUT4, 159 CCU2C and 1,282 flops.
 
 Verification
 ============
@@ -355,8 +424,11 @@ behind stalled readers and releases them, and requires two words in every
 core cycle on the inbound side (one fewer is allowed at the edges of the
 window) and one word in every tx cycle on the outbound side. It then resets each domain
 alone six times in mid-traffic at random offsets, with valid and ready held
-high through the reset and in the first cycle after it, and finally stops
-rx_sclk for 18 us during a long rx reset. A scoreboard per direction accepts
+high through the reset and in the first cycle after it, resets the core
+domain once while tx_ready has been low for 3 us, so that the skid buffer
+holds words when the flush arrives, and finally stops rx_sclk for 18 us
+during a long rx reset. Both high-water marks must stay within 2,052 words in
+every core cycle of the run. A scoreboard per direction accepts
 only the words sent, in order, except that after a reset the stream may jump
 to a later word with sot, and a cut TU may end in zero words with eot and dmg
 on the last, exactly as long as the tracked TU. No word sent after the reset
@@ -372,11 +444,13 @@ between 10 and 17 ns, and over 800 runs each of random routes within 18.5 ns
 finds false values in 471 runs with a skew above one source period and in none
 below.
 
-Six planted faults, listed in ``tests/bridge/plants.txt``, are each applied
+Nine planted faults, listed in ``tests/bridge/plants.txt``, are each applied
 to a copy of the RTL and must make the testbench fail: no dmg on the filler,
 no writer resync, no read-side clear, no full flag, no request from a read
-side reset and a pop taken a cycle late on every reader. The last
-``make check`` printed 100 passed, 0 failed.
+side reset, a pop taken a cycle late on every reader, a ready slack of one
+word per bank, a skid buffer that keeps its words through a flush and an
+inbound fill counted while its core side is closed. The last ``make check``
+printed 109 passed, 0 failed.
 
 The settle count is a margin that a zero-skew simulation cannot exercise, so
 no planted fault covers it.

@@ -44,6 +44,13 @@ both high on a rising edge. Bits 63:0 become payload, sot marks a TU start
 for the header's first field and dmg sets the block's err bit. The other
 flags are not sent.
 
+In the full image the bridges sit between the engines and the transmit link
+at the right edge, so each candidate port is a long route. cand_ready is a
+register, and the offered word and its valid go into an intake register
+through at most two LUT levels before any decision of the framer. The
+bridge drives its side from registers as well (see the speed bridge, outbound
+read port), so no path crosses between the two units and back in one cycle.
+
 Clocks and gearing
 ==================
 
@@ -100,12 +107,17 @@ pcrc       CRC-32 over the payload words and trailer bits 63:32
 Block building
 --------------
 
-Each candidate has a buffer of two 256-word slots (512 x 64, two EBR). Words
-fill one slot, which is closed when it holds 256 words or when no word has
+Each candidate first takes its words into a two-entry intake, a held entry
+that the fill logic reads and a spare entry for the word offered while the
+held one waits. cand_ready is loaded low only when the spare entry fills, so
+it needs no knowledge of the fill slot, and the intake passes one word per
+cycle while the slot takes one. Each candidate has a buffer of two 256-word
+slots (512 x 64, two EBR). Words from the held entry fill one slot, which is closed when it holds 256 words or when no word has
 arrived for CLOSE_IDLE cycles (128 after reset) while it holds at least one.
-The next words go to the other slot. cand_ready is low while the slot to fill
-is still closed, that is, while both slots wait or are being sent. It is a
-register, loaded from the slot that will be filled in the next cycle. A slot
+The next words go to the other slot. The held entry waits while the slot to
+fill is still closed, that is, while both slots wait or are being sent. The
+flag that allows the fill is a register, loaded from the slot that will be
+filled in the next cycle. A slot
 is handed back once the last of its payload words has been read.
 
 The err bit reports faults inside the device only. Damage of a TU from the
@@ -256,7 +268,8 @@ A tx reset alone empties both block buffers and the header pipeline, drops
 cand_ready and sets the word stream to TRAIN within a cycle. A block being
 sent is cut, so the downstream receiver finds no trailer where it expects one,
 fails the CRC and completes the cut TU as damaged. Up to 512 words per
-candidate waiting in the buffers and the block on the wire are lost. After
+candidate waiting in the buffers, the two words of each intake and the block
+on the wire are lost. After
 the reset the link sends the preamble again and numbers both candidates from
 0 with rst set. The counters and CLOSE_IDLE return to their reset values. The
 outbound bridge flushes at the same time and hands over whole TUs only.
@@ -272,33 +285,43 @@ Timing and resources
 160 MHz and core_clk at 72 MHz (``make -C tests/tx_link timing``, nextpnr's
 default heap placer). The static placer of the full image was run on the same
 netlist as well. The gearing sits in the I/O cells and is timed with the pins
-in the full image. The figures come from commit 30aff1a with the block RAM
-output register added, recorded in the speed bridge and transmit link run
-record under the block RAM output register.
+in the full image. The figures come from the working tree of commit 753fd37
+with the candidate intake, recorded in the speed bridge and transmit link
+run record under the link port registers (``make -C tests/tx_link timing``
+with ``PLACER=static`` and with the default).
 
 ======  ===========  ===========  ============  ===========
 Seed    tx_sclk      core_clk     tx_sclk       core_clk
         heap         heap         static        static
 ======  ===========  ===========  ============  ===========
-1       163.7 MHz    205.9 MHz    160.2 MHz     189.0 MHz
-2       173.7 MHz    202.6 MHz    170.2 MHz     201.7 MHz
+1       160.1 MHz    195.9 MHz    171.1 MHz     193.3 MHz
+2       170.9 MHz    176.3 MHz    174.4 MHz     182.7 MHz
 ======  ===========  ===========  ============  ===========
 
-The 160 MHz target is met on both seeds with each placer, by 0.006 ns only
-on seed 1 with the static placer. The block start, the slot close and the
+The 160 MHz target is met on both seeds with each placer, by 0.002 ns only
+on seed 1 with the heap placer. The block start, the slot close and the
 block choice are registered a cycle ahead (see block building, merge and
-pipeline), and the buffer read leaves the EBR from its output register, so
-no limiting path starts at a block RAM. The limiting paths are now short
-logic paths, with 3.6 to 4.5 ns of their 5.8 to 6.2 ns in routing, from the
-queue and head state into the link word and the head load, and from the fill
-state of candidate 0 into its own registers.
+pipeline), the buffer read leaves the EBR from its output register and the
+candidate words enter through the intake, so no limiting path starts at a
+block RAM or a port. The limiting paths are short logic paths, with 3.5 to
+4.5 ns of their 5.7 to 6.2 ns in routing. With the static placer they run
+inside the fill state of candidate 1, with the heap placer from the register
+answer into the link word (seed 1) and from the issue flag into the head
+load (seed 2).
+
+The full image builds each module alone and flattens the design, which
+gives 1,697 LUT4, 176 CCU2C, 25 TRELLIS_DPR16X4, 1,604 flops and 4 DP16KD
+for ``rdoq_tx_link``, or 2,199 LUT equivalents (LUT4 once, CCU2C twice,
+TRELLIS_DPR16X4 six times) against a plan of 2,000. The intake takes 135
+LUT4 and 270 flops of that. ``rdoq_tx_control`` synthesized as one flat
+design:
 
 ===============  ======
 Resource         Count
 ===============  ======
-LUT4             1,500
+LUT4             1,637
 CCU2C            173
-TRELLIS_FF       1,325
+TRELLIS_FF       1,595
 TRELLIS_DPR16X4  25
 DP16KD           4
 ===============  ======
@@ -324,8 +347,9 @@ edge. ``check_link.py`` aligns the samples on the marker and checks:
   boundary after 12,000 words, and no header after the interval has ended,
 * header CRC-8, seq, rst, perr, len, first, trailer zeros, CRC-32 and err for
   every block, against the words offered,
-* every offered word in order per candidate, with at most 768 words per
-  candidate lost at the reset and none at the end,
+* every offered word in order per candidate, with at most 770 words per
+  candidate lost at the reset (two slots, the block on the wire and the
+  two intake entries) and none at the end,
 * alternating full blocks with no idle word between them under full load,
   blocks of one candidate when only it has traffic, short blocks when traffic
   is sparse,
@@ -345,10 +369,10 @@ on a block with rst, but the records keep the tags of their TUs, so one
 leading lost report per candidate is expected and skipped. A copy of the link words with one payload bit
 inverted must fail this check.
 
-Seven planted faults in ``tests/tx_link/plants.txt`` (CRC polynomial, burst
+Eight planted faults in ``tests/tx_link/plants.txt`` (CRC polynomial, burst
 length, first offset, perr, clock delay 0, a merge that never takes
-candidate 1 alone and request registers loaded a cycle after their toggle)
-must each fail ``check_link.py``. A merge that always
+candidate 1 alone, request registers loaded a cycle after their toggle and an
+intake whose spare entry never fills) must each fail ``check_link.py``. A merge that always
 prefers candidate 0 when both wait is not caught, because with two slots per
 candidate and blocks chosen as they close it sends the same order in these
-traffic patterns. The last ``make check`` printed 47 passed, 0 failed.
+traffic patterns. The last ``make check`` printed 48 passed, 0 failed.

@@ -9,6 +9,9 @@ module cdc_fifo #(
   parameter bit READ_LEVEL = 1'b1,
   // 1: r_blank reads every lane's data as zero
   parameter bit BLANK = 1'b0,
+  // 0: w_ready is the full flag; n > 0: w_ready is a register with room for
+  // the words that arrive up to n cycles after it falls (one write lane only)
+  parameter int READY_LAG = 0,
   localparam int LW = $clog2(DEPTH) + 1
 ) (
   input  logic                         wclk,
@@ -65,7 +68,8 @@ module cdc_fifo #(
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     cdc_fifo_bank #(
       .WIDTH(WIDTH), .DEPTH(BANK_DEPTH), .FAST_POP(FAST_POP),
-      .WRITE_LEVEL(WRITE_LEVEL), .READ_LEVEL(READ_LEVEL)
+      .WRITE_LEVEL(WRITE_LEVEL || READY_LAG != 0), .LEVEL_PIPE(READY_LAG != 0),
+      .READ_LEVEL(READ_LEVEL)
     ) u_bank (
       .wclk(wclk), .wclear(w_clear), .wen(bank_wen[b]), .wdata(bank_wdata[b]),
       .wfull(bank_full[b]), .wlevel(bank_wlevel[b]),
@@ -75,10 +79,44 @@ module cdc_fifo #(
     );
   end
 
-  assign w_ready = w_open && !(|bank_full);
+  logic w_take;
+
+  if (READY_LAG == 0) begin : g_full_ready
+    assign w_ready = w_open && !(|bank_full);
+    assign w_take = w_ready;
+
+  end else begin : g_lagged_ready
+    // A word offered under w_ready is written READY_LAG cycles later, and the
+    // bank fill that forms w_ready counts writes three cycles old, so each
+    // bank keeps room for its share of 3 + READY_LAG words. The write itself
+    // is taken whenever the side is open.
+    localparam int SLACK = (3 + READY_LAG + BANKS - 1) / BANKS;
+    localparam logic [AW:0] READY_LIMIT = (AW+1)'(BANK_DEPTH - SLACK);
+    logic room;
+
+    if (WRITE_LANES != 1) begin : g_bad_lanes
+      $error("cdc_fifo: READY_LAG needs one write lane");
+    end
+
+    always_comb begin
+      room = 1'b1;
+      for (int b = 0; b < BANKS; b++)
+        if (bank_wlevel[b] > READY_LIMIT)
+          room = 1'b0;
+    end
+
+    always_ff @(posedge wclk or negedge wrst_n) begin
+      if (!wrst_n)
+        w_ready <= 1'b0;
+      else
+        w_ready <= w_open && room;
+    end
+
+    assign w_take = w_open;
+  end
 
   if (BANKS == 1) begin : g_one_bank
-    assign bank_wen[0] = w_ready && w_valid[0];
+    assign bank_wen[0] = w_take && w_valid[0];
     assign bank_wdata[0] = w_data;
     assign r_valid = bank_rvalid[0];
     assign lane_data = bank_rdata[0];
@@ -103,13 +141,13 @@ module cdc_fifo #(
       assign bank_wdata[1] = (write_bank && w_valid[0]) ? w_data[0 +: WIDTH] : w_data[WIDTH +: WIDTH];
     end
 
-    assign bank_wen[0] = w_ready && (write_bank ? &lane_valid : |lane_valid);
-    assign bank_wen[1] = w_ready && (write_bank ? |lane_valid : &lane_valid);
+    assign bank_wen[0] = w_take && (write_bank ? &lane_valid : |lane_valid);
+    assign bank_wen[1] = w_take && (write_bank ? |lane_valid : &lane_valid);
 
     always_ff @(posedge wclk) begin
       if (w_clear)
         write_bank <= 1'b0;
-      else if (w_ready && ^lane_valid)
+      else if (w_take && ^lane_valid)
         write_bank <= ~write_bank;
     end
 

@@ -4,6 +4,8 @@ module cdc_fifo_bank #(
   // 1: a pop frees the capture register in the same cycle
   parameter bit FAST_POP = 1'b1,
   parameter bit WRITE_LEVEL = 1'b1,
+  // 1: the read pointer is decoded a cycle before the write level is formed
+  parameter bit LEVEL_PIPE = 1'b0,
   parameter bit READ_LEVEL = 1'b1,
   localparam int AW = $clog2(DEPTH)
 ) (
@@ -83,7 +85,15 @@ module cdc_fifo_bank #(
   always_ff @(posedge wclk)
     wfull <= wen ? full_after_write : full_after_hold;
 
-  if (WRITE_LEVEL) begin : g_write_level
+  if (WRITE_LEVEL && LEVEL_PIPE) begin : g_write_level_pipe
+    // a staler read pointer only overstates the level
+    logic [AW:0] rptr_wside;
+
+    always_ff @(posedge wclk) begin
+      rptr_wside <= from_gray(rptr_gray_wside);
+      wlevel <= wptr - rptr_wside;
+    end
+  end else if (WRITE_LEVEL) begin : g_write_level
     always_ff @(posedge wclk)
       wlevel <= wptr - from_gray(rptr_gray_wside);
   end else begin : g_no_write_level

@@ -35,22 +35,37 @@ module rdoq_bridge #(
 
   localparam int LW = $clog2(DEPTH) + 1;
 
+  // inbound capture
+  // The link's word is registered before any decision, and rx_ready is a
+  // register formed from the bank fills with room for the words in flight,
+  // so neither direction of the link interface sees logic of the other unit.
+  logic          in_take;
+  logic [71:0]   in_word;
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n)
+      in_take <= 1'b0;
+    else
+      in_take <= rx_valid && rx_ready;
+  end
+
+  always_ff @(posedge rx_clk)
+    in_word <= rx_word;
+
   // inbound writer drops the tail of a TU cut by a flush
   logic          in_w_open;
-  logic          in_w_ready;
   logic          in_skip;
   logic          in_keep;
   logic [LW-1:0] in_w_level;
 
-  assign rx_ready = in_w_ready;
-  assign in_keep = rx_valid && (!in_skip || rx_word[FLAG_SOT]);
+  assign in_keep = in_take && (!in_skip || in_word[FLAG_SOT]);
 
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n)
       in_skip <= 1'b1;
     else if (!in_w_open)
       in_skip <= 1'b1;
-    else if (rx_valid && rx_ready && rx_word[FLAG_SOT])
+    else if (in_take && in_word[FLAG_SOT])
       in_skip <= 1'b0;
   end
 
@@ -63,10 +78,11 @@ module rdoq_bridge #(
   logic         in_r_blank;
 
   cdc_fifo #(
-    .WIDTH(72), .DEPTH(DEPTH), .WRITE_LANES(1), .READ_LANES(2), .WRITE_LEVEL(1'b0), .BLANK(1'b1)
+    .WIDTH(72), .DEPTH(DEPTH), .WRITE_LANES(1), .READ_LANES(2), .WRITE_LEVEL(1'b0), .BLANK(1'b1),
+    .READY_LAG(1)
   ) u_inbound (
     .wclk(rx_clk), .wrst_n(rx_rst_n), .w_open(in_w_open),
-    .w_valid(in_keep), .w_ready(in_w_ready), .w_data(rx_word), .w_level(in_w_level),
+    .w_valid(in_keep), .w_ready(rx_ready), .w_data(in_word), .w_level(in_w_level),
     .rclk(core_clk), .rrst_n(core_rst_n), .r_open(in_r_open), .r_clear(in_r_clear),
     .r_valid(in_r_valid), .r_take(in_r_take), .r_data(in_r_data), .r_level(in_r_level),
     .r_blank(in_r_blank)
@@ -120,7 +136,7 @@ module rdoq_bridge #(
     .r_blank(out_r_blank)
   );
 
-  rdoq_bridge_tail #(.LANES(1), .RECORD(1'b1)) u_outbound_tail (
+  rdoq_bridge_tail #(.LANES(1), .RECORD(1'b1), .PORT_REGISTER(1'b1)) u_outbound_tail (
     .clk(tx_clk), .rst_n(tx_rst_n),
     .fifo_clear(out_r_clear), .fifo_valid(out_r_valid), .fifo_take(out_r_take),
     .fifo_data(out_r_data), .fifo_blank(out_r_blank),
@@ -135,15 +151,18 @@ module rdoq_bridge #(
     $error("rdoq_bridge reports fill levels in 12 bits");
   end
 
+  // While a side is closed the flush clears the pointers one side at a
+  // time, and their difference is no fill. A core reset closes both sides.
+  always_ff @(posedge core_clk) begin
+    in_level <= in_r_open ? 12'(in_r_level) : '0;
+    out_level <= out_w_open ? 12'(out_w_level) : '0;
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      in_level <= '0;
-      out_level <= '0;
       in_high_water <= '0;
       out_high_water <= '0;
     end else begin
-      in_level <= 12'(in_r_level);
-      out_level <= 12'(out_w_level);
       if (high_water_clear || in_level > in_high_water)
         in_high_water <= in_level;
       if (high_water_clear || out_level > out_high_water)

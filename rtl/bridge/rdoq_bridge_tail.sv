@@ -1,7 +1,10 @@
 module rdoq_bridge_tail #(
   parameter int LANES = 1,
   // 0: lengths from TU descriptors, 1: lengths from result records
-  parameter bit RECORD = 1'b0
+  parameter bit RECORD = 1'b0,
+  // 1: out_valid and out_data leave registers through a two-entry skid
+  // buffer, and out_ready only loads them (one lane only)
+  parameter bit PORT_REGISTER = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -58,7 +61,6 @@ module rdoq_bridge_tail #(
   logic [LANES-1:0]    taken;
   logic [LANES*72-1:0] taken_data;
   logic [8:0]          remaining_tracked;
-  logic [1:0]          filler_count;
 
   // words handed on are tracked a cycle later, off the output path
   always_comb begin
@@ -68,58 +70,156 @@ module rdoq_bridge_tail #(
         remaining_tracked = track(remaining_tracked, taken_data[i*72 +: 72]);
   end
 
-  assign fifo_take = (completing || !out_ready) ? '0 : fifo_valid;
+  if (PORT_REGISTER && LANES != 1) begin : g_bad_lanes
+    $error("rdoq_bridge_tail: PORT_REGISTER needs one lane");
+  end
 
-  // zero filler after a flush that cut a TU
-  assign filler_count = (LANES == 2 && remaining >= 9'd2) ? 2'd2 : 2'd1;
+  if (!PORT_REGISTER) begin : g_direct
+    logic [1:0] filler_count;
 
-  assign fifo_blank = completing;
+    assign fifo_take = (completing || !out_ready) ? '0 : fifo_valid;
 
-  always_comb begin
-    out_data = fifo_data;
-    out_valid = completing ? '0 : fifo_valid;
-    if (completing) begin
-      for (int i = 0; i < LANES; i++) begin
-        if (i < filler_count) begin
-          out_valid[i] = 1'b1;
-          if (remaining == 9'(i + 1)) begin
-            out_data[i*72 + FLAG_EOT] = 1'b1;
-            out_data[i*72 + FLAG_DMG] = 1'b1;
+    // zero filler after a flush that cut a TU
+    assign filler_count = (LANES == 2 && remaining >= 9'd2) ? 2'd2 : 2'd1;
+
+    assign fifo_blank = completing;
+
+    always_comb begin
+      out_data = fifo_data;
+      out_valid = completing ? '0 : fifo_valid;
+      if (completing) begin
+        for (int i = 0; i < LANES; i++) begin
+          if (i < filler_count) begin
+            out_valid[i] = 1'b1;
+            if (remaining == 9'(i + 1)) begin
+              out_data[i*72 + FLAG_EOT] = 1'b1;
+              out_data[i*72 + FLAG_DMG] = 1'b1;
+            end
           end
         end
       end
     end
-  end
 
-  // no word is taken while the flush is seen, so the tracked count is
-  // settled one cycle after it rises
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      taken <= '0;
-      remaining <= '0;
-      completing <= 1'b0;
-      flush_seen <= 1'b0;
-    end else begin
-      taken <= fifo_take;
-      if (completing) begin
-        if (out_ready) begin
-          remaining <= remaining - 9'(filler_count);
-          if (remaining == 9'(filler_count))
-            completing <= 1'b0;
-        end
-      end else begin
-        remaining <= remaining_tracked;
-        if (flush_seen && taken == '0 && remaining != 0)
-          completing <= 1'b1;
-      end
-      if (fifo_clear)
-        flush_seen <= 1'b1;
-      else if (taken == '0)
+    // no word is taken while the flush is seen, so the tracked count is
+    // settled one cycle after it rises
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        taken <= '0;
+        remaining <= '0;
+        completing <= 1'b0;
         flush_seen <= 1'b0;
+      end else begin
+        taken <= fifo_take;
+        if (completing) begin
+          if (out_ready) begin
+            remaining <= remaining - 9'(filler_count);
+            if (remaining == 9'(filler_count))
+              completing <= 1'b0;
+          end
+        end else begin
+          remaining <= remaining_tracked;
+          if (flush_seen && taken == '0 && remaining != 0)
+            completing <= 1'b1;
+        end
+        if (fifo_clear)
+          flush_seen <= 1'b1;
+        else if (taken == '0)
+          flush_seen <= 1'b0;
+      end
     end
-  end
 
-  always_ff @(posedge clk)
-    taken_data <= fifo_data;
+    always_ff @(posedge clk)
+      taken_data <= fifo_data;
+
+  end else begin : g_registered
+    // Words are tracked as they leave the port, because a flush drops the
+    // words still in the skid buffer and the filler must replace them too.
+    // Fillers are kept through a flush and are not tracked.
+    logic        source_valid;
+    logic        source_ready;
+    logic [71:0] source_data;
+    logic        out_filler;
+    logic        spare_valid;
+    logic        spare_filler;
+    logic [71:0] spare_data;
+    logic        advance;
+
+    assign source_ready = !spare_valid;
+    assign fifo_take = (completing || !source_ready) ? '0 : fifo_valid;
+    assign fifo_blank = completing;
+    assign source_valid = completing || fifo_valid[0];
+
+    always_comb begin
+      source_data = fifo_data;
+      if (completing && remaining == 9'd1) begin
+        source_data[FLAG_EOT] = 1'b1;
+        source_data[FLAG_DMG] = 1'b1;
+      end
+    end
+
+    assign advance = !out_valid[0] || out_ready;
+
+    // skid buffer
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_valid <= '0;
+        out_filler <= 1'b0;
+        spare_valid <= 1'b0;
+        spare_filler <= 1'b0;
+      end else begin
+        if (advance) begin
+          out_valid[0] <= (spare_valid || source_valid) &&
+                          !(fifo_clear && !(spare_valid ? spare_filler : completing));
+          out_filler <= spare_valid ? spare_filler : completing;
+          spare_valid <= 1'b0;
+        end else begin
+          if (fifo_clear && !out_filler)
+            out_valid[0] <= 1'b0;
+          if (!spare_valid) begin
+            spare_valid <= source_valid && !(fifo_clear && !completing);
+            spare_filler <= completing;
+          end else if (fifo_clear && !spare_filler) begin
+            spare_valid <= 1'b0;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance)
+        out_data <= spare_valid ? spare_data : source_data;
+      if (!spare_valid)
+        spare_data <= source_data;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        taken <= '0;
+        remaining <= '0;
+        completing <= 1'b0;
+        flush_seen <= 1'b0;
+      end else begin
+        taken[0] <= out_valid[0] && out_ready && !out_filler;
+        if (completing) begin
+          if (source_ready) begin
+            remaining <= remaining - 1'b1;
+            if (remaining == 9'd1)
+              completing <= 1'b0;
+          end
+        end else begin
+          remaining <= remaining_tracked;
+          if (flush_seen && taken == '0 && remaining != 0)
+            completing <= 1'b1;
+        end
+        if (fifo_clear)
+          flush_seen <= 1'b1;
+        else if (taken == '0)
+          flush_seen <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk)
+      taken_data <= out_data;
+  end
 
 endmodule

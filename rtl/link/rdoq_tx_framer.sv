@@ -135,16 +135,55 @@ module rdoq_tx_framer
   logic [8:0] read_address;
   logic [63:0] read_data [2];
 
+  logic       fill_ready [2];
+
   for (genvar c = 0; c < 2; c++) begin : g_cand
-    logic [71:0] word;
+    logic [FLAG_DMG:0] word;
     logic        accept;
     logic        full_close;
     logic        idle_close;
     logic [8:0]  first_next;
     logic        error_next;
 
-    assign word = cand_word[c*72 +: 72];
-    assign accept = cand_valid[c] && cand_ready[c];
+    // intake
+    // The bridge sits far from the framer in the full image, so its word is
+    // registered before any decision. A spare entry takes the word offered
+    // while the held one waits, and cand_ready is a register that falls only
+    // when the spare entry fills.
+    logic [FLAG_DMG:0] port_word;
+    logic        take;
+    logic        held_valid;
+    logic        spare_valid;
+    logic        spare_next;
+    logic [FLAG_DMG:0] spare_word;
+    logic        advance;
+
+    assign port_word = cand_word[c*72 +: FLAG_DMG + 1];
+    assign take = cand_valid[c] && cand_ready[c];
+    assign advance = !held_valid || fill_ready[c];
+    assign spare_next = !advance && (spare_valid || take);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_valid <= 1'b0;
+        spare_valid <= 1'b0;
+        cand_ready[c] <= 1'b0;
+      end else begin
+        spare_valid <= spare_next;
+        cand_ready[c] <= !spare_next;
+        if (advance)
+          held_valid <= spare_valid || take;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance)
+        word <= spare_valid ? spare_word : port_word;
+      if (!spare_valid)
+        spare_word <= port_word;
+    end
+
+    assign accept = held_valid && fill_ready[c];
     assign first_next = (accept && word[FLAG_SOT] && fill_unset[c]) ? fill_count[c] : fill_first[c];
     assign error_next = fill_error[c] || (accept && word[FLAG_DMG]);
     assign full_close = accept && fill_last[c];
@@ -169,7 +208,7 @@ module rdoq_tx_framer
         fill_empty[c] <= 1'b1;
         fill_last[c] <= 1'b0;
         idle_reached[c] <= 1'b0;
-        cand_ready[c] <= 1'b0;
+        fill_ready[c] <= 1'b0;
         for (int s = 0; s < 2; s++) begin
           slot_closed[c][s] <= 1'b0;
           slot_taken[c][s] <= 1'b0;
@@ -184,10 +223,10 @@ module rdoq_tx_framer
         // ready is registered from the fill slot of the next cycle, which a
         // close moves to the other slot and a read may hand back now
         if (full_close || idle_close)
-          cand_ready[c] <= !slot_closed[c][!fill_slot[c]] ||
+          fill_ready[c] <= !slot_closed[c][!fill_slot[c]] ||
                            (free_valid && free_cand == c && free_slot == !fill_slot[c]);
         else
-          cand_ready[c] <= !slot_closed[c][fill_slot[c]] ||
+          fill_ready[c] <= !slot_closed[c][fill_slot[c]] ||
                            (free_valid && free_cand == c && free_slot == fill_slot[c]);
 
         if (full_close || idle_close) begin

@@ -64,6 +64,7 @@ clean:
 FPGA_RTL := $(filter-out $(ROOT)/rtl/mem/sram_1r1w_2clk.sv,$(RTL)) \
             $(ROOT)/rtl/mem/fpga/ebr_tile.sv $(ROOT)/rtl/mem/fpga/sram_1r1w_2clk.sv
 SEEDS ?= 1 2
+PLACER ?= heap
 
 .PHONY: timing
 timing: | $(BUILD)
@@ -71,7 +72,7 @@ timing: | $(BUILD)
 	OOC_TOP=rdoq_bridge OOC_OUT=$(BUILD)/ooc OOC_SOURCES="$(FPGA_RTL)" \
 	  yosys -q -l $(BUILD)/ooc/synth.log -c ooc_synth.tcl > /dev/null
 	for seed in $(SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer $(PLACER) \
 	    --json $(BUILD)/ooc/rdoq_bridge.json --pre-pack ooc_clocks.py --seed $$seed \
 	    --report $(BUILD)/ooc/seed$$seed.json -l $(BUILD)/ooc/seed$$seed.log > /dev/null 2>&1; \
 	  grep -q "Program finished normally" $(BUILD)/ooc/seed$$seed.log || echo "seed $$seed: place and route failed"; \

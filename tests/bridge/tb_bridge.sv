@@ -363,6 +363,20 @@ module tb_bridge;
   int core_in_tx_reset = 0;
   int tx_in_core_reset = 0;
   int reset_violations = 0;
+  int high_water_peak [2] = '{0, 0};
+  realtime high_water_time [2];
+
+  // a fill never exceeds DEPTH + 4 words, whatever the resets do
+  always @(posedge core_clk) begin
+    if (in_high_water > high_water_peak[INBOUND]) begin
+      high_water_peak[INBOUND] = in_high_water;
+      high_water_time[INBOUND] = $realtime;
+    end
+    if (out_high_water > high_water_peak[OUTBOUND]) begin
+      high_water_peak[OUTBOUND] = out_high_water;
+      high_water_time[OUTBOUND] = $realtime;
+    end
+  end
 
   function automatic void violation(input string text);
     reset_violations++;
@@ -458,6 +472,7 @@ module tb_bridge;
   endtask
 
   int failed_before;
+  int violations_before;
   int hold_high_water;
 
   initial begin
@@ -554,6 +569,19 @@ module tb_bridge;
       result($sformatf("tx reset alone, round %0d", round), failed == failed_before);
     end
 
+    // a core reset while the tx reader is stalled with words in hand
+    failed_before = failed;
+    violations_before = reset_violations;
+    tx_busy_percent = 100;
+    #3000;
+    fork
+      pulse_reset(1, 1500.0);
+    join_none
+    #800 tx_busy_percent = 10;
+    #($urandom_range(3000, 9000));
+    result("core reset with the tx side stalled",
+           failed == failed_before && reset_violations == violations_before);
+
     // a long rx reset with the clock stopped, as the clock monitor sees it
     failed_before = failed;
     #5000;
@@ -579,6 +607,10 @@ module tb_bridge;
     result($sformatf("fillers seen in both directions"), fillers[0] > 0 && fillers[1] > 0);
     result($sformatf("no transfer during a reset (%0d violations)", reset_violations), reset_violations == 0);
     result($sformatf("outbound high water seen (%0d)", out_high_water), out_high_water > 0);
+    result($sformatf("high water marks within 2,052 (peaks %0d at %0t, %0d at %0t)",
+                     high_water_peak[INBOUND], high_water_time[INBOUND],
+                     high_water_peak[OUTBOUND], high_water_time[OUTBOUND]),
+           high_water_peak[INBOUND] <= 2052 && high_water_peak[OUTBOUND] <= 2052);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

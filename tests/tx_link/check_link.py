@@ -269,8 +269,9 @@ def main():
                     faults.append(f"err {block['err']} expected {damaged} seq {block['seq']}")
                 position += block["length"]
             lost = len(sent) - position
-            # at the reset, two slots and the block on the wire may be lost
-            limit = 768 if number == 0 else 0
+            # at the reset, two slots, the block on the wire and the two
+            # words of the intake may be lost
+            limit = 770 if number == 0 else 0
             results.check(f"segment {number}: candidate {cand} payload in order ({position} words, "
                           f"{lost} not sent)", not faults and 0 <= lost <= limit,
                           "; ".join(faults[:3]))

@@ -149,3 +149,70 @@ Not met or not checked:
 - The host FIFOs (512 x 32, one 36-bit tile per FIFO, two clocks) now also read through the output register with a variable enable on OCEB and OCEA tied high. That both halves of a 36-bit read follow CLKB and OCEB rests on the project's DP16KD model and on nextpnr's PDPW16KD mapping, which connects only OCEB. It has not been tried on a device, and the host was not timed.
 - The full image was not synthesized or placed with this change, and the routed crossing bounds stay unchecked.
 - The memory wrappers' own page (memories, clock gates and buffers) still describes the read without the output register.
+
+## Link port registers
+
+The place and route rehearsal of the full image missed both link word clocks on seed 1 (rx_sclk 112.93 MHz, tx_sclk 111.47 MHz against 120 MHz), and both worst paths ran between a link and a speed bridge in one cycle:
+
+```
+rx_sclk  8.86 ns (2.54 logic, 6.32 routing)  rx release queue -> g_lane[1].bridge inbound write -> wfull
+tx_sclk  8.97 ns (2.33 logic, 6.64 routing)  g_lane[0].bridge outbound handshake -> tx framer accept -> next_header
+```
+
+The receive link sits at the left edge, the transmit link at the right edge and the bridges between them, so logic on both sides of such a port pays a long route. In the netlists of commit 753fd37, rx_ready, tx_valid and tx_word of the bridge came from LUTs (the full flag OR, the open and capture AND, the bank rotation and blank), rx_valid reached a bridge flop through 4 LUT levels and tx_ready through 3, and cand_valid reached a framer flop through 5 (accept, the slot close, the ready of the next cycle).
+
+The inbound FIFO now registers rx_valid AND rx_ready and rx_word and writes the word a cycle later whenever its side is open. rx_ready is a register formed from the bank write levels with room for 4 words that the level does not count (3 cycles of pipeline and the capture cycle), 2 per bank because the words alternate, so it is high only while each bank holds at most 1,022 words. The read pointer is decoded from gray a cycle before the subtraction, which only overstates the level. The outbound tail drives tx_valid and tx_word from a two-entry skid buffer, tracks the TU on the words that leave the port, drops the buffered words at a flush and keeps the fillers. The framer takes each candidate's word into a two-entry intake, and cand_ready is a register that falls only when the spare entry fills. The arithmetic is in the speed bridge and transmit link documents.
+
+Checking the high-water marks while the tests were extended showed a fault that was already there: while a side is closed the flush clears the pointers one side at a time, and the difference gave marks of up to 3,566 and 3,672 words (the earlier RTL under the new testbench check, nominal and fast runs). The fills are now taken as zero while the core side of a FIFO is closed.
+
+Each crossing port of the synthesized units (a script in the build folder walks the netlist JSON from the port to the first flop or block RAM):
+
+| Port | Before | After |
+|---|---|---|
+| bridge rx_ready, tx_valid, tx_word (out) | LUT4 outputs | flop outputs |
+| bridge rx_valid, rx_word (in) | 4 and 3 LUT levels | 1 and 0 |
+| bridge tx_ready (in) | 3 LUT levels | 2, into the port register's enable |
+| framer cand_ready (out) | flop output | flop output |
+| framer cand_valid, cand_word (in) | 5 and 3 LUT levels, word also to EBR data | 3 and 1 |
+
+No path leaves one unit and returns in the same cycle. The receive link still drives cand*_valid from a compare of its output count and cand*_word from a 16-entry distributed RAM read at out_head (`rdoq_rx_release`), which was not changed here.
+
+Out of context, nextpnr-ecp5 `--out-of-context`, link clocks at 160 MHz, core at 72 MHz. "Before" is commit 753fd37 (rebuilt for this record except the bridge's static runs and the transmit link's heap runs, which are the figures recorded above for the same RTL), "after" the working tree with this change: `make -C tests/bridge timing` and `make -C tests/tx_link timing`, each also with the new `PLACER=static`.
+
+| Clock, placer, seed | Before | After |
+|---|---|---|
+| transmit link tx_sclk, static 1 / 2 | 160.15 / 170.15 MHz | 171.14 / 174.43 MHz |
+| transmit link tx_sclk, heap 1 / 2 | 163.69 / 173.67 MHz | 160.05 / 170.85 MHz |
+| transmit link core_clk, static 1 / 2 | 189.00 / 201.69 MHz | 193.27 / 182.68 MHz |
+| bridge rx_clk, heap 1 / 2 | 175.65 / 184.09 MHz | 188.54 / 178.28 MHz |
+| bridge tx_clk, heap 1 / 2 | 204.00 / 192.68 MHz | 189.43 / 169.46 MHz |
+| bridge core_clk, heap 1 / 2 | 142.55 / 130.99 MHz | 127.91 / 124.04 MHz |
+| bridge rx, tx, core, static 1 | 181.92, 198.93, 141.12 MHz | 188.43, 183.65, 138.58 MHz |
+| bridge rx, tx, core, static 2 | 187.79, 180.41, 141.32 MHz | 181.00, 197.47, 131.49 MHz |
+
+```
+static1: Info: Max frequency for clock  'tx_sclk': 171.14 MHz (PASS at 160.00 MHz)
+heap1:   Info: Max frequency for clock  'tx_sclk': 160.05 MHz (PASS at 160.00 MHz)
+heap2:   Info: Max frequency for clock   'tx_clk': 169.46 MHz (PASS at 160.00 MHz)
+```
+
+A first version formed the write level in one stage and gave rx_clk 165.65 and 172.21 MHz (heap), limited by the gray decode and the subtraction in series (5.4 ns), so the decode got its own register.
+
+| Resources | Before | After |
+|---|---|---|
+| rdoq_bridge, per module then flattened: LUT4, CCU2C, FF, DP16KD | 918, 137, 1,090, 16 | 984, 159, 1,354, 16 |
+| same, LUT equivalents (plan 1,200) | 1,192 | 1,302 |
+| rdoq_bridge, flat: LUT4, CCU2C, FF | 859, 137, 1,018 | 930, 159, 1,282 |
+| rdoq_tx_link, per module then flattened: LUT4, CCU2C, DPR16X4, FF, DP16KD | 1,562, 176, 25, 1,334, 4 | 1,697, 176, 25, 1,604, 4 |
+| same, LUT equivalents (plan 2,000) | 2,064 | 2,199 |
+| rdoq_tx_control, flat: LUT4, CCU2C, FF | 1,500, 173, 1,325 | 1,637, 173, 1,595 |
+
+Checks on the working tree: `make -C tests/bridge check` 109 passed (two new cases per run: a core reset with tx_ready low for 3 us and the high-water bound in every core cycle; three new planted faults: a ready slack of one word per bank, a skid buffer that keeps its words through a flush, a fill counted while closed). `make -C tests/tx_link check` 48 passed, with a new planted intake whose spare entry never fills and the loss bound at a tx reset raised from 768 to 770 words for the two intake entries. `make -C tests/trace check` 95 passed, `make -C tests/host check` passed, `make -C tests/top check` with the scenarios clean, faults, full_rate_4x4, resets and stall_256 passed all five. The structural crossing check on the bridge and transmit control netlists gives 9 and 6 groups, the same as before, and no failure.
+
+Not done or not checked:
+
+- The receive link's outputs are not registers, so rx_valid and rx_word still leave it through logic. The change belongs in `rdoq_rx_release`: an output register with its own valid, loaded from `out_queue[out_head]` when it is empty or taken, with the queue popped on that load, so that cand_valid and cand_word leave flops and the bridge's registered rx_ready feeds only that load and the pop.
+- The full image was not synthesized or placed with this change, and no pair of a bridge and a link was placed apart, so the rehearsal paths are shown gone only from the netlists.
+- The bridge is 102 LUT equivalents over its plan and the transmit link 199, with 264 and 270 more flops.
+- tx_sclk with the heap placer passes seed 1 by 0.002 ns. The static placer, which the full image uses, passes by 0.9 and 1.0 ns.
+- A word taken by rx_ready in the cycle after the write side closes is dropped with the flush, and tx_valid falls one tx cycle later than before at a core reset (three cycles after it). Both are inside the testbench's four-cycle window.
