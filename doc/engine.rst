@@ -111,12 +111,13 @@ s16     both trees over quarters
 s17     both trees over halves
 s18     group candidate, whole-group sign hiding decided
 s19     E, loop inputs, trace record, whole-group sign hiding as applied to
-        the group, truncated sign hiding over lane pairs
-s20     loop result, truncated sign hiding over quarters
-s21     sign hiding sum since the best moved, halves
-s22     truncated sign hiding decided
-s23     K's move and position kept, TU decision carried, levels carried
-        from s11
+        the group, offers masked at the group's candidate
+s20     loop result, truncated sign hiding over lane pairs
+s21     sign hiding sum since the best moved, truncated sign hiding over
+        quarters
+s22     truncated sign hiding over halves
+s23     truncated sign hiding decided, K's move and position kept, TU
+        decision carried, levels carried from s11
 s24     K's levels kept, TU cost, level write of a group or fix-up write, slot
         to the output queue
 s25-26  constant product and record
@@ -256,6 +257,11 @@ Below the mask position the two decisions see the same lane moves, so both
 are trees of 15 compares over the same offers. The whole-group result goes
 into the level write of the group. The truncated result is kept with the
 group's levels when the group becomes the best, and becomes the fix-up.
+
+The candidate position leaves the candidate tree in s18, so the truncated
+decision masks the offers in a stage of its own and decides in s23. A last
+group that becomes the best in s23 gives its truncated move to the TU cost
+in the same cycle, straight from the tree.
 
 The truncated decision cannot be left to the two idle slots and the whole
 tree. K's group is known only when the TU's last group passes s19, by which

@@ -627,14 +627,14 @@ module rdoq_engine
   group_cost_t best_value_s19;
   group_cost_t group_best_s19;
   logic candidate_s19;
-  logic [3:0] position_s [18:22];
+  logic [3:0] position_s [18:23];
 
   always_ff @(posedge clk) begin
     best_value_s19 <= last_best_s18.value - group_cost_s[18];
     group_best_s19 <= last_best_s18.value;
     candidate_s19 <= last_best_s18.valid && !zero_s[18];
     position_s[19] <= last_best_s18.valid && !zero_s[18] ? last_best_s18.lane : 4'd0;
-    for (int s = 20; s <= 22; s++)
+    for (int s = 20; s <= 23; s++)
       position_s[s] <= position_s[s-1];
   end
 
@@ -685,8 +685,8 @@ module rdoq_engine
   // a group hides as if kept whole up to its own last nonzero level, and once
   // more up to its own candidate, which is what K's group needs after truncation
   move_t whole_eighth_s15 [8], whole_quarter_s16 [4], whole_half_s17 [2], whole_s18;
-  move_t cut_eighth_s19 [8], cut_quarter_s20 [4], cut_half_s21 [2], cut_s22;
-  logic hide_cut_s [19:22];
+  move_t cut_leaf_s19 [16], cut_eighth_s20 [8], cut_quarter_s21 [4], cut_half_s22 [2], cut_s23;
+  logic hide_cut_s [19:23];
 
   function automatic move_t masked(input offer_t offer, input int lane, input logic [3:0] limit);
     move_t move;
@@ -710,19 +710,22 @@ module rdoq_engine
       whole_half_s17[k] <= move_min(whole_quarter_s16[2*k], whole_quarter_s16[2*k+1]);
     whole_s18 <= move_min(whole_half_s17[0], whole_half_s17[1]);
 
+    // the candidate position comes from the end of the candidate tree, so
+    // the masked offers take a stage of their own before the compares
+    for (int j = 0; j < 16; j++)
+      cut_leaf_s19[j] <= masked(offer_s[18][j], j, position_s[18]);
     for (int k = 0; k < 8; k++)
-      cut_eighth_s19[k] <= move_min(masked(offer_s[18][2*k], 2*k, position_s[18]),
-                                    masked(offer_s[18][2*k+1], 2*k+1, position_s[18]));
+      cut_eighth_s20[k] <= move_min(cut_leaf_s19[2*k], cut_leaf_s19[2*k+1]);
     for (int k = 0; k < 4; k++)
-      cut_quarter_s20[k] <= move_min(cut_eighth_s19[2*k], cut_eighth_s19[2*k+1]);
+      cut_quarter_s21[k] <= move_min(cut_eighth_s20[2*k], cut_eighth_s20[2*k+1]);
     for (int k = 0; k < 2; k++)
-      cut_half_s21[k] <= move_min(cut_quarter_s20[2*k], cut_quarter_s20[2*k+1]);
-    cut_s22 <= move_min(cut_half_s21[0], cut_half_s21[1]);
+      cut_half_s22[k] <= move_min(cut_quarter_s21[2*k], cut_quarter_s21[2*k+1]);
+    cut_s23 <= move_min(cut_half_s22[0], cut_half_s22[1]);
 
     hide_cut_s[19] <= tu[18].sbh && last_best_s18.valid &&
                       position_s[18] - first_s[18] >= 4'd4 &&
                       parity_s[18][position_s[18]] != negative_first_s[18];
-    for (int s = 20; s <= 22; s++)
+    for (int s = 20; s <= 23; s++)
       hide_cut_s[s] <= hide_cut_s[s-1];
   end
 
@@ -816,12 +819,21 @@ module rdoq_engine
         kept_level[j] <= ring_s23[16*j +: 15];
         kept_negative[j] <= ring_s23[16*j + 15];
       end
-    if (slot[22].group && replace_s[22]) begin
-      kept_position <= position_s[22];
-      kept_move <= cut_s22;
-      kept_hide <= hide_cut_s[22] && cut_s22.valid;
+    if (slot[23].group && replace_s[23]) begin
+      kept_position <= position_s[23];
+      kept_move <= cut_s23;
+      kept_hide <= hide_cut_s[23] && cut_s23.valid;
     end
   end
+
+  // the tu cost is formed while the last group is in s23, so a last group
+  // that became the best gives its truncated sign hiding straight from the
+  // tree
+  move_t last_move;
+  logic last_hide;
+
+  assign last_move = slot[23].group && replace_s[23] ? cut_s23 : kept_move;
+  assign last_hide = slot[23].group && replace_s[23] ? hide_cut_s[23] && cut_s23.valid : kept_hide;
 
   // tu end: decision, cost and record
   typedef struct packed {
@@ -872,8 +884,8 @@ module rdoq_engine
       ending_s[24] <= ending_s[23];
       if (!ending_s[23].coded)
         cost_s24 <= uncoded_s[23];
-      else if (kept_hide)
-        cost_s24 <= coded_cost_s[23] + hidden_change + tu_cost_t'(cost_t'(kept_move.cost));
+      else if (last_hide)
+        cost_s24 <= coded_cost_s[23] + hidden_change + tu_cost_t'(cost_t'(last_move.cost));
       else
         cost_s24 <= coded_cost_s[23] + hidden_change;
     end
