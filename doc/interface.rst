@@ -207,7 +207,7 @@ receive STATUS, transmit STATUS, and any offset
 that these units leave unmapped
 engine table entry                                  3, or held while the
                                                     engine copies a bank
-receive registers in rx_sclk                        about 8, 64 with data 0
+receive registers in rx_sclk                        9 to 10, 64 with data 0
                                                     when rx_sclk is stopped
 transmit registers in tx_sclk                       about 8, 64 with data
                                                     0xBAD0_ADD5 when the tx

@@ -76,59 +76,72 @@ holds for the 2 words before it and the 3 words after it, so the marker and
 any payload are never classified. A move of a tap reaches the captured
 nibbles 3 rx_sclk cycles after the MOVE pulse, and the search attributes each
 sample to its tap 7 cycles after the move. When training words run out in the
-middle of a search, the lanes step back to the first tap not yet classified
-and the search continues on the next burst.
+middle of a stage, the ramping lanes step back together to the first tap not
+yet classified and the stage continues on the next burst.
 
 ============  ==========  ========  ============================================
-Stage         Lanes       Dwell     Result
+Stage         Lanes       Dwell     Result per lane
 ============  ==========  ========  ============================================
 Coarse        all         2 words   first tap of the other phase (edge e)
-Fine, even    even lanes  4 words   edge e' from 10 taps, e - 8 to e + 1
-Fine, odd     odd lanes   4 words   edge e' from 10 taps, e - 8 to e + 1
+Fine, even    even lanes  4 words   a and b in the 10 taps from w = e - 8
+Fine, odd     odd lanes   4 words   a and b in the 10 taps from w = e - 8
 ============  ==========  ========  ============================================
 
-The coarse stage ramps every lane from tap 0, one tap per two words. The first
-clean slot sets the lane's reference phase (0x5 or 0xA) and the first clean
-slot of the other phase marks the edge. In the fine stage a tap counts as
-reference, other or mixed from four samples, and the edge is the first tap of
-the window plus the reference count plus half the mixed count. The lane is
-then moved to e' + 42 taps when e' is below 64 and to e' - 42 otherwise, which
-is half a bit period (2083 ps / 25 ps / 2) and leaves at least 22 taps of
-margin at either end. During the fine stage the lanes being searched sit on
-their edges, so the training word detector counts only the other half (4 of
-8 lanes must agree).
+In the coarse stage every lane ramps from tap 0 together, one tap per two
+words. The first clean slot sets the lane's reference phase (0x5 or 0xA), and
+the first clean slot of the other phase is its edge, which the lane keeps in a
+result register loaded from the shared slot count. A lane goes on ramping
+after its edge, and the stage ends when every lane has one, or fails at tap
+127. Each lane is then sought to its window start w, e - 8 clamped to 0 to
+117, and its fine stage ramps the window in steps of one tap per four words.
+The fine stage keeps in the result register the first slot a that is not
+clean reference and the first slot b that is clean other phase, 10 when none
+is seen. The lane is then sought to the eye centre: the edge is e' = w +
+(a + b) / 2, and the centre is e' + 42 taps when e' is below 64 and e' - 42
+otherwise, half a bit period (2083 ps / 25 ps / 2), which leaves at least 22
+taps of margin at either end. During the fine stage the lanes being searched
+sit on their edges, so the training word detector counts only the other half
+(4 of 8 lanes must agree).
 
-Every lane moves one tap at a time towards a target. The targets of a step
-back, of the fine window and of the centre are computed by one datapath
-shared by the 16 lanes, one lane per cycle, in the 18 cycles before the lanes
-move. The moves between stages fit in the gaps between bursts.
+Lanes that ramp together get the same move pulse and one direction shared by
+all lanes. A seek moves one lane at a time, one tap every other cycle, after
+a shared datapath has formed its target from the lane's result register and
+its tap in six cycles. The tap reached is written into a 16 x 7 distributed
+RAM, which the LANE registers read. A seek of every lane to its window takes
+at most 16 x (6 + 2 x 105) = 3456 words, and a seek of one group to its
+centres 8 x (6 + 2 x 52) = 880 words, both well inside the 12,000 words
+between bursts.
 
 Matched lanes
 -------------
 
 When every lane has the same skew, every lane reaches its edge at the same
 tap and no word there is confirmed as a training word. A coarse ramp that
-fails before it has classified a single tap therefore moves the searching
-lanes 8 taps ahead, past the edge, and leaves those taps unclassified. A
-coarse stage that waits 16,384 words without a confirmed training word, which
-happens when every lane sits on its edge at tap 0, does the same. The edge
-is then found at most 8 taps late, and the fine window, which starts 8 taps
-before it, still holds the edge.
+fails before it has classified a single tap therefore moves the lanes 8 taps
+ahead, past the edge, and leaves those taps unclassified. A coarse stage that
+waits 16,384 words without a confirmed training word, which happens when every
+lane sits on its edge at tap 0, does the same. The edge is then found at most
+8 taps late, and the fine window, which starts 8 taps before it, still holds
+the edge.
 
 Alignment
 ---------
 
 Alignment waits for the marker. On each lane the marker is the only place
-outside a block where eight zero bits follow the end of a training word (the
-bits 1, 0, 1, 0) and are followed by a one, and the bit slip (0 to 3) is the
-position of that one in the nibble. The training bits are required because a
-descriptor (bits 35:0 zero) followed by a zero coefficient word and an odd
-one gives eight zeros and a one on most lanes. The first lane to see it opens
-a window of four words. Every lane must report within the window, and each
-lane is then delayed by the difference between the latest arrival and its
-own, up to three words. Together with the slip this covers two bit periods of
-cable skew, the tap differences and one word. The word stream is held back
-four more words so that the header that follows the marker is kept.
+outside a block where eight zero bits follow a whole training nibble and are
+followed by a one, and the bit slip (0 to 3) is the position of that one in
+the nibble. The training nibble before the zeros reads 0x5 for an even slip
+and 0xA for an odd one. The training bits are required because a descriptor
+(bits 35:0 zero) followed by a zero coefficient word and an odd one gives
+eight zeros and a one on most lanes. The first lane to see it opens a window
+of four words. Every lane must report within the window, and each lane is
+then delayed by the difference between the latest arrival and its own, up to
+three words. Together with the slip this covers two bit periods of cable
+skew, the tap differences and one word. The word stream is held back four
+more words so that the header that follows the marker is kept. A lane's slip
+reads 0 until it sees its marker. The last marker word is the first word
+released, and it comes out right with slip 0 as well, because the ones fill
+both nibbles that the slip selects from.
 
 While aligned, markers are checked on the word stream outside blocks. A word
 with at least 14 zero nibbles after a TRAIN word starts a marker, and the next
@@ -148,29 +161,35 @@ starts are at most 12,000 + 257 = 12,257 words apart, and 12,258 words
 (102.15 us) is used below. A burst has 64 TRAIN words. The first sample of a
 burst is confirmed at its seventh word and the last three words before the
 marker are never confirmed, which leaves 54 words. One slot can be lost to the
-step back, so 52 words are counted.
+step back, so 52 words are counted. The seeks run between bursts.
 
 ================================  ===============  ============================
 Step                              Words            Bursts
 ================================  ===============  ============================
 wait for a whole burst            up to 12,258     1
 coarse, at most 96 taps x 2       192              4 (4 x 52 = 208)
+seek to the fine windows          up to 3456       \-
 fine, even lanes, 10 x 4 + 6 + 7  53               1
+seek of the even lanes            up to 880        \-
 fine, odd lanes                   53               1
+seek of the odd lanes             up to 880        \-
 marker of the next burst          68               1
 first TU start and its block      2 x 258 + 20     \-
 ================================  ===============  ============================
 
-The coarse bound is one bit (83.3 taps) plus an edge region of up to 12 taps.
-The worst case from the release of a receiver reset alone, with bursts only,
-is 7 x 12,258 + 68 + 536 = 86,410 words, 720 us. Matched lanes can add the
+The coarse bound is one bit (83.3 taps) plus an edge region of up to 12 taps,
+and a lane ends the coarse ramp at most 105 taps from its window. The worst
+case from the release of a receiver reset alone, with bursts only, is 7 x
+12,258 + 68 + 536 = 86,410 words, 720 us. Matched lanes can add the
 16,384-word wait at tap 0 and one burst lost at the edge that follows, which
 gives 86,410 + 16,384 + 12,258 = 115,052 words, 959 us. After a clock return
 the transmitter sends 8192 TRAIN words and a marker. The start sequence and
-the first edge take under 1 us, training needs under 600 words, so alignment
-is on the preamble marker at 8196 words and the first payload word follows
-within the 536 words above: 8732 words, 72.8 us, plus the start sequence. All
-are under 1 ms. The testbench measures its cases in `Results`_.
+the first edge take under 1 us, and training on the preamble needs at most
+about 5700 words: 20 for the load, 200 for the coarse ramp, the seeks above
+(3456 + 880 + 880) and two fine stages with their settling (150). Alignment
+is therefore on the preamble marker at 8196 words, and the first payload word
+follows within the 536 words above: 8732 words, 72.8 us, plus the start
+sequence. All are under 1 ms. The testbench measures its cases in `Results`_.
 
 Block check and release
 =======================
@@ -178,21 +197,29 @@ Block check and release
 Rules 1 to 7 of the specification's Receive block check are applied in that
 order and match the C++ model (``rdoq::LinkReceiver``) word for word. The
 check runs in three stages. The first forms the header CRC-8 and the data
-terms of the CRC-32 of each word, every bit as the parity of a constant mask,
-so each is a balanced XOR tree. The second frames blocks, folds the data term
-into the CRC register and compares the sequence number, the restart epoch and
-the store room against the candidate's tables. The third applies rules 2 to 6
-and writes the store. No header of a candidate reads a table that the
-previous header of that candidate is still writing, because two headers of
-one candidate are at least three words apart.
+terms of the CRC-32 of each half word, every bit as the parity of a constant
+mask, so each is a balanced XOR tree. The second frames blocks, adds both
+data terms into the CRC register and compares the sequence number, the
+restart epoch and the store room against the candidate's tables. The third
+applies rules 2 to 6 and writes the store. No header of a candidate reads a
+table that the previous header of that candidate is still writing, because
+two headers of one candidate are at least three words apart.
+
+The trailer word goes through the same CRC step as the payload. Its low half
+is the inverted CRC of the payload and the trailer flags, so a good block
+always leaves the register at the residue 0xC704DD7B, and the trailer is
+checked against that constant. The second stage compares the sequence number
+with E(c) as seq + ~last, which is seq - E(c) in one adder because E(c) is
+kept as the last admitted number, and it compares the room of both candidates
+before the header's candidate selects one.
 
 Each candidate keeps the following tables in the check.
 
 ==============  =====  ========================================================
 Table           Bits   Content
 ==============  =====  ========================================================
-E(c)            1+16   expected sequence number, set at the header of an
-                       admitted block
+E(c)            1+16   expected sequence number, kept as the number of the last
+                       admitted header
 R(c)            1+3    restart epoch of the last header
 missed          1      a block was refused since the last admitted header
 error bit       1+1    payload-error bit of the last trailer, and whether it is
@@ -211,13 +238,23 @@ to a record without payload when the candidate's record queue is empty.
 
 Each candidate has a 512-word block store (two DP16KD, four for the link) used
 as a ring. At the header the block's length is reserved. Payload words are
-written as they arrive. At the trailer a good block becomes a record for the
-release side and a failed block gives back its space. The release side reads
-the words of a record back to back, applies rule 7 and writes into a 16-word
-output queue in front of the bridge. A record that carries a cut or a tag
-restart waits until the words ahead of it have passed. Space is returned one
-word at a time as words reach rule 7. A lost report leaves a cycle after its
-descriptor reaches rule 7, and the descriptor a cycle after the report.
+written to consecutive addresses as they arrive, and at the trailer a good
+block moves the candidate's write pointer past them and becomes a record for
+the release side. A failed or abandoned block gives back its space and leaves
+the write pointer where it was, so the blocks in the ring are always the
+admitted good ones in order, and the release side keeps its own read pointer.
+A record holds the payload flag, the last offset, the first TU offset, the cut
+and the tag restart.
+
+The release side reads the words of a record back to back. A word passes the
+store's read latch, the store's output register and the rule 7 register, and
+rule 7 writes into a 16-word output queue in front of the bridge. A stage
+holds while the stage after it is full, which only a lost report causes, and
+the store's latch and output register hold while their enables are low. A
+record that carries a cut or a tag restart waits until the words ahead of it
+have passed. Space is returned one word at a time as words reach rule 7. A
+lost report leaves a cycle after its descriptor reaches rule 7, and the
+descriptor a cycle after the report.
 
 When alignment is lost, the block in progress is abandoned and gives back
 its space, both candidates get a cut, and both error bits become unknown. An
@@ -231,14 +268,15 @@ The wire cannot be stopped, so a block that does not fit is refused at its
 header (rule 5). A block of candidate c does not fit when its length plus
 the words still reserved in c's store exceed 512, or when c's record queue of
 4 entries could not take its record. The room is compared a cycle before the
-header is checked, against counts that give back released words a cycle late,
-so the room can look a few words smaller than it is, never larger. A refused block is counted
+header is checked, against counts that give back released words a cycle late
+and that count any trailer in flight as a record, so the room can look a
+little smaller than it is, never larger. A refused block is counted
 as an overflow and sets the missed flag of its candidate. Its header has
 already applied rules 2 to 4, and R(c) takes its epoch, but E(c), the error
 bit and the store do not change. Its payload and trailer are skipped without
 a CRC check. The next admitted header of the candidate then counts as a gap.
-Release stops while the output queue holds 10 words or more, and that is the
-only way a slow bridge reaches the store.
+Reads of the store stop once the output queue holds 8 words, seen a cycle
+late, and that is the only way a slow bridge reaches the store.
 
 Note that a run of refused blocks is counted as missing more than once,
 because E(c) does not move: the header that follows k refused blocks adds k
@@ -255,8 +293,10 @@ Registers
 
 Offsets are within the receive link range (0x0100 in the register map).
 Registers in rx_sclk are read through a request and acknowledge handshake that
-takes about 8 core cycles. If rx_sclk is stopped, a read completes after 64
-core cycles with data 0. Unmapped offsets read 0xBAD0_ADD5.
+takes 9 or 10 core cycles at the link's bus (two more through the decoder). If
+rx_sclk is stopped, a read completes after 64 core cycles with data 0.
+Unmapped offsets read 0xBAD0_ADD5. LANE registers read 0 while STATUS bit 1
+(aligned) is 0.
 
 =============  ===========  ======  ==============================================
 Offset         Name         Access  Content
@@ -291,27 +331,73 @@ k    Counter                  Counted when
 Counters 1 to 9 are 16 bits and saturate. Realignment is a property of the
 link, so it is counted once in LINK rather than per candidate.
 
+Counter store
+-------------
+
+The counters are kept in three 16 x 16 distributed RAMs, each with one adder
+that reads an entry, adds and writes it back over two cycles, and takes one
+operation a cycle. An operation on the entry that the one before is still
+writing takes the new value from the adder. One RAM holds the counters that
+the block check moves, with realignments. Each of the other two holds the
+counters of one release side, and the first also training failures. The upper
+half of each candidate's blocks accepted is a flop counter that takes the
+carries of its lower half. The sources give each RAM at most one event a cycle
+with three exceptions, which wait in small counts of their own and are added
+in any free cycle: header errors (5 bits per candidate, which come only
+between blocks), rule 4 errors (3 bits per candidate, at most one per header)
+and the training events (1 bit each). An overflow comes with its header and
+takes the cycle after it, in which the block's first word has no event.
+
+A read of a counter takes a free cycle of its RAM, adds what waits for that
+counter and returns the sum, so it sees the count at one cycle between the
+request and the acknowledge. A free cycle comes at least once in every four,
+because every block has a word without an event. A clear sets a zero flag for
+every entry, which the next operation on the entry reads as 0, and drops the
+events of its own cycle and the waiting counts, so a clear and a count in the
+same cycle leave the counter at 0. LINK reads realignments and training
+failures in the same cycle.
+
 Clock crossings
 ===============
 
-===============================  =============  =================================
-Signal                           Direction      Synchronizer
-===============================  =============  =================================
-divider bit 3                    rx to core     2 flops, then edge detect
-rx_rst_n and rx_clock_lost       to rx          asynchronous assert, 2-flop release
-core_rst_n (counters)            core to rx     asynchronous assert, 2-flop release
-STOP                             core to eclk   ECLKSYNCB internal resynchronizer
-CLKDIVF and IDDRX2F RST          core to eclk   released only while STOP holds
-                                                the edge clock
-register request toggle          core to rx     3 flops
-request address and flags        core to rx     held while the request is open
-acknowledge toggle               rx to core     2 flops
-read data, 32 bits               rx to core     held after the acknowledge
-aligned, training                rx to core     2 flops each, status only
-===============================  =============  =================================
+Between core_clk and rx_sclk every crossing of the fabric is a two-flop
+synchronizer of a single bit, an asynchronously asserted reset released by a
+synchronizer, or a request and acknowledge handshake whose data is held in a
+register of the source domain while its toggle is in flight. The gearing
+resets in ``rdoq_rx_link`` are released under a stopped edge clock.
 
-The core side opens a new request only when the acknowledge equals the
-request toggle, so a request that timed out is never mistaken for a new one.
+=================================  ============  ==============================================
+Signal                             Direction     Method
+=================================  ============  ==============================================
+divider bit 3                      rx to core    2 flops, then edge detect
+rx_rst_n and rx_clock_lost         to rx         asynchronous assert, 2-flop release
+core_rst_n (counters)              core to rx    asynchronous assert, 2-flop release
+STOP                               core to eclk  ECLKSYNCB internal resynchronizer
+CLKDIVF and IDDRX2F RST            core to eclk  released only while STOP holds the edge clock
+request_toggle                     core to rx    3 flops
+request bus                        core to rx    handshake, held while the toggle is in flight
+acknowledge                        rx to core    2 flops
+snapshot, 32 bits                  rx to core    handshake, held until the next request
+aligned                            rx to core    2 flops, status only
+=================================  ============  ==============================================
+
+The request bus (request_address, request_clear and request_retrain) changes
+only in the core_clk cycle in which request_toggle moves, and only when the
+acknowledge has returned the previous toggle, so a request that timed out is
+waited out first. The rx side takes the bus into its own registers in the
+cycle in which the third synchronizer stage differs from its acknowledge, two
+rx_sclk edges at least after the toggle moved, and the bus does not change
+again until the acknowledge has come back. The rx side writes snapshot in the
+cycle in which it moves acknowledge, and writes it again only for the next
+request. The core takes snapshot into read_data in the cycle in which the
+synchronized acknowledge equals its toggle, two core_clk edges at least after
+the move, and opens the next request only after that. STATUS bit 2 (training)
+is the inverse of the synchronized aligned bit.
+
+The IDDRX2F reset input is driven by gear_reset in core_clk with no
+synchronizer. The start sequence releases it only while ECLKSYNCB holds the
+edge clock stopped, 8 core cycles before STOP is released, so no edge of either
+gearing clock comes near the release.
 
 Resets
 ======
@@ -378,7 +464,10 @@ room in the store is defined by the specification. A separate check compares
 every aligned word with the word sent, starting at the marker on which the
 receiver aligned. Every output word is compared with the reference, and the
 counters with the reference totals at the end. A counter that reads 0xFFFF is
-only checked to be no larger than the reference total. ``make -C
+only checked to be no larger than the reference total. A model in the
+testbench counts the events at the inputs of the counter store, and every
+counter read of the counters case must return a value between the model's
+counts at the request and at the acknowledge. ``make -C
 tests/rx_link check`` runs the cases below, two at a time, and prints the
 totals.
 
@@ -417,6 +506,9 @@ retrain_open      retrain with a TU open, once between blocks and once
 refused_wrap      a block refused for a full store, and the next block of
                   the candidate numbered so that its sequence number matches
                   E(c) (``refused_blocks_seq_wrap.txt`` with one refusal)
+counters          every counter and LINK read 60 times in traffic with
+                  faults and short blocks, two sequence jumps of 60,000 that
+                  saturate the missing count, a clear and a retrain
 planted           one output word corrupted, which the check must report
 ================  ===========================================================
 
@@ -432,17 +524,21 @@ for both clocks with ``--placer static``, seeds 1 and 2 side by side, and
 prints the figures of each seed. The target fails the make when a clock
 misses 160 MHz. The run record is ``runs/rx-link-ooc.md``.
 
-The paths that limit rx_sclk run from the training sequencer to the tap and
-classification registers of the 16 lanes, which are spread over a wide area,
-so that routing takes about 70% of each path. The block RAM of each store has
-no output register and a clock to output of about 5 ns, so its data is
-registered in the release side before any logic.
+The store of each release side reads through the block RAM's output register,
+because the read latch alone has a clock to output of about 5 ns. Control
+decisions that feed many registers are taken from registered flags: the
+sequencer state is one-hot, the move compares, the stage end and the slot
+classification flag are registered, the counter store grants reads a cycle
+ahead, and the check applies its records a stage after the block outcomes.
+The paths that remain run five or six lookups through the check's header
+decisions and the training sequencer, with routing about two thirds of each.
 
 Results
 -------
 
 The figures below are from ``make -C tests/rx_link check`` and ``make -C
-tests/rx_link -j2 ooc``.
+tests/rx_link -j2 ooc`` on the RTL that this page describes. Cells are LUT4
+plus 2 per CCU2C plus 6 per distributed RAM, as nextpnr packs them.
 
 =========================================  ===================  ================
 Item                                       Result               Target
@@ -452,21 +548,30 @@ planted output fault                       caught               caught
 clock return to first payload word         70 us                1 ms
 rx reset alone to first payload word       659 us               1 ms
 core reset alone to first payload word     658 us               1 ms
-matched lanes, retrain to first word       690 us               1 ms
-matched lanes with jitter, the same        690 us               1 ms
-rx_sclk out of context, seeds 1 and 2      134.9, 140.9 MHz     160 MHz
-core_clk out of context, seeds 1 and 2     205.6, 211.7 MHz     160 MHz
-LUT4 plus carry (TRELLIS_COMB)             7,650                2,500 planned
-Flip-flops                                 4,243
+matched lanes, retrain to first word       589 us               1 ms
+matched lanes with jitter, the same        590 us               1 ms
+counter read at the link's bus             9 to 10 core cycles
+rx_sclk out of context, seeds 1 and 2      160.15, 168.10 MHz   160 MHz
+core_clk out of context, seeds 1 and 2     243.19, 231.91 MHz   160 MHz
+LUT cells (TRELLIS_COMB)                   4,586                2,500 planned
+LUT4, CCU2C                                3,584, 232
+Flip-flops                                 3,701
 DP16KD                                     4                    4
-Distributed RAM (TRELLIS_DPR16X4)          86
+Distributed RAM (TRELLIS_DPR16X4)          58
 =========================================  ===================  ================
 
-The link does not meet 160 MHz for rx_sclk and is listed as a known miss.
-It closes at its operating 120 MHz on both seeds. The unit is about three
-times the planned LUT count. Synthesized with its hierarchy kept, the
-training logic of the 16 lanes takes about 3,000 LUTs, the block check with
-its CRCs about 1,300, the counters and register access about 1,300 and each
-release side about 580.
-The plan's figure did not allow for the CRC-32 of a 64-bit word per cycle
-and the per-lane training state, and no function is cut to approach it.
+=========================  ======  ======  ===  ======  =======
+Module                     LUT4    CCU2C   DPR  FF      Cells
+=========================  ======  ======  ===  ======  =======
+``rdoq_rx_train``          1,511   66      2    1,543   1,655
+``rdoq_rx_check``          911     51      0    731     1,013
+``rdoq_rx_release``, each  254     33      22   391     452
+``rdoq_rx_regs``           642     45      12   618     804
+``rdoq_rx_clock_monitor``  31      4       0    19      39
+=========================  ======  ======  ===  ======  =======
+
+The module figures come from a synthesis with the hierarchy kept. The unit is
+still 1.8 times the planned LUT count. The CRC-32 of a 64-bit word per cycle
+takes about 460 cells, the deskew of the 16 lanes about 350 and their marker
+search and slot classification about 370, and no function is cut to approach
+the plan.

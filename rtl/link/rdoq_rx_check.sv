@@ -15,7 +15,7 @@ module rdoq_rx_check (
 
   // block records, one queue per candidate
   output logic [1:0]   record_push,
-  output logic [29:0]  record,
+  output logic [19:0]  record,
   input  logic [1:0]   record_taken,
 
   // counter events per candidate
@@ -35,6 +35,10 @@ module rdoq_rx_check (
   // register and the word. Masks give balanced xor trees, where the bit-serial loop
   // left chains of eleven levels.
   localparam logic [31:0] POLY32 = 32'h04C11DB7;
+
+  // The trailer word goes through the same step as the payload. Its low half is the
+  // inverted crc of what came before, so a good block always leaves this residue.
+  localparam logic [31:0] RESIDUE = 32'hC704DD7B;
 
   // the register after `bits` zero data bits, 32 bits of mask for each crc bit
   function automatic logic [32*32-1:0] register_masks(input int bits);
@@ -79,19 +83,18 @@ module rdoq_rx_check (
   endfunction
 
   localparam logic [32*32-1:0] REGISTER_64 = register_masks(64);
-  localparam logic [32*32-1:0] REGISTER_32 = register_masks(32);
   localparam logic [32*64-1:0] DATA_64 = data_masks(64);
-  localparam logic [32*64-1:0] DATA_32 = data_masks(32);
   localparam logic [8*56-1:0] HEADER = header_masks();
 
-  // word checks and the data half of the crc, two stages ahead
+  // Word checks and the data half of the crc, two stages ahead. The data half is formed
+  // over each half word here and the halves are added in the crc step, which keeps both
+  // stages three lookups deep.
   logic [63:0] a_word;
   logic        a_valid;
   logic        a_sync;
   logic        a_length_ok;
   logic [7:0]  a_crc8;
-  logic [31:0] a_crc_data;
-  logic [31:0] a_crc_tail;
+  logic [31:0] a_crc_data [2];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -100,8 +103,8 @@ module rdoq_rx_check (
       a_sync <= 1'b0;
       a_length_ok <= 1'b0;
       a_crc8 <= '0;
-      a_crc_data <= '0;
-      a_crc_tail <= '0;
+      a_crc_data[0] <= '0;
+      a_crc_data[1] <= '0;
     end else begin
       a_word <= word;
       a_valid <= word_valid;
@@ -110,8 +113,8 @@ module rdoq_rx_check (
       for (int k = 0; k < 8; k++)
         a_crc8[k] <= ^(word[63:8] & HEADER[56*k +: 56]);
       for (int k = 0; k < 32; k++) begin
-        a_crc_data[k] <= ^(word & DATA_64[64*k +: 64]);
-        a_crc_tail[k] <= ^(word[63:32] & DATA_32[64*k +: 32]);
+        a_crc_data[0][k] <= ^(word[31:0] & DATA_64[64*k +: 32]);
+        a_crc_data[1][k] <= ^(word[63:32] & DATA_64[64*k + 32 +: 32]);
       end
     end
 
@@ -119,8 +122,7 @@ module rdoq_rx_check (
   logic        b_valid;
   logic        b_sync;
   logic        b_header;
-  logic [31:0] b_crc_data;
-  logic [31:0] b_crc_tail;
+  logic [31:0] b_crc_data [2];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -128,28 +130,23 @@ module rdoq_rx_check (
       b_valid <= 1'b0;
       b_sync <= 1'b0;
       b_header <= 1'b0;
-      b_crc_data <= '0;
-      b_crc_tail <= '0;
+      b_crc_data[0] <= '0;
+      b_crc_data[1] <= '0;
     end else begin
       b_word <= a_word;
       b_valid <= a_valid;
       b_sync <= a_sync;
       b_header <= a_sync && a_crc8 == a_word[7:0] && a_length_ok;
       b_crc_data <= a_crc_data;
-      // the trailer's crc field folded in, so that a set bit below means a match
-      b_crc_tail <= a_crc_tail ^ a_word[31:0];
     end
 
-  // register halves of the crc
+  // register half of the crc
   logic [31:0] crc;
-  logic [31:0] crc_shifted;
-  logic [31:0] crc_tail;
+  logic [31:0] crc_next;
 
   always_comb
-    for (int k = 0; k < 32; k++) begin
-      crc_shifted[k] = ^(crc & REGISTER_64[32*k +: 32]);
-      crc_tail[k] = ^(crc & REGISTER_32[32*k +: 32]);
-    end
+    for (int k = 0; k < 32; k++)
+      crc_next[k] = ^(crc & REGISTER_64[32*k +: 32]) ^ b_crc_data[0][k] ^ b_crc_data[1][k];
 
   // marker check outside blocks: a mostly zero word after a training word
   // starts a marker, and every lane of the next three words must follow it
@@ -195,26 +192,30 @@ module rdoq_rx_check (
 
   // candidate state and block outcomes
   logic [1:0]  expected_valid;
-  logic [15:0] expected_seq [2];
+  logic [15:0] last_seq [2];
   logic [1:0]  epoch_valid;
   logic [2:0]  epoch [2];
   logic [1:0]  missed;
   logic [1:0]  error_known;
   logic [1:0]  error_bit;
   logic [8:0]  write_pointer [2];
-  logic [9:0]  store_used [2];
+  logic [9:0]  store_room [2];
   logic [2:0]  records_held [2];
   logic [1:0]  released;
   logic [1:0]  taken;
   logic [9:0]  store_change [2];
+  logic        d_trailer_good;
+  logic [1:0]  d_cut;
+  logic [1:0]  d_zero;
   logic [1:0]  pending_cut;
+  logic [1:0]  queue_idle;
   logic [1:0]  pending_zero;
 
   logic        block_cand;
-  logic [8:0]  block_start;
+  logic [8:0]  write_address;
   logic        block_store;
-  logic [8:0]  block_len;
-  logic [8:0]  block_last;
+  logic [9:0]  block_free;
+  logic [7:0]  block_last;
   logic [8:0]  block_first;
   logic        block_cut;
   logic        block_zero;
@@ -224,8 +225,8 @@ module rdoq_rx_check (
   typedef enum logic [1:0] {OUTSIDE, PAYLOAD, TRAILER} frame_t;
 
   frame_t frame;
-  logic [8:0] offset;
-  logic [8:0] last_offset;
+  logic [8:0] words_left;
+  logic last_word;
   logic b_valid_1;
 
   logic c_header;
@@ -236,20 +237,20 @@ module rdoq_rx_check (
   logic c_header_error;
   logic c_error_cand;
   logic [63:0] c_word;
-  logic [7:0] c_offset;
   logic [3:0] c_crc_bad;
   logic c_seq_match;
   logic [15:0] c_seq_gap;
-  logic [15:0] c_seq_next;
-  logic c_epoch_match;
+  logic c_restart;
+  logic c_missed;
+  logic c_expected;
   logic c_store_fits;
   logic c_records_fit;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       frame <= OUTSIDE;
-      offset <= '0;
-      last_offset <= '0;
+      words_left <= '0;
+      last_word <= 1'b0;
       crc <= '1;
       b_valid_1 <= 1'b0;
       b_train_1 <= 1'b0;
@@ -264,12 +265,12 @@ module rdoq_rx_check (
       c_header_error <= 1'b0;
       c_error_cand <= 1'b0;
       c_word <= '0;
-      c_offset <= '0;
       c_crc_bad <= '0;
       c_seq_match <= 1'b0;
       c_seq_gap <= '0;
-      c_seq_next <= '0;
-      c_epoch_match <= 1'b0;
+      c_restart <= 1'b0;
+      c_missed <= 1'b0;
+      c_expected <= 1'b0;
       c_store_fits <= 1'b0;
       c_records_fit <= 1'b0;
     end else begin
@@ -280,16 +281,34 @@ module rdoq_rx_check (
       c_header_error <= 1'b0;
       c_link_down <= 1'b0;
       c_word <= b_word;
-      c_offset <= offset[7:0];
 
-      // header comparisons against the candidate tables, which no header changes for two more cycles
-      c_seq_match <= b_word[47:32] == expected_seq[b_word[31]];
-      c_seq_gap <= b_word[47:32] - expected_seq[b_word[31]];
-      c_seq_next <= b_word[47:32] + 1'b1;
-      c_epoch_match <= b_word[10:8] == epoch[b_word[31]];
-      c_store_fits <= store_used[b_word[31]] + {1'b0, b_word[28:20]} <= 10'd512;
-      c_records_fit <= records_held[b_word[31]] + 3'(record_push[b_word[31]]) +
-                       3'(c_trailer && block_open && block_store && block_cand == b_word[31]) <= 3'd3;
+      // Header comparisons against the candidate tables, which no header changes for two
+      // more cycles. E(c) is kept as the last admitted sequence number, so the gap to it
+      // is seq - last - 1, one adder with the last number inverted.
+      begin
+        logic [15:0] gap;
+        gap = b_word[47:32] + ~last_seq[b_word[31]];
+        c_seq_match <= gap == 16'd0;
+        c_seq_gap <= gap;
+      end
+      // rule 2 and the parts of rule 3 that no trailer changes
+      c_restart <= b_word[30] || epoch_valid[b_word[31]] && b_word[10:8] != epoch[b_word[31]];
+      c_missed <= missed[b_word[31]];
+      c_expected <= expected_valid[b_word[31]];
+      // Both candidates are compared and the header's candidate selects. A trailer in
+      // flight is counted as a record whether or not it will push one, and so is a
+      // record about to be pushed.
+      begin
+        logic [1:0] fits;
+        logic [1:0] record_fits;
+        for (int c = 0; c < 2; c++) begin
+          fits[c] = {1'b0, b_word[28:20]} <= store_room[c];
+          record_fits[c] = records_held[c] + 3'(record_push[c]) + 3'(c_trailer && block_cand == c[0]) +
+                           3'(d_trailer_good && block_cand == c[0]) <= 3'd3;
+        end
+        c_store_fits <= fits[b_word[31]];
+        c_records_fit <= record_fits[b_word[31]];
+      end
       b_valid_1 <= b_valid;
       marker_good <= 1'b0;
       marker_bad <= 1'b0;
@@ -324,8 +343,8 @@ module rdoq_rx_check (
             if (b_header) begin
               c_header <= 1'b1;
               frame <= PAYLOAD;
-              offset <= '0;
-              last_offset <= b_word[28:20] - 1'b1;
+              words_left <= b_word[28:20] - 1'b1;
+              last_word <= b_word[28:20] == 9'd1;
               crc <= '1;
             end else if (b_sync) begin
               c_header_error <= 1'b1;
@@ -334,16 +353,17 @@ module rdoq_rx_check (
 
           PAYLOAD: begin
             c_payload <= 1'b1;
-            crc <= crc_shifted ^ b_crc_data;
-            offset <= offset + 1'b1;
-            if (offset == last_offset)
+            crc <= crc_next;
+            words_left <= words_left - 1'b1;
+            last_word <= words_left == 9'd1;
+            if (last_word)
               frame <= TRAILER;
           end
 
           default: begin
             c_trailer <= 1'b1;
             for (int g = 0; g < 4; g++)
-              c_crc_bad[g] <= !(&(crc_tail[8*g +: 8] ^ b_crc_tail[8*g +: 8]));
+              c_crc_bad[g] <= crc_next[8*g +: 8] != RESIDUE[8*g +: 8];
             frame <= OUTSIDE;
           end
         endcase
@@ -364,9 +384,9 @@ module rdoq_rx_check (
   assign cand_c = c_word[31];
 
   // rules 2 and 3 from the comparisons made a stage earlier
-  assign header_restart = c_word[30] || epoch_valid[cand_c] && !c_epoch_match;
-  assign header_gap = missed[cand_c] || expected_valid[cand_c] && !c_seq_match;
-  assign header_missing = expected_valid[cand_c] && !c_seq_match ? c_seq_gap : 16'd1;
+  assign header_restart = c_restart;
+  assign header_gap = c_missed || c_expected && !c_seq_match;
+  assign header_missing = c_expected && !c_seq_match ? c_seq_gap : 16'd1;
 
   // a block is refused when its words or its record would not fit
   assign header_admit = c_store_fits && c_records_fit;
@@ -374,8 +394,8 @@ module rdoq_rx_check (
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       expected_valid <= '0;
-      expected_seq[0] <= '0;
-      expected_seq[1] <= '0;
+      last_seq[0] <= '0;
+      last_seq[1] <= '0;
       epoch_valid <= '0;
       epoch[0] <= '0;
       epoch[1] <= '0;
@@ -384,27 +404,24 @@ module rdoq_rx_check (
       error_bit <= '0;
       write_pointer[0] <= '0;
       write_pointer[1] <= '0;
-      store_used[0] <= '0;
-      store_used[1] <= '0;
-      records_held[0] <= '0;
-      records_held[1] <= '0;
+      store_room[0] <= 10'd512;
+      store_room[1] <= 10'd512;
       released <= '0;
       taken <= '0;
       store_change[0] <= '0;
       store_change[1] <= '0;
-      pending_cut <= '0;
-      pending_zero <= '0;
+      d_trailer_good <= 1'b0;
+      d_cut <= '0;
+      d_zero <= '0;
       block_cand <= 1'b0;
-      block_start <= '0;
+      write_address <= '0;
       block_store <= 1'b0;
-      block_len <= '0;
+      block_free <= '0;
       block_last <= '0;
       block_first <= '0;
       block_cut <= 1'b0;
       block_zero <= 1'b0;
       block_open <= 1'b0;
-      record_push <= '0;
-      record <= '0;
       store_write <= '0;
       store_address <= '0;
       store_data <= '0;
@@ -419,9 +436,7 @@ module rdoq_rx_check (
     end else begin
       logic [1:0] add_cut;
       logic [1:0] add_zero;
-      logic [1:0] take;
 
-      record_push <= '0;
       store_write <= '0;
       count_accepted <= '0;
       count_header_error <= '0;
@@ -430,11 +445,11 @@ module rdoq_rx_check (
       count_missing <= '0;
       count_protocol <= '0;
       count_overflow <= '0;
-      store_address <= block_start + {1'b0, c_offset};
+      store_address <= write_address;
       store_data <= c_word;
       add_cut = '0;
       add_zero = '0;
-      take = '0;
+      d_trailer_good <= 1'b0;
 
       // Store space and records per candidate, reserved at the header and freed on release.
       // Changes land a cycle late. A late release or free only makes the room look
@@ -447,10 +462,9 @@ module rdoq_rx_check (
         if (c_header && header_admit && cand_c == c[0])
           change = {1'b0, c_word[28:20]};
         if ((c_trailer && trailer_bad || c_abort) && block_open && block_store && block_cand == c[0])
-          change = -{1'b0, block_len};
+          change = block_free;
         store_change[c] <= change;
-        store_used[c] <= store_used[c] + store_change[c] - 10'(released[c]);
-        records_held[c] <= records_held[c] + 3'(record_push[c]) - 3'(taken[c]);
+        store_room[c] <= store_room[c] - store_change[c] + 10'(released[c]);
       end
 
       if (c_header_error)
@@ -460,11 +474,12 @@ module rdoq_rx_check (
       if (c_header) begin
         block_open <= 1'b1;
         block_cand <= cand_c;
-        block_len <= c_word[28:20];
-        block_last <= c_word[28:20] - 1'b1;
+        block_free <= -{1'b0, c_word[28:20]};
+        // words_left still holds the length less one here
+        block_last <= words_left[7:0];
         block_first <= c_word[19:11];
         block_store <= header_admit;
-        block_start <= write_pointer[cand_c];
+        write_address <= write_pointer[cand_c];
         block_cut <= header_restart || header_gap;
         block_zero <= header_restart;
         if (header_restart)
@@ -472,15 +487,14 @@ module rdoq_rx_check (
         else if (header_gap) begin
           count_missing[cand_c] <= 1'b1;
           missing_blocks <= header_missing;
-        end else if (expected_valid[cand_c] && error_known[cand_c] && c_word[29] != error_bit[cand_c])
+        end else if (c_expected && error_known[cand_c] && c_word[29] != error_bit[cand_c])
           count_protocol[cand_c] <= 1'b1;
         epoch_valid[cand_c] <= 1'b1;
         epoch[cand_c] <= c_word[10:8];
         missed[cand_c] <= !header_admit;
         if (header_admit) begin
           expected_valid[cand_c] <= 1'b1;
-          expected_seq[cand_c] <= c_seq_next;
-          write_pointer[cand_c] <= write_pointer[cand_c] + c_word[28:20];
+          last_seq[cand_c] <= c_word[47:32];
         end else begin
           count_overflow[cand_c] <= 1'b1;
           add_cut[cand_c] = header_restart || header_gap;
@@ -488,8 +502,12 @@ module rdoq_rx_check (
         end
       end
 
-      if (c_payload && block_open && block_store)
+      // payload words go to consecutive addresses, and a good block moves the candidate's
+      // write pointer past them at its trailer, so a dropped block leaves it in place
+      if (c_payload && block_open && block_store) begin
         store_write[block_cand] <= 1'b1;
+        write_address <= write_address + 1'b1;
+      end
 
       // trailer: rule 6, then release or drop
       if (c_trailer && block_open) begin
@@ -506,35 +524,19 @@ module rdoq_rx_check (
           end
 
           if (!trailer_bad) begin
+            write_pointer[block_cand] <= write_address;
             count_accepted[block_cand] <= 1'b1;
-            record_push[block_cand] <= 1'b1;
-            record <= {1'b1, block_start, block_last, block_first,
-                       block_cut | pending_cut[block_cand], block_zero | pending_zero[block_cand]};
-            take[block_cand] = 1'b1;
+            d_trailer_good <= 1'b1;
           end else begin
-            write_pointer[block_cand] <= block_start;
             add_cut[block_cand] = 1'b1;
             add_zero[block_cand] = block_zero;
           end
         end
-      end else begin
-        // a cut with no payload waits for an empty queue or rides on the next block
-        logic pushed;
-        pushed = 1'b0;
-        for (int c = 0; c < 2; c++)
-          if ((pending_cut[c] || pending_zero[c]) && records_held[c] == 0 && record_push == '0 && !pushed) begin
-            pushed = 1'b1;
-            record_push[c] <= 1'b1;
-            record <= {28'd0, pending_cut[c], pending_zero[c]};
-            take[c] = 1'b1;
-          end
       end
 
       // alignment lost inside a block or between blocks
       if (c_abort && block_open) begin
         block_open <= 1'b0;
-        if (block_store)
-          write_pointer[block_cand] <= block_start;
         add_cut[block_cand] = block_cut;
         add_zero[block_cand] = block_zero;
       end
@@ -543,8 +545,51 @@ module rdoq_rx_check (
         error_known <= '0;
       end
 
-      pending_cut <= pending_cut & ~take | add_cut;
-      pending_zero <= pending_zero & ~take | add_zero;
+      d_cut <= add_cut;
+      d_zero <= add_zero;
+    end
+
+  // Records, a stage after the block outcomes. The block's own fields still hold here,
+  // because the next header writes them at the end of this cycle at the earliest.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pending_cut <= '0;
+      pending_zero <= '0;
+      queue_idle <= '0;
+      records_held[0] <= '0;
+      records_held[1] <= '0;
+      record_push <= '0;
+      record <= '0;
+    end else begin
+      logic [1:0] take;
+      take = '0;
+      record_push <= '0;
+
+      if (d_trailer_good) begin
+        record_push[block_cand] <= 1'b1;
+        record <= {1'b1, block_last, block_first,
+                   block_cut | pending_cut[block_cand], block_zero | pending_zero[block_cand]};
+        take[block_cand] = 1'b1;
+      end else begin
+        // A cut with no payload waits for an empty queue or rides on the next block. The
+        // queue test is a cycle old, which only delays the record.
+        logic pushed;
+        pushed = 1'b0;
+        for (int c = 0; c < 2; c++)
+          if ((pending_cut[c] || pending_zero[c]) && queue_idle[c] && !pushed) begin
+            pushed = 1'b1;
+            record_push[c] <= 1'b1;
+            record <= {18'd0, pending_cut[c], pending_zero[c]};
+            take[c] = 1'b1;
+          end
+      end
+
+      for (int c = 0; c < 2; c++) begin
+        records_held[c] <= records_held[c] + 3'(record_push[c]) - 3'(taken[c]);
+        queue_idle[c] <= records_held[c] == 0 && record_push == '0 && !take[c];
+      end
+      pending_cut <= pending_cut & ~take | d_cut;
+      pending_zero <= pending_zero & ~take | d_zero;
     end
 
 endmodule

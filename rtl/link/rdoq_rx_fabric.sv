@@ -75,12 +75,10 @@ module rdoq_rx_fabric #(
   logic [63:0] word;
   logic        word_valid;
   logic        aligned;
-  logic        training;
   logic        realign_event;
   logic        train_fail_event;
-  logic [7*LANES-1:0] lane_tap;
-  logic [2*LANES-1:0] lane_slip;
-  logic [2*LANES-1:0] lane_delay;
+  logic [3:0]  lane_select;
+  logic [13:0] lane_status;
 
   rdoq_rx_train #(.LANES(LANES)) train (
     .clk(rx_sclk),
@@ -95,12 +93,10 @@ module rdoq_rx_fabric #(
     .word(word),
     .word_valid(word_valid),
     .aligned(aligned),
-    .training(training),
     .realign_event(realign_event),
     .train_fail_event(train_fail_event),
-    .lane_tap(lane_tap),
-    .lane_slip(lane_slip),
-    .lane_delay(lane_delay)
+    .lane_select(lane_select),
+    .lane_status(lane_status)
   );
 
   // block check
@@ -109,7 +105,7 @@ module rdoq_rx_fabric #(
   logic [63:0] store_data;
   logic [1:0]  word_released;
   logic [1:0]  record_push;
-  logic [29:0] record;
+  logic [19:0] record;
   logic [1:0]  record_taken;
   logic [1:0]  count_accepted;
   logic [1:0]  count_header_error;
@@ -182,7 +178,7 @@ module rdoq_rx_fabric #(
   assign cand1_word = out_word[1];
   assign out_ready = {cand1_ready, cand0_ready};
 
-  rdoq_rx_regs #(.LANES(LANES)) regs (
+  rdoq_rx_regs regs (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .rb_valid(rb_valid),
@@ -211,10 +207,8 @@ module rdoq_rx_fabric #(
     .realign_event(realign_event),
     .train_fail_event(train_fail_event),
     .aligned(aligned),
-    .training(training),
-    .lane_tap(lane_tap),
-    .lane_slip(lane_slip),
-    .lane_delay(lane_delay)
+    .lane_select(lane_select),
+    .lane_status(lane_status)
   );
 
 endmodule

@@ -24,12 +24,12 @@ module rdoq_rx_train #(
   output logic                  word_valid,
 
   output logic                  aligned,
-  output logic                  training,
   output logic                  realign_event,
   output logic                  train_fail_event,
-  output logic [7*LANES-1:0]    lane_tap,
-  output logic [2*LANES-1:0]    lane_slip,
-  output logic [2*LANES-1:0]    lane_delay
+
+  // lane register read port, two cycles behind the select, 0 unless aligned
+  input  logic [3:0]            lane_select,
+  output logic [13:0]           lane_status
 );
 
   localparam int CONFIRM = 3;
@@ -44,22 +44,36 @@ module rdoq_rx_train #(
   localparam int FINE_BACK = 8;
   localparam int SKIP_TAPS = 8;
 
-  // captured nibbles and history
+  // captured nibbles and their classes
   logic [3:0] nibble [LANES];
   logic [3:0] nibble_1 [LANES];
-  logic [3:0] nibble_2 [LANES];
-  logic [3:0] nibble_3 [LANES];
-  logic [3:0] sample_pipe [LANES][SAMPLE+1];
+  logic [LANES-1:0] is5;
+  logic [LANES-1:0] isA;
+  logic [LANES-1:0] five_pipe [SAMPLE+1];
+  logic [LANES-1:0] ten_pipe [SAMPLE+1];
+  logic [LANES-1:0] zero_1;
+  logic [3:0] lead [LANES];
+
+  always_comb
+    for (int i = 0; i < LANES; i++) begin
+      is5[i] = nibble[i] == 4'h5;
+      isA[i] = nibble[i] == 4'hA;
+    end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       nibble[i] <= raw[4*i +: 4];
       nibble_1[i] <= nibble[i];
-      nibble_2[i] <= nibble_1[i];
-      nibble_3[i] <= nibble_2[i];
-      sample_pipe[i][0] <= nibble[i];
-      for (int k = 1; k <= SAMPLE; k++)
-        sample_pipe[i][k] <= sample_pipe[i][k-1];
+      zero_1[i] <= nibble[i] == 4'h0;
+      // by slip: the training nibble and the start of the zeros a word later
+      lead[i] <= {ten_pipe[1][i] && nibble_1[i] == 4'h2, five_pipe[1][i] && nibble_1[i] == 4'h1,
+                  ten_pipe[1][i] && zero_1[i], five_pipe[1][i] && zero_1[i]};
+    end
+    five_pipe[0] <= is5;
+    ten_pipe[0] <= isA;
+    for (int k = 1; k <= SAMPLE; k++) begin
+      five_pipe[k] <= five_pipe[k-1];
+      ten_pipe[k] <= ten_pipe[k-1];
     end
   end
 
@@ -73,13 +87,9 @@ module rdoq_rx_train #(
   // lanes in their fine search sit on an edge, so only the others are counted
   logic [LANES-1:0] detect_mask;
   logic [4:0] detect_threshold;
-
-  // counted in four-lane groups, then summed a cycle later
   logic [2:0] group_count [4];
 
-  always_comb
-    for (int i = 0; i < LANES; i++)
-      lane_train[i] = (nibble[i] == 4'h5 || nibble[i] == 4'hA) && nibble[i] == nibble_1[i];
+  assign lane_train = (is5 & five_pipe[0] | isA & ten_pipe[0]) & detect_mask;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -87,61 +97,61 @@ module rdoq_rx_train #(
         group_count[g] <= '0;
       train_now <= 1'b0;
       train_history <= '0;
+      train_recent <= 1'b0;
     end else begin
       for (int g = 0; g < 4; g++) begin
         logic [2:0] count;
         count = '0;
         for (int k = 0; k < LANES / 4; k++)
-          count = count + 3'(lane_train[4*g + k] && detect_mask[4*g + k]);
+          count = count + 3'(lane_train[4*g + k]);
         group_count[g] <= count;
       end
       train_now <= (5'(group_count[0]) + 5'(group_count[1])) + (5'(group_count[2]) + 5'(group_count[3])) >=
                    detect_threshold;
       train_history <= {train_history[HISTORY-2:0], train_now};
+      train_recent <= train_now || |train_history[HISTORY-2:0];
     end
 
   assign confirmed = train_now && &train_history;
-  assign train_recent = |train_history;
 
-  // marker search, eight zeros then a one at the nibble boundary
-  // The four bits before the zeros must be the end of a training word, because a descriptor
-  // (bits 35:0 zero) and zero coefficients give the same zeros and a one on most lanes.
-  // hits are registered twice, so that their union is ready with the second copy
+  // Marker search: a whole training nibble, eight zeros, then a one. The nibble before the
+  // zeros is 0x5 for an even slip and 0xA for an odd one, and the next holds the slip's
+  // leading bits. Training bits are required because a descriptor (bits 35:0 zero) and a
+  // zero coefficient word give the same zeros and a one on most lanes.
   logic [LANES-1:0] lane_hit;
   logic [1:0] lane_slip_found [LANES];
   logic [LANES-1:0] marker_hit;
   logic [1:0] marker_slip [LANES];
   logic marker_any;
 
+  // A lane's slip reads 0 until its own marker is seen. The last marker word, which is
+  // the first word released, is then still right, because the ones fill both nibbles
+  // that the slip selects from.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      logic [15:0] window;
-      window = {nibble[i], nibble_1[i], nibble_2[i], nibble_3[i]};
-      lane_hit[i] <= 1'b0;
-      lane_slip_found[i] <= 2'd0;
-      for (int s = 0; s < 4; s++)
-        if (window[s +: 4] == 4'h5 && window[s + 4 +: 8] == 8'h00 && window[s + 12]) begin
-          lane_hit[i] <= train_recent;
-          lane_slip_found[i] <= 2'(s);
-        end
+      logic [1:0] s;
+      logic hit;
+      s = nibble[i][0] ? 2'd0 : nibble[i][1] ? 2'd1 : nibble[i][2] ? 2'd2 : 2'd3;
+      hit = train_recent && zero_1[i] && nibble[i] != 4'h0 && lead[i][s];
+      lane_hit[i] <= hit;
+      lane_slip_found[i] <= hit ? s : 2'd0;
     end
     marker_hit <= lane_hit;
     marker_slip <= lane_slip_found;
     marker_any <= |lane_hit;
   end
 
-  // per-lane search state
-  logic [6:0] tap [LANES];
-  logic [6:0] target [LANES];
-  logic [6:0] edge_tap [LANES];
+  // per-lane search state: the edge (coarse) or the first non-reference and first
+  // other-phase slots (fine) are loaded from a shared bus
   logic [LANES-1:0] searching;
-  logic [LANES-1:0] failed;
   logic [LANES-1:0] ref_valid;
   logic [LANES-1:0] ref_phase;
+  logic [LANES-1:0] left_ref;
   logic [LANES-1:0] slot_all5;
   logic [LANES-1:0] slot_allA;
-  logic [3:0] count_ref [LANES];
-  logic [3:0] count_mixed [LANES];
+  logic [7:0] result [LANES];
+  logic [LANES-1:0] lane_failed;
+  logic failed;
 
   // alignment state
   logic [1:0] slip [LANES];
@@ -149,29 +159,35 @@ module rdoq_rx_train #(
   logic [1:0] skew_delay [LANES];
   logic [LANES-1:0] arrived;
 
-  typedef enum logic [3:0] {
-    LOAD, RAMP_WAIT, RAMP_RUN, RAMP_DRAIN, PLAN, SEEK, SETTLE, ALIGN, ALIGN_CLOSE, ALIGN_CHECK, ALIGNED
+  // taps of the lanes outside a ramp, written as each lane is sought
+  logic [6:0] tap [LANES];
+
+  // sequencer states, held one-hot so that every decode is a single flop
+  typedef enum int {
+    LOAD, RAMP_WAIT, RAMP_RUN, RAMP_DRAIN, STEP, SEEK, SETTLE, ALIGN, ALIGN_CLOSE, ALIGN_CHECK, ALIGNED, STATES
   } state_t;
 
   typedef enum logic [1:0] {COARSE, FINE, CENTRE} stage_t;
 
-  // what the planner computes for each lane in turn
-  typedef enum logic [1:0] {STEP_BACK, STEP_AHEAD, TO_WINDOW, TO_CENTRE} plan_t;
-
-  state_t state;
+  logic [STATES-1:0] state;
   stage_t stage;
-  plan_t plan;
   logic fine_group;
   logic [LANES-1:0] even_lanes;
+  logic [LANES-1:0] group_lanes;
 
   always_comb
     for (int i = 0; i < LANES; i++)
       even_lanes[i] = i % 2 == 0;
 
-  assign detect_mask = stage == FINE ? (fine_group ? even_lanes : ~even_lanes) : '1;
+  assign group_lanes = stage == COARSE ? '1 : fine_group ? ~even_lanes : even_lanes;
+  assign detect_mask = stage == FINE ? ~group_lanes : '1;
   assign detect_threshold = stage == FINE ? 5'(LANES / 4) : 5'(LANES / 2);
 
-  logic stage_done;
+  logic stage_complete;
+  logic slot_top;
+  logic ramp_top;
+  logic fine_room;
+  logic drained;
   logic run_progress;
   logic skip;
   logic [13:0] wait_words;
@@ -179,68 +195,44 @@ module rdoq_rx_train #(
   logic [PIPE:0] move_pipe;
   logic move_strobe;
   logic [1:0] dwell_count;
-  logic [3:0] fine_moves;
-  logic [3:0] fine_slots;
-  logic [6:0] coarse_tap;
+  // ramp_tap is the tap of every lane in the coarse stage and the offset of the
+  // searching lanes from their window start in the fine stage
+  logic [6:0] ramp_tap;
+  logic [6:0] slot_tap;
+  logic [6:0] step_target;
   logic [14:0] marker_timer;
   logic [1:0] window_count;
-
-  // planner, one lane a cycle, then a cycle to write the result
-  logic [4:0] plan_lane;
-  logic [3:0] plan_write_lane;
-  logic plan_write;
-  logic [6:0] plan_target;
-  logic plan_window;
+  // window count of the last lane to arrive
+  logic [1:0] latest;
 
   logic slot_end;
   logic sample_fail;
-  logic [LANES-1:0] event_ref;
-  logic [LANES-1:0] event_edge;
-  logic [LANES-1:0] event_fail;
-  logic [LANES-1:0] event_count_ref;
-  logic [LANES-1:0] event_count_mixed;
-  logic [LANES-1:0] slot_phase;
-  logic [6:0] event_tap;
-  logic [LANES-1:0] tap_top;
+  logic slot_restart;
+  logic classify;
+  logic lanes_load;
+  logic group_start;
+  logic result_init;
+  logic [7:0] result_value;
   logic ramp_move;
-  logic seek_move;
-  logic step_ramp;
-  logic step_seek;
-  logic seek_ready;
-  logic [LANES-1:0] lane_down;
-  logic [LANES-1:0] lane_at_target;
-  logic [LANES-1:0] lane_below_target;
-  logic all_at_target;
-  logic targets_settling;
+  logic ramp_pulse;
+  logic step_group;
+  logic step_lane;
+  logic step_down;
+  logic ramp_above;
+  logic ramp_at_target;
+  logic seek_above;
   logic timer_reset;
   logic timer_near;
   logic retrain;
   logic retrain_requested;
 
   assign slot_end = move_pipe[PIPE];
-  assign sample_fail = state == RAMP_RUN && !confirmed;
-
-  // Compares are registered. Moves come every other cycle, so a compare is never stale
-  // when a move is decided, and a new target is seen two cycles after it is written.
-  always_ff @(posedge clk)
-    for (int i = 0; i < LANES; i++) begin
-      lane_at_target[i] <= tap[i] == target[i];
-      lane_below_target[i] <= tap[i] < target[i];
-      tap_top[i] <= tap[i] == 7'd127;
-      lane_down[i] <= state == SEEK && !(tap[i] < target[i]);
-      if (slot_end)
-        slot_phase[i] <= slot_allA[i];
-    end
-
-  // A registered union is two steps behind the taps. It is only true when no lane has
-  // stepped in those two cycles, so the seek never ends early.
-  always_ff @(posedge clk)
-    all_at_target <= &lane_at_target;
+  assign sample_fail = state[RAMP_RUN] && !confirmed;
 
   // A retrain acts a cycle after its cause, and the marker timeout is compared two
   // cycles early to keep its 30,000 words exact.
-  assign timer_reset = !(state == ALIGN || state == ALIGN_CLOSE || state == ALIGN_CHECK || state == ALIGNED) ||
-                       (state == ALIGN_CHECK && &arrived) || (state == ALIGNED && marker_good);
+  assign timer_reset = !(state[ALIGN] || state[ALIGN_CLOSE] || state[ALIGN_CHECK] || state[ALIGNED]) ||
+                       (state[ALIGN_CHECK] && &arrived) || (state[ALIGNED] && marker_good);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -250,245 +242,137 @@ module rdoq_rx_train #(
     end else begin
       retrain_requested <= retrain_request;
       timer_near <= marker_timer == 15'(ALIGN_TIMEOUT - 3) && !timer_reset;
-      retrain <= retrain_request || (state == ALIGNED && marker_bad) || (timer_near && !timer_reset);
+      retrain <= retrain_request || (state[ALIGNED] && marker_bad) || (timer_near && !timer_reset);
     end
 
-  // shared target arithmetic: lane n is read through two 4:1 stages in cycles n and
-  // n + 1, summed in n + 2, finished in n + 3 and written in n + 4
-  logic [3:0] quad_lane;
-  logic quad_valid;
-  logic [6:0] quad_edge [4];
-  logic [6:0] quad_tap [4];
-  logic [3:0] quad_ref [4];
-  logic [2:0] quad_mixed [4];
-  logic [3:0] quad_searching;
-  logic [3:0] read_lane;
-  logic read_valid;
-  logic [6:0] read_edge;
-  logic [6:0] read_tap;
-  logic [3:0] read_ref;
-  logic [2:0] read_mixed;
-  logic read_searching;
-  logic [3:0] sum_lane;
-  logic sum_valid;
-  logic [7:0] sum;
-  logic sum_low;
-  logic [6:0] sum_tap;
-  logic sum_searching;
-  logic [6:0] plan_next;
-  logic plan_busy;
+  // serial seek, one lane at a time: read its result and tap, form the target, then move it
+  logic [3:0] seek_lane;
+  logic [2:0] seek_phase;
+  logic seek_window;
+  logic [7:0] seek_result;
+  logic [6:0] seek_tap;
+  logic [3:0] seek_half;
+  logic [7:0] seek_sum;
+  logic [6:0] seek_position;
+  logic [6:0] seek_target;
+  logic seek_arrived;
+  logic seek_last;
+  logic [3:0] lane_picked;
+  logic [3:0] tap_address;
+  logic [6:0] tap_read;
 
-  assign plan_busy = quad_valid || read_valid || sum_valid || plan_write || targets_settling;
+  assign tap_address = aligned ? lane_picked : seek_lane;
+  assign tap_read = tap[tap_address];
+  assign seek_last = seek_window ? seek_lane == 4'(LANES - 1) : seek_lane >= 4'(LANES - 2);
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
-      quad_edge[g] <= edge_tap[4*g + int'(plan_lane[1:0])];
-      quad_tap[g] <= tap[4*g + int'(plan_lane[1:0])];
-      quad_ref[g] <= count_ref[4*g + int'(plan_lane[1:0])];
-      quad_mixed[g] <= count_mixed[4*g + int'(plan_lane[1:0])][3:1];
-      quad_searching[g] <= searching[4*g + int'(plan_lane[1:0])];
-    end
-    read_edge <= quad_edge[quad_lane[3:2]];
-    read_tap <= quad_tap[quad_lane[3:2]];
-    read_ref <= quad_ref[quad_lane[3:2]];
-    read_mixed <= quad_mixed[quad_lane[3:2]];
-    read_searching <= quad_searching[quad_lane[3:2]];
-
-    case (plan)
-      STEP_BACK: sum <= stage == COARSE ? {1'b0, coarse_tap} : {1'b0, read_edge} + 8'(fine_slots);
-      STEP_AHEAD: sum <= {1'b0, coarse_tap} + 8'(SKIP_TAPS);
-      TO_WINDOW: sum <= {1'b0, read_edge} - 8'(FINE_BACK);
-      default: sum <= {1'b0, read_edge} + {4'b0, read_ref} + {5'b0, read_mixed};
-    endcase
-    sum_low <= plan == TO_WINDOW && read_edge < 7'(FINE_BACK);
-    sum_tap <= read_tap;
-    sum_searching <= read_searching;
-  end
-
-  always_comb begin
-    plan_next = sum_tap;
-    case (plan)
-      STEP_BACK:
-        if (sum_searching)
-          plan_next = sum[6:0];
-      STEP_AHEAD:
-        if (sum_searching)
-          plan_next = sum > 8'd127 ? 7'd127 : sum[6:0];
-      TO_WINDOW:
-        plan_next = sum_low ? 7'd0 : sum > 8'(127 - FINE_TAPS) ? 7'(127 - FINE_TAPS) : sum[6:0];
-      default:
-        if (sum_searching)
-          plan_next = sum < 8'd64 ? 7'(sum + 8'(HALF_BIT_TAPS)) : 7'(sum - 8'(HALF_BIT_TAPS));
-    endcase
-  end
-
-  // the seek starts a cycle after the planner is idle
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      seek_ready <= 1'b0;
-    else
-      seek_ready <= state == SEEK && !plan_busy;
-
+  // word timers: the wait for a confirmed training word, and the time since the last
+  // good marker
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      step_ramp <= 1'b0;
-      step_seek <= 1'b0;
+      wait_words <= '0;
+      marker_timer <= '0;
     end else begin
-      step_ramp <= ramp_move && !retrain;
-      step_seek <= seek_move && !retrain;
+      wait_words <= state[RAMP_WAIT] && !confirmed && !(stage == COARSE && wait_words == 14'(WAIT_LIMIT)) ?
+                    wait_words + 1'b1 : '0;
+      marker_timer <= timer_reset ? '0 : marker_timer + 1'b1;
     end
 
-  // moves of the ramp and of the seek, every other cycle
-  assign ramp_move = state == RAMP_RUN && !move_strobe && (stage == COARSE || dwell_count == 2'd2 && fine_moves < 4'(FINE_TAPS));
-  assign seek_move = state == SEEK && !move_strobe && seek_ready;
+  // The end of a stage and the top tap compares are registered. Slots and moves are two
+  // cycles apart at least, so a compare is fresh when it is used, and the drain waits a
+  // cycle more than the moves in flight to see the classification of the last slot.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stage_complete <= 1'b0;
+      slot_top <= 1'b0;
+      ramp_top <= 1'b0;
+      fine_room <= 1'b0;
+      drained <= 1'b0;
+    end else begin
+      stage_complete <= stage == COARSE && searching == '0 || stage == FINE && slot_tap == 7'(FINE_TAPS);
+      slot_top <= slot_tap == 7'd127;
+      ramp_top <= ramp_tap == 7'd127;
+      fine_room <= ramp_tap < 7'(FINE_TAPS);
+      drained <= state[RAMP_DRAIN] && move_pipe == '0 && !move_strobe;
+    end
+
+  // Directions of the next move. The compares are registered, and moves come every other
+  // cycle at most, so a compare always sees the position after the last move.
+  always_ff @(posedge clk) begin
+    ramp_above <= ramp_tap > step_target;
+    ramp_at_target <= ramp_tap == step_target;
+    seek_above <= seek_position > seek_target;
+    step_down <= state[STEP] ? ramp_above : state[SEEK] && seek_above;
+  end
+
+  // moves of the ramp, every other cycle in the coarse stage and every fourth in the fine
+  assign ramp_move = state[RAMP_RUN] && !move_strobe && (stage == COARSE || dwell_count == 2'd2 && fine_room);
+  assign ramp_pulse = stage != COARSE || !ramp_top;
 
   // search sequencer
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state <= LOAD;
+      state <= STATES'(1) << LOAD;
       stage <= COARSE;
-      plan <= STEP_BACK;
       fine_group <= 1'b0;
-      stage_done <= 1'b0;
       run_progress <= 1'b0;
       skip <= 1'b0;
-      wait_words <= '0;
       wait_count <= '0;
       move_pipe <= '0;
       move_strobe <= 1'b0;
       dwell_count <= '0;
-      fine_moves <= '0;
-      fine_slots <= '0;
-      coarse_tap <= '0;
-      marker_timer <= '0;
+      ramp_tap <= '0;
+      slot_tap <= '0;
+      step_target <= '0;
       window_count <= '0;
-      plan_lane <= '0;
-      quad_lane <= '0;
-      quad_valid <= 1'b0;
-      read_lane <= '0;
-      read_valid <= 1'b0;
-      sum_lane <= '0;
-      sum_valid <= 1'b0;
-      plan_write_lane <= '0;
-      plan_write <= 1'b0;
-      targets_settling <= 1'b0;
-      plan_target <= '0;
-      plan_window <= 1'b0;
+      latest <= '0;
+      seek_lane <= '0;
+      seek_phase <= '0;
+      seek_window <= 1'b0;
+      seek_result <= '0;
+      seek_tap <= '0;
+      seek_half <= '0;
+      seek_sum <= '0;
+      seek_position <= '0;
+      seek_target <= '0;
+      seek_arrived <= 1'b0;
+      step_group <= 1'b0;
+      step_lane <= 1'b0;
       delay_loadn <= 1'b0;
       delay_move <= '0;
       delay_direction <= '0;
       realign_event <= 1'b0;
       train_fail_event <= 1'b0;
-      searching <= '0;
-      failed <= '0;
-      ref_valid <= '0;
-      ref_phase <= '0;
-      slot_all5 <= '0;
-      slot_allA <= '0;
-      arrived <= '0;
-      event_ref <= '0;
-      event_edge <= '0;
-      event_fail <= '0;
-      event_count_ref <= '0;
-      event_count_mixed <= '0;
-      event_tap <= '0;
-      for (int i = 0; i < LANES; i++) begin
-        tap[i] <= '0;
-        target[i] <= '0;
-        edge_tap[i] <= '0;
-        count_ref[i] <= '0;
-        count_mixed[i] <= '0;
-        slip[i] <= '0;
-        arrival[i] <= '0;
-        skew_delay[i] <= '0;
-      end
+      aligned <= 1'b0;
+      group_start <= 1'b0;
+      result_init <= 1'b0;
     end else begin
-      delay_move <= '0;
       move_strobe <= 1'b0;
+      step_group <= 1'b0;
+      step_lane <= 1'b0;
       realign_event <= 1'b0;
       train_fail_event <= 1'b0;
+      group_start <= 1'b0;
+      result_init <= 1'b0;
       move_pipe <= {move_pipe[PIPE-1:0], 1'b0};
-
-      targets_settling <= plan_write;
-
-      // planner results land four cycles after their lane is read
-      read_valid <= quad_valid;
-      read_lane <= quad_lane;
-      sum_valid <= read_valid;
-      sum_lane <= read_lane;
-      plan_write <= sum_valid;
-      plan_write_lane <= sum_lane;
-      plan_target <= plan_next;
-      quad_valid <= 1'b0;
-      if (plan_write) begin
-        target[plan_write_lane] <= plan_target;
-        if (plan_window)
-          edge_tap[plan_write_lane] <= plan_target;
-      end
 
       // lane steps, one tap each
       for (int i = 0; i < LANES; i++)
-        if (step_ramp && searching[i] && !tap_top[i] || step_seek && !lane_at_target[i]) begin
-          delay_move[i] <= 1'b1;
-          delay_direction[i] <= lane_down[i];
-          tap[i] <= lane_down[i] ? tap[i] - 1'b1 : tap[i] + 1'b1;
-        end
+        delay_move[i] <= step_group && group_lanes[i] || step_lane && seek_lane == 4'(i);
+      delay_direction <= {LANES{step_down}};
 
-      // classification of a closed slot, applied a cycle later
-      event_ref <= '0;
-      event_edge <= '0;
-      event_fail <= '0;
-      event_count_ref <= '0;
-      event_count_mixed <= '0;
-      for (int i = 0; i < LANES; i++) begin
-        if (event_ref[i]) begin
-          ref_valid[i] <= 1'b1;
-          ref_phase[i] <= slot_phase[i];
-        end
-        if (event_edge[i]) begin
-          searching[i] <= 1'b0;
-          edge_tap[i] <= event_tap;
-        end
-        if (event_fail[i]) begin
-          searching[i] <= 1'b0;
-          failed[i] <= 1'b1;
-        end
-        if (event_count_ref[i])
-          count_ref[i] <= count_ref[i] + 1'b1;
-        if (event_count_mixed[i])
-          count_mixed[i] <= count_mixed[i] + 1'b1;
-      end
-
-      if (retrain) begin
-        state <= LOAD;
-        wait_count <= '0;
-        realign_event <= state == ALIGNED;
-        train_fail_event <= !retrain_requested && state != ALIGNED && state != LOAD;
-      end else
-      case (state)
+      unique case (1'b1)
 
         // all taps to zero
-        LOAD: begin
+        state[LOAD]: begin
           delay_loadn <= 1'b0;
           wait_count <= wait_count + 1'b1;
           stage <= COARSE;
           fine_group <= 1'b0;
-          searching <= '1;
-          failed <= '0;
-          ref_valid <= '0;
-          marker_timer <= '0;
-          coarse_tap <= '0;
-          wait_words <= '0;
-          for (int i = 0; i < LANES; i++) begin
-            tap[i] <= '0;
-            target[i] <= '0;
-            count_ref[i] <= '0;
-            count_mixed[i] <= '0;
-          end
+          ramp_tap <= '0;
+          slot_tap <= '0;
           if (wait_count == 4'd7) begin
             delay_loadn <= 1'b1;
-            state <= SETTLE;
-            stage_done <= 1'b0;
+            state <= STATES'(1) << SETTLE;
             wait_count <= '0;
           end
         end
@@ -496,216 +380,304 @@ module rdoq_rx_train #(
         // When every lane sits on its edge, as on a cable with matched lanes, no training
         // word is confirmed there. A coarse search then jumps SKIP_TAPS ahead and leaves
         // those taps unclassified, and the fine window still spans the edge.
-        RAMP_WAIT: begin
-          wait_words <= wait_words + 1'b1;
+        state[RAMP_WAIT]: begin
           if (confirmed) begin
-            state <= RAMP_RUN;
+            state <= STATES'(1) << RAMP_RUN;
             dwell_count <= '0;
             run_progress <= 1'b0;
-            wait_words <= '0;
-            for (int i = 0; i < LANES; i++) begin
-              slot_all5[i] <= sample_pipe[i][SAMPLE] == 4'h5;
-              slot_allA[i] <= sample_pipe[i][SAMPLE] == 4'hA;
-            end
           end else if (stage == COARSE && wait_words == 14'(WAIT_LIMIT)) begin
-            state <= RAMP_DRAIN;
-            stage_done <= 1'b0;
+            state <= STATES'(1) << RAMP_DRAIN;
             skip <= 1'b1;
-            wait_words <= '0;
           end
         end
 
-        RAMP_RUN: begin
+        state[RAMP_RUN]: begin
           // move issue, one tap per dwell
           if (!move_strobe) begin
             dwell_count <= dwell_count + 1'b1;
-            if (stage == COARSE || dwell_count == 2'd2) begin
+            if (stage == COARSE || dwell_count == 2'd2)
               dwell_count <= '0;
-              if (stage == COARSE || fine_moves < 4'(FINE_TAPS)) begin
-                move_strobe <= 1'b1;
-                move_pipe[0] <= 1'b1;
-                if (stage == FINE)
-                  fine_moves <= fine_moves + 1'b1;
-              end
+          end
+          if (ramp_move) begin
+            move_strobe <= 1'b1;
+            move_pipe[0] <= 1'b1;
+            if (ramp_pulse) begin
+              step_group <= 1'b1;
+              ramp_tap <= ramp_tap + 1'b1;
             end
           end
 
-          // slot close and classification
-          for (int i = 0; i < LANES; i++) begin
-            logic is5, isA, clean_ref, clean_opp;
-            is5 = sample_pipe[i][SAMPLE] == 4'h5;
-            isA = sample_pipe[i][SAMPLE] == 4'hA;
-            clean_ref = ref_phase[i] ? slot_allA[i] : slot_all5[i];
-            clean_opp = ref_phase[i] ? slot_all5[i] : slot_allA[i];
-            if (slot_end) begin
-              slot_all5[i] <= is5;
-              slot_allA[i] <= isA;
-              if (searching[i]) begin
-                if (stage == COARSE) begin
-                  event_ref[i] <= !ref_valid[i] && (slot_all5[i] || slot_allA[i]);
-                  event_edge[i] <= ref_valid[i] && clean_opp;
-                  event_fail[i] <= coarse_tap == 7'd127 && !(ref_valid[i] && clean_opp);
-                end else begin
-                  event_count_ref[i] <= clean_ref;
-                  event_count_mixed[i] <= !clean_ref && !clean_opp;
-                end
-              end
-            end else begin
-              slot_all5[i] <= slot_all5[i] && is5;
-              slot_allA[i] <= slot_allA[i] && isA;
-            end
-          end
+          // slot close, classified below
           if (slot_end) begin
-            event_tap <= coarse_tap;
             run_progress <= 1'b1;
-            if (stage == FINE)
-              fine_slots <= fine_slots + 1'b1;
-            else if (coarse_tap != 7'd127)
-              coarse_tap <= coarse_tap + 1'b1;
+            if (stage != COARSE || !slot_top)
+              slot_tap <= slot_tap + 1'b1;
           end
 
           // end of stage, or training words ran out
-          if ((stage == COARSE && searching == '0) ||
-              (stage == FINE && fine_slots == 4'(FINE_TAPS))) begin
-            state <= RAMP_DRAIN;
-            stage_done <= 1'b1;
-          end else if (sample_fail) begin
-            state <= RAMP_DRAIN;
-            stage_done <= 1'b0;
+          if (stage_complete)
+            state <= STATES'(1) << RAMP_DRAIN;
+          else if (sample_fail) begin
+            state <= STATES'(1) << RAMP_DRAIN;
             skip <= stage == COARSE && !run_progress && !slot_end;
           end
         end
 
-        // let moves in flight land, then plan the step back or on
-        RAMP_DRAIN:
-          if (move_pipe == '0 && !move_strobe) begin
-            state <= PLAN;
-            plan_lane <= '0;
+        // let moves in flight land, then step back, jump ahead or seek the lanes
+        state[RAMP_DRAIN]:
+          if (drained) begin
             skip <= 1'b0;
-            if (!stage_done) begin
-              plan <= skip ? STEP_AHEAD : STEP_BACK;
-              if (stage == FINE)
-                fine_moves <= fine_slots;
-            end else if (stage == COARSE) begin
-              plan <= TO_WINDOW;
-              if (failed != '0) begin
-                state <= LOAD;
-                wait_count <= '0;
-                train_fail_event <= 1'b1;
+            seek_lane <= stage == COARSE ? 4'd0 : 4'(fine_group);
+            seek_phase <= '0;
+            seek_window <= stage == COARSE;
+            if (!stage_complete) begin
+              // the first step waits a cycle for the compare with the new target
+              state <= STATES'(1) << STEP;
+              move_strobe <= 1'b1;
+              step_target <= slot_tap;
+              if (skip) begin
+                slot_tap <= slot_tap > 7'(127 - SKIP_TAPS) ? 7'd127 : slot_tap + 7'(SKIP_TAPS);
+                step_target <= slot_tap > 7'(127 - SKIP_TAPS) ? 7'd127 : slot_tap + 7'(SKIP_TAPS);
               end
+            end else if (stage == COARSE && failed) begin
+              state <= STATES'(1) << LOAD;
+              wait_count <= '0;
+              train_fail_event <= 1'b1;
             end else
-              plan <= TO_CENTRE;
+              state <= STATES'(1) << SEEK;
           end
 
-        PLAN: begin
-          plan_lane <= plan_lane + 1'b1;
-          quad_lane <= plan_lane[3:0];
-          quad_valid <= !plan_lane[4];
-          plan_window <= plan == TO_WINDOW;
+        // the ramping lanes together, one tap every other cycle
+        state[STEP]:
+          if (ramp_at_target) begin
+            if (!move_strobe) begin
+              state <= STATES'(1) << SETTLE;
+              wait_count <= '0;
+            end
+          end else if (!move_strobe) begin
+            move_strobe <= 1'b1;
+            step_group <= 1'b1;
+            ramp_tap <= ramp_tap + {{6{ramp_above}}, 1'b1};
+          end
 
-          // the stage moves on only when the last lane has left the pipeline
-          if (plan_lane == 5'd20) begin
-            state <= SEEK;
-            case (plan)
-              STEP_AHEAD:
-                coarse_tap <= coarse_tap > 7'(127 - SKIP_TAPS) ? 7'd127 : coarse_tap + 7'(SKIP_TAPS);
-              TO_WINDOW: begin
-                stage <= FINE;
-                fine_group <= 1'b0;
-                searching <= even_lanes;
-                fine_moves <= '0;
-                fine_slots <= '0;
-                for (int i = 0; i < LANES; i++) begin
-                  count_ref[i] <= '0;
-                  count_mixed[i] <= '0;
+        // Each lane in turn: to its fine window after the coarse stage, which starts
+        // FINE_BACK taps before the edge, or to the eye centre after its fine stage, half a
+        // bit from the middle of the other-phase transition.
+        state[SEEK]:
+          case (seek_phase)
+            3'd0: begin
+              seek_result <= result[seek_lane];
+              seek_tap <= tap_read;
+              seek_phase <= 3'd1;
+            end
+            3'd1: begin
+              seek_half <= 4'((5'(seek_result[3:0]) + 5'(seek_result[7:4])) >> 1);
+              seek_position <= seek_window ? ramp_tap : seek_tap + ramp_tap;
+              seek_phase <= 3'd2;
+            end
+            3'd2: begin
+              seek_sum <= seek_window ? {1'b0, seek_result[6:0]} - 8'(FINE_BACK) : {1'b0, seek_tap} + 8'(seek_half);
+              seek_phase <= 3'd3;
+            end
+            3'd3: begin
+              if (seek_window)
+                seek_target <= seek_sum[7] ? 7'd0 : seek_sum[6:0] > 7'(127 - FINE_TAPS) ? 7'(127 - FINE_TAPS) :
+                               seek_sum[6:0];
+              else
+                seek_target <= seek_sum[6:0] + (seek_sum[6] ? 7'(-HALF_BIT_TAPS) : 7'(HALF_BIT_TAPS));
+              seek_phase <= 3'd4;
+            end
+            3'd4: begin
+              seek_arrived <= seek_position == seek_target;
+              seek_phase <= 3'd5;
+            end
+            3'd5:
+              if (!move_strobe) begin
+                if (seek_arrived) begin
+                  seek_phase <= '0;
+                  seek_lane <= seek_lane + (seek_window ? 4'd1 : 4'd2);
+                  if (seek_last) begin
+                    state <= STATES'(1) << SETTLE;
+                    wait_count <= '0;
+                    ramp_tap <= '0;
+                    slot_tap <= '0;
+                    if (seek_window) begin
+                      stage <= FINE;
+                      fine_group <= 1'b0;
+                      group_start <= 1'b1;
+                      result_init <= 1'b1;
+                    end else if (!fine_group) begin
+                      fine_group <= 1'b1;
+                      group_start <= 1'b1;
+                    end else
+                      stage <= CENTRE;
+                  end
+                end else begin
+                  move_strobe <= 1'b1;
+                  step_lane <= 1'b1;
+                  seek_position <= seek_position + {{6{seek_above}}, 1'b1};
+                  seek_phase <= 3'd4;
                 end
               end
-              // one half of the lanes is centred, then the other half searches
-              TO_CENTRE: begin
-                fine_group <= 1'b1;
-                searching <= ~even_lanes;
-                fine_moves <= '0;
-                fine_slots <= '0;
-                if (fine_group)
-                  stage <= CENTRE;
-              end
-              default: ;
-            endcase
-          end
-        end
+            default:
+              seek_phase <= '0;
+          endcase
 
-        // every lane steps towards its own target
-        SEEK:
-          if (all_at_target && seek_ready) begin
-            state <= SETTLE;
-            wait_count <= '0;
-          end else if (!move_strobe && seek_ready)
-            move_strobe <= 1'b1;
-
-        SETTLE: begin
+        state[SETTLE]: begin
           wait_count <= wait_count + 1'b1;
           if (wait_count == 4'(PIPE + 2)) begin
             wait_count <= '0;
-            if (stage == CENTRE) begin
-              state <= ALIGN;
-              arrived <= '0;
-              marker_timer <= '0;
-            end else
-              state <= RAMP_WAIT;
+            state <= STATES'(1) << (stage == CENTRE ? ALIGN : RAMP_WAIT);
           end
         end
 
         // first marker opens a four-word window for every lane
-        ALIGN: begin
-          marker_timer <= marker_timer + 1'b1;
+        state[ALIGN]: begin
           if (marker_any) begin
-            state <= ALIGN_CLOSE;
+            state <= STATES'(1) << ALIGN_CLOSE;
             window_count <= 2'd1;
-            arrived <= marker_hit;
-            for (int i = 0; i < LANES; i++) begin
-              slip[i] <= marker_slip[i];
-              arrival[i] <= '0;
-            end
+            latest <= '0;
           end
         end
 
-        ALIGN_CLOSE: begin
-          marker_timer <= marker_timer + 1'b1;
+        state[ALIGN_CLOSE]: begin
           window_count <= window_count + 1'b1;
-          for (int i = 0; i < LANES; i++)
-            if (marker_hit[i] && !arrived[i]) begin
-              arrived[i] <= 1'b1;
-              slip[i] <= marker_slip[i];
-              arrival[i] <= window_count;
-            end
+          if ((marker_hit & ~arrived) != '0)
+            latest <= window_count;
           if (window_count == 2'd3)
-            state <= ALIGN_CHECK;
+            state <= STATES'(1) << ALIGN_CHECK;
         end
 
-        ALIGN_CHECK: begin
-          marker_timer <= marker_timer + 1'b1;
+        state[ALIGN_CHECK]: begin
           if (&arrived) begin
-            logic [1:0] latest;
-            logic [3:0] seen;
-            seen = '0;
-            for (int i = 0; i < LANES; i++)
-              seen[arrival[i]] = 1'b1;
-            latest = seen[3] ? 2'd3 : seen[2] ? 2'd2 : seen[1] ? 2'd1 : 2'd0;
-            for (int i = 0; i < LANES; i++)
-              skew_delay[i] <= latest - arrival[i];
-            state <= ALIGNED;
-            marker_timer <= '0;
+            state <= STATES'(1) << ALIGNED;
+            aligned <= 1'b1;
           end else
-            state <= ALIGN;
+            state <= STATES'(1) << ALIGN;
         end
 
-        ALIGNED:
-          marker_timer <= marker_good ? 15'd0 : marker_timer + 1'b1;
+        state[ALIGNED]: ;
 
         default:
-          state <= LOAD;
+          state <= STATES'(1) << LOAD;
       endcase
+
+      // A retrain overrides the state. Whatever else the state did in that cycle is
+      // undone by the load, which clears the taps and the search.
+      if (retrain) begin
+        state <= STATES'(1) << LOAD;
+        wait_count <= '0;
+        aligned <= 1'b0;
+        realign_event <= state[ALIGNED];
+        train_fail_event <= !retrain_requested && !state[ALIGNED] && !state[LOAD];
+      end
     end
+
+  // Slot classification. Before its reference phase is set a lane takes the first clean
+  // slot of either phase. The coarse stage ends a lane at the first clean slot of the
+  // other phase (its edge), and the fine stage records the first slot that is not clean
+  // reference and the first clean other-phase slot.
+  assign slot_restart = state[RAMP_WAIT] && confirmed || state[RAMP_RUN] && slot_end;
+  // A slot is classified only while the ramp runs, so the flag for the next cycle
+  // leaves out the causes that end the ramp in this one.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      classify <= 1'b0;
+    else
+      classify <= state[RAMP_RUN] && move_pipe[PIPE-1] && !retrain && !stage_complete && confirmed;
+
+  assign lanes_load = state[LOAD];
+  assign result_value = result_init ? {2{4'(FINE_TAPS)}} :
+                        stage == COARSE ? {1'b0, slot_tap} : {2{slot_tap[3:0]}};
+
+  always_ff @(posedge clk) begin
+    slot_all5 <= (slot_all5 | {LANES{slot_restart}}) & five_pipe[SAMPLE];
+    slot_allA <= (slot_allA | {LANES{slot_restart}}) & ten_pipe[SAMPLE];
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      searching <= '0;
+      ref_valid <= '0;
+      ref_phase <= '0;
+      left_ref <= '0;
+      lane_failed <= '0;
+    end else if (lanes_load) begin
+      searching <= '1;
+      ref_valid <= '0;
+      lane_failed <= '0;
+    end else if (group_start) begin
+      searching <= fine_group ? ~even_lanes : even_lanes;
+      left_ref <= '0;
+    end else if (classify)
+      for (int i = 0; i < LANES; i++) begin
+        logic clean_ref, clean_opposite;
+        clean_ref = ref_phase[i] ? slot_allA[i] : slot_all5[i];
+        clean_opposite = ref_phase[i] ? slot_all5[i] : slot_allA[i];
+        if (searching[i]) begin
+          if (stage == COARSE) begin
+            if (!ref_valid[i] && (slot_all5[i] || slot_allA[i])) begin
+              ref_valid[i] <= 1'b1;
+              ref_phase[i] <= slot_allA[i];
+            end
+            if (ref_valid[i] && clean_opposite)
+              searching[i] <= 1'b0;
+            else if (slot_top) begin
+              searching[i] <= 1'b0;
+              lane_failed[i] <= 1'b1;
+            end
+          end else begin
+            if (!clean_ref)
+              left_ref[i] <= 1'b1;
+            if (clean_opposite)
+              searching[i] <= 1'b0;
+          end
+        end
+      end
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < LANES; i++) begin
+      logic clean_ref, clean_opposite, edge_now, left_now;
+      clean_ref = ref_phase[i] ? slot_allA[i] : slot_all5[i];
+      clean_opposite = ref_phase[i] ? slot_all5[i] : slot_allA[i];
+      edge_now = classify && searching[i] && clean_opposite && (ref_valid[i] || stage != COARSE);
+      left_now = classify && searching[i] && stage != COARSE && !left_ref[i] && !clean_ref;
+      if (result_init || edge_now && stage == COARSE || left_now)
+        result[i][3:0] <= result_value[3:0];
+      if (result_init || edge_now)
+        result[i][7:4] <= result_value[7:4];
+    end
+
+  // Lane alignment. The first marker seen opens the window and sets every lane, and a
+  // lane that sees its marker later in the window sets it again with its arrival.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      arrived <= '0;
+      for (int i = 0; i < LANES; i++) begin
+        slip[i] <= '0;
+        arrival[i] <= '0;
+        skew_delay[i] <= '0;
+      end
+    end else
+      for (int i = 0; i < LANES; i++) begin
+        if (state[SETTLE])
+          arrived[i] <= 1'b0;
+        else if (state[ALIGN] && marker_any || state[ALIGN_CLOSE] && marker_hit[i] && !arrived[i]) begin
+          arrived[i] <= marker_hit[i];
+          slip[i] <= marker_slip[i];
+          arrival[i] <= state[ALIGN] ? 2'd0 : window_count;
+        end
+        if (state[ALIGN_CHECK] && &arrived)
+          skew_delay[i] <= latest - arrival[i];
+      end
+
+  // the drain decides a cycle after the stage ends, when this union is settled
+  always_ff @(posedge clk)
+    failed <= |lane_failed;
+
+  always_ff @(posedge clk)
+    if (state[SEEK] && seek_phase == 3'd5 && !move_strobe && seek_arrived && !retrain)
+      tap[seek_lane] <= seek_target;
 
   // aligned nibbles, then lane deskew
   // every lane is held back four words more than its skew needs, because the
@@ -740,18 +712,12 @@ module rdoq_rx_train #(
       word_valid <= 1'b0;
     end else begin
       word <= deskewed;
-      word_valid <= state == ALIGNED && !retrain;
+      word_valid <= state[ALIGNED] && !retrain;
     end
 
-  // status
-  assign aligned = state == ALIGNED;
-  assign training = state != ALIGNED;
-
-  always_comb
-    for (int i = 0; i < LANES; i++) begin
-      lane_tap[7*i +: 7] = tap[i];
-      lane_slip[2*i +: 2] = slip[i];
-      lane_delay[2*i +: 2] = skew_delay[i];
-    end
+  always_ff @(posedge clk) begin
+    lane_picked <= lane_select;
+    lane_status <= aligned ? {skew_delay[lane_picked], 2'b0, slip[lane_picked], 1'b0, tap_read} : '0;
+  end
 
 endmodule

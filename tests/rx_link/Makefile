@@ -9,7 +9,8 @@ RTL := $(ROOT)/rtl/common/rdoq_pkg.sv $(ROOT)/rtl/mem/sram_1r1w.sv \
          rdoq_rx_regs.sv rdoq_rx_clock_monitor.sv rdoq_rx_fabric.sv rdoq_rx_link.sv)
 
 SCENARIOS := faults clock_stop rx_reset core_reset overflow overflow_short retrain matched matched_jitter \
-             restart_dropped restart_lost error_unknown retrain_open refused_wrap
+             restart_dropped restart_lost error_unknown retrain_open refused_wrap \
+             counters
 
 .PHONY: all check model ooc clean
 
@@ -39,7 +40,7 @@ ooc: $(foreach seed,$(SEEDS),$(OOC)/seed$(seed).log)
 	@for seed in $(SEEDS); do \
 	  echo "seed $$seed:" $$(grep -h "Max frequency for clock" $(OOC)/seed$$seed.log | tail -2 | \
 	    sed -E "s/.*clock +'([a-z_]+)': ([0-9.]+) MHz.*/\\1 \\2 MHz/"), \
-	    $$(grep -h "TRELLIS_COMB:" $(OOC)/seed$$seed.log | tail -1 | awk '{print $$2}') comb; \
+	    $$(grep -h "TRELLIS_COMB:" $(OOC)/seed$$seed.log | tail -1 | awk '{print $$3}' | tr -d /) TRELLIS_COMB; \
 	done
 
 $(OOC)/rx_fabric.json: $(filter $(ROOT)/rtl/%,$(RTL)) ooc.tcl

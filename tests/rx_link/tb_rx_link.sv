@@ -192,8 +192,8 @@ module tb_rx_link;
       tb_decision(int'(dut.fabric.check.header_admit));
       if (!dut.fabric.check.header_admit) begin
         if (debug != 0)
-          $display("%0d ns: block of candidate %0d refused, store %0d + %0d, records %0d %0d", $time / 1000,
-                   dut.fabric.check.cand_c, dut.fabric.check.store_used[dut.fabric.check.cand_c],
+          $display("%0d ns: block of candidate %0d refused, room %0d for %0d, records %0d %0d", $time / 1000,
+                   dut.fabric.check.cand_c, dut.fabric.check.store_room[dut.fabric.check.cand_c],
                    dut.fabric.check.c_word[28:20], dut.fabric.check.records_held[0], dut.fabric.check.records_held[1]);
         refusals++;
         if (!dut.fabric.check.cand_c)
@@ -204,12 +204,12 @@ module tb_rx_link;
 
   // training trace
   int debug = 0;
-  logic [3:0] debug_state = 4'hF;
+  logic [15:0] debug_state = 16'hFFFF;
 
   always @(posedge rx_sclk)
-    if (debug != 0 && 4'(dut.fabric.train.state) != debug_state) begin
-      debug_state <= 4'(dut.fabric.train.state);
-      $display("%0d ns: train state %0d stage %0d lane 0 tap %0d", $time / 1000,
+    if (debug != 0 && 16'(dut.fabric.train.state) != debug_state) begin
+      debug_state <= 16'(dut.fabric.train.state);
+      $display("%0d ns: train state %b stage %0d lane 0 tap %0d", $time / 1000,
                dut.fabric.train.state, dut.fabric.train.stage, dut.fabric.train.tap[0]);
     end
 
@@ -235,6 +235,79 @@ module tb_rx_link;
     end else
       $display("     %s: %0d", what, got);
   endfunction
+
+  // Counter model from the events at the register block. A counter read in traffic must
+  // return a value between the model's values at the request and at the acknowledge.
+  longint unsigned shadow [2][10];
+  longint unsigned shadow_realign = 0;
+  longint unsigned shadow_fail = 0;
+  int checked_reads = 0;
+
+  initial
+    for (int c = 0; c < 2; c++)
+      for (int k = 0; k < 10; k++)
+        shadow[c][k] = 0;
+
+  always @(posedge rx_sclk)
+    if (!dut.fabric.counter_rst_n || dut.fabric.regs.clear) begin
+      for (int c = 0; c < 2; c++)
+        for (int k = 0; k < 10; k++)
+          shadow[c][k] = 0;
+      shadow_realign = 0;
+      shadow_fail = 0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        shadow[c][0] += longint'(dut.fabric.regs.count_accepted[c]);
+        shadow[c][1] += longint'(dut.fabric.regs.count_header_error[c]);
+        shadow[c][2] += longint'(dut.fabric.regs.count_crc_error[c]);
+        shadow[c][3] += longint'(dut.fabric.regs.count_error_flag[c]);
+        if (dut.fabric.regs.count_missing[c])
+          shadow[c][4] += longint'(dut.fabric.regs.missing_blocks);
+        shadow[c][5] += longint'(dut.fabric.regs.count_damaged[c]);
+        if (dut.fabric.regs.count_lost[c])
+          shadow[c][6] += longint'(dut.fabric.regs.lost_tags[16*c +: 16]);
+        shadow[c][7] += longint'(dut.fabric.regs.count_protocol_check[c]) +
+                        longint'(dut.fabric.regs.count_protocol_release[c]);
+        shadow[c][8] += longint'(dut.fabric.regs.count_overflow[c]);
+        shadow[c][9] += longint'(dut.fabric.regs.count_resync[c]);
+      end
+      shadow_realign += longint'(dut.fabric.regs.realign_event);
+      shadow_fail += longint'(dut.fabric.regs.train_fail_event);
+    end
+
+  function automatic longint unsigned shadow_value(input logic [7:0] address);
+    longint unsigned value;
+    if (address == 8'h02)
+      return (shadow_fail > 64'hFFFF ? 64'hFFFF : shadow_fail) << 16 |
+             (shadow_realign > 64'hFFFF ? 64'hFFFF : shadow_realign);
+    value = shadow[address[5]][address[3:0]];
+    if (address[3:0] == 4'd0)
+      return value & 64'hFFFF_FFFF;
+    return value > 64'hFFFF ? 64'hFFFF : value;
+  endfunction
+
+  time read_longest = 0;
+  time read_shortest = 0;
+
+  task automatic read_checked(input logic [7:0] address, output logic [31:0] value);
+    longint unsigned low, high;
+    time started;
+    low = shadow_value(address);
+    started = $time;
+    bus(1'b0, address, 32'h0, value);
+    high = shadow_value(address);
+    checked_reads++;
+    if ($time - started > read_longest)
+      read_longest = $time - started;
+    if (read_shortest == 0 || $time - started < read_shortest)
+      read_shortest = $time - started;
+    if (address == 8'h02 ? value[15:0] < low[15:0] || value[15:0] > high[15:0] ||
+                           value[31:16] < low[31:16] || value[31:16] > high[31:16]
+                         : longint'(value) < low || longint'(value) > high) begin
+      $display("FAIL counter 0x%02h read %0d, outside %0d to %0d", address, value, low, high);
+      tb_fail("counter read outside the events seen");
+    end
+  endtask
 
   task automatic check_counters();
     logic [31:0] value [2];
@@ -371,6 +444,14 @@ module tb_rx_link;
         tus = 600;
         policy = "fixed:256:0";
       end
+      "counters": begin
+        tus = 900;
+        policy = "random:1:64:1:40";
+        faults = {"drop:0:5,header-bit:1:7:12,payload-bit:0:9:3:17,trailer-flag:1:11,",
+                  "payload-error:0:14,skip-sequence:1:16:3,truncate:0:20:5,header-bit:0:24:40,",
+                  "payload-bit:1:28:0:63,drop:1:30,drop:1:31,header-bit:0:150:12,",
+                  "header-bit:1:200:40,drop:0:250,payload-bit:1:260:0:9"};
+      end
       default: begin
         $display("FAIL unknown scenario %s", scenario);
         $finish;
@@ -379,7 +460,7 @@ module tb_rx_link;
     tb_setup(seed, tus, small_tus, policy, faults);
     tb_set_wire_offset(0);
 
-    ready_percent = scenario == "faults" ? 97 : 100;
+    ready_percent = scenario == "faults" || scenario == "counters" ? 97 : 100;
 
     #(200_000);
     core_rst_n = 1'b1;
@@ -511,6 +592,35 @@ module tb_rx_link;
         hold_cand0 = 1'b0;
       end
 
+      // every counter read again and again in traffic, with a clear, a retrain and a
+      // sequence jump that saturates the missing count in between
+      "counters": begin
+        for (int round = 0; round < 60; round++) begin
+          for (int k = 0; k < 10; k++) begin
+            read_checked(8'h10 + 8'(k), value);
+            read_checked(8'h20 + 8'(k), value);
+          end
+          read_checked(8'h02, value);
+          if (round == 6 || round == 14) begin
+            tb_tx_skip(0, 60000);
+            tb_tx_skip(1, 60000);
+          end
+          if (round == 24) begin
+            read_checked(8'h14, value);
+            if (value != 32'hFFFF)
+              tb_fail("missing blocks not saturated");
+          end
+          if (round == 25) begin
+            bus(1'b1, 8'h01, 32'h1, value);
+            bus(1'b0, 8'h14, 32'h0, value);
+            if (value > 2)
+              tb_fail("missing blocks not cleared");
+          end
+          if (round == 40)
+            bus(1'b1, 8'h01, 32'h2, value);
+        end
+      end
+
       default: ;
     endcase
 
@@ -518,7 +628,16 @@ module tb_rx_link;
     tx_running = 1'b1;
     wait_idle();
     #(20_000_000);
-    check_counters();
+    if (scenario == "counters") begin
+      for (int k = 0; k < 10; k++) begin
+        read_checked(8'h10 + 8'(k), value);
+        read_checked(8'h20 + 8'(k), value);
+      end
+      read_checked(8'h02, value);
+      $display("     %0d counter reads checked against the events, %0d to %0d core cycles each", checked_reads,
+               read_shortest / (2 * CORE_HALF_PS), read_longest / (2 * CORE_HALF_PS));
+    end else
+      check_counters();
     for (int i = 0; i < 16; i++)
       bus(1'b0, 8'h40 + 8'(i), 32'h0, value);
     $display("     lane 15: tap %0d slip %0d delay %0d", value[6:0], value[9:8], value[13:12]);

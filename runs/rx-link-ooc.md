@@ -1,75 +1,68 @@
 # Receive link out of context
 
-`rdoq_rx_fabric` is synthesized with `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 160`, seeds 1 and 2 side by side. Command: `make -C tests/rx_link -j2 ooc`. The target is 160 MHz for both clocks (rx_sclk runs at 120 MHz), and the plan for the unit is 2,500 LUTs.
+`rdoq_rx_fabric` is synthesized with `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 160`, seeds 1 and 2 side by side. Command: `make -C tests/rx_link -j2 ooc`. The target is 160 MHz for both clocks (rx_sclk runs at 120 MHz), and the plan for the unit is 2,500 LUTs. Module figures come from a second synthesis with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -nowidelut -noflatten`), counted as LUT4 plus 2 per CCU2C plus 6 per TRELLIS_DPR16X4, which is what nextpnr packs them into (4 RAM LUTs and 2 RAMW LUTs each).
 
-## Starting point
+## First pass
 
-The link as first written, run with the same flow:
-
-```
-seed 1: Warning: Max frequency for clock  'rx_sclk': 79.79 MHz (FAIL at 160.00 MHz)
-seed 1: Warning: Max frequency for clock 'core_clk': 149.48 MHz (FAIL at 160.00 MHz)
-seed 2: Warning: Max frequency for clock  'rx_sclk': 77.80 MHz (FAIL at 160.00 MHz)
-Info: 	        TRELLIS_COMB:    9237/  83640    11%
-```
-
-The flattened netlist names its cells after merged nets, so the paths were read from a second run that keeps the hierarchy (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`, `--timing-allow-fail` so that the report is written). Its cells carry their instance path. Each module was also synthesized alone for its size.
-
-## Causes and fixes
-
-The training search kept its own arithmetic in every lane: an evaluation counter, the window start with its clamps, the fine edge sum and the half-bit offset, two 5-bit counters and a magnitude compare. The searching lanes move in step, so the coarse position is now one counter for all lanes, and the targets of a step back, a skip, the fine window and the centre are computed by one datapath that visits the lanes in turn (a 4:1 read, another 4:1 read, the sum, the final select and the write, one lane a cycle). The slot classification is registered and applied a cycle later, the lane compares are registered, and a lane steps a cycle after the move is decided, which the sample attribution absorbs.
-
-The header CRC-8 and both CRC-32 terms were written as bit-serial loops, and synthesis left xor chains of eleven LUT levels behind the aligned word register:
+The link as first written ran at 79.8 and 77.8 MHz on rx_sclk with 9,237 TRELLIS_COMB. The training search kept its own arithmetic in every lane, the CRCs were bit-serial loops that left eleven levels of xor, and the lane count, the retrain cause and the block check's admission each sat in one cycle. Sharing the target arithmetic between lanes, mask-parity CRCs and registered counts, compares and retrain causes brought the link to 134.86 and 140.85 MHz with 7,650 TRELLIS_COMB. That state is the starting point below.
 
 ```
-clk-to-q 0.46 train.word ... logic 0.21 12.19 check ... setup 12.31
+seed 1: ERROR: Max frequency for clock  'rx_sclk': 134.86 MHz (FAIL at 160.00 MHz)
+seed 2: ERROR: Max frequency for clock  'rx_sclk': 140.85 MHz (FAIL at 160.00 MHz)
+Info: 	        TRELLIS_COMB:    7650/  83640     9%
 ```
 
-Each CRC bit is now the parity of a constant mask, formed in a stage of its own together with the sync and length checks, the word type flags and the zero nibble counts. The trailer comparison is folded into the tree a stage early, leaving four flags.
+## Area
 
-The training word detector (lane match, a 16-lane count and a threshold) fed the sequencer in one cycle, 9.4 ns. It is now counted in two registered stages, and samples are attributed two words later. The retrain cause (marker timer compare, bad marker, register request) fanned out to every training register through the sequencer. It is registered, and the timer compare moved two cycles early so that the 30,000-word limit stays exact.
+Most of the size was the per-lane training state, the counters and the release queues. The coarse stage now ramps every lane together, so a lane keeps only its flags and an 8-bit result register loaded from the shared slot count. Lanes are sought to their windows and centres one at a time by one datapath, and the taps reached go into a 16 x 7 distributed RAM that the LANE registers read. The fine stage records the first slot that is not clean reference and the first clean other-phase slot, which gives the same edge as the old reference and mixed counts on a clean ramp, in place of two counters per lane. The marker search takes its lead terms from the training classes a cycle ahead.
 
-In the block check, the header admission, three chained adders for the store room and the record decisions sat in one cycle behind the trailer CRC compare. The room and the record queue fit are compared a stage ahead, the room changes land a cycle late (which only makes the room look smaller), and a pending damaged completion leaves from registered flags.
+The 22 counters moved from flops with their own adders and a 24-way read mux into three 16 x 16 distributed RAMs, each with one adder and a two-cycle read and write back. Header errors, rule 4 errors and training events wait in small counts for a free cycle, a read folds in what waits for its counter, and a clear sets a zero flag per entry. The `counters` case of the testbench reads every counter 60 times in traffic and checks each value against a model of the events.
 
-In the release side, rule 7 worked straight out of the four-entry queue, through a 16-bit tag compare, the TU counter compares and the output word mux. The word is now registered out of the queue with its tag compare, the TU state is kept as flags, the first-offset compare is made when the word is read, and a lost report leaves a cycle later from registers. The store's DP16KD has no output register and a clock to output of 5.05 ns, which became the worst path at 145.9 MHz, so its data is registered before the queue.
+The trailer goes through the same CRC step as the payload and is compared with the residue 0xC704DD7B, which removed the separate 32-bit tail step and its compare. The expected sequence number is kept as the last admitted one, so the gap and the match come from one adder. The store is written at a running address and the write pointer moves only at a good trailer, which removed two adders and the block start from the record. The release side lost its 4-word input queue: the store's read latch and output register are its first stages and hold under their enables, and a lost report holds the stages before it.
 
-The counters used an 18-bit add and a compare for every event. They now increment and hold at all ones, and clear through the flops' own synchronous reset.
+## Timing
+
+With the area cut, the worst paths were the block RAM clock to output (5.05 ns, 156.5 MHz at best with the flop beside it), the counter operation select, the check's header and record decisions and the training sequencer. The store now reads through the block RAM's output register, loaded by the release pipeline's stage enable. The sequencer state is one-hot, the direction, target and top-tap compares are registered where moves and slots are two cycles apart, and a retrain only overrides the state. The classification flag, the stage end and the lane status are registered. In the check, the data term is split into half words added in the CRC step, the framing counts down the words left, the room is compared for both candidates before the candidate selects, and the record and pending cut logic moved to a stage of its own. The counter store takes its events two cycles after their source and grants reads a cycle ahead from registered flags.
+
+```
+seed 1: Info: Max frequency for clock 'core_clk': 243.19 MHz (PASS at 160.00 MHz)
+seed 1: Info: Max frequency for clock  'rx_sclk': 160.15 MHz (PASS at 160.00 MHz)
+seed 2: Info: Max frequency for clock 'core_clk': 231.91 MHz (PASS at 160.00 MHz)
+seed 2: Info: Max frequency for clock  'rx_sclk': 168.10 MHz (PASS at 160.00 MHz)
+Info: 	        TRELLIS_COMB:    4586/  83640     5%
+```
 
 ## Results
 
 | Item | Before | After |
 |---|---|---|
-| rx_sclk, seed 1 | 79.79 MHz | 134.86 MHz |
-| rx_sclk, seed 2 | 77.80 MHz | 140.85 MHz |
-| core_clk, seed 1 | 149.48 MHz | 205.63 MHz |
-| core_clk, seed 2 | 193.65 MHz | 211.73 MHz |
-| TRELLIS_COMB | 9,237 | 7,650 |
-| TRELLIS_FF | 3,229 | 4,243 |
+| rx_sclk, seed 1 | 134.86 MHz | 160.15 MHz |
+| rx_sclk, seed 2 | 140.85 MHz | 168.10 MHz |
+| core_clk, seed 1 | 205.63 MHz | 243.19 MHz |
+| core_clk, seed 2 | 211.73 MHz | 231.91 MHz |
+| TRELLIS_COMB | 7,650 | 4,586 |
+| LUT4 | 5,568 | 3,584 |
+| CCU2C | 564 | 232 |
+| TRELLIS_DPR16X4 | 86 | 58 |
+| TRELLIS_FF | 4,243 | 3,701 |
 | DP16KD | 4 | 4 |
 
-By module, LUT4 plus twice the CCU2C count. Before is each module of the first version synthesized alone, after is the run with the hierarchy kept.
+| Module | LUT4, CCU2C, DPR before | After | Cells before | Cells after |
+|---|---|---|---|---|
+| rdoq_rx_train | 2,543, 226, 0 | 1,511, 66, 2 | 2,995 | 1,655 |
+| rdoq_rx_check | 1,187, 64, 0 | 911, 51, 0 | 1,315 | 1,013 |
+| rdoq_rx_release, each of two | 502, 38, 43 | 254, 33, 22 | 836 | 452 |
+| rdoq_rx_regs | 885, 202, 0 | 642, 45, 12 | 1,289 | 804 |
+| rdoq_rx_clock_monitor | 31, 4, 0 | 31, 4, 0 | 39 | 39 |
 
-| Module | Before | After |
-|---|---|---|
-| rdoq_rx_train | 3,927 | 3,001 |
-| rdoq_rx_check | 1,390 | 1,315 |
-| rdoq_rx_release, each of two | 493 | 578 |
-| rdoq_rx_regs | 1,491 | 1,289 |
+`make -C tests/rx_link check` passes all 15 cases and catches the planted output fault. Two faults were planted by hand in a copy of the register block to try the counter check: without the forwarding of a value still being written, and with it, a read of a header error count that ignored the events waiting for it. The first was caught (a read below the events seen), the second was not, because the waiting count is almost always folded before a read comes.
 
-The check grew with the revised rules (epoch, missed flag, record room) and still shrank with the mask CRCs. The release side grew with its pipeline registers. The flip-flop count rose by 1,014, almost all pipeline and planner registers.
-
-```
-seed 1: ERROR: Max frequency for clock  'rx_sclk': 134.86 MHz (FAIL at 160.00 MHz)
-seed 1: Info: Max frequency for clock 'core_clk': 205.63 MHz (PASS at 160.00 MHz)
-seed 2: ERROR: Max frequency for clock  'rx_sclk': 140.85 MHz (FAIL at 160.00 MHz)
-seed 2: Info: Max frequency for clock 'core_clk': 211.73 MHz (PASS at 160.00 MHz)
-Info: 	        TRELLIS_COMB:    7650/  83640     9%
-```
-
-The last analysis run with the hierarchy kept ended at 139.6 MHz on a path from the registered marker hits, through their union and the alignment state, to the clock enables of the lanes' slip registers. The flattened run of the version before it ended at 136.5 MHz on a path from the registered lane compares, through the end of the seek, to the state register's enables. Both now go through one more register, which moved seed 2 from 134.3 to 140.9 MHz and seed 1 from 136.5 to 134.9 MHz.
+`make -C tests/top check SCENARIOS="clean matched faults drift short_stop clock_stop resets"` passes all seven, and `make lint` reports no errors.
 
 ## Not met or not checked
 
-rx_sclk misses 160 MHz on both seeds and stays a known miss. The remaining paths run from the training sequencer (state, move strobe, plan pipeline) to the tap and classification registers of the 16 lanes, with about 1 ns of routing per LUT level because the lane registers spread over a wide area. The next steps would be to place each lane's training registers next to its IDDRX2F, or to serialize the per-lane updates further. The size stays about three times the plan, mostly the per-lane training state, the 64-bit CRC-32 and the counters.
+The unit is 4,586 LUT cells against the plan's 2,500. The CRC-32 of a 64-bit word per cycle (about 460 cells), the deskew of 16 lanes (about 350) and the per-lane marker search and classification (about 370) alone take over 1,100, and no function was cut to approach the plan.
 
-The hierarchical analysis run and the flattened run differ by up to 10 MHz on the same seed. Only seeds 1 and 2 were run. Hold was not reported separately by nextpnr out of context.
+rx_sclk meets 160 MHz on seed 1 by 0.15 MHz. The remaining paths are five or six lookups through the check's header decisions and the training sequencer, with routing about two thirds of each. The store's read path depends on the block RAM output register of the memory wrapper. Only seeds 1 and 2 were run, hold was not reported separately, and the paths from the bridge's ready input are not timed out of context.
+
+The worst case from an rx reset alone (720 us) and with matched lanes (959 us) is derived, not measured. The testbench measures 659 us and 589 us for its cases.
