@@ -21,6 +21,7 @@ Module                      Function
 ``sram_1r1w``               one write port and one read port on ``clk``
 ``sram_1r1w_2clk``          write port on ``wclk``, read port on ``rclk``
 ``sram_1r1w_2clk_mixed``    as ``sram_1r1w_2clk``, one port twice as wide
+``sram_1rw1r``              port a reads or writes, port b reads, on ``clk``
 ==========================  ================================================
 
 ===========  ===  ==============================  ===========================
@@ -35,10 +36,19 @@ Port         Dir  Width                           Function
 ``re``       in   1                               read enable
 ``raddr``    in   ``$clog2(DEPTH)``               read address
 ``rdata``    out  ``WIDTH``                       read data
+``oce``      in   1                               load of the output register
+                                                  (``OUTPUT_REGISTER``), 1 if
+                                                  left open
 ===========  ===  ==============================  ===========================
 
 A read returns its data one cycle after the edge that samples ``re`` and
-``raddr``, and ``rdata`` holds its value while ``re`` is low. A read of the
+``raddr``, and ``rdata`` holds its value while ``re`` is low. With the
+parameter ``OUTPUT_REGISTER`` set, ``sram_1r1w`` and ``sram_1r1w_2clk`` add
+a register in the read clock that loads while ``oce`` is high (REGMODE
+OUTREG on the DP16KD), so the data arrive a cycle later and no path starts
+at the block RAM's 5 ns clock-to-output. The lanes' table RAMs of the
+engine use ``sram_1rw1r``, a single 1,024 x 18 tile whose port a also takes
+the table writes. A read of the
 address written in the same cycle has no defined value. The ASIC view returns
 x in that case so that simulation shows any dependence on it. The
 two-clock wrapper leaves the same hazard to the caller, which must keep a
@@ -443,9 +453,12 @@ Verification
 =================================  =============================================================
 Command                            Content
 =================================  =============================================================
-``make -C tests/mem check``        random traffic on every wrapper in both views, the ASIC view
-                                   as mapped by Yosys on the DP16KD model, the PDPW16KD model,
-                                   and a planted read address fault that must fail
+``make -C tests/mem check``        random traffic on every wrapper but ``sram_1rw1r`` (which
+                                   only the engine's FPGA-view run exercises) in both views,
+                                   with and without the output register, the ASIC view as mapped by
+                                   Yosys on the DP16KD model, the PDPW16KD model, and planted
+                                   faults (a read address, an output register that ignores
+                                   oce, OCEB tied high) that must fail
 ``make -C tests/gate_pass check``  conversion of a design with every flop kind, a memory, a
                                    chained gate and a gated submodule, proved equal to the
                                    latch-gated original by a SAT miter on both Yosys front
