@@ -104,7 +104,8 @@ s11     JL, known parts of the moves, third lookup address (R(lmax + 1) or
 s12     first and last nonzero, counts, parities, sums within quads, level
         flags, costs of the up and down moves with the third lookup
 s13     prefix sums across quads
-s14     EG of every lane, group sum, sign hiding offer of each lane
+s14     EG of every lane, group sum, sign hiding offer of each lane and its
+        whole-group mask
 s15     zeroing and group cost, candidate minimum and whole-group sign hiding
         over lane pairs
 s16     both trees over quarters

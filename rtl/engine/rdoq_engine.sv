@@ -652,7 +652,22 @@ module rdoq_engine
     logic                  down_last;
   } offer_t;
 
+  offer_t offer_s13 [16];
   offer_t offer_s [14:18][16];
+
+  always_comb
+    for (int j = 0; j < 16; j++) begin
+      logic one, zero_level;
+      one = one_s[13][j];
+      zero_level = !nonzero_s[13][j];
+      offer_s13[j].up = lane_up[j];
+      offer_s13[j].down = lane_down[j];
+      offer_s13[j].down_first = lane_down[j] <= lane_up[j];
+      offer_s13[j].up_inside = lane_up_allowed[j] && (!zero_level || 4'(j) > first_s[13]);
+      offer_s13[j].down_inside = lane_down_allowed[j] && !(one && 4'(j) == first_s[13]);
+      offer_s13[j].up_last = lane_up_allowed[j] && !zero_level;
+      offer_s13[j].down_last = lane_down_allowed[j] && !one;
+    end
   logic hide_whole_s [13:18];
   logic negative_first_s [13:18];
 
@@ -661,18 +676,8 @@ module rdoq_engine
                         parity_s[12][15] != negative_s12[first_s[12]];
     negative_first_s[13] <= negative_s12[first_s[12]];
 
-    for (int j = 0; j < 16; j++) begin
-      logic one, zero_level;
-      one = one_s[13][j];
-      zero_level = !nonzero_s[13][j];
-      offer_s[14][j].up <= lane_up[j];
-      offer_s[14][j].down <= lane_down[j];
-      offer_s[14][j].down_first <= lane_down[j] <= lane_up[j];
-      offer_s[14][j].up_inside <= lane_up_allowed[j] && (!zero_level || 4'(j) > first_s[13]);
-      offer_s[14][j].down_inside <= lane_down_allowed[j] && !(one && 4'(j) == first_s[13]);
-      offer_s[14][j].up_last <= lane_up_allowed[j] && !zero_level;
-      offer_s[14][j].down_last <= lane_down_allowed[j] && !one;
-    end
+    for (int j = 0; j < 16; j++)
+      offer_s[14][j] <= offer_s13[j];
 
     for (int s = 15; s <= 18; s++)
       offer_s[s] <= offer_s[s-1];
@@ -684,7 +689,7 @@ module rdoq_engine
 
   // a group hides as if kept whole up to its own last nonzero level, and once
   // more up to its own candidate, which is what K's group needs after truncation
-  move_t whole_eighth_s15 [8], whole_quarter_s16 [4], whole_half_s17 [2], whole_s18;
+  move_t whole_leaf_s14 [16], whole_eighth_s15 [8], whole_quarter_s16 [4], whole_half_s17 [2], whole_s18;
   move_t cut_leaf_s19 [16], cut_eighth_s20 [8], cut_quarter_s21 [4], cut_half_s22 [2], cut_s23;
   logic hide_cut_s [19:23];
 
@@ -701,9 +706,12 @@ module rdoq_engine
   endfunction
 
   always_ff @(posedge clk) begin
+    // the whole-group masks come from registers spread over the lanes, so
+    // the masked offers are registered before the first compare
+    for (int j = 0; j < 16; j++)
+      whole_leaf_s14[j] <= masked(offer_s13[j], j, last_s[13]);
     for (int k = 0; k < 8; k++)
-      whole_eighth_s15[k] <= move_min(masked(offer_s[14][2*k], 2*k, last_s[14]),
-                                      masked(offer_s[14][2*k+1], 2*k+1, last_s[14]));
+      whole_eighth_s15[k] <= move_min(whole_leaf_s14[2*k], whole_leaf_s14[2*k+1]);
     for (int k = 0; k < 4; k++)
       whole_quarter_s16[k] <= move_min(whole_eighth_s15[2*k], whole_eighth_s15[2*k+1]);
     for (int k = 0; k < 2; k++)
