@@ -18,8 +18,8 @@ module ebr_tile #(
   // A 36-bit read takes both halves through the port B output register under
   // OCEB, as in nextpnr's PDPW16KD mapping, but nextpnr times DOA by
   // REGMODE_A, so that mode is set as well.
-  localparam string READ_REGMODE = OUTPUT_REGISTER ? "OUTREG" : "NOREG";
-  localparam string WRITE_REGMODE = OUTPUT_REGISTER && READ_WIDTH == 36 ? "OUTREG" : "NOREG";
+  localparam READ_REGMODE = OUTPUT_REGISTER ? "OUTREG" : "NOREG";
+  localparam WRITE_REGMODE = OUTPUT_REGISTER && READ_WIDTH == 36 ? "OUTREG" : "NOREG";
 
   // port addresses count bits, with the byte enables in the low bits
   logic [13:0] write_address;
