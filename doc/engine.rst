@@ -332,35 +332,36 @@ Resources
 =========
 
 The figures are those of synth_ecp5 -nowidelut on the LFE5U-85F at commit
-ae1fa4b, recorded in runs/engine-area.md with the routed timing.
+bbd456f, recorded in runs/engine-area.md with the routed timing.
 
 ==================  ========  ==========================================
 Resource            Used      Note
 ==================  ========  ==========================================
-LUT4, logic         14,182
-LUT4, carry         10,198    5,099 CCU2C
-LUT4, RAM and RAMW  1,050     175 TRELLIS_DPR16X4
-LUT4 total          25,430    30% of the device
-flops               21,401
+LUT4, logic         13,616
+LUT4, carry         10,208    5,104 CCU2C
+LUT4, RAM and RAMW  666       111 TRELLIS_DPR16X4
+LUT4 total          24,490    29% of the device
+flops               25,152
 MULT18X18D          48        three per lane
 DP16KD              33        16 lane table RAMs, 8 shared third-lookup
                               RAMs, 8 output queue tiles, shadow tables
 ==================  ========  ==========================================
 
-Of the 175 RAM cells, 64 are the last position files, 64 the level ring
-(since carried in flops), 8 the CRC ring and 39 the per-TU stores. A lane
-synthesized alone takes 481 logic LUTs, 212 CCU2C and 723 flops, 905 LUTs
-in all, so the sixteen lanes hold 14,480 of the LUTs.
+Of the 111 RAM cells, 64 are the last position files, 8 the CRC ring and 39
+the per-TU stores. A lane synthesized alone takes 451 logic LUTs, 212
+CCU2C and 728 flops, 875 LUTs in all, so the sixteen lanes hold 14,000 of
+the LUTs. After packing, every carry chain takes 4 LUT cells more than its
+CCU2C cells, about 2,400 for the engine's 582 chains.
 
-The engine is still 1.7 times the plan's estimate of 15,000 LUTs, and it
+The engine is still 1.6 times the plan's estimate of 15,000 LUTs, and it
 holds 33 EBR against the plan's 4. The 24 table RAMs replace 576 RAM cells
 of distributed rate files and their adders, and the 8 queue tiles 134 RAM
 cells. With the EBR of both engines the image holds 184 of the device's 208
 (the CI synthesis of the image), which leaves fewer than the 30 that the
 specification's sizing of the quantization-matrix change takes, so that
 change must first take the queue back out of block RAM or into the level
-buffer. The same change must
-also widen the costs as given in `Lane arithmetic`_.
+buffer. The same change must also widen the costs as given in
+`Lane arithmetic`_.
 
 Verification
 ============

@@ -59,91 +59,98 @@ Icarus Verilog 13, rumur from Debian for `make model`. Build outputs go to
 
 ## Status
 
-Figures below come from commit 30dacd8 and the CI run of that
-commit (`bash .ci/run` on a clean clone, empty HOME), unless a record in
-`runs/` names another.
+Figures below come from commit bbd456f and the CI run of that commit
+(`bash .ci/run` on a clean clone, empty HOME), unless a record in `runs/`
+names another.
 
 | Item | State |
 |---|---|
 | Specification, interface description, review table | written; the link rules were revised after the Murphi models found four faults |
-| C++ model and tool | built; `make -C model check` 79 passed; a 1080p frame of 388,800 groups in about 1 s |
+| C++ model and tool | built; `make -C model check` passes; a 1080p frame of 388,800 groups in about 1 s |
 | Model tests written from the specification | 108 hand-worked cases pass; 14 planted model bugs all caught |
 | Murphi link models | both pass within five minutes each (`make model`); planted rule faults are caught |
-| Top level with every board port, PLLs, resets | built; 54 MHz core clock exactly, 240 MHz transmit, 125 MHz SDRAM with a 4.8 ns pin clock lag, USB clock deskewed by the fourth PLL |
+| Top level with every board port, PLLs, resets | built; 54 MHz core clock exactly, 240 MHz transmit, 125 MHz SDRAM with a 4.8 ns pin clock lag, USB clock deskewed by the fourth PLL; the USB bus and SDRAM registers sit in the I/O cells |
 | Pin and bank plan | every port pinned, checked against the Trellis database on every CI run |
-| SRAM wrappers, clock-gate pass, per-unit report | built and tested; every memory lands in EBR |
-| Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, a 256-TU stall, matched and skewed lanes, clock stops and a reset of each domain alone (10 cases pass; the trace case is a listed miss) |
+| SRAM wrappers, clock-gate pass, per-unit report | built and tested; every memory lands in EBR; an output-register option for block RAM reads |
+| RDOQ engine | bit-exact with the model (`make -C tests/engine check`, 70,383 checks); 48 MULT18X18D; 25,070 LUT equivalents each in the image's unit report (24,490 synthesized alone, 25,152 flip-flops) and 33 EBR; out of context 77.36 MHz on seed 1 against 72 (bbd456f, `runs/engine-area.md`), seed 2 not finished routing |
+| Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, a 256-TU stall, matched and skewed lanes, clock stops, a reset of each domain alone, and a trace captured to SDRAM, read back over USB and replayed identically (11 cases pass) |
 | Realignment without host action | 68 us after a 20 us upstream clock stop, 269 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification |
-| Synthesis and pack of the whole image | run in CI (synthesis 1,105 s); after packing 109,315 LUT cells (130% of the device), 61,767 flip-flops (73%), 121 EBR, 96 MULT18X18D; the image does not fit (see the known issues) |
-| CI run | 24 passed, 0 failed, one known miss (`.ci/known_misses`), about 23 minutes on this machine |
+| Unit timing out of context | engine 77.36 MHz on seed 1 against 72, seed 2 not finished routing; receive link 160.15 and 168.10 MHz; transmit link 171.14 and 174.43 MHz; bridges, trace and buffers at their targets (`runs/`) |
+| Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); routed delay bounds not checked |
+| Synthesis and pack of the whole image | run in CI; 75,688 LUT equivalents before packing (the per-unit table prints in CI), 81,169 LUT cells after packing (97% of the device), 67,780 flip-flops (81%), 184 EBR, 96 MULT18X18D; the image does not fit (see the known issues) |
+| Place and route | rehearsed with stand-in engines (`runs/full/rehearsal.rst`, placement picture `runs/full/rehearsal_placement.png`); the product image cannot be placed until it fits |
+| CI run | 24 passed, 1 failed (the gate-pass testbench, which Icarus could not elaborate after a wrapper change; fixed in 06ceb2d, which changes only that parameter's form), about 21 minutes on this machine |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
-| Place and route of the full image | not possible yet, the image is 1.6 times the device |
 
 
 ## Known issues
 
-1. The image does not fit. The first full image needed 136,369 LUT cells
-   and 107,585 flip-flops against 83,640 of each
-   (`runs/full/first_full_image.rst`). After the engine's first area
-   reduction the CI run of 30dacd8 packs to 109,315 LUT cells (130%) and
-   61,767 flip-flops (73%), with the two engines at 69,862 LUT equivalents
-   against a plan of 30,000.
-   No place and route, timing, hold or bitstream result exists for the
-   image, and the floorplan is untested. The reduction of the engine under
-   way is recorded in `runs/engine-area.md`.
-2. The engine misses its out-of-context target: 64.19 MHz at best against
-   72 MHz after the area reduction (`runs/engine-area.md`), with most of
-   each critical path in routing because one engine spreads over half the
-   device (`runs/engine-ooc.md`, `runs/engine-placement.md`). The engine is
-   34,229 LUT equivalents and 22,076 flip-flops against a plan of 15,000
-   LUTs, and its sixteen lanes alone are 22,384, so the lane structure
-   itself must change to reach the plan.
-3. A table commit stalls the engine's input for 195 cycles before the TU
+1. The image does not fit. The CI synthesis of bbd456f gives 75,688
+   LUT equivalents against the device's 83,640 LUT4 and packs to
+   81,169 LUT cells (97%) and 67,780 flip-flops. Packing adds 4 LUT
+   cells for every carry chain (`runs/engine-area.md`). A rehearsal with
+   stand-in engines (`runs/full/rehearsal.rst`) placed legally at 83% and
+   failed legal placement at 94%. So no place and route, timing, hold or
+   bitstream result exists for the product image. The two engines are
+   50,139 of it against a plan of 30,000, after two area reductions
+   (from 69,862); the lanes are near the floor of the specified lane
+   arithmetic at about 900 LUT equivalents each.
+2. Units above their estimates: engine 25,070 LUT equivalents and
+   33 EBR each against 15,000 and 4; tile buffers 3,189 against 1,500
+   each; level buffers 2,567 against 1,200 each; receive link 4,413
+   against 2,500; transmit link 2,202 against 2,000. The image holds
+   184 of the device's 208 EBR, which leaves fewer than the 30 that the
+   specification's sizing of the quantization-matrix change needs.
+3. The engine meets its out-of-context target of 72 MHz on seed 1 at 77.36 MHz (bbd456f, `runs/engine-area.md`); seed 2 had not finished routing after 40 minutes (router2, 11 wires still overused at iteration 117) and estimated 65.51 MHz after placement, so only one seed is shown to meet it. The margin moves by several MHz from seed to seed and with small changes, because most of each critical path is routing between lanes spread over half the device.
+4. The rehearsal of the full place and route (stand-in engines, seed 1)
+   reached 56.07 MHz on clk_core against 54, 112.93 on rx_sclk and 111.47 on
+   tx_sclk against 120, with the worst paths crossing units in one cycle:
+   trace to host and back (core), receive link to bridge, bridge to
+   transmit link. The bridge and transmit link now register every signal
+   between them and the links, but the receive link's outputs to the
+   bridge still leave a distributed RAM read, and the trace-to-host
+   readback handshake is still combinational both ways. Neither was placed
+   again. Router1 stalled in 3 of 6 rehearsal runs; router2 always finished
+   but lost 8 to 22% of Fmax.
+5. Hold: nextpnr 0.11.1 reports hold only when it finds a violation, with
+   ideal clocks and without I/O timing; no rehearsal run reported one.
+   Clock skew, the routed delay of every crossing and the routed skew of the
+   gray pointers (second review case S1) are not checked.
+6. A table commit stalls the engine's input for 195 cycles before the TU
    that takes the new tables, beyond the two idle cycles per TU of the
    specification. Commits are rare, but the figure is not met.
-4. Unit timing out of context: the receive link reaches 134.9 and
-   140.9 MHz against 160 MHz (`runs/rx-link-ooc.md`), the transmit link
-   148 MHz against 160 MHz, the trace unit's SDRAM side 124 MHz against
-   167 MHz. Each runs at its operating clock with margin out of context.
-5. Units above their estimates: receive link 7,650 LUTs against 2,500,
-   tile buffers 4,200 against 1,500 each, level buffers 3,200 against
-   1,200 each, the trace unit 9 EBR against 8.
-6. The structural clock-crossing check (`make crossings`) lists every
-   crossing of the synthesized image and reports 11 groups that are not
-   two-flop synchronizers, gray pointers or FIFO memories: register-bus
-   handshakes into the rx and tx domains, the trace status snapshot and
-   FIFO storage held in flip-flops. Each needs a waiver with its proof or
-   a fix. The routed delay and gray-pointer skew bounds (second review
-   case S1) are not checked, since no routed image exists. This step is a
-   listed known miss in CI.
-7. The top-level trace case captures 5,100 records and reads 10,200 words
-   back through the USB bridge, but every word reads as zero, so the
-   replay of a captured trace (review findings R3 and R7 at the top level)
-   fails. It is a listed known miss of the top-level testbench. The trace
-   unit's own testbench passes capture, wrap, stop, refused readback and
-   readback.
+7. The output enables of the USB data and SDRAM data pins come from a LUT,
+   because this flow gives a tristate pin no registered T input; the
+   SDRAM turn-on path has a 6.6 ns limit. All I/O cell delays in
+   `doc/io_budget.rst` are assumed figures, and the host bridge assumes the
+   FT601 holds TXE_N high for at least two clock edges. The host FIFOs use
+   a 36-bit block RAM read with the output register on a variable OCE,
+   which rests on the project's DP16KD model and has not been tried on a
+   device.
 8. Not run: full-length runs in Verilator, line coverage, the smoke test on
    the synthesized netlist and the four-state Icarus run. The project's
    DELAYF model passes only one edge under Icarus, which the four-state run
    will hit.
-9. The I/O budgets in `doc/io_budget.rst` rest on assumed device, FT601
-    and SDRAM figures. The USB input setup margin is 0.3 ns at the assumed
-    pad delay, and the host bridge assumes the FT601 holds TXE_N high for
-    at least two clock edges.
-10. A transmit reset flushes whole TUs from the outbound FIFOs, and the
+9. A transmit reset flushes whole TUs from the outbound FIFOs, and the
     downstream board sees only a tag gap for them, with no lost report.
-11. A single candidate running alone at the full link rate overflows its
+10. A single candidate running alone at the full link rate overflows its
     core-side path after about 210 us (specification, core-side rates).
     Balanced 1080p60 traffic is far inside the limit.
-12. A TILE command sent before its engine is selected blocks every command
+11. A TILE command sent before its engine is selected blocks every command
     behind it until a reset. Register reads that time out return 0 in the
-    receive range and 0xBAD0_ADD5 in the transmit range.
-13. The Murphi block-checker model is cut to two TUs on candidate 0 and one
+    receive range and 0xBAD0_ADD5 in the transmit range. A receive
+    register read takes 9 to 10 core cycles.
+12. The Murphi block-checker model is cut to two TUs on candidate 0 and one
     on candidate 1 with one fault per run, and leaves out alignment loss.
     The refused-block sequence wrap needs a full-length run that has not
     been made. A run of refused blocks counts as missing more than once.
-14. The per-position quantization matrices are sized in the specification
-    (about 1,300 LUTs and 15 EBR per engine) but not built. The engine's
-    cost paths are now sized for the first release's weight of 256, so the
-    change must also widen them back to the specification's widths, and its
-    size must be rechecked once the engine is near its plan.
+13. The per-position quantization matrices are sized in the specification
+    but not built. The engine's cost paths are sized for the first
+    release's weight of 256, and its lanes split the quantizer's shift
+    between the scale and a four-way select that holds for scales below
+    2^15, so that change must widen the costs, restore the full shifter
+    and free EBR, as the specification's sizing now counts.
+14. The receive link's counter test does not catch a read that ignores an
+    event still waiting to be added to its counter, because such events are
+    almost always added before a read arrives. `sram_1rw1r` is exercised
+    only by the engine's FPGA-view run, not by `tests/mem`.

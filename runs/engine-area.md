@@ -204,6 +204,9 @@ ROUTER=router2 report` (`--placer static`, 72 MHz):
 | 6a644d4 | 68.06 | 66.41 | lane s10: chained compares, decision, select into the subtractor |
 | b8338bf | 68.93 | 75.18 | lane s10: lmax equality trees into the decision |
 | ae1fa4b | 72.64 | 77.22 | table copy: shadow RAM output through rate_base into the table words |
+| de01e21 | 69.45 | not finished | truncated tree: candidate position through the offer masks into the first compare |
+| 47b5055 | 64.14 | not finished | whole-group tree: last nonzero position through the offer masks into the first compare |
+| bbd456f | 77.36 | not finished (65.51 after placement) | seed 1: lane down move through the offer compare into the masked whole-group leaf |
 
 ```
 seed 1: clk 72.64 MHz against 72.00 MHz
@@ -236,3 +239,14 @@ LUT-equivalents and 16 packed cells more, 147 in all, measured by
 replacing them with a stand-in function in a lane synthesized alone; they
 are the largest item of the lane that is not arithmetic of the
 specification.
+
+Two later changes moved the limiting path from the lanes into the sign
+hiding trees. Carrying the levels in flops (de01e21) and the shift select
+left seed 1 at 69.45 MHz on the truncated tree's masks, and with those
+masked offers registered (47b5055) seed 1 fell to 64.14 MHz on the
+whole-group tree's masks. With both trees starting from registered leaves
+(bbd456f) seed 1 reaches 77.36 MHz. Seed 2 of that commit had not finished
+routing with router2 after 40 minutes, 11 wires still overused at iteration
+117, after a placement estimate of 65.51 MHz, so the target is shown on one
+seed only. The runs of de01e21 and 47b5055 were stopped once seed 1 had
+failed.
