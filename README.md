@@ -59,9 +59,9 @@ Icarus Verilog 13, rumur from Debian for `make model`. Build outputs go to
 
 ## Status
 
-Figures below come from commit bbd456f and the CI run of that commit
-(`bash .ci/run` on a clean clone, empty HOME), unless a record in `runs/`
-names another.
+Figures below come from the CI runs of commits bbd456f and 7033464
+(`bash .ci/run` on a clean clone, empty HOME), which synthesize to the same
+image, unless a record in `runs/` names another.
 
 | Item | State |
 |---|---|
@@ -72,14 +72,14 @@ names another.
 | Top level with every board port, PLLs, resets | built; 54 MHz core clock exactly, 240 MHz transmit, 125 MHz SDRAM with a 4.8 ns pin clock lag, USB clock deskewed by the fourth PLL; the USB bus and SDRAM registers sit in the I/O cells |
 | Pin and bank plan | every port pinned, checked against the Trellis database on every CI run |
 | SRAM wrappers, clock-gate pass, per-unit report | built and tested; every memory lands in EBR; an output-register option for block RAM reads |
-| RDOQ engine | bit-exact with the model (`make -C tests/engine check`, 70,383 checks); 48 MULT18X18D; 25,070 LUT equivalents each in the image's unit report (24,490 synthesized alone, 25,152 flip-flops) and 33 EBR; out of context 77.36 MHz on seed 1 against 72 (bbd456f, `runs/engine-area.md`), seed 2 not finished routing |
+| RDOQ engine | bit-exact with the model (`make -C tests/engine check`, 70,383 checks); 48 MULT18X18D; 25,070 LUT equivalents each in the image's unit report (24,490 synthesized alone, 25,152 flip-flops) and 33 EBR; out of context 77.36 and 68.02 MHz on seeds 1 and 2 against 72 (bbd456f, `runs/engine-area.md`) |
 | Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, a 256-TU stall, matched and skewed lanes, clock stops, a reset of each domain alone, and a trace captured to SDRAM, read back over USB and replayed identically (11 cases pass) |
 | Realignment without host action | 68 us after a 20 us upstream clock stop, 269 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification |
-| Unit timing out of context | engine 77.36 MHz on seed 1 against 72, seed 2 not finished routing; receive link 160.15 and 168.10 MHz; transmit link 171.14 and 174.43 MHz; bridges, trace and buffers at their targets (`runs/`) |
+| Unit timing out of context | engine 77.36 and 68.02 MHz against 72; receive link 160.15 and 168.10 MHz; transmit link 171.14 and 174.43 MHz; bridges, trace and buffers at their targets (`runs/`) |
 | Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); routed delay bounds not checked |
 | Synthesis and pack of the whole image | run in CI; 75,688 LUT equivalents before packing (the per-unit table prints in CI), 81,169 LUT cells after packing (97% of the device), 67,780 flip-flops (81%), 184 EBR, 96 MULT18X18D; the image does not fit (see the known issues) |
 | Place and route | rehearsed with stand-in engines (`runs/full/rehearsal.rst`, placement picture `runs/full/rehearsal_placement.png`); the product image cannot be placed until it fits |
-| CI run | 24 passed, 1 failed (the gate-pass testbench, which Icarus could not elaborate after a wrapper change; fixed in 06ceb2d, which changes only that parameter's form), about 21 minutes on this machine |
+| CI run | 7033464: 25 passed, 0 failed, 23 minutes on this machine (bbd456f had failed the gate-pass testbench, which Icarus could not elaborate after a memory wrapper change, fixed in 06ceb2d) |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
 
 
@@ -93,15 +93,21 @@ names another.
    failed legal placement at 94%. So no place and route, timing, hold or
    bitstream result exists for the product image. The two engines are
    50,139 of it against a plan of 30,000, after two area reductions
-   (from 69,862); the lanes are near the floor of the specified lane
-   arithmetic at about 900 LUT equivalents each.
+   (from 69,862). A lane is 875 LUT equivalents, and the further
+   reductions found so far are small (`runs/engine-area.md`).
 2. Units above their estimates: engine 25,070 LUT equivalents and
    33 EBR each against 15,000 and 4; tile buffers 3,189 against 1,500
    each; level buffers 2,567 against 1,200 each; receive link 4,413
    against 2,500; transmit link 2,202 against 2,000. The image holds
    184 of the device's 208 EBR, which leaves fewer than the 30 that the
    specification's sizing of the quantization-matrix change needs.
-3. The engine meets its out-of-context target of 72 MHz on seed 1 at 77.36 MHz (bbd456f, `runs/engine-area.md`); seed 2 had not finished routing after 40 minutes (router2, 11 wires still overused at iteration 117) and estimated 65.51 MHz after placement, so only one seed is shown to meet it. The margin moves by several MHz from seed to seed and with small changes, because most of each critical path is routing between lanes spread over half the device.
+3. The engine meets its out-of-context target of 72 MHz on seed 1 at
+   77.36 MHz and misses it on seed 2 at 68.02 MHz (bbd456f,
+   `runs/engine-area.md`). Seed 2 fails inside lane 0, from the candidate
+   cost through the decision compares into the select of J*, with 11.70 ns
+   of its 14.70 ns in routing. The margin moves by several MHz from seed to
+   seed and with small changes, because most of each critical path is
+   routing between cells that the placer spreads over half the device.
 4. The rehearsal of the full place and route (stand-in engines, seed 1)
    reached 56.07 MHz on clk_core against 54, 112.93 on rx_sclk and 111.47 on
    tx_sclk against 120, with the worst paths crossing units in one cycle:

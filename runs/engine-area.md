@@ -206,7 +206,7 @@ ROUTER=router2 report` (`--placer static`, 72 MHz):
 | ae1fa4b | 72.64 | 77.22 | table copy: shadow RAM output through rate_base into the table words |
 | de01e21 | 69.45 | not finished | truncated tree: candidate position through the offer masks into the first compare |
 | 47b5055 | 64.14 | not finished | whole-group tree: last nonzero position through the offer masks into the first compare |
-| bbd456f | 77.36 | not finished (65.51 after placement) | seed 1: lane down move through the offer compare into the masked whole-group leaf |
+| bbd456f | 77.36 | 68.02 | seed 1: lane down move through the offer compare into the masked whole-group leaf; seed 2: lane 0 decision compares into the J* select |
 
 ```
 seed 1: clk 72.64 MHz against 72.00 MHz
@@ -245,8 +245,16 @@ hiding trees. Carrying the levels in flops (de01e21) and the shift select
 left seed 1 at 69.45 MHz on the truncated tree's masks, and with those
 masked offers registered (47b5055) seed 1 fell to 64.14 MHz on the
 whole-group tree's masks. With both trees starting from registered leaves
-(bbd456f) seed 1 reaches 77.36 MHz. Seed 2 of that commit had not finished
-routing with router2 after 40 minutes, 11 wires still overused at iteration
-117, after a placement estimate of 65.51 MHz, so the target is shown on one
-seed only. The runs of de01e21 and 47b5055 were stopped once seed 1 had
-failed.
+(bbd456f) seed 1 reaches 77.36 MHz. Seed 2 of that commit took router2
+about 70 minutes and ends at 68.02 MHz, inside lane 0, from the candidate
+cost through the decision compares into the select of J*, with 11.70 ns of
+its 14.70 ns in routing:
+
+```
+seed 1: Info: Max frequency for clock 'clk': 77.36 MHz (PASS at 72.00 MHz)
+seed 2: ERROR: Max frequency for clock 'clk': 68.02 MHz (FAIL at 72.00 MHz)
+```
+
+So the target is met on one seed of two. The same lane path was 13.30 ns
+on seed 2 of b8338bf; how far the placer spreads one lane decides it. The
+runs of de01e21 and 47b5055 were stopped once seed 1 had failed.
