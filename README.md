@@ -160,3 +160,9 @@ image, unless a record in `runs/` names another.
     event still waiting to be added to its counter, because such events are
     almost always added before a read arrives. `sram_1rw1r` is exercised
     only by the engine's FPGA-view run, not by `tests/mem`.
+15. Repeated code found by a duplicate scan and not yet factored: the FPGA
+    views of the three fused adders (`rtl/engine/fpga/rdoq_gated_add.sv`,
+    `rdoq_flip_add.sv`, `rdoq_select_sub.sv`) repeat one carry-chain
+    structure with different LUT tables, the receive register block repeats
+    its event-collection registers, and the output tail of the speed bridge
+    repeats its TU-completion tracking for its two port options.
