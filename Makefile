@@ -42,7 +42,7 @@ test:
 	bash scripts/run_ci.sh
 
 # full image
-$(FULL)/rdoq_top.json: flow/full/synth.tcl $(SYNTH_RTL) scripts/unit_report.py
+$(FULL)/rdoq_top.json: flow/full/synth.tcl flow/yosys/carry.tcl flow/yosys/carry_map.v scripts/carry_ends.py $(SYNTH_RTL) scripts/unit_report.py
 	mkdir -p $(FULL)
 	SYNTH_SOURCES="$(SYNTH_RTL)" SYNTH_INCLUDES="$(INCLUDES)" SYNTH_OUT=$(FULL) yosys -q -l $(FULL)/synth.log -c flow/full/synth.tcl
 	python3 scripts/unit_report.py --stat $(FULL)/hierarchy.json --top rdoq_top | tee $(FULL)/units.txt

@@ -1,4 +1,5 @@
 yosys -import
+source flow/yosys/carry.tcl
 
 set out $::env(SYNTH_OUT)
 set sources $::env(SYNTH_SOURCES)
@@ -23,7 +24,7 @@ if {[file exists flow/yosys/clock_gate.tcl]} {
 }
 
 # per-unit figures before flattening
-synth_ecp5 -nowidelut -noflatten -top rdoq_top
+synth_ecp5_carry -nowidelut -noflatten -top rdoq_top
 tee -q -o $out/hierarchy.json stat -json
 tee -q -o $out/hierarchy.txt stat
 
@@ -32,4 +33,4 @@ hierarchy -top rdoq_top -purge_lib
 opt_clean
 stat
 check -assert
-write_json $out/rdoq_top.json
+write_netlist $out/rdoq_top.json

@@ -18,7 +18,7 @@ all: report
 
 synth: $(OUT)/$(TOP).json
 
-$(OUT)/$(TOP).json: $(SOURCES) $(UNIT).f synth.tcl
+$(OUT)/$(TOP).json: $(SOURCES) $(UNIT).f synth.tcl ../yosys/carry.tcl ../yosys/carry_map.v
 	@mkdir -p $(OUT)
 	OOC_TOP=$(TOP) OOC_OUT=$(OUT) OOC_SOURCES="$(SOURCES)" OOC_INCLUDES="$(INCLUDES)" \
 	    yosys -q -l $(OUT)/synth.log -c synth.tcl > /dev/null

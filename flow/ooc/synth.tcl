@@ -1,4 +1,5 @@
 yosys -import
+source [file join [file dirname [info script]] .. yosys carry.tcl]
 
 set top $::env(OOC_TOP)
 set out $::env(OOC_OUT)
@@ -20,7 +21,7 @@ close $handle
 read_slang --top $top -D SYNTHESIS {*}$includes -v $library/cells_bb.v -v $out/dp16kd.v -v [file join [file dirname [info script]] .. yosys ccu2c_bb.v] {*}$sources
 hierarchy -check -top $top
 
-synth_ecp5 -nowidelut -top $top
+synth_ecp5_carry -nowidelut -top $top
 tee -q -o $out/utilization.txt stat
 check -assert
-write_json $out/$top.json
+write_netlist $out/$top.json

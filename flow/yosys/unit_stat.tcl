@@ -1,4 +1,5 @@
 yosys -import
+source [file join [file dirname [info script]] carry.tcl]
 
 set top $::env(UNIT_TOP)
 set out $::env(UNIT_OUT)
@@ -21,7 +22,7 @@ source [file join [file dirname [info script]] clock_gate.tcl]
 # memories that did not come through a wrapper show up here
 tee -q -o $out/$top.pre.json stat -json
 
-synth_ecp5 -nowidelut -top $top
+synth_ecp5_carry -nowidelut -top $top
 tee -q -o $out/$top.post.json stat -json
 tee -q -o $out/$top.stat.txt stat
-write_json $out/$top.json
+write_netlist $out/$top.json

@@ -1,4 +1,5 @@
 yosys -import
+source [file join [file dirname [info script]] .. .. flow yosys carry.tcl]
 
 set top $::env(OOC_TOP)
 set out $::env(OOC_OUT)
@@ -16,7 +17,7 @@ close $handle
 read_slang --top $top -D SYNTHESIS -v $library/cells_bb.v -v $out/dp16kd.v {*}$sources
 hierarchy -check -top $top
 
-synth_ecp5 -nowidelut -top $top
+synth_ecp5_carry -nowidelut -top $top
 tee -q -o $out/utilization.txt stat
 check -assert
-write_json $out/$top.json
+write_netlist $out/$top.json

@@ -1,4 +1,5 @@
 yosys -import
+source [file join [file dirname [info script]] .. .. flow yosys carry.tcl]
 
 set out build/rx_link/ooc
 set library [file join [exec yosys-config --datdir] ecp5]
@@ -16,7 +17,7 @@ read_slang --top rdoq_rx_fabric -D SYNTHESIS -v $library/cells_bb.v -v $out/dp16
   rtl/link/rdoq_rx_train.sv rtl/link/rdoq_rx_check.sv rtl/link/rdoq_rx_release.sv \
   rtl/link/rdoq_rx_regs.sv rtl/link/rdoq_rx_clock_monitor.sv rtl/link/rdoq_rx_fabric.sv
 hierarchy -check -top rdoq_rx_fabric
-synth_ecp5 -nowidelut -top rdoq_rx_fabric
+synth_ecp5_carry -nowidelut -top rdoq_rx_fabric
 tee -o $out/utilization.txt stat
 check -assert
-write_json $out/rx_fabric.json
+write_netlist $out/rx_fabric.json

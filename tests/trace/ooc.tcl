@@ -1,4 +1,5 @@
 yosys -import
+source [file join [file dirname [info script]] .. .. flow yosys carry.tcl]
 
 set out $::env(OOC_OUT)
 set sources $::env(OOC_SOURCES)
@@ -21,7 +22,7 @@ yosys proc
 tribuf -formal
 chformal -remove
 
-synth_ecp5 -nowidelut -top rdoq_trace
+synth_ecp5_carry -nowidelut -top rdoq_trace
 
 # the sdram pad registers have no pads to join here, and nextpnr stops on an
 # i/o cell register that it cannot place, so they stay fabric flops
@@ -29,4 +30,4 @@ setattr -unset syn_useioff
 
 tee -q -o $out/utilization.txt stat
 check -assert
-write_json $out/rdoq_trace.json
+write_netlist $out/rdoq_trace.json
