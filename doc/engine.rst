@@ -30,7 +30,8 @@ lvl_commit     out  1      beat is the commit and carries lvl_record
 lvl_index      out  6      group index of a level write
 lvl_levels     out  256    16 signed levels in in-group scan order
 lvl_record     out  64     result record of a commit, and the TU's size and
-                           scan in descriptor positions on a level write
+                           scan in descriptor positions on a level write,
+                           whose other bits carry no meaning
 trc_valid      out  1      one pulse per trace record, no back-pressure
 trc_data       out  64     trace record
 rb_*                       register bus, engine offsets 0x000 to 0x7FF
@@ -73,11 +74,12 @@ head is held, every slot that can still write must find room: the 25 slots
 in s0 to s24, the beat being taken and the two slots that follow a TU's
 last beat without a check of the queue, 28 in all (QUEUE_SLOTS). The queue
 is a 32 x 267 block RAM (a commit keeps its record in the low bits of the
-levels). A beat is fetched from it whenever the head will be free in the
-next cycle, and lvl_valid, lvl_commit, lvl_index, lvl_levels and lvl_record
-come from the RAM's output in the cycle after the fetch and from a head
-register while the beat waits. A level write carries the TU's size and scan
-in lvl_record bits 47:46 and 44:43. With lvl_ready high one beat a cycle
+levels, and the levels above it are left as they were). A beat is fetched
+from it whenever the head will be free in the next cycle, and lvl_valid,
+lvl_commit, lvl_index, lvl_levels and lvl_record come from the RAM's read
+data, which holds while no other beat is fetched. A level write carries the
+TU's size and scan in lvl_record bits 47:46 and 44:43, and the level buffer
+reads lvl_levels only on a level write. With lvl_ready high one beat a cycle
 leaves and the input never waits for the queue.
 
 ======  ===========================================================================
@@ -230,14 +232,19 @@ takes the second form too, since the lane's RAM holds R(0) and the third
 lookup reads R(1). A move that is not allowed leaves its value unused, so
 no case is built for it.
 
-Three adders have an FPGA view that places a select in the carry cell's own
+Four adders have an FPGA view that places a select in the carry cell's own
 LUT, which synthesis would otherwise leave as a LUT ahead of the adder:
 rdoq_gated_add (a + (enable ? b : 0)) for the partial products of g and
 the third lookup's add, rdoq_flip_add (a + (invert ? ~b : b)) for the
-level write, and rdoq_select_sub ((select ? a1 : a0) - b) for the moves.
-Each FPGA view is proved equal to its ASIC view against the synthesis
-library's model of the carry cell (make -C tests/engine fused), and a
-view with one wrong table bit is seen to fail the proof.
+level write, rdoq_select_sub ((select ? a1 : a0) - b) for the moves, and
+rdoq_select_add (a + (select ? b1 : b0)) for the last position value, whose
+select takes the diagonal scan's order of the sixteen position sums. The
+four share rdoq_carry_chain, whose first half cell gives the carry in with
+its propagate low, so that nextpnr adds no cell of its own at either end of
+the chain. Each FPGA view is proved equal to its ASIC view against the
+synthesis library's model of the carry cell, with the carry into the first
+cell left free (make -C tests/engine fused), and a view with one wrong
+table bit is seen to fail the proof.
 
 Group stage
 ===========
@@ -257,7 +264,10 @@ candidate position, which is where K falls if this group becomes K's group.
 Below the mask position the two decisions see the same lane moves, so both
 are trees of 15 compares over the same offers. The whole-group result goes
 into the level write of the group. The truncated result is kept with the
-group's levels when the group becomes the best, and becomes the fix-up.
+group's levels, cut at its candidate position as they are kept, when the
+group becomes the best, and becomes the fix-up. A zeroed group and the
+fix-up of a TU that is not coded clear the level write register rather than
+going through the write adders with zero levels.
 
 The candidate position leaves the candidate tree in s18, so the truncated
 decision masks the offers in a stage of its own and decides in s23. A last

@@ -333,7 +333,7 @@ module rdoq_engine
   logic [3:0][15:0] last_a_s9;
   logic signed [3:0][17:0] last_b_s9;
   logic signed [17:0] last_cost_s10 [16];
-  logic signed [17:0] lane_last_cost [16];
+  logic signed [17:0] lane_last_diagonal [16];
 
   rdoq_engine_last_file last_columns (
     .clk,
@@ -368,10 +368,14 @@ module rdoq_engine
   end
 
   // the sums are formed by position in the group, and a diagonal scan takes
-  // them in its own order
+  // them in its own order, which each lane selects in its adder
+  logic diagonal_s10;
+
   always_comb
     for (int j = 0; j < 16; j++)
-      lane_last_cost[j] = tu[10].scan == 2'd0 ? last_cost_s10[DIAG4[j]] : last_cost_s10[j];
+      lane_last_diagonal[j] = last_cost_s10[DIAG4[j]];
+
+  assign diagonal_s10 = tu[10].scan == 2'd0;
 
   // lanes
   logic [14:0] lane_level [16];
@@ -396,7 +400,9 @@ module rdoq_engine
       .comp_s5(tu[5].comp),
       .comp_s10(tu[10].comp),
       .rates_s8(rates[8]),
-      .last_cost(lane_last_cost[j]),
+      .diagonal(diagonal_s10),
+      .last_cost(last_cost_s10[j]),
+      .last_cost_diagonal(lane_last_diagonal[j]),
       .rate_third(lane_third[j]),
       .third_address(lane_third_address[j]),
       .level(lane_level[j]),
@@ -815,20 +821,19 @@ module rdoq_engine
   tu_cost_t hidden_change;
   logic [14:0] kept_level [16];
   logic kept_negative [16];
-  logic [3:0] kept_position;
   move_t kept_move;
   logic kept_hide;
 
   always_ff @(posedge clk) begin
     if (slot[20].group)
       hidden_change <= replace_s[20] ? '0 : hidden_change + tu_cost_t'(whole_change_s[20]);
+    // truncated at the candidate as they are kept
     if (slot[23].group && replace_s[23])
       for (int j = 0; j < 16; j++) begin
-        kept_level[j] <= ring_s23[16*j +: 15];
+        kept_level[j] <= 4'(j) <= position_s[23] ? ring_s23[16*j +: 15] : 15'd0;
         kept_negative[j] <= ring_s23[16*j + 15];
       end
     if (slot[23].group && replace_s[23]) begin
-      kept_position <= position_s[23];
       kept_move <= cut_s23;
       kept_hide <= hide_cut_s[23] && cut_s23.valid;
     end
@@ -936,24 +941,28 @@ module rdoq_engine
   end
 
   // s24: level write of a group, or the fix-up write of K's group (group 0
-  // when the tu is not coded), through one adder per lane
+  // when the tu is not coded), through one adder per lane. A zeroed group and
+  // the fix-up of a tu that is not coded clear the write register instead.
   logic [255:0] write_levels_s24;
   logic [5:0] write_index_s24;
   logic [15:0] write_level [16];
   logic [15:0] write_step [16];
   logic write_negative [16];
   logic [15:0] write_sum [16];
+  logic write_zero;
+
+  assign write_zero = slot[23].fix ? !ending_s[24].coded : whole_zero_s[23];
 
   always_comb
     for (int j = 0; j < 16; j++) begin
       logic moved, down;
       if (slot[23].fix) begin
-        write_level[j] = {1'b0, ending_s[24].coded && 4'(j) <= kept_position ? kept_level[j] : 15'd0};
+        write_level[j] = {1'b0, kept_level[j]};
         write_negative[j] = kept_negative[j];
-        moved = ending_s[24].coded && kept_hide && kept_move.lane == 4'(j);
+        moved = kept_hide && kept_move.lane == 4'(j);
         down = kept_move.down;
       end else begin
-        write_level[j] = {1'b0, whole_zero_s[23] ? 15'd0 : ring_s23[16*j +: 15]};
+        write_level[j] = {1'b0, ring_s23[16*j +: 15]};
         write_negative[j] = ring_s23[16*j + 15];
         moved = whole_hide_s[23] && whole_lane_s[23] == 4'(j);
         down = whole_down_s[23];
@@ -975,7 +984,7 @@ module rdoq_engine
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 16; j++)
-      write_levels_s24[16*j +: 16] <= write_sum[j];
+      write_levels_s24[16*j +: 16] <= write_zero ? 16'd0 : write_sum[j];
     write_index_s24 <= !slot[23].fix ? slot[23].index :
                        ending_s[24].coded ? ending_s[24].last[9:4] : 6'd0;
   end
@@ -995,18 +1004,20 @@ module rdoq_engine
   assign beat_valid = slot[LAST_STAGE].group ||
                       (slot[LAST_STAGE].fix && !output_s24.lost) ||
                       slot[LAST_STAGE].commit;
+  // the level buffer reads only the record of a commit, so the levels above
+  // it go through unchanged
   assign beat = {output_s24.size, output_s24.scan, slot[LAST_STAGE].commit, write_index_s24,
-                 slot[LAST_STAGE].commit ? {192'b0, record} : write_levels_s24};
+                 write_levels_s24[255:64], slot[LAST_STAGE].commit ? record : write_levels_s24[63:0]};
 
   // the queue is a block ram read one beat ahead of the head. A beat is read
-  // only when the head will be free in the next cycle, and it is the head
-  // straight from the ram's output in that cycle, so one beat a cycle leaves
-  // while lvl_ready stays high.
+  // only when the head will be free in the next cycle, so one beat a cycle
+  // leaves while lvl_ready stays high, and the ram's read data holds the
+  // head for as long as it waits.
   logic [4:0] ram_write, ram_read;
   logic [5:0] stored;
   logic fetch, fetched;
   logic head_valid;
-  logic [266:0] ram_data, head_data, head;
+  logic [266:0] head;
 
   assign fetch = stored != '0 && (!lvl_valid || pop);
 
@@ -1020,7 +1031,7 @@ module rdoq_engine
     .wdata(beat),
     .re(fetch),
     .raddr(ram_read),
-    .rdata(ram_data)
+    .rdata(head)
   );
 
   always_ff @(posedge clk or negedge rst_n)
@@ -1044,10 +1055,6 @@ module rdoq_engine
       room <= queue_count + 6'(beat_valid) - 6'(pop) <= 6'(QUEUE_LIMIT);
     end
 
-  always_ff @(posedge clk)
-    if (fetched && !pop)
-      head_data <= ram_data;
-
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (rst_n)
@@ -1056,12 +1063,13 @@ module rdoq_engine
 `endif
 
   assign pop = lvl_valid && lvl_ready;
-  assign head = fetched ? ram_data : head_data;
   assign lvl_valid = head_valid || fetched;
   assign lvl_commit = head[262];
   assign lvl_index = head[261:256];
   assign lvl_levels = head[255:0];
-  // level writes carry the TU's size and scan where the descriptor has them
-  assign lvl_record = lvl_commit ? head[63:0] : {16'b0, head[266:265], 1'b0, head[264:263], 43'b0};
+  // level writes carry the TU's size and scan where the descriptor has them,
+  // and the level buffer reads no other bit of lvl_record on a level write
+  assign lvl_record = {head[63:48], lvl_commit ? head[47:46] : head[266:265], head[45],
+                       lvl_commit ? head[44:43] : head[264:263], head[42:0]};
 
 endmodule

@@ -11,7 +11,9 @@ module rdoq_lane
   input  logic                  comp_s5,
   input  logic                  comp_s10,
   input  rates_t                rates_s8,
+  input  logic                  diagonal,
   input  logic signed [17:0]    last_cost,
+  input  logic signed [17:0]    last_cost_diagonal,
   input  logic [17:0]           rate_third,
 
   output logic [5:0]            third_address,
@@ -316,11 +318,17 @@ module rdoq_lane
   // engine shares between two lanes and whose data arrives in s12, and the
   // last position value
   cost_t last_value_s11;
+  logic [COST_WIDTH-1:0] last_sum;
 
   assign third_address = {comp_s10, up_third_s[10] ? address_up_s10 : address_down_s10};
 
+  rdoq_select_add #(.WIDTH(COST_WIDTH)) last_add (
+    .a(cost_s[10]), .b0(cost_t'(last_cost)), .b1(cost_t'(last_cost_diagonal)), .select(diagonal),
+    .sum(last_sum)
+  );
+
   always_ff @(posedge clk)
-    last_value_s11 <= cost_s[10] + cost_t'(last_cost);
+    last_value_s11 <= last_sum;
 
   // s12: move costs, s13: carried to the output
   cost_t up_cost_s12, down_cost_s12;

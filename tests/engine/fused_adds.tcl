@@ -6,7 +6,7 @@ set root [lindex $argv 0]
 set views [lindex $argv 1]
 set library [file join [exec yosys-config --datdir] ecp5]
 
-foreach {module width} {rdoq_gated_add 20 rdoq_gated_add 17 rdoq_flip_add 16 rdoq_select_sub 20 rdoq_select_sub 11} {
+foreach {module width} {rdoq_gated_add 20 rdoq_gated_add 17 rdoq_flip_add 16 rdoq_select_sub 20 rdoq_select_sub 11 rdoq_select_add 20} {
   design -reset
   read_verilog -sv $root/rtl/engine/$module.sv
   chparam -set WIDTH $width $module
@@ -17,7 +17,7 @@ foreach {module width} {rdoq_gated_add 20 rdoq_gated_add 17 rdoq_flip_add 16 rdo
   design -stash gold
 
   read_verilog -I $library $library/common_sim.vh $library/ccu2c_sim.vh
-  read_verilog -sv $views/$module.sv
+  read_verilog -sv $views/rdoq_carry_chain.sv $views/$module.sv
   chparam -set WIDTH $width $module
   hierarchy -top $module
   yosys proc
