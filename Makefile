@@ -25,7 +25,7 @@ SIM_RTL := $(PACKAGES) $(UNIT_RTL)
 SYNTH_RTL := $(PACKAGES) $(FPGA_VIEWS) \
   $(filter-out $(foreach view,$(FPGA_VIEWS),$(dir $(patsubst %/,%,$(dir $(view))))$(notdir $(view))),$(UNIT_RTL))
 
-.PHONY: all lint test synth pins crossings pack pnr bitstream model release pin-table clean-top clean-full
+.PHONY: all lint test synth pins crossings pack pnr bitstream model release pin-table clean-top clean-full FORCE
 
 all: test
 
@@ -41,8 +41,18 @@ lint:
 test:
 	bash scripts/run_ci.sh
 
-# full image
-$(FULL)/rdoq_top.json: flow/full/synth.tcl flow/yosys/carry.tcl flow/yosys/carry_map.v scripts/carry_ends.py $(SYNTH_RTL) scripts/unit_report.py
+# full image, redone when the content of its inputs changes rather than their
+# dates, so that a build folder kept across checkouts is reused and a source
+# edited during a run is not missed
+SYNTH_INPUTS := flow/full/synth.tcl flow/yosys/carry.tcl flow/yosys/carry_map.v flow/yosys/clock_gate.tcl \
+  flow/yosys/clock_gate_to_enable.cc scripts/carry_ends.py scripts/unit_report.py $(SYNTH_RTL)
+
+$(FULL)/inputs.sha256: FORCE
+	@mkdir -p $(FULL)
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FULL)/rdoq_top.json: $(FULL)/inputs.sha256
 	mkdir -p $(FULL)
 	SYNTH_SOURCES="$(SYNTH_RTL)" SYNTH_INCLUDES="$(INCLUDES)" SYNTH_OUT=$(FULL) yosys -q -l $(FULL)/synth.log -c flow/full/synth.tcl
 	python3 scripts/unit_report.py --stat $(FULL)/hierarchy.json --top rdoq_top | tee $(FULL)/units.txt

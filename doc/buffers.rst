@@ -134,6 +134,32 @@ changed, so a refused design is left as it was read. The module
 ``clock_gate`` and its per-instance copies are removed once no instance is
 left.
 
+Carry chains
+============
+
+nextpnr places a CCU2C chain from the first slice of a tile. It adds a
+carry cell of its own before a chain whose first carry in is connected, even
+to a constant, and another after a chain whose last carry out is connected,
+even to a net that nothing reads. That is four LUT cells a chain, and the
+image has about 1,700 chains. The build therefore maps ``$alu`` with
+``flow/yosys/carry_map.v`` ahead of the library's own map
+(``synth_ecp5_carry`` in ``flow/yosys/carry.tcl``, which every synthesis
+script uses). The first half cell of a chain holds its propagate low and
+gives the carry in as its generate, so the carry from the cell to the west
+is never seen, and bit i of the sum sits in half cell i + 1. The carry out
+of the top bit comes from a spare last half cell where there is one, and
+otherwise from a LUT on the top bit's sum. ``scripts/carry_ends.py`` then
+opens, in the written netlist, every carry out that nothing reads and the
+constant carry in of every chain whose first half cell cannot pass it on,
+so nextpnr adds no cell at either end. Any other chain is left as it is and
+counted in the synthesis log.
+
+``make -C tests/carry check`` proves the map equal to Yosys's own mapping of
+``$alu`` for nine cases of width, signedness, carry in and inversion,
+against the library's simulation model of the CCU2C with the carry into the
+first cell left free, and sees a map with one wrong LUT bit fail. The
+engine's fused adders build their chains the same way.
+
 Build check
 ===========
 
