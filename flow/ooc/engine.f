@@ -10,6 +10,7 @@ rtl/engine/fpga/rdoq_gated_add.sv
 rtl/engine/fpga/rdoq_flip_add.sv
 rtl/engine/fpga/rdoq_select_sub.sv
 rtl/engine/fpga/rdoq_select_add.sv
+rtl/engine/fpga/rdoq_magnitude.sv
 rtl/engine/rdoq_lane.sv
 rtl/engine/rdoq_engine_last_file.sv
 rtl/engine/rdoq_engine_delay.sv

@@ -34,7 +34,9 @@ module rdoq_lane
   logic signed [35:0] product_s2;
   logic negative_s [1:11];
 
-  assign magnitude = coeff[15] ? 16'(-coeff) : coeff;
+  rdoq_magnitude #(.WIDTH(16)) absolute (
+    .value(coeff), .magnitude
+  );
 
   rdoq_lane_product p1 (
     .clk,
@@ -279,9 +281,10 @@ module rdoq_lane
   // distortion step less R of the present level where the new level is not a
   // candidate, to which the third lookup is added in s12. A move from zero is
   // allowed only up to 1 and for lmax up to 2, and a move that is not allowed
-  // leaves its value unused. The move up from an lmax of 0 reads R(0) from
-  // the lane's table ram and R(1) from the third lookup, like the move up
-  // from lmax.
+  // leaves its value unused. Where the new level is a candidate, the cost of
+  // the present level is the decision's own J*. The move up from an lmax of
+  // 0 reads R(0) from the lane's table ram and R(1) from the third lookup,
+  // like the move up from lmax.
   logic up_select, down_select;
   cost_t cost_zero_s10, up_first, up_base, down_first, down_base;
   logic [COST_WIDTH-1:0] up_known, down_known;
@@ -292,11 +295,10 @@ module rdoq_lane
   always_comb begin
     up_select = at_low_s[10] || (one_s[10] && !at_high_s[10]);
     up_first = at_high_s[10] || zero_s[10] ? cost_t'(step_up_s10) : cost_low_s10;
-    up_base = at_high_s[10] || zero_s[10] ? cost_t'(rate_high_s10) :
-              at_low_s[10] ? cost_low_s10 : cost_zero_s10;
+    up_base = up_third_s[10] ? cost_t'(rate_high_s10) : cost_s[10];
     down_select = at_high_s[10] ? one_s[10] : two_s[10];
     down_first = at_high_s[10] ? cost_low_s10 : cost_t'(step_down_s10);
-    down_base = at_high_s[10] ? cost_high_s10 : two_s[10] ? cost_low_s10 : cost_t'(rate_low_s10);
+    down_base = third_down_s[10] ? cost_t'(rate_low_s10) : cost_s[10];
   end
 
   // the first operand's last select sits in the subtractor's carry cells

@@ -13,6 +13,7 @@ RTL := $(ROOT)/rtl/common/rdoq_pkg.sv \
        $(ROOT)/rtl/engine/rdoq_flip_add.sv \
        $(ROOT)/rtl/engine/rdoq_select_sub.sv \
        $(ROOT)/rtl/engine/rdoq_select_add.sv \
+       $(ROOT)/rtl/engine/rdoq_magnitude.sv \
        $(ROOT)/rtl/engine/rdoq_lane.sv \
        $(ROOT)/rtl/engine/rdoq_engine_last_file.sv \
        $(ROOT)/rtl/engine/rdoq_engine_delay.sv \
@@ -37,7 +38,8 @@ RTL_FPGA := $(subst $(ROOT)/rtl/mem/sram_1rw1r.sv,$(ROOT)/rtl/mem/fpga/sram_1rw1
               $(ROOT)/rtl/engine/fpga/rdoq_carry_chain.sv $(ROOT)/sim/ecp5/CCU2C.v, \
               $(subst $(ROOT)/rtl/engine/rdoq_flip_add.sv,$(ROOT)/rtl/engine/fpga/rdoq_flip_add.sv, \
               $(subst $(ROOT)/rtl/engine/rdoq_select_sub.sv,$(ROOT)/rtl/engine/fpga/rdoq_select_sub.sv, \
-              $(subst $(ROOT)/rtl/engine/rdoq_select_add.sv,$(ROOT)/rtl/engine/fpga/rdoq_select_add.sv,$(RTL)))))))
+              $(subst $(ROOT)/rtl/engine/rdoq_select_add.sv,$(ROOT)/rtl/engine/fpga/rdoq_select_add.sv, \
+              $(subst $(ROOT)/rtl/engine/rdoq_magnitude.sv,$(ROOT)/rtl/engine/fpga/rdoq_magnitude.sv,$(RTL))))))))
 
 VERILATOR_FLAGS := --cc --exe --build -j 4 --assert -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
                    --top-module rdoq_engine -I$(ROOT)/rtl/engine \
@@ -100,16 +102,16 @@ check: $(SIM) $(SIM_FPGA) $(SIM_SHORT) $(SIM_QUEUE) $(BUILD)/gen_defaults fused
 fused:
 	@mkdir -p $(BUILD)/fused_planted
 	TMPDIR=/tmp yosys -q -l $(BUILD)/fused.log -c fused_adds.tcl -- $(ROOT) $(ROOT)/rtl/engine/fpga > /dev/null
-	@grep -c ": equivalent" $(BUILD)/fused.log | grep -qx 6 || { echo "fused adder proof incomplete"; exit 1; }
+	@grep -c ": equivalent" $(BUILD)/fused.log | grep -qx 7 || { echo "fused adder proof incomplete"; exit 1; }
 	cp $(ROOT)/rtl/engine/fpga/rdoq_gated_add.sv $(ROOT)/rtl/engine/fpga/rdoq_flip_add.sv \
 	    $(ROOT)/rtl/engine/fpga/rdoq_select_sub.sv $(ROOT)/rtl/engine/fpga/rdoq_select_add.sv \
-	    $(ROOT)/rtl/engine/fpga/rdoq_carry_chain.sv $(BUILD)/fused_planted/
+	    $(ROOT)/rtl/engine/fpga/rdoq_magnitude.sv $(ROOT)/rtl/engine/fpga/rdoq_carry_chain.sv $(BUILD)/fused_planted/
 	sed -i "s/16'h6AAA/16'h6AAE/" $(BUILD)/fused_planted/rdoq_gated_add.sv
 	@if TMPDIR=/tmp yosys -q -l $(BUILD)/fused_planted.log -c fused_adds.tcl -- $(ROOT) $(BUILD)/fused_planted \
 	    > /dev/null 2>&1; then echo "planted fused adder fault not caught"; exit 1; fi
 	@grep -q "SAT proof finished - model found: FAIL" $(BUILD)/fused_planted.log || \
 	    { echo "planted fused adder run ended without a failed proof"; exit 1; }
-	@echo "fused adders: 6 proofs pass, the planted fault fails"
+	@echo "fused adders: 7 proofs pass, the planted fault fails"
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/sim_fpga $(BUILD)/sim_short $(BUILD)/sim_queue $(BUILD)/check $(BUILD)/gen_defaults

@@ -6,14 +6,14 @@ set root [lindex $argv 0]
 set views [lindex $argv 1]
 set library [file join [exec yosys-config --datdir] ecp5]
 
-foreach {module width} {rdoq_gated_add 20 rdoq_gated_add 17 rdoq_flip_add 16 rdoq_select_sub 20 rdoq_select_sub 11 rdoq_select_add 20} {
+foreach {module width} {rdoq_gated_add 20 rdoq_gated_add 17 rdoq_flip_add 16 rdoq_select_sub 20 rdoq_select_sub 11 rdoq_select_add 20 rdoq_magnitude 16} {
   design -reset
   read_verilog -sv $root/rtl/engine/$module.sv
   chparam -set WIDTH $width $module
   hierarchy -top $module
   yosys proc
   flatten
-  yosys rename $module gold
+  yosys rename -top gold
   design -stash gold
 
   read_verilog -I $library $library/common_sim.vh $library/ccu2c_sim.vh
@@ -22,7 +22,7 @@ foreach {module width} {rdoq_gated_add 20 rdoq_gated_add 17 rdoq_flip_add 16 rdo
   hierarchy -top $module
   yosys proc
   flatten -wb
-  yosys rename $module gate
+  yosys rename -top gate
   design -stash gate
 
   design -copy-from gold -as gold gold

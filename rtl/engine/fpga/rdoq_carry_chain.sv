@@ -1,8 +1,8 @@
 module rdoq_carry_chain #(
   parameter int          WIDTH = 16,
-  parameter logic [15:0] INIT = 16'h0000,
-  parameter logic        CARRY_IN = 1'b0
+  parameter logic [15:0] INIT = 16'h0000
 ) (
+  input  logic             carry_in,
   input  logic [WIDTH-1:0] in_a,
   input  logic [WIDTH-1:0] in_b,
   input  logic [WIDTH-1:0] in_c,
@@ -10,17 +10,17 @@ module rdoq_carry_chain #(
   output logic [WIDTH-1:0] sum
 );
 
-  // The first half cell gives the carry in, with its propagate low so that
-  // the carry from the cell to the west is never seen, and its carry in and
-  // the last carry out stay open. nextpnr adds a carry cell of its own at
+  // The first half cell gives the carry in on A, with its propagate low so
+  // that the carry from the cell to the west is never seen, and its carry in
+  // and the last carry out stay open. nextpnr adds a carry cell of its own at
   // each end of a chain whose ends are connected, four lut cells a chain.
   localparam int CELLS = (WIDTH + 2) / 2;
-  localparam logic [15:0] START = CARRY_IN ? 16'h0008 : 16'h0000;
+  localparam logic [15:0] START = 16'h000A;
 
   logic [2*CELLS-1:0] a, b, c, d, s;
   logic [CELLS-2:0] carry;
 
-  assign a = (2*CELLS)'({in_a, 1'b1});
+  assign a = (2*CELLS)'({in_a, carry_in});
   assign b = (2*CELLS)'({in_b, 1'b1});
   assign c = (2*CELLS)'({in_c, 1'b1});
   assign d = (2*CELLS)'({in_d, 1'b1});

@@ -12,10 +12,9 @@ module rdoq_flip_add #(
   // propagate, and its two-input part gives a as the generate.
   rdoq_carry_chain #(
     .WIDTH(WIDTH),
-    .INIT(16'h96AA),
-    .CARRY_IN(1'b0)
+    .INIT(16'h96AA)
   ) chain (
-    .in_a(a), .in_b(b), .in_c({WIDTH{invert}}), .in_d({WIDTH{1'b1}}), .sum
+    .carry_in(1'b0), .in_a(a), .in_b(b), .in_c({WIDTH{invert}}), .in_d({WIDTH{1'b1}}), .sum
   );
 
 endmodule

@@ -13,10 +13,9 @@ module rdoq_gated_add #(
   // generate, which is the carry whenever the two addends agree.
   rdoq_carry_chain #(
     .WIDTH(WIDTH),
-    .INIT(16'h6AAA),
-    .CARRY_IN(1'b0)
+    .INIT(16'h6AAA)
   ) chain (
-    .in_a(a), .in_b(b), .in_c({WIDTH{enable}}), .in_d({WIDTH{1'b1}}), .sum
+    .carry_in(1'b0), .in_a(a), .in_b(b), .in_c({WIDTH{enable}}), .in_d({WIDTH{1'b1}}), .sum
   );
 
 endmodule

@@ -13,10 +13,9 @@ module rdoq_select_add #(
   // propagate, and its two-input part gives a as the generate.
   rdoq_carry_chain #(
     .WIDTH(WIDTH),
-    .INIT(16'h569A),
-    .CARRY_IN(1'b0)
+    .INIT(16'h569A)
   ) chain (
-    .in_a(a), .in_b({WIDTH{select}}), .in_c(b0), .in_d(b1), .sum
+    .carry_in(1'b0), .in_a(a), .in_b({WIDTH{select}}), .in_c(b0), .in_d(b1), .sum
   );
 
 endmodule

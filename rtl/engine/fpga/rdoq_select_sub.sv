@@ -14,10 +14,9 @@ module rdoq_select_sub #(
   // generate whenever the two addends agree, so the same table serves both.
   rdoq_carry_chain #(
     .WIDTH(WIDTH),
-    .INIT(16'hA965),
-    .CARRY_IN(1'b1)
+    .INIT(16'hA965)
   ) chain (
-    .in_a(b), .in_b({WIDTH{select}}), .in_c(a0), .in_d(a1), .sum(difference)
+    .carry_in(1'b1), .in_a(b), .in_b({WIDTH{select}}), .in_c(a0), .in_d(a1), .sum(difference)
   );
 
 endmodule
