@@ -455,7 +455,7 @@ module rdoq_engine
   logic [15:0] nonzero_s [12:13];
   logic [15:0] one_s [12:13];
   logic negative_s12 [16];
-  logic [255:0] ring_in, ring_s23;
+  logic [255:0] levels_s11, levels_s23;
   logic [255:0] level_s [12:23];
 
   always_ff @(posedge clk) begin
@@ -470,15 +470,15 @@ module rdoq_engine
 
   always_comb
     for (int j = 0; j < 16; j++)
-      ring_in[16*j +: 16] = {lane_negative[j], lane_level[j]};
+      levels_s11[16*j +: 16] = {lane_negative[j], lane_level[j]};
 
   always_ff @(posedge clk) begin
-    level_s[12] <= ring_in;
+    level_s[12] <= levels_s11;
     for (int s = 13; s <= 23; s++)
       level_s[s] <= level_s[s-1];
   end
 
-  assign ring_s23 = level_s[23];
+  assign levels_s23 = level_s[23];
 
   // s12: first and last nonzero, counts, parities, sums within quads
   logic [15:0] nonzero;
@@ -815,14 +815,16 @@ module rdoq_engine
     trc_data <= {trace_s19.tag, slot[19].index, 1'(ENGINE_ID), trace_s19.epoch, zero_s[19],
                  candidate_s19, position_s[19], count_s[19], sum_s[19], crc_s19};
 
-  // s21: sign hiding sum since the best moved, s23 and s24: K's group kept for
-  // the fix-up, its levels one stage later than its move because they come
-  // from the ring
+  // s21: sign hiding sum since the best moved, s24: K's group, its move and
+  // its truncated sign hiding kept for the fix-up
   tu_cost_t hidden_change;
+  logic cut_hide_s23;
   logic [14:0] kept_level [16];
   logic kept_negative [16];
   move_t kept_move;
   logic kept_hide;
+
+  assign cut_hide_s23 = hide_cut_s[23] && cut_s23.valid;
 
   always_ff @(posedge clk) begin
     if (slot[20].group)
@@ -830,12 +832,12 @@ module rdoq_engine
     // truncated at the candidate as they are kept
     if (slot[23].group && replace_s[23])
       for (int j = 0; j < 16; j++) begin
-        kept_level[j] <= 4'(j) <= position_s[23] ? ring_s23[16*j +: 15] : 15'd0;
-        kept_negative[j] <= ring_s23[16*j + 15];
+        kept_level[j] <= 4'(j) <= position_s[23] ? levels_s23[16*j +: 15] : 15'd0;
+        kept_negative[j] <= levels_s23[16*j + 15];
       end
     if (slot[23].group && replace_s[23]) begin
       kept_move <= cut_s23;
-      kept_hide <= hide_cut_s[23] && cut_s23.valid;
+      kept_hide <= cut_hide_s23;
     end
   end
 
@@ -846,7 +848,7 @@ module rdoq_engine
   logic last_hide;
 
   assign last_move = slot[23].group && replace_s[23] ? cut_s23 : kept_move;
-  assign last_hide = slot[23].group && replace_s[23] ? hide_cut_s[23] && cut_s23.valid : kept_hide;
+  assign last_hide = slot[23].group && replace_s[23] ? cut_hide_s23 : kept_hide;
 
   // tu end: decision, cost and record
   typedef struct packed {
@@ -962,8 +964,8 @@ module rdoq_engine
         moved = kept_hide && kept_move.lane == 4'(j);
         down = kept_move.down;
       end else begin
-        write_level[j] = {1'b0, ring_s23[16*j +: 15]};
-        write_negative[j] = ring_s23[16*j + 15];
+        write_level[j] = {1'b0, levels_s23[16*j +: 15]};
+        write_negative[j] = levels_s23[16*j + 15];
         moved = whole_hide_s[23] && whole_lane_s[23] == 4'(j);
         down = whole_down_s[23];
       end

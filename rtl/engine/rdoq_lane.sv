@@ -227,7 +227,7 @@ module rdoq_lane
   logic [WD_WIDTH:0] step_down_s10;
   logic [15:0] sig0_s10;
 
-  logic one, two, zero, pick_low, pick_high, at_high, at_low;
+  logic pick_low, pick_high, at_high, at_low;
   logic low_below_zero, high_below_low, high_below_zero;
 
   // the small values of lmax are decoded a stage ahead, off the decision's
@@ -243,14 +243,11 @@ module rdoq_lane
   end
 
   always_comb begin
-    one = one_s9;
-    two = two_s9;
-    zero = zero_s9;
     low_below_zero = cost_low_s9 < cost_zero_s9;
     high_below_low = cost_high_s9 < cost_low_s9;
     high_below_zero = cost_high_s9 < cost_zero_s9;
     pick_low = above_one_s9 && low_below_zero;
-    pick_high = !zero && (pick_low ? high_below_low : high_below_zero);
+    pick_high = !zero_s9 && (pick_low ? high_below_low : high_below_zero);
     at_high = pick_high;
     at_low = pick_low && !pick_high;
   end
@@ -260,14 +257,14 @@ module rdoq_lane
     cost_s[10] <= pick_high ? cost_high_s9 : pick_low ? cost_low_s9 : cost_zero_s9;
     at_high_s[10] <= at_high;
     at_low_s[10] <= at_low;
-    one_s[10] <= one;
-    two_s[10] <= two;
-    zero_s[10] <= zero;
+    one_s[10] <= one_s9;
+    two_s[10] <= two_s9;
+    zero_s[10] <= zero_s9;
     top_s[10] <= top_s9;
     address_up_s10 <= rate_address(lmax_s[9], 1);
     address_down_s10 <= rate_address(lmax_s[9], -2);
-    up_third_s[10] <= at_high || zero;
-    third_down_s[10] <= at_low && !two;
+    up_third_s[10] <= at_high || zero_s9;
+    third_down_s[10] <= at_low && !two_s9;
     cost_high_s10 <= cost_high_s9;
     cost_low_s10 <= cost_low_s9;
     rate_high_s10 <= rate_high_s[9];
