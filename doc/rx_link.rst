@@ -131,7 +131,9 @@ Alignment waits for the marker. On each lane the marker is the only place
 outside a block where eight zero bits follow a whole training nibble and are
 followed by a one, and the bit slip (0 to 3) is the position of that one in
 the nibble. The training nibble before the zeros reads 0x5 for an even slip
-and 0xA for an odd one. The training bits are required because a descriptor
+and 0xA for an odd one, and the nibble after it leaves at most one slip
+possible, so each lane keeps that slip a word ahead and compares it with the
+position of the one. The training bits are required because a descriptor
 (bits 35:0 zero) followed by a zero coefficient word and an odd one gives
 eight zeros and a one on most lanes. The first lane to see it opens a window
 of four words. Every lane must report within the window, and each lane is
@@ -530,8 +532,15 @@ decisions that feed many registers are taken from registered flags: the
 sequencer state is one-hot, the move compares, the stage end and the slot
 classification flag are registered, the counter store grants reads a cycle
 ahead, and the check applies its records a stage after the block outcomes.
-The paths that remain run five or six lookups through the check's header
-decisions and the training sequencer, with routing about two thirds of each.
+
+The training word count has no carry chain. The 0x5 and 0xA classes are
+registered beside the nibbles, each group of four lanes is registered as a
+level (at least one, two, three or four lanes on a training nibble), and
+train_now is an OR of AND terms over the levels of the four groups. Added on
+carry chains, the count held rx_sclk to 149.99 and 154.25 MHz. The paths that remain run six lookups through the
+check's header admission (seed 1) and from the counter store's read entry
+through its distributed RAM into the write-back base (seed 2), with routing
+about two thirds of each.
 
 Results
 -------
@@ -551,11 +560,11 @@ core reset alone to first payload word     658 us               1 ms
 matched lanes, retrain to first word       589 us               1 ms
 matched lanes with jitter, the same        590 us               1 ms
 counter read at the link's bus             9 to 10 core cycles
-rx_sclk out of context, seeds 1 and 2      160.15, 168.10 MHz   160 MHz
-core_clk out of context, seeds 1 and 2     243.19, 231.91 MHz   160 MHz
-LUT cells (TRELLIS_COMB)                   4,586                2,500 planned
-LUT4, CCU2C                                3,584, 232
-Flip-flops                                 3,701
+rx_sclk out of context, seeds 1 and 2      160.26, 161.50 MHz   160 MHz
+core_clk out of context, seeds 1 and 2     220.41, 207.81 MHz   160 MHz
+LUT cells (TRELLIS_COMB)                   4,472                2,500 planned
+LUT4, CCU2C                                3,508, 307
+Flip-flops                                 3,705
 DP16KD                                     4                    4
 Distributed RAM (TRELLIS_DPR16X4)          58
 =========================================  ===================  ================
@@ -563,15 +572,15 @@ Distributed RAM (TRELLIS_DPR16X4)          58
 =========================  ======  ======  ===  ======  =======
 Module                     LUT4    CCU2C   DPR  FF      Cells
 =========================  ======  ======  ===  ======  =======
-``rdoq_rx_train``          1,511   66      2    1,543   1,655
-``rdoq_rx_check``          911     51      0    731     1,013
-``rdoq_rx_release``, each  254     33      22   391     452
-``rdoq_rx_regs``           642     45      12   618     804
+``rdoq_rx_train``          1,470   78      2    1,547   1,638
+``rdoq_rx_check``          886     80      0    731     1,046
+``rdoq_rx_release``, each  260     46      22   391     484
+``rdoq_rx_regs``           629     50      12   618     801
 ``rdoq_rx_clock_monitor``  31      4       0    19      39
 =========================  ======  ======  ===  ======  =======
 
 The module figures come from a synthesis with the hierarchy kept. The unit is
-still 1.8 times the planned LUT count. The CRC-32 of a 64-bit word per cycle
-takes about 460 cells, the deskew of the 16 lanes about 350 and their marker
-search and slot classification about 370, and no function is cut to approach
-the plan.
+still 1.8 times the planned LUT count. The CRC-32 of a 64-bit word per cycle takes
+about 460 cells, the bit slip and deskew selects of the 16 lanes about 350
+and their marker search and slot classification about 350, and no function
+is cut to approach the plan.

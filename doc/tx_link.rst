@@ -155,10 +155,18 @@ the 36-bit tiles, always enabled) in place of a capture flop, so a payload
 read still takes two cycles and its data leave the EBR from a register. The
 sequencer starts a block only when its trailer is queued or when enough
 items are queued and in flight that the head can be reloaded on every pop.
+The second condition holds when at least five items are queued behind the
+head or on their way, because each stage back to the issue adds at most one.
 Both conditions are registered from the counts of the next cycle, with the
-head load of the current cycle applied last. The sequencer folds each head's data term into the running CRC. The trailer CRC
-is the running CRC stepped over the 32 trailer bits, inverted. The CRC steps are XOR masks that the RTL derives at elaboration
-from the serial definition.
+head load of the current cycle applied last.
+
+The running CRC is kept stepped over 32 zero bits beyond the words already
+sent, which is where the trailer flags end. Its start value and the data term
+of every payload word carry that step, so the sequencer folds each head's
+data term into the register with the 64-bit state step alone, and the
+trailer CRC is the register with the error bit's term added, inverted. The
+trailer therefore needs no state step of its own. The CRC steps are XOR masks
+that the RTL derives at elaboration from the serial definition.
 
 Registers
 =========
@@ -283,48 +291,39 @@ Timing and resources
 
 ``rdoq_tx_control`` is placed and routed out of context with tx_sclk at
 160 MHz and core_clk at 72 MHz (``make -C tests/tx_link timing``, nextpnr's
-default heap placer). The static placer of the full image was run on the same
-netlist as well. The gearing sits in the I/O cells and is timed with the pins
-in the full image. The figures come from the working tree of commit 753fd37
-with the candidate intake, recorded in the speed bridge and transmit link
-run record under the link port registers (``make -C tests/tx_link timing``
-with ``PLACER=static`` and with the default).
+default heap placer, and the same with ``PLACER=static``, the placer of the
+full image). The gearing sits in the I/O cells and is timed with the pins in
+the full image.
 
 ======  ===========  ===========  ============  ===========
 Seed    tx_sclk      core_clk     tx_sclk       core_clk
         heap         heap         static        static
 ======  ===========  ===========  ============  ===========
-1       160.1 MHz    195.9 MHz    171.1 MHz     193.3 MHz
-2       170.9 MHz    176.3 MHz    174.4 MHz     182.7 MHz
+1       163.6 MHz    186.4 MHz    169.7 MHz     197.5 MHz
+2       170.0 MHz    183.6 MHz    170.2 MHz     212.1 MHz
 ======  ===========  ===========  ============  ===========
 
-The 160 MHz target is met on both seeds with each placer, by 0.002 ns only
-on seed 1 with the heap placer. The block start, the slot close and the
-block choice are registered a cycle ahead (see block building, merge and
-pipeline), the buffer read leaves the EBR from its output register and the
-candidate words enter through the intake, so no limiting path starts at a
-block RAM or a port. The limiting paths are short logic paths, with 3.5 to
-4.5 ns of their 5.7 to 6.2 ns in routing. With the static placer they run
-inside the fill state of candidate 1, with the heap placer from the register
-answer into the link word (seed 1) and from the issue flag into the head
-load (seed 2).
+The 160 MHz target is met on both seeds with each placer. The block start,
+the slot close and the block choice are registered a cycle ahead (see block
+building, merge and pipeline), the buffer read leaves the EBR from its output
+register and the candidate words enter through the intake, so no limiting
+path starts at a block RAM or a port. The start condition adds the items
+ahead of the head once, on a single carry chain, because with every stage
+checked on chains of its own the heap placer reached only 108.3 and
+104.8 MHz. The limiting paths with the heap placer are short logic paths,
+with 3.5 to 4.6 ns of their 5.9 to 6.1 ns in routing, from the candidate 0
+intake into its fill state (seed 1) and from the item pipeline's valid flags
+through the count of items ahead into the start condition (seed 2).
 
-The full image builds each module alone and flattens the design, which
-gives 1,697 LUT4, 176 CCU2C, 25 TRELLIS_DPR16X4, 1,604 flops and 4 DP16KD
-for ``rdoq_tx_link``, or 2,199 LUT equivalents (LUT4 once, CCU2C twice,
-TRELLIS_DPR16X4 six times) against a plan of 2,000. The intake takes 135
-LUT4 and 270 flops of that. ``rdoq_tx_control`` synthesized as one flat
-design:
-
-===============  ======
-Resource         Count
-===============  ======
-LUT4             1,637
-CCU2C            173
-TRELLIS_FF       1,595
-TRELLIS_DPR16X4  25
-DP16KD           4
-===============  ======
+``rdoq_tx_control`` synthesized as one flat design gives 1,368 LUT4, 185
+CCU2C, 25 TRELLIS_DPR16X4, 1,599 flops and 4 DP16KD, or 1,888 LUT
+equivalents (LUT4 once, CCU2C twice, TRELLIS_DPR16X4 six times) against a
+plan of 2,000. With the hierarchy kept the design counts 1,945, of which
+the framer takes 1,525 (1,177 LUT4, 99 CCU2C, 25 TRELLIS_DPR16X4, 1,277
+flops), the register crossing 112 and the counters and register mux of
+``rdoq_tx_control`` 278. The
+intake takes 135 LUT4 and 270 flops, and the CRC-32 of a 64-bit word per
+cycle about 450 LUT4.
 
 The gearing adds 17 ODDRX2F, one DELAYF, ECLKSYNCB, CLKDIVF and a few flops.
 

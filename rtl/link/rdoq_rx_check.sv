@@ -388,6 +388,12 @@ module rdoq_rx_check (
   assign header_gap = c_missed || c_expected && !c_seq_match;
   assign header_missing = c_expected && !c_seq_match ? c_seq_gap : 16'd1;
 
+  // The count is read only with count_missing, so it needs no reset, and the
+  // single missing block maps onto the synchronous set and reset of the flops.
+  always_ff @(posedge clk)
+    if (c_header && !header_restart && header_gap)
+      missing_blocks <= header_missing;
+
   // a block is refused when its words or its record would not fit
   assign header_admit = c_store_fits && c_records_fit;
 
@@ -430,7 +436,6 @@ module rdoq_rx_check (
       count_crc_error <= '0;
       count_error_flag <= '0;
       count_missing <= '0;
-      missing_blocks <= '0;
       count_protocol <= '0;
       count_overflow <= '0;
     end else begin
@@ -486,7 +491,6 @@ module rdoq_rx_check (
           error_known[cand_c] <= 1'b0;
         else if (header_gap) begin
           count_missing[cand_c] <= 1'b1;
-          missing_blocks <= header_missing;
         end else if (c_expected && error_known[cand_c] && c_word[29] != error_bit[cand_c])
           count_protocol[cand_c] <= 1'b1;
         epoch_valid[cand_c] <= 1'b1;

@@ -52,22 +52,23 @@ module rdoq_rx_train #(
   logic [LANES-1:0] five_pipe [SAMPLE+1];
   logic [LANES-1:0] ten_pipe [SAMPLE+1];
   logic [LANES-1:0] zero_1;
-  logic [3:0] lead [LANES];
+  logic [LANES-1:0] lead_valid;
+  logic [1:0] lead_slip [LANES];
 
-  always_comb
-    for (int i = 0; i < LANES; i++) begin
-      is5[i] = nibble[i] == 4'h5;
-      isA[i] = nibble[i] == 4'hA;
-    end
-
+  // the classes are registered beside the nibbles, which keeps a lookup off the lane count
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       nibble[i] <= raw[4*i +: 4];
+      is5[i] <= raw[4*i +: 4] == 4'h5;
+      isA[i] <= raw[4*i +: 4] == 4'hA;
       nibble_1[i] <= nibble[i];
       zero_1[i] <= nibble[i] == 4'h0;
-      // by slip: the training nibble and the start of the zeros a word later
-      lead[i] <= {ten_pipe[1][i] && nibble_1[i] == 4'h2, five_pipe[1][i] && nibble_1[i] == 4'h1,
-                  ten_pipe[1][i] && zero_1[i], five_pipe[1][i] && zero_1[i]};
+      // The training nibble and the start of the zeros a word later fit at most one
+      // slip, so it is kept as a number: 0x5 then 0x0 or 0x1 for slips 0 and 2, 0xA then
+      // 0x0 or 0x2 for slips 1 and 3.
+      lead_valid[i] <= ten_pipe[1][i] && (zero_1[i] || nibble_1[i] == 4'h2) ||
+                       five_pipe[1][i] && (zero_1[i] || nibble_1[i] == 4'h1);
+      lead_slip[i] <= {!zero_1[i], ten_pipe[1][i]};
     end
     five_pipe[0] <= is5;
     ten_pipe[0] <= isA;
@@ -86,28 +87,65 @@ module rdoq_rx_train #(
 
   // lanes in their fine search sit on an edge, so only the others are counted
   logic [LANES-1:0] detect_mask;
-  logic [4:0] detect_threshold;
-  logic [2:0] group_count [4];
+  logic fine_count;
+  // training lanes of each group of four as a level, bit j set for at least j + 1
+  logic [3:0] group_level [4];
 
   assign lane_train = (is5 & five_pipe[0] | isA & ten_pipe[0]) & detect_mask;
+
+  // bit k - 1 set when two levels of four add up to at least k
+  function automatic logic [7:0] pair_level(input logic [3:0] a, input logic [3:0] b);
+    logic [4:0] a_at, b_at;
+    logic [7:0] level;
+    a_at = {a, 1'b1};
+    b_at = {b, 1'b1};
+    level = '0;
+    for (int k = 1; k <= 8; k++)
+      for (int i = 0; i <= 4; i++)
+        if (k - i >= 0 && k - i <= 4)
+          level[k-1] = level[k-1] | a_at[i] & b_at[k-i];
+    return level;
+  endfunction
+
+  // The count is compared as levels rather than added, which keeps carry chains off
+  // the path from the group registers.
+  logic [7:0] level_low;
+  logic [7:0] level_high;
+  logic [8:0] low_at;
+  logic [8:0] high_at;
+  logic [16:0] reached;
+
+  assign level_low = pair_level(group_level[0], group_level[1]);
+  assign level_high = pair_level(group_level[2], group_level[3]);
+  assign low_at = {level_low, 1'b1};
+  assign high_at = {level_high, 1'b1};
+
+  always_comb
+    for (int t = 0; t <= 16; t++) begin
+      reached[t] = 1'b0;
+      for (int k = 0; k <= 8; k++)
+        if (t - k >= 0 && t - k <= 8)
+          reached[t] = reached[t] | low_at[k] & high_at[t-k];
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       for (int g = 0; g < 4; g++)
-        group_count[g] <= '0;
+        group_level[g] <= '0;
       train_now <= 1'b0;
       train_history <= '0;
       train_recent <= 1'b0;
     end else begin
       for (int g = 0; g < 4; g++) begin
-        logic [2:0] count;
-        count = '0;
-        for (int k = 0; k < LANES / 4; k++)
-          count = count + 3'(lane_train[4*g + k]);
-        group_count[g] <= count;
+        logic [3:0] lanes;
+        lanes = lane_train[4*g +: 4];
+        group_level[g] <= {&lanes,
+                           lanes[0] & lanes[1] & (lanes[2] | lanes[3]) | lanes[2] & lanes[3] & (lanes[0] | lanes[1]),
+                           lanes[0] & (lanes[1] | lanes[2] | lanes[3]) | lanes[1] & (lanes[2] | lanes[3]) |
+                           lanes[2] & lanes[3],
+                           |lanes};
       end
-      train_now <= (5'(group_count[0]) + 5'(group_count[1])) + (5'(group_count[2]) + 5'(group_count[3])) >=
-                   detect_threshold;
+      train_now <= fine_count ? reached[LANES / 4] : reached[LANES / 2];
       train_history <= {train_history[HISTORY-2:0], train_now};
       train_recent <= train_now || |train_history[HISTORY-2:0];
     end
@@ -132,9 +170,9 @@ module rdoq_rx_train #(
       logic [1:0] s;
       logic hit;
       s = nibble[i][0] ? 2'd0 : nibble[i][1] ? 2'd1 : nibble[i][2] ? 2'd2 : 2'd3;
-      hit = train_recent && zero_1[i] && nibble[i] != 4'h0 && lead[i][s];
+      hit = train_recent && zero_1[i] && lead_valid[i] && nibble[i] != 4'h0 && s == lead_slip[i];
       lane_hit[i] <= hit;
-      lane_slip_found[i] <= hit ? s : 2'd0;
+      lane_slip_found[i] <= hit ? lead_slip[i] : 2'd0;
     end
     marker_hit <= lane_hit;
     marker_slip <= lane_slip_found;
@@ -181,7 +219,7 @@ module rdoq_rx_train #(
 
   assign group_lanes = stage == COARSE ? '1 : fine_group ? ~even_lanes : even_lanes;
   assign detect_mask = stage == FINE ? ~group_lanes : '1;
-  assign detect_threshold = stage == FINE ? 5'(LANES / 4) : 5'(LANES / 2);
+  assign fine_count = stage == FINE;
 
   logic stage_complete;
   logic slot_top;
@@ -265,17 +303,19 @@ module rdoq_rx_train #(
   assign tap_read = tap[tap_address];
   assign seek_last = seek_window ? seek_lane == 4'(LANES - 1) : seek_lane >= 4'(LANES - 2);
 
-  // word timers: the wait for a confirmed training word, and the time since the last
-  // good marker
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  // Word timers: the wait for a confirmed training word, and the time since the last
+  // good marker. Both are cleared in every cycle of the load state that follows a reset,
+  // so they need no reset and the clear maps onto the synchronous reset of the flops.
+  always_ff @(posedge clk) begin
+    if (state[RAMP_WAIT] && !confirmed && !(stage == COARSE && wait_words == 14'(WAIT_LIMIT)))
+      wait_words <= wait_words + 1'b1;
+    else
       wait_words <= '0;
+    if (timer_reset)
       marker_timer <= '0;
-    end else begin
-      wait_words <= state[RAMP_WAIT] && !confirmed && !(stage == COARSE && wait_words == 14'(WAIT_LIMIT)) ?
-                    wait_words + 1'b1 : '0;
-      marker_timer <= timer_reset ? '0 : marker_timer + 1'b1;
-    end
+    else
+      marker_timer <= marker_timer + 1'b1;
+  end
 
   // The end of a stage and the top tap compares are registered. Slots and moves are two
   // cycles apart at least, so a compare is fresh when it is used, and the drain waits a
@@ -668,7 +708,7 @@ module rdoq_rx_train #(
           arrival[i] <= state[ALIGN] ? 2'd0 : window_count;
         end
         if (state[ALIGN_CHECK] && &arrived)
-          skew_delay[i] <= latest - arrival[i];
+          skew_delay[i] <= {latest[1] ^ arrival[i][1] ^ (!latest[0] && arrival[i][0]), latest[0] ^ arrival[i][0]};
       end
 
   // the drain decides a cycle after the stage ends, when this union is settled
@@ -702,9 +742,15 @@ module rdoq_rx_train #(
         lane_line[i][k] <= lane_line[i][k-1];
     end
 
+  // the skew selects among four fixed taps of the line, so no index is added
   always_comb
     for (int i = 0; i < LANES; i++)
-      deskewed[4*i +: 4] = lane_line[i][HOLD - 1 + int'(skew_delay[i])];
+      case (skew_delay[i])
+        2'd0: deskewed[4*i +: 4] = lane_line[i][HOLD - 1];
+        2'd1: deskewed[4*i +: 4] = lane_line[i][HOLD];
+        2'd2: deskewed[4*i +: 4] = lane_line[i][HOLD + 1];
+        default: deskewed[4*i +: 4] = lane_line[i][HOLD + 2];
+      endcase
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -73,16 +73,32 @@ module rdoq_tx_framer
     return mask;
   endfunction
 
+  // data term of a payload word followed by 32 zero bits
+  function automatic logic [63:0] ahead_mask(input int k);
+    logic [63:0] mask;
+    logic [31:0] value;
+    for (int i = 0; i < 64; i++) begin
+      value = crc32_serial(crc32_serial(32'h0, 64'(1) << i, 64), 64'h0, 32);
+      mask[i] = value[k];
+    end
+    return mask;
+  endfunction
+
   typedef logic [63:0] mask_table_t [32];
 
   function automatic mask_table_t data_masks();
     mask_table_t table_value;
     for (int k = 0; k < 32; k++)
-      table_value[k] = data_mask(k, 64);
+      table_value[k] = ahead_mask(k);
     return table_value;
   endfunction
 
   localparam mask_table_t DATA_MASKS = data_masks();
+
+  // The running CRC is kept stepped over 32 zero bits beyond the words sent,
+  // which is where the trailer flags end, so the trailer adds only its error
+  // bit. The payload data terms and the start value carry the same step.
+  localparam logic [31:0] CRC_START = crc32_serial('1, 64'h0, 32);
 
   logic [7:0]  header_crc;
   logic [31:0] crc;
@@ -99,7 +115,8 @@ module rdoq_tx_framer
   logic [8:0] fill_count [2];
   logic [8:0] fill_first [2];
   logic       fill_error [2];
-  logic [15:0] idle_count [2];
+  // idle cycles of the fill slot plus one, saturating in bit 16
+  logic [16:0] idle_count [2];
   // registered forms of fill_first == NO_FIRST, fill_count == 0,
   // fill_count == 255 and idle_count >= close_idle, which keep the compares
   // off the accept path
@@ -108,8 +125,7 @@ module rdoq_tx_framer
   logic       fill_last [2];
   logic       idle_reached [2];
 
-  // close_idle less one, so that the compare of the next idle count is a
-  // single carry chain; a new limit takes effect a cycle late
+  // a new limit takes effect a cycle late
   logic [15:0] idle_limit;
   logic        idle_limit_zero;
 
@@ -118,7 +134,7 @@ module rdoq_tx_framer
       idle_limit <= 16'hFFFF;
       idle_limit_zero <= 1'b0;
     end else begin
-      idle_limit <= close_idle - 1'b1;
+      idle_limit <= close_idle;
       idle_limit_zero <= close_idle == 0;
     end
   end
@@ -197,13 +213,21 @@ module rdoq_tx_framer
       .rclk(clk), .re(read_enable[c]), .raddr(read_address), .rdata(read_data[c])
     );
 
+    // The idle count has no reset of its own, so its clear maps onto the
+    // synchronous reset of the flops. The count is read only while the slot
+    // holds a word, and an empty slot clears it in every cycle.
+    always_ff @(posedge clk)
+      if (accept || fill_empty[c])
+        idle_count[c] <= 17'd1;
+      else
+        idle_count[c] <= idle_count[c] + !idle_count[c][16];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         fill_slot[c] <= 1'b0;
         fill_count[c] <= '0;
         fill_first[c] <= NO_FIRST;
         fill_error[c] <= 1'b0;
-        idle_count[c] <= '0;
         fill_unset[c] <= 1'b1;
         fill_empty[c] <= 1'b1;
         fill_last[c] <= 1'b0;
@@ -217,8 +241,8 @@ module rdoq_tx_framer
           slot_error[c][s] <= 1'b0;
         end
       end else begin
-        idle_count[c] <= (accept || fill_empty[c]) ? '0 : idle_count[c] + (idle_count[c] != 16'hFFFF);
-        idle_reached[c] <= idle_limit_zero || (!accept && !fill_empty[c] && idle_count[c] >= idle_limit);
+        idle_reached[c] <= idle_limit_zero ||
+                           (!accept && !fill_empty[c] && (idle_count[c][16] || idle_count[c][15:0] >= idle_limit));
 
         // ready is registered from the fill slot of the next cycle, which a
         // close moves to the other slot and a read may hand back now
@@ -268,6 +292,7 @@ module rdoq_tx_framer
   logic [1:0] available;
   logic       last_cand;
   logic [15:0] sequence_number [2];
+  logic [15:0] chosen_sequence;
   logic [1:0] restart;
   logic [1:0] last_error;
 
@@ -298,6 +323,9 @@ module rdoq_tx_framer
   end
 
   assign prepare_cand = (available == 2'b11) ? ~last_cand : available[1];
+
+  // one incrementer serves both candidates, from the number that the header takes
+  assign chosen_sequence = sequence_number[prepare_cand];
 
   logic        stage_valid;
   logic        stage_cand;
@@ -346,13 +374,13 @@ module rdoq_tx_framer
         stage_slot <= send_slot[prepare_cand];
         stage_length <= offer_length[prepare_cand];
         stage_error <= offer_error[prepare_cand];
-        stage_fields <= {HEADER_SYNC, sequence_number[prepare_cand], prepare_cand,
+        stage_fields <= {HEADER_SYNC, chosen_sequence, prepare_cand,
                          restart[prepare_cand], last_error[prepare_cand],
                          offer_length[prepare_cand], offer_first[prepare_cand]};
         for (int c = 0; c < 2; c++) begin
           if (prepare_cand == 1'(c)) begin
             send_slot[c] <= ~send_slot[c];
-            sequence_number[c] <= sequence_number[c] + 1'b1;
+            sequence_number[c] <= chosen_sequence + 1'b1;
             restart[c] <= 1'b0;
             last_error[c] <= slot_error[c][send_slot[c]];
           end
@@ -411,14 +439,15 @@ module rdoq_tx_framer
 
   logic        issue;
   logic [1:0]  issue_type;
-  logic [63:0] issue_data;
   logic        pending_valid;
   logic [1:0]  pending_type;
-  logic [63:0] pending_data;
+  logic [63:0] pending_header;
+  logic        pending_error;
   logic        pending_cand;
   logic        arrive_valid;
   logic [1:0]  arrive_type;
-  logic [63:0] arrive_data;
+  logic [63:0] arrive_header;
+  logic        arrive_error;
 
   logic        ready_valid;
   logic [65:0] ready_item;
@@ -436,14 +465,18 @@ module rdoq_tx_framer
   logic        head_load;
   logic        queue_pop;
 
-  // room is registered from the count after this cycle's issue
+  // items queued or on their way after this cycle's issue
+  logic [3:0]  items_ahead;
   logic        queue_room;
+
+  assign items_ahead = queue_count + 4'(pending_valid) + 4'(arrive_valid) + 4'(ready_valid) +
+                       4'(staged_valid) + 4'(issue);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       queue_room <= 1'b0;
     else
-      queue_room <= (queue_count + pending_valid + arrive_valid + ready_valid + staged_valid + issue) < 4'd8;
+      queue_room <= !items_ahead[3];
   end
 
   assign next_take = queue_room && next_valid && !reader_active;
@@ -451,14 +484,10 @@ module rdoq_tx_framer
 
   always_comb begin
     issue_type = ITEM_HEADER;
-    issue_data = next_header;
-    if (reader_active && reader_payload) begin
+    if (reader_active && reader_payload)
       issue_type = ITEM_PAYLOAD;
-      issue_data = '0;
-    end else if (reader_active) begin
+    else if (reader_active)
       issue_type = ITEM_TRAILER;
-      issue_data = {63'b0, reader_error};
-    end
   end
 
   assign read_address = {reader_slot, reader_index[7:0]};
@@ -504,20 +533,25 @@ module rdoq_tx_framer
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_type <= ITEM_HEADER;
-      pending_data <= '0;
       pending_cand <= 1'b0;
       arrive_valid <= 1'b0;
       arrive_type <= ITEM_HEADER;
-      arrive_data <= '0;
     end else begin
       pending_valid <= issue;
       pending_type <= issue_type;
-      pending_data <= issue_data;
       pending_cand <= reader_cand;
       arrive_valid <= pending_valid;
       arrive_type <= pending_type;
-      arrive_data <= pending_type == ITEM_PAYLOAD ? '0 : pending_data;
     end
+  end
+
+  // the header and the trailer's error bit travel apart, and the item type
+  // picks one of them or the buffer word at the queue input
+  always_ff @(posedge clk) begin
+    pending_header <= next_header;
+    pending_error <= reader_error;
+    arrive_header <= pending_header;
+    arrive_error <= pending_error;
   end
 
   logic arrive_cand;
@@ -527,7 +561,14 @@ module rdoq_tx_framer
   // payload words get their CRC data term on the way into the queue, so the
   // running CRC only folds in its own state at the link clock
   logic [65:0] arrive_item;
-  assign arrive_item = {arrive_type, arrive_type == ITEM_PAYLOAD ? read_data[arrive_cand] : arrive_data};
+
+  always_comb begin
+    arrive_item = {arrive_type, read_data[arrive_cand]};
+    if (arrive_type == ITEM_HEADER)
+      arrive_item[63:0] = arrive_header;
+    else if (arrive_type == ITEM_TRAILER)
+      arrive_item[63:0] = {63'b0, arrive_error};
+  end
 
   // the 64-input data terms are split over two stages, four partial
   // parities and then their sum
@@ -594,16 +635,15 @@ module rdoq_tx_framer
       {head_term, head} <= queue[read_index];
   end
 
-  // payload and trailer CRC steps as flat XOR trees
+  // payload CRC step as flat XOR trees
   logic [31:0] crc_payload;
   logic [31:0] crc_trailer;
 
   for (genvar k = 0; k < 32; k++) begin : g_crc
     localparam logic [31:0] PAYLOAD_STATE = state_mask(k, 64);
     localparam logic [63:0] TRAILER_DATA = data_mask(k, 32);
-    localparam logic [31:0] TRAILER_STATE = state_mask(k, 32);
     assign crc_payload[k] = head_term[k] ^ ^(crc & PAYLOAD_STATE);
-    assign crc_trailer[k] = (head[0] & TRAILER_DATA[0]) ^ ^(crc & TRAILER_STATE);
+    assign crc_trailer[k] = (head[0] & TRAILER_DATA[0]) ^ crc[k];
   end
 
   // word sequencer
@@ -623,50 +663,43 @@ module rdoq_tx_framer
                          - (send_state == SEND_BLOCK && head[65:64] == ITEM_TRAILER);
 
   logic [13:0] send_count;
-  logic [14:0] since_marker;
+  logic [14:0] burst_wait;
   logic        block_start;
   logic        burst_due;
 
   // A block starts once its trailer is queued, or once enough items are
-  // queued and on their way that the head can be reloaded on every pop. Both
-  // conditions are registered from the counts of the next cycle, with the
-  // head load of this cycle chosen last, to keep the start decision short.
-  function automatic logic enough(input logic [3:0] queued, input logic staged, input logic ready,
-                                  input logic arriving, input logic pending);
-    return queued >= 4'd1 &&
-           queued + staged >= 4'd2 &&
-           queued + staged + ready >= 4'd3 &&
-           queued + staged + ready + arriving >= 4'd4 &&
-           queued + staged + ready + arriving + pending >= 4'd5;
-  endfunction
-
+  // queued and on their way that the head can be reloaded on every pop. The
+  // head needs one item queued behind it and one more at each stage back to
+  // the issue, and since every stage adds at most one, that holds exactly
+  // when the items behind the head number at least five. Both conditions are
+  // registered, with the head load of this cycle chosen last.
   logic enough_behind;
-  logic enough_if_load;
-  logic enough_if_hold;
-
-  assign enough_if_load = enough(queue_count + staged_valid - 1'b1, ready_valid, arrive_valid,
-                                 pending_valid, issue);
-  assign enough_if_hold = enough(queue_count + staged_valid, ready_valid, arrive_valid,
-                                 pending_valid, issue);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       enough_behind <= 1'b0;
     else
-      enough_behind <= head_load ? enough_if_load : enough_if_hold;
+      enough_behind <= items_ahead >= (head_load ? 4'd6 : 4'd5);
   end
 
   assign block_start = send_state == SEND_IDLE && !burst_due && head_valid &&
                        head[65:64] == ITEM_HEADER && (trailer_waiting || enough_behind);
   assign queue_pop = block_start || send_state == SEND_BLOCK;
 
+  // Every block loads the CRC at its start before any use, so it needs no
+  // reset, and the load maps onto the synchronous set and reset of the flops.
+  always_ff @(posedge clk)
+    if (block_start)
+      crc <= CRC_START;
+    else if (send_state == SEND_BLOCK && head[65:64] != ITEM_TRAILER)
+      crc <= crc_payload;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       send_state <= SEND_PREAMBLE;
       send_count <= '0;
-      since_marker <= '0;
+      burst_wait <= 15'(INTERVAL - 1);
       burst_due <= 1'b0;
-      crc <= '1;
       link_word <= WORD_TRAIN;
       running <= 1'b0;
       block_sent <= 2'b00;
@@ -677,9 +710,9 @@ module rdoq_tx_framer
       block_sent <= 2'b00;
       error_sent <= 1'b0;
       marker_sent <= 1'b0;
-      if (since_marker != '1)
-        since_marker <= since_marker + 1'b1;
-      burst_due <= since_marker >= 15'(INTERVAL - 1);
+      if (burst_wait != 0)
+        burst_wait <= burst_wait - 1'b1;
+      burst_due <= burst_wait == 0;
 
       case (send_state)
         SEND_PREAMBLE: begin
@@ -704,7 +737,7 @@ module rdoq_tx_framer
           if (send_count == 14'd3) begin
             send_state <= SEND_IDLE;
             send_count <= '0;
-            since_marker <= '0;
+            burst_wait <= 15'(INTERVAL - 1);
             burst_due <= 1'b0;
             running <= 1'b1;
             marker_sent <= 1'b1;
@@ -717,7 +750,6 @@ module rdoq_tx_framer
             send_count <= 14'd1;
           end else if (block_start) begin
             link_word <= head[63:0];
-            crc <= '1;
             send_state <= SEND_BLOCK;
             block_sent[head[31]] <= 1'b1;
           end
@@ -730,7 +762,6 @@ module rdoq_tx_framer
             send_state <= SEND_IDLE;
           end else begin
             link_word <= head[63:0];
-            crc <= crc_payload;
           end
         end
 
