@@ -73,6 +73,15 @@ ring when the trace unit reports itself ready. The response header is then
 followed by exactly ``count`` words from the trace unit. Otherwise only the
 refused header is returned.
 
+The bridge decides from the trace unit's ``present`` in the cycle in which it
+takes the header, and the request leaves a register in the next cycle. The
+trace unit judges the request against the same ``present`` value (Trace
+capture and SDRAM controller, Readback), so a header answered as done is
+always followed by its words, even when ``present`` falls in between. Words
+from the trace unit enter a two-word buffer whose ``readback_ready`` is a
+register, and the buffer feeds the response FIFO. No signal between the
+two units passes through logic on both sides in one cycle.
+
 Register path
 =============
 
@@ -228,10 +237,21 @@ reads an unmapped address, sends an ECHO and an unknown opcode, injects a
 sends 200 writes and reads, so that the write window meets a full FT601. A
 TILE command of 257 link words behind a stalled tile buffer then fills the
 command FIFO past its almost-full mark, and every word must reach the
-engine. A core reset and a USB reset follow, each in mid-stream with a READ
-sent as the reset ends, and the READ must be answered. A second run breaks
-the FT601 model's assumption that TXE_N stays high for two edges and must
-fail. The last ``make check`` printed 2 passed, 0 failed.
+engine. A model of the trace unit's readback port, with the trace unit's
+rule for taking a request, then answers a TRACE command of 5 words, one of
+0 words, which must be refused, and 200 TRACE commands of 1 to 40 words while
+its ``present`` is withdrawn at random in one cycle of three. Every header
+answered as done must match a request that the model took, with the same
+count, followed by that many words, and the model must take no request that
+the bridge did not answer as done and refuse none that it sent. In the last
+run 137 requests were taken, 64 refused, and 48 were taken after
+``present`` had fallen. A core reset and a USB reset follow, each in
+mid-stream with a READ sent as the reset ends, and the READ must be
+answered. A second run breaks the FT601 model's assumption that TXE_N stays
+high for two edges and must fail, and a third makes the trace model judge a
+request by its ``present`` in the cycle of the request, which breaks the
+rule and must fail the handshake check. The last ``make check`` printed
+3 passed, 0 failed.
 
 Resources
 =========
@@ -252,3 +272,20 @@ DP16KD           2             2
 The flops added are the flush handshake of each FIFO, the pointers kept one
 step ahead and published a cycle late, and the registered write address.
 
+The registered readback request and the two-word readback buffer were
+measured with the hierarchy kept (``flow/yosys/unit_stat.tcl``), which counts
+differently from the table above.
+
+===============  ====================  ===================
+Resource         Readback through      Readback registered
+                 logic both ways
+===============  ====================  ===================
+LUT4             789                   829
+CCU2C            118                   118
+TRELLIS_FF       1,001                 1,090
+TRELLIS_DPR16X4  0                     0
+DP16KD           2                     2
+===============  ====================  ===================
+
+The 89 flops added are the request and its count (17), the buffer (66) and
+its ready, fill count and pointers.

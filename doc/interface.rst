@@ -865,8 +865,12 @@ counted.
 
 A TRACE command while a capture runs is answered with status 1 and no words.
 The host bridge does not pass that request to the trace unit, so trace
-STATUS bit 3 stays clear. A READ_POSITION write or a start while a readback
-runs is refused and sets STATUS bit 3. A stop ends the capture after the
+STATUS bit 3 stays clear. A TRACE command answered with status 0 is always
+followed by its count words, because the trace unit takes the request one
+core cycle after the header on the readiness that the header was answered
+from. If an SDRAM reset cuts that readback, even before its first word, each
+word that could not be read is sent as 0xFFFF_FFFF. A READ_POSITION write or
+a start while a readback runs is refused and sets STATUS bit 3. A stop ends the capture after the
 record in hand, and a later TRACE command reads the frozen ring.
 
 SDRAM refresh

@@ -118,18 +118,55 @@ sheet of the device that is fitted.
 Readback
 ========
 
-The host bridge reads the trace through the readback port in clk_core.
-``present`` is high while a frozen trace can be read: capture is stopped, the
-SDRAM side has reported the freeze for every command sent, no readback or
-seek is pending and both FIFOs are open. A pulse of ``readback_start`` with a
-word count of 1 to 65,535 in ``readback_words`` is accepted only in a cycle
-where ``present`` is high. The unit then sends exactly that many 32-bit words
-with ``readback_valid`` and ``readback_ready`` and marks the last with
-``readback_last``. A request while ``present`` is low is refused: no word is
-sent and the refused bit of STATUS is set. This is the case for every request
-while a capture runs. The bridge must therefore check ``present`` before it
-commits to a transfer of words to the host, as the command protocol's trace
-readback does with its no-trace status.
+The host bridge reads the trace through the readback port in clk_core. The
+trace unit is placed near the top of the device and the host bridge near the
+bottom, so every signal of the port leaves a register on its sending side and
+crosses the device once per cycle at most.
+
+====================  ======  ============================================
+Signal                Source  Meaning
+====================  ======  ============================================
+``present``           trace   a request in the next cycle is taken
+``readback_start``    host    one-cycle request pulse
+``readback_words``    host    word count of the request, 1 to 65,535
+``readback_valid``    trace   a word is on ``readback_data``
+``readback_data``     trace   32-bit trace word
+``readback_last``     trace   the word is the last of the request
+``readback_ready``    host    the host takes the word
+====================  ======  ============================================
+
+``present`` is high while a frozen trace can be read: capture is stopped,
+the SDRAM side has reported the freeze for every command sent, no readback,
+seek or request is pending and both FIFOs are open. Because it is a register,
+it also falls in the cycle after a CONTROL start, a READ_POSITION write or a
+taken request. A pulse of ``readback_start`` is taken when ``present`` was
+high in the cycle before the pulse and no request was taken in that cycle,
+and when the count is not zero. The unit keeps that judgement in
+``present_seen`` and does not look at its own present in the cycle of the
+pulse, so a requester that sees ``present`` high and pulses
+``readback_start`` in the next cycle knows that the request is taken, whatever
+changes in between. The host bridge does that and answers the TRACE
+command as done in the cycle that it registers the pulse. A pulse while
+``present_seen`` is low is refused: no word is sent and the refused bit of
+STATUS is set. This is the case for every request while a capture runs. A
+pulse with a count of 0 is ignored and sets nothing.
+
+A taken request waits in ``read_pending`` until its READ command can be
+written into the record FIFO, and ``present`` stays low meanwhile. A
+READ_POSITION write or a start in the cycle before the pulse was accepted
+before the request was taken, so the seek goes to the SDRAM side first and
+the readback starts from the new position, while the START is held until the
+READ has been written and the SDRAM side begins the capture after the
+readback. A READ_POSITION write or a start in the cycle of the pulse, or
+later while the readback runs, is refused. If the record FIFO closes before
+the READ has been written, the request is dropped and every word is sent as
+a pad word (see `Resets`_).
+
+The unit then sends exactly the requested number of 32-bit words and marks
+the last with ``readback_last``. Words leave through an output register that
+loads while it is empty or while its word is taken, so a word can move in
+every cycle. The host bridge takes them into a two-word buffer whose
+``readback_ready`` is a register.
 
 Readback starts at READ_POSITION, a word offset from the oldest word that a
 stop sets to 0 and every word read advances, so consecutive requests walk
@@ -381,15 +418,25 @@ rate          full 64 MB ring, real 200 us initialization, 60,000 core cycles
               tag
 wrap          4,096-word ring wrapped three times, a readback request refused
               while capturing, readback of the newest 2,048 records, a seek
-              and a read across the end of the trace
+              and a read across the end of the trace, then a READ_POSITION
+              write and a CONTROL start each in the cycle in which the
+              requester sees ``present``, with the request in the next
+              cycle, which must be taken after the seek and ahead of the
+              start, and a capture after that start
 reset         SDRAM reset alone for 2 us in mid-capture with both engines at
               full rate, a register read, a readback request and a record in
               the first core cycle after the reset, then a new capture and
               readback, then a core reset alone in mid-capture with a
               register read and a readback request in the first cycle after
-              it, and a readback of the ring frozen by that reset
+              it, and a readback of the ring frozen by that reset, then an
+              SDRAM reset alone after 200 words of a readback and another
+              with 16 words to go, each followed by a new capture whose
+              readback must be whole
 corners       the wrap run at the four pad delay corners, and at two phases
               outside the range, which must fail
+eager start   the wrap run with every request in the cycle in which
+              ``present`` is seen, which breaks the rule above and must fail
+              the handshake check
 sdram model   legal sequence, then one deliberately bad sequence each for
               tRCD, tRAS, tRP, tRC, tRFC, tWR, the refresh interval and control
               hold, each of which the model must report
@@ -400,15 +447,20 @@ Result (nominal corner)                     Value
 ==========================================  ========================
 offered load in the rate run                23.80 M records/s, 1.52 Gb/s
 records dropped at that load                0
-record FIFO high water at that load         446 of 2,048
+record FIFO high water at that load         449 of 2,048
 readback with the host ready 7 cycles in 8  47.2 M words/s, 1.51 Gb/s
-drain with both engines saturated           60.4 M records/s, 3.87 Gb/s
+drain with both engines saturated           60.3 M records/s, 3.86 Gb/s
 refreshes during 1.11 ms of capture         157
 SDRAM model timing violations               0
 ==========================================  ========================
 
 The readback rate is the host's own (54 MHz x 7 / 8 = 47.25 M words/s), so
 the trace unit does not hold it back.
+
+In every run the testbench compares each request with the unit's decision.
+A request counts as taken on the requester's side when ``present`` was high
+in the cycle before it and no request went out in that cycle. Any request on
+which the requester and the unit differ fails the run.
 
 In simulation the controller checks that the registered requests and row
 compares it plans from are never stale, that every plan is still valid when
@@ -436,21 +488,32 @@ Out-of-context timing
 ``nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 7
 --placer static`` at 167 MHz for clk_sdram and 72 MHz for clk_core, seeds 1
 and 2. Without pads the DQ tristate is turned into plain logic for this run,
-so the pad paths above are not part of it. The figures below come from that
-target on commit 30aff1a with the block RAM output register added to the
-crossing FIFO, recorded in the trace unit's run record under the block RAM
-output register.
+so the pad paths above are not part of it. The first two rows below were
+recorded on commit 30aff1a with the block RAM output register added to the
+crossing FIFO, in the trace unit's run record under the block RAM output
+register. The next two were run on commit 60c896e, before the readback port
+was registered, and the last two with the registered port.
 
-=======  ==================  ==================
-Seed     clk_sdram (167)     clk_core (72)
-=======  ==================  ==================
-1        185.8 MHz, pass     131.8 MHz, pass
-2        196.6 MHz, pass     131.0 MHz, pass
-=======  ==================  ==================
+===============  ====  ==================  ==================
+Build            Seed  clk_sdram (167)     clk_core (72)
+===============  ====  ==================  ==================
+30aff1a          1     185.8 MHz, pass     131.8 MHz, pass
+30aff1a          2     196.6 MHz, pass     131.0 MHz, pass
+60c896e          1     181.7 MHz, pass     123.6 MHz, pass
+60c896e          2     161.9 MHz, fail     134.7 MHz, pass
+registered port  1     202.3 MHz, pass     152.3 MHz, pass
+registered port  2     200.4 MHz, pass     144.2 MHz, pass
+===============  ====  ==================  ==================
 
-The unit uses 1,686 LUT4, 276 CCU2C, 32 TRELLIS_DPR16X4, 1,871 flops and
+The registered port changes only clk_core logic, so the clk_sdram figures
+move with placement alone. The seed 2 miss on 60c896e starts at the ring's
+``none_available`` flag and has 5.09 ns of its 6.17 ns in routing.
+
+The unit now uses 1,727 LUT4, 308 CCU2C, 32 TRELLIS_DPR16X4, 1,924 flops and
 8 DP16KD. Counting two LUTs for each carry cell and six for each distributed
-RAM, as the per-unit report does, that is 2,430 LUTs against 3,500 planned.
+RAM, as the per-unit report does, that is 2,535 LUTs against 3,500 planned.
+The registered port adds 47 LUT4 and 53 flops to the 1,680 LUT4 and 1,871
+flops of 60c896e.
 
 The record FIFO's banks (``cdc_fifo_bank``) read through the block RAM output
 register, which takes the place of their capture flops and keeps the read

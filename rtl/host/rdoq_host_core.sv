@@ -104,16 +104,57 @@ module rdoq_host_core (
     endcase
   end
 
-  assign resp_valid = state == REPLY_HEADER || state == REPLY_DATA || (state == TRACE_DATA && readback_valid);
-  assign resp_data = state == REPLY_HEADER ? header : state == TRACE_DATA ? readback_data : reply_data;
-
-  // the trace unit takes a request only while it reports itself present
-  logic trace_accept;
+  // trace readback
+  // The start leaves a register a cycle after the header, and the trace unit
+  // judges it against the present of that header cycle, so a request sent
+  // here is always taken. Words arrive through a two-word buffer whose ready
+  // is a register.
+  logic trace_accept, trace_commit, receiving, push_word, pop_word, receiving_next;
+  logic [32:0] held_even, held_odd, held_head;
+  logic [1:0] held_count, held_count_next;
+  logic held_write, held_read;
 
   assign trace_accept = trace_present && cmd_data[15:0] != 0;
-  assign readback_start = state == HEADER && cmd_valid && cmd_data[31:28] == OP_TRACE && trace_accept;
-  assign readback_words = cmd_data[15:0];
-  assign readback_ready = state == TRACE_DATA && resp_ready;
+  assign trace_commit = state == HEADER && cmd_valid && cmd_data[31:28] == OP_TRACE && trace_accept;
+  assign push_word = readback_valid && readback_ready;
+  assign pop_word = state == TRACE_DATA && held_count != 0 && resp_ready;
+  assign held_count_next = held_count + 2'(push_word) - 2'(pop_word);
+  assign receiving_next = trace_commit || (receiving && !(push_word && readback_last));
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      readback_start <= 1'b0;
+      readback_words <= '0;
+      readback_ready <= 1'b0;
+      receiving <= 1'b0;
+      held_count <= '0;
+      held_write <= 1'b0;
+      held_read <= 1'b0;
+    end else begin
+      readback_start <= trace_commit;
+      if (trace_commit)
+        readback_words <= cmd_data[15:0];
+
+      receiving <= receiving_next;
+      readback_ready <= receiving_next && held_count_next != 2'd2;
+      held_count <= held_count_next;
+      if (push_word)
+        held_write <= !held_write;
+      if (pop_word)
+        held_read <= !held_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_word && !held_write)
+      held_even <= {readback_last, readback_data};
+    if (push_word && held_write)
+      held_odd <= {readback_last, readback_data};
+  end
+
+  assign held_head = held_read ? held_odd : held_even;
+  assign resp_valid = state == REPLY_HEADER || state == REPLY_DATA || (state == TRACE_DATA && held_count != 0);
+  assign resp_data = state == REPLY_HEADER ? header : state == TRACE_DATA ? held_head[31:0] : reply_data;
 
   // coefficient words of a TU of size code s
   function automatic logic [9:0] tu_words(input logic [1:0] size);
@@ -205,7 +246,7 @@ module rdoq_host_core (
         end
 
         TRACE_DATA: begin
-          if (readback_valid && resp_ready && readback_last)
+          if (pop_word && held_head[32])
             state <= HEADER;
         end
 

@@ -96,12 +96,40 @@ module rdoq_trace_capture #(
   // the status copy describes every command sent only when the counts agree
   assign in_sync = sdram_commands == commands_sent;
   assign held_trace = state == IDLE && in_sync && sdram_frozen;
-  assign present = held_trace && sdram_ready && !sdram_reading && fifo_ready && words_open &&
-                   !readback_busy && !seek_pending;
 
-  logic accept_readback;
+  // readback request
+  // present and the host's start both leave registers, so a start is judged
+  // against the present that the host saw, one cycle old. A request taken
+  // that way is kept even if a start, a seek or a reset has changed the state
+  // since, and it waits in read_pending until its command enters the fifo.
+  logic can_read, present_seen, take, read_pending;
+  logic [15:0] read_words;
 
-  assign accept_readback = readback_start && present && readback_words != 0;
+  assign can_read = held_trace && sdram_ready && !sdram_reading && fifo_ready && words_open &&
+                    !readback_busy && !seek_pending && !read_pending;
+  assign take = readback_start && present_seen && readback_words != 0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      present <= 1'b0;
+      present_seen <= 1'b0;
+      read_pending <= 1'b0;
+      read_words <= '0;
+    end else begin
+      present <= can_read && !take && !start_request && !write_position;
+      present_seen <= present && !take;
+
+      if (take) begin
+        read_pending <= 1'b1;
+        read_words <= readback_words;
+      end else if (fifo_ready && !seek_pending) begin
+        read_pending <= 1'b0;
+      end
+
+      if (!fifo_open)
+        read_pending <= 1'b0;
+    end
+  end
 
   // fifo writes, commands before records
   logic [1:0] record_count;
@@ -119,10 +147,12 @@ module rdoq_trace_capture #(
         fifo_valid = 2'b01;
         fifo_data[64:0] = {1'b1, COMMAND_SEEK, 35'b0, seek_position};
       end
-    end else if (accept_readback) begin
-      fifo_valid = 2'b01;
-      fifo_data[64:0] = {1'b1, COMMAND_READ, 44'b0, readback_words};
-    end else if (state == STARTING && fifo_ready) begin
+    end else if (read_pending) begin
+      if (fifo_ready) begin
+        fifo_valid = 2'b01;
+        fifo_data[64:0] = {1'b1, COMMAND_READ, 44'b0, read_words};
+      end
+    end else if (state == STARTING && fifo_ready && !take) begin
       fifo_valid = 2'b01;
       fifo_data[64:0] = {1'b1, COMMAND_START, 60'b0};
     end else if (state == STOPPING && fifo_ready) begin
@@ -134,9 +164,10 @@ module rdoq_trace_capture #(
   end
 
   // records lost while running, or while an sdram reset has the fifo closed
-  logic closed_in_capture, lost, refused, cut;
+  logic closed_in_capture, lost, refused, cut, command_free;
 
   assign drop = (state == RUNNING && !fifo_ready) || closed_in_capture;
+  assign command_free = fifo_ready && !seek_pending && !read_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,7 +185,7 @@ module rdoq_trace_capture #(
       case (state)
         IDLE: begin
           if (start_request) begin
-            if (readback_busy) begin
+            if (readback_busy || take) begin
               refused <= 1'b1;
             end else begin
               state <= STARTING;
@@ -163,9 +194,9 @@ module rdoq_trace_capture #(
           end
         end
         STARTING: begin
-          if (fifo_ready && !seek_pending && stop_request)
+          if (command_free && !take && stop_request)
             state <= STOPPING;
-          else if (fifo_ready && !seek_pending)
+          else if (command_free && !take)
             state <= RUNNING;
           else if (stop_request)
             state <= IDLE;
@@ -175,7 +206,7 @@ module rdoq_trace_capture #(
             state <= STOPPING;
         end
         STOPPING: begin
-          if (fifo_ready && !seek_pending)
+          if (command_free)
             state <= IDLE;
         end
         default: state <= IDLE;
@@ -185,11 +216,11 @@ module rdoq_trace_capture #(
         commands_sent <= commands_sent + 1'b1;
 
       // a readback request while a capture runs is refused, as is a seek
-      if (readback_start && !present)
+      if (readback_start && !present_seen)
         refused <= 1'b1;
 
       if (write_position) begin
-        if (held_trace && !readback_busy && !seek_pending) begin
+        if (held_trace && !readback_busy && !take && !seek_pending) begin
           seek_pending <= 1'b1;
           seek_position <= rb_wdata[24:0];
         end else begin
@@ -251,13 +282,16 @@ module rdoq_trace_capture #(
   end
 
   // readback words
+  // Words leave through one output register, loaded while it is empty or its
+  // word is taken. words_left counts the words not yet loaded.
   logic [15:0] words_left;
-  logic padding;
+  logic padding, load_word, closed, finish;
 
-  assign readback_valid = readback_busy && (padding || words_valid);
-  assign readback_data = padding ? PAD_WORD : words_data;
-  assign readback_last = words_left == 16'd1;
-  assign words_ready = readback_busy && !padding && readback_ready;
+  assign closed = !words_open || !fifo_open;
+  assign finish = readback_valid && readback_ready && readback_last;
+  assign load_word = readback_busy && words_left != 0 && (padding || words_valid) &&
+                     (!readback_valid || readback_ready);
+  assign words_ready = readback_busy && words_left != 0 && !padding && (!readback_valid || readback_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -265,25 +299,38 @@ module rdoq_trace_capture #(
       words_left <= '0;
       padding <= 1'b0;
       cut <= 1'b0;
+      readback_valid <= 1'b0;
+      readback_data <= '0;
+      readback_last <= 1'b0;
     end else begin
       if (clear_flags)
         cut <= 1'b0;
-      if (accept_readback) begin
+
+      if (take) begin
         readback_busy <= 1'b1;
         words_left <= readback_words;
-      end else if (readback_valid && readback_ready) begin
-        words_left <= words_left - 1'b1;
-        if (words_left == 16'd1) begin
+      end else begin
+        if (load_word)
+          words_left <= words_left - 1'b1;
+        if (finish)
           readback_busy <= 1'b0;
-          padding <= 1'b0;
-        end
+      end
+
+      if (load_word) begin
+        readback_valid <= 1'b1;
+        readback_data <= padding ? PAD_WORD : words_data;
+        readback_last <= words_left == 16'd1;
+      end else if (readback_ready) begin
+        readback_valid <= 1'b0;
       end
 
       // an sdram reset in mid-readback still ends the transfer, with pad words
-      if (readback_busy && (!words_open || !fifo_open)) begin
-        padding <= 1'b1;
+      if ((readback_busy || take) && closed)
         cut <= 1'b1;
-      end
+      if ((take || readback_busy && !finish) && closed)
+        padding <= 1'b1;
+      else if (finish)
+        padding <= 1'b0;
     end
   end
 

@@ -13,14 +13,18 @@ $(BUILD)/tb_host: tb_host.sv $(SOURCES)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_host \
 	  --Mdir $(BUILD)/obj -o $@ $(SOURCES) tb_host.sv
 
-# the second run breaks the fifo model's full flag and must fail
+# the second run breaks the fifo model's full flag and the third the trace
+# model's readback rule, and both must fail
 check: $(BUILD)/tb_host
 	$(BUILD)/tb_host | tee $(BUILD)/run.log
 	grep -q "^PASS host bridge" $(BUILD)/run.log
 	$(BUILD)/tb_host +single_edge_full > $(BUILD)/single_edge_full.log 2>&1 || true
 	grep "^FAIL" $(BUILD)/single_edge_full.log | head -3
 	grep -q "^FAIL host bridge" $(BUILD)/single_edge_full.log
-	@echo "2 passed, 0 failed"
+	$(BUILD)/tb_host +late_judge > $(BUILD)/late_judge.log 2>&1 || true
+	grep "^FAIL" $(BUILD)/late_judge.log | head -3
+	grep -q "^FAIL trace handshake" $(BUILD)/late_judge.log
+	@echo "3 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)

@@ -87,7 +87,45 @@ module tb_host;
   logic rb_ack, readback_start, readback_ready;
   logic [31:0] rb_rdata;
   logic [15:0] readback_words;
-  logic trace_present = 0;
+
+  // trace unit model
+  // present leaves a register, and a start is judged against the present of
+  // the cycle before, as in the trace unit. +late_judge judges it against the
+  // present of its own cycle, which breaks the rule, and must fail.
+  bit late_judge = $test$plusargs("late_judge");
+  bit trace_offer = 0;
+  logic trace_present = 0, present_seen = 0, trace_busy = 0;
+  logic readback_valid = 0, readback_last = 0;
+  logic [31:0] readback_data = 0;
+  int trace_taken [$];
+  int to_load = 0, loaded = 0, refused_starts = 0, late_takes = 0;
+
+  always @(posedge clk_core) begin
+    bit take, load;
+    take = readback_start && readback_words != 0 && (late_judge ? trace_present : present_seen);
+    load = to_load != 0 && (!readback_valid || readback_ready) && $urandom % 4 != 0;
+    if (readback_start && !take)
+      refused_starts++;
+    if (load) begin
+      readback_valid <= 1;
+      readback_data <= 32'h7000_0000 + loaded;
+      readback_last <= to_load == 1;
+      loaded++;
+      to_load--;
+    end else if (readback_ready) begin
+      readback_valid <= 0;
+    end
+    if (readback_valid && readback_ready && readback_last)
+      trace_busy = 0;
+    if (take) begin
+      trace_taken.push_back(readback_words);
+      to_load = readback_words;
+      trace_busy = 1;
+      late_takes += !trace_present;
+    end
+    present_seen <= trace_present && !take;
+    trace_present <= trace_offer && !trace_busy;
+  end
 
   rdoq_host dut (
     .clk_usb, .usb_rst_n, .clk_core, .core_rst_n,
@@ -96,7 +134,7 @@ module tb_host;
     .inject0_valid, .inject0_ready, .inject0_data,
     .inject1_valid, .inject1_ready, .inject1_data,
     .trace_present, .readback_start, .readback_words,
-    .readback_valid(1'b0), .readback_ready, .readback_data(32'h0), .readback_last(1'b0),
+    .readback_valid, .readback_ready, .readback_data, .readback_last,
     .rb_valid(1'b0), .rb_write(1'b0), .rb_addr(8'h0), .rb_wdata(32'h0), .rb_ack, .rb_rdata
   );
 
@@ -117,6 +155,42 @@ module tb_host;
         $display("FAIL %s: got %08h, expected %08h", what, got, value);
         errors++;
       end
+    end
+  endtask
+
+  // one TRACE response: the header, and the words when it says done, which
+  // must be exactly those of a request that the unit took
+  int trace_ok = 0, trace_refused = 0, trace_words_seen = 0;
+
+  task automatic expect_trace(input int count, input bit may_refuse);
+    logic [31:0] header;
+    int waited = 0;
+    while (from_device.size() == 0 && waited < 20000) begin
+      @(posedge clk_usb);
+      waited++;
+    end
+    if (from_device.size() == 0) begin
+      $display("FAIL trace: no header");
+      errors++;
+      return;
+    end
+    header = from_device.pop_front();
+    if (header === 32'h4000_0000 + count) begin
+      trace_ok++;
+      if (trace_taken.size() == 0 || trace_taken[0] != count) begin
+        $display("FAIL trace handshake: done header for %0d words, the unit took %0s", count,
+                 trace_taken.size() == 0 ? "none" : $sformatf("%0d", trace_taken[0]));
+        errors++;
+      end
+      if (trace_taken.size() != 0)
+        void'(trace_taken.pop_front());
+      for (int i = 0; i < count; i++)
+        expect_word(32'h7000_0000 + trace_words_seen++, "trace word");
+    end else if (header === 32'h4100_0000 + count && may_refuse) begin
+      trace_refused++;
+    end else begin
+      $display("FAIL trace header %08h for %0d words", header, count);
+      errors++;
     end
   endtask
 
@@ -228,6 +302,47 @@ module tb_host;
           errors++;
           break;
         end
+    end
+
+    // trace readback while the unit is present, a count of 0, then TRACE
+    // commands while present comes and goes at random, so that it falls
+    // between the header and the start; every answer must match the unit
+    trace_offer = 1;
+    repeat (10) @(posedge clk_core);
+    to_device.push_back(32'h4000_0005);
+    to_device.push_back(32'h4000_0000);
+    expect_trace(5, 0);
+    expect_word(32'h4100_0000, "trace of 0 words refused");
+    begin
+      int counts [200];
+      bit toggling = 1;
+      fork
+        while (toggling) begin
+          @(posedge clk_core);
+          trace_offer = $urandom % 3 != 0;
+        end
+        begin
+          for (int i = 0; i < 200; i++) begin
+            counts[i] = 1 + $urandom % 40;
+            to_device.push_back(32'h4000_0000 + counts[i]);
+          end
+          for (int i = 0; i < 200; i++)
+            expect_trace(counts[i], 1);
+          toggling = 0;
+        end
+      join
+    end
+    trace_offer = 0;
+    $display("  trace: %0d readbacks taken, %0d refused, %0d taken after present fell", trace_ok, trace_refused,
+             late_takes);
+    if (trace_taken.size() != 0 || refused_starts != 0) begin
+      $display("FAIL trace handshake: %0d taken by the unit and not answered, %0d starts refused by the unit",
+               trace_taken.size(), refused_starts);
+      errors++;
+    end
+    if (trace_ok < 20 || trace_refused < 20 || late_takes == 0) begin
+      $display("FAIL trace handshake not exercised");
+      errors++;
     end
 
     // a core reset in mid-stream, with a read sent as it ends; echoes from

@@ -24,7 +24,8 @@ CORNERS := slow:+clock_out=5.0+data_out=5.0+data_in=2.0 \
            late_clock:+clock_out=5.0+data_out=3.5+data_in=2.0 \
            early_clock:+clock_out=3.5+data_out=5.0+data_in=1.0
 
-# phases outside the budget's range, which the testbench must fail
+# phases outside the budget's range, which the testbench must fail, as it must
+# a host that starts a readback in the cycle that it sees present
 BAD_PHASES := early:+phase=3.0+clock_out=3.5+data_out=3.5+data_in=1.0 \
               late:+phase=6.2+clock_out=5.0+data_out=3.5+data_in=2.0
 
@@ -60,6 +61,10 @@ check: $(foreach run,$(RUNS),$(BUILD)/$(word 1,$(subst :, ,$(run))).vvp) $(BUILD
 	    echo "PASS phase outside the range caught: $$name"; echo "1 passed, 0 failed" >> $(BUILD)/results.txt; \
 	  else echo "FAIL phase outside the range not caught: $$name"; echo "0 passed, 1 failed" >> $(BUILD)/results.txt; fi; \
 	done
+	@( cd $(BUILD) && timeout 600 vvp -n wrap.vvp +wrap +eager_start > eager_start.log 2>&1 ); \
+	if grep -q '^FAIL handshake' $(BUILD)/eager_start.log; then \
+	  echo "PASS host breaking the readback rule caught"; echo "1 passed, 0 failed" >> $(BUILD)/results.txt; \
+	else echo "FAIL host breaking the readback rule not caught"; echo "0 passed, 1 failed" >> $(BUILD)/results.txt; fi
 	@echo "== sdram model"
 	@( cd $(BUILD) && timeout 300 vvp -n tb_sdram_model.vvp > sdram_model.log 2>&1 ); status=$$?; \
 	grep -E '^(PASS|FAIL)' $(BUILD)/sdram_model.log | sed "s/^/sdram model: /"; \

@@ -152,47 +152,93 @@ module tb_trace;
     end
   endtask
 
+  // readback handshake
+  // The host side counts a start as taken when present was high in the cycle
+  // before it and it sent no start in that cycle. The unit must take exactly
+  // those starts. +eager_start drives starts in the cycle that present is
+  // seen, as a host that breaks the rule would, and must fail.
+  bit eager = $test$plusargs("eager_start");
+  logic present_before = 1'b0, start_before = 1'b0;
+  int starts = 0, taken = 0, disagreements = 0;
+
+  always @(posedge clk_core) begin
+    bit counted;
+    counted = readback_words != 0 && (eager ? present : present_before && !start_before);
+    if (readback_start) begin
+      starts++;
+      taken += int'(dut.capture.take);
+      if (counted != dut.capture.take) begin
+        disagreements++;
+        if (disagreements <= 3)
+          $display("  start at %0t: the host counts it %0staken, the unit %0s", $realtime, counted ? "" : "not ",
+                   dut.capture.take ? "took it" : "refused it");
+      end
+    end
+    present_before <= present;
+    start_before <= readback_start;
+  end
+
   // readback of words into a buffer, with the host taking words at random
   logic [31:0] words [2 * MAX_RECORDS];
   int words_count;
 
+  task automatic wait_present(output bit ok);
+    int timeout = 0;
+    do begin
+      @(posedge clk_core) #1;
+      timeout++;
+    end while (!present && timeout < 1000);
+    ok = present;
+  endtask
+
+  // a start that follows the present seen in the cycle before
+  task automatic request(input int count);
+    if (!eager)
+      @(posedge clk_core) #1;
+    readback_start = 1'b1;
+    readback_words = 16'(count);
+    @(posedge clk_core) #1;
+    readback_start = 1'b0;
+  endtask
+
+  task automatic receive_words(input int chunk, inout bit ok);
+    int timeout = 0, idle = 0;
+    while (chunk > 0 && timeout < 200000 && idle < 5000) begin
+      readback_ready = ($urandom(seed) % 8) != 0;
+      @(posedge clk_core);
+      idle++;
+      if (readback_valid && readback_ready) begin
+        words[words_count++] = readback_data;
+        chunk--;
+        idle = 0;
+        if ((chunk == 0) != readback_last)
+          ok = 1'b0;
+      end
+      timeout++;
+      #1;
+    end
+    readback_ready = 1'b0;
+    if (chunk != 0)
+      ok = 1'b0;
+  endtask
+
   task automatic read_words(input int count, output bit ok);
-    int timeout;
     ok = 1'b1;
     words_count = 0;
     while (count > 0) begin
       int chunk;
+      bit seen;
       chunk = count > 65535 ? 65535 : count;
-      timeout = 0;
-      do begin
-        @(posedge clk_core) #1;
-        timeout++;
-      end while (!present && timeout < 1000);
-      if (!present) begin
+      wait_present(seen);
+      if (!seen) begin
         ok = 1'b0;
         return;
       end
-      readback_start = 1'b1;
-      readback_words = 16'(chunk);
-      @(posedge clk_core) #1;
-      readback_start = 1'b0;
-      timeout = 0;
-      while (chunk > 0 && timeout < 200000) begin
-        readback_ready = ($urandom(seed) % 8) != 0;
-        @(posedge clk_core);
-        if (readback_valid && readback_ready) begin
-          words[words_count++] = readback_data;
-          chunk--;
-          count--;
-          if ((chunk == 0) != readback_last)
-            ok = 1'b0;
-        end
-        timeout++;
-        #1;
-      end
-      readback_ready = 1'b0;
-      if (chunk != 0)
-        ok = 1'b0;
+      request(chunk);
+      receive_words(chunk, ok);
+      if (!ok)
+        return;
+      count -= chunk;
     end
   endtask
 
@@ -306,7 +352,7 @@ module tb_trace;
 
   // small ring: wrap twice, refuse a readback while capturing, read back the newest ring
   task automatic test_wrap();
-    logic [31:0] status, wraps, trace_words, end_pointer, ring_words;
+    logic [31:0] status, wraps, trace_words, end_pointer, ring_words, records;
     int ring_records, errors, first;
     bit ok;
 
@@ -364,6 +410,43 @@ module tb_trace;
       if (words[i] !== 32'h0)
         errors++;
     check(errors == 0, "wrap: seek reads the newest records, then zeros past the end");
+
+    // a seek, then a start, written in the cycle that the host sees present;
+    // each request must still be taken, after the seek and before the start
+    reg_write(REG_READ_POSITION, 0);
+    race_request(REG_READ_POSITION, 32'd16, 32, ok);
+    errors = compare(first + 8, 16, 0);
+    check(ok && errors == 0, "wrap: readback taken as a seek is written, reads from the new position");
+    race_request(REG_STATUS, 32'h1, 32, ok);
+    errors = compare(first + 24, 16, 0);
+    check(ok && errors == 0, "wrap: readback taken as a start is written, reads the frozen ring");
+    reg_read(REG_STATUS, status);
+    check(status[0] && !status[3], "wrap: the start is taken too, nothing refused");
+    recording = 1'b1;
+    offered_count = 0;
+    drive(200, 40, 0, 0);
+    stop_capture(ok);
+    reg_read(REG_RECORDS, records);
+    read_words(2 * offered_count, ok);
+    errors = compare(0, offered_count, 0);
+    check(ok && records == offered_count && errors == 0,
+          $sformatf("wrap: capture after the start, %0d records read back, %0d mismatches", records, errors));
+  endtask
+
+  // a register write in the cycle that present is seen, and the start after it
+  task automatic race_request(input logic [7:0] address, input logic [31:0] value, input int count,
+                              output bit ok);
+    ok = 1'b1;
+    words_count = 0;
+    wait_present(ok);
+    rb_valid = 1'b1; rb_write = 1'b1; rb_addr = address; rb_wdata = value;
+    @(posedge clk_core) #1;
+    rb_valid = 1'b0; rb_write = 1'b0;
+    readback_start = 1'b1;
+    readback_words = 16'(count);
+    @(posedge clk_core) #1;
+    readback_start = 1'b0;
+    receive_words(count, ok);
   endtask
 
   // sdram reset alone in mid-capture, with accesses in the first cycle after it
@@ -470,6 +553,56 @@ module tb_trace;
     check(ok && errors == 0, $sformatf("core reset: %0d records read back, %0d mismatches", records, errors));
   endtask
 
+  // sdram reset alone in mid-readback, after 200 words and with 16 words to
+  // go: the rest is padded, and the next readback after a new capture is whole
+  task automatic test_reset_in_readback(input bit near_end);
+    logic [31:0] status, records;
+    int errors, pads, cut_at;
+    string what;
+    bit ok;
+
+    what = near_end ? "reset near the end of a readback" : "reset in readback";
+    wait_ready(ok);
+    offered_count = 0;
+    start_capture();
+    drive(2000, 30, 0, 0);
+    stop_capture(ok);
+    reg_read(REG_RECORDS, records);
+    cut_at = near_end ? 2 * records - 16 : 200;
+    words_count = 0;
+    wait_present(ok);
+    request(2 * records);
+    memory.retention_expected = 1'b0;
+    fork
+      receive_words(2 * records, ok);
+      begin
+        wait (words_count >= cut_at);
+        @(posedge clk_sdram) #1 sdram_rst_n = 1'b0;
+        #2000;
+        @(posedge clk_sdram) #1 sdram_rst_n = 1'b1;
+      end
+    join
+    pads = 0;
+    for (int i = cut_at; i < words_count; i++)
+      pads += int'(words[i] === 32'hFFFF_FFFF);
+    errors = compare(0, 100, 0);
+    reg_read(REG_STATUS, status);
+    $display("  %0d words asked, %0d received, %0d padded", 2 * records, words_count, pads);
+    check(ok && errors == 0 && pads > 0 && status[7], {what, ": every word sent, the rest padded, cut bit"});
+
+    reg_write(REG_STATUS, 32'h4);
+    wait_ready(ok);
+    offered_count = 0;
+    start_capture();
+    drive(2000, 30, 0, 0);
+    stop_capture(ok);
+    read_words(2 * offered_count, ok);
+    errors = compare(0, offered_count, 0);
+    reg_read(REG_STATUS, status);
+    check(ok && errors == 0 && !status[7],
+          $sformatf("%s: next readback whole, %0d records, %0d mismatches", what, offered_count, errors));
+  endtask
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     reset_both();
@@ -482,10 +615,15 @@ module tb_trace;
     end else if ($test$plusargs("reset")) begin
       test_sdram_reset();
       test_core_reset();
+      test_reset_in_readback(1'b0);
+      test_reset_in_readback(1'b1);
     end else begin
       check(1'b0, "test named on the command line");
     end
 
+    $display("  %0d readback starts, %0d taken", starts, taken);
+    check(starts != 0 && disagreements == 0,
+          $sformatf("handshake: host and unit agree on all %0d starts", starts));
     $display("  corner: phase %0.2f, clock out %0.2f, data out %0.2f, data in %0.2f ns", phase, clock_out,
              data_out, data_in);
     check(memory.violations == 0, $sformatf("sdram model: %0d commands, %0d refreshes, %0d timing violations",
