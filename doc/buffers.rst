@@ -327,7 +327,8 @@ writes of a TU come after the commit of the previous TU.
 
 Group g of a TU is kept in slot base + g. The levels are stored as raster
 rows, row i of group column x in bank (i + x) mod 4, and the spare byte of
-each bank word holds the index of the TU's record. When the packer reads a
+each bank word holds the index of the TU's record. The rows are turned into
+their banks by two banks and then by one. When the packer reads a
 word whose byte belongs to another TU, the group was not written for this TU
 and reads as zero. A stale word is only taken for a written one if its slot
 was last written exactly a multiple of 256 TUs earlier.
@@ -375,7 +376,13 @@ In raster order both words of a pair are read from their own slots, each
 bank taking the address of the word it holds. In scan order all four banks
 read the group's slot. The rows are rotated back by two banks and then by
 one, and a raster word is taken from a row as it stands, a scan word from
-the lanes of its half group.
+the lanes of its half group. For the second half of a scan group the
+rotation is increased by 2 (horizontal and vertical scan) or 3 (diagonal
+scan), which brings its lanes into the rows that the first half uses as far
+as possible. Each 16-bit column of the output beat is then an OR of at most
+six sources, each enabled by a flop set in the cycle before. A level past K,
+or in a group not written for this TU, enables no source and so reads as
+zero. A record enables no level source and is ORed into the first word.
 
 Records are read ahead into a two-entry buffer at two cycles per record, so
 a run of TUs without level words leaves at one TU every two cycles.
@@ -399,9 +406,10 @@ Resources and timing
 ====================
 
 Each buffer is synthesized alone by ``make -C flow/yosys units``, which also
-checks its 17 EBR, and placed and routed out of context with
-``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer
-static --freq 72`` on seeds 1 and 2. LUTs count each LUT4 once, each CCU2C
+checks its 17 EBR, and placed and routed out of context by ``make -C
+flow/yosys timing``, which runs ``nextpnr-ecp5 --85k --package CABGA554
+--speed 7 --out-of-context --freq 72`` on seed 1. Seed 2 is run by hand with
+the same command. LUTs count each LUT4 once, each CCU2C
 twice and each TRELLIS_DPR16X4 six times, and neither unit has any
 TRELLIS_DPR16X4. The plan is half of the requirements' estimate for two
 units. The run and the figures before it are recorded in
@@ -410,26 +418,30 @@ units. The run and the figures before it are recorded in
 ==============================  ===  =====  =====  =====  =====  =====  ======  ======
 Unit                            EBR  LUT4   CCU2C  LUTs   Plan   FF     Seed 1  Seed 2
 ==============================  ===  =====  =====  =====  =====  =====  ======  ======
-Coefficient tile buffer         17   2,885  127    3,139  1,500  1,947  88.8    85.5
-Level buffer and output packer  17   2,389  94     2,577  1,200  1,292  82.7    87.4
+Coefficient tile buffer         17   2,871  126    3,123  1,500  1,947  90.4    93.4
+Level buffer and output packer  17   1,906  76     2,058  1,200  1,331  76.0    80.4
 ==============================  ===  =====  =====  =====  =====  =====  ======  ======
 
 The seed columns give Fmax in MHz against the 72 MHz target. Both units
 remain above their plan. The parts below were measured by removing each one
-from the RTL and synthesizing again.
+from the RTL and synthesizing again. The tile buffer was measured before the
+last reduction, which changed only its control logic.
 
-=========================================================  =====
-Part                                                       LUTs
-=========================================================  =====
-tile buffer, four SECDED decoders                          718
-tile buffer, skew and scan reorder of a group              689
-tile buffer, two SECDED encoders                           162
-tile buffer, error counters and their register reads       221
-tile buffer, injection mask decode                         119
-level buffer, scan to raster rows and skew on the write    971
-level buffer, skew and word selection on the read          948
-level buffer, levels kept up to the last position          157
-=========================================================  =====
+===============================================================  =====
+Part                                                             LUTs
+===============================================================  =====
+tile buffer, four SECDED decoders with the counters they feed    837
+tile buffer, skew and scan reorder of a group                    694
+tile buffer, steering of the coded pair and the injection flip   416
+tile buffer, pairing of even and odd words                       212
+tile buffer, error counters                                      202
+tile buffer, injection mask decode                               125
+tile buffer, grid lookup of the issued group                     83
+level buffer, scan to raster rows on the write                   373
+level buffer, skew on the write                                  276
+level buffer, skew on the read                                   268
+level buffer, levels kept up to the last position                150
+===============================================================  =====
 
 The plan cannot be met with four banks skewed by four and SECDED on each
 bank. One group per cycle needs four decoders, each with at least 72 LUTs
@@ -442,11 +454,18 @@ flip in the same LUT, and the per-bank flip masks that allow this are 288
 flops. The error counters are cleared synchronously, so their adders drive
 the flops directly.
 
+Yosys maps every adder and magnitude compare onto a carry chain, and a chain
+of two or three CCU2C costs more than the LUTs that a sum or compare of a few
+bits needs. Such sums and compares are therefore written as tables or as bit
+logic (``add2``, ``at_most``, ``grid_mask`` and the size masks), and the
+level buffer's last pair of words comes from a table of the TU size rather
+than from a count of its words.
+
 The critical paths of the tile buffer run from the group counter through the
-scan table and the slot adder to the DP16KD read address (seed 1), and from
-the queue state through the word parse into the framing counter (seed 2).
-Those of the level buffer run from the packer's word counter or the record
-through the grid lookup and the slot adder to the read address.
+scan table and the slot adder to the DP16KD read address on both seeds.
+Those of the level buffer start at the 5.05 ns clock-to-out of a bank read
+and run through the tag compare into the source enables of the output
+columns, so this unit keeps the least margin of the two.
 
 The first tile buffer design reached 55.7 MHz. Its critical path started at the
 5.05 ns clock-to-out of a DP16KD read port without output register and ran

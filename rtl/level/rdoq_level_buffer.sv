@@ -31,6 +31,29 @@ module rdoq_level_buffer (
     return 7'd1 << (2 * size);
   endfunction
 
+  // Small sums and compares are written out as bits or tables, because each
+  // costs more as a carry chain than as luts.
+  function automatic logic at_most(input logic [11:0] a, input logic [11:0] b);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 12; i++)
+      result = a[i] == b[i] ? result : b[i];
+    return result;
+  endfunction
+
+  function automatic logic [1:0] add2(input logic [1:0] a, input logic [1:0] b);
+    return {a[1] ^ b[1] ^ (a[0] & b[0]), a[0] ^ b[0]};
+  endfunction
+
+  function automatic logic [2:0] column_mask(input logic [1:0] size);
+    case (size)
+      2'd0: return 3'd0;
+      2'd1: return 3'd1;
+      2'd2: return 3'd3;
+      default: return 3'd7;
+    endcase
+  endfunction
+
   // record fields
   localparam int REC_LOST = 32;
   localparam int REC_DMG = 33;
@@ -45,6 +68,7 @@ module rdoq_level_buffer (
   logic [8:0]  resident;
   logic        commit_low, commit_high;
   logic [63:0] commit_record;
+  logic [7:0]  commit_index;
   logic [1:0]  commit_scan;
   logic [1:0]  tu_scan;
 
@@ -53,7 +77,7 @@ module rdoq_level_buffer (
   logic running;
 
   assign lvl_ready = running && !commit_low && resident != 9'(RECORDS) &&
-                     slots_used <= 11'(SLOTS - 64);
+                     at_most(12'(slots_used), 12'(SLOTS - 64));
   assign accept = lvl_valid && lvl_ready;
   assign write_accept = accept && !lvl_commit;
   assign commit_accept = accept && lvl_commit;
@@ -104,17 +128,18 @@ module rdoq_level_buffer (
     if (commit_accept) begin
       commit_record <= lvl_record;
       commit_scan <= tu_scan;
+      commit_index <= record_wptr[7:0];
     end
   end
 
   // group rows in raster order, row i of group column x in bank (i + x) mod 4
   logic [1:0]  write_rotation;
   logic [63:0] write_rows [4];
+  logic [63:0] write_half [4];
   logic [71:0] bank_wdata [4];
 
   always_comb begin
-    write_rotation = 2'(grid_position(write_size, write_scan, write_index) &
-                        ((6'd1 << write_size) - 6'd1));
+    write_rotation = 2'(grid_position(write_size, write_scan, write_index)) & 2'(column_mask(write_size));
     for (int row = 0; row < 4; row++)
       for (int column = 0; column < 4; column++) begin
         logic [3:0] lane;
@@ -122,7 +147,9 @@ module rdoq_level_buffer (
         write_rows[row][16*column +: 16] = write_levels[16*lane +: 16];
       end
     for (int b = 0; b < 4; b++)
-      bank_wdata[b] = {write_tag, write_rows[2'(b) - write_rotation]};
+      write_half[b] = write_rotation[1] ? write_rows[2'(b + 2)] : write_rows[b];
+    for (int b = 0; b < 4; b++)
+      bank_wdata[b] = {write_tag, write_rotation[0] ? write_half[2'(b + 3)] : write_half[b]};
   end
 
   // record store, two 36-bit halves per record
@@ -134,7 +161,7 @@ module rdoq_level_buffer (
   logic [35:0] record_rdata;
 
   assign record_we = commit_low || commit_high;
-  assign record_waddr = {record_wptr[7:0] - 8'd1, commit_high};
+  assign record_waddr = {commit_index, commit_high};
   assign record_wdata = commit_high ? {6'd0, commit_scan, commit_record[63:36]}
                                     : commit_record[35:0];
 
@@ -153,8 +180,22 @@ module rdoq_level_buffer (
   logic [1:0]  prefetch_count;
   logic        prefetch_pop;
 
-  assign fetch_start = !fetch_high && record_done != record_rptr &&
-                       3'(prefetch_count) + 3'(fetch_capture) < 3'd2;
+  logic prefetch_room;
+  logic [1:0] prefetch_next;
+
+  always_comb begin
+    prefetch_room = 1'b0;
+    prefetch_next = prefetch_count;
+    for (int count = 0; count < 3; count++)
+      for (int capture = 0; capture < 2; capture++)
+        for (int pop = 0; pop < 2; pop++)
+          if (prefetch_count == 2'(count) && fetch_capture == capture[0] && prefetch_pop == pop[0]) begin
+            prefetch_room = count + capture < 2;
+            prefetch_next = 2'(count + capture - pop);
+          end
+  end
+
+  assign fetch_start = !fetch_high && record_done != record_rptr && prefetch_room;
   assign record_re = fetch_start || fetch_high;
   assign record_raddr = {record_rptr[7:0], fetch_high};
 
@@ -175,7 +216,7 @@ module rdoq_level_buffer (
         prefetch_tail <= !prefetch_tail;
       if (prefetch_pop)
         prefetch_head <= !prefetch_head;
-      prefetch_count <= prefetch_count + 2'(fetch_capture) - 2'(prefetch_pop);
+      prefetch_count <= prefetch_next;
     end
   end
 
@@ -197,6 +238,7 @@ module rdoq_level_buffer (
   logic        cur_raster;
   logic [6:0]  cur_op, cur_last_op;
   logic        cur_odd;
+  logic [15:0] cur_kept;
   logic [9:0]  pack_base;
   logic [7:0]  pack_tag;
   logic        issue, issue_done;
@@ -204,7 +246,8 @@ module rdoq_level_buffer (
   logic        head_lost, head_coded, head_raster;
   logic [1:0]  head_size;
   logic [9:0]  head_last;
-  logic [8:0]  head_words;
+  logic [6:0]  head_last_op;
+  logic        head_odd;
 
   assign head = prefetch[prefetch_head];
   assign head_lost = head[REC_LOST];
@@ -212,8 +255,27 @@ module rdoq_level_buffer (
   assign head_size = head[37:36];
   assign head_last = head[47:38];
   assign head_raster = raster_order;
-  assign head_words = head_lost || !head_coded ? 9'd0 :
-                      head_raster ? 9'd4 << (2 * head_size) : 9'(head_last[9:2]) + 9'd1;
+
+  // last pair of level words and whether it holds a single word, without
+  // counting the words: a raster TU always has an even count, and a scan TU
+  // ends with the word that holds K
+  always_comb begin
+    head_last_op = 7'h7f;
+    head_odd = 1'b0;
+    if (!head_lost && head_coded) begin
+      if (head_raster) begin
+        case (head_size)
+          2'd0: head_last_op = 7'd1;
+          2'd1: head_last_op = 7'd7;
+          2'd2: head_last_op = 7'd31;
+          default: head_last_op = 7'd127;
+        endcase
+      end else begin
+        head_last_op = head_last[9:3];
+        head_odd = !head_last[2];
+      end
+    end
+  end
 
   assign issue = advance && cur_valid;
   assign issue_done = issue && (cur_levels ? cur_op == cur_last_op
@@ -257,8 +319,10 @@ module rdoq_level_buffer (
       cur_tag <= pack_tag;
       cur_raster <= head_raster;
       cur_op <= '0;
-      cur_last_op <= 7'((head_words - 9'd1) >> 1);
-      cur_odd <= head_words[0];
+      cur_last_op <= head_last_op;
+      cur_odd <= head_odd;
+      for (int position = 0; position < 16; position++)
+        cur_kept[position] <= at_most(12'(group_lane(head[65:64], 4'(position))), 12'(head_last[3:0]));
     end else if (issue && cur_levels) begin
       cur_op <= cur_op + 1'b1;
     end
@@ -267,7 +331,6 @@ module rdoq_level_buffer (
   // read addresses and the levels each word keeps
   logic [9:0]  last_position;
   logic [5:0]  last_group;
-  logic [3:0]  last_lane;
   logic [9:0]  bank_raddr [4];
   logic [1:0]  read_rotation;
   logic [7:0]  read_keep;
@@ -280,41 +343,40 @@ module rdoq_level_buffer (
 
   logic [7:0] raster_keep;
   logic [1:0] keep_row [2];
-  logic [3:0] keep_lane [8];
 
   assign last_position = cur_record[47:38];
   assign last_group = last_position[9:4];
-  assign last_lane = last_position[3:0];
 
   always_comb begin
     raster_word = {cur_op, 1'b0};
     raster_row = raster_word >> cur_size;
-    raster_column = 3'(raster_word & ((8'd1 << cur_size) - 8'd1));
-    raster_bank = raster_row[1:0] + raster_column[1:0];
+    raster_column = raster_word[2:0] & column_mask(cur_size);
+    raster_bank = add2(raster_row[1:0], raster_column[1:0]);
     scan_group = cur_op[6:1];
     for (int w = 0; w < 2; w++)
       raster_group[w] = cur_size == 2'd0 ? 6'd0 :
                         grid_index(cur_size, cur_scan,
-                                   6'(({2'b00, raster_row[7:2]} << cur_size) | 8'(raster_column + 3'(w))));
+                                   6'(({2'b00, raster_row[7:2]} << cur_size) | 8'({raster_column[2:1], 1'(w)})));
   end
 
   // one slot adder for each word of a raster pair, shared by a scan read
   logic [9:0] read_slot [2];
   logic       scan_before, scan_at;
 
-  assign scan_before = cur_op < last_position[9:3];
+  assign scan_before = !at_most(12'(last_position[9:3]), 12'(cur_op));
   assign scan_at = cur_op == last_position[9:3];
 
   always_comb begin
     for (int w = 0; w < 2; w++)
       read_slot[w] = cur_base + 10'(cur_raster ? raster_group[w] : scan_group);
     for (int b = 0; b < 4; b++)
-      bank_raddr[b] = cur_raster && 2'(b) == raster_bank + 2'd1 ? read_slot[1] : read_slot[0];
+      bank_raddr[b] = cur_raster && add2(raster_bank, 2'd1) == 2'(b) ? read_slot[1] : read_slot[0];
     if (cur_raster) begin
       read_rotation = raster_bank;
       read_keep = raster_keep;
     end else begin
-      read_rotation = 2'(grid_position(cur_size, cur_scan, scan_group) & ((6'd1 << cur_size) - 6'd1));
+      read_rotation = add2(2'(grid_position(cur_size, cur_scan, scan_group)) & 2'(column_mask(cur_size)),
+                           scan_offset(cur_scan, cur_op[0]));
       for (int lane = 0; lane < 8; lane++)
         read_keep[lane] = scan_before || (scan_at && 3'(lane) <= last_position[2:0]);
     end
@@ -322,11 +384,10 @@ module rdoq_level_buffer (
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      keep_row[w] = cur_size == 2'd0 ? raster_row[1:0] + 2'(w) : raster_row[1:0];
+      keep_row[w] = cur_size == 2'd0 ? {raster_row[1], 1'(w)} : raster_row[1:0];
       for (int column = 0; column < 4; column++) begin
-        keep_lane[4*w + column] = group_lane(cur_scan, {keep_row[w], 2'(column)});
-        raster_keep[4*w + column] = raster_group[w] < last_group ||
-                                    (raster_group[w] == last_group && keep_lane[4*w + column] <= last_lane);
+        raster_keep[4*w + column] = !at_most(12'(last_group), 12'(raster_group[w])) ||
+                                    (raster_group[w] == last_group && cur_kept[{keep_row[w], 2'(column)}]);
       end
     end
   end
@@ -345,6 +406,38 @@ module rdoq_level_buffer (
       .rdata(bank_rdata[b])
     );
   end
+
+  // The second half of a scan group is read with the rows turned by a further
+  // offset, so that its lanes come from the same rows as far as possible and
+  // every output column selects among fewer sources.
+  function automatic logic [1:0] scan_offset(input logic [1:0] scan, input logic half);
+    return !half ? 2'd0 : scan == 2'd1 || scan == 2'd2 ? 2'd2 : 2'd3;
+  endfunction
+
+  // sources of each output column, indexed by word, column and row position,
+  // as a mask of the modes raster, diagonal, horizontal and vertical by half
+  localparam int MODES = 7;
+  typedef logic [1:0][3:0][15:0][MODES-1:0] source_table_t;
+
+  function automatic source_table_t make_sources();
+    source_table_t sources;
+    sources = '0;
+    for (int w = 0; w < 2; w++)
+      for (int column = 0; column < 4; column++) begin
+        sources[w][column][4*w + column][0] = 1'b1;
+        for (int scan = 0; scan < 3; scan++)
+          for (int half = 0; half < 2; half++) begin
+            logic [3:0] position;
+            logic [1:0] row;
+            position = group_position(2'(scan), 4'(8*half + 4*w + column));
+            row = position[3:2] - scan_offset(2'(scan), half[0]);
+            sources[w][column][{row, position[1:0]}][1 + 2*scan + half] = 1'b1;
+          end
+      end
+    return sources;
+  endfunction
+
+  localparam source_table_t SOURCES = make_sources();
 
   // read pipeline
   typedef struct packed {
@@ -365,7 +458,9 @@ module rdoq_level_buffer (
   logic [3:0]  bank_written;
   logic [63:0] half_rows [4];
   logic [3:0][63:0] rows;
-  logic [2:0]  rows_written;
+  logic [MODES-1:0] read_mode;
+  logic [1:0]  read_written;
+  logic [1:0][3:0][15:0] pick;
   logic [71:0] record_word;
   logic        record_last;
 
@@ -401,48 +496,50 @@ module rdoq_level_buffer (
       rows_op <= read_op;
       for (int row = 0; row < 4; row++)
         rows[row] <= read_op.rotation[0] ? half_rows[2'(row + 1)] : half_rows[row];
-      rows_written <= {&bank_written, bank_written[read_op.rotation + 2'd1],
-                       bank_written[read_op.rotation]};
+
+      // levels past the last position and groups never written for this TU
+      // select no source, so they read as zero
+      for (int w = 0; w < 2; w++)
+        for (int column = 0; column < 4; column++)
+          for (int position = 0; position < 16; position++)
+            pick[w][column][position] <= read_op.levels && read_op.keep[4*w + column] && read_written[w] &&
+                                         |(read_mode & SOURCES[w][column][position]);
     end
   end
 
   // tags compared per bank, then the skew undone in two steps
-  always_comb
+  always_comb begin
     for (int b = 0; b < 4; b++) begin
       bank_written[b] = bank_rdata[b][71:64] == read_op.tag;
       half_rows[b] = read_op.rotation[1] ? bank_rdata[2'(b + 2)][63:0] : bank_rdata[b][63:0];
     end
 
-  // Words of the op, with levels past the last position and groups never
-  // written for this TU read as zero. A raster word is a row as it stands, a
-  // scan word takes its lanes from the rows.
+    read_mode[0] = read_op.raster;
+    for (int scan = 0; scan < 3; scan++)
+      for (int half = 0; half < 2; half++)
+        read_mode[1 + 2*scan + half] = !read_op.raster && read_op.half == half[0] &&
+                                       (read_op.scan == 2'(scan) || (scan == 0 && read_op.scan == 2'd3));
+    read_written = read_op.raster ? {bank_written[add2(read_op.rotation, 2'd1)], bank_written[read_op.rotation]}
+                                  : {2{&bank_written}};
+  end
+
+  // Each output column is an OR of its picked sources. A record op picks no
+  // level, so the record is ORed into the first word.
   logic [71:0] op_words [2];
-  logic [63:0] slot_words [2];
 
   always_comb begin
-    for (int slot = 0; slot < 8; slot++) begin
-      logic [3:0] position;
-      position = rows_op.raster ? 4'(slot) : group_position(rows_op.scan, {rows_op.half, 3'(slot)});
-      slot_words[slot / 4][16*(slot % 4) +: 16] = rows[position[3:2]][16*position[1:0] +: 16];
-    end
-
     for (int w = 0; w < 2; w++) begin
       logic [63:0] levels;
-      logic        written;
       logic        last_word;
-      levels = slot_words[w];
-      written = rows_op.raster ? rows_written[w] : rows_written[2];
+      levels = '0;
       for (int column = 0; column < 4; column++)
-        if (!written || !rows_op.keep[4*w + column])
-          levels[16*column +: 16] = '0;
-      last_word = rows_op.last_eot && 2'(w) == rows_op.count - 2'd1;
+        for (int position = 0; position < 16; position++)
+          levels[16*column +: 16] |= rows[position / 4][16*(position % 4) +: 16] &
+                                     {16{pick[w][column][position]}};
+      last_word = rows_op.last_eot && rows_op.count == 2'(w + 1);
       op_words[w] = {4'd0, 1'b0, 1'b0, last_word, 1'b0, levels};
     end
-
-    if (!rows_op.levels) begin
-      op_words[0] = rows_op.record;
-      op_words[1] = '0;
-    end
+    op_words[0] |= rows_op.levels ? '0 : rows_op.record;
   end
 
   // each op leaves as one output beat, a record or a lone last word as 01

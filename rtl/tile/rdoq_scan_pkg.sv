@@ -63,12 +63,22 @@ package rdoq_scan_pkg;
   localparam group_table_t INVERSE_HORIZONTAL = group_inverse(1);
   localparam group_table_t INVERSE_VERTICAL = group_inverse(2);
 
+  // groups of a TU less one, as a table so that no adder is built
+  function automatic logic [5:0] grid_mask(input logic [1:0] size);
+    case (size)
+      2'd0: return 6'h00;
+      2'd1: return 6'h03;
+      2'd2: return 6'h0f;
+      default: return 6'h3f;
+    endcase
+  endfunction
+
   // Scan 3 is read as scan 0. size is log2(N) - 2, so the group grid has a
   // side of 1 << size. Grid positions are y << size | x.
   function automatic logic [5:0] grid_position(input logic [1:0] size, input logic [1:0] scan,
                                                input logic [5:0] index);
     logic [5:0] mask;
-    mask = 6'((1 << (2 * size)) - 1);
+    mask = grid_mask(size);
     case (scan)
       2'd1: return index & mask;
       2'd2: case (size)
@@ -89,7 +99,7 @@ package rdoq_scan_pkg;
   function automatic logic [5:0] grid_index(input logic [1:0] size, input logic [1:0] scan,
                                             input logic [5:0] position);
     logic [5:0] mask;
-    mask = 6'((1 << (2 * size)) - 1);
+    mask = grid_mask(size);
     case (scan)
       2'd1: return position & mask;
       2'd2: case (size)

@@ -35,8 +35,36 @@ module rdoq_tile_buffer (
     return 7'd1 << (2 * size);
   endfunction
 
-  function automatic logic [8:0] words_of(input logic [1:0] size);
-    return 9'd4 << (2 * size);
+  // Small sums and compares are written out as bits or tables, because each
+  // costs more as a carry chain than as luts.
+  function automatic logic [7:0] last_word_of(input logic [1:0] size);
+    case (size)
+      2'd0: return 8'd3;
+      2'd1: return 8'd15;
+      2'd2: return 8'd63;
+      default: return 8'd255;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] column_mask(input logic [1:0] size);
+    case (size)
+      2'd0: return 3'd0;
+      2'd1: return 3'd1;
+      2'd2: return 3'd3;
+      default: return 3'd7;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] add2(input logic [1:0] a, input logic [1:0] b);
+    return {a[1] ^ b[1] ^ (a[0] & b[0]), a[0] ^ b[0]};
+  endfunction
+
+  function automatic logic at_most(input logic [11:0] a, input logic [11:0] b);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 12; i++)
+      result = a[i] == b[i] ? result : b[i];
+    return result;
   endfunction
 
   // queue entries: {lost, dmg, 6'b0, descriptor[63:36]} or
@@ -99,20 +127,20 @@ module rdoq_tile_buffer (
       if (accept && in_valid[w]) begin
         if (!next_open && word[FLAG_LOST]) begin
           entries[entry_count[0]] = {1'b1, 3'b000, word[15:12], word[63:48], word[11:0]};
-          entry_count = entry_count + 1'b1;
+          entry_count = add2(entry_count, 2'd1);
           if (!word[FLAG_SOT] || !word[FLAG_EOT])
-            framing_count = framing_count + 1'b1;
+            framing_count = add2(framing_count, 2'd1);
         end else if (!next_open) begin
           next_open = 1'b1;
           next_index = '0;
           next_size = word[47:46];
           next_desc = word[63:36];
           if (!word[FLAG_SOT] || word[FLAG_EOT])
-            framing_count = framing_count + 1'b1;
+            framing_count = add2(framing_count, 2'd1);
         end else begin
           // even words wait for their odd neighbour, so every bank write is
           // an aligned pair and the two words never share a bank
-          last = 9'(next_index) == words_of(next_size) - 9'd1;
+          last = next_index == last_word_of(next_size);
           if (!next_index[0]) begin
             next_held_valid = 1'b1;
             held_load = 1'b1;
@@ -126,12 +154,12 @@ module rdoq_tile_buffer (
             next_held_valid = 1'b0;
           end
           if (word[FLAG_SOT] || word[FLAG_EOT] != last)
-            framing_count = framing_count + 1'b1;
+            framing_count = add2(framing_count, 2'd1);
           next_index = next_index + 1'b1;
           if (last) begin
             next_open = 1'b0;
             entries[entry_count[0]] = {1'b0, word[FLAG_DMG], 6'd0, next_desc};
-            entry_count = entry_count + 1'b1;
+            entry_count = add2(entry_count, 2'd1);
             next_base = next_base + 11'(groups_of(next_size));
           end
         end
@@ -176,8 +204,8 @@ module rdoq_tile_buffer (
       slots_ok <= 1'b0;
       queue_ok <= 1'b0;
     end else begin
-      slots_ok <= slots_used <= 11'(SLOTS - 128);
-      queue_ok <= queue_used <= 9'(QUEUE_DEPTH - 6);
+      slots_ok <= at_most(12'(slots_used), 12'(SLOTS - 128));
+      queue_ok <= at_most(12'(queue_used), 12'(QUEUE_DEPTH - 6));
       open_tu <= next_open;
       word_index <= next_index;
       open_size <= next_size;
@@ -228,12 +256,14 @@ module rdoq_tile_buffer (
   always_comb begin
     even_word = {pair_index_q, 1'b0};
     even_row = even_word >> pair_size_q;
-    even_column = 3'(even_word & ((8'd1 << pair_size_q) - 8'd1));
+    even_column = even_word[2:0] & column_mask(pair_size_q);
     even_position = 6'(({2'b00, even_row[7:2]} << pair_size_q) | {5'd0, even_column});
-    even_bank = even_row[1:0] + even_column[1:0];
-    odd_bank = even_bank + 2'd1;
+    even_bank = add2(even_row[1:0], even_column[1:0]);
+    odd_bank = add2(even_bank, 2'd1);
     even_slot = pair_base_q + 10'(even_position);
-    odd_slot = pair_size_q == 2'd0 ? even_slot : even_slot + 10'd1;
+    // the even word of a wider TU sits in an even group column, so its odd
+    // neighbour is one slot on
+    odd_slot = pair_base_q + 10'({even_position[5:1], even_position[0] || pair_size_q != 2'd0});
   end
 
   // Error injection for tests. Each bank has its own flip mask, zero except
@@ -304,8 +334,22 @@ module rdoq_tile_buffer (
   logic        fifo_pop;
 
   // a read is issued when the entry it brings will find room, counting the pop of this cycle
-  assign queue_read = queue_used != '0 &&
-                      3'(fifo_count) + 3'(queue_read_pending) - 3'(fifo_pop) < 3'd2;
+  logic fifo_room;
+  logic [1:0] fifo_next;
+
+  always_comb begin
+    fifo_room = 1'b0;
+    fifo_next = fifo_count;
+    for (int count = 0; count < 3; count++)
+      for (int pending = 0; pending < 2; pending++)
+        for (int pop = 0; pop < 2; pop++)
+          if (fifo_count == 2'(count) && queue_read_pending == pending[0] && fifo_pop == pop[0]) begin
+            fifo_room = count + pending - pop < 2;
+            fifo_next = 2'(count + pending - pop);
+          end
+  end
+
+  assign queue_read = queue_used != '0 && fifo_room;
 
   sram_1r1w #(.DEPTH(QUEUE_DEPTH), .WIDTH(36)) queue (
     .clk,
@@ -332,7 +376,7 @@ module rdoq_tile_buffer (
         fifo_tail <= !fifo_tail;
       if (fifo_pop)
         fifo_head <= !fifo_head;
-      fifo_count <= fifo_count + 2'(queue_read_pending) - 2'(fifo_pop);
+      fifo_count <= fifo_next;
     end
   end
 
@@ -387,7 +431,7 @@ module rdoq_tile_buffer (
       cur_dmg <= head[34];
       cur_first <= 1'b1;
       cur_word <= head[31:0];
-      cur_group <= 6'(groups_of(head[11:10]) - 7'd1);
+      cur_group <= grid_mask(head[11:10]);
       cur_base <= read_base;
     end else if (issue) begin
       cur_first <= 1'b0;
@@ -462,7 +506,7 @@ module rdoq_tile_buffer (
       read_meta.last <= cur_lost || cur_group == '0;
       read_meta.index <= cur_lost ? '0 : cur_group;
       read_meta.word <= cur_word;
-      read_meta.rotation <= 2'(issue_position & ((6'd1 << cur_size) - 6'd1));
+      read_meta.rotation <= issue_position[1:0] & 2'(column_mask(cur_size));
       read_meta.scan <= cur_scan;
 
       // The tile output has no register of its own, so it is registered
@@ -533,7 +577,7 @@ module rdoq_tile_buffer (
   function automatic logic [31:0] saturating_add(input logic [31:0] count, input logic [2:0] increment);
     logic [2:0] room;
     room = &count[31:3] ? ~count[2:0] : 3'd7;
-    return count + 32'(increment > room ? room : increment);
+    return count + 32'(at_most(12'(increment), 12'(room)) ? increment : room);
   endfunction
 
   always_ff @(posedge clk) begin

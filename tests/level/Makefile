@@ -30,7 +30,7 @@ check: model
 	  fi; \
 	done; \
 	mkdir -p $(BUILD)/planted_source; \
-	sed 's/levels\[16\*column +: 16\] = .0;/levels[16*column +: 16] = levels[16*column +: 16];/' \
+	sed 's/read_op.levels \&\& read_op.keep\[4\*w + column\] \&\&/read_op.levels \&\&/' \
 	  $(ROOT)/rtl/level/rdoq_level_buffer.sv > $(BUILD)/planted_source/rdoq_level_buffer.sv; \
 	if cmp -s $(ROOT)/rtl/level/rdoq_level_buffer.sv $(BUILD)/planted_source/rdoq_level_buffer.sv; then \
 	  echo "  FAIL planted_zeroing (the planted line is gone)"; fail=$$((fail+1)); \

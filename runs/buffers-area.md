@@ -112,3 +112,110 @@ A skew of row plus group column mod 2 would keep both properties that the
 skew is for and halve the rotations. A synthesis of that variant gave 162
 LUT4 less in the tile buffer and 410 less in the level buffer. It changes
 the fix of review finding R1, so it was not made.
+
+## Second reduction
+
+The image still did not fit the device with room for placement, so both
+units were cut again with their behaviour at the ports unchanged, cycle for
+cycle.
+
+### Runs
+
+Before: the files of HEAD 886af8d. After: the changed files. Both were
+measured with `make -C flow/yosys units` and `make -C flow/yosys timing`,
+which runs `nextpnr-ecp5 --85k --package CABGA554 --speed 7
+--out-of-context --freq 72 --seed 1` on each netlist. Seed 2 was run by
+hand with the same command. These runs use the default placer, so the
+seed figures do not compare with the static placer figures above.
+
+| Unit | LUT4 | CCU2C | LUTs | FF | EBR | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|---|---|---|---|---|
+| Tile buffer, before | 2,872 | 149 | 3,170 | 1,947 | 17 | 74.31 | 73.21 |
+| Tile buffer, after | 2,871 | 126 | 3,123 | 1,947 | 17 | 90.42 | 93.41 |
+| Level buffer, before | 2,348 | 134 | 2,616 | 1,292 | 17 | 76.19 | 73.03 |
+| Level buffer, after | 1,906 | 76 | 2,058 | 1,331 | 17 | 75.97 | 80.35 |
+
+The two instances of each save 94 and 1,116 LUTs in the image, 1,210 in
+all. The level buffer meets the aim of 500 less per instance with 558. The
+tile buffer misses the aim of 600 by far, with 47.
+
+```
+level: EBR 17, DSP 0, LUT4 1906, FF 1331
+Info: Max frequency for clock 'clk': 75.97 MHz (PASS at 72.00 MHz)
+Info:   clk-to-q  5.05  5.05 Source g_bank[3].bank.ram.g_tile[3].tile.tile.DOB12
+Info: 6.92 ns logic, 6.24 ns routing
+```
+
+### Cause and fix
+
+The level buffer's write undid the skew with a 4:1 multiplexer indexed by
+the rotation. Written as a rotation by two banks and then by one, it is 256
+LUTs smaller. An earlier trial of this change gave nothing, so the result
+depends on the logic around it and was measured in place.
+
+On the read, a scan word took its lanes from the rotated rows through a
+select on scan and half, followed by the zeroing of levels past K, about
+five LUTs per output bit. The second half of a scan group is now read with
+the rotation increased by 2 (horizontal and vertical) or 3 (diagonal), which
+lines its lanes up with those of the first half and of the raster word. An
+exhaustive search over the six offsets found this choice among the best,
+with 30 sources over the eight output columns where there were 40. Each
+column is an OR of its sources, each gated by a flop that also carries the
+keep and written conditions, so the zeroing costs nothing in the data path.
+This saved about 200 LUTs and added 16 flops.
+
+Yosys maps every sum and magnitude compare to a carry chain, and chains of
+two or three CCU2C were spent on compares of four bits, two-bit sums and
+masks built as `(1 << size) - 1`. These are now bit logic or tables. The
+largest case was the lane compare of the raster keep, eight four-bit compares
+per cycle, which is now a 16-bit mask of kept positions loaded with the TU.
+The count of a TU's level words, its decrement and the record address
+decrement were replaced by a table and a registered copy of the pointer.
+This took 58 CCU2C from the level buffer and 23 from the tile buffer.
+
+The tile buffer's area is in its data path. The four decoders, the reorder,
+the steering of the coded pair and the pairing of words are each close to
+one LUT per bit for each selection they make (Memories, clock gates and
+buffers, section Resources and timing). Merging the scan permutation with
+the second rotation step, or with offsets per scan, was counted for every
+lane and never needs fewer sources than the two steps do. A larger cut
+needs a change of the skew, such as the mod 2 variant above, which the
+review fix does not allow.
+
+### Checks
+
+| Command | Result |
+|---|---|
+| `make -C tests/tile check` | 29 passed, 0 failed, planted rotation fault caught |
+| `make -C tests/level check` | 23 passed, 0 failed, planted zeroing fault caught |
+| `make lint` | passes, no warning from the tile or level buffer |
+| `make -C flow/yosys units` | both units pass, 17 EBR each |
+| `python3 scripts/check_docs.py` | 19 passed, 0 failed |
+| `make -C tests/top check BUILD=$PWD/build/buffers/top JOBS=2 SCENARIOS="clean stall_256 full_rate_4x4"` | 3 passed, 0 failed |
+
+The tile and level testbenches report the same number of checks in every
+case as the files of HEAD do. The top-level run used the working tree with
+the changes of other units then in it. In full_rate_4x4 the high-water marks
+read 34 words inbound and 5 outbound, as before.
+
+The zeroing is now in the source enables, so the planted zeroing fault of
+the level testbench drops the keep term from them. It fails the scan and
+raster checks.
+
+### Failures on the way
+
+The first form of the write rotation selected each bank's row with a loop
+over the four rotation values, which made the level buffer 247 LUT4 larger.
+The two-step rotation replaced it. The kept-position mask first used `<=`
+and built 16 carry chains (18 CCU2C more), before it was written as
+`at_most`. A population count as a table (15 LUTs more), and the scan
+permutation of both units written as a case on the scan (46 and 19 more),
+were dropped.
+
+### Not checked
+
+The full image was not synthesized, so the savings in it are the sum of the
+unit figures. Seed 3 was not run. The level buffer's critical path now
+starts at the 5.05 ns clock-to-out of a bank read and passes the tag compare
+into the source enables, with 0.7 ns of slack on seed 1. ABC moves the LUT4
+count by tens of LUTs for equivalent edits.
