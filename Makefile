@@ -4,6 +4,7 @@ FULL := $(BUILD)/full
 DEVICE := --85k --package CABGA554 --speed 7
 LPF := constraints/rdoq_top.lpf
 SEED ?= 1
+ROUTER ?= router1
 TIMING_ALLOW_FAIL ?= 0
 RELEASE_SEEDS := 1 2 3 4
 
@@ -76,7 +77,7 @@ pack: $(FULL)/rdoq_top.json
 
 # TIMING_ALLOW_FAIL=1 only for a first run, whose record must say so
 pnr: $(FULL)/rdoq_top.json
-	SEED=$(SEED) FULL=$(FULL) LPF=$(LPF) TIMING_ALLOW_FAIL=$(TIMING_ALLOW_FAIL) bash flow/full/pnr.sh
+	SEED=$(SEED) FULL=$(FULL) LPF=$(LPF) ROUTER=$(ROUTER) TIMING_ALLOW_FAIL=$(TIMING_ALLOW_FAIL) bash flow/full/pnr.sh
 
 bitstream: pnr
 	ecppack --compress --input $(FULL)/seed$(SEED)/rdoq_top.config --bit $(FULL)/rdoq_top.bit

@@ -258,3 +258,56 @@ seed 2: ERROR: Max frequency for clock 'clk': 68.02 MHz (FAIL at 72.00 MHz)
 So the target is met on one seed of two. The same lane path was 13.30 ns
 on seed 2 of b8338bf; how far the placer spreads one lane decides it. The
 runs of de01e21 and 47b5055 were stopped once seed 1 had failed.
+
+## Carry chain ends
+
+The four packed cells that every chain cost came from nextpnr's packer,
+read in its source: it puts a whole carry cell before a chain whose first
+carry in is connected to anything, a constant included, so that the carry
+from the cell to the west cannot enter, and another after a chain whose
+last carry out is connected, even to a net that nothing reads. Yosys's map
+connects both ends of every chain. A 16-bit registered adder and a 16-bit
+compare packed to 43 cells; opening the unused carry out gave 41, and
+opening both constant carry ins as well gave 37 (an opened carry in is only
+safe where the first half cell ignores it, which the library's map does not
+give).
+
+The project's map (`flow/yosys/carry_map.v`) starts each chain with a half
+cell whose propagate is low and whose generate is the carry in, and
+`scripts/carry_ends.py` opens the carry ins that such a half cell makes
+safe and every carry out that nothing reads. The engine's fused adders use
+the same start through `rdoq_carry_chain`. A chain then costs its width plus
+one half cell, against its width plus four cells before. The map is proved
+equal to Yosys's own on nine cases (`make -C tests/carry check`), and the
+fused views are proved again (`make -C tests/engine fused`), each with a
+planted LUT bit seen to fail.
+
+In the same stop the engine lost the output queue's head register and its
+267-bit select (the RAM's read data holds), the zeroing of the level writes
+(a cleared register instead) and three more selects that went into carry
+cells: the diagonal order of the last position sums (`rdoq_select_add`),
+the coefficient's magnitude (`rdoq_magnitude`, the sign as carry in) and
+the base of each move, which is the decision's J* wherever the new level is
+a candidate. Each step was checked with `make -C tests/engine check`
+(70,383 passed, 0 failed).
+
+| Commit | Change | LUT4 | CCU2C | LUT-equivalents | Packed cells |
+|---|---|---|---|---|---|
+| bbd456f | start | 13,616 | 5,104 | 24,490 | 26,942 |
+| b2192b4 | carry map, ends left connected | 13,531 | 5,687 | 25,571 | 28,133 |
+| b2192b4 | carry map, ends opened | 13,531 | 5,687 | 25,571 | 25,645 |
+| 60c896e | queue head, write zeroing, fused selects, move bases | 11,738 | 5,709 | 23,822 | 23,824 |
+
+Packed cells are TRELLIS_COMB from `nextpnr-ecp5 --pack-only` on the
+engine alone; each row keeps the 111 DPR16X4 and 33 DP16KD. The engine of
+60c896e has 24,881 flops. Out of context, `make -j2 -C flow/ooc UNIT=engine
+RUN=engine-60c SEEDS="1 2" ROUTER=router2 report`:
+
+```
+seed 1: clk 73.28 MHz against 72.00 MHz
+seed 2: clk 76.06 MHz against 72.00 MHz
+```
+
+Both seeds meet 72 MHz. Seed 1's worst path is again inside a lane, from
+cost_high_s9 through 5.75 ns of routing into the decision's compare chain.
+Commit f18dda9 after it renames signals only and was not placed again.
