@@ -50,8 +50,7 @@ SYNTH_INPUTS := flow/full/synth.tcl flow/yosys/carry.tcl flow/yosys/carry_map.v 
 
 $(FULL)/inputs.sha256: FORCE
 	@mkdir -p $(FULL)
-	@sha256sum $(SYNTH_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(SYNTH_INPUTS) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(FULL)/rdoq_top.json: $(FULL)/inputs.sha256
 	mkdir -p $(FULL)
