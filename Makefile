@@ -75,7 +75,7 @@ pack: $(FULL)/rdoq_top.json
 	  --report $(FULL)/pack.json -l $(FULL)/pack.log -q
 
 # TIMING_ALLOW_FAIL=1 only for a first run, whose record must say so
-pnr: $(FULL)/rdoq_top.json
+pnr: crossings
 	SEED=$(SEED) FULL=$(FULL) LPF=$(LPF) ROUTER=$(ROUTER) TIMING_ALLOW_FAIL=$(TIMING_ALLOW_FAIL) bash flow/full/pnr.sh
 
 bitstream: pnr

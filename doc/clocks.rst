@@ -106,11 +106,30 @@ host responses (32 bits)          clk_core          clk_usb         cdc_fifo, gr
 USB order error flag              clk_usb           clk_core        two-flop ``cdc_sync_reset``
 ================================  ================  ==============  ===============================
 
-Each gray pointer is 10 bits wide and changes one bit per write or read. The
-routed skew between the bits of a pointer must stay within one period of
-the destination clock (10 ns into clk_usb, 18.5 ns into clk_core). The
-crossings inside the bridges, links and trace unit are listed with those
-units.
+Each gray pointer is 10 bits wide and changes one bit per write or read.
+Its bits take the bounds of the speed bridge's gray pointers: each routed
+delay at most one period of the destination clock (10 ns into clk_usb,
+18.5 ns into clk_core), and the arrival skew between the bits less than
+one period of the source clock. The crossings inside the bridges, links and
+trace unit are listed with those units.
+
+Routed crossing check
+=====================
+
+``make crossings`` writes every crossing arc of the synthesized image to
+``crossings.txt``, and ``make pnr`` runs ``flow/full/crossing_routes.py``
+after routing, which gives the routed net delay of each arc into
+``crossing_routes.txt`` beside the report. Every synchronizer and handshake
+arc must arrive within one period of its destination clock, and the stages
+of one synchronizer within one period of the source clock of each other.
+The delay is that of the routed net from the source's output to the first
+destination pin, without the clock to output. FIFO memory reads, pad
+inputs and asynchronous reset assertions are listed without a bound, as
+their own methods cover them. An arc whose sink cannot be found counts as
+a failure, and ``scripts/pnr_summary.py`` fails a run whose report is
+missing or holds a failure. ``make -C tests/crossings check`` runs the
+script on a two-clock test design and sees a listing with a missing sink
+fail.
 
 USB FIFO timing budget
 ======================

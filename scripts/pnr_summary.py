@@ -21,6 +21,7 @@ HOLD = re.compile(r"^Info: (\d+) Hold/min time violations")
 NO_PATHS = re.compile(r"^Info: Clock '(.+)' has no interior paths")
 FMAX = re.compile(r"^(?:Info|ERROR|Warning): Max frequency for clock +'(.+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 FINISHED = "Info: Program finished normally."
+CROSSING_TOTAL = re.compile(r"^crossing routes: (\d+) arcs, (\d+) failed$")
 
 
 def clock_name(net):
@@ -92,6 +93,19 @@ def summarize(report_path, log_path, show_paths):
 
     print(f"{report_path}  hold/min violations {hold}  {'met' if hold == 0 else 'FAILED'}")
     failed += hold != 0
+
+    # routed crossings, written by the post-route script beside the report
+    routes = report_path.with_name("crossing_routes.txt")
+    lines = routes.read_text().splitlines() if routes.exists() else []
+    match = CROSSING_TOTAL.match(lines[-1]) if lines else None
+    if not match:
+        print(f"{report_path}  crossing routes missing or incomplete  FAILED")
+        failed += 1
+    else:
+        crossing_failed = int(match.group(2))
+        print(f"{report_path}  crossing routes {match.group(1)} arcs, {crossing_failed} out of bounds  "
+              f"{'met' if crossing_failed == 0 else 'FAILED'}")
+        failed += crossing_failed != 0
 
     if show_paths:
         for path in report.get("critical_paths", []):

@@ -52,4 +52,19 @@ check: $(BUILD)/good.json $(BUILD)/bad.json $(BUILD)/handshake.json \
 	    failed=$$((failed + 1)); echo "FAIL: handshake variant $$variant passed"; \
 	  else passed=$$((passed + 1)); fi; \
 	done; \
+	if $(CHECK) --top two_clocks --json $(BUILD)/good.json --list $(BUILD)/routes_list.txt > /dev/null && \
+	  CROSSINGS=$(BUILD)/routes_list.txt CROSSING_REPORT=$(BUILD)/routes.txt \
+	  nextpnr-ecp5 --85k --out-of-context --json $(BUILD)/good.json \
+	    --post-route $(ROOT)/flow/full/crossing_routes.py -l $(BUILD)/routes.log > /dev/null 2>&1 && \
+	  grep -q "^usb    core   synchronizer       1 .* met$$" $(BUILD)/routes.txt && \
+	  grep -qx "crossing routes: 2 arcs, 0 failed" $(BUILD)/routes.txt; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "FAIL: the routed synchronizer was not measured within its bounds"; \
+	  cat $(BUILD)/routes.txt; fi; \
+	sed 's/stage_TRELLIS_FF_Q /absent_cell /' $(BUILD)/routes_list.txt > $(BUILD)/routes_bad_list.txt; \
+	if CROSSINGS=$(BUILD)/routes_bad_list.txt CROSSING_REPORT=$(BUILD)/routes_bad.txt \
+	  nextpnr-ecp5 --85k --out-of-context --json $(BUILD)/good.json \
+	    --post-route $(ROOT)/flow/full/crossing_routes.py -l $(BUILD)/routes_bad.log > /dev/null 2>&1 && \
+	  grep -qx "crossing routes: 1 arcs, 1 failed" $(BUILD)/routes_bad.txt; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "FAIL: a crossing whose sink is missing was not counted as failed"; \
+	  cat $(BUILD)/routes_bad.txt; fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
