@@ -39,6 +39,12 @@ Port         Dir  Width                           Function
 ``oce``      in   1                               load of the output register
                                                   (``OUTPUT_REGISTER``), 1 if
                                                   left open
+``we_a``     in   1                               port a write enable
+``addr_a``   in   ``$clog2(DEPTH)``               port a address
+``wdata_a``  in   ``WIDTH``                       port a write data
+``rdata_a``  out  ``WIDTH``                       port a read data
+``addr_b``   in   ``$clog2(DEPTH)``               port b read address
+``rdata_b``  out  ``WIDTH``                       port b read data
 ===========  ===  ==============================  ===========================
 
 A read returns its data one cycle after the edge that samples ``re`` and
@@ -59,6 +65,16 @@ The mixed wrapper takes ``DEPTH`` and ``WIDTH`` of the narrow word and
 word holds the narrow word at the even address in its low half. The speed
 bridges use it as 2,048 x 72 on the link side and 1,024 x 144 on the core
 side.
+
+``sram_1rw1r`` has no read enable. Both ports read at every edge, and each
+read returns its data one cycle after the edge that samples its address and
+holds it until the next edge. A word written by port a is returned by a read
+on either port from the next edge on. In the cycle after a write,
+``rdata_a`` has no defined value, and neither has ``rdata_b`` if port b read
+the address that port a wrote. The ASIC view returns x in both cases, and
+the DP16KD in its NORMAL write mode keeps the previous ``rdata_a``. The FPGA
+view accepts a ``DEPTH`` of up to 1,024 and a ``WIDTH`` of up to 18, and
+synthesis stops on any larger shape.
 
 FPGA mapping
 ------------
@@ -498,12 +514,14 @@ Verification
 =================================  =============================================================
 Command                            Content
 =================================  =============================================================
-``make -C tests/mem check``        random traffic on every wrapper but ``sram_1rw1r`` (which
-                                   only the engine's FPGA-view run exercises) in both views,
-                                   with and without the output register, the ASIC view as mapped by
+``make -C tests/mem check``        random traffic on every wrapper in both views, with and
+                                   without the output register, ``sram_1rw1r`` at 64 x 18,
+                                   1,024 x 18 and 600 x 11 with both ports and collisions and
+                                   four-state runs under Icarus, the ASIC view as mapped by
                                    Yosys on the DP16KD model, the PDPW16KD model, and planted
                                    faults (a read address, an output register that ignores
-                                   oce, OCEB tied high) that must fail
+                                   oce, OCEB tied high, a port b address bit, old data on a
+                                   collision) that must fail
 ``make -C tests/gate_pass check``  conversion of a design with every flop kind, a memory, a
                                    chained gate and a gated submodule, proved equal to the
                                    latch-gated original by a SAT miter on both Yosys front

@@ -1,10 +1,11 @@
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/mem
-VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style --top-module mem_tb
+VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style
 
 ASIC_SOURCES := $(ROOT)/rtl/mem/sram_1r1w.sv $(ROOT)/rtl/mem/sram_1r1w_2clk.sv \
                 $(ROOT)/rtl/mem/sram_1r1w_2clk_mixed.sv
 FPGA_SOURCES := $(wildcard $(ROOT)/rtl/mem/fpga/*.sv) $(ROOT)/sim/ecp5/DP16KD.v
+ICARUS := iverilog -g2012 -s sram_1rw1r_tb
 TOPS := sram_1r1w sram_1r1w_2clk sram_1r1w_2clk_mixed sram_1r1w_2clk_mixed
 
 # Each case is name:view:depth:width:kind:outreg. The asic and fpga views are
@@ -15,6 +16,13 @@ TOPS := sram_1r1w sram_1r1w_2clk sram_1r1w_2clk_mixed sram_1r1w_2clk_mixed
 # testbench drives oce at random. The planted views hold a fault and must
 # fail: a read address fault, an output register that ignores oce in the asic
 # view, and OCEB tied high in the fpga view.
+#
+# The rw views (kind 5) run sram_1rw1r_tb on sram_1rw1r, whose fpga view is one
+# 1,024 x 18 tile, so only shapes up to 1,024 deep and 18 wide are legal. The
+# 4state views run under Icarus, where the asic view must return x wherever
+# the value is undefined. The planted rw views hold port b's address bit 0 at
+# zero in the fpga view, and return old data on a port b read of the address
+# being written in the asic view.
 CASES := asic_1024x72_1clk:asic:1024:72:0:0 fpga_1024x72_1clk:fpga:1024:72:0:0 \
          asic_512x36_1clk:asic:512:36:0:0 fpga_512x36_1clk:fpga:512:36:0:0 \
          fpga_256x36_1clk:fpga:256:36:0:0 fpga_256x64_1clk:fpga:256:64:0:0 \
@@ -34,7 +42,14 @@ CASES := asic_1024x72_1clk:asic:1024:72:0:0 fpga_1024x72_1clk:fpga:1024:72:0:0 \
          model_pdpw16kd_512x36:pdpw:512:36:4:0 \
          planted_256x36_1clk:planted:256:36:0:0 \
          planted_asic_oce_1024x72_2clk:planted_asic_oce:1024:72:1:1 \
-         planted_fpga_oce_512x64_1clk:planted_fpga_oce:512:64:0:1
+         planted_fpga_oce_512x64_1clk:planted_fpga_oce:512:64:0:1 \
+         asic_64x18_1rw1r:rw_asic:64:18:5:0 fpga_64x18_1rw1r:rw_fpga:64:18:5:0 \
+         asic_1024x18_1rw1r:rw_asic:1024:18:5:0 fpga_1024x18_1rw1r:rw_fpga:1024:18:5:0 \
+         asic_600x11_1rw1r:rw_asic:600:11:5:0 fpga_600x11_1rw1r:rw_fpga:600:11:5:0 \
+         asic_64x18_1rw1r_4state:rw_asic_4state:64:18:5:0 \
+         fpga_1024x18_1rw1r_4state:rw_fpga_4state:1024:18:5:0 \
+         planted_fpga_port_b_64x18_1rw1r:planted_rw_port_b:64:18:5:0 \
+         planted_asic_hazard_64x18_1rw1r:planted_rw_hazard:64:18:5:0
 
 .PHONY: check clean
 check:
@@ -42,6 +57,7 @@ check:
 	for c in $(CASES); do \
 	  set -- $$(echo $$c | tr ':' ' '); \
 	  name=$$1; view=$$2; depth=$$3; width=$$4; kind=$$5; outreg=$$6; defines=""; ok=1; \
+	  params="-GDEPTH=$$depth -GWIDTH=$$width -GKIND=$$kind -GOUTREG=$$outreg"; \
 	  case $$view in \
 	    asic) src="$(ASIC_SOURCES)";; \
 	    fpga) src="$(FPGA_SOURCES)";; \
@@ -61,9 +77,28 @@ check:
 	        synth_ecp5 -top $$top -run :map_ffs; select -assert-min 1 t:DP16KD; \
 	        write_verilog -noattr $(BUILD)/$$name.v" > $(BUILD)/$$name.yosys.log 2>&1 || ok=0; \
 	      src="$(BUILD)/$$name.v $(ROOT)/sim/ecp5/DP16KD.v"; defines="-DNETLIST";; \
+	    rw_asic) src="sram_1rw1r_tb.sv $(ROOT)/rtl/mem/sram_1rw1r.sv";; \
+	    rw_fpga) src="sram_1rw1r_tb.sv $(ROOT)/rtl/mem/fpga/sram_1rw1r.sv $(ROOT)/sim/ecp5/DP16KD.v";; \
+	    rw_asic_4state) defines="-GX_ON_HAZARD=1"; src="sram_1rw1r_tb.sv $(ROOT)/rtl/mem/sram_1rw1r.sv";; \
+	    rw_fpga_4state) src="sram_1rw1r_tb.sv $(ROOT)/rtl/mem/fpga/sram_1rw1r.sv $(ROOT)/sim/ecp5/DP16KD.v";; \
+	    planted_rw_port_b) mkdir -p $(BUILD)/$$name; src="sram_1rw1r_tb.sv $(BUILD)/$$name/sram_1rw1r.sv $(ROOT)/sim/ecp5/DP16KD.v"; \
+	      sed 's/assign address_b = 14'"'"'(addr_b) << 4;/assign address_b = 14'"'"'(addr_b) >> 1 << 5;/' \
+	        $(ROOT)/rtl/mem/fpga/sram_1rw1r.sv > $(BUILD)/$$name/sram_1rw1r.sv; \
+	      ! cmp -s $(BUILD)/$$name/sram_1rw1r.sv $(ROOT)/rtl/mem/fpga/sram_1rw1r.sv || ok=0;; \
+	    planted_rw_hazard) mkdir -p $(BUILD)/$$name; defines="-GX_ON_HAZARD=1"; \
+	      src="sram_1rw1r_tb.sv $(BUILD)/$$name/sram_1rw1r.sv"; \
+	      sed 's/rdata_b <= '"'"'x;/rdata_b <= mem[addr_b];/' $(ROOT)/rtl/mem/sram_1rw1r.sv > $(BUILD)/$$name/sram_1rw1r.sv; \
+	      ! cmp -s $(BUILD)/$$name/sram_1rw1r.sv $(ROOT)/rtl/mem/sram_1rw1r.sv || ok=0;; \
 	  esac; \
-	  if [ $$ok = 1 ] && $(VERILATOR) $$defines -GDEPTH=$$depth -GWIDTH=$$width -GKIND=$$kind -GOUTREG=$$outreg \
-	       --Mdir $(BUILD)/$$name -o sim mem_tb.sv $$src > $(BUILD)/$$name.build.log 2>&1 && \
+	  case $$view in \
+	    rw_*4state|planted_rw_hazard) mkdir -p $(BUILD)/$$name; \
+	      build="$(ICARUS) $$(echo -GDEPTH=$$depth -GWIDTH=$$width $$defines | sed 's/-G/-Psram_1rw1r_tb./g') \
+	        -o $(BUILD)/$$name/sim $$src";; \
+	    rw_*|planted_rw_*) build="$(VERILATOR) --top-module sram_1rw1r_tb -GDEPTH=$$depth -GWIDTH=$$width \
+	        --Mdir $(BUILD)/$$name -o sim $$src";; \
+	    *) build="$(VERILATOR) --top-module mem_tb $$defines $$params --Mdir $(BUILD)/$$name -o sim mem_tb.sv $$src";; \
+	  esac; \
+	  if [ $$ok = 1 ] && $$build > $(BUILD)/$$name.build.log 2>&1 && \
 	     $(BUILD)/$$name/sim > $(BUILD)/$$name.log 2>&1; then result=pass; else result=fail; fi; \
 	  expected=pass; case $$view in planted*) expected=fail;; esac; \
 	  if [ $$ok = 0 ] && [ $$view != yosys ]; then \
