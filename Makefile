@@ -26,7 +26,7 @@ SIM_RTL := $(PACKAGES) $(UNIT_RTL)
 SYNTH_RTL := $(PACKAGES) $(FPGA_VIEWS) \
   $(filter-out $(foreach view,$(FPGA_VIEWS),$(dir $(patsubst %/,%,$(dir $(view))))$(notdir $(view))),$(UNIT_RTL))
 
-.PHONY: all lint test synth pins crossings pack pnr bitstream model release pin-table clean-top clean-full FORCE
+.PHONY: all lint test coverage synth pins crossings pack pnr bitstream model release pin-table clean-top clean-full FORCE
 
 all: test
 
@@ -41,6 +41,10 @@ lint:
 
 test:
 	bash scripts/run_ci.sh
+
+# line coverage, outside CI
+coverage:
+	$(MAKE) -C tests/top coverage BUILD=$(BUILD)/tb_top MODEL_BUILD=$(BUILD)/model
 
 # full image, redone when the content of its inputs changes rather than their
 # dates, so that a build folder kept across checkouts is reused and a source

@@ -15,7 +15,7 @@ VERILATOR_FLAGS := --binary --timing -j $(JOBS) --top-module tb_top -Wno-fatal -
   --x-assign unique --x-initial unique -O2 $(addprefix -I,$(sort $(dir $(RTL)))) \
   -CFLAGS "-std=c++17 -O2 -I$(MODEL_DIR)/include" -LDFLAGS "$(MODEL_LIB)"
 
-.PHONY: all check clean
+.PHONY: all check coverage clean
 
 all: $(BUILD)/tb_top
 
@@ -44,6 +44,35 @@ check: $(BUILD)/tb_top
 	done; \
 	echo "$$known known misses, listed in tests/top/known_misses.txt"; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# line coverage, built and run beside the check binary
+COVERAGE := $(BUILD)/coverage
+
+$(COVERAGE)/tb_top: tb_top.sv tb_sdram.sv tb_dpi.cpp $(RTL) $(PRIMITIVES) $(MODEL_LIB)
+	mkdir -p $(COVERAGE)
+	verilator $(VERILATOR_FLAGS) --coverage-line --Mdir $(COVERAGE)/obj -o $@ \
+	  $(PRIMITIVES) $(RTL) tb_sdram.sv tb_top.sv $(abspath tb_dpi.cpp)
+
+# the annotation marks a line covered after one hit, as the table counts it, not after ten
+coverage: $(COVERAGE)/tb_top
+	rm -f $(COVERAGE)/*.dat $(COVERAGE)/*.code $(COVERAGE)/lines.txt
+	@printf '%s\n' $(SCENARIOS) | xargs -P $(JOBS) -I{} sh -c \
+	  'timeout 1500 $(COVERAGE)/tb_top +scenario={} +seed=1 +verilator+coverage+file+$(COVERAGE)/{}.dat \
+	  > $(COVERAGE)/{}.log 2>&1; echo $$? > $(COVERAGE)/{}.code'
+	@failed=0; for scenario in $(SCENARIOS); do \
+	  if [ "$$(cat $(COVERAGE)/$$scenario.code)" = 0 ]; then echo "scenario $$scenario: pass"; \
+	  else failed=$$((failed + 1)); echo "scenario $$scenario: FAIL"; \
+	    grep -E "^FAIL|Error|fatal" $(COVERAGE)/$$scenario.log | head -8; fi; \
+	done; test $$failed -eq 0
+	verilator_coverage --write $(COVERAGE)/merged.dat $(addprefix $(COVERAGE)/,$(addsuffix .dat,$(SCENARIOS)))
+	rm -rf $(COVERAGE)/annotated
+	verilator_coverage --annotate-min 1 --annotate-all --annotate $(COVERAGE)/annotated $(COVERAGE)/merged.dat \
+	  > $(COVERAGE)/annotate.log
+	verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/merged.dat
+	python3 $(ROOT)/scripts/coverage_table.py --root $(ROOT) --merged $(COVERAGE)/merged.dat \
+	  --info $(COVERAGE)/merged.info --goal 90 \
+	  $(addprefix --source ,$(RTL)) $(addprefix $(COVERAGE)/,$(addsuffix .dat,$(SCENARIOS))) > $(COVERAGE)/lines.txt
+	@cat $(COVERAGE)/lines.txt
 
 clean:
 	rm -rf $(BUILD)
