@@ -207,9 +207,9 @@ receive STATUS, transmit STATUS, and any offset
 that these units leave unmapped
 engine table entry                                  3, or held while the
                                                     engine copies a bank
-receive registers in rx_sclk                        9 to 10, 64 with data 0
+receive registers in rx_sclk                        9 to 11, 67 with data 0
                                                     when rx_sclk is stopped
-transmit registers in tx_sclk                       about 8, 64 with data
+transmit registers in tx_sclk                       about 8, 67 with data
                                                     0xBAD0_ADD5 when the tx
                                                     domain is in reset or
                                                     has no clock
@@ -807,10 +807,10 @@ show the old state of STATUS bits 11:8 or of trace STATUS bit 10.
 A receive CONTROL write that times out because rx_sclk is stopped stays
 pending in the handshake and is carried out when rx_sclk returns, unless a
 core reset comes first. Every receive read while rx_sclk is stopped returns
-0 after 64 cycles.
+0 after 67 cycles.
 
 A transmit register access while the tx domain is in reset or has no clock
-returns 0xBAD0_ADD5 after 64 core cycles, and a write is then lost.
+returns 0xBAD0_ADD5 after 67 core cycles, and a write is then lost.
 
 Counters in another clock domain
 --------------------------------

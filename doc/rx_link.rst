@@ -294,9 +294,11 @@ Registers
 =========
 
 Offsets are within the receive link range (0x0100 in the register map).
-Registers in rx_sclk are read through a request and acknowledge handshake that
-takes 9 or 10 core cycles at the link's bus (two more through the decoder). If
-rx_sclk is stopped, a read completes after 64 core cycles with data 0.
+Registers in rx_sclk are read through a request and acknowledge handshake,
+and an access is acknowledged 9 to 11 core cycles after the request reaches
+the register bus (interface description, register access timing). If
+rx_sclk is stopped, the link gives up after 64 core cycles and the read
+completes with data 0, 67 cycles after the request.
 Unmapped offsets read 0xBAD0_ADD5. LANE registers read 0 while STATUS bit 1
 (aligned) is 0.
 

@@ -614,8 +614,9 @@ module rdoq_tile_buffer (
           10'h004: rb_rdata <= framing_errors;
           default: rb_rdata <= UNMAPPED_DATA;
         endcase
+        // bits that the register does not name read as 0
         if (rb_write && rb_addr == 10'h003)
-          inject <= rb_wdata;
+          inject <= rb_wdata & 32'h8003_FFFF;
       end
     end
   end

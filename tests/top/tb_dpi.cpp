@@ -6,6 +6,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <deque>
+#include <functional>
 #include <map>
 #include <memory>
 #include <tuple>
@@ -32,16 +33,38 @@ enum Command {
     HostRead = 12,
     TraceRead = 15,
     WaitRealigned = 14,
+    SampleTest = 16,
+    HostRaw = 17,
 };
 
+enum Expect { Store, Equal, NotZero, Same };
+
+// a checked access carries what its read must return and how long its acknowledge may take
 struct Step {
     int command;
     int64_t argument;
     uint32_t data = 0;
+    Expect expect = Store;
+    uint32_t mask = 0xFFFFFFFFu;
+    int latency_min = 0;
+    int latency_max = 0;
+    std::function<uint32_t()> value;
+    bool commands = false;
 };
 
 struct Read {
     uint16_t address;
+    Expect expect = Store;
+    uint32_t data = 0;
+    uint32_t mask = 0xFFFFFFFFu;
+    std::function<uint32_t()> value;
+};
+
+struct Access {
+    uint16_t address;
+    bool write;
+    int latency_min;
+    int latency_max;
 };
 
 struct InputTu {
@@ -64,6 +87,14 @@ struct Bench {
     std::deque<uint32_t> host_out;
     std::vector<uint32_t> host_in;
     std::deque<Read> reads;
+    std::deque<Access> accesses;
+    std::deque<uint32_t> raw_responses;
+    uint32_t headers_sent = 0;
+    uint32_t test_expected = 0;
+    uint32_t test_mask = 0;
+    bool timed = false;
+    int reads_done = 0;
+    int accesses_timed = 0;
     std::map<std::string, uint32_t> read_values;
     bool stall_seen = false;
     std::vector<uint64_t> trace_expected;
@@ -265,6 +296,389 @@ void compare_exact(int candidate) {
                 outputs.size(), exact);
 }
 
+
+// register map scenario
+struct Latency {
+    int min;
+    int max;
+};
+
+// acknowledge times of the interface description, access timing, in core cycles from valid
+const Latency kLocal = {3, 3};
+const Latency kRxDomain = {9, 11};
+const Latency kTxDomain = {7, 9};
+const Latency kLinkTimeout = {67, 67};
+const Latency kEngineGap = {18, 18};
+const Latency kOutside = {16, 16};
+const uint32_t kUnmapped = 0xBAD0ADD5u;
+
+void read_register(uint16_t address, Expect expect, uint32_t data, Latency latency = kLocal,
+                   uint32_t mask = 0xFFFFFFFFu) {
+    Step step{HostRead, address};
+    step.expect = expect;
+    step.data = data;
+    step.mask = mask;
+    step.latency_min = latency.min;
+    step.latency_max = latency.max;
+    bench->steps.push_back(step);
+}
+
+void read_equal(uint16_t address, uint32_t data, Latency latency = kLocal, uint32_t mask = 0xFFFFFFFFu) {
+    read_register(address, Equal, data, latency, mask);
+}
+
+void read_model(uint16_t address, std::function<uint32_t()> value, Latency latency) {
+    read_register(address, Equal, 0, latency);
+    bench->steps.back().value = value;
+}
+
+void read_commands() {
+    read_register(0x0501, Equal, 0);
+    bench->steps.back().commands = true;
+}
+
+void write_register(uint16_t address, uint32_t data, Latency latency = kLocal) {
+    Step step{HostWrite, address, data};
+    step.latency_min = latency.min;
+    step.latency_max = latency.max;
+    bench->steps.push_back(step);
+}
+
+void raw_command(uint32_t header, uint32_t response) {
+    bench->steps.push_back({HostRaw, int64_t(header), response});
+}
+
+void sample_test(uint32_t expected, uint32_t mask) {
+    bench->steps.push_back({WaitHost, 100000});
+    Step step{SampleTest, 0, expected};
+    step.mask = mask;
+    bench->steps.push_back(step);
+}
+
+uint32_t table_pattern(int engine, int component, int index) {
+    return 0xDEAD0000u | ((uint32_t(index) * 0x9E37u + uint32_t(engine) * 0x1234u + uint32_t(component) * 0x5555u) & 0xFFFFu);
+}
+
+void registers_steps() {
+    const uint16_t engine_base[2] = {0x1000, 0x2000};
+    const uint16_t tile_base[2] = {0x1800, 0x2800};
+    const uint16_t level_base[2] = {0x1C00, 0x2C00};
+    Tables defaults = default_tables();
+    bench->timed = true;
+    bench->steps.push_back({WaitNs, 20000});
+
+    // reset values, global
+    read_equal(0x0000, 0x52444F51);
+    read_equal(0x0001, 0x00010000);
+    read_equal(0x0002, 0);
+    read_equal(0x0003, 0);
+    read_equal(0x0004, 0x2F);
+    read_equal(0x0005, 0);
+
+    // receive link
+    read_equal(0x0100, 0, kLocal, 0x1);
+    read_equal(0x0101, 0);
+    read_equal(0x0102, 0, kRxDomain);
+    for (int k = 0; k < 10; k++) {
+        read_equal(uint16_t(0x0110 + k), 0, kRxDomain);
+        read_equal(uint16_t(0x0120 + k), 0, kRxDomain);
+    }
+    for (int lane = 0; lane < 16; lane++)
+        read_equal(uint16_t(0x0140 + lane), 0, kRxDomain);
+
+    // transmit link, still in its preamble
+    read_equal(0x0200, 0, kLocal, 0x4);
+    read_equal(0x0201, 128, kTxDomain);
+    for (uint16_t address = 0x0202; address <= 0x0205; address++)
+        read_equal(address, 0, kTxDomain);
+
+    // bridges, trace, host
+    for (uint16_t address : {0x0300, 0x0301, 0x0302, 0x0310, 0x0311, 0x0312})
+        read_equal(address, 0);
+    for (uint16_t address = 0x0400; address <= 0x0408; address++)
+        read_equal(address, 0);
+    read_equal(0x0409, 0x01000000);
+    read_equal(0x040A, 0);
+    read_equal(0x0500, 0);
+    read_commands();
+    read_equal(0x0502, 0);
+    read_equal(0x0503, 0);
+
+    // engines with their default tables, tile and level buffers
+    for (int engine = 0; engine < 2; engine++) {
+        read_equal(engine_base[engine], 0);
+        for (int component = 0; component < 2; component++)
+            for (int index = 0; index < 90; index++)
+                read_equal(uint16_t(engine_base[engine] + 0x100 + 0x80 * component + index),
+                           defaults.component[component].entry(index));
+        for (int offset = 0; offset < 5; offset++)
+            read_equal(uint16_t(tile_base[engine] + offset), 0);
+        read_equal(level_base[engine], 0);
+        read_equal(uint16_t(level_base[engine] + 1), 0);
+    }
+
+    // unmapped offsets in every range, and addresses outside them
+    for (uint16_t address : {0x0006, 0x00FF, 0x0103, 0x011A, 0x01FF, 0x0206, 0x02FF, 0x0303, 0x0320, 0x03FF,
+                             0x040B, 0x04FF, 0x0504, 0x05FF, 0x1805, 0x1BFF, 0x1C02, 0x1FFF, 0x2805, 0x2C02})
+        read_equal(address, kUnmapped);
+    for (uint16_t address : {0x1001, 0x115A, 0x11DA, 0x17FF, 0x2001, 0x27FF})
+        read_register(address, Store, 0, kEngineGap);
+    for (uint16_t address : {0x0600, 0x0FFF, 0x3000, 0xFFFF})
+        read_equal(address, kUnmapped, kOutside);
+    write_register(0x3000, 0x12345678, kOutside);
+    write_register(0x0006, 0x12345678);
+    write_register(0x1001, 0x12345678, kEngineGap);
+    read_equal(0x0005, 0);
+
+    // scratch and read-only registers
+    for (uint32_t pattern : {0xFFFFFFFFu, 0xA5A55A5Au, 0x00000001u, 0x80000000u, 0u}) {
+        write_register(0x0005, pattern);
+        read_equal(0x0005, pattern);
+    }
+    write_register(0x0000, 0);
+    write_register(0x0001, 0);
+    read_equal(0x0000, 0x52444F51);
+    read_equal(0x0001, 0x00010000);
+
+    // control and the test header pins
+    sample_test(0x0F, 0xFF);
+    write_register(0x0002, 0x00000F03);
+    read_equal(0x0002, 0x00000F03);
+    sample_test(0x0F, 0xFF);
+    write_register(0x0002, 0xFFFFFFFF);
+    read_equal(0x0002, 0x00000F03);
+    write_register(0x0002, 0x00000203);
+    read_equal(0x0002, 0x00000203);
+    sample_test(0xC0, 0xC0);
+    write_register(0x0002, 0);
+    read_equal(0x0002, 0);
+    sample_test(0x0F, 0xFF);
+
+    // status, write one to clear
+    write_register(0x0004, 0x20);
+    read_equal(0x0004, 0x0F);
+    write_register(0x0004, 0xFFFFFFFF);
+    read_equal(0x0004, 0x0F);
+
+    // sdram held in reset
+    write_register(0x0003, 0x4);
+    read_equal(0x0003, 0x4, kLocal, 0xF);
+    bench->steps.push_back({WaitNs, 1000});
+    read_equal(0x0003, 0x404);
+    read_equal(0x0004, 0x40F);
+    sample_test(0x4F, 0xFF);
+    write_register(0x0003, 0);
+    bench->steps.push_back({WaitNs, 2000});
+    read_equal(0x0003, 0);
+    read_equal(0x0004, 0x0F);
+
+    // transmit registers, then a tx reset that returns them to their reset values
+    write_register(0x0201, 0xFFFFABCD, kTxDomain);
+    read_equal(0x0201, 0xABCD, kTxDomain);
+    write_register(0x0202, 5, kTxDomain);
+    read_equal(0x0202, 0, kTxDomain);
+    write_register(0x0200, 0xFFFFFFFF);
+    write_register(0x0003, 0x2);
+    read_equal(0x0003, 0x2, kLocal, 0xF);
+    read_equal(0x0201, kUnmapped, kLinkTimeout);
+    read_equal(0x0003, 0x202);
+    read_equal(0x0004, 0x20F);
+    read_equal(0x0200, 0, kLocal, 0x4);
+    write_register(0x0003, 0);
+    bench->steps.push_back({WaitNs, 2000});
+    read_equal(0x0003, 0);
+    read_equal(0x0201, 128, kTxDomain);
+    read_equal(0x0204, 0, kTxDomain);
+
+    // read-only registers of the receive link and bridges
+    write_register(0x0100, 0xFFFFFFFF);
+    write_register(0x0101, 0);
+    write_register(0x0102, 0xFFFFFFFF);
+    write_register(0x0110, 0xFFFFFFFF);
+    read_equal(0x0101, 0);
+    read_equal(0x0102, 0, kRxDomain);
+    read_equal(0x0110, 0, kRxDomain);
+    write_register(0x0300, 0xFFF);
+    write_register(0x0311, 0xFFF);
+    read_equal(0x0300, 0);
+    read_equal(0x0311, 0);
+
+    // trace: a seek with no frozen trace is refused, and the refusal clears
+    write_register(0x0408, 5);
+    read_equal(0x0400, 0x8, kLocal, 0x8);
+    read_equal(0x0408, 0);
+    write_register(0x0400, 0x4);
+    read_equal(0x0400, 0, kLocal, 0x88);
+    write_register(0x0400, 0x2);
+    write_register(0x0400, 0x8);
+    bench->steps.push_back({WaitNs, 2000});
+    read_equal(0x0400, 0, kLocal, 0x14B);
+    for (uint16_t address = 0x0401; address <= 0x0407; address++) {
+        write_register(address, 0xFFFFFFFF);
+        read_equal(address, 0);
+    }
+    write_register(0x0409, 0);
+    read_equal(0x0409, 0x01000000);
+    write_register(0x040A, 0xFFF);
+    read_equal(0x040A, 0);
+
+    // host counters, an echo and an unknown opcode
+    raw_command(0x00000000, 0);
+    raw_command(0x5ABC1234, 0x5ABC1234);
+    raw_command(0x70001234, 0xF2701234);
+    read_equal(0x0502, 1);
+    read_commands();
+    write_register(0x0501, 0xFFFFFFFF);
+    write_register(0x0500, 0xFFFFFFFF);
+    read_commands();
+    read_equal(0x0502, 0);
+    read_equal(0x0503, 0);
+    read_equal(0x0500, 0);
+
+    // tile and level buffers
+    for (int engine = 0; engine < 2; engine++) {
+        uint16_t tile = tile_base[engine];
+        write_register(uint16_t(tile + 3), 0x0000A5A5);
+        read_equal(uint16_t(tile + 3), 0x0000A5A5);
+        write_register(uint16_t(tile + 3), 0x7FFC0000);
+        read_equal(uint16_t(tile + 3), 0);
+        for (int offset : {0, 1, 2, 4}) {
+            write_register(uint16_t(tile + offset), 0xFFFFFFFF);
+            read_equal(uint16_t(tile + offset), 0);
+        }
+        uint16_t level = level_base[engine];
+        write_register(level, 1);
+        read_equal(level, 1);
+        write_register(level, 0xFFFFFFFE);
+        read_equal(level, 0);
+        write_register(uint16_t(level + 1), 0xFFFFFFFF);
+        read_equal(uint16_t(level + 1), 0);
+    }
+
+    // a single-bit error armed in each tile buffer, corrected when the traffic reads it
+    const uint32_t inject[2] = {0x80000085u, 0x800200C0u};
+    for (int engine = 0; engine < 2; engine++) {
+        write_register(uint16_t(tile_base[engine] + 3), inject[engine]);
+        read_equal(uint16_t(tile_base[engine] + 3), inject[engine]);
+    }
+
+    // shadow rate tables; no commit follows before the traffic, so the active tables stay the defaults
+    for (int engine = 0; engine < 2; engine++)
+        for (int component = 0; component < 2; component++)
+            for (int index = 0; index < 90; index++)
+                write_register(uint16_t(engine_base[engine] + 0x100 + 0x80 * component + index),
+                               table_pattern(engine, component, index));
+    for (int engine = 0; engine < 2; engine++) {
+        for (int component = 0; component < 2; component++)
+            for (int index = 0; index < 90; index++)
+                read_equal(uint16_t(engine_base[engine] + 0x100 + 0x80 * component + index),
+                           table_pattern(engine, component, index) & 0xFFFF);
+        write_register(engine_base[engine], 0xFFFFFFFE);
+        read_equal(engine_base[engine], 0);
+    }
+    bench->steps.push_back({WaitHost, 1000000});
+
+    // traffic
+    bench->steps.push_back({WaitAligned, 1000000});
+    read_equal(0x0100, 0x2);
+    bench->steps.push_back({Push, 0});
+    bench->steps.push_back({WaitDone, 3000000});
+
+    // receive counters against the blocks sent, a clear of 0 and then a real clear
+    for (int candidate = 0; candidate < 2; candidate++) {
+        uint16_t base = uint16_t(0x0110 + 0x10 * candidate);
+        read_model(base, [candidate] { return uint32_t(bench->transmitter.blocks_built(candidate)); }, kRxDomain);
+        for (int k = 1; k < 9; k++)
+            read_equal(uint16_t(base + k), 0, kRxDomain);
+        read_register(uint16_t(base + 9), Store, 0, kRxDomain);
+    }
+    read_register(0x0102, Store, 0, kRxDomain);
+    write_register(0x0101, 0);
+    read_register(0x0110, Same, 0, kRxDomain);
+    write_register(0x0101, 0x1, kRxDomain);
+    read_equal(0x0110, 0, kRxDomain);
+    read_equal(0x0120, 0, kRxDomain);
+    for (int lane = 0; lane < 16; lane++)
+        read_register(uint16_t(0x0140 + lane), Store, 0, kRxDomain);
+
+    // transmit counters
+    read_equal(0x0200, 0x7);
+    read_register(0x0202, NotZero, 0, kTxDomain);
+    read_model(0x0203, [] {
+        return uint32_t(bench->downstream.counters().released_blocks) - bench->read_values["0202"];
+    }, kTxDomain);
+    read_register(0x0204, NotZero, 0, kTxDomain);
+    read_equal(0x0205, 0, kTxDomain);
+
+    // bridge high-water marks and their clears, bridge 1 first
+    for (uint16_t address : {0x0300, 0x0301, 0x0310, 0x0311})
+        read_register(address, NotZero, 0);
+    write_register(0x0312, 0x1);
+    read_equal(0x0310, 0);
+    read_equal(0x0311, 0);
+    read_register(0x0300, Same, 0);
+    read_register(0x0301, Same, 0);
+    write_register(0x0302, 0x0);
+    read_register(0x0300, Same, 0);
+    read_register(0x0301, Same, 0);
+    write_register(0x0302, 0x1);
+    read_equal(0x0300, 0);
+    read_equal(0x0301, 0);
+
+    // the injected errors were corrected, and the counters clear on a write
+    for (int engine = 0; engine < 2; engine++) {
+        uint16_t tile = tile_base[engine];
+        read_equal(uint16_t(tile + 3), inject[engine] & 0x7FFFFFFFu);
+        read_equal(uint16_t(tile + 1), 1);
+        read_equal(uint16_t(tile + 2), 0);
+        read_equal(uint16_t(tile + 4), 0);
+        write_register(uint16_t(tile + 1), 0);
+        read_equal(uint16_t(tile + 1), 0);
+        write_register(uint16_t(tile + 3), 0);
+        read_equal(level_base[engine] + 1, 0);
+    }
+
+    // a commit with no TU behind it stays pending
+    for (int engine = 0; engine < 2; engine++) {
+        read_equal(engine_base[engine], 0);
+        write_register(engine_base[engine], 1);
+        read_equal(engine_base[engine], 0x100);
+    }
+    bench->steps.push_back({WaitNs, 5000});
+    read_equal(0x1000, 0x100);
+    read_equal(0x2000, 0x100);
+
+    // trace unit saw the SDRAM initialized, and no bus timeout was flagged
+    read_equal(0x0400, 0x20, kLocal, 0x3FF);
+    read_equal(0x0004, 0x0F);
+    read_equal(0x0503, 0);
+
+    // receive clock stopped: status bits, a receive read that times out, then the clock returns
+    bench->steps.push_back({WaitHost, 1000000});
+    bench->steps.push_back({UpstreamStopNs, 10000});
+    read_equal(0x0004, 0x13F);
+    read_equal(0x0100, 0x1, kLocal, 0x3);
+    read_equal(0x0102, 0, kLinkTimeout);
+    write_register(0x0004, 0x20);
+    read_equal(0x0004, 0x30, kLocal, 0x30);
+    bench->steps.push_back({WaitHost, 1000000});
+    bench->steps.push_back({UpstreamRestart, 0});
+    bench->steps.push_back({WaitAligned, 1000000});
+    read_equal(0x0004, 0x20, kLocal, 0x30);
+    write_register(0x0004, 0x20);
+    read_equal(0x0004, 0x0F);
+    read_equal(0x0100, 0x2);
+    read_register(0x0102, Store, 0, kRxDomain);
+
+    // a usb reset pulse clears the host counters
+    write_register(0x0003, 0x8);
+    bench->steps.push_back({WaitHost, 100000});
+    bench->steps.push_back({WaitNs, 5000});
+    read_equal(0x0003, 0);
+    read_commands();
+    bench->steps.push_back({WaitHost, 100000});
+}
+
 }  // namespace
 
 extern "C" {
@@ -288,7 +702,7 @@ int tb_setup(const char *scenario, int seed) {
     } else if (name == "full_rate_4x4") {
         config.policy.kind = BlockPolicy::Fixed;
     } else if (name == "clock_stop" || name == "short_stop" || name == "drift" || name == "table_commit" ||
-               name == "resets" || name == "stall_256" || name == "trace") {
+               name == "resets" || name == "stall_256" || name == "trace" || name == "registers") {
         config.policy.kind = BlockPolicy::Fixed;
     } else {
         return 1;
@@ -362,6 +776,11 @@ int tb_setup(const char *scenario, int seed) {
         bench->steps = {{WaitDone, 3000000}, {HostRead, 0x0300}, {HostRead, 0x0301}, {HostRead, 0x0310},
                         {HostRead, 0x0311}, {WaitHost, 100000}};
 
+    if (name == "registers") {
+        registers_steps();
+        return 0;
+    }
+
     if (name == "trace") {
         // capture the whole run into the SDRAM ring, read it back and replay it against the model
         bench->steps = {{WaitNs, 260000}, {HostWrite, 0x0400, 1}, {WaitHost, 100000}, {Push, 0},
@@ -434,6 +853,13 @@ unsigned tb_host_word() {
 }
 
 void tb_host_response(unsigned word) {
+    if (!bench->raw_responses.empty() && bench->host_in.empty() && ((word >> 28) == 0x5 || (word >> 28) == 0xF)) {
+        char name[64];
+        std::snprintf(name, sizeof name, "response %08x, expected %08x", word, bench->raw_responses.front());
+        check(word == bench->raw_responses.front(), name);
+        bench->raw_responses.pop_front();
+        return;
+    }
     if (bench->trace_wanted && !bench->trace_header && (word >> 28) == 0x4) {
         bench->trace_header = true;
         check(((word >> 24) & 0xF) == 0, "trace readback accepted");
@@ -455,8 +881,24 @@ void tb_host_response(unsigned word) {
         check((header & 0xFFFF) == read.address, "read response address");
         char name[16];
         std::snprintf(name, sizeof name, "%04x", read.address);
+        if (read.expect != Store) {
+            uint32_t expected = read.value ? read.value() : read.data;
+            if (read.expect == Same)
+                expected = bench->read_values.count(name) ? bench->read_values[name] : ~word;
+            bool good = read.expect == NotZero ? (word & read.mask) != 0 : (word & read.mask) == (expected & read.mask);
+            char description[128];
+            if (read.expect == NotZero)
+                std::snprintf(description, sizeof description, "register %s reads %08x, expected not zero", name, word);
+            else
+                std::snprintf(description, sizeof description, "register %s reads %08x, expected %08x under %08x",
+                              name, word, expected, read.mask);
+            check(good, description);
+        }
         bench->read_values[name] = word;
-        std::printf("%s: register %s = %08x\n", bench->scenario.c_str(), name, word);
+        bench->reads_done++;
+        static const bool dump = std::getenv("TB_DUMP") != nullptr;
+        if (!bench->timed || dump)
+            std::printf("%s: register %s = %08x\n", bench->scenario.c_str(), name, word);
         bench->host_in.clear();
     }
 }
@@ -469,11 +911,27 @@ int tb_command(uint64_t *argument) {
     while (!bench->steps.empty() && (bench->steps.front().command == Push ||
                                      bench->steps.front().command == HostWrite ||
                                      bench->steps.front().command == HostRead ||
+                                     bench->steps.front().command == HostRaw ||
                                      bench->steps.front().command == TraceRead)) {
         Step host = bench->steps.front();
+        if (host.command != Push)
+            bench->headers_sent++;
+        if ((host.command == HostWrite || host.command == HostRead) && bench->timed)
+            bench->accesses.push_back({uint16_t(host.argument), host.command == HostWrite, host.latency_min,
+                                       host.latency_max});
         if (host.command == HostWrite) {
             bench->host_out.push_back(0x10000000u | uint32_t(host.argument & 0xFFFF));
             bench->host_out.push_back(host.data);
+            // a usb reset pulse and a write of the host status restart the command count
+            if (host.argument == 0x0500 || (host.argument == 0x0003 && (host.data & 0x8)))
+                bench->headers_sent = 0;
+            bench->steps.pop_front();
+            continue;
+        }
+        if (host.command == HostRaw) {
+            bench->host_out.push_back(uint32_t(host.argument));
+            if (host.data)
+                bench->raw_responses.push_back(host.data);
             bench->steps.pop_front();
             continue;
         }
@@ -486,7 +944,8 @@ int tb_command(uint64_t *argument) {
         }
         if (host.command == HostRead) {
             bench->host_out.push_back(0x20000000u | uint32_t(host.argument & 0xFFFF));
-            bench->reads.push_back({uint16_t(host.argument)});
+            bench->reads.push_back({uint16_t(host.argument), host.expect,
+                                    host.commands ? bench->headers_sent : host.data, host.mask, host.value});
             bench->steps.pop_front();
             continue;
         }
@@ -504,8 +963,46 @@ int tb_command(uint64_t *argument) {
         return Done;
     Step step = bench->steps.front();
     bench->steps.pop_front();
+    if (step.command == SampleTest) {
+        bench->test_expected = step.data;
+        bench->test_mask = step.mask;
+    }
     *argument = uint64_t(step.argument);
     return step.command;
+}
+
+void tb_test_pins(int value) {
+    char name[64];
+    std::snprintf(name, sizeof name, "test header %02x, expected %02x under %02x", unsigned(value) & 0xFF,
+                  bench->test_expected, bench->test_mask);
+    check((uint32_t(value) & bench->test_mask) == (bench->test_expected & bench->test_mask), name);
+}
+
+// every register bus access in command order, with its acknowledge time
+void tb_bus_access(int address, int write, int latency) {
+    if (!bench->timed)
+        return;
+    char name[96];
+    if (bench->accesses.empty()) {
+        std::snprintf(name, sizeof name, "bus access %04x not sent by the host", unsigned(address));
+        check(false, name);
+        return;
+    }
+    Access access = bench->accesses.front();
+    bench->accesses.pop_front();
+    std::snprintf(name, sizeof name, "bus access %04x %s in command order", unsigned(address),
+                  write ? "write" : "read");
+    check(access.address == uint16_t(address) && access.write == bool(write), name);
+    if (access.latency_min == 0)
+        return;
+    bench->accesses_timed++;
+    static const bool dump = std::getenv("TB_DUMP") != nullptr;
+    if (dump)
+        std::printf("%s: bus %s %04x acknowledged after %d cycles\n", bench->scenario.c_str(),
+                    write ? "write" : "read", unsigned(address), latency);
+    std::snprintf(name, sizeof name, "%s of %04x acknowledged after %d cycles, expected %d to %d",
+                  write ? "write" : "read", unsigned(address), latency, access.latency_min, access.latency_max);
+    check(latency >= access.latency_min && latency <= access.latency_max, name);
 }
 
 void tb_event(const char *name, double time_ns) {
@@ -589,6 +1086,13 @@ int tb_finish() {
     if (bench->scenario == "resets")
         check(bench->read_values.count("0000") && bench->read_values["0000"] == 0x52444F51,
               "ID read after the usb reset");
+    if (bench->timed) {
+        check(bench->reads.empty(), "every register read answered");
+        check(bench->accesses.empty(), "every register access seen on the bus");
+        check(bench->raw_responses.empty(), "every echo and error response received");
+        std::printf("%s: %d register reads, %d acknowledge times checked\n", bench->scenario.c_str(),
+                    bench->reads_done, bench->accesses_timed);
+    }
     for (int candidate = 0; candidate < 2; candidate++) {
         if (bench->tolerant || bench->per_epoch)
             compare_candidate(candidate);

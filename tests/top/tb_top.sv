@@ -28,6 +28,10 @@ module tb_top;
   localparam int COMMAND_WAIT_HOST = 8;
   localparam int COMMAND_WAIT_ALIGNED = 9;
   localparam int COMMAND_WAIT_REALIGNED = 14;
+  localparam int COMMAND_SAMPLE_TEST = 16;
+
+  import "DPI-C" function void tb_test_pins(input int value);
+  import "DPI-C" function void tb_bus_access(input int address, input int write, input int latency);
 
   // board
   logic        osc_25m = 1'b0;
@@ -203,6 +207,22 @@ module tb_top;
       tb_stall_seen();
   end
 
+  // register bus accesses, timed from the cycle in which valid rises
+  bit bus_counting = 1'b0;
+  int bus_cycles = 0;
+  always @(posedge dut.clk_core) begin
+    if (!bus_counting && dut.bus_valid) begin
+      bus_counting = 1'b1;
+      bus_cycles = 0;
+    end else if (bus_counting) begin
+      bus_cycles++;
+      if (dut.bus_ack) begin
+        tb_bus_access(int'(dut.bus_addr), int'(dut.bus_write), bus_cycles);
+        bus_counting = 1'b0;
+      end
+    end
+  end
+
   // progress report for debugging, every 20 us with +verbose
   longint rx_words [2] = '{0, 0};
   longint tile_beats [2] = '{0, 0};
@@ -276,6 +296,7 @@ module tb_top;
           upstream_running = 1'b1;
           tb_event("upstream_start", $realtime / 1000000.0);
         end
+        COMMAND_SAMPLE_TEST: tb_test_pins(int'(test));
         COMMAND_UPSTREAM_SLIP_BITS: upstream_slip = int'(argument);
         COMMAND_UPSTREAM_PPM: bit_period = 2083.333333 * (1.0 + real'(longint'(argument)) * 1e-6);
         COMMAND_BOARD_RESET: begin
