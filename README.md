@@ -40,8 +40,9 @@ specification of every value that leaves the device.
 The test command is `make test`, which `.ci/run` calls after installing what
 it needs. It builds the model, runs every testbench under `tests/` four at a
 time, the planted-fault check, lint, the pin checks, synthesizes the whole
-image with `synth_ecp5 -nowidelut` and packs it with nextpnr, and ends with
-a line `N passed, N failed`. Tests listed in `.ci/known_misses` are reported
+image with `synth_ecp5 -nowidelut` (adders on the project's carry chain
+map, `flow/yosys/carry_map.v`) and packs it with nextpnr, and ends with a
+line `N passed, N failed`. Tests listed in `.ci/known_misses` are reported
 as known misses and do not fail the run.
 
 | Target | Runs |
@@ -49,7 +50,8 @@ as known misses and do not fail the run.
 | `make test` | the CI suite |
 | `make lint` | Verilator lint of the whole RTL |
 | `make synth`, `make pack` | full-image synthesis with the per-unit table, pack |
-| `make pnr SEED=n` | full place and route (outside CI) |
+| `make pnr SEED=n [ROUTER=router2]` | full place and route with the floorplan and the routed crossing check (outside CI) |
+| `make coverage` | line coverage of the RTL by the top-level testbench, per file and unit (outside CI) |
 | `make model` | the Murphi model checks (outside CI, about 7 minutes) |
 | `make release` | every full-size result from a clean checkout |
 
@@ -59,9 +61,10 @@ Icarus Verilog 13, rumur from Debian for `make model`. Build outputs go to
 
 ## Status
 
-Figures below come from the CI runs of commits bbd456f and 7033464
-(`bash .ci/run` on a clean clone, empty HOME), which synthesize to the same
-image, unless a record in `runs/` names another.
+Figures below come from the CI run of commit 4742a69 (`bash .ci/run` on a
+clean clone, empty HOME) and from the runs that the records in `runs/`
+name; the place and route of the product image is that of commit 55da490
+(`runs/full/product_image.rst`).
 
 | Item | State |
 |---|---|
@@ -71,98 +74,83 @@ image, unless a record in `runs/` names another.
 | Murphi link models | both pass within five minutes each (`make model`); planted rule faults are caught |
 | Top level with every board port, PLLs, resets | built; 54 MHz core clock exactly, 240 MHz transmit, 125 MHz SDRAM with a 4.8 ns pin clock lag, USB clock deskewed by the fourth PLL; the USB bus and SDRAM registers sit in the I/O cells |
 | Pin and bank plan | every port pinned, checked against the Trellis database on every CI run |
-| SRAM wrappers, clock-gate pass, per-unit report | built and tested; every memory lands in EBR; an output-register option for block RAM reads |
-| RDOQ engine | bit-exact with the model (`make -C tests/engine check`, 70,383 checks); 48 MULT18X18D; 25,070 LUT equivalents each in the image's unit report (24,490 synthesized alone, 25,152 flip-flops) and 33 EBR; out of context 77.36 and 68.02 MHz on seeds 1 and 2 against 72 (bbd456f, `runs/engine-area.md`) |
-| Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, a 256-TU stall, matched and skewed lanes, clock stops, a reset of each domain alone, and a trace captured to SDRAM, read back over USB and replayed identically (11 cases pass) |
+| SRAM wrappers, clock-gate pass, carry map, per-unit report | built and tested; every memory lands in EBR; adders map onto carry chains that nextpnr does not pad (`make -C tests/carry check` proves the map) |
+| RDOQ engine | bit-exact with the model (`make -C tests/engine check`, 70,383 checks); 48 MULT18X18D and 33 EBR; 23,822 LUT equivalents synthesized alone, 24,881 flip-flops; out of context 73.28 and 76.06 MHz on seeds 1 and 2 against 72 (60c896e, `runs/engine-area.md`) |
+| Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, a 256-TU stall, matched and skewed lanes, clock stops, a reset of each domain alone, and a trace captured to SDRAM, read back over USB and replayed identically; a register scenario reads and writes the whole register map through the USB pins and times every acknowledge (12 cases pass) |
 | Realignment without host action | 68 us after a 20 us upstream clock stop, 269 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification |
-| Unit timing out of context | engine 77.36 and 68.02 MHz against 72; receive link 160.15 and 168.10 MHz; transmit link 171.14 and 174.43 MHz; bridges, trace and buffers at their targets (`runs/`) |
-| Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); routed delay bounds not checked |
-| Synthesis and pack of the whole image | run in CI; 75,688 LUT equivalents before packing (the per-unit table prints in CI), 81,169 LUT cells after packing (97% of the device), 67,780 flip-flops (81%), 184 EBR, 96 MULT18X18D; the image does not fit (see the known issues) |
-| Place and route | rehearsed with stand-in engines (`runs/full/rehearsal.rst`, placement picture `runs/full/rehearsal_placement.png`); the product image cannot be placed until it fits |
-| CI run | 7033464: 25 passed, 0 failed, 23 minutes on this machine (bbd456f had failed the gate-pass testbench, which Icarus could not elaborate after a memory wrapper change, fixed in 06ceb2d) |
+| Unit timing out of context | engine 73.28 and 76.06 MHz against 72; receive link 160.26 and 161.50 MHz and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 202.27 and 200.36, clk_core 152.30 and 144.24 MHz; tile and level buffers 90.42 and 93.41, 75.97 and 80.35 MHz against 72 (`runs/`, unit documents) |
+| Line coverage | 91.8% of the RTL's lines (4,192 of 4,565) by the top-level testbench (`make coverage`, edcc254) |
+| Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); `make pnr` bounds every synchronizer and handshake arc in the routed delays (see the known issues for the first run) |
+| Synthesis and pack of the whole image | run in CI; 73,314 LUT equivalents before packing (the per-unit table prints in CI), 72,729 LUT cells after packing (86% of the device), 67,466 flip-flops (80%), 184 EBR, 96 MULT18X18D |
+| Place and route | the product image (55da490, 86%) is placed legally with the floorplan; routing with router1 was still running at the time of this commit, and router2 did not converge (`runs/full/product_image.rst`) |
+| CI run | 4742a69: 26 passed, 0 failed, 22 minutes on this machine |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
-
 
 ## Known issues
 
-1. The image does not fit. The CI synthesis of bbd456f gives 75,688
-   LUT equivalents against the device's 83,640 LUT4 and packs to
-   81,169 LUT cells (97%) and 67,780 flip-flops. Packing adds 4 LUT
-   cells for every carry chain (`runs/engine-area.md`). A rehearsal with
-   stand-in engines (`runs/full/rehearsal.rst`) placed legally at 83% and
-   failed legal placement at 94%. So no place and route, timing, hold or
-   bitstream result exists for the product image. The two engines are
-   50,139 of it against a plan of 30,000, after two area reductions
-   (from 69,862). A lane is 875 LUT equivalents, and the further
-   reductions found so far are small (`runs/engine-area.md`).
-2. Units above their estimates: engine 25,070 LUT equivalents and
-   33 EBR each against 15,000 and 4; tile buffers 3,189 against 1,500
-   each; level buffers 2,567 against 1,200 each; receive link 4,413
-   against 2,500; transmit link 2,202 against 2,000. The image holds
-   184 of the device's 208 EBR, which leaves fewer than the 30 that the
-   specification's sizing of the quantization-matrix change needs.
-3. The engine meets its out-of-context target of 72 MHz on seed 1 at
-   77.36 MHz and misses it on seed 2 at 68.02 MHz (bbd456f,
-   `runs/engine-area.md`). Seed 2 fails inside lane 0, from the candidate
-   cost through the decision compares into the select of J*, with 11.70 ns
-   of its 14.70 ns in routing. The margin moves by several MHz from seed to
-   seed and with small changes, because most of each critical path is
-   routing between cells that the placer spreads over half the device.
-4. The rehearsal of the full place and route (stand-in engines, seed 1)
-   reached 56.07 MHz on clk_core against 54, 112.93 on rx_sclk and 111.47 on
-   tx_sclk against 120, with the worst paths crossing units in one cycle:
-   trace to host and back (core), receive link to bridge, bridge to
-   transmit link. The bridge and transmit link now register every signal
-   between them and the links, but the receive link's outputs to the
-   bridge still leave a distributed RAM read, and the trace-to-host
-   readback handshake is still combinational both ways. Neither was placed
-   again. Router1 stalled in 3 of 6 rehearsal runs; router2 always finished
-   but lost 8 to 22% of Fmax.
-5. Hold: nextpnr 0.11.1 reports hold only when it finds a violation, with
-   ideal clocks and without I/O timing; no rehearsal run reported one.
-   Clock skew, the routed delay of every crossing and the routed skew of the
-   gray pointers (second review case S1) are not checked.
-6. A table commit stalls the engine's input for 195 cycles before the TU
+1. The product image has no routed result yet. Placement of 55da490 is
+   legal at 86% with the floorplan, with post-placement estimates of 50.72
+   MHz for clk_core against 54, 79.13 and 84.63 for rx_sclk and tx_sclk
+   against 120, 89.25 for clk_sdram against 125 and 44.69 for clk_usb
+   against 100. Router1 slows as it rips up more arcs in the congested
+   regions (66,878 of 329,434 arcs left after an hour), router2 stopped
+   reducing its overused wires near 35,000 on three seeds, and the clocks,
+   hold, the routed crossing bounds and the bitstream therefore have no
+   figure (`runs/full/product_image.rst`).
+2. Units above their estimates (55da490, LUT equivalents in the image's
+   unit report): engine 24,417 and 33 EBR each against 15,000 and 4, tile
+   buffers 3,158 against 1,500 each, level buffers 2,069 against 1,200
+   each, speed bridges 1,395 against 1,200 each, receive link 4,467 against
+   2,500. The image holds 184 of the device's 208 EBR, which leaves fewer
+   than the 30 that the specification's sizing of the quantization-matrix
+   change needs.
+3. Hold: nextpnr 0.11.1 reports hold only as a count of violations, with
+   ideal clocks and without I/O timing. Clock skew is not checked.
+4. A table commit stalls the engine's input for 195 cycles before the TU
    that takes the new tables, beyond the two idle cycles per TU of the
    specification. Commits are rare, but the figure is not met.
-7. The output enables of the USB data and SDRAM data pins come from a LUT,
+5. The output enables of the USB data and SDRAM data pins come from a LUT,
    because this flow gives a tristate pin no registered T input; the
-   SDRAM turn-on path has a 6.6 ns limit. All I/O cell delays in
-   `doc/io_budget.rst` are assumed figures, and the host bridge assumes the
-   FT601 holds TXE_N high for at least two clock edges. The host FIFOs use
-   a 36-bit block RAM read with the output register on a variable OCE,
-   which rests on the project's DP16KD model and has not been tried on a
-   device.
-8. Not run: full-length runs in Verilator, line coverage, the smoke test on
-   the synthesized netlist and the four-state Icarus run. The project's
-   DELAYF model passes only one edge under Icarus, which the four-state run
-   will hit.
-9. A transmit reset flushes whole TUs from the outbound FIFOs, and the
-    downstream board sees only a tag gap for them, with no lost report.
-10. A single candidate running alone at the full link rate overflows its
-    core-side path after about 210 us (specification, core-side rates).
-    Balanced 1080p60 traffic is far inside the limit.
-11. A TILE command sent before its engine is selected blocks every command
-    behind it until a reset. Register reads that time out return 0 in the
-    receive range and 0xBAD0_ADD5 in the transmit range. A receive
-    register read takes 9 to 10 core cycles.
-12. The Murphi block-checker model is cut to two TUs on candidate 0 and one
+   SDRAM turn-on path has a 6.6 ns limit. The USB bus is split between the
+   top and bottom edges while the host logic sits near the bottom, so its
+   output enable and the data into the top edge's I/O registers cross the
+   device in one 10 ns cycle. All I/O cell delays in `doc/io_budget.rst`
+   are assumed figures, and the host bridge assumes the FT601 holds TXE_N
+   high for at least two clock edges. The host FIFOs use a 36-bit block RAM
+   read with the output register on a variable OCE, which rests on the
+   project's DP16KD model and has not been tried on a device.
+6. Not run: full-length runs in Verilator, the smoke test on the
+   synthesized netlist and the four-state Icarus run of the top level. The
+   project's DELAYF model passes only one edge under Icarus, which the
+   four-state run will hit. Line coverage counts no continuous assignment,
+   and counts the 174 lines of functions that only build constants as never
+   reached.
+7. A transmit reset flushes whole TUs from the outbound FIFOs, and the
+   downstream board sees only a tag gap for them, with no lost report.
+8. A single candidate running alone at the full link rate overflows its
+   core-side path after about 210 us (specification, core-side rates).
+   Balanced 1080p60 traffic is far inside the limit.
+9. A TILE command sent before its engine is selected blocks every command
+   behind it until a reset. Register reads that time out return 0 in the
+   receive range and 0xBAD0_ADD5 in the transmit range. A receive
+   register read takes 9 to 11 core cycles. A USB reset during a trace
+   readback leaves the trace unit busy with no reader, so every TRACE
+   command is refused until a core reset.
+10. The Murphi block-checker model is cut to two TUs on candidate 0 and one
     on candidate 1 with one fault per run, and leaves out alignment loss.
     The refused-block sequence wrap needs a full-length run that has not
     been made. A run of refused blocks counts as missing more than once.
-13. The per-position quantization matrices are sized in the specification
+11. The per-position quantization matrices are sized in the specification
     but not built. The engine's cost paths are sized for the first
     release's weight of 256, and its lanes split the quantizer's shift
     between the scale and a four-way select that holds for scales below
     2^15, so that change must widen the costs, restore the full shifter
     and free EBR, as the specification's sizing now counts.
-14. The receive link's counter test does not catch a read that ignores an
+12. The receive link's counter test does not catch a read that ignores an
     event still waiting to be added to its counter, because such events are
-    almost always added before a read arrives. `sram_1rw1r` is exercised
-    only by the engine's FPGA-view run, not by `tests/mem`.
-15. Repeated code found by a duplicate scan and not yet factored: the FPGA
-    views of the three fused adders (`rtl/engine/fpga/rdoq_gated_add.sv`,
-    `rdoq_flip_add.sv`, `rdoq_select_sub.sv`) repeat one carry-chain
-    structure with different LUT tables, the receive register block repeats
-    its event-collection registers, and the output tail of the speed bridge
-    repeats its TU-completion tracking for its two port options.
+    almost always added before a read arrives. The link units meet 160 MHz
+    out of context by little (receive seed 1 at 160.26 MHz).
+13. Repeated code found by a duplicate scan and not yet factored: the
+    receive register block repeats its event-collection registers, and the
+    output tail of the speed bridge repeats its TU-completion tracking for
+    its two port options.
