@@ -92,7 +92,26 @@ each block of 1,000 iterations:
     450000 |   113664     329516 |  303   603 |    102174
     606000 |   178139     418391 |  481   503 |     66878
 
-The run was still going when this record was written.
+   842000 |   292422     538614 |  528   472 |     34771
+
+The run was still going when this record was written, with 34,771 arcs
+left after 112 minutes of routing and more arcs ripped up than routed in
+each block.
+
+Placement picture
+=================
+
+``runs/full/product_placement.png`` (``scripts/placement_png.py
+--regions flow/full/floorplan.py``) shows the placement of seed 1. It was
+drawn from a second run of the same netlist and seed with ``--no-route
+--write``, whose placer reached the same wire length and timing cost at
+every iteration as the routed run (762,234 and 1,865 at its last
+iteration), so it is the same placement. Engine 0 (red) fills the upper
+region and engine 1 (orange) the lower one, the tile buffers (blue) sit at
+the left beside the receive link (green), the level buffers (cyan) toward
+the right beside the transmit link (yellow), the trace unit (magenta) at
+the top and the host (olive) at the bottom. The lane regions and the trace
+and host regions are outlined.
 
 Timing
 ======

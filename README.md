@@ -82,7 +82,7 @@ name; the place and route of the product image is that of commit 55da490
 | Line coverage | 91.8% of the RTL's lines (4,192 of 4,565) by the top-level testbench (`make coverage`, edcc254) |
 | Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); `make pnr` bounds every synchronizer and handshake arc in the routed delays (see the known issues for the first run) |
 | Synthesis and pack of the whole image | run in CI; 73,314 LUT equivalents before packing (the per-unit table prints in CI), 72,729 LUT cells after packing (86% of the device), 67,466 flip-flops (80%), 184 EBR, 96 MULT18X18D |
-| Place and route | the product image (55da490, 86%) is placed legally with the floorplan; routing with router1 was still running at the time of this commit, and router2 did not converge (`runs/full/product_image.rst`) |
+| Place and route | the product image (55da490, 86%) is placed legally with the floorplan; routing with router1 was still running at the time of this commit, and router2 did not converge (`runs/full/product_image.rst`, placement picture `runs/full/product_placement.png`) |
 | CI run | 4742a69: 26 passed, 0 failed, 22 minutes on this machine |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
 
@@ -93,7 +93,7 @@ name; the place and route of the product image is that of commit 55da490
    MHz for clk_core against 54, 79.13 and 84.63 for rx_sclk and tx_sclk
    against 120, 89.25 for clk_sdram against 125 and 44.69 for clk_usb
    against 100. Router1 slows as it rips up more arcs in the congested
-   regions (66,878 of 329,434 arcs left after an hour), router2 stopped
+   regions (34,771 of 329,434 arcs left after 112 minutes), router2 stopped
    reducing its overused wires near 35,000 on three seeds, and the clocks,
    hold, the routed crossing bounds and the bitstream therefore have no
    figure (`runs/full/product_image.rst`).
