@@ -61,9 +61,9 @@ Icarus Verilog 13, rumur from Debian for `make model`. Build outputs go to
 
 ## Status
 
-Figures below come from the CI run of commit 4742a69 (`bash .ci/run` on a
-clean clone, empty HOME) and from the runs that the records in `runs/`
-name; the place and route of the product image is that of commit 55da490
+Figures below come from the CI runs of commits 4742a69 and e10c54c (`bash
+.ci/run` on a clean clone, empty HOME) and from the runs that the records in
+`runs/` name; the place and route of the product image is that of commit 55da490
 (`runs/full/product_image.rst`).
 
 | Item | State |
@@ -83,7 +83,7 @@ name; the place and route of the product image is that of commit 55da490
 | Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); `make pnr` bounds every synchronizer and handshake arc in the routed delays (see the known issues for the first run) |
 | Synthesis and pack of the whole image | run in CI; 73,314 LUT equivalents before packing (the per-unit table prints in CI), 72,729 LUT cells after packing (86% of the device), 67,466 flip-flops (80%), 184 EBR, 96 MULT18X18D |
 | Place and route | the product image (55da490, 86%) is placed legally with the floorplan; routing with router1 was still running at the time of this commit, and router2 did not converge (`runs/full/product_image.rst`, placement picture `runs/full/product_placement.png`) |
-| CI run | 4742a69: 26 passed, 0 failed, 22 minutes on this machine |
+| CI run | e10c54c: 26 passed, 0 failed, 21 minutes on this machine (4742a69, before the register scenario, coverage and crossing-route checks: 26 passed, 0 failed) |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
 
 ## Known issues
