@@ -27,33 +27,6 @@ module rdoq_level_buffer (
   localparam int SLOTS = 1024;
   localparam int RECORDS = 256;
 
-  function automatic logic [6:0] groups_of(input logic [1:0] size);
-    return 7'd1 << (2 * size);
-  endfunction
-
-  // Small sums and compares are written out as bits or tables, because each
-  // costs more as a carry chain than as luts.
-  function automatic logic at_most(input logic [11:0] a, input logic [11:0] b);
-    logic result;
-    result = 1'b1;
-    for (int i = 0; i < 12; i++)
-      result = a[i] == b[i] ? result : b[i];
-    return result;
-  endfunction
-
-  function automatic logic [1:0] add2(input logic [1:0] a, input logic [1:0] b);
-    return {a[1] ^ b[1] ^ (a[0] & b[0]), a[0] ^ b[0]};
-  endfunction
-
-  function automatic logic [2:0] column_mask(input logic [1:0] size);
-    case (size)
-      2'd0: return 3'd0;
-      2'd1: return 3'd1;
-      2'd2: return 3'd3;
-      default: return 3'd7;
-    endcase
-  endfunction
-
   // record fields
   localparam int REC_LOST = 32;
   localparam int REC_DMG = 33;

@@ -63,6 +63,34 @@ package rdoq_scan_pkg;
   localparam group_table_t INVERSE_HORIZONTAL = group_inverse(1);
   localparam group_table_t INVERSE_VERTICAL = group_inverse(2);
 
+  // groups of a TU of size code s
+  function automatic logic [6:0] groups_of(input logic [1:0] size);
+    return 7'd1 << (2 * size);
+  endfunction
+
+  // Small sums and compares are written out as bits or tables, because each
+  // costs more as a carry chain than as luts.
+  function automatic logic at_most(input logic [11:0] a, input logic [11:0] b);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 12; i++)
+      result = a[i] == b[i] ? result : b[i];
+    return result;
+  endfunction
+
+  function automatic logic [1:0] add2(input logic [1:0] a, input logic [1:0] b);
+    return {a[1] ^ b[1] ^ (a[0] & b[0]), a[0] ^ b[0]};
+  endfunction
+
+  function automatic logic [2:0] column_mask(input logic [1:0] size);
+    case (size)
+      2'd0: return 3'd0;
+      2'd1: return 3'd1;
+      2'd2: return 3'd3;
+      default: return 3'd7;
+    endcase
+  endfunction
+
   // groups of a TU less one, as a table so that no adder is built
   function automatic logic [5:0] grid_mask(input logic [1:0] size);
     case (size)
