@@ -15,15 +15,21 @@ PACKED_PINS = {"DI": ["DI", "M"]}
 listing = os.environ["CROSSINGS"]
 report = os.environ["CROSSING_REPORT"]
 
-# the cell map of this nextpnr build has no __iter__, so it is walked by hand
-cells = {}
-walk = iter(ctx.cells)
-while True:
-    try:
-        entry = next(walk)
-    except StopIteration:
-        break
-    cells[entry.first] = entry.second
+
+# the cell and port maps of this nextpnr build have no __iter__, so they are
+# walked by hand
+def as_dict(mapping):
+    result = {}
+    walk = iter(mapping)
+    while True:
+        try:
+            entry = next(walk)
+        except StopIteration:
+            return result
+        result[entry.first] = entry.second
+
+
+cells = as_dict(ctx.cells)
 
 rows = []
 missing = []
@@ -36,14 +42,7 @@ with open(listing) as handle:
         source_domain, sink_domain, kind, source, sink, pin = fields
         net = None
         if sink in cells:
-            ports = {}
-            walk = iter(cells[sink].ports)
-            while True:
-                try:
-                    entry = next(walk)
-                except StopIteration:
-                    break
-                ports[entry.first] = entry.second
+            ports = as_dict(cells[sink].ports)
             # the packer moves a flop's data input to M where no LUT of its
             # slice drives it
             for name in PACKED_PINS.get(pin, [pin]):
