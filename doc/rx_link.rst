@@ -469,11 +469,15 @@ every aligned word with the word sent, starting at the marker on which the
 receiver aligned. Every output word is compared with the reference, and the
 counters with the reference totals at the end. A counter that reads 0xFFFF is
 only checked to be no larger than the reference total. A model in the
-testbench counts the events at the inputs of the counter store, and every
-counter read of the counters case must return a value between the model's
-counts at the request and at the acknowledge. ``make -C
-tests/rx_link check`` runs the cases below, two at a time, and prints the
-totals.
+testbench counts the events at the inputs of the counter store. Every
+counter read of the counters and waiting cases must return no more than the
+model's count at the acknowledge. Header errors, realignments and training
+failures wait in counts that the read adds, so a read of one of them must
+return at least the model's count before the cycle in which the read takes
+its RAM slot. The events of the other counters may still be in the store's
+input stages, so their bound is the count three cycles before the slot.
+``make -C tests/rx_link check`` runs the cases below, two at a time, and
+prints the totals.
 
 ================  ===========================================================
 Case              Content
@@ -513,7 +517,15 @@ refused_wrap      a block refused for a full store, and the next block of
 counters          every counter and LINK read 60 times in traffic with
                   faults and short blocks, two sequence jumps of 60,000 that
                   saturate the missing count, a clear and a retrain
+waiting           four bursts of 640 headers with a bad CRC between blocks,
+                  two per candidate, with the candidate's header error
+                  counter read 24 times during each burst, of which at
+                  least 72 reads must find header errors waiting
 planted           one output word corrupted, which the check must report
+``plants.txt``    each RTL fault listed, built into a simulation of its own,
+                  must fail its case: a header error read that leaves out
+                  the waiting count and drops it, and one that leaves it
+                  waiting
 ================  ===========================================================
 
 The refused-block case of ``tests/cases/link/`` at full length, with 65,536
@@ -556,6 +568,7 @@ Item                                       Result               Target
 =========================================  ===================  ================
 every case of the table above              pass                 pass
 planted output fault                       caught               caught
+planted RTL faults of ``plants.txt`` (2)   caught               caught
 clock return to first payload word         70 us                1 ms
 rx reset alone to first payload word       659 us               1 ms
 core reset alone to first payload word     658 us               1 ms

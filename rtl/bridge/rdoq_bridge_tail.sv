@@ -62,6 +62,12 @@ module rdoq_bridge_tail #(
   logic [LANES*72-1:0] taken_data;
   logic [8:0]          remaining_tracked;
 
+  // what each port option hands to the tracking below
+  logic [LANES-1:0]    handed;
+  logic [LANES*72-1:0] handed_data;
+  logic                filler_advance;
+  logic [1:0]          filler_count;
+
   // words handed on are tracked a cycle later, off the output path
   always_comb begin
     remaining_tracked = remaining;
@@ -75,8 +81,6 @@ module rdoq_bridge_tail #(
   end
 
   if (!PORT_REGISTER) begin : g_direct
-    logic [1:0] filler_count;
-
     assign fifo_take = (completing || !out_ready) ? '0 : fifo_valid;
 
     // zero filler after a flush that cut a TU
@@ -102,34 +106,9 @@ module rdoq_bridge_tail #(
 
     // no word is taken while the flush is seen, so the tracked count is
     // settled one cycle after it rises
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        taken <= '0;
-        remaining <= '0;
-        completing <= 1'b0;
-        flush_seen <= 1'b0;
-      end else begin
-        taken <= fifo_take;
-        if (completing) begin
-          if (out_ready) begin
-            remaining <= remaining - 9'(filler_count);
-            if (remaining == 9'(filler_count))
-              completing <= 1'b0;
-          end
-        end else begin
-          remaining <= remaining_tracked;
-          if (flush_seen && taken == '0 && remaining != 0)
-            completing <= 1'b1;
-        end
-        if (fifo_clear)
-          flush_seen <= 1'b1;
-        else if (taken == '0)
-          flush_seen <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk)
-      taken_data <= fifo_data;
+    assign handed = fifo_take;
+    assign handed_data = fifo_data;
+    assign filler_advance = out_ready;
 
   end else begin : g_registered
     // Words are tracked as they leave the port, because a flush drops the
@@ -192,34 +171,40 @@ module rdoq_bridge_tail #(
         spare_data <= source_data;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        taken <= '0;
-        remaining <= '0;
-        completing <= 1'b0;
-        flush_seen <= 1'b0;
-      end else begin
-        taken[0] <= out_valid[0] && out_ready && !out_filler;
-        if (completing) begin
-          if (source_ready) begin
-            remaining <= remaining - 1'b1;
-            if (remaining == 9'd1)
-              completing <= 1'b0;
-          end
-        end else begin
-          remaining <= remaining_tracked;
-          if (flush_seen && taken == '0 && remaining != 0)
-            completing <= 1'b1;
-        end
-        if (fifo_clear)
-          flush_seen <= 1'b1;
-        else if (taken == '0)
-          flush_seen <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk)
-      taken_data <= out_data;
+    assign handed = out_valid & {LANES{out_ready && !out_filler}};
+    assign handed_data = out_data;
+    assign filler_advance = source_ready;
+    assign filler_count = 2'd1;
   end
+
+  // TU tracking for both port options
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= '0;
+      remaining <= '0;
+      completing <= 1'b0;
+      flush_seen <= 1'b0;
+    end else begin
+      taken <= handed;
+      if (completing) begin
+        if (filler_advance) begin
+          remaining <= remaining - 9'(filler_count);
+          if (remaining == 9'(filler_count))
+            completing <= 1'b0;
+        end
+      end else begin
+        remaining <= remaining_tracked;
+        if (flush_seen && taken == '0 && remaining != 0)
+          completing <= 1'b1;
+      end
+      if (fifo_clear)
+        flush_seen <= 1'b1;
+      else if (taken == '0)
+        flush_seen <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk)
+    taken_data <= handed_data;
 
 endmodule

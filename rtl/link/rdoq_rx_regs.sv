@@ -236,57 +236,41 @@ module rdoq_rx_regs #(
     op_fold_fail = take_fail || take_read_release[0] && read_link;
   end
 
+  // a reset or a clear drops the waiting events
+  task automatic drop_events();
+    accepted_event <= '0;
+    crc_event <= '0;
+    flag_event <= '0;
+    missing_event <= '0;
+    overflow_event <= '0;
+    damaged_event <= '0;
+    lost_event <= '0;
+    protocol_event <= '0;
+    resync_event <= '0;
+    check_primary <= 1'b0;
+    release_event <= '0;
+    early_events <= '0;
+    early_primary <= 1'b0;
+    early_release <= '0;
+    overflow_held <= 1'b0;
+    header_pending[0] <= '0;
+    header_pending[1] <= '0;
+    protocol_pending[0] <= '0;
+    protocol_pending[1] <= '0;
+    realign_pending <= 1'b0;
+    fail_pending <= 1'b0;
+    read_grant <= 1'b0;
+  endtask
+
   // events and waiting counts; a clear drops the events of its own cycle and before
   always_ff @(posedge rx_clk or negedge counter_rst_n)
     if (!counter_rst_n) begin
-      accepted_event <= '0;
-      crc_event <= '0;
-      flag_event <= '0;
-      missing_event <= '0;
-      overflow_event <= '0;
-      damaged_event <= '0;
-      lost_event <= '0;
-      protocol_event <= '0;
-      resync_event <= '0;
-      check_primary <= 1'b0;
-      release_event <= '0;
-      early_events <= '0;
-      early_primary <= 1'b0;
-      early_release <= '0;
+      drop_events();
       fold_turn <= '0;
       fail_turn <= 1'b0;
-      overflow_held <= 1'b0;
       overflow_cand <= 1'b0;
-      header_pending[0] <= '0;
-      header_pending[1] <= '0;
-      protocol_pending[0] <= '0;
-      protocol_pending[1] <= '0;
-      realign_pending <= 1'b0;
-      fail_pending <= 1'b0;
-      read_grant <= 1'b0;
     end else if (clear) begin
-      accepted_event <= '0;
-      crc_event <= '0;
-      flag_event <= '0;
-      missing_event <= '0;
-      overflow_event <= '0;
-      damaged_event <= '0;
-      lost_event <= '0;
-      protocol_event <= '0;
-      resync_event <= '0;
-      check_primary <= 1'b0;
-      release_event <= '0;
-      early_events <= '0;
-      early_primary <= 1'b0;
-      early_release <= '0;
-      overflow_held <= 1'b0;
-      header_pending[0] <= '0;
-      header_pending[1] <= '0;
-      protocol_pending[0] <= '0;
-      protocol_pending[1] <= '0;
-      realign_pending <= 1'b0;
-      fail_pending <= 1'b0;
-      read_grant <= 1'b0;
+      drop_events();
     end else begin
       early_events <= {count_accepted, count_crc_error, count_error_flag, count_missing, count_overflow,
                        count_damaged, count_lost, count_protocol_release, count_resync};

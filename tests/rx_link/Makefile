@@ -1,7 +1,10 @@
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/rx_link
-MODEL := $(ROOT)/build/model/librdoq_model.a
+MODEL_BUILD := $(ROOT)/build/model
+MODEL := $(MODEL_BUILD)/librdoq_model.a
 SIM := $(BUILD)/sim/Vtb_rx_link
+PLANTED := $(BUILD)/planted
+PLANTS := $(shell sed -n 's/^\([a-z_]*\) .*/\1/p' plants.txt)
 
 RTL := $(ROOT)/rtl/common/rdoq_pkg.sv $(ROOT)/rtl/mem/sram_1r1w.sv \
        $(addprefix $(ROOT)/sim/ecp5/,DELAYF.v IDDRX2F.v ECLKSYNCB.v CLKDIVF.v) \
@@ -10,27 +13,39 @@ RTL := $(ROOT)/rtl/common/rdoq_pkg.sv $(ROOT)/rtl/mem/sram_1r1w.sv \
 
 SCENARIOS := faults clock_stop rx_reset core_reset overflow overflow_short retrain matched matched_jitter \
              restart_dropped restart_lost error_unknown retrain_open refused_wrap \
-             counters
+             counters waiting
 
 .PHONY: all check model ooc clean
 
 all: $(SIM)
 
 model:
-	$(MAKE) -C $(ROOT)/model
+	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD)
 
 $(MODEL): model
 
+VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  --top-module tb_rx_link -j 4 -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include" -o Vtb_rx_link
+
 $(SIM): $(RTL) tb_rx_link.sv tb_model.cpp $(MODEL)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	  --top-module tb_rx_link -Mdir $(BUILD)/sim -j 4 \
-	  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include" \
-	  $(RTL) tb_rx_link.sv tb_model.cpp $(MODEL) -o Vtb_rx_link > $(BUILD)/verilate.log 2>&1 \
+	$(VERILATE) -Mdir $(BUILD)/sim $(RTL) tb_rx_link.sv tb_model.cpp $(MODEL) > $(BUILD)/verilate.log 2>&1 \
 	  || (tail -30 $(BUILD)/verilate.log; exit 1)
 
-check: $(SIM)
-	sh run.sh $(SIM) $(BUILD)/runs $(SCENARIOS)
+# a copy of the RTL with one fault from plants.txt; a rule that no longer matches fails the build
+$(PLANTED)/%/sim/Vtb_rx_link: $(RTL) tb_rx_link.sv tb_model.cpp plants.txt $(MODEL)
+	rm -rf $(PLANTED)/$* && mkdir -p $(PLANTED)/$*
+	grep "^$* " plants.txt | { read -r name scenario file expr; \
+	  planted=$(PLANTED)/$*/$$(basename $$file); \
+	  sed "$$expr" $(ROOT)/rtl/$$file > $$planted; \
+	  if cmp -s $$planted $(ROOT)/rtl/$$file; then echo "plant $*: expression no longer matches"; exit 1; fi; \
+	  sources=$$(for source in $(RTL); do \
+	    if [ $$source = $(ROOT)/rtl/$$file ]; then echo $$planted; else echo $$source; fi; done); \
+	  $(VERILATE) -Mdir $(PLANTED)/$*/sim $$sources tb_rx_link.sv tb_model.cpp $(MODEL) \
+	    > $(PLANTED)/$*/verilate.log 2>&1 || { tail -30 $(PLANTED)/$*/verilate.log; exit 1; }; }
+
+check: $(SIM) $(foreach plant,$(PLANTS),$(PLANTED)/$(plant)/sim/Vtb_rx_link)
+	sh run.sh $(SIM) $(BUILD)/runs $(PLANTED) $(SCENARIOS)
 
 # out of context at 160 MHz, two seeds side by side: make -j2 ooc
 SEEDS := 1 2
@@ -45,7 +60,7 @@ ooc: $(foreach seed,$(SEEDS),$(OOC)/seed$(seed).log)
 
 $(OOC)/rx_fabric.json: $(filter $(ROOT)/rtl/%,$(RTL)) ooc.tcl
 	@mkdir -p $(OOC)
-	cd $(ROOT) && yosys -q -l $(OOC)/yosys.log -c tests/rx_link/ooc.tcl
+	cd $(ROOT) && OOC_OUT=$(OOC) yosys -q -l $(OOC)/yosys.log -c tests/rx_link/ooc.tcl
 
 $(OOC)/seed%.log: $(OOC)/rx_fabric.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 160 \

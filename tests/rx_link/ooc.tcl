@@ -1,7 +1,7 @@
 yosys -import
 source [file join [file dirname [info script]] .. .. flow yosys carry.tcl]
 
-set out build/rx_link/ooc
+set out $::env(OOC_OUT)
 set library [file join [exec yosys-config --datdir] ecp5]
 
 # the DP16KD black box lives only in the simulation library

@@ -32,6 +32,7 @@ std::deque<bool> decisions;
 bool stopping = false;
 
 std::deque<uint64_t> sent;
+std::deque<uint64_t> injected;
 uint64_t sent_base = 0;
 int64_t wire_next = -1;
 int wire_offset = 0;
@@ -178,7 +179,13 @@ void tb_feed_open(int candidate, int count) {
 int tb_pending(int candidate) { return int(pending[candidate].size()); }
 
 unsigned long long tb_tx_next() {
-    uint64_t word = transmitter->next();
+    uint64_t word;
+    if (injected.empty())
+        word = transmitter->next();
+    else {
+        word = injected.front();
+        injected.pop_front();
+    }
     sent.push_back(word);
     trim_sent();
     return word;
@@ -188,7 +195,20 @@ void tb_tx_restart() { transmitter->restart(); }
 
 void tb_tx_skip(int candidate, int count) { transmitter->skip_sequence(candidate, count); }
 
-int tb_tx_busy() { return transmitter->busy() ? 1 : 0; }
+int tb_tx_busy() { return transmitter->busy() || !injected.empty() ? 1 : 0; }
+
+// Header words of a candidate with their CRC broken, sent one after another. Each one
+// counts as a header error. The transmitter must be idle, so that they fall between blocks.
+void tb_tx_inject_header_errors(int candidate, int count) {
+    if (transmitter->busy())
+        fail("header errors injected inside a block", candidate, 0);
+    for (int index = 0; index < count; index++) {
+        rdoq::BlockHeader header;
+        header.seq = uint16_t(index);
+        header.candidate = candidate & 1;
+        injected.push_back(rdoq::encode_header(header) ^ 1);
+    }
+}
 
 // the receiver's aligned word stream, one call per valid word
 // the first aligned word comes earlier by the latest lane's arrival in the marker window

@@ -10,6 +10,7 @@ module tb_rx_link;
   import "DPI-C" function void tb_tx_restart();
   import "DPI-C" function void tb_tx_skip(input int candidate, input int count);
   import "DPI-C" function int tb_tx_busy();
+  import "DPI-C" function void tb_tx_inject_header_errors(input int candidate, input int count);
   import "DPI-C" function void tb_aligned(input int latest);
   import "DPI-C" function void tb_word(input longint unsigned data);
   import "DPI-C" function void tb_lost();
@@ -237,18 +238,40 @@ module tb_rx_link;
   endfunction
 
   // Counter model from the events at the register block. A counter read in traffic must
-  // return a value between the model's values at the request and at the acknowledge.
+  // return at least the model's value at its RAM slot, less the events still in the
+  // store's input stages, and at most the model's value at the acknowledge.
   longint unsigned shadow [2][10];
   longint unsigned shadow_realign = 0;
   longint unsigned shadow_fail = 0;
   int checked_reads = 0;
+
+  // model values of the address being read, two and three cycles back
+  logic [7:0] reading_address = 8'h10;
+  longint unsigned reading_history [2];
+  bit slot_seen = 1'b0;
+  longint unsigned slot_waiting;
+  longint unsigned slot_staged;
+  int waiting_reads = 0;
 
   initial
     for (int c = 0; c < 2; c++)
       for (int k = 0; k < 10; k++)
         shadow[c][k] = 0;
 
-  always @(posedge rx_sclk)
+  always @(posedge rx_sclk) begin
+    // Header errors and training events wait in counts that the read adds, so the read
+    // sees every one before its slot. Other events reach the RAM two cycles after the
+    // inputs, and an overflow three.
+    if (dut.fabric.regs.read_grant) begin
+      slot_seen = 1'b1;
+      slot_waiting = shadow_value(reading_address);
+      slot_staged = reading_history[1];
+      if (reading_address[3:0] == 4'd1 && dut.fabric.regs.header_pending[reading_address[5]] != 0)
+        waiting_reads++;
+    end
+    reading_history[1] = reading_history[0];
+    reading_history[0] = shadow_value(reading_address);
+
     if (!dut.fabric.counter_rst_n || dut.fabric.regs.clear) begin
       for (int c = 0; c < 2; c++)
         for (int k = 0; k < 10; k++)
@@ -274,6 +297,7 @@ module tb_rx_link;
       shadow_realign += longint'(dut.fabric.regs.realign_event);
       shadow_fail += longint'(dut.fabric.regs.train_fail_event);
     end
+  end
 
   function automatic longint unsigned shadow_value(input logic [7:0] address);
     longint unsigned value;
@@ -292,11 +316,15 @@ module tb_rx_link;
   task automatic read_checked(input logic [7:0] address, output logic [31:0] value);
     longint unsigned low, high;
     time started;
-    low = shadow_value(address);
+    reading_address = address;
+    slot_seen = 1'b0;
     started = $time;
     bus(1'b0, address, 32'h0, value);
     high = shadow_value(address);
     checked_reads++;
+    if (!slot_seen)
+      tb_fail("counter read without a RAM slot");
+    low = address == 8'h02 || address[3:0] == 4'd1 ? slot_waiting : slot_staged;
     if ($time - started > read_longest)
       read_longest = $time - started;
     if (read_shortest == 0 || $time - started < read_shortest)
@@ -451,6 +479,10 @@ module tb_rx_link;
                   "payload-error:0:14,skip-sequence:1:16:3,truncate:0:20:5,header-bit:0:24:40,",
                   "payload-bit:1:28:0:63,drop:1:30,drop:1:31,header-bit:0:150:12,",
                   "header-bit:1:200:40,drop:0:250,payload-bit:1:260:0:9"};
+      end
+      "waiting": begin
+        tus = 200;
+        policy = "random:1:64:1:40";
       end
       default: begin
         $display("FAIL unknown scenario %s", scenario);
@@ -619,6 +651,30 @@ module tb_rx_link;
           if (round == 40)
             bus(1'b1, 8'h01, 32'h2, value);
         end
+      end
+
+      // Bursts of header errors between blocks, with the candidate's header error
+      // counter read back to back while the burst lasts. Most reads then find events
+      // waiting for a free slot, and must add them.
+      "waiting": begin
+        for (int burst = 0; burst < 4; burst++) begin
+          int candidate;
+          longint unsigned first;
+          candidate = burst % 2;
+          wait_idle();
+          first = shadow[candidate][1];
+          tb_tx_inject_header_errors(candidate, 640);
+          while (shadow[candidate][1] == first)
+            @(posedge rx_sclk);
+          for (int i = 0; i < 24; i++)
+            read_checked(8'h11 + 8'(candidate) * 8'h10, value);
+          wait_idle();
+          for (int i = 0; i < 2; i++)
+            read_checked(8'h11 + 8'(candidate) * 8'h10, value);
+        end
+        $display("     %0d of %0d header error reads found events waiting", waiting_reads, checked_reads);
+        if (waiting_reads < 72)
+          tb_fail("too few reads found header errors waiting");
       end
 
       default: ;
