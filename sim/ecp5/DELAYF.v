@@ -21,14 +21,20 @@ module DELAYF #(
 
   // transport delay through a queue, so every edge arrives even when the
   // delay exceeds the time between edges
+  event pushed;
+
   always @(A) begin
     edge_at.push_back($time + tap * TAP_PS);
     edge_value.push_back(A);
+    -> pushed;
   end
 
+  // Icarus does not wake a wait on the queue size, so the consumer sleeps on
+  // the push event instead
   always begin
     time at;
-    wait (edge_at.size() != 0);
+    if (edge_at.size() == 0)
+      @(pushed);
     at = edge_at.pop_front();
     if (at > $time)
       #(at - $time);

@@ -1,0 +1,80 @@
+ROOT := $(abspath ../..)
+BUILD ?= $(ROOT)/build/top/tests/fourstate
+END_US ?= 80
+RUN_ARGS ?=
+LONG_US ?= 260
+
+RTL_DIRS := common mem engine link bridge tile level host trace top
+RTL_ALL := $(foreach dir,$(RTL_DIRS),$(wildcard $(ROOT)/rtl/$(dir)/*.sv))
+RTL := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
+INCLUDES := $(addprefix -I$(ROOT)/rtl/,$(RTL_DIRS))
+PRIMITIVES := $(wildcard $(ROOT)/sim/ecp5/*.v)
+TESTBENCH := x_check.sv tb_fourstate.sv
+CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+.PHONY: check long clean
+
+# Icarus 13 cannot read parts of the RTL, so the design is also elaborated by
+# slang and written out as plain Verilog with the hierarchy kept. The ECP5
+# cells stay black boxes there and take the project models in simulation.
+$(BUILD)/rdoq_top_elab.v: $(RTL) $(wildcard $(ROOT)/rtl/*/*.svh)
+	mkdir -p $(BUILD)
+	TMPDIR=/tmp yosys -q -l $(BUILD)/yosys.log -p "read_slang --top rdoq_top --keep-hierarchy \
+	  --allow-use-before-declare -D SYNTHESIS $(INCLUDES) -v $(CELLS) $(RTL); \
+	  hierarchy -check -top rdoq_top; simplemap t:\$$bwmux; write_verilog -noattr $@"
+
+$(BUILD)/elab.vvp: $(BUILD)/rdoq_top_elab.v $(TESTBENCH) $(PRIMITIVES)
+	iverilog -g2012 -o $@ -s tb_fourstate $(TESTBENCH) $(PRIMITIVES) $(BUILD)/rdoq_top_elab.v \
+	  > $(BUILD)/elab_compile.log 2>&1 || { grep -v "sorry: constant selects" $(BUILD)/elab_compile.log | head -20; exit 1; }
+
+# the direct run compiles the RTL source itself and is a listed miss while
+# Icarus rejects it. The planted runs force a strobe to x, leave a counter
+# behind a status pin at x and hold the board reset, and each must fail.
+check: $(BUILD)/elab.vvp
+	@for plant in x_strobe x_state no_release; do \
+	  vvp -n $(BUILD)/elab.vvp +end_us=3 +plant=$$plant > $(BUILD)/plant_$$plant.log 2>&1 & \
+	done; \
+	passed=0; failed=0; known=0; \
+	if iverilog -g2012 -o $(BUILD)/rtl.vvp -s tb_fourstate $(INCLUDES) $(TESTBENCH) $(PRIMITIVES) $(RTL) \
+	  > $(BUILD)/rtl_compile.log 2>&1 && vvp -n $(BUILD)/rtl.vvp +end_us=$(END_US) > $(BUILD)/rtl.log 2>&1 \
+	  && grep -q "^PASS four-state" $(BUILD)/rtl.log; then \
+	  passed=$$((passed + 1)); echo "rtl: pass"; \
+	elif grep -q "^rtl " known_misses.txt; then \
+	  known=$$((known + 1)); echo "rtl: KNOWN MISS, $$(grep "^rtl " known_misses.txt | cut -d' ' -f2-)"; \
+	  grep -E "error|sorry: (un)?packed|sorry: Subroutine" $(BUILD)/rtl_compile.log | sort -u | head -8; \
+	else \
+	  failed=$$((failed + 1)); echo "rtl: FAIL"; grep -E "error|sorry|^FAIL" $(BUILD)/rtl_compile.log $(BUILD)/rtl.log | head -8; \
+	fi; \
+	if vvp -n $(BUILD)/elab.vvp +end_us=$(END_US) $(RUN_ARGS) > $(BUILD)/elab.log 2>&1 && grep -q "^PASS four-state" $(BUILD)/elab.log; then \
+	  passed=$$((passed + 1)); echo "elaborated: pass"; \
+	else \
+	  failed=$$((failed + 1)); echo "elaborated: FAIL"; grep "^FAIL" $(BUILD)/elab.log | head -8; \
+	fi; \
+	grep -E "^(released|samples)" $(BUILD)/elab.log; \
+	wait; \
+	if grep -q "^FAIL sdram_ras_n" $(BUILD)/plant_x_strobe.log && grep -q "^FAIL four-state" $(BUILD)/plant_x_strobe.log; then \
+	  passed=$$((passed + 1)); echo "planted x strobe: caught"; \
+	else \
+	  failed=$$((failed + 1)); echo "planted x strobe: MISSED"; \
+	fi; \
+	if grep -q "^FAIL led is" $(BUILD)/plant_x_state.log && grep -q "^FAIL four-state" $(BUILD)/plant_x_state.log; then \
+	  passed=$$((passed + 1)); echo "planted x heartbeat: caught"; \
+	else \
+	  failed=$$((failed + 1)); echo "planted x heartbeat: MISSED"; \
+	fi; \
+	if grep -q "^FAIL led and test was sampled 0 times" $(BUILD)/plant_no_release.log && \
+	  grep -q "^FAIL four-state: 0 unknown samples" $(BUILD)/plant_no_release.log; then \
+	  passed=$$((passed + 1)); echo "planted held reset: caught"; \
+	else \
+	  failed=$$((failed + 1)); echo "planted held reset: MISSED"; \
+	fi; \
+	echo "$$known known misses, listed in tests/fourstate/known_misses.txt"; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# through the SDRAM power-up wait and its first commands, outside CI
+long: $(BUILD)/elab.vvp
+	vvp -n $(BUILD)/elab.vvp +end_us=$(LONG_US) > $(BUILD)/long.log 2>&1; tail -n 4 $(BUILD)/long.log
+	grep -q "^PASS four-state" $(BUILD)/long.log
+
+clean:
+	rm -rf $(BUILD)
