@@ -120,9 +120,9 @@ module rdoq_level_buffer (
         write_rows[row][16*column +: 16] = write_levels[16*lane +: 16];
       end
     for (int b = 0; b < 4; b++)
-      write_half[b] = write_rotation[1] ? write_rows[2'(b + 2)] : write_rows[b];
+      write_half[b] = write_rotation[1] ? write_rows[(b + 2) % 4] : write_rows[b];
     for (int b = 0; b < 4; b++)
-      bank_wdata[b] = {write_tag, write_rotation[0] ? write_half[2'(b + 3)] : write_half[b]};
+      bank_wdata[b] = {write_tag, write_rotation[0] ? write_half[(b + 3) % 4] : write_half[b]};
   end
 
   // record store, two 36-bit halves per record
@@ -468,7 +468,7 @@ module rdoq_level_buffer (
 
       rows_op <= read_op;
       for (int row = 0; row < 4; row++)
-        rows[row] <= read_op.rotation[0] ? half_rows[2'(row + 1)] : half_rows[row];
+        rows[row] <= read_op.rotation[0] ? half_rows[(row + 1) % 4] : half_rows[row];
 
       // levels past the last position and groups never written for this TU
       // select no source, so they read as zero
@@ -484,7 +484,7 @@ module rdoq_level_buffer (
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       bank_written[b] = bank_rdata[b][71:64] == read_op.tag;
-      half_rows[b] = read_op.rotation[1] ? bank_rdata[2'(b + 2)][63:0] : bank_rdata[b][63:0];
+      half_rows[b] = read_op.rotation[1] ? bank_rdata[(b + 2) % 4][63:0] : bank_rdata[b][63:0];
     end
 
     read_mode[0] = read_op.raster;

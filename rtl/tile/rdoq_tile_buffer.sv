@@ -507,9 +507,9 @@ module rdoq_tile_buffer (
 
   always_comb begin
     for (int row = 0; row < 4; row++)
-      half_rows[row] = decode_meta.rotation[1] ? decode_data[2'(row + 2)] : decode_data[row];
+      half_rows[row] = decode_meta.rotation[1] ? decode_data[(row + 2) % 4] : decode_data[row];
     for (int row = 0; row < 4; row++)
-      group_rows[row] = decode_meta.rotation[0] ? half_rows[2'(row + 1)] : half_rows[row];
+      group_rows[row] = decode_meta.rotation[0] ? half_rows[(row + 1) % 4] : half_rows[row];
     for (int lane = 0; lane < 16; lane++) begin
       logic [3:0] position;
       position = group_position(decode_meta.scan, 4'(lane));

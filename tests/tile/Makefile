@@ -31,7 +31,7 @@ check: model
 	  fi; \
 	done; \
 	mkdir -p $(BUILD)/planted_source; \
-	sed 's/half_rows\[2.(row + 1)\]/half_rows[row]/' \
+	sed 's/half_rows\[(row + 1) % 4\]/half_rows[row]/' \
 	  $(ROOT)/rtl/tile/rdoq_tile_buffer.sv > $(BUILD)/planted_source/rdoq_tile_buffer.sv; \
 	if cmp -s $(ROOT)/rtl/tile/rdoq_tile_buffer.sv $(BUILD)/planted_source/rdoq_tile_buffer.sv; then \
 	  echo "  FAIL planted_rotation (the planted line is gone)"; fail=$$((fail+1)); \
