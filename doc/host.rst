@@ -169,26 +169,112 @@ USB signalling
 The bridge drives the FIFO bus only while it writes, and it leaves one idle
 cycle between the two directions. Every bus register (data in and out,
 RXF_N, TXE_N, WR_N, RD_N and OE_N) sits in the I/O cell of its pin, and only
-the output enable of the data and byte enable pins comes from the fabric.
-The timing is derived in External interface timing budgets (USB FIFO).
+the output enables of the data and byte enable pins come from the fabric.
+The timing at the pins is derived in External interface timing budgets (USB
+FIFO).
 
-* Read: OE_N is asserted one cycle before RD_N. A word is taken at every
-  rising edge where RD_N and RXF_N are both low. Reading stops when RXF_N
-  is high or when the command FIFO has fewer than 8 free words, which
-  covers the words still in flight. The fill that the USB side sees is
-  registered and a cycle behind its writes. In the testbench no word is lost
-  with a margin of 4 or more, so 8 leaves 4 words to spare.
-* Write: WR_N is asserted with a word on the bus and all byte enables high,
-  and the word is taken at an edge where TXE_N is low. A write burst ends
-  after 32 words so that commands are not held up.
+Placement
+---------
 
-The bridge learns whether a word was taken one cycle after it presents the
-next one, so up to two words are unresolved. When a word is refused, the
-bridge presents it again, and it ignores the outcome of the word that it
-had already presented behind it. That is only correct while the FT601
-holds TXE_N high for at least two edges once it raises it, which is
-assumed until checked against the FT600Q-FT601Q data sheet. A word taken
-behind a refused one sets HOST_STATUS bit 0.
+The FIFO pins lie in three places (Pin and bank plan, 3.3 V pins), and the
+crossing FIFOs sit with the host logic near the bottom edge. A route from
+the top left corner to the bottom right one takes longer than a 10 ns
+cycle, so the USB side is split into parts that each stay beside their own
+pins. Every signal from one part to another passes through a hop of two
+flops with nothing between them and is registered again on arrival, so the
+logic of a path always sits at one end of its route.
+
+==================  ============  ===============================================
+Instance            Placed        Content
+==================  ============  ===============================================
+``usb.control``     top left      state machine, TXE_N, RXF_N, WR_N, RD_N and
+                                  OE_N registers, queue pointers
+``usb.near``        top left      data bits 31:24, byte enables
+``usb.left``        bottom left   data bits 9:0
+``usb.right``       bottom right  data bits 23:10
+``usb``             host region   feeder (response FIFO side), collector
+                                  (command FIFO side), reset
+``usb.hop_*``       free          two plain flops per signal, placed along
+                                  the route
+==================  ============  ===============================================
+
+The post-placement estimate for clk_usb (seed 1, nextpnr 0.11.1, without
+routing) rose from 44.69 MHz with one USB module near the bottom to
+116.90 MHz with the split, against 100 MHz. The routed figure is not yet
+known.
+
+Each pad group (``near``, ``left`` and ``right``) holds its own bits of a
+16-slot transmit queue in distributed RAM, its own output enable register
+and its own data input and output registers. A pad group loads its output
+registers only from its own queue slice and enable register, and these
+only from its arrival registers.
+
+Write
+-----
+
+The feeder takes a word from the response FIFO whenever it holds a free
+slot and sends the word to every pad group, which writes it into its next
+slot, and a load pulse to the control part, which counts it. The control
+part sends a slot back to the feeder when the word in it is known to be
+taken.
+
+The control part sends a command (slot index and output enable) every
+cycle. The far groups receive it through a hop, the near group from a
+two-stage copy inside the control part, and every group loads the word of
+that slot into its output registers at the fourth edge after the command
+left. The control part keeps its own copy of the commands in flight, so it
+always knows which word the groups load next. It streams the queued words
+in order ahead of time and decides WR_N at the last edge, for the word
+loaded at the same edge. WR_N is asserted when that word is the next one
+due, TXE_N was low at the last edge and the burst has fewer than 32 words.
+The bridge therefore learns whether a word was taken one cycle after it
+presents the next one, as it would without the hops, so at most two words
+are unresolved.
+
+When a word is refused, the control part rewinds to it. The word already
+presented behind it is ignored when it resolves, the stream restarts at the
+refused word, and the words still on their way from before the rewind pass
+the pins with WR_N high. The refused word can be sampled again six edges
+after its refusal at the earliest. A word that reaches the pins while it is
+due but cannot be written restarts the stream in the same way, and so does
+every cycle outside a write burst. The first word of a burst is sampled six
+edges after the burst starts.
+
+The output enable of a group travels in the command with the slot index
+and changes at the same edge at every group. It rises with the slot before
+the first word of a burst, one edge ahead of the first WR_N. At the end of a
+burst it falls at least five edges after the last word was sampled, and the
+state machine waits four edges in WRITE_CLOSE, so the enable has fallen at
+every group one edge before OE_N can be asserted. The byte enables follow
+the near group's enable.
+
+Read
+----
+
+OE_N is asserted one cycle before RD_N. A word is taken at every rising
+edge where RD_N and RXF_N are both low. Each group sends its bits of the
+word, and the control part its valid flag, through the hops to the
+collector, which writes the word into the command FIFO at the fifth edge
+after it was taken.
+
+Reading stops when RXF_N is high or when the command FIFO has fewer than 16
+free words. The fill reaches the control part five edges after the write
+that it counts (one edge in the FIFO, one in the feeder, two in the hop and
+one on arrival), and RD_N leaves its register one edge later. Up to 11 words
+taken from the FT601 are then still on their way to the FIFO. The testbench
+loses words with a margin of 9, and with 10 when its FT601 model holds
+TXE_N high for two to five edges only, so 16 leaves 5 words to spare over
+the derived 11.
+
+FT601 assumptions
+-----------------
+
+The word behind a refused one is already presented when the refusal is
+seen, which is only correct while the FT601 holds TXE_N high for at least
+two edges once it raises it. This is assumed until checked against the
+FT600Q-FT601Q data sheet (245 synchronous FIFO interface timing). A word
+taken behind a refused one sets HOST_STATUS bit 0. The split does not
+lengthen this assumption, because WR_N is still decided at the last edge.
 
 Resets
 ======
@@ -205,6 +291,14 @@ taken from the FT601 but not yet written into the command FIFO when a reset
 began are lost, and so are responses not yet sent. Tile words of a TU cut by
 either reset are not completed, so the tile buffer must be reset with the
 core or fed the rest of the TU.
+
+Inside the USB side, the reset reaches the control part and the pad groups
+through the hops, beside the data that it flushes. Every part leaves reset
+at the fourth edge after the bridge is opened, so no load or free slot in
+flight is counted on one side only. The far parts enter reset three edges
+after the bridge is closed and can take or present a word in between, which
+the reset then drops. The bridge must stay closed for at least six edges,
+which the flush handshake ensures and the simulation checks.
 
 Clock crossings
 ===============
@@ -230,7 +324,8 @@ Verification
 ============
 
 ``make -C tests/host check`` builds ``tb_host.sv`` with Verilator. An FT601
-model refuses writes for two to five edges at random, and the register
+model holds TXE_N high at random, for two to five edges and one time in four
+for 8 to 63 edges, as while the host is slow to read, and the register
 target answers after four cycles. The testbench writes and reads a register,
 reads an unmapped address, sends an ECHO and an unknown opcode, injects a
 4x4 TU split over two TILE commands, asks for a trace while none is held and
@@ -244,17 +339,50 @@ its ``present`` is withdrawn at random in one cycle of three. Every header
 answered as done must match a request that the model took, with the same
 count, followed by that many words, and the model must take no request that
 the bridge did not answer as done and refuse none that it sent. In the last
-run 137 requests were taken, 64 refused, and 48 were taken after
+run 145 requests were taken, 56 refused, and 47 were taken after
 ``present`` had fallen. A core reset and a USB reset follow, each in
 mid-stream with a READ sent as the reset ends, and the READ must be
-answered. A second run breaks the FT601 model's assumption that TXE_N stays
-high for two edges and must fail, and a third makes the trace model judge a
-request by its ``present`` in the cycle of the request, which breaks the
-rule and must fail the handshake check. The last ``make check`` printed
-3 passed, 0 failed.
+answered. The run fails unless at least 20 writes were refused right
+after a taken word, so that TXE_N rose in mid-burst with words in flight
+behind the refused one, and at least 20 long spells occurred. A second run
+breaks the FT601 model's assumption that TXE_N stays high for two edges and
+must fail, and a third makes the trace model judge a request by its
+``present`` in the cycle of the request, which breaks the rule and must fail
+the handshake check. A fourth run builds a copy of the control part that
+carries on behind a refused word instead of rewinding to it, and must fail.
+
+=====================================  ==========
+Last run                               Result
+=====================================  ==========
+writes refused                         508
+refused right after a taken word       211
+long spells of TXE_N high              200
+``make check``                         4 passed, 0 failed
+=====================================  ==========
 
 Resources
 =========
+
+The split of the USB side was measured in the unit report of the full image
+(``make synth``), which counts each unit before flattening.
+
+==============================  ===============  =========
+Resource                        One USB module   Split
+==============================  ===============  =========
+LUT4                            861              720
+CCU2C                           118              136
+TRELLIS_DPR16X4                 0                9
+LUT equivalents (unit report)   1,097            1,046
+TRELLIS_FF                      1,093            1,326
+DP16KD                          2                2
+==============================  ===============  =========
+
+The transmit queue moved from four 32-bit registers with a shift and a
+multiplexer into 16 slots of distributed RAM, one slice per pad group. The
+233 flops added are mostly the hops (84 signals, two stages each) and the
+arrival registers.
+
+Earlier figures follow.
 
 ``rdoq_host`` synthesized alone with ``synth_ecp5 -nowidelut``, each module
 first and then flattened as in the full image (the build of the unit report).

@@ -207,8 +207,11 @@ receive STATUS, transmit STATUS, and any offset
 that these units leave unmapped
 engine table entry                                  3, or held while the
                                                     engine copies a bank
-receive registers in rx_sclk                        9 to 11, 67 with data 0
-                                                    when rx_sclk is stopped
+receive registers in rx_sclk                        9 to 11 for a read, 8 to 9
+                                                    for a CONTROL write that
+                                                    clears or retrains, 67
+                                                    with data 0 when rx_sclk
+                                                    is stopped
 transmit registers in tx_sclk                       about 8, 67 with data
                                                     0xBAD0_ADD5 when the tx
                                                     domain is in reset or

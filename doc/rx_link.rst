@@ -295,8 +295,13 @@ Registers
 
 Offsets are within the receive link range (0x0100 in the register map).
 Registers in rx_sclk are read through a request and acknowledge handshake,
-and an access is acknowledged 9 to 11 core cycles after the request reaches
-the register bus (interface description, register access timing). If
+and a read is acknowledged 9 to 11 core cycles after the request reaches
+the register bus (interface description, register access timing). A
+CONTROL write that clears or retrains takes 8 to 9, because the rx side
+acknowledges it in the cycle after it starts serving it. The toggle reaches
+the third synchronizer stage on the third rx_sclk edge after it moves, and
+the acknowledge moves two edges later, so it can fall before or after a core
+edge by less than one rx_sclk period and the count takes one of two values. If
 rx_sclk is stopped, the link gives up after 64 core cycles and the read
 completes with data 0, 67 cycles after the request.
 Unmapped offsets read 0xBAD0_ADD5. LANE registers read 0 while STATUS bit 1

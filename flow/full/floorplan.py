@@ -11,7 +11,18 @@ REGIONS = [
     ("lane0", ["g_lane[0].engine.", "g_lane[0].tile_buffer.", "g_lane[0].level_buffer."], 2, 2, 124, 46),
     ("lane1", ["g_lane[1].engine.", "g_lane[1].tile_buffer.", "g_lane[1].level_buffer."], 2, 47, 124, 93),
     ("host", ["host."], 23, 76, 103, 93),
+    ("usb_ctrl", ["host.usb.control."], 2, 2, 30, 20),
+    ("usb_near", ["host.usb.near."], 2, 2, 52, 20),
+    ("usb_left", ["host.usb.left."], 2, 76, 30, 93),
+    ("usb_right", ["host.usb.right."], 96, 76, 124, 93),
 ]
+
+# The USB pad group boxes are 18 rows deep although their cells fit in a few rows. With boxes of 7 or 8 rows
+# against the pins, seed 1 was still in nextpnr 0.11.1's strict legalisation after 80 minutes, and with these
+# boxes it legalised in under five.
+# The USB hops join the three corners of the FIFO pins and are left to the placer, which spreads each chain
+# along its route. A cell goes to the region, or to this list, whose prefix of its name is the longest.
+UNPLACED = ["host.usb.hop_"]
 
 KINDS = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D"]
 
@@ -45,11 +56,19 @@ for name, cell in cells.items():
     kind = str(cell.type)
     if kind in used:
         used[kind] += 1
+owners = [(prefix, region[0]) for region in REGIONS for prefix in region[1]] + [(prefix, None) for prefix in UNPLACED]
+owner = {}
+for name in cells:
+    matches = [(len(prefix), region) for prefix, region in owners if name.startswith(prefix)]
+    if matches:
+        owner[name] = max(matches, key=lambda match: match[0])[1]
+for prefix in UNPLACED:
+    if not any(name.startswith(prefix) for name in cells):
+        raise RuntimeError(f"floorplan: no cell matches {prefix}")
 for region, prefixes, x0, y0, x1, y1 in REGIONS:
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
     # edge clock cells of the links are already on their sites from packing
-    members = [name for name in cells
-               if any(name.startswith(prefix) for prefix in prefixes) and "BEL" not in cells[name].attrs]
+    members = [name for name in cells if owner.get(name) == region and "BEL" not in cells[name].attrs]
     if not members:
         raise RuntimeError(f"floorplan: no cell matches region {region}")
     for name in members:

@@ -60,7 +60,7 @@ module rdoq_host (
   // A reset of either domain empties both FIFOs, and each side opens only
   // once both domains are out of reset.
   localparam int DEPTH = 512;
-  localparam int SLACK = 8;
+  localparam int SLACK = 16;
 
   logic cmd_usb_open, cmd_core_open, resp_core_open, resp_usb_open;
   logic cmd_valid, cmd_ready, resp_valid, resp_ready;
@@ -75,7 +75,8 @@ module rdoq_host (
     .r_valid(cmd_valid), .r_take(cmd_ready && core_open), .r_data(cmd_word), .r_level()
   );
 
-  // the level is a cycle behind the writes, which the slack covers
+  // Up to 11 words taken from the FT601 are still on their way when the
+  // level reaches the mark, and the slack covers them with 5 to spare.
   assign rx_almost_full = cmd_level >= ($clog2(DEPTH) + 1)'(DEPTH - SLACK);
 
   cdc_fifo #(.WIDTH(32), .DEPTH(DEPTH), .WRITE_LEVEL(1'b0), .READ_LEVEL(1'b0)) responses (

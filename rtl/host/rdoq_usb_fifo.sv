@@ -1,4 +1,7 @@
-module rdoq_usb_fifo (
+module rdoq_usb_fifo #(
+  parameter int SLOTS = 16,
+  localparam int IW = $clog2(SLOTS)
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -23,173 +26,171 @@ module rdoq_usb_fifo (
   output logic        order_error
 );
 
-  // pad registers
-  // These sit in the i/o cells, so each output register drives only its pad,
-  // loads without an enable and has a fabric twin where the logic needs the value.
-  (* syn_useioff *) logic [31:0] data_in;
-  (* syn_useioff *) logic [31:0] data_out;
-  (* syn_useioff *) logic txe_in, rxf_in;
-  (* syn_useioff *) logic write_pad_n, read_pad_n, enable_pad_n;
-  logic write_strobe, read_strobe, output_enable, drive;
-  logic read_next, enable_next;
+  // The parts of the bridge sit beside their own pins in three corners of
+  // the device, and every signal between two of them goes through a hop,
+  // because a route across the device takes longer than a cycle.
 
-  always_ff @(posedge clk) begin
-    data_in <= usb_data;
-    txe_in <= usb_txe_n;
-    rxf_in <= usb_rxf_n;
-  end
-
-  assign usb_data = drive ? data_out : 'z;
-  assign usb_be = drive ? 4'b1111 : 'z;
-  assign usb_wr_n = write_pad_n;
-  assign usb_rd_n = read_pad_n;
-  assign usb_oe_n = enable_pad_n;
-
-  // what the chip saw at the last edge
-  logic write_seen, read_seen;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_seen <= 1'b0;
-      read_seen <= 1'b0;
-    end else begin
-      write_seen <= write_strobe;
-      read_seen <= read_strobe;
-    end
-  end
-
-  // received words, one edge behind the capture
-  logic word_taken;
-
-  assign word_taken = read_seen && !rxf_in;
+  // reset
+  // Every part leaves reset at the same edge, four edges after rst_n, so that
+  // no load or credit in flight is counted on one side only.
+  logic [3:0] ready_chain;
+  logic ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      rx_valid <= 1'b0;
+      ready_chain <= '0;
     else
-      rx_valid <= word_taken;
+      ready_chain <= {ready_chain[2:0], 1'b1};
   end
 
-  always_ff @(posedge clk) begin
-    if (word_taken)
-      rx_data <= data_in;
-  end
+  assign ready = ready_chain[3];
 
-  // transmit window
-  // Words are presented before the previous one is known to be taken, so up
-  // to two are unresolved. A refused word rewinds the window to the oldest,
-  // and the word already on the pads behind it is ignored when it resolves.
-  logic [31:0] queue [4];
-  logic [2:0] queued, kept;
-  logic [1:0] presented, open_words;
-  logic ignore_next, accepted, refused, load, present;
-
-  typedef enum logic [2:0] {IDLE, READ_OPEN, READ, READ_CLOSE, WRITE, WRITE_CLOSE} state_t;
-  state_t state;
-  logic [5:0] burst;
-
-  assign accepted = write_seen && !txe_in && !ignore_next;
-  assign refused = write_seen && txe_in && !ignore_next;
-  assign tx_ready = queued != 3'd4 || accepted;
-  assign load = tx_valid && tx_ready;
-  assign kept = queued - 3'(accepted);
-  assign open_words = refused ? 2'd0 : presented - 2'(accepted);
-  assign present = state == WRITE && !txe_in && open_words < 2'd2 && 3'(open_words) < kept && !burst[5];
-
-  // a word loaded while no strobe follows is never sampled by the chip
-  always_ff @(posedge clk) begin
-    if (accepted) begin
-      for (int i = 0; i < 3; i++)
-        queue[i] <= queue[i+1];
-    end
-    if (load)
-      queue[kept[1:0]] <= tx_data;
-    data_out <= queue[open_words + 2'(accepted)];
-  end
-
-  // read strobe and output enable one edge ahead
-  assign read_next = state == READ_OPEN || (state == READ && !rxf_in && !rx_almost_full);
-  assign enable_next = state == READ_CLOSE ? 1'b0 :
-                       state == IDLE && !(queued != 0 && !txe_in) && !rxf_in && !rx_almost_full ? 1'b1 :
-                       output_enable;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_pad_n <= 1'b1;
-      read_pad_n <= 1'b1;
-      enable_pad_n <= 1'b1;
-    end else begin
-      write_pad_n <= !present;
-      read_pad_n <= !read_next;
-      enable_pad_n <= !enable_next;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state <= IDLE;
-      write_strobe <= 1'b0;
-      read_strobe <= 1'b0;
-      output_enable <= 1'b0;
-      drive <= 1'b0;
-      queued <= '0;
-      presented <= '0;
-      ignore_next <= 1'b0;
-      burst <= '0;
-      order_error <= 1'b0;
-    end else begin
-      queued <= kept + 3'(load);
-      presented <= open_words + 2'(present);
-      write_strobe <= present;
-      read_strobe <= read_next;
-      output_enable <= enable_next;
 `ifndef SYNTHESIS
-      if ({write_pad_n, read_pad_n, enable_pad_n} != ~{write_strobe, read_strobe, output_enable})
-        $error("rdoq_usb_fifo: strobe pad register differs from its fabric copy");
+  // the hops flush only while the reset lasts longer than they are deep
+  int reset_length;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_length <= reset_length + 1;
+    end else if (reset_length != 0) begin
+      if (reset_length < 6)
+        $error("rdoq_usb_fifo: reset of %0d edges is shorter than the hops need", reset_length);
+      reset_length <= 0;
+    end
+  end
 `endif
 
-      if (refused)
-        ignore_next <= write_strobe;
-      else if (write_seen)
-        ignore_next <= 1'b0;
-      if (write_seen && ignore_next && !txe_in)
-        order_error <= 1'b1;
+  // feeder
+  // A word is taken from the response FIFO only into a free slot, and the
+  // control part returns a slot once its word is known to be taken.
+  logic [IW:0] credits;
+  logic load, almost_full, freed_in;
+  logic [31:0] load_data;
 
-      case (state)
-        IDLE: begin
-          burst <= '0;
-          if (queued != 0 && !txe_in) begin
-            drive <= 1'b1;
-            state <= WRITE;
-          end else if (!rxf_in && !rx_almost_full) begin
-            state <= READ_OPEN;
-          end
-        end
+  assign tx_ready = ready && credits != 0;
 
-        READ_OPEN: state <= READ;
-
-        READ: begin
-          if (rxf_in || rx_almost_full)
-            state <= READ_CLOSE;
-        end
-
-        READ_CLOSE: state <= IDLE;
-
-        WRITE: begin
-          if (present)
-            burst <= burst + 1'b1;
-          else if (open_words == 0 && !write_strobe && !ignore_next)
-            state <= WRITE_CLOSE;
-        end
-
-        WRITE_CLOSE: begin
-          drive <= 1'b0;
-          state <= IDLE;
-        end
-
-        default: state <= IDLE;
-      endcase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits <= (IW + 1)'(SLOTS);
+      load <= 1'b0;
+    end else if (!ready) begin
+      credits <= (IW + 1)'(SLOTS);
+      load <= 1'b0;
+    end else begin
+      credits <= credits - (IW + 1)'(tx_valid && tx_ready) + (IW + 1)'(freed_in);
+      load <= tx_valid && tx_ready;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    load_data <= tx_data;
+    almost_full <= rx_almost_full;
+  end
+
+  // hops out of the feeder
+  logic top_reset_n, top_load, top_almost_full, left_reset_n, left_load, right_reset_n, right_load;
+  logic [7:0] top_data;
+  logic [9:0] left_data;
+  logic [13:0] right_data;
+
+  rdoq_usb_hop #(.WIDTH(11)) hop_feed_top (
+    .clk, .d({ready_chain[0], load, almost_full, load_data[31:24]}), .q({top_reset_n, top_load, top_almost_full, top_data})
+  );
+
+  rdoq_usb_hop #(.WIDTH(12)) hop_feed_left (
+    .clk, .d({ready_chain[0], load, load_data[9:0]}), .q({left_reset_n, left_load, left_data})
+  );
+
+  rdoq_usb_hop #(.WIDTH(16)) hop_feed_right (
+    .clk, .d({ready_chain[0], load, load_data[23:10]}), .q({right_reset_n, right_load, right_data})
+  );
+
+  // control part and bits 31:24
+  logic command_drive, near_drive, near_pad_drive, received, freed, order_seen;
+  logic [IW-1:0] command_index, near_index;
+  logic [7:0] near_received;
+
+  rdoq_usb_control #(.SLOTS(SLOTS)) control (
+    .clk,
+    .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
+    .feed_reset_n(top_reset_n), .feed_load(top_load), .feed_almost_full(top_almost_full),
+    .command_drive, .command_index, .near_drive, .near_index,
+    .received, .freed, .order_error(order_seen)
+  );
+
+  rdoq_usb_pads #(.WIDTH(8), .SLOTS(SLOTS)) near (
+    .clk,
+    .usb_data(usb_data[31:24]), .drive(near_pad_drive),
+    .command_drive(near_drive), .command_index(near_index),
+    .feed_reset_n(top_reset_n), .feed_load(top_load), .feed_data(top_data),
+    .received(near_received)
+  );
+
+  assign usb_be = near_pad_drive ? 4'b1111 : 'z;
+
+  // far pad groups
+  logic left_drive, right_drive;
+  logic [IW-1:0] left_index, right_index;
+  logic [9:0] left_received;
+  logic [13:0] right_received;
+
+  rdoq_usb_hop #(.WIDTH(IW + 1)) hop_command_left (
+    .clk, .d({command_drive, command_index}), .q({left_drive, left_index})
+  );
+
+  rdoq_usb_hop #(.WIDTH(IW + 1)) hop_command_right (
+    .clk, .d({command_drive, command_index}), .q({right_drive, right_index})
+  );
+
+  rdoq_usb_pads #(.WIDTH(10), .SLOTS(SLOTS)) left (
+    .clk,
+    .usb_data(usb_data[9:0]), .drive(),
+    .command_drive(left_drive), .command_index(left_index),
+    .feed_reset_n(left_reset_n), .feed_load(left_load), .feed_data(left_data),
+    .received(left_received)
+  );
+
+  rdoq_usb_pads #(.WIDTH(14), .SLOTS(SLOTS)) right (
+    .clk,
+    .usb_data(usb_data[23:10]), .drive(),
+    .command_drive(right_drive), .command_index(right_index),
+    .feed_reset_n(right_reset_n), .feed_load(right_load), .feed_data(right_data),
+    .received(right_received)
+  );
+
+  // hops into the collector
+  logic word_valid, freed_in_hop, order_in;
+  logic [31:0] word;
+
+  rdoq_usb_hop #(.WIDTH(11)) hop_back_top (
+    .clk, .d({received, freed, order_seen, near_received}), .q({word_valid, freed_in_hop, order_in, word[31:24]})
+  );
+
+  rdoq_usb_hop #(.WIDTH(10)) hop_back_left (
+    .clk, .d(left_received), .q(word[9:0])
+  );
+
+  rdoq_usb_hop #(.WIDTH(14)) hop_back_right (
+    .clk, .d(right_received), .q(word[23:10])
+  );
+
+  // collector
+  // A word taken at edge n leaves here as rx_valid after edge n + 4, with
+  // its data, which every pad group delays alike.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_valid <= 1'b0;
+      freed_in <= 1'b0;
+      order_error <= 1'b0;
+    end else begin
+      rx_valid <= ready && word_valid;
+      freed_in <= ready && freed_in_hop;
+      order_error <= ready && order_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rx_data <= word;
   end
 
 endmodule

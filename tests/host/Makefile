@@ -5,17 +5,29 @@ SOURCES := $(ROOT)/rtl/common/rdoq_pkg.sv $(ROOT)/rtl/common/cdc_sync.sv $(ROOT)
   $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/mem/sram_1r1w_2clk.sv \
   $(ROOT)/rtl/bridge/cdc_reset_handshake.sv $(ROOT)/rtl/bridge/cdc_fifo_bank.sv $(ROOT)/rtl/bridge/cdc_fifo.sv \
   $(wildcard $(ROOT)/rtl/host/*.sv)
+VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_host
 
 .PHONY: check clean
 
 $(BUILD)/tb_host: tb_host.sv $(SOURCES)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_host \
-	  --Mdir $(BUILD)/obj -o $@ $(SOURCES) tb_host.sv
+	$(VERILATOR) --Mdir $(BUILD)/obj -o $@ $(SOURCES) tb_host.sv
 
-# the second run breaks the fifo model's full flag and the third the trace
-# model's readback rule, and both must fail
-check: $(BUILD)/tb_host
+# a copy of the control part that carries on behind a refused word instead
+# of rewinding to it; the sed must change the line
+$(BUILD)/no_rewind/rdoq_usb_control.sv: $(ROOT)/rtl/host/rdoq_usb_control.sv
+	mkdir -p $(dir $@)
+	sed 's/assign expected = refused ? head : next_write;/assign expected = next_write;/' $< > $@
+	! cmp -s $< $@
+
+$(BUILD)/tb_host_no_rewind: tb_host.sv $(SOURCES) $(BUILD)/no_rewind/rdoq_usb_control.sv
+	$(VERILATOR) --Mdir $(BUILD)/no_rewind_obj -o $@ $(filter-out %/rdoq_usb_control.sv,$(SOURCES)) \
+	  $(BUILD)/no_rewind/rdoq_usb_control.sv tb_host.sv
+
+# the second run breaks the fifo model's full flag, the third the trace
+# model's readback rule and the fourth the control part's rewind, and all
+# three must fail
+check: $(BUILD)/tb_host $(BUILD)/tb_host_no_rewind
 	$(BUILD)/tb_host | tee $(BUILD)/run.log
 	grep -q "^PASS host bridge" $(BUILD)/run.log
 	$(BUILD)/tb_host +single_edge_full > $(BUILD)/single_edge_full.log 2>&1 || true
@@ -24,7 +36,10 @@ check: $(BUILD)/tb_host
 	$(BUILD)/tb_host +late_judge > $(BUILD)/late_judge.log 2>&1 || true
 	grep "^FAIL" $(BUILD)/late_judge.log | head -3
 	grep -q "^FAIL trace handshake" $(BUILD)/late_judge.log
-	@echo "3 passed, 0 failed"
+	$(BUILD)/tb_host_no_rewind > $(BUILD)/no_rewind.log 2>&1 || true
+	grep "^FAIL" $(BUILD)/no_rewind.log | head -3
+	grep -q "^FAIL \(host bridge\|time-out\)" $(BUILD)/no_rewind.log
+	@echo "4 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)

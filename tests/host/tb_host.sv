@@ -17,7 +17,8 @@ module tb_host;
   logic [31:0] bus_out;
   int blocked = 0;
   int seed = 1;
-  int refused = 0;
+  int refused = 0, refused_in_burst = 0, long_blocks = 0;
+  bit took_last = 0;
   // +single_edge_full breaks the assumption that a full fifo stays full for two edges
   bit single_edge_full = $test$plusargs("single_edge_full");
 
@@ -30,15 +31,26 @@ module tb_host;
     take_write = !usb_wr_n && !usb_txe_n;
     if (take_write)
       from_device.push_back(usb_data);
-    if (!usb_wr_n && usb_txe_n)
+    if (!usb_wr_n && usb_txe_n) begin
       refused++;
+      refused_in_burst += took_last;
+    end
+    took_last = take_write;
     if (take_read)
       void'(to_device.pop_front());
-    // the fifo stays full for two to five edges at a time
-    if (blocked > 0)
+    // the fifo stays full for two to five edges at a time, and one time in
+    // four for 8 to 63 edges, as while the host is slow to read
+    if (blocked > 0) begin
       blocked--;
-    else if ($urandom(seed) % 16 == 0)
-      blocked = single_edge_full ? 1 : 2 + $urandom % 4;
+    end else if ($urandom(seed) % 16 == 0) begin
+      if (single_edge_full)
+        blocked = 1;
+      else if ($urandom % 4 == 0) begin
+        blocked = 8 + $urandom % 56;
+        long_blocks++;
+      end else
+        blocked = 2 + $urandom % 4;
+    end
     seed++;
     #1;
     usb_rxf_n <= to_device.size() == 0;
@@ -382,8 +394,10 @@ module tb_host;
     expect_word(32'h2000_0010, "read after reset header");
     expect_word(32'h1234_5678, "read after reset data");
 
-    if (refused == 0) begin
-      $display("FAIL no write was refused, the window was not exercised");
+    $display("  ft601: %0d writes refused, %0d of them right after a taken word, %0d long full spells", refused,
+             refused_in_burst, long_blocks);
+    if (refused_in_burst < 20 || long_blocks < 20) begin
+      $display("FAIL the write window was not exercised");
       errors++;
     end
     if (dut.order_error_core) begin

@@ -306,6 +306,7 @@ struct Latency {
 // acknowledge times of the interface description, access timing, in core cycles from valid
 const Latency kLocal = {3, 3};
 const Latency kRxDomain = {9, 11};
+const Latency kRxWrite = {8, 9};
 const Latency kTxDomain = {7, 9};
 const Latency kLinkTimeout = {67, 67};
 const Latency kEngineGap = {18, 18};
@@ -595,7 +596,7 @@ void registers_steps() {
     read_register(0x0102, Store, 0, kRxDomain);
     write_register(0x0101, 0);
     read_register(0x0110, Same, 0, kRxDomain);
-    write_register(0x0101, 0x1, kRxDomain);
+    write_register(0x0101, 0x1, kRxWrite);
     read_equal(0x0110, 0, kRxDomain);
     read_equal(0x0120, 0, kRxDomain);
     for (int lane = 0; lane < 16; lane++)
@@ -670,7 +671,8 @@ void registers_steps() {
     read_equal(0x0100, 0x2);
     read_register(0x0102, Store, 0, kRxDomain);
 
-    // a usb reset pulse clears the host counters
+    // a usb reset pulse clears the host counters, and drops any answer not yet sent
+    bench->steps.push_back({WaitHost, 100000});
     write_register(0x0003, 0x8);
     bench->steps.push_back({WaitHost, 100000});
     bench->steps.push_back({WaitNs, 5000});

@@ -1,0 +1,71 @@
+module rdoq_usb_pads #(
+  parameter int WIDTH = 10,
+  parameter int SLOTS = 16,
+  localparam int IW = $clog2(SLOTS)
+) (
+  input  logic             clk,
+
+  inout  wire  [WIDTH-1:0] usb_data,
+  output logic             drive,
+
+  // word to present, from the control part
+  input  logic             command_drive,
+  input  logic [IW-1:0]    command_index,
+
+  // queue loads and reset, from the feeder
+  input  logic             feed_reset_n,
+  input  logic             feed_load,
+  input  logic [WIDTH-1:0] feed_data,
+
+  output logic [WIDTH-1:0] received
+);
+
+  // arrival registers
+  logic reset_n, load, present_drive;
+  logic [WIDTH-1:0] load_data;
+  logic [IW-1:0] present_index;
+
+  always_ff @(posedge clk) begin
+    reset_n <= feed_reset_n;
+    load <= feed_load;
+    load_data <= feed_data;
+    present_drive <= command_drive;
+    present_index <= command_index;
+  end
+
+  // queue slice
+  logic [WIDTH-1:0] slots [SLOTS];
+  logic [IW-1:0] fill;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      fill <= '0;
+    else
+      fill <= fill + IW'(load);
+  end
+
+  always_ff @(posedge clk) begin
+    if (load)
+      slots[fill] <= load_data;
+  end
+
+  // pad registers
+  (* syn_useioff *) logic [WIDTH-1:0] data_in;
+  (* syn_useioff *) logic [WIDTH-1:0] data_out;
+
+  always_ff @(posedge clk) begin
+    data_in <= usb_data;
+    data_out <= slots[present_index];
+    received <= data_in;
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      drive <= 1'b0;
+    else
+      drive <= present_drive;
+  end
+
+  assign usb_data = drive ? data_out : 'z;
+
+endmodule
