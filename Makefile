@@ -88,6 +88,11 @@ bitstream: pnr
 model:
 	$(MAKE) -C formal/link
 
+# the top-level testbench around the synthesized netlist, outside CI
+.PHONY: netlist-smoke
+netlist-smoke: $(FULL)/rdoq_top.json
+	$(MAKE) -C tests/top netlist-check BUILD=$(BUILD)/tb_top MODEL_BUILD=$(BUILD)/model NETLIST_JSON=$(FULL)/rdoq_top.json
+
 release:
 	test "$(TIMING_ALLOW_FAIL)" = 0
 	test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release needs a clean checkout"; exit 1; }

@@ -15,7 +15,7 @@ VERILATOR_FLAGS := --binary --timing -j $(JOBS) --top-module tb_top -Wno-fatal -
   --x-assign unique --x-initial unique -O2 $(addprefix -I,$(sort $(dir $(RTL)))) \
   -CFLAGS "-std=c++17 -O2 -I$(MODEL_DIR)/include" -LDFLAGS "$(MODEL_LIB)"
 
-.PHONY: all check coverage clean
+.PHONY: all check coverage clean netlist-check
 
 all: $(BUILD)/tb_top
 
@@ -76,3 +76,38 @@ coverage: $(COVERAGE)/tb_top
 
 clean:
 	rm -rf $(BUILD)
+
+# gate-level smoke test of the synthesized image, outside CI
+NETLIST_JSON ?= $(ROOT)/build/full/rdoq_top.json
+NETLIST_SCENARIOS ?= clean registers
+NETLIST_JOBS ?= 4
+NETLIST_FAULT ?=
+NETLIST := $(BUILD)/netlist$(if $(NETLIST_FAULT),-fault)
+
+NETLIST_FLAGS := --binary --timing -j $(NETLIST_JOBS) --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-TIMESCALEMOD --x-assign unique --x-initial unique -O2 -DNETLIST \
+  -CFLAGS "-std=c++17 -O2 -I$(MODEL_DIR)/include" -LDFLAGS "$(MODEL_LIB)"
+
+$(NETLIST)/rdoq_top.v: $(NETLIST_JSON) netlist.py $(PRIMITIVES)
+	mkdir -p $(NETLIST)
+	python3 netlist.py --json $(NETLIST_JSON) --primitives $(ROOT)/sim/ecp5 --output $(NETLIST)/rdoq_top.json \
+	  $(if $(NETLIST_FAULT),--flip-lut '$(NETLIST_FAULT)') | tee $(NETLIST)/cells.txt
+	TMPDIR=/tmp yosys -q -p 'read_json $(NETLIST)/rdoq_top.json; write_verilog -noattr $@'
+
+$(NETLIST)/tb_top: $(NETLIST)/rdoq_top.v tb_top.sv tb_sdram.sv tb_dpi.cpp $(PRIMITIVES) $(MODEL_LIB)
+	/usr/bin/time -f '%e s, %M kB' -o $(NETLIST)/build.time \
+	  verilator $(NETLIST_FLAGS) --Mdir $(NETLIST)/obj -o $@ \
+	  $(PRIMITIVES) $(NETLIST)/rdoq_top.v tb_sdram.sv tb_top.sv $(abspath tb_dpi.cpp)
+	@echo "netlist testbench built in $$(cat $(NETLIST)/build.time)"
+
+netlist-check: $(NETLIST)/tb_top
+	@printf '%s\n' $(NETLIST_SCENARIOS) | xargs -P 2 -I{} sh -c \
+	  '/usr/bin/time -f "%e s, %M kB" -o $(NETLIST)/{}.time timeout 7200 $(NETLIST)/tb_top +scenario={} +seed=1 \
+	  > $(NETLIST)/{}.log 2>&1; echo $$? > $(NETLIST)/{}.code'
+	@failed=0; for scenario in $(NETLIST_SCENARIOS); do \
+	  if [ "$$(cat $(NETLIST)/$$scenario.code)" = 0 ]; then echo "scenario $$scenario: pass"; \
+	  else failed=$$((failed + 1)); echo "scenario $$scenario: FAIL"; \
+	    grep -E "^FAIL|Error|fatal" $(NETLIST)/$$scenario.log | head -8; fi; \
+	  grep -E "candidate [01],|register|passed" $(NETLIST)/$$scenario.log | grep -v "^FAIL"; \
+	  echo "  ran in $$(tail -n 1 $(NETLIST)/$$scenario.time)"; \
+	done; test $$failed -eq 0

@@ -61,6 +61,16 @@ module tb_top;
 
   rdoq_top dut (.*);
 
+  // The synthesized netlist is flat and keeps a net under its hierarchical
+  // name as one escaped identifier, so it is probed by that name.
+`ifdef NETLIST
+  wire [31:0] sdram_write_data = dut.\trace.ctrl.dq_out ;
+  wire        rx_aligned = dut.\rx_link.fabric.train.aligned ;
+`else
+  wire [31:0] sdram_write_data = dut.trace.ctrl.dq_out;
+  wire        rx_aligned = dut.rx_link.fabric.train.aligned;
+`endif
+
   always #20000 osc_25m = ~osc_25m;
   always #5000.05 usb_clk = ~usb_clk;
 
@@ -192,20 +202,22 @@ module tb_top;
 
   tb_sdram sdram (
     .clk(sdram_clk), .a(sdram_a), .ba(sdram_ba), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
-    .we_n(sdram_we_n), .dqm(sdram_dqm), .dq(dut.trace.ctrl.dq_out),
+    .we_n(sdram_we_n), .dqm(sdram_dqm), .dq(sdram_write_data),
     .dq_out(sdram_read_data), .dq_enable(sdram_read_enable)
   );
 
   assign sdram_dq = sdram_read_enable ? sdram_read_data : 'z;
 
-  // the engine's stall at 256 resident TUs
+  // the engine's stall at 256 resident TUs, which the netlist cannot show
   int resident_peak = 0;
+`ifndef NETLIST
   always @(posedge dut.clk_core) begin
     if (int'(dut.g_lane[0].level_buffer.resident) > resident_peak)
       resident_peak = int'(dut.g_lane[0].level_buffer.resident);
     if (dut.g_lane[0].level_buffer.resident == 9'd256 && !dut.g_lane[0].lvl_ready)
       tb_stall_seen();
   end
+`endif
 
   // register bus accesses, timed from the cycle in which valid rises
   bit bus_counting = 1'b0;
@@ -230,6 +242,7 @@ module tb_top;
   longint tx_words_out [2] = '{0, 0};
   bit verbose = 1'b0;
 
+`ifndef NETLIST
   always @(posedge dut.rx_sclk) for (int c = 0; c < 2; c++)
     if (dut.rx_valid[c] && dut.rx_ready[c]) rx_words[c]++;
   always @(posedge dut.clk_core) begin
@@ -265,6 +278,7 @@ module tb_top;
                dut.rx_link.fabric.train.searching, dut.rx_link.fabric.train.failed);
     end
   end
+`endif
 
   // scenario sequencer
   int seed;
@@ -310,15 +324,15 @@ module tb_top;
           tb_event("done", $realtime / 1000000.0);
         end
         COMMAND_WAIT_ALIGNED: begin
-          for (longint waited = 0; waited < longint'(argument) && !dut.rx_link.fabric.train.aligned; waited += 1000)
+          for (longint waited = 0; waited < longint'(argument) && !rx_aligned; waited += 1000)
             #1us;
           tb_event("aligned", $realtime / 1000000.0);
         end
         COMMAND_WAIT_REALIGNED: begin
-          for (longint waited = 0; waited < longint'(argument) && dut.rx_link.fabric.train.aligned; waited += 100)
+          for (longint waited = 0; waited < longint'(argument) && rx_aligned; waited += 100)
             #100ns;
           tb_event("alignment_lost", $realtime / 1000000.0);
-          for (longint waited = 0; waited < longint'(argument) && !dut.rx_link.fabric.train.aligned; waited += 100)
+          for (longint waited = 0; waited < longint'(argument) && !rx_aligned; waited += 100)
             #100ns;
           tb_event("realigned", $realtime / 1000000.0);
         end
