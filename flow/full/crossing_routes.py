@@ -49,15 +49,16 @@ with open(listing) as handle:
                 if name in ports and ports[name].net is not None:
                     net, pin = ports[name].net, name
                     break
-        if net is None:
-            missing.append(f"{sink}.{pin} not found")
-            continue
         delay = None
-        for user in net.users:
-            if user.cell.name == sink and user.port == pin:
-                delay = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
-        if delay is None:
-            missing.append(f"{sink}.{pin} is not a sink of {net.name}")
+        if net is not None:
+            for user in net.users:
+                if user.cell.name == sink and user.port == pin:
+                    delay = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
+        # Only synchronizer and handshake arcs are bounded, so only they must be
+        # found. The packer merges I/O flops and gearing cells into I/O logic
+        # cells, and a memory crossing names a read port, which drives its net.
+        if delay is None and kind in BOUNDED:
+            missing.append(f"{sink}.{pin} not found" if net is None else f"{sink}.{pin} is not a sink of {net.name}")
             continue
         rows.append((source_domain, sink_domain, kind, source, sink, delay))
 
@@ -69,10 +70,12 @@ failed = len(missing)
 with open(report, "w") as out:
     out.write(f"{'from':6} {'to':6} {'kind':14} {'arcs':>5} {'max ns':>7} {'bound':>7} {'skew ns':>8} {'bound':>7}  result\n")
     for (source_domain, sink_domain, kind), arcs in sorted(groups.items()):
-        worst = max(delay for _, delay in arcs)
-        line = f"{source_domain:6} {sink_domain:6} {kind:14} {len(arcs):5d} {worst:7.2f}"
+        measured = [delay for _, delay in arcs if delay is not None]
+        worst = f"{max(measured):7.2f}" if measured else f"{'-':>7}"
+        line = f"{source_domain:6} {sink_domain:6} {kind:14} {len(arcs):5d} {worst}"
         if kind in BOUNDED and source_domain in PERIOD and sink_domain in PERIOD:
             bound = PERIOD[sink_domain]
+            worst = max(measured)
             buses = {}
             for sink, delay in arcs:
                 buses.setdefault(re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", sink), []).append(delay)

@@ -67,4 +67,13 @@ check: $(BUILD)/good.json $(BUILD)/bad.json $(BUILD)/handshake.json \
 	  grep -qx "crossing routes: 1 arcs, 1 failed" $(BUILD)/routes_bad.txt; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "FAIL: a crossing whose sink is missing was not counted as failed"; \
 	  cat $(BUILD)/routes_bad.txt; fi; \
+	{ cat $(BUILD)/routes_list.txt; echo "usb core fifo-memory absent_ram absent_ram DOB0"; } \
+	  > $(BUILD)/routes_memory_list.txt; \
+	if CROSSINGS=$(BUILD)/routes_memory_list.txt CROSSING_REPORT=$(BUILD)/routes_memory.txt \
+	  nextpnr-ecp5 --85k --out-of-context --json $(BUILD)/good.json \
+	    --post-route $(ROOT)/flow/full/crossing_routes.py -l $(BUILD)/routes_memory.log > /dev/null 2>&1 && \
+	  grep -q "^usb    core   fifo-memory        1       - .* not bounded$$" $(BUILD)/routes_memory.txt && \
+	  grep -qx "crossing routes: 3 arcs, 0 failed" $(BUILD)/routes_memory.txt; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "FAIL: an unbounded memory crossing without a routed sink was not listed apart"; \
+	  cat $(BUILD)/routes_memory.txt; fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
