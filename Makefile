@@ -26,7 +26,7 @@ SIM_RTL := $(PACKAGES) $(UNIT_RTL)
 SYNTH_RTL := $(PACKAGES) $(FPGA_VIEWS) \
   $(filter-out $(foreach view,$(FPGA_VIEWS),$(dir $(patsubst %/,%,$(dir $(view))))$(notdir $(view))),$(UNIT_RTL))
 
-.PHONY: all lint test coverage synth pins crossings pack pnr bitstream model release pin-table clean-top clean-full FORCE
+.PHONY: all lint test coverage synth pins crossings pack pnr place route bitstream model release pin-table clean-top clean-full FORCE
 
 all: test
 
@@ -78,9 +78,19 @@ pack: $(FULL)/rdoq_top.json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only \
 	  --report $(FULL)/pack.json -l $(FULL)/pack.log -q
 
-# TIMING_ALLOW_FAIL=1 only for a first run, whose record must say so
+# TIMING_ALLOW_FAIL=1 only for a first run, whose record must say so; place and
+# route split the run, so that a kept placement can be routed again
+PNR := SEED=$(SEED) FULL=$(FULL) LPF=$(LPF) ROUTER=$(ROUTER) TIMING_ALLOW_FAIL=$(TIMING_ALLOW_FAIL) bash flow/full/pnr.sh
+
 pnr: crossings
-	SEED=$(SEED) FULL=$(FULL) LPF=$(LPF) ROUTER=$(ROUTER) TIMING_ALLOW_FAIL=$(TIMING_ALLOW_FAIL) bash flow/full/pnr.sh
+	$(PNR)
+
+place: crossings
+	STAGE=place $(PNR)
+
+# no synthesis here: the kept placement is of the netlist that make place had
+route:
+	STAGE=route $(PNR)
 
 bitstream: pnr
 	ecppack --compress --input $(FULL)/seed$(SEED)/rdoq_top.config --bit $(FULL)/rdoq_top.bit

@@ -13,12 +13,34 @@ if [ "${TIMING_ALLOW_FAIL:-0}" = 1 ]; then
   allow=(--timing-allow-fail)
 fi
 
-# the PLL and floorplan scripts print their sites and region table on stdout, nextpnr logs on stderr and in pnr.log;
-# after routing, the crossing script writes the routed delay of every listed crossing
-CROSSINGS=$FULL/crossings.txt CROSSING_REPORT=$out/crossing_routes.txt \
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-  --json "$FULL/rdoq_top.json" --lpf "$LPF" \
-  --placer static --router "$router" --seed "$SEED" \
-  --pre-pack flow/full/plls.py --pre-place flow/full/floorplan.py --post-route flow/full/crossing_routes.py \
-  --report "$out/report.json" --detailed-timing-report --textcfg "$out/rdoq_top.config" --write "$out/rdoq_top_routed.json" \
-  -l "$out/pnr.log" "${allow[@]}" > "$out/floorplan.txt"
+# STAGE=place stops after placement and keeps it, STAGE=route routes a kept
+# placement. Routing alone loads the placed netlist without packing, so the
+# clock script puts the LPF's clock targets back before the router starts.
+case "${STAGE:-all}" in
+  all)
+    stage=(--json "$FULL/rdoq_top.json" --pre-pack flow/full/plls.py --pre-place flow/full/floorplan.py) ;;
+  place)
+    stage=(--json "$FULL/rdoq_top.json" --pre-pack flow/full/plls.py --pre-place flow/full/floorplan.py
+           --no-route --write "$out/placed.json") ;;
+  route)
+    stage=(--json "$out/placed.json" --no-pack --no-place --pre-route flow/full/clocks.py) ;;
+  *)
+    echo "pnr.sh: unknown STAGE ${STAGE}" >&2
+    exit 1 ;;
+esac
+log=pnr.log
+listing=floorplan.txt
+[ "${STAGE:-all}" = place ] && log=pnr-place.log
+[ "${STAGE:-all}" = route ] && listing=clocks.txt
+routed=()
+if [ "${STAGE:-all}" != place ]; then
+  routed=(--post-route flow/full/crossing_routes.py --report "$out/report.json" --detailed-timing-report
+          --textcfg "$out/rdoq_top.config" --write "$out/rdoq_top_routed.json")
+fi
+
+# the PLL, floorplan and clock scripts print their sites, region table and targets on stdout, nextpnr logs on
+# stderr and in pnr.log; after routing, the crossing script writes the routed delay of every listed crossing
+LPF=$LPF CROSSINGS=$FULL/crossings.txt CROSSING_REPORT=$out/crossing_routes.txt \
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "$LPF" \
+  --placer static --router "$router" --seed "$SEED" "${stage[@]}" "${routed[@]}" \
+  -l "$out/$log" "${allow[@]}" > "$out/$listing"
