@@ -50,7 +50,8 @@ coverage:
 # dates, so that a build folder kept across checkouts is reused and a source
 # edited during a run is not missed
 SYNTH_INPUTS := flow/full/synth.tcl flow/yosys/carry.tcl flow/yosys/carry_map.v flow/yosys/clock_gate.tcl \
-  flow/yosys/clock_gate_to_enable.cc scripts/carry_ends.py scripts/unit_report.py $(SYNTH_RTL)
+  flow/yosys/clock_gate_to_enable.cc scripts/carry_ends.py scripts/unit_report.py scripts/check_index_signs.py \
+  $(SYNTH_RTL)
 
 $(FULL)/inputs.sha256: FORCE
 	@mkdir -p $(FULL)
@@ -60,6 +61,10 @@ $(FULL)/rdoq_top.json: $(FULL)/inputs.sha256
 	mkdir -p $(FULL)
 	SYNTH_SOURCES="$(SYNTH_RTL)" SYNTH_INCLUDES="$(INCLUDES)" SYNTH_OUT=$(FULL) yosys -q -l $(FULL)/synth.log -c flow/full/synth.tcl
 	python3 scripts/unit_report.py --stat $(FULL)/hierarchy.json --top rdoq_top | tee $(FULL)/units.txt
+	# a narrow signed index reads differently in synthesis and in Verilator
+	TMPDIR=/tmp python3 scripts/check_index_signs.py --top rdoq_top --keep-hierarchy --allow-use-before-declare \
+	  -D SYNTHESIS $(INCLUDES) -v $$(yosys-config --datdir)/ecp5/cells_bb.v -v $(FULL)/dp16kd.v \
+	  -v flow/yosys/ccu2c_bb.v $(SYNTH_RTL) || { rm -f $@; exit 1; }
 
 synth: $(FULL)/rdoq_top.json
 

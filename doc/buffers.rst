@@ -534,13 +534,27 @@ Command                            Content
                                    the bank and slot of every word written, lost reports with
                                    counts above 1,023, single and double bit errors through
                                    ECC_INJECT, the stall condition and both rates, on both
-                                   memory views, and a planted skew fault that must be caught
+                                   memory views and on a generic-gate netlist of the unit,
+                                   a planted skew fault that must be caught, and the old
+                                   signed row indexes, which the netlist and the index check
+                                   must fail while the RTL passes
 ``make -C tests/level check``      both orders against the model's ``output_words``, order
                                    switches between TUs, rewrites, garbage above K, groups
                                    never written, the 256-TU stall and the raster output rate,
-                                   on both memory views, and a planted zeroing fault that must
-                                   be caught
+                                   on both memory views and on a generic-gate netlist, a
+                                   planted zeroing fault that must be caught, and the old
+                                   signed row indexes as for the tile buffer
 =================================  =============================================================
 
 The SAT miter covers 24 steps of the global clock, 12 cycles of the design,
 and is not an unbounded proof.
+
+The netlist views are synthesized by Yosys (read_slang, then generic
+``synth -flatten`` stopped before memory mapping, so the ASIC memory views
+stay arrays) and run on the unchanged harness. They were added after a size
+cast of a signed loop variable, used as a row index, read as a negative
+index in synthesis and as an unsigned one in Verilator, so that every RTL run
+passed while the synthesized buffers dropped two of four rotated rows.
+``scripts/check_index_signs.py`` flags any select whose index is signed and
+narrower than 32 bits in the elaborated design, and ``make synth`` runs it on
+the whole image.
