@@ -169,8 +169,8 @@ Without a PLL the output setup fails by 3.0 ns and the input hold fails
 unless the inputs are delayed by more than 4.1 ns, so the USB clock goes
 through the fourth PLL, which removes the insertion delay. With the PLL the
 input setup needs t_in of at most 2.1 ns to keep 0.2 ns of margin. The FIFO
-bus registers are fabric flip-flops, so their routed pad delays must be
-read from the place and route report against that figure.
+bus registers sit in the I/O cells, except those of usb_data[9], whose
+budget is given in the external interface budgets.
 
 Floorplan
 =========
@@ -181,16 +181,25 @@ and route runs ``flow/full/floorplan.py`` before placement. Its regions are
 on the tile grid (x from 0 at the left edge to 126, y from 0 at the top
 to 95).
 
-========  =======  ======  ==================================================
-Region    x        y       Cells
-========  =======  ======  ==================================================
-receive   2-22     2-93    receive link
-transmit  104-124  2-93    transmit link
-trace     23-103   2-25    trace capture and SDRAM controller
-lane0     2-124    2-46    engine 0, tile buffer 0, level buffer 0
-lane1     2-124    47-93   engine 1, tile buffer 1, level buffer 1
-host      23-103   76-93   host bridge
-========  =======  ======  ==================================================
+=========  =======  ======  ==================================================
+Region     x        y       Cells
+=========  =======  ======  ==================================================
+receive    2-22     2-93    receive link
+transmit   104-124  2-93    transmit link
+trace      23-103   2-25    trace capture and SDRAM controller
+lane0      2-124    2-46    engine 0, tile buffer 0, level buffer 0
+lane1      2-124    47-93   engine 1, tile buffer 1, level buffer 1
+host       23-103   76-93   host bridge
+usb_ctrl   2-30     2-20    USB FIFO control part, beside the flags and strobes
+usb_near   2-52     2-20    USB pad group of bits 31:24
+usb_left   2-30     76-93   USB pad group of bits 9:0
+usb_right  96-124   76-93   USB pad group of bits 23:10
+usb_ad3    14-22    86-93   fabric registers of usb_data[9], beside AD3
+=========  =======  ======  ==================================================
+
+A cell belongs to the region whose prefix of its name is the longest, so the
+USB parts leave the host region. The register hops between the USB parts
+are left to the placer, which spreads each chain along its route.
 
 The device has its 156 multipliers in three rows of 52 (y = 10, 34 and 58)
 and its 208 block RAMs in four rows of 52 (y = 22, 46, 70 and 82). Each

@@ -244,7 +244,8 @@ the ULC PLL input, and the USB PLL, with feedback from CLKOP through the
 clock network, aligns clk_usb at the registers with the clock at the pin.
 Every input (data, RXF_N, TXE_N) is sampled by the input register of its
 own I/O cell, and every output (data, WR_N, RD_N, OE_N) leaves the output
-register of its own I/O cell. The byte enables drive a constant high, so
+register of its own I/O cell. usb_data[9] is the one exception, with fabric
+registers, and has its own budget below. The byte enables drive a constant high, so
 they need no output register. The data and byte enable output enables are
 the exception, described under Pad registers below. The bridge drives the
 bus only while it writes and leaves one idle cycle between the two
@@ -299,20 +300,64 @@ smallest margin with the PLL is input hold, 0.9 ns. Without a PLL output setup
 and input hold fail, which is why the RTL takes usb_clk through the fourth
 PLL.
 
+usb_data[9]
+-----------
+
+usb_data[9] is on AD3, the WRITEN pin of bank 8. The I/O logic of that pin
+is in a tile of type SPICB0, for which the Trellis database holds no I/O
+logic configuration, and ecppack stops on any register that nextpnr packs
+there. The input and output registers of usb_data[9] are therefore fabric
+flops (FABRIC_BITS of the bottom-left pad group in ``rdoq_usb_fifo``),
+held by a floorplan region of their own (usb_ad3, x 14 to 22, y 86 to 93)
+beside the pin at x 18. Each direction gains a fabric route between the pin
+and its register.
+
+=============================================  =========================
+Figure                                         Value
+=============================================  =========================
+route, pin to fabric input register (r_in)     1.1 to 1.6 ns (assumed)
+route, fabric output register to pin (r_out)   1.5 to 2.5 ns (assumed)
+=============================================  =========================
+
+The lower ends are the routes of the probe design of ``tests/pins``, placed
+and routed with nothing else in the device (1.10 ns from AD3 to the input
+register, 1.44 to 1.52 ns from the output register to AD3). The upper ends
+allow for the full image, in which the place and route rehearsal below
+routed at least 1.52 ns from a data pad to a fabric register. The routed
+figures of the product image have not been read. The sums above hold with
+t_in + r_in in place of t_in and t_out + r_out in place of t_out, and with
+the setup and hold of the I/O cell register for the fabric flop.
+
+====================  ==============================
+Path                  usb_data[9], with the USB PLL
+====================  ==============================
+input setup           2.3 - t_in - r_in, -0.3 ns
+input hold            0.4 + t_in + r_in, 2.0 ns
+output setup          7.5 - t_out - r_out, 0.0 ns
+output hold           0.5 + t_out + r_out, 4.5 ns
+====================  ==============================
+
+At the worst end of the assumed ranges the budget of usb_data[9] does not
+close. Input setup needs r_in under 1.3 ns and output setup r_out under
+2.5 ns when t_in and t_out are at their worst, which is why the flops are
+held beside the pin. The routed delays between AD3 and its two
+registers must be read from every full place and route and compared with
+those two limits.
+
 In the place and route rehearsal (commit bb5cbf9, seed 2) the bus
 registers were fabric flops, with 1.52 to 5.37 ns from a data pad to its
 register, 5.87 and 6.17 ns from RXF_N and TXE_N, and up to 9.31 ns from a
 register to a data pad. Taking those routed delays alone as t_in and t_out,
 input setup failed by up to 3.9 ns (TXE_N) and output setup by up to
-1.8 ns. These delays no longer apply, because no bus register is placed in
-the fabric.
+1.8 ns. These delays no longer apply, because no bus register other than
+those of usb_data[9] is placed in the fabric.
 
 Pad registers
 =============
 
-Each USB and SDRAM bus register named above is a flop with the
-``syn_useioff`` attribute, which nextpnr packs into the I/O logic of its
-pin (SIOLOGIC on the top and bottom edges, mode IREG_OREG). A data pin carries its input and output registers in one
+Each USB and SDRAM bus register named above, except those of usb_data[9],
+is a flop with the ``syn_useioff`` attribute, which nextpnr packs into the
+I/O logic of its pin (SIOLOGIC on the top and bottom edges, mode IREG_OREG). A data pin carries its input and output registers in one
 IOLOGIC, and the SDRAM DQ input register is clocked through the inverting
 clock mux of its I/O cell for the falling-edge capture. For nextpnr to pack
 a register, its output must drive nothing but its pad, or its input must be
@@ -323,12 +368,12 @@ follows is never sampled by the FT601 or the SDRAM.
 
 Packing the full image (``flow/full/synth.tcl``, then ``nextpnr-ecp5
 --pack-only`` with ``constraints/rdoq_top.lpf``, on the working tree at
-commit 58b4639 with these registers) gives this I/O logic:
+commit 6bf324c with usb_data[9] in FABRIC_BITS) gives this I/O logic:
 
 ==================================  =====  ======================================
 Pins                                Cells  Registers
 ==================================  =====  ======================================
-usb_data                            32     input and output
+usb_data except bit 9               31     input and output
 usb_rxf_n, usb_txe_n                2      input
 usb_wr_n, usb_rd_n, usb_oe_n        3      output
 sdram_dq                            32     input (inverted clock) and output
@@ -337,9 +382,9 @@ WE_N, DQM
 sdram_clk                           1      ODDRX1F
 ==================================  =====  ======================================
 
-No flop with the attribute was left in the fabric, and the T input of each
-of the 68 bidirectional pins (usb_data, usb_be, sdram_dq) is driven by a
-LUT.
+No flop with the attribute was left in the fabric, no I/O logic was placed
+on AD3, and the T input of each of the 68 bidirectional pins (usb_data,
+usb_be, sdram_dq) is driven by a LUT.
 
 The output enables of the bidirectional pins stay in the fabric. The
 synthesis flow infers each tristate pin as a ``$_TBUF_``, and nextpnr

@@ -75,6 +75,14 @@ rather than on a top PCLK pin. The FIFO budget in the clock and reset plan
 needs that PLL to remove the clock insertion delay, and none of the eight
 top PCLK pins is a PLL input.
 
+usb_data[9] is on AD3, the WRITEN pin of bank 8. The I/O logic of that pin
+is in a tile of type SPICB0, and the Trellis database holds no I/O logic
+configuration for that tile type, so a register that nextpnr packs there
+stops ecppack. The input and output registers of usb_data[9] are fabric
+flops for that reason. Every other pin of the plan has I/O logic that the
+database can configure. The budget of usb_data[9] with its fabric routes is
+in External interface timing budgets (USB FIFO, usb_data[9]).
+
 The dual-purpose pins of bank 8 other than the three flash pins become user
 pins after configuration. During configuration every user pin is tristated
 with its weak pull-up, so the USB strobes stay inactive (high) until the
@@ -130,9 +138,32 @@ of the following:
 * a clock port without its ``FREQUENCY``,
 * any statement of the LPF that it cannot parse.
 
+The checker also finds the I/O logic of every constrained pin in the Trellis
+tile grid (``tilegrid.json``) and looks for its words in the bit database of
+that tile type (``bits.db``). Pins whose I/O logic has no words are printed
+as a warning table with the tile and its types. Given the synthesized
+netlist, it fails such a pin (rule iologic) when a flop with
+``syn_useioff``, or an I/O logic cell such as DELAYF or ODDRX1F, connects to
+it directly or through its tristate buffer. Given the RTL, it cannot tell
+which registers go to the I/O logic, so the table is only listed. For the
+committed plan the table holds usb_data[9] alone. ecppack, run on the routed
+image by ``make bitstream``, remains the final check of the configuration.
+
 The bank supplies are written in the LPF as ``BANK n VCCIO v V`` lines, which
 nextpnr skips. ``tests/pins`` runs the checker on the committed LPF, which
 must pass, on a bad LPF with nine planted faults, and on one mutation of the
-committed LPF for each rule, each of which must fail under its own rule.
+committed LPF for each rule, each of which must fail under its own rule. It
+also places and routes a probe (``tests/cases/pins/usb_pads_probe.sv``)
+that puts two bits of ``rdoq_usb_pads`` on AD3 and on AB3, an ordinary
+bottom pin. The results must be these:
+
+==========================  ===================  ==============  ===============
+Case                        I/O logic on AD3     ecppack         Checker
+==========================  ===================  ==============  ===============
+registers in the I/O cell   input and output     stops           fails (iologic)
+AD3 bit in FABRIC_BITS      none                 packs           lists AD3
+==========================  ===================  ==============  ===============
+
+In both cases the AB3 registers must be in its I/O logic.
 
 .. include:: pin_table.rst

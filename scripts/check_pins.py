@@ -6,6 +6,8 @@ import sys
 from pathlib import Path
 
 DEFAULT_IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
+DEFAULT_TILEGRID = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/tilegrid.json"
+DEFAULT_TILEDATA = "/usr/local/share/trellis/database/ECP5/tiledata"
 PACKAGE = "CABGA554"
 
 BANK_SIDE = {0: "top", 1: "top", 2: "right", 3: "right", 4: "bottom", 6: "left", 7: "left", 8: "bottom"}
@@ -27,6 +29,13 @@ PLAN = [
 ]
 CLOCK_PORTS = {"osc_25m": 25.0, "rx_clk": 240.0, "usb_clk": 100.0}
 PULLMODES = {"UP", "DOWN", "NONE"}
+
+# cells that nextpnr can only place in the I/O logic of the pin they touch
+IO_LOGIC_CELLS = {
+    "DELAYF", "DELAYG", "IDDRX1F", "IDDRX2F", "IDDR71B", "IDDRX2DQA", "ODDRX1F", "ODDRX2F", "ODDR71B",
+    "ODDRX2DQA", "ODDRX2DQSB", "OSHX2A", "TSHX2DQA", "TSHX2DQSA", "IFS1P3BX", "IFS1P3DX", "IFS1P3IX",
+    "IFS1P3JX", "OFS1P3BX", "OFS1P3DX", "OFS1P3IX", "OFS1P3JX", "IOLOGIC", "SIOLOGIC",
+}
 DRIVES = {"4", "8", "12", "16"}
 SLEWRATES = {"SLOW", "FAST"}
 
@@ -269,6 +278,116 @@ def check(lpf, ports, iodb):
     return report, used
 
 
+def load_io_logic(tilegrid_path, tiledata_path, pins):
+    grid = json.loads(Path(tilegrid_path).read_text())
+    tiles_at = {}
+    for name, tile in grid.items():
+        match = re.search(r"R(\d+)C(\d+)", name)
+        if match:
+            tiles_at.setdefault((int(match[1]), int(match[2])), []).append((name, tile))
+    last_row = max(row for row, _ in tiles_at)
+
+    configurable = {}
+
+    def has_words(tile_type, site):
+        if (tile_type, site) not in configurable:
+            bits = Path(tiledata_path) / tile_type / "bits.db"
+            if not bits.is_file():
+                raise SystemExit(f"check_pins: FAIL, cannot read {bits}")
+            configurable[(tile_type, site)] = re.search(r"^\.\w+\s+" + site + r"\.", bits.read_text(), re.M) is not None
+        return configurable[(tile_type, site)]
+
+    # The I/O logic of a top or bottom B pin is in the next column, and that of
+    # a left or right C or D pin two rows down.
+    result = {}
+    for pin, info in pins.items():
+        row, col, pio = info["row"], info["col"], info["pio"]
+        if row == 0:
+            location = (1, col + (pio == "B"))
+        elif row == last_row:
+            location = (row, col + (pio == "B"))
+        else:
+            location = (row + (2 if pio in "CD" else 0), col)
+        site = "IOLOGIC" + pio
+        tiles = tiles_at.get(location, [])
+        holders = [tile["type"] for _, tile in tiles if any(entry["name"] == site for entry in tile["sites"])]
+        result[pin] = {
+            "location": location,
+            "types": sorted({tile["type"] for _, tile in tiles}),
+            "holder": holders[0] if holders else None,
+            "configurable": any(has_words(tile_type, site) for tile_type in holders),
+        }
+    return result
+
+
+def attribute_set(value):
+    text = str(value).strip()
+    return text not in ("", "0") and text.strip("0") != ""
+
+
+def io_registers_json(path, top):
+    design = json.loads(Path(path).read_text())
+    module = design["modules"][top]
+    bit_names = {}
+    for name, port in module["ports"].items():
+        offset = int(port.get("offset", 0))
+        vector = len(port["bits"]) > 1 or "offset" in port
+        for index, bit in enumerate(port["bits"]):
+            if isinstance(bit, int):
+                bit_names[bit] = f"{name}[{offset + index}]" if vector else name
+
+    # nets one tristate buffer away from a pin count as the pin
+    pin_of = dict(bit_names)
+    for cell in module["cells"].values():
+        if cell["type"] == "$_TBUF_":
+            pad = cell["connections"]["Y"][0]
+            if pad in bit_names:
+                for port in ("A", "E"):
+                    net = cell["connections"][port][0]
+                    if isinstance(net, int):
+                        pin_of.setdefault(net, bit_names[pad])
+
+    requests = {}
+    for cell in module["cells"].values():
+        cell_type = cell["type"]
+        flop = cell_type == "TRELLIS_FF" and attribute_set(cell.get("attributes", {}).get("syn_useioff", ""))
+        if not flop and cell_type not in IO_LOGIC_CELLS:
+            continue
+        for port, nets in cell["connections"].items():
+            if flop and port not in ("DI", "Q"):
+                continue
+            for net in nets:
+                if net in pin_of:
+                    what = {"DI": "input register", "Q": "output register"}.get(port) if flop else cell_type
+                    requests.setdefault(pin_of[net], set()).add(what)
+    return requests
+
+
+def check_io_logic(report, locates, bits, pins, io_logic, requests):
+    rows = []
+    for name, site in sorted(locates.items()):
+        if name not in bits or site not in pins:
+            continue
+        entry = io_logic[site]
+        if entry["configurable"]:
+            continue
+        asked = sorted(requests.get(name, ())) if requests is not None else None
+        rows.append((name, site, "R{}C{}".format(*entry["location"]), ", ".join(entry["types"]) or "none",
+                     "unknown" if asked is None else ", ".join(asked) or "none"))
+        if asked:
+            report.fail("iologic", f"{name} on {site} asks for I/O logic ({', '.join(asked)}), but tile type "
+                                   f"{entry['holder'] or 'none'} has no IOLOGIC{pins[site]['pio']} words in the database")
+    return rows
+
+
+def print_io_logic_table(rows):
+    headings = ("port", "pin", "tile", "tile types", "I/O logic asked for")
+    widths = [max(len(str(row[i])) for row in rows + [headings]) for i in range(len(headings))]
+    print("warning: pins whose I/O logic the device database cannot configure")
+    for row in [headings] + rows:
+        print("  " + "  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the pin constraints of the top level against the device.")
     parser.add_argument("--lpf", required=True)
@@ -277,14 +396,31 @@ def main():
     source.add_argument("--json", help="Yosys JSON netlist holding the top module")
     parser.add_argument("--top", default="rdoq_top")
     parser.add_argument("--iodb", default=DEFAULT_IODB)
+    parser.add_argument("--tilegrid", default=DEFAULT_TILEGRID)
+    parser.add_argument("--tiledata", default=DEFAULT_TILEDATA)
     args = parser.parse_args()
 
-    for path in (args.lpf, args.iodb, args.rtl or args.json):
+    for path in (args.lpf, args.iodb, args.tilegrid, args.rtl or args.json):
         if not Path(path).is_file():
             print(f"check_pins: FAIL, cannot read {path}")
             return 2
+    if not Path(args.tiledata).is_dir():
+        print(f"check_pins: FAIL, cannot read {args.tiledata}")
+        return 2
     ports = read_ports_rtl(args.rtl, args.top) if args.rtl else read_ports_json(args.json, args.top)
     report, used = check(args.lpf, ports, args.iodb)
+
+    # I/O logic that the bitstream cannot hold
+    pins, _ = load_package(args.iodb)
+    locates = parse_lpf(args.lpf, Report())[0]
+    io_logic = load_io_logic(args.tilegrid, args.tiledata, pins)
+    requests = io_registers_json(args.json, args.top) if args.json else None
+    rows = check_io_logic(report, locates, port_bits(ports), pins, io_logic, requests)
+    if rows:
+        print_io_logic_table(rows)
+        if requests is None:
+            print("  the RTL does not show which registers go to I/O logic, so these pins are only listed")
+
     for line in report.errors:
         print(line)
     bits = len(port_bits(ports))

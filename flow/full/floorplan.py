@@ -15,11 +15,13 @@ REGIONS = [
     ("usb_near", ["host.usb.near."], 2, 2, 52, 20),
     ("usb_left", ["host.usb.left."], 2, 76, 30, 93),
     ("usb_right", ["host.usb.right."], 96, 76, 124, 93),
+    ("usb_ad3", ["host.usb.left.pad[9].fabric."], 14, 86, 22, 93),
 ]
 
 # The USB pad group boxes are 18 rows deep although their cells fit in a few rows. With boxes of 7 or 8 rows
 # against the pins, seed 1 was still in nextpnr 0.11.1's strict legalisation after 80 minutes, and with these
 # boxes it legalised in under five.
+# usb_data[9] on AD3 (x 18) has fabric registers, which its budget needs within a few tiles of the pin.
 # The USB hops join the three corners of the FIFO pins and are left to the placer, which spreads each chain
 # along its route. A cell goes to the region, or to this list, whose prefix of its name is the longest.
 UNPLACED = ["host.usb.hop_"]

@@ -142,7 +142,9 @@ module rdoq_usb_fifo #(
     .clk, .d({command_drive, command_index}), .q({right_drive, right_index})
   );
 
-  rdoq_usb_pads #(.WIDTH(10), .SLOTS(SLOTS)) left (
+  // usb_data[9] is on AD3, whose tile (SPICB0) has no I/O logic in the
+  // bitstream database, so its registers stay in the fabric
+  rdoq_usb_pads #(.WIDTH(10), .SLOTS(SLOTS), .FABRIC_BITS(10'b10_0000_0000)) left (
     .clk,
     .usb_data(usb_data[9:0]), .drive(),
     .command_drive(left_drive), .command_index(left_index),

@@ -1,6 +1,7 @@
 module rdoq_usb_pads #(
   parameter int WIDTH = 10,
   parameter int SLOTS = 16,
+  parameter logic [WIDTH-1:0] FABRIC_BITS = '0,
   localparam int IW = $clog2(SLOTS)
 ) (
   input  logic             clk,
@@ -50,12 +51,38 @@ module rdoq_usb_pads #(
   end
 
   // pad registers
-  (* syn_useioff *) logic [WIDTH-1:0] data_in;
-  (* syn_useioff *) logic [WIDTH-1:0] data_out;
+  // A bit set in FABRIC_BITS keeps both of its registers in the fabric, for a
+  // pin whose I/O logic ecppack cannot configure.
+  logic [WIDTH-1:0] data_in, data_out, next_out;
+
+  assign next_out = slots[present_index];
+
+  for (genvar i = 0; i < WIDTH; i++) begin : pad
+    if (FABRIC_BITS[i]) begin : fabric
+      logic captured, presented;
+
+      always_ff @(posedge clk) begin
+        captured <= usb_data[i];
+        presented <= next_out[i];
+      end
+
+      assign data_in[i] = captured;
+      assign data_out[i] = presented;
+    end else begin : io_cell
+      (* syn_useioff *) logic captured;
+      (* syn_useioff *) logic presented;
+
+      always_ff @(posedge clk) begin
+        captured <= usb_data[i];
+        presented <= next_out[i];
+      end
+
+      assign data_in[i] = captured;
+      assign data_out[i] = presented;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    data_in <= usb_data;
-    data_out <= slots[present_index];
     received <= data_in;
   end
 

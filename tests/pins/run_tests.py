@@ -62,6 +62,10 @@ def main():
         code, output = run(Path(work) / "absent.lpf")
         record("missing_file", code != 0 and "FAIL" in output, output.strip())
 
+        result = subprocess.run([sys.executable, str(CHECKER), "--lpf", str(GOOD), "--rtl", str(RTL),
+                                 "--tilegrid", str(Path(work) / "absent.json")], capture_output=True, text=True)
+        record("missing_tilegrid", result.returncode != 0 and "FAIL" in result.stdout, result.stdout.strip())
+
         broken = Path(work) / "broken.sv"
         broken.write_text("module other; endmodule\n")
         code, output = run(GOOD, broken)
