@@ -79,78 +79,90 @@ Figures below come from the CI runs of commits 4742a69 and e10c54c (`bash
 | Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, a 256-TU stall, matched and skewed lanes, clock stops, a reset of each domain alone, and a trace captured to SDRAM, read back over USB and replayed identically; a register scenario reads and writes the whole register map through the USB pins and times every acknowledge (12 cases pass) |
 | Realignment without host action | 68 us after a 20 us upstream clock stop, 269 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification |
 | Unit timing out of context | engine 73.28 and 76.06 MHz against 72; receive link 160.26 and 161.50 MHz and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 202.27 and 200.36, clk_core 152.30 and 144.24 MHz; tile and level buffers 90.42 and 93.41, 75.97 and 80.35 MHz against 72 (`runs/`, unit documents) |
+| Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; it found the buffers' signed row indexes (fixed in 8187c08) |
+| Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL |
 | Line coverage | 91.8% of the RTL's lines (4,192 of 4,565) by the top-level testbench (`make coverage`, edcc254) |
-| Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); `make pnr` bounds every synchronizer and handshake arc in the routed delays (see the known issues for the first run) |
+| Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image every synchronizer and handshake arc is within its bounds (1,635 arcs listed, 0 failed; worst synchronizer arc 2.87 ns against 8.33) |
 | Synthesis and pack of the whole image | run in CI; 73,314 LUT equivalents before packing (the per-unit table prints in CI), 72,729 LUT cells after packing (86% of the device), 67,466 flip-flops (80%), 184 EBR, 96 MULT18X18D |
-| Place and route | the product image (55da490, 86%) is placed legally with the floorplan; routing with router1 was still running at the time of this commit, and router2 did not converge (`runs/full/product_image.rst`, placement picture `runs/full/product_placement.png`) |
+| Place and route | the product image (55da490, 86%) is placed and routed (seed 1, router1, 2 h 58 min): clk_core 58.34 MHz against 54, tx_sclk 122.44 against 120 and clk_sdram 134.55 against 125 met; rx_sclk 105.46 against 120 and clk_usb 60.91 against 100 not met; no hold violation (`runs/full/product_image.rst`, placement picture `runs/full/product_placement.png`) |
 | CI run | e10c54c: 26 passed, 0 failed, 21 minutes on this machine (4742a69, before the register scenario, coverage and crossing-route checks: 26 passed, 0 failed) |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
 
 ## Known issues
 
-1. The product image has no routed result yet. Placement of 55da490 is
-   legal at 86% with the floorplan, with post-placement estimates of 50.72
-   MHz for clk_core against 54, 79.13 and 84.63 for rx_sclk and tx_sclk
-   against 120, 89.25 for clk_sdram against 125 and 44.69 for clk_usb
-   against 100. Router1 slows as it rips up more arcs in the congested
-   regions (34,771 of 329,434 arcs left after 112 minutes), router2 stopped
-   reducing its overused wires near 35,000 on three seeds, and the clocks,
-   hold, the routed crossing bounds and the bitstream therefore have no
-   figure (`runs/full/product_image.rst`).
-2. Units above their estimates (55da490, LUT equivalents in the image's
+1. Two clocks miss their targets in the routed product image (55da490,
+   seed 1, router1 on the saved placement, figures from the analysis with
+   the LPF's targets): rx_sclk 105.46 MHz against 120, limited by a read
+   pointer synchronizer of lane 0's inbound speed bridge whose last stage
+   sits far from its gray-to-binary decoding, and clk_usb 60.91 against
+   100, limited by the USB bus split between the top and bottom edges. The
+   USB bridge has since been rebuilt around the split (a89a531, placement
+   estimate 116.90 MHz) but not routed. Only one seed is routed, with the
+   allow-fail option, and router1 needs about three hours at 86%; router2
+   did not converge. That run's router worked against nextpnr's default
+   12 MHz because the targets are dropped when a placed netlist is loaded
+   without packing; `make route` now puts them back
+   (`runs/full/product_image.rst`).
+2. The routed netlist predates the fix of the buffers' signed row indexes
+   (8187c08), so that image would corrupt two of every four rotated rows;
+   the corrected image is about 1,400 LUT equivalents larger and has not
+   been routed. No bitstream has been packed from a routed image: ecppack
+   refused the 55da490 image because usb_data[9]'s registers were in the
+   I/O logic of AD3, which the Trellis database cannot configure. They are
+   fabric flops beside the pin since 1950afc, and a scratch copy of the
+   routed configuration without that tile's I/O logic lines packed. The
+   budget of usb_data[9] closes only if its two routes stay under 1.3 and
+   2.5 ns, which no routed image has shown yet.
+3. Units above their estimates (55da490, LUT equivalents in the image's
    unit report): engine 24,417 and 33 EBR each against 15,000 and 4, tile
    buffers 3,158 against 1,500 each, level buffers 2,069 against 1,200
    each, speed bridges 1,395 against 1,200 each, receive link 4,467 against
    2,500. The image holds 184 of the device's 208 EBR, which leaves fewer
    than the 30 that the specification's sizing of the quantization-matrix
    change needs.
-3. Hold: nextpnr 0.11.1 reports hold only as a count of violations, with
-   ideal clocks and without I/O timing. Clock skew is not checked.
-4. A table commit stalls the engine's input for 195 cycles before the TU
+4. Hold: nextpnr 0.11.1 prints its count of hold violations only when it is
+   not zero, and includes the routed skew of each clock net, but not I/O
+   timing. No planted hold violation has been seen in its report.
+5. A table commit stalls the engine's input for 195 cycles before the TU
    that takes the new tables, beyond the two idle cycles per TU of the
    specification. Commits are rare, but the figure is not met.
-5. The output enables of the USB data and SDRAM data pins come from a LUT,
+6. The output enables of the USB data and SDRAM data pins come from a LUT,
    because this flow gives a tristate pin no registered T input; the
-   SDRAM turn-on path has a 6.6 ns limit. The USB bus is split between the
-   top and bottom edges while the host logic sits near the bottom, so its
-   output enable and the data into the top edge's I/O registers cross the
-   device in one 10 ns cycle. All I/O cell delays in `doc/io_budget.rst`
-   are assumed figures, and the host bridge assumes the FT601 holds TXE_N
-   high for at least two clock edges. The host FIFOs use a 36-bit block RAM
-   read with the output register on a variable OCE, which rests on the
-   project's DP16KD model and has not been tried on a device.
-6. Not run: full-length runs in Verilator, the smoke test on the
-   synthesized netlist and the four-state Icarus run of the top level. The
-   project's DELAYF model passes only one edge under Icarus, which the
-   four-state run will hit. Line coverage counts no continuous assignment,
-   and counts the 174 lines of functions that only build constants as never
-   reached.
-7. A transmit reset flushes whole TUs from the outbound FIFOs, and the
+   SDRAM turn-on path has a 6.6 ns limit. All I/O cell delays in
+   `doc/io_budget.rst` are assumed figures, and the host bridge assumes the
+   FT601 holds TXE_N high for at least two clock edges. A refused USB word
+   is sampled again six edges after its refusal. The host FIFOs use a
+   36-bit block RAM read with the output register on a variable OCE, which
+   rests on the project's DP16KD model and has not been tried on a device.
+7. Not run: full-length runs in Verilator. The four-state run uses a copy
+   of the RTL elaborated by slang and written as plain Verilog, because
+   Icarus 13 cannot compile the RTL source (array-valued localparams,
+   functions returning unpacked arrays); the direct run is a listed miss.
+   The netlist smoke test is not run in CI (about 50 minutes). Line
+   coverage counts no continuous assignment, and counts the 174 lines of
+   functions that only build constants as never reached.
+8. A transmit reset flushes whole TUs from the outbound FIFOs, and the
    downstream board sees only a tag gap for them, with no lost report.
-8. A single candidate running alone at the full link rate overflows its
+9. A single candidate running alone at the full link rate overflows its
    core-side path after about 210 us (specification, core-side rates).
    Balanced 1080p60 traffic is far inside the limit.
-9. A TILE command sent before its engine is selected blocks every command
-   behind it until a reset. Register reads that time out return 0 in the
-   receive range and 0xBAD0_ADD5 in the transmit range. A receive
-   register read takes 9 to 11 core cycles. A USB reset during a trace
-   readback leaves the trace unit busy with no reader, so every TRACE
-   command is refused until a core reset.
-10. The Murphi block-checker model is cut to two TUs on candidate 0 and one
+10. A TILE command sent before its engine is selected blocks every command
+    behind it until a reset. Register reads that time out return 0 in the
+    receive range and 0xBAD0_ADD5 in the transmit range. A receive
+    register read takes 9 to 11 core cycles and a CONTROL write 8 to 9. A
+    USB reset during a trace readback leaves the trace unit busy with no
+    reader, so every TRACE command is refused until a core reset.
+11. The Murphi block-checker model is cut to two TUs on candidate 0 and one
     on candidate 1 with one fault per run, and leaves out alignment loss.
     The refused-block sequence wrap needs a full-length run that has not
     been made. A run of refused blocks counts as missing more than once.
-11. The per-position quantization matrices are sized in the specification
+12. The per-position quantization matrices are sized in the specification
     but not built. The engine's cost paths are sized for the first
     release's weight of 256, and its lanes split the quantizer's shift
     between the scale and a four-way select that holds for scales below
     2^15, so that change must widen the costs, restore the full shifter
     and free EBR, as the specification's sizing now counts.
-12. The receive link's counter test does not catch a read that ignores an
-    event still waiting to be added to its counter, because such events are
-    almost always added before a read arrives. The link units meet 160 MHz
-    out of context by little (receive seed 1 at 160.26 MHz).
-13. Repeated code found by a duplicate scan and not yet factored: the
-    receive register block repeats its event-collection registers, and the
-    output tail of the speed bridge repeats its TU-completion tracking for
-    its two port options.
+13. The link units meet 160 MHz out of context by little (receive seed 1 at
+    160.26 MHz). Only header errors are read in bursts while waiting in the
+    receive counter test; rule 4 and training events wait only in normal
+    traffic.
