@@ -30,11 +30,12 @@ module cdc_fifo_bank #(
     return value ^ (value >> 1);
   endfunction
 
+  // each bit is the parity of the gray bits at and above it, formed on its
+  // own so that synthesis builds a shallow tree instead of a serial chain
   function automatic logic [AW:0] from_gray(input logic [AW:0] value);
     logic [AW:0] result;
-    result[AW] = value[AW];
-    for (int i = AW - 1; i >= 0; i--)
-      result[i] = result[i+1] ^ value[i];
+    for (int i = 0; i <= AW; i++)
+      result[i] = ^(value >> i);
     return result;
   endfunction
 

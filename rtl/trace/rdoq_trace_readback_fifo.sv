@@ -34,11 +34,12 @@ module rdoq_trace_readback_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // each bit is the parity of the gray bits at and above it, formed on its
+  // own so that synthesis builds a shallow tree instead of a serial chain
   function automatic logic [ADDR_WIDTH:0] from_gray(input logic [ADDR_WIDTH:0] value);
     logic [ADDR_WIDTH:0] result;
-    result[ADDR_WIDTH] = value[ADDR_WIDTH];
-    for (int i = ADDR_WIDTH - 1; i >= 0; i--)
-      result[i] = result[i+1] ^ value[i];
+    for (int i = 0; i <= ADDR_WIDTH; i++)
+      result[i] = ^(value >> i);
     return result;
   endfunction
 
