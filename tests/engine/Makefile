@@ -33,7 +33,7 @@ SIM_QUEUE := $(BUILD)/sim_queue/Vrdoq_engine
 SIM_FPGA := $(BUILD)/sim_fpga/Vrdoq_engine
 RTL_FPGA := $(subst $(ROOT)/rtl/mem/sram_1rw1r.sv,$(ROOT)/rtl/mem/fpga/sram_1rw1r.sv $(ROOT)/sim/ecp5/DP16KD.v, \
               $(subst $(ROOT)/rtl/engine/rdoq_lane_product.sv,$(ROOT)/rtl/engine/fpga/rdoq_lane_product.sv \
-              $(CURDIR)/models/MULT18X18D.sv, \
+              $(ROOT)/sim/ecp5/MULT18X18D.v, \
               $(subst $(ROOT)/rtl/engine/rdoq_gated_add.sv,$(ROOT)/rtl/engine/fpga/rdoq_gated_add.sv \
               $(ROOT)/rtl/engine/fpga/rdoq_carry_chain.sv $(ROOT)/sim/ecp5/CCU2C.v, \
               $(subst $(ROOT)/rtl/engine/rdoq_flip_add.sv,$(ROOT)/rtl/engine/fpga/rdoq_flip_add.sv, \
