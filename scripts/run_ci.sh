@@ -15,9 +15,11 @@ run_step() {
   shift 2
   local start=$SECONDS code=0
   timeout "$limit" "$@" > "$logs/$name.log" 2>&1 || code=$?
+  # a step that only reports a run made earlier gives that run's time in STEP_SECONDS
+  local took=${STEP_SECONDS:-$((SECONDS - start))}
   if [ "$code" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($took s)"
     return
   fi
   [ "$code" -eq 124 ] && echo "timed out after $limit s" >> "$logs/$name.log"
@@ -26,7 +28,7 @@ run_step() {
     echo "KNOWN MISS $name: $(grep "^$name " "$known" | cut -d' ' -f2-)"
   else
     failed=$((failed + 1))
-    echo "FAIL $name (exit $code, $((SECONDS - start)) s), last lines of $logs/$name.log:"
+    echo "FAIL $name (exit $code, $took s), last lines of $logs/$name.log:"
   fi
   tail -n 15 "$logs/$name.log" | sed 's/^/    /'
 }
@@ -44,7 +46,7 @@ printf '%s\n' $units | xargs -P 4 -I{} bash -c \
   'start=$SECONDS; timeout 1800 make -C tests/{} check > '"$logs"'/run-{}.log 2>&1; echo "$? $((SECONDS - start))" > '"$logs"'/tests-{}.code'
 for unit in $units; do
   read -r code took < "$logs/tests-$unit.code"
-  run_step "tests-$unit" 10 bash -c "echo 'ran in $took s'; exit $code"
+  STEP_SECONDS=$took run_step "tests-$unit" 10 bash -c "echo 'ran in $took s'; exit $code"
   [ "$code" -eq 0 ] || tail -n 15 "$logs/run-$unit.log" | sed 's/^/    /'
 done
 run_step mutation 3600 python3 scripts/mutation.py run
@@ -56,8 +58,7 @@ run_step pin-table 120 bash -c "python3 scripts/pin_table.py --lpf constraints/r
 
 # full image
 wait "$synth_job"
-run_step synth 60 bash -c "tail -n 14 $logs/synth-full.log; exit \$(cat $logs/synth.code)"
-echo "    synthesis took $((SECONDS - synth_start)) s"
+STEP_SECONDS=$((SECONDS - synth_start)) run_step synth 60 bash -c "tail -n 14 $logs/synth-full.log; exit \$(cat $logs/synth.code)"
 run_step pins 300 make pins
 run_step crossings 900 make crossings
 run_step pack 900 make pack
