@@ -131,6 +131,14 @@ missing or holds a failure. ``make -C tests/crossings check`` runs the
 script on a two-clock test design and sees a listing with a missing sink
 fail.
 
+The same post-route step (``flow/full/post_route.py``) runs
+``flow/full/pad_routes.py``, which writes to ``pad_routes.txt`` the routed
+delay from usb_data[9]'s pin to its fabric input flop and from its fabric
+output flop to the pin, against the limits of the USB FIFO budget (1.3 and
+2.5 ns). A missing flop or a route over its limit fails the run summary.
+``make -C tests/pins check`` runs the script on the pin probe, where it
+must pass with those limits and fail with limits of 0.05 ns.
+
 USB FIFO timing budget
 ======================
 

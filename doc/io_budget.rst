@@ -321,7 +321,7 @@ route, fabric output register to pin (r_out)   1.5 to 2.5 ns (assumed)
 
 The lower ends are the routes of the probe design of ``tests/pins``, placed
 and routed with nothing else in the device (1.10 ns from AD3 to the input
-register, 1.44 to 1.52 ns from the output register to AD3). The upper ends
+register, 1.06 ns from the output register to AD3 in the current probe). The upper ends
 allow for the full image, in which the place and route rehearsal below
 routed at least 1.52 ns from a data pad to a fabric register. The routed
 figures of the product image have not been read. The sums above hold with
@@ -340,9 +340,9 @@ output hold           0.5 + t_out + r_out, 4.5 ns
 At the worst end of the assumed ranges the budget of usb_data[9] does not
 close. Input setup needs r_in under 1.3 ns and output setup r_out under
 2.5 ns when t_in and t_out are at their worst, which is why the flops are
-held beside the pin. The routed delays between AD3 and its two
-registers must be read from every full place and route and compared with
-those two limits.
+held beside the pin. Every full place and route writes the routed delays
+between AD3 and its two registers to ``pad_routes.txt`` and fails its
+summary when either is over its limit.
 
 In the place and route rehearsal (commit bb5cbf9, seed 2) the bus
 registers were fabric flops, with 1.52 to 5.37 ns from a data pad to its

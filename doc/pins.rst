@@ -164,6 +164,9 @@ registers in the I/O cell   input and output     stops           fails (iologic)
 AD3 bit in FABRIC_BITS      none                 packs           lists AD3
 ==========================  ===================  ==============  ===============
 
-In both cases the AB3 registers must be in its I/O logic.
+In both cases the AB3 registers must be in its I/O logic. In the fabric
+case the pad route script of the full image must also find both of AD3's
+flops within the budget's route limits, and must fail when given limits of
+0.05 ns.
 
 .. include:: pin_table.rst

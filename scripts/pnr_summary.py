@@ -22,6 +22,7 @@ NO_PATHS = re.compile(r"^Info: Clock '(.+)' has no interior paths")
 FMAX = re.compile(r"^(?:Info|ERROR|Warning): Max frequency for clock +'(.+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 FINISHED = "Info: Program finished normally."
 CROSSING_TOTAL = re.compile(r"^crossing routes: (\d+) arcs, (\d+) failed$")
+PAD_TOTAL = re.compile(r"^pad routes: (\d+) failed$")
 
 
 def clock_name(net):
@@ -106,6 +107,19 @@ def summarize(report_path, log_path, show_paths):
         print(f"{report_path}  crossing routes {match.group(1)} arcs, {crossing_failed} out of bounds  "
               f"{'met' if crossing_failed == 0 else 'FAILED'}")
         failed += crossing_failed != 0
+
+    # routed pad to fabric flop delays, the same way
+    pads = report_path.with_name("pad_routes.txt")
+    lines = pads.read_text().splitlines() if pads.exists() else []
+    match = PAD_TOTAL.match(lines[-1]) if lines else None
+    if not match:
+        print(f"{report_path}  pad routes missing or incomplete  FAILED")
+        failed += 1
+    else:
+        pad_failed = int(match.group(1))
+        for line in lines[1:-1]:
+            print(f"{report_path}  pad route {' '.join(line.split())}")
+        failed += pad_failed != 0
 
     if show_paths:
         for path in report.get("critical_paths", []):

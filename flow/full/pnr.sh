@@ -34,13 +34,14 @@ listing=floorplan.txt
 [ "${STAGE:-all}" = route ] && listing=clocks.txt
 routed=()
 if [ "${STAGE:-all}" != place ]; then
-  routed=(--post-route flow/full/crossing_routes.py --report "$out/report.json" --detailed-timing-report
+  routed=(--post-route flow/full/post_route.py --report "$out/report.json" --detailed-timing-report
           --textcfg "$out/rdoq_top.config" --write "$out/rdoq_top_routed.json")
 fi
 
 # the PLL, floorplan and clock scripts print their sites, region table and targets on stdout, nextpnr logs on
 # stderr and in pnr.log; after routing, the crossing script writes the routed delay of every listed crossing
-LPF=$LPF CROSSINGS=$FULL/crossings.txt CROSSING_REPORT=$out/crossing_routes.txt \
+# and the pad script those between usb_data[9]'s pin and its fabric flops
+LPF=$LPF CROSSINGS=$FULL/crossings.txt CROSSING_REPORT=$out/crossing_routes.txt PAD_REPORT=$out/pad_routes.txt \
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "$LPF" \
   --placer static --router "$router" --seed "$SEED" "${stage[@]}" "${routed[@]}" \
   -l "$out/$log" "${allow[@]}" > "$out/$listing"

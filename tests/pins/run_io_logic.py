@@ -17,12 +17,15 @@ CHECKER = ROOT / "scripts" / "check_pins.py"
 SPICB0_PIN = "AD3"
 CONTROL_PIN = "AB3"
 TIMEOUT = 300
+PAD_ROUTES = ROOT / "flow" / "full" / "pad_routes.py"
+# the route limits of usb_data[9] in the I/O budget
+PAD_LIMITS = (1.3, 2.5)
 
 
-def run(command, log):
+def run(command, log, extra_env=None):
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=TIMEOUT,
-                                env=dict(os.environ, TMPDIR="/tmp"))
+                                env=dict(os.environ, TMPDIR="/tmp", **(extra_env or {})))
     except subprocess.TimeoutExpired:
         log.write_text(f"timed out after {TIMEOUT} s: {' '.join(map(str, command))}\n")
         return None, ""
@@ -82,11 +85,37 @@ def main():
         if code != 0 or not netlist.is_file():
             record(f"{case}_synth", False, f"yosys rc {code}, see {work / 'synth.log'}")
             continue
+        # the routed pad delays of the fabric case are read by the full image's
+        # pad route script, once against the budget's limits and once against
+        # limits that no route meets
+        pad_report = work / "pad_routes.txt"
+        pad_report.unlink(missing_ok=True)
         code, _ = run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7", "--seed", "1",
-                       "--json", str(netlist), "--lpf", str(LPF), "--textcfg", str(config)], work / "pnr.log")
+                       "--json", str(netlist), "--lpf", str(LPF), "--textcfg", str(config),
+                       "--post-route", str(PAD_ROUTES)], work / "pnr.log",
+                      {"PAD_REPORT": str(pad_report), "PAD_LIMITS": f"pad[0]:{PAD_LIMITS[0]}:{PAD_LIMITS[1]}"})
         if code != 0 or not config.is_file():
             record(f"{case}_pnr", False, f"nextpnr rc {code}, see {work / 'pnr.log'}")
             continue
+        if fabric_bits:
+            text = pad_report.read_text() if pad_report.is_file() else ""
+            arcs = re.findall(r"^pad\[0\]\s+(input|output)\s+\S+\s+([\d.]+)\s+[\d.]+\s+(met|FAILED)$", text, re.M)
+            summary = re.search(r"^pad routes: (\d+) failed$", text, re.M)
+            record(f"{case}_pad_routes_met", summary is not None and summary.group(1) == "0"
+                   and {kind for kind, _, _ in arcs} == {"input", "output"} and all(ok == "met" for _, _, ok in arcs),
+                   f"see {pad_report}")
+            for kind, delay, _ in arcs:
+                print(f"  {case}: pad[0] {kind} route {delay} ns")
+
+            planted = work / "pad_routes_planted.txt"
+            planted.unlink(missing_ok=True)
+            run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7", "--seed", "1",
+                 "--json", str(netlist), "--lpf", str(LPF), "--post-route", str(PAD_ROUTES)], work / "pnr_planted.log",
+                {"PAD_REPORT": str(planted), "PAD_LIMITS": "pad[0]:0.05:0.05"})
+            text = planted.read_text() if planted.is_file() else ""
+            summary = re.search(r"^pad routes: (\d+) failed$", text, re.M)
+            record(f"{case}_pad_routes_planted_limit_fails", summary is not None and int(summary.group(1)) > 0,
+                   f"see {planted}")
         text = config.read_text()
         probe_words = io_logic_words(text, io_logic[SPICB0_PIN]["location"], probe_site)
         control_words = io_logic_words(text, io_logic[CONTROL_PIN]["location"], control_site)

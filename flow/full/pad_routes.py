@@ -1,0 +1,78 @@
+# post-route: routed delay between a pad and the fabric flops that the I/O
+# budget holds beside it, against the budget's route limits in ns (input
+# route, output route). A pad without a flop on both sides fails.
+import os
+
+LIMITS = {"usb_data[9]": (1.3, 2.5)}
+
+# PAD_LIMITS (name:input:output, comma separated) replaces the table, for the
+# pin probe's own pad and its planted limits
+if os.environ.get("PAD_LIMITS"):
+    LIMITS = {}
+    for entry in os.environ["PAD_LIMITS"].split(","):
+        name, in_limit, out_limit = entry.rsplit(":", 2)
+        LIMITS[name] = (float(in_limit), float(out_limit))
+
+report = os.environ["PAD_REPORT"]
+
+
+# the cell and port maps of this nextpnr build have no __iter__
+def as_dict(mapping):
+    result = {}
+    walk = iter(mapping)
+    while True:
+        try:
+            entry = next(walk)
+        except StopIteration:
+            return result
+        result[entry.first] = entry.second
+
+
+def route_ns(net, cell, port):
+    for user in net.users:
+        if user.cell.name == cell and user.port == port:
+            return ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
+    return None
+
+
+pads = {}
+for name, cell in as_dict(ctx.cells).items():
+    if cell.type == "TRELLIS_IO":
+        ports = as_dict(cell.ports)
+        if "B" in ports and ports["B"].net is not None and ports["B"].net.name in LIMITS:
+            pads[ports["B"].net.name] = (name, ports)
+
+failed = 0
+with open(report, "w") as out:
+    out.write(f"{'pad':14} {'direction':9} {'flop':60} {'route ns':>8} {'limit':>6}  result\n")
+    for pad, (in_limit, out_limit) in sorted(LIMITS.items()):
+        if pad not in pads:
+            out.write(f"{pad:14} no I/O cell found  FAILED\n")
+            failed += 1
+            continue
+        io_name, ports = pads[pad]
+        arcs = []
+
+        # pad to input flops, through the I/O cell's O output
+        net = ports["O"].net if "O" in ports else None
+        for user in (net.users if net is not None else []):
+            kind = "input" if user.cell.type == "TRELLIS_FF" else f"input {user.cell.type}"
+            arcs.append((kind, user.cell.name, route_ns(net, user.cell.name, user.port), in_limit))
+
+        # output flop to the pad, into the I/O cell's I input
+        net = ports["I"].net if "I" in ports else None
+        if net is not None and net.driver.cell is not None:
+            driver = net.driver.cell
+            kind = "output" if driver.type == "TRELLIS_FF" else f"output {driver.type}"
+            arcs.append((kind, driver.name, route_ns(net, io_name, "I"), out_limit))
+
+        for direction in ("input", "output"):
+            if not any(kind == direction for kind, _, _, _ in arcs):
+                out.write(f"{pad:14} {direction:9} no fabric flop  FAILED\n")
+                failed += 1
+        for kind, flop, delay, limit in arcs:
+            ok = kind in ("input", "output") and delay is not None and delay < limit
+            failed += not ok
+            shown = f"{delay:8.2f}" if delay is not None else f"{'-':>8}"
+            out.write(f"{pad:14} {kind:9} {flop:60} {shown} {limit:6.2f}  {'met' if ok else 'FAILED'}\n")
+    out.write(f"pad routes: {failed} failed\n")
