@@ -17,17 +17,17 @@ Commands
 A command starts with a header word. Bits 31:28 of the header are the
 opcode.
 
-=======  ==========  ===========================  ===================  ====================
+=======  ==========  ===========================  ===================  ==========================
 Opcode   Command     Header bits 27:0             Words that follow    Response
-=======  ==========  ===========================  ===================  ====================
+=======  ==========  ===========================  ===================  ==========================
 0x0      NOP         ignored                      none                 none
 0x1      WRITE       15:0 register address        data                 none
 0x2      READ        15:0 register address        none                 header, data
-0x3      TILE        24 engine, 15:0 word count   2 x count            none
+0x3      TILE        24 engine, 15:0 word count   2 x count            none, or a refused header
 0x4      TRACE       15:0 word count              none                 header, count words
 0x5      ECHO        any                          none                 the header itself
 other    -           -                            none                 error header
-=======  ==========  ===========================  ===================  ====================
+=======  ==========  ===========================  ===================  ==========================
 
 A response header carries the opcode in bits 31:28, a status in bits 27:24
 and the address or count of the command in bits 15:0.
@@ -36,9 +36,10 @@ and the address or count of the command in bits 15:0.
 Status  Meaning
 ======  ==================================================================
 0x0     done
-0x1     trace readback refused, because the trace unit is not ready (a
-        capture runs, no trace is held, or the count is zero); no words
-        follow
+0x1     refused, with no words following. A TRACE command is refused
+        when the trace unit is not ready (a capture runs, no trace is held,
+        or the count is zero), and a TILE command when the select of its
+        engine is clear.
 0x2     unknown opcode; the error header has opcode 0xF and the unknown
         opcode in bits 23:20
 ======  ==================================================================
@@ -61,9 +62,23 @@ be split over several commands. Injected TUs are never damaged or lost.
 Bit 0 (engine 0) and bit 1 (engine 1) of CONTROL select the host instead of
 the speed bridge as the source of that engine's tile buffer. While the
 host is selected, the bridge sees no ready and holds its words. The select
-must be changed only between TUs on both sources. A TILE command for an
-engine whose select is clear waits until it is set, and the commands behind
-it wait too.
+must be changed only between TUs on both sources.
+
+The select is judged once, in the cycle in which the TILE header is taken.
+A TILE command for an engine whose select is clear is refused. It is
+answered with opcode 0x3, status 1 and its count (0x3100_0002 for a count of
+2), and its 2 x count words are read from the command FIFO and dropped, so
+the next command is parsed in step. The TU word count of the engine is left
+as it was. A CONTROL write completes on the register bus before the next
+command is parsed, so a TILE command sent right behind the write that sets
+its select is accepted.
+
+An accepted TILE command injects all of its words. Should the select fall
+while it runs, the injector would see no ready and wait, together with every
+command behind it, until the select is set again. This cannot happen over
+USB, because the select changes only through a CONTROL write, which is a
+command of its own, or through a core reset, which also drops the command
+under way.
 
 Trace readback
 ==============
@@ -326,10 +341,17 @@ Verification
 ``make -C tests/host check`` builds ``tb_host.sv`` with Verilator. An FT601
 model holds TXE_N high at random, for two to five edges and one time in four
 for 8 to 63 edges, as while the host is slow to read, and the register
-target answers after four cycles. The testbench writes and reads a register,
-reads an unmapped address, sends an ECHO and an unknown opcode, injects a
-4x4 TU split over two TILE commands, asks for a trace while none is held and
-sends 200 writes and reads, so that the write window meets a full FT601. A
+target answers after four cycles. The tile sinks give ready only while
+their CONTROL select is set, as in the top level. The testbench writes and
+reads a register, reads an unmapped address and sends an ECHO and an
+unknown opcode. It sends a TILE command for engine 0 before any select is
+set, and one for engine 1 once engine 0 alone is selected. Their data words
+are ECHO headers, and each command must be answered with the refused header
+and then by the ECHO sent behind it. A 4x4 TU split over two TILE commands
+is then injected into engine 0, and its first and last marks and the
+INJECTED count are checked. The testbench asks for a trace while none is
+held and sends 200 writes and reads, so that the write window meets a full
+FT601. A
 TILE command of 257 link words behind a stalled tile buffer then fills the
 command FIFO past its almost-full mark, and every word must reach the
 engine. A model of the trace unit's readback port, with the trace unit's
@@ -339,7 +361,7 @@ its ``present`` is withdrawn at random in one cycle of three. Every header
 answered as done must match a request that the model took, with the same
 count, followed by that many words, and the model must take no request that
 the bridge did not answer as done and refuse none that it sent. In the last
-run 145 requests were taken, 56 refused, and 47 were taken after
+run 134 requests were taken, 67 refused, and 43 were taken after
 ``present`` had fallen. A core reset and a USB reset follow, each in
 mid-stream with a READ sent as the reset ends, and the READ must be
 answered. The run fails unless at least 20 writes were refused right
@@ -354,9 +376,9 @@ carries on behind a refused word instead of rewinding to it, and must fail.
 =====================================  ==========
 Last run                               Result
 =====================================  ==========
-writes refused                         508
-refused right after a taken word       211
-long spells of TXE_N high              200
+writes refused                         466
+refused right after a taken word       197
+long spells of TXE_N high              192
 ``make check``                         4 passed, 0 failed
 =====================================  ==========
 

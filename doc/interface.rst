@@ -773,8 +773,8 @@ Opcode   Name    Header and data                        Response
 0x0      NOP     none                                   none
 0x1      WRITE   15:0 address, one data word            none
 0x2      READ    15:0 address                           header, data
-0x3      TILE    24 engine, 15:0 count, 2 x count       none
-                 words, low half first
+0x3      TILE    24 engine, 15:0 count, 2 x count       none, or a header
+                 words, low half first                  with status 1
 0x4      TRACE   15:0 count                             header, then count
                                                         words if status 0
 0x5      ECHO    any                                    the header
@@ -783,11 +783,15 @@ other    -       none                                   0xF header, status 2,
 =======  ======  =====================================  ====================
 
 Commands are handled one at a time in arrival order, and the words of one
-response are never interleaved with another. A TILE command with a count of
-0 and a NOP have no effect beyond the COMMANDS count. A TRACE command is
-refused with status 1 and no words when the trace is not present (a capture
-runs, nothing is frozen, a readback or seek is pending, the SDRAM side is
-not ready) or the count is 0.
+response are never interleaved with another. A NOP, and a TILE command with
+a count of 0 for a selected engine, have no effect beyond the COMMANDS
+count. A TRACE command is refused with status 1 and no words when the trace
+is not present (a capture runs, nothing is frozen, a readback or seek is
+pending, the SDRAM side is not ready) or the count is 0. A TILE command is
+refused with status 1 when the CONTROL select of its engine is clear as its
+header is taken. Its 2 x count data words are then read and dropped, none
+reaches the tile buffer or the INJECTED count, and the next command is
+parsed in step.
 
 Contention and ordering
 =======================
@@ -907,9 +911,13 @@ as lost at the next descriptor. When the bit is cleared the held words
 continue. The select switches at once, so it must be changed only between
 TUs on both sources. A switch in the middle of a TU mixes words of two TUs in
 the tile buffer, which counts the mismatch in FRAMING and frames the words by
-their count. A TILE command for an engine whose select is clear waits until
-the select is set, and every command behind it waits too, so the host must
-set the select first.
+their count. A TILE command for an engine whose select is clear is refused
+(Host command protocol), so the host must set the select first, and a TILE
+command sent right behind that CONTROL write is accepted. The select is
+judged only when the TILE header is taken. If it fell while an accepted
+command runs, the injector would wait with every command behind it until
+the select is set again, but only a CONTROL write, itself a command, or a
+core reset, which drops the command under way, can change it.
 
 Transmit merge
 --------------

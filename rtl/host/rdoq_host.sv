@@ -19,6 +19,7 @@ module rdoq_host (
   input  logic         bus_ack,
   input  logic [31:0]  bus_rdata,
 
+  input  logic [1:0]   inject_select,
   output logic [1:0]   inject0_valid,
   input  logic         inject0_ready,
   output logic [143:0] inject0_data,
@@ -115,6 +116,7 @@ module rdoq_host (
     .cmd_valid, .cmd_ready, .cmd_data(cmd_word),
     .resp_valid, .resp_ready, .resp_data,
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata,
+    .inject_select,
     .inject0_valid, .inject0_ready, .inject0_data,
     .inject1_valid, .inject1_ready, .inject1_data,
     .trace_present, .readback_start, .readback_words,

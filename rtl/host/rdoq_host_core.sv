@@ -23,6 +23,7 @@ module rdoq_host_core (
   input  logic [31:0]  bus_rdata,
 
   // test tiles, one core-side word pair per engine
+  input  logic [1:0]   inject_select,
   output logic [1:0]   inject0_valid,
   input  logic         inject0_ready,
   output logic [143:0] inject0_data,
@@ -61,7 +62,7 @@ module rdoq_host_core (
   localparam logic [3:0] OP_ERROR = 4'hF;
 
   localparam logic [3:0] STATUS_OK = 4'h0;
-  localparam logic [3:0] STATUS_TRACE_REFUSED = 4'h1;
+  localparam logic [3:0] STATUS_REFUSED = 4'h1;
   localparam logic [3:0] STATUS_BAD_COMMAND = 4'h2;
 
   typedef enum logic [2:0] {HEADER, WRITE_DATA, BUS, REPLY_HEADER, REPLY_DATA, TILE_LOW, TILE_HIGH, TRACE_DATA} state_t;
@@ -69,7 +70,7 @@ module rdoq_host_core (
 
   logic [31:0] header, reply_data, write_data;
   logic [15:0] tile_words;
-  logic tile_engine, bus_busy, bus_done;
+  logic tile_engine, tile_refused, bus_busy, bus_done;
   logic [31:0] tile_low;
   logic [9:0] remaining [2];
 
@@ -87,7 +88,7 @@ module rdoq_host_core (
   always_comb begin
     inject0_valid = 2'b00;
     inject1_valid = 2'b00;
-    if (state == TILE_HIGH && cmd_valid) begin
+    if (state == TILE_HIGH && cmd_valid && !tile_refused) begin
       inject0_valid = {1'b0, !tile_engine};
       inject1_valid = {1'b0, tile_engine};
     end
@@ -99,7 +100,7 @@ module rdoq_host_core (
   always_comb begin
     case (state)
       HEADER, WRITE_DATA, TILE_LOW: cmd_ready = 1'b1;
-      TILE_HIGH: cmd_ready = tile_ready;
+      TILE_HIGH: cmd_ready = tile_ready || tile_refused;
       default: cmd_ready = 1'b0;
     endcase
   end
@@ -173,6 +174,7 @@ module rdoq_host_core (
       write_data <= '0;
       tile_words <= '0;
       tile_engine <= 1'b0;
+      tile_refused <= 1'b0;
       tile_low <= '0;
       remaining[0] <= '0;
       remaining[1] <= '0;
@@ -195,14 +197,21 @@ module rdoq_host_core (
               OP_NOP: ;
               OP_WRITE: state <= WRITE_DATA;
               OP_READ: state <= BUS;
+              // A tile for an engine that is not selected is refused, and its
+              // words are read and dropped to keep the command stream in step.
               OP_TILE: begin
                 tile_engine <= cmd_data[24];
                 tile_words <= cmd_data[15:0];
-                if (cmd_data[15:0] != 0)
+                tile_refused <= !inject_select[cmd_data[24]];
+                if (!inject_select[cmd_data[24]]) begin
+                  header <= {OP_TILE, STATUS_REFUSED, 8'h00, cmd_data[15:0]};
+                  state <= REPLY_HEADER;
+                end else if (cmd_data[15:0] != 0) begin
                   state <= TILE_LOW;
+                end
               end
               OP_TRACE: begin
-                header <= {OP_TRACE, trace_accept ? STATUS_OK : STATUS_TRACE_REFUSED, 8'h00, cmd_data[15:0]};
+                header <= {OP_TRACE, trace_accept ? STATUS_OK : STATUS_REFUSED, 8'h00, cmd_data[15:0]};
                 state <= REPLY_HEADER;
               end
               OP_ECHO: state <= REPLY_HEADER;
@@ -240,6 +249,8 @@ module rdoq_host_core (
               state <= REPLY_DATA;
             else if (header[31:28] == OP_TRACE && header[27:24] == STATUS_OK)
               state <= TRACE_DATA;
+            else if (header[31:28] == OP_TILE && tile_words != 0)
+              state <= TILE_LOW;
             else
               state <= HEADER;
           end
@@ -263,13 +274,15 @@ module rdoq_host_core (
         end
 
         TILE_HIGH: begin
-          if (cmd_valid && tile_ready) begin
-            injected <= injected + 1'b1;
+          if (cmd_valid && cmd_ready) begin
             tile_words <= tile_words - 1'b1;
-            if (tile_start)
-              remaining[tile_engine] <= tu_words(cmd_data[15:14]);
-            else
-              remaining[tile_engine] <= remaining[tile_engine] - 1'b1;
+            if (!tile_refused) begin
+              injected <= injected + 1'b1;
+              if (tile_start)
+                remaining[tile_engine] <= tu_words(cmd_data[15:14]);
+              else
+                remaining[tile_engine] <= remaining[tile_engine] - 1'b1;
+            end
             state <= tile_words == 16'd1 ? HEADER : TILE_LOW;
           end
         end

@@ -129,6 +129,7 @@ module rdoq_top (
     .clk_usb, .usb_rst_n, .clk_core, .core_rst_n,
     .usb_data, .usb_be, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata,
+    .inject_select,
     .inject0_valid(inject_valid[0]), .inject0_ready(inject_ready[0]), .inject0_data(inject_data[0]),
     .inject1_valid(inject_valid[1]), .inject1_ready(inject_ready[1]), .inject1_data(inject_data[1]),
     .trace_present, .readback_start, .readback_words,

@@ -63,6 +63,7 @@ module tb_host;
   logic [15:0] bus_addr;
   logic [31:0] bus_wdata, bus_rdata = 0;
   logic [31:0] registers [logic [15:0]];
+  logic [1:0] inject_select = 2'b00;
   int wait_cycles = 0;
 
   always @(posedge clk_core) begin
@@ -75,12 +76,14 @@ module tb_host;
         bus_ack <= 1;
         if (bus_write)
           registers[bus_addr] = bus_wdata;
+        if (bus_write && bus_addr == 16'h0002)
+          inject_select <= bus_wdata[1:0];
         bus_rdata <= registers.exists(bus_addr) ? registers[bus_addr] : 32'hBAD0_ADD5;
       end
     end
   end
 
-  // tile sinks
+  // tile sinks, ready only while the host is selected as in the top level
   logic [1:0] inject0_valid, inject1_valid;
   logic [143:0] inject0_data, inject1_data;
   logic inject0_ready, inject1_ready;
@@ -88,8 +91,8 @@ module tb_host;
   bit hold_inject = 0;
 
   always @(posedge clk_core) begin
-    inject0_ready <= !hold_inject && $urandom % 3 != 0;
-    inject1_ready <= 1;
+    inject0_ready <= !hold_inject && $urandom % 3 != 0 && inject_select[0];
+    inject1_ready <= inject_select[1];
     if (inject0_valid[0] && inject0_ready)
       sunk[0].push_back(inject0_data[71:0]);
     if (inject1_valid[0] && inject1_ready)
@@ -143,6 +146,7 @@ module tb_host;
     .clk_usb, .usb_rst_n, .clk_core, .core_rst_n,
     .usb_data, .usb_be, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata,
+    .inject_select,
     .inject0_valid, .inject0_ready, .inject0_data,
     .inject1_valid, .inject1_ready, .inject1_data,
     .trace_present, .readback_start, .readback_words,
@@ -228,6 +232,26 @@ module tb_host;
     expect_word(32'h5ABC_DEF0, "echo");
     expect_word(32'hF290_0042, "bad opcode");
 
+    // a tile for an engine that is not selected is refused and its words are
+    // dropped. They are echo headers, so a word parsed as a command answers
+    // out of turn.
+    to_device.push_back(32'h3000_0002);
+    for (int i = 0; i < 4; i++)
+      to_device.push_back(32'h5EEE_0000 + i);
+    to_device.push_back(32'h5000_0ACE);
+    expect_word(32'h3100_0002, "tile refused");
+    expect_word(32'h5000_0ACE, "echo after the refused tile");
+
+    // engine 0 selected, engine 1 still refused
+    to_device.push_back(32'h1000_0002);
+    to_device.push_back(32'h0000_0001);
+    to_device.push_back(32'h3100_0001);
+    to_device.push_back(32'h5EEE_0010);
+    to_device.push_back(32'h5EEE_0011);
+    to_device.push_back(32'h5000_0ACF);
+    expect_word(32'h3100_0001, "tile for engine 1 refused");
+    expect_word(32'h5000_0ACF, "echo after the second refused tile");
+
     // a 4x4 tu into engine 0, split over two commands
     to_device.push_back(32'h3000_0002);
     to_device.push_back(32'h0000_0000);
@@ -275,6 +299,10 @@ module tb_host;
     end
     if (sunk[1].size() != 0) begin
       $display("FAIL tile: %0d words reached engine 1", sunk[1].size());
+      errors++;
+    end
+    if (dut.core.injected != 5) begin
+      $display("FAIL tile: %0d words counted as injected", dut.core.injected);
       errors++;
     end
 

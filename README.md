@@ -72,7 +72,7 @@ Figures below come from the CI runs of commits 4742a69 and e10c54c (`bash
 | C++ model and tool | built; `make -C model check` passes; a 1080p frame of 388,800 groups in about 1 s |
 | Model tests written from the specification | 108 hand-worked cases pass; 14 planted model bugs all caught |
 | Murphi link models | both pass within five minutes each (`make model`); planted rule faults are caught |
-| Top level with every board port, PLLs, resets | built; 54 MHz core clock exactly, 240 MHz transmit, 125 MHz SDRAM with a 4.8 ns pin clock lag, USB clock deskewed by the fourth PLL; the USB bus and SDRAM registers sit in the I/O cells |
+| Top level with every board port, PLLs, resets | built; 54 MHz core clock exactly, 240 MHz transmit, 125 MHz SDRAM with a 4.8 ns pin clock lag, USB clock deskewed by the fourth PLL; the USB bus and SDRAM registers sit in the I/O cells, except those of usb_data[9], whose pin has no configurable I/O logic and whose flops are held beside it |
 | Pin and bank plan | every port pinned, checked against the Trellis database on every CI run |
 | SRAM wrappers, clock-gate pass, carry map, per-unit report | built and tested; every memory lands in EBR; adders map onto carry chains that nextpnr does not pad (`make -C tests/carry check` proves the map) |
 | RDOQ engine | bit-exact with the model (`make -C tests/engine check`, 70,383 checks); 48 MULT18X18D and 33 EBR; 23,822 LUT equivalents synthesized alone, 24,881 flip-flops; out of context 73.28 and 76.06 MHz on seeds 1 and 2 against 72 (60c896e, `runs/engine-area.md`) |
@@ -146,8 +146,9 @@ Figures below come from the CI runs of commits 4742a69 and e10c54c (`bash
 9. A single candidate running alone at the full link rate overflows its
    core-side path after about 210 us (specification, core-side rates).
    Balanced 1080p60 traffic is far inside the limit.
-10. A TILE command sent before its engine is selected blocks every command
-    behind it until a reset. Register reads that time out return 0 in the
+10. A TILE command sent before its engine is selected is refused and its
+    words are dropped, so the host must set the select and send it again.
+    Register reads that time out return 0 in the
     receive range and 0xBAD0_ADD5 in the transmit range. A receive
     register read takes 9 to 11 core cycles and a CONTROL write 8 to 9. A
     USB reset during a trace readback leaves the trace unit busy with no
