@@ -26,12 +26,12 @@ wrong.
 ================  ======  ============================================================
 Cell              Count   Modes handled
 ================  ======  ============================================================
-TRELLIS_FF        67,592  clock or inverted clock, CE used, inverted or tied high,
+TRELLIS_FF        67,824  clock or inverted clock, CE used, inverted or tied high,
                           synchronous (LSR over CE) or asynchronous LSR, set or reset,
                           GSR disabled; each flop starts at its set or reset value
-LUT4              43,815  any INIT
-CCU2C             13,412  carry mode (INJECT1 NO), the model of the RTL run
-TRELLIS_DPR16X4   337     write on the rising WCK edge with WRE high, asynchronous read
+LUT4              45,269  any INIT
+CCU2C             13,430  carry mode (INJECT1 NO), the model of the RTL run
+TRELLIS_DPR16X4   346     write on the rising WCK edge with WRE high, asynchronous read
 DP16KD            184     the model of the RTL run
 MULT18X18D        96      A and B registered on CLK0, no pipeline register, output
                           registered on CLK0, CE0 and synchronous RST0, parallel inputs
@@ -39,7 +39,7 @@ Clock and I/O     59      the models of the RTL run (EHXPLLL, ECLKSYNCB, CLKDIVF
                           DELAYF, IDDRX2F, ODDRX1F, ODDRX2F)
 ================  ======  ============================================================
 
-Counts are those of the image synthesized from commit 9b7436c. The 68
+Counts are those of the image synthesized from commit 9effa33. The 68
 tristate buffers of the SDRAM and USB data pins stay Yosys internal cells
 and are written as continuous assignments. The I/O buffers are not in the
 netlist, because nextpnr inserts them.
@@ -91,61 +91,56 @@ values. Distributed RAM without an initial value starts at zero.
 Run time
 ========
 
-Figures for the image of commit 9b7436c (Verilator 5.046, 4 build jobs).
+Figures for the image of commit 9effa33 (Verilator 5.046, 4 build jobs).
 
 =======================================  ==========================================
 Step                                     Time
 =======================================  ==========================================
-netlist check and Verilog write          under 1 minute (90 MB of Verilog)
-Verilator build                          2,674 s, largest process 6.1 GB, about
-                                         10 GB with the four compile jobs
-clean scenario (115 us simulated)        38 s, against 14 s for the RTL
-registers scenario (434 us simulated)    149 s, against 58 s for the RTL
+netlist check and Verilog write          under 1 minute (92 MB of Verilog)
+Verilator build                          2,250 s, largest process 6.1 GB
+clean scenario (115 us simulated)        34 s
+registers scenario (434 us simulated)    144 s
 =======================================  ==========================================
 
 Results
 =======
 
-The netlist run does not yet pass. Both scenarios deliver every result
-record, and every register access of the register scenario is answered in
-its time (1,442 acknowledge times checked), but the level words differ from
-the model.
+The image of commit 9effa33 passes both scenarios. Every TU of both
+candidates is exact (24 of 24 each) and every register access is answered
+in its time.
 
-=========  =============================================  ======================
-Scenario   Exact TUs (candidate 0, candidate 1, of 24)    Checks failed
-=========  =============================================  ======================
-clean      9, 6                                           33 of 50
-registers  9, 6                                           33 of 4,922
-=========  =============================================  ======================
+=========  ==========================  ==============
+Scenario   Exact TUs (of 24 each)      Checks
+=========  ==========================  ==============
+clean      24, 24                      50, 0 failed
+registers  24, 24                      4,922, 0 failed
+=========  ==========================  ==============
 
-In every group the first two rows come out right and the last two wrong, and
-the records of larger TUs differ in their cost. The RTL built from the same
-FPGA views with the same cell models passes the clean scenario, so the fault
-lies between the RTL and the netlist. The level buffer reproduces it alone
-(``tests/level`` harness on the unit's netlist, scan case 1,552 of 3,119
-checks failed), with the Yosys cell library as well as with these models,
-and also when the unit is only elaborated and mapped to generic gates.
-
-The cause is six array indexes of the form ``write_rows[2'(b + 2)]``, with
-an ``int`` loop variable, four in ``rdoq_level_buffer.sv`` and two in
-``rdoq_tile_buffer.sv``. A size cast keeps the signedness of its operand, so
-read_slang takes ``2'(b + 3)`` at 3 as -1, an index outside the array, and
-the synthesized logic reads zero for every rotated row that lands on index 2
-or 3. Verilator takes the same two bits as unsigned, which is why the RTL
-runs pass. With the casts written ``2'(unsigned'(b + 2))`` the netlist of
-the level buffer passes its unit test (11 cases, 0 failed), and the whole
-image synthesized with all six corrected passes both scenarios (clean 50
-checks and registers 4,922 checks, 0 failed, every TU of both candidates
-exact, in 48 s and 184 s). The corrected image has 74,760 LUT equivalents
-against 73,316, because the rotated rows are no longer removed as constant.
+The first run of this test, on the image of commit 9b7436c, failed both
+scenarios. Every record arrived but the level words differed, because six
+array indexes of the form ``write_rows[2'(b + 2)]`` with an ``int`` loop
+variable, four in ``rdoq_level_buffer.sv`` and two in
+``rdoq_tile_buffer.sv``, kept the signedness of their operand. read_slang
+took ``2'(b + 3)`` at 3 as -1, an index outside the array, and the
+synthesized logic read zero for every rotated row at index 2 or 3, where
+Verilator took the same bits as unsigned and the RTL runs passed. The
+indexes are now plain unsigned arithmetic, and ``make synth`` runs
+``scripts/check_index_signs.py`` on the whole image so that a narrow signed
+index stops the build.
 
 Planted faults
 ==============
 
-Bit 0 of ``g_lane[0].engine.write_level_LUT4_Z`` (INIT 16'hfc30 made
-16'hfc31) was planted in the image of commit 9b7436c. The clean log came out
-identical to the unplanted run, so the scenario never reaches that entry
-(select and both level bits low) with an effect on a checked word, and the
-plant is not a useful check. On the netlist of the level buffer alone with the casts corrected,
-bit 0 of ``op_words_LUT4_Z_10`` is caught by the unit harness (scan case 121
-of 3,106 checks failed, against none without the plant).
+Bit 5 of ``tx_link.u_control.u_framer.crc_payload_LUT4_Z_12``, a
+four-input XOR in the transmit payload CRC, was planted in the image of
+commit 9effa33 (``NETLIST_FAULT=tx_link.u_control.u_framer.crc_payload_LUT4_Z_12:5``,
+INIT 16'h6996 made 16'h69b6). The clean scenario fails: the downstream
+receiver counts 19 CRC errors and drops 19 blocks, candidate 0 delivers 2
+of its 24 records and candidate 1 none, and the run ends with
+``clean: 2 passed, 2 failed`` after waiting its full 3 ms for the missing
+TUs (1,091 s of run time).
+
+An earlier plant, bit 0 of ``g_lane[0].engine.write_level_LUT4_Z`` in the
+image of commit 9b7436c, left the clean log identical to the unplanted run,
+because the scenario never drives that entry with an effect on a checked
+word. A plant is only a check where its entry is reached.
