@@ -26,8 +26,11 @@ Plan review
        ports), bank (row + group column) mod 4, descriptors in their own
        queue.
      - top-level testbench, full_rate_4x4 case: 400 4x4 TUs per candidate
-       at the full link rate, inbound high-water mark 36 words, no loss.
-       The full-length run is not done.
+       at the full link rate, inbound high-water mark 34 words, no loss.
+       Not met at full length: with 129,600 TUs per candidate
+       (``make -C tests/top full-length``) the inbound FIFOs fill after
+       about 3,700 TUs and TUs are lost, because an engine takes a 4x4 TU
+       only every 5.6 core cycles (``runs/full-length.md``).
    * - R2
      - A lambda write at group 20 of a 64-group TU mixes two tables in one
        TU, and the trace cannot show where the change took effect.
@@ -192,7 +195,8 @@ and the models are described in the link protocol model check.
      - A refused block sets a missed flag, and the next admitted header is
        treated as a gap.
      - exploratory block-checker run, counterexample case
-       refused_blocks_seq_wrap (not run at full length)
+       refused_blocks_seq_wrap, passed at full length with 65,536 blocks
+       refused in a row (``make -C tests/rx_link full-length``)
 
 Findings during design
 ======================

@@ -518,7 +518,9 @@ retrain_open      retrain with a TU open, once between blocks and once
                   (``retrain_open_tu.txt``)
 refused_wrap      a block refused for a full store, and the next block of
                   the candidate numbered so that its sequence number matches
-                  E(c) (``refused_blocks_seq_wrap.txt`` with one refusal)
+                  E(c) (``refused_blocks_seq_wrap.txt`` with one refusal);
+                  the run of refusals and the admission of the next block
+                  are checked
 counters          every counter and LINK read 60 times in traffic with
                   faults and short blocks, two sequence jumps of 60,000 that
                   saturate the missing count, a clear and a retrain
@@ -533,8 +535,12 @@ planted           one output word corrupted, which the check must report
                   waiting
 ================  ===========================================================
 
-The refused-block case of ``tests/cases/link/`` at full length, with 65,536
-blocks refused in a row, is not run.
+``make -C tests/rx_link full-length`` runs refused_wrap at the length of the
+case file, with 65,536 blocks of candidate 0 refused in a row
+(``+refused_blocks=65536``). The transmitter then skips no sequence number,
+so the block after the run carries the number that E(0) expects. The run
+passes, exactly 65,536 blocks refused in a row and the next one admitted,
+in 2 h 33 min (``runs/full-length.md``).
 
 Timing and resources
 ====================

@@ -15,7 +15,7 @@ SCENARIOS := faults clock_stop rx_reset core_reset overflow overflow_short retra
              restart_dropped restart_lost error_unknown retrain_open refused_wrap \
              counters waiting
 
-.PHONY: all check model ooc clean
+.PHONY: all check model ooc clean full-length
 
 all: $(SIM)
 
@@ -46,6 +46,18 @@ $(PLANTED)/%/sim/Vtb_rx_link: $(RTL) tb_rx_link.sv tb_model.cpp plants.txt $(MOD
 
 check: $(SIM) $(foreach plant,$(PLANTS),$(PLANTED)/$(plant)/sim/Vtb_rx_link)
 	sh run.sh $(SIM) $(BUILD)/runs $(PLANTED) $(SCENARIOS)
+
+# refused_wrap with 65,536 blocks of candidate 0 refused in a row, outside CI
+REFUSED_BLOCKS ?= 65536
+FULL := $(BUILD)/full
+
+full-length: $(SIM)
+	mkdir -p $(FULL)
+	/usr/bin/time -f '%e s, %M kB' -o $(FULL)/refused_wrap.time \
+	  $(SIM) +scenario=refused_wrap +seed=3 +refused_blocks=$(REFUSED_BLOCKS) > $(FULL)/refused_wrap.log 2>&1 || true
+	@grep -E "^(PASS|FAIL|     )" $(FULL)/refused_wrap.log | head -40
+	@echo "ran in $$(tail -n 1 $(FULL)/refused_wrap.time)"
+	@grep -q "^PASS refused_wrap$$" $(FULL)/refused_wrap.log && ! grep -q "^FAIL" $(FULL)/refused_wrap.log
 
 # out of context at 160 MHz, two seeds side by side: make -j2 ooc
 SEEDS := 1 2

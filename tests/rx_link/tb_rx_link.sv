@@ -29,6 +29,7 @@ module tb_rx_link;
   string scenario;
   int seed = 1;
   int planted = 0;
+  int refused_blocks = 1;
 
   // pads and clocks
   logic rx_clk_pad = 1'b0;
@@ -175,6 +176,11 @@ module tb_rx_link;
   int refusals = 0;
   int refusals0 = 0;
 
+  // the refused run of refused_wrap and the decision on the next block of candidate 0
+  bit refused_run_ended = 1'b0;
+  int refused_run = 0;
+  int after_run = -1;
+
   always @(posedge rx_sclk) begin
     word_valid_seen <= dut.fabric.train.word_valid;
     if (dut.fabric.train.word_valid) begin
@@ -191,6 +197,8 @@ module tb_rx_link;
       tb_lost();
     if (dut.fabric.check.c_header) begin
       tb_decision(int'(dut.fabric.check.header_admit));
+      if (refused_run_ended && after_run < 0 && !dut.fabric.check.cand_c)
+        after_run = int'(dut.fabric.check.header_admit);
       if (!dut.fabric.check.header_admit) begin
         if (debug != 0)
           $display("%0d ns: block of candidate %0d refused, room %0d for %0d, records %0d %0d", $time / 1000,
@@ -418,6 +426,7 @@ module tb_rx_link;
       scenario = "faults";
     void'($value$plusargs("planted=%d", planted));
     void'($value$plusargs("debug=%d", debug));
+    void'($value$plusargs("refused_blocks=%d", refused_blocks));
 
     policy = "random:1:256:1:80";
     faults = "";
@@ -468,8 +477,10 @@ module tb_rx_link;
         tus = 200;
         policy = "fixed:256:0";
       end
+      // a block of 256 words carries 8.5 TUs on average, so 9 per refused block keeps
+      // candidate 0 sending until the wrap has been admitted
       "refused_wrap": begin
-        tus = 600;
+        tus = refused_blocks > 1 ? 600 + 9 * refused_blocks : 600;
         policy = "fixed:256:0";
       end
       "counters": begin
@@ -613,14 +624,19 @@ module tb_rx_link;
         tb_feed(0, -1);
       end
 
-      // the first block of candidate 0 refused for a full store is followed by one whose
-      // sequence number wraps to the expected value
+      // Blocks of candidate 0 refused for a full store, followed by one whose sequence
+      // number wraps to the expected value. The numbers skipped after the first refusal
+      // make up the rest of 65,536, so a full-length run skips none.
       "refused_wrap": begin
         wait_words(6_000);
         hold_cand0 = 1'b1;
         while (refusals0 == 0)
           @(posedge rx_sclk);
-        tb_tx_skip(0, 65535);
+        tb_tx_skip(0, (65536 - refused_blocks % 65536) % 65536);
+        while (refusals0 < refused_blocks)
+          @(posedge rx_sclk);
+        refused_run = refusals0;
+        refused_run_ended = 1'b1;
         hold_cand0 = 1'b0;
       end
 
@@ -694,6 +710,13 @@ module tb_rx_link;
                read_shortest / (2 * CORE_HALF_PS), read_longest / (2 * CORE_HALF_PS));
     end else
       check_counters();
+    // candidate 0 may still be refused later, once candidate 1 has run out and it runs alone
+    if (scenario == "refused_wrap") begin
+      $display("     blocks of candidate 0 refused in a row: %0d, next block %s, %0d refused in all",
+               refused_run, after_run == 1 ? "admitted" : after_run == 0 ? "refused" : "not seen", refusals0);
+      if (refused_run != refused_blocks || after_run != 1)
+        tb_fail("refused run");
+    end
     for (int i = 0; i < 16; i++)
       bus(1'b0, 8'h40 + 8'(i), 32'h0, value);
     $display("     lane 15: tap %0d slip %0d delay %0d", value[6:0], value[9:8], value[13:12]);
@@ -705,8 +728,12 @@ module tb_rx_link;
     $finish;
   end
 
+  // a long refused run sends two blocks of 258 words, 4.3 us, for every refused block
   initial begin
-    #(64'd6_000_000_000);
+    int blocks;
+    blocks = 1;
+    void'($value$plusargs("refused_blocks=%d", blocks));
+    #(64'd6_000_000_000 + (blocks > 1 ? 64'(blocks) * 64'd10_000_000 : 64'd0));
     $display("FAIL %s: time-out", scenario);
     $finish;
   end

@@ -15,7 +15,7 @@ VERILATOR_FLAGS := --binary --timing -j $(JOBS) --top-module tb_top -Wno-fatal -
   --x-assign unique --x-initial unique -O2 $(addprefix -I,$(sort $(dir $(RTL)))) \
   -CFLAGS "-std=c++17 -O2 -I$(MODEL_DIR)/include" -LDFLAGS "$(MODEL_LIB)"
 
-.PHONY: all check coverage clean netlist-check
+.PHONY: all check coverage clean netlist-check full-length
 
 all: $(BUILD)/tb_top
 
@@ -44,6 +44,16 @@ check: $(BUILD)/tb_top
 	done; \
 	echo "$$known known misses, listed in tests/top/known_misses.txt"; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# full_rate_4x4 over one 1080p frame of luma 4x4 TUs per candidate, outside CI
+FULL_TUS ?= 129600
+
+full-length: $(BUILD)/tb_top
+	/usr/bin/time -f '%e s, %M kB' -o $(BUILD)/full_rate_4x4_$(FULL_TUS).time \
+	  $(BUILD)/tb_top +scenario=full_rate_4x4 +seed=1 +tus=$(FULL_TUS) > $(BUILD)/full_rate_4x4_$(FULL_TUS).log 2>&1; \
+	  code=$$?; grep -E "^FAIL|Error|fatal" $(BUILD)/full_rate_4x4_$(FULL_TUS).log | head -8; \
+	  grep -E "register 03|candidate [01],|peak|passed" $(BUILD)/full_rate_4x4_$(FULL_TUS).log; \
+	  echo "ran in $$(tail -n 1 $(BUILD)/full_rate_4x4_$(FULL_TUS).time)"; test $$code -eq 0
 
 # line coverage, built and run beside the check binary
 COVERAGE := $(BUILD)/coverage

@@ -685,7 +685,8 @@ void registers_steps() {
 
 extern "C" {
 
-int tb_setup(const char *scenario, int seed) {
+// tus sets the length of full_rate_4x4 and is 0 for its default of 400
+int tb_setup(const char *scenario, int seed, int tus) {
     bench = new Bench;
     bench->scenario = scenario;
     bench->epochs.push_back(default_tables());
@@ -711,8 +712,9 @@ int tb_setup(const char *scenario, int seed) {
     }
     bench->transmitter = LinkTransmitter(config);
 
+    int full_rate_tus = tus > 0 ? tus : 400;
     if (name == "full_rate_4x4") {
-        add_tus(StimulusKind::Small, uint32_t(seed), 400);
+        add_tus(StimulusKind::Small, uint32_t(seed), full_rate_tus);
     } else if (name == "clean" || name == "drift" || name == "matched") {
         add_tus(StimulusKind::Mixed, uint32_t(seed), 24);
     } else if (name == "stall_256") {
@@ -774,8 +776,9 @@ int tb_setup(const char *scenario, int seed) {
         }
         bench->steps.push_back({WaitHost, 100000});
     }
+    // a long run gets 200 ns per TU to finish, 2.4 times its time at the full link rate
     if (name == "full_rate_4x4")
-        bench->steps = {{WaitDone, 3000000}, {HostRead, 0x0300}, {HostRead, 0x0301}, {HostRead, 0x0310},
+        bench->steps = {{WaitDone, std::max<int64_t>(3000000, int64_t(full_rate_tus) * 200)}, {HostRead, 0x0300}, {HostRead, 0x0301}, {HostRead, 0x0310},
                         {HostRead, 0x0311}, {WaitHost, 100000}};
 
     if (name == "registers") {

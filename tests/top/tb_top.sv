@@ -2,7 +2,7 @@
 
 module tb_top;
 
-  import "DPI-C" function int tb_setup(input string scenario, input int seed);
+  import "DPI-C" function int tb_setup(input string scenario, input int seed, input int tus);
   import "DPI-C" function longint unsigned tb_upstream_word();
   import "DPI-C" function void tb_upstream_restart();
   import "DPI-C" function void tb_downstream_word(input longint unsigned word);
@@ -282,13 +282,15 @@ module tb_top;
 
   // scenario sequencer
   int seed;
+  int tus;
   string scenario;
   initial begin
     longint unsigned argument;
     int command;
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "clean";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (tb_setup(scenario, seed) != 0) $fatal(1, "unknown scenario %s", scenario);
+    if (!$value$plusargs("tus=%d", tus)) tus = 0;
+    if (tb_setup(scenario, seed, tus) != 0) $fatal(1, "unknown scenario %s", scenario);
 
     reset_n = 1'b0;
     #1us;

@@ -61,10 +61,11 @@ Icarus Verilog 13, rumur from Debian for `make model`. Build outputs go to
 
 ## Status
 
-Figures below come from the CI runs of commits 4742a69 and e10c54c (`bash
-.ci/run` on a clean clone, empty HOME) and from the runs that the records in
-`runs/` name; the place and route of the product image is that of commit 55da490
-(`runs/full/product_image.rst`).
+Figures below come from the CI run of commit 454f029 (`bash .ci/run` on a
+clean clone, empty HOME) and from the runs that the records in `runs/` name.
+The routed product image is that of commit 55da490
+(`runs/full/product_image.rst`); the corrected image of commit 9effa33 is
+placed but not routed (`runs/full/corrected_image.rst`).
 
 | Item | State |
 |---|---|
@@ -79,44 +80,46 @@ Figures below come from the CI runs of commits 4742a69 and e10c54c (`bash
 | Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, a 256-TU stall, matched and skewed lanes, clock stops, a reset of each domain alone, and a trace captured to SDRAM, read back over USB and replayed identically; a register scenario reads and writes the whole register map through the USB pins and times every acknowledge (12 cases pass) |
 | Realignment without host action | 68 us after a 20 us upstream clock stop, 269 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification |
 | Unit timing out of context | engine 73.28 and 76.06 MHz against 72; receive link 160.26 and 161.50 MHz and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 202.27 and 200.36, clk_core 152.30 and 144.24 MHz; tile and level buffers 90.42 and 93.41, 75.97 and 80.35 MHz against 72 (`runs/`, unit documents) |
-| Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; it found the buffers' signed row indexes (fixed in 8187c08) |
+| Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of 9effa33 passes the clean (50 checks) and registers (4,922 checks) scenarios with every TU of both candidates exact, and a planted LUT fault in the transmit CRC fails it; its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
 | Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL |
 | Line coverage | 91.8% of the RTL's lines (4,192 of 4,565) by the top-level testbench (`make coverage`, edcc254) |
 | Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image every synchronizer and handshake arc is within its bounds (1,635 arcs listed, 0 failed; worst synchronizer arc 2.87 ns against 8.33) |
-| Synthesis and pack of the whole image | run in CI; 73,314 LUT equivalents before packing (the per-unit table prints in CI), 72,729 LUT cells after packing (86% of the device), 67,466 flip-flops (80%), 184 EBR, 96 MULT18X18D |
-| Place and route | the product image (55da490, 86%) is placed and routed (seed 1, router1, 2 h 58 min): clk_core 58.34 MHz against 54, tx_sclk 122.44 against 120 and clk_sdram 134.55 against 125 met; rx_sclk 105.46 against 120 and clk_usb 60.91 against 100 not met; no hold violation (`runs/full/product_image.rst`, placement picture `runs/full/product_placement.png`) |
-| CI run | e10c54c: 26 passed, 0 failed, 21 minutes on this machine (4742a69, before the register scenario, coverage and crossing-route checks: 26 passed, 0 failed) |
+| Synthesis and pack of the whole image | run in CI; 74,906 LUT equivalents before packing (the per-unit table prints in CI), 74,293 LUT cells after packing (88.8% of the device), 67,675 flip-flops (81%), 184 EBR, 96 MULT18X18D; every one of 71,646 index selects checked for sign |
+| Place and route | the product image (55da490, 86%) is placed and routed (seed 1, router1, 2 h 58 min): clk_core 58.34 MHz against 54, tx_sclk 122.44 against 120 and clk_sdram 134.55 against 125 met; rx_sclk 105.46 against 120 and clk_usb 60.91 against 100 not met; no hold violation (`runs/full/product_image.rst`, placement picture `runs/full/product_placement.png`); the corrected image (9effa33, 88.8%) is placed on seeds 1 to 3 and not routed (`runs/full/corrected_image.rst`, `runs/full/corrected_placement.png`) |
+| CI run | 454f029: 27 passed, 0 failed, 28 minutes on this machine with three place and route runs beside it (3d08794: 27 passed, 0 failed, 21 minutes) |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
 
 ## Known issues
 
-1. Two clocks miss their targets in the routed product image (55da490,
-   seed 1, router1 on the saved placement, figures from the analysis with
-   the LPF's targets): rx_sclk 105.46 MHz against 120, limited by a read
+1. Two clocks miss their targets in the only routed image (55da490, seed
+   1, router1 on the saved placement, figures from the analysis with the
+   LPF's targets): rx_sclk 105.46 MHz against 120, limited by a read
    pointer synchronizer of lane 0's inbound speed bridge whose last stage
-   sits far from its gray-to-binary decoding, and clk_usb 60.91 against
-   100, limited by the USB bus split between the top and bottom edges. The
-   USB bridge has since been rebuilt around the split (a89a531, placement
-   estimate 116.90 MHz) but not routed. Only one seed is routed, with the
-   allow-fail option, and router1 needs about three hours at 86%; router2
-   did not converge. That run's router worked against nextpnr's default
-   12 MHz because the targets are dropped when a placed netlist is loaded
-   without packing; `make route` now puts them back
-   (`runs/full/product_image.rst`).
-2. The routed netlist predates the fix of the buffers' signed row indexes
-   (8187c08), so that image would corrupt two of every four rotated rows;
-   the corrected image is about 1,400 LUT equivalents larger and has not
-   been routed. No bitstream has been packed from a routed image: ecppack
-   refused the 55da490 image because usb_data[9]'s registers were in the
-   I/O logic of AD3, which the Trellis database cannot configure. They are
-   fabric flops beside the pin since 1950afc, and a scratch copy of the
-   routed configuration without that tile's I/O logic lines packed. The
-   budget of usb_data[9] closes only if its two routes stay under 1.3 and
-   2.5 ns, which no routed image has shown yet.
-3. Units above their estimates (55da490, LUT equivalents in the image's
-   unit report): engine 24,417 and 33 EBR each against 15,000 and 4, tile
-   buffers 3,158 against 1,500 each, level buffers 2,069 against 1,200
-   each, speed bridges 1,395 against 1,200 each, receive link 4,467 against
+   sits far from its serial gray-to-binary decoding, and clk_usb 60.91
+   against 100, limited by the USB bus split between the top and bottom
+   edges. Both have been changed since: the bridge was rebuilt around the
+   split (a89a531) and every gray pointer is decoded in two LUT levels
+   (9effa33). In the placement of 9effa33 the placer's estimates rose from
+   44.69 to 117.88-123.09 MHz for clk_usb and from 79.13 to 89.63-99.10 MHz
+   for rx_sclk, but no routed figure exists for that image
+   (`runs/full/corrected_image.rst`). The 55da490 run had the allow-fail
+   option and its router worked against nextpnr's default 12 MHz, because
+   the targets are dropped when a placed netlist is loaded without packing;
+   `make route` now puts them back.
+2. Router1 does not finish the corrected image (88.8% of the LUT cells)
+   within a session: ROUTE_STATE. Router2 did not converge on the 55da490
+   image (86%). So no routed image carries the corrected buffer indexes
+   (8187c08, without which two of every four rotated rows read zero), no
+   bitstream has been packed from a routed image, and the budget of
+   usb_data[9], which closes only if its two routes stay under 1.3 and
+   2.5 ns, has been read on the pin probe alone (1.10 and 1.06 ns). ecppack
+   refused the 55da490 configuration on AD3's I/O logic, which the Trellis
+   database cannot configure; usb_data[9]'s registers are fabric flops
+   beside the pin since 1950afc.
+3. Units above their estimates (454f029, LUT equivalents in the image's
+   unit report): engine 24,421 and 33 EBR each against 15,000 and 4, tile
+   buffers 3,374 against 1,500 each, level buffers 2,585 against 1,200
+   each, speed bridges 1,457 against 1,200 each, receive link 4,467 against
    2,500. The image holds 184 of the device's 208 EBR, which leaves fewer
    than the 30 that the specification's sizing of the quantization-matrix
    change needs.
@@ -134,7 +137,11 @@ Figures below come from the CI runs of commits 4742a69 and e10c54c (`bash
    is sampled again six edges after its refusal. The host FIFOs use a
    36-bit block RAM read with the output register on a variable OCE, which
    rests on the project's DP16KD model and has not been tried on a device.
-7. Not run: full-length runs in Verilator. The four-state run uses a copy
+7. The full-length run of the 4x4 case at the full link rate
+   (`make -C tests/top full-length`, 129,600 TUs per candidate) fails. An
+   engine takes a 4x4 TU only every 5.6 core cycles, against three in the
+   specification, so the inbound FIFOs fill after about 3,700 TUs and TUs
+   are lost (`runs/full-length.md`). The four-state run uses a copy
    of the RTL elaborated by slang and written as plain Verilog, because
    Icarus 13 cannot compile the RTL source (array-valued localparams,
    functions returning unpacked arrays); the direct run is a listed miss.
@@ -155,8 +162,13 @@ Figures below come from the CI runs of commits 4742a69 and e10c54c (`bash
     reader, so every TRACE command is refused until a core reset.
 11. The Murphi block-checker model is cut to two TUs on candidate 0 and one
     on candidate 1 with one fault per run, and leaves out alignment loss.
-    The refused-block sequence wrap needs a full-length run that has not
-    been made. A run of refused blocks counts as missing more than once.
+    The refused-block sequence wrap passes at full length, with 65,536
+    blocks refused in a row (`make -C tests/rx_link full-length`, 2 h 33
+    min). A run of refused blocks counts as missing more than once, and in
+    that run candidate 0 reported 30,472 lost TUs against about 556,000 in
+    its refused blocks. Lost reports name a TU by its 16-bit tag and the
+    model counts the same way; whether that count is what a user needs was
+    not looked into.
 12. The per-position quantization matrices are sized in the specification
     but not built. The engine's cost paths are sized for the first
     release's weight of 256, and its lanes split the quantizer's shift

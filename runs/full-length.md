@@ -1,0 +1,155 @@
+# Full-length runs: refused-block wrap and 4x4 at the full link rate
+
+Two cases that CI runs shortened were run at full length on commit 923f596
+with the testbench changes below. Nothing under `rtl/` changed. The builds
+were made outside the tree, and no more than four simulations or compile
+jobs ran at a time.
+
+## Refused-block sequence wrap
+
+The CI case refused_wrap holds candidate 0's bridge until one block is
+refused, and then makes the transmitter skip 65,535 sequence numbers, so
+that the next block's number matches E(0) after a single refusal. The
+plusarg `+refused_blocks=N` now sets the length of the refused run. After
+the first refusal the transmitter skips (65,536 - N mod 65,536) mod 65,536
+numbers, so N = 1 is the CI case as before and N = 65,536 skips none, which
+is the stream of `tests/cases/link/refused_blocks_seq_wrap.txt`. For N above
+1 the stream grows by 9 TUs per refused block (a 256-word block carries 8.5
+on average) and the time-out by 10 us per refused block. The testbench also
+records the run of refusals and the decision on the next header of
+candidate 0, and fails unless exactly N blocks were refused in a row and the
+next one was admitted. Every other check is the one of the CI case: every
+output word against the reference receiver, which follows the receiver's
+admissions, and the counters against the reference totals.
+
+```
+make -C tests/rx_link full-length BUILD=<build>/rx_link MODEL_BUILD=<build>/model
+```
+
+The full-length run passes. It took 9,160.62 s (2 h 33 min) of wall time
+for 302 ms simulated, at 33.4 us a second, and 1.2 GB of memory:
+
+```
+     missing blocks: saturated, reference 2147450940
+     TUs damaged: 57
+     TUs lost: 30998
+     overflow drops: saturated, reference 65595
+     blocks of candidate 0 refused in a row: 65536, next block admitted, 65536 refused in all
+     candidate 0: 1077253 words, 35664 TUs, 1 damaged, 30472 lost
+     candidate 1: 17887041 words, 589898 TUs, 56 damaged, 526 lost
+PASS refused_wrap
+```
+
+| Refused in a row | Sequence numbers skipped | Result | Simulated | Wall time |
+|---|---|---|---|---|
+| 1 (CI) | 65,535 | pass | 387 us | 15.1 s |
+| 256 | 65,280 | pass | 2 ms | 47.4 s |
+| 2,048 | 63,488 | pass | 10 ms | 247 s |
+| 65,536 | 0 | pass | 302 ms | 9,161 s |
+
+The lost TU count of candidate 0 is far below the 556,000 or so TUs of the
+refused blocks. Lost reports name TUs by 16-bit tag, so the count can only
+be taken modulo 65,536, and the reference counts the same way. That
+behaviour was not looked into further.
+
+## 4x4 TUs at the full link rate
+
+The scenario full_rate_4x4 sends 4x4 TUs of the model's small stimulus on
+both candidates at the full link rate in blocks of 256 words, reads the four
+bridge high-water marks and compares every TU with the model. The plusarg
+`+tus=N` sets its length (400 by default), and the wait for the last record
+is 200 ns per TU once that is above 3 ms. `make -C tests/top full-length`
+runs it with `FULL_TUS=129600`, one 1080p frame of luma 4x4 TUs per
+candidate. The stimulus alternates luma and chroma TUs drawn from small
+synthetic planes and defines no frame, so the luma count 1920 x 1080 / 16
+was used, rather than the 194,400 groups of a 4:2:0 frame in the
+specification's link load. The larger figure was not run, because the run
+fails after 3,737 TUs.
+
+```
+make -C tests/top full-length BUILD=<build>/top MODEL_BUILD=<build>/model
+```
+
+| TUs per candidate | Result | Inbound high-water, bridge 0, 1 (words) | Outbound | Simulated | Wall time |
+|---|---|---|---|---|---|
+| 400 | pass, 400 of 400 exact on each candidate | 34, 34 | 5, 5 | 124 us | 8.8 s |
+| 2,000 | pass, 2,000 exact on each | 711, 710 | 5, 5 | 294 us | 25.2 s |
+| 3,000 | pass, 3,000 exact on each | 1,632, 1,680 | 5, 5 | 394 us | 31.2 s |
+| 4,000 | fail, 3,950 records, 3,737 exact on each | 2,052, 2,052 | 6, 5 | 6,074 us | 433 s |
+| 129,600 | fail, 106,212 and 106,164 records, 3,737 exact on each | 2,052, 2,052 | 6, 6 | 28,994 us | 1,992 s |
+
+The runs at 400 and 4,000 TUs were the speed measurement. The simulation
+runs at 12 to 15 us a second, so a passing full-length run would have
+taken about 13 minutes for its 11 ms of traffic. The failing run waits out
+its limit of 25.9 ms for the last record and took 33 minutes. Its log
+(the first failures and the summary):
+
+```
+full_rate_4x4: register 0300 = 00000804
+full_rate_4x4: register 0301 = 00000006
+full_rate_4x4: register 0310 = 00000804
+full_rate_4x4: register 0311 = 00000006
+FAIL full_rate_4x4: high-water mark 0300 read and below the FIFO depth
+FAIL full_rate_4x4: high-water mark 0310 read and below the FIFO depth
+FAIL full_rate_4x4: candidate 0 TU 3737 tag 3737
+FAIL full_rate_4x4: candidate 0 record count 106212 against 129600
+full_rate_4x4: candidate 0, 129600 TUs sent, 129600 records expected, 106212 out, 3737 exact
+FAIL full_rate_4x4: candidate 1 record count 106164 against 129600
+full_rate_4x4: candidate 1, 129600 TUs sent, 129600 records expected, 106164 out, 3737 exact
+full_rate_4x4: 7480 passed, 204906 failed
+```
+
+The inbound high-water mark grows with the length of the run, and the
+inbound FIFO (2,048 words) fills after about 3,700 TUs. From then on TUs
+are lost. The CI length of 400 TUs cannot show it, because the tile
+buffer's descriptor queue of 256 TUs takes up the backlog first and the
+inbound mark stays at 34 words.
+
+To find the limit, a scratch copy of the testbench outside the tree counted
+the states of engine 0's input in every core cycle of the 4,000-TU run.
+From 100 to 400 us (16,200 core cycles) the engine took 2,884 groups, one
+every 5.6 cycles, while the receive link handed 17,321 words (about 3,464
+TUs) to bridge 0. The tile buffer offered a group in every one of those
+cycles, and the engine held grp_ready low in 13,316 of them (82%). The
+level buffer held lvl_ready low in 2,664 (16%). A 4x4-only stream therefore
+gets about 9.6 M TUs a second through an engine, against the 11.664 M
+groups a second of 1080p60 and the three cycles per 4x4 TU (one group and
+two idle cycles) in the specification's core-side rates. R1 is not met at
+full length. The cause inside the engine and the level buffer was not
+looked for, and no RTL was changed.
+
+## Checks
+
+| Command | Result |
+|---|---|
+| `make -C tests/rx_link check BUILD=<build>/rx_link MODEL_BUILD=<build>/model` | 19 passed, 0 failed |
+| `make -C tests/top check BUILD=<build>/top MODEL_BUILD=<build>/model JOBS=3` | 12 passed, 0 failed, 2 min 8 s |
+
+Every case log of both checks gives the same lines as the CI run of 3d08794
+(case results, counters, records, registers, realignment times, epochs).
+The refused_wrap log adds one line,
+`blocks of candidate 0 refused in a row: 1, next block admitted, 1 refused in all`.
+The top-level check used the testbench built at the start of this work
+(`-o` on its binary), because other RTL files in the working tree were being
+changed while it ran.
+
+## Failures on the way
+
+The first full-length wrap run stopped on the testbench's fixed time-out of
+6 ms simulated, after 158 s. The time-out now grows with the refused run. A
+trial with 2,048 refusals then failed a first form of the new check, which
+counted every refusal of candidate 0 in the run: 7 more blocks were refused
+about 0.6 ms after the refused run, near the end of the stream, and the
+reference followed them. The check now counts only the run and the
+decision that follows it, and the 2,048-block trial passes:
+
+```
+     blocks of candidate 0 refused in a row: 2048, next block admitted, 2055 refused in all
+PASS refused_wrap
+```
+
+## Not run
+
+The 4:2:0 frame of 194,400 TUs per candidate and other seeds than 1 (top
+level) and 3 (receive link) were not run. `make release` does not call
+either full-length target.
