@@ -23,6 +23,12 @@ case "${STAGE:-all}" in
     stage=(--json "$FULL/rdoq_top.json" --pre-pack flow/full/plls.py --pre-place flow/full/floorplan.py
            --no-route --write "$out/placed.json") ;;
   route)
+    # the placement is that of make place, in the router1 folder; it carries
+    # the placing run's router among its settings, which nextpnr takes over
+    # --router, so the copy routed here is set to this run's router
+    [ "$out" = "$FULL/seed$SEED" ] || cp "$FULL/seed$SEED/placed.json" "$out/placed.json"
+    sed -i "s/\"router\": \"router[12]\"/\"router\": \"$router\"/" "$out/placed.json"
+    grep -q "\"router\": \"$router\"" "$out/placed.json"
     stage=(--json "$out/placed.json" --no-pack --no-place --pre-route flow/full/clocks.py) ;;
   *)
     echo "pnr.sh: unknown STAGE ${STAGE}" >&2
