@@ -106,9 +106,11 @@ placed but not routed (`runs/full/corrected_image.rst`).
    option and its router worked against nextpnr's default 12 MHz, because
    the targets are dropped when a placed netlist is loaded without packing;
    `make route` now puts them back.
-2. Router1 does not finish the corrected image (88.8% of the LUT cells)
-   within a session: ROUTE_STATE. Router2 did not converge on the 55da490
-   image (86%). So no routed image carries the corrected buffer indexes
+2. The corrected image (88.8% of the LUT cells) has not been routed.
+   Router1 had 46,188 and 49,430 of about 322,400 arcs left on seeds 1 and
+   3 after 9,510 and 9,648 s of routing, against 10,426 at the same point
+   of the 55da490 run, and router2 did not converge on the 55da490 image
+   (86%). So no routed image carries the corrected buffer indexes
    (8187c08, without which two of every four rotated rows read zero), no
    bitstream has been packed from a routed image, and the budget of
    usb_data[9], which closes only if its two routes stay under 1.3 and
