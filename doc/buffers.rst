@@ -356,7 +356,13 @@ commit, with the TU's scan in the spare bits of the upper half.
 * 256 TUs are resident, counted from their commit until the packer has
   issued their last word,
 * more than 960 group slots are in use,
-* the cycle follows a commit.
+* the cycle follows a commit and the offered beat is another commit.
+
+Only a second commit would meet the first one's record halves on the
+store's write port, so a level write is taken in the cycle after a commit.
+A 4x4 TU (one level write, the fix-up write and the commit) then passes in
+three cycles, as the engine's rate needs. Note that ``lvl_ready`` therefore
+depends on ``lvl_commit`` in that cycle.
 
 Packer
 ------

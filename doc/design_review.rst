@@ -27,10 +27,12 @@ Plan review
        queue.
      - top-level testbench, full_rate_4x4 case: 400 4x4 TUs per candidate
        at the full link rate, inbound high-water mark 34 words, no loss.
-       Not met at full length: with 129,600 TUs per candidate
-       (``make -C tests/top full-length``) the inbound FIFOs fill after
-       about 3,700 TUs and TUs are lost, because an engine takes a 4x4 TU
-       only every 5.6 core cycles (``runs/full-length.md``).
+       At full length (``make -C tests/top full-length``, 129,600 TUs per
+       candidate, outside CI) every TU is exact with inbound high-water
+       marks of 34 and 39 words. The first full-length run failed, because
+       the level buffer refused every beat after a commit and an engine
+       took a 4x4 TU only every 5.6 core cycles; the level buffer now
+       refuses only a second commit (``runs/full-length.md``).
    * - R2
      - A lambda write at group 20 of a 64-group TU mixes two tables in one
        TU, and the trace cannot show where the change took effect.

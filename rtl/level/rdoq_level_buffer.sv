@@ -49,7 +49,7 @@ module rdoq_level_buffer (
   assign resident = record_wptr - record_release;
   logic running;
 
-  assign lvl_ready = running && !commit_low && resident != 9'(RECORDS) &&
+  assign lvl_ready = running && !(commit_low && lvl_commit) && resident != 9'(RECORDS) &&
                      at_most(12'(slots_used), 12'(SLOTS - 64));
   assign accept = lvl_valid && lvl_ready;
   assign write_accept = accept && !lvl_commit;

@@ -139,11 +139,13 @@ placed but not routed (`runs/full/corrected_image.rst`).
    is sampled again six edges after its refusal. The host FIFOs use a
    36-bit block RAM read with the output register on a variable OCE, which
    rests on the project's DP16KD model and has not been tried on a device.
-7. The full-length run of the 4x4 case at the full link rate
-   (`make -C tests/top full-length`, 129,600 TUs per candidate) fails. An
-   engine takes a 4x4 TU only every 5.6 core cycles, against three in the
-   specification, so the inbound FIFOs fill after about 3,700 TUs and TUs
-   are lost (`runs/full-length.md`). The four-state run uses a copy
+7. The level buffer's ready now depends on the offered beat's commit flag
+   in the cycle after a commit, which lets a 4x4 TU pass in three cycles
+   (the full-length 4x4 run at the full link rate passes, 129,600 TUs per
+   candidate, `runs/full-length.md`). That adds a combinational path from
+   the engine's queue head through the level buffer back to the engine's
+   queue read, between two floorplan regions, which no place and route has
+   timed. The four-state run uses a copy
    of the RTL elaborated by slang and written as plain Verilog, because
    Icarus 13 cannot compile the RTL source (array-valued localparams,
    functions returning unpacked arrays); the direct run is a listed miss.

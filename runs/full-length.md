@@ -1,7 +1,9 @@
 # Full-length runs: refused-block wrap and 4x4 at the full link rate
 
 Two cases that CI runs shortened were run at full length on commit 923f596
-with the testbench changes below. Nothing under `rtl/` changed. The builds
+with the testbench changes below, and the 4x4 case again after the level
+buffer change that its failure led to. The first runs changed nothing under
+`rtl/`. The builds
 were made outside the tree, and no more than four simulations or compile
 jobs ran at a time.
 
@@ -115,8 +117,51 @@ level buffer held lvl_ready low in 2,664 (16%). A 4x4-only stream therefore
 gets about 9.6 M TUs a second through an engine, against the 11.664 M
 groups a second of 1080p60 and the three cycles per 4x4 TU (one group and
 two idle cycles) in the specification's core-side rates. R1 is not met at
-full length. The cause inside the engine and the level buffer was not
-looked for, and no RTL was changed.
+full length on that commit. The cause is in the next section.
+
+## 4x4 at full length after the level buffer fix
+
+The cycles per TU were then measured on the engine with its real level
+buffer in a scratch harness outside the tree (4,000 4x4 TUs, the output
+always ready). The level buffer held `lvl_ready` low in every cycle after a
+commit, because the result record is written to its 36-bit record store as
+two halves in the two cycles after the commit. A 4x4 TU puts three beats on
+the level port (its group write, the fix-up write and the commit), so the
+port took at most three beats in four cycles. The engine's output queue
+then gained a beat on every TU, its credit (`room`, at most 4 beats queued
+against a loop of about 26 cycles) closed the input for 34 cycles about
+every 13 TUs, and the queue ran dry after each stop. The harness gave 5.609
+cycles per TU, the same as the top-level run, with `lvl_ready` low once per
+commit (3,991 times in 4,000 TUs) and `grp_ready` low for 2.00 cycles per TU
+of the designed gap and 2.61 of credit. With `lvl_ready` held high it gave
+2.999.
+
+Only a second commit would meet the first one's record halves on the
+store's write port, so `lvl_ready` is now low after a commit only when the
+offered beat is another commit (`rdoq_level_buffer`, in the commit that
+adds this section).
+The harness then gives 2.999 cycles per TU. The full-length run on that RTL:
+
+```
+full_rate_4x4: register 0300 = 00000022
+full_rate_4x4: register 0301 = 00000007
+full_rate_4x4: register 0310 = 00000027
+full_rate_4x4: register 0311 = 00000007
+full_rate_4x4: level buffer 0 peak residency 3 TUs
+full_rate_4x4: candidate 0, 129600 TUs sent, 129600 records expected, 129600 out, 129600 exact
+full_rate_4x4: candidate 1, 129600 TUs sent, 129600 records expected, 129600 out, 129600 exact
+full_rate_4x4: 259210 passed, 0 failed
+ran in 632.09 s, 180272 kB
+```
+
+Every TU of both candidates is exact, the inbound high-water marks are 34
+and 39 words of 2,048, the outbound marks 7, and the last record arrives at
+11.03 ms. The CI checks with the change: `make -C tests/top check` 12
+passed, 0 failed (the 400-TU case with inbound marks of 34 words),
+`make -C tests/level check` 37 passed, `make -C tests/engine check` 70,383
+passed. The new combinational path from the engine's queue head through
+`lvl_ready` back to the engine's queue read has not been timed in a place
+and route.
 
 ## Checks
 
