@@ -107,10 +107,10 @@ placed but not routed (`runs/full/corrected_image.rst`).
    the targets are dropped when a placed netlist is loaded without packing;
    `make route` now puts them back.
 2. The corrected image (88.8% of the LUT cells) has not been routed.
-   Router1 had 46,188 and 49,430 of about 322,400 arcs left on seeds 1 and
-   3 after 9,510 and 9,648 s of routing, against 10,426 at the same point
-   of the 55da490 run, and router2 did not converge on the 55da490 image
-   (86%). So no routed image carries the corrected buffer indexes
+   Router1 still had 27,462 and 33,279 of about 322,400 arcs left on seeds
+   1 and 3 after 12,853 and 12,997 s of routing, when they were stopped,
+   where the 55da490 run had finished in 10,659 s, and router2 did not
+   converge on either image. So no routed image carries the corrected buffer indexes
    (8187c08, without which two of every four rotated rows read zero), no
    bitstream has been packed from a routed image, and the budget of
    usb_data[9], which closes only if its two routes stay under 1.3 and
