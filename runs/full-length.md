@@ -3,9 +3,8 @@
 Two cases that CI runs shortened were run at full length on commit 923f596
 with the testbench changes below, and the 4x4 case again after the level
 buffer change that its failure led to. The first runs changed nothing under
-`rtl/`. The builds
-were made outside the tree, and no more than four simulations or compile
-jobs ran at a time.
+`rtl/`. The builds were made outside the tree, and no more than four
+simulations or compile jobs ran at a time.
 
 ## Refused-block sequence wrap
 
