@@ -61,8 +61,8 @@ Icarus Verilog 13, rumur from Debian for `make model`. Build outputs go to
 
 ## Status
 
-Figures below come from the CI run of commit 454f029 (`bash .ci/run` on a
-clean clone, empty HOME) and from the runs that the records in `runs/` name.
+Figures below come from the CI run of commit 86116d0 (`bash .ci/run` on a
+clean clone, empty HOME; the commits after it change only this file) and from the runs that the records in `runs/` name.
 The routed product image is that of commit 55da490
 (`runs/full/product_image.rst`); the corrected image of commit 9effa33 is
 placed but not routed (`runs/full/corrected_image.rst`).
@@ -79,14 +79,15 @@ placed but not routed (`runs/full/corrected_image.rst`).
 | RDOQ engine | bit-exact with the model (`make -C tests/engine check`, 70,383 checks); 48 MULT18X18D and 33 EBR; 23,822 LUT equivalents synthesized alone, 24,881 flip-flops; out of context 73.28 and 76.06 MHz on seeds 1 and 2 against 72 (60c896e, `runs/engine-area.md`) |
 | Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, a 256-TU stall, matched and skewed lanes, clock stops, a reset of each domain alone, and a trace captured to SDRAM, read back over USB and replayed identically; a register scenario reads and writes the whole register map through the USB pins and times every acknowledge (12 cases pass) |
 | Realignment without host action | 68 us after a 20 us upstream clock stop, 269 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification |
+| Full-length runs | outside CI: 4x4 TUs at the full link rate, one 1080p luma frame (129,600 TUs) per candidate, every TU exact with inbound high-water marks of 34 and 39 words of 2,048; the refused-block wrap with 65,536 blocks refused in a row passes (`runs/full-length.md`) |
 | Unit timing out of context | engine 73.28 and 76.06 MHz against 72; receive link 160.26 and 161.50 MHz and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 202.27 and 200.36, clk_core 152.30 and 144.24 MHz; tile and level buffers 90.42 and 93.41, 75.97 and 80.35 MHz against 72 (`runs/`, unit documents) |
 | Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of 9effa33 passes the clean (50 checks) and registers (4,922 checks) scenarios with every TU of both candidates exact, and a planted LUT fault in the transmit CRC fails it; its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
 | Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL |
 | Line coverage | 91.8% of the RTL's lines (4,192 of 4,565) by the top-level testbench (`make coverage`, edcc254) |
 | Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image every synchronizer and handshake arc is within its bounds (1,635 arcs listed, 0 failed; worst synchronizer arc 2.87 ns against 8.33) |
-| Synthesis and pack of the whole image | run in CI; 74,906 LUT equivalents before packing (the per-unit table prints in CI), 74,293 LUT cells after packing (88.8% of the device), 67,675 flip-flops (81%), 184 EBR, 96 MULT18X18D; every one of 71,646 index selects checked for sign |
+| Synthesis and pack of the whole image | run in CI; 74,893 LUT equivalents before packing (the per-unit table prints in CI), 74,280 LUT cells after packing (88.8% of the device), 67,675 flip-flops (81%), 184 EBR, 96 MULT18X18D; every one of 71,646 index selects checked for sign |
 | Place and route | the product image (55da490, 86%) is placed and routed (seed 1, router1, 2 h 58 min): clk_core 58.34 MHz against 54, tx_sclk 122.44 against 120 and clk_sdram 134.55 against 125 met; rx_sclk 105.46 against 120 and clk_usb 60.91 against 100 not met; no hold violation (`runs/full/product_image.rst`, placement picture `runs/full/product_placement.png`); the corrected image (9effa33, 88.8%) is placed on seeds 1 to 3 and not routed (`runs/full/corrected_image.rst`, `runs/full/corrected_placement.png`) |
-| CI run | 454f029: 27 passed, 0 failed, 28 minutes on this machine with three place and route runs beside it (3d08794: 27 passed, 0 failed, 21 minutes) |
+| CI run | 86116d0: 27 passed, 0 failed, 28 minutes on this machine (454f029 and 3d08794: 27 passed, 0 failed each) |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
 
 ## Known issues
@@ -118,13 +119,13 @@ placed but not routed (`runs/full/corrected_image.rst`).
    refused the 55da490 configuration on AD3's I/O logic, which the Trellis
    database cannot configure; usb_data[9]'s registers are fabric flops
    beside the pin since 1950afc.
-3. Units above their estimates (454f029, LUT equivalents in the image's
-   unit report): engine 24,421 and 33 EBR each against 15,000 and 4, tile
-   buffers 3,374 against 1,500 each, level buffers 2,585 against 1,200
-   each, speed bridges 1,457 against 1,200 each, receive link 4,467 against
-   2,500. The image holds 184 of the device's 208 EBR, which leaves fewer
-   than the 30 that the specification's sizing of the quantization-matrix
-   change needs.
+3. Units above their estimates (86116d0, LUT equivalents of both
+   instances in the image's unit report): engines 48,841 and 66 EBR
+   against 30,000 and 8, tile buffers 6,747 against 3,000, level buffers
+   5,151 against 2,400, speed bridges 2,914 against 2,400, receive link
+   4,472 against 2,500. The image holds 184 of the device's 208 EBR, which
+   leaves fewer than the 30 that the specification's sizing of the
+   quantization-matrix change needs.
 4. Hold: nextpnr 0.11.1 prints its count of hold violations only when it is
    not zero, and includes the routed skew of each clock net, but not I/O
    timing. No planted hold violation has been seen in its report.
