@@ -7,6 +7,8 @@ SEED ?= 1
 ROUTER ?= router1
 TIMING_ALLOW_FAIL ?= 0
 RELEASE_SEEDS := 1 2 3 4
+# per seed, a duration for timeout(1)
+PNR_TIME_LIMIT ?= 5h
 
 # sources, packages first
 RTL_DIRS := common mem engine link bridge tile level host trace top
@@ -26,7 +28,8 @@ SIM_RTL := $(PACKAGES) $(UNIT_RTL)
 SYNTH_RTL := $(PACKAGES) $(FPGA_VIEWS) \
   $(filter-out $(foreach view,$(FPGA_VIEWS),$(dir $(patsubst %/,%,$(dir $(view))))$(notdir $(view))),$(UNIT_RTL))
 
-.PHONY: all lint test coverage synth pins crossings pack pnr place route bitstream model release pin-table clean-top clean-full FORCE
+.PHONY: all lint test coverage synth pins crossings pack pnr pnr-seeds place route bitstream model release pin-table \
+  clean-top clean-full FORCE
 
 all: test
 
@@ -85,20 +88,39 @@ pack: $(FULL)/rdoq_top.json
 
 # TIMING_ALLOW_FAIL=1 only for a first run, whose record must say so; place and
 # route split the run, so that a kept placement can be routed again
-PNR := SEED=$(SEED) FULL=$(FULL) LPF=$(LPF) ROUTER=$(ROUTER) TIMING_ALLOW_FAIL=$(TIMING_ALLOW_FAIL) bash flow/full/pnr.sh
+PNR_SETTINGS := FULL=$(FULL) LPF=$(LPF) ROUTER=$(ROUTER) TIMING_ALLOW_FAIL=$(TIMING_ALLOW_FAIL) \
+  PNR_TIME_LIMIT=$(PNR_TIME_LIMIT)
+PNR := SEED=$(SEED) $(PNR_SETTINGS) bash flow/full/pnr.sh
+seed_dir = $(FULL)/seed$(1)$(if $(filter-out router1,$(ROUTER)),-$(ROUTER))
 
+# a run that fails timing still leaves its report, which the summary reads
 pnr: crossings
-	$(PNR)
+	status=0; $(PNR) || status=$$?; \
+	  $(if $(filter place,$(STAGE)),,python3 scripts/pnr_summary.py $(call seed_dir,$(SEED))/report.json &&) \
+	  test $$status -eq 0
+
+# The release seeds run side by side, one nextpnr process each, and a seed that
+# fails leaves the others running. The summary then applies the release bar to
+# the first seed and the others.
+pnr-seeds: crossings
+	-$(MAKE) -k -j$(words $(RELEASE_SEEDS)) $(addprefix pnr-seed-,$(RELEASE_SEEDS))
+	python3 scripts/pnr_summary.py --bar $(foreach seed,$(RELEASE_SEEDS),$(call seed_dir,$(seed))/report.json)
+
+pnr-seed-%:
+	SEED=$* PNR_QUIET=1 $(PNR_SETTINGS) bash flow/full/pnr.sh
 
 place: crossings
 	STAGE=place $(PNR)
 
 # no synthesis here: the kept placement is of the netlist that make place had
 route:
-	STAGE=route $(PNR)
+	status=0; STAGE=route $(PNR) || status=$$?; \
+	  python3 scripts/pnr_summary.py $(call seed_dir,$(SEED))/report.json && test $$status -eq 0
 
-bitstream: pnr
-	ecppack --compress --input $(FULL)/seed$(SEED)/rdoq_top.config --bit $(FULL)/rdoq_top.bit
+# packs the routed image that make pnr or make pnr-seeds left for SEED
+bitstream:
+	test -f $(call seed_dir,$(SEED))/rdoq_top.config || { echo "no routed image of seed $(SEED)"; exit 1; }
+	ecppack --compress --input $(call seed_dir,$(SEED))/rdoq_top.config --bit $(FULL)/rdoq_top.bit
 
 model:
 	$(MAKE) -C formal/link
@@ -111,11 +133,7 @@ netlist-smoke: $(FULL)/rdoq_top.json
 release:
 	test "$(TIMING_ALLOW_FAIL)" = 0
 	test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release needs a clean checkout"; exit 1; }
-	$(MAKE) lint
-	$(MAKE) test
-	for seed in $(RELEASE_SEEDS); do $(MAKE) pnr SEED=$$seed || exit 1; done
-	python3 scripts/pnr_summary.py $(foreach seed,$(RELEASE_SEEDS),$(FULL)/seed$(seed)/report.json)
-	$(MAKE) bitstream SEED=1
+	BUILD=$(BUILD) bash flow/full/release.sh
 
 clean-top:
 	rm -rf $(TOP_BUILD)

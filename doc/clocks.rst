@@ -120,8 +120,11 @@ Routed crossing check
 ``crossings.txt``, and ``make pnr`` runs ``flow/full/crossing_routes.py``
 after routing, which gives the routed net delay of each arc into
 ``crossing_routes.txt`` beside the report. Every synchronizer and handshake
-arc must arrive within one period of its destination clock, and the stages
-of one synchronizer within one period of the source clock of each other.
+arc must arrive within one period of its destination clock. The first stage
+register of every synchronizer with more than one bit is a bus, either a gray
+pointer or the two-bit request and acknowledge of a flush handshake, and the
+arrival skew of its bits (latest minus earliest) must be less than one period
+of the source clock. Each bus has its own row.
 The delay is that of the routed net from the source's output to the first
 destination pin, without the clock to output. FIFO memory reads, pad
 inputs and asynchronous reset assertions are listed without a bound, as
@@ -129,7 +132,21 @@ their own methods cover them. An arc whose sink cannot be found counts as
 a failure, and ``scripts/pnr_summary.py`` fails a run whose report is
 missing or holds a failure. ``make -C tests/crossings check`` runs the
 script on a two-clock test design and sees a listing with a missing sink
-fail.
+fail, and on a 4-bit gray pointer, which must pass and must fail once its
+source period is set to half its measured skew.
+
+``scripts/pnr_summary.py`` gives one table for every seed that it is given:
+per clock the achieved frequency, the target, the setup slack and the hold
+result. nextpnr 0.11.1 prints its count of hold violations only when it is
+not zero, so the script reads the whole timing report after routing and
+fails a log whose critical path, Fmax or histogram section is missing, whose
+hold count does not match the violations listed, or whose error tally counts
+an error that the script has not read. A run with ``--timing-allow-fail`` or
+``--lpf-allow-unconstrained``, or one stopped at its time limit, also fails.
+The clocks that drive only PLL, edge clock and I/O cells (osc_25m, rx_clk,
+clk_tx_pll, clk_sdram_shift, usb_clk) have no register path in nextpnr and
+are listed as such. ``make -C tests/pins check`` runs the script on the
+routed pin probe and on edited copies of its log and report.
 
 The same post-route step (``flow/full/post_route.py``) runs
 ``flow/full/pad_routes.py``, which writes to ``pad_routes.txt`` the routed

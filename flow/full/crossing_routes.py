@@ -1,33 +1,31 @@
 # post-route: routed delay of every clock crossing that make crossings listed,
-# against the bounds of the bridge document's route bounds of gray pointers.
-# Each bit of a synchronized or handshake crossing must arrive within one
-# destination period, and the bits of one synchronized bus, the stages of one
-# synchronizer, within one source period of each other. The delay is the
+# against the bounds of the speed bridge document (route bounds of gray
+# buses). Each bit of a synchronized or handshake crossing must arrive
+# within one destination period, and the bits of one gray pointer at its first
+# synchronizer stage within one source period of each other. The delay is the
 # routed net delay from the source's output to the first destination pin,
 # without clock to output.
 import os
 import re
+import sys
+
+# no bytecode cache in the source tree
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist_maps import as_dict  # noqa: E402
 
 PERIOD = {"core": 1000.0 / 54, "rx": 1000.0 / 120, "tx": 1000.0 / 120, "usb": 10.0, "sdram": 8.0}
 BOUNDED = ("synchronizer", "handshake")
 PACKED_PINS = {"DI": ["DI", "M"]}
 
+# CROSSING_PERIODS (domain:ns, comma separated) replaces single periods, for
+# the test designs and their planted bounds
+for entry in filter(None, os.environ.get("CROSSING_PERIODS", "").split(",")):
+    domain, period = entry.split(":")
+    PERIOD[domain] = float(period)
+
 listing = os.environ["CROSSINGS"]
 report = os.environ["CROSSING_REPORT"]
-
-
-# the cell and port maps of this nextpnr build have no __iter__, so they are
-# walked by hand
-def as_dict(mapping):
-    result = {}
-    walk = iter(mapping)
-    while True:
-        try:
-            entry = next(walk)
-        except StopIteration:
-            return result
-        result[entry.first] = entry.second
-
 
 cells = as_dict(ctx.cells)
 
@@ -62,32 +60,54 @@ with open(listing) as handle:
             continue
         rows.append((source_domain, sink_domain, kind, source, sink, delay))
 
+# The first stage register of a synchronizer with more than one bit is a bus,
+# whose flops are named after it. Every bus is a gray pointer or the two-bit
+# request and acknowledge of a flush handshake, whose order the skew bound
+# keeps as well.
 groups = {}
+buses = {}
 for source_domain, sink_domain, kind, source, sink, delay in rows:
-    groups.setdefault((source_domain, sink_domain, kind), []).append((sink, delay))
+    groups.setdefault((source_domain, sink_domain, kind), []).append(delay)
+    if kind == "synchronizer":
+        register = re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", sink)
+        buses.setdefault((source_domain, sink_domain, register), []).append(delay)
+buses = {key: delays for key, delays in buses.items() if len(delays) > 1}
 
 failed = len(missing)
+bus_lines = []
+for (source_domain, sink_domain, register), delays in sorted(buses.items()):
+    skew = max(delays) - min(delays)
+    bound = PERIOD.get(source_domain)
+    ok = bound is not None and skew < bound
+    failed += not ok
+    bound_text = f"{bound:7.2f}" if bound is not None else f"{'-':>7}"
+    bus_lines.append(f"{source_domain:6} {sink_domain:6} {register:72} {len(delays):4d} {skew:7.2f} {bound_text}  "
+                         f"{'met' if ok else 'FAILED'}")
+
 with open(report, "w") as out:
-    out.write(f"{'from':6} {'to':6} {'kind':14} {'arcs':>5} {'max ns':>7} {'bound':>7} {'skew ns':>8} {'bound':>7}  result\n")
-    for (source_domain, sink_domain, kind), arcs in sorted(groups.items()):
-        measured = [delay for _, delay in arcs if delay is not None]
+    out.write(f"{'from':6} {'to':6} {'kind':14} {'arcs':>5} {'max ns':>7} {'bound':>7}  result\n")
+    for (source_domain, sink_domain, kind), delays in sorted(groups.items()):
+        measured = [delay for delay in delays if delay is not None]
         worst = f"{max(measured):7.2f}" if measured else f"{'-':>7}"
-        line = f"{source_domain:6} {sink_domain:6} {kind:14} {len(arcs):5d} {worst}"
-        if kind in BOUNDED and source_domain in PERIOD and sink_domain in PERIOD:
-            bound = PERIOD[sink_domain]
-            worst = max(measured)
-            buses = {}
-            for sink, delay in arcs:
-                buses.setdefault(re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", sink), []).append(delay)
-            skew = max(max(delays) - min(delays) for delays in buses.values())
-            skew_bound = PERIOD[source_domain] if kind == "synchronizer" else None
-            ok = worst <= bound and (skew_bound is None or skew < skew_bound)
+        line = f"{source_domain:6} {sink_domain:6} {kind:14} {len(delays):5d} {worst}"
+        if kind in BOUNDED:
+            # a domain without a period cannot be bounded, so it fails
+            bound = PERIOD.get(sink_domain)
+            ok = bound is not None and source_domain in PERIOD and max(measured) <= bound
             failed += not ok
-            skew_text = f"{skew:8.2f} {skew_bound:7.2f}" if skew_bound else f"{skew:8.2f} {'-':>7}"
-            line += f" {bound:7.2f} {skew_text}  {'met' if ok else 'FAILED'}"
+            bound_text = f"{bound:7.2f}" if bound is not None else f"{'-':>7}"
+            line += f" {bound_text}  {'met' if ok else 'FAILED'}"
         else:
-            line += f" {'-':>7} {'-':>8} {'-':>7}  not bounded"
+            line += f" {'-':>7}  not bounded"
         out.write(line + "\n")
+
+    # arrival skew of each bus at its first synchronizer stage
+    out.write(f"\n{'from':6} {'to':6} {'synchronized bus':72} {'bits':>4} {'skew ns':>7} {'bound':>7}  result\n")
+    for line in bus_lines:
+        out.write(line + "\n")
+    out.write(f"synchronized buses: {len(buses)}, worst skew "
+              f"{max((max(d) - min(d) for d in buses.values()), default=0.0):.2f} ns\n")
+
     for entry in missing:
         out.write(f"missing: {entry}\n")
     out.write(f"crossing routes: {len(rows)} arcs, {failed} failed\n")

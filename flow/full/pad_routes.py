@@ -2,6 +2,12 @@
 # budget holds beside it, against the budget's route limits in ns (input
 # route, output route). A pad without a flop on both sides fails.
 import os
+import sys
+
+# no bytecode cache in the source tree
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist_maps import as_dict  # noqa: E402
 
 LIMITS = {"usb_data[9]": (1.3, 2.5)}
 
@@ -14,18 +20,6 @@ if os.environ.get("PAD_LIMITS"):
         LIMITS[name] = (float(in_limit), float(out_limit))
 
 report = os.environ["PAD_REPORT"]
-
-
-# the cell and port maps of this nextpnr build have no __iter__
-def as_dict(mapping):
-    result = {}
-    walk = iter(mapping)
-    while True:
-        try:
-            entry = next(walk)
-        except StopIteration:
-            return result
-        result[entry.first] = entry.second
 
 
 def route_ns(net, cell, port):

@@ -44,10 +44,31 @@ if [ "${STAGE:-all}" != place ]; then
           --textcfg "$out/rdoq_top.config" --write "$out/rdoq_top_routed.json")
 fi
 
+# stale results of an earlier run must not stand for this one
+rm -f "$out/$log" "$out/${log%.log}.status" "$out/${log%.log}.command"
+[ "${STAGE:-all}" = place ] || rm -f "$out/report.json" "$out/crossing_routes.txt" "$out/pad_routes.txt" \
+  "$out/rdoq_top.config" "$out/rdoq_top_routed.json"
+
+# seeds that run side by side keep their logs to pnr.log
+quiet=()
+[ "${PNR_QUIET:-0}" = 1 ] && quiet=(-q)
+
+command=(nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "$LPF"
+         --placer static --router "$router" --seed "$SEED" "${stage[@]}" "${routed[@]}"
+         -l "$out/$log" "${quiet[@]}" "${allow[@]}")
+echo "${command[*]}" > "$out/${log%.log}.command"
+
 # the PLL, floorplan and clock scripts print their sites, region table and targets on stdout, nextpnr logs on
 # stderr and in pnr.log; after routing, the crossing script writes the routed delay of every listed crossing
-# and the pad script those between usb_data[9]'s pin and its fabric flops
+# and the pad script those between usb_data[9]'s pin and its fabric flops. A run that reaches the time limit
+# (PNR_TIME_LIMIT, a duration for timeout) is stopped, so that a stuck router ends as a failed seed.
+limit=${PNR_TIME_LIMIT:-5h}
+status=0
 LPF=$LPF CROSSINGS=$FULL/crossings.txt CROSSING_REPORT=$out/crossing_routes.txt PAD_REPORT=$out/pad_routes.txt \
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "$LPF" \
-  --placer static --router "$router" --seed "$SEED" "${stage[@]}" "${routed[@]}" \
-  -l "$out/$log" "${allow[@]}" > "$out/$listing"
+  timeout --kill-after=60 "$limit" "${command[@]}" > "$out/$listing" || status=$?
+if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
+  echo "stopped at the time limit of $limit" > "$out/${log%.log}.status"
+else
+  echo "exit $status" > "$out/${log%.log}.status"
+fi
+exit "$status"

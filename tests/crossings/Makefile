@@ -14,6 +14,10 @@ $(BUILD)/good.json $(BUILD)/bad.json: $(CASES)/two_clocks.v
 	yosys -q -p "read_verilog $<; synth_ecp5 -top two_clocks -json $(BUILD)/good.json"
 	yosys -q -p "read_verilog -DBAD $<; synth_ecp5 -top two_clocks -json $(BUILD)/bad.json"
 
+$(BUILD)/gray.json: $(CASES)/gray_pointer.v
+	mkdir -p $(BUILD)
+	yosys -q -p "read_verilog $<; synth_ecp5 -top gray_pointer -json $@"
+
 $(BUILD)/handshake.json: $(CASES)/handshake.v
 	mkdir -p $(BUILD)
 	yosys -q -p "read_verilog $<; synth_ecp5 -top handshake -json $@"
@@ -22,7 +26,7 @@ $(BUILD)/handshake_%.json: $(CASES)/handshake.v
 	mkdir -p $(BUILD)
 	yosys -q -p "read_verilog -D$* $<; synth_ecp5 -top handshake -json $@"
 
-check: $(BUILD)/good.json $(BUILD)/bad.json $(BUILD)/handshake.json \
+check: $(BUILD)/good.json $(BUILD)/bad.json $(BUILD)/handshake.json $(BUILD)/gray.json \
        $(foreach variant,$(GOOD_HANDSHAKES) $(BAD_HANDSHAKES),$(BUILD)/handshake_$(variant).json)
 	@passed=0; failed=0; \
 	if $(CHECK) --top two_clocks --json $(BUILD)/good.json > $(BUILD)/good.log; then passed=$$((passed + 1)); \
@@ -76,4 +80,23 @@ check: $(BUILD)/good.json $(BUILD)/bad.json $(BUILD)/handshake.json \
 	  grep -qx "crossing routes: 3 arcs, 0 failed" $(BUILD)/routes_memory.txt; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "FAIL: an unbounded memory crossing without a routed sink was not listed apart"; \
 	  cat $(BUILD)/routes_memory.txt; fi; \
+	if $(CHECK) --top gray_pointer --json $(BUILD)/gray.json --list $(BUILD)/gray_list.txt > /dev/null && \
+	  CROSSINGS=$(BUILD)/gray_list.txt CROSSING_REPORT=$(BUILD)/gray.txt \
+	  nextpnr-ecp5 --85k --out-of-context --json $(BUILD)/gray.json \
+	    --post-route $(ROOT)/flow/full/crossing_routes.py -l $(BUILD)/gray.log > /dev/null 2>&1 && \
+	  grep -q "^usb    core   stage  *4  *[0-9.]*  *10.00  met$$" $(BUILD)/gray.txt && \
+	  grep -q "^synchronized buses: 1," $(BUILD)/gray.txt && \
+	  grep -qx "crossing routes: 11 arcs, 0 failed" $(BUILD)/gray.txt; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "FAIL: the routed gray pointer was not measured within its skew bound"; \
+	  cat $(BUILD)/gray.txt; fi; \
+	skew=$$(awk '$$3 == "stage" && $$4 == 4 { print $$5 }' $(BUILD)/gray.txt); \
+	planted=$$(awk -v skew="$$skew" 'BEGIN { if (skew > 0) printf "%.3f", skew / 2 }'); \
+	if [ -n "$$planted" ] && CROSSING_PERIODS=usb:$$planted CROSSINGS=$(BUILD)/gray_list.txt \
+	  CROSSING_REPORT=$(BUILD)/gray_planted.txt nextpnr-ecp5 --85k --out-of-context --json $(BUILD)/gray.json \
+	    --post-route $(ROOT)/flow/full/crossing_routes.py -l $(BUILD)/gray_planted.log > /dev/null 2>&1 && \
+	  grep -q "^usb    core   stage  *4  *$$skew  *$$(printf '%.2f' $$planted)  FAILED$$" $(BUILD)/gray_planted.txt && \
+	  grep -q "^usb    core   synchronizer .* met$$" $(BUILD)/gray_planted.txt && \
+	  grep -qx "crossing routes: 11 arcs, 1 failed" $(BUILD)/gray_planted.txt; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "FAIL: a gray pointer skew of $$skew ns passed a planted source period of $$planted ns"; \
+	  cat $(BUILD)/gray_planted.txt; fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
