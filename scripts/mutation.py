@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -127,8 +128,32 @@ def copy_tree(destination):
         shutil.copy2(os.path.join(ROOT, relative), target)
 
 
-def run(selection, work):
-    rows = read_table()
+def run_check(check, cwd):
+    return subprocess.run(check, shell=True, cwd=cwd, stdout=subprocess.DEVNULL,
+                          stderr=subprocess.DEVNULL).returncode
+
+
+def plant(row, work):
+    # a copy of the tree with the row's fault, or the reason it cannot be made
+    tree = os.path.join(work, f"fault{row['id']}")
+    copy_tree(tree)
+    path = os.path.join(tree, row["file"])
+    if not os.path.exists(path):
+        return None, f"{row['file']} is gone"
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    index = int(row["line"]) - 1
+    if index >= len(lines) or lines[index].strip() != row["original"]:
+        return None, f"line {row['line']} of {row['file']} changed"
+    indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
+    lines[index] = indent + row["mutated"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    return tree, None
+
+
+def run(selection, work, jobs):
+    rows = [row for row in read_table() if not selection or row["id"] in selection]
     if not rows:
         sys.exit("fault table is empty")
     caught = missed = 0
@@ -136,45 +161,30 @@ def run(selection, work):
     # each check must pass on the unchanged tree, or a caught fault proves nothing
     baseline = os.path.join(work, "baseline")
     copy_tree(baseline)
-    healthy = {}
-    for check in sorted({row["check"] for row in rows if not selection or row["id"] in selection}):
-        result = subprocess.run(check, shell=True, cwd=baseline,
-                                stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
-        healthy[check] = result.returncode == 0
+    checks = sorted({row["check"] for row in rows})
+    planted = [plant(row, work) for row in rows]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        healthy_runs = {check: pool.submit(run_check, check, baseline) for check in checks}
+        fault_runs = [pool.submit(run_check, row["check"], tree) if tree else None
+                      for row, (tree, _) in zip(rows, planted)]
+        healthy = {check: future.result() == 0 for check, future in healthy_runs.items()}
+        codes = [future.result() if future else None for future in fault_runs]
+    for check in checks:
         print(f"baseline {check}: {'passes' if healthy[check] else 'FAILS'}")
 
-    for row in rows:
-        if selection and row["id"] not in selection:
-            continue
-        tree = os.path.join(work, f"fault{row['id']}")
-        copy_tree(tree)
-        path = os.path.join(tree, row["file"])
-        if not os.path.exists(path):
-            print(f"fault {row['id']}: FAILED, {row['file']} is gone")
+    for row, (tree, reason), code in zip(rows, planted, codes):
+        where = f"({row['operator']} in {row['file']}:{row['line']})"
+        if reason:
+            print(f"fault {row['id']}: FAILED, {reason}")
             missed += 1
-            continue
-        with open(path) as handle:
-            lines = handle.read().split("\n")
-        index = int(row["line"]) - 1
-        if index >= len(lines) or lines[index].strip() != row["original"]:
-            print(f"fault {row['id']}: FAILED, line {row['line']} of {row['file']} changed")
-            missed += 1
-            continue
-        indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
-        lines[index] = indent + row["mutated"]
-        with open(path, "w") as handle:
-            handle.write("\n".join(lines))
-        if not healthy[row["check"]]:
+        elif not healthy[row["check"]]:
             print(f"fault {row['id']}: FAILED, its check fails without the fault")
             missed += 1
-            continue
-        result = subprocess.run(row["check"], shell=True, cwd=tree,
-                                stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
-        if result.returncode != 0:
-            print(f"fault {row['id']}: caught by {row['check']} ({row['operator']} in {row['file']}:{row['line']})")
+        elif code != 0:
+            print(f"fault {row['id']}: caught by {row['check']} {where}")
             caught += 1
         else:
-            print(f"fault {row['id']}: MISSED by {row['check']} ({row['operator']} in {row['file']}:{row['line']})")
+            print(f"fault {row['id']}: MISSED by {row['check']} {where}")
             missed += 1
     print(f"mutation: {caught} passed, {missed} failed")
     return 1 if missed else 0
@@ -190,11 +200,12 @@ def main():
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--only", nargs="*", default=[])
     run_parser.add_argument("--work", default=os.path.join(ROOT, "build", "mutation"))
+    run_parser.add_argument("--jobs", type=int, default=6)
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments.count, arguments.seed, arguments.kind)
     else:
-        sys.exit(run(set(arguments.only), arguments.work))
+        sys.exit(run(set(arguments.only), arguments.work, arguments.jobs))
 
 
 if __name__ == "__main__":

@@ -38,6 +38,11 @@ synth_start=$SECONDS
 ( timeout 2400 make synth > "$logs/synth-full.log" 2>&1; echo $? > "$logs/synth.code" ) &
 synth_job=$!
 
+# the planted faults run their checks in copies of the tree, beside the unit tests
+mutation_start=$SECONDS
+( timeout 3600 python3 scripts/mutation.py run > "$logs/mutation-run.log" 2>&1; echo $? > "$logs/mutation.code" ) &
+mutation_job=$!
+
 # model and unit tests
 run_step model 600 make -C model BUILD="$root/build/model"
 # unit and top-level testbenches run four at a time, each into its own log
@@ -49,7 +54,8 @@ for unit in $units; do
   STEP_SECONDS=$took run_step "tests-$unit" 10 bash -c "echo 'ran in $took s'; exit $code"
   [ "$code" -eq 0 ] || tail -n 15 "$logs/run-$unit.log" | sed 's/^/    /'
 done
-run_step mutation 3600 python3 scripts/mutation.py run
+wait "$mutation_job"
+STEP_SECONDS=$((SECONDS - mutation_start)) run_step mutation 60 bash -c "cat $logs/mutation-run.log; exit \$(cat $logs/mutation.code)"
 
 # rtl and pins
 run_step lint 600 make lint
