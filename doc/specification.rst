@@ -515,6 +515,29 @@ holds 8.4 M records, 0.36 s or 21 frames. The USB FIFO moves 3.2 Gb/s raw
 and is assumed to sustain 1.3 Gb/s, so reading a full ring takes about
 0.41 s, which is why readback runs only on a frozen ring.
 
+Device utilization
+------------------
+
+The image must close again after the later change, on the frozen pins, and
+that change lets each engine grow by under a tenth. The image of commit
+55da490 routed with 72,729 LUT cells after packing (87% of 83,640) in
+10,659 s of router1, and that of commit 9effa33, with 74,275 (88.8%), had
+not finished after 12,900 s. A tenth of an engine is about 2,440 LUT
+equivalents at the size of commit b33560d (24,415 each), so both engines
+add about 4,900. The first release is therefore held to 80% of the LUT
+cells after packing, at most 66,900 TRELLIS_COMB, which puts the changed
+image at about 71,800 (86%), where the image has routed before. The change
+needs 15 EBR per engine (`Quantization matrices`_), so the first release
+uses at most 178 of the device's 208 DP16KD.
+
+===============================  ==================  ==================
+Resource                         First release, max  After the change
+===============================  ==================  ==================
+TRELLIS_COMB (LUT cells)         66,900 (80%)        about 71,800 (86%)
+DP16KD                           178                 208
+MULT18X18D                       96                  96
+===============================  ==================  ==================
+
 Quantization matrices
 =====================
 
