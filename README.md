@@ -50,10 +50,12 @@ as known misses and do not fail the run.
 | `make test` | the CI suite |
 | `make lint` | Verilator lint of the whole RTL |
 | `make synth`, `make pack` | full-image synthesis with the per-unit table, pack |
-| `make pnr SEED=n [ROUTER=router2]` | full place and route with the floorplan and the routed crossing check (outside CI) |
+| `make pnr SEED=n [ROUTER=router2] [STAGE=place\|route]` | one seed placed and routed with the floorplan, the routed crossing and pad checks, then its summary (outside CI) |
+| `make pnr-seeds` | seeds 1 to 4 side by side in one table; passes when seed 1 and one other meet every clock with hold; `PNR_TIME_LIMIT` (5 h) stops a stuck seed (outside CI) |
+| `make bitstream [SEED=n]` | packs the routed image of seed n with ecppack |
 | `make coverage` | line coverage of the RTL by the top-level testbench, per file and unit (outside CI) |
 | `make model` | the Murphi model checks (outside CI, about 7 minutes) |
-| `make release` | every full-size result from a clean checkout |
+| `make release` | from a clean checkout: lint, the CI suite, the full-length runs, coverage, the netlist smoke test, the four-state run, `make pnr-seeds` beside the simulations and the bitstream of seed 1; every stage reports |
 
 Tools: Yosys 0.69 with read_slang, nextpnr-ecp5 0.11, Verilator 5.046,
 Icarus Verilog 13, rumur from Debian for `make model`. Build outputs go to
