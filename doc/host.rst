@@ -97,6 +97,16 @@ from the trace unit enter a two-word buffer whose ``readback_ready`` is a
 register, and the buffer feeds the response FIFO. No signal between the
 two units passes through logic on both sides in one cycle.
 
+The request register, the buffer and its ready are reset by the core reset
+only. When a USB reset closes the command side under a readback, the bridge
+keeps ``readback_ready`` high and drops every word that arrives until the
+last, because the trace unit has no way to end a request early. While it
+drops them, a TRACE command and a WRITE to the trace range (0x0400 to
+0x04FF) wait in the header, and the bridge parses nothing behind them. For
+64 cycles after the last word a TRACE command also waits for ``present``,
+which the trace unit raises again once its status shows the ring idle, and
+is answered from it as usual. All other commands are served at once.
+
 Register path
 =============
 
@@ -305,7 +315,8 @@ does the same and also resets the registers. Words that the USB side had
 taken from the FT601 but not yet written into the command FIFO when a reset
 began are lost, and so are responses not yet sent. Tile words of a TU cut by
 either reset are not completed, so the tile buffer must be reset with the
-core or fed the rest of the TU.
+core or fed the rest of the TU. A trace readback cut by a USB reset is taken
+to its end and dropped, as described under `Trace readback`_.
 
 Inside the USB side, the reset reaches the control part and the pad groups
 through the hops, beside the data that it flushes. Every part leaves reset
@@ -364,7 +375,12 @@ the bridge did not answer as done and refuse none that it sent. In the last
 run 134 requests were taken, 67 refused, and 43 were taken after
 ``present`` had fallen. A core reset and a USB reset follow, each in
 mid-stream with a READ sent as the reset ends, and the READ must be
-answered. The run fails unless at least 20 writes were refused right
+answered. A USB reset then cuts a readback of 300 words after 60 of them,
+with a WRITE to 0x0408 and a TRACE command for 6 words sent as it ends,
+while the trace model raises ``present`` only 20 cycles after a readback
+ends. The write must reach the bus only after the last word of the cut
+readback, and the TRACE command must be answered as done with its six
+words. The run fails unless at least 20 writes were refused right
 after a taken word, so that TXE_N rose in mid-burst with words in flight
 behind the refused one, and at least 20 long spells occurred. A second run
 breaks the FT601 model's assumption that TXE_N stays high for two edges and
@@ -376,11 +392,16 @@ carries on behind a refused word instead of rewinding to it, and must fail.
 =====================================  ==========
 Last run                               Result
 =====================================  ==========
-writes refused                         466
-refused right after a taken word       197
-long spells of TXE_N high              192
+writes refused                         483
+refused right after a taken word       203
+long spells of TXE_N high              200
+cut readback words received            60 of 300
 ``make check``                         4 passed, 0 failed
 =====================================  ==========
+
+The cut readback case fails on a bridge whose readback side is reset with
+the command side. The trace model then never ends the request, the write
+reaches the bus during it, and the TRACE command is refused.
 
 Resources
 =========
@@ -439,3 +460,7 @@ DP16KD           2                     2
 
 The 89 flops added are the request and its count (17), the buffer (66) and
 its ready, fill count and pointers.
+
+The dropped readback, with its header hold and the 64-cycle wait for
+``present``, was measured the same way. It takes ``rdoq_host`` from 679 to
+712 LUT4, from 136 to 140 CCU2C and from 1,293 to 1,301 flops.

@@ -567,10 +567,12 @@ other registers are in clk_core.
        STATUS bit 3 otherwise.
    * - 0x0409
      - RING_WORDS
-     - R
+     - RW
      - 0x0100_0000
-     - -
-     - ring size in 32-bit words
+     - at the next start
+     - 24:0 ring size in 32-bit words for the next start. A write of a power
+       of two from 0x200 to 0x0100_0000 sets it, and any other value is
+       ignored. A frozen trace keeps the size that it was captured with.
    * - 0x040A
      - HIGH_WATER
      - R
@@ -787,7 +789,9 @@ response are never interleaved with another. A NOP, and a TILE command with
 a count of 0 for a selected engine, have no effect beyond the COMMANDS
 count. A TRACE command is refused with status 1 and no words when the trace
 is not present (a capture runs, nothing is frozen, a readback or seek is
-pending, the SDRAM side is not ready) or the count is 0. A TILE command is
+pending, the SDRAM side is not ready) or the count is 0. After a USB reset
+that cut a readback, a TRACE command can wait before it is answered (see
+the usb row of `Resets of one domain`_). A TILE command is
 refused with status 1 when the CONTROL select of its engine is clear as its
 header is taken. Its 2 x count data words are then read and dropped, none
 reaches the tile buffer or the INJECTED count, and the next command is
@@ -878,7 +882,9 @@ core cycle after the header on the readiness that the header was answered
 from. If an SDRAM reset cuts that readback, even before its first word, each
 word that could not be read is sent as 0xFFFF_FFFF. A READ_POSITION write or
 a start while a readback runs is refused and sets STATUS bit 3. A stop ends the capture after the
-record in hand, and a later TRACE command reads the frozen ring.
+record in hand, and a later TRACE command reads the frozen ring. A RING_WORDS
+write while a capture runs or a trace is held changes neither, and takes
+effect at the next start.
 
 SDRAM refresh
 -------------
@@ -978,7 +984,19 @@ usb      The USB side drops every word it holds and the host FIFOs are
          its result discarded. COMMANDS, BAD_COMMANDS, INJECTED and
          HOST_STATUS bit 0 return to 0. Tile words of a TU cut by the reset
          are not completed, so the tile buffer must be fed the rest of the
-         TU or reset with the core.
+         TU or reset with the core. A trace readback that the reset cuts is
+         abandoned. The host bridge takes its remaining words from the trace
+         unit at one per core cycle and drops them, which takes up to
+         1.21 ms for a count of 65,535. Trace STATUS bit 6 stays set
+         meanwhile, bit 7 is not set, and the frozen ring is kept. A TRACE
+         command or a WRITE to 0x0400-0x04FF that arrives meanwhile waits,
+         with every command behind it, and is carried out once the last
+         word has been dropped. For 64 core cycles after that, a TRACE
+         command waits for the trace to become present and is then
+         answered with status 0. READ_POSITION has moved past the whole
+         abandoned request, so the next TRACE command reads on from there,
+         and a host that wants those words again writes READ_POSITION
+         first.
 =======  ==================================================================
 
 No port accepts a transfer while the logic behind it is in reset. The

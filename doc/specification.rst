@@ -444,7 +444,12 @@ sdram    The trace ring and its pointers are lost and capture stops. Trace
          records arriving meanwhile are counted as dropped.
 usb      The host bridge drops any command in progress. The register bus
          master completes or abandons its current access before the core
-         side accepts a new one.
+         side accepts a new one. A trace readback in progress is
+         abandoned. The frozen ring is kept, the trace unit finishes the
+         request into the host bridge, which drops the words, and its read
+         position moves past the whole request. Trace commands that arrive
+         in the meantime wait, and the next TRACE command is answered
+         normally from that position.
 =======  ==================================================================
 
 The clock monitor asserts the rx reset after 64 core cycles without an rx

@@ -41,6 +41,12 @@ of the record FIFO by a core reset, freezes the ring after the record in hand
 is written. No write reaches a frozen ring, so the end pointer and the wrap
 count stay as they were at the stop.
 
+A capture can also use a smaller ring, which RING_WORDS sets for the next
+start. Its size must be a power of two from one page (512 words) up to
+2^RING_LOG2. The start command carries the ring's word mask to the SDRAM
+side, so a frozen ring keeps the size that it was captured with, whatever is
+written to RING_WORDS afterwards.
+
 A word address is {row, bank, column} with 13, 2 and 9 bits, so consecutive
 pages fall in consecutive banks and the ring size is always a whole number of
 pages.
@@ -212,7 +218,9 @@ Offset  Name            Access  Meaning
 0x07    TRACE_WORDS     R       words in the frozen trace, 0 when none
 0x08    READ_POSITION   RW      next readback word from the oldest, a write
                                 seeks and is refused unless a trace is present
-0x09    RING_WORDS      R       ring size in words
+0x09    RING_WORDS      RW      ring size in words of the next start, a power
+                                of two from 512 to 2^RING_LOG2, other writes
+                                are ignored
 0x0A    HIGH_WATER      R       highest record FIFO level since the last clear
 ======  ==============  ======  ================================================
 
@@ -250,6 +258,13 @@ the words still due sent as 0xFFFFFFFF, so the host never waits for words
 that cannot come, and the cut bit is set. The controller runs its full
 initialization again. The SDRAM itself gets no refresh while the domain is
 held in reset.
+
+A USB reset alone does not reach the trace unit. When it cuts the reply to a
+TRACE command, the host bridge still takes the rest of the readback at one
+word per cycle and drops it, because a request cannot be ended early
+(Host bridge and register path, Resets). The readback therefore ends as a
+whole one does, the frozen ring is kept and READ_POSITION points past the
+whole request.
 
 A core reset alone flushes the record FIFO, which the SDRAM side treats as a
 stop, so the ring up to the reset stays readable. A readback in progress
@@ -422,7 +437,9 @@ wrap          4,096-word ring wrapped three times, a readback request refused
               write and a CONTROL start each in the cycle in which the
               requester sees ``present``, with the request in the next
               cycle, which must be taken after the seek and ahead of the
-              start, and a capture after that start
+              start, a capture after that start, four RING_WORDS writes
+              that are not a valid size and must be ignored, and a quarter
+              ring set through RING_WORDS, wrapped and read back
 reset         SDRAM reset alone for 2 us in mid-capture with both engines at
               full rate, a register read, a readback request and a record in
               the first core cycle after the reset, then a new capture and
@@ -471,7 +488,34 @@ of. Each of these messages fails the run.
 
 The top-level testbench (``make -C tests/top check SCENARIOS=trace``)
 captures 5,100 records of 240 TUs through the real top level, reads the frozen
-ring back with a TRACE command and replays it against the model. It passes
+ring back with a TRACE command and replays it against the model. Two more
+scenarios exercise the trace unit through the pads. In ``trace_wrap`` the ring
+is set to 4,096 words through RING_WORDS and the 5,100 records wrap it twice.
+A TRACE command sent while the capture runs must be answered with status 1
+and no words, with STATUS bit 3 clear, and the frozen ring must hold the
+newest 2,048 records of each engine's model trace in order. In
+``trace_usb_reset`` the first 60 TUs of each candidate are captured, and while
+the other 60 run, a TRACE command for 4,000 of the 5,100 words is cut by a
+USB clock stop of 3 us. That stop drops the USB PLL's lock and resets the USB
+domain alone. A trace STATUS read is waiting as the reset ends, a TRACE command
+for the last 1,100 words follows it, and after a seek to 0 the first 4,000
+words are read again. The words of both readbacks must replay identically.
+
+=========================  ============================================  ========
+Scenario (last run)        Result                                        Run time
+=========================  ============================================  ========
+``trace_wrap``             2,048 of 5,100 records read back, all newest   49 s
+                           and identical, 2 wraps, refused TRACE
+                           answered 0x4100_0010 with no words
+``trace_usb_reset``        2,120 of 4,000 words received before the       54 s
+                           reset, TRACE header then held 1,668 cycles,
+                           5,100 words replayed identically
+=========================  ============================================  ========
+
+Both scenarios fail on a trace unit and host bridge without the ring size
+register and the dropped readback. ``trace_wrap`` then reads RING_WORDS as
+0x0100_0000 and finds no wrap, and in ``trace_usb_reset`` the seek and both
+TRACE commands after the reset are refused. It passes
 when every record matches the model's record of the same engine, tag, group
 and input CRC, and each engine's records come back in the model's order. Its
 SDRAM is a functional model that samples commands and write data at the pin
@@ -503,15 +547,27 @@ Build            Seed  clk_sdram (167)     clk_core (72)
 60c896e          2     161.9 MHz, fail     134.7 MHz, pass
 registered port  1     202.3 MHz, pass     152.3 MHz, pass
 registered port  2     200.4 MHz, pass     144.2 MHz, pass
+b33560d          1     196.9 MHz, pass     149.3 MHz, pass
+b33560d          2     193.5 MHz, pass     143.2 MHz, pass
+ring size        1     195.7 MHz, pass     120.2 MHz, pass
+ring size        2     182.0 MHz, pass     140.4 MHz, pass
 ===============  ====  ==================  ==================
+
+The b33560d rows are the registered port again with the tools of the ring
+size rows, which add the RING_WORDS register. The clk_core path of ring
+size seed 1 runs from the record FIFO's flush flag through its write
+enable, logic that the register does not touch.
 
 The registered port changes only clk_core logic, so the clk_sdram figures
 move with placement alone. The seed 2 miss on 60c896e starts at the ring's
 ``none_available`` flag and has 5.09 ns of its 6.17 ns in routing.
 
-The unit now uses 1,727 LUT4, 308 CCU2C, 32 TRELLIS_DPR16X4, 1,924 flops and
+The unit now uses 1,851 LUT4, 356 CCU2C, 32 TRELLIS_DPR16X4, 1,998 flops and
 8 DP16KD. Counting two LUTs for each carry cell and six for each distributed
-RAM, as the per-unit report does, that is 2,535 LUTs against 3,500 planned.
+RAM, as the per-unit report does, that is 2,755 LUTs against 3,500 planned.
+The ring size register and the mask that a start carries add 80 LUT4, 48
+CCU2C and 74 flops to the 1,771 LUT4, 308 CCU2C and 1,924 flops that the
+same tools give for b33560d.
 The registered port adds 47 LUT4 and 53 flops to the 1,680 LUT4 and 1,871
 flops of 60c896e.
 

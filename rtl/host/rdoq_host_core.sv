@@ -73,6 +73,7 @@ module rdoq_host_core (
   logic tile_engine, tile_refused, bus_busy, bus_done;
   logic [31:0] tile_low;
   logic [9:0] remaining [2];
+  logic header_hold;
 
   // tile words
   logic [63:0] tile_word;
@@ -99,7 +100,8 @@ module rdoq_host_core (
 
   always_comb begin
     case (state)
-      HEADER, WRITE_DATA, TILE_LOW: cmd_ready = 1'b1;
+      HEADER: cmd_ready = !header_hold;
+      WRITE_DATA, TILE_LOW: cmd_ready = 1'b1;
       TILE_HIGH: cmd_ready = tile_ready || tile_refused;
       default: cmd_ready = 1'b0;
     endcase
@@ -115,15 +117,47 @@ module rdoq_host_core (
   logic [1:0] held_count, held_count_next;
   logic held_write, held_read;
 
+  // The readback side runs on the core reset. When the command side is reset
+  // under a readback, the words still due are taken and dropped, because the
+  // trace unit cannot end a request early. Until then a TRACE command and a
+  // write to the trace registers wait in the header, and for SETTLE cycles
+  // after it a TRACE command waits for present, which returns once the trace
+  // unit has seen the ring idle.
+  localparam int SETTLE = 64;
+
+  logic dropping, dropping_next, trace_header, trace_write;
+  logic [6:0] settle;
+
+  assign trace_header = cmd_data[31:28] == OP_TRACE;
+  assign trace_write = cmd_data[31:28] == OP_WRITE && cmd_data[15:8] == 8'h04;
+  assign header_hold = state == HEADER && cmd_valid &&
+                       (dropping && (trace_header || trace_write) ||
+                        trace_header && settle != 0 && !trace_present);
+
   assign trace_accept = trace_present && cmd_data[15:0] != 0;
-  assign trace_commit = state == HEADER && cmd_valid && cmd_data[31:28] == OP_TRACE && trace_accept;
+  assign trace_commit = link_rst_n && state == HEADER && cmd_valid && trace_header && !header_hold &&
+                        trace_accept;
   assign push_word = readback_valid && readback_ready;
-  assign pop_word = state == TRACE_DATA && held_count != 0 && resp_ready;
+  assign pop_word = held_count != 0 && (dropping || state == TRACE_DATA && resp_ready);
   assign held_count_next = held_count + 2'(push_word) - 2'(pop_word);
   assign receiving_next = trace_commit || (receiving && !(push_word && readback_last));
+  assign dropping_next = (dropping || !link_rst_n) && (receiving_next || held_count_next != 0);
 
-  always_ff @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropping <= 1'b0;
+      settle <= '0;
+    end else begin
+      dropping <= dropping_next;
+      if (dropping)
+        settle <= 7'(SETTLE);
+      else if (settle != 0)
+        settle <= settle - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       readback_start <= 1'b0;
       readback_words <= '0;
       readback_ready <= 1'b0;
@@ -190,7 +224,7 @@ module rdoq_host_core (
 
       case (state)
         HEADER: begin
-          if (cmd_valid) begin
+          if (cmd_valid && !header_hold) begin
             header <= cmd_data;
             commands <= commands + 1'b1;
             case (cmd_data[31:28])

@@ -77,12 +77,13 @@ module rdoq_trace_capture #(
   typedef enum logic [1:0] {IDLE, STARTING, RUNNING, STOPPING} state_t;
   state_t state;
 
-  logic access, write_control, write_position;
+  logic access, write_control, write_position, write_ring;
   logic start_request, stop_request, clear_flags, clear_counts;
 
   assign access = rb_valid && !rb_ack;
   assign write_control = access && rb_write && rb_addr == REG_STATUS;
   assign write_position = access && rb_write && rb_addr == REG_READ_POSITION;
+  assign write_ring = access && rb_write && rb_addr == REG_RING_WORDS;
   assign start_request = write_control && rb_wdata[0];
   assign stop_request = write_control && rb_wdata[1];
   assign clear_flags = write_control && rb_wdata[2];
@@ -92,6 +93,22 @@ module rdoq_trace_capture #(
   logic [24:0] seek_position;
   logic [7:0] commands_sent;
   logic in_sync, held_trace;
+
+  // ring size of the next start, a power of two of at least one page
+  localparam logic [24:0] RING_LIMIT = 25'd1 << RING_LOG2;
+
+  logic [24:0] ring_words;
+  logic ring_valid;
+
+  assign ring_valid = rb_wdata[31:25] == 0 && (rb_wdata[24:0] & (rb_wdata[24:0] - 1'b1)) == 0 &&
+                      rb_wdata[24:0] >= 25'd512 && rb_wdata[24:0] <= RING_LIMIT;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ring_words <= RING_LIMIT;
+    else if (write_ring && ring_valid)
+      ring_words <= rb_wdata[24:0];
+  end
 
   // the status copy describes every command sent only when the counts agree
   assign in_sync = sdram_commands == commands_sent;
@@ -154,7 +171,7 @@ module rdoq_trace_capture #(
       end
     end else if (state == STARTING && fifo_ready && !take) begin
       fifo_valid = 2'b01;
-      fifo_data[64:0] = {1'b1, COMMAND_START, 60'b0};
+      fifo_data[64:0] = {1'b1, COMMAND_START, 36'b0, 24'(ring_words - 1'b1)};
     end else if (state == STOPPING && fifo_ready) begin
       fifo_valid = 2'b01;
       fifo_data[64:0] = {1'b1, COMMAND_STOP, 60'b0};
@@ -358,7 +375,7 @@ module rdoq_trace_capture #(
           REG_WRAP_COUNT: rb_rdata <= sdram_wrap_count;
           REG_TRACE_WORDS: rb_rdata <= 32'(sdram_trace_words);
           REG_READ_POSITION: rb_rdata <= 32'(sdram_position);
-          REG_RING_WORDS: rb_rdata <= 32'd1 << RING_LOG2;
+          REG_RING_WORDS: rb_rdata <= 32'(ring_words);
           REG_HIGH_WATER: rb_rdata <= 32'(high_water);
           default: rb_rdata <= UNMAPPED_DATA;
         endcase

@@ -53,6 +53,10 @@ module rdoq_trace_ring #(
   localparam logic [24:0] RING_WORDS = 25'd1 << RING_LOG2;
   localparam logic [23:0] RING_MASK = 24'(RING_WORDS - 1);
 
+  // a start carries the word mask of the ring that it opens
+  logic [23:0] ring_mask;
+  logic [24:0] ring_words;
+
   // The low word goes out of the record and the high word out of its own
   // register, so the record refills while the high word waits and the
   // controller's take reaches only a few flops.
@@ -172,6 +176,8 @@ module rdoq_trace_ring #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_address <= '0;
+      ring_mask <= RING_MASK;
+      ring_words <= RING_WORDS;
       took_record <= 1'b0;
       crossed_end <= 1'b0;
       frozen <= 1'b0;
@@ -182,9 +188,9 @@ module rdoq_trace_ring #(
     end else begin
       // words out, counted a cycle later
       if (wr_take)
-        write_address <= (write_address + 1'b1) & RING_MASK;
+        write_address <= (write_address + 1'b1) & ring_mask;
       took_record <= wr_take && upper;
-      crossed_end <= wr_take && write_address == RING_MASK;
+      crossed_end <= wr_take && write_address == ring_mask;
       if (took_record)
         records <= records + 1'b1;
       if (crossed_end) begin
@@ -205,6 +211,8 @@ module rdoq_trace_ring #(
           frozen <= 1'b0;
           wrapped <= 1'b0;
           write_address <= '0;
+          ring_mask <= stage[23:0] & RING_MASK;
+          ring_words <= 25'(stage[23:0] & RING_MASK) + 1'b1;
           wrap_count <= '0;
           records <= '0;
         end
@@ -223,7 +231,7 @@ module rdoq_trace_ring #(
       trace_words <= '0;
     end else begin
       oldest <= wrapped ? write_address : '0;
-      trace_words <= !frozen ? '0 : wrapped ? RING_WORDS : end_pointer;
+      trace_words <= !frozen ? '0 : wrapped ? ring_words : end_pointer;
     end
   end
 
@@ -336,7 +344,7 @@ module rdoq_trace_ring #(
 
     // the difference counts only where the trace reaches past the position
     if (rb_state == RB_PLAN) begin
-      chunk_address <= (oldest + position[23:0]) & RING_MASK;
+      chunk_address <= (oldest + position[23:0]) & ring_mask;
       available <= trace_words - position;
       none_available <= !past_end[25];
       no_words <= words_left == 0;

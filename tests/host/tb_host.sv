@@ -114,6 +114,8 @@ module tb_host;
   logic [31:0] readback_data = 0;
   int trace_taken [$];
   int to_load = 0, loaded = 0, refused_starts = 0, late_takes = 0;
+  // present returns present_delay cycles after a readback ends, as the trace unit's does
+  int present_delay = 0, idle_cycles = 0;
 
   always @(posedge clk_core) begin
     bit take, load;
@@ -139,8 +141,18 @@ module tb_host;
       late_takes += !trace_present;
     end
     present_seen <= trace_present && !take;
-    trace_present <= trace_offer && !trace_busy;
+    trace_present <= trace_offer && !trace_busy && idle_cycles >= present_delay;
+    idle_cycles = trace_busy ? 0 : idle_cycles + 1;
   end
+
+  // a write to the trace registers that reaches the bus while a cut readback is still dropped
+  int early_trace_writes = 0, trace_writes = 0, cut_words = 0;
+
+  always @(posedge clk_core)
+    if (bus_valid && !bus_ack && bus_write && bus_addr[15:8] == 8'h04 && wait_cycles == 0) begin
+      trace_writes++;
+      early_trace_writes += trace_busy;
+    end
 
   rdoq_host dut (
     .clk_usb, .usb_rst_n, .clk_core, .core_rst_n,
@@ -421,6 +433,48 @@ module tb_host;
     to_device.push_back(32'h2000_0010);
     expect_word(32'h2000_0010, "read after reset header");
     expect_word(32'h1234_5678, "read after reset data");
+
+    // a usb reset in the middle of a readback; the rest of it is dropped, and a
+    // trace register write and a TRACE command sent as the reset ends wait for that
+    trace_offer = 1;
+    present_delay = 20;
+    trace_writes = 0;
+    repeat (10) @(posedge clk_core);
+    to_device.push_back(32'h4000_012C);
+    expect_word(32'h4000_012C, "cut readback header");
+    if (trace_taken.size() != 0)
+      void'(trace_taken.pop_front());
+    for (int waited = 0; from_device.size() < 60 && waited < 20000; waited++)
+      @(posedge clk_usb);
+    usb_rst_n = 0;
+    cut_words = from_device.size();
+    repeat (5) @(posedge clk_usb);
+    usb_rst_n = 1;
+    from_device.delete();
+    to_device.push_back(32'h1000_0408);
+    to_device.push_back(32'h0000_0000);
+    to_device.push_back(32'h4000_0006);
+    begin
+      int waited = 0;
+      while (trace_busy && waited < 20000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end
+    if (trace_busy) begin
+      $display("FAIL cut readback never ended");
+      errors++;
+    end
+    trace_words_seen = loaded;
+    expect_trace(6, 0);
+    if (trace_writes != 1 || early_trace_writes != 0 || refused_starts != 0 || trace_taken.size() != 0) begin
+      $display("FAIL cut readback: %0d trace writes, %0d of them before it ended, %0d starts refused, %0d taken and not answered",
+               trace_writes, early_trace_writes, refused_starts, trace_taken.size());
+      errors++;
+    end
+    $display("  cut readback: %0d of 300 words received before the usb reset", cut_words);
+    trace_offer = 0;
+    present_delay = 0;
 
     $display("  ft601: %0d writes refused, %0d of them right after a taken word, %0d long full spells", refused,
              refused_in_burst, long_blocks);

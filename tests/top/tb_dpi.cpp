@@ -35,6 +35,8 @@ enum Command {
     WaitRealigned = 14,
     SampleTest = 16,
     HostRaw = 17,
+    UsbStopNs = 18,
+    TraceRefused = 19,
 };
 
 enum Expect { Store, Equal, NotZero, Same };
@@ -107,6 +109,13 @@ struct Bench {
     int quiet = 0;
     int passed = 0;
     int failed = 0;
+
+    // trace readback cut by a usb reset, refused during capture, and read from a small ring
+    std::deque<uint32_t> trace_refused;
+    bool read_header_due = false;
+    size_t trace_abandoned = 0;
+    size_t trace_tail = 0;
+    uint32_t ring_words = 0;
 };
 
 Bench *bench = nullptr;
@@ -681,6 +690,129 @@ void registers_steps() {
     bench->steps.push_back({WaitHost, 100000});
 }
 
+// model trace records of the first tus TUs of each candidate
+void expect_trace(size_t tus) {
+    for (int candidate = 0; candidate < 2; candidate++) {
+        EngineConfig engine;
+        engine.engine = candidate;
+        EngineStage stage(engine);
+        for (size_t n = 0; n < tus && n < bench->pending[candidate].size(); n++)
+            stage.push(bench->pending[candidate][n]);
+        for (uint64_t record : stage.trace())
+            bench->trace_expected.push_back(record);
+    }
+}
+
+void read_masked(uint16_t address, uint32_t data, uint32_t mask) {
+    read_equal(address, data, kLocal, mask);
+}
+
+void trace_reset_steps(const std::string &name) {
+    bench->steps.push_back({WaitNs, 260000});
+    if (name == "trace_usb_reset") {
+        // capture the first half, then read it back while the second half runs and the usb clock stops
+        const size_t captured = 60;
+        expect_trace(captured);
+        bench->steps.push_back({HostWrite, 0x0400, 1});
+        bench->steps.push_back({WaitHost, 100000});
+        bench->steps.push_back({Push, int64_t(captured)});
+        bench->steps.push_back({WaitNs, 160000});
+        bench->steps.push_back({HostWrite, 0x0400, 2});
+        bench->steps.push_back({WaitHost, 100000});
+        bench->steps.push_back({WaitNs, 5000});
+        read_model(0x0404, [] { return uint32_t(bench->trace_expected.size()); }, kLocal);
+        read_masked(0x0400, 0x102, 0x10F);
+        bench->steps.push_back({WaitHost, 100000});
+        const uint32_t words = uint32_t(bench->trace_expected.size() * 2);
+        const uint32_t cut = 4000;
+        bench->trace_tail = words - cut;
+        bench->steps.push_back({Push, 0});
+        bench->steps.push_back({TraceRead, cut});
+        bench->steps.push_back({WaitNs, 40000});
+        bench->steps.push_back({UsbStopNs, 3000});
+
+        // first access behind the reset, the rest of the trace from READ_POSITION, then a seek to its start
+        read_masked(0x0400, 0x040, 0x040);
+        bench->steps.push_back({TraceRead, int64_t(words - cut)});
+        read_masked(0x0400, 0x000, 0x0C8);
+        bench->steps.push_back({WaitHost, 1000000});
+        bench->steps.push_back({WaitNs, 2000});
+        read_masked(0x0408, words, 0xFFFFFFFF);
+        write_register(0x0408, 0);
+        bench->steps.push_back({WaitNs, 2000});
+        read_masked(0x0408, 0, 0xFFFFFFFF);
+        bench->steps.push_back({TraceRead, cut});
+        bench->steps.push_back({WaitHost, 2000000});
+        bench->steps.push_back({WaitDone, 3000000});
+        return;
+    }
+
+    // a 4,096-word ring wrapped by the whole run, with a TRACE command refused while it captures
+    bench->ring_words = 4096;
+    expect_trace(bench->pending[0].size());
+    write_register(0x0409, bench->ring_words);
+    read_masked(0x0409, bench->ring_words, 0xFFFFFFFF);
+    bench->steps.push_back({HostWrite, 0x0400, 1});
+    bench->steps.push_back({WaitHost, 100000});
+    bench->steps.push_back({Push, 0});
+    bench->steps.push_back({WaitNs, 20000});
+    bench->steps.push_back({TraceRefused, 16});
+    read_masked(0x0400, 0x001, 0x1C9);
+    bench->steps.push_back({WaitHost, 100000});
+    bench->steps.push_back({WaitDone, 3000000});
+    bench->steps.push_back({WaitNs, 5000});
+    bench->steps.push_back({HostWrite, 0x0400, 2});
+    bench->steps.push_back({WaitHost, 100000});
+    bench->steps.push_back({WaitNs, 5000});
+    uint32_t words = uint32_t(bench->trace_expected.size() * 2);
+    read_masked(0x0400, 0x106, 0x1CF);
+    read_model(0x0404, [] { return uint32_t(bench->trace_expected.size()); }, kLocal);
+    read_masked(0x0405, words % bench->ring_words, 0xFFFFFFFF);
+    read_masked(0x0406, words / bench->ring_words, 0xFFFFFFFF);
+    read_masked(0x0407, bench->ring_words, 0xFFFFFFFF);
+    bench->steps.push_back({TraceRead, int64_t(bench->ring_words)});
+    bench->steps.push_back({WaitHost, 2000000});
+}
+
+// each record read back must be the model's, in the model's order per engine; a wrapped
+// ring holds the newest records of each engine
+void check_replay(bool newest) {
+    std::map<std::tuple<int, int, int, int>, uint64_t> expected;
+    std::vector<uint64_t> read_order[2], model_order[2];
+    for (uint64_t record : bench->trace_expected) {
+        TraceFields fields = decode_trace(record);
+        expected[{fields.engine, fields.tag, fields.group, fields.input_crc}] = record;
+        model_order[fields.engine & 1].push_back(record);
+    }
+    size_t matched = 0, mismatched = 0, unknown = 0;
+    for (size_t n = 0; n + 1 < bench->trace_words.size(); n += 2) {
+        uint64_t record = uint64_t(bench->trace_words[n]) | uint64_t(bench->trace_words[n + 1]) << 32;
+        TraceFields fields = decode_trace(record);
+        read_order[fields.engine & 1].push_back(record);
+        auto found = expected.find({fields.engine, fields.tag, fields.group, fields.input_crc});
+        if (found == expected.end())
+            unknown++;
+        else if (found->second == record)
+            matched++;
+        else
+            mismatched++;
+    }
+    size_t wanted = newest ? bench->ring_words : bench->trace_expected.size() * 2;
+    check(bench->trace_words.size() == wanted, "trace read back in full, " + std::to_string(wanted) + " words");
+    check(matched * 2 == wanted && mismatched == 0 && unknown == 0, "trace replays identically");
+    for (int engine = 0; engine < 2; engine++) {
+        std::vector<uint64_t> model = model_order[engine];
+        if (newest && read_order[engine].size() <= model.size())
+            model.erase(model.begin(), model.end() - long(read_order[engine].size()));
+        check(read_order[engine] == model, "engine " + std::to_string(engine) + " records in the model's order" +
+                                               (newest ? ", newest last" : ""));
+    }
+    std::printf("%s: %zu records captured, %zu words read, %zu matched, %zu differ, %zu unknown, "
+                "%zu words of the cut readback received\n",
+                bench->scenario.c_str(), bench->trace_expected.size(), bench->trace_words.size(), matched,
+                mismatched, unknown, bench->trace_abandoned);
+}
+
 }  // namespace
 
 extern "C" {
@@ -707,6 +839,8 @@ int tb_setup(const char *scenario, int seed, int tus) {
     } else if (name == "clock_stop" || name == "short_stop" || name == "drift" || name == "table_commit" ||
                name == "resets" || name == "stall_256" || name == "trace" || name == "registers") {
         config.policy.kind = BlockPolicy::Fixed;
+    } else if (name == "trace_usb_reset" || name == "trace_wrap") {
+        config.policy.kind = BlockPolicy::Fixed;
     } else {
         return 1;
     }
@@ -721,6 +855,8 @@ int tb_setup(const char *scenario, int seed, int tus) {
         add_tus(StimulusKind::Small, uint32_t(seed), 700);
     } else if (name == "resets" || name == "table_commit" || name == "clock_stop" || name == "short_stop" ||
                name == "trace") {
+        add_tus(StimulusKind::Mixed, uint32_t(seed), 120);
+    } else if (name == "trace_usb_reset" || name == "trace_wrap") {
         add_tus(StimulusKind::Mixed, uint32_t(seed), 120);
     } else if (name == "faults") {
         add_tus(StimulusKind::Edge, uint32_t(seed), 0);
@@ -783,6 +919,11 @@ int tb_setup(const char *scenario, int seed, int tus) {
 
     if (name == "registers") {
         registers_steps();
+        return 0;
+    }
+
+    if (name == "trace_usb_reset" || name == "trace_wrap") {
+        trace_reset_steps(name);
         return 0;
     }
 
@@ -858,6 +999,19 @@ unsigned tb_host_word() {
 }
 
 void tb_host_response(unsigned word) {
+    // a refused TRACE command is answered by its header alone
+    if (bench->read_header_due) {
+        bench->read_header_due = false;
+        check((word >> 28) == 0x2, "no words behind a refused TRACE command");
+    }
+    if (!bench->trace_refused.empty() && !bench->trace_wanted && bench->host_in.empty() && (word >> 28) == 0x4) {
+        char name[80];
+        std::snprintf(name, sizeof name, "TRACE answered %08x, expected %08x", word, bench->trace_refused.front());
+        check(word == bench->trace_refused.front(), name);
+        bench->trace_refused.pop_front();
+        bench->read_header_due = true;
+        return;
+    }
     if (!bench->raw_responses.empty() && bench->host_in.empty() && ((word >> 28) == 0x5 || (word >> 28) == 0xF)) {
         char name[64];
         std::snprintf(name, sizeof name, "response %08x, expected %08x", word, bench->raw_responses.front());
@@ -917,7 +1071,8 @@ int tb_command(uint64_t *argument) {
                                      bench->steps.front().command == HostWrite ||
                                      bench->steps.front().command == HostRead ||
                                      bench->steps.front().command == HostRaw ||
-                                     bench->steps.front().command == TraceRead)) {
+                                     bench->steps.front().command == TraceRead ||
+                                     bench->steps.front().command == TraceRefused)) {
         Step host = bench->steps.front();
         if (host.command != Push)
             bench->headers_sent++;
@@ -941,9 +1096,16 @@ int tb_command(uint64_t *argument) {
             continue;
         }
         if (host.command == TraceRead) {
-            uint32_t count = uint32_t(bench->trace_expected.size() * 2);
+            uint32_t count = host.argument > 0 ? uint32_t(host.argument) : uint32_t(bench->trace_expected.size() * 2);
             bench->host_out.push_back(0x40000000u | (count & 0xFFFF));
             bench->trace_wanted = count;
+            bench->trace_header = false;
+            bench->steps.pop_front();
+            continue;
+        }
+        if (host.command == TraceRefused) {
+            bench->host_out.push_back(0x40000000u | uint32_t(host.argument & 0xFFFF));
+            bench->trace_refused.push_back(0x41000000u | uint32_t(host.argument & 0xFFFF));
             bench->steps.pop_front();
             continue;
         }
@@ -968,6 +1130,13 @@ int tb_command(uint64_t *argument) {
         return Done;
     Step step = bench->steps.front();
     bench->steps.pop_front();
+    // the host gives up the reply in progress when its USB link goes down
+    if (step.command == UsbStopNs && bench->trace_wanted) {
+        bench->trace_abandoned = bench->trace_words.size();
+        bench->trace_words.clear();
+        bench->trace_wanted = 0;
+        bench->trace_header = false;
+    }
     if (step.command == SampleTest) {
         bench->test_expected = step.data;
         bench->test_mask = step.mask;
@@ -1081,6 +1250,17 @@ int tb_finish() {
                         (unsigned long long)(n / 2 < bench->trace_expected.size() ? bench->trace_expected[n / 2] : 0));
         std::printf("trace: %zu records expected, %zu words read, %zu matched, %zu differ, %zu unknown\n",
                     bench->trace_expected.size(), bench->trace_words.size(), matched, mismatched, unknown);
+    }
+    if (bench->scenario == "trace_usb_reset" || bench->scenario == "trace_wrap") {
+        // the tail of the trace was read first
+        if (bench->trace_tail && bench->trace_words.size() > bench->trace_tail)
+            std::rotate(bench->trace_words.begin(), bench->trace_words.begin() + long(bench->trace_tail),
+                        bench->trace_words.end());
+        check_replay(bench->scenario == "trace_wrap");
+        check(bench->trace_refused.empty(), "every refused TRACE command answered");
+        if (bench->scenario == "trace_usb_reset")
+            check(bench->trace_abandoned > 0 && bench->trace_abandoned < bench->trace_expected.size() * 2,
+                  "usb reset in mid-readback");
     }
     if (bench->scenario == "stall_256")
         check(bench->stall_seen, "engine stalled with 256 TUs resident");

@@ -29,6 +29,7 @@ module tb_top;
   localparam int COMMAND_WAIT_ALIGNED = 9;
   localparam int COMMAND_WAIT_REALIGNED = 14;
   localparam int COMMAND_SAMPLE_TEST = 16;
+  localparam int COMMAND_USB_STOP_NS = 18;
 
   import "DPI-C" function void tb_test_pins(input int value);
   import "DPI-C" function void tb_bus_access(input int address, input int write, input int latency);
@@ -72,7 +73,9 @@ module tb_top;
 `endif
 
   always #20000 osc_25m = ~osc_25m;
-  always #5000.05 usb_clk = ~usb_clk;
+  // the FT601 clock can be stopped, which drops the USB PLL's lock and resets the USB domain alone
+  bit usb_running = 1'b1;
+  always #5000.05 usb_clk = usb_running ? ~usb_clk : 1'b0;
 
   // upstream transmitter
   realtime bit_period = 2083.333333;
@@ -280,6 +283,36 @@ module tb_top;
   end
 `endif
 
+  // after a usb clock stop, the release of the usb reset and the first command word read behind it
+  bit usb_watch = 1'b0;
+  bit usb_released = 1'b0;
+
+`ifndef NETLIST
+  always @(posedge dut.usb_rst_n) if (usb_watch) begin
+    usb_released = 1'b1;
+    tb_event("usb_reset_release", $realtime / 1000000.0);
+  end
+
+  always @(posedge usb_clk) if (usb_released && !usb_rd_n && !usb_rxf_n) begin
+    usb_released = 1'b0;
+    usb_watch = 1'b0;
+    tb_event("usb_first_read", $realtime / 1000000.0);
+  end
+`endif
+
+  // cycles that the host parser held a header behind a dropped readback, and then waited for present
+  int hold_dropping = 0;
+  int hold_settle = 0;
+
+`ifndef NETLIST
+  always @(posedge dut.clk_core) if (dut.host.core.header_hold) begin
+    if (dut.host.core.dropping)
+      hold_dropping++;
+    else
+      hold_settle++;
+  end
+`endif
+
   // scenario sequencer
   int seed;
   int tus;
@@ -313,6 +346,14 @@ module tb_top;
           tb_event("upstream_start", $realtime / 1000000.0);
         end
         COMMAND_SAMPLE_TEST: tb_test_pins(int'(test));
+        COMMAND_USB_STOP_NS: begin
+          usb_running = 1'b0;
+          usb_watch = 1'b1;
+          tb_event("usb_stop", $realtime / 1000000.0);
+          #(real'(argument) * 1ns);
+          usb_running = 1'b1;
+          tb_event("usb_start", $realtime / 1000000.0);
+        end
         COMMAND_UPSTREAM_SLIP_BITS: upstream_slip = int'(argument);
         COMMAND_UPSTREAM_PPM: bit_period = 2083.333333 * (1.0 + real'(longint'(argument)) * 1e-6);
         COMMAND_BOARD_RESET: begin
@@ -349,6 +390,9 @@ module tb_top;
 
     $display("%s: level buffer 0 peak residency %0d TUs", scenario, resident_peak);
     $display("%s: sdram %0d words written, %0d read", scenario, sdram.writes, sdram.reads);
+    if (hold_dropping + hold_settle != 0)
+      $display("%s: host header held %0d cycles behind a dropped readback, then %0d waiting for present",
+               scenario, hold_dropping, hold_settle);
     if (tb_finish() != 0) $fatal(1, "testbench checks failed");
     $finish;
   end

@@ -352,7 +352,8 @@ module tb_trace;
 
   // small ring: wrap twice, refuse a readback while capturing, read back the newest ring
   task automatic test_wrap();
-    logic [31:0] status, wraps, trace_words, end_pointer, ring_words, records;
+    logic [31:0] status, wraps, trace_words, end_pointer, ring_words, records, value;
+    logic [31:0] bad_sizes [4] = '{32'd0, 32'd256, 32'd1536, 32'd1 << (RING_LOG2 + 1)};
     int ring_records, errors, first;
     bit ok;
 
@@ -431,6 +432,30 @@ module tb_trace;
     errors = compare(0, offered_count, 0);
     check(ok && records == offered_count && errors == 0,
           $sformatf("wrap: capture after the start, %0d records read back, %0d mismatches", records, errors));
+
+    // a quarter ring set through RING_WORDS, after writes that are not a size and are ignored
+    foreach (bad_sizes[i]) begin
+      reg_write(REG_RING_WORDS, bad_sizes[i]);
+      reg_read(REG_RING_WORDS, value);
+      check(value == ring_words, $sformatf("wrap: ring size %0d ignored", bad_sizes[i]));
+    end
+    reg_write(REG_RING_WORDS, ring_words / 4);
+    reg_read(REG_RING_WORDS, value);
+    check(value == ring_words / 4, "wrap: ring size written");
+    start_capture();
+    offered_count = 0;
+    drive(3 * ring_records / 4, 40, 0, 0);
+    stop_capture(ok);
+    reg_read(REG_WRAP_COUNT, wraps);
+    reg_read(REG_TRACE_WORDS, trace_words);
+    reg_read(REG_END_POINTER, end_pointer);
+    check(ok && wraps == offered_count / (ring_records / 4) && trace_words == ring_words / 4 &&
+          end_pointer == (2 * offered_count) % (ring_words / 4), "wrap: quarter ring wraps at its own size");
+    read_words(ring_words / 4, ok);
+    errors = compare(offered_count - ring_records / 4, ring_records / 4, 0);
+    check(ok && errors == 0, $sformatf("wrap: quarter ring holds the newest %0d records, %0d mismatches",
+                                       ring_records / 4, errors));
+    reg_write(REG_RING_WORDS, ring_words);
   endtask
 
   // a register write in the cycle that present is seen, and the start after it
