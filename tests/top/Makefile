@@ -10,7 +10,7 @@ RTL_ALL := $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/mem/*.sv) 
 RTL := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 PRIMITIVES := $(wildcard $(ROOT)/sim/ecp5/*.v)
 SCENARIOS ?= clean matched faults drift full_rate_4x4 table_commit short_stop clock_stop resets stall_256 trace registers \
-             trace_wrap trace_usb_reset
+             trace_wrap trace_usb_reset inject single_overflow single_overflow_onset
 
 VERILATOR_FLAGS := --binary --timing -j $(JOBS) --top-module tb_top -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --x-assign unique --x-initial unique -O2 $(addprefix -I,$(sort $(dir $(RTL)))) \

@@ -813,6 +813,579 @@ void check_replay(bool newest) {
                 mismatched, unknown, bench->trace_abandoned);
 }
 
+// test tiles through the host, and one candidate alone at the full link rate
+enum OwnCommand {
+    PushCandidate = 20,
+    ExpectRecords = 21,
+    Tile = 22,
+    PlanTrace = 23,
+};
+
+struct Admission {
+    int candidate;
+    bool admitted;
+    double time;
+};
+
+struct TileBatch {
+    std::vector<uint32_t> words;
+    uint32_t response = 0;
+};
+
+struct OwnRun {
+    bool overflow = false;
+    bool onset = false;
+    std::vector<Admission> admissions;
+    int admission_faults = 0;
+    size_t injected_due = 0;
+    std::vector<TileBatch> batches;
+    std::vector<InputTu> injected[2];
+    size_t link_before[2] = {0, 0};
+    size_t overload = 0;
+    std::vector<LinkWord> engine_out[2];
+    std::vector<uint64_t> engine_trace;
+    bool planned = false;
+    int pushes = 0;
+    size_t recovery_from = 0;
+};
+
+OwnRun *own = nullptr;
+
+const uint16_t kInjectTag[2] = {0x8000, 0xC000};
+
+void add_link_tus(int candidate, StimulusKind kind, uint32_t seed, int count) {
+    StimulusConfig config;
+    config.kind = kind;
+    config.seed = seed;
+    config.tus = count;
+    std::vector<Tu> stream = generate(config)[candidate];
+    for (int n = 0; n < count && n < int(stream.size()); n++) {
+        InputTu input;
+        input.desc = stream[n].desc;
+        input.desc.tag = uint16_t(bench->inputs[candidate].size());
+        stream[n].desc = input.desc;
+        input.words = tu_payload(stream[n]);
+        bench->pending[candidate].push_back(tu_words(input.words));
+        bench->inputs[candidate].push_back(input);
+    }
+}
+
+// one TILE command per 200 link words, so TUs also split across commands
+void add_tiles(int engine, size_t first, size_t count) {
+    std::vector<uint64_t> words;
+    for (size_t n = first; n < first + count; n++)
+        words.insert(words.end(), own->injected[engine][n].words.begin(), own->injected[engine][n].words.end());
+    for (size_t start = 0; start < words.size(); start += 200) {
+        size_t length = std::min<size_t>(200, words.size() - start);
+        TileBatch batch;
+        batch.words.push_back(0x30000000u | uint32_t(engine) << 24 | uint32_t(length));
+        for (size_t n = start; n < start + length; n++) {
+            batch.words.push_back(uint32_t(words[n]));
+            batch.words.push_back(uint32_t(words[n] >> 32));
+        }
+        bench->steps.push_back({Tile, int64_t(own->batches.size())});
+        own->batches.push_back(batch);
+    }
+}
+
+uint32_t injected_words(int engine, size_t first, size_t count) {
+    uint32_t total = 0;
+    for (size_t n = first; n < first + count; n++)
+        total += uint32_t(own->injected[engine][n].words.size());
+    return total;
+}
+
+// the receive check run over the words sent, taking rule 5 from the device's own admissions
+std::unique_ptr<LinkReceiver> admitted_receiver(bool strict) {
+    auto receiver = std::make_unique<LinkReceiver>(Payload::Descriptor);
+    auto next = std::make_shared<size_t>(0);
+    auto faults = std::make_shared<int>(0);
+    receiver->set_admission([next, faults](const BlockHeader &header) {
+        if (*next >= own->admissions.size()) {
+            ++*faults;
+            return true;
+        }
+        const Admission &admission = own->admissions[(*next)++];
+        if (admission.candidate != header.candidate)
+            ++*faults;
+        return admission.admitted;
+    });
+    receiver->push(bench->sent);
+    if (strict) {
+        own->admission_faults = *faults + int(own->admissions.size() - *next);
+        check(own->admission_faults == 0, "the model met every admission of the device, " +
+                                              std::to_string(own->admissions.size()) + " headers");
+    }
+    return receiver;
+}
+
+// tile buffer input of each engine: the injected TUs go in front of the first link descriptor
+// with a tag of link_before or more, and of any lost report that such a descriptor released
+void plan_engines() {
+    std::unique_ptr<LinkReceiver> receiver = admitted_receiver(true);
+    own->engine_trace.clear();
+    for (int engine = 0; engine < 2; engine++) {
+        std::vector<LinkWord> input;
+        bool placed = own->injected[engine].empty();
+        auto place = [&] {
+            for (const InputTu &tu : own->injected[engine]) {
+                std::vector<LinkWord> words = tu_words(tu.words);
+                input.insert(input.end(), words.begin(), words.end());
+            }
+            placed = true;
+        };
+        for (const LinkWord &word : receiver->output(engine)) {
+            uint32_t tag = uint32_t(word.data >> 48);
+            uint32_t end = word.lost ? tag + uint32_t(word.data & 0xFFFF) : tag;
+            if (word.sot && end >= own->link_before[engine] && !placed)
+                place();
+            input.push_back(word);
+        }
+        if (!placed)
+            place();
+        EngineConfig config;
+        config.engine = engine;
+        EngineStage stage(config);
+        stage.push(input);
+        own->engine_out[engine] = stage.output();
+        own->engine_trace.insert(own->engine_trace.end(), stage.trace().begin(), stage.trace().end());
+    }
+    own->planned = true;
+}
+
+// the engines' expected output as the downstream receiver decodes it, tag gaps included
+std::array<std::vector<OutputTu>, 2> expected_downstream() {
+    std::vector<LinkWord> outbound[2];
+    for (int engine = 0; engine < 2; engine++)
+        for (LinkWord word : own->engine_out[engine]) {
+            word.dmg = false;
+            outbound[engine].push_back(word);
+        }
+    TxConfig config;
+    config.stamp_tags = false;
+    Received received = receive(transmit(outbound[0], outbound[1], config), Payload::Record);
+    return {split(received.candidate[0]), split(received.candidate[1])};
+}
+
+bool same_tu(const OutputTu &a, const OutputTu &b) {
+    if (a.downstream_gap || b.downstream_gap)
+        return a.downstream_gap == b.downstream_gap && a.record.tag == b.record.tag &&
+               a.record.cost_mantissa == b.record.cost_mantissa;
+    return a.words == b.words;
+}
+
+std::string tu_name(const OutputTu &tu) {
+    char name[96];
+    if (tu.downstream_gap)
+        std::snprintf(name, sizeof name, "gap at %04x of %d", tu.record.tag, tu.record.cost_mantissa);
+    else
+        std::snprintf(name, sizeof name, "record %016llx, %zu words",
+                      (unsigned long long)(tu.words.empty() ? 0 : tu.words[0]), tu.words.size());
+    return name;
+}
+
+// every record, level word and tag gap of one candidate against the model
+void compare_planned(int candidate, const std::vector<OutputTu> &expected) {
+    std::vector<OutputTu> outputs = split(bench->downstream.output(candidate));
+    std::string prefix = "candidate " + std::to_string(candidate) + " ";
+    size_t count = std::min(expected.size(), outputs.size());
+    size_t exact = 0, injected = 0, lost = 0, damaged = 0, gaps = 0;
+    int shown = 0;
+    for (size_t n = 0; n < count; n++) {
+        bool same = same_tu(expected[n], outputs[n]);
+        check(same, prefix + "output " + std::to_string(n) + " " + tu_name(expected[n]));
+        if (!same && shown++ < 6)
+            std::printf("  got %s\n", tu_name(outputs[n]).c_str());
+        if (!same)
+            continue;
+        exact++;
+        if (expected[n].downstream_gap)
+            gaps++;
+        else if (expected[n].record.lost)
+            lost++;
+        else if (expected[n].record.damaged)
+            damaged++;
+        else if (expected[n].record.tag >= kInjectTag[0])
+            injected++;
+    }
+    check(expected.size() == outputs.size(), prefix + "output count " + std::to_string(outputs.size()) +
+                                                 " against " + std::to_string(expected.size()));
+    std::printf("%s: candidate %d, %zu outputs expected, %zu out, %zu exact (%zu injected TUs, %zu lost "
+                "records, %zu damaged, %zu tag gaps)\n",
+                bench->scenario.c_str(), candidate, expected.size(), outputs.size(), exact, injected, lost,
+                damaged, gaps);
+}
+
+void replay_trace() {
+    std::map<std::tuple<int, int, int, int>, uint64_t> expected;
+    std::vector<uint64_t> model_order[2], read_order[2];
+    for (uint64_t record : own->engine_trace) {
+        TraceFields fields = decode_trace(record);
+        expected[{fields.engine, fields.tag, fields.group, fields.input_crc}] = record;
+        model_order[fields.engine & 1].push_back(record);
+    }
+    size_t matched = 0, mismatched = 0, unknown = 0, injected = 0;
+    for (size_t n = 0; n + 1 < bench->trace_words.size(); n += 2) {
+        uint64_t record = uint64_t(bench->trace_words[n]) | uint64_t(bench->trace_words[n + 1]) << 32;
+        TraceFields fields = decode_trace(record);
+        read_order[fields.engine & 1].push_back(record);
+        auto found = expected.find({fields.engine, fields.tag, fields.group, fields.input_crc});
+        if (found == expected.end())
+            unknown++;
+        else if (found->second == record)
+            matched++;
+        else
+            mismatched++;
+        if (found != expected.end() && found->second == record && fields.tag >= kInjectTag[0])
+            injected++;
+    }
+    check(bench->trace_words.size() == own->engine_trace.size() * 2, "trace read back in full");
+    check(matched == own->engine_trace.size() && mismatched == 0 && unknown == 0, "trace replays identically");
+    check(read_order[0] == model_order[0] && read_order[1] == model_order[1],
+          "trace records in the model's order for each engine");
+    check(injected > 0, "trace holds records of injected tiles");
+    std::printf("%s: trace %zu records expected, %zu words read, %zu matched (%zu of injected tiles), "
+                "%zu differ, %zu unknown\n",
+                bench->scenario.c_str(), own->engine_trace.size(), bench->trace_words.size(), matched, injected,
+                mismatched, unknown);
+}
+
+uint32_t read_value(uint16_t address) {
+    char name[16];
+    std::snprintf(name, sizeof name, "%04x", address);
+    return bench->read_values.count(name) ? bench->read_values[name] : 0xFFFFFFFFu;
+}
+
+void inject_steps(uint32_t seed) {
+    // link TUs per candidate: 8 before any select, then candidate 1 runs while engine 0 is
+    // fed, 16 of candidate 0 wait behind its select, 24 of candidate 0 run while engine 1 is
+    // fed, 48 of candidate 1 wait behind its select and overfill the block store, 8 at the end
+    add_link_tus(0, StimulusKind::Mixed, seed, 56);
+    add_link_tus(1, StimulusKind::Mixed, seed, 88);
+
+    // 64 tiles an engine step through every size, component, scan and sign hiding setting
+    StimulusConfig config;
+    config.kind = StimulusKind::Mixed;
+    config.seed = seed + 100;
+    config.tus = 64;
+    std::array<std::vector<Tu>, 2> tiles = generate(config);
+    for (int engine = 0; engine < 2; engine++)
+        for (size_t n = 0; n < tiles[engine].size(); n++) {
+            Tu tu = tiles[engine][n];
+            tu.desc.tag = uint16_t(kInjectTag[engine] + n);
+            own->injected[engine].push_back({tu.desc, tu_payload(tu)});
+        }
+    own->link_before[0] = 8;
+    own->link_before[1] = 32;
+
+    auto push = [](int candidate, int count) {
+        bench->steps.push_back({PushCandidate, int64_t(candidate) << 32 | count});
+    };
+    auto expect = [](size_t injected) {
+        bench->steps.push_back({ExpectRecords, int64_t(injected)});
+        bench->steps.push_back({WaitDone, 3000000});
+    };
+
+    // capture from the start, once the SDRAM has initialized
+    bench->steps.push_back({WaitAligned, 1000000});
+    bench->steps.push_back({WaitNs, 260000});
+    write_register(0x0400, 1);
+    read_equal(0x0503, 0);
+    bench->steps.push_back({WaitHost, 100000});
+    push(0, 8);
+    push(1, 8);
+    expect(0);
+
+    // engine 0 selected; a tile for engine 1 is refused and its words, which look like a
+    // write of SCRATCH and two echoes, are dropped
+    write_register(0x0002, 1);
+    read_equal(0x0002, 1);
+    TileBatch refused;
+    refused.words = {0x31000002u, 0x10000005u, 0xDEADBEEFu, 0x5000AAAAu, 0x5000BBBBu};
+    refused.response = 0x31000002u;
+    bench->steps.push_back({Tile, int64_t(own->batches.size())});
+    own->batches.push_back(refused);
+    raw_command(0x5000C0DEu, 0x5000C0DEu);
+    read_equal(0x0005, 0);
+    read_equal(0x0503, 0);
+
+    // engine 0 fed from the host while candidate 1 runs on the link
+    push(1, 24);
+    add_tiles(0, 0, 40);
+    read_equal(0x0503, injected_words(0, 0, 40));
+    expect(40);
+
+    // candidate 0 traffic meets the select of engine 0: it waits in the inbound FIFO
+    push(0, 16);
+    bench->steps.push_back({WaitNs, 30000});
+    add_tiles(0, 40, 24);
+    write_register(0x0002, 0);
+    read_equal(0x0002, 0);
+    expect(64);
+
+    // engine 1 fed while candidate 0 runs, then candidate 1 overfills its store behind the select
+    write_register(0x0002, 2);
+    read_equal(0x0002, 2);
+    push(0, 24);
+    add_tiles(1, 0, 40);
+    expect(104);
+    push(1, 48);
+    bench->steps.push_back({WaitNs, 60000});
+    add_tiles(1, 40, 24);
+    write_register(0x0002, 0);
+    read_equal(0x0002, 0);
+    read_equal(0x0503, injected_words(0, 0, 64) + injected_words(1, 0, 64));
+    bench->steps.push_back({WaitHost, 1000000});
+
+    // normal traffic on both, whose first descriptor of candidate 1 reports the refused TUs
+    // lost; then the capture stops and is read back
+    push(0, 8);
+    push(1, 8);
+    expect(128);
+    write_register(0x0400, 2);
+    bench->steps.push_back({WaitHost, 100000});
+    bench->steps.push_back({WaitNs, 5000});
+    read_register(0x0400, Store, 0);
+    read_register(0x0407, Store, 0);
+    for (int candidate = 0; candidate < 2; candidate++)
+        for (int k = 4; k <= 8; k++)
+            read_register(uint16_t(0x0110 + 0x10 * candidate + k), Store, 0, kRxDomain);
+    bench->steps.push_back({WaitHost, 100000});
+    bench->steps.push_back({PlanTrace, 0});
+    bench->steps.push_back({TraceRead, 0});
+    bench->steps.push_back({WaitHost, 2000000});
+}
+
+// candidate 0 alone at the full link rate for about 340 us, then both at the full rate
+const int kOverloadTus = 8000;
+const int kRecoveryTus = 400;
+
+void single_overflow_steps(uint32_t seed) {
+    add_link_tus(0, StimulusKind::Small, seed, kOverloadTus);
+    own->overload = bench->inputs[0].size();
+    StimulusConfig config;
+    config.kind = StimulusKind::Small;
+    config.seed = seed + 1;
+    config.tus = kRecoveryTus;
+    std::array<std::vector<Tu>, 2> streams = generate(config);
+    for (int candidate = 0; candidate < 2; candidate++)
+        for (Tu &tu : streams[candidate]) {
+            InputTu input;
+            tu.desc.tag = uint16_t(bench->inputs[candidate].size());
+            input.desc = tu.desc;
+            input.words = tu_payload(tu);
+            bench->pending[candidate].push_back(tu_words(input.words));
+            bench->inputs[candidate].push_back(input);
+        }
+
+    bench->steps.push_back({WaitAligned, 1000000});
+    bench->steps.push_back({PushCandidate, kOverloadTus});
+    bench->steps.push_back({WaitDone, 3000000});
+    bench->steps.push_back({PushCandidate, kRecoveryTus});
+    bench->steps.push_back({PushCandidate, int64_t(1) << 32 | kRecoveryTus});
+    bench->steps.push_back({WaitDone, 3000000});
+    for (int candidate = 0; candidate < 2; candidate++)
+        for (int k = 0; k < 10; k++)
+            read_register(uint16_t(0x0110 + 0x10 * candidate + k), Store, 0, kRxDomain);
+    for (uint16_t address : {0x0300, 0x0310})
+        read_register(address, Store, 0);
+    bench->steps.push_back({WaitHost, 100000});
+}
+
+int own_setup(const std::string &name, uint32_t seed) {
+    if (name != "inject" && name != "single_overflow" && name != "single_overflow_onset")
+        return -1;
+    own = new OwnRun;
+    own->overflow = name != "inject";
+    own->onset = name == "single_overflow_onset";
+    bench->timed = true;
+    TxConfig config;
+    config.policy.kind = BlockPolicy::Fixed;
+    // a candidate that runs alone keeps 40 idle words behind each block, because back-to-back
+    // blocks of one candidate overrun its block store
+    if (!own->overflow)
+        config.policy.idle_words = 40;
+    bench->transmitter = LinkTransmitter(config);
+    if (own->overflow)
+        single_overflow_steps(seed);
+    else
+        inject_steps(seed);
+    return 0;
+}
+
+bool own_step(int command) {
+    return own && (command == PushCandidate || command == ExpectRecords || command == Tile || command == PlanTrace);
+}
+
+void run_own_step(const Step &step) {
+    if (step.command == PushCandidate) {
+        int candidate = int(step.argument >> 32);
+        auto &pending = bench->pending[candidate];
+        size_t count = std::min(pending.size(), size_t(step.argument & 0xFFFFFFFF));
+        for (size_t n = 0; n < count; n++)
+            bench->transmitter.push(candidate, pending[n]);
+        pending.erase(pending.begin(), pending.begin() + long(count));
+        if (++own->pushes == 2)
+            own->recovery_from = own->admissions.size();
+    } else if (step.command == ExpectRecords) {
+        own->injected_due = size_t(step.argument);
+    } else if (step.command == Tile) {
+        const TileBatch &batch = own->batches[size_t(step.argument)];
+        bench->host_out.insert(bench->host_out.end(), batch.words.begin(), batch.words.end());
+        if (batch.response)
+            bench->raw_responses.push_back(batch.response);
+        bench->headers_sent++;
+    } else if (step.command == PlanTrace) {
+        plan_engines();
+        bench->trace_expected = own->engine_trace;
+    }
+}
+
+int own_done() {
+    size_t records = 0;
+    for (int candidate = 0; candidate < 2; candidate++)
+        for (const LinkWord &word : bench->downstream.output(candidate))
+            records += word.sot && !word.lost;
+    if (bench->transmitter.busy())
+        return 0;
+    std::unique_ptr<LinkReceiver> receiver = admitted_receiver(false);
+    size_t target = own->injected_due;
+    for (int candidate = 0; candidate < 2; candidate++)
+        for (const LinkWord &word : receiver->output(candidate))
+            target += word.sot;
+    return records >= target;
+}
+
+// each TU of the overload is exact, damaged with its flag or reported lost, never corrupt
+void classify_overflow(int candidate) {
+    const std::vector<InputTu> &inputs = bench->inputs[candidate];
+    std::vector<OutputTu> outputs = split(bench->downstream.output(candidate));
+    std::vector<int> state(inputs.size(), 0);
+    enum { Missing, Exact, Damaged, Lost };
+    size_t corrupt = 0, lost_total = 0;
+    for (const OutputTu &output : outputs) {
+        if (output.downstream_gap) {
+            check(false, "candidate " + std::to_string(candidate) + " tag gap at the output link");
+            continue;
+        }
+        const RecordFields &record = output.record;
+        if (record.lost) {
+            lost_total += size_t(record.cost_mantissa);
+            for (int n = 0; n < record.cost_mantissa; n++)
+                if (size_t(uint16_t(record.tag + n)) < inputs.size())
+                    state[uint16_t(record.tag + n)] = Lost;
+            continue;
+        }
+        if (record.tag >= inputs.size()) {
+            corrupt++;
+            continue;
+        }
+        if (record.damaged) {
+            state[record.tag] = Damaged;
+            continue;
+        }
+        std::vector<uint64_t> expected = expected_for(inputs[record.tag], record);
+        if (expected == output.words)
+            state[record.tag] = Exact;
+        else
+            corrupt++;
+    }
+    size_t count[4] = {0, 0, 0, 0};
+    size_t recovery_exact = 0, recovery = 0;
+    for (size_t n = 0; n < inputs.size(); n++) {
+        count[state[n]]++;
+        if (candidate == 1 || n >= own->overload) {
+            recovery++;
+            recovery_exact += state[n] == Exact;
+        }
+    }
+    std::string prefix = "candidate " + std::to_string(candidate) + " ";
+    check(corrupt == 0, prefix + "no corrupt TU, " + std::to_string(corrupt) + " found");
+    check(count[Missing] == 0, prefix + "every TU exact, damaged or reported lost, " +
+                                   std::to_string(count[Missing]) + " unaccounted");
+    check(recovery_exact == recovery, prefix + "every TU after the overload exact, " +
+                                          std::to_string(recovery_exact) + " of " + std::to_string(recovery));
+    std::printf("%s: candidate %d, %zu TUs sent, %zu exact, %zu damaged, %zu reported lost (%zu in lost "
+                "records), %zu unaccounted, %zu corrupt, %zu of %zu after the overload exact\n",
+                bench->scenario.c_str(), candidate, inputs.size(), count[Exact], count[Damaged], count[Lost],
+                lost_total, count[Missing], corrupt, recovery_exact, recovery);
+}
+
+void own_finish() {
+    if (!own->planned)
+        plan_engines();
+    std::array<std::vector<OutputTu>, 2> expected = expected_downstream();
+    for (int candidate = 0; candidate < 2; candidate++)
+        compare_planned(candidate, expected[candidate]);
+
+    std::unique_ptr<LinkReceiver> receiver = admitted_receiver(false);
+    const RxCounters &model = receiver->counters();
+    size_t refused[2] = {0, 0};
+    double first_header = -1, first_refusal = -1, last_refusal = -1;
+    size_t headers[2] = {0, 0}, first_refused_block = 0;
+    for (const Admission &admission : own->admissions) {
+        if (admission.candidate == 0 && first_header < 0)
+            first_header = admission.time;
+        if (!admission.admitted) {
+            refused[admission.candidate]++;
+            if (first_refusal < 0) {
+                first_refusal = admission.time;
+                first_refused_block = headers[admission.candidate];
+            }
+            last_refusal = admission.time;
+        }
+        headers[admission.candidate]++;
+    }
+    uint32_t counter[2][10];
+    for (int candidate = 0; candidate < 2; candidate++)
+        for (int k = 0; k < 10; k++)
+            counter[candidate][k] = read_value(uint16_t(0x0110 + 0x10 * candidate + k));
+    auto counter_check = [](uint32_t value, uint64_t expected, const std::string &name) {
+        check(value == expected, name + " reads " + std::to_string(value) + ", model " + std::to_string(expected));
+    };
+    std::printf("%s: blocks refused %zu and %zu, model lost TUs %llu, damaged %llu, missing blocks %llu\n",
+                bench->scenario.c_str(), refused[0], refused[1], (unsigned long long)model.lost_tus,
+                (unsigned long long)model.damaged_tus, (unsigned long long)model.missing_blocks);
+
+    if (own->onset) {
+        check(first_refusal >= 0 && first_refusal - first_header >= 200.0,
+              "no block refused in the first 200 us of the overload, against the about 210 us that the "
+              "inbound FIFO and block store absorb");
+        std::printf("%s: first candidate 0 header at %.1f us, first refusal %.1f us later, at block %zu\n",
+                    bench->scenario.c_str(), first_header, first_refusal - first_header, first_refused_block);
+    } else if (own->overflow) {
+        for (int candidate = 0; candidate < 2; candidate++)
+            classify_overflow(candidate);
+        check(refused[0] > 0, "candidate 0 overload refused blocks");
+        check(refused[1] == 0, "candidate 1 had no block refused");
+        counter_check(counter[0][8], refused[0], "overflow drops of candidate 0");
+        counter_check(counter[0][8] + counter[1][8], model.overflows, "overflow drops");
+        counter_check(counter[0][6] + counter[1][6], model.lost_tus, "TUs lost");
+        counter_check(counter[0][5] + counter[1][5], model.damaged_tus, "TUs damaged");
+        counter_check(counter[0][4] + counter[1][4], model.missing_blocks, "missing blocks");
+        for (int k : {2, 3, 7})
+            counter_check(counter[0][k] + counter[1][k], 0, "receive counter " + std::to_string(k));
+        // every refusal falls inside the overload, none in the recovery traffic
+        bool recovered = own->recovery_from > 0;
+        for (size_t n = own->recovery_from; n < own->admissions.size(); n++)
+            recovered = recovered && own->admissions[n].admitted;
+        check(recovered, "no block refused in the traffic after the overload");
+        std::printf("%s: first candidate 0 header at %.1f us, first refusal %.1f us later at block %zu, last "
+                    "refusal at %.1f us; inbound high-water %u and %u words\n",
+                    bench->scenario.c_str(), first_header, first_refusal - first_header, first_refused_block,
+                    last_refusal, read_value(0x0300), read_value(0x0310));
+    } else {
+        replay_trace();
+        check(refused[0] == 0, "candidate 0 had no block refused behind the select of engine 0");
+        check(refused[1] > 0, "candidate 1 overfilled its store behind the select of engine 1");
+        counter_check(counter[0][8], 0, "overflow drops of candidate 0");
+        counter_check(counter[1][8], refused[1], "overflow drops of candidate 1");
+        check(counter[1][6] > 0, "TUs of the refused blocks reported lost");
+        counter_check(counter[0][6] + counter[1][6], model.lost_tus, "TUs lost");
+        counter_check(counter[0][5] + counter[1][5], model.damaged_tus, "TUs damaged");
+    }
+}
+
 }  // namespace
 
 extern "C" {
@@ -823,6 +1396,8 @@ int tb_setup(const char *scenario, int seed, int tus) {
     bench->scenario = scenario;
     bench->epochs.push_back(default_tables());
     std::string name = scenario;
+    if (own_setup(name, uint32_t(seed)) == 0)
+        return 0;
 
     TxConfig config;
     if (name == "clean" || name == "matched") {
@@ -1012,7 +1587,7 @@ void tb_host_response(unsigned word) {
         bench->read_header_due = true;
         return;
     }
-    if (!bench->raw_responses.empty() && bench->host_in.empty() && ((word >> 28) == 0x5 || (word >> 28) == 0xF)) {
+    if (!bench->raw_responses.empty() && bench->host_in.empty() && ((word >> 28) == 0x5 || (word >> 28) == 0xF || (word >> 28) == 0x3)) {
         char name[64];
         std::snprintf(name, sizeof name, "response %08x, expected %08x", word, bench->raw_responses.front());
         check(word == bench->raw_responses.front(), name);
@@ -1062,6 +1637,11 @@ void tb_host_response(unsigned word) {
     }
 }
 
+void tb_admission(int candidate, int admitted, double time_us) {
+    if (own)
+        own->admissions.push_back({candidate, admitted != 0, time_us});
+}
+
 void tb_stall_seen() {
     bench->stall_seen = true;
 }
@@ -1072,8 +1652,14 @@ int tb_command(uint64_t *argument) {
                                      bench->steps.front().command == HostRead ||
                                      bench->steps.front().command == HostRaw ||
                                      bench->steps.front().command == TraceRead ||
-                                     bench->steps.front().command == TraceRefused)) {
+                                     bench->steps.front().command == TraceRefused ||
+                                     own_step(bench->steps.front().command))) {
         Step host = bench->steps.front();
+        if (own_step(host.command)) {
+            run_own_step(host);
+            bench->steps.pop_front();
+            continue;
+        }
         if (host.command != Push)
             bench->headers_sent++;
         if ((host.command == HostWrite || host.command == HostRead) && bench->timed)
@@ -1184,6 +1770,8 @@ void tb_event(const char *name, double time_ns) {
 }
 
 int tb_done() {
+    if (own)
+        return own_done();
     size_t expected = bench->inputs[0].size() + bench->inputs[1].size();
     if (!bench->tolerant && !bench->transmitter.busy() && bench->pending[0].empty()) {
         expected = 0;
@@ -1278,12 +1866,15 @@ int tb_finish() {
         std::printf("%s: %d register reads, %d acknowledge times checked\n", bench->scenario.c_str(),
                     bench->reads_done, bench->accesses_timed);
     }
-    for (int candidate = 0; candidate < 2; candidate++) {
-        if (bench->tolerant || bench->per_epoch)
-            compare_candidate(candidate);
-        else
-            compare_exact(candidate);
-    }
+    if (own)
+        own_finish();
+    else
+        for (int candidate = 0; candidate < 2; candidate++) {
+            if (bench->tolerant || bench->per_epoch)
+                compare_candidate(candidate);
+            else
+                compare_exact(candidate);
+        }
     for (const auto &event : bench->events)
         std::printf("%s: event %s at %.1f us\n", bench->scenario.c_str(), event.first.c_str(), event.second);
     std::printf("%s: %d passed, %d failed\n", bench->scenario.c_str(), bench->passed, bench->failed);

@@ -14,6 +14,7 @@ module tb_top;
   import "DPI-C" function void tb_event(input string name, input real time_ns);
   import "DPI-C" function int tb_done();
   import "DPI-C" function void tb_stall_seen();
+  import "DPI-C" function void tb_admission(input int candidate, input int admitted, input real time_us);
   import "DPI-C" function int tb_finish();
 
   // tb_command codes
@@ -220,6 +221,14 @@ module tb_top;
     if (dut.g_lane[0].level_buffer.resident == 9'd256 && !dut.g_lane[0].lvl_ready)
       tb_stall_seen();
   end
+`endif
+
+  // every header decision of the receive check, which the model needs for rule 5
+`ifndef NETLIST
+  always @(posedge dut.rx_sclk)
+    if (dut.rx_link.fabric.check.c_header)
+      tb_admission(int'(dut.rx_link.fabric.check.cand_c), int'(dut.rx_link.fabric.check.header_admit),
+                   $realtime / 1000000.0);
 `endif
 
   // register bus accesses, timed from the cycle in which valid rises
