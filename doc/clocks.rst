@@ -1,31 +1,61 @@
 Clock and reset plan
 ####################
 
-The image has five clock domains. Four PLLs derive the core, transmit,
-SDRAM and USB clocks, and the receive clock comes from the forwarded clock
-pin without a PLL, because a PLL could not relock within the 1 ms that the
-link has to realign after the upstream board restarts.
+The image has five clock domains (core, rx, tx, sdram and usb). Four PLLs
+derive the core, transmit, SDRAM and USB clocks. The receive clock comes
+from the forwarded clock pin without a PLL, because a PLL could not relock
+within the 1 ms that the link has to realign after the upstream board
+restarts. Both links divide their 240 MHz edge clock by two for their
+120 MHz word clock.
 
 Clocks
 ======
 
-===============  =========  ====================================  ==================
-Clock            Frequency  Source                                Constraint
-===============  =========  ====================================  ==================
-osc_25m          25 MHz     board oscillator on W2 (LLC PLL)      PORT osc_25m
-clk_core         54 MHz     core PLL, CLKOS                       NET clk_core
-clk_tx_pll       240 MHz    transmit PLL, CLKOP, to the tx edge   NET clk_tx_pll
-tx_sclk          120 MHz    CLKDIVF in the transmit link          NET tx_sclk
-rx_clk (eclk)    240 MHz    forwarded clock on H2/H1              PORT rx_clk
-rx_sclk          120 MHz    CLKDIVF in the receive link           NET rx_sclk
-clk_sdram        125 MHz    SDRAM PLL, CLKOP                      NET clk_sdram
-clk_sdram_shift  125 MHz    SDRAM PLL, CLKOS, 216 degrees         NET clk_sdram_shift
-clk_usb          100 MHz    USB PLL from usb_clk on A2            PORT usb_clk, NET clk_usb
-===============  =========  ====================================  ==================
+Every clock with a register path has its own ``FREQUENCY`` line in
+``constraints/rdoq_top.lpf``. nextpnr also derives the PLL outputs from the
+input constraints, and the two must agree.
 
-The ``FREQUENCY`` lines in ``constraints/rdoq_top.lpf`` give every clock its
-own constraint. nextpnr also derives the PLL outputs from the input
-constraints, and the two must agree.
+===============  =========  =====================================  ============================  ================================================
+Clock            Frequency  Source                                 LPF constraint                Units clocked
+===============  =========  =====================================  ============================  ================================================
+osc_25m          25 MHz     oscillator on W2 (LLC PLL input)        ``FREQUENCY PORT`` 25 MHz    core, transmit and SDRAM PLLs
+clk_core         54 MHz     core PLL, CLKOS                        ``FREQUENCY NET`` 54 MHz      engines, tile and level buffers, core sides of
+                                                                                                 the speed bridges, register decoder and global
+                                                                                                 registers, host command parser, trace record
+                                                                                                 side, receive clock monitor and gearing start,
+                                                                                                 transmit gearing start, core sides of the link
+                                                                                                 register handshakes
+rx_clk           240 MHz    forwarded clock pair H2/H1 (PCLKT6_0)  ``FREQUENCY PORT`` 240 MHz    ECLKSYNCB of the receive link only
+rx_eclk          240 MHz    rx_clk through ECLKSYNCB               none                          IDDRX2F of the 16 receive lanes, CLKDIVF
+rx_sclk          120 MHz    rx_eclk through CLKDIVF (DIV 2.0)      ``FREQUENCY NET`` 120 MHz     receive training, block check, block store and
+                                                                                                 release, receive counters, rx sides of the
+                                                                                                 inbound FIFOs, IDDRX2F word side
+clk_tx_pll       240 MHz    transmit PLL, CLKOP                    ``FREQUENCY NET`` 240 MHz     ECLKSYNCB of the transmit link only
+tx_eclk          240 MHz    clk_tx_pll through ECLKSYNCB           none                          ODDRX2F of the 16 lanes and the forwarded clock,
+                                                                                                 CLKDIVF
+tx_sclk          120 MHz    tx_eclk through CLKDIVF (DIV 2.0)      ``FREQUENCY NET`` 120 MHz     transmit framer and merge, transmit registers,
+                                                                                                 tx sides of the outbound FIFOs, ODDRX2F word
+                                                                                                 side
+clk_sdram        125 MHz    SDRAM PLL, CLKOP                       ``FREQUENCY NET`` 125 MHz     SDRAM controller, trace ring, SDRAM sides of the
+                                                                                                 record and readback FIFOs, SDRAM pad registers
+clk_sdram_shift  125 MHz    SDRAM PLL, CLKOS, 4.8 ns late          ``FREQUENCY NET`` 125 MHz     ODDRX1F of sdram_clk only
+usb_clk          100 MHz    FT601 clock on A2 (ULC PLL input)      ``FREQUENCY PORT`` 100 MHz    USB PLL only
+clk_usb          100 MHz    USB PLL, CLKOP                         ``FREQUENCY NET`` 100 MHz     USB FIFO pads, control, hops and pad groups, usb
+                                                                                                 sides of the host FIFOs
+===============  =========  =====================================  ============================  ================================================
+
+The edge clocks rx_eclk and tx_eclk have no constraint of their own, because
+they drive only edge clock dividers and I/O cells, which the I/O budgets
+cover. The clocks that drive only PLL, edge clock and I/O cells (osc_25m,
+rx_clk, clk_tx_pll, clk_sdram_shift and usb_clk) have no register path in
+nextpnr.
+
+Each ECLKSYNCB and CLKDIVF pair is started by a sequence in clk_core: the
+divider is held in reset, the edge clock is stopped, the divider is
+released and the edge clock is started again, so every IDDRX2F or ODDRX2F
+of a link sees the same word clock phase. The transmit sequence runs once
+the transmit PLL has locked. The receive sequence runs after every core
+reset and after every loss of the receive clock (see `Resets`_).
 
 PLL settings
 ============
@@ -33,12 +63,12 @@ PLL settings
 Every PLL uses feedback from CLKOP, so f(CLKOP) = f(in) / CLKI_DIV x
 CLKFB_DIV and the VCO runs at f(CLKOP) x CLKOP_DIV. The ECP5 family data
 sheet allows a phase detector input (PFD) of 3.125 to 400 MHz and a VCO of
-400 to 800 MHz.
+400 to 800 MHz. The settings are parameters of ``rdoq_clocks``.
 
 =====  =====  ========  =======  =========  =========  =========  ======  ==========================
 PLL    Input  CLKI_DIV  PFD      CLKFB_DIV  CLKOP      CLKOP_DIV  VCO     CLKOS
 =====  =====  ========  =======  =========  =========  =========  ======  ==========================
-core   25     5         5 MHz    27         135 MHz    4          540     DIV 10, 54.000 MHz
+core   25     5         5 MHz    27         135 MHz    4          540     DIV 10, CPHASE 9, 54 MHz
 tx     25     5         5 MHz    48         240 MHz    3          720     unused
 sdram  25     1         25 MHz   5          125 MHz    5          625     DIV 5, CPHASE 7, FPHASE 0
 usb    100    1         100 MHz  1          100 MHz    6          600     unused
@@ -55,8 +85,8 @@ counted from CPHASE = CLKOS_DIV - 1 for zero phase. CPHASE 7 and FPHASE 0
 give a lag of 3 x 1.6 = 4.8 ns (216 degrees), near the middle of the 4.0 to
 5.5 ns range that the SDRAM interface budget of the trace unit allows. The
 clock leaves through an ODDRX1F (D0 = 1, D1 = 0), so it has the same output
-path as the SDRAM command and data pins. The phase is a parameter of
-``rdoq_clocks`` and can be moved once the board is measured.
+path as the SDRAM command and data pins. The phase can be moved once the
+board is measured.
 
 The oscillator reaches the core PLL through its dedicated input and the
 transmit and SDRAM PLLs over general routing. The USB clock pin is the ULC
@@ -68,29 +98,48 @@ Resets
 ======
 
 Each domain has one active-low reset, asserted asynchronously and released
-by a three-stage ``reset_sync`` in its own clock. The board reset asserts
-all of them.
+by a three-stage ``reset_sync`` in its own clock (``rdoq_reset_block``).
+The board reset (reset_n) asserts all of them. The DOMAIN_RESET register
+bits are in the global registers of the interface description. What a reset
+of one domain alone does at the ports and registers is given in the
+interface description (Resets of one domain), and the rules behind it in the
+specification (Resets of one domain).
 
-======  =========  ================================================================
-Domain  Clock      Asserted by
-======  =========  ================================================================
-core    clk_core   reset_n, core PLL not locked
-rx      rx_sclk    reset_n, DOMAIN_RESET bit 0, ``rx_clock_lost`` from the rx link
-tx      tx_sclk    reset_n, tx PLL not locked, DOMAIN_RESET bit 1
-sdram   clk_sdram  reset_n, SDRAM PLL not locked, DOMAIN_RESET bit 2
-usb     clk_usb    reset_n, USB PLL not locked, DOMAIN_RESET bit 3 (64 core cycles)
-======  =========  ================================================================
+======  =========  ===========================================================  ==========================================
+Domain  Released   Asserted by                                                  Also reset or restarted
+======  =========  ===========================================================  ==========================================
+core    clk_core   reset_n, core PLL not locked                                 the receive gearing start sequence, and so
+                                                                                the rx domain, through the clock monitor
+rx      rx_sclk    reset_n, DOMAIN_RESET bit 0 while set, ``rx_clock_lost``     the receive link logic, but not the
+                   from the clock monitor                                       receive counters, which take the core reset
+tx      tx_sclk    reset_n, transmit PLL not locked, DOMAIN_RESET bit 1 while   a loss of lock also restarts the transmit
+                   set                                                          gearing start sequence
+sdram   clk_sdram  reset_n, SDRAM PLL not locked, DOMAIN_RESET bit 2 while set  the 200 us SDRAM initialization
+usb     clk_usb    reset_n, USB PLL not locked, DOMAIN_RESET bit 3 as a pulse   a USB clock stop drops the PLL lock and so
+                   of 64 core cycles                                            resets the domain
+======  =========  ===========================================================  ==========================================
 
-The receive clock monitor runs in clk_core and raises ``rx_clock_lost``
-after 64 core cycles without an rx_sclk edge. The rx reset is then held
-until edges return, and it is released in rx_sclk three edges later. The
-USB reset bit is a pulse, because the host reaches the register through the
-domain that it resets.
+The rx domain has no PLL. Its reset comes instead from the receive clock
+monitor in clk_core, which watches bit 3 of a four-bit divider of rx_sclk
+that no reset touches. It raises ``rx_clock_lost`` after 64 core cycles
+without a toggle, and after a core reset until the gearing has restarted.
+When toggles return it runs the gearing start sequence (24 core cycles) and
+clears ``rx_clock_lost`` at the first toggle after it, and the rx reset is
+released three rx_sclk edges later. Inside the receive link,
+``rx_clock_lost`` also resets the link logic directly through its own
+two-stage synchronizer, and the receive counters and register handshake
+take the core reset, synchronized into rx_sclk, so that an rx reset keeps
+the counts.
+
+The USB reset bit is a pulse, because the host reaches the register through
+the domain that it resets. Bits 11:8 of DOMAIN_RESET and STATUS show the
+rx, tx, sdram and usb domains in reset, seen in clk_core through a two-flop
+synchronizer.
 
 The host bridge's two crossing FIFOs are the speed bridge's cdc_fifo with
 one lane a side and one block RAM each, so they share its flush handshake.
-A reset of either domain empties both sides, and neither side accepts a
-word until both domains are out of reset.
+A reset of either domain of any crossing FIFO empties both sides, and
+neither side accepts a word until both domains are out of reset.
 
 Clock crossings of the top level
 ================================
@@ -196,43 +245,3 @@ through the fourth PLL, which removes the insertion delay. With the PLL the
 input setup needs t_in of at most 2.1 ns to keep 0.2 ns of margin. The FIFO
 bus registers sit in the I/O cells, except those of usb_data[9], whose
 budget is given in the external interface budgets.
-
-Floorplan
-=========
-
-nextpnr has no region constraints in the LPF, but its Python interface
-creates rectangular regions and constrains cells to them. The full place
-and route runs ``flow/full/floorplan.py`` before placement. Its regions are
-on the tile grid (x from 0 at the left edge to 126, y from 0 at the top
-to 95).
-
-=========  =======  ======  ==================================================
-Region     x        y       Cells
-=========  =======  ======  ==================================================
-receive    2-22     2-93    receive link
-transmit   104-124  2-93    transmit link
-trace      23-103   2-25    trace capture and SDRAM controller
-lane0      2-124    2-46    engine 0, tile buffer 0, level buffer 0
-lane1      2-124    47-93   engine 1, tile buffer 1, level buffer 1
-host       23-103   76-93   host bridge
-usb_ctrl   2-30     2-20    USB FIFO control part, beside the flags and strobes
-usb_near   2-52     2-20    USB pad group of bits 31:24
-usb_left   2-30     76-93   USB pad group of bits 9:0
-usb_right  96-124   76-93   USB pad group of bits 23:10
-usb_ad3    14-22    86-93   fabric registers of usb_data[9], beside AD3
-=========  =======  ======  ==================================================
-
-A cell belongs to the region whose prefix of its name is the longest, so the
-USB parts leave the host region. The register hops between the USB parts
-are left to the placer, which spreads each chain along its route.
-
-The device has its 156 multipliers in three rows of 52 (y = 10, 34 and 58)
-and its 208 block RAMs in four rows of 52 (y = 22, 46, 70 and 82). Each
-lane spans the full width of the logic, so lane 0 holds multiplier rows 10
-and 34 and block RAM rows 22 and 46, and lane 1 multiplier row 58 and block
-RAM rows 70 and 82, and the lanes overlap the link, trace and host regions.
-The speed bridges and the top-level logic are left free, because each
-bridge has one side in a link domain and one in the core. The script writes
-the LUTs, flip-flops, block RAMs and multipliers that each region needs and
-holds to floorplan.txt beside the log, and stops the run before placement
-when a region or the device cannot hold its cells.

@@ -264,7 +264,7 @@ Global registers
      - DOMAIN_RESET
      - RW
      - 0
-     - reset asserted at the acknowledge, see `Domain reset bits`_
+     - reset asserted at the acknowledge, see `Contention and ordering`_
      - 0 rx, 1 tx and 2 sdram held in reset while set, 3 usb reset pulse
        (a write of 1 starts 64 core cycles of reset, reads 1 while it
        lasts), 11:8 rx, tx, sdram and usb in reset now (read only)
@@ -650,7 +650,7 @@ that of engine 0 and the second that of engine 1.
      - TABLE_COMMIT
      - W
      - 0
-     - at the next TU start, see `Table writes and commits`_
+     - at the next TU start, see `Contention and ordering`_
      - 0 write 1 to mark a commit pending
    * - 0x1000, 0x2000
      - TABLE_STATUS
@@ -800,137 +800,240 @@ parsed in step.
 Contention and ordering
 =======================
 
-The cases below are every place where two requests can meet on one address
-or resource. Each gives what is observed at the ports and registers.
+The table gives every place where two requests can meet on one address or
+resource, what is observed at the ports and registers, and the test that
+shows it. Register accesses never meet one another, because the host bridge
+is the only bus master and issues one access at a time in command order,
+waiting for the acknowledge before it parses the next command.
 
-Register accesses
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
 
-Register accesses are serialized. The host bridge is the only bus master
-and issues one access at a time, in command order, and waits for the
-acknowledge before it parses the next command. A READ that follows a WRITE
-to the same register therefore returns the written value, including for
-CLOSE_IDLE and the receive CONTROL, whose writes are applied in their own
-clock before the acknowledge returns. A write to DOMAIN_RESET or to the trace
-CONTROL starts an action that ends later, and a READ that follows may still
-show the old state of STATUS bits 11:8 or of trace STATUS bit 10.
-
-A receive CONTROL write that times out because rx_sclk is stopped stays
-pending in the handshake and is carried out when rx_sclk returns, unless a
-core reset comes first. Every receive read while rx_sclk is stopped returns
-0 after 67 cycles.
-
-A transmit register access while the tx domain is in reset or has no clock
-returns 0xBAD0_ADD5 after 67 core cycles, and a write is then lost.
-
-Counters in another clock domain
---------------------------------
-
-A read of a receive or transmit counter returns the value held in that
-counter's own clock at some cycle between the request and the acknowledge,
-never a value torn between two counts. The trace registers copied from the
-SDRAM side are a consistent set taken at one SDRAM cycle. A clear and a count
-in the same cycle leave the counter at 0, so the event of that cycle is not
-counted. This holds for the receive counters (CONTROL bit 0), the tile
-buffer counters, and the trace DROPPED count.
-
-Table writes and commits
-------------------------
-
-A shadow entry written before the engine starts copying is part of that
-commit. An entry write or read that arrives while the copy runs is held, so
-its acknowledge is delayed by up to 190 cycles, and a write then lands in the
-shadow bank for the next commit. A commit written while one is pending is
-merged with it and the epoch steps once. A commit written in the cycle that
-the copy starts stays pending and takes effect at the following TU start.
-A pending commit waits indefinitely while no TU arrives, and a lost report
-never applies it. TABLE_STATUS shows bit 8 set until the copy starts.
-
-Output order
-------------
-
-An ORDER write while a TU is being packed does not change that TU. The packer
-takes the order when it starts a TU, so the first TU that it starts after the
-write uses the new order, and its record's order bit shows it. TUs already
-committed and not yet started also use the new order.
-
-Receive link
-------------
-
-Blocks of the two candidates may follow each other with no gap, the header
-of one directly after the trailer of the other. Each block is checked against
-its own candidate's state and stored in its own block store, so both are
-accepted and neither affects the other's counters. The relative order of the
-two candidates' output words is free, because each candidate has its own
-bridge, engine and output.
-
-Trace capture
--------------
-
-Both engines can give a trace record in the same core cycle. The record FIFO
-takes both, engine 0 first, so in the ring engine 0's record is at the lower
-address. When the FIFO is full, both records are counted in DROPPED, and
-DROP_FIRST takes engine 0's record and DROP_LAST engine 1's. Records that
-arrive while a capture is starting or stopping are neither written nor
-counted.
-
-A TRACE command while a capture runs is answered with status 1 and no words.
-The host bridge does not pass that request to the trace unit, so trace
-STATUS bit 3 stays clear. A TRACE command answered with status 0 is always
-followed by its count words, because the trace unit takes the request one
-core cycle after the header on the readiness that the header was answered
-from. If an SDRAM reset cuts that readback, even before its first word, each
-word that could not be read is sent as 0xFFFF_FFFF. A READ_POSITION write or
-a start while a readback runs is refused and sets STATUS bit 3. A stop ends the capture after the
-record in hand, and a later TRACE command reads the frozen ring. A RING_WORDS
-write while a capture runs or a trace is held changes neither, and takes
-effect at the next start.
-
-SDRAM refresh
--------------
-
-A refresh falls due every 880 SDRAM cycles and goes ahead of writes and
-reads. A write burst that is running when it falls due ends in the next
-cycle with BURST TERMINATE, followed by a precharge of all banks, the
-refresh, an activate of the same row and a WRITE at the next column. A read
-chunk of up to 32 words finishes first. No record is lost, because the record
-FIFO holds the records that arrive meanwhile.
-
-Domain reset bits
------------------
-
-A DOMAIN_RESET bit written while traffic runs resets its domain as in
-`Resets of one domain`_, and the domain stays in reset for as long as bits
-0 to 2 are set, or for 64 core cycles for bit 3. Bits 11:8 show the reset two
-core cycles after it is asserted, and after its release three cycles of the
-domain's own clock and two core cycles later.
-
-Test-tile injection
--------------------
-
-While CONTROL bit e is set, tile buffer e takes its words from the host and
-the speed bridge of candidate e sees no ready. Link traffic for that
-candidate then backs up into the inbound FIFO (2,048 words) and the receive
-block store. Once the block store is full, further blocks of the candidate
-are dropped whole, counted in receive counter 8, and their TUs are reported
-as lost at the next descriptor. When the bit is cleared the held words
-continue. The select switches at once, so it must be changed only between
-TUs on both sources. A switch in the middle of a TU mixes words of two TUs in
-the tile buffer, which counts the mismatch in FRAMING and frames the words by
-their count. A TILE command for an engine whose select is clear is refused
-(Host command protocol), so the host must set the select first, and a TILE
-command sent right behind that CONTROL write is accepted. The select is
-judged only when the TILE header is taken. If it fell while an accepted
-command runs, the injector would wait with every command behind it until
-the select is set again, but only a CONTROL write, itself a command, or a
-core reset, which drops the command under way, can change it.
-
-Transmit merge
---------------
-
-The transmit link sends whole blocks. When both candidates have a closed
-block ready, it alternates between them, starting with candidate 0 after a tx
-reset. When only one has a block ready, that one is sent.
+   * - Requests that meet
+     - Outcome
+     - Shown by
+   * - A READ behind a WRITE to the same register
+     - The READ returns the written value, including for CLOSE_IDLE and the
+       receive CONTROL, whose writes are applied in their own clock before
+       the acknowledge returns. A write to DOMAIN_RESET or to the trace
+       CONTROL starts an action that ends later, so a READ behind it may
+       still show the old STATUS bits 11:8 or trace STATUS bit 10.
+     - top-level registers scenario, every access in command order and
+       every writable register read back
+   * - A global CONTROL write beside a DOMAIN_RESET write
+     - The two are applied one after the other in command order. A write
+       of DOMAIN_RESET bit 3 empties the host FIFOs when the USB reset
+       arrives, so a command sent behind it can be lost, and the host must
+       wait for the pulse to end (64 core cycles) before it sends the next
+       command.
+     - top-level registers and resets scenarios, which wait; no test sends a
+       command right behind the pulse
+   * - A receive CONTROL write while DOMAIN_RESET bit 0 holds the rx
+       domain
+     - The receive registers take the core reset only, so the write is
+       served while rx_sclk runs. A clear clears the counters. A retrain
+       adds nothing to the training that the release of the rx reset
+       starts.
+     - no test
+   * - A receive register access while rx_sclk is stopped
+     - A read returns 0 after 67 core cycles. A CONTROL write that times
+       out this way stays pending in the handshake and is carried out when
+       rx_sclk returns, unless a core reset comes first.
+     - top-level registers scenario (LINK read with the clock stopped),
+       receive link testbench, clock_stop case
+   * - A transmit register access while the tx domain is in reset or has
+       no clock
+     - The access is acknowledged after 67 core cycles with 0xBAD0_ADD5, and
+       a write is lost.
+     - top-level registers scenario (CLOSE_IDLE read during a tx reset);
+       no test writes
+   * - A trace CONTROL start while DOMAIN_RESET bit 2 holds the sdram
+       domain
+     - The record FIFO is closed, so the start is dropped. STATUS bit 0
+       returns to 0 a cycle later and bit 3 is not set. The host starts
+       again once STATUS bit 5 shows the SDRAM initialized.
+     - no test
+   * - A register read in the first core cycle after a core reset
+     - Global, bridge, host, tile and level registers answer with their
+       reset values in 3 cycles. An engine table entry access is held until
+       the default tables are loaded (about 440 cycles) and then returns
+       the default. Trace STATUS shows nothing captured or present until
+       the FIFOs reopen, after which a frozen ring is present again.
+       Receive registers read the cleared counters once the gearing has
+       restarted.
+     - register decoder testbench, engine testbench (resets runs), trace
+       unit testbench (reset run), receive link testbench (core_reset case)
+   * - A register read in the first core cycle after an rx reset
+     - Served as before the reset, because the receive registers and
+       counters take the core reset only. STATUS bit 1 reads 0 until the
+       link realigns.
+     - receive link testbench, rx_reset case; top-level resets scenario
+   * - A register read in the first core cycle after a tx reset
+     - A transmit register access waits until both sides of its handshake
+       are open and is then served with the reset values. STATUS (0x0200)
+       answers in 3 cycles.
+     - no test reads in that cycle; the top-level registers scenario reads
+       CLOSE_IDLE 2 us after the release
+   * - A register read, a readback request and a record in the first core
+       cycle after an sdram reset
+     - The read is served at once with STATUS bit 4 set and bits 0 and 1
+       clear. The readback request is refused (bit 3) and sends no word.
+       A record offered in that cycle is counted in DROPPED, because the
+       record FIFO reopens some cycles after the release.
+     - trace unit testbench, reset run
+   * - A command in the first cycles after a usb reset
+     - The command is parsed and answered normally. After a reset that cut
+       a readback it waits as described in `Resets of one domain`_.
+     - host bridge testbench; top-level resets scenario (ID read) and
+       trace_usb_reset scenario (trace STATUS read waiting as the reset
+       ends)
+   * - DOMAIN_RESET bits 11:8 beside the reset they show
+     - A bit shows the reset two core cycles after it is asserted, and
+       clears three cycles of the domain's own clock and two core cycles
+       after its release. The domain stays in reset as long as bits 0 to 2
+       are set, or for 64 core cycles for bit 3.
+     - top-level registers scenario (sdram and tx held in reset)
+   * - A read of a receive counter in the rx_sclk cycle in which it counts
+     - The read takes a free cycle of the counter RAM and adds what waits
+       for that counter, so it returns the count at one rx_sclk cycle
+       between the request and the acknowledge, never a value torn between
+       two counts. An event that the read does not include is counted by
+       the next read.
+     - receive link testbench, counters and waiting cases
+   * - A read of a transmit counter in the tx_sclk cycle in which it counts
+     - The read returns the value held in tx_sclk at the cycle in which the
+       request is served, and the event of that cycle appears in the next
+       read.
+     - no test reads a transmit counter while it counts
+   * - A read of a clk_core counter (tile buffer, host bridge, trace
+       DROPPED) in the cycle in which it counts
+     - The read returns the count before that cycle's event, which appears
+       in the next read. The trace registers copied from the SDRAM side are
+       one consistent set taken at one SDRAM cycle.
+     - no test singles out that cycle
+   * - A clear and a count in one cycle
+     - The counter is left at 0 and the event of that cycle is not counted.
+       This holds for the receive counters (CONTROL bit 0), the tile buffer
+       counters and the trace DROPPED count.
+     - receive link testbench, counters case (a clear in traffic); the
+       same cycle is not singled out
+   * - HIGH_WATER_CLR beside a rising inbound or outbound level
+     - Both marks of the bridge take the level of the clear's cycle, so a
+       level that rises in that cycle is kept and every higher level before
+       it is forgotten. The other bridge's marks are unchanged.
+     - speed bridge testbench (clear in traffic); top-level registers
+       scenario (bridge 1 cleared, bridge 0 kept)
+   * - A trace CONTROL bit 3 clear beside a new record FIFO level
+     - HIGH_WATER reads 0 after the clear, and the level of the clear's own
+       cycle is not recorded. It follows the level again from the next
+       cycle.
+     - top-level registers scenario clears at idle; no test clears in
+       traffic
+   * - A table entry write while a commit is pending, before the copy
+       starts
+     - The entry is part of that commit.
+     - no test
+   * - A table entry write or read while the engine copies a bank
+     - The access is held, so its acknowledge is delayed by up to 190
+       cycles, and a write then lands in the shadow bank for the next
+       commit.
+     - engine testbench, shadow writes once TABLE_STATUS shows the commit
+       taken, checked per epoch
+   * - A TABLE_COMMIT write while a commit is pending
+     - The two are merged and the epoch steps once. A commit written in the
+       cycle in which the copy starts stays pending and takes effect at the
+       following TU start. TABLE_STATUS shows bit 8 set until the copy
+       starts.
+     - no test writes a second commit while one is pending
+   * - A pending commit with no TU behind it, or followed by a lost report
+     - The commit waits while no TU arrives, and a lost report never applies
+       it.
+     - top-level registers scenario (commit pending after 5 us); engine
+       testbench (lost reports among commits)
+   * - An ORDER write while the packer sends a TU
+     - That TU keeps its order. The first TU that the packer starts after
+       the write uses the new order, and its record's order bit shows it.
+     - level buffer testbench, ORDER written at random times in traffic,
+       every TU checked in one order allowed by the writes
+   * - An ORDER write between TUs
+     - The next TU that the packer starts uses the new order, including TUs
+       already committed and not yet started.
+     - level buffer testbench, as above
+   * - TILE injection into one engine beside link traffic for it
+     - While CONTROL bit e is set, tile buffer e takes its words from the
+       host and speed bridge e sees no ready. Link traffic for candidate e
+       backs up into the inbound FIFO (2,048 words) and the receive block
+       store. Once the block store is full, further blocks of the candidate
+       are dropped whole, counted in receive counter 8, and their TUs are
+       reported lost at the next descriptor. When the bit is cleared the
+       held words continue. A TILE command for an engine whose select is
+       clear is refused with its words dropped, and one sent right behind
+       the CONTROL write that sets the select is accepted.
+     - host bridge testbench (refusal and acceptance); no test injects
+       tiles beside link traffic
+   * - CONTROL bit e changed in the middle of a TU
+     - The select switches at once, so the tile buffer receives words of
+       two TUs, counts the mismatch in FRAMING and frames the words by
+       their count. The select must be changed only between TUs on both
+       sources. It is judged only when a TILE header is taken, so only a
+       CONTROL write, itself a command, or a core reset can change it while
+       a TILE command runs.
+     - no test
+   * - Blocks of both candidates back to back on the receive link
+     - Both are accepted, each against its own candidate's state and into
+       its own block store, and neither changes the other's counters. The
+       relative order of the two candidates' output words is free.
+     - top-level clean and matched scenarios (random block lengths)
+   * - Closed blocks of both candidates ready at the transmit link
+     - The link alternates between them, starting with candidate 0 after a
+       tx reset. When only one has a block ready, that one is sent.
+     - transmit link testbench, saturated window
+   * - Trace records of both engines in one core cycle
+     - The record FIFO takes both, engine 0 first, so engine 0's record is at
+       the lower ring address. When the FIFO is full, both are counted in
+       DROPPED, DROP_FIRST takes engine 0's record and DROP_LAST engine 1's.
+     - trace unit testbench, rate run (both engines at full rate in
+       bursts, ring compared in FIFO order, drop count and first lost tag)
+   * - A trace record while a capture starts or stops
+     - The record is neither written nor counted.
+     - no test singles it out
+   * - A TRACE command while a capture runs
+     - It is answered with status 1 and no words. The host bridge does not
+       pass the request to the trace unit, so trace STATUS bit 3 stays
+       clear.
+     - top-level trace_wrap scenario
+   * - A readback request, a READ_POSITION write or a start beside a
+       running readback or capture
+     - A readback request that reaches the trace unit during a capture, and
+       a READ_POSITION write or a start while a readback runs, are refused
+       and set STATUS bit 3. A readback request that follows a present seen
+       in the cycle of a READ_POSITION write or a start is still taken. It
+       reads from the new position, and the start takes effect after that
+       readback.
+     - trace unit testbench, wrap run
+   * - A TRACE command answered with status 0 beside an sdram reset
+     - The count words always follow, because the trace unit takes the
+       request one core cycle after the header on the readiness that the
+       header was answered from. Words that an SDRAM reset cuts, even
+       before the first, are sent as 0xFFFF_FFFF and STATUS bit 7 is set.
+     - trace unit testbench, reset run
+   * - A stop while a capture runs
+     - The capture ends after the record in hand, and a later TRACE command
+       reads the frozen ring.
+     - top-level trace, trace_wrap and trace_usb_reset scenarios
+   * - A RING_WORDS write while a capture runs or a trace is held
+     - Neither changes. The size takes effect at the next start.
+     - trace unit testbench, wrap run (quarter ring)
+   * - An SDRAM refresh beside a write burst or a read
+     - A refresh falls due every 880 SDRAM cycles and goes first. A running
+       write burst ends in the next cycle with BURST TERMINATE, followed by
+       a precharge of all banks, the refresh, an activate of the same row
+       and a WRITE at the next column. A read chunk of up to 32 words
+       finishes first. No record is lost, because the record FIFO holds
+       the records that arrive meanwhile.
+     - trace unit testbench, rate run (157 refreshes in 1.11 ms of
+       capture, 0 records dropped)
 
 Resets of one domain
 ====================

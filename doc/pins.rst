@@ -37,7 +37,7 @@ pair, so the lanes use both kinds. Every receive pair has the on-chip
 100 ohm differential termination (``DIFFRESISTOR=100``).
 
 The database places the lower-left PLL input (LLC_GPLL0T_IN) on W2 in
-bank 6, not in bank 7, so the 25 MHz oscillator is in bank 6 at 2.5 V. It
+bank 6, not in bank 7, so the 25 MHz oscillator is in bank 6. It
 drives the core PLL directly and the other PLLs over the primary clock
 network. Reset, the four LEDs and the eight test header pins are in bank 7.
 The upper-left PLL input pair (C2/C1) is left free.
@@ -91,6 +91,10 @@ bitstream takes over.
 Standards, termination and drive
 ================================
 
+The pin table at the end of this page gives every pin of the plan with its
+bank, standard, termination, drive, pull and slew, generated from the LPF.
+The groups below summarize it.
+
 =================  ========  ===========  ==============  =======  ====
 Group              Standard  Termination  Drive           Pull     Slew
 =================  ========  ===========  ==============  =======  ====
@@ -98,8 +102,8 @@ receive link       LVDS      100 ohm      -               none     -
 transmit link      LVDS      at receiver  LVDS            none     -
 oscillator         LVCMOS25  none         -               none     -
 reset              LVCMOS25  none         -               up       -
-LEDs, test         LVCMOS25  none         device default  default  -
-SDRAM outputs      LVCMOS33  none         8 mA            default  fast
+LEDs, test         LVCMOS25  none         device default  down     -
+SDRAM outputs      LVCMOS33  none         8 mA            down     fast
 SDRAM data         LVCMOS33  none         8 mA            none     fast
 USB clock          LVCMOS33  none         -               none     -
 USB data, enables  LVCMOS33  none         8 mA            up       fast
@@ -110,8 +114,9 @@ USB strobes        LVCMOS33  none         8 mA            up       fast
 The ECP5 has no on-chip termination for LVCMOS, so series resistors on the
 board are assumed for the SDRAM and USB lines. nextpnr accepts ``DRIVE``
 only on 3.3 V pins, so the 2.5 V LED and test outputs keep the device
-default drive. The USB data, byte enables and strobes are pulled up so that
-an absent or unpowered FIFO chip reads as idle.
+default drive. A pin without a ``PULLMODE`` in the LPF keeps the device
+default, a pull-down. The USB data, byte enables and strobes are pulled up
+so that an absent or unpowered FIFO chip reads as idle.
 
 Checks
 ======
