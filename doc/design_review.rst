@@ -104,8 +104,10 @@ Plan review
        for each engine. The trace_wrap and trace_usb_reset scenarios replay
        their read-back records the same way. The replay runs in the
        testbench against the model library. The model tool's replay
-       command is tested by the model smoke test only. No trace of injected tiles is replayed, and the
-       optional capture of input words is not built.
+       command is tested by the model smoke test only. The inject
+       scenario replays the trace of a run with test tiles (5,419 records,
+       2,720 of them from injected tiles). The optional capture of input
+       words is not built.
    * - R8
      - With 4x4 TUs a level buffer holds 1,024 TUs, whose records need
        64 Kb with no block RAM left.

@@ -970,8 +970,10 @@ waiting for the acknowledge before it parses the next command.
        held words continue. A TILE command for an engine whose select is
        clear is refused with its words dropped, and one sent right behind
        the CONTROL write that sets the select is accepted.
-     - host bridge testbench (refusal and acceptance); no test injects
-       tiles beside link traffic
+     - host bridge testbench (refusal and acceptance); top-level inject
+       scenario (16 TUs of candidate 0 held behind the select and delivered
+       intact, 7 blocks of candidate 1 refused and their 19 TUs reported
+       lost)
    * - CONTROL bit e changed in the middle of a TU
      - The select switches at once, so the tile buffer receives words of
        two TUs, counts the mismatch in FRAMING and frames the words by
