@@ -55,8 +55,9 @@ out_high_water    out  12     largest outbound fill seen, in words, clk_core
 high_water_clear  in   1      while high, both marks follow the present fill
 ================  ===  =====  ==================================================
 
-The parameter ``DEPTH`` (2048) sets the words held by each FIFO. A word moves
-when valid and ready are both high on a rising edge. core_out_ready is high
+The parameters ``IN_DEPTH`` (2048) and ``OUT_DEPTH`` (1024) set the words
+held by the inbound and the outbound FIFO. A word moves when valid and ready
+are both high on a rising edge. core_out_ready is high
 only with room for two words, so a pair is never split.
 
 In the full image the receive link sits at the left edge, the transmit link
@@ -70,17 +71,18 @@ cycle.
 Crossing FIFO
 =============
 
-A FIFO has two banks of ``sram_1r1w_2clk`` (1,024 x 72, four EBR each, eight
-per FIFO and sixteen per bridge). Consecutive words go to alternate banks, so
-a two-word side reads or writes one word in each bank per cycle, whatever
-the alignment of the pair. The first valid word of a write goes to the bank
-after the last one written and a second word to the other bank, and lane 1
-alone counts as a first word. The outbound writer can therefore drop word 0
-of a pair without moving word 1. Each bank has its own write and read
-pointers, 11 bits in gray code, and each pointer advances by at most one step
-per cycle of its own clock. The reader visits the banks in the same order as
-the writer, so the order of words is kept. A FIFO with one lane on each side
-has a single bank of the full depth.
+A FIFO has two banks of ``sram_1r1w_2clk``, 1,024 x 72 in four EBR for the
+inbound FIFO and 512 x 72 in two EBR for the outbound FIFO, so a bridge holds
+twelve EBR. Consecutive words go to alternate banks, so a two-word side reads
+or writes one word in each bank per cycle, whatever the alignment of the
+pair. The first valid word of a write goes to the bank after the last one
+written and a second word to the other bank, and lane 1 alone counts as a
+first word. The outbound writer can therefore drop word 0 of a pair without
+moving word 1. Each bank has its own write and read pointers in gray code
+(11 bits inbound, 10 outbound), and each pointer advances by at most one
+step per cycle of its own clock. The reader visits the banks in the same
+order as the writer, so the order of words is kept. A FIFO with one lane on
+each side has a single bank of the full depth.
 
 Every pointer crossing goes through a two-flop ``cdc_sync`` without reset.
 Pointers are not reset either. They change only by one gray step, or are
@@ -88,6 +90,18 @@ zeroed by the flush handshake at a time when the other side is closed, so the
 far side never samples a multi-bit jump. Each side keeps its pointer after the
 next step ready in binary and in gray, so one incrementer serves the step and
 the full or empty compare.
+
+The synchronized pointer is registered once more before any compare or
+decode, so the last synchronizer stage drives a single flop and may be placed
+far from the logic that reads the pointer. This register is a plain stage of
+the sink domain and is not part of the synchronizer. It makes the far
+pointer one cycle older, which is safe in both directions. The write side
+then sees fewer reads than have happened and the read side fewer writes, so
+full and empty can only be held for a cycle longer and a side never sees
+room or data that is not there. Full and empty still rise in the cycle of
+the side's own step, because each is registered from the side's own pointer
+after the step of the same cycle. What must never be late is that rise,
+which the extra register does not touch.
 
 Writes reach the block RAM one cycle after they are accepted and the write
 pointer is published one cycle later as well, so a word is in the RAM before
@@ -115,10 +129,16 @@ one lane, two banks (outbound)   a cycle late
 
 A one-lane reader of two banks takes them in turn, so each bank needs a word
 only every other cycle, and the late pop keeps the reader's ready off the
-block RAM enable at the link clock. A word written into an empty FIFO is
-offered on the far side after two write cycles and about five read cycles.
-The inbound capture register and the outbound port register each add one
-cycle of the link clock.
+block RAM enable at the link clock.
+
+======================================  ===================================
+Latency                                 Cycles
+======================================  ===================================
+write into an empty FIFO until offered  2 write cycles and about 6 read
+read of a full FIFO until full falls    about 4 write cycles
+inbound capture register                1 rx cycle before the write
+outbound port register                  1 tx cycle after the read
+======================================  ===================================
 
 In the core domain the inbound fill is the synchronized write pointers less
 the read pointers plus the words held in the latches and output registers,
@@ -127,8 +147,9 @@ pointers. Both are registered before they update the high-water marks, which
 are cleared by core reset. While the core side of a FIFO is closed its fill
 is taken as zero, because the flush clears the pointers of the two sides at
 different times and their difference is then no fill (the testbench recorded
-marks of up to 3,672 words without this). A fill never exceeds DEPTH + 4
-words (2,052), so the 12-bit marks need no clamp. The parameters WRITE_LEVEL
+marks of up to 3,672 words without this). The inbound fill never exceeds
+IN_DEPTH + 4 words (2,052) and the outbound fill never exceeds OUT_DEPTH
+(1,024), so the 12-bit marks need no clamp. The parameters WRITE_LEVEL
 and READ_LEVEL leave out the fill of a side that nothing reads.
 
 With BLANK set, the input r_blank reads every lane's data as zero. The read
@@ -143,8 +164,8 @@ inbound FIFO (``READY_LAG`` = 1 of ``cdc_fifo``) writes the word from there in
 the next cycle whenever its side is open. rx_ready is a register loaded from the
 write level of each bank, so it does not depend on the write of the same
 cycle. The level is the write pointer less the read pointer, decoded from
-gray one cycle after its synchronizer and subtracted in the next. The read
-pointer only lags, which overstates the level. The write pointer is the
+gray one cycle after the register behind its synchronizer and subtracted in
+the next. The read pointer only lags, which overstates the level. The write pointer is the
 binding term:
 
 =====================================  =========================================
@@ -182,6 +203,32 @@ that the read side closes, so tx_valid falls one tx cycle after it did without
 the buffer, three tx cycles after the core reset. Zero fillers in the buffer
 are kept, because they already stand in for words that the flush dropped.
 
+Outbound depth
+--------------
+
+The outbound FIFO needs to hold only what the core side writes while the
+transmit link refuses the candidate's words. The transmit link takes words
+into two 256-word slots per candidate and refuses them only while both slots
+are closed. A slot is closed when it holds 256 words, is handed back when its
+last payload word has been read, and waits behind at most three blocks of the
+other candidate (transmit link, merge). The longest refusal starts when the
+second slot is full, which takes at least 256 cycles after the first slot
+closed, and ends when the first slot has waited for three blocks of 258 words
+and a training burst of 65 words and has then read its header and 256 payload
+words. That is at most 3 x 258 + 65 + 257 - 256 = 840 tx cycles, or 850 (7.1
+us) with ten cycles allowed for the framer's pipeline. In that time the core
+side writes at most two words per core cycle, 0.9 words per tx cycle, which is
+765 words. A depth of 1,024 words leaves 259 words (a quarter) to spare. With
+the other candidate idle the refusal is the training burst and one header,
+about 76 cycles and 69 words.
+
+A candidate whose results arrive faster than its share of the link for longer
+than that fills any depth. The core side then waits on core_out_ready, the
+results stay in the level buffer and nothing is lost, because every core-side
+path is back-pressured. The full-length runs at the full link rate read
+outbound high-water marks of 5 to 7 words, with the 2,048-word FIFO of that
+time.
+
 Flush handshake
 ===============
 
@@ -196,7 +243,7 @@ a_request (a)            set by reset a or by a request from b, side a closed
 a_release (a)            b has acknowledged, waiting for b_ack to fall
 b_request (b)            set by reset b until b sees a_request
 b_ack (b)                b is closed and empty, set one cycle after b_request falls
-settle count (a and b)   4 cycles after the handshake before a side opens
+settle count (a and b)   5 cycles after the handshake before a side opens
 =======================  ======================================================
 
 1. A reset of side a sets a_request. A reset of side b sets b_request, and
@@ -205,8 +252,8 @@ settle count (a and b)   4 cycles after the handshake before a side opens
    and then sets b_ack.
 3. Side a sees b_ack, zeroes its pointers and clears a_request in the same
    edge.
-4. Side b sees a_request fall, clears b_ack, counts four cycles and opens.
-5. Side a sees b_ack fall, counts four cycles and opens. A new b_request
+4. Side b sees a_request fall, clears b_ack, counts five cycles and opens.
+5. Side a sees b_ack fall, counts five cycles and opens. A new b_request
    during the release starts another round.
 
 A side in reset holds its flags, so step 2 or 3 waits until that side is out
@@ -215,8 +262,16 @@ is not open its ready or valid is low, and the first word after the flush is
 taken in the first cycle after the side opens (one cycle later on rx_ready
 and tx_valid, which are registered, see the inbound write port and the
 outbound read port). Side a zeroes its pointers only after side b has
-acknowledged, and side b opens at least six of its own cycles after side a
-zeroed them, so both sides start from zero. A reset
+acknowledged. The write pointer is published one write cycle after it is
+zeroed. Side b sees a_request fall at least one read cycle after the
+zeroing and opens seven cycles later. Its first read, in the next cycle,
+decides on a copy of the write pointer that the synchronizer captured four
+cycles before, at least five read cycles after the zeroing. Both sides
+therefore start from zero while one write cycle is shorter than five read
+cycles less the route. The slowest writer against the fastest reader is
+clk_core against tx_sclk, 2.2 read cycles (3.0 in the testbench's slow-core
+run). The settle count is five so that the register behind the synchronizer
+keeps this margin. A reset
 asserted while the other side has no clock (a stopped rx_sclk) still closes
 that other side, because the request flags are set asynchronously.
 
@@ -367,19 +422,18 @@ default heap placer, and the same netlist was also placed with
 ======  =======  ==========  ==========  ==========
 Seed    Placer   rx_clk      tx_clk      core_clk
 ======  =======  ==========  ==========  ==========
-1       heap     188.5 MHz   189.4 MHz   127.9 MHz
-2       heap     178.3 MHz   169.5 MHz   124.0 MHz
-1       static   188.4 MHz   183.7 MHz   138.6 MHz
-2       static   181.0 MHz   197.5 MHz   131.5 MHz
+1       heap     193.4 MHz   194.8 MHz   153.5 MHz
+2       heap     213.5 MHz   183.7 MHz   142.3 MHz
+1       static   211.2 MHz   205.6 MHz   161.0 MHz
+2       static   239.8 MHz   185.9 MHz   151.2 MHz
 ======  =======  ==========  ==========  ==========
 
-The figures come from the working tree of commit 753fd37 with the
-registered link ports, recorded in the speed bridge and transmit link run
-record under the link port registers (``make -C tests/bridge timing``, and
-the same with ``PLACER=static``). No limiting path starts or ends at a link
-port. rx_clk ends on the decode of the synchronized read pointer for the
-write level (5.3 to 5.6 ns, 1.92 ns of it logic), and tx_clk on the take
-from the FIFO into the skid buffer (5.1 to 5.9 ns).
+The figures come from the area and EBR reduction recorded in the buffer area
+run record (``make -C tests/bridge timing``, and the same netlist placed with
+``--placer static``). No limiting path starts or ends at a link port. rx_clk
+ends on the decode of the read pointer for the write level, now from the
+register behind the synchronizer (5.2 ns on seed 1, 1.71 ns of it logic),
+and tx_clk on the skid buffer and the empty flag.
 
 The full image synthesizes each module alone and then flattens the design,
 so the unit is counted the same way below, with LUT4 once, CCU2C twice and
@@ -388,19 +442,23 @@ TRELLIS_DPR16X4 six times.
 ===============  ======
 Resource         Count
 ===============  ======
-LUT4             984
-CCU2C            159
-TRELLIS_FF       1,354
+LUT4             1,029
+CCU2C            154
+TRELLIS_FF       1,416
 TRELLIS_DPR16X4  0
-DP16KD           16
-LUT equivalents  1,302
+DP16KD           12
+LUT equivalents  1,337
 ===============  ======
 
-A bridge is planned at 1,200 LUTs and 16 EBR, so it is 102 LUT equivalents
-over the plan. The registered link ports cost 66 LUT4, 22 CCU2C (the write
-level of the two inbound banks) and 264 flops (the inbound capture register,
-the outbound skid buffer and the level pipeline). Synthesized as one flat
-design it takes 930 LUT4, 159 CCU2C and 1,282 flops.
+A bridge is planned at 1,200 LUTs and 16 EBR, so it is 137 LUT equivalents
+over the plan and 4 EBR under it. Synthesized as one flat design it takes
+932 LUT4, 140 CCU2C and 1,342 flops. The inbound tail takes the words of a
+cycle and the filler off its count with one subtractor. The outbound tail
+keeps one adder for the record length and one for the count, because a
+single subtractor behind the word's flags lengthened the tx_clk path to
+154.6 MHz on seed 2. The room compare of the inbound write level is bit
+logic, and the settle counts of the flush handshake are shifts of ones, so
+neither takes a carry chain.
 
 Verification
 ============
@@ -420,15 +478,16 @@ slow_core  7.9 ns      25.0 ns     8.333 ns
 
 Each run holds the core side until the inbound FIFO is full and checks the
 high-water mark (2,040 to 2,056) and its clear. It then fills both FIFOs
-behind stalled readers and releases them, and requires two words in every
+behind stalled readers, checks the outbound mark at full (1,016 to 1,028,
+with core_out_ready low) and releases them, and requires two words in every
 core cycle on the inbound side (one fewer is allowed at the edges of the
 window) and one word in every tx cycle on the outbound side. It then resets each domain
 alone six times in mid-traffic at random offsets, with valid and ready held
 high through the reset and in the first cycle after it, resets the core
 domain once while tx_ready has been low for 3 us, so that the skid buffer
 holds words when the flush arrives, and finally stops rx_sclk for 18 us
-during a long rx reset. Both high-water marks must stay within 2,052 words in
-every core cycle of the run. A scoreboard per direction accepts
+during a long rx reset. The high-water marks must stay within 2,052 words
+inbound and 1,028 outbound in every core cycle of the run. A scoreboard per direction accepts
 only the words sent, in order, except that after a reset the stream may jump
 to a later word with sot, and a cut TU may end in zero words with eot and dmg
 on the last, exactly as long as the tracked TU. No word sent after the reset
@@ -450,7 +509,9 @@ no writer resync, no read-side clear, no full flag, no request from a read
 side reset, a pop taken a cycle late on every reader, a ready slack of one
 word per bank, a skid buffer that keeps its words through a flush and an
 inbound fill counted while its core side is closed. The last ``make check``
-printed 109 passed, 0 failed.
+printed 112 passed, 0 failed. The outbound check at full fails on the
+``no_full`` fault with a mark of 2,046.
 
-The settle count is a margin that a zero-skew simulation cannot exercise, so
-no planted fault covers it.
+The settle count and the register behind each pointer synchronizer are
+margins that a zero-skew simulation cannot exercise, so no planted fault
+covers them.

@@ -62,9 +62,9 @@ read away from an address while it may be written.
 
 The mixed wrapper takes ``DEPTH`` and ``WIDTH`` of the narrow word and
 ``WRITE_WORDS`` and ``READ_WORDS`` of 1 and 2 (either way round). A wide
-word holds the narrow word at the even address in its low half. The speed
-bridges use it as 2,048 x 72 on the link side and 1,024 x 144 on the core
-side.
+word holds the narrow word at the even address in its low half. No unit
+uses it at present, because the crossing FIFOs of the speed bridges move two
+words a cycle through two banks of ``sram_1r1w_2clk``.
 
 ``sram_1rw1r`` has no read enable. Both ports read at every edge, and each
 read returns its data one cycle after the edge that samples its address and
@@ -94,12 +94,13 @@ Depth              Tile shape               Sizes in use   EBR
 up to 512          512 x 36                 256 x 36       1
                                             512 x 36       1
                                             512 x 64       2
+                                            512 x 72       2
 up to 1,024        1,024 x 18               1,024 x 72     4
-up to 2,048        2,048 x 9                2,048 x 72     8
+up to 2,048        2,048 x 9
 up to 4,096        4,096 x 4
 up to 8,192        8,192 x 2
 up to 16,384       16,384 x 1
-mixed, 2,048       2,048 x 9 / 1,024 x 18   2,048 x 72     8
+mixed, 2,048       2,048 x 9 / 1,024 x 18
 =================  =======================  =============  =====
 
 A 256-entry queue of 64-bit words needs two tiles, because one tile moves at
@@ -296,6 +297,11 @@ input on top of a 32 x 32 TU that is still arriving (64 slots each) and for
 the entries still on their way to the queue.
 
 A slot is free again once the read of the TU's last group has been issued.
+The count of freed slots is then loaded from the read base, which already
+stands past the TU, because the next TU leaves the queue no earlier than in
+that cycle. At most one TU ends in an input cycle, because a TU has at least
+four words, so the write base needs one adder and the word index one
+incrementer.
 
 Registers
 ---------
@@ -409,6 +415,12 @@ zero. A record enables no level source and is ORed into the first word.
 Records are read ahead into a two-entry buffer at two cycles per record, so
 a run of TUs without level words leaves at one TU every two cycles.
 
+The counts of released slots and of released TUs are loaded from the
+packer's own counts at a TU's last issue, because the next TU is taken no
+earlier than in that cycle. The count of stored records is loaded from the
+commit count, because commits are at least two cycles apart. None of the
+three needs an adder of its own.
+
 Registers
 ---------
 
@@ -440,14 +452,14 @@ units. The run and the figures before it are recorded in
 ==============================  ===  =====  =====  =====  =====  =====  ======  ======
 Unit                            EBR  LUT4   CCU2C  LUTs   Plan   FF     Seed 1  Seed 2
 ==============================  ===  =====  =====  =====  =====  =====  ======  ======
-Coefficient tile buffer         17   2,871  126    3,123  1,500  1,947  90.4    93.4
-Level buffer and output packer  17   1,906  76     2,058  1,200  1,331  76.0    80.4
+Coefficient tile buffer         17   3,060  114    3,288  1,500  1,935  101.4   95.0
+Level buffer and output packer  17   2,427  60     2,547  1,200  1,333  83.7    77.3
 ==============================  ===  =====  =====  =====  =====  =====  ======  ======
 
 The seed columns give Fmax in MHz against the 72 MHz target. Both units
 remain above their plan. The parts below were measured by removing each one
-from the RTL and synthesizing again. The tile buffer was measured before the
-last reduction, which changed only its control logic.
+from the RTL and synthesizing again, before the last two reductions, which
+changed only control logic.
 
 ===============================================================  =====
 Part                                                             LUTs

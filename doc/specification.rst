@@ -496,7 +496,11 @@ the 2,048-word inbound FIFO and the 512-word block store of a candidate
 absorb about 210 us of it, after which the receive link refuses blocks
 (rule 5) and the next descriptor reports their TUs lost. The upstream
 board must therefore keep each candidate's share of the link below 90%
-averaged over 200 us, which 1080p60 traffic does with a wide margin. The engine takes one
+averaged over 200 us, which 1080p60 traffic does with a wide margin. The
+outbound FIFO of each bridge holds 1,024 words. The transmit link refuses a
+candidate's words for at most 850 of its cycles (7.1 us), in which the core
+side writes at most 765 words, and results that arrive faster than the link
+takes them for longer wait in the level buffer. The engine takes one
 group per cycle and at most two idle cycles per TU. At g = 1 it needs
 3 x 11.664 = 35.0 M cycles/s of 54 M, a load of 65%. Larger TUs load it
 less.

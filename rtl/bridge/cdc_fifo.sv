@@ -3,7 +3,9 @@ module cdc_fifo #(
   parameter int DEPTH = 2048,
   parameter int WRITE_LANES = 1,
   parameter int READ_LANES = 1,
-  parameter int SETTLE = 4,
+  // five settle cycles keep the reader closed until the cleared write
+  // pointer has passed its synchronizer and the register behind it
+  parameter int SETTLE = 5,
   // a side whose fill level nobody reads can leave it out
   parameter bit WRITE_LEVEL = 1'b1,
   parameter bit READ_LEVEL = 1'b1,
@@ -98,10 +100,20 @@ module cdc_fifo #(
       $error("cdc_fifo: READY_LAG needs one write lane");
     end
 
+    // the compare with a constant is bit logic, which is smaller than a
+    // carry chain
+    function automatic logic within_limit(input logic [AW:0] level);
+      logic result;
+      result = 1'b1;
+      for (int i = 0; i <= AW; i++)
+        result = level[i] == READY_LIMIT[i] ? result : READY_LIMIT[i];
+      return result;
+    endfunction
+
     always_comb begin
       room = 1'b1;
       for (int b = 0; b < BANKS; b++)
-        if (bank_wlevel[b] > READY_LIMIT)
+        if (!within_limit(bank_wlevel[b]))
           room = 1'b0;
     end
 

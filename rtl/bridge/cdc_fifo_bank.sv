@@ -50,11 +50,23 @@ module cdc_fifo_bank #(
   logic [AW:0] rptr_next;
   logic [AW:0] rptr_gray;
   logic [AW:0] rptr_gray_next;
+  logic [AW:0] rptr_gray_synced;
+  logic [AW:0] wptr_gray_synced;
   logic [AW:0] rptr_gray_wside;
   logic [AW:0] wptr_gray_rside;
 
-  cdc_sync #(.WIDTH(AW + 1)) u_rptr_sync (.clk(wclk), .d(rptr_gray), .q(rptr_gray_wside));
-  cdc_sync #(.WIDTH(AW + 1)) u_wptr_sync (.clk(rclk), .d(wptr_published), .q(wptr_gray_rside));
+  cdc_sync #(.WIDTH(AW + 1)) u_rptr_sync (.clk(wclk), .d(rptr_gray), .q(rptr_gray_synced));
+  cdc_sync #(.WIDTH(AW + 1)) u_wptr_sync (.clk(rclk), .d(wptr_published), .q(wptr_gray_synced));
+
+  // Each synchronized pointer is registered once more before its compares,
+  // so the last synchronizer stage drives a single flop and may sit far from
+  // the logic. The far pointer is then a cycle older, which only holds full
+  // or empty a cycle longer.
+  always_ff @(posedge wclk)
+    rptr_gray_wside <= rptr_gray_synced;
+
+  always_ff @(posedge rclk)
+    wptr_gray_rside <= wptr_gray_synced;
 
   // write side
   // the pointer after the next step is kept ready in binary and gray, so one

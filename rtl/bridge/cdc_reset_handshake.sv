@@ -12,14 +12,12 @@ module cdc_reset_handshake #(
   output logic b_clear
 );
 
-  localparam int SW = $clog2(SETTLE + 1);
-
   logic a_request;
   logic a_release;
-  logic [SW-1:0] a_settle;
+  logic [SETTLE:0] a_settle;
   logic b_request;
   logic b_ack;
-  logic [SW-1:0] b_settle;
+  logic [SETTLE:0] b_settle;
   logic b_request_seen;
   logic b_ack_seen;
   logic a_request_seen;
@@ -59,23 +57,17 @@ module cdc_reset_handshake #(
   // pointers on side a are zeroed only once side b has closed
   assign a_clear = a_request & b_ack_seen;
 
-  logic a_settled;
-
+  // settle counts as a shift of ones, which needs no adder
   always_ff @(posedge a_clk or negedge a_rst_n) begin
-    if (!a_rst_n) begin
+    if (!a_rst_n)
       a_settle <= '0;
-      a_settled <= 1'b0;
-    end else if (a_request || a_release || b_request_seen) begin
+    else if (a_request || a_release || b_request_seen)
       a_settle <= '0;
-      a_settled <= 1'b0;
-    end else begin
-      if (a_settle != SW'(SETTLE))
-        a_settle <= a_settle + 1'b1;
-      a_settled <= a_settle == SW'(SETTLE);
-    end
+    else
+      a_settle <= {a_settle[SETTLE-1:0], 1'b1};
   end
 
-  assign a_open = a_settled && !b_request_seen;
+  assign a_open = a_settle[SETTLE] && !b_request_seen;
 
   // b_request falls one cycle before b_ack rises, so a never sees a stale request
   always_ff @(posedge b_clk or negedge b_rst_n) begin
@@ -94,22 +86,15 @@ module cdc_reset_handshake #(
 
   assign b_clear = a_request_seen;
 
-  logic b_settled;
-
   always_ff @(posedge b_clk or negedge b_rst_n) begin
-    if (!b_rst_n) begin
+    if (!b_rst_n)
       b_settle <= '0;
-      b_settled <= 1'b0;
-    end else if (b_request || b_ack || a_request_seen) begin
+    else if (b_request || b_ack || a_request_seen)
       b_settle <= '0;
-      b_settled <= 1'b0;
-    end else begin
-      if (b_settle != SW'(SETTLE))
-        b_settle <= b_settle + 1'b1;
-      b_settled <= b_settle == SW'(SETTLE);
-    end
+    else
+      b_settle <= {b_settle[SETTLE-1:0], 1'b1};
   end
 
-  assign b_open = b_settled && !a_request_seen;
+  assign b_open = b_settle[SETTLE] && !a_request_seen;
 
 endmodule

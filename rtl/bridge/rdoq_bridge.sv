@@ -1,5 +1,6 @@
 module rdoq_bridge #(
-  parameter int DEPTH = 2048
+  parameter int IN_DEPTH = 2048,
+  parameter int OUT_DEPTH = 1024
 ) (
   // inbound, rx to core
   input  logic         rx_clk,
@@ -33,7 +34,8 @@ module rdoq_bridge #(
 
   import rdoq_pkg::*;
 
-  localparam int LW = $clog2(DEPTH) + 1;
+  localparam int IN_LW = $clog2(IN_DEPTH) + 1;
+  localparam int OUT_LW = $clog2(OUT_DEPTH) + 1;
 
   // inbound capture
   // The link's word is registered before any decision, and rx_ready is a
@@ -56,7 +58,7 @@ module rdoq_bridge #(
   logic          in_w_open;
   logic          in_skip;
   logic          in_keep;
-  logic [LW-1:0] in_w_level;
+  logic [IN_LW-1:0] in_w_level;
 
   assign in_keep = in_take && (!in_skip || in_word[FLAG_SOT]);
 
@@ -74,11 +76,11 @@ module rdoq_bridge #(
   logic [1:0]   in_r_valid;
   logic [1:0]   in_r_take;
   logic [143:0] in_r_data;
-  logic [LW:0]  in_r_level;
+  logic [IN_LW:0] in_r_level;
   logic         in_r_blank;
 
   cdc_fifo #(
-    .WIDTH(72), .DEPTH(DEPTH), .WRITE_LANES(1), .READ_LANES(2), .WRITE_LEVEL(1'b0), .BLANK(1'b1),
+    .WIDTH(72), .DEPTH(IN_DEPTH), .WRITE_LANES(1), .READ_LANES(2), .WRITE_LEVEL(1'b0), .BLANK(1'b1),
     .READY_LAG(1)
   ) u_inbound (
     .wclk(rx_clk), .wrst_n(rx_rst_n), .w_open(in_w_open),
@@ -102,7 +104,7 @@ module rdoq_bridge #(
   logic          out_skip;
   logic          out_skip_mid;
   logic [1:0]    out_keep;
-  logic [LW-1:0] out_w_level;
+  logic [OUT_LW-1:0] out_w_level;
 
   assign core_out_ready = out_w_ready;
   assign out_keep[0] = core_out_valid[0] && (!out_skip || core_out_data[FLAG_SOT]);
@@ -123,11 +125,11 @@ module rdoq_bridge #(
   logic        out_r_valid;
   logic        out_r_take;
   logic [71:0] out_r_data;
-  logic [LW:0] out_r_level;
+  logic [OUT_LW:0] out_r_level;
   logic        out_r_blank;
 
   cdc_fifo #(
-    .WIDTH(72), .DEPTH(DEPTH), .WRITE_LANES(2), .READ_LANES(1), .READ_LEVEL(1'b0), .BLANK(1'b1)
+    .WIDTH(72), .DEPTH(OUT_DEPTH), .WRITE_LANES(2), .READ_LANES(1), .READ_LEVEL(1'b0), .BLANK(1'b1)
   ) u_outbound (
     .wclk(core_clk), .wrst_n(core_rst_n), .w_open(out_w_open),
     .w_valid(out_keep), .w_ready(out_w_ready), .w_data(core_out_data), .w_level(out_w_level),
@@ -143,11 +145,11 @@ module rdoq_bridge #(
     .out_valid(tx_valid), .out_ready(tx_ready), .out_data(tx_word)
   );
 
-  // high-water marks; a fill never exceeds DEPTH + 4 words
+  // high-water marks; a fill never exceeds the depth + 4 words
   logic [11:0] in_level;
   logic [11:0] out_level;
 
-  if (DEPTH + 4 > 4095) begin : g_too_deep
+  if (IN_DEPTH + 4 > 4095 || OUT_DEPTH + 4 > 4095) begin : g_too_deep
     $error("rdoq_bridge reports fill levels in 12 bits");
   end
 

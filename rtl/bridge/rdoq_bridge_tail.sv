@@ -60,7 +60,6 @@ module rdoq_bridge_tail #(
   logic                flush_seen;
   logic [LANES-1:0]    taken;
   logic [LANES*72-1:0] taken_data;
-  logic [8:0]          remaining_tracked;
 
   // what each port option hands to the tracking below
   logic [LANES-1:0]    handed;
@@ -68,13 +67,6 @@ module rdoq_bridge_tail #(
   logic                filler_advance;
   logic [1:0]          filler_count;
 
-  // words handed on are tracked a cycle later, off the output path
-  always_comb begin
-    remaining_tracked = remaining;
-    for (int i = 0; i < LANES; i++)
-      if (taken[i])
-        remaining_tracked = track(remaining_tracked, taken_data[i*72 +: 72]);
-  end
 
   if (PORT_REGISTER && LANES != 1) begin : g_bad_lanes
     $error("rdoq_bridge_tail: PORT_REGISTER needs one lane");
@@ -84,7 +76,7 @@ module rdoq_bridge_tail #(
     assign fifo_take = (completing || !out_ready) ? '0 : fifo_valid;
 
     // zero filler after a flush that cut a TU
-    assign filler_count = (LANES == 2 && remaining >= 9'd2) ? 2'd2 : 2'd1;
+    assign filler_count = (LANES == 2 && |remaining[8:1]) ? 2'd2 : 2'd1;
 
     assign fifo_blank = completing;
 
@@ -177,7 +169,48 @@ module rdoq_bridge_tail #(
     assign filler_count = 2'd1;
   end
 
-  // TU tracking for both port options
+  // TU tracking for both port options, on words handed on a cycle earlier,
+  // off the output path
+  logic [8:0] tracked;
+  logic [8:0] filled;
+
+  if (LANES == 1) begin : g_track_one
+    assign tracked = taken[0] ? track(remaining, taken_data) : remaining;
+    assign filled = remaining - 9'(filler_count);
+
+  end else begin : g_track_two
+    // The words of a cycle and the fillers are taken off the count by one
+    // subtractor, and a count that the words would take below zero stays at
+    // zero. The tx side keeps the form above, whose adders work in parallel.
+    logic [8:0] start;
+    logic [1:0] words;
+    logic [8:0] difference;
+
+    always_comb begin
+      start = remaining;
+      words = 2'd0;
+      if (!completing)
+        for (int i = 0; i < LANES; i++)
+          if (taken[i]) begin
+            if (taken_data[i*72 + FLAG_SOT]) begin
+              start = tu_length(taken_data[i*72 +: 72]);
+              words = 2'd0;
+            end else begin
+              words = words == 2'd0 ? 2'd1 : 2'd2;
+            end
+            if (taken_data[i*72 + FLAG_EOT]) begin
+              start = '0;
+              words = 2'd0;
+            end
+          end
+      difference = start - (completing ? 9'(filler_count) : 9'(words));
+    end
+
+    assign filled = difference;
+    assign tracked = (words == 2'd1 && start == '0) || (words == 2'd2 && start[8:1] == '0)
+                     ? '0 : difference;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       taken <= '0;
@@ -188,12 +221,12 @@ module rdoq_bridge_tail #(
       taken <= handed;
       if (completing) begin
         if (filler_advance) begin
-          remaining <= remaining - 9'(filler_count);
+          remaining <= filled;
           if (remaining == 9'(filler_count))
             completing <= 1'b0;
         end
       end else begin
-        remaining <= remaining_tracked;
+        remaining <= tracked;
         if (flush_seen && taken == '0 && remaining != 0)
           completing <= 1'b1;
       end

@@ -79,8 +79,9 @@ module rdoq_level_buffer (
       write_valid <= write_accept;
       commit_low <= commit_accept;
       commit_high <= commit_low;
+      // commits are at least two cycles apart, so the pointer is one step on
       if (commit_high)
-        record_done <= record_done + 1'b1;
+        record_done <= record_wptr;
       if (write_accept)
         tu_scan <= lvl_record[44:43];
       if (commit_accept) begin
@@ -212,8 +213,8 @@ module rdoq_level_buffer (
   logic [6:0]  cur_op, cur_last_op;
   logic        cur_odd;
   logic [15:0] cur_kept;
-  logic [9:0]  pack_base;
-  logic [7:0]  pack_tag;
+  logic [10:0] pack_base;
+  logic [8:0]  pack_tag;
   logic        issue, issue_done;
   logic [65:0] head;
   logic        head_lost, head_coded, head_raster;
@@ -264,17 +265,19 @@ module rdoq_level_buffer (
       release_base <= '0;
       record_release <= '0;
     end else begin
+      // nothing is popped between a TU's pop and its last issue, so the
+      // packer's counts already stand past it
       if (issue_done) begin
-        record_release <= record_release + 1'b1;
+        record_release <= pack_tag;
         if (!cur_record[REC_LOST])
-          release_base <= release_base + 11'(groups_of(cur_size));
+          release_base <= pack_base;
       end
       if (prefetch_pop) begin
         cur_valid <= 1'b1;
         cur_levels <= 1'b0;
         pack_tag <= pack_tag + 1'b1;
         if (!head_lost)
-          pack_base <= pack_base + 10'(groups_of(head_size));
+          pack_base <= pack_base + 11'(groups_of(head_size));
       end else if (issue_done) begin
         cur_valid <= 1'b0;
       end else if (issue) begin
@@ -288,8 +291,8 @@ module rdoq_level_buffer (
       cur_record <= head[63:0];
       cur_scan <= head[65:64];
       cur_size <= head_size;
-      cur_base <= pack_base;
-      cur_tag <= pack_tag;
+      cur_base <= pack_base[9:0];
+      cur_tag <= pack_tag[7:0];
       cur_raster <= head_raster;
       cur_op <= '0;
       cur_last_op <= head_last_op;

@@ -75,9 +75,33 @@ module rdoq_tile_buffer (
   entry_t      entries [2];
   logic [1:0]  framing_count;
 
+  // A TU opened by word 0 has at least four words, and a word after a TU's
+  // last word opens the next one, so at most one TU ends in a cycle and it is
+  // the one open at the start. The word index therefore runs from the index
+  // held or from zero, at most two steps, on a single incrementer, and the
+  // base takes a single adder.
+  logic [6:0]  index_pair_next;
+  logic        index_zero, base_step;
+  logic [1:0]  index_steps;
+
+  assign index_pair_next = word_index[7:1] + 1'b1;
+
+  function automatic logic [7:0] index_after(input logic zero, input logic [1:0] steps,
+                                             input logic [7:0] index, input logic [6:0] pair_next);
+    if (zero)
+      return 8'(steps);
+    case (steps)
+      2'd0: return index;
+      2'd1: return index[0] ? {pair_next, 1'b0} : {index[7:1], 1'b1};
+      default: return {pair_next, index[0]};
+    endcase
+  endfunction
+
   always_comb begin
     next_open = open_tu;
-    next_index = word_index;
+    index_zero = 1'b0;
+    index_steps = 2'd0;
+    base_step = 1'b0;
     next_size = open_size;
     next_desc = open_desc;
     next_base = write_base;
@@ -97,8 +121,10 @@ module rdoq_tile_buffer (
     for (int w = 0; w < 2; w++) begin
       logic [71:0] word;
       logic        last;
+      logic [7:0]  index;
       word = in_data[72*w +: 72];
       last = 1'b0;
+      index = index_after(index_zero, index_steps, word_index, index_pair_next);
       if (accept && in_valid[w]) begin
         if (!next_open && word[FLAG_LOST]) begin
           entries[entry_count[0]] = {1'b1, 3'b000, word[15:12], word[63:48], word[11:0]};
@@ -107,7 +133,8 @@ module rdoq_tile_buffer (
             framing_count = add2(framing_count, 2'd1);
         end else if (!next_open) begin
           next_open = 1'b1;
-          next_index = '0;
+          index_zero = 1'b1;
+          index_steps = 2'd0;
           next_size = word[47:46];
           next_desc = word[63:36];
           if (!word[FLAG_SOT] || word[FLAG_EOT])
@@ -115,31 +142,34 @@ module rdoq_tile_buffer (
         end else begin
           // even words wait for their odd neighbour, so every bank write is
           // an aligned pair and the two words never share a bank
-          last = next_index == last_word_of(next_size);
-          if (!next_index[0]) begin
+          last = index == last_word_of(next_size);
+          if (!index[0]) begin
             next_held_valid = 1'b1;
             held_load = 1'b1;
             held_second = w == 1;
           end else begin
             pair_valid = 1'b1;
             pair_first = w == 0;
-            pair_index = next_index[7:1];
-            pair_base = next_base[9:0];
+            pair_index = index[7:1];
             pair_size = next_size;
             next_held_valid = 1'b0;
           end
           if (word[FLAG_SOT] || word[FLAG_EOT] != last)
             framing_count = add2(framing_count, 2'd1);
-          next_index = next_index + 1'b1;
+          index_steps = index_steps == 2'd0 ? 2'd1 : 2'd2;
           if (last) begin
             next_open = 1'b0;
             entries[entry_count[0]] = {1'b0, word[FLAG_DMG], 6'd0, next_desc};
             entry_count = add2(entry_count, 2'd1);
-            next_base = next_base + 11'(groups_of(next_size));
+            base_step = 1'b1;
           end
         end
       end
     end
+
+    next_index = index_after(index_zero, index_steps, word_index, index_pair_next);
+    if (base_step)
+      next_base = write_base + 11'(groups_of(open_size));
   end
 
   // descriptor queue writes, with one entry held back when a pair completes two
@@ -365,7 +395,7 @@ module rdoq_tile_buffer (
   logic [31:0] cur_word;
   logic [5:0]  cur_group;
   logic [9:0]  cur_base;
-  logic [9:0]  read_base;
+  logic [10:0] read_base;
   logic        issue, issue_done;
   logic [1:0]  cur_size, cur_scan;
   logic [5:0]  issue_position;
@@ -388,12 +418,14 @@ module rdoq_tile_buffer (
       read_base <= '0;
       release_base <= '0;
     end else begin
+      // nothing is popped between a TU's pop and its last issue, so the
+      // read base already stands past it
       if (issue_done && !cur_lost)
-        release_base <= release_base + 11'(groups_of(cur_size));
+        release_base <= read_base;
       if (fifo_pop) begin
         cur_valid <= 1'b1;
         if (!head[35])
-          read_base <= read_base + 10'(groups_of(head[11:10]));
+          read_base <= read_base + 11'(groups_of(head[11:10]));
       end else if (issue_done) begin
         cur_valid <= 1'b0;
       end
@@ -407,7 +439,7 @@ module rdoq_tile_buffer (
       cur_first <= 1'b1;
       cur_word <= head[31:0];
       cur_group <= grid_mask(head[11:10]);
-      cur_base <= read_base;
+      cur_base <= read_base[9:0];
     end else if (issue) begin
       cur_first <= 1'b0;
       cur_group <= cur_group - 1'b1;

@@ -366,7 +366,7 @@ module tb_bridge;
   int high_water_peak [2] = '{0, 0};
   realtime high_water_time [2];
 
-  // a fill never exceeds DEPTH + 4 words, whatever the resets do
+  // a fill never exceeds the depth + 4 words, whatever the resets do
   always @(posedge core_clk) begin
     if (in_high_water > high_water_peak[INBOUND]) begin
       high_water_peak[INBOUND] = in_high_water;
@@ -533,6 +533,8 @@ module tb_bridge;
     rx_busy_percent = 0;
     core_out_busy_percent = 0;
     #40000;
+    result($sformatf("outbound high water at full (%0d)", out_high_water),
+           out_high_water >= 1016 && out_high_water <= 1028 && !core_out_ready);
     core_in_busy_percent = 0;
     tx_busy_percent = 0;
     core_hold = 1'b0;
@@ -607,10 +609,10 @@ module tb_bridge;
     result($sformatf("fillers seen in both directions"), fillers[0] > 0 && fillers[1] > 0);
     result($sformatf("no transfer during a reset (%0d violations)", reset_violations), reset_violations == 0);
     result($sformatf("outbound high water seen (%0d)", out_high_water), out_high_water > 0);
-    result($sformatf("high water marks within 2,052 (peaks %0d at %0t, %0d at %0t)",
+    result($sformatf("high water marks within 2,052 and 1,028 (peaks %0d at %0t, %0d at %0t)",
                      high_water_peak[INBOUND], high_water_time[INBOUND],
                      high_water_peak[OUTBOUND], high_water_time[OUTBOUND]),
-           high_water_peak[INBOUND] <= 2052 && high_water_peak[OUTBOUND] <= 2052);
+           high_water_peak[INBOUND] <= 2052 && high_water_peak[OUTBOUND] <= 1028);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

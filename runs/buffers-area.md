@@ -219,3 +219,148 @@ unit figures. Seed 3 was not run. The level buffer's critical path now
 starts at the 5.05 ns clock-to-out of a bank read and passes the tag compare
 into the source enables, with 0.7 ns of slack on seed 1. ABC moves the LUT4
 count by tens of LUTs for equivalent edits.
+
+## Third reduction, outbound depth and pointer registers
+
+The full image used 74,280 of 83,640 LUT cells and 184 of 208 EBR, and its
+only routed run missed rx_sclk on a read pointer synchronizer of an inbound
+bridge whose last stage sat far from its decode. This round halved the
+outbound FIFOs, registered every synchronized pointer once more and cut
+logic in the tile buffer, the level buffer and the speed bridge.
+
+### Runs
+
+Before: the files of HEAD b33560d. After: the changed files. The buffers
+were measured with `make -C flow/yosys units` and `make -C flow/yosys
+timing` (seed 1, default placer), and seed 2 by hand with the same command.
+The bridge was synthesized with each module alone and then summed, as the
+full image counts it, and timed with `make -C tests/bridge timing` (heap
+placer, seeds 1 and 2, link clocks at 160 MHz and the core at 72 MHz).
+LUTs count LUT4 once and CCU2C twice.
+
+| Step | LUT4 | CCU2C | LUTs | FF | EBR |
+|---|---|---|---|---|---|
+| Bridge, before | 1,074 | 190 | 1,454 | 1,356 | 16 |
+| outbound FIFO of 1,024 words, pointer registers, settle count of 5 | 1,041 | 189 | 1,419 | 1,408 | 12 |
+| room compare of the write level as bit logic | 1,054 | 177 | 1,408 | 1,408 | 12 |
+| inbound tail on one subtractor | 1,029 | 162 | 1,353 | 1,408 | 12 |
+| settle counts as shifts of ones | 1,029 | 154 | 1,337 | 1,416 | 12 |
+| Tile buffer, before | 3,102 | 126 | 3,354 | 1,934 | 17 |
+| one base adder and one index incrementer in the word parse | 3,085 | 120 | 3,325 | 1,934 | 17 |
+| freed slots loaded from the read base | 3,060 | 114 | 3,288 | 1,935 | 17 |
+| Level buffer, before | 2,432 | 76 | 2,584 | 1,331 | 17 |
+| released slots, released TUs and stored records loaded from other counts | 2,427 | 60 | 2,547 | 1,333 | 17 |
+
+| Unit | Seed 1 before | Seed 1 after | Seed 2 before | Seed 2 after |
+|---|---|---|---|---|
+| Tile buffer, clk (MHz) | 90.56 | 101.36 | 88.74 | 94.99 |
+| Level buffer, clk | 75.40 | 83.70 | 75.05 | 77.33 |
+| Bridge, rx_clk | 184.81 | 193.35 | 203.29 | 213.54 |
+| Bridge, tx_clk | 198.93 | 194.78 | 169.95 | 183.72 |
+| Bridge, core_clk | 134.77 | 153.49 | 136.39 | 142.29 |
+
+The two instances of each unit save 132 LUTs in the tile buffers, 74 in the
+level buffers and 234 in the bridges, 440 in all, and the bridges free 8
+EBR, so the image holds 176 of 208. The aim was 1,500 LUTs, and it is missed
+by far.
+
+```
+tile: EBR 17, DSP 0, LUT4 3060, FF 1935
+level: EBR 17, DSP 0, LUT4 2427, FF 1333
+seed 1: Info: Max frequency for clock   'rx_clk': 193.35 MHz (PASS at 160.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source u_inbound.g_bank[0].u_bank.rptr_gray_wside_TRELLIS_FF_Q_10.Q
+Info: 1.71 ns logic, 3.46 ns routing
+```
+
+### Cause and fix
+
+The outbound FIFO's high-water marks were 5 to 7 words of 2,048 in every
+run. Its depth only has to cover the longest time that the transmit link
+refuses one candidate, 850 tx cycles, in which the core side writes at most
+765 words (speed bridge, outbound depth). Banks of 512 x 72 take two EBR
+each, so a bridge now holds 12 EBR where it held 16. The inbound FIFO keeps
+2,048 words, because the specification's 210 us of a single candidate at
+the full link rate rests on it.
+
+Each synchronized gray pointer now passes one more register before any
+compare or decode, so the synchronizer's last stage drives a single flop.
+The rx_clk path that limited the routed image now starts at that register,
+5.2 ns with 1.71 ns of logic on seed 1. The reader sees a cleared write
+pointer one cycle later after a flush, so the settle count of each FIFO side
+went from 4 to 5 cycles, which keeps the reopening margin of five read
+cycles against one write cycle.
+
+The remaining savings came from adders. The tile buffer's word parse built
+two base adders and two index incrementers, one per word of a pair, though
+at most one TU ends in a cycle. The release counts of both buffers were
+adders of their own, while the reader's counts already stand past a TU when
+its last issue is made, because the next TU is not taken before that cycle.
+The bridge compared each bank's write level with a constant on a carry chain,
+counted its settle cycles on adders and tracked the inbound TU with three
+subtractors and a compare.
+
+### Checks
+
+| Command | Result |
+|---|---|
+| `make -C tests/tile check` | 46 passed, 0 failed, planted rotation and index cast faults caught |
+| `make -C tests/level check` | 37 passed, 0 failed, planted zeroing and index cast faults caught |
+| `make -C tests/bridge check` | 112 passed, 0 failed, all nine planted faults caught |
+| `make -C flow/yosys units` | both units pass, 17 EBR each |
+| `make -C tests/top check BUILD=... MODEL_BUILD=... JOBS=3` | 12 passed, 0 failed, no known miss |
+| `make -C tests/host check`, `make -C tests/trace check`, `make -C tests/tx_link check` (users of the shared FIFO and handshake) | 4, 127 and 48 passed, 0 failed |
+| `scripts/check_crossings.py` on the bridge's out-of-context netlist | 9 groups, 0 failed, before and after |
+| `python3 scripts/check_docs.py` | 20 passed, 0 failed |
+| `make lint` | passes, no warning from the buffers or the bridge |
+| four-state run of the elaborated top level (`vvp elab.vvp +end_us=80`, by hand) | PASS, no unknown control output over 80 us; the planted runs of that test were not repeated |
+
+The bridge testbench now also checks the outbound mark when both FIFOs are
+held full (1,023 and 1,024 words in the three runs, with core_out_ready low)
+and bounds it by 1,028 for the whole run. The check fails on the planted
+`no_full` fault with a mark of 2,046. The inbound mark at full stays at
+2,052 words. In the top-level full_rate_4x4 case the inbound marks read 34
+words as before and the outbound marks 10, against 5 before, because the
+synchronized read pointer is a core cycle older and the tx side reads about
+two words in a core cycle.
+
+The full-length run of one 1080p luma frame of 4x4 TUs per candidate at the
+full link rate (`make -C tests/top full-length`, 655 s) passes, with every
+one of 129,600 TUs per candidate exact, inbound marks of 34 and 39 words as
+before and outbound marks of 10 words on both bridges.
+
+```
+full_rate_4x4: register 0301 = 0000000a
+full_rate_4x4: register 0311 = 0000000a
+full_rate_4x4: candidate 0, 129600 TUs sent, 129600 records expected, 129600 out, 129600 exact
+full_rate_4x4: 259210 passed, 0 failed
+```
+
+### Failures on the way
+
+A first form of the bridge tail took the words of a cycle, the fillers and
+the record length off the count with one subtractor on both sides. On the
+tx side the mux of the word's flags then sat in front of the carry chain,
+and tx_clk fell to 154.61 MHz on seed 2, below its 160 MHz target, while
+the outbound tail saved nothing. The outbound tail keeps its two adders.
+Icarus refused the first form's function with an output argument, which
+Verilator and slang accept.
+
+A 33-bit sum with a mux to all ones for the saturating error counters came
+out 30 LUT4 larger and was dropped, and so was the scan-to-raster
+permutation of the level buffer's write placed before the write register
+(19 LUT4 less, within ABC's variation). Two larger changes were counted and
+not built. Permuting the columns of each word on the tile buffer's write, so
+that every output lane reads one column whatever the scan, would save about
+64 LUTs on the read and cost up to 128 on the write. Picking the level
+buffer's output columns straight from the banks, without the rotation,
+needs 96 sources over the eight output columns where the rotated rows need
+30.
+
+### Not checked
+
+The full image was not synthesized, placed or routed, so the savings in it
+are the sum of the unit figures, and whether the pointer registers close
+rx_sclk there is not known. The register behind each synchronizer and the
+settle count of 5 are margins that a zero-skew simulation cannot show, and
+the outbound depth rests on the transmit link's documented merge bound of
+three blocks, which no test drives to its limit. Seed 3 was not run.
