@@ -199,13 +199,20 @@ Block check and release
 Rules 1 to 7 of the specification's Receive block check are applied in that
 order and match the C++ model (``rdoq::LinkReceiver``) word for word. The
 check runs in three stages. The first forms the header CRC-8 and the data
-terms of the CRC-32 of each half word, every bit as the parity of a constant
-mask, so each is a balanced XOR tree. The second frames blocks, adds both
-data terms into the CRC register and compares the sequence number, the
-restart epoch and the store room against the candidate's tables. The third
-applies rules 2 to 6 and writes the store. No header of a candidate reads a
-table that the previous header of that candidate is still writing, because
-two headers of one candidate are at least three words apart.
+term of the CRC-32 for the low half word, every bit as the parity of a
+constant mask, so each is a balanced XOR tree. The second frames blocks, steps
+the CRC register and compares the sequence number, the restart epoch and the
+store room against the candidate's tables. The third applies rules 2 to 6
+and writes the store. No header of a candidate reads a table that the previous
+header of that candidate is still writing, because two headers of one
+candidate are at least three words apart.
+
+Feeding 32 bits through the CRC register gives the same result as adding them
+to the register, so the high half of each word needs no matrix of its own.
+The register holds the CRC ahead of the word in the second stage with that
+word's high half already added, and each step adds the low half's data term
+and the high half of the word behind it. At a header the register is loaded
+with the inverted high half of the first payload word.
 
 The trailer word goes through the same CRC step as the payload. Its low half
 is the inverted CRC of the payload and the trailer flags, so a good block
@@ -255,8 +262,12 @@ holds while the stage after it is full, which only a lost report causes, and
 the store's latch and output register hold while their enables are low. A
 record that carries a cut or a tag restart waits until the words ahead of it
 have passed. Space is returned one word at a time as words reach rule 7. A
-lost report leaves a cycle after its descriptor reaches rule 7, and the
-descriptor a cycle after the report.
+descriptor that needs a lost report is written to the output queue one slot
+beyond its tail in the cycle after it reaches rule 7, and the report goes into
+the tail slot a cycle later, formed from the expected tag and the tag of the
+descriptor. Both words are counted into the queue with the report, so the
+bridge sees the report and then the descriptor, and no register holds the
+descriptor meanwhile.
 
 When alignment is lost, the block in progress is abandoned and gives back
 its space, both candidates get a cut, and both error bits become unknown. An
@@ -554,18 +565,22 @@ misses 160 MHz. The run record is ``runs/rx-link-ooc.md``.
 The store of each release side reads through the block RAM's output register,
 because the read latch alone has a clock to output of about 5 ns. Control
 decisions that feed many registers are taken from registered flags: the
-sequencer state is one-hot, the move compares, the stage end and the slot
-classification flag are registered, the counter store grants reads a cycle
-ahead, and the check applies its records a stage after the block outcomes.
+sequencer state is one-hot, the move compares, the stage end, the end of the
+wait for a training word and the slot classification flag are registered, the
+counter store grants reads a cycle ahead, and the check applies its records a
+stage after the block outcomes.
 
 The training word count has no carry chain. The 0x5 and 0xA classes are
 registered beside the nibbles, each group of four lanes is registered as a
 level (at least one, two, three or four lanes on a training nibble), and
-train_now is an OR of AND terms over the levels of the four groups. Added on
-carry chains, the count held rx_sclk to 149.99 and 154.25 MHz. The paths that remain run six lookups through the
-check's header admission (seed 1) and from the counter store's read entry
-through its distributed RAM into the write-back base (seed 2), with routing
-about two thirds of each.
+train_now is an OR of AND terms over the levels of the four groups. Groups 0
+and 1 hold the even lanes and groups 2 and 3 the odd ones, so during a fine
+stage the count of the half that is not searched is the pair level of its two
+groups and no lane is masked. Added on carry chains, the count held rx_sclk to
+149.99 and 154.25 MHz. The paths that remain run from the word in the second
+stage of the check through the sequence adder into its match flag (seed 1) and
+six lookups from the counter store's read decode through the operation select
+into the read amount (seed 2), with routing about two thirds of each.
 
 Results
 -------
@@ -586,11 +601,11 @@ core reset alone to first payload word     658 us               1 ms
 matched lanes, retrain to first word       589 us               1 ms
 matched lanes with jitter, the same        590 us               1 ms
 counter read at the link's bus             9 to 10 core cycles
-rx_sclk out of context, seeds 1 and 2      160.26, 161.50 MHz   160 MHz
-core_clk out of context, seeds 1 and 2     220.41, 207.81 MHz   160 MHz
-LUT cells (TRELLIS_COMB)                   4,472                2,500 planned
-LUT4, CCU2C                                3,508, 307
-Flip-flops                                 3,705
+rx_sclk out of context, seeds 1 and 2      161.92, 160.08 MHz   160 MHz
+core_clk out of context, seeds 1 and 2     244.26, 244.56 MHz   160 MHz
+LUT cells (TRELLIS_COMB)                   4,116                2,500 planned
+LUT4, CCU2C                                3,156, 305
+Flip-flops                                 3,450
 DP16KD                                     4                    4
 Distributed RAM (TRELLIS_DPR16X4)          58
 =========================================  ===================  ================
@@ -598,15 +613,16 @@ Distributed RAM (TRELLIS_DPR16X4)          58
 =========================  ======  ======  ===  ======  =======
 Module                     LUT4    CCU2C   DPR  FF      Cells
 =========================  ======  ======  ===  ======  =======
-``rdoq_rx_train``          1,470   78      2    1,547   1,638
-``rdoq_rx_check``          886     80      0    731     1,046
-``rdoq_rx_release``, each  260     46      22   391     484
-``rdoq_rx_regs``           629     50      12   618     801
+``rdoq_rx_train``          1,434   78      2    1,548   1,602
+``rdoq_rx_check``          765     72      0    667     909
+``rdoq_rx_release``, each  190     49      22   295     420
+``rdoq_rx_regs``           595     50      12   618     767
 ``rdoq_rx_clock_monitor``  31      4       0    19      39
 =========================  ======  ======  ===  ======  =======
 
 The module figures come from a synthesis with the hierarchy kept. The unit is
-still 1.8 times the planned LUT count. The CRC-32 of a 64-bit word per cycle takes
-about 460 cells, the bit slip and deskew selects of the 16 lanes about 350
-and their marker search and slot classification about 350, and no function
-is cut to approach the plan.
+still 1.6 times the planned LUT count. The work that every lane does in every
+word takes about 830 LUT4 (the deskew select about 180, the bit slip select
+about 140, the marker search about 140 and the search state with its results
+about 370), and the CRC-8 and CRC-32 of a 64-bit word per cycle about 430. No
+function is cut to approach the plan.

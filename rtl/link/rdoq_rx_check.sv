@@ -86,15 +86,15 @@ module rdoq_rx_check (
   localparam logic [32*64-1:0] DATA_64 = data_masks(64);
   localparam logic [8*56-1:0] HEADER = header_masks();
 
-  // Word checks and the data half of the crc, two stages ahead. The data half is formed
-  // over each half word here and the halves are added in the crc step, which keeps both
-  // stages three lookups deep.
+  // Word checks and the data term of the low half word, two stages ahead. The high half
+  // enters the crc register directly, because feeding 32 bits through the register
+  // equals adding them to it, so only the low half needs a matrix of its own.
   logic [63:0] a_word;
   logic        a_valid;
   logic        a_sync;
   logic        a_length_ok;
   logic [7:0]  a_crc8;
-  logic [31:0] a_crc_data [2];
+  logic [31:0] a_crc_low;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -103,8 +103,7 @@ module rdoq_rx_check (
       a_sync <= 1'b0;
       a_length_ok <= 1'b0;
       a_crc8 <= '0;
-      a_crc_data[0] <= '0;
-      a_crc_data[1] <= '0;
+      a_crc_low <= '0;
     end else begin
       a_word <= word;
       a_valid <= word_valid;
@@ -112,17 +111,15 @@ module rdoq_rx_check (
       a_length_ok <= word[28:20] != 9'd0 && word[28:20] <= 9'd256;
       for (int k = 0; k < 8; k++)
         a_crc8[k] <= ^(word[63:8] & HEADER[56*k +: 56]);
-      for (int k = 0; k < 32; k++) begin
-        a_crc_data[0][k] <= ^(word[31:0] & DATA_64[64*k +: 32]);
-        a_crc_data[1][k] <= ^(word[63:32] & DATA_64[64*k + 32 +: 32]);
-      end
+      for (int k = 0; k < 32; k++)
+        a_crc_low[k] <= ^(word[31:0] & DATA_64[64*k +: 32]);
     end
 
   logic [63:0] b_word;
   logic        b_valid;
   logic        b_sync;
   logic        b_header;
-  logic [31:0] b_crc_data [2];
+  logic [31:0] b_crc_low;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -130,23 +127,23 @@ module rdoq_rx_check (
       b_valid <= 1'b0;
       b_sync <= 1'b0;
       b_header <= 1'b0;
-      b_crc_data[0] <= '0;
-      b_crc_data[1] <= '0;
+      b_crc_low <= '0;
     end else begin
       b_word <= a_word;
       b_valid <= a_valid;
       b_sync <= a_sync;
       b_header <= a_sync && a_crc8 == a_word[7:0] && a_length_ok;
-      b_crc_data <= a_crc_data;
+      b_crc_low <= a_crc_low;
     end
 
-  // register half of the crc
+  // The register holds the crc before the word in stage b with that word's high half
+  // already added, and takes the high half of the word behind it at each step.
   logic [31:0] crc;
   logic [31:0] crc_next;
 
   always_comb
     for (int k = 0; k < 32; k++)
-      crc_next[k] = ^(crc & REGISTER_64[32*k +: 32]) ^ b_crc_data[0][k] ^ b_crc_data[1][k];
+      crc_next[k] = ^(crc & REGISTER_64[32*k +: 32]) ^ b_crc_low[k];
 
   // marker check outside blocks: a mostly zero word after a training word
   // starts a marker, and every lane of the next three words must follow it
@@ -297,14 +294,24 @@ module rdoq_rx_check (
       c_expected <= expected_valid[b_word[31]];
       // Both candidates are compared and the header's candidate selects. A trailer in
       // flight is counted as a record whether or not it will push one, and so is a
-      // record about to be pushed.
+      // record about to be pushed. The record test is written out as logic, because
+      // its sum on the carry map took six lookups.
       begin
         logic [1:0] fits;
         logic [1:0] record_fits;
         for (int c = 0; c < 2; c++) begin
+          logic push, trailer, good;
+          push = record_push[c];
+          trailer = c_trailer && block_cand == c[0];
+          good = d_trailer_good && block_cand == c[0];
           fits[c] = {1'b0, b_word[28:20]} <= store_room[c];
-          record_fits[c] = records_held[c] + 3'(record_push[c]) + 3'(c_trailer && block_cand == c[0]) +
-                           3'(d_trailer_good && block_cand == c[0]) <= 3'd3;
+          case (records_held[c])
+            3'd0: record_fits[c] = 1'b1;
+            3'd1: record_fits[c] = !(push && trailer && good);
+            3'd2: record_fits[c] = !(push && trailer || push && good || trailer && good);
+            3'd3: record_fits[c] = !(push || trailer || good);
+            default: record_fits[c] = 1'b0;
+          endcase
         end
         c_store_fits <= fits[b_word[31]];
         c_records_fit <= record_fits[b_word[31]];
@@ -345,7 +352,7 @@ module rdoq_rx_check (
               frame <= PAYLOAD;
               words_left <= b_word[28:20] - 1'b1;
               last_word <= b_word[28:20] == 9'd1;
-              crc <= '1;
+              crc <= ~a_word[63:32];
             end else if (b_sync) begin
               c_header_error <= 1'b1;
               c_error_cand <= b_word[31];
@@ -353,7 +360,7 @@ module rdoq_rx_check (
 
           PAYLOAD: begin
             c_payload <= 1'b1;
-            crc <= crc_next;
+            crc <= crc_next ^ a_word[63:32];
             words_left <= words_left - 1'b1;
             last_word <= words_left == 9'd1;
             if (last_word)
@@ -461,14 +468,14 @@ module rdoq_rx_check (
       // smaller, and the next header of a candidate is compared three cycles later.
       released <= word_released;
       taken <= record_taken;
+      // A header never comes in the cycle of a trailer or an abort, so the two changes
+      // are merged without a priority.
       for (int c = 0; c < 2; c++) begin
-        logic [9:0] change;
-        change = '0;
-        if (c_header && header_admit && cand_c == c[0])
-          change = {1'b0, c_word[28:20]};
-        if ((c_trailer && trailer_bad || c_abort) && block_open && block_store && block_cand == c[0])
-          change = block_free;
-        store_change[c] <= change;
+        logic reserve;
+        logic free;
+        reserve = c_header && header_admit && cand_c == c[0];
+        free = (c_trailer && trailer_bad || c_abort) && block_open && block_store && block_cand == c[0];
+        store_change[c] <= (reserve ? {1'b0, c_word[28:20]} : 10'd0) | (free ? block_free : 10'd0);
         store_room[c] <= store_room[c] - store_change[c] + 10'(released[c]);
       end
 

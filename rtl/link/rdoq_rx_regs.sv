@@ -197,7 +197,7 @@ module rdoq_rx_regs #(
                   (take_realign ? CHECK_REALIGN : 4'd0) |
                   (take_header[0] ? 4'd2 : 4'd0) |
                   (take_header[1] ? 4'd3 : 4'd0);
-    op_amount[0] = (missing_event != 0 ? missing_amount : 16'd0) |
+    op_amount[0] = missing_amount |
                    (accepted_event != 0 || crc_event != 0 || flag_event != 0 || take_overflow ? 16'd1 : 16'd0) |
                    (take_header[0] || op_read[0] && read_header && !read_cand ? 16'(header_pending[0]) : 16'd0) |
                    (take_header[1] || op_read[0] && read_header && read_cand ? 16'(header_pending[1]) : 16'd0) |
@@ -219,7 +219,7 @@ module rdoq_rx_regs #(
                       (protocol_event[c] || take_protocol[c] ? RELEASE_PROTOCOL : 4'd0) |
                       (resync_event[c] ? 4'd3 : 4'd0) |
                       (take_read_release[c] ? read_release_entry : 4'd0);
-      op_amount[c+1] = (lost_event[c] ? lost_amount[c] : 16'd0) |
+      op_amount[c+1] = lost_amount[c] |
                        (damaged_event[c] || resync_event[c] ? 16'd1 : 16'd0) |
                        (protocol_event[c] ? 16'd1 : 16'd0) |
                        (take_protocol[c] || take_read_release[c] && read_protocol ?
@@ -307,16 +307,16 @@ module rdoq_rx_regs #(
                     !(read_release && early_release[read_cand]);
     end
 
+  // The amounts read zero in every cycle without their event, so the operation adds
+  // them without a select. They load every cycle and are zero from the first edge on.
   always_ff @(posedge rx_clk) begin
     if (count_missing != 0)
       early_missing_amount <= missing_blocks;
-    if (early_events[11:10] != 0)
-      missing_amount <= early_missing_amount;
+    missing_amount <= early_events[11:10] != 0 && !clear ? early_missing_amount : 16'd0;
     for (int c = 0; c < 2; c++) begin
       if (count_lost[c])
         early_lost_amount[c] <= lost_tags[16*c +: 16];
-      if (early_events[4 + c])
-        lost_amount[c] <= early_lost_amount[c];
+      lost_amount[c] <= early_events[4 + c] && !clear ? early_lost_amount[c] : 16'd0;
     end
   end
 

@@ -81,12 +81,15 @@ module rdoq_rx_release (
     .rdata(data_word)
   );
 
-  // output queue
+  // Output queue. The descriptor behind a lost report is written a slot ahead of the
+  // tail and counted with the report a cycle later, so no word is held for it.
   logic [67:0] out_queue [16];
   logic [3:0] out_head;
   logic [3:0] out_tail;
   logic [4:0] out_count;
   logic out_push;
+  logic out_ahead;
+  logic out_pair;
   logic [67:0] out_push_word;
   logic out_pop;
 
@@ -94,7 +97,7 @@ module rdoq_rx_release (
 
   always_ff @(posedge clk)
     if (out_push)
-      out_queue[out_tail] <= out_push_word;
+      out_queue[out_tail + 4'(out_ahead)] <= out_push_word;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -102,11 +105,11 @@ module rdoq_rx_release (
       out_tail <= '0;
       out_count <= '0;
     end else begin
-      if (out_push)
-        out_tail <= out_tail + 1'b1;
+      if (out_push && !out_ahead)
+        out_tail <= out_tail + (out_pair ? 4'd2 : 4'd1);
       if (out_pop)
         out_head <= out_head + 1'b1;
-      out_count <= out_count + 5'(out_push) - 5'(out_pop);
+      out_count <= out_count + (out_push && !out_ahead ? (out_pair ? 5'd2 : 5'd1) : 5'd0) - 5'(out_pop);
     end
 
   assign out_valid = out_count != 0;
@@ -151,15 +154,12 @@ module rdoq_rx_release (
   logic        word_load;
 
   logic        lost_report;
-  logic        hold_valid;
-  logic [63:0] hold_word;
-  logic [15:0] lost_from;
-  logic [15:0] lost_to;
   logic        tag_advance;
   logic [15:0] last_tag;
 
   // Up to eight words can follow a read into the 16-word queue: the three stages, the
-  // read itself, the descriptor held for a lost report, the report, and the push register.
+  // read itself, the descriptor written ahead of a lost report, the report, and the push
+  // register.
   // The queue grows by one word a cycle at most, so the room flags are registered against
   // limits one lower.
   logic pad_room;
@@ -181,10 +181,10 @@ module rdoq_rx_release (
     if (!rst_n)
       pipe_empty <= 1'b1;
     else
-      pipe_empty <= !store_valid && !data_valid && !word_valid && !hold_valid && !lost_report &&
+      pipe_empty <= !store_valid && !data_valid && !word_valid && !lost_report &&
                     !tag_advance && state != READ;
 
-  assign word_taken = word_valid && !hold_valid && !lost_report;
+  assign word_taken = word_valid && !lost_report;
   assign word_load = data_valid && (!word_valid || word_taken);
   assign data_load = store_valid && (!data_valid || word_load);
   assign read_enable = state == READ && room && (!store_valid || data_load);
@@ -247,13 +247,12 @@ module rdoq_rx_release (
       tu_open <= 1'b0;
       tu_last <= 1'b0;
       tu_started <= 1'b0;
-      hold_valid <= 1'b0;
       lost_report <= 1'b0;
-      lost_from <= '0;
-      lost_to <= '0;
       tag_advance <= 1'b0;
       last_tag <= '0;
       out_push <= 1'b0;
+      out_ahead <= 1'b0;
+      out_pair <= 1'b0;
       count_damaged <= 1'b0;
       count_lost <= 1'b0;
       lost_tags <= '0;
@@ -261,6 +260,8 @@ module rdoq_rx_release (
       count_resync <= 1'b0;
     end else begin
       out_push <= 1'b0;
+      out_ahead <= 1'b0;
+      out_pair <= 1'b0;
       count_damaged <= 1'b0;
       count_lost <= 1'b0;
       count_protocol <= 1'b0;
@@ -313,17 +314,14 @@ module rdoq_rx_release (
       if (tag_advance)
         tag_expected <= last_tag + 1'b1;
 
-      // release stage, rule 7 word by word
-      // a lost report goes out a cycle after its descriptor arrives and the descriptor after it
+      // Release stage, rule 7 word by word. A lost report is formed a cycle after its
+      // descriptor, from the expected tag, which moves a cycle later, and the tag kept.
       if (lost_report) begin
         out_push <= 1'b1;
+        out_pair <= 1'b1;
         count_lost <= 1'b1;
-        lost_tags <= lost_to - lost_from;
+        lost_tags <= last_tag - tag_expected;
         lost_report <= 1'b0;
-        hold_valid <= 1'b1;
-      end else if (hold_valid) begin
-        out_push <= 1'b1;
-        hold_valid <= 1'b0;
       end else if (word_taken) begin
         logic start;
         logic started;
@@ -355,12 +353,11 @@ module rdoq_rx_release (
           tu_remaining <= 9'd4 << (2 * word[47:46]);
           tu_open <= 1'b1;
           tu_last <= 1'b0;
+          out_push <= 1'b1;
           if (tag_valid && !word_tag_ok) begin
             lost_report <= 1'b1;
-            lost_from <= tag_expected;
-            lost_to <= word[63:48];
-          end else
-            out_push <= 1'b1;
+            out_ahead <= 1'b1;
+          end
         end
       end
     end
@@ -370,12 +367,8 @@ module rdoq_rx_release (
   logic push_zero;
   logic push_report;
 
-  always_ff @(posedge clk)
-    if (word_taken && !lost_report && !hold_valid)
-      hold_word <= word;
-
   always_comb begin
-    push_zero = state == PAD && !lost_report && !hold_valid;
+    push_zero = state == PAD && !lost_report;
     push_report = lost_report;
   end
 
@@ -386,11 +379,8 @@ module rdoq_rx_release (
       out_push_word[FLAG_EOT] <= tu_last;
       out_push_word[FLAG_DMG] <= tu_last;
     end else if (push_report) begin
-      out_push_word[63:0] <= {lost_from, 32'h0, lost_to - lost_from};
+      out_push_word[63:0] <= {tag_expected, 32'h0, last_tag - tag_expected};
       out_push_word[67:64] <= 4'b1011;
-    end else if (hold_valid) begin
-      out_push_word[63:0] <= hold_word;
-      out_push_word[FLAG_SOT] <= 1'b1;
     end else begin
       out_push_word[63:0] <= word;
       out_push_word[FLAG_SOT] <= !tu_open && !resync || resync && word_at_first;

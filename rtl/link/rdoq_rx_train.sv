@@ -85,13 +85,15 @@ module rdoq_rx_train #(
   logic confirmed;
   logic train_recent;
 
-  // lanes in their fine search sit on an edge, so only the others are counted
-  logic [LANES-1:0] detect_mask;
+  // Lanes in their fine search sit on an edge, so only the others are counted. Groups
+  // 0 and 1 hold the even lanes and groups 2 and 3 the odd ones, so the count of one
+  // half is the pair level of its two groups and no lane is masked.
   logic fine_count;
+  logic fine_group;
   // training lanes of each group of four as a level, bit j set for at least j + 1
   logic [3:0] group_level [4];
 
-  assign lane_train = (is5 & five_pipe[0] | isA & ten_pipe[0]) & detect_mask;
+  assign lane_train = is5 & five_pipe[0] | isA & ten_pipe[0];
 
   // bit k - 1 set when two levels of four add up to at least k
   function automatic logic [7:0] pair_level(input logic [3:0] a, input logic [3:0] b);
@@ -138,14 +140,15 @@ module rdoq_rx_train #(
     end else begin
       for (int g = 0; g < 4; g++) begin
         logic [3:0] lanes;
-        lanes = lane_train[4*g +: 4];
+        for (int k = 0; k < 4; k++)
+          lanes[k] = lane_train[8 * (g % 2) + 2 * k + g / 2];
         group_level[g] <= {&lanes,
                            lanes[0] & lanes[1] & (lanes[2] | lanes[3]) | lanes[2] & lanes[3] & (lanes[0] | lanes[1]),
                            lanes[0] & (lanes[1] | lanes[2] | lanes[3]) | lanes[1] & (lanes[2] | lanes[3]) |
                            lanes[2] & lanes[3],
                            |lanes};
       end
-      train_now <= fine_count ? reached[LANES / 4] : reached[LANES / 2];
+      train_now <= !fine_count ? reached[LANES / 2] : fine_group ? level_low[LANES / 4 - 1] : level_high[LANES / 4 - 1];
       train_history <= {train_history[HISTORY-2:0], train_now};
       train_recent <= train_now || |train_history[HISTORY-2:0];
     end
@@ -209,7 +212,6 @@ module rdoq_rx_train #(
 
   logic [STATES-1:0] state;
   stage_t stage;
-  logic fine_group;
   logic [LANES-1:0] even_lanes;
   logic [LANES-1:0] group_lanes;
 
@@ -218,7 +220,6 @@ module rdoq_rx_train #(
       even_lanes[i] = i % 2 == 0;
 
   assign group_lanes = stage == COARSE ? '1 : fine_group ? ~even_lanes : even_lanes;
-  assign detect_mask = stage == FINE ? ~group_lanes : '1;
   assign fine_count = stage == FINE;
 
   logic stage_complete;
@@ -229,6 +230,7 @@ module rdoq_rx_train #(
   logic run_progress;
   logic skip;
   logic [13:0] wait_words;
+  logic wait_full;
   logic [3:0] wait_count;
   logic [PIPE:0] move_pipe;
   logic move_strobe;
@@ -306,11 +308,15 @@ module rdoq_rx_train #(
   // Word timers: the wait for a confirmed training word, and the time since the last
   // good marker. Both are cleared in every cycle of the load state that follows a reset,
   // so they need no reset and the clear maps onto the synchronous reset of the flops.
+  // The end of the wait is compared a cycle early, which keeps the compare off the
+  // sequencer and the wait exact.
   always_ff @(posedge clk) begin
-    if (state[RAMP_WAIT] && !confirmed && !(stage == COARSE && wait_words == 14'(WAIT_LIMIT)))
+    if (state[RAMP_WAIT] && !confirmed && !wait_full)
       wait_words <= wait_words + 1'b1;
     else
       wait_words <= '0;
+    wait_full <= state[RAMP_WAIT] && !confirmed && !wait_full && stage == COARSE &&
+                 wait_words == 14'(WAIT_LIMIT - 1);
     if (timer_reset)
       marker_timer <= '0;
     else
@@ -425,7 +431,7 @@ module rdoq_rx_train #(
             state <= STATES'(1) << RAMP_RUN;
             dwell_count <= '0;
             run_progress <= 1'b0;
-          end else if (stage == COARSE && wait_words == 14'(WAIT_LIMIT)) begin
+          end else if (wait_full) begin
             state <= STATES'(1) << RAMP_DRAIN;
             skip <= 1'b1;
           end
@@ -635,14 +641,10 @@ module rdoq_rx_train #(
     slot_allA <= (slot_allA | {LANES{slot_restart}}) & ten_pipe[SAMPLE];
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      searching <= '0;
-      ref_valid <= '0;
-      ref_phase <= '0;
-      left_ref <= '0;
-      lane_failed <= '0;
-    end else if (lanes_load) begin
+  // The load state follows every reset and sets these before a ramp reads them, so
+  // they need no reset of their own.
+  always_ff @(posedge clk)
+    if (lanes_load) begin
       searching <= '1;
       ref_valid <= '0;
       lane_failed <= '0;

@@ -66,3 +66,54 @@ The unit is 4,586 LUT cells against the plan's 2,500. The CRC-32 of a 64-bit wor
 rx_sclk meets 160 MHz on seed 1 by 0.15 MHz. The remaining paths are five or six lookups through the check's header decisions and the training sequencer, with routing about two thirds of each. The store's read path depends on the block RAM output register of the memory wrapper. Only seeds 1 and 2 were run, hold was not reported separately, and the paths from the bridge's ready input are not timed out of context.
 
 The worst case from an rx reset alone (720 us) and with matched lanes (959 us) is derived, not measured. The testbench measures 659 us and 589 us for its cases.
+
+## Second area pass
+
+The full image does not route at 88.8% of its LUT cells, so the link was measured again block by block. Each block was stubbed in a copy of the RTL and the module synthesized alone with `synth_ecp5 -nowidelut`; the LUT4 count that left with it is below. The stubs overlap, because a stubbed select also frees the registers that fed only it. The deskew, slip and snapshot stubs kept a LUT per bit, which is added back.
+
+| Block | LUT4 |
+|---|---|
+| training: lane search state, result registers and the seek's read of them | 370 |
+| training: of these, the result registers and their 16-way read | 205 |
+| training: deskew select, 16 lanes of four bits | 178 |
+| training: bit slip select | 144 |
+| training: marker search per lane | 137 |
+| training: training word count | 77 |
+| check: data term of the CRC-32 high half word | 123 |
+| check: TRAIN, MARK0 and MARK1 word compares | 48 |
+| counters: one of the three counter banks with its adder | 104 cells |
+| counters: snapshot select | about 85 |
+
+Four changes cut the area. The high half of each word is added into the CRC register instead of passing a matrix of its own, because feeding 32 bits through the register equals adding them to it. The release side no longer holds the descriptor behind a lost report in a 64-bit register: the descriptor is written one slot beyond the queue's tail and the report into the tail a cycle later, from the expected tag and the kept tag, which also removed two 16-bit tag registers and a source of the push select. The lost and missing amounts are loaded as zero in every cycle without their event, so the counter operation adds them without a select. The training word count groups the lanes by parity, so the fine stage counts one half without a mask per lane.
+
+The first two runs failed on paths of six lookups in the check's framing stage and in the training sequencer, of the same depth as the worst paths before the pass. Counting lookups in the synthesized netlist pointed at the record test of the header admission, a sum on the carry map, and at the end of the wait for a training word, a 14-bit compare inside the sequencer. The record test is now written out as logic, the wait end is compared a cycle early into a flag, the store change takes the header and the trailer terms without a priority, and the search flags lost a reset that the load state makes redundant.
+
+```
+seed 1: core_clk 244.26 MHz rx_sclk 161.92 MHz, 4116 TRELLIS_COMB
+seed 2: core_clk 244.56 MHz rx_sclk 160.08 MHz, 4116 TRELLIS_COMB
+```
+
+| Step | LUT4 | CCU2C | DPR16X4 | FF | TRELLIS_COMB | rx_sclk seed 1, 2 |
+|---|---|---|---|---|---|---|
+| start | 3,508 | 307 | 58 | 3,705 | 4,472 | 160.26, 161.50 MHz |
+| CRC high half, lost report, counter amounts | 3,222 | 313 | 58 | 3,449 | 4,198 | 169.18, 147.19 MHz |
+| lane count by parity, record test as logic | 3,205 | 305 | 58 | 3,449 | 4,165 | 153.78, 151.75 MHz |
+| wait end registered, store change, flag resets | 3,156 | 305 | 58 | 3,450 | 4,116 | 161.92, 160.08 MHz |
+
+| Module | LUT4, CCU2C, DPR, FF before | After | Cells before | Cells after |
+|---|---|---|---|---|
+| rdoq_rx_train | 1,470, 78, 2, 1,547 | 1,434, 78, 2, 1,548 | 1,638 | 1,602 |
+| rdoq_rx_check | 886, 80, 0, 731 | 765, 72, 0, 667 | 1,046 | 909 |
+| rdoq_rx_release, each of two | 260, 46, 22, 391 | 190, 49, 22, 295 | 484 | 420 |
+| rdoq_rx_regs | 629, 50, 12, 618 | 595, 50, 12, 618 | 801 | 767 |
+| rdoq_rx_clock_monitor | 31, 4, 0, 19 | 31, 4, 0, 19 | 39 | 39 |
+
+### Not met or not checked
+
+The pass removed 356 LUT cells, where 1,200 were sought. What remains is mostly work that every lane does in every word (the two selects, the marker search and the slot classification, about 830 LUT4), the two CRCs of a 64-bit word per cycle (about 430) and three counter banks. Moving the deskew line into distributed RAM was costed and not built: a DPR16X4 counts as six cells and each lane still needs its own read address, so it saves no cells. Sharing the search state over lanes would slow the coarse ramp, which already needs four training bursts within the 1 ms budget, and merging counter banks would delay events and reads beyond the bounds that the counter tests hold. Three smaller rewrites were dropped: the marker's first-one test written per slip grew the train by 30 LUT4, one failure flag for all lanes in place of a flag per lane added a path of six lookups, and a level count of the zero nibbles in the marker check saved 9.
+
+`make -C tests/rx_link check` passes all 16 cases, the planted output fault and both planted RTL faults (19 passed, 0 failed), with the same times to the first payload word as before (70, 659, 658 and 589 us). The top-level testbench passes its 12 scenarios and realigns 68.4 us after a clock stop and 269.0 us after a short stop, and `make lint` reports no errors.
+
+In the full image (`make synth`) the unit report gives the receive link 4,148 LUT equivalents against 4,467 before, and 74,545 for the image before packing. `make crossings` still classifies 31 groups with none failed. The image was not packed, placed or routed with this link.
+
+rx_sclk still meets 160 MHz by only 0.08 MHz on seed 2, and only seeds 1 and 2 were run.
