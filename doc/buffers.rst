@@ -171,6 +171,12 @@ constant carry in of every chain whose first half cell cannot pass it on,
 so nextpnr adds no cell at either end. Any other chain is left as it is and
 counted in the synthesis log.
 
+Adders of up to four bits are left to LUTs. A chain of n bits takes n + 1
+half cells in whole cells, so a 3-bit adder or compare took four LUT cells
+on a chain and a 4-bit one six. In the image before this limit (commit
+68e3a16) 240 chains of two and three cells held 638 CCU2C, and the image
+packed 677 LUT cells smaller with it (73,745 to 73,068 TRELLIS_COMB).
+
 ``make -C tests/carry check`` proves the map equal to Yosys's own mapping of
 ``$alu`` for nine cases of width, signedness, carry in and inversion,
 against the library's simulation model of the CCU2C with the carry into the

@@ -25,8 +25,9 @@ module _70_rdoq_alu (A, B, CI, BI, X, Y, CO);
   parameter _TECHMAP_CONSTMSK_BI_ = 0;
   parameter _TECHMAP_CONSTVAL_BI_ = 0;
 
-  // one or two bits are cheaper in luts
-  wire _TECHMAP_FAIL_ = Y_WIDTH <= 2;
+  // up to four bits are cheaper in luts, because a chain of n bits takes
+  // n + 1 halves in whole cells
+  wire _TECHMAP_FAIL_ = Y_WIDTH <= 4;
 
   // half 0 starts the chain, bit i sits in half i + 1, and a spare last half
   // gives the carry out on its sum

@@ -12,8 +12,8 @@ set proved 0
 # a and b widths, y width, signedness of a and b, carry in and invert: 0, 1,
 # or C and B for a signal
 foreach {a_width b_width y_width a_signed b_signed carry invert} {
-  3 3 3 0 0 0 0
-  4 4 4 0 0 1 1
+  5 5 5 0 0 0 0
+  6 6 6 0 0 1 1
   5 4 6 1 1 0 1
   8 8 8 0 0 C 0
   8 8 9 1 1 1 B
