@@ -144,3 +144,72 @@ An earlier plant, bit 0 of ``g_lane[0].engine.write_level_LUT4_Z`` in the
 image of commit 9b7436c, left the clean log identical to the unplanted run,
 because the scenario never drives that entry with an effect on a checked
 word. A plant is only a check where its entry is reached.
+
+Four-state run
+==============
+
+A short Icarus run of ``tests/fourstate/tb_fourstate.sv`` must show no
+control output of the top level at X or Z after the reset of its own
+domain. The board is at rest: the upstream transmitter sends its training
+preamble and bursts with the lanes skewed, the USB FIFO has nothing to read
+and no room to write, and the SDRAM data bus floats. The testbench samples
+every output on both edges of its domain clock from the release of that
+domain's reset. A tristate bus may float but never read X, and every domain
+must be sampled at least 100 times. It is made three ways.
+
+===========  =====================================  ========================================
+Run          Design                                 Command and state
+===========  =====================================  ========================================
+direct       the RTL source                         ``make -C tests/fourstate check`` (in
+                                                    CI), a listed miss, because Icarus 13
+                                                    rejects array-valued localparams,
+                                                    functions returning unpacked arrays and
+                                                    a struct pattern with member names
+slang        the RTL elaborated by read_slang and   ``make -C tests/fourstate check`` (in
+             written as plain Verilog with the      CI), 80 us
+             hierarchy kept
+netlist      the synthesized image, ECP5 cells      ``make -C tests/fourstate netlist-check
+             with the project's models              NETLIST_JSON=...`` (outside CI)
+===========  =====================================  ========================================
+
+Each run is shown to fail on three planted faults: the SDRAM RAS strobe
+forced to X, the heartbeat counter left at X, which its own increment keeps
+at X on ``led[0]``, and a board reset that is never released, which leaves
+no port sampled. On the netlist the heartbeat counter has no kept name, so
+the flop that drives ``led[0]`` is forced for 1 ns instead. Its next value is
+its own XOR with the carry, so it stays X as the whole counter does in the
+RTL. The other two faults are planted on the top-level ports, as in the RTL
+runs.
+
+The netlist run takes the JSON of ``make synth`` through
+``tests/top/netlist.py``, as the smoke test does, and writes it as Verilog
+with the cell instances kept. The names that synthesis left as aliases are
+purged, except the resets, clocks and lock that the testbench probes, to
+shorten the Icarus compile, which took 2,682 s and 3.9 GB with them. The
+compile time grows faster than the instance count (10,000 flops of the
+``sim/ecp5`` model in one module take 79 s and 20,000 take 537 s), so the
+flat netlist of about 127,000 cells is slow to read whatever its names.
+LUT4 and CCU2C take the models in ``tests/fourstate/cells``, which read
+their tables through a tree of selects. The indexed read of the ``sim/ecp5``
+models returns X when any input is X, even where every entry that the input
+could pick is equal. The two models agree with the ``sim/ecp5`` models on
+every known input.
+
+Every flop of the netlist starts at its configured value, as on the device,
+where the RTL runs start from X. The X sources in the netlist run are
+therefore the board inputs, the floating SDRAM bus and the lanes before their
+first edge, and whatever reaches the outputs from them.
+
+Results
+-------
+
+The slang run passes over 80 us with the three plants caught
+(``4 passed, 0 failed`` with the direct run as its known miss, 3 minutes).
+
+The netlist run has no result yet. Its first run used the ``sim/ecp5``
+models and the netlist with its aliases, and failed over 3 us: ``test[3:2]``
+read X from 1.46 us to the end, while the test select was 0 and only inputs
+that the select masks (the trace valid flags of the engines, themselves X)
+were X. That is the indexed read above, and it is why the run now uses the
+select-tree models. No run with those models has finished, and the plants
+have not been run on the netlist.

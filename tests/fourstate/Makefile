@@ -12,7 +12,7 @@ PRIMITIVES := $(wildcard $(ROOT)/sim/ecp5/*.v)
 TESTBENCH := x_check.sv tb_fourstate.sv
 CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: check long clean
+.PHONY: check long clean netlist-check
 
 # Icarus 13 cannot read parts of the RTL, so the design is also elaborated by
 # slang and written out as plain Verilog with the hierarchy kept. The ECP5
@@ -78,3 +78,62 @@ long: $(BUILD)/elab.vvp
 
 clean:
 	rm -rf $(BUILD)
+
+# The same testbench around the synthesized image, outside CI. The aliases
+# that synthesis left are purged except the nets that the testbench probes,
+# to shorten the Icarus compile, which took 45 minutes with them. LUT4 and
+# CCU2C take the select-tree models in cells/, the other cells the models in
+# sim/ecp5.
+NETLIST_JSON ?= $(ROOT)/build/full/rdoq_top.json
+NETLIST := $(BUILD)/netlist
+NETLIST_END_US ?= $(END_US)
+PROBED := core_rst_n rx_rst_n tx_rst_n sdram_rst_n usb_rst_n sdram_locked clk_core clk_tx_pll clk_sdram clk_usb
+NETLIST_CELLS := $(wildcard cells/*.v) $(filter-out $(addprefix %/,$(notdir $(wildcard cells/*.v))),$(PRIMITIVES))
+
+$(NETLIST)/rdoq_top.v: $(NETLIST_JSON) $(ROOT)/tests/top/netlist.py $(PRIMITIVES)
+	mkdir -p $(NETLIST)
+	python3 $(ROOT)/tests/top/netlist.py --json $(NETLIST_JSON) --primitives $(ROOT)/sim/ecp5 \
+	  --output $(NETLIST)/rdoq_top.json > $(NETLIST)/cells.txt
+	TMPDIR=/tmp yosys -q -p "read_json $(NETLIST)/rdoq_top.json; setattr -set keep 1 $(addprefix w:,$(PROBED)); \
+	  opt_clean -purge; splitnets; write_verilog -noattr $@"
+
+# the flop behind led[0] carries the planted heartbeat fault
+$(NETLIST)/heartbeat_flop: $(NETLIST)/rdoq_top.v
+	python3 heartbeat_flop.py $(NETLIST)/rdoq_top.json > $@
+
+$(NETLIST)/tb.vvp: $(NETLIST)/rdoq_top.v $(NETLIST)/heartbeat_flop $(TESTBENCH) $(NETLIST_CELLS)
+	/usr/bin/time -f '%e s, %M kB' -o $(NETLIST)/compile.time \
+	  iverilog -g2012 -DNETLIST -DHEARTBEAT_FLOP=$$(cat $(NETLIST)/heartbeat_flop) -o $@ -s tb_fourstate \
+	  $(TESTBENCH) $(NETLIST_CELLS) $(NETLIST)/rdoq_top.v > $(NETLIST)/compile.log 2>&1 || { head -20 $(NETLIST)/compile.log; exit 1; }
+	@echo "netlist testbench compiled in $$(cat $(NETLIST)/compile.time)"
+
+netlist-check: $(NETLIST)/tb.vvp
+	@for plant in x_strobe x_state no_release; do \
+	  vvp -n $(NETLIST)/tb.vvp +end_us=3 +plant=$$plant > $(NETLIST)/plant_$$plant.log 2>&1 & \
+	done; \
+	passed=0; failed=0; \
+	if /usr/bin/time -f '%e s, %M kB' -o $(NETLIST)/run.time vvp -n $(NETLIST)/tb.vvp +end_us=$(NETLIST_END_US) \
+	  > $(NETLIST)/run.log 2>&1 && grep -q "^PASS four-state" $(NETLIST)/run.log; then \
+	  passed=$$((passed + 1)); echo "netlist: pass"; \
+	else \
+	  failed=$$((failed + 1)); echo "netlist: FAIL"; grep "^FAIL" $(NETLIST)/run.log | head -8; \
+	fi; \
+	grep -E "^(released|samples)" $(NETLIST)/run.log; echo "  ran in $$(cat $(NETLIST)/run.time)"; \
+	wait; \
+	if grep -q "^FAIL sdram_ras_n" $(NETLIST)/plant_x_strobe.log && grep -q "^FAIL four-state" $(NETLIST)/plant_x_strobe.log; then \
+	  passed=$$((passed + 1)); echo "planted x strobe: caught"; \
+	else \
+	  failed=$$((failed + 1)); echo "planted x strobe: MISSED"; \
+	fi; \
+	if grep -q "^FAIL led is" $(NETLIST)/plant_x_state.log && grep -q "^FAIL four-state" $(NETLIST)/plant_x_state.log; then \
+	  passed=$$((passed + 1)); echo "planted x heartbeat: caught"; \
+	else \
+	  failed=$$((failed + 1)); echo "planted x heartbeat: MISSED"; \
+	fi; \
+	if grep -q "^FAIL led and test was sampled 0 times" $(NETLIST)/plant_no_release.log && \
+	  grep -q "^FAIL four-state: 0 unknown samples" $(NETLIST)/plant_no_release.log; then \
+	  passed=$$((passed + 1)); echo "planted held reset: caught"; \
+	else \
+	  failed=$$((failed + 1)); echo "planted held reset: MISSED"; \
+	fi; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -103,9 +103,17 @@ module tb_fourstate;
     if ($test$plusargs("plant=x_strobe"))
       force dut.sdram_ras_n = 1'bx;
     if ($test$plusargs("plant=x_state")) begin
+`ifdef NETLIST
+      // the netlist keeps no name for the counter, so its top flop, which
+      // drives led[0], is the one left unknown
+      force dut.`HEARTBEAT_FLOP.Q = 1'bx;
+      #(1ns);
+      release dut.`HEARTBEAT_FLOP.Q;
+`else
       force dut.heartbeat = 'x;
       #(1ns);
       release dut.heartbeat;
+`endif
     end
   end
 
