@@ -74,13 +74,19 @@ head is held, every slot that can still write must find room: the 25 slots
 in s0 to s24, the beat being taken and the two slots that follow a TU's
 last beat without a check of the queue, 28 in all (QUEUE_SLOTS). The queue
 is a 32 x 267 block RAM (a commit keeps its record in the low bits of the
-levels, and the levels above it are left as they were). A beat is fetched
-from it whenever the head will be free in the next cycle, and lvl_valid,
-lvl_commit, lvl_index, lvl_levels and lvl_record come from the RAM's read
-data, which holds while no other beat is fetched. A level write carries the
-TU's size and scan in lvl_record bits 47:46 and 44:43, and the level buffer
-reads lvl_levels only on a level write. With lvl_ready high one beat a cycle
-leaves and the input never waits for the queue.
+levels, and the levels above it are left as they were) followed by an output
+stage of three slots: the RAM's read data, the next beat and the head, the
+last two in flops. lvl_valid, lvl_commit, lvl_index, lvl_levels and
+lvl_record all come from the head register. A beat is fetched from the RAM
+whenever the three slots are not all full, which registers alone decide, so
+lvl_ready reaches only the enables of the head and next registers and the
+queue count, and never the RAM's enable or address. The count of 4 covers the
+RAM and the output stage together, so the RAM is never written while full
+nor at the address being read. A level write carries the TU's size and scan
+in lvl_record bits 47:46 and 44:43, which the beat holds in its top four bits
+on a level write, and the level buffer reads lvl_levels only on a level
+write. With lvl_ready high one beat a cycle leaves and the input never waits
+for the queue.
 
 ======  ===========================================================================
 Stage   Work
@@ -89,25 +95,26 @@ s0      beat register, descriptor, QP decode and scale held from the TU's first
         beat, damage flag accumulated over the TU
 s1      magnitude and scale into the input registers of P1 (a * s), input CRC
 s2      P1 output register, y
-s3      shift by Q - 8 in steps of three bits and saturation to 23 bits, u
+s3      shift by Q - 8 in steps of three bits, u
 s4      lmax, f, dlt
-s5      5 x 13 multiplicand, table addresses of lmax and lmax - 1, working
-        registers of the TU loaded from the active bank
-s6      partial sums of g, addresses into the lane's table RAM
+s5      5 x 13 multiplicand, octave of lmax, table addresses of lmax and
+        lmax - 1, working registers of the TU loaded from the active bank
+s6      partial sums of g, address of lmax - 1 into the lane's table RAM
 s7      g saturated into the input registers of P2 (w * gs) and P3 (w * dlt),
-        table RAM read
-s8      P2 and P3 output registers, R(lmax) and R(lmax - 1)
+        R(lmax - 1) read, address of lmax into the table RAM
+s8      P2 and P3 output registers, R(lmax - 1) registered, R(lmax) read
 s9      candidate costs J(lmax) and J(lmax - 1), distortion steps 2w - wd and
         2w + wd, last position rates of the group's four columns and four rows
-s10     lane decision, l* and J*, table addresses of lmax + 1 and lmax - 2,
+s10     lane decision, l* as lmax or zero and a flag for lmax - 1, J*, table
+        addresses of lmax + 1 and lmax - 2,
         last position sums of the group's 16 positions
 s11     JL, known parts of the moves, third lookup address (R(lmax + 1) or
         R(lmax - 2))
 s12     first and last nonzero, counts, parities, sums within quads, level
         flags, costs of the up and down moves with the third lookup
-s13     prefix sums across quads
+s13     prefix sums across quads, level sum
 s14     EG of every lane, group sum, sign hiding offer of each lane and its
-        whole-group mask
+        whole-group mask, level sum less the lanes at lmax - 1
 s15     zeroing and group cost, candidate minimum and whole-group sign hiding
         over lane pairs
 s16     both trees over quarters
@@ -142,7 +149,7 @@ TU overlaps the group stage of the next and the level port sees each TU as
 its group writes, one fix-up write and the commit, in that order.
 
 The latency from the cycle in which a TU's last group is accepted to the
-cycle in which its commit is on the level port is 29 cycles when the queue
+cycle in which its commit is on the level port is 30 cycles when the queue
 is empty.
 
 The levels are carried from s11 to s23 in 3,072 flops rather than in a
@@ -172,6 +179,17 @@ Only group and lost slots write the per-TU stores, so the idle slots
 behind a TU never write tables that a commit has changed into the entry of
 a TU still in flight.
 
+Two idle slots follow every TU and carry its context, so a value that only
+changes from TU to TU can be read from a register up to two slots behind
+the group that uses it. The last position rates take sig[1] from the
+working registers of s6 rather than s8, and the lanes take sig[0] from s7
+into one register of J(0) that serves both s9 and s10. The TU end keeps its
+coded cost, uncoded cost and decision in one register from s21 until it
+reaches s23, since TU ends are at least three slots apart. Two assertions in
+the RTL check these rules (the TU number of the two slots behind a group in
+s8, and no TU end in s21 or s22 while another passes s20), and a testbench
+build with one idle slot after each TU shows each of them firing.
+
 Lane arithmetic
 ===============
 
@@ -184,19 +202,22 @@ zero-extended to 18. The ASIC view is a behavioural two-stage product.
 The shift by Q - 8 = 8 + t, with t = 3 + QP / 6 - log2(N / 4) from 0 to 11,
 is split between the scale and the lane. The engine registers the TU's
 scale shifted left by 2 - t mod 3, at most 104,856, and the lane takes P1
-bits 35:10 shifted right by 3 * (t / 3), a four-way select instead of a
+bits 31:10 shifted right by 3 * (t / 3), a four-way select instead of a
 shifter of twelve. This holds for scales below 2^15, which every
-first-release scale is. The quantization-matrix scales of up to 17 bits
-need the lane's full shifter back, about 30 LUTs a lane.
+first-release scale is. P1 is then at most 32,768 x 104,856, below 2^32, so
+u stays below 2^22 and lmax at most 13,107. Neither saturation can be
+reached, the lane builds neither, and lmax bit 14 is zero. The
+quantization-matrix scales of up to 17 bits need the lane's full shifter
+back, about 30 LUTs a lane, and both saturations, 14 LUTs more.
 
 =========  =========  ========================================================
 Signal     Width      Note
 =========  =========  ========================================================
 a          16         magnitude, 32768 for -32768
 y          33         a * s, held in P1 as a * s << (2 - t mod 3)
-u          23         saturated
-lmax       15         (u + 128) >> 8, saturated at 32767
-f          9 signed   the low byte of u, sign-extended unless lmax saturates
+u          23         bit 22 zero for first-release scales
+lmax       15         (u + 128) >> 8, bit 14 zero for first-release scales
+f          9 signed   the low byte of u, sign-extended
 g          18         5 x 13 product as five shifted partial products
 wg, wd     17, 10     P2 bits 24:8, P3 bits 17:8
 J, JL      20 signed  lane costs and last position values
@@ -214,11 +235,28 @@ wider than the lane costs over four lanes and two bits over eight. A 16-bit
 weight, as the quantization matrices need, widens wg and wd to the
 specification's 25 and 18 bits and the costs to 27, 31 and 37 bits.
 
+The four table addresses of a lane share one priority encoder on lmax,
+formed in s4 and carried to s9 with two flags (octave_t in rdoq_engine_pkg).
+From lmax = 32 up, every level from lmax - 2 to lmax + 1 escapes, and
+floor(log2(l - 8)) is the top bit of lmax, or one less where lmax has no
+other bit set above bit 3 and its low four bits are below 8 less the
+offset. Below 32 each address is a table of the five low bits of lmax.
+
+The decision leaves the level as lmax or zero with a flag for lmax - 1, so
+the lane has no decrement. The flag travels in bit 14 of the carried level
+word, which lmax never uses, and the engine takes the one off where the
+level is used: in the parity, in the trace's level sum (the count of
+flagged lanes is subtracted a stage after the sum) and in the write adder,
+whose step absorbs it with the sign and the sign hiding move. The lane gives
+the engine a nonzero flag and a level-one flag from the decision, so the
+engine compares no level with zero or one.
+
 Each lane reads R(l) = sig[1] + sign + lvl(l) whole, with R(0) = sig[0],
 from a 64 x 18 table RAM of its own (word l up to 8, and word 16 plus the
 escape octave above it). Port a reads R(lmax) and port b R(lmax - 1), so
-J(lmax) is one subtraction and J(lmax - 1) two. The third lookup reads the
-same words from a RAM that two lanes share, one port each.
+J(lmax) is one subtraction and J(lmax - 1) two. Port a reads a cycle after
+port b, so that R(lmax) meets wg in s8 straight from the RAM. The third
+lookup reads the same words from a RAM that two lanes share, one port each.
 
 Each lane registers J(0) = sig[0] from the TU's working registers in s9,
 so that the decision starts from a register inside the lane rather than
@@ -235,7 +273,9 @@ no case is built for it.
 Four adders have an FPGA view that places a select in the carry cell's own
 LUT, which synthesis would otherwise leave as a LUT ahead of the adder:
 rdoq_gated_add (a + (enable ? b : 0)) for the partial products of g and
-the third lookup's add, rdoq_flip_add (a + (invert ? ~b : b)) for the
+the third lookup's add, and with the enable high wherever synthesis would
+otherwise merge a sum of three or four terms into LUT adders (R(lmax - 1) +
+wd and the trace's level sum), rdoq_flip_add (a + (invert ? ~b : b)) for the
 level write, rdoq_select_sub ((select ? a1 : a0) - b) for the moves, and
 rdoq_select_add (a + (select ? b1 : b0)) for the last position value, whose
 select takes the diagonal scan's order of the sixteen position sums. The
@@ -262,7 +302,10 @@ lanes above the group's last nonzero level and applies the last-lane rules
 to that lane. The truncated decision does the same at the group's own
 candidate position, which is where K falls if this group becomes K's group.
 Below the mask position the two decisions see the same lane moves, so both
-are trees of 15 compares over the same offers. The whole-group result goes
+are trees of 15 compares over the same offers. The lane at the mask
+position holds a nonzero level wherever a decision is used, and there the
+last-lane rules only forbid a level of 1 to move down, so each offer carries
+the inside rules and a level-one flag. The whole-group result goes
 into the level write of the group. The truncated result is kept with the
 group's levels, cut at its candidate position as they are kept, when the
 group becomes the best, and becomes the fix-up. A zeroed group and the
@@ -341,29 +384,32 @@ change, and a testbench build with a drain of 4 shows it firing.
 Resources
 =========
 
-The figures are those of synth_ecp5 -nowidelut on the LFE5U-85F at commit
-bbd456f, recorded in runs/engine-area.md with the routed timing.
+The figures are those of synth_ecp5 -nowidelut on the LFE5U-85F, from the
+third reduction recorded in runs/engine-area.md with its out-of-context
+timing.
 
 ==================  ========  ==========================================
 Resource            Used      Note
 ==================  ========  ==========================================
-LUT4, logic         13,616
-LUT4, carry         10,208    5,104 CCU2C
+LUT4, logic         10,660
+LUT4, carry         9,854     4,927 CCU2C
 LUT4, RAM and RAMW  666       111 TRELLIS_DPR16X4
-LUT4 total          24,490    29% of the device
-flops               25,152
+LUT4 total          21,180    25% of the device
+LUT cells packed    21,182    TRELLIS_COMB, nextpnr-ecp5 --pack-only
+flops               25,091
 MULT18X18D          48        three per lane
 DP16KD              33        16 lane table RAMs, 8 shared third-lookup
                               RAMs, 8 output queue tiles, shadow tables
 ==================  ========  ==========================================
 
 Of the 111 RAM cells, 64 are the last position files, 8 the CRC ring and 39
-the per-TU stores. A lane synthesized alone takes 451 logic LUTs, 212
-CCU2C and 728 flops, 875 LUTs in all, so the sixteen lanes hold 14,000 of
-the LUTs. After packing, every carry chain takes 4 LUT cells more than its
-CCU2C cells, about 2,400 for the engine's 582 chains.
+the per-TU stores. A lane synthesized alone takes 363 logic LUTs, 187
+CCU2C and 723 flops, 737 LUTs in all, so the sixteen lanes hold about
+11,900 of the LUTs. The output stage of the queue takes about 270 LUTs and
+534 flops. Each carry chain starts with a half cell whose ends stay open,
+so packing adds no cells to the chains.
 
-The engine is still 1.6 times the plan's estimate of 15,000 LUTs, and it
+The engine is still 1.4 times the plan's estimate of 15,000 LUTs, and it
 holds 33 EBR against the plan's 4. The 24 table RAMs replace 576 RAM cells
 of distributed rate files and their adders, and the 8 queue tiles 134 RAM
 cells. With the EBR of both engines the image holds 184 of the device's 208

@@ -262,7 +262,7 @@ module rdoq_engine
     end
 
   // s5: working registers of the tu
-  rates_t rates [5:8];
+  rates_t rates [5:7];
   flags_t flags_s5;
   logic [2:0] group_x_s5, group_y_s5;
   logic [TABLE_ENTRIES-1:0][15:0] selected;
@@ -296,9 +296,20 @@ module rdoq_engine
     endcase
   end
 
+  // a per-tu value may be read up to two slots behind the group that uses
+  // it, because the two idle slots after every tu carry that tu's context.
+  // The lanes take sig[0] one slot behind and use it a slot later again.
+  always_ff @(posedge clk) begin
+    rates[6] <= rates[5];
+    rates[7] <= rates[6];
+  end
+
+`ifndef SYNTHESIS
   always_ff @(posedge clk)
-    for (int s = 6; s <= 8; s++)
-      rates[s] <= rates[s-1];
+    if (rst_n && slot[8].group)
+      assert (slot[7].number == slot[8].number && slot[6].number == slot[8].number)
+      else $error("tu values read from another tu's slot");
+`endif
 
   typedef struct packed {
     logic [15:0] csbf0;
@@ -362,7 +373,7 @@ module rdoq_engine
     end
     last_a_s9 <= last_a;
     for (int i = 0; i < 4; i++)
-      last_b_s9[i] <= 18'(last_b[i]) - 18'(rates[8].sig1);
+      last_b_s9[i] <= 18'(last_b[i]) - 18'(rates[6].sig1);
     for (int p = 0; p < 16; p++)
       last_cost_s10[p] <= 18'(last_a_s9[p % 4]) + last_b_s9[p / 4];
   end
@@ -379,6 +390,7 @@ module rdoq_engine
 
   // lanes
   logic [14:0] lane_level [16];
+  logic [15:0] lane_lower, lane_nonzero, lane_one;
   logic lane_negative [16];
   cost_t lane_cost [16];
   cost_t lane_last [16];
@@ -399,13 +411,16 @@ module rdoq_engine
       .rate_write,
       .comp_s5(tu[5].comp),
       .comp_s10(tu[10].comp),
-      .rates_s8(rates[8]),
+      .rates_s8(rates[7]),
       .diagonal(diagonal_s10),
       .last_cost(last_cost_s10[j]),
       .last_cost_diagonal(lane_last_diagonal[j]),
       .rate_third(lane_third[j]),
       .third_address(lane_third_address[j]),
       .level(lane_level[j]),
+      .lower(lane_lower[j]),
+      .nonzero(lane_nonzero[j]),
+      .one(lane_one[j]),
       .negative(lane_negative[j]),
       .cost(lane_cost[j]),
       .last_value(lane_last[j]),
@@ -460,8 +475,8 @@ module rdoq_engine
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 16; j++) begin
-      nonzero_s[12][j] <= lane_level[j] != 15'd0;
-      one_s[12][j] <= lane_level[j] == 15'd1;
+      nonzero_s[12][j] <= lane_nonzero[j];
+      one_s[12][j] <= lane_one[j];
       negative_s12[j] <= lane_negative[j];
     end
     nonzero_s[13] <= nonzero_s[12];
@@ -470,7 +485,7 @@ module rdoq_engine
 
   always_comb
     for (int j = 0; j < 16; j++)
-      levels_s11[16*j +: 16] = {lane_negative[j], lane_level[j]};
+      levels_s11[16*j +: 16] = {lane_negative[j], lane_lower[j], lane_level[j][13:0]};
 
   always_ff @(posedge clk) begin
     level_s[12] <= levels_s11;
@@ -487,13 +502,53 @@ module rdoq_engine
   logic any_s [12:19];
   logic [4:0] count_s [12:19];
   logic [15:0] parity_s [12:18];
-  logic [3:0][16:0] quad_level_s12;
-  logic [11:0] sum_s [13:19];
-  logic [18:0] level_total;
+  logic [3:0][13:0] quad_level_s12;
+  logic [3:0] quad_high_s12;
+  logic [4:0] lower_count_s12, lower_count_s13;
+  logic high_s13;
+  logic [15:0] total_s13;
+  logic [11:0] sum_s [14:19];
+  logic [15:0] level_total, level_sum;
 
-  always_comb
-    for (int j = 0; j < 16; j++)
-      nonzero[j] = lane_level[j] != 15'd0;
+  assign nonzero = lane_nonzero;
+
+  // the trace reports the level sum saturated at 4095, so only the low 12
+  // bits of each lmax are added, one of 4096 or more saturates it, and the
+  // count of lanes at lmax - 1 comes off a stage later. Each add is a chain
+  // of its own, because synthesis turns sums of four into lut adders.
+  logic [3:0][13:0] quad_level;
+  logic [15:0] half_level [2];
+
+  for (genvar q = 0; q < 4; q++) begin : level_sums
+    logic [12:0] low_pair, high_pair;
+
+    rdoq_gated_add #(.WIDTH(13)) low_add (
+      .a(13'(lane_level[4*q][11:0])), .b(13'(lane_level[4*q+1][11:0])), .enable(1'b1),
+      .sum(low_pair)
+    );
+
+    rdoq_gated_add #(.WIDTH(13)) high_add (
+      .a(13'(lane_level[4*q+2][11:0])), .b(13'(lane_level[4*q+3][11:0])), .enable(1'b1),
+      .sum(high_pair)
+    );
+
+    rdoq_gated_add #(.WIDTH(14)) quad_add (
+      .a(14'(low_pair)), .b(14'(high_pair)), .enable(1'b1), .sum(quad_level[q])
+    );
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : level_halves
+    rdoq_gated_add #(.WIDTH(16)) half_add (
+      .a(16'(quad_level_s12[2*h])), .b(16'(quad_level_s12[2*h+1])), .enable(1'b1),
+      .sum(half_level[h])
+    );
+  end
+
+  rdoq_gated_add #(.WIDTH(16)) total_add (
+    .a(half_level[0]), .b(half_level[1]), .enable(1'b1), .sum(level_total)
+  );
+
+  assign level_sum = total_s13 - 16'(lower_count_s13);
 
   // count in a tree, because a chain of 16 small adders does not meet timing
   function automatic logic [4:0] count_ones(input logic [15:0] bits);
@@ -513,26 +568,28 @@ module rdoq_engine
     any_s[12] <= |nonzero;
     parity = 1'b0;
     for (int j = 0; j < 16; j++) begin
-      parity = parity ^ lane_level[j][0];
+      parity = parity ^ lane_level[j][0] ^ lane_lower[j];
       parity_s[12][j] <= parity;
     end
     count_s[12] <= count_ones(nonzero);
+    quad_level_s12 <= quad_level;
     for (int q = 0; q < 4; q++)
-      quad_level_s12[q] <= (17'(lane_level[4*q]) + 17'(lane_level[4*q+1])) +
-                           (17'(lane_level[4*q+2]) + 17'(lane_level[4*q+3]));
+      quad_high_s12[q] <= |{lane_level[4*q][13:12], lane_level[4*q+1][13:12],
+                             lane_level[4*q+2][13:12], lane_level[4*q+3][13:12]};
+    lower_count_s12 <= count_ones(lane_lower);
   end
 
-  assign level_total = (19'(quad_level_s12[0]) + 19'(quad_level_s12[1])) +
-                       (19'(quad_level_s12[2]) + 19'(quad_level_s12[3]));
-
   always_ff @(posedge clk) begin
-    sum_s[13] <= level_total > 19'd4095 ? 12'd4095 : level_total[11:0];
+    high_s13 <= |quad_high_s12;
+    total_s13 <= level_total;
+    lower_count_s13 <= lower_count_s12;
+    sum_s[14] <= high_s13 || |level_sum[15:12] ? 12'd4095 : level_sum[11:0];
     for (int s = 13; s <= 19; s++) begin
       first_s[s] <= first_s[s-1];
       any_s[s] <= any_s[s-1];
       count_s[s] <= count_s[s-1];
     end
-    for (int s = 14; s <= 19; s++)
+    for (int s = 15; s <= 19; s++)
       sum_s[s] <= sum_s[s-1];
     for (int s = 13; s <= 18; s++)
       parity_s[s] <= parity_s[s-1];
@@ -647,15 +704,16 @@ module rdoq_engine
   always_comb position_s[18] = last_best_s18.lane;
 
   // sign hiding moves of each lane, with the rules for a lane inside the
-  // range and for the lane at its end
+  // range. The lane at the end of a range holds a nonzero level wherever the
+  // decision is used, and there the rules differ only in that a level of 1
+  // may not move down.
   typedef struct packed {
     logic [COST_WIDTH-1:0] up;
     logic [COST_WIDTH-1:0] down;
     logic                  down_first;
     logic                  up_inside;
     logic                  down_inside;
-    logic                  up_last;
-    logic                  down_last;
+    logic                  one;
   } offer_t;
 
   offer_t offer_s13 [16];
@@ -671,8 +729,7 @@ module rdoq_engine
       offer_s13[j].down_first = lane_down[j] <= lane_up[j];
       offer_s13[j].up_inside = lane_up_allowed[j] && (!zero_level || 4'(j) > first_s[13]);
       offer_s13[j].down_inside = lane_down_allowed[j] && !(one && 4'(j) == first_s[13]);
-      offer_s13[j].up_last = lane_up_allowed[j] && !zero_level;
-      offer_s13[j].down_last = lane_down_allowed[j] && !one;
+      offer_s13[j].one = one;
     end
   logic hide_whole_s [13:18];
   logic negative_first_s [13:18];
@@ -702,8 +759,8 @@ module rdoq_engine
   function automatic move_t masked(input offer_t offer, input int lane, input logic [3:0] limit);
     move_t move;
     logic up_ok, down_ok;
-    up_ok = 4'(lane) < limit ? offer.up_inside : 4'(lane) == limit && offer.up_last;
-    down_ok = 4'(lane) < limit ? offer.down_inside : 4'(lane) == limit && offer.down_last;
+    up_ok = 4'(lane) <= limit && offer.up_inside;
+    down_ok = 4'(lane) <= limit && offer.down_inside && !(4'(lane) == limit && offer.one);
     move.lane = 4'(lane);
     move.valid = up_ok || down_ok;
     move.down = down_ok && (!up_ok || offer.down_first);
@@ -856,9 +913,10 @@ module rdoq_engine
     logic [9:0]  last;
   } ending_t;
 
-  ending_t ending_s [21:25];
-  tu_cost_t coded_cost_s [21:23];
-  tu_cost_t uncoded_s [21:23];
+  ending_t ending_s21;
+  ending_t ending_s [24:25];
+  tu_cost_t coded_cost_s21;
+  tu_cost_t uncoded_s21;
   tu_cost_t cost_s24;
 
   // the largest factor M is 324, nine bits
@@ -878,31 +936,33 @@ module rdoq_engine
     return value.lost || (value.group && value.last);
   endfunction
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n && end_of(slot[20]))
+      assert (!end_of(slot[21]) && !end_of(slot[22]))
+      else $error("tu end overwritten before s23");
+`endif
+
   always_ff @(posedge clk) begin
     if (end_of(slot[20])) begin
       tu_cost_t coded_cost;
       coded_cost = running + tu_cost_t'(tu_flags_s20.cbf1);
-      ending_s[21].coded <= have_best && coded_cost < tu_cost_t'(tu_flags_s20.cbf0);
-      ending_s[21].last <= {best_group, best_position};
-      coded_cost_s[21] <= coded_cost;
-      uncoded_s[21] <= tu_cost_t'(tu_flags_s20.cbf0);
+      ending_s21.coded <= have_best && coded_cost < tu_cost_t'(tu_flags_s20.cbf0);
+      ending_s21.last <= {best_group, best_position};
+      coded_cost_s21 <= coded_cost;
+      uncoded_s21 <= tu_cost_t'(tu_flags_s20.cbf0);
     end
 
-    for (int s = 22; s <= 23; s++)
-      if (end_of(slot[s-1])) begin
-        ending_s[s] <= ending_s[s-1];
-        coded_cost_s[s] <= coded_cost_s[s-1];
-        uncoded_s[s] <= uncoded_s[s-1];
-      end
-
+    // tu ends are at least three slots apart, so the s21 registers still
+    // hold a tu's end when it reaches s23
     if (end_of(slot[23])) begin
-      ending_s[24] <= ending_s[23];
-      if (!ending_s[23].coded)
-        cost_s24 <= uncoded_s[23];
+      ending_s[24] <= ending_s21;
+      if (!ending_s21.coded)
+        cost_s24 <= uncoded_s21;
       else if (last_hide)
-        cost_s24 <= coded_cost_s[23] + hidden_change + tu_cost_t'(cost_t'(last_move.cost));
+        cost_s24 <= coded_cost_s21 + hidden_change + tu_cost_t'(cost_t'(last_move.cost));
       else
-        cost_s24 <= coded_cost_s[23] + hidden_change;
+        cost_s24 <= coded_cost_s21 + hidden_change;
     end
 
     // cost times M[QP mod 6] from shifts and adds
@@ -957,25 +1017,38 @@ module rdoq_engine
 
   always_comb
     for (int j = 0; j < 16; j++) begin
-      logic moved, down;
+      logic moved, down, lower;
       if (slot[23].fix) begin
-        write_level[j] = {1'b0, kept_level[j]};
+        write_level[j] = {2'b0, kept_level[j][13:0]};
+        lower = kept_level[j][14];
         write_negative[j] = kept_negative[j];
         moved = kept_hide && kept_move.lane == 4'(j);
         down = kept_move.down;
       end else begin
-        write_level[j] = {1'b0, levels_s23[16*j +: 15]};
+        write_level[j] = {2'b0, levels_s23[16*j +: 14]};
+        lower = levels_s23[16*j + 14];
         write_negative[j] = levels_s23[16*j + 15];
         moved = whole_hide_s[23] && whole_lane_s[23] == 4'(j);
         down = whole_down_s[23];
       end
-      // -(l + d) is ~l + 1 - d, so the sign and the move share one add
-      if (!moved)
-        write_step[j] = write_negative[j] ? 16'd1 : 16'd0;
-      else if (write_negative[j])
-        write_step[j] = down ? 16'd2 : 16'd0;
-      else
-        write_step[j] = down ? 16'hFFFF : 16'd1;
+      // the level is lmax less the flag, and -(l + d) is ~l + 1 - d, so the
+      // sign, the flag and the move share one add
+      case ({write_negative[j], moved, down, lower})
+        4'b0001, 4'b0011: write_step[j] = 16'hFFFF;
+        4'b0100: write_step[j] = 16'd1;
+        4'b0101: write_step[j] = 16'd0;
+        4'b0110: write_step[j] = 16'hFFFF;
+        4'b0111: write_step[j] = 16'hFFFE;
+        4'b1000: write_step[j] = 16'd1;
+        4'b1001: write_step[j] = 16'd2;
+        4'b1010: write_step[j] = 16'd1;
+        4'b1011: write_step[j] = 16'd2;
+        4'b1100: write_step[j] = 16'd0;
+        4'b1101: write_step[j] = 16'd1;
+        4'b1110: write_step[j] = 16'd2;
+        4'b1111: write_step[j] = 16'd3;
+        default: write_step[j] = 16'd0;
+      endcase
     end
 
   for (genvar j = 0; j < 16; j++) begin : write_adders
@@ -994,7 +1067,8 @@ module rdoq_engine
   // output queue, with room for every slot in flight when the input takes a
   // beat, so the pipeline itself never stalls. The 25 slots in s0 to s24, the
   // beat taken and the two slots that follow a tu's last beat without asking
-  // for room can all still write while the head is held, 28 in all.
+  // for room can all still write while the head is held, 28 in all. The
+  // count covers the ram and the output stage behind it.
   localparam int QUEUE_DEPTH = 32;
   localparam int QUEUE_LIMIT = QUEUE_DEPTH - QUEUE_SLOTS;
 
@@ -1007,21 +1081,27 @@ module rdoq_engine
                       (slot[LAST_STAGE].fix && !output_s24.lost) ||
                       slot[LAST_STAGE].commit;
   // the level buffer reads only the record of a commit, so the levels above
-  // it go through unchanged
-  assign beat = {output_s24.size, output_s24.scan, slot[LAST_STAGE].commit, write_index_s24,
-                 write_levels_s24[255:64], slot[LAST_STAGE].commit ? record : write_levels_s24[63:0]};
+  // it go through unchanged. The top four bits are record bits 47:46 and
+  // 44:43, the tu's size and scan on a level write.
+  assign beat = {slot[LAST_STAGE].commit ? record[47:46] : output_s24.size,
+                 slot[LAST_STAGE].commit ? record[44:43] : output_s24.scan,
+                 slot[LAST_STAGE].commit, write_index_s24, write_levels_s24[255:64],
+                 slot[LAST_STAGE].commit ? record : write_levels_s24[63:0]};
 
-  // the queue is a block ram read one beat ahead of the head. A beat is read
-  // only when the head will be free in the next cycle, so one beat a cycle
-  // leaves while lvl_ready stays high, and the ram's read data holds the
-  // head for as long as it waits.
+  // the ram's read data is the last of three slots behind the port, the head
+  // and the one behind it in flops. A beat is fetched only while those three
+  // cannot all be full in the next cycle, which registers alone decide, so
+  // lvl_ready reaches only flop enables and no ram control.
   logic [4:0] ram_write, ram_read;
   logic [5:0] stored;
-  logic fetch, fetched;
-  logic head_valid;
-  logic [266:0] head;
+  logic fetch;
+  logic ram_valid, head_valid, next_valid;
+  logic [266:0] ram_beat, head, next;
+  logic ram_move;
 
-  assign fetch = stored != '0 && (!lvl_valid || pop);
+  assign fetch = stored != '0 && !(ram_valid && head_valid && next_valid);
+  assign pop = head_valid && lvl_ready;
+  assign ram_move = ram_valid && !(head_valid && next_valid && !pop);
 
   sram_1r1w #(
     .DEPTH(QUEUE_DEPTH),
@@ -1033,7 +1113,7 @@ module rdoq_engine
     .wdata(beat),
     .re(fetch),
     .raddr(ram_read),
-    .rdata(head)
+    .rdata(ram_beat)
   );
 
   always_ff @(posedge clk or negedge rst_n)
@@ -1041,8 +1121,9 @@ module rdoq_engine
       ram_write <= '0;
       ram_read <= '0;
       stored <= '0;
-      fetched <= 1'b0;
+      ram_valid <= 1'b0;
       head_valid <= 1'b0;
+      next_valid <= 1'b0;
       queue_count <= '0;
       room <= 1'b0;
     end else begin
@@ -1051,27 +1132,39 @@ module rdoq_engine
       if (fetch)
         ram_read <= ram_read + 5'd1;
       stored <= stored + 6'(beat_valid) - 6'(fetch);
-      fetched <= fetch;
-      head_valid <= lvl_valid && !pop;
+      ram_valid <= fetch || (ram_valid && !ram_move);
+      if (!head_valid || pop)
+        head_valid <= next_valid || ram_valid;
+      if (!head_valid || pop)
+        next_valid <= next_valid && ram_valid;
+      else if (!next_valid)
+        next_valid <= ram_valid;
       queue_count <= queue_count + 6'(beat_valid) - 6'(pop);
       room <= queue_count + 6'(beat_valid) - 6'(pop) <= 6'(QUEUE_LIMIT);
     end
 
+  always_ff @(posedge clk) begin
+    if (!head_valid || pop)
+      head <= next_valid ? next : ram_beat;
+    if ((!head_valid || pop) ? next_valid : !next_valid)
+      next <= ram_beat;
+  end
+
 `ifndef SYNTHESIS
+  // the credit keeps every beat within the queue's depth, and with it every
+  // ram write off a full ram and off the address being read
   always_ff @(posedge clk)
     if (rst_n)
       assert (!(beat_valid && queue_count == 6'(QUEUE_DEPTH) && !pop))
       else $error("output queue overflow");
 `endif
 
-  assign pop = lvl_valid && lvl_ready;
-  assign lvl_valid = head_valid || fetched;
+  assign lvl_valid = head_valid;
   assign lvl_commit = head[262];
   assign lvl_index = head[261:256];
   assign lvl_levels = head[255:0];
   // level writes carry the TU's size and scan where the descriptor has them,
   // and the level buffer reads no other bit of lvl_record on a level write
-  assign lvl_record = {head[63:48], lvl_commit ? head[47:46] : head[266:265], head[45],
-                       lvl_commit ? head[44:43] : head[264:263], head[42:0]};
+  assign lvl_record = {head[63:48], head[266:265], head[45], head[264:263], head[42:0]};
 
 endmodule

@@ -107,6 +107,75 @@ package rdoq_engine_pkg;
     return index.escape ? {1'b1, index.octave} : {1'b0, 4'(level) + 4'(offset)};
   endfunction
 
+  // the four table addresses of a lane share one priority encoder. From
+  // lmax = 32 up every l of lmax - 2 to lmax + 1 escapes, and
+  // floor(log2(l - 8)) is the top bit of lmax, or one less where lmax has no
+  // other bit above bit 3 and its low bits are below 8 - offset. Below 32 the
+  // address is a table of the five low bits.
+  typedef struct packed {
+    logic       wide;
+    logic       single;
+    logic [3:0] top;
+  } octave_t;
+
+  function automatic logic at_most_one(input logic [10:0] bits);
+    logic seen, twice;
+    seen = 1'b0;
+    twice = 1'b0;
+    for (int i = 0; i < 11; i++) begin
+      twice = twice | (seen & bits[i]);
+      seen = seen | bits[i];
+    end
+    return !twice;
+  endfunction
+
+  function automatic octave_t rate_octave(input logic [14:0] level);
+    octave_t octave;
+    octave.wide = |level[14:5];
+    octave.single = at_most_one(level[14:4]);
+    octave.top = highest_one({1'b0, level});
+    return octave;
+  endfunction
+
+  function automatic logic [3:0][31:0][4:0] small_addresses();
+    logic [3:0][31:0][4:0] table_value;
+    for (int offset = -2; offset <= 1; offset++)
+      for (int level = 0; level < 32; level++)
+        table_value[offset + 2][level] = rate_address(15'(level), offset);
+    return table_value;
+  endfunction
+
+  localparam logic [3:0][31:0][4:0] SMALL_ADDRESS = small_addresses();
+
+  // the compare and the decrement as tables, which synthesis would
+  // otherwise put on carry chains
+  function automatic logic [3:0][15:0] below_masks();
+    logic [3:0][15:0] masks;
+    for (int offset = -2; offset <= 1; offset++)
+      for (int low = 0; low < 16; low++)
+        masks[offset + 2][low] = low < 8 - offset;
+    return masks;
+  endfunction
+
+  function automatic logic [15:0][3:0] decrements();
+    logic [15:0][3:0] table_value;
+    for (int top = 0; top < 16; top++)
+      table_value[top] = 4'(top - 1);
+    return table_value;
+  endfunction
+
+  localparam logic [3:0][15:0] BELOW_MASK = below_masks();
+  localparam logic [15:0][3:0] DECREMENT = decrements();
+
+  function automatic logic [4:0] octave_address(input octave_t octave, input logic [4:0] low,
+                                                input int offset);
+    if (!octave.wide)
+      return SMALL_ADDRESS[offset + 2][low];
+    if (octave.single && BELOW_MASK[offset + 2][low[3:0]])
+      return {1'b1, DECREMENT[octave.top]};
+    return {1'b1, octave.top};
+  endfunction
+
   typedef struct packed {
     logic        valid;
     logic [COST_WIDTH-1:0] cost;

@@ -18,6 +18,9 @@ module rdoq_lane
 
   output logic [5:0]            third_address,
   output logic [14:0]           level,
+  output logic                  lower,
+  output logic                  nonzero,
+  output logic                  one,
   output logic                  negative,
   output logic [COST_WIDTH-1:0] cost,
   output logic [COST_WIDTH-1:0] last_value,
@@ -48,40 +51,29 @@ module rdoq_lane
   always_ff @(posedge clk)
     negative_s[1] <= coeff[15];
 
-  // s3: level in q8, saturated. P1 holds a * s << (2 - shift mod 3), so
-  // u is P1 >> (10 + 3 * (shift / 3)).
+  // s3: level in q8. P1 holds a * s << (2 - shift mod 3), so u is
+  // P1 >> (10 + 3 * (shift / 3)). A first-release scale keeps P1 at most
+  // 32,768 * 104,856 < 2^32, so u stays below 2^22 and lmax at most 13,107.
+  // Neither saturates, only P1 bits 31:10 are read and lmax bit 14 is zero.
   logic [22:0] u_s3;
-  logic [25:0] shifted;
-
-  always_comb
-    case (shift)
-      2'd0: shifted = product_s2[35:10];
-      2'd1: shifted = 26'(product_s2[35:13]);
-      2'd2: shifted = 26'(product_s2[35:16]);
-      default: shifted = 26'(product_s2[35:19]);
-    endcase
 
   always_ff @(posedge clk)
-    u_s3 <= |shifted[25:23] ? 23'h7F_FFFF : shifted[22:0];
+    case (shift)
+      2'd0: u_s3 <= 23'(product_s2[31:10]);
+      2'd1: u_s3 <= 23'(product_s2[31:13]);
+      2'd2: u_s3 <= 23'(product_s2[31:16]);
+      default: u_s3 <= 23'(product_s2[31:19]);
+    endcase
 
   // s4: lmax, f, dlt
-  logic [15:0] rounded;
   logic [14:0] lmax_s4;
   logic signed [8:0] f_s4;
   logic [9:0] dlt_s4;
 
-  assign rounded = {1'b0, u_s3[22:8]} + 16'(u_s3[7]);
-
   always_ff @(posedge clk) begin
-    if (rounded[15]) begin
-      lmax_s4 <= 15'h7FFF;
-      f_s4 <= {1'b0, u_s3[7:0]};
-      dlt_s4 <= {1'b0, u_s3[7:0], 1'b0} + 10'd256;
-    end else begin
-      lmax_s4 <= rounded[14:0];
-      f_s4 <= {u_s3[7], u_s3[7:0]};
-      dlt_s4 <= 10'($signed({u_s3[7:0], 1'b0}) + 10'sd256);
-    end
+    lmax_s4 <= {1'b0, u_s3[21:8] + 14'(u_s3[7])};
+    f_s4 <= {u_s3[7], u_s3[7:0]};
+    dlt_s4 <= 10'($signed({u_s3[7:0], 1'b0}) + 10'sd256);
   end
 
   // s5: multiplicand of g and the table addresses of lmax and lmax - 1
@@ -90,22 +82,29 @@ module rdoq_lane
   logic [12:0] m13_s5;
   logic big_s5, big_s6;
   logic [4:0] address_high_s5, address_low_s5;
+  octave_t octave_s4;
+  octave_t octave_s [5:9];
+
+  assign octave_s4 = rate_octave(lmax_s4);
 
   always_ff @(posedge clk) begin
     lmax_s[5] <= lmax_s4;
     dlt_s[5] <= dlt_s4;
     m13_s5 <= {lmax_s4[4:0], 8'b0} + {{3{f_s4[8]}}, f_s4, 1'b0};
-    big_s5 <= lmax_s4 >= 15'd32;
-    address_high_s5 <= rate_address(lmax_s4, 0);
-    address_low_s5 <= rate_address(lmax_s4, -1);
+    big_s5 <= |lmax_s4[14:5];
+    address_high_s5 <= octave_address(octave_s4, lmax_s4[4:0], 0);
+    address_low_s5 <= octave_address(octave_s4, lmax_s4[4:0], -1);
+    octave_s[5] <= octave_s4;
   end
 
   // s6: partial sums of the 5 x 13 product, s6 to s8: R(lmax) and R(lmax - 1)
-  // from the lane's table ram, whose port a also takes the table writes
+  // from the lane's table ram, whose port a also takes the table writes.
+  // Port a reads a cycle later than port b, so that R(lmax) meets wg in s8
+  // straight from the ram.
   logic [17:0] partial_a_s6, partial_b_s6;
-  logic [5:0] address_high_s6, address_low_s6;
+  logic [5:0] address_high_s6, address_low_s6, address_high_s7;
   logic [17:0] rate_high, rate_low;
-  logic [17:0] rate_high_s [8:9];
+  logic [17:0] rate_high_s [9:9];
   logic [17:0] rate_low_s [8:9];
 
   logic [17:0] first_term, third_term, partial_a, partial_b, partial_ab;
@@ -131,6 +130,7 @@ module rdoq_lane
     big_s6 <= big_s5;
     address_high_s6 <= {comp_s5, address_high_s5};
     address_low_s6 <= {comp_s5, address_low_s5};
+    address_high_s7 <= address_high_s6;
   end
 
   sram_1rw1r #(
@@ -139,7 +139,7 @@ module rdoq_lane
   ) rates (
     .clk,
     .we_a(rate_write.rate_we),
-    .addr_a(rate_write.rate_we ? rate_write.rate_addr : address_high_s6),
+    .addr_a(rate_write.rate_we ? rate_write.rate_addr : address_high_s7),
     .wdata_a(rate_write.rate_data),
     .rdata_a(rate_high),
     .addr_b(address_low_s6),
@@ -176,10 +176,17 @@ module rdoq_lane
   assign wg = product_g[8 +: WG_WIDTH];
   assign wd = product_dlt[8 +: WD_WIDTH];
 
+  // R(lmax - 1) + wd in a chain of its own, because synthesis turns the
+  // three-input sum into a row of lut adders ahead of one chain
+  logic [18:0] rate_low_wd;
+
+  rdoq_gated_add #(.WIDTH(19)) low_add (
+    .a(19'(rate_low_s[8])), .b(19'(wd)), .enable(1'b1), .sum(rate_low_wd)
+  );
+
   always_ff @(posedge clk) begin
-    rate_high_s[8] <= rate_high;
     rate_low_s[8] <= rate_low;
-    rate_high_s[9] <= rate_high_s[8];
+    rate_high_s[9] <= rate_high;
     rate_low_s[9] <= rate_low_s[8];
   end
 
@@ -202,21 +209,22 @@ module rdoq_lane
   assign weight_twice = cost_t'({weight, 1'b0});
 
   always_ff @(posedge clk) begin
-    cost_high_s9 <= cost_t'(rate_high_s[8]) - cost_t'(wg);
-    cost_low_s9 <= cost_t'(rate_low_s[8]) + cost_t'(wd) - cost_t'(wg);
+    cost_high_s9 <= cost_t'(rate_high) - cost_t'(wg);
+    cost_low_s9 <= cost_t'(rate_low_wd) - cost_t'(wg);
     step_up_s9 <= (WD_WIDTH+1)'(weight_twice) - (WD_WIDTH+1)'(wd);
     step_down_s9 <= (WD_WIDTH+1)'(weight_twice) + (WD_WIDTH+1)'(wd);
   end
 
   // s10: lane decision, the smaller level wins a tie. The three compares run
-  // side by side, so that the decision is one carry chain deep.
+  // side by side, so that the decision is one carry chain deep. The level
+  // leaves as lmax or zero with a flag for lmax - 1, and the engine takes the
+  // one off in the adds that follow.
   logic [14:0] level_s [10:11];
   cost_t cost_s [10:11];
   logic at_high_s [10:12];
   logic at_low_s [10:12];
   logic one_s [10:12];
   logic two_s [10:12];
-  logic top_s [10:12];
   logic zero_s [10:12];
   logic [4:0] address_up_s10, address_down_s10;
   logic up_third_s [10:11];
@@ -225,21 +233,21 @@ module rdoq_lane
   logic [17:0] rate_high_s10, rate_low_s10;
   logic signed [WD_WIDTH:0] step_up_s10;
   logic [WD_WIDTH:0] step_down_s10;
-  logic [15:0] sig0_s10;
 
   logic pick_low, pick_high, at_high, at_low;
   logic low_below_zero, high_below_low, high_below_zero;
 
   // the small values of lmax are decoded a stage ahead, off the decision's
   // path
-  logic one_s9, two_s9, zero_s9, above_one_s9, top_s9;
+  logic one_s9, two_s9, zero_s9, above_one_s9;
 
   always_ff @(posedge clk) begin
-    one_s9 <= lmax_s[8] == 15'd1;
-    two_s9 <= lmax_s[8] == 15'd2;
-    zero_s9 <= lmax_s[8] == 15'd0;
-    above_one_s9 <= lmax_s[8] >= 15'd2;
-    top_s9 <= lmax_s[8] == 15'h7FFF;
+    logic high_zero;
+    high_zero = ~|lmax_s[8][14:2];
+    one_s9 <= high_zero && lmax_s[8][1:0] == 2'd1;
+    two_s9 <= high_zero && lmax_s[8][1:0] == 2'd2;
+    zero_s9 <= high_zero && lmax_s[8][1:0] == 2'd0;
+    above_one_s9 <= !high_zero || lmax_s[8][1];
   end
 
   always_comb begin
@@ -253,16 +261,15 @@ module rdoq_lane
   end
 
   always_ff @(posedge clk) begin
-    level_s[10] <= pick_high ? lmax_s[9] : pick_low ? lmax_s[9] - 15'd1 : 15'd0;
+    level_s[10] <= pick_high || pick_low ? lmax_s[9] : 15'd0;
     cost_s[10] <= pick_high ? cost_high_s9 : pick_low ? cost_low_s9 : cost_zero_s9;
     at_high_s[10] <= at_high;
     at_low_s[10] <= at_low;
     one_s[10] <= one_s9;
     two_s[10] <= two_s9;
     zero_s[10] <= zero_s9;
-    top_s[10] <= top_s9;
-    address_up_s10 <= rate_address(lmax_s[9], 1);
-    address_down_s10 <= rate_address(lmax_s[9], -2);
+    address_up_s10 <= octave_address(octave_s[9], lmax_s[9][4:0], 1);
+    address_down_s10 <= octave_address(octave_s[9], lmax_s[9][4:0], -2);
     up_third_s[10] <= at_high || zero_s9;
     third_down_s[10] <= at_low && !two_s9;
     cost_high_s10 <= cost_high_s9;
@@ -271,7 +278,6 @@ module rdoq_lane
     rate_low_s10 <= rate_low_s[9];
     step_up_s10 <= step_up_s9;
     step_down_s10 <= step_down_s9;
-    sig0_s10 <= sig0_s9;
   end
 
   // s11: the moves, as the change between two candidate costs, or as a
@@ -287,7 +293,9 @@ module rdoq_lane
   logic [COST_WIDTH-1:0] up_known, down_known;
   cost_t up_known_s11, down_known_s11;
 
-  assign cost_zero_s10 = cost_t'(sig0_s10);
+  // sig0_s9 belongs to the slot behind, which is the same tu or one of the
+  // idle slots that carry its context
+  assign cost_zero_s10 = cost_t'(sig0_s9);
 
   always_comb begin
     up_select = at_low_s[10] || (one_s[10] && !at_high_s[10]);
@@ -350,7 +358,7 @@ module rdoq_lane
   always_ff @(posedge clk) begin
     up_cost <= up_cost_s12;
     down_cost <= down_cost_s12;
-    up_allowed <= at_high_s[12] ? !top_s[12] :
+    up_allowed <= at_high_s[12] ||
                   at_low_s[12] || zero_s[12] || one_s[12] || two_s[12];
     down_allowed <= at_high_s[12] || at_low_s[12];
   end
@@ -359,8 +367,10 @@ module rdoq_lane
   always_ff @(posedge clk) begin
     for (int s = 2; s <= 11; s++)
       negative_s[s] <= negative_s[s-1];
-    for (int s = 6; s <= 9; s++)
+    for (int s = 6; s <= 9; s++) begin
       lmax_s[s] <= lmax_s[s-1];
+      octave_s[s] <= octave_s[s-1];
+    end
     dlt_s[6] <= dlt_s[5];
     level_s[11] <= level_s[10];
     cost_s[11] <= cost_s[10];
@@ -371,12 +381,14 @@ module rdoq_lane
       at_low_s[s] <= at_low_s[s-1];
       one_s[s] <= one_s[s-1];
       two_s[s] <= two_s[s-1];
-      top_s[s] <= top_s[s-1];
       zero_s[s] <= zero_s[s-1];
     end
   end
 
   assign level = level_s[11];
+  assign lower = at_low_s[11];
+  assign nonzero = at_high_s[11] || at_low_s[11];
+  assign one = at_high_s[11] ? one_s[11] : at_low_s[11] && two_s[11];
   assign negative = negative_s[11];
   assign cost = cost_s[11];
   assign last_value = last_value_s11;

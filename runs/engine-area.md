@@ -311,3 +311,180 @@ seed 2: clk 76.06 MHz against 72.00 MHz
 Both seeds meet 72 MHz. Seed 1's worst path is again inside a lane, from
 cost_high_s9 through 5.75 ns of routing into the decision's compare chain.
 Commit f18dda9 after it renames signals only and was not placed again.
+
+## Third reduction
+
+The full image packed to 74,280 LUT cells of 83,640 and did not route, and
+the two engines were 48,830 of its 74,888 LUT-equivalents. The bar is 80%
+of the LUT cells, so that each engine can later grow by a tenth for the
+quantization matrices. The engine alone was 23,810 packed cells and 24,881
+flops at b33560d.
+
+### Where the area was
+
+With the hierarchy kept, the engine's own logic (outside the lanes) was
+5,049 LUT4, 1,721 CCU2C, 39 DPR16X4 and 12,917 flops, and each lane 397
+LUT4 and 150 CCU2C locally plus 94 CCU2C in its fused adders. Flattened as
+the image is, the tables keep 308 of their 3,015 flops, because only the
+entries that the working registers read survive. Within the flattened
+netlist, each cell is counted under the register that its name leads to
+(Yosys names a LUT after the flop its output reaches), which gives the
+blocks below in LUT-equivalents and flops:
+
+| Block | LUT-eq b33560d | LUT-eq now | Flops b33560d | Flops now |
+|---|---|---|---|---|
+| 16 lanes | 14,446 | 11,863 | 11,651 | 11,555 |
+| whole-group sign hiding tree | 1,139 | 1,102 | 788 | 788 |
+| truncated sign hiding tree | 1,105 | 1,015 | 713 | 713 |
+| sign hiding offers, s13 to s18 | 662 | 634 | 3,585 | 3,520 |
+| candidate tree | 795 | 795 | 461 | 461 |
+| TU end, product by M, record | 802 | 800 | 357 | 243 |
+| input CRC and its ring | 699 | 694 | 21 | 21 |
+| last position files | 610 | 618 | 1 | 1 |
+| write path and write adders | 611 | 609 | 268 | 268 |
+| group statistics and level sum | 587 | 330 | 426 | 436 |
+| prefix sums, s12 to s14 | 552 | 552 | 1,206 | 1,206 |
+| last position sums, s9 and s10 | 435 | 439 | 444 | 444 |
+| output queue | 118 | 388 | 24 | 559 |
+| tables | 381 | 384 | 308 | 306 |
+| levels carried, s12 to s23 | 0 | 0 | 3,052 | 3,040 |
+| everything else | 866 | 957 | 1,576 | 1,530 |
+| total | 23,808 | 21,180 | 24,881 | 25,091 |
+
+The lanes were the place to cut. One lane alone was 398 LUT4, 241 CCU2C
+and 728 flops (880 LUT-equivalents). Its four table addresses took about
+200, each a 17-bit add and a priority encoder of its own. The compares of
+lmax against 1, 2 and 32 sat on carry chains, R(lmax - 1) + wd - wg became a
+row of LUT adders ahead of one chain, the shift select built a saturation
+that the first-release scales never reach, and the decision decremented
+lmax for every lane.
+
+### Changes
+
+| Step | Change | LUT4 | CCU2C | DPR16X4 | Flops | LUT-eq | Packed |
+|---|---|---|---|---|---|---|---|
+| start | b33560d | 11,726 | 5,708 | 111 | 24,881 | 23,808 | 23,810 |
+| 1 | lane: P1 below 2^32 so no saturation of u or lmax, compares as bit tests, R(lmax - 1) + wd in a chain of its own, table addresses from one priority encoder | 11,137 | 4,978 | 111 | 25,377 | 21,759 | 21,761 |
+| 2 | output stage of the queue, nonzero and level-one flags from the lane, lmax in 14 bits | 11,223 | 4,981 | 111 | 25,816 | 21,851 | 21,853 |
+| 3 | trace level sum of the low 12 bits in chains | 10,952 | 5,045 | 111 | 25,808 | 21,708 | 21,710 |
+| 4 | level as lmax and a flag for lmax - 1 | 10,726 | 4,927 | 111 | 25,782 | 21,246 | 21,248 |
+| 5 | sig[0] and sig[1] from slots behind, R(lmax) read a cycle later, TU end in one register, one flag less per offer | 10,660 | 4,927 | 111 | 25,091 | 21,180 | 21,182 |
+
+Packed is TRELLIS_COMB from `nextpnr-ecp5 --pack-only` on the engine alone.
+Every row keeps 48 MULT18X18D and 33 DP16KD. One lane alone is now 363
+LUT4, 187 CCU2C and 723 flops (737 LUT-equivalents). The engine is 2,628
+packed cells (11%) smaller. Its flops are 210 more, because the output
+stage of step 2 holds two beats of 267 bits, and the other steps took 324
+out.
+
+Step 1 carries the priority encoder's result (the top bit of lmax, whether
+it is alone above bit 3, whether lmax is 32 or more) from s5 to s9, 30
+flops a lane, so that the third lookup's addresses need no encoder of their
+own. Step 4 lets the write adder, the parity and the level sum take the one
+off, and the flag rides in bit 14 of the carried level word, which lmax no
+longer uses. Step 5 rests on the two idle slots that follow every TU with
+its context. Its first version read sig[0] in s10 three slots behind, and
+38 checks failed on TUs whose successor started right after the two idle
+slots (`cycle 29301: tu 64469 group 0 lane 5 level 0, expected 1`). sig[0]
+is now taken one slot behind and used one slot later. Two assertions now check the
+rule: the slots in s6 and s7 carry the TU number of a group in s8, and no TU
+end sits in s21 or s22 while another passes s20. A build with one idle slot
+after each TU (the gap set to 1) stops on the first, and with the first
+disabled on the second:
+
+```
+%Error: rdoq_engine.sv:311: Assertion failed in TOP.rdoq_engine: tu values read from another tu's slot
+%Error: rdoq_engine.sv:943: Assertion failed in TOP.rdoq_engine: tu end overwritten before s23
+```
+
+Narrowing wd to 9 bits, so that 2w + wd needs no adder, was synthesized
+and saved 2 LUT-equivalents a lane, because Yosys still builds the add as a
+chain, so it was not kept. Giving the up and down moves J* as their only
+subtrahend would remove the two selects ahead of each subtractor, but by
+count its two extra chains a lane (2w - wd - wg and 2w + 2wd - wg) cost
+more than the selects, so it was not built.
+
+### Output queue ready path
+
+lvl_valid and lvl_commit came from the queue RAM's read data, the level
+buffer's lvl_ready depended on lvl_commit, and the pop drove the RAM's read
+enable and address counter in the same cycle. The queue now ends in three
+slots: the RAM's read data, a next register and a head register. The head
+drives every lvl_* output, and a beat is fetched only while the three slots
+are not all full, which registers alone decide. lvl_ready reaches the
+enables of the head and next registers and the queue count, and nothing of
+the RAM. The count covers the RAM and the output stage and keeps its limit
+of 4, so the RAM is never written while full or at the address being read,
+and the overflow assertion checks that bound. The testbench build with a
+credit of 26 slots still overflows under the 256-cycle hold. A beat leaves
+one cycle later than before, so the commit latency is 30 cycles (29
+before), and a rate run of 1,500 TUs took 34,120 cycles against 34,119 with
+the worst gap before a TU still 2. The stage costs about 270 LUT-equivalents
+and 534 flops.
+
+### Timing
+
+Out of context, `make -j2 -C flow/ooc UNIT=engine RUN=final SEEDS="1 2"
+ROUTER=router2 report` (`--placer static`, 72 MHz), on the netlist of step
+5, which the final RTL with its assertions gives cell for cell:
+
+```
+seed 1: clk 74.09 MHz against 72.00 MHz
+seed 2: clk 76.27 MHz against 72.00 MHz
+seed 1: TRELLIS_COMB 21182 of 83640
+seed 1: TRELLIS_FF 25091 of 83640
+```
+
+Both seeds meet 72 MHz, against 73.28 and 76.06 before. Both limiting paths
+are again inside a lane, from its J(0) register through the decision's
+compares into the select of J* (2.54 ns of logic and 10.96 ns of routing on
+seed 1, 2.61 and 10.50 on seed 2). That register now also feeds the down
+move's subtractor in s10.
+
+A copy of the final RTL with two signals renamed mapped to 10,651 LUT4
+instead of 10,660 and placed differently, and it failed seed 1:
+
+```
+seed 1: ERROR: Max frequency for clock 'clk': 69.42 MHz (FAIL at 72.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 80.58 MHz (PASS at 72.00 MHz)
+```
+
+Its limiting path is the same lane path, with 6.34 ns of routing on one
+bit of J(0) to the next tile and 12.08 ns of routing in all, so the rename
+was taken back. The margin at 72 MHz rests on the placement of single
+lanes. Giving s10 its own copy of J(0) again (256 flops) would take the
+down subtractor off that register. The out-of-context run leaves lvl_ready
+unconstrained, so the path from the level buffer's ready into the head and
+next registers is timed only in the full image.
+
+### Checks
+
+| State | `make -C tests/engine check` | `make -C tests/top check` |
+|---|---|---|
+| step 1 | 70,383 passed, 0 failed | not run |
+| steps 2 and 3 | 70,898 passed, 0 failed | not run |
+| step 4 | 70,898 passed, 0 failed | 12 passed, 0 failed (JOBS=3) |
+| step 5, first version | 70,860 passed, 38 failed | not run |
+| step 5 | 70,898 passed, 0 failed | 12 passed, 0 failed (JOBS=2) |
+| renamed copy, with the assertions (not kept) | 70,898 passed, 0 failed | 12 passed, 0 failed (JOBS=1) |
+| final, with the assertions | 70,898 passed, 0 failed | 12 passed, 0 failed (JOBS=3) |
+
+The count rises from 70,383 because the number of register reads in a run
+follows its cycle count, which the extra cycle of the queue changes. Every
+planted fault of the unit testbench is still caught, the credit of 26 slots
+among them, and the fused adders' 7 proofs pass with their planted fault
+failing. In the top-level runs, full_rate_4x4 gives 400 exact TUs per
+candidate and stall_256 700. Step 2 was not checked on its own, because the
+run set up for it lacked its build folder, and was checked together with
+step 3.
+
+### Not met or not checked
+
+The flops are 210 above the start, so the aim of fewer flops is missed,
+because the output stage adds 534. The engine alone does not show that the
+image meets 80%. With 2,628 cells less per engine and nothing else changed
+the image would pack to about 69,000 LUT cells, 83% of the device, and no
+full image was synthesized here. The path from lvl_commit through the level buffer's ready
+into the head and next registers crosses two floorplan regions and is not
+timed out of context. The quantization-matrix change must put back the
+saturations of u and lmax with the full shifter.
