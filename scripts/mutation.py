@@ -106,7 +106,7 @@ def draw(count, seed, kind):
         if any(r["file"] == path and r["line"] == str(number + 1) for r in rows):
             continue
         rows.append({
-            "id": str(len(rows) + 1), "file": path, "line": str(number + 1),
+            "id": str(max((int(r["id"]) for r in rows), default=0) + 1), "file": path, "line": str(number + 1),
             "operator": operator[0], "original": lines[number].strip(),
             "mutated": mutated.strip(), "check": check,
         })
