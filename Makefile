@@ -63,7 +63,8 @@ $(FULL)/inputs.sha256: FORCE
 $(FULL)/rdoq_top.json: $(FULL)/inputs.sha256
 	mkdir -p $(FULL)
 	SYNTH_SOURCES="$(SYNTH_RTL)" SYNTH_INCLUDES="$(INCLUDES)" SYNTH_OUT=$(FULL) yosys -q -l $(FULL)/synth.log -c flow/full/synth.tcl
-	python3 scripts/unit_report.py --stat $(FULL)/hierarchy.json --top rdoq_top | tee $(FULL)/units.txt
+	python3 scripts/unit_report.py --netlist $@ --top rdoq_top > $(FULL)/units.txt || { cat $(FULL)/units.txt; rm -f $@; exit 1; }
+	cat $(FULL)/units.txt
 	# a narrow signed index reads differently in synthesis and in Verilator
 	TMPDIR=/tmp python3 scripts/check_index_signs.py --top rdoq_top --keep-hierarchy --allow-use-before-declare \
 	  -D SYNTHESIS $(INCLUDES) -v $$(yosys-config --datdir)/ecp5/cells_bb.v -v $(FULL)/dp16kd.v \

@@ -435,9 +435,10 @@ ends on the decode of the read pointer for the write level, now from the
 register behind the synchronizer (5.2 ns on seed 1, 1.71 ns of it logic),
 and tx_clk on the skid buffer and the empty flag.
 
-The full image synthesizes each module alone and then flattens the design,
-so the unit is counted the same way below, with LUT4 once, CCU2C twice and
-TRELLIS_DPR16X4 six times.
+The unit is counted below as synthesized alone, each module first and then
+flattened, with LUT4 once, CCU2C twice and TRELLIS_DPR16X4 six times. The
+full image is flattened before mapping and its unit report counts cells by
+instance path, so its figure for the unit differs slightly.
 
 ===============  ======
 Resource         Count

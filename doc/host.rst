@@ -407,7 +407,8 @@ Resources
 =========
 
 The split of the USB side was measured in the unit report of the full image
-(``make synth``), which counts each unit before flattening.
+(``make synth``), which counted each unit before flattening until the image
+was flattened before mapping.
 
 ==============================  ===============  =========
 Resource                        One USB module   Split
@@ -428,7 +429,8 @@ arrival registers.
 Earlier figures follow.
 
 ``rdoq_host`` synthesized alone with ``synth_ecp5 -nowidelut``, each module
-first and then flattened as in the full image (the build of the unit report).
+first and then flattened, as the full image was built until it was
+flattened before mapping.
 
 ===============  ============  =====
 Resource         Earlier FIFO  Now

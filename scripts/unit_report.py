@@ -6,16 +6,16 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-# unit module, name, count, LUTs, EBR, multipliers, all instances together
+# unit instance prefixes, name, count, LUTs, EBR, multipliers, all instances together
 PLAN = [
-    ("rdoq_engine", "RDOQ engine", 2, 30000, 8, 96),
-    ("rdoq_tile_buffer", "Coefficient tile buffer", 2, 3000, 34, 0),
-    ("rdoq_level_buffer", "Level buffer and packer", 2, 2400, 34, 0),
-    ("rdoq_bridge", "Speed bridge", 2, 2400, 32, 0),
-    ("rdoq_rx_link", "LVDS receive link", 1, 2500, 4, 0),
-    ("rdoq_tx_link", "LVDS transmit link", 1, 2000, 4, 0),
-    ("rdoq_trace", "Trace and SDRAM controller", 1, 3500, 8, 0),
-    ("rdoq_host", "Host bridge and register bus", 1, 2500, 4, 0),
+    (r"g_lane\[\d+\]\.engine\.", "RDOQ engine", 2, 30000, 8, 96),
+    (r"g_lane\[\d+\]\.tile_buffer\.", "Coefficient tile buffer", 2, 3000, 34, 0),
+    (r"g_lane\[\d+\]\.level_buffer\.", "Level buffer and packer", 2, 2400, 34, 0),
+    (r"g_lane\[\d+\]\.bridge\.", "Speed bridge", 2, 2400, 32, 0),
+    (r"rx_link\.", "LVDS receive link", 1, 2500, 4, 0),
+    (r"tx_link\.", "LVDS transmit link", 1, 2000, 4, 0),
+    (r"trace\.", "Trace and SDRAM controller", 1, 3500, 8, 0),
+    (r"host\.", "Host bridge and register bus", 1, 2500, 4, 0),
 ]
 
 # slice positions taken by each cell, as nextpnr packs them
@@ -30,55 +30,44 @@ def plain(name):
 
 def main():
     parser = argparse.ArgumentParser(description="Per-unit utilization of the full image against the plan.")
-    parser.add_argument("--stat", required=True, help="yosys stat -json output taken before flattening")
+    parser.add_argument("--netlist", required=True, help="the flattened netlist of the image")
     parser.add_argument("--top", default="rdoq_top")
     args = parser.parse_args()
 
-    data = json.loads(Path(args.stat).read_text())
-    modules = {plain(name): Counter(info.get("num_cells_by_type", {})) for name, info in data["modules"].items()}
-    if args.top not in modules:
-        print(f"unit_report: FAIL, {args.top} missing from {args.stat}")
+    data = json.loads(Path(args.netlist).read_text())
+    if args.top not in data.get("modules", {}):
+        print(f"unit_report: FAIL, {args.top} missing from {args.netlist}")
         return 1
-    totals = {}
-
-    def total(name):
-        if name not in totals:
-            result = Counter()
-            for cell, count in modules[name].items():
-                cell = plain(cell)
-                if cell in modules:
-                    result.update({k: v * count for k, v in total(cell).items()})
-                else:
-                    result[cell] += count
-            totals[name] = result
-        return totals[name]
 
     def figures(cells):
         luts = sum(cells.get(cell, 0) * weight for cell, weight in LUT_WEIGHT.items())
         return luts, sum(cells.get(c, 0) for c in EBR_CELLS), sum(cells.get(c, 0) for c in DSP_CELLS)
 
-    # unit instances sit directly below the top, or one generate level down
-    instance = re.compile(r"^(?P<module>[A-Za-z_]\w*)\$" + re.escape(args.top) +
-                          r"\.(?P<path>(g_\w+\[\d+\]\.)?\w+)$")
-    found = {module: [] for module, *_ in PLAN}
-    for name in modules:
-        match = instance.match(name)
-        if match and match.group("module") in found:
-            found[match.group("module")].append(name)
+    # The image is flattened before mapping, so a cell belongs to the unit
+    # whose instance path begins its name. Yosys names a mapped cell after the
+    # net it drives, so a cell on a net between two units may count in either.
+    patterns = [(re.compile(f"^({prefix})"), index) for index, (prefix, *_) in enumerate(PLAN)]
+    cells_of = [Counter() for _ in PLAN]
+    instances = [set() for _ in PLAN]
+    whole, glue = Counter(), Counter()
+    for name, cell in data["modules"][args.top]["cells"].items():
+        name, kind = plain(name), cell["type"]
+        whole[kind] += 1
+        for pattern, index in patterns:
+            match = pattern.match(name)
+            if match:
+                cells_of[index][kind] += 1
+                instances[index].add(match.group(1))
+                break
+        else:
+            glue[kind] += 1
 
-    whole = total(args.top)
-    rows, units = [], Counter()
-    missing = []
-    for module, label, count, lut_plan, ebr_plan, dsp_plan in PLAN:
-        cells = Counter()
-        for name in found[module]:
-            cells.update(total(name))
-        if len(found[module]) != count:
-            missing.append(f"{label}: {len(found[module])} of {count} instances kept as hierarchy")
+    rows, missing = [], []
+    for (prefix, label, count, lut_plan, ebr_plan, dsp_plan), cells, found in zip(PLAN, cells_of, instances):
+        if len(found) != count:
+            missing.append(f"{label}: {len(found)} of {count} instances found")
         luts, ebr, dsp = figures(cells)
-        units.update(cells)
-        rows.append((label, len(found[module]), lut_plan, luts, ebr_plan, ebr, dsp_plan, dsp))
-    glue = whole - units
+        rows.append((label, len(found), lut_plan, luts, ebr_plan, ebr, dsp_plan, dsp))
     luts, ebr, dsp = figures(glue)
     rows.append(("Top level, clocks and registers", 1, 0, luts, 0, ebr, 0, dsp))
     luts, ebr, dsp = figures(whole)
@@ -96,8 +85,8 @@ def main():
           f"DP16KD {whole.get('DP16KD', 0)}, PDPW16KD {whole.get('PDPW16KD', 0)}, "
           f"MULT18X18D {whole.get('MULT18X18D', 0)}, EHXPLLL {whole.get('EHXPLLL', 0)}")
     for line in missing:
-        print(f"note: {line}")
-    return 0
+        print(f"unit_report: FAIL, {line}")
+    return 1 if missing else 0
 
 
 if __name__ == "__main__":

@@ -23,12 +23,10 @@ if {[file exists flow/yosys/clock_gate.tcl]} {
   source flow/yosys/clock_gate.tcl
 }
 
-# per-unit figures before flattening
-synth_ecp5_carry -nowidelut -noflatten -top rdoq_top
-tee -q -o $out/hierarchy.json stat -json
-tee -q -o $out/hierarchy.txt stat
-
-flatten
+# Flattened before mapping, so that constants and unused outputs are
+# optimized across unit boundaries; the unit report counts cells by the
+# instance path in their names.
+synth_ecp5_carry -nowidelut -top rdoq_top
 hierarchy -top rdoq_top -purge_lib
 opt_clean
 stat

@@ -40,8 +40,8 @@ specification of every value that leaves the device.
 The test command is `make test`, which `.ci/run` calls after installing what
 it needs. It builds the model, runs every testbench under `tests/` four at a
 time, the planted-fault check, lint, the pin checks, synthesizes the whole
-image with `synth_ecp5 -nowidelut` (adders on the project's carry chain
-map, `flow/yosys/carry_map.v`) and packs it with nextpnr, and ends with a
+image with `synth_ecp5 -nowidelut`, flattened before mapping (adders of
+five bits or more on the project's carry chain map, `flow/yosys/carry_map.v`) and packs it with nextpnr, and ends with a
 line `N passed, N failed`. Tests listed in `.ci/known_misses` are reported
 as known misses and do not fail the run.
 
