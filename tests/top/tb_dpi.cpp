@@ -95,6 +95,8 @@ struct Bench {
     uint32_t test_expected = 0;
     uint32_t test_mask = 0;
     bool timed = false;
+    // the flat netlist keeps no net for the register bus's valid and acknowledge
+    bool bus_probe = true;
     int reads_done = 0;
     int accesses_timed = 0;
     std::map<std::string, uint32_t> read_values;
@@ -1662,7 +1664,7 @@ int tb_command(uint64_t *argument) {
         }
         if (host.command != Push)
             bench->headers_sent++;
-        if ((host.command == HostWrite || host.command == HostRead) && bench->timed)
+        if ((host.command == HostWrite || host.command == HostRead) && bench->timed && bench->bus_probe)
             bench->accesses.push_back({uint16_t(host.argument), host.command == HostWrite, host.latency_min,
                                        host.latency_max});
         if (host.command == HostWrite) {
@@ -1736,6 +1738,10 @@ void tb_test_pins(int value) {
     std::snprintf(name, sizeof name, "test header %02x, expected %02x under %02x", unsigned(value) & 0xFF,
                   bench->test_expected, bench->test_mask);
     check((uint32_t(value) & bench->test_mask) == (bench->test_expected & bench->test_mask), name);
+}
+
+void tb_no_bus_probe() {
+    bench->bus_probe = false;
 }
 
 // every register bus access in command order, with its acknowledge time
@@ -1863,8 +1869,9 @@ int tb_finish() {
         check(bench->reads.empty(), "every register read answered");
         check(bench->accesses.empty(), "every register access seen on the bus");
         check(bench->raw_responses.empty(), "every echo and error response received");
-        std::printf("%s: %d register reads, %d acknowledge times checked\n", bench->scenario.c_str(),
-                    bench->reads_done, bench->accesses_timed);
+        std::printf("%s: %d register reads, %d acknowledge times checked%s\n", bench->scenario.c_str(),
+                    bench->reads_done, bench->accesses_timed,
+                    bench->bus_probe ? "" : " (no register bus probe in the netlist)");
     }
     if (own)
         own_finish();

@@ -34,6 +34,7 @@ module tb_top;
 
   import "DPI-C" function void tb_test_pins(input int value);
   import "DPI-C" function void tb_bus_access(input int address, input int write, input int latency);
+  import "DPI-C" function void tb_no_bus_probe();
 
   // board
   logic        osc_25m = 1'b0;
@@ -231,7 +232,9 @@ module tb_top;
                    $realtime / 1000000.0);
 `endif
 
-  // register bus accesses, timed from the cycle in which valid rises
+  // register bus accesses, timed from the cycle in which valid rises. The
+  // netlist, mapped flat, keeps no net for the bus's valid and acknowledge.
+`ifndef NETLIST
   bit bus_counting = 1'b0;
   int bus_cycles = 0;
   always @(posedge dut.clk_core) begin
@@ -246,6 +249,7 @@ module tb_top;
       end
     end
   end
+`endif
 
   // progress report for debugging, every 20 us with +verbose
   longint rx_words [2] = '{0, 0};
@@ -333,6 +337,9 @@ module tb_top;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("tus=%d", tus)) tus = 0;
     if (tb_setup(scenario, seed, tus) != 0) $fatal(1, "unknown scenario %s", scenario);
+`ifdef NETLIST
+    tb_no_bus_probe();
+`endif
 
     reset_n = 1'b0;
     #1us;
