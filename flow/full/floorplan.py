@@ -1,3 +1,7 @@
+import json
+import os
+import re
+
 # regions as (name, cell name prefixes, x0, y0, x1, y1) on the LFE5U-85F tile grid, where x runs from the
 # left edge (0) to the right edge (126) and y from the top (0) to the bottom (95). Logic fills x 2-124 and
 # y 2-93, the multipliers sit in rows 10, 34 and 58 and the block RAMs in rows 22, 46, 70 and 82, 52 to a row.
@@ -59,11 +63,66 @@ for name, cell in cells.items():
     if kind in used:
         used[kind] += 1
 owners = [(prefix, region[0]) for region in REGIONS for prefix in region[1]] + [(prefix, None) for prefix in UNPLACED]
+
+
+def region_of(name):
+    matches = [(len(prefix), region) for prefix, region in owners if name.startswith(prefix)]
+    return max(matches, key=lambda match: match[0])[1] if matches else None
+
+
+# The image is mapped flat, and Yosys names a mapped cell after the net that
+# it drives, or after the port of a neighbouring cell when that net has no
+# name of its own. Only a cell that carries its own net's name (at most one
+# cell type and port appended) goes to that net's region. A LUT or carry cell
+# that feeds a cell held in a region that does not meet its own is logic
+# shared between units (both tile buffers' ECC injection masks share their
+# write-mask LUTs), and is left to the placer, so that no cell is bound to two
+# regions that do not meet.
+ALIAS = re.compile(r"_(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4)_[A-Z]+[0-9]*")
+AREA = {region[0]: region[2:] for region in REGIONS}
+
+
+def meet(first, second):
+    if first is None or second is None:
+        return True
+    ax0, ay0, ax1, ay1 = AREA[first]
+    bx0, by0, bx1, by1 = AREA[second]
+    return ax0 <= bx1 and bx0 <= ax1 and ay0 <= by1 and by0 <= ay1
+
+
+netlist = json.load(open(os.environ["NETLIST"]))["modules"]["rdoq_top"]["cells"]
+mapped = {}
+for name, cell in netlist.items():
+    mapped[name] = region_of(name) if len(ALIAS.findall(name)) <= 1 else None
+drivers = {}
+for name, cell in netlist.items():
+    for port, direction in cell["port_directions"].items():
+        if direction == "output" and cell["type"] in ("LUT4", "CCU2C"):
+            for bit in cell["connections"][port]:
+                drivers.setdefault(bit, []).append(name)
+shared = set()
+for name, cell in netlist.items():
+    for port, direction in cell["port_directions"].items():
+        if direction != "input":
+            continue
+        for bit in cell["connections"][port]:
+            for driver in drivers.get(bit, []):
+                if not meet(mapped[driver], mapped[name]):
+                    shared.add(driver)
+for name in shared:
+    mapped[name] = None
+
+# a packed cell keeps the name of the synthesized cell that it came from,
+# with a suffix where the packer split it
 owner = {}
 for name in cells:
-    matches = [(len(prefix), region) for prefix, region in owners if name.startswith(prefix)]
-    if matches:
-        owner[name] = max(matches, key=lambda match: match[0])[1]
+    base = name.split("$")[0] if name not in mapped else name
+    if base in mapped:
+        owner[name] = mapped[base]
+    else:
+        owner[name] = region_of(name) if len(ALIAS.findall(name)) <= 1 else None
+print(f"floorplan: {sum(1 for name in netlist if len(ALIAS.findall(name)) > 1)} synthesized cells named after "
+      f"a neighbour and {len(shared)} shared between regions left to the placer")
 for prefix in UNPLACED:
     if not any(name.startswith(prefix) for name in cells):
         raise RuntimeError(f"floorplan: no cell matches {prefix}")

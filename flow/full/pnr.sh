@@ -64,7 +64,7 @@ echo "${command[*]}" > "$out/${log%.log}.command"
 # (PNR_TIME_LIMIT, a duration for timeout) is stopped, so that a stuck router ends as a failed seed.
 limit=${PNR_TIME_LIMIT:-5h}
 status=0
-LPF=$LPF CROSSINGS=$FULL/crossings.txt CROSSING_REPORT=$out/crossing_routes.txt PAD_REPORT=$out/pad_routes.txt \
+NETLIST=$FULL/rdoq_top.json LPF=$LPF CROSSINGS=$FULL/crossings.txt CROSSING_REPORT=$out/crossing_routes.txt PAD_REPORT=$out/pad_routes.txt \
   timeout --kill-after=60 "$limit" "${command[@]}" > "$out/$listing" || status=$?
 if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
   echo "stopped at the time limit of $limit" > "$out/${log%.log}.status"
