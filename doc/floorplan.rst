@@ -24,7 +24,15 @@ Regions
 ``flow/full/floorplan.py`` creates the regions through nextpnr's Python
 interface before placement. A cell belongs to the region whose prefix
 matches the longest part of its name, so the USB parts leave the host
-region.
+region. The image is mapped flat, and Yosys names a mapped cell after the
+net that it drives, or after a neighbouring cell's port when that net has no
+name of its own, so only a cell whose name carries at most one cell type and
+port is bound to a region. A LUT or carry cell that feeds a bound cell of a
+region that does not meet its own is logic shared between units (both tile
+buffers' ECC injection masks share their write-mask LUTs) and is left to the
+placer too. In commit 5267056 the rule leaves 42,283 synthesized cells,
+most of them LUTs, and 467 shared cells to the placer, which places them
+beside the flip-flops, multipliers and block RAMs that stay bound.
 
 =========  ====================================  =======  =====  ==================================================
 Region     Cell prefixes                         x        y      Content and reason
@@ -66,29 +74,43 @@ The script counts the LUTs, flip-flops, block RAMs and multipliers that each
 region must hold and the sites that it has, writes them to
 ``floorplan.txt`` beside the log, and stops the run before placement when a
 region or the device cannot hold its cells. The figures below are those of
-the corrected image (commit 9effa33, corrected product image run), whose
-record keeps the LUT and flip-flop columns.
+commit 5267056 (``make pnr-seeds``, the same on every seed).
 
-=========  ===================  ===================
-Region     TRELLIS_COMB         TRELLIS_FF
-=========  ===================  ===================
-receive    4,467 of 14,280      3,705 of 14,280
-transmit   1,963 of 14,280      1,608 of 14,280
-trace      2,724 of 14,256      1,844 of 14,256
-lane0      30,191 of 40,344     28,162 of 40,344
-lane1      30,198 of 43,296     28,162 of 43,296
-host       869 of 11,016        912 of 11,016
-usb_ctrl   109 of 4,176         73 of 4,176
-usb_near   19 of 7,344          28 of 7,344
-usb_left   25 of 3,944          32 of 3,944
-usb_right  31 of 3,944          40 of 3,944
-usb_ad3    0 of 576             2 of 576
-device     74,275 of 83,640     67,674 of 83,640
-=========  ===================  ===================
+=========  ===================  ===================  ============  ============
+Region     TRELLIS_COMB         TRELLIS_FF           DP16KD        MULT18X18D
+=========  ===================  ===================  ============  ============
+receive    3,983 of 14,280      3,387 of 14,280      4 of 36       0 of 27
+transmit   2,028 of 14,280      1,592 of 14,280      4 of 32       0 of 24
+trace      2,690 of 14,256      1,913 of 14,256      8 of 35       0 of 35
+lane0      27,275 of 40,344     28,371 of 40,344     67 of 104     48 of 104
+lane1      27,533 of 43,296     28,711 of 43,296     67 of 104     48 of 52
+host       864 of 11,016        905 of 11,016        2 of 35       0 of 0
+usb_ctrl   95 of 4,176          71 of 4,176          0 of 0        0 of 12
+usb_near   17 of 7,344          27 of 7,344          0 of 0        0 of 22
+usb_left   24 of 3,944          30 of 3,944          0 of 12       0 of 0
+usb_right  29 of 3,944          33 of 3,944          0 of 12       0 of 0
+usb_ad3    0 of 576             2 of 576             0 of 0        0 of 0
+device     66,429 of 83,640     67,913 of 83,640     176 of 208    96 of 156
+=========  ===================  ===================  ============  ============
 
-The lanes hold 74.8% and 69.7% of their LUT sites, against 88.8% for the
+The lanes hold 67.6% and 63.6% of their LUT sites, against 79.4% for the
 device, because the regions overlap and the cells left to the placer take
 sites inside them.
+
+Congestion
+==========
+
+A router2 run with congestion heat maps on the placement of seed 3 of
+commit 9effa33 (88.8% of the LUT cells) found the densest congestion where
+the tile buffers sat, against the left edge beside the receive link: in the
+165 tiles around tile buffer 0 it held 1,069 of the 1,224 LUT cells placed
+there, and per LUT cell the tile buffers drew 2.4 overused wire counts
+against 0.76 for the engines. Moving both tile buffers to regions in the
+middle of their lanes (x 40 to 86) moved the hot spots with them and cut the
+overused wires at iteration 7 by only 2% (33,905 against 34,632), so the
+congestion comes from the tile buffers' own write steering, SECDED decode
+and bank rotation, not from their position, and the regions were left as
+they are. ``runs/full/routed_image.rst`` gives the runs.
 
 Placement
 =========
