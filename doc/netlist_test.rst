@@ -105,16 +105,23 @@ registers scenario (434 us simulated)    144 s
 Results
 =======
 
-The image of commit 9effa33 passes both scenarios. Every TU of both
-candidates is exact (24 of 24 each) and every register access is answered
-in its time.
+The image of commit 5267056, the one placed and routed for the release
+(``runs/full/routed_image.rst``), passes both scenarios with every TU of
+both candidates exact and every register read returning its value. That
+image is mapped flat, and the mapping keeps no net for the register bus's
+valid and acknowledge flops, so the netlist build has no bus monitor and the
+registers scenario checks no acknowledge time there (1,442 are checked in
+the RTL run). The image of commit 9effa33, mapped module by module, passed
+both scenarios with every acknowledge timed.
 
-=========  ==========================  ==============
-Scenario   Exact TUs (of 24 each)      Checks
-=========  ==========================  ==============
-clean      24, 24                      50, 0 failed
-registers  24, 24                      4,922, 0 failed
-=========  ==========================  ==============
+=========  =========  ==========================  =============================
+Image      Scenario   Exact TUs (of 24 each)      Checks
+=========  =========  ==========================  =============================
+5267056    clean      24, 24                      50, 0 failed (28 s)
+5267056    registers  24, 24                      2,038, 0 failed (105 s)
+9effa33    clean      24, 24                      50, 0 failed
+9effa33    registers  24, 24                      4,922, 0 failed
+=========  =========  ==========================  =============================
 
 The first run of this test, on the image of commit 9b7436c, failed both
 scenarios. Every record arrived but the level words differed, because six

@@ -494,7 +494,10 @@ candidate's 58.3 M words/s at g = 1 loads it to 54%. A single candidate can fill
 the whole link only in bursts. At 120 M words/s in and 108 M words/s out,
 the 2,048-word inbound FIFO and the 512-word block store of a candidate
 absorb about 210 us of it, after which the receive link refuses blocks
-(rule 5) and the next descriptor reports their TUs lost. The upstream
+(rule 5) and the next descriptor reports their TUs lost. Blocks are refused
+whole, the TU that a refused run cuts is completed as damaged (rule 3), and
+no TU leaves corrupt. The receive link reports the lost TUs of a candidate
+only at that candidate's next descriptor. The upstream
 board must therefore keep each candidate's share of the link below 90%
 averaged over 200 us, which 1080p60 traffic does with a wide margin. The
 outbound FIFO of each bridge holds 1,024 words. The transmit link refuses a

@@ -78,18 +78,18 @@ placed but not routed (`runs/full/corrected_image.rst`).
 | Top level with every board port, PLLs, resets | built; 54 MHz core clock exactly, 240 MHz transmit, 125 MHz SDRAM with a 4.8 ns pin clock lag, USB clock deskewed by the fourth PLL; the USB bus and SDRAM registers sit in the I/O cells, except those of usb_data[9], whose pin has no configurable I/O logic and whose flops are held beside it |
 | Pin and bank plan | every port pinned, checked against the Trellis database on every CI run |
 | SRAM wrappers, clock-gate pass, carry map, per-unit report | built and tested; every memory lands in EBR; adders map onto carry chains that nextpnr does not pad (`make -C tests/carry check` proves the map) |
-| RDOQ engine | bit-exact with the model (`make -C tests/engine check`, 70,383 checks); 48 MULT18X18D and 33 EBR; 23,822 LUT equivalents synthesized alone, 24,881 flip-flops; out of context 73.28 and 76.06 MHz on seeds 1 and 2 against 72 (60c896e, `runs/engine-area.md`) |
-| Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, a 256-TU stall, matched and skewed lanes, clock stops, a reset of each domain alone, and a trace captured to SDRAM, read back over USB and replayed identically; a register scenario reads and writes the whole register map through the USB pins and times every acknowledge (12 cases pass) |
+| RDOQ engine | bit-exact with the model (`make -C tests/engine check`, 70,898 checks); 48 MULT18X18D and 33 EBR; 21,182 LUT cells packed alone, 25,091 flip-flops; out of context 74.09 and 76.27 MHz on seeds 1 and 2 against 72 (52d82bc, `runs/engine-area.md`) |
+| Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, a 256-TU stall, matched and skewed lanes, clock stops, a reset of each domain alone, and a trace captured to SDRAM, read back over USB and replayed identically; a register scenario reads and writes the whole register map through the USB pins and times every acknowledge; test tiles of every TU size injected into each engine over the USB pins beside link traffic, with their trace replayed; a trace ring wrapped and a readback refused during capture; a trace readback cut by a USB reset and the next one answered; one candidate alone at the full link rate with its refused blocks reported lost and recovery after it (16 cases pass, one listed miss, known issue 9) |
 | Realignment without host action | 68 us after a 20 us upstream clock stop, 269 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification |
-| Full-length runs | outside CI: 4x4 TUs at the full link rate, one 1080p luma frame (129,600 TUs) per candidate, every TU exact with inbound high-water marks of 34 and 39 words of 2,048; the refused-block wrap with 65,536 blocks refused in a row passes (`runs/full-length.md`) |
-| Unit timing out of context | engine 73.28 and 76.06 MHz against 72; receive link 160.26 and 161.50 MHz and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 202.27 and 200.36, clk_core 152.30 and 144.24 MHz; tile and level buffers 90.42 and 93.41, 75.97 and 80.35 MHz against 72 (`runs/`, unit documents) |
-| Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of 9effa33 passes the clean (50 checks) and registers (4,922 checks) scenarios with every TU of both candidates exact, and a planted LUT fault in the transmit CRC fails it; its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
-| Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL |
-| Line coverage | 91.8% of the RTL's lines (4,192 of 4,565) by the top-level testbench (`make coverage`, edcc254) |
+| Full-length runs | outside CI: 4x4 TUs at the full link rate, one 1080p luma frame (129,600 TUs) per candidate, every TU exact with inbound high-water marks of 34 and 39 words of 2,048 and outbound marks of 10 words of 1,024 (RTL of 5267056, 618 s); the refused-block wrap with 65,536 blocks refused in a row passes (RTL of 86116d0; `runs/full-length.md`) |
+| Unit timing out of context | engine 74.09 and 76.27 MHz against 72; receive link 161.92 and 160.08 MHz and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 195.7 and 182.0, clk_core 120.2 and 140.4 MHz; tile and level buffers 101.36 and 94.99, 83.70 and 77.33 MHz against 72 (`runs/`, unit documents) |
+| Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of 5267056, which is the routed one, passes the clean (50 checks) and registers (2,038 checks, no acknowledge times, known issue 14) scenarios with every TU of both candidates exact; NETLIST_FAULT_RESULT; its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
+| Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL; `make -C tests/fourstate netlist-check` runs it on the synthesized image FOURSTATE_RESULT |
+| Line coverage | 92.2% of the RTL's lines (4,319 of 4,683) by the top-level testbench on the RTL of 5267056 (`make coverage`), with the lines not reached listed by file and unit in its output; the tile buffers reach 79.8% and the engine 89.5% |
 | Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image every synchronizer and handshake arc is within its bounds (1,635 arcs listed, 0 failed; worst synchronizer arc 2.87 ns against 8.33) |
-| Synthesis and pack of the whole image | run in CI; 74,893 LUT equivalents before packing (the per-unit table prints in CI), 74,280 LUT cells after packing (88.8% of the device), 67,675 flip-flops (81%), 184 EBR, 96 MULT18X18D; every one of 71,646 index selects checked for sign |
+| Synthesis and pack of the whole image | run in CI, flattened before mapping; 66,359 LUT equivalents before packing (the per-unit table prints in CI), 66,429 LUT cells after packing (79.4% of the device, against the specification's budget of 80%), 67,913 flip-flops (81%), 176 EBR (32 free, of which the quantization matrices need 30), 96 MULT18X18D; every one of 77,607 index selects checked for sign (`runs/full/routed_image.rst`) |
 | Place and route | the product image (55da490, 86%) is placed and routed (seed 1, router1, 2 h 58 min): clk_core 58.34 MHz against 54, tx_sclk 122.44 against 120 and clk_sdram 134.55 against 125 met; rx_sclk 105.46 against 120 and clk_usb 60.91 against 100 not met; no hold violation (`runs/full/product_image.rst`, placement picture `runs/full/product_placement.png`); the corrected image (9effa33, 88.8%) is placed on seeds 1 to 3 and not routed (`runs/full/corrected_image.rst`, `runs/full/corrected_placement.png`) |
-| CI run | 86116d0: 27 passed, 0 failed, 28 minutes on this machine (454f029 and 3d08794: 27 passed, 0 failed each) |
+| CI run | 5267056: 27 passed, 0 failed, 17 minutes on this machine, with the planted faults beside the unit tests and four place and route runs on the same machine (86116d0: 28 minutes) |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
 
 ## Known issues
@@ -121,16 +121,29 @@ placed but not routed (`runs/full/corrected_image.rst`).
    refused the 55da490 configuration on AD3's I/O logic, which the Trellis
    database cannot configure; usb_data[9]'s registers are fabric flops
    beside the pin since 1950afc.
-3. Units above their estimates (86116d0, LUT equivalents of both
-   instances in the image's unit report): engines 48,841 and 66 EBR
-   against 30,000 and 8, tile buffers 6,747 against 3,000, level buffers
-   5,151 against 2,400, speed bridges 2,914 against 2,400, receive link
-   4,472 against 2,500. The image holds 184 of the device's 208 EBR, which
-   leaves fewer than the 30 that the specification's sizing of the
-   quantization-matrix change needs.
+3. Units above their estimates (5267056, LUT equivalents of both
+   instances in the image's unit report): engines 42,320 and 66 EBR
+   against 30,000 and 8, tile buffers 7,560 against 3,000, level buffers
+   4,928 against 2,400, receive link 3,983 against 2,500. The image is
+   flattened before mapping and the report counts a cell under the unit
+   whose instance path begins its name, which Yosys takes from the net the
+   cell drives, so cells on nets between two units can count in either (the
+   bridges read 1,669 and the tile buffers 7,560, against 2,914 and 6,747
+   in the module-by-module count of 86116d0). The receive link missed its
+   own aim of 1,200 fewer LUT cells with 356 (`runs/rx-link-ooc.md`), and
+   the buffers and bridges theirs of 1,500 with 440 (`runs/buffers-area.md`).
 4. Hold: nextpnr 0.11.1 prints its count of hold violations only when it is
-   not zero, and includes the routed skew of each clock net, but not I/O
-   timing. No planted hold violation has been seen in its report.
+   not zero, so `scripts/pnr_summary.py` reads every timing section of the
+   log and fails a missing or unparsed one; it fails on a pin-probe log with
+   a hold violation written in (`make -C tests/pins check`). No hold
+   violation has been seen from nextpnr itself, and in a probe whose capture
+   clock arrived 3.48 ns late through 16 LUTs against a 1.05 ns data path it
+   reported none, so its hold check may miss skew on derived clocks. It does
+   not time I/O. The clocks that drive only PLL, edge clock and I/O cells
+   (osc_25m, rx_clk and the 240 MHz rx_eclk, clk_tx_pll and tx_eclk,
+   clk_sdram_shift, usb_clk) have no register path that nextpnr times, and
+   rest on `doc/io_budget.rst`. The Gray pointer skew bound uses the routed
+   data arrivals only, without the clock tree's skew at either end.
 5. A table commit stalls the engine's input for 195 cycles before the TU
    that takes the new tables, beyond the two idle cycles per TU of the
    specification. Commits are rare, but the figure is not met.
@@ -142,13 +155,15 @@ placed but not routed (`runs/full/corrected_image.rst`).
    is sampled again six edges after its refusal. The host FIFOs use a
    36-bit block RAM read with the output register on a variable OCE, which
    rests on the project's DP16KD model and has not been tried on a device.
-7. The level buffer's ready now depends on the offered beat's commit flag
-   in the cycle after a commit, which lets a 4x4 TU pass in three cycles
-   (the full-length 4x4 run at the full link rate passes, 129,600 TUs per
-   candidate, `runs/full-length.md`). That adds a combinational path from
-   the engine's queue head through the level buffer back to the engine's
-   queue read, between two floorplan regions, which no place and route has
-   timed. The four-state run uses a copy
+7. The level buffer's ready depends on the offered beat's commit flag in
+   the cycle after a commit, which lets a 4x4 TU pass in three cycles. The
+   engine's queue now offers its beat from a head register and fetches
+   from its RAM by registers alone, so that path runs from the head
+   register through the level buffer's ready into the engine's head and
+   next registers and the queue count, and reaches no RAM enable. The host
+   bridge's command ready now depends on the command word at the head of
+   its FIFO (a TRACE command or a trace register write waits while a cut
+   readback is dropped). The four-state run uses a copy
    of the RTL elaborated by slang and written as plain Verilog, because
    Icarus 13 cannot compile the RTL source (array-valued localparams,
    functions returning unpacked arrays); the direct run is a listed miss.
@@ -157,16 +172,34 @@ placed but not routed (`runs/full/corrected_image.rst`).
    functions that only build constants as never reached.
 8. A transmit reset flushes whole TUs from the outbound FIFOs, and the
    downstream board sees only a tag gap for them, with no lost report.
-9. A single candidate running alone at the full link rate overflows its
-   core-side path after about 210 us (specification, core-side rates).
-   Balanced 1080p60 traffic is far inside the limit.
+9. A single candidate sending blocks back to back at the full link rate
+   has its third block refused 4.3 us into the burst, where the
+   specification's core-side rates give about 210 us, because the receive
+   link admits a block only with room for all of it in its 512-word store
+   and releases a block only after its trailer; about one block in three is
+   refused after that. The top-level case `single_overflow_onset` is a
+   listed miss for it. `single_overflow` shows the outcome: 50 blocks
+   refused, 2,560 TUs reported lost and 40 completed as damaged, all equal
+   to the model, no TU corrupt, and 800 of 800 TUs exact afterwards.
+   Lost TUs are reported only at the candidate's next descriptor. Balanced
+   1080p60 traffic is far inside the limit.
 10. A TILE command sent before its engine is selected is refused and its
     words are dropped, so the host must set the select and send it again.
     Register reads that time out return 0 in the
     receive range and 0xBAD0_ADD5 in the transmit range. A receive
     register read takes 9 to 11 core cycles and a CONTROL write 8 to 9. A
-    USB reset during a trace readback leaves the trace unit busy with no
-    reader, so every TRACE command is refused until a core reset.
+    USB reset during a trace readback is absorbed by the host bridge, which
+    takes the rest of the readback and drops it (up to 1.21 ms), holding
+    TRACE commands and trace register writes, with every command behind
+    them, meanwhile; the 64-cycle wait for the trace's present flag after
+    the drop rests on an argued bound and the host unit test. The
+    top-level case makes that USB reset by stopping the USB clock, because
+    a DOMAIN_RESET write is not parsed while a TRACE reply is being sent.
+    Test tiles carry the tags that the host gives them, and the downstream
+    receiver reports tag gaps where a run of injected tiles begins and
+    ends. The injection select can be changed safely only while that
+    candidate's link traffic is idle, because the host cannot see TU
+    boundaries on the link; the inject case keeps to that by its pacing.
 11. The Murphi block-checker model is cut to two TUs on candidate 0 and one
     on candidate 1 with one fault per run, and leaves out alignment loss.
     The refused-block sequence wrap passes at full length, with 65,536
@@ -181,8 +214,28 @@ placed but not routed (`runs/full/corrected_image.rst`).
     release's weight of 256, and its lanes split the quantizer's shift
     between the scale and a four-way select that holds for scales below
     2^15, so that change must widen the costs, restore the full shifter
-    and free EBR, as the specification's sizing now counts.
-13. The link units meet 160 MHz out of context by little (receive seed 1 at
-    160.26 MHz). Only header errors are read in bursts while waiting in the
+    and the saturations of u and lmax (about 14 LUTs a lane), which the
+    first release's scales never reach and which its lanes no longer
+    build. The image leaves the 30 EBR that the change needs and 2 more.
+13. The link units meet 160 MHz out of context by little (receive seed 2 at
+    160.08 MHz, on six-LUT paths of the block check's framing and the
+    training sequencer). The engine meets 72 MHz out of context at 74.09 and
+    76.27 MHz, but a copy with two signals renamed mapped differently and
+    routed at 69.42 MHz on seed 1, on the lane's J(0) register into the
+    decision (`runs/engine-area.md`). Only header errors are read in bursts while waiting in the
     receive counter test; rule 4 and training events wait only in normal
     traffic.
+14. The synthesized image is mapped flat, so the netlist smoke test has no
+    net for the register bus's valid and acknowledge and checks no
+    acknowledge time on the netlist, and the netlist four-state run
+    (`make -C tests/fourstate netlist-check`) takes Icarus about 45 minutes
+    to compile FOURSTATE_ISSUE. The project's LUT4 and CCU2C models give X
+    on any X input; the four-state netlist run uses select-tree models of
+    its own that do not.
+15. Every crossing FIFO registers its synchronized Gray pointers once more
+    before its compares, so a FIFO reopens one cycle later after a reset,
+    and the outbound high-water mark reads about 10 words where it read 5
+    to 7. The outbound FIFO holds 1,024 words on the transmit link's bound
+    of three blocks ahead of a waiting slot, which no test drives to its
+    limit. The engine's per-TU values rest on the two idle slots after every
+    TU, which two assertions check.
