@@ -105,7 +105,7 @@ registers scenario (434 us simulated)    144 s
 Results
 =======
 
-The image of commit 5267056, the one placed and routed for the release
+The image of commit 5267056, the one placed for the release
 (``runs/full/routed_image.rst``), passes both scenarios with every TU of
 both candidates exact and every register read returning its value. That
 image is mapped flat, and the mapping keeps no net for the register bus's
@@ -146,6 +146,11 @@ receiver counts 19 CRC errors and drops 19 blocks, candidate 0 delivers 2
 of its 24 records and candidate 1 none, and the run ends with
 ``clean: 2 passed, 2 failed`` after waiting its full 3 ms for the missing
 TUs (1,091 s of run time).
+
+The same plant in the image of commit 5267056, whose CRC LUT has the same
+name and table, fails the clean scenario as well: candidate 0 delivers 7 of
+its 24 records and candidate 1 two, none of them exact, and the run ends with
+``clean: 0 passed, 11 failed`` after 965 s.
 
 An earlier plant, bit 0 of ``g_lane[0].engine.write_level_LUT4_Z`` in the
 image of commit 9b7436c, left the clean log identical to the unplanted run,
@@ -213,10 +218,13 @@ Results
 The slang run passes over 80 us with the three plants caught
 (``4 passed, 0 failed`` with the direct run as its known miss, 3 minutes).
 
-The netlist run has no result yet. Its first run used the ``sim/ecp5``
-models and the netlist with its aliases, and failed over 3 us: ``test[3:2]``
+The netlist run on the image of commit 5267056, the one placed for the
+release, passes:
+no control output is unknown over 80 us, and the three plants are caught
+(``4 passed, 0 failed``). Icarus took 2,862 s and 5.5 GB to compile it and
+867 s to run it. Its first run, on the image of commit b33560d with the
+``sim/ecp5`` models and the aliases kept, failed over 3 us: ``test[3:2]``
 read X from 1.46 us to the end, while the test select was 0 and only inputs
 that the select masks (the trace valid flags of the engines, themselves X)
-were X. That is the indexed read above, and it is why the run now uses the
-select-tree models. No run with those models has finished, and the plants
-have not been run on the netlist.
+were X. That is the indexed read above, and it is why the run uses the
+select-tree models.

@@ -17,6 +17,7 @@ specification of every value that leaves the device.
 | `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
 | `doc/pins.rst`, `doc/pin_table.rst` | pin and bank plan, every pin with its standard |
 | `doc/clocks.rst`, `doc/io_budget.rst` | clock and reset plan, external interface budgets |
+| `doc/floorplan.rst` | floorplan regions of the full image, their fill, congestion and the placement picture |
 | `doc/model.rst`, `doc/model_tests.rst` | the model, its tool and file formats, its tests |
 | `doc/link_check.rst` | Murphi models of the link protocol and the block checker |
 | `doc/engine.rst`, `doc/rx_link.rst`, `doc/tx_link.rst`, `doc/bridge.rst`, `doc/buffers.rst`, `doc/trace.rst`, `doc/host.rst` | unit designs |
@@ -63,11 +64,14 @@ Icarus Verilog 13, rumur from Debian for `make model`. Build outputs go to
 
 ## Status
 
-Figures below come from the CI run of commit 86116d0 (`bash .ci/run` on a
-clean clone, empty HOME; the commits after it change only this file) and from the runs that the records in `runs/` name.
-The routed product image is that of commit 55da490
-(`runs/full/product_image.rst`); the corrected image of commit 9effa33 is
-placed but not routed (`runs/full/corrected_image.rst`).
+Figures below come from the CI run of commit 6f96bd6 (`bash .ci/run` on a
+clean clone, empty HOME; the commits after it change only documents and
+records) and from the runs that the records in `runs/` name. The RTL and
+synthesis flow are those of commit 5267056. Its image meets the
+specification's utilization budget and was placed on four seeds, but its
+routing did not finish within the two hours given to each seed
+(`runs/full/routed_image.rst`). The only routed image is that of commit
+55da490 (`runs/full/product_image.rst`).
 
 | Item | State |
 |---|---|
@@ -83,44 +87,50 @@ placed but not routed (`runs/full/corrected_image.rst`).
 | Realignment without host action | 68 us after a 20 us upstream clock stop, 269 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification |
 | Full-length runs | outside CI: 4x4 TUs at the full link rate, one 1080p luma frame (129,600 TUs) per candidate, every TU exact with inbound high-water marks of 34 and 39 words of 2,048 and outbound marks of 10 words of 1,024 (RTL of 5267056, 618 s); the refused-block wrap with 65,536 blocks refused in a row passes (RTL of 86116d0; `runs/full-length.md`) |
 | Unit timing out of context | engine 74.09 and 76.27 MHz against 72; receive link 161.92 and 160.08 MHz and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 195.7 and 182.0, clk_core 120.2 and 140.4 MHz; tile and level buffers 101.36 and 94.99, 83.70 and 77.33 MHz against 72 (`runs/`, unit documents) |
-| Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of 5267056, which is the routed one, passes the clean (50 checks) and registers (2,038 checks, no acknowledge times, known issue 14) scenarios with every TU of both candidates exact; NETLIST_FAULT_RESULT; its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
-| Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL; `make -C tests/fourstate netlist-check` runs it on the synthesized image FOURSTATE_RESULT |
+| Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of 5267056, the one placed for the release, passes the clean (50 checks) and registers (2,038 checks, no acknowledge times, known issue 14) scenarios with every TU of both candidates exact; the planted LUT fault in the transmit CRC fails it (0 of 24 and 0 of 24 TUs exact); its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
+| Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL; `make -C tests/fourstate netlist-check` (outside CI) runs it on the synthesized image of 5267056, which passes over 80 us with the three plants caught (`doc/netlist_test.rst`) |
 | Line coverage | 92.2% of the RTL's lines (4,319 of 4,683) by the top-level testbench on the RTL of 5267056 (`make coverage`), with the lines not reached listed by file and unit in its output; the tile buffers reach 79.8% and the engine 89.5% |
 | Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image every synchronizer and handshake arc is within its bounds (1,635 arcs listed, 0 failed; worst synchronizer arc 2.87 ns against 8.33) |
 | Synthesis and pack of the whole image | run in CI, flattened before mapping; 66,359 LUT equivalents before packing (the per-unit table prints in CI), 66,429 LUT cells after packing (79.4% of the device, against the specification's budget of 80%), 67,913 flip-flops (81%), 176 EBR (32 free, of which the quantization matrices need 30), 96 MULT18X18D; every one of 77,607 index selects checked for sign (`runs/full/routed_image.rst`) |
-| Place and route | the product image (55da490, 86%) is placed and routed (seed 1, router1, 2 h 58 min): clk_core 58.34 MHz against 54, tx_sclk 122.44 against 120 and clk_sdram 134.55 against 125 met; rx_sclk 105.46 against 120 and clk_usb 60.91 against 100 not met; no hold violation (`runs/full/product_image.rst`, placement picture `runs/full/product_placement.png`); the corrected image (9effa33, 88.8%) is placed on seeds 1 to 3 and not routed (`runs/full/corrected_image.rst`, `runs/full/corrected_placement.png`) |
-| CI run | 5267056: 27 passed, 0 failed, 17 minutes on this machine, with the planted faults beside the unit tests and four place and route runs on the same machine (86116d0: 28 minutes) |
+| Place and route | the image of 5267056 (79.4%) is placed on seeds 1 to 5 and not routed: router1 was stopped at the two-hour limit with 99,740, 73,242, 70,756 and 25,397 of 303,712 arcs left on seeds 1 to 4, and router2 on seed 5 diverged after iteration 8 (`runs/full/routed_image.rst`, placement picture `runs/full/routed_placement.png`); the product image (55da490, 86%) is placed and routed (seed 1, router1, 2 h 58 min): clk_core 58.34 MHz against 54, tx_sclk 122.44 against 120 and clk_sdram 134.55 against 125 met; rx_sclk 105.46 against 120 and clk_usb 60.91 against 100 not met; no hold violation (`runs/full/product_image.rst`, placement picture `runs/full/product_placement.png`); the corrected image (9effa33, 88.8%) is placed on seeds 1 to 3 and not routed (`runs/full/corrected_image.rst`, `runs/full/corrected_placement.png`) |
+| CI run | 6f96bd6: 27 passed, 0 failed, 20 minutes; 5267056: 27 passed, 0 failed, 17 minutes; both on this machine with the planted faults beside the unit tests and four or five place and route runs beside them (86116d0: 28 minutes) |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
 
 ## Known issues
 
-1. Two clocks miss their targets in the only routed image (55da490, seed
-   1, router1 on the saved placement, figures from the analysis with the
-   LPF's targets): rx_sclk 105.46 MHz against 120, limited by a read
-   pointer synchronizer of lane 0's inbound speed bridge whose last stage
-   sits far from its serial gray-to-binary decoding, and clk_usb 60.91
-   against 100, limited by the USB bus split between the top and bottom
-   edges. Both have been changed since: the bridge was rebuilt around the
-   split (a89a531) and every gray pointer is decoded in two LUT levels
-   (9effa33). In the placement of 9effa33 the placer's estimates rose from
-   44.69 to 117.88-123.09 MHz for clk_usb and from 79.13 to 89.63-99.10 MHz
-   for rx_sclk, but no routed figure exists for that image
-   (`runs/full/corrected_image.rst`). The 55da490 run had the allow-fail
-   option and its router worked against nextpnr's default 12 MHz, because
-   the targets are dropped when a placed netlist is loaded without packing;
-   `make route` now puts them back.
-2. The corrected image (88.8% of the LUT cells) has not been routed.
-   Router1 still had 27,462 and 33,279 of about 322,400 arcs left on seeds
-   1 and 3 after 12,853 and 12,997 s of routing, when they were stopped,
-   where the 55da490 run had finished in 10,659 s, and router2 did not
-   converge on either image. So no routed image carries the corrected buffer indexes
-   (8187c08, without which two of every four rotated rows read zero), no
-   bitstream has been packed from a routed image, and the budget of
-   usb_data[9], which closes only if its two routes stay under 1.3 and
-   2.5 ns, has been read on the pin probe alone (1.10 and 1.06 ns). ecppack
-   refused the 55da490 configuration on AD3's I/O logic, which the Trellis
-   database cannot configure; usb_data[9]'s registers are fabric flops
-   beside the pin since 1950afc.
+1. No routed image of the present RTL exists, so no clock of the LPF is
+   shown met by routed timing, no hold result, routed crossing or Gray skew
+   figure, pad route of usb_data[9] on the image and no bitstream exist for
+   it. The image of 5267056 was placed on seeds 1 to 4 by
+   `make pnr-seeds PNR_TIME_LIMIT=2h`, and router1 was stopped by that
+   limit with 99,740, 73,242, 70,756 and 25,397 of 303,712 arcs left after
+   5,465, 4,908, 5,166 and 5,369 s of routing, and router2 on a fifth
+   placement reached 29,723 overused wires at iteration 8 and then
+   diverged (`runs/full/routed_image.rst`). Its placer estimates
+   (MHz, seeds 1 to 4, which in the one routed run were 13 to 34% below
+   the routed figures) are clk_core 51.02 to 57.43 against 54, rx_sclk
+   83.27 to 96.38 and tx_sclk 88.90 to 98.41 against 120, clk_sdram 92.77
+   to 100.02 against 125 and clk_usb 74.00 to 76.41 against 100. clk_usb's
+   estimate fell from about 120 MHz because the floorplan's rule for the
+   flat netlist leaves the USB pad groups' LUTs to the placer; binding the
+   pad groups by prefix again, where no logic is shared, is the next step.
+   The only routed image (55da490, 87%) met clk_core, tx_sclk and
+   clk_sdram and missed rx_sclk (105.46 MHz, on a Gray pointer synchronizer
+   of an inbound bridge, which now has a register after it) and clk_usb
+   (60.91 MHz, on the USB bus split, since rebuilt).
+2. Routing converges slowly even at 79.4% of the LUT cells. Router2's heat
+   maps of the 88.8% image placed the densest congestion in the tile
+   buffers' own logic (write steering with the ECC injection masks, SECDED
+   decode, bank rotation), which moving them did not relieve. Router1 on the
+   79.4% image ran, on its best seed, about 1,000 s ahead of the 87% image
+   of 55da490, which took 10,659 s, and on the other three seeds well
+   behind it. Neither the area cut to 79.4% nor the move of the tile
+   buffers (tried on the 88.8% image) has brought the route under three
+   hours, and router2 diverged on the smaller image too; the best figure is
+   seed 4 with 25,397 arcs left after 5,369 s. Four seeds in
+   one working session therefore need runs started at its beginning, and
+   the tile buffers' write steering and injection masks, which draw the most
+   overuse, are the part left to restructure.
 3. Units above their estimates (5267056, LUT equivalents of both
    instances in the image's unit report): engines 42,320 and 66 EBR
    against 30,000 and 8, tile buffers 7,560 against 3,000, level buffers
@@ -146,7 +156,11 @@ placed but not routed (`runs/full/corrected_image.rst`).
    data arrivals only, without the clock tree's skew at either end.
 5. A table commit stalls the engine's input for 195 cycles before the TU
    that takes the new tables, beyond the two idle cycles per TU of the
-   specification. Commits are rare, but the figure is not met.
+   specification. Commits are rare, but the figure is not met. The lanes'
+   rate files are read on both ports of their block RAMs in every cycle,
+   so a second bank written in the background needs a free port that the
+   present pipeline does not give. No full-length run of a mixed-size
+   1080p frame exists, and no release run (`make release`) has been made.
 6. The output enables of the USB data and SDRAM data pins come from a LUT,
    because this flow gives a tristate pin no registered T input; the
    SDRAM turn-on path has a 6.6 ns limit. All I/O cell delays in
@@ -229,7 +243,7 @@ placed but not routed (`runs/full/corrected_image.rst`).
     net for the register bus's valid and acknowledge and checks no
     acknowledge time on the netlist, and the netlist four-state run
     (`make -C tests/fourstate netlist-check`) takes Icarus about 45 minutes
-    to compile FOURSTATE_ISSUE. The project's LUT4 and CCU2C models give X
+    to compile and 15 minutes to run. The project's LUT4 and CCU2C models give X
     on any X input; the four-state netlist run uses select-tree models of
     its own that do not.
 15. Every crossing FIFO registers its synchronized Gray pointers once more
