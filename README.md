@@ -68,7 +68,7 @@ Figures below come from the CI run of commit 6f96bd6 (`bash .ci/run` on a
 clean clone, empty HOME; the commits after it change only documents and
 records) and from the runs that the records in `runs/` name. The RTL and
 synthesis flow are those of commit 5267056. Its image meets the
-specification's utilization budget and was placed on four seeds, but its
+specification's utilization budget and was placed on five seeds, but its
 routing did not finish within the two hours given to each seed
 (`runs/full/routed_image.rst`). The only routed image is that of commit
 55da490 (`runs/full/product_image.rst`).
@@ -81,7 +81,7 @@ routing did not finish within the two hours given to each seed
 | Murphi link models | both pass within five minutes each (`make model`); planted rule faults are caught |
 | Top level with every board port, PLLs, resets | built; 54 MHz core clock exactly, 240 MHz transmit, 125 MHz SDRAM with a 4.8 ns pin clock lag, USB clock deskewed by the fourth PLL; the USB bus and SDRAM registers sit in the I/O cells, except those of usb_data[9], whose pin has no configurable I/O logic and whose flops are held beside it |
 | Pin and bank plan | every port pinned, checked against the Trellis database on every CI run |
-| SRAM wrappers, clock-gate pass, carry map, per-unit report | built and tested; every memory lands in EBR; adders map onto carry chains that nextpnr does not pad (`make -C tests/carry check` proves the map) |
+| SRAM wrappers, clock-gate pass, carry map, per-unit report | built and tested; every memory lands in EBR; adders of five bits or more map onto carry chains that nextpnr does not pad (`make -C tests/carry check` proves the map) |
 | RDOQ engine | bit-exact with the model (`make -C tests/engine check`, 70,898 checks); 48 MULT18X18D and 33 EBR; 21,182 LUT cells packed alone, 25,091 flip-flops; out of context 74.09 and 76.27 MHz on seeds 1 and 2 against 72 (52d82bc, `runs/engine-area.md`) |
 | Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, a 256-TU stall, matched and skewed lanes, clock stops, a reset of each domain alone, and a trace captured to SDRAM, read back over USB and replayed identically; a register scenario reads and writes the whole register map through the USB pins and times every acknowledge; test tiles of every TU size injected into each engine over the USB pins beside link traffic, with their trace replayed; a trace ring wrapped and a readback refused during capture; a trace readback cut by a USB reset and the next one answered; one candidate alone at the full link rate with its refused blocks reported lost and recovery after it (16 cases pass, one listed miss, known issue 9) |
 | Realignment without host action | 68 us after a 20 us upstream clock stop, 269 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification |
@@ -90,9 +90,9 @@ routing did not finish within the two hours given to each seed
 | Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of 5267056, the one placed for the release, passes the clean (50 checks) and registers (2,038 checks, no acknowledge times, known issue 14) scenarios with every TU of both candidates exact; the planted LUT fault in the transmit CRC fails it (0 of 24 and 0 of 24 TUs exact); its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
 | Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL; `make -C tests/fourstate netlist-check` (outside CI) runs it on the synthesized image of 5267056, which passes over 80 us with the three plants caught (`doc/netlist_test.rst`) |
 | Line coverage | 92.2% of the RTL's lines (4,319 of 4,683) by the top-level testbench on the RTL of 5267056 (`make coverage`), with the lines not reached listed by file and unit in its output; the tile buffers reach 79.8% and the engine 89.5% |
-| Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image every synchronizer and handshake arc is within its bounds (1,635 arcs listed, 0 failed; worst synchronizer arc 2.87 ns against 8.33) |
+| Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image of 55da490 every synchronizer and handshake arc is within its bounds (1,635 arcs listed, 0 failed; worst synchronizer arc 2.87 ns against 8.33) |
 | Synthesis and pack of the whole image | run in CI, flattened before mapping; 66,359 LUT equivalents before packing (the per-unit table prints in CI), 66,429 LUT cells after packing (79.4% of the device, against the specification's budget of 80%), 67,913 flip-flops (81%), 176 EBR (32 free, of which the quantization matrices need 30), 96 MULT18X18D; every one of 77,607 index selects checked for sign (`runs/full/routed_image.rst`) |
-| Place and route | the image of 5267056 (79.4%) is placed on seeds 1 to 5 and not routed: router1 was stopped at the two-hour limit with 99,740, 73,242, 70,756 and 25,397 of 303,712 arcs left on seeds 1 to 4, and router2 on seed 5 diverged after iteration 8 (`runs/full/routed_image.rst`, placement picture `runs/full/routed_placement.png`); the product image (55da490, 86%) is placed and routed (seed 1, router1, 2 h 58 min): clk_core 58.34 MHz against 54, tx_sclk 122.44 against 120 and clk_sdram 134.55 against 125 met; rx_sclk 105.46 against 120 and clk_usb 60.91 against 100 not met; no hold violation (`runs/full/product_image.rst`, placement picture `runs/full/product_placement.png`); the corrected image (9effa33, 88.8%) is placed on seeds 1 to 3 and not routed (`runs/full/corrected_image.rst`, `runs/full/corrected_placement.png`) |
+| Place and route | the image of 5267056 (79.4%) is placed on seeds 1 to 5 and not routed: router1 was stopped at the two-hour limit with 99,740, 73,242, 70,756 and 25,397 of 303,712 arcs left on seeds 1 to 4, and router2 on seed 5 diverged after iteration 8 (`runs/full/routed_image.rst`, placement picture `runs/full/routed_placement.png`); the product image (55da490, 87%) is placed and routed (seed 1, router1, 2 h 58 min): clk_core 58.34 MHz against 54, tx_sclk 122.44 against 120 and clk_sdram 134.55 against 125 met; rx_sclk 105.46 against 120 and clk_usb 60.91 against 100 not met; no hold violation (`runs/full/product_image.rst`, placement picture `runs/full/product_placement.png`); the corrected image (9effa33, 88.8%) is placed on seeds 1 to 3 and not routed (`runs/full/corrected_image.rst`, `runs/full/corrected_placement.png`) |
 | CI run | 6f96bd6: 27 passed, 0 failed, 20 minutes; 5267056: 27 passed, 0 failed, 17 minutes; both on this machine with the planted faults beside the unit tests and four or five place and route runs beside them (86116d0: 28 minutes) |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
 
