@@ -776,43 +776,57 @@ void trace_reset_steps(const std::string &name) {
     bench->steps.push_back({WaitHost, 2000000});
 }
 
-// each record read back must be the model's, in the model's order per engine; a wrapped
-// ring holds the newest records of each engine
-void check_replay(bool newest) {
-    std::map<std::tuple<int, int, int, int>, uint64_t> expected;
+// the records read back, each matched with the model's record of the same
+// engine, tag, group and input crc; tags from count_from up are counted apart
+struct Replay {
+    size_t matched = 0, mismatched = 0, unknown = 0, counted = 0;
     std::vector<uint64_t> read_order[2], model_order[2];
-    for (uint64_t record : bench->trace_expected) {
+};
+
+Replay replay(const std::vector<uint64_t> &model, unsigned count_from = 0x10000) {
+    Replay result;
+    std::map<std::tuple<int, int, int, int>, uint64_t> expected;
+    for (uint64_t record : model) {
         TraceFields fields = decode_trace(record);
         expected[{fields.engine, fields.tag, fields.group, fields.input_crc}] = record;
-        model_order[fields.engine & 1].push_back(record);
+        result.model_order[fields.engine & 1].push_back(record);
     }
-    size_t matched = 0, mismatched = 0, unknown = 0;
     for (size_t n = 0; n + 1 < bench->trace_words.size(); n += 2) {
         uint64_t record = uint64_t(bench->trace_words[n]) | uint64_t(bench->trace_words[n + 1]) << 32;
         TraceFields fields = decode_trace(record);
-        read_order[fields.engine & 1].push_back(record);
+        result.read_order[fields.engine & 1].push_back(record);
         auto found = expected.find({fields.engine, fields.tag, fields.group, fields.input_crc});
-        if (found == expected.end())
-            unknown++;
-        else if (found->second == record)
-            matched++;
-        else
-            mismatched++;
+        if (found == expected.end()) {
+            result.unknown++;
+        } else if (found->second == record) {
+            result.matched++;
+            if (unsigned(fields.tag) >= count_from)
+                result.counted++;
+        } else {
+            result.mismatched++;
+        }
     }
+    return result;
+}
+
+// each record read back must be the model's, in the model's order per engine; a wrapped
+// ring holds the newest records of each engine
+void check_replay(bool newest) {
+    Replay result = replay(bench->trace_expected);
     size_t wanted = newest ? bench->ring_words : bench->trace_expected.size() * 2;
     check(bench->trace_words.size() == wanted, "trace read back in full, " + std::to_string(wanted) + " words");
-    check(matched * 2 == wanted && mismatched == 0 && unknown == 0, "trace replays identically");
+    check(result.matched * 2 == wanted && result.mismatched == 0 && result.unknown == 0, "trace replays identically");
     for (int engine = 0; engine < 2; engine++) {
-        std::vector<uint64_t> model = model_order[engine];
-        if (newest && read_order[engine].size() <= model.size())
-            model.erase(model.begin(), model.end() - long(read_order[engine].size()));
-        check(read_order[engine] == model, "engine " + std::to_string(engine) + " records in the model's order" +
-                                               (newest ? ", newest last" : ""));
+        std::vector<uint64_t> model = result.model_order[engine];
+        if (newest && result.read_order[engine].size() <= model.size())
+            model.erase(model.begin(), model.end() - long(result.read_order[engine].size()));
+        check(result.read_order[engine] == model, "engine " + std::to_string(engine) +
+                                                      " records in the model's order" + (newest ? ", newest last" : ""));
     }
     std::printf("%s: %zu records captured, %zu words read, %zu matched, %zu differ, %zu unknown, "
                 "%zu words of the cut readback received\n",
-                bench->scenario.c_str(), bench->trace_expected.size(), bench->trace_words.size(), matched,
-                mismatched, unknown, bench->trace_abandoned);
+                bench->scenario.c_str(), bench->trace_expected.size(), bench->trace_words.size(), result.matched,
+                result.mismatched, result.unknown, bench->trace_abandoned);
 }
 
 // test tiles through the host, and one candidate alone at the full link rate
@@ -1019,37 +1033,17 @@ void compare_planned(int candidate, const std::vector<OutputTu> &expected) {
 }
 
 void replay_trace() {
-    std::map<std::tuple<int, int, int, int>, uint64_t> expected;
-    std::vector<uint64_t> model_order[2], read_order[2];
-    for (uint64_t record : own->engine_trace) {
-        TraceFields fields = decode_trace(record);
-        expected[{fields.engine, fields.tag, fields.group, fields.input_crc}] = record;
-        model_order[fields.engine & 1].push_back(record);
-    }
-    size_t matched = 0, mismatched = 0, unknown = 0, injected = 0;
-    for (size_t n = 0; n + 1 < bench->trace_words.size(); n += 2) {
-        uint64_t record = uint64_t(bench->trace_words[n]) | uint64_t(bench->trace_words[n + 1]) << 32;
-        TraceFields fields = decode_trace(record);
-        read_order[fields.engine & 1].push_back(record);
-        auto found = expected.find({fields.engine, fields.tag, fields.group, fields.input_crc});
-        if (found == expected.end())
-            unknown++;
-        else if (found->second == record)
-            matched++;
-        else
-            mismatched++;
-        if (found != expected.end() && found->second == record && fields.tag >= kInjectTag[0])
-            injected++;
-    }
+    Replay result = replay(own->engine_trace, kInjectTag[0]);
     check(bench->trace_words.size() == own->engine_trace.size() * 2, "trace read back in full");
-    check(matched == own->engine_trace.size() && mismatched == 0 && unknown == 0, "trace replays identically");
-    check(read_order[0] == model_order[0] && read_order[1] == model_order[1],
+    check(result.matched == own->engine_trace.size() && result.mismatched == 0 && result.unknown == 0,
+          "trace replays identically");
+    check(result.read_order[0] == result.model_order[0] && result.read_order[1] == result.model_order[1],
           "trace records in the model's order for each engine");
-    check(injected > 0, "trace holds records of injected tiles");
+    check(result.counted > 0, "trace holds records of injected tiles");
     std::printf("%s: trace %zu records expected, %zu words read, %zu matched (%zu of injected tiles), "
                 "%zu differ, %zu unknown\n",
-                bench->scenario.c_str(), own->engine_trace.size(), bench->trace_words.size(), matched, injected,
-                mismatched, unknown);
+                bench->scenario.c_str(), own->engine_trace.size(), bench->trace_words.size(), result.matched,
+                result.counted, result.mismatched, result.unknown);
 }
 
 uint32_t read_value(uint16_t address) {
@@ -1813,27 +1807,10 @@ int tb_finish() {
         std::printf("%s: realigned %.1f us after the clock returned\n", bench->scenario.c_str(), realigned - start);
     }
     if (bench->scenario == "trace") {
-        std::map<std::tuple<int, int, int, int>, uint64_t> expected;
-        for (uint64_t record : bench->trace_expected) {
-            TraceFields fields = decode_trace(record);
-            expected[{fields.engine, fields.tag, fields.group, fields.input_crc}] = record;
-        }
-        size_t matched = 0, mismatched = 0, unknown = 0;
-        std::vector<uint64_t> read_order[2], model_order[2];
-        for (uint64_t record : bench->trace_expected)
-            model_order[decode_trace(record).engine & 1].push_back(record);
-        for (size_t n = 0; n + 1 < bench->trace_words.size(); n += 2) {
-            uint64_t record = uint64_t(bench->trace_words[n]) | uint64_t(bench->trace_words[n + 1]) << 32;
-            TraceFields fields = decode_trace(record);
-            read_order[fields.engine & 1].push_back(record);
-            auto found = expected.find({fields.engine, fields.tag, fields.group, fields.input_crc});
-            if (found == expected.end())
-                unknown++;
-            else if (found->second == record)
-                matched++;
-            else
-                mismatched++;
-        }
+        Replay result = replay(bench->trace_expected);
+        size_t matched = result.matched, mismatched = result.mismatched, unknown = result.unknown;
+        std::vector<uint64_t>(&read_order)[2] = result.read_order;
+        std::vector<uint64_t>(&model_order)[2] = result.model_order;
         check(bench->trace_words.size() == bench->trace_expected.size() * 2, "trace read back in full");
         check(matched == bench->trace_expected.size() && mismatched == 0 && unknown == 0, "trace replays identically");
         check(read_order[0] == model_order[0] && read_order[1] == model_order[1],
