@@ -7,7 +7,7 @@ and router2 diverged on it. The specification's device utilization budget
 holds the first release to 66,900 LUT cells (80%) and 178 DP16KD, so that
 both engines can grow by a tenth for the quantization matrices. This record
 gives where the area was, how it was cut, why the router converged slowly,
-and the place and route of the committed RTL on four seeds, which did not
+and the place and route of the committed RTL on five seeds, which did not
 finish routing within the session that ran them.
 
 Area
@@ -24,7 +24,7 @@ Commit        Change                                          LUT cells   Flip-f
 ============  ==============================================  ==========  ==========  =====
 55da490       first routed image                              72,729      67,466      184
 9effa33       corrected image, not routed                     74,275      67,674      184
-b33560d       start of this work                              74,280      67,675      184
+b33560d       before these changes                            74,280      67,675      184
 68e3a16       outbound FIFOs halved, pointer registers,       73,745      67,726      176
               buffers, bridges and receive link cut,
               trace readback after a USB reset
@@ -141,7 +141,7 @@ The final wire lengths of the placer were 788,022, 779,408, 761,720 and
 Routing
 =======
 
-Router1 began on 303,712 arcs, against about 322,400 for 9effa33. The table
+Router1 began on 303,659 to 303,714 arcs by seed, against about 322,400 for 9effa33. The table
 gives the arcs left at about the same routing times, with the runs of
 9effa33 (88.8%, stopped by hand) and 55da490 (87%, finished in 10,659 s)
 for comparison. The limit of two hours per seed, set so that the session
@@ -183,6 +183,20 @@ on both earlier images.
 engine 1 orange, the tile buffers blue against the left edge, the level
 buffers cyan toward the right, the trace unit magenta at the top left, the
 receive link green and the transmit link yellow-green.
+
+Excerpts of the logs (seed 4's last router1 line, router2's iterations 8
+and 13 on seed 5, the floorplan script's first line and the summary's
+verdict):
+
+.. code-block:: text
+
+   floorplan: 42283 synthesized cells named after a neighbour and 467 shared between regions left to the placer
+   Info: Routing 303659 arcs.
+   Info:     742000 |   246353     486144 |  570   430 |     25397|       7.98    5368.56|
+   Info:     iter=8 wires=1524993 overused=29723 overuse=30243 archfail=NA
+   Info:     iter=13 wires=1578945 overused=35482 overuse=36092 archfail=NA
+   seed 4: nextpnr stopped at the time limit of 2h
+   release bar: seed 1 FAILED, 0 of 3 other seeds met, FAILED
 
 Not run or not met
 ==================

@@ -92,7 +92,7 @@ routing did not finish within the two hours given to each seed
 | Line coverage | 92.2% of the RTL's lines (4,319 of 4,683) by the top-level testbench on the RTL of 5267056 (`make coverage`), with the lines not reached listed by file and unit in its output; the tile buffers reach 79.8% and the engine 89.5% |
 | Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image of 55da490 every synchronizer and handshake arc is within its bounds (1,635 arcs listed, 0 failed; worst synchronizer arc 2.87 ns against 8.33) |
 | Synthesis and pack of the whole image | run in CI, flattened before mapping; 66,359 LUT equivalents before packing (the per-unit table prints in CI), 66,429 LUT cells after packing (79.4% of the device, against the specification's budget of 80%), 67,913 flip-flops (81%), 176 EBR (32 free, of which the quantization matrices need 30), 96 MULT18X18D; every one of 77,607 index selects checked for sign (`runs/full/routed_image.rst`) |
-| Place and route | the image of 5267056 (79.4%) is placed on seeds 1 to 5 and not routed: router1 was stopped at the two-hour limit with 99,740, 73,242, 70,756 and 25,397 of 303,712 arcs left on seeds 1 to 4, and router2 on seed 5 diverged after iteration 8 (`runs/full/routed_image.rst`, placement picture `runs/full/routed_placement.png`); the product image (55da490, 87%) is placed and routed (seed 1, router1, 2 h 58 min): clk_core 58.34 MHz against 54, tx_sclk 122.44 against 120 and clk_sdram 134.55 against 125 met; rx_sclk 105.46 against 120 and clk_usb 60.91 against 100 not met; no hold violation (`runs/full/product_image.rst`, placement picture `runs/full/product_placement.png`); the corrected image (9effa33, 88.8%) is placed on seeds 1 to 3 and not routed (`runs/full/corrected_image.rst`, `runs/full/corrected_placement.png`) |
+| Place and route | the image of 5267056 (79.4%) is placed on seeds 1 to 5 and not routed: router1 was stopped at the two-hour limit with 99,740, 73,242, 70,756 and 25,397 of about 303,700 arcs left on seeds 1 to 4, and router2 on seed 5 diverged after iteration 8 (`runs/full/routed_image.rst`, placement picture `runs/full/routed_placement.png`); the product image (55da490, 87%) is placed and routed (seed 1, router1, 2 h 58 min): clk_core 58.34 MHz against 54, tx_sclk 122.44 against 120 and clk_sdram 134.55 against 125 met; rx_sclk 105.46 against 120 and clk_usb 60.91 against 100 not met; no hold violation (`runs/full/product_image.rst`, placement picture `runs/full/product_placement.png`); the corrected image (9effa33, 88.8%) is placed on seeds 1 to 3 and not routed (`runs/full/corrected_image.rst`, `runs/full/corrected_placement.png`) |
 | CI run | 6f96bd6: 27 passed, 0 failed, 20 minutes; 5267056: 27 passed, 0 failed, 17 minutes; both on this machine with the planted faults beside the unit tests and four or five place and route runs beside them (86116d0: 28 minutes) |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
 
@@ -103,7 +103,7 @@ routing did not finish within the two hours given to each seed
    figure, pad route of usb_data[9] on the image and no bitstream exist for
    it. The image of 5267056 was placed on seeds 1 to 4 by
    `make pnr-seeds PNR_TIME_LIMIT=2h`, and router1 was stopped by that
-   limit with 99,740, 73,242, 70,756 and 25,397 of 303,712 arcs left after
+   limit with 99,740, 73,242, 70,756 and 25,397 of about 303,700 arcs left after
    5,465, 4,908, 5,166 and 5,369 s of routing, and router2 on a fifth
    placement reached 29,723 overused wires at iteration 8 and then
    diverged (`runs/full/routed_image.rst`). Its placer estimates
