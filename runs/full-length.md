@@ -197,3 +197,13 @@ PASS refused_wrap
 The 4:2:0 frame of 194,400 TUs per candidate and other seeds than 1 (top
 level) and 3 (receive link) were not run. `make release` does not call
 either full-length target.
+
+## Rerun on the RTL of 5267056
+
+Both runs were made again on the RTL of commit 5267056, after the area work
+on the engines, buffers, bridges and receive link, with other runs on the
+same machine. `make -C tests/top full-length` passed in 618 s: 129,600 of
+129,600 TUs exact on each candidate, inbound high-water marks of 34 and 39
+words and outbound marks of 10 and 10 words of 1,024. `make -C tests/rx_link
+full-length` passed in 9,598 s with the same outcome as before: candidate 0
+reported 30,472 lost TUs and 1 damaged, candidate 1 526 lost and 56 damaged.
