@@ -195,8 +195,8 @@ PASS refused_wrap
 ## Not run
 
 The 4:2:0 frame of 194,400 TUs per candidate and other seeds than 1 (top
-level) and 3 (receive link) were not run. `make release` does not call
-either full-length target.
+level) and 3 (receive link) were not run. `make release` calls both
+full-length targets since commit 429d71a.
 
 ## Rerun on the RTL of 5267056
 
