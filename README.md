@@ -64,7 +64,7 @@ Icarus Verilog 13, rumur from Debian for `make model`. Build outputs go to
 
 ## Status
 
-Figures below come from the CI run of commit 6f96bd6 (`bash .ci/run` on a
+Figures below come from the CI run of commit 3c9de39 (`bash .ci/run` on a
 clean clone, empty HOME; the commits after it change only documents and
 records) and from the runs that the records in `runs/` name. The RTL and
 synthesis flow are those of commit 5267056. Its image meets the
@@ -93,7 +93,7 @@ routing did not finish within the two hours given to each seed
 | Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image of 55da490 every synchronizer and handshake arc is within its bounds (1,635 arcs listed, 0 failed; worst synchronizer arc 2.87 ns against 8.33) |
 | Synthesis and pack of the whole image | run in CI, flattened before mapping; 66,359 LUT equivalents before packing (the per-unit table prints in CI), 66,429 LUT cells after packing (79.4% of the device, against the specification's budget of 80%), 67,913 flip-flops (81%), 176 EBR (32 free, of which the quantization matrices need 30), 96 MULT18X18D; every one of 77,607 index selects checked for sign (`runs/full/routed_image.rst`) |
 | Place and route | the image of 5267056 (79.4%) is placed on seeds 1 to 5 and not routed: router1 was stopped at the two-hour limit with 99,740, 73,242, 70,756 and 25,397 of about 303,700 arcs left on seeds 1 to 4, and router2 on seed 5 diverged after iteration 8 (`runs/full/routed_image.rst`, placement picture `runs/full/routed_placement.png`); the product image (55da490, 87%) is placed and routed (seed 1, router1, 2 h 58 min): clk_core 58.34 MHz against 54, tx_sclk 122.44 against 120 and clk_sdram 134.55 against 125 met; rx_sclk 105.46 against 120 and clk_usb 60.91 against 100 not met; no hold violation (`runs/full/product_image.rst`, placement picture `runs/full/product_placement.png`); the corrected image (9effa33, 88.8%) is placed on seeds 1 to 3 and not routed (`runs/full/corrected_image.rst`, `runs/full/corrected_placement.png`) |
-| CI run | 6f96bd6: 27 passed, 0 failed, 20 minutes; 5267056: 27 passed, 0 failed, 17 minutes; both on this machine with the planted faults beside the unit tests and four or five place and route runs beside them (86116d0: 28 minutes) |
+| CI run | 3c9de39: 27 passed, 0 failed, 16 minutes on this machine; 6f96bd6 and 5267056: 27 passed, 0 failed each, 20 and 17 minutes with four or five place and route runs beside them (86116d0: 28 minutes) |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
 
 ## Known issues
