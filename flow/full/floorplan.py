@@ -82,6 +82,10 @@ ALIAS = re.compile(r"_(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4)_[A-Z]+[0-9]*")
 AREA = {region[0]: region[2:] for region in REGIONS}
 
 
+def named_region(name):
+    return region_of(name) if len(ALIAS.findall(name)) <= 1 else None
+
+
 def meet(first, second):
     if first is None or second is None:
         return True
@@ -91,9 +95,7 @@ def meet(first, second):
 
 
 netlist = json.load(open(os.environ["NETLIST"]))["modules"]["rdoq_top"]["cells"]
-mapped = {}
-for name, cell in netlist.items():
-    mapped[name] = region_of(name) if len(ALIAS.findall(name)) <= 1 else None
+mapped = {name: named_region(name) for name in netlist}
 drivers = {}
 for name, cell in netlist.items():
     for port, direction in cell["port_directions"].items():
@@ -116,11 +118,8 @@ for name in shared:
 # with a suffix where the packer split it
 owner = {}
 for name in cells:
-    base = name.split("$")[0] if name not in mapped else name
-    if base in mapped:
-        owner[name] = mapped[base]
-    else:
-        owner[name] = region_of(name) if len(ALIAS.findall(name)) <= 1 else None
+    base = name if name in mapped else name.split("$")[0]
+    owner[name] = mapped[base] if base in mapped else named_region(name)
 print(f"floorplan: {sum(1 for name in netlist if len(ALIAS.findall(name)) > 1)} synthesized cells named after "
       f"a neighbour and {len(shared)} shared between regions left to the placer")
 for prefix in UNPLACED:
