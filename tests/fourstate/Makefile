@@ -52,22 +52,8 @@ check: $(BUILD)/elab.vvp
 	fi; \
 	grep -E "^(released|samples)" $(BUILD)/elab.log; \
 	wait; \
-	if grep -q "^FAIL sdram_ras_n" $(BUILD)/plant_x_strobe.log && grep -q "^FAIL four-state" $(BUILD)/plant_x_strobe.log; then \
-	  passed=$$((passed + 1)); echo "planted x strobe: caught"; \
-	else \
-	  failed=$$((failed + 1)); echo "planted x strobe: MISSED"; \
-	fi; \
-	if grep -q "^FAIL led is" $(BUILD)/plant_x_state.log && grep -q "^FAIL four-state" $(BUILD)/plant_x_state.log; then \
-	  passed=$$((passed + 1)); echo "planted x heartbeat: caught"; \
-	else \
-	  failed=$$((failed + 1)); echo "planted x heartbeat: MISSED"; \
-	fi; \
-	if grep -q "^FAIL led and test was sampled 0 times" $(BUILD)/plant_no_release.log && \
-	  grep -q "^FAIL four-state: 0 unknown samples" $(BUILD)/plant_no_release.log; then \
-	  passed=$$((passed + 1)); echo "planted held reset: caught"; \
-	else \
-	  failed=$$((failed + 1)); echo "planted held reset: MISSED"; \
-	fi; \
+	missed=0; sh plants.sh $(BUILD) || missed=$$?; \
+	passed=$$((passed + 3 - missed)); failed=$$((failed + missed)); \
 	echo "$$known known misses, listed in tests/fourstate/known_misses.txt"; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
@@ -120,20 +106,6 @@ netlist-check: $(NETLIST)/tb.vvp
 	fi; \
 	grep -E "^(released|samples)" $(NETLIST)/run.log; echo "  ran in $$(cat $(NETLIST)/run.time)"; \
 	wait; \
-	if grep -q "^FAIL sdram_ras_n" $(NETLIST)/plant_x_strobe.log && grep -q "^FAIL four-state" $(NETLIST)/plant_x_strobe.log; then \
-	  passed=$$((passed + 1)); echo "planted x strobe: caught"; \
-	else \
-	  failed=$$((failed + 1)); echo "planted x strobe: MISSED"; \
-	fi; \
-	if grep -q "^FAIL led is" $(NETLIST)/plant_x_state.log && grep -q "^FAIL four-state" $(NETLIST)/plant_x_state.log; then \
-	  passed=$$((passed + 1)); echo "planted x heartbeat: caught"; \
-	else \
-	  failed=$$((failed + 1)); echo "planted x heartbeat: MISSED"; \
-	fi; \
-	if grep -q "^FAIL led and test was sampled 0 times" $(NETLIST)/plant_no_release.log && \
-	  grep -q "^FAIL four-state: 0 unknown samples" $(NETLIST)/plant_no_release.log; then \
-	  passed=$$((passed + 1)); echo "planted held reset: caught"; \
-	else \
-	  failed=$$((failed + 1)); echo "planted held reset: MISSED"; \
-	fi; \
+	missed=0; sh plants.sh $(NETLIST) || missed=$$?; \
+	passed=$$((passed + 3 - missed)); failed=$$((failed + missed)); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
