@@ -6,6 +6,8 @@ LPF := constraints/rdoq_top.lpf
 SEED ?= 1
 ROUTER ?= router1
 TIMING_ALLOW_FAIL ?= 0
+PLACER ?= static
+PLACER_DENSITY ?= 0.9
 RELEASE_SEEDS := 1 2 3 4
 # per seed, a duration for timeout(1)
 PNR_TIME_LIMIT ?= 5h
@@ -90,9 +92,9 @@ pack: $(FULL)/rdoq_top.json
 # TIMING_ALLOW_FAIL=1 only for a first run, whose record must say so; place and
 # route split the run, so that a kept placement can be routed again
 PNR_SETTINGS := FULL=$(FULL) LPF=$(LPF) ROUTER=$(ROUTER) TIMING_ALLOW_FAIL=$(TIMING_ALLOW_FAIL) \
-  PNR_TIME_LIMIT=$(PNR_TIME_LIMIT)
+  PNR_TIME_LIMIT=$(PNR_TIME_LIMIT) PLACER=$(PLACER) PLACER_DENSITY=$(PLACER_DENSITY)
 PNR := SEED=$(SEED) $(PNR_SETTINGS) bash flow/full/pnr.sh
-seed_dir = $(FULL)/seed$(1)$(if $(filter-out router1,$(ROUTER)),-$(ROUTER))
+seed_dir = $(FULL)/seed$(1)$(if $(filter-out router1,$(ROUTER)),-$(ROUTER))$(if $(filter heap,$(PLACER)),-heap$(PLACER_DENSITY))
 
 # a run that fails timing still leaves its report, which the summary reads
 pnr: crossings

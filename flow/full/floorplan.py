@@ -82,8 +82,16 @@ ALIAS = re.compile(r"_(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4)_[A-Z]+[0-9]*")
 AREA = {region[0]: region[2:] for region in REGIONS}
 
 
+# The USB pad groups hold only their own small FIFOs and pad registers, so
+# every cell under their prefixes is bound, whatever net it is named after.
+PAD_GROUPS = {"usb_ctrl", "usb_near", "usb_left", "usb_right", "usb_ad3"}
+
+
 def named_region(name):
-    return region_of(name) if len(ALIAS.findall(name)) <= 1 else None
+    region = region_of(name)
+    if region in PAD_GROUPS:
+        return region
+    return region if len(ALIAS.findall(name)) <= 1 else None
 
 
 def meet(first, second):

@@ -5,6 +5,15 @@ set -euo pipefail
 router=${ROUTER:-router1}
 out=$FULL/seed$SEED
 [ "$router" = router1 ] || out=$out-$router
+
+# the HeAP placer takes a maximum density (PLACER_DENSITY, 0 to 1) and runs in its own folder
+placer=${PLACER:-static}
+placer_args=()
+if [ "$placer" = heap ]; then
+  density=${PLACER_DENSITY:-0.9}
+  placer_args=(--placer-heap-beta "$density" --threads "${PNR_THREADS:-4}")
+  out=$out-heap$density
+fi
 mkdir -p "$out"
 
 # only the first full run may finish with failing timing, and its record says so
@@ -54,7 +63,7 @@ quiet=()
 [ "${PNR_QUIET:-0}" = 1 ] && quiet=(-q)
 
 command=(nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "$LPF"
-         --placer static --router "$router" --seed "$SEED" "${stage[@]}" "${routed[@]}"
+         --placer "$placer" "${placer_args[@]}" --router "$router" --seed "$SEED" "${stage[@]}" "${routed[@]}"
          -l "$out/$log" "${quiet[@]}" "${allow[@]}")
 echo "${command[*]}" > "$out/${log%.log}.command"
 
