@@ -437,9 +437,10 @@ Offset  Name    Access  Meaning
 0x001   STATUS  R       bits 8:0 resident TUs, bits 26:16 slots in use
 ======  ======  ======  ===================================================
 
-A write to ORDER takes effect at the next TU that the packer starts, which is
-the first TU whose record has not yet been read from the store, and the
-record's order bit shows which order applies. Any other offset reads
+A write to ORDER takes effect at the first TU that the packer takes after
+the write, and the TU that it is sending keeps its order. A record already
+read ahead takes the order when the packer takes it, and the record's order
+bit shows which order applies. Any other offset reads
 0xBAD0_ADD5.
 
 Resources and timing

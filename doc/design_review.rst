@@ -153,7 +153,7 @@ Plan review
      - The receiver checks the marker of every burst and retrains after a
        misaligned marker or 30,000 words without an aligned one.
      - top-level short_stop scenario: a 0.5 us stop with the gearing two
-       bits away, realigned 269.0 us after the clock returned
+       bits away, realigned 269.5 us after the clock returned
    * - S4
      - A 4x4 diagonal TU with K = 2 has a nonzero level at scan position 1
        in raster word 1, so a raster packer that stops at K loses it.

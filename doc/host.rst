@@ -40,8 +40,9 @@ Status  Meaning
         when the trace unit is not ready (a capture runs, no trace is held,
         or the count is zero), and a TILE command when the select of its
         engine is clear.
-0x2     unknown opcode; the error header has opcode 0xF and the unknown
-        opcode in bits 23:20
+0x2     unknown opcode. The error header has opcode 0xF, the unknown
+        opcode in bits 23:20, bits 19:16 zero and the unknown header's
+        bits 15:0.
 ======  ==================================================================
 
 Writes are posted. A host that needs to know that a write has taken

@@ -326,9 +326,10 @@ bits and saturate at 0xFFFF.
    * - 0x0100
      - STATUS
      - R
-     - 0x1
+     - 0x5
      - -
-     - 0 rx clock lost, 1 aligned, 2 training
+     - 0 rx clock lost, 1 aligned, 2 not aligned (training, or waiting for
+       the receive clock)
    * - 0x0101
      - CONTROL
      - W
@@ -340,7 +341,10 @@ bits and saturate at 0xFFFF.
      - R
      - 0
      - -
-     - 15:0 realignments, 31:16 training failures
+     - 15:0 losses of alignment while aligned (misaligned marker, 30,000
+       words without a good marker, retrain request), 31:16 training
+       failures. The first alignment, an rx reset and a clock loss are not
+       counted.
    * - 0x0110-0x0119
      - CAND0_0 to CAND0_9
      - R
@@ -513,7 +517,8 @@ other registers are in clk_core.
      - 0
      - at the acknowledge, on the SDRAM side once the command has crossed the record FIFO
      - 0 start, 1 stop, 2 clear STATUS bits 3 and 7, 3 clear DROPPED,
-       DROP_FIRST, DROP_LAST and HIGH_WATER
+       HIGH_WATER and bit 0 (valid) of DROP_FIRST and DROP_LAST, whose
+       other fields keep their values until the next lost record
    * - 0x0401
      - DROPPED
      - R
@@ -615,7 +620,8 @@ reset and by any write to HOST_STATUS.
      - R
      - 0
      - -
-     - command headers taken
+     - command headers, each counted when it is taken, so a READ of
+       COMMANDS counts its own header
    * - 0x0502
      - BAD_COMMANDS
      - R
@@ -723,7 +729,8 @@ of tile buffer 0 and the second that of tile buffer 1.
      - next word written to the bank
      - 6:0 first bit, 7 first enable, 14:8 second bit, 15 second enable,
        17:16 bank, 31 armed (cleared when the next word is written to the
-       bank)
+       bank). Two enabled fields with the same bit flip it twice, so the
+       word is written unchanged and nothing is counted.
    * - 0x1804, 0x2804
      - FRAMING
      - R, W
@@ -749,9 +756,9 @@ Level buffer registers
      - ORDER
      - RW
      - 0
-     - next TU that the packer starts
-     - 0 output order, 0 scan, 1 raster. Takes effect at the next TU
-       that the packer starts.
+     - first TU that the packer takes after the write
+     - 0 output order, 0 scan, 1 raster. The TU that the packer is sending
+       keeps its order.
    * - 0x1C01, 0x2C01
      - STATUS
      - R
@@ -781,7 +788,9 @@ Opcode   Name    Header and data                        Response
                                                         words if status 0
 0x5      ECHO    any                                    the header
 other    -       none                                   0xF header, status 2,
-                                                        opcode in 23:20
+                                                        opcode in 23:20,
+                                                        19:16 zero, 15:0
+                                                        from the header
 =======  ======  =====================================  ====================
 
 Commands are handled one at a time in arrival order, and the words of one
@@ -851,8 +860,8 @@ waiting for the acknowledge before it parses the next command.
    * - A trace CONTROL start while DOMAIN_RESET bit 2 holds the sdram
        domain
      - The record FIFO is closed, so the start is dropped. STATUS bit 0
-       returns to 0 a cycle later and bit 3 is not set. The host starts
-       again once STATUS bit 5 shows the SDRAM initialized.
+       stays 0 and bit 3 is not set, but the start still clears bit 4. The
+       host starts again once STATUS bit 5 shows the SDRAM initialized.
      - no test
    * - A register read in the first core cycle after a core reset
      - Global, bridge, host, tile and level registers answer with their
@@ -952,13 +961,14 @@ waiting for the acknowledge before it parses the next command.
      - top-level registers scenario (commit pending after 5 us); engine
        testbench (lost reports among commits)
    * - An ORDER write while the packer sends a TU
-     - That TU keeps its order. The first TU that the packer starts after
+     - That TU keeps its order. The first TU that the packer takes after
        the write uses the new order, and its record's order bit shows it.
      - level buffer testbench, ORDER written at random times in traffic,
        every TU checked in one order allowed by the writes
    * - An ORDER write between TUs
-     - The next TU that the packer starts uses the new order, including TUs
-       already committed and not yet started.
+     - The first TU that the packer takes after the write uses the new
+       order, including TUs already committed and records already read
+       ahead from the store.
      - level buffer testbench, as above
    * - TILE injection into one engine beside link traffic for it
      - While CONTROL bit e is set, tile buffer e takes its words from the
@@ -1049,7 +1059,7 @@ them, and the registers return to the reset values above.
 Domain   Observed at the ports and registers
 =======  ==================================================================
 rx       The receive link drops the block in progress, retrains on the next
-         bursts and realigns on a marker (up to 720 us with bursts only).
+         bursts and realigns on a marker (up to 724 us with bursts only).
          Receive STATUS bit 1 (aligned) is 0 until the link realigns, LANE
          registers read 0 until the lanes are trained, and the receive
          counters and LINK keep their values. In the
@@ -1078,11 +1088,12 @@ core     Engines, buffers, the register bus and every register in clk_core
          at 0.
 sdram    The SDRAM controller stops and the ring and its pointers are lost.
          No refresh reaches the SDRAM while the domain is held in reset, and
-         the 200 us initialization runs again after the release. A capture
-         that was running stops and sets trace STATUS bit 4. Records that arrive
-         while the record FIFO is closed are counted in DROPPED. A readback
-         in progress ends with the remaining words sent as 0xFFFF_FFFF, and
-         STATUS bit 7 is set.
+         the 200 us initialization runs again after the release. Trace
+         STATUS bit 4 is set only when the reset stops a running capture. A
+         frozen ring that the reset loses clears bits 1, 2 and 8. Records
+         that arrive while the record FIFO is closed are counted in DROPPED.
+         A readback in progress ends with the remaining words sent as
+         0xFFFF_FFFF, and STATUS bit 7 is set.
 usb      The USB side drops every word it holds and the host FIFOs are
          emptied, so a command being parsed and any response not yet sent
          are lost. A register access already on the bus is completed and

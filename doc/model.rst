@@ -198,7 +198,8 @@ idle words between blocks.
 Default rate tables
 ===================
 
-Each default entry is ``round(23 * bits)`` for the bin estimate below.
+Each default entry is 23 times the bin estimate below, rounded half away
+from zero (``std::lround``).
 
 ===================  =====================  =====================
 Entry                Luma (bits)            Chroma (bits)
@@ -411,19 +412,15 @@ Quantization
 Link
 ----
 
-#. The burst interval is counted from the first word after the preamble's
-   marker and from the first word of each burst. A burst starts at the first
-   block boundary at which 12,000 words have passed, so bursts start at
-   least 12,000 words apart.
+#. The burst interval is counted from the word after each marker, the
+   preamble's and every burst's. A burst starts at the first block boundary
+   at which 12,000 words have passed, so burst starts are at least 12,068
+   words apart.
 #. When both candidates have words queued, the transmitter alternates
    between them at each block boundary.
 #. A transmitter restart discards the rest of a partly sent TU, sends the
    preamble, and starts sequence numbers and tags at 0 with ``rst`` set in
    the first block of each candidate.
-#. A block with a CRC-32 failure and ``err`` set leaves the stored error bit
-   unchanged. The CRC failure takes precedence.
-#. Rule 4 also applies to the first header after a receiver reset, against a
-   stored error bit of 0.
 #. A header with a good CRC-8 and a length of 0 or above 256 is skipped and
    not counted.
 #. Under resync, a ``first`` at or beyond the block length is treated as
@@ -459,9 +456,6 @@ Corrections proposed for the contract
 #. The sign hiding table of the specification should list the step from
    ``lmax - 1`` to ``lmax`` and say which row applies when a move reaches
    zero.
-#. Rule 4 should apply only when E(c) is set, because a receiver reset
-   just after a block with ``err`` set otherwise counts a protocol error
-   that did not happen.
 #. Rule 7 should say whether a ``first`` that names an offset at which no TU
    starts is a protocol error.
 #. The specification should say whether a commit can take effect at a lost

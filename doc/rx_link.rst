@@ -150,7 +150,9 @@ with at least 14 zero nibbles after a TRAIN word starts a marker, and the next
 three words must be MARK0, MARK1 and MARK1 exactly. Any other word there is a
 misaligned marker. A misaligned marker, 30,000 words without a good marker, or
 a retrain request from the register bus sends the lanes back to tap 0 and
-starts training again, a cycle after its cause. The block check then handles
+starts training again, a cycle after its cause. The bad marker word and the
+four words behind it still reach the block check, so a header among them is
+admitted. The block check then handles
 the loss of alignment as the specification's Receive block check states. The
 expected sequence numbers, tags and restart epochs are kept, so blocks sent
 during training count as missing.
@@ -158,9 +160,10 @@ during training count as missing.
 Time to the first payload word
 ------------------------------
 
-A burst starts at the first block boundary after 12,000 words, so two burst
-starts are at most 12,000 + 257 = 12,257 words apart, and 12,258 words
-(102.15 us) is used below. A burst has 64 TRAIN words. The first sample of a
+A burst starts at the first block boundary at which 12,000 words have been
+sent since the last marker, so two burst starts are at most 12,068 + 257 =
+12,325 words apart, and 12,326 words (102.7 us) is used below. A burst has
+64 TRAIN words. The first sample of a
 burst is confirmed at its seventh word and the last three words before the
 marker are never confirmed, which leaves 54 words. One slot can be lost to the
 step back, so 52 words are counted. The seeks run between bursts.
@@ -168,7 +171,7 @@ step back, so 52 words are counted. The seeks run between bursts.
 ================================  ===============  ============================
 Step                              Words            Bursts
 ================================  ===============  ============================
-wait for a whole burst            up to 12,258     1
+wait for a whole burst            up to 12,326     1
 coarse, at most 96 taps x 2       192              4 (4 x 52 = 208)
 seek to the fine windows          up to 3456       \-
 fine, even lanes, 10 x 4 + 6 + 7  53               1
@@ -182,9 +185,9 @@ first TU start and its block      2 x 258 + 20     \-
 The coarse bound is one bit (83.3 taps) plus an edge region of up to 12 taps,
 and a lane ends the coarse ramp at most 105 taps from its window. The worst
 case from the release of a receiver reset alone, with bursts only, is 7 x
-12,258 + 68 + 536 = 86,410 words, 720 us. Matched lanes can add the
+12,326 + 68 + 536 = 86,886 words, 724 us. Matched lanes can add the
 16,384-word wait at tap 0 and one burst lost at the edge that follows, which
-gives 86,410 + 16,384 + 12,258 = 115,052 words, 959 us. After a clock return
+gives 86,886 + 16,384 + 12,326 = 115,596 words, 963 us. After a clock return
 the transmitter sends 8192 TRAIN words and a marker. The start sequence and
 the first edge take under 1 us, and training on the preamble needs at most
 about 5700 words: 20 for the load, 200 for the coarse ramp, the seeks above
@@ -322,7 +325,7 @@ Unmapped offsets read 0xBAD0_ADD5. LANE registers read 0 while STATUS bit 1
 Offset         Name         Access  Content
 =============  ===========  ======  ==============================================
 0x00           STATUS       R       bit 0 rx_clock_lost, bit 1 aligned,
-                                    bit 2 training
+                                    bit 2 not aligned (inverse of bit 1)
 0x01           CONTROL      W       bit 0 clear all counters, bit 1 retrain
 0x02           LINK         R       15:0 realignments, 31:16 training failures
 0x10 + k       CAND0_k      R       counter k of candidate 0
@@ -443,7 +446,7 @@ A core reset alone retrains the link fully. The clock monitor restarts with
 the gearing start sequence, which resets CLKDIVF and the IDDRX2F cells and
 asserts rx_clock_lost, so the rx domain is held in reset as above until the
 first rx_sclk edge after the sequence. The lanes then train again on the
-next bursts, up to 959 us as derived above, and the counters, the lane
+next bursts, up to 963 us as derived above, and the counters, the lane
 registers and the register handshake start from zero. A read in the first
 core cycle after the reset is served, with data 0 while rx_sclk is stopped.
 The specification's table says only that the receive link resyncs each
@@ -596,10 +599,10 @@ every case of the table above              pass                 pass
 planted output fault                       caught               caught
 planted RTL faults of ``plants.txt`` (2)   caught               caught
 clock return to first payload word         70 us                1 ms
-rx reset alone to first payload word       659 us               1 ms
-core reset alone to first payload word     658 us               1 ms
-matched lanes, retrain to first word       589 us               1 ms
-matched lanes with jitter, the same        590 us               1 ms
+rx reset alone to first payload word       668 us               1 ms
+core reset alone to first payload word     668 us               1 ms
+matched lanes, retrain to first word       593 us               1 ms
+matched lanes with jitter, the same        593 us               1 ms
 counter read at the link's bus             9 to 10 core cycles
 rx_sclk out of context, seeds 1 and 2      161.92, 160.08 MHz   160 MHz
 core_clk out of context, seeds 1 and 2     244.26, 244.56 MHz   160 MHz

@@ -115,8 +115,8 @@ error that one level step causes in the residual is Qstep^2 = 2^((QP-4)/3)
 for every TU size, and the usual lambda is proportional to the same power of
 two, so lambda in level units does not depend on QP. One table per component
 therefore serves every QP of a slice, and a lambda change is a table commit.
-The default tables hold ``round(23 * bits)`` for the bin estimates listed in
-the model (23 is 0.09 level^2 per bit in Q8).
+The default tables hold 23 * bits, rounded half away from zero, for the bin
+estimates listed in the model (23 is 0.09 level^2 per bit in Q8).
 
 Lane decision
 -------------
@@ -231,16 +231,17 @@ Transmitter
 
 After its reset a transmitter sends a preamble of 8192 TRAIN words and a
 marker. It then sends blocks, and TRAIN words when it has nothing to send.
-Every 12,000 words (100 us) it sends a burst of 64 TRAIN words and a marker,
-at the first block boundary after the interval ends. Blocks are numbered per
+At the first block boundary at which 12,000 words (100 us) of the interval
+have been sent, it sends a burst of 64 TRAIN words and a marker. The
+interval count starts at the word after each marker, the preamble's
+included. Blocks are numbered per
 candidate from 0 after a reset, with ``rst`` set in the first block of each
 candidate, and the sequence number wraps from 65535 to 0. A TU may span any
 number of blocks of its candidate. Tags are numbered per candidate from the
 first TU after a reset, starting at 0, and wrap from 65535 to 0. The
 transmitter increments its 3-bit restart epoch ``rep`` at every reset and
 sends it in every header, so a receiver that misses the block carrying
-``rst`` still sees the restart. Bursts start at least
-12,000 words apart, counted from the end of the preamble. When both
+``rst`` still sees the restart. When both
 candidates have data, blocks alternate between them. A transmitter reset
 abandons the rest of a TU that was partly sent.
 
@@ -308,7 +309,9 @@ It accepts a skew between lanes of up to two bit periods plus one word.
 
 While aligned, it checks every marker. A marker that is not aligned on every
 lane, or 30,000 words without an aligned marker, makes the receiver complete
-every open TU as damaged and train again. A search of the delay taps runs
+every open TU as damaged and train again. The words behind a misaligned
+marker word still reach the block check until training starts, so a header
+there is admitted. A search of the delay taps runs
 coarse then fine over the TRAIN words of successive bursts, so a receiver
 can train on bursts alone.
 

@@ -279,7 +279,7 @@ void LinkTransmitter::refill() {
             }
         }
 
-    // the burst interval counts from the word after the preamble marker
+    // the burst interval counts from the word after each marker
     if (preamble_) {
         preamble_ = false;
         queue_training(kPreambleWords);
@@ -287,8 +287,8 @@ void LinkTransmitter::refill() {
         return;
     }
     if (since_burst_ >= kBurstInterval) {
-        since_burst_ = 0;
         queue_training(kBurstWords);
+        since_burst_ = -int64_t(out_.size());
         return;
     }
 

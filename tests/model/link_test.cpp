@@ -631,12 +631,14 @@ TEST(transmitter_restart_sends_preamble_and_rst)
 
 TEST(transmitter_training_bursts)
 {
-    // bursts of 64 TRAIN words and a marker sit between blocks. They start at least
-    // 12,000 words apart, counted from the end of the preamble, and no later than the
-    // first block boundary after that, allowing the previous burst's own 68 words.
+    // bursts of 64 TRAIN words and a marker sit between blocks. Each starts at the
+    // first block boundary at which 12,000 words have passed since the word after
+    // the last marker, the preamble's included.
     rdoq::TxConfig config;
     config.policy.kind = rdoq::BlockPolicy::Fixed;
-    config.policy.length = 256;
+    // short blocks put a block boundary within 10 words of any point
+    const size_t length = 8;
+    config.policy.length = length;
     rdoq::LinkTransmitter transmitter(config);
     Expected link;
     for (uint16_t tag = 0; tag < 120; ++tag)
@@ -645,7 +647,7 @@ TEST(transmitter_training_bursts)
     auto words = transmitter.drain();
 
     auto blocks = parse_blocks(words, 8196);
-    EXPECT_EQ(blocks.size(), size_t(120 * 257 / 256 + 1));
+    EXPECT_EQ(blocks.size(), size_t((120 * 257 + length - 1) / length));
 
     std::vector<size_t> markers;
     size_t block = 0;
@@ -664,12 +666,12 @@ TEST(transmitter_training_bursts)
         }
     }
     EXPECT_TRUE(markers.size() >= 2);
-    size_t previous = 8196;
+    size_t counted_from = 8196;
     for (size_t marker : markers) {
         size_t start = marker - 64;
-        EXPECT_TRUE(start >= previous + 12000);
-        EXPECT_TRUE(start <= previous + 12000 + 68 + 257);
-        previous = start;
+        EXPECT_TRUE(start >= counted_from + 12000);
+        EXPECT_TRUE(start <= counted_from + 12000 + length + 2);
+        counted_from = marker + 4;
     }
 }
 
