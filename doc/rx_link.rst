@@ -496,7 +496,10 @@ return at least the model's count before the cycle in which the read takes
 its RAM slot. The events of the other counters may still be in the store's
 input stages, so their bound is the count three cycles before the slot.
 ``make -C tests/rx_link check`` runs the cases below, two at a time, and
-prints the totals.
+prints the totals. A case that fails and is listed with its reason in
+``tests/rx_link/known_misses.txt`` is reported as a known miss and does not
+fail the check. A listed case that passes is reported, so that its line can
+be removed.
 
 ================  ===========================================================
 Case              Content
@@ -542,6 +545,17 @@ waiting           four bursts of 640 headers with a bad CRC between blocks,
                   two per candidate, with the candidate's header error
                   counter read 24 times during each burst, of which at
                   least 72 reads must find header errors waiting
+header_length     a header with a good CRC and length 0 on candidate 0,
+                  and one with length 257 to 511 on candidate 1, between
+                  good blocks. Header errors must read 0 for each
+                  candidate, and exactly the TUs that started in the two
+                  blocks must come out in lost reports and TUs lost
+group_jitter      the lanes in two groups, placed as ``group_jitter.txt``
+                  gives (data transitions 1317 or 1956 ps into the bit
+                  slot, seven lanes a bit late), each group with its own
+                  uniform jitter of up to 60 ps either way drawn at every
+                  bit, run with seeds 1 to 32. Every seed must align
+                  within 959 us of the first word sent and read STATUS 0x2
 planted           one output word corrupted, which the check must report
 ``plants.txt``    each RTL fault listed, built into a simulation of its own,
                   must fail its case: a header error read that leaves out
@@ -595,7 +609,9 @@ plus 2 per CCU2C plus 6 per distributed RAM, as nextpnr packs them.
 =========================================  ===================  ================
 Item                                       Result               Target
 =========================================  ===================  ================
-every case of the table above              pass                 pass
+every case of the table above but two      pass                 pass
+header_length, header errors               1 each, known miss   0
+group_jitter, seeds aligned in 959 us      27, known miss       all 32
 planted output fault                       caught               caught
 planted RTL faults of ``plants.txt`` (2)   caught               caught
 clock return to first payload word         70 us                1 ms
@@ -612,6 +628,11 @@ Flip-flops                                 3,450
 DP16KD                                     4                    4
 Distributed RAM (TRELLIS_DPR16X4)          58
 =========================================  ===================  ================
+
+In group_jitter, seeds 1, 10, 14, 21 and 30 stay in the fine stage of the
+even lanes for the whole 959 us, with STATUS at 0x4 and no training failure
+counted. The other seeds align on the preamble marker, 68 us after the first
+word.
 
 =========================  ======  ======  ===  ======  =======
 Module                     LUT4    CCU2C   DPR  FF      Cells

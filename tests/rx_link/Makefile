@@ -11,9 +11,11 @@ RTL := $(ROOT)/rtl/common/rdoq_pkg.sv $(ROOT)/rtl/mem/sram_1r1w.sv \
        $(addprefix $(ROOT)/rtl/link/,rdoq_rx_train.sv rdoq_rx_check.sv rdoq_rx_release.sv \
          rdoq_rx_regs.sv rdoq_rx_clock_monitor.sv rdoq_rx_fabric.sv rdoq_rx_link.sv)
 
+# the group_jitter case runs once per seed
+JITTER_SEEDS := $(shell seq 1 32)
 SCENARIOS := faults clock_stop rx_reset core_reset overflow overflow_short retrain matched matched_jitter \
              restart_dropped restart_lost error_unknown retrain_open refused_wrap \
-             counters waiting
+             counters waiting header_length $(addprefix group_jitter:,$(JITTER_SEEDS))
 
 .PHONY: all check model ooc clean full-length
 

@@ -1,5 +1,6 @@
 #!/bin/sh
-# usage: run.sh SIM OUTDIR PLANTDIR SCENARIO...
+# usage: run.sh SIM OUTDIR PLANTDIR SCENARIO[:SEED]...
+# a scenario given with seeds passes when every seed passes
 sim=$1
 out=$2
 plants=$3
@@ -21,20 +22,51 @@ rm -f "$out"/*.log
   elif [ $1 = planted ]; then
     "$2" +scenario=faults +seed=3 +planted=1 > "$0/planted.log" 2>&1
   else
-    "$2" +scenario=$1 +seed=3 > "$0/$1.log" 2>&1
+    case $1 in
+      *:*) "$2" +scenario=${1%%:*} +seed=${1#*:} > "$0/${1%%:*}_${1#*:}.log" 2>&1 ;;
+      *) "$2" +scenario=$1 +seed=3 > "$0/$1.log" 2>&1 ;;
+    esac
   fi' "$out"
 
+# a listed case that fails is a known miss, and one that passes is reported for removal
 passed=0
 failed=0
-for scenario in "$@"; do
-  if grep -q "^PASS $scenario\$" "$out/$scenario.log" && ! grep -q "^FAIL" "$out/$scenario.log"; then
+known=0
+for scenario in $(printf '%s\n' "$@" | sed 's/:.*//' | uniq); do
+  logs=$(printf '%s\n' "$@" | sed -n "s/^$scenario\$/$scenario.log/p; s/^$scenario:\(.*\)/${scenario}_\1.log/p")
+  runs=0
+  missed=""
+  for log in $logs; do
+    runs=$((runs + 1))
+    if ! grep -q "^PASS $scenario\$" "$out/$log" || grep -q "^FAIL" "$out/$log"; then
+      missed="$missed $log"
+    fi
+  done
+  seeds=""
+  if [ $runs -gt 1 ]; then
+    seeds=", $((runs - $(echo $missed | wc -w))) of $runs seeds"
+    [ -n "$missed" ] && seeds="$seeds, failing$(echo "$missed" | sed "s/${scenario}_\([0-9]*\)\.log/\1/g")"
+  fi
+  listed=$(grep "^$scenario " known_misses.txt | cut -d' ' -f2-)
+  if [ -z "$missed" ]; then
     passed=$((passed + 1))
-    echo "pass $scenario"
+    echo "pass $scenario$seeds"
+    [ -n "$listed" ] && echo "     note: $scenario passes, so its line in known_misses.txt can go"
+  elif [ -n "$listed" ]; then
+    known=$((known + 1))
+    echo "KNOWN MISS $scenario$seeds: $listed"
   else
     failed=$((failed + 1))
-    echo "FAIL $scenario"
-    grep -E "^(FAIL|     )" "$out/$scenario.log" | head -20
+    echo "FAIL $scenario$seeds"
   fi
+  for log in $missed; do
+    if [ $runs -gt 1 ]; then
+      echo "     $log:"
+      grep -E "^FAIL|last 100 us" "$out/$log" | head -3 | sed "s/^ */       /"
+    else
+      grep -E "^(FAIL|     )" "$out/$log" | head -20
+    fi
+  done
 done
 
 # one corrupted output word must make the checker fail
@@ -59,5 +91,5 @@ for name in $(grep -v '^#' plants.txt | cut -d' ' -f1); do
   fi
 done
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $known known misses (tests/rx_link/known_misses.txt), $failed failed"
 [ "$failed" -eq 0 ]

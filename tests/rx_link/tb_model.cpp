@@ -37,6 +37,17 @@ uint64_t sent_base = 0;
 int64_t wire_next = -1;
 int wire_offset = 0;
 
+// Headers rewritten to a length outside 1 to 256 with a good CRC. The receiver skips
+// them, so the words of their blocks pass outside a block, and the TUs that start in
+// those blocks must come out as lost.
+int bad_length[2] = {-1, -1};
+int tx_frame_left = 0;
+int bad_candidate = -1;
+int bad_first = rdoq::kNoFirst;
+std::vector<uint64_t> bad_payload;
+std::vector<uint16_t> bad_tags[2];
+std::vector<std::pair<uint16_t, int>> lost_reports[2];
+
 std::deque<rdoq::LinkWord> pending[2];
 std::vector<rdoq::LinkWord> expected[2];
 size_t next_expected[2] = {0, 0};
@@ -106,6 +117,49 @@ void trim_sent() {
         sent.pop_front();
         sent_base++;
     }
+}
+
+// tags of the TUs that start in the skipped block, from its first offset on
+void skipped_block_tags() {
+    std::vector<uint16_t> &tags = bad_tags[bad_candidate];
+    size_t position = size_t(bad_first);
+    while (position < bad_payload.size()) {
+        rdoq::TuDesc desc = rdoq::decode_descriptor(bad_payload[position]);
+        tags.push_back(uint16_t(bad_payload[position] >> 48));
+        position += 1 + (size_t(1) << (2 * desc.log2_size - 2));
+    }
+    if (tags.empty())
+        fail("test input: the skipped block starts no TU", bad_candidate, 0);
+    for (uint64_t word : bad_payload)
+        if (word >> 48 == rdoq::kHeaderSync)
+            fail("test input: a word of the skipped block carries the sync", bad_candidate, 0);
+}
+
+void rewrite_header(uint64_t &word) {
+    // payload words, then the trailer
+    if (tx_frame_left > 0) {
+        if (bad_candidate >= 0 && tx_frame_left > 1)
+            bad_payload.push_back(word);
+        if (--tx_frame_left == 1 && bad_candidate >= 0) {
+            skipped_block_tags();
+            bad_candidate = -1;
+        }
+        return;
+    }
+    if (word >> 48 != rdoq::kHeaderSync || rdoq::crc8_header(word) != uint8_t(word))
+        return;
+    rdoq::BlockHeader header = rdoq::decode_header(word);
+    if (header.length < 1 || header.length > rdoq::kMaxPayload)
+        return;
+    tx_frame_left = header.length + 1;
+    if (bad_length[header.candidate] < 0)
+        return;
+    bad_candidate = header.candidate;
+    bad_first = header.first;
+    bad_payload.clear();
+    header.length = bad_length[header.candidate];
+    bad_length[header.candidate] = -1;
+    word = rdoq::encode_header(header);
 }
 
 }  // namespace
@@ -186,6 +240,7 @@ unsigned long long tb_tx_next() {
         word = injected.front();
         injected.pop_front();
     }
+    rewrite_header(word);
     sent.push_back(word);
     trim_sent();
     return word;
@@ -281,6 +336,8 @@ void tb_output(int candidate, unsigned long long data, int flags) {
     }
     if ((flags & 0xF0) != 0)
         fail("bits 71:68 set", candidate, received[candidate]);
+    if (word.lost)
+        lost_reports[candidate].push_back({uint16_t(data >> 48), int(data & 0xFFFF)});
     std::vector<rdoq::LinkWord> &stream = expected[candidate];
     size_t &next = next_expected[candidate];
     while (next >= stream.size() && !lag.empty())
@@ -357,6 +414,29 @@ unsigned long long tb_reference_count(int index) {
     case 8: return sum.overflows;
     case 10: return sum.realigns;
     default: return 0;
+    }
+}
+
+// the next header of a candidate goes out with this length and its CRC formed again
+void tb_tx_bad_length(int candidate, int length) { bad_length[candidate & 1] = length & 0x1FF; }
+
+int tb_tx_bad_length_waiting() {
+    return bad_length[0] >= 0 || bad_length[1] >= 0 || bad_candidate >= 0 ? 1 : 0;
+}
+
+int tb_bad_length_tags(int candidate) { return int(bad_tags[candidate & 1].size()); }
+
+// the lost reports of a candidate name exactly the TUs that started in its skipped block
+void tb_bad_length_check() {
+    for (int candidate = 0; candidate < 2; candidate++) {
+        std::vector<uint16_t> reported;
+        for (const auto &report : lost_reports[candidate])
+            for (int index = 0; index < report.second; index++)
+                reported.push_back(uint16_t(report.first + index));
+        std::printf("     candidate %d: %zu TUs in the skipped block, %zu reported lost\n", candidate,
+                    bad_tags[candidate].size(), reported.size());
+        if (reported != bad_tags[candidate])
+            fail("lost reports differ from the TUs of the skipped block", candidate, 0);
     }
 }
 

@@ -22,6 +22,10 @@ module tb_rx_link;
   import "DPI-C" function longint unsigned tb_reference_count(input int index);
   import "DPI-C" function void tb_set_wire_offset(input int offset);
   import "DPI-C" function void tb_fail(input string what);
+  import "DPI-C" function void tb_tx_bad_length(input int candidate, input int length);
+  import "DPI-C" function int tb_tx_bad_length_waiting();
+  import "DPI-C" function int tb_bad_length_tags(input int candidate);
+  import "DPI-C" function void tb_bad_length_check();
 
   localparam int CORE_HALF_PS = 9259;
 
@@ -61,11 +65,18 @@ module tb_rx_link;
   bit tx_stopped = 1'b0;
   longint unsigned words_sent = 0;
 
+  // lane groups whose transitions move together, by a jitter drawn at every bit
+  int lane_group [16];
+  int group_jitter_ps [2] = '{0, 0};
+
   initial begin
     string skew;
+    string plan;
     void'($value$plusargs("seed=%d", seed));
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < 16; i++) begin
       skew_ps[i] = $urandom(seed * 16 + i) % 4167;
+      lane_group[i] = 0;
+    end
     // matched lanes: every lane with the same skew, and without jitter or wander in the first case
     if ($value$plusargs("scenario=%s", skew) && (skew == "matched" || skew == "matched_jitter"))
       for (int i = 0; i < 16; i++)
@@ -74,7 +85,59 @@ module tb_rx_link;
       jitter_ps = 0;
       wander = 1'b0;
     end
+    if (!$value$plusargs("lanes=%s", plan) && skew == "group_jitter")
+      plan = "../cases/link/group_jitter.txt";
+    if (plan != "")
+      load_lane_plan(plan);
   end
+
+  // Lane plan file: "lane L G O B" gives lane L group G, an offset of O ps after the
+  // slot boundary and B late bits, and "group G J" gives group G J ps of jitter either way.
+  task automatic load_lane_plan(input string file_name);
+    int file;
+    string line;
+    int lane, group, offset, late, amount;
+    bit [15:0] lanes_seen;
+    bit [1:0] groups_seen;
+    lanes_seen = '0;
+    groups_seen = '0;
+    file = $fopen(file_name, "r");
+    if (file == 0) begin
+      $display("FAIL lane plan %s cannot be read", file_name);
+      $finish;
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      if ($sscanf(line, "lane %d %d %d %d", lane, group, offset, late) == 4) begin
+        if (lane < 0 || lane > 15 || group < 0 || group > 1 || lanes_seen[lane]) begin
+          $display("FAIL lane plan: bad line %s", line);
+          $finish;
+          return;
+        end
+        lanes_seen[lane] = 1'b1;
+        lane_group[lane] = group;
+        skew_ps[lane] = offset + late * bit_ps;
+      end else if ($sscanf(line, "group %d %d", group, amount) == 2) begin
+        if (group < 0 || group > 1 || groups_seen[group]) begin
+          $display("FAIL lane plan: bad line %s", line);
+          $finish;
+          return;
+        end
+        groups_seen[group] = 1'b1;
+        group_jitter_ps[group] = amount;
+      end
+    end
+    $fclose(file);
+    if (lanes_seen != '1 || groups_seen != '1) begin
+      $display("FAIL lane plan %s: lanes %016b, groups %02b given", file_name, lanes_seen, groups_seen);
+      $finish;
+      return;
+    end
+    jitter_ps = 0;
+    wander = 1'b0;
+    $display("     lane plan %s: group jitter %0d and %0d ps either way", file_name, group_jitter_ps[0],
+             group_jitter_ps[1]);
+  endtask
 
   // each lane replays its bits through its own queue, so skew may exceed a bit period
   typedef struct { time at; logic value; } lane_event_t;
@@ -93,9 +156,12 @@ module tb_rx_link;
 
   task automatic send_word(input logic [63:0] word);
     for (int b = 0; b < 4; b++) begin
+      int shift [2];
+      for (int g = 0; g < 2; g++)
+        shift[g] = group_jitter_ps[g] == 0 ? 0 : int'($urandom_range(2 * group_jitter_ps[g])) - group_jitter_ps[g];
       for (int i = 0; i < 16; i++) begin
         lane_event_t entry;
-        entry.at = $time + time'(skew_ps[i]) + time'($urandom_range(2 * jitter_ps));
+        entry.at = $time + time'(skew_ps[i] + shift[lane_group[i]]) + time'($urandom_range(2 * jitter_ps));
         entry.value = word[4 * i + b];
         lane_queue[i].push_back(entry);
       end
@@ -221,6 +287,30 @@ module tb_rx_link;
       $display("%0d ns: train state %b stage %0d lane 0 tap %0d", $time / 1000,
                dut.fabric.train.state, dut.fabric.train.stage, dut.fabric.train.tap[0]);
     end
+
+  // states visited and steps back of the tap search, to show where a training stays
+  logic [10:0] states_seen = '0;
+  logic [10:0] state_before = '0;
+  int steps_back = 0;
+
+  always @(posedge rx_sclk) begin
+    states_seen <= states_seen | 11'(dut.fabric.train.state);
+    state_before <= 11'(dut.fabric.train.state);
+    if (dut.fabric.train.state[4] && !state_before[4])
+      steps_back++;
+  end
+
+  function automatic string state_names(input logic [10:0] states);
+    string names [11];
+    string text;
+    names = '{"LOAD", "RAMP_WAIT", "RAMP_RUN", "RAMP_DRAIN", "STEP", "SEEK", "SETTLE", "ALIGN", "ALIGN_CLOSE",
+              "ALIGN_CHECK", "ALIGNED"};
+    text = "";
+    for (int k = 0; k < 11; k++)
+      if (states[k])
+        text = {text, text == "" ? "" : " ", names[k]};
+    return text;
+  endfunction
 
   // register bus
   task automatic bus(input logic write, input logic [7:0] address, input logic [31:0] data,
@@ -376,6 +466,36 @@ module tb_rx_link;
       tb_fail("no alignment within the limit");
   endtask
 
+  // Alignment within the worst case of the receive link design, counted from the first word
+  // sent. A training that has not ended is reported with what its sequencer did in the last
+  // 100 us, and the run stops there.
+  task automatic wait_trained(input time limit);
+    while (!dut.fabric.aligned && $time < limit - 64'd100_000_000)
+      @(posedge core_clk);
+    states_seen = '0;
+    steps_back = 0;
+    while (!dut.fabric.aligned && $time < limit)
+      @(posedge core_clk);
+    if (!dut.fabric.aligned) begin
+      logic [31:0] status, link;
+      $display("FAIL not aligned %0d ns after the first word: state %s, stage %s, slot tap %0d",
+               ($time - 64'd100_000) / 1000, state_names(11'(dut.fabric.train.state)),
+               dut.fabric.train.stage == 2'd0 ? "coarse" : dut.fabric.train.stage == 2'd2 ? "centre" :
+               dut.fabric.train.fine_group ? "fine, odd lanes" : "fine, even lanes", dut.fabric.train.slot_tap);
+      $display("     last 100 us: %0d steps back, states %s", steps_back, state_names(states_seen));
+      bus(1'b0, 8'h00, 32'h0, status);
+      bus(1'b0, 8'h02, 32'h0, link);
+      $display("     STATUS 0x%0h, %0d training failures", status, link[31:16]);
+      for (int i = 0; i < 16; i++)
+        $display("     lane %0d tap %0d result %02h", i, dut.fabric.train.tap[i], dut.fabric.train.result[i]);
+      tb_fail("no alignment within the limit");
+      $display("FAIL %s: %0d failures", scenario, tb_finish());
+      $finish;
+      wait (1'b0);
+    end
+    $display("     aligned %0d ns after the first word, %0d words sent", ($time - 64'd100_000) / 1000, words_sent);
+  endtask
+
   task automatic wait_words(input longint unsigned count);
     longint unsigned target;
     target = words_sent + count;
@@ -495,6 +615,12 @@ module tb_rx_link;
         tus = 200;
         policy = "random:1:64:1:40";
       end
+      "group_jitter": ;
+      "header_length": begin
+        tus = 600;
+        small_tus = 1;
+        policy = "random:8:64:1:40";
+      end
       default: begin
         $display("FAIL unknown scenario %s", scenario);
         $finish;
@@ -510,7 +636,11 @@ module tb_rx_link;
     #(300_000);
     rx_rst_n = 1'b1;
 
-    wait_aligned(64'd300_000_000);
+    // the first word leaves at 100 ns, and 959 us is the receive link design's worst case
+    if (scenario == "group_jitter")
+      wait_trained(64'd100_000 + 64'd959_000_000);
+    else
+      wait_aligned(64'd300_000_000);
     $display("     aligned at %0d ns, lane 0 tap %0d", $time / 1000, dut.fabric.train.tap[0]);
     if (debug != 0)
       for (int i = 0; i < 16; i++)
@@ -522,8 +652,10 @@ module tb_rx_link;
     if (value != 32'hBAD0_ADD5)
       tb_fail("unmapped offset");
     bus(1'b0, 8'h00, 32'h0, value);
-    if (value[1:0] != 2'b10)
+    if (value[2:0] != 3'b010) begin
+      $display("FAIL status 0x%0h after alignment", value);
       tb_fail("status after alignment");
+    end
 
     // blocks start once the receiver is aligned, so it sees the first block of each candidate
     if (scenario == "retrain_open")
@@ -693,6 +825,18 @@ module tb_rx_link;
           tb_fail("too few reads found header errors waiting");
       end
 
+      // a header of each candidate with a good CRC and a length outside 1 to 256, then good blocks
+      "header_length": begin
+        int length;
+        length = 257 + int'($urandom_range(254));
+        wait_words(2_000);
+        tb_tx_bad_length(0, 0);
+        tb_tx_bad_length(1, length);
+        while (tb_tx_bad_length_waiting() != 0)
+          @(posedge core_clk);
+        $display("     header length 0 sent on candidate 0 and %0d on candidate 1", length);
+      end
+
       default: ;
     endcase
 
@@ -710,6 +854,23 @@ module tb_rx_link;
                read_shortest / (2 * CORE_HALF_PS), read_longest / (2 * CORE_HALF_PS));
     end else
       check_counters();
+    // such a header is skipped without a count, and the TUs of its block are reported lost
+    if (scenario == "header_length") begin
+      for (int c = 0; c < 2; c++) begin
+        bus(1'b0, 8'h11 + 8'(16 * c), 32'h0, value);
+        if (value != 0) begin
+          $display("FAIL candidate %0d header errors: register %0d, expected 0", c, value);
+          tb_fail("header error counted for a bad length");
+        end
+        bus(1'b0, 8'h16 + 8'(16 * c), 32'h0, value);
+        if (value != tb_bad_length_tags(c)) begin
+          $display("FAIL candidate %0d TUs lost: register %0d, TUs of the skipped block %0d", c, value,
+                   tb_bad_length_tags(c));
+          tb_fail("TUs of the skipped block");
+        end
+      end
+      tb_bad_length_check();
+    end
     // candidate 0 may still be refused later, once candidate 1 has run out and it runs alone
     if (scenario == "refused_wrap") begin
       $display("     blocks of candidate 0 refused in a row: %0d, next block %s, %0d refused in all",
