@@ -92,8 +92,9 @@ words. The first clean slot sets the lane's reference phase (0x5 or 0xA), and
 the first clean slot of the other phase is its edge, which the lane keeps in a
 result register loaded from the shared slot count. A lane goes on ramping
 after its edge, and the stage ends when every lane has one, or fails at tap
-127. Each lane is then sought to its window start w, e - 8 clamped to 0 to
-117, and its fine stage ramps the window in steps of one tap per four words.
+127. Each even lane is then sought to its window start w, e - 8 clamped to 0
+to 117, and each odd lane to its coarse centre, e + 42 below tap 64 and e - 42
+otherwise. A fine stage ramps the window in steps of one tap per four words.
 The fine stage keeps in the result register the first slot a that is not
 clean reference and the first slot b that is clean other phase, 10 when none
 is seen. The lane is then sought to the eye centre: the edge is e' = w +
@@ -103,14 +104,27 @@ taps of margin at either end. During the fine stage the lanes being searched
 sit on their edges, so the training word detector counts only the other half
 (4 of 8 lanes must agree).
 
+The other half must sit well inside its eye while it is counted. A coarse
+edge found after a jump ahead (see `Matched lanes`_) can be up to 8 taps late,
+which puts that lane's window start inside its transition. The odd lanes
+therefore wait out the fine stage of the even lanes at their coarse centres,
+and the seek that ends that stage moves the even lanes to their eye centres
+and the odd lanes to their window starts. A fine stage that has not ended,
+with the seek that follows it, 30,000 words after it started is counted as a
+training failure, and training starts again from tap 0. A fine stage needs
+two bursts at most (see `Time to the first payload word`_), so the limit
+leaves a burst spare.
+
 Lanes that ramp together get the same move pulse and one direction shared by
 all lanes. A seek moves one lane at a time, one tap every other cycle, after
 a shared datapath has formed its target from the lane's result register and
 its tap in six cycles. The tap reached is written into a 16 x 7 distributed
-RAM, which the LANE registers read. A seek of every lane to its window takes
-at most 16 x (6 + 2 x 105) = 3456 words, and a seek of one group to its
-centres 8 x (6 + 2 x 52) = 880 words, both well inside the 12,000 words
-between bursts.
+RAM, which the LANE registers read. A lane is at most 105 taps from its
+window start or its coarse centre when the coarse stage ends, at most 52 from
+its eye centre after its fine stage, and an odd lane at most 50 from its
+window start at its coarse centre. The three seeks therefore take at most
+16 x (6 + 2 x 105) = 3456 words, 8 x (6 + 2 x 52) + 8 x (6 + 2 x 50) = 1728
+words and 880 words, all well inside the 12,000 words between bursts.
 
 Matched lanes
 -------------
@@ -123,6 +137,14 @@ waits 16,384 words without a confirmed training word, which happens when every
 lane sits on its edge at tap 0, does the same. The edge is then found at most
 8 taps late, and the fine window, which starts 8 taps before it, still holds
 the edge.
+
+Jitter has the same effect when more than half of the lanes share a
+transition. At 200 ps peak to peak (8 taps) a group of such lanes shows
+training nibbles only now and then, and a confirmation may not come for the
+rest of the preamble. A coarse wait therefore also jumps ahead after 32 words
+on which at least a quarter of the lanes show training nibbles twice in a
+row. Training words are then plainly on the wire, so the longer wait is kept
+only for lanes that show none.
 
 Alignment
 ---------
@@ -173,9 +195,9 @@ Step                              Words            Bursts
 ================================  ===============  ============================
 wait for a whole burst            up to 12,326     1
 coarse, at most 96 taps x 2       192              4 (4 x 52 = 208)
-seek to the fine windows          up to 3456       \-
+seek after the coarse stage       up to 3456       \-
 fine, even lanes, 10 x 4 + 6 + 7  53               1
-seek of the even lanes            up to 880        \-
+seek of every lane                up to 1728       \-
 fine, odd lanes                   53               1
 seek of the odd lanes             up to 880        \-
 marker of the next burst          68               1
@@ -190,11 +212,34 @@ case from the release of a receiver reset alone, with bursts only, is 7 x
 gives 86,886 + 16,384 + 12,326 = 115,596 words, 963 us. After a clock return
 the transmitter sends 8192 TRAIN words and a marker. The start sequence and
 the first edge take under 1 us, and training on the preamble needs at most
-about 5700 words: 20 for the load, 200 for the coarse ramp, the seeks above
-(3456 + 880 + 880) and two fine stages with their settling (150). Alignment
+about 6450 words: 20 for the load, 200 for the coarse ramp, the seeks above
+(3456 + 1728 + 880) and two fine stages with their settling (150). Alignment
 is therefore on the preamble marker at 8196 words, and the first payload word
 follows within the 536 words above: 8732 words, 72.8 us, plus the start
 sequence. All are under 1 ms. The testbench measures its cases in `Results`_.
+
+A fine stage starts after a seek, at most 12,326 words before the burst that
+completes it, or a burst earlier when it starts inside a burst and steps back.
+With the seek that follows it, it ends within 2 x 12,326 + 64 + 1728 = 26,444
+words, under the 30,000-word limit. The fine stages count only lanes that sit
+at a centre, so data jitter ends a fine ramp no sooner than the end of the
+burst, and the figures above hold for them with the 200 ps of upstream data
+jitter that the External interface timing budgets assume (LVDS receive).
+
+In the coarse stage jitter can end a run early when more than half of the
+lanes share a transition. Such a run costs up to 48 words: the drain (10
+cycles), the step back over the taps still in flight (10), the settling (12),
+the next confirmation (6) and the taps ramped again (10). A jump ahead costs
+up to 68 words: the 32-word wait, the 8-tap step (16), the settling and the
+confirmation. On the preamble these fit in the 1740 words left before the
+marker as long as jitter ends at most 36 coarse runs, so alignment on the
+preamble marker holds. With bursts only each such run can cost a burst. The
+bound of 963 us holds when jitter costs the coarse stage at most two bursts
+and no 16,384-word wait is needed, 86,886 + 2 x 12,326 = 111,538 words
+(929 us). Lanes that all sit in one transition at tap 0 need the wait and can
+still lose bursts at the edge that follows, and more lost bursts are not
+excluded for every lane pattern. With bursts only and jitter, the time
+therefore rests on the testbench figures in `Results`_ rather than on a bound.
 
 Block check and release
 =======================
@@ -620,11 +665,11 @@ core reset alone to first payload word     668 us               1 ms
 matched lanes, retrain to first word       593 us               1 ms
 matched lanes with jitter, the same        593 us               1 ms
 counter read at the link's bus             9 to 10 core cycles
-rx_sclk out of context, seeds 1 and 2      161.92, 160.08 MHz   160 MHz
-core_clk out of context, seeds 1 and 2     244.26, 244.56 MHz   160 MHz
-LUT cells (TRELLIS_COMB)                   4,116                2,500 planned
-LUT4, CCU2C                                3,156, 305
-Flip-flops                                 3,450
+rx_sclk out of context, seeds 1 and 2      165.51, 150.74 MHz   160 MHz
+core_clk out of context, seeds 1 and 2     225.68, 242.95 MHz   160 MHz
+LUT cells (TRELLIS_COMB)                   4,091                2,500 planned
+LUT4, CCU2C                                3,235, 253
+Flip-flops                                 3,458
 DP16KD                                     4                    4
 Distributed RAM (TRELLIS_DPR16X4)          58
 =========================================  ===================  ================

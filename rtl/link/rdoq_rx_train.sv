@@ -6,7 +6,9 @@ module rdoq_rx_train #(
   parameter int HALF_BIT_TAPS = 42,
   parameter int ALIGN_TIMEOUT = 30000,
   // words without a confirmed training word before a coarse search jumps ahead
-  parameter int WAIT_LIMIT = 16383
+  parameter int WAIT_LIMIT = 16383,
+  // the same, counting only words on which a quarter of the lanes show training nibbles
+  parameter int WEAK_LIMIT = 32
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -84,6 +86,7 @@ module rdoq_rx_train #(
   logic [HISTORY-1:0] train_history;
   logic confirmed;
   logic train_recent;
+  logic train_weak;
 
   // Lanes in their fine search sit on an edge, so only the others are counted. Groups
   // 0 and 1 hold the even lanes and groups 2 and 3 the odd ones, so the count of one
@@ -137,6 +140,7 @@ module rdoq_rx_train #(
       train_now <= 1'b0;
       train_history <= '0;
       train_recent <= 1'b0;
+      train_weak <= 1'b0;
     end else begin
       for (int g = 0; g < 4; g++) begin
         logic [3:0] lanes;
@@ -149,6 +153,7 @@ module rdoq_rx_train #(
                            |lanes};
       end
       train_now <= !fine_count ? reached[LANES / 2] : fine_group ? level_low[LANES / 4 - 1] : level_high[LANES / 4 - 1];
+      train_weak <= reached[LANES / 4];
       train_history <= {train_history[HISTORY-2:0], train_now};
       train_recent <= train_now || |train_history[HISTORY-2:0];
     end
@@ -230,6 +235,7 @@ module rdoq_rx_train #(
   logic run_progress;
   logic skip;
   logic [13:0] wait_words;
+  logic [$clog2(WEAK_LIMIT)-1:0] weak_words;
   logic wait_full;
   logic [3:0] wait_count;
   logic [PIPE:0] move_pipe;
@@ -240,7 +246,7 @@ module rdoq_rx_train #(
   logic [6:0] ramp_tap;
   logic [6:0] slot_tap;
   logic [6:0] step_target;
-  logic [14:0] marker_timer;
+  logic [14:0] stage_timer;
   logic [1:0] window_count;
   // window count of the last lane to arrive
   logic [1:0] latest;
@@ -269,10 +275,13 @@ module rdoq_rx_train #(
   assign slot_end = move_pipe[PIPE];
   assign sample_fail = state[RAMP_RUN] && !confirmed;
 
-  // A retrain acts a cycle after its cause, and the marker timeout is compared two
-  // cycles early to keep its 30,000 words exact.
-  assign timer_reset = !(state[ALIGN] || state[ALIGN_CLOSE] || state[ALIGN_CHECK] || state[ALIGNED]) ||
-                       (state[ALIGN_CHECK] && &arrived) || (state[ALIGNED] && marker_good);
+  // A retrain acts a cycle after its cause, and the timeout is compared two cycles early
+  // to keep its 30,000 words exact. The same timer bounds each fine stage, from its start
+  // to the end of the seek that follows it, so a stage that stops making progress ends in
+  // a training failure and a retrain.
+  assign timer_reset = !(stage == FINE || state[ALIGN] || state[ALIGN_CLOSE] || state[ALIGN_CHECK] ||
+                         state[ALIGNED]) ||
+                       group_start || (state[ALIGN_CHECK] && &arrived) || (state[ALIGNED] && marker_good);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -281,7 +290,7 @@ module rdoq_rx_train #(
       retrain_requested <= 1'b0;
     end else begin
       retrain_requested <= retrain_request;
-      timer_near <= marker_timer == 15'(ALIGN_TIMEOUT - 3) && !timer_reset;
+      timer_near <= stage_timer == 15'(ALIGN_TIMEOUT - 3) && !timer_reset;
       retrain <= retrain_request || (state[ALIGNED] && marker_bad) || (timer_near && !timer_reset);
     end
 
@@ -289,6 +298,9 @@ module rdoq_rx_train #(
   logic [3:0] seek_lane;
   logic [2:0] seek_phase;
   logic seek_window;
+  logic seek_to_window;
+  logic seek_coarse;
+  logic seek_ramped;
   logic [7:0] seek_result;
   logic [6:0] seek_tap;
   logic [3:0] seek_half;
@@ -303,24 +315,31 @@ module rdoq_rx_train #(
 
   assign tap_address = aligned ? lane_picked : seek_lane;
   assign tap_read = tap[tap_address];
-  assign seek_last = seek_window ? seek_lane == 4'(LANES - 1) : seek_lane >= 4'(LANES - 2);
+  assign seek_last = fine_group ? seek_lane >= 4'(LANES - 2) : seek_lane == 4'(LANES - 1);
 
-  // Word timers: the wait for a confirmed training word, and the time since the last
-  // good marker. Both are cleared in every cycle of the load state that follows a reset,
-  // so they need no reset and the clear maps onto the synchronous reset of the flops.
-  // The end of the wait is compared a cycle early, which keeps the compare off the
-  // sequencer and the wait exact.
+  // Word timers: the wait for a confirmed training word, and the time in a fine stage or
+  // since the last good marker. They are cleared in every cycle of the load state that
+  // follows a reset, so they need no reset and the clear maps onto the synchronous reset
+  // of the flops. The end of the wait is compared a cycle early, which keeps the compare
+  // off the sequencer and the wait exact.
+  // A coarse wait also ends after WEAK_LIMIT words on which a quarter of the lanes show
+  // training nibbles. Training words are then plainly there, but more than half of the
+  // lanes sit in one transition under jitter and a confirmation may not come for the
+  // rest of the preamble or burst.
   always_ff @(posedge clk) begin
-    if (state[RAMP_WAIT] && !confirmed && !wait_full)
+    if (state[RAMP_WAIT] && !confirmed && !wait_full) begin
       wait_words <= wait_words + 1'b1;
-    else
+      weak_words <= weak_words + $bits(weak_words)'(train_weak);
+    end else begin
       wait_words <= '0;
+      weak_words <= '0;
+    end
     wait_full <= state[RAMP_WAIT] && !confirmed && !wait_full && stage == COARSE &&
-                 wait_words == 14'(WAIT_LIMIT - 1);
+                 (wait_words == 14'(WAIT_LIMIT - 1) || weak_words == $bits(weak_words)'(WEAK_LIMIT - 1) && train_weak);
     if (timer_reset)
-      marker_timer <= '0;
+      stage_timer <= '0;
     else
-      marker_timer <= marker_timer + 1'b1;
+      stage_timer <= stage_timer + 1'b1;
   end
 
   // The end of a stage and the top tap compares are registered. Slots and moves are two
@@ -374,6 +393,9 @@ module rdoq_rx_train #(
       seek_lane <= '0;
       seek_phase <= '0;
       seek_window <= 1'b0;
+      seek_to_window <= 1'b0;
+      seek_coarse <= 1'b0;
+      seek_ramped <= 1'b0;
       seek_result <= '0;
       seek_tap <= '0;
       seek_half <= '0;
@@ -506,27 +528,34 @@ module rdoq_rx_train #(
             ramp_tap <= ramp_tap + {{6{ramp_above}}, 1'b1};
           end
 
-        // Each lane in turn: to its fine window after the coarse stage, which starts
-        // FINE_BACK taps before the edge, or to the eye centre after its fine stage, half a
-        // bit from the middle of the other-phase transition.
+        // Each lane in turn. A lane goes to its fine window, which starts FINE_BACK taps
+        // before its coarse edge, just before its own fine stage, and to the eye centre
+        // after it, half a bit from the middle of the other-phase transition. The odd lanes
+        // wait out the fine stage of the even lanes half a bit from their coarse edge,
+        // because that stage counts training words on them and a coarse edge found after a
+        // jump ahead can put the window start inside the transition.
         state[SEEK]:
           case (seek_phase)
             3'd0: begin
               seek_result <= result[seek_lane];
               seek_tap <= tap_read;
+              seek_to_window <= seek_window ? !seek_lane[0] : seek_lane[0] && !fine_group;
+              seek_coarse <= seek_window && seek_lane[0];
+              seek_ramped <= !seek_window && seek_lane[0] == fine_group;
               seek_phase <= 3'd1;
             end
             3'd1: begin
               seek_half <= 4'((5'(seek_result[3:0]) + 5'(seek_result[7:4])) >> 1);
-              seek_position <= seek_window ? ramp_tap : seek_tap + ramp_tap;
+              seek_position <= seek_window ? ramp_tap : seek_ramped ? seek_tap + ramp_tap : seek_tap;
               seek_phase <= 3'd2;
             end
             3'd2: begin
-              seek_sum <= seek_window ? {1'b0, seek_result[6:0]} - 8'(FINE_BACK) : {1'b0, seek_tap} + 8'(seek_half);
+              seek_sum <= seek_to_window ? {1'b0, seek_result[6:0]} - 8'(FINE_BACK) :
+                          seek_coarse ? {1'b0, seek_result[6:0]} : {1'b0, seek_tap} + 8'(seek_half);
               seek_phase <= 3'd3;
             end
             3'd3: begin
-              if (seek_window)
+              if (seek_to_window)
                 seek_target <= seek_sum[7] ? 7'd0 : seek_sum[6:0] > 7'(127 - FINE_TAPS) ? 7'(127 - FINE_TAPS) :
                                seek_sum[6:0];
               else
@@ -541,7 +570,7 @@ module rdoq_rx_train #(
               if (!move_strobe) begin
                 if (seek_arrived) begin
                   seek_phase <= '0;
-                  seek_lane <= seek_lane + (seek_window ? 4'd1 : 4'd2);
+                  seek_lane <= seek_lane + (fine_group ? 4'd2 : 4'd1);
                   if (seek_last) begin
                     state <= STATES'(1) << SETTLE;
                     wait_count <= '0;
@@ -555,6 +584,7 @@ module rdoq_rx_train #(
                     end else if (!fine_group) begin
                       fine_group <= 1'b1;
                       group_start <= 1'b1;
+                      result_init <= 1'b1;
                     end else
                       stage <= CENTRE;
                   end
@@ -684,9 +714,9 @@ module rdoq_rx_train #(
       clean_opposite = ref_phase[i] ? slot_all5[i] : slot_allA[i];
       edge_now = classify && searching[i] && clean_opposite && (ref_valid[i] || stage != COARSE);
       left_now = classify && searching[i] && stage != COARSE && !left_ref[i] && !clean_ref;
-      if (result_init || edge_now && stage == COARSE || left_now)
+      if (result_init && group_lanes[i] || edge_now && stage == COARSE || left_now)
         result[i][3:0] <= result_value[3:0];
-      if (result_init || edge_now)
+      if (result_init && group_lanes[i] || edge_now)
         result[i][7:4] <= result_value[7:4];
     end
 
