@@ -654,9 +654,9 @@ plus 2 per CCU2C plus 6 per distributed RAM, as nextpnr packs them.
 =========================================  ===================  ================
 Item                                       Result               Target
 =========================================  ===================  ================
-every case of the table above but two      pass                 pass
+every case of the table above but one      pass                 pass
 header_length, header errors               1 each, known miss   0
-group_jitter, seeds aligned in 959 us      27, known miss       all 32
+group_jitter, seeds aligned in 959 us      32                   all 32
 planted output fault                       caught               caught
 planted RTL faults of ``plants.txt`` (2)   caught               caught
 clock return to first payload word         70 us                1 ms
@@ -673,11 +673,6 @@ Flip-flops                                 3,458
 DP16KD                                     4                    4
 Distributed RAM (TRELLIS_DPR16X4)          58
 =========================================  ===================  ================
-
-In group_jitter, seeds 1, 10, 14, 21 and 30 stay in the fine stage of the
-even lanes for the whole 959 us, with STATUS at 0x4 and no training failure
-counted. The other seeds align on the preamble marker, 68 us after the first
-word.
 
 =========================  ======  ======  ===  ======  =======
 Module                     LUT4    CCU2C   DPR  FF      Cells
