@@ -220,8 +220,9 @@ Instance            Placed        Content
 ``usb.right``       bottom right  data bits 23:10
 ``usb``             host region   feeder (response FIFO side), collector
                                   (command FIFO side), reset
-``usb.hop_*``       free          two plain flops per signal, placed along
-                                  the route
+``usb.hop_*``       free          two flops per signal, placed along the
+                                  route, cleared by ``usb_arst_n`` only in
+                                  the reset hops
 ==================  ============  ===============================================
 
 The post-placement estimate for clk_usb (seed 1, nextpnr 0.11.1, without
@@ -322,10 +323,17 @@ to its end and dropped, as described under `Trace readback`_.
 Inside the USB side, the reset reaches the control part and the pad groups
 through the hops, beside the data that it flushes. Every part leaves reset
 at the fourth edge after the bridge is opened, so no load or free slot in
-flight is counted on one side only. The far parts enter reset three edges
-after the bridge is closed and can take or present a word in between, which
-the reset then drops. The bridge must stay closed for at least six edges,
-which the flush handshake ensures and the simulation checks.
+flight is counted on one side only. A USB reset also clears each part's
+copy of the reset, and the hop stages that carry it, directly from the
+domain's asynchronous assertion (``usb_arst_n`` of the reset block). WR_N,
+RD_N and OE_N are therefore high, and the data and byte enable pins are not
+driven, while the domain is in reset, with or without clk_usb. A bridge
+closed by a core reset alone reaches the far parts three edges later through
+the hops, and they can take or present a word in between, which the reset
+then drops. The bridge must stay closed for at least six edges, which the
+flush handshake ensures and the simulation checks. The data registers and
+the TXE_N and RXF_N input registers have no reset, because none of them
+reaches the bus while the enables are low.
 
 Clock crossings
 ===============
@@ -353,8 +361,14 @@ Verification
 ``make -C tests/host check`` builds ``tb_host.sv`` with Verilator. An FT601
 model holds TXE_N high at random, for two to five edges and one time in four
 for 8 to 63 edges, as while the host is slow to read, and the register
-target answers after four cycles. The tile sinks give ready only while
-their CONTROL select is set, as in the top level. The testbench writes and
+target answers after four cycles. Throughout every run, from 1 ns after the
+USB reset is asserted until it is released, WR_N, RD_N and OE_N must be high
+and the output enables of the three pad groups low, and the FT601 must give
+and take no word. The run starts at power-up with clk_usb stopped for 2 us
+and then running for 1 us, both resets asserted, while the FT601 holds eight
+ECHO commands and has room, and the eight commands must then be answered.
+The tile sinks give ready only while their CONTROL select is set, as in the
+top level. The testbench writes and
 reads a register, reads an unmapped address and sends an ECHO and an
 unknown opcode. It sends a TILE command for engine 0 before any select is
 set, and one for engine 1 once engine 0 alone is selected. Their data words
@@ -381,24 +395,39 @@ with a WRITE to 0x0408 and a TRACE command for 6 words sent as it ends,
 while the trace model raises ``present`` only 20 cycles after a readback
 ends. The write must reach the bus only after the last word of the cut
 readback, and the TRACE command must be answered as done with its six
-words. The run fails unless at least 20 writes were refused right
-after a taken word, so that TXE_N rose in mid-burst with words in flight
+words. Last, clk_usb stops once in a read burst and once in a write burst,
+the USB reset follows 3 ns later and lasts 1 us without the clock and 20
+edges with it, and a READ must be answered after each. The run fails
+unless at least 20 writes were refused right after a taken word, so that TXE_N rose in mid-burst with words in flight
 behind the refused one, and at least 20 long spells occurred. A second run
 breaks the FT601 model's assumption that TXE_N stays high for two edges and
 must fail, and a third makes the trace model judge a request by its
 ``present`` in the cycle of the request, which breaks the rule and must fail
 the handshake check. A fourth run builds a copy of the control part that
 carries on behind a refused word instead of rewinding to it, and must fail.
+Eight more runs repeat the power-up part alone, each with every flop that
+has no reset started from a random value of its own seed. Verilator applies
+a reset that is low from time 0 only with ``--x-initial-edge``, which the
+build sets.
 
 =====================================  ==========
 Last run                               Result
 =====================================  ==========
-writes refused                         483
+writes refused                         494
 refused right after a taken word       203
-long spells of TXE_N high              200
+long spells of TXE_N high              215
 cut readback words received            60 of 300
-``make check``                         4 passed, 0 failed
+samples with a strobe active in reset  0
+power-up seeds passed                  8 of 8
+``make check``                         5 passed, 0 failed
 =====================================  ==========
+
+On the bridge whose parts took the reset only through the hops, the main
+run fails with 2,072 samples active in reset. RD_N and OE_N stay low through
+the clock stop in a read burst, WR_N and the data enables through the one in
+a write burst, and three words are read from the FT601 and six written to it
+in reset. Five of the eight power-up seeds fail with a pad group driving the
+data pins.
 
 The cut readback case fails on a bridge whose readback side is reset with
 the command side. The trace model then never ends the request, the write

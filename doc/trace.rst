@@ -224,6 +224,12 @@ Offset  Name            Access  Meaning
 0x0A    HIGH_WATER      R       highest record FIFO level since the last clear
 ======  ==============  ======  ================================================
 
+HIGH_WATER follows the level of the record FIFO only while its core side is
+open. The FIFO pointers have no reset, and until the flush handshake has
+cleared both sides their difference is no fill, so a core reset returns
+HIGH_WATER to 0 and it stays there until records arrive. An SDRAM reset
+alone keeps the mark.
+
 =====  ================================================================
 Bit    STATUS
 =====  ================================================================
@@ -440,12 +446,17 @@ wrap          4,096-word ring wrapped three times, a readback request refused
               start, a capture after that start, four RING_WORDS writes
               that are not a valid size and must be ignored, and a quarter
               ring set through RING_WORDS, wrapped and read back
-reset         SDRAM reset alone for 2 us in mid-capture with both engines at
-              full rate, a register read, a readback request and a record in
-              the first core cycle after the reset, then a new capture and
-              readback, then a core reset alone in mid-capture with a
-              register read and a readback request in the first cycle after
-              it, and a readback of the ring frozen by that reset, then an
+reset         a board reset of 2 us from record FIFO pointers given a
+              power-up state drawn from the seed (Icarus would leave them at
+              x), after which HIGH_WATER must read 0, then an SDRAM reset
+              alone for 2 us in mid-capture with both engines at full rate,
+              a register read, a readback request and a record in the first
+              core cycle after the reset, and HIGH_WATER, cleared just before
+              it, at most 16 after it, then a new capture and readback, then
+              a core reset alone in mid-capture with a register read and a
+              readback request in the first cycle after it, HIGH_WATER 0
+              after it, and a readback of the ring frozen by that reset, then
+              an
               SDRAM reset alone after 200 words of a readback and another
               with 16 words to go, each followed by a new capture whose
               readback must be whole
@@ -551,7 +562,11 @@ b33560d          1     196.9 MHz, pass     149.3 MHz, pass
 b33560d          2     193.5 MHz, pass     143.2 MHz, pass
 ring size        1     195.7 MHz, pass     120.2 MHz, pass
 ring size        2     182.0 MHz, pass     140.4 MHz, pass
+mark held        1     189.1 MHz, pass     130.8 MHz, pass
+mark held        2     190.4 MHz, pass     141.0 MHz, pass
 ===============  ====  ==================  ==================
+
+The mark held rows hold HIGH_WATER while the record FIFO is closed.
 
 The b33560d rows are the registered port again with the tools of the ring
 size rows, which add the RING_WORDS register. The clk_core path of ring

@@ -1,6 +1,7 @@
 module rdoq_host (
   input  logic         clk_usb,
   input  logic         usb_rst_n,
+  input  logic         usb_arst_n,
   input  logic         clk_core,
   input  logic         core_rst_n,
 
@@ -51,6 +52,7 @@ module rdoq_host (
   rdoq_usb_fifo usb (
     .clk(clk_usb),
     .rst_n(usb_open),
+    .arst_n(usb_arst_n),
     .usb_data, .usb_be, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .rx_valid, .rx_data, .rx_almost_full,
     .tx_valid, .tx_ready, .tx_data,

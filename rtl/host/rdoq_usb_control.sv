@@ -4,6 +4,7 @@ module rdoq_usb_control #(
   localparam int SW = IW + 1
 ) (
   input  logic          clk,
+  input  logic          arst_n,
 
   input  logic          usb_txe_n,
   input  logic          usb_rxf_n,
@@ -29,10 +30,18 @@ module rdoq_usb_control #(
 );
 
   // arrival registers
+  // The domain reset clears reset_n at once, so the strobes rise without
+  // clk_usb. Its release still comes through the hop, with the feeder.
   logic reset_n, loaded, almost_full;
 
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n)
+      reset_n <= 1'b0;
+    else
+      reset_n <= feed_reset_n;
+  end
+
   always_ff @(posedge clk) begin
-    reset_n <= feed_reset_n;
     loaded <= feed_load;
     almost_full <= feed_almost_full;
   end
@@ -189,7 +198,9 @@ module rdoq_usb_control #(
       read_strobe <= read_next;
       output_enable <= enable_next;
 `ifndef SYNTHESIS
-      if ({write_pad_n, read_pad_n, enable_pad_n} != ~{write_strobe, read_strobe, output_enable})
+      // Not checked at time 0, where Verilator with --x-initial-edge runs this
+      // branch once on power-up values before the reset reaches it.
+      if ($time != 0 && {write_pad_n, read_pad_n, enable_pad_n} != ~{write_strobe, read_strobe, output_enable})
         $error("rdoq_usb_control: strobe pad register differs from its fabric copy");
 `endif
 

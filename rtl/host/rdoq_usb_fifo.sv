@@ -4,6 +4,8 @@ module rdoq_usb_fifo #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  // the domain's asynchronous reset, ahead of its release in clk_usb
+  input  logic        arst_n,
 
   inout  wire  [31:0] usb_data,
   inout  wire  [3:0]  usb_be,
@@ -93,16 +95,20 @@ module rdoq_usb_fifo #(
   logic [9:0] left_data;
   logic [13:0] right_data;
 
-  rdoq_usb_hop #(.WIDTH(11)) hop_feed_top (
-    .clk, .d({ready_chain[0], load, almost_full, load_data[31:24]}), .q({top_reset_n, top_load, top_almost_full, top_data})
+  rdoq_usb_reset_hop hop_reset_top (.clk, .arst_n, .d(ready_chain[0]), .q(top_reset_n));
+  rdoq_usb_reset_hop hop_reset_left (.clk, .arst_n, .d(ready_chain[0]), .q(left_reset_n));
+  rdoq_usb_reset_hop hop_reset_right (.clk, .arst_n, .d(ready_chain[0]), .q(right_reset_n));
+
+  rdoq_usb_hop #(.WIDTH(10)) hop_feed_top (
+    .clk, .d({load, almost_full, load_data[31:24]}), .q({top_load, top_almost_full, top_data})
   );
 
-  rdoq_usb_hop #(.WIDTH(12)) hop_feed_left (
-    .clk, .d({ready_chain[0], load, load_data[9:0]}), .q({left_reset_n, left_load, left_data})
+  rdoq_usb_hop #(.WIDTH(11)) hop_feed_left (
+    .clk, .d({load, load_data[9:0]}), .q({left_load, left_data})
   );
 
-  rdoq_usb_hop #(.WIDTH(16)) hop_feed_right (
-    .clk, .d({ready_chain[0], load, load_data[23:10]}), .q({right_reset_n, right_load, right_data})
+  rdoq_usb_hop #(.WIDTH(15)) hop_feed_right (
+    .clk, .d({load, load_data[23:10]}), .q({right_load, right_data})
   );
 
   // control part and bits 31:24
@@ -111,7 +117,7 @@ module rdoq_usb_fifo #(
   logic [7:0] near_received;
 
   rdoq_usb_control #(.SLOTS(SLOTS)) control (
-    .clk,
+    .clk, .arst_n,
     .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .feed_reset_n(top_reset_n), .feed_load(top_load), .feed_almost_full(top_almost_full),
     .command_drive, .command_index, .near_drive, .near_index,
@@ -119,7 +125,7 @@ module rdoq_usb_fifo #(
   );
 
   rdoq_usb_pads #(.WIDTH(8), .SLOTS(SLOTS)) near (
-    .clk,
+    .clk, .arst_n,
     .usb_data(usb_data[31:24]), .drive(near_pad_drive),
     .command_drive(near_drive), .command_index(near_index),
     .feed_reset_n(top_reset_n), .feed_load(top_load), .feed_data(top_data),
@@ -145,7 +151,7 @@ module rdoq_usb_fifo #(
   // usb_data[9] is on AD3, whose tile (SPICB0) has no I/O logic in the
   // bitstream database, so its registers stay in the fabric
   rdoq_usb_pads #(.WIDTH(10), .SLOTS(SLOTS), .FABRIC_BITS(10'b10_0000_0000)) left (
-    .clk,
+    .clk, .arst_n,
     .usb_data(usb_data[9:0]), .drive(),
     .command_drive(left_drive), .command_index(left_index),
     .feed_reset_n(left_reset_n), .feed_load(left_load), .feed_data(left_data),
@@ -153,7 +159,7 @@ module rdoq_usb_fifo #(
   );
 
   rdoq_usb_pads #(.WIDTH(14), .SLOTS(SLOTS)) right (
-    .clk,
+    .clk, .arst_n,
     .usb_data(usb_data[23:10]), .drive(),
     .command_drive(right_drive), .command_index(right_index),
     .feed_reset_n(right_reset_n), .feed_load(right_load), .feed_data(right_data),

@@ -5,6 +5,7 @@ module rdoq_usb_pads #(
   localparam int IW = $clog2(SLOTS)
 ) (
   input  logic             clk,
+  input  logic             arst_n,
 
   inout  wire  [WIDTH-1:0] usb_data,
   output logic             drive,
@@ -22,12 +23,20 @@ module rdoq_usb_pads #(
 );
 
   // arrival registers
+  // The domain reset clears reset_n at once, so the bus is released without
+  // clk_usb.
   logic reset_n, load, present_drive;
   logic [WIDTH-1:0] load_data;
   logic [IW-1:0] present_index;
 
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n)
+      reset_n <= 1'b0;
+    else
+      reset_n <= feed_reset_n;
+  end
+
   always_ff @(posedge clk) begin
-    reset_n <= feed_reset_n;
     load <= feed_load;
     load_data <= feed_data;
     present_drive <= command_drive;

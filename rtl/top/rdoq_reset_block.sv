@@ -24,13 +24,15 @@ module rdoq_reset_block (
   output logic tx_rst_n,
   output logic sdram_rst_n,
   output logic usb_rst_n,
+  // the usb assertion ahead of its release, for the usb pad registers
+  output logic usb_arst_n,
 
   // which domains are in reset, seen in clk_core
   output logic [3:0] in_reset
 );
 
   // asynchronous assertion
-  logic core_arst_n, rx_arst_n, tx_arst_n, sdram_arst_n, usb_arst_n;
+  logic core_arst_n, rx_arst_n, tx_arst_n, sdram_arst_n;
 
   assign core_arst_n = reset_n & core_locked;
   assign rx_arst_n = reset_n & ~hold_rx & ~rx_clock_lost;

@@ -43,7 +43,7 @@ module rdoq_top (
 
   // resets
   logic rx_sclk, tx_sclk, rx_clock_lost;
-  logic core_rst_n, rx_rst_n, tx_rst_n, sdram_rst_n, usb_rst_n;
+  logic core_rst_n, rx_rst_n, tx_rst_n, sdram_rst_n, usb_rst_n, usb_arst_n;
   logic hold_rx, hold_tx, hold_sdram, pulse_usb;
   logic [3:0] in_reset;
 
@@ -52,7 +52,7 @@ module rdoq_top (
     .clk_core, .rx_sclk, .tx_sclk, .clk_sdram, .clk_usb,
     .core_locked, .tx_locked, .sdram_locked, .usb_locked,
     .rx_clock_lost, .hold_rx, .hold_tx, .hold_sdram, .pulse_usb,
-    .core_rst_n, .rx_rst_n, .tx_rst_n, .sdram_rst_n, .usb_rst_n,
+    .core_rst_n, .rx_rst_n, .tx_rst_n, .sdram_rst_n, .usb_rst_n, .usb_arst_n,
     .in_reset
   );
 
@@ -126,7 +126,7 @@ module rdoq_top (
   logic [31:0] readback_data;
 
   rdoq_host host (
-    .clk_usb, .usb_rst_n, .clk_core, .core_rst_n,
+    .clk_usb, .usb_rst_n, .usb_arst_n, .clk_core, .core_rst_n,
     .usb_data, .usb_be, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata,
     .inject_select,

@@ -292,7 +292,9 @@ module rdoq_trace_capture #(
             first_dropped <= cycle_first;
           end
         end
-        if (fifo_level > high_water)
+        // the pointers of a closed fifo have no reset until the flush clears
+        // them, so their difference is no fill
+        if (fifo_open && fifo_level > high_water)
           high_water <= fifo_level;
       end
     end

@@ -5,7 +5,12 @@ SOURCES := $(ROOT)/rtl/common/rdoq_pkg.sv $(ROOT)/rtl/common/cdc_sync.sv $(ROOT)
   $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/mem/sram_1r1w_2clk.sv \
   $(ROOT)/rtl/bridge/cdc_reset_handshake.sv $(ROOT)/rtl/bridge/cdc_fifo_bank.sv $(ROOT)/rtl/bridge/cdc_fifo.sv \
   $(wildcard $(ROOT)/rtl/host/*.sv)
-VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_host
+# An asynchronous reset that is low from time 0 acts in Verilator only with
+# --x-initial-edge, as it would in hardware. The power-up runs start every
+# flop without a reset from its own random value, one seed each.
+VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-initial-edge \
+  --top-module tb_host
+POWER_UP_SEEDS := 1 2 3 4 5 6 7 8
 
 .PHONY: check clean
 
@@ -30,6 +35,11 @@ $(BUILD)/tb_host_no_rewind: tb_host.sv $(SOURCES) $(BUILD)/no_rewind/rdoq_usb_co
 check: $(BUILD)/tb_host $(BUILD)/tb_host_no_rewind
 	$(BUILD)/tb_host | tee $(BUILD)/run.log
 	grep -q "^PASS host bridge" $(BUILD)/run.log
+	failed=0; for seed in $(POWER_UP_SEEDS); do \
+	  $(BUILD)/tb_host +power_up +verilator+rand+reset+2 +verilator+seed+$$seed > $(BUILD)/power_up_$$seed.log 2>&1; \
+	  grep -q "^PASS host bridge power-up" $(BUILD)/power_up_$$seed.log || \
+	    { failed=$$((failed + 1)); grep "^FAIL" $(BUILD)/power_up_$$seed.log | head -2 | sed "s/^/seed $$seed: /"; }; \
+	done; echo "power-up: $$failed of $(words $(POWER_UP_SEEDS)) seeds failed"; test $$failed -eq 0
 	$(BUILD)/tb_host +single_edge_full > $(BUILD)/single_edge_full.log 2>&1 || true
 	grep "^FAIL" $(BUILD)/single_edge_full.log | head -3
 	grep -q "^FAIL host bridge" $(BUILD)/single_edge_full.log
@@ -39,7 +49,7 @@ check: $(BUILD)/tb_host $(BUILD)/tb_host_no_rewind
 	$(BUILD)/tb_host_no_rewind > $(BUILD)/no_rewind.log 2>&1 || true
 	grep "^FAIL" $(BUILD)/no_rewind.log | head -3
 	grep -q "^FAIL \(host bridge\|time-out\)" $(BUILD)/no_rewind.log
-	@echo "4 passed, 0 failed"
+	@echo "5 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)

@@ -3,14 +3,16 @@ module tb_host;
 
   logic clk_usb = 0, clk_core = 0;
   logic usb_rst_n = 0, core_rst_n = 0;
+  // clk_usb stops as while the usb pll is not locked
+  bit usb_clock_on = 0;
 
-  always #5 clk_usb = ~clk_usb;
+  always #5 clk_usb = usb_clock_on ? ~clk_usb : 1'b0;
   always #9.259 clk_core = ~clk_core;
 
   // ft601 model
   wire [31:0] usb_data;
   wire [3:0] usb_be;
-  logic usb_txe_n = 1, usb_rxf_n = 1;
+  logic usb_txe_n = 0, usb_rxf_n = 0;
   logic usb_wr_n, usb_rd_n, usb_oe_n;
   logic [31:0] to_device [$];
   logic [31:0] from_device [$];
@@ -18,6 +20,11 @@ module tb_host;
   int blocked = 0;
   int seed = 1;
   int refused = 0, refused_in_burst = 0, long_blocks = 0;
+  int reset_reads = 0, reset_writes = 0;
+  // a transfer counts as in reset once the reset has been asserted for 1 ns,
+  // so an edge in the step that asserts it is not counted
+  bit reset_held = 1;
+  always @(usb_rst_n) reset_held <= #1 !usb_rst_n;
   bit took_last = 0;
   // +single_edge_full breaks the assumption that a full fifo stays full for two edges
   bit single_edge_full = $test$plusargs("single_edge_full");
@@ -31,6 +38,10 @@ module tb_host;
     take_write = !usb_wr_n && !usb_txe_n;
     if (take_write)
       from_device.push_back(usb_data);
+    if (!usb_rst_n && reset_held) begin
+      reset_reads += int'(take_read);
+      reset_writes += int'(take_write);
+    end
     if (!usb_wr_n && usb_txe_n) begin
       refused++;
       refused_in_burst += took_last;
@@ -155,7 +166,7 @@ module tb_host;
     end
 
   rdoq_host dut (
-    .clk_usb, .usb_rst_n, .clk_core, .core_rst_n,
+    .clk_usb, .usb_rst_n, .usb_arst_n(usb_rst_n), .clk_core, .core_rst_n,
     .usb_data, .usb_be, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata,
     .inject_select,
@@ -167,6 +178,24 @@ module tb_host;
   );
 
   int errors = 0;
+
+  // strobes and data drivers while the usb domain is in reset, from 1 ns after
+  // it is asserted, with or without clk_usb
+  int strobe_errors = 0;
+
+  always begin
+    wait (!usb_rst_n);
+    #1;
+    while (!usb_rst_n) begin
+      if (!usb_wr_n || !usb_rd_n || !usb_oe_n || dut.usb.near.drive || dut.usb.left.drive || dut.usb.right.drive) begin
+        if (strobe_errors < 3)
+          $display("FAIL usb strobes in reset at %0t: wr_n %b rd_n %b oe_n %b, drive %b%b%b", $time, usb_wr_n, usb_rd_n,
+                   usb_oe_n, dut.usb.near.drive, dut.usb.left.drive, dut.usb.right.drive);
+        strobe_errors++;
+      end
+      #1;
+    end
+  end
 
   task automatic expect_word(input logic [31:0] value, input string what);
     int waited = 0;
@@ -222,10 +251,63 @@ module tb_host;
     end
   endtask
 
+  // clk_usb stops in mid-transfer and the usb reset follows, as when the usb
+  // pll loses lock; the transfer is a read or a write of echo answers
+  task automatic stop_in_transfer(input bit writing);
+    int waited = 0;
+    string kind;
+    if (writing)
+      kind = "write";
+    else
+      kind = "read";
+    for (int i = 0; i < 400; i++)
+      to_device.push_back(32'h5000_1000 + i);
+    do begin
+      @(posedge clk_usb);
+      #1 waited++;
+    end while ((writing ? usb_wr_n : usb_rd_n) && waited < 20000);
+    if (waited >= 20000) begin
+      $display("FAIL no %s strobe before the clock stop", kind);
+      errors++;
+    end
+    usb_clock_on = 0;
+    #3 usb_rst_n = 0;
+    #1 $display("  clock stop in a %s: wr_n %b rd_n %b oe_n %b, drive %b%b%b 1 ns into the reset", kind, usb_wr_n,
+                usb_rd_n, usb_oe_n, dut.usb.near.drive, dut.usb.left.drive, dut.usb.right.drive);
+    #999 usb_clock_on = 1;
+    repeat (20) @(posedge clk_usb);
+    usb_rst_n = 1;
+    to_device.delete();
+    repeat (100) @(posedge clk_core);
+    from_device.delete();
+    to_device.push_back(32'h2000_0010);
+    expect_word(32'h2000_0010, "read after a clock stop header");
+    expect_word(32'h1234_5678, "read after a clock stop data");
+  endtask
+
   initial begin
-    repeat (10) @(posedge clk_core);
+    // power-up with clk_usb stopped and then running, both in reset, while
+    // the ft601 holds eight commands and has room
+    for (int i = 0; i < 8; i++)
+      to_device.push_back(32'h5A00_0000 + i);
+    #2us;
+    usb_clock_on = 1;
+    #1us;
+    @(posedge clk_core);
     usb_rst_n = 1;
     core_rst_n = 1;
+    for (int i = 0; i < 8; i++)
+      expect_word(32'h5A00_0000 + i, "echo queued at power-up");
+    if (reset_reads != 0 || reset_writes != 0) begin
+      $display("FAIL power-up: %0d words read from the ft601 and %0d written to it in reset", reset_reads,
+               reset_writes);
+      errors++;
+    end
+    if ($test$plusargs("power_up")) begin
+      errors += strobe_errors;
+      $display("%s host bridge power-up", errors == 0 ? "PASS" : "FAIL");
+      $finish;
+    end
     repeat (20) @(posedge clk_core);
 
     // register write, read back
@@ -475,6 +557,16 @@ module tb_host;
     $display("  cut readback: %0d of 300 words received before the usb reset", cut_words);
     trace_offer = 0;
     present_delay = 0;
+
+    // clock stops in a read and in a write burst
+    stop_in_transfer(1'b0);
+    stop_in_transfer(1'b1);
+    if (reset_reads != 0 || reset_writes != 0) begin
+      $display("FAIL %0d words read from the ft601 and %0d written to it in reset", reset_reads, reset_writes);
+      errors++;
+    end
+    errors += strobe_errors;
+    $display("  usb strobes: %0d samples active in reset", strobe_errors);
 
     $display("  ft601: %0d writes refused, %0d of them right after a taken word, %0d long full spells", refused,
              refused_in_burst, long_blocks);

@@ -18,6 +18,7 @@ SPICB0_PIN = "AD3"
 CONTROL_PIN = "AB3"
 TIMEOUT = 300
 PAD_ROUTES = ROOT / "flow" / "full" / "pad_routes.py"
+FLOORPLAN = Path(__file__).resolve().parent / "probe_floorplan.py"
 # the route limits of usb_data[9] in the I/O budget
 PAD_LIMITS = (1.3, 2.5)
 
@@ -92,7 +93,7 @@ def main():
         pad_report.unlink(missing_ok=True)
         code, _ = run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7", "--seed", "1",
                        "--json", str(netlist), "--lpf", str(LPF), "--textcfg", str(config),
-                       "--post-route", str(PAD_ROUTES)], work / "pnr.log",
+                       "--pre-place", str(FLOORPLAN), "--post-route", str(PAD_ROUTES)], work / "pnr.log",
                       {"PAD_REPORT": str(pad_report), "PAD_LIMITS": f"pad[0]:{PAD_LIMITS[0]}:{PAD_LIMITS[1]}"})
         if code != 0 or not config.is_file():
             record(f"{case}_pnr", False, f"nextpnr rc {code}, see {work / 'pnr.log'}")
@@ -110,7 +111,8 @@ def main():
             planted = work / "pad_routes_planted.txt"
             planted.unlink(missing_ok=True)
             run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7", "--seed", "1",
-                 "--json", str(netlist), "--lpf", str(LPF), "--post-route", str(PAD_ROUTES)], work / "pnr_planted.log",
+                 "--json", str(netlist), "--lpf", str(LPF), "--pre-place", str(FLOORPLAN),
+                 "--post-route", str(PAD_ROUTES)], work / "pnr_planted.log",
                 {"PAD_REPORT": str(planted), "PAD_LIMITS": "pad[0]:0.05:0.05"})
             text = planted.read_text() if planted.is_file() else ""
             summary = re.search(r"^pad routes: (\d+) failed$", text, re.M)

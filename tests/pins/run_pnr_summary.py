@@ -100,7 +100,8 @@ def route_probe(build):
     crossings = build / "crossings.txt"
     crossings.write_text("")
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7", "--seed", "1",
-               "--json", str(netlist), "--lpf", str(LPF), "--post-route", str(POST_ROUTE),
+               "--json", str(netlist), "--lpf", str(LPF), "--pre-place", "tests/pins/probe_floorplan.py",
+               "--post-route", str(POST_ROUTE),
                "--report", str(out / "report.json"), "-l", str(out / "pnr.log")]
     (out / "pnr.command").write_text(" ".join(command) + "\n")
     environment = dict(os.environ, TMPDIR="/tmp", CROSSINGS=str(crossings),

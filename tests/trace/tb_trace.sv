@@ -269,12 +269,46 @@ module tb_trace;
     wait_status(1, 1'b1, 200, ok);
   endtask
 
-  task automatic reset_both();
+  task automatic reset_both(input real hold);
     core_rst_n = 1'b0;
     sdram_rst_n = 1'b0;
-    #100;
+    #(hold);
     core_rst_n = 1'b1;
     sdram_rst_n = 1'b1;
+  endtask
+
+  // power-up state of the record fifo pointers, which have no reset: each
+  // bank starts with its own write and read pointers, drawn from the seed
+  logic [10:0] bank0_write, bank1_write, bank0_read, bank1_read;
+
+  task power_up_pointers();
+    int state;
+    state = seed;
+    bank0_write = 11'($random(state));
+    bank1_write = 11'($random(state));
+    bank0_read = 11'($random(state));
+    bank1_read = 11'($random(state));
+    bank0_read = bank0_read ^ (bank0_read >> 1);
+    bank1_read = bank1_read ^ (bank1_read >> 1);
+    force dut.records.g_bank[0].u_bank.wptr = bank0_write;
+    force dut.records.g_bank[1].u_bank.wptr = bank1_write;
+    force dut.records.g_bank[0].u_bank.rptr_gray = bank0_read;
+    force dut.records.g_bank[1].u_bank.rptr_gray = bank1_read;
+    #1;
+    release dut.records.g_bank[0].u_bank.wptr;
+    release dut.records.g_bank[1].u_bank.wptr;
+    release dut.records.g_bank[0].u_bank.rptr_gray;
+    release dut.records.g_bank[1].u_bank.rptr_gray;
+  endtask
+
+  // board reset of 2 us from that state, both clocks running, then no capture
+  task automatic test_power_up();
+    logic [31:0] high_water;
+    bit ok;
+
+    wait_ready(ok);
+    reg_read(REG_HIGH_WATER, high_water);
+    check(ok && high_water == 0, $sformatf("power-up: HIGH_WATER %0d after the first reset", high_water));
   endtask
 
   task automatic wait_ready(output bit ok);
@@ -525,6 +559,11 @@ module tb_trace;
     $display("  %0d records presented during the reset, %0d counted as dropped", during, dropped);
     check(dropped > 0 && dropped <= during, "sdram reset: records during the reset counted as dropped");
 
+    // the mark was cleared just before the reset, and while the fifo is closed
+    // its pointers are cleared one side at a time, which is no fill
+    reg_read(REG_HIGH_WATER, value);
+    check(value <= 16, $sformatf("sdram reset: HIGH_WATER %0d after the reset", value));
+
     // the unit comes back and captures again
     reg_write(REG_STATUS, 32'hC);
     wait_ready(ok);
@@ -543,7 +582,7 @@ module tb_trace;
 
   // core reset alone in mid-capture: the ring freezes and stays readable
   task automatic test_core_reset();
-    logic [31:0] status, records;
+    logic [31:0] status, records, high_water;
     int errors;
     bit ok;
 
@@ -570,6 +609,8 @@ module tb_trace;
 
     wait_status(8, 1'b1, 200, ok);
     check(ok, "core reset: the frozen ring is present again");
+    reg_read(REG_HIGH_WATER, high_water);
+    check(high_water == 0, $sformatf("core reset: HIGH_WATER %0d after the reset", high_water));
     reg_read(REG_RECORDS, records);
     $display("  %0d records offered before the reset, %0d in the ring", offered_count, records);
     check(records > 0 && records <= offered_count, "core reset: ring holds a prefix of the capture");
@@ -630,7 +671,12 @@ module tb_trace;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
-    reset_both();
+    if ($test$plusargs("reset")) begin
+      power_up_pointers();
+      reset_both(2000.0);
+    end else begin
+      reset_both(100.0);
+    end
 
     if ($test$plusargs("rate")) begin
       test_rate();
@@ -638,6 +684,7 @@ module tb_trace;
     end else if ($test$plusargs("wrap")) begin
       test_wrap();
     end else if ($test$plusargs("reset")) begin
+      test_power_up();
       test_sdram_reset();
       test_core_reset();
       test_reset_in_readback(1'b0);

@@ -12,7 +12,7 @@ module usb_pads_probe #(
 );
 
   rdoq_usb_pads #(.WIDTH(2), .SLOTS(16), .FABRIC_BITS(FABRIC_BITS)) pads (
-    .clk,
+    .clk, .arst_n(feed_reset_n),
     .usb_data(pad), .drive(),
     .command_drive, .command_index,
     .feed_reset_n, .feed_load, .feed_data,

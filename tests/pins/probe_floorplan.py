@@ -1,0 +1,28 @@
+# The full image keeps the fabric registers of usb_data[9] in the usb_ad3 box of
+# its floorplan. The probe puts those of pad[0] in the same box, read from the
+# floorplan script so that the two cannot differ.
+import ast
+import os
+import re
+
+here = os.path.dirname(os.path.abspath(__file__))
+floorplan = open(os.path.join(here, "..", "..", "flow", "full", "floorplan.py")).read()
+regions = ast.literal_eval(re.search(r"^REGIONS = (\[.*?^\])", floorplan, re.S | re.M).group(1))
+box = [region for region in regions if region[0] == "usb_ad3"]
+if len(box) != 1:
+    raise SystemExit("probe floorplan: no usb_ad3 region in the floorplan script")
+_, _, x0, y0, x1, y1 = box[0]
+ctx.createRectangularRegion("usb_ad3", x0, y0, x1, y1)
+
+placed = 0
+walk = iter(ctx.cells)
+while True:
+    try:
+        entry = next(walk)
+    except StopIteration:
+        break
+    if entry.first.startswith("pads.pad[0].fabric."):
+        ctx.constrainCellToRegion(entry.first, "usb_ad3")
+        placed += 1
+# the io_cell case has none
+print(f"probe floorplan: {placed} cells in usb_ad3 ({x0}, {y0}) to ({x1}, {y1})")
