@@ -10,7 +10,14 @@ RTL_ALL := $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/mem/*.sv) 
 RTL := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 PRIMITIVES := $(wildcard $(ROOT)/sim/ecp5/*.v)
 SCENARIOS ?= clean matched faults drift full_rate_4x4 table_commit short_stop clock_stop resets stall_256 trace registers \
-             trace_wrap trace_usb_reset inject single_overflow single_overflow_onset
+             trace_wrap trace_usb_reset inject single_overflow single_overflow_onset rx_stop_in_release \
+             short_blocks_behind_long $(POWER_UP_SCENARIOS)
+
+# a name.n runs scenario name from the random power-up state of Verilator seed n
+POWER_UP_SCENARIOS := $(foreach seed,1 2 3 4,usb_reset_strobes.$(seed) trace_high_water_reset.$(seed)) \
+                      usb_reset_late_clock.1 usb_reset_late_clock.2
+RUN_SCENARIO = run={}; name=$${run%%.*}; power_up=; \
+  [ "$$name" = "$$run" ] || power_up="+verilator+rand+reset+2 +verilator+seed+$${run\#\#*.}"
 
 VERILATOR_FLAGS := --binary --timing -j $(JOBS) --top-module tb_top -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --x-assign unique --x-initial unique -O2 $(addprefix -I,$(sort $(dir $(RTL)))) \
@@ -30,13 +37,15 @@ $(BUILD)/tb_top: tb_top.sv tb_sdram.sv tb_dpi.cpp $(RTL) $(PRIMITIVES) $(MODEL_L
 
 check: $(BUILD)/tb_top
 	@printf '%s\n' $(SCENARIOS) | xargs -P $(JOBS) -I{} sh -c \
-	  'timeout 1500 $(BUILD)/tb_top +scenario={} +seed=1 > $(BUILD)/{}.log 2>&1; echo $$? > $(BUILD)/{}.code'
+	  '$(RUN_SCENARIO); timeout 1500 $(BUILD)/tb_top +scenario=$$name +seed=1 $$power_up > $(BUILD)/{}.log 2>&1; \
+	  echo $$? > $(BUILD)/{}.code'
 	@passed=0; failed=0; known=0; \
 	for scenario in $(SCENARIOS); do \
+	  name=$${scenario%%.*}; \
 	  if [ "$$(cat $(BUILD)/$$scenario.code)" = 0 ]; then \
 	    passed=$$((passed + 1)); echo "scenario $$scenario: pass"; \
-	  elif grep -q "^$$scenario " known_misses.txt; then \
-	    known=$$((known + 1)); echo "scenario $$scenario: KNOWN MISS, $$(grep "^$$scenario " known_misses.txt | cut -d' ' -f2-)"; \
+	  elif grep -q "^$$name " known_misses.txt; then \
+	    known=$$((known + 1)); echo "scenario $$scenario: KNOWN MISS, $$(grep "^$$name " known_misses.txt | cut -d' ' -f2-)"; \
 	    grep -E "^FAIL|Error" $(BUILD)/$$scenario.log | head -4; \
 	  else \
 	    failed=$$((failed + 1)); echo "scenario $$scenario: FAIL"; grep -E "^FAIL|Error|fatal" $(BUILD)/$$scenario.log | head -8; \
@@ -68,11 +77,12 @@ $(COVERAGE)/tb_top: tb_top.sv tb_sdram.sv tb_dpi.cpp $(RTL) $(PRIMITIVES) $(MODE
 coverage: $(COVERAGE)/tb_top
 	rm -f $(COVERAGE)/*.dat $(COVERAGE)/*.code $(COVERAGE)/lines.txt
 	@printf '%s\n' $(SCENARIOS) | xargs -P $(JOBS) -I{} sh -c \
-	  'timeout 1500 $(COVERAGE)/tb_top +scenario={} +seed=1 +verilator+coverage+file+$(COVERAGE)/{}.dat \
-	  > $(COVERAGE)/{}.log 2>&1; echo $$? > $(COVERAGE)/{}.code'
+	  '$(RUN_SCENARIO); timeout 1500 $(COVERAGE)/tb_top +scenario=$$name +seed=1 $$power_up \
+	  +verilator+coverage+file+$(COVERAGE)/{}.dat > $(COVERAGE)/{}.log 2>&1; echo $$? > $(COVERAGE)/{}.code'
 	@failed=0; for scenario in $(SCENARIOS); do \
+	  name=$${scenario%%.*}; \
 	  if [ "$$(cat $(COVERAGE)/$$scenario.code)" = 0 ]; then echo "scenario $$scenario: pass"; \
-	  elif grep -q "^$$scenario " known_misses.txt; then echo "scenario $$scenario: KNOWN MISS, counted"; \
+	  elif grep -q "^$$name " known_misses.txt; then echo "scenario $$scenario: KNOWN MISS, counted"; \
 	  else failed=$$((failed + 1)); echo "scenario $$scenario: FAIL"; \
 	    grep -E "^FAIL|Error|fatal" $(COVERAGE)/$$scenario.log | head -8; fi; \
 	done; test $$failed -eq 0

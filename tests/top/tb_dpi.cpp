@@ -9,6 +9,7 @@
 #include <functional>
 #include <map>
 #include <memory>
+#include <set>
 #include <tuple>
 #include <string>
 #include <vector>
@@ -37,6 +38,43 @@ enum Command {
     HostRaw = 17,
     UsbStopNs = 18,
     TraceRefused = 19,
+    PushFrom = 24,
+    UpstreamStopDue = 25,
+    ArmStop = 26,
+    Chunks = 27,
+};
+
+// tb_power_up flags
+enum PowerUp {
+    LongReset = 1,
+    UsbClockLate = 2,
+    UpstreamOff = 4,
+    HostReady = 8,
+    ResetEdges = 16,
+};
+
+// an upstream clock stop: words fetched up to sent_size, of which wire_words went on the wire
+struct Halt {
+    size_t sent_size;
+    uint64_t wire_words;
+};
+
+// a block as the upstream built it, and whether it left whole and was accepted
+struct WireBlock {
+    int candidate = 0;
+    int rep = 0;
+    uint16_t seq = 0;
+    int length = 0;
+    size_t header = 0;
+    bool whole = false;
+    bool accepted = false;
+};
+
+// where an input TU went: its upstream epoch and stamped tag, and the block of its descriptor
+struct TuFate {
+    int epoch = -1;
+    uint16_t tag = 0;
+    int block = -1;
 };
 
 enum Expect { Store, Equal, NotZero, Same };
@@ -118,6 +156,28 @@ struct Bench {
     size_t trace_abandoned = 0;
     size_t trace_tail = 0;
     uint32_t ring_words = 0;
+
+    // upstream clock stops, blocks accepted by the receive check, restarts seen downstream
+    std::vector<Halt> halts;
+    std::set<std::tuple<int, int, int>> accepted;
+    std::set<uint16_t> outbound[2];
+    std::vector<size_t> downstream_restarts[2];
+    uint64_t downstream_restart_count = 0;
+    size_t recovery_from[2] = {0, 0};
+    bool plant_drop = false;
+
+    // a stop a set number of words after the trailer of the next block of one candidate
+    int stop_candidate = -1;
+    uint64_t stop_words = 0;
+    uint64_t stop_at = 0;
+    size_t parse_left = 0;
+
+    // blocks of candidate 0 built one per chunk, each pushed once the transmitter is idle
+    std::vector<std::vector<std::vector<LinkWord>>> rounds;
+    std::deque<std::vector<LinkWord>> chunks;
+
+    int power_up = 0;
+    std::map<std::string, int> usb_faults;
 };
 
 Bench *bench = nullptr;
@@ -176,25 +236,41 @@ struct OutputTu {
     RecordFields record;
     std::vector<uint64_t> words;
     bool downstream_gap = false;
+    // first output after a restart of the transmit link, and a TU that the restart cut
+    bool after_restart = false;
+    bool cut = false;
 };
 
-std::vector<OutputTu> split(const std::vector<LinkWord> &words) {
+std::vector<OutputTu> split(const std::vector<LinkWord> &words, const std::vector<size_t> &restarts = {}) {
     std::vector<OutputTu> tus;
-    for (const LinkWord &word : words) {
+    size_t next_restart = 0;
+    bool restarted = false;
+    for (size_t index = 0; index < words.size(); index++) {
+        const LinkWord &word = words[index];
+        while (next_restart < restarts.size() && restarts[next_restart] <= index) {
+            restarted = true;
+            next_restart++;
+        }
         if (word.lost) {
             // a gap seen by the downstream receiver, not a lost record of the device
             OutputTu gap;
             gap.record.tag = uint16_t(word.data >> 48);
             gap.record.cost_mantissa = int32_t(word.data & 0xFFFF);
             gap.downstream_gap = true;
+            gap.after_restart = restarted;
+            restarted = false;
             tus.push_back(gap);
             continue;
         }
         if (word.sot) {
-            tus.push_back({decode_record(word.data), {}, false});
+            tus.push_back({decode_record(word.data), {}, false, restarted, false});
+            restarted = false;
         }
-        if (!tus.empty())
+        if (!tus.empty()) {
             tus.back().words.push_back(word.data);
+            if (word.dmg && !tus.back().record.damaged)
+                tus.back().cut = true;
+        }
     }
     return tus;
 }
@@ -205,31 +281,20 @@ std::vector<uint64_t> expected_for(const InputTu &input, const RecordFields &rec
     return output_words(result, record.raster, false, record.epoch);
 }
 
-// tolerant runs match TUs by content, because a restart renumbers the tags
+// every TU in tag order with the tables of its epoch, for a run without losses
 void compare_candidate(int candidate) {
     std::vector<OutputTu> outputs = split(bench->downstream.output(candidate));
     const std::vector<InputTu> &inputs = bench->inputs[candidate];
     std::string prefix = "candidate " + std::to_string(candidate) + " ";
     size_t next = 0;
     size_t exact = 0;
-    size_t tail = inputs.size() - inputs.size() / 4;
-    size_t tail_seen = 0;
     int last_epoch = 0;
     size_t epoch_count[4] = {0, 0, 0, 0};
 
     for (const OutputTu &output : outputs) {
         const RecordFields &record = output.record;
-        if (output.downstream_gap) {
-            check(bench->tolerant, prefix + "tags missing at the output link from " + std::to_string(record.tag) +
-                             ", " + std::to_string(record.cost_mantissa) + " TUs");
-            continue;
-        }
-        if (record.lost) {
-            check(bench->tolerant, prefix + "no loss expected, tag " + std::to_string(record.tag));
-            continue;
-        }
-        if (record.damaged) {
-            check(bench->tolerant, prefix + "damaged TU, tag " + std::to_string(record.tag));
+        if (output.downstream_gap || record.lost || record.damaged) {
+            check(false, prefix + "no loss or damage expected, tag " + std::to_string(record.tag));
             continue;
         }
         int epoch = record.epoch;
@@ -238,44 +303,292 @@ void compare_candidate(int candidate) {
         epoch_count[std::min(epoch, 3)]++;
         check(epoch < int(bench->epochs.size()), prefix + "epoch in range");
 
-        size_t found = inputs.size();
-        std::vector<uint64_t> expected;
-        size_t limit = bench->tolerant ? std::min(inputs.size(), next + 400) : std::min(inputs.size(), next + 1);
-        for (size_t index = next; index < limit; index++) {
-            expected = expected_for(inputs[index], record);
-            expected[0] = (expected[0] & 0x0000FFFFFFFFFFFFull) | uint64_t(record.tag) << 48;
-            if (expected == output.words && (bench->tolerant || inputs[index].desc.tag == record.tag)) {
-                found = index;
-                break;
-            }
+        bool same = next < inputs.size() && inputs[next].desc.tag == record.tag &&
+                    expected_for(inputs[next], record) == output.words;
+        check(same, prefix + "levels and record of tag " + std::to_string(record.tag));
+        if (!same && bench->failed < 20 && next < inputs.size()) {
+            std::vector<uint64_t> expected = expected_for(inputs[next], record);
+            std::printf("  expected %zu words, got %zu; record expected %016llx got %016llx\n", expected.size(),
+                        output.words.size(), (unsigned long long)expected[0], (unsigned long long)output.words[0]);
         }
-        check(found < inputs.size(), prefix + "levels and record match an input TU, tag " + std::to_string(record.tag));
-        if (found == inputs.size()) {
-            if (bench->failed < 20 && next < inputs.size()) {
-                expected = expected_for(inputs[next], record);
-                std::printf("  next input expected %zu words, got %zu; record expected %016llx got %016llx\n",
-                            expected.size(), output.words.size(), (unsigned long long)expected[0],
-                            (unsigned long long)output.words[0]);
-            }
-            continue;
-        }
-        next = found + 1;
-        exact++;
-        if (found >= tail)
-            tail_seen++;
+        next++;
+        exact += same;
     }
     if (bench->per_epoch) {
         check(epoch_count[1] > 0, prefix + "TUs after the commit use the new tables");
         std::printf("%s: candidate %d, %zu TUs at epoch 0, %zu at epoch 1\n", bench->scenario.c_str(),
                     candidate, epoch_count[0], epoch_count[1]);
     }
-    if (bench->tolerant) {
-        check(tail_seen == inputs.size() - tail, prefix + "last quarter delivered exactly");
-    } else {
-        check(next == inputs.size(), prefix + "every TU delivered");
-    }
+    check(next == inputs.size(), prefix + "every TU delivered");
     std::printf("%s: candidate %d, %zu TUs sent, %zu records out, %zu exact\n",
                 bench->scenario.c_str(), candidate, inputs.size(), outputs.size(), exact);
+}
+
+// A block whose trailer went on the wire this many words before a clock stop has passed the
+// receive pipeline by the stop. The check accepts a block 13 words after its trailer leaves the
+// upstream.
+const size_t kPipelineWords = 32;
+
+bool is_header(uint64_t word) {
+    return (word >> 48) == kHeaderSync && encode_header(decode_header(word)) == word;
+}
+
+// The words sent, walked block by block against the inputs, give each input TU its upstream
+// epoch, its stamped tag and the block that carried its descriptor. A block's payload left the
+// transmitter's queue when the block was built, whether or not a clock stop cut it on the wire,
+// and a restart drops the rest of a TU that was partly built.
+std::vector<WireBlock> walk_upstream(std::vector<TuFate> (&fates)[2]) {
+    const std::vector<uint64_t> &sent = bench->sent;
+    std::vector<WireBlock> blocks;
+    std::vector<size_t> wire_end;
+    uint64_t offset = 0;
+    for (const Halt &halt : bench->halts) {
+        wire_end.push_back(std::min<size_t>(size_t(halt.wire_words + offset), halt.sent_size));
+        offset = halt.sent_size - halt.wire_words;
+    }
+    wire_end.push_back(sent.size());
+
+    size_t next[2] = {0, 0};
+    size_t left[2] = {0, 0};
+    uint16_t tag[2] = {0, 0};
+    for (int candidate = 0; candidate < 2; candidate++)
+        fates[candidate].assign(bench->inputs[candidate].size(), TuFate());
+    int epoch = 0;
+    bool in_step = true;
+    size_t index = 0;
+    while (index < sent.size()) {
+        size_t segment_end = size_t(epoch) < bench->halts.size() ? bench->halts[size_t(epoch)].sent_size : sent.size();
+        if (index >= segment_end) {
+            for (int candidate = 0; candidate < 2; candidate++) {
+                left[candidate] = 0;
+                tag[candidate] = 0;
+            }
+            epoch++;
+            continue;
+        }
+        if (!is_header(sent[index])) {
+            index++;
+            continue;
+        }
+        BlockHeader header = decode_header(sent[index]);
+        int candidate = header.candidate;
+        WireBlock block;
+        block.candidate = candidate;
+        block.rep = header.rep;
+        block.seq = header.seq;
+        block.length = header.length;
+        block.header = index;
+        size_t trailer = index + size_t(header.length) + 1;
+        block.whole = trailer + kPipelineWords < wire_end[size_t(epoch)];
+        block.accepted = bench->accepted.count({candidate, header.rep, header.seq}) != 0;
+        int number = int(blocks.size());
+        blocks.push_back(block);
+
+        const std::vector<InputTu> &inputs = bench->inputs[candidate];
+        int first = kNoFirst;
+        for (int word = 0; word < header.length; word++) {
+            if (left[candidate] == 0) {
+                if (next[candidate] >= inputs.size()) {
+                    in_step = false;
+                    break;
+                }
+                TuFate &fate = fates[candidate][next[candidate]];
+                fate.epoch = epoch;
+                fate.tag = tag[candidate]++;
+                fate.block = number;
+                if (first == kNoFirst)
+                    first = word;
+                size_t position = index + 1 + size_t(word);
+                uint64_t descriptor = (inputs[next[candidate]].words[0] & 0x0000FFFFFFFFFFFFull) |
+                                      uint64_t(fate.tag) << 48;
+                if (position < segment_end && sent[position] != descriptor)
+                    in_step = false;
+                left[candidate] = inputs[next[candidate]].words.size();
+                next[candidate]++;
+            }
+            left[candidate]--;
+        }
+        if (first != header.first)
+            in_step = false;
+        index = std::min(trailer + 1, segment_end);
+    }
+    static const bool dump = std::getenv("TB_DUMP") != nullptr;
+    if (dump)
+        for (const WireBlock &block : blocks)
+            std::printf("walk block cand %d rep %d seq %u len %d header %zu whole %d accepted %d\n", block.candidate,
+                        block.rep, unsigned(block.seq), block.length, block.header, block.whole, block.accepted);
+    if (dump)
+        for (const Halt &halt : bench->halts)
+            std::printf("walk halt sent %zu wire %llu\n", halt.sent_size, (unsigned long long)halt.wire_words);
+    check(in_step, "the words sent follow the input TUs block by block");
+    return blocks;
+}
+
+std::string tag_ranges(const std::vector<size_t> &indexes, const std::vector<TuFate> &fates,
+                       const std::vector<WireBlock> &blocks) {
+    std::string text;
+    int shown = 0;
+    auto accepted_at = [&](size_t n) { return fates[n].block >= 0 && blocks[size_t(fates[n].block)].accepted; };
+    for (size_t n = 0; n < indexes.size();) {
+        size_t end = n;
+        while (end + 1 < indexes.size() && indexes[end + 1] == indexes[end] + 1 &&
+               fates[indexes[end + 1]].epoch == fates[indexes[n]].epoch &&
+               accepted_at(indexes[end + 1]) == accepted_at(indexes[n]))
+            end++;
+        if (shown++ < 8) {
+            const TuFate &fate = fates[indexes[n]];
+            char range[160];
+            bool accepted = accepted_at(indexes[n]);
+            std::snprintf(range, sizeof range, "%s inputs %zu to %zu (epoch %d, tags %u to %u, %s)",
+                          text.empty() ? "" : ";", indexes[n], indexes[end], fate.epoch, unsigned(fate.tag),
+                          unsigned(fates[indexes[end]].tag),
+                          accepted ? "block accepted by the receive check" : "block not accepted");
+            text += range;
+        }
+        n = end + 1;
+    }
+    return text;
+}
+
+// Each input TU whose descriptor block left the upstream whole, or was accepted by the receive
+// check, must leave exact, completed as damaged, named by a lost report of the device, or fall
+// in the downstream tag gap that follows a restart of the transmit link. Outputs are matched by
+// tag within the upstream epoch, which a tag that goes back or a record that only matches the
+// next epoch's input advances.
+void account_candidate(int candidate, const std::vector<TuFate> &fates, const std::vector<WireBlock> &blocks) {
+    std::vector<OutputTu> outputs = split(bench->downstream.output(candidate), bench->downstream_restarts[candidate]);
+    const std::vector<InputTu> &inputs = bench->inputs[candidate];
+    std::string prefix = "candidate " + std::to_string(candidate) + " ";
+    int epochs = int(bench->halts.size()) + 1;
+
+    std::vector<std::map<uint16_t, size_t>> by_tag(static_cast<size_t>(epochs));
+    for (size_t n = 0; n < fates.size(); n++)
+        if (fates[n].epoch >= 0)
+            by_tag[size_t(fates[n].epoch)][fates[n].tag] = n;
+    auto find = [&](int epoch, uint16_t tag) -> size_t {
+        if (epoch >= epochs)
+            return inputs.size();
+        auto found = by_tag[size_t(epoch)].find(tag);
+        return found == by_tag[size_t(epoch)].end() ? inputs.size() : found->second;
+    };
+    auto matches = [&](int epoch, const OutputTu &output) {
+        size_t n = find(epoch, output.record.tag);
+        if (n == inputs.size())
+            return false;
+        std::vector<uint64_t> expected = expected_for(inputs[n], output.record);
+        expected[0] = (expected[0] & 0x0000FFFFFFFFFFFFull) | uint64_t(output.record.tag) << 48;
+        return expected == output.words;
+    };
+
+    enum { Missing, Exact, Damaged, Lost, Gap };
+    std::vector<int> state(inputs.size(), Missing);
+    size_t unknown = 0, twice = 0, differ = 0;
+    auto mark = [&](size_t n, int outcome) {
+        if (n == inputs.size()) {
+            unknown++;
+        } else if (state[n] != Missing) {
+            twice++;
+        } else {
+            state[n] = outcome;
+        }
+    };
+    bool planted = !bench->plant_drop || candidate != 0;
+    int epoch = 0;
+    int last_end = -1;
+    int last_epoch = 0;
+    for (const OutputTu &output : outputs) {
+        const RecordFields &record = output.record;
+        if (output.downstream_gap) {
+            // only results that had reached the outbound bridge, after the last output before the restart
+            if (output.after_restart)
+                for (int tag = std::max(int(record.tag), last_end + 1); tag < record.tag + record.cost_mantissa; tag++) {
+                    size_t n = find(epoch, uint16_t(tag));
+                    if (n < inputs.size() && state[n] == Missing && bench->outbound[candidate].count(uint16_t(tag)))
+                        state[n] = Gap;
+                }
+            continue;
+        }
+        int start = record.tag;
+        int end = record.lost ? start + record.cost_mantissa - 1 : start;
+        bool whole = !record.lost && !record.damaged && !output.cut;
+        while (epoch + 1 < epochs &&
+               (start <= last_end || (find(epoch, record.tag) == inputs.size() && find(epoch + 1, record.tag) < inputs.size()) ||
+                (whole && !matches(epoch, output) && matches(epoch + 1, output)))) {
+            epoch++;
+            last_end = -1;
+        }
+        check(start > last_end, prefix + "tags in order within an upstream epoch, tag " + std::to_string(start));
+        last_end = end;
+
+        if (record.lost) {
+            for (int tag = start; tag <= end; tag++)
+                mark(find(epoch, uint16_t(tag)), Lost);
+            continue;
+        }
+        if (!whole) {
+            mark(find(epoch, record.tag), Damaged);
+            continue;
+        }
+        check(record.epoch >= last_epoch, prefix + "table epoch never goes back, tag " + std::to_string(start));
+        last_epoch = record.epoch;
+        size_t n = find(epoch, record.tag);
+        if (n < inputs.size() && !matches(epoch, output)) {
+            differ++;
+            check(false, prefix + "levels and record of input " + std::to_string(n) + ", tag " + std::to_string(start));
+            continue;
+        }
+        if (!planted && n < inputs.size() && n >= inputs.size() / 4 && n < bench->recovery_from[candidate] &&
+            fates[n].block >= 0 && blocks[size_t(fates[n].block)].accepted) {
+            planted = true;
+            std::printf("%s: planted drop of input %zu of candidate %d from the comparison\n", bench->scenario.c_str(),
+                        n, candidate);
+            continue;
+        }
+        mark(n, Exact);
+    }
+    check(planted, "planted drop made");
+
+    size_t count[5] = {0, 0, 0, 0, 0};
+    size_t free_to_miss = 0, recovery = 0, recovery_exact = 0;
+    std::vector<size_t> unaccounted;
+    for (size_t n = 0; n < inputs.size(); n++) {
+        const TuFate &fate = fates[n];
+        bool required = fate.block >= 0 && (blocks[size_t(fate.block)].whole || blocks[size_t(fate.block)].accepted);
+        check(fate.block >= 0, prefix + "input " + std::to_string(n) + " sent");
+        count[state[n]]++;
+        if (state[n] == Missing && required)
+            unaccounted.push_back(n);
+        else if (state[n] == Missing)
+            free_to_miss++;
+        if (n >= bench->recovery_from[candidate]) {
+            recovery++;
+            recovery_exact += state[n] == Exact;
+        }
+    }
+    check(unknown == 0, prefix + "every output names a TU sent, " + std::to_string(unknown) + " do not");
+    check(twice == 0, prefix + "no TU accounted for twice, " + std::to_string(twice) + " are");
+    check(unaccounted.empty(), prefix + "every TU exact, damaged, reported lost or in a transmit restart's gap, " +
+                                   std::to_string(unaccounted.size()) + " unaccounted:" +
+                                   tag_ranges(unaccounted, fates, blocks));
+    check(recovery_exact == recovery, prefix + "every TU after the recovery exact, " + std::to_string(recovery_exact) +
+                                          " of " + std::to_string(recovery));
+    std::printf("%s: candidate %d, %zu TUs sent, %zu outputs, %zu exact, %zu damaged, %zu reported lost, %zu in a "
+                "transmit restart's gap, %zu unaccounted, %zu cut at the upstream and not accepted, %zu differ\n",
+                bench->scenario.c_str(), candidate, inputs.size(), outputs.size(), count[Exact], count[Damaged],
+                count[Lost], count[Gap], unaccounted.size(), free_to_miss, differ);
+}
+
+void account_finish() {
+    std::vector<TuFate> fates[2];
+    std::vector<WireBlock> blocks = walk_upstream(fates);
+    for (int candidate = 0; candidate < 2; candidate++)
+        account_candidate(candidate, fates[candidate], blocks);
+    if (bench->scenario == "rx_stop_in_release") {
+        int block = fates[0].size() > 511 ? fates[0][500].block : -1;
+        bool single = block >= 0 && blocks[size_t(block)].length == 60 && fates[0][511].block == block;
+        check(single, "tags 500 to 511 of candidate 0 in one block of 60 words");
+        check(single && blocks[size_t(block)].accepted, "that block accepted by the receive check before the stop");
+    }
 }
 
 // every TU of the device's output against the model run over the words actually sent
@@ -1382,6 +1695,98 @@ void own_finish() {
     }
 }
 
+// cases for defects seen at the pins
+int pin_case_setup(const std::string &name, uint32_t seed) {
+    std::mt19937 random(seed);
+    TxConfig config;
+    config.policy.kind = BlockPolicy::Fixed;
+
+    if (name == "rx_stop_in_release") {
+        // 500 TUs of candidate 0, then tags 500 to 511 in one 60-word block; the upstream clock
+        // stops 15 to 60 words after its trailer and returns 5 us later
+        config.policy.idle_words = 40;
+        bench->transmitter = LinkTransmitter(config);
+        bench->tolerant = true;
+        add_link_tus(0, StimulusKind::Small, seed, 536);
+        add_link_tus(1, StimulusKind::Small, seed + 1, 24);
+        bench->recovery_from[0] = 512;
+        uint64_t after_trailer = 15 + random() % 46;
+        bench->steps = {{WaitAligned, 1000000}, {PushFrom, 500}, {WaitNs, 60000},
+                        {ArmStop, int64_t(after_trailer)}, {PushFrom, 12}, {UpstreamStopDue, 5000},
+                        {UpstreamRestart, 0}, {WaitAligned, 2000000}, {WaitNs, 20000},
+                        {Push, 0}, {WaitDone, 3000000}};
+        std::printf("%s: upstream clock stops %llu words after the trailer\n", name.c_str(),
+                    (unsigned long long)after_trailer);
+        return 0;
+    }
+
+    if (name == "short_blocks_behind_long") {
+        // each 32x32 TU of candidate 0: a first block of 200 to 249 words, 4 to 8 blocks of 1 to
+        // 3 words at once behind it, then the rest
+        bench->transmitter = LinkTransmitter(config);
+        StimulusConfig stimulus;
+        stimulus.seed = seed;
+        stimulus.tus = 64;
+        std::vector<Tu> tus = generate(stimulus)[0];
+        bench->steps = {{WaitAligned, 1000000}};
+        for (Tu &tu : tus) {
+            if (tu.desc.log2_size != 5 || bench->inputs[0].size() == 6)
+                continue;
+            tu.desc.tag = uint16_t(bench->inputs[0].size());
+            InputTu input{tu.desc, tu_payload(tu)};
+            std::vector<LinkWord> words = tu_words(input.words);
+            std::vector<size_t> lengths(1);
+            size_t shorts = 4 + random() % 5, short_words = 0;
+            for (size_t n = 0; n < shorts; n++) {
+                lengths.push_back(1 + random() % 3);
+                short_words += lengths.back();
+            }
+            size_t longest = std::min<size_t>(249, words.size() - 1 - short_words);
+            lengths[0] = 200 + random() % (longest - 199);
+            std::vector<std::vector<LinkWord>> chunks;
+            size_t position = 0;
+            for (size_t length : lengths) {
+                chunks.emplace_back(words.begin() + long(position), words.begin() + long(position + length));
+                position += length;
+            }
+            chunks.emplace_back(words.begin() + long(position), words.end());
+            bench->steps.push_back({Chunks, int64_t(bench->rounds.size())});
+            bench->steps.push_back({WaitNs, 15000});
+            bench->rounds.push_back(chunks);
+            bench->inputs[0].push_back(input);
+        }
+        bench->steps.push_back({WaitDone, 100000});
+        read_equal(0x0115, 0, kRxDomain);
+        read_equal(0x0118, 0, kRxDomain);
+        bench->steps.push_back({WaitHost, 100000});
+        return 0;
+    }
+
+    if (name == "usb_reset_strobes" || name == "usb_reset_late_clock") {
+        // eight ECHO commands wait in the FT601 from power-up, with room for the answers
+        bench->transmitter = LinkTransmitter(config);
+        bench->power_up = LongReset | HostReady | ResetEdges | (name == "usb_reset_late_clock" ? UsbClockLate : 0);
+        bench->timed = true;
+        for (uint32_t n = 0; n < 8; n++) {
+            bench->host_out.push_back(0x5EC00000u | n);
+            bench->raw_responses.push_back(0x5EC00000u | n);
+        }
+        bench->steps = {{WaitHost, 200000}, {WaitNs, 10000}};
+        return 0;
+    }
+
+    if (name == "trace_high_water_reset") {
+        // every clock but the receive clock runs; HIGH_WATER read with no capture
+        bench->transmitter = LinkTransmitter(config);
+        bench->power_up = LongReset | UpstreamOff | ResetEdges;
+        bench->steps = {{WaitNs, 20000}};
+        read_equal(0x040A, 0);
+        bench->steps.push_back({WaitHost, 100000});
+        return 0;
+    }
+    return -1;
+}
+
 }  // namespace
 
 extern "C" {
@@ -1393,6 +1798,8 @@ int tb_setup(const char *scenario, int seed, int tus) {
     bench->epochs.push_back(default_tables());
     std::string name = scenario;
     if (own_setup(name, uint32_t(seed)) == 0)
+        return 0;
+    if (pin_case_setup(name, uint32_t(seed)) == 0)
         return 0;
 
     TxConfig config;
@@ -1520,6 +1927,8 @@ int tb_setup(const char *scenario, int seed, int tus) {
     // traffic starts once the receiver has trained on the preamble; runs with
     // a disturbance keep their last quarter back until the link has recovered
     if (bench->tolerant) {
+        for (int candidate = 0; candidate < 2; candidate++)
+            bench->recovery_from[candidate] = bench->inputs[candidate].size() - bench->inputs[candidate].size() / 4;
         bench->steps.push_back({WaitNs, 20000});
         bench->steps.push_back({WaitAligned, 2000000});
         bench->steps.push_back({Push, 0});
@@ -1533,13 +1942,61 @@ int tb_setup(const char *scenario, int seed, int tus) {
 }
 
 uint64_t tb_upstream_word() {
+    if (!bench->chunks.empty() && !bench->transmitter.busy()) {
+        bench->transmitter.push(0, bench->chunks.front());
+        bench->chunks.pop_front();
+    }
     uint64_t word = bench->transmitter.next();
+
+    // the trailer of the watched block sets the stop
+    if (bench->parse_left > 0) {
+        bench->parse_left--;
+    } else if (is_header(word)) {
+        BlockHeader header = decode_header(word);
+        bench->parse_left = size_t(header.length) + 1;
+        if (header.candidate == bench->stop_candidate && bench->stop_at == 0)
+            bench->stop_at = bench->sent.size() + bench->parse_left + 1 + bench->stop_words;
+    }
     bench->sent.push_back(word);
     return word;
 }
 
-void tb_upstream_restart() {
+int tb_stop_due(int64_t wire_words) {
+    return bench->stop_at != 0 && uint64_t(wire_words) >= bench->stop_at;
+}
+
+void tb_upstream_restart(int64_t wire_words) {
+    bench->halts.push_back({bench->sent.size(), uint64_t(wire_words)});
+    bench->parse_left = 0;
     bench->transmitter.restart();
+}
+
+void tb_accepted(int candidate, int rep, int seq) {
+    bench->accepted.insert({candidate, rep, seq});
+}
+
+void tb_outbound(int candidate, uint64_t word) {
+    RecordFields record = decode_record(word);
+    int count = record.lost ? record.cost_mantissa : 1;
+    for (int n = 0; n < count; n++)
+        bench->outbound[candidate].insert(uint16_t(record.tag + n));
+}
+
+void tb_plant_drop() {
+    bench->plant_drop = true;
+}
+
+int tb_power_up() {
+    return bench->power_up;
+}
+
+// the first of each kind fails at once, and the finish gives the count
+void tb_usb_reset_fault(const char *name, double time_us) {
+    if (bench->usb_faults[name]++ == 0) {
+        char text[120];
+        std::snprintf(text, sizeof text, "%s at %.3f us, while the usb domain is in reset", name, time_us);
+        check(false, text);
+    }
 }
 
 void tb_downstream_word(uint64_t word) {
@@ -1548,6 +2005,11 @@ void tb_downstream_word(uint64_t word) {
     if (dump && count++ < 40000)
         std::printf("down %016llx\n", (unsigned long long)word);
     bench->downstream.push(word);
+    if (bench->downstream.counters().restarts != bench->downstream_restart_count) {
+        bench->downstream_restart_count = bench->downstream.counters().restarts;
+        for (int candidate = 0; candidate < 2; candidate++)
+            bench->downstream_restarts[candidate].push_back(bench->downstream.output(candidate).size());
+    }
 }
 
 int tb_host_busy() {
@@ -1644,6 +2106,9 @@ void tb_stall_seen() {
 
 int tb_command(uint64_t *argument) {
     while (!bench->steps.empty() && (bench->steps.front().command == Push ||
+                                     bench->steps.front().command == PushFrom ||
+                                     bench->steps.front().command == ArmStop ||
+                                     bench->steps.front().command == Chunks ||
                                      bench->steps.front().command == HostWrite ||
                                      bench->steps.front().command == HostRead ||
                                      bench->steps.front().command == HostRaw ||
@@ -1653,6 +2118,29 @@ int tb_command(uint64_t *argument) {
         Step host = bench->steps.front();
         if (own_step(host.command)) {
             run_own_step(host);
+            bench->steps.pop_front();
+            continue;
+        }
+        if (host.command == PushFrom) {
+            int candidate = int(host.argument >> 32);
+            auto &pending = bench->pending[candidate];
+            size_t count = std::min(pending.size(), size_t(host.argument & 0xFFFFFFFF));
+            for (size_t n = 0; n < count; n++)
+                bench->transmitter.push(candidate, pending[n]);
+            pending.erase(pending.begin(), pending.begin() + long(count));
+            bench->steps.pop_front();
+            continue;
+        }
+        if (host.command == ArmStop) {
+            bench->stop_candidate = int(host.argument >> 32);
+            bench->stop_words = uint64_t(host.argument & 0xFFFFFFFF);
+            bench->stop_at = 0;
+            bench->steps.pop_front();
+            continue;
+        }
+        if (host.command == Chunks) {
+            for (const auto &chunk : bench->rounds[size_t(host.argument)])
+                bench->chunks.push_back(chunk);
             bench->steps.pop_front();
             continue;
         }
@@ -1842,6 +2330,9 @@ int tb_finish() {
     if (bench->scenario == "resets")
         check(bench->read_values.count("0000") && bench->read_values["0000"] == 0x52444F51,
               "ID read after the usb reset");
+    for (const auto &fault : bench->usb_faults)
+        std::printf("%s: %s %d times while the usb domain was in reset\n", bench->scenario.c_str(),
+                    fault.first.c_str(), fault.second);
     if (bench->timed) {
         check(bench->reads.empty(), "every register read answered");
         check(bench->accesses.empty(), "every register access seen on the bus");
@@ -1852,9 +2343,11 @@ int tb_finish() {
     }
     if (own)
         own_finish();
+    else if (bench->tolerant)
+        account_finish();
     else
         for (int candidate = 0; candidate < 2; candidate++) {
-            if (bench->tolerant || bench->per_epoch)
+            if (bench->per_epoch)
                 compare_candidate(candidate);
             else
                 compare_exact(candidate);

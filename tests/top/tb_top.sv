@@ -4,7 +4,7 @@ module tb_top;
 
   import "DPI-C" function int tb_setup(input string scenario, input int seed, input int tus);
   import "DPI-C" function longint unsigned tb_upstream_word();
-  import "DPI-C" function void tb_upstream_restart();
+  import "DPI-C" function void tb_upstream_restart(input longint wire_words);
   import "DPI-C" function void tb_downstream_word(input longint unsigned word);
   import "DPI-C" function int tb_host_pending();
   import "DPI-C" function int tb_host_busy();
@@ -31,6 +31,21 @@ module tb_top;
   localparam int COMMAND_WAIT_REALIGNED = 14;
   localparam int COMMAND_SAMPLE_TEST = 16;
   localparam int COMMAND_USB_STOP_NS = 18;
+  localparam int COMMAND_UPSTREAM_STOP_DUE = 25;
+
+  // tb_power_up flags
+  localparam int POWER_LONG_RESET = 1;
+  localparam int POWER_USB_CLOCK_LATE = 2;
+  localparam int POWER_UPSTREAM_OFF = 4;
+  localparam int POWER_HOST_READY = 8;
+  localparam int POWER_RESET_EDGES = 16;
+
+  import "DPI-C" function int tb_power_up();
+  import "DPI-C" function int tb_stop_due(input longint wire_words);
+  import "DPI-C" function void tb_accepted(input int candidate, input int rep, input int seq);
+  import "DPI-C" function void tb_plant_drop();
+  import "DPI-C" function void tb_outbound(input int candidate, input longint unsigned record);
+  import "DPI-C" function void tb_usb_reset_fault(input string name, input real time_us);
 
   import "DPI-C" function void tb_test_pins(input int value);
   import "DPI-C" function void tb_bus_access(input int address, input int write, input int latency);
@@ -189,9 +204,29 @@ module tb_top;
   assign usb_data = host_driving ? host_drive : 'z;
   assign usb_be = host_driving ? 4'hF : 'z;
 
+  // with the reset watch on, a transfer while the usb domain is in reset is a fault, and a word
+  // written then is kept out of the responses
+  bit usb_reset_watch = 1'b0;
+`ifdef NETLIST
+  wire usb_in_reset = !reset_n;
+  wire usb_driving = 1'b0;
+`else
+  wire usb_in_reset = !dut.resets.usb_arst_n || !dut.usb_rst_n;
+  wire usb_driving = dut.host.usb.near.drive || dut.host.usb.left.drive || dut.host.usb.right.drive;
+`endif
+
   always @(posedge usb_clk) begin
-    if (!usb_wr_n && !usb_txe_n) tb_host_response(usb_data);
-    if (!usb_rd_n && !usb_rxf_n) void'(tb_host_word());
+    if (!usb_wr_n && !usb_txe_n) begin
+      if (usb_reset_watch && usb_in_reset)
+        tb_usb_reset_fault("word written to the FT601", $realtime / 1000000.0);
+      else
+        tb_host_response(usb_data);
+    end
+    if (!usb_rd_n && !usb_rxf_n) begin
+      if (usb_reset_watch && usb_in_reset)
+        tb_usb_reset_fault("FT601 gave up a word", $realtime / 1000000.0);
+      void'(tb_host_word());
+    end
     #1000;
     usb_txe_n <= 1'b0;
     usb_rxf_n <= tb_host_pending() == 0;
@@ -200,6 +235,26 @@ module tb_top;
   end
 
   import "DPI-C" function int unsigned tb_host_peek();
+
+  // strobes and data enables sampled every nanosecond while the usb domain is in reset;
+  // each pin is reported when it enters its active state
+  initial begin
+    logic [3:0] active;
+    logic [3:0] seen = '0;
+    forever begin
+      active = {usb_driving, !usb_oe_n, !usb_wr_n, !usb_rd_n};
+      if (usb_reset_watch && usb_in_reset) begin
+        if (active[0] && !seen[0]) tb_usb_reset_fault("RD_N low", $realtime / 1000000.0);
+        if (active[1] && !seen[1]) tb_usb_reset_fault("WR_N low", $realtime / 1000000.0);
+        if (active[2] && !seen[2]) tb_usb_reset_fault("OE_N low", $realtime / 1000000.0);
+        if (active[3] && !seen[3]) tb_usb_reset_fault("usb_data driven", $realtime / 1000000.0);
+        seen = active;
+      end else begin
+        seen = '0;
+      end
+      #1ns;
+    end
+  end
 
   // SDRAM, with the device's write data taken behind its pad
   logic [31:0] sdram_read_data;
@@ -221,6 +276,25 @@ module tb_top;
       resident_peak = int'(dut.g_lane[0].level_buffer.resident);
     if (dut.g_lane[0].level_buffer.resident == 9'd256 && !dut.g_lane[0].lvl_ready)
       tb_stall_seen();
+  end
+`endif
+
+  // every block the receive check accepted, by candidate, restart epoch and sequence number
+`ifndef NETLIST
+  always @(posedge dut.rx_sclk)
+    for (int c = 0; c < 2; c++)
+      if (dut.rx_link.fabric.check.count_accepted[c])
+        tb_accepted(c, int'(dut.rx_link.fabric.check.epoch[c]), int'(dut.rx_link.fabric.check.last_seq[c]));
+`endif
+
+  // result records handed to the outbound bridges, which a transmit restart can flush
+`ifndef NETLIST
+  for (genvar e = 0; e < 2; e++) begin : outbound_probe
+    always @(posedge dut.clk_core)
+      if (dut.g_lane[e].core_out_ready)
+        for (int w = 0; w < 2; w++)
+          if (dut.g_lane[e].core_out_valid[w] && dut.g_lane[e].core_out_data[72 * w + 64])
+            tb_outbound(e, dut.g_lane[e].core_out_data[72 * w +: 64]);
   end
 `endif
 
@@ -326,10 +400,58 @@ module tb_top;
   end
 `endif
 
+  // A reset asserted from power-up gives Verilator no edge, so flops with an asynchronous reset keep
+  // a random power-up state until their clock runs. Each domain reset and the opens derived from
+  // the usb and core resets are driven high and then low once, as a level-sensitive reset acts.
+  // A reset that a flop further down produces still gets no edge when that flop powers up low.
+  task automatic reset_edges();
+`ifndef NETLIST
+    force dut.resets.core_arst_n = 1'b1;
+    force dut.resets.rx_arst_n = 1'b1;
+    force dut.resets.tx_arst_n = 1'b1;
+    force dut.resets.sdram_arst_n = 1'b1;
+    force dut.resets.usb_arst_n = 1'b1;
+    force dut.core_rst_n = 1'b1;
+    force dut.rx_rst_n = 1'b1;
+    force dut.tx_rst_n = 1'b1;
+    force dut.sdram_rst_n = 1'b1;
+    force dut.usb_rst_n = 1'b1;
+    force dut.host.usb_open = 1'b1;
+    force dut.host.core_open = 1'b1;
+    #1;
+    force dut.resets.core_arst_n = 1'b0;
+    force dut.resets.rx_arst_n = 1'b0;
+    force dut.resets.tx_arst_n = 1'b0;
+    force dut.resets.sdram_arst_n = 1'b0;
+    force dut.resets.usb_arst_n = 1'b0;
+    force dut.core_rst_n = 1'b0;
+    force dut.rx_rst_n = 1'b0;
+    force dut.tx_rst_n = 1'b0;
+    force dut.sdram_rst_n = 1'b0;
+    force dut.usb_rst_n = 1'b0;
+    force dut.host.usb_open = 1'b0;
+    force dut.host.core_open = 1'b0;
+    #1;
+    release dut.resets.core_arst_n;
+    release dut.resets.rx_arst_n;
+    release dut.resets.tx_arst_n;
+    release dut.resets.sdram_arst_n;
+    release dut.resets.usb_arst_n;
+    release dut.core_rst_n;
+    release dut.rx_rst_n;
+    release dut.tx_rst_n;
+    release dut.sdram_rst_n;
+    release dut.usb_rst_n;
+    release dut.host.usb_open;
+    release dut.host.core_open;
+`endif
+  endtask
+
   // scenario sequencer
   int seed;
   int tus;
   string scenario;
+  int power_up;
   initial begin
     longint unsigned argument;
     int command;
@@ -341,10 +463,23 @@ module tb_top;
     tb_no_bus_probe();
 `endif
 
+    if ($test$plusargs("plant_drop")) tb_plant_drop();
+    power_up = tb_power_up();
+    if (power_up & POWER_HOST_READY) begin
+      usb_reset_watch = 1'b1;
+      usb_watch = 1'b1;
+      usb_txe_n = 1'b0;
+      usb_rxf_n = tb_host_pending() == 0;
+    end
+    usb_running = !(power_up & POWER_USB_CLOCK_LATE);
+
     reset_n = 1'b0;
-    #1us;
+    if (power_up & POWER_RESET_EDGES) reset_edges();
+    if (power_up & POWER_LONG_RESET) #2us;
+    else #1us;
     reset_n = 1'b1;
-    upstream_running = 1'b1;
+    usb_running = 1'b1;
+    if (!(power_up & POWER_UPSTREAM_OFF)) upstream_running = 1'b1;
 
     forever begin
       command = tb_command(argument);
@@ -357,9 +492,16 @@ module tb_top;
           #(real'(argument) * 1ns);
         end
         COMMAND_UPSTREAM_RESTART: begin
-          tb_upstream_restart();
+          tb_upstream_restart(upstream_count);
           upstream_running = 1'b1;
           tb_event("upstream_start", $realtime / 1000000.0);
+        end
+        COMMAND_UPSTREAM_STOP_DUE: begin
+          while (tb_stop_due(upstream_count) == 0)
+            @(posedge rx_clk);
+          upstream_running = 1'b0;
+          tb_event("upstream_stop", $realtime / 1000000.0);
+          #(real'(argument) * 1ns);
         end
         COMMAND_SAMPLE_TEST: tb_test_pins(int'(test));
         COMMAND_USB_STOP_NS: begin

@@ -83,7 +83,7 @@ routing did not finish within the two hours given to each seed
 | Pin and bank plan | every port pinned, checked against the Trellis database on every CI run |
 | SRAM wrappers, clock-gate pass, carry map, per-unit report | built and tested; every memory lands in EBR; adders of five bits or more map onto carry chains that nextpnr does not pad (`make -C tests/carry check` proves the map) |
 | RDOQ engine | bit-exact with the model (`make -C tests/engine check`, 70,898 checks); 48 MULT18X18D and 33 EBR; 21,182 LUT cells packed alone, 25,091 flip-flops; out of context 74.09 and 76.27 MHz on seeds 1 and 2 against 72 (52d82bc, `runs/engine-area.md`) |
-| Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, a 256-TU stall, matched and skewed lanes, clock stops, a reset of each domain alone, and a trace captured to SDRAM, read back over USB and replayed identically; a register scenario reads and writes the whole register map through the USB pins and times every acknowledge; test tiles of every TU size injected into each engine over the USB pins beside link traffic, with their trace replayed; a trace ring wrapped and a readback refused during capture; a trace readback cut by a USB reset and the next one answered; one candidate alone at the full link rate with its refused blocks reported lost and recovery after it (16 cases pass, one listed miss, known issue 9) |
+| Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, matched and skewed lanes, and a trace captured to SDRAM, read back over USB and replayed identically; in the clock stop, reset and 256-TU stall cases every TU sent must leave exact, completed as damaged, named by a lost report or inside the downstream tag gap of a transmit reset, matched by tag within each upstream restart, which clock_stop, short_stop and stall_256 meet and resets does not (known issue 16); a register scenario reads and writes the whole register map through the USB pins and times every acknowledge; test tiles of every TU size injected into each engine over the USB pins beside link traffic, with their trace replayed; a trace ring wrapped and a readback refused during capture; a trace readback cut by a USB reset and the next one answered; one candidate alone at the full link rate with its refused blocks reported lost and recovery after it; cases for four defects seen at the pins, the USB and trace cases each from several random power-up states (15 of 29 runs pass, and single_overflow_onset, resets, rx_stop_in_release, short_blocks_behind_long and the ten power-up runs are listed misses, known issues 9 and 16 to 19) |
 | Realignment without host action | 68 us after a 20 us upstream clock stop, 269 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification |
 | Full-length runs | outside CI: 4x4 TUs at the full link rate, one 1080p luma frame (129,600 TUs) per candidate, every TU exact with inbound high-water marks of 34 and 39 words of 2,048 and outbound marks of 10 words of 1,024 (RTL of 5267056, 618 s); the refused-block wrap with 65,536 blocks refused in a row passes (RTL of 5267056, 9,598 s beside other runs; `runs/full-length.md`) |
 | Unit timing out of context | engine 74.09 and 76.27 MHz against 72; receive link 161.92 and 160.08 MHz and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 195.7 and 182.0, clk_core 120.2 and 140.4 MHz; tile and level buffers 101.36 and 94.99, 83.70 and 77.33 MHz against 72 (`runs/`, unit documents) |
@@ -253,3 +253,36 @@ routing did not finish within the two hours given to each seed
     of three blocks ahead of a waiting slot, which no test drives to its
     limit. The engine's per-TU values rest on the two idle slots after every
     TU, which two assertions check.
+16. An rx reset loses TUs without a trace. It clears the block stores,
+    the record and output queues and the expected tags, so the TUs held in
+    the receive link and those sent while it retrains leave with neither a
+    record nor a lost report. The top-level accounting check fails for it
+    in the resets case (candidate 0 loses input 11, whose block the receive
+    check had accepted, and inputs 12 to 89, sent while the link retrained,
+    and candidate 1 inputs 9 to 89) and in rx_stop_in_release, where the
+    upstream clock stops 24 words after the trailer of an accepted 60-word
+    block and 11 of its 12 TUs are lost. Both are listed misses. The
+    clock_stop and short_stop cases meet the check, because their stops do
+    not fall while an accepted block is being released.
+17. A block is refused when its candidate's record queue of 4 entries is
+    full, however empty the block store is. In short_blocks_behind_long,
+    4 to 8 blocks of 1 to 3 words right behind the 200 to 249-word first
+    block of a 32x32 TU are refused while that block is released, 15 in
+    all, and the six TUs leave damaged or not at all. The case is a listed
+    miss.
+18. The USB pad registers (WR_N, RD_N, OE_N and the data enables) are
+    reset by copies of the usb reset registered in clk_usb, which have no
+    reset of their own, so from a random power-up state they can be active
+    while the usb domain is in reset and clk_usb has not started.
+    usb_reset_strobes (four power-up states) and usb_reset_late_clock (two,
+    usb_clk starting at the board reset's release) see the strobes active
+    and the FT601 move words during the reset, and are listed misses.
+    Verilator applies an asynchronous reset only at an edge, so the
+    testbench drives each domain reset and the usb and core opens through
+    one edge at power-up. A reset that a flop further down produces gets no
+    such edge when that flop powers up low.
+19. HIGH_WATER of the trace unit reads 2,403 to 3,136 after a board reset
+    from a random power-up state, because it follows the record FIFO level
+    while the FIFO is closed (trace_high_water_reset, four power-up states,
+    a listed miss). The run from power-up state 3 stops earlier, at the USB
+    control's assertion that its pad registers match their fabric copies.
