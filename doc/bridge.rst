@@ -311,6 +311,11 @@ kept word 1 of a split pair is written alone.
 Resets of one domain
 ====================
 
+In the image, rx_rst_n of each bridge is the core reset released on
+rx_sclk, not the rx domain reset, so a reset of the rx domain alone or a
+loss of rx_sclk leaves the inbound FIFOs and their words in place. The rx
+row below is what the bridge does when its rx_rst_n is asserted.
+
 =======  ==================================================  ====================================================
 Reset    Inbound FIFO                                        Outbound FIFO
 =======  ==================================================  ====================================================

@@ -110,8 +110,8 @@ Domain  Released   Asserted by                                                  
 ======  =========  ===========================================================  ==========================================
 core    clk_core   reset_n, core PLL not locked                                 the receive gearing start sequence, and so
                                                                                 the rx domain, through the clock monitor
-rx      rx_sclk    reset_n, DOMAIN_RESET bit 0 while set, ``rx_clock_lost``     the receive link logic, but not the
-                   from the clock monitor                                       receive counters, which take the core reset
+rx      rx_sclk    reset_n, DOMAIN_RESET bit 0 while set, ``rx_clock_lost``     the receive link's framing side, but not its
+                   from the clock monitor                                       stores, counters or the inbound FIFOs
 tx      tx_sclk    reset_n, transmit PLL not locked, DOMAIN_RESET bit 1 while   a loss of lock also restarts the transmit
                    set                                                          gearing start sequence
 sdram   clk_sdram  reset_n, SDRAM PLL not locked, DOMAIN_RESET bit 2 while set  the 200 us SDRAM initialization
@@ -126,10 +126,12 @@ without a toggle, and after a core reset until the gearing has restarted.
 When toggles return it runs the gearing start sequence (24 core cycles) and
 clears ``rx_clock_lost`` at the first toggle after it, and the rx reset is
 released three rx_sclk edges later. Inside the receive link,
-``rx_clock_lost`` also resets the link logic directly through its own
-two-stage synchronizer, and the receive counters and register handshake
-take the core reset, synchronized into rx_sclk, so that an rx reset keeps
-the counts.
+``rx_clock_lost`` also resets the framing side directly through its own
+two-stage synchronizer, and rx_rst_n reaches it through two flops on
+rx_sclk. The link's stores, release sides, counters and register handshake
+take the core reset, synchronized into rx_sclk, and so does the rx side of
+each inbound FIFO (``rx_store_rst_n``), so that an rx reset keeps the
+stored blocks, the FIFO words and the counts.
 
 The USB reset bit is a pulse, because the host reaches the register through
 the domain that it resets. Bits 11:8 of DOMAIN_RESET and STATUS show the

@@ -1062,12 +1062,16 @@ rx       The receive link drops the block in progress, retrains on the next
          bursts and realigns on a marker (up to 724 us with bursts only).
          Receive STATUS bit 1 (aligned) is 0 until the link realigns, LANE
          registers read 0 until the lanes are trained, and the receive
-         counters and LINK keep their values. In the
-         engine output of each candidate, a TU that was partly delivered is
-         completed with zero coefficients and leaves with its record's dmg
-         bit set. The first header of each candidate after the reset is not
-         counted as a gap. Register reads of the receive link keep working
-         while rx_sclk runs.
+         counters and LINK keep their values. Blocks that the link had
+         stored and the words in the inbound FIFOs are kept and reach the
+         engines as rx_sclk runs, so their TUs leave whole. Behind them, the
+         TU left open in each candidate is completed with zero coefficients
+         and leaves with its record's dmg bit set. The first header of each
+         candidate after the reset is not counted as a gap, and its first
+         descriptor releases no lost report. While rx_sclk is stopped the
+         kept words wait, and a TU that they would complete stays open in
+         its engine until rx_sclk returns or a core reset. Register reads of
+         the receive link keep working while rx_sclk runs.
 tx       The transmit lanes carry TRAIN words and the forwarded clock keeps
          running. After the release the link sends 8192 TRAIN words and a
          marker, then blocks numbered from 0 with ``rst`` set in the first
@@ -1080,9 +1084,10 @@ core     Engines, buffers, the register bus and every register in clk_core
          restart with their reset values, and the rate tables return to the
          defaults with epoch 0. The receive gearing is restarted, which
          resets the rx domain as well, clears the receive counters and makes
-         the link retrain. The inbound FIFOs are emptied. The outbound FIFOs
-         are emptied, and the transmit side completes a result it was
-         sending with zero level words in a block whose err bit is set. The
+         the link retrain. The receive block stores and the inbound FIFOs
+         are emptied. The outbound FIFOs are emptied, and the transmit
+         side completes a result it was sending with zero level words in a
+         block whose err bit is set. The
          host FIFOs are emptied. The trace unit sees the flush as a stop, so
          the ring up to the reset stays readable, and its counters restart
          at 0.

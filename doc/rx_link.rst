@@ -16,7 +16,7 @@ Module                     Content
 ``rdoq_rx_clock_monitor``  gearing start sequence and clock loss, in core_clk
 ``rdoq_rx_train``          delay search, nibble alignment, deskew
 ``rdoq_rx_check``          framing, header and payload checks, rules 1 to 6
-``rdoq_rx_release``        block store and rule 7, one per candidate
+``rdoq_rx_release``        block store, records and rule 7, one per candidate
 ``rdoq_rx_regs``           counters and the register bus
 =========================  ====================================================
 
@@ -294,16 +294,26 @@ that fails rule 6 passes its cut on to the next block of its candidate, or
 to a record without payload when the candidate's record queue is empty.
 
 Each candidate has a 512-word block store (two DP16KD, four for the link) used
-as a ring. At the header the block's length is reserved. Payload words are
-written to consecutive addresses as they arrive, and at the trailer a good
-block moves the candidate's write pointer past them and becomes a record for
-the release side. A failed or abandoned block gives back its space and leaves
-the write pointer where it was, so the blocks in the ring are always the
-admitted good ones in order, and the release side keeps its own read pointer.
-A record holds the payload flag, the last offset, the first TU offset, the cut
-and the tag restart.
+as a ring. Payload words are written to consecutive addresses as they
+arrive, and at the trailer a good block moves the candidate's write pointer
+past them and becomes a record for the release side in the same cycle. A
+failed or abandoned block leaves the write pointer where it was, so the
+blocks in the ring are always the admitted good ones in order, and the
+release side keeps its own read pointer. Both pointers carry a wrap bit, so
+their difference is the number of words held, 0 to 512. A record holds the
+payload flag, the last offset, the first TU offset and two flags.
 
-The release side reads the words of a record back to back. A word passes the
+=====  ==================================================================
+Flags  Action of the release side before the record's payload
+=====  ==================================================================
+00     none
+10     cut: the open TU is completed as damaged and resync is set
+11     cut and tag restart: as 10, then T(c) = 0
+01     cut and tags cleared: as 10, then T(c) is unset
+=====  ==================================================================
+
+The record queue of each candidate holds 16 records. The release side reads
+the words of a record back to back. A word passes the
 store's read latch, the store's output register and the rule 7 register, and
 rule 7 writes into a 16-word output queue in front of the bridge. A stage
 holds while the stage after it is full, which only a lost report causes, and
@@ -325,29 +335,43 @@ value that its header set.
 Refused blocks
 --------------
 
-The wire cannot be stopped, so a block that does not fit is refused at its
-header (rule 5). A block of candidate c does not fit when its length plus
-the words still reserved in c's store exceed 512, or when c's record queue of
-4 entries could not take its record. The room is compared a cycle before the
-header is checked, against counts that give back released words a cycle late
-and that count any trailer in flight as a record, so the room can look a
-little smaller than it is, never larger. A refused block is counted
-as an overflow and sets the missed flag of its candidate. Its header has
-already applied rules 2 to 4, and R(c) takes its epoch, but E(c), the error
-bit and the store do not change. Its payload and trailer are skipped without
-a CRC check. The next admitted header of the candidate then counts as a gap.
-Reads of the store stop once the output queue holds 8 words, seen a cycle
-late, and that is the only way a slow bridge reaches the store.
+The wire cannot be stopped, so a block that does not fit is refused (rule
+5). At its header a block of candidate c is refused when its length exceeds
+the room of c's store, or when 13 or more records are held in c's queue,
+which leaves room for the three that can be in flight. The room is the free
+words plus the words of the block being read that are not yet read, because
+those leave ahead of the words that would overwrite them. It is registered
+from the write position of c (the write address of an open block of c) and
+the end of the block being read, so it lags by a cycle. Without that credit
+a candidate that sends 256-word blocks back to back would find its store
+full at every other header, because the release of a block starts only
+after its trailer.
+
+A block admitted on that credit can still meet a bridge that stops taking
+words. Each payload write is therefore checked against the words held in
+the candidate's store (write position less read pointer), counted a cycle
+before a registered flag that the write reads, so 510 held words already
+stop it. A write that would overwrite a word not yet read refuses the block
+at that word: the write is suppressed, the block is counted as an
+overflow, the missed flag is set, E(c) returns to the value saved at the
+header, and the cut of its header passes on as for a block refused at the
+header. The outcome is that of rule 5, reached later.
+
+A refused block is counted as an overflow and sets the missed flag of its
+candidate. Its header has already applied rules 2 to 4, and R(c) takes its
+epoch, but E(c), the error bit and the store do not change. Its payload and
+trailer are skipped without a CRC check. The next admitted header of the
+candidate then counts as a gap. Reads of the store stop once the output
+queue holds 8 words, seen a cycle late, and that is the only way a slow
+bridge reaches the store.
 
 Note that a run of refused blocks is counted as missing more than once,
 because E(c) does not move: the header that follows k refused blocks adds k
 to the missing count. This follows the specification's rule 3 as written.
 
-A single candidate that sends 256-word blocks back to back fills its store,
-because the release of one block starts only after its trailer, when the next
-block's header is already due. Blocks of the two candidates alternate at full
-load, so this happens only when one candidate is idle, and its bridge (108 M
-words/s) could not take the stream in any case.
+With its bridge ready, a single candidate sending 256-word blocks back to
+back at the full link rate keeps at most two blocks in its store, and blocks
+are refused only once the inbound FIFO is full as well.
 
 Registers
 =========
@@ -470,29 +494,47 @@ gearing clock comes near the release.
 Resets
 ======
 
+The link has two resets in rx_sclk. The framing side (training, alignment
+and the block check with its candidate tables and the block in progress)
+takes the rx reset and the clock loss. The store side (write pointers,
+records and their queues, both release sides with their stores, output
+queues and T(c), the counters and the register handshake) takes core_rst_n
+only, released on rx_sclk. The bridges' inbound FIFOs take the same core
+reset on their rx side, so an rx reset alone leaves them alone.
+
 A reset of the rx domain alone (rx_rst_n low, or rx_clock_lost) clears
-training, framing, both stores and record queues, both output queues and every
-sequence, tag, epoch, missed and error state, and sets resync for both
-candidates, as the specification's Resets of one domain table requires.
-cand0_valid and cand1_valid are low throughout, so no word is offered while
-the logic behind the ports is in reset. Words held in the stores or output
-queues are lost, and the link does not complete the open TUs, which the bridge
-completes through its own handshake. After the release, training starts again
-from tap 0 and needs bursts as derived above. The first block of each
-candidate is not counted as missing, because the expected sequence numbers
-are cleared. The counters and the register handshake are reset by core_rst_n
-only, so they keep their values through an rx reset and a clock loss. Lane
-registers are part of the training logic and read 0 until the lanes are
-trained again. The register bus keeps working through an rx reset while
-rx_sclk runs, and a read in the first cycle after the reset ends is served
-normally.
+training, framing, the block in progress and every sequence, epoch, missed
+and error state. A block whose trailer the check had taken is in the store
+with its record, because a good trailer moves the write pointer and forms
+the record in one store-side cycle. The store side sees the framing side
+enter reset and sets a cut with tags cleared for both candidates, which
+waits behind the records already queued. The stored blocks therefore leave
+whole once rx_sclk runs, and after them each candidate's open TU is
+completed as damaged, resync is set and T(c) is unset. The first block of
+each candidate is not counted as missing, because the expected sequence
+numbers are cleared. cand0_valid and cand1_valid follow the store side, so
+words keep leaving during an rx reset, and no word is offered while the
+store side is in reset.
+
+rx_rst_n is passed through two flops on rx_sclk before it resets the framing
+side, so that reset is asserted just after a clock edge and the store side,
+which samples framing signals, never sees them change between edges. The
+clock loss needs no such step, because it is asserted only after 64 core
+cycles without an rx_sclk edge. If rx_sclk never returns, the stored words,
+the words in the inbound FIFOs and a TU partly delivered to an engine wait,
+and only a core reset clears them. After the release, training starts again
+from tap 0 and needs bursts as derived above. Lane registers are part of the
+training logic and read 0 until the lanes are trained again. The register
+bus keeps working through an rx reset while rx_sclk runs, and a read in the
+first cycle after the reset ends is served normally.
 
 A core reset alone retrains the link fully. The clock monitor restarts with
 the gearing start sequence, which resets CLKDIVF and the IDDRX2F cells and
 asserts rx_clock_lost, so the rx domain is held in reset as above until the
 first rx_sclk edge after the sequence. The lanes then train again on the
-next bursts, up to 963 us as derived above, and the counters, the lane
-registers and the register handshake start from zero. A read in the first
+next bursts, up to 963 us as derived above, and the stores, records,
+output queues, counters, lane registers and register handshake start from
+zero. A read in the first
 core cycle after the reset is served, with data 0 while rx_sclk is stopped.
 The specification's table says only that the receive link resyncs each
 candidate at its next block. The full retrain is kept because the start
@@ -508,6 +550,8 @@ model on each.
 
 * A header whose CRC checks but whose length is 0 or above 256 is skipped and
   not counted.
+* Where rule 5 judges the room is left to the design. A block can also be
+  refused at the payload word that finds the store full (`Refused blocks`_).
 * E(c) is set at the header of an admitted block (rule 5), so a block
   abandoned when alignment is lost still counts as received.
 * A refused block updates R(c), because rule 5 sets R(c) before it refuses.
@@ -525,10 +569,16 @@ edge and a bit period that wanders between 2080 and 2086 ps. The transmitter
 sends blocks only after the receiver has aligned, so the receiver sees the
 first block of each candidate.
 
-The reference takes the words that leave the alignment stage, 16 words late,
-with the same alignment losses and the same admission decision at every
-header, because neither the point where a retrain hits the stream nor the
-room in the store is defined by the specification. A separate check compares
+The reference takes the words that leave the alignment stage, 272 words
+late, with the same alignment losses and the same admission decision at
+every header, because neither the point where a retrain hits the stream nor
+the room in the store is defined by the specification. The lag covers a
+whole block, so a block refused at a payload word changes its decision
+before the reference reaches the header. At an rx reset or a clock loss the
+reference takes exactly the words that the check had brought to a block
+outcome, then completes its open TUs and starts afresh, and the stored
+blocks must still arrive. At a core reset the words not yet sent are
+dropped from the expected stream. A separate check compares
 every aligned word with the word sent, starting at the marker on which the
 receiver aligned. Every output word is compared with the reference, and the
 counters with the reference totals at the end. A counter that reads 0xFFFF is
@@ -540,11 +590,13 @@ failures wait in counts that the read adds, so a read of one of them must
 return at least the model's count before the cycle in which the read takes
 its RAM slot. The events of the other counters may still be in the store's
 input stages, so their bound is the count three cycles before the slot.
-``make -C tests/rx_link check`` runs the cases below, two at a time, and
-prints the totals. A case that fails and is listed with its reason in
-``tests/rx_link/known_misses.txt`` is reported as a known miss and does not
-fail the check. A listed case that passes is reported, so that its line can
-be removed.
+A time to the first payload word is taken at the first word written into a
+store after the disturbance, because blocks stored before it still leave
+meanwhile. ``make -C tests/rx_link check`` runs the cases below, two at a
+time, and prints the totals. A case that fails and is listed with its reason
+in ``tests/rx_link/known_misses.txt`` is reported as a known miss and does
+not fail the check. A listed case that passes is reported, so that its line
+can be removed.
 
 ================  ===========================================================
 Case              Content
@@ -602,10 +654,24 @@ group_jitter      the lanes in two groups, placed as ``group_jitter.txt``
                   bit, run with seeds 1 to 32. Every seed must align
                   within 959 us of the first word sent and read STATUS 0x2
 planted           one output word corrupted, which the check must report
+header_length     good-CRC headers of length 0 (candidate 0) and 257 to 511
+                  (candidate 1) between good blocks, which must leave
+                  counter 1 at the model's count
+burst             candidate 0 alone with 256-word blocks back to back and
+                  the bridge ready, no block may be refused
+short_blocks      candidate 0 alone, 12 TUs of 32x32, each in a block of
+                  200 to 249 words, 4 to 8 blocks of 1 to 3 words straight
+                  behind it and a block with the rest, no block may be
+                  refused
 ``plants.txt``    each RTL fault listed, built into a simulation of its own,
                   must fail its case: a header error read that leaves out
-                  the waiting count and drops it, and one that leaves it
-                  waiting
+                  the waiting count and drops it, one that leaves it
+                  waiting, release sides that take the rx reset
+                  (rx_reset), a store write without the overrun check
+                  (overflow), a good-CRC header of bad length counted as a
+                  header error (header_length), a room without the credit
+                  of the block being read (burst) and a record limit of one
+                  held record (short_blocks)
 ================  ===========================================================
 
 ``make -C tests/rx_link full-length`` runs refused_wrap at the length of the
@@ -639,10 +705,11 @@ train_now is an OR of AND terms over the levels of the four groups. Groups 0
 and 1 hold the even lanes and groups 2 and 3 the odd ones, so during a fine
 stage the count of the half that is not searched is the pair level of its two
 groups and no lane is masked. Added on carry chains, the count held rx_sclk to
-149.99 and 154.25 MHz. The paths that remain run from the word in the second
-stage of the check through the sequence adder into its match flag (seed 1) and
-six lookups from the counter store's read decode through the operation select
-into the read amount (seed 2), with routing about two thirds of each.
+149.99 and 154.25 MHz. Seed 1 misses 160 MHz on a path of the training
+sequencer from the ramp target compare through the search enable into the
+reset of a lane result, six lookups with routing about two thirds of it.
+The store overrun flag is registered from the words held a cycle before,
+so its subtraction and compare stay out of the paths of the flag's users.
 
 Results
 -------
@@ -658,18 +725,18 @@ every case of the table above but one      pass                 pass
 header_length, header errors               1 each, known miss   0
 group_jitter, seeds aligned in 959 us      32                   all 32
 planted output fault                       caught               caught
-planted RTL faults of ``plants.txt`` (2)   caught               caught
-clock return to first payload word         70 us                1 ms
-rx reset alone to first payload word       668 us               1 ms
-core reset alone to first payload word     668 us               1 ms
-matched lanes, retrain to first word       593 us               1 ms
-matched lanes with jitter, the same        593 us               1 ms
+planted RTL faults of ``plants.txt`` (7)   caught               caught
+clock return to first payload word         68 us                1 ms
+rx reset alone to first payload word       656 us               1 ms
+core reset alone to first payload word     656 us               1 ms
+matched lanes, retrain to first word       588 us               1 ms
+matched lanes with jitter, the same        588 us               1 ms
 counter read at the link's bus             9 to 10 core cycles
-rx_sclk out of context, seeds 1 and 2      165.51, 150.74 MHz   160 MHz
-core_clk out of context, seeds 1 and 2     225.68, 242.95 MHz   160 MHz
-LUT cells (TRELLIS_COMB)                   4,091                2,500 planned
-LUT4, CCU2C                                3,235, 253
-Flip-flops                                 3,458
+rx_sclk out of context, seeds 1 and 2      156.47, 164.20 MHz   160 MHz
+core_clk out of context, seeds 1 and 2     215.15, 251.95 MHz   160 MHz
+LUT cells (TRELLIS_COMB)                   4,208                2,500 planned
+LUT4, CCU2C                                3,294, 282
+Flip-flops                                 3,488
 DP16KD                                     4                    4
 Distributed RAM (TRELLIS_DPR16X4)          58
 =========================================  ===================  ================

@@ -272,7 +272,9 @@ handled in order:
    not fit in the receiver's block store it is refused: it is skipped and
    counted as an overflow, its candidate's missed flag is set, and no other
    table changes. Otherwise the payload and trailer are stored and E(c)
-   becomes ``seq`` + 1.
+   becomes ``seq`` + 1. A block whose payload word finds the store still
+   full is refused at that word with the same outcome, and E(c) returns to
+   its value before the header.
 6. If the CRC-32 fails or ``err`` is set, the block is dropped and counted.
    An open TU of c is completed as damaged and resync is set. The error bit
    becomes 1 for ``err`` set with a good CRC, and unknown for a CRC
@@ -428,21 +430,26 @@ when both of its sides are out of reset.
 Domain   Effect of its reset alone
 =======  ==================================================================
 rx       The receive link drops the block in progress and retrains on the
-         next bursts. Both inbound FIFOs are emptied through their
-         handshake, and a TU that was partly delivered to the core is
-         completed as damaged by the bridge. Expected sequence numbers and
-         tags are cleared, so the first header after the reset resyncs
-         without counting a gap. Receive counters are kept.
+         next bursts. The blocks it has stored, its record and output
+         queues and both inbound FIFOs keep their words, which leave once
+         rx_sclk runs. Behind them the open TU of each candidate is
+         completed as damaged. Expected sequence numbers, epochs and tags
+         are cleared, so the first header after the reset resyncs without
+         counting a gap. Receive counters are kept. DOMAIN_RESET bit 0 and
+         a loss of rx_sclk act alike. The stores and the rx side of the
+         inbound FIFOs take the core reset only. If rx_sclk never returns,
+         their words and a TU partly delivered to the core wait until a
+         core reset.
 tx       The transmit link restarts with a preamble and sets ``rst`` in the
          first block of each candidate. Both outbound FIFOs are emptied.
          TUs that were in them or partly sent are lost to the downstream
          board, which sees the restart. Transmit counters clear and the
          block-closing idle count returns to its reset value.
 core     Engines, buffers and the register bus restart. Tables return to
-         their defaults with epoch 0. Inbound FIFOs are emptied. The receive
-         gearing start sequence runs again from the core clock, so the rx
-         domain is reset with it, the link retrains and the receive
-         counters clear.
+         their defaults with epoch 0. Inbound FIFOs and the receive block
+         stores are emptied. The receive gearing start sequence runs again
+         from the core clock, so the rx domain is reset with it, the link
+         retrains and the receive counters clear.
 sdram    The trace ring and its pointers are lost and capture stops. Trace
          records arriving meanwhile are counted as dropped.
 usb      The host bridge drops any command in progress. The register bus

@@ -1,6 +1,8 @@
 module rdoq_rx_check (
   input  logic         clk,
   input  logic         rst_n,
+  // the store side keeps its state through a reset of the framing side
+  input  logic         store_rst_n,
 
   input  logic [63:0]  word,
   input  logic         word_valid,
@@ -11,12 +13,14 @@ module rdoq_rx_check (
   output logic [1:0]   store_write,
   output logic [8:0]   store_address,
   output logic [63:0]  store_data,
-  input  logic [1:0]   word_released,
+  // words read from each store and the end of the block being read, with a wrap bit
+  input  logic [9:0]   read_position [2],
+  input  logic [9:0]   read_limit [2],
 
   // block records, one queue per candidate
   output logic [1:0]   record_push,
   output logic [19:0]  record,
-  input  logic [1:0]   record_taken,
+  input  logic [4:0]   records_held [2],
 
   // counter events per candidate
   output logic [1:0]   count_accepted,
@@ -117,7 +121,7 @@ module rdoq_rx_check (
 
   logic [63:0] b_word;
   logic        b_valid;
-  logic        b_sync;
+  logic        b_crc_error;
   logic        b_header;
   logic [31:0] b_crc_low;
 
@@ -125,13 +129,13 @@ module rdoq_rx_check (
     if (!rst_n) begin
       b_word <= '0;
       b_valid <= 1'b0;
-      b_sync <= 1'b0;
+      b_crc_error <= 1'b0;
       b_header <= 1'b0;
       b_crc_low <= '0;
     end else begin
       b_word <= a_word;
       b_valid <= a_valid;
-      b_sync <= a_sync;
+      b_crc_error <= a_sync && a_crc8 != a_word[7:0];
       b_header <= a_sync && a_crc8 == a_word[7:0] && a_length_ok;
       b_crc_low <= a_crc_low;
     end
@@ -195,23 +199,25 @@ module rdoq_rx_check (
   logic [1:0]  missed;
   logic [1:0]  error_known;
   logic [1:0]  error_bit;
-  logic [8:0]  write_pointer [2];
+  logic [9:0]  write_pointer [2];
   logic [9:0]  store_room [2];
-  logic [2:0]  records_held [2];
-  logic [1:0]  released;
-  logic [1:0]  taken;
-  logic [9:0]  store_change [2];
+  logic [9:0]  store_used [2];
+  logic        ring_full;
   logic        d_trailer_good;
   logic [1:0]  d_cut;
   logic [1:0]  d_zero;
   logic [1:0]  pending_cut;
   logic [1:0]  queue_idle;
   logic [1:0]  pending_zero;
+  logic [1:0]  pending_clear;
+  logic        framing_up;
 
   logic        block_cand;
-  logic [8:0]  write_address;
+  logic [9:0]  write_address;
   logic        block_store;
-  logic [9:0]  block_free;
+  logic        block_overrun;
+  logic        prior_valid;
+  logic [15:0] prior_seq;
   logic [7:0]  block_last;
   logic [8:0]  block_first;
   logic        block_cut;
@@ -292,26 +298,15 @@ module rdoq_rx_check (
       c_restart <= b_word[30] || epoch_valid[b_word[31]] && b_word[10:8] != epoch[b_word[31]];
       c_missed <= missed[b_word[31]];
       c_expected <= expected_valid[b_word[31]];
-      // Both candidates are compared and the header's candidate selects. A trailer in
-      // flight is counted as a record whether or not it will push one, and so is a
-      // record about to be pushed. The record test is written out as logic, because
-      // its sum on the carry map took six lookups.
+      // Both candidates are compared and the header's candidate selects. Up to three
+      // records can be in flight beside the count (a trailer, its result and a push), so
+      // the 16-entry queue takes a block while at most 12 are held.
       begin
         logic [1:0] fits;
         logic [1:0] record_fits;
         for (int c = 0; c < 2; c++) begin
-          logic push, trailer, good;
-          push = record_push[c];
-          trailer = c_trailer && block_cand == c[0];
-          good = d_trailer_good && block_cand == c[0];
           fits[c] = {1'b0, b_word[28:20]} <= store_room[c];
-          case (records_held[c])
-            3'd0: record_fits[c] = 1'b1;
-            3'd1: record_fits[c] = !(push && trailer && good);
-            3'd2: record_fits[c] = !(push && trailer || push && good || trailer && good);
-            3'd3: record_fits[c] = !(push || trailer || good);
-            default: record_fits[c] = 1'b0;
-          endcase
+          record_fits[c] = records_held[c] <= 5'd12;
         end
         c_store_fits <= fits[b_word[31]];
         c_records_fit <= record_fits[b_word[31]];
@@ -353,7 +348,7 @@ module rdoq_rx_check (
               words_left <= b_word[28:20] - 1'b1;
               last_word <= b_word[28:20] == 9'd1;
               crc <= ~a_word[63:32];
-            end else if (b_sync) begin
+            end else if (b_crc_error) begin
               c_header_error <= 1'b1;
               c_error_cand <= b_word[31];
             end
@@ -404,6 +399,35 @@ module rdoq_rx_check (
   // a block is refused when its words or its record would not fit
   assign header_admit = c_store_fits && c_records_fit;
 
+  // Room per candidate: the free words plus the words of the block being read that are
+  // not read yet, because those leave ahead of the words that would overwrite them. The
+  // open block counts up to its write address. Every term only lags, except the write
+  // address by one word, which the overrun check below covers.
+  always_ff @(posedge clk or negedge store_rst_n)
+    if (!store_rst_n) begin
+      store_room[0] <= 10'd512;
+      store_room[1] <= 10'd512;
+      store_used[0] <= '0;
+      store_used[1] <= '0;
+    end else
+      for (int c = 0; c < 2; c++) begin
+        logic [9:0] written;
+        written = block_open && block_store && block_cand == c[0] ? write_address : write_pointer[c];
+        store_room[c] <= 10'(read_limit[c] - written) ^ 10'h200;
+        store_used[c] <= written - read_position[c];
+      end
+
+  // A block admitted against the words still being read stops at the word that would
+  // overwrite one of them. The flag is registered from a count a cycle old, so it
+  // allows for two writes in flight.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      ring_full <= 1'b0;
+    else
+      ring_full <= store_used[c_header ? cand_c : block_cand] >= 10'd510;
+
+  assign block_overrun = c_payload && block_open && block_store && ring_full;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       expected_valid <= '0;
@@ -415,26 +439,11 @@ module rdoq_rx_check (
       missed <= '0;
       error_known <= '0;
       error_bit <= '0;
-      write_pointer[0] <= '0;
-      write_pointer[1] <= '0;
-      store_room[0] <= 10'd512;
-      store_room[1] <= 10'd512;
-      released <= '0;
-      taken <= '0;
-      store_change[0] <= '0;
-      store_change[1] <= '0;
-      d_trailer_good <= 1'b0;
-      d_cut <= '0;
-      d_zero <= '0;
-      block_cand <= 1'b0;
       write_address <= '0;
       block_store <= 1'b0;
-      block_free <= '0;
-      block_last <= '0;
-      block_first <= '0;
-      block_cut <= 1'b0;
-      block_zero <= 1'b0;
       block_open <= 1'b0;
+      prior_valid <= 1'b0;
+      prior_seq <= '0;
       store_write <= '0;
       store_address <= '0;
       store_data <= '0;
@@ -445,6 +454,8 @@ module rdoq_rx_check (
       count_missing <= '0;
       count_protocol <= '0;
       count_overflow <= '0;
+      d_cut <= '0;
+      d_zero <= '0;
     end else begin
       logic [1:0] add_cut;
       logic [1:0] add_zero;
@@ -457,27 +468,10 @@ module rdoq_rx_check (
       count_missing <= '0;
       count_protocol <= '0;
       count_overflow <= '0;
-      store_address <= write_address;
+      store_address <= write_address[8:0];
       store_data <= c_word;
       add_cut = '0;
       add_zero = '0;
-      d_trailer_good <= 1'b0;
-
-      // Store space and records per candidate, reserved at the header and freed on release.
-      // Changes land a cycle late. A late release or free only makes the room look
-      // smaller, and the next header of a candidate is compared three cycles later.
-      released <= word_released;
-      taken <= record_taken;
-      // A header never comes in the cycle of a trailer or an abort, so the two changes
-      // are merged without a priority.
-      for (int c = 0; c < 2; c++) begin
-        logic reserve;
-        logic free;
-        reserve = c_header && header_admit && cand_c == c[0];
-        free = (c_trailer && trailer_bad || c_abort) && block_open && block_store && block_cand == c[0];
-        store_change[c] <= (reserve ? {1'b0, c_word[28:20]} : 10'd0) | (free ? block_free : 10'd0);
-        store_room[c] <= store_room[c] - store_change[c] + 10'(released[c]);
-      end
 
       if (c_header_error)
         count_header_error[c_error_cand] <= 1'b1;
@@ -485,15 +479,10 @@ module rdoq_rx_check (
       // header: rules 2 to 5
       if (c_header) begin
         block_open <= 1'b1;
-        block_cand <= cand_c;
-        block_free <= -{1'b0, c_word[28:20]};
-        // words_left still holds the length less one here
-        block_last <= words_left[7:0];
-        block_first <= c_word[19:11];
         block_store <= header_admit;
         write_address <= write_pointer[cand_c];
-        block_cut <= header_restart || header_gap;
-        block_zero <= header_restart;
+        prior_valid <= expected_valid[cand_c];
+        prior_seq <= last_seq[cand_c];
         if (header_restart)
           error_known[cand_c] <= 1'b0;
         else if (header_gap) begin
@@ -515,9 +504,20 @@ module rdoq_rx_check (
 
       // payload words go to consecutive addresses, and a good block moves the candidate's
       // write pointer past them at its trailer, so a dropped block leaves it in place
-      if (c_payload && block_open && block_store) begin
+      if (c_payload && block_open && block_store && !ring_full) begin
         store_write[block_cand] <= 1'b1;
         write_address <= write_address + 1'b1;
+      end
+
+      // overrun: refused as at its header, with E(c) put back
+      if (block_overrun) begin
+        block_store <= 1'b0;
+        count_overflow[block_cand] <= 1'b1;
+        missed[block_cand] <= 1'b1;
+        expected_valid[block_cand] <= prior_valid;
+        last_seq[block_cand] <= prior_seq;
+        add_cut[block_cand] = block_cut;
+        add_zero[block_cand] = block_zero;
       end
 
       // trailer: rule 6, then release or drop
@@ -534,11 +534,9 @@ module rdoq_rx_check (
               count_error_flag[block_cand] <= 1'b1;
           end
 
-          if (!trailer_bad) begin
-            write_pointer[block_cand] <= write_address;
+          if (!trailer_bad)
             count_accepted[block_cand] <= 1'b1;
-            d_trailer_good <= 1'b1;
-          end else begin
+          else begin
             add_cut[block_cand] = 1'b1;
             add_zero[block_cand] = block_zero;
           end
@@ -560,15 +558,48 @@ module rdoq_rx_check (
       d_zero <= add_zero;
     end
 
+  // Store side. A good block moves its write pointer and becomes a record in one step, so
+  // a reset of the framing side leaves every stored block with its record.
+  always_ff @(posedge clk or negedge store_rst_n)
+    if (!store_rst_n) begin
+      write_pointer[0] <= '0;
+      write_pointer[1] <= '0;
+      d_trailer_good <= 1'b0;
+      block_cand <= 1'b0;
+      block_last <= '0;
+      block_first <= '0;
+      block_cut <= 1'b0;
+      block_zero <= 1'b0;
+    end else begin
+      d_trailer_good <= 1'b0;
+      if (c_header) begin
+        block_cand <= cand_c;
+        // words_left still holds the length less one here
+        block_last <= words_left[7:0];
+        block_first <= c_word[19:11];
+        block_cut <= header_restart || header_gap;
+        block_zero <= header_restart;
+      end
+      if (c_trailer && block_open && block_store && !trailer_bad) begin
+        write_pointer[block_cand] <= write_address;
+        d_trailer_good <= 1'b1;
+      end
+    end
+
+  // record flags: 10 cut, 11 cut and tag restart, 01 cut and tags cleared
+  function automatic logic [1:0] record_flags(input logic cut, input logic zero, input logic clear);
+    return zero ? 2'b11 : clear ? 2'b01 : {cut, 1'b0};
+  endfunction
+
   // Records, a stage after the block outcomes. The block's own fields still hold here,
   // because the next header writes them at the end of this cycle at the earliest.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge store_rst_n)
+    if (!store_rst_n) begin
       pending_cut <= '0;
       pending_zero <= '0;
+      pending_clear <= '0;
+      framing_up <= 1'b0;
       queue_idle <= '0;
-      records_held[0] <= '0;
-      records_held[1] <= '0;
       record_push <= '0;
       record <= '0;
     end else begin
@@ -579,7 +610,8 @@ module rdoq_rx_check (
       if (d_trailer_good) begin
         record_push[block_cand] <= 1'b1;
         record <= {1'b1, block_last, block_first,
-                   block_cut | pending_cut[block_cand], block_zero | pending_zero[block_cand]};
+                   record_flags(block_cut | pending_cut[block_cand], block_zero | pending_zero[block_cand],
+                                pending_clear[block_cand])};
         take[block_cand] = 1'b1;
       end else begin
         // A cut with no payload waits for an empty queue or rides on the next block. The
@@ -590,17 +622,27 @@ module rdoq_rx_check (
           if ((pending_cut[c] || pending_zero[c]) && queue_idle[c] && !pushed) begin
             pushed = 1'b1;
             record_push[c] <= 1'b1;
-            record <= {18'd0, pending_cut[c], pending_zero[c]};
+            record <= {18'd0, record_flags(pending_cut[c], pending_zero[c], pending_clear[c])};
             take[c] = 1'b1;
           end
       end
 
       for (int c = 0; c < 2; c++) begin
-        records_held[c] <= records_held[c] + 3'(record_push[c]) - 3'(taken[c]);
         queue_idle[c] <= records_held[c] == 0 && record_push == '0 && !take[c];
       end
       pending_cut <= pending_cut & ~take | d_cut;
       pending_zero <= pending_zero & ~take | d_zero;
+      pending_clear <= pending_clear & ~take;
+
+      // A reset of the framing side cuts both candidates and clears their tags once the
+      // stored blocks are out. Its assertion is seen here only in a cycle edge of its own
+      // source or with rx_sclk stopped, so it is safe to sample.
+      framing_up <= rst_n;
+      if (framing_up && !rst_n) begin
+        pending_cut <= 2'b11;
+        pending_zero <= '0;
+        pending_clear <= 2'b11;
+      end
     end
 
 endmodule

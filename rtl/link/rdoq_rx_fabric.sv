@@ -44,14 +44,22 @@ module rdoq_rx_fabric #(
     .clock_lost(rx_clock_lost)
   );
 
-  // rx resets, asserted asynchronously and released on rx_sclk
+  // Resets on rx_sclk. The framing side (training, check) takes the rx reset and the clock
+  // loss, the stores, release sides and counters only the core reset, so that blocks
+  // already accepted leave once the clock runs. The rx reset is sampled first, which
+  // asserts it just after an edge and keeps the store side's inputs steady. The clock
+  // loss is asserted only with rx_sclk stopped.
+  (* async_reg = "true" *) logic [1:0] rx_reset_seen;
   (* async_reg = "true" *) logic [1:0] link_reset_sync;
   (* async_reg = "true" *) logic [1:0] counter_reset_sync;
   logic link_rst_n;
   logic counter_rst_n;
   logic link_reset_source_n;
 
-  assign link_reset_source_n = rx_rst_n && !rx_clock_lost;
+  always_ff @(posedge rx_sclk)
+    rx_reset_seen <= {rx_reset_seen[0], rx_rst_n};
+
+  assign link_reset_source_n = rx_reset_seen[1] && !rx_clock_lost;
 
   always_ff @(posedge rx_sclk or negedge link_reset_source_n)
     if (!link_reset_source_n)
@@ -103,10 +111,11 @@ module rdoq_rx_fabric #(
   logic [1:0]  store_write;
   logic [8:0]  store_address;
   logic [63:0] store_data;
-  logic [1:0]  word_released;
+  logic [9:0]  read_position [2];
+  logic [9:0]  read_limit [2];
   logic [1:0]  record_push;
   logic [19:0] record;
-  logic [1:0]  record_taken;
+  logic [4:0]  records_held [2];
   logic [1:0]  count_accepted;
   logic [1:0]  count_header_error;
   logic [1:0]  count_crc_error;
@@ -119,6 +128,7 @@ module rdoq_rx_fabric #(
   rdoq_rx_check check (
     .clk(rx_sclk),
     .rst_n(link_rst_n),
+    .store_rst_n(counter_rst_n),
     .word(word),
     .word_valid(word_valid),
     .marker_good(marker_good),
@@ -126,10 +136,11 @@ module rdoq_rx_fabric #(
     .store_write(store_write),
     .store_address(store_address),
     .store_data(store_data),
-    .word_released(word_released),
+    .read_position(read_position),
+    .read_limit(read_limit),
     .record_push(record_push),
     .record(record),
-    .record_taken(record_taken),
+    .records_held(records_held),
     .count_accepted(count_accepted),
     .count_header_error(count_header_error),
     .count_crc_error(count_crc_error),
@@ -153,14 +164,15 @@ module rdoq_rx_fabric #(
   for (genvar c = 0; c < 2; c++) begin : candidate
     rdoq_rx_release release_unit (
       .clk(rx_sclk),
-      .rst_n(link_rst_n),
+      .rst_n(counter_rst_n),
       .store_write(store_write[c]),
       .store_address(store_address),
       .store_data(store_data),
       .record_push(record_push[c]),
       .record(record),
-      .record_taken(record_taken[c]),
-      .word_released(word_released[c]),
+      .record_count(records_held[c]),
+      .read_position(read_position[c]),
+      .read_limit(read_limit[c]),
       .out_valid(out_valid[c]),
       .out_ready(out_ready[c]),
       .out_word(out_word[c]),

@@ -6,11 +6,16 @@ module rdoq_rx_release (
   input  logic [8:0]   store_address,
   input  logic [63:0]  store_data,
 
-  // payload flag, last offset, first TU offset, cut and tag restart
+  // payload flag, last offset, first TU offset and two flags: cut, cut and tag restart,
+  // or cut and tags cleared
   input  logic         record_push,
   input  logic [19:0]  record,
-  output logic         record_taken,
-  output logic         word_released,
+  output logic [4:0]   record_count,
+
+  // words read from the store, and the end of the last block taken for reading, with a
+  // wrap bit
+  output logic [9:0]   read_position,
+  output logic [9:0]   read_limit,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -26,12 +31,12 @@ module rdoq_rx_release (
   import rdoq_pkg::*;
 
   // record queue, with the record at its head read out into a register
-  logic [19:0] queue [4];
+  logic [19:0] queue [16];
   logic [19:0] head;
   logic head_ready;
-  logic [1:0] queue_head;
-  logic [1:0] queue_tail;
-  logic [2:0] queue_count;
+  logic [3:0] queue_head;
+  logic [3:0] queue_tail;
+  logic [4:0] queue_count;
   logic queue_pop;
 
   always_ff @(posedge clk)
@@ -57,16 +62,17 @@ module rdoq_rx_release (
         queue_tail <= queue_tail + 1'b1;
       if (queue_pop)
         queue_head <= queue_head + 1'b1;
-      queue_count <= queue_count + 3'(record_push) - 3'(queue_pop);
+      queue_count <= queue_count + 5'(record_push) - 5'(queue_pop);
     end
 
-  assign record_taken = queue_pop;
+  assign record_count = queue_count;
 
   // Block store, a ring of 512 words that admitted blocks fill in order. Its read latch
   // and output register are the first two pipeline stages, because the latch alone has
   // a clock to output of about 5 ns.
   logic        read_enable;
-  logic [8:0]  read_pointer;
+  logic [9:0]  read_pointer;
+  logic [9:0]  record_end;
   logic        data_load;
   logic [63:0] data_word;
 
@@ -76,7 +82,7 @@ module rdoq_rx_release (
     .waddr(store_address),
     .wdata(store_data),
     .re(read_enable),
-    .raddr(read_pointer),
+    .raddr(read_pointer[8:0]),
     .oce(data_load),
     .rdata(data_word)
   );
@@ -188,7 +194,8 @@ module rdoq_rx_release (
   assign word_load = data_valid && (!word_valid || word_taken);
   assign data_load = store_valid && (!data_valid || word_load);
   assign read_enable = state == READ && room && (!store_valid || data_load);
-  assign word_released = word_load;
+  assign read_position = read_pointer;
+  assign read_limit = record_end;
 
   // the latch keeps its word while no read is issued, the output register while oce is low
   always_ff @(posedge clk or negedge rst_n)
@@ -240,6 +247,7 @@ module rdoq_rx_release (
       rec_zero <= 1'b0;
       issue_offset <= '0;
       read_pointer <= '0;
+      record_end <= '0;
       resync <= 1'b1;
       tag_valid <= 1'b0;
       tag_expected <= '0;
@@ -272,13 +280,14 @@ module rdoq_rx_release (
         IDLE:
           if (queue_pop) begin
             {rec_payload, rec_last, rec_first, rec_cut, rec_zero} <= head;
+            record_end <= read_pointer + 10'(head[18:11] & {8{head[19]}}) + 10'(head[19]);
             issue_offset <= '0;
             state <= record_plain ? READ : PAD;
           end
 
         // damaged completion of the open TU, then the record's own flags
         PAD:
-          if (rec_cut && tu_open) begin
+          if ((rec_cut || rec_zero) && tu_open) begin
             if (pad_room) begin
               out_push <= 1'b1;
               tu_remaining <= tu_remaining - 1'b1;
@@ -287,10 +296,10 @@ module rdoq_rx_release (
               count_damaged <= tu_last;
             end
           end else begin
-            if (rec_cut)
+            if (rec_cut || rec_zero)
               resync <= 1'b1;
             if (rec_zero) begin
-              tag_valid <= 1'b1;
+              tag_valid <= rec_cut;
               tag_expected <= '0;
             end
             state <= rec_payload ? READ : IDLE;

@@ -21,6 +21,8 @@ module rdoq_reset_block (
 
   output logic core_rst_n,
   output logic rx_rst_n,
+  // rx side of the inbound FIFOs, which keep their words through an rx reset alone
+  output logic rx_store_rst_n,
   output logic tx_rst_n,
   output logic sdram_rst_n,
   output logic usb_rst_n,
@@ -43,6 +45,7 @@ module rdoq_reset_block (
   // release in each domain
   reset_sync #(.STAGES(3)) core_sync (.clk(clk_core), .arst_n(core_arst_n), .rst_n(core_rst_n));
   reset_sync #(.STAGES(3)) rx_sync (.clk(rx_sclk), .arst_n(rx_arst_n), .rst_n(rx_rst_n));
+  reset_sync #(.STAGES(3)) rx_store_sync (.clk(rx_sclk), .arst_n(core_arst_n), .rst_n(rx_store_rst_n));
   reset_sync #(.STAGES(3)) tx_sync (.clk(tx_sclk), .arst_n(tx_arst_n), .rst_n(tx_rst_n));
   reset_sync #(.STAGES(3)) sdram_sync (.clk(clk_sdram), .arst_n(sdram_arst_n), .rst_n(sdram_rst_n));
   reset_sync #(.STAGES(3)) usb_sync (.clk(clk_usb), .arst_n(usb_arst_n), .rst_n(usb_rst_n));

@@ -43,7 +43,7 @@ module rdoq_top (
 
   // resets
   logic rx_sclk, tx_sclk, rx_clock_lost;
-  logic core_rst_n, rx_rst_n, tx_rst_n, sdram_rst_n, usb_rst_n, usb_arst_n;
+  logic core_rst_n, rx_rst_n, rx_store_rst_n, tx_rst_n, sdram_rst_n, usb_rst_n, usb_arst_n;
   logic hold_rx, hold_tx, hold_sdram, pulse_usb;
   logic [3:0] in_reset;
 
@@ -52,7 +52,7 @@ module rdoq_top (
     .clk_core, .rx_sclk, .tx_sclk, .clk_sdram, .clk_usb,
     .core_locked, .tx_locked, .sdram_locked, .usb_locked,
     .rx_clock_lost, .hold_rx, .hold_tx, .hold_sdram, .pulse_usb,
-    .core_rst_n, .rx_rst_n, .tx_rst_n, .sdram_rst_n, .usb_rst_n, .usb_arst_n,
+    .core_rst_n, .rx_rst_n, .rx_store_rst_n, .tx_rst_n, .sdram_rst_n, .usb_rst_n, .usb_arst_n,
     .in_reset
   );
 
@@ -153,7 +153,7 @@ module rdoq_top (
     logic [143:0] core_in_data, core_out_data;
 
     rdoq_bridge bridge (
-      .rx_clk(rx_sclk), .rx_rst_n,
+      .rx_clk(rx_sclk), .rx_rst_n(rx_store_rst_n),
       .rx_valid(rx_valid[e]), .rx_ready(rx_ready[e]), .rx_word(rx_word[e]),
       .core_clk(clk_core), .core_rst_n,
       .core_in_valid, .core_in_ready, .core_in_data,

@@ -1,6 +1,7 @@
 #include "rdoq/link.h"
 #include "rdoq/model.h"
 
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -13,10 +14,11 @@
 
 namespace {
 
-// The reference receiver takes the words that the receiver's own framing sees, a few
-// words late, so that it can follow the receiver's alignment losses and its block
-// admissions exactly. The wire check makes sure those words are the words sent.
-constexpr size_t kReferenceLag = 16;
+// The reference receiver takes the words that the receiver's own framing sees, a block
+// and a few words late, so that it can follow the receiver's alignment losses and its
+// block admissions exactly, including a block refused at the word that would overrun
+// its store. The wire check makes sure those words are the words sent.
+constexpr size_t kReferenceLag = 272;
 
 enum class Event { Word, Lose, Align };
 
@@ -30,6 +32,8 @@ std::unique_ptr<rdoq::LinkReceiver> reference;
 std::deque<Item> lag;
 std::deque<bool> decisions;
 bool stopping = false;
+// words that left the lag, which the receiver's check has taken as well
+uint64_t words_done = 0;
 
 std::deque<uint64_t> sent;
 std::deque<uint64_t> injected;
@@ -95,6 +99,7 @@ void advance(size_t keep) {
     while (lag.size() > keep) {
         Item item = lag.front();
         lag.pop_front();
+        words_done += item.event == Event::Word;
         if (reference)
             apply(item);
     }
@@ -265,6 +270,68 @@ void tb_tx_inject_header_errors(int candidate, int count) {
     }
 }
 
+// Header words with a good CRC and a length out of range, 0 for candidate 0 and 257 to 511
+// for candidate 1, which the receiver skips without a count. The transmitter must be idle.
+void tb_tx_inject_bad_lengths(int candidate, int count) {
+    if (transmitter->busy())
+        fail("headers injected inside a block", candidate, 0);
+    for (int index = 0; index < count; index++) {
+        rdoq::BlockHeader header;
+        header.seq = uint16_t(index);
+        header.candidate = candidate & 1;
+        header.length = candidate ? 257 + index * 37 % 255 : 0;
+        injected.push_back(rdoq::encode_header(header));
+    }
+}
+
+// 32x32 TUs of candidate 0 alone, each in a block of 200 to 249 words, 4 to 8 blocks of 1
+// to 3 words straight behind it and a block with the rest. Nothing else may be sent on
+// candidate 0, because these blocks are numbered from 0 with rst set in the first.
+void tb_tx_inject_short_blocks(int seed, int tus) {
+    if (transmitter->busy())
+        fail("blocks injected beside other traffic", 0, 0);
+    std::mt19937 random(uint32_t(seed) * 104729u + 7);
+    uint16_t seq = 0;
+    for (int tu = 0; tu < tus; tu++) {
+        rdoq::TuDesc desc;
+        desc.tag = uint16_t(tu);
+        desc.log2_size = 5;
+        desc.qp = int(random() % 52);
+        std::vector<uint64_t> words;
+        words.push_back(rdoq::encode_descriptor(desc));
+        for (int word = 0; word < 256; word++)
+            words.push_back(uint64_t(random()) << 32 | random());
+
+        // the first block leaves at least one word for the last
+        std::vector<int> lengths(1, 0);
+        int shorts = 4 + int(random() % 5);
+        int used = 0;
+        for (int block = 0; block < shorts; block++) {
+            lengths.push_back(1 + int(random() % 3));
+            used += lengths.back();
+        }
+        lengths[0] = std::min(200 + int(random() % 50), int(words.size()) - used - 1);
+        used += lengths[0];
+        lengths.push_back(int(words.size()) - used);
+
+        size_t next = 0;
+        for (size_t block = 0; block < lengths.size(); block++) {
+            std::vector<uint64_t> payload(words.begin() + long(next), words.begin() + long(next) + lengths[block]);
+            next += size_t(lengths[block]);
+            rdoq::BlockHeader header;
+            header.seq = seq;
+            header.candidate = 0;
+            header.rst = seq == 0;
+            header.length = lengths[block];
+            header.first = block == 0 ? 0 : rdoq::kNoFirst;
+            injected.push_back(rdoq::encode_header(header));
+            injected.insert(injected.end(), payload.begin(), payload.end());
+            injected.push_back(rdoq::encode_trailer(payload, false));
+            seq++;
+        }
+    }
+}
+
 // the receiver's aligned word stream, one call per valid word
 // the first aligned word comes earlier by the latest lane's arrival in the marker window
 void tb_aligned(int latest) {
@@ -309,11 +376,41 @@ void tb_lost() {
 
 void tb_decision(int admitted) { decisions.push_back(admitted != 0); }
 
-// the receiver went into reset or lost its clock: what it had not sent is gone
-void tb_reference_stop() {
+// the open block was refused at the word that would overrun its store
+void tb_withdraw() {
+    if (decisions.empty())
+        fail("block refused after the reference used its decision", 0, 0);
+    else
+        decisions.back() = false;
+}
+
+// the reference takes the words that the receiver's check took before its reset and
+// drops the rest, which never reached a block outcome
+void reference_until(long long checked) {
     stopping = true;
-    advance(0);
+    while (!lag.empty() && !(lag.front().event == Event::Word && words_done >= uint64_t(checked)))
+        advance(lag.size() - 1);
+    lag.clear();
     stopping = false;
+}
+
+// A reset of the framing side or a clock loss: the stored blocks still leave, then every
+// open TU is completed as damaged and the candidate tables start afresh.
+void tb_reference_restart(long long checked) {
+    reference_until(checked);
+    if (reference) {
+        reference->reset();
+        collect();
+        add_counters(reference->counters());
+    }
+    reference.reset();
+    decisions.clear();
+    wire_next = -1;
+}
+
+// a core reset: what the receiver had not sent is gone
+void tb_reference_stop(long long checked) {
+    reference_until(checked);
     if (reference)
         add_counters(reference->counters());
     reference.reset();

@@ -11,11 +11,15 @@ module tb_rx_link;
   import "DPI-C" function void tb_tx_skip(input int candidate, input int count);
   import "DPI-C" function int tb_tx_busy();
   import "DPI-C" function void tb_tx_inject_header_errors(input int candidate, input int count);
+  import "DPI-C" function void tb_tx_inject_bad_lengths(input int candidate, input int count);
+  import "DPI-C" function void tb_tx_inject_short_blocks(input int seed, input int tus);
   import "DPI-C" function void tb_aligned(input int latest);
   import "DPI-C" function void tb_word(input longint unsigned data);
   import "DPI-C" function void tb_lost();
   import "DPI-C" function void tb_decision(input int admitted);
-  import "DPI-C" function void tb_reference_stop();
+  import "DPI-C" function void tb_withdraw();
+  import "DPI-C" function void tb_reference_restart(input longint checked);
+  import "DPI-C" function void tb_reference_stop(input longint checked);
   import "DPI-C" function void tb_reference_clear();
   import "DPI-C" function void tb_output(input int candidate, input longint unsigned data, input int flags);
   import "DPI-C" function int tb_finish();
@@ -214,26 +218,27 @@ module tb_rx_link;
         word[17] = ~word[17];
       tb_output(0, word[63:0], int'(word[71:64]));
       cand0_count++;
-      if (first_output_after != 0 && first_output_at == 0)
-        first_output_at = $time;
     end
-    if (cand1_valid && cand1_ready) begin
+    if (cand1_valid && cand1_ready)
       tb_output(1, cand1_word[63:0], int'(cand1_word[71:64]));
-      if (first_output_after != 0 && first_output_at == 0)
-        first_output_at = $time;
-    end
   end
 
-  // no transfer may be offered while the rx domain is held in reset
+  // the first payload word stored after a disturbance, because blocks stored before it
+  // still leave while the link retrains
   always @(posedge rx_sclk)
-    if (!dut.fabric.link_rst_n && (cand0_valid || cand1_valid))
-      tb_fail("output valid during rx reset");
+    if (first_output_after != 0 && first_output_at == 0 && dut.fabric.check.store_write != 0)
+      first_output_at = $time;
+
+  // no transfer may be offered while the stores and release sides are held in reset
+  always @(posedge rx_sclk)
+    if (!dut.fabric.counter_rst_n && (cand0_valid || cand1_valid))
+      tb_fail("output valid during store reset");
 
   // the output queues and record queues must never overflow
   always @(posedge rx_sclk) begin
     if (dut.fabric.candidate[0].release_unit.out_count > 16 || dut.fabric.candidate[1].release_unit.out_count > 16)
       tb_fail("output queue overflow");
-    if (dut.fabric.candidate[0].release_unit.queue_count > 4 || dut.fabric.candidate[1].release_unit.queue_count > 4)
+    if (dut.fabric.candidate[0].release_unit.queue_count > 16 || dut.fabric.candidate[1].release_unit.queue_count > 16)
       tb_fail("record queue overflow");
   end
 
@@ -247,7 +252,18 @@ module tb_rx_link;
   int refused_run = 0;
   int after_run = -1;
 
+  // words that reached a block outcome in the check, which survive a reset of its framing
+  longint checked_words = 0;
+
   always @(posedge rx_sclk) begin
+    if (dut.fabric.link_rst_n && dut.fabric.check.b_valid_1)
+      checked_words++;
+    if (dut.fabric.check.block_overrun) begin
+      tb_withdraw();
+      refusals++;
+      if (!dut.fabric.check.block_cand)
+        refusals0++;
+    end
     word_valid_seen <= dut.fabric.train.word_valid;
     if (dut.fabric.train.word_valid) begin
       if (!word_valid_seen) begin
@@ -611,7 +627,7 @@ module tb_rx_link;
                   "payload-bit:1:28:0:63,drop:1:30,drop:1:31,header-bit:0:150:12,",
                   "header-bit:1:200:40,drop:0:250,payload-bit:1:260:0:9"};
       end
-      "waiting": begin
+      "waiting", "header_length_rounds": begin
         tus = 200;
         policy = "random:1:64:1:40";
       end
@@ -621,6 +637,13 @@ module tb_rx_link;
         small_tus = 1;
         policy = "random:8:64:1:40";
       end
+      // candidate 0 alone, 256-word blocks back to back, bridge always ready
+      "burst": begin
+        tus = 300;
+        policy = "fixed:256:0";
+      end
+      "short_blocks":
+        tus = 0;
       default: begin
         $display("FAIL unknown scenario %s", scenario);
         $finish;
@@ -660,9 +683,13 @@ module tb_rx_link;
     // blocks start once the receiver is aligned, so it sees the first block of each candidate
     if (scenario == "retrain_open")
       tb_feed_open(0, 300);
-    else
+    else if (scenario == "header_length_rounds") begin
+      tb_feed(0, 100);
+      tb_feed(1, 100);
+    end else
       tb_feed(0, -1);
-    tb_feed(1, -1);
+    if (scenario != "burst" && scenario != "header_length_rounds")
+      tb_feed(1, -1);
 
     case (scenario)
       "clock_stop": begin
@@ -673,7 +700,7 @@ module tb_rx_link;
         #(3_000_000);
         if (!rx_clock_lost)
           tb_fail("clock loss not reported");
-        tb_reference_stop();
+        tb_reference_restart(checked_words);
         bus(1'b0, 8'h10, 32'h0, value);
         if (value != 0)
           tb_fail("read with the rx clock stopped");
@@ -690,7 +717,9 @@ module tb_rx_link;
         time released;
         wait_words(30_000);
         rx_rst_n = 1'b0;
-        tb_reference_stop();
+        wait (!dut.fabric.link_rst_n);
+        #1;
+        tb_reference_restart(checked_words);
         #(1_000_000);
         @(posedge core_clk);
         rx_rst_n = 1'b1;
@@ -705,7 +734,8 @@ module tb_rx_link;
         time released;
         wait_words(30_000);
         core_rst_n = 1'b0;
-        tb_reference_stop();
+        #1;
+        tb_reference_stop(checked_words);
         tb_reference_clear();
         #(1_000_000);
         @(posedge core_clk);
@@ -837,6 +867,21 @@ module tb_rx_link;
         $display("     header length 0 sent on candidate 0 and %0d on candidate 1", length);
       end
 
+      // headers with a good CRC and a length of 0 or above 256 between good blocks
+      "header_length_rounds": begin
+        for (int round = 0; round < 4; round++) begin
+          wait_idle();
+          tb_tx_inject_bad_lengths(round % 2, 20);
+        end
+        tb_feed(0, -1);
+        tb_feed(1, -1);
+      end
+
+      "short_blocks": begin
+        wait_idle();
+        tb_tx_inject_short_blocks(seed, 12);
+      end
+
       default: ;
     endcase
 
@@ -870,6 +915,11 @@ module tb_rx_link;
         end
       end
       tb_bad_length_check();
+    end
+    if (scenario == "burst" || scenario == "short_blocks") begin
+      $display("     blocks refused: %0d", refusals);
+      if (refusals != 0)
+        tb_fail("block refused with the store taking it");
     end
     // candidate 0 may still be refused later, once candidate 1 has run out and it runs alone
     if (scenario == "refused_wrap") begin

@@ -2100,6 +2100,12 @@ void tb_admission(int candidate, int admitted, double time_us) {
         own->admissions.push_back({candidate, admitted != 0, time_us});
 }
 
+// the open block was refused at the word that would overrun its store
+void tb_admission_withdrawn() {
+    if (own && !own->admissions.empty())
+        own->admissions.back().admitted = false;
+}
+
 void tb_stall_seen() {
     bench->stall_seen = true;
 }

@@ -15,6 +15,7 @@ module tb_top;
   import "DPI-C" function int tb_done();
   import "DPI-C" function void tb_stall_seen();
   import "DPI-C" function void tb_admission(input int candidate, input int admitted, input real time_us);
+  import "DPI-C" function void tb_admission_withdrawn();
   import "DPI-C" function int tb_finish();
 
   // tb_command codes
@@ -300,10 +301,13 @@ module tb_top;
 
   // every header decision of the receive check, which the model needs for rule 5
 `ifndef NETLIST
-  always @(posedge dut.rx_sclk)
+  always @(posedge dut.rx_sclk) begin
     if (dut.rx_link.fabric.check.c_header)
       tb_admission(int'(dut.rx_link.fabric.check.cand_c), int'(dut.rx_link.fabric.check.header_admit),
                    $realtime / 1000000.0);
+    if (dut.rx_link.fabric.check.block_overrun)
+      tb_admission_withdrawn();
+  end
 `endif
 
   // register bus accesses, timed from the cycle in which valid rises. The

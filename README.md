@@ -86,7 +86,7 @@ routing did not finish within the two hours given to each seed
 | Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, matched and skewed lanes, and a trace captured to SDRAM, read back over USB and replayed identically; in the clock stop, reset and 256-TU stall cases every TU sent must leave exact, completed as damaged, named by a lost report or inside the downstream tag gap of a transmit reset, matched by tag within each upstream restart, which clock_stop, short_stop and stall_256 meet and resets does not (known issue 16); a register scenario reads and writes the whole register map through the USB pins and times every acknowledge; test tiles of every TU size injected into each engine over the USB pins beside link traffic, with their trace replayed; a trace ring wrapped and a readback refused during capture; a trace readback cut by a USB reset and the next one answered; one candidate alone at the full link rate with its refused blocks reported lost and recovery after it; cases for four defects seen at the pins, the USB and trace cases each from several random power-up states (15 of 29 runs pass, and single_overflow_onset, resets, rx_stop_in_release, short_blocks_behind_long and the ten power-up runs are listed misses, known issues 9 and 16 to 19) |
 | Realignment without host action | 68 us after a 20 us upstream clock stop, 269 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification |
 | Full-length runs | outside CI: 4x4 TUs at the full link rate, one 1080p luma frame (129,600 TUs) per candidate, every TU exact with inbound high-water marks of 34 and 39 words of 2,048 and outbound marks of 10 words of 1,024 (RTL of 5267056, 618 s); the refused-block wrap with 65,536 blocks refused in a row passes (RTL of 5267056, 9,598 s beside other runs; `runs/full-length.md`) |
-| Unit timing out of context | engine 74.09 and 76.27 MHz against 72; receive link 161.92 and 160.08 MHz and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 195.7 and 182.0, clk_core 120.2 and 140.4 MHz; tile and level buffers 101.36 and 94.99, 83.70 and 77.33 MHz against 72 (`runs/`, unit documents) |
+| Unit timing out of context | engine 74.09 and 76.27 MHz against 72; receive link 156.47 and 164.20 MHz (known issue 13) and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 195.7 and 182.0, clk_core 120.2 and 140.4 MHz; tile and level buffers 101.36 and 94.99, 83.70 and 77.33 MHz against 72 (`runs/`, unit documents) |
 | Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of 5267056, the one placed for the release, passes the clean (50 checks) and registers (2,038 checks, no acknowledge times, known issue 14) scenarios with every TU of both candidates exact; the planted LUT fault in the transmit CRC fails it (0 of 24 and 0 of 24 TUs exact); its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
 | Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL; `make -C tests/fourstate netlist-check` (outside CI) runs it on the synthesized image of 5267056, which passes over 80 us with the three plants caught (`doc/netlist_test.rst`) |
 | Line coverage | 92.2% of the RTL's lines (4,319 of 4,683) by the top-level testbench on the RTL of 5267056 (`make coverage`), with the lines not reached listed by file and unit in its output; the tile buffers reach 79.8% and the engine 89.5% |
@@ -186,17 +186,20 @@ routing did not finish within the two hours given to each seed
    functions that only build constants as never reached.
 8. A transmit reset flushes whole TUs from the outbound FIFOs, and the
    downstream board sees only a tag gap for them, with no lost report.
-9. A single candidate sending blocks back to back at the full link rate
-   has its third block refused 4.3 us into the burst, where the
-   specification's core-side rates give about 210 us, because the receive
-   link admits a block only with room for all of it in its 512-word store
-   and releases a block only after its trailer; about one block in three is
-   refused after that. The top-level case `single_overflow_onset` is a
-   listed miss for it. `single_overflow` shows the outcome: 50 blocks
-   refused, 2,560 TUs reported lost and 40 completed as damaged, all equal
-   to the model, no TU corrupt, and 800 of 800 TUs exact afterwards.
-   Lost TUs are reported only at the candidate's next descriptor. Balanced
-   1080p60 traffic is far inside the limit.
+9. A single candidate sending 4x4 TUs alone at the full link rate has its
+   first block refused 125.3 us into the burst, where the specification's
+   core-side rates give about 210 us. The receive link refuses nothing until
+   the inbound FIFO is full (high-water 2,046 words), but an engine takes
+   up to three cycles for each 4x4 TU (specification, core-side rates), so
+   the core side drains 5 words in 3 cycles of 54 MHz, 90 M words/s rather
+   than 108 M, and the FIFO and block store fill sooner than the
+   specification's figure assumes. The
+   top-level case `single_overflow_onset` is a listed miss for it.
+   `single_overflow` shows the outcome: 24 blocks refused, 1,231 TUs
+   reported lost and 17 completed as damaged, all equal to the model, no TU
+   corrupt, and 800 of 800 TUs exact afterwards. Lost TUs are reported only
+   at the candidate's next descriptor. Balanced 1080p60 traffic is far
+   inside the limit.
 10. A TILE command sent before its engine is selected is refused and its
     words are dropped, so the host must set the select and send it again.
     Register reads that time out return 0 in the
@@ -231,9 +234,11 @@ routing did not finish within the two hours given to each seed
     and the saturations of u and lmax (about 14 LUTs a lane), which the
     first release's scales never reach and which its lanes no longer
     build. The image leaves the 30 EBR that the change needs and 2 more.
-13. The link units meet 160 MHz out of context by little (receive seed 2 at
-    160.08 MHz, on six-LUT paths of the block check's framing and the
-    training sequencer). The engine meets 72 MHz out of context at 74.09 and
+13. The receive link misses 160 MHz out of context on seed 1 at 156.47 MHz
+    (seed 2 164.20 MHz), on a six-LUT path of the training sequencer from
+    the ramp target compare into a lane result reset; the RTL before the
+    block store's read credit routed at 158.70 and 156.81 MHz. The transmit
+    link meets 160 MHz. The engine meets 72 MHz out of context at 74.09 and
     76.27 MHz, but a copy with two signals renamed mapped differently and
     routed at 69.42 MHz on seed 1, on the lane's J(0) register into the
     decision (`runs/engine-area.md`). Only header errors are read in bursts while waiting in the

@@ -117,3 +117,25 @@ The pass removed 356 LUT cells, where 1,200 were sought. What remains is mostly 
 In the full image (`make synth`) the unit report gives the receive link 4,148 LUT equivalents against 4,467 before, and 74,545 for the image before packing. `make crossings` still classifies 31 groups with none failed. The image was not packed, placed or routed with this link.
 
 rx_sclk still meets 160 MHz by only 0.08 MHz on seed 2, and only seeds 1 and 2 were run.
+
+## Store credit and kept stores
+
+The block check now admits a block against the free words of its store plus the words of the block being read that are not yet read, stops a block at the payload word that would overwrite an unread word, holds 16 records per candidate, keeps its stores and records through an rx reset and counts a header error only on a bad CRC-8 (`doc/rx_link.rst`). The RTL before these changes no longer routed as recorded above: the same command on it gave 158.70 and 156.81 MHz with 4,078 TRELLIS_COMB.
+
+The first build tested the overrun in one cycle from the write address, a select of two pointers and a 10-bit subtraction, and held rx_sclk to 158.68 and 154.66 MHz, seed 2 on that path. Registering the held count and reading a flag of it combinationally moved the subtraction's compare in front of the flag's users and gave 141.62 and 125.45 MHz. The flag is now registered from the count of a cycle before, which costs one more word of margin.
+
+```
+seed 1: core_clk 215.15 MHz rx_sclk 156.47 MHz, 4208 TRELLIS_COMB
+seed 2: core_clk 251.95 MHz rx_sclk 164.20 MHz, 4208 TRELLIS_COMB
+```
+
+| Step | LUT4 | CCU2C | DPR16X4 | FF | TRELLIS_COMB | rx_sclk seed 1, 2 |
+|---|---|---|---|---|---|---|
+| before | 3,228 | 250 | 58 | 3,450 | 4,078 | 158.70, 156.81 MHz |
+| overrun tested in one cycle | 3,313 | 277 | 58 | 3,482 | 4,217 | 158.68, 154.66 MHz |
+| held count registered, flag combinational | 3,284 | 283 | 58 | 3,489 | not packed | 141.62, 125.45 MHz |
+| flag registered | 3,294 | 282 | 58 | 3,488 | 4,208 | 156.47, 164.20 MHz |
+
+### Not met or not checked
+
+Seed 1 misses 160 MHz on a training sequencer path (ramp target compare, search enable, reset of a lane result), which none of these changes touched. The module table above was not measured again.
