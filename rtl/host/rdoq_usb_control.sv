@@ -30,8 +30,7 @@ module rdoq_usb_control #(
 );
 
   // arrival registers
-  // The domain reset clears reset_n at once, so the strobes rise without
-  // clk_usb. Its release still comes through the hop, with the feeder.
+  // reset_n is cleared by the domain reset at once and released through the hop
   logic reset_n, loaded, almost_full;
 
   always_ff @(posedge clk or negedge arst_n) begin
@@ -61,8 +60,13 @@ module rdoq_usb_control #(
   assign usb_rd_n = read_pad_n;
   assign usb_oe_n = enable_pad_n;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  // the strobes take the domain reset itself, as the data enables do
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      write_pad_n <= 1'b1;
+      read_pad_n <= 1'b1;
+      enable_pad_n <= 1'b1;
+    end else if (!reset_n) begin
       write_pad_n <= 1'b1;
       read_pad_n <= 1'b1;
       enable_pad_n <= 1'b1;

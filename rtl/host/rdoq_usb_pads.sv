@@ -23,8 +23,7 @@ module rdoq_usb_pads #(
 );
 
   // arrival registers
-  // The domain reset clears reset_n at once, so the bus is released without
-  // clk_usb.
+  // reset_n is cleared by the domain reset at once and released through the hop
   logic reset_n, load, present_drive;
   logic [WIDTH-1:0] load_data;
   logic [IW-1:0] present_index;
@@ -95,8 +94,13 @@ module rdoq_usb_pads #(
     received <= data_in;
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n)
+  // The enable takes the domain reset itself, so the bus is released even
+  // while reset_n, which follows it, has not changed, and is held until
+  // reset_n rises.
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n)
+      drive <= 1'b0;
+    else if (!reset_n)
       drive <= 1'b0;
     else
       drive <= present_drive;
