@@ -705,9 +705,9 @@ train_now is an OR of AND terms over the levels of the four groups. Groups 0
 and 1 hold the even lanes and groups 2 and 3 the odd ones, so during a fine
 stage the count of the half that is not searched is the pair level of its two
 groups and no lane is masked. Added on carry chains, the count held rx_sclk to
-149.99 and 154.25 MHz. Seed 1 misses 160 MHz on a path of the training
-sequencer from the ramp target compare through the search enable into the
-reset of a lane result, six lookups with routing about two thirds of it.
+149.99 and 154.25 MHz. Seed 2 meets 160 MHz by 0.6 MHz, on a path of the training sequencer
+from the stage timer through the result select into the reset of a lane's
+reference flags, six lookups with routing about two thirds of it.
 The store overrun flag is registered from the words held a cycle before,
 so its subtraction and compare stay out of the paths of the flag's users.
 
@@ -721,22 +721,22 @@ plus 2 per CCU2C plus 6 per distributed RAM, as nextpnr packs them.
 =========================================  ===================  ================
 Item                                       Result               Target
 =========================================  ===================  ================
-every case of the table above but one      pass                 pass
-header_length, header errors               1 each, known miss   0
+every case of the table above              pass                 pass
+header_length, header errors               0 each               0
 group_jitter, seeds aligned in 959 us      32                   all 32
 planted output fault                       caught               caught
 planted RTL faults of ``plants.txt`` (7)   caught               caught
 clock return to first payload word         68 us                1 ms
-rx reset alone to first payload word       656 us               1 ms
-core reset alone to first payload word     656 us               1 ms
-matched lanes, retrain to first word       588 us               1 ms
-matched lanes with jitter, the same        588 us               1 ms
+rx reset alone to first payload word       666 us               1 ms
+core reset alone to first payload word     665 us               1 ms
+matched lanes, retrain to first word       591 us               1 ms
+matched lanes with jitter, the same        591 us               1 ms
 counter read at the link's bus             9 to 10 core cycles
-rx_sclk out of context, seeds 1 and 2      156.47, 164.20 MHz   160 MHz
-core_clk out of context, seeds 1 and 2     215.15, 251.95 MHz   160 MHz
-LUT cells (TRELLIS_COMB)                   4,208                2,500 planned
-LUT4, CCU2C                                3,294, 282
-Flip-flops                                 3,488
+rx_sclk out of context, seeds 1 and 2      166.94, 160.62 MHz   160 MHz
+core_clk out of context, seeds 1 and 2     204.04, 210.79 MHz   160 MHz
+LUT cells (TRELLIS_COMB)                   4,238                2,500 planned
+LUT4, CCU2C                                3,318, 285
+Flip-flops                                 3,496
 DP16KD                                     4                    4
 Distributed RAM (TRELLIS_DPR16X4)          58
 =========================================  ===================  ================
