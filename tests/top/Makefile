@@ -11,7 +11,7 @@ RTL := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 PRIMITIVES := $(wildcard $(ROOT)/sim/ecp5/*.v)
 SCENARIOS ?= clean matched faults drift full_rate_4x4 table_commit short_stop clock_stop resets stall_256 trace registers \
              trace_wrap trace_usb_reset inject single_overflow single_overflow_onset rx_stop_in_release \
-             short_blocks_behind_long $(POWER_UP_SCENARIOS)
+             short_blocks_behind_long single_burst_32x32 $(POWER_UP_SCENARIOS)
 
 # a name.n runs scenario name from the random power-up state of Verilator seed n
 POWER_UP_SCENARIOS := $(foreach seed,1 2 3 4,usb_reset_strobes.$(seed) trace_high_water_reset.$(seed)) \

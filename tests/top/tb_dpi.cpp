@@ -42,6 +42,7 @@ enum Command {
     UpstreamStopDue = 25,
     ArmStop = 26,
     Chunks = 27,
+    PushAtMarker = 28,
 };
 
 // tb_power_up flags
@@ -178,6 +179,16 @@ struct Bench {
 
     int power_up = 0;
     std::map<std::string, int> usb_faults;
+
+    // every pending TU pushed at the word after the next marker, and the receive check's
+    // header decisions of a run without its own admission list
+    bool push_at_marker = false;
+    bool against_inputs = false;
+    size_t headers[2] = {0, 0};
+    size_t refused[2] = {0, 0};
+    int last_candidate = 0;
+    double first_header = -1;
+    double last_header = -1;
 };
 
 Bench *bench = nullptr;
@@ -1762,6 +1773,36 @@ int pin_case_setup(const std::string &name, uint32_t seed) {
         return 0;
     }
 
+    if (name == "single_burst_32x32") {
+        // 24 TUs of 32x32 of candidate 0, 6,168 words in back-to-back blocks of 256 from the
+        // word after a training marker, so that no burst falls inside them
+        bench->transmitter = LinkTransmitter(config);
+        bench->timed = true;
+        bench->against_inputs = true;
+        StimulusConfig stimulus;
+        stimulus.seed = seed;
+        stimulus.tus = 96;
+        std::vector<Tu> tus = generate(stimulus)[0];
+        for (Tu &tu : tus) {
+            if (tu.desc.log2_size != 5)
+                continue;
+            tu.desc.tag = uint16_t(bench->inputs[0].size());
+            InputTu input{tu.desc, tu_payload(tu)};
+            bench->pending[0].push_back(tu_words(input.words));
+            bench->inputs[0].push_back(input);
+        }
+        bench->steps = {{WaitAligned, 1000000}, {PushAtMarker, 0}, {WaitDone, 1000000}};
+        for (int candidate = 0; candidate < 2; candidate++) {
+            uint16_t base = uint16_t(0x0110 + 0x10 * candidate);
+            read_model(base, [candidate] { return uint32_t(bench->transmitter.blocks_built(candidate)); }, kRxDomain);
+            for (int k = 1; k < 9; k++)
+                read_equal(uint16_t(base + k), 0, kRxDomain);
+        }
+        read_register(0x0300, Store, 0);
+        bench->steps.push_back({WaitHost, 100000});
+        return 0;
+    }
+
     if (name == "usb_reset_strobes" || name == "usb_reset_late_clock") {
         // eight ECHO commands wait in the FT601 from power-up, with room for the answers
         bench->transmitter = LinkTransmitter(config);
@@ -1785,6 +1826,45 @@ int pin_case_setup(const std::string &name, uint32_t seed) {
         return 0;
     }
     return -1;
+}
+
+// the burst as sent: blocks of 256 but the last, each header right behind the previous trailer;
+// then every header seen by the receive check and none refused
+void burst_finish() {
+    size_t payload = 0, blocks_sent = 0, next_header = 0, short_blocks = 0;
+    bool back_to_back = true;
+    for (size_t index = 0; index < bench->sent.size();) {
+        if (!is_header(bench->sent[index])) {
+            index++;
+            continue;
+        }
+        BlockHeader header = decode_header(bench->sent[index]);
+        back_to_back = back_to_back && (blocks_sent == 0 || index == next_header) && header.candidate == 0;
+        short_blocks += header.length != kMaxPayload;
+        payload += size_t(header.length);
+        blocks_sent++;
+        next_header = index + size_t(header.length) + 2;
+        index = next_header;
+    }
+    check(bench->inputs[0].size() == 24 && bench->inputs[1].empty() && payload == 6168 &&
+              blocks_sent == 25 && short_blocks == 1 && back_to_back,
+          "24 TUs of 32x32 sent as 6,168 words in 25 back-to-back blocks of candidate 0, sent " +
+              std::to_string(bench->inputs[0].size()) + " TUs, " + std::to_string(payload) + " words, " +
+              std::to_string(blocks_sent) + " blocks" + (back_to_back ? "" : ", not back to back"));
+
+    // the netlist keeps no probe of the receive check either
+    if (bench->bus_probe) {
+        uint32_t blocks = uint32_t(bench->transmitter.blocks_built(0));
+        check(bench->headers[0] == blocks && bench->headers[1] == 0,
+              "the receive check saw " + std::to_string(bench->headers[0]) + " headers of candidate 0 and " +
+                  std::to_string(bench->headers[1]) + " of candidate 1, against " + std::to_string(blocks) + " and 0");
+        check(bench->refused[0] + bench->refused[1] == 0,
+              "no block refused, " + std::to_string(bench->refused[0]) + " and " + std::to_string(bench->refused[1]) +
+                  " were");
+        std::printf("%s: candidate 0, %zu headers over %.1f us, %zu refused; inbound high-water %u words\n",
+                    bench->scenario.c_str(), bench->headers[0], bench->last_header - bench->first_header,
+                    bench->refused[0], read_value(0x0300));
+    }
 }
 
 }  // namespace
@@ -1948,6 +2028,16 @@ uint64_t tb_upstream_word() {
     }
     uint64_t word = bench->transmitter.next();
 
+    // the transmitter builds its next block right behind the marker's last word
+    if (bench->push_at_marker && word == kMarkWord1 && !bench->sent.empty() && bench->sent.back() == kMarkWord1) {
+        bench->push_at_marker = false;
+        for (int candidate = 0; candidate < 2; candidate++) {
+            for (const auto &words : bench->pending[candidate])
+                bench->transmitter.push(candidate, words);
+            bench->pending[candidate].clear();
+        }
+    }
+
     // the trailer of the watched block sets the stop
     if (bench->parse_left > 0) {
         bench->parse_left--;
@@ -2098,12 +2188,20 @@ void tb_host_response(unsigned word) {
 void tb_admission(int candidate, int admitted, double time_us) {
     if (own)
         own->admissions.push_back({candidate, admitted != 0, time_us});
+    bench->last_candidate = candidate & 1;
+    bench->headers[candidate & 1]++;
+    bench->refused[candidate & 1] += admitted == 0;
+    if (bench->first_header < 0)
+        bench->first_header = time_us;
+    bench->last_header = time_us;
 }
 
 // the open block was refused at the word that would overrun its store
 void tb_admission_withdrawn() {
     if (own && !own->admissions.empty())
         own->admissions.back().admitted = false;
+    if (!own && bench->last_header >= 0)
+        bench->refused[bench->last_candidate]++;
 }
 
 void tb_stall_seen() {
@@ -2115,6 +2213,7 @@ int tb_command(uint64_t *argument) {
                                      bench->steps.front().command == PushFrom ||
                                      bench->steps.front().command == ArmStop ||
                                      bench->steps.front().command == Chunks ||
+                                     bench->steps.front().command == PushAtMarker ||
                                      bench->steps.front().command == HostWrite ||
                                      bench->steps.front().command == HostRead ||
                                      bench->steps.front().command == HostRaw ||
@@ -2147,6 +2246,11 @@ int tb_command(uint64_t *argument) {
         if (host.command == Chunks) {
             for (const auto &chunk : bench->rounds[size_t(host.argument)])
                 bench->chunks.push_back(chunk);
+            bench->steps.pop_front();
+            continue;
+        }
+        if (host.command == PushAtMarker) {
+            bench->push_at_marker = true;
             bench->steps.pop_front();
             continue;
         }
@@ -2347,13 +2451,15 @@ int tb_finish() {
                     bench->reads_done, bench->accesses_timed,
                     bench->bus_probe ? "" : " (no register bus probe in the netlist)");
     }
+    if (bench->scenario == "single_burst_32x32")
+        burst_finish();
     if (own)
         own_finish();
     else if (bench->tolerant)
         account_finish();
     else
         for (int candidate = 0; candidate < 2; candidate++) {
-            if (bench->per_epoch)
+            if (bench->per_epoch || bench->against_inputs)
                 compare_candidate(candidate);
             else
                 compare_exact(candidate);
