@@ -83,15 +83,15 @@ routing did not finish within the two hours given to each seed
 | Pin and bank plan | every port pinned, checked against the Trellis database on every CI run |
 | SRAM wrappers, clock-gate pass, carry map, per-unit report | built and tested; every memory lands in EBR; adders of five bits or more map onto carry chains that nextpnr does not pad (`make -C tests/carry check` proves the map) |
 | RDOQ engine | bit-exact with the model (`make -C tests/engine check`, 70,898 checks); 48 MULT18X18D and 33 EBR; 21,182 LUT cells packed alone, 25,091 flip-flops; out of context 74.09 and 76.27 MHz on seeds 1 and 2 against 72 (52d82bc, `runs/engine-area.md`) |
-| Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, matched and skewed lanes, and a trace captured to SDRAM, read back over USB and replayed identically; in the clock stop, reset and 256-TU stall cases every TU sent must leave exact, completed as damaged, named by a lost report or inside the downstream tag gap of a transmit reset, matched by tag within each upstream restart, which clock_stop, short_stop and stall_256 meet and resets does not (known issue 16); a register scenario reads and writes the whole register map through the USB pins and times every acknowledge; test tiles of every TU size injected into each engine over the USB pins beside link traffic, with their trace replayed; a trace ring wrapped and a readback refused during capture; a trace readback cut by a USB reset and the next one answered; one candidate alone at the full link rate with its refused blocks reported lost and recovery after it; cases for four defects seen at the pins, the USB and trace cases each from several random power-up states (15 of 29 runs pass, and single_overflow_onset, resets, rx_stop_in_release, short_blocks_behind_long and the ten power-up runs are listed misses, known issues 9 and 16 to 19) |
-| Realignment without host action | 68 us after a 20 us upstream clock stop, 269 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification |
+| Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, matched and skewed lanes, and a trace captured to SDRAM, read back over USB and replayed identically; in the clock stop, reset, 256-TU stall and stop-in-release cases every TU sent must leave exact, completed as damaged, named by a lost report or inside the downstream tag gap of a transmit reset, matched by tag within each upstream restart, which clock_stop, short_stop, stall_256 and rx_stop_in_release (an upstream clock stop while an accepted block is released) meet and resets does not (known issue 16); a register scenario reads and writes the whole register map through the USB pins and times every acknowledge; test tiles of every TU size injected into each engine over the USB pins beside link traffic, with their trace replayed; a trace ring wrapped and a readback refused during capture; a trace readback cut by a USB reset and the next one answered; one candidate alone at the full link rate with its refused blocks reported lost and recovery after it; one candidate's 24 TUs of 32x32 in 256-word blocks back to back taken whole; short blocks right behind a long one admitted; the USB strobes and data enables inactive through the usb reset from six random power-up states, with clk_usb from power-up and starting only at the reset's release; trace HIGH_WATER at 0 after a board reset from four power-up states (28 of 30 runs pass; single_overflow_onset and resets are listed misses, known issues 9 and 16) |
+| Realignment without host action | 68 us after a 20 us upstream clock stop, 269.5 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification; in the receive link testbench, alignment on the preamble marker at 68.45 us on all 32 seeds of two lane groups with their own data jitter of 120 ps peak to peak |
 | Full-length runs | outside CI: 4x4 TUs at the full link rate, one 1080p luma frame (129,600 TUs) per candidate, every TU exact with inbound high-water marks of 34 and 39 words of 2,048 and outbound marks of 10 words of 1,024 (RTL of 5267056, 618 s); the refused-block wrap with 65,536 blocks refused in a row passes (RTL of 5267056, 9,598 s beside other runs; `runs/full-length.md`) |
-| Unit timing out of context | engine 74.09 and 76.27 MHz against 72; receive link 156.47 and 164.20 MHz (known issue 13) and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 195.7 and 182.0, clk_core 120.2 and 140.4 MHz; tile and level buffers 101.36 and 94.99, 83.70 and 77.33 MHz against 72 (`runs/`, unit documents) |
+| Unit timing out of context | engine 74.09 and 76.27 MHz against 72; receive link 166.94 and 160.62 MHz and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 195.7 and 182.0, clk_core 120.2 and 140.4 MHz; tile and level buffers 101.36 and 94.99, 83.70 and 77.33 MHz against 72 (`runs/`, unit documents) |
 | Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of 5267056, the one placed for the release, passes the clean (50 checks) and registers (2,038 checks, no acknowledge times, known issue 14) scenarios with every TU of both candidates exact; the planted LUT fault in the transmit CRC fails it (0 of 24 and 0 of 24 TUs exact); its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
 | Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL; `make -C tests/fourstate netlist-check` (outside CI) runs it on the synthesized image of 5267056, which passes over 80 us with the three plants caught (`doc/netlist_test.rst`) |
 | Line coverage | 92.2% of the RTL's lines (4,319 of 4,683) by the top-level testbench on the RTL of 5267056 (`make coverage`), with the lines not reached listed by file and unit in its output; the tile buffers reach 79.8% and the engine 89.5% |
 | Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image of 55da490 every synchronizer and handshake arc is within its bounds (1,635 arcs listed, 0 failed; worst synchronizer arc 2.87 ns against 8.33) |
-| Synthesis and pack of the whole image | run in CI, flattened before mapping; 66,359 LUT equivalents before packing (the per-unit table prints in CI), 66,429 LUT cells after packing (79.4% of the device, against the specification's budget of 80%), 67,913 flip-flops (81%), 176 EBR (32 free, of which the quantization matrices need 30), 96 MULT18X18D; every one of 77,607 index selects checked for sign (`runs/full/routed_image.rst`) |
+| Synthesis and pack of the whole image | run in CI, flattened before mapping; 66,565 LUT equivalents before packing (the per-unit table prints in CI), 66,635 LUT cells after packing (79.7% of the device, against the specification's budget of 80%), 67,962 flip-flops (81%), 176 EBR (32 free, of which the quantization matrices need 30), 96 MULT18X18D, 121 I/O logic cells; every one of 77,623 index selects checked for sign (95d3bfe, `runs/full/mended_image.rst`) |
 | Place and route | the image of 5267056 (79.4%) is placed on seeds 1 to 5 and not routed: router1 was stopped at the two-hour limit with 99,740, 73,242, 70,756 and 25,397 of about 303,700 arcs left on seeds 1 to 4, and router2 on seed 5 diverged after iteration 8 (`runs/full/routed_image.rst`, placement picture `runs/full/routed_placement.png`); the product image (55da490, 87%) is placed and routed (seed 1, router1, 2 h 58 min): clk_core 58.34 MHz against 54, tx_sclk 122.44 against 120 and clk_sdram 134.55 against 125 met; rx_sclk 105.46 against 120 and clk_usb 60.91 against 100 not met; no hold violation (`runs/full/product_image.rst`, placement picture `runs/full/product_placement.png`); the corrected image (9effa33, 88.8%) is placed on seeds 1 to 3 and not routed (`runs/full/corrected_image.rst`, `runs/full/corrected_placement.png`) |
 | CI run | 3c9de39: 27 passed, 0 failed, 16 minutes on this machine; 6f96bd6 and 5267056: 27 passed, 0 failed each, 20 and 17 minutes with four or five place and route runs beside them (86116d0: 28 minutes) |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
@@ -131,14 +131,14 @@ routing did not finish within the two hours given to each seed
    one working session therefore need runs started at its beginning, and
    the tile buffers' write steering and injection masks, which draw the most
    overuse, are the part left to restructure.
-3. Units above their estimates (5267056, LUT equivalents of both
-   instances in the image's unit report): engines 42,320 and 66 EBR
-   against 30,000 and 8, tile buffers 7,560 against 3,000, level buffers
-   4,928 against 2,400, receive link 3,983 against 2,500. The image is
+3. Units above their estimates (95d3bfe, LUT equivalents of both
+   instances in the image's unit report): engines 42,329 and 66 EBR
+   against 30,000 and 8, tile buffers 6,963 against 3,000, level buffers
+   4,919 against 2,400, receive link 4,654 against 2,500. The image is
    flattened before mapping and the report counts a cell under the unit
    whose instance path begins its name, which Yosys takes from the net the
    cell drives, so cells on nets between two units can count in either (the
-   bridges read 1,669 and the tile buffers 7,560, against 2,914 and 6,747
+   bridges read 1,818 and the tile buffers 6,963, against 2,914 and 6,747
    in the module-by-module count of 86116d0). The receive link missed its
    own aim of 1,200 fewer LUT cells with 356 (`runs/rx-link-ooc.md`), and
    the buffers and bridges theirs of 1,500 with 440 (`runs/buffers-area.md`).
@@ -234,11 +234,9 @@ routing did not finish within the two hours given to each seed
     and the saturations of u and lmax (about 14 LUTs a lane), which the
     first release's scales never reach and which its lanes no longer
     build. The image leaves the 30 EBR that the change needs and 2 more.
-13. The receive link misses 160 MHz out of context on seed 1 at 156.47 MHz
-    (seed 2 164.20 MHz), on a six-LUT path of the training sequencer from
-    the ramp target compare into a lane result reset; the RTL before the
-    block store's read credit routed at 158.70 and 156.81 MHz. The transmit
-    link meets 160 MHz. The engine meets 72 MHz out of context at 74.09 and
+13. The receive link meets 160 MHz out of context by 0.6 MHz on seed 2
+    (160.62 MHz, on a six-LUT path of the training sequencer from its stage
+    timer into a lane's reference flags). The transmit link meets 160 MHz. The engine meets 72 MHz out of context at 74.09 and
     76.27 MHz, but a copy with two signals renamed mapped differently and
     routed at 69.42 MHz on seed 1, on the lane's J(0) register into the
     decision (`runs/engine-area.md`). Only header errors are read in bursts while waiting in the
@@ -258,36 +256,25 @@ routing did not finish within the two hours given to each seed
     of three blocks ahead of a waiting slot, which no test drives to its
     limit. The engine's per-TU values rest on the two idle slots after every
     TU, which two assertions check.
-16. An rx reset loses TUs without a trace. It clears the block stores,
-    the record and output queues and the expected tags, so the TUs held in
-    the receive link and those sent while it retrains leave with neither a
-    record nor a lost report. The top-level accounting check fails for it
-    in the resets case (candidate 0 loses input 11, whose block the receive
-    check had accepted, and inputs 12 to 89, sent while the link retrained,
-    and candidate 1 inputs 9 to 89) and in rx_stop_in_release, where the
-    upstream clock stops 24 words after the trailer of an accepted 60-word
-    block and 11 of its 12 TUs are lost. Both are listed misses. The
-    clock_stop and short_stop cases meet the check, because their stops do
-    not fall while an accepted block is being released.
-17. A block is refused when its candidate's record queue of 4 entries is
-    full, however empty the block store is. In short_blocks_behind_long,
-    4 to 8 blocks of 1 to 3 words right behind the 200 to 249-word first
-    block of a 32x32 TU are refused while that block is released, 15 in
-    all, and the six TUs leave damaged or not at all. The case is a listed
-    miss.
-18. The USB pad registers (WR_N, RD_N, OE_N and the data enables) are
-    reset by copies of the usb reset registered in clk_usb, which have no
-    reset of their own, so from a random power-up state they can be active
-    while the usb domain is in reset and clk_usb has not started.
-    usb_reset_strobes (four power-up states) and usb_reset_late_clock (two,
-    usb_clk starting at the board reset's release) see the strobes active
-    and the FT601 move words during the reset, and are listed misses.
-    Verilator applies an asynchronous reset only at an edge, so the
-    testbench drives each domain reset and the usb and core opens through
-    one edge at power-up. A reset that a flop further down produces gets no
-    such edge when that flop powers up low.
-19. HIGH_WATER of the trace unit reads 2,403 to 3,136 after a board reset
-    from a random power-up state, because it follows the record FIFO level
-    while the FIFO is closed (trace_high_water_reset, four power-up states,
-    a listed miss). The run from power-up state 3 stops earlier, at the USB
-    control's assertion that its pad registers match their fabric copies.
+16. An rx reset clears the expected sequence numbers and tags, as the
+    specification's rx row gives, so TUs that an upstream which did not
+    restart sends while the link retrains leave with neither a record nor a
+    lost report. The top-level accounting check fails for it in the resets
+    case after DOMAIN_RESET bit 0 (78 and 81 of 120 TUs, all in blocks sent
+    before the link realigned), a listed miss. Blocks accepted before an rx
+    reset now leave after it (rx_stop_in_release passes). If the receive
+    clock never returns, the stored words and a TU partly delivered to an
+    engine wait until a core reset, with no flag meanwhile.
+17. Test weaknesses: a top-level known miss is matched on the scenario's
+    name, so a listed case hides any other failure of that case; the
+    tolerant cases' accounting and the power-up cases are compiled out of
+    the netlist build; the power-up cases force one edge on each domain
+    reset at time 0, because Verilator applies an asynchronous reset only
+    at an edge, and data lines are checked at their drive flops, not at the
+    pins. The receive training's 959 us worst case holds by derivation
+    without jitter; with the I/O budget's 200 ps of data jitter and bursts
+    only it rests on the group_jitter case (32 seeds, 120 ps peak to peak).
+    The lane model has no IDDRX2F setup and hold
+    window and no clock jitter. The block store's overrun check is one to
+    two words conservative, so a block that exactly fills its last free
+    words is refused at that word.
