@@ -325,9 +325,14 @@ through the hops, beside the data that it flushes. Every part leaves reset
 at the fourth edge after the bridge is opened, so no load or free slot in
 flight is counted on one side only. A USB reset also clears each part's
 copy of the reset, and the hop stages that carry it, directly from the
-domain's asynchronous assertion (``usb_arst_n`` of the reset block). WR_N,
-RD_N and OE_N are therefore high, and the data and byte enable pins are not
-driven, while the domain is in reset, with or without clk_usb. A bridge
+domain's asynchronous assertion (``usb_arst_n`` of the reset block). The
+strobe and drive-enable registers take ``usb_arst_n`` as their own
+asynchronous reset and are held at their reset values by the part's copy
+until it is released through the hop. WR_N, RD_N and OE_N are therefore
+high, and the data and byte enable pins are not driven, while the domain is
+in reset, with or without clk_usb. The release of ``usb_arst_n`` is not
+timed against clk_usb, and need not be, because the copy still holds those
+registers at the same values for at least two edges after it. A bridge
 closed by a core reset alone reaches the far parts three edges later through
 the hops, and they can take or present a word in between, which the reset
 then drops. The bridge must stay closed for at least six edges, which the

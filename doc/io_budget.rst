@@ -324,7 +324,9 @@ and routed with nothing else in the device (1.10 ns from AD3 to the input
 register, 1.06 ns from the output register to AD3 in the current probe). The upper ends
 allow for the full image, in which the place and route rehearsal below
 routed at least 1.52 ns from a data pad to a fabric register. The routed
-figures of the product image have not been read. The sums above hold with
+image of 95d3bfe (seed 4, ``runs/full/mended_image.rst``) has 1.21 ns from
+AD3 to the input register and 1.02 ns from the output register to AD3,
+inside the limits below. The sums above hold with
 t_in + r_in in place of t_in and t_out + r_out in place of t_out, and with
 the setup and hold of the I/O cell register for the fabric flop.
 
@@ -415,8 +417,14 @@ by the protocol, not by a register:
   beat, and a READ reaches the pins at least two edges later, so the SDRAM
   drives the bus no sooner than four cycles after the enable falls.
 
-The routed delay of each T path has not been read from a routed design.
-SDRAM turn-on is the tightest of them.
+In the routed image of 95d3bfe (seed 4, ``runs/full/mended_image.rst``)
+the worst SDRAM T path is 11.09 ns, from the enable register to
+sdram_dq[23], against the 6.6 ns of SDRAM turn-on, so the budget fails and
+the first word of a write burst is not driven in time on the upper half of
+the bus. The last hop, from the enable's inverter to the pin, is 9.8 to
+10.9 ns on sdram_dq[16] to sdram_dq[31] and 2.0 to 3.5 ns on sdram_dq[0] to
+sdram_dq[15]. The worst USB T path is 8.37 ns (usb_data[5]), inside its
+11.5 ns.
 
 The USB data, byte enables and strobes have pull-ups in the LPF, so an idle
 or unpowered FIFO reads as inactive.

@@ -51,7 +51,7 @@ as known misses and do not fail the run.
 | `make test` | the CI suite |
 | `make lint` | Verilator lint of the whole RTL |
 | `make synth`, `make pack` | full-image synthesis with the per-unit table, pack |
-| `make pnr SEED=n [ROUTER=router2] [STAGE=place\|route]` | one seed placed and routed with the floorplan, the routed crossing and pad checks, then its summary (outside CI) |
+| `make pnr SEED=n [ROUTER=router2] [STAGE=place\|route] [PLACER=heap PLACER_DENSITY=d]` | one seed placed and routed with the floorplan, the routed crossing and pad checks, then its summary (outside CI) |
 | `make pnr-seeds` | seeds 1 to 4 side by side in one table; passes when seed 1 and one other meet every clock with hold; `PNR_TIME_LIMIT` (5 h) stops a stuck seed (outside CI) |
 | `make bitstream [SEED=n]` | packs the routed image of seed n with ecppack |
 | `make coverage` | line coverage of the RTL by the top-level testbench, per file and unit (outside CI) |
@@ -64,14 +64,15 @@ Icarus Verilog 13, rumur from Debian for `make model`. Build outputs go to
 
 ## Status
 
-Figures below come from the CI run of commit 3c9de39 (`bash .ci/run` on a
+Figures below come from the CI run of commit 2d4890e (`bash .ci/run` on a
 clean clone, empty HOME; the commits after it change only documents and
 records) and from the runs that the records in `runs/` name. The RTL and
-synthesis flow are those of commit 5267056. Its image meets the
-specification's utilization budget and was placed on five seeds, but its
-routing did not finish within the two hours given to each seed
-(`runs/full/routed_image.rst`). The only routed image is that of commit
-55da490 (`runs/full/product_image.rst`).
+synthesis flow are those of commit 95d3bfe. Its image meets the
+specification's utilization budget and is placed and routed: seed 4 meets
+every clock but clk_sdram, which it misses by 0.08 ns, with no hold
+violation, every routed crossing and pad route within its bounds and a
+bitstream packed (`runs/full/mended_image.rst`). The release bar is not
+met (known issue 1).
 
 | Item | State |
 |---|---|
@@ -90,47 +91,35 @@ routing did not finish within the two hours given to each seed
 | Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of 5267056, the one placed for the release, passes the clean (50 checks) and registers (2,038 checks, no acknowledge times, known issue 14) scenarios with every TU of both candidates exact; the planted LUT fault in the transmit CRC fails it (0 of 24 and 0 of 24 TUs exact); its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
 | Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL; `make -C tests/fourstate netlist-check` (outside CI) runs it on the synthesized image of 5267056, which passes over 80 us with the three plants caught (`doc/netlist_test.rst`) |
 | Line coverage | 92.2% of the RTL's lines (4,319 of 4,683) by the top-level testbench on the RTL of 5267056 (`make coverage`), with the lines not reached listed by file and unit in its output; the tile buffers reach 79.8% and the engine 89.5% |
-| Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image of 55da490 every synchronizer and handshake arc is within its bounds (1,635 arcs listed, 0 failed; worst synchronizer arc 2.87 ns against 8.33) |
+| Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image of 95d3bfe every synchronizer and handshake arc is within its bounds (1,693 arcs listed, 0 failed; worst synchronizer arc 4.86 ns against 8.33) and the skew between the routed bits of each of 34 synchronized Gray pointers and handshakes is at most 3.80 ns, against one source period |
 | Synthesis and pack of the whole image | run in CI, flattened before mapping; 66,565 LUT equivalents before packing (the per-unit table prints in CI), 66,635 LUT cells after packing (79.7% of the device, against the specification's budget of 80%), 67,962 flip-flops (81%), 176 EBR (32 free, of which the quantization matrices need 30), 96 MULT18X18D, 121 I/O logic cells; every one of 77,623 index selects checked for sign (95d3bfe, `runs/full/mended_image.rst`) |
-| Place and route | the image of 5267056 (79.4%) is placed on seeds 1 to 5 and not routed: router1 was stopped at the two-hour limit with 99,740, 73,242, 70,756 and 25,397 of about 303,700 arcs left on seeds 1 to 4, and router2 on seed 5 diverged after iteration 8 (`runs/full/routed_image.rst`, placement picture `runs/full/routed_placement.png`); the product image (55da490, 87%) is placed and routed (seed 1, router1, 2 h 58 min): clk_core 58.34 MHz against 54, tx_sclk 122.44 against 120 and clk_sdram 134.55 against 125 met; rx_sclk 105.46 against 120 and clk_usb 60.91 against 100 not met; no hold violation (`runs/full/product_image.rst`, placement picture `runs/full/product_placement.png`); the corrected image (9effa33, 88.8%) is placed on seeds 1 to 3 and not routed (`runs/full/corrected_image.rst`, `runs/full/corrected_placement.png`) |
-| CI run | 3c9de39: 27 passed, 0 failed, 16 minutes on this machine; 6f96bd6 and 5267056: 27 passed, 0 failed each, 20 and 17 minutes with four or five place and route runs beside them (86116d0: 28 minutes) |
+| Place and route | the image of 95d3bfe (79.7%) routed on seed 4 of `make pnr-seeds` in 1 h 59 min (router1): clk_core 59.50 MHz against 54, rx_sclk 126.39 and tx_sclk 149.66 against 120, clk_usb 100.50 against 100 met, clk_sdram 123.70 against 125 not met; no hold violation; bitstream packed by `make bitstream SEED=4` (`runs/full/mended_image.rst`, placement picture `runs/full/mended_placement.png`); earlier images in `runs/full/product_image.rst` (55da490, routed) and `runs/full/routed_image.rst` (5267056, not routed) |
+| CI run | 2d4890e: 27 passed, 0 failed, 11 minutes on this machine beside four place and route runs; 3c9de39: 27 passed, 0 failed, 16 minutes |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
 
 ## Known issues
 
-1. No routed image of the present RTL exists, so no clock of the LPF is
-   shown met by routed timing, no hold result, routed crossing or Gray skew
-   figure, pad route of usb_data[9] on the image and no bitstream exist for
-   it. The image of 5267056 was placed on seeds 1 to 4 by
-   `make pnr-seeds PNR_TIME_LIMIT=2h`, and router1 was stopped by that
-   limit with 99,740, 73,242, 70,756 and 25,397 of about 303,700 arcs left after
-   5,465, 4,908, 5,166 and 5,369 s of routing, and router2 on a fifth
-   placement reached 29,723 overused wires at iteration 8 and then
-   diverged (`runs/full/routed_image.rst`). Its placer estimates
-   (MHz, seeds 1 to 4, which in the one routed run were 13 to 34% below
-   the routed figures) are clk_core 51.02 to 57.43 against 54, rx_sclk
-   83.27 to 96.38 and tx_sclk 88.90 to 98.41 against 120, clk_sdram 92.77
-   to 100.02 against 125 and clk_usb 74.00 to 76.41 against 100. clk_usb's
-   estimate fell from about 120 MHz because the floorplan's rule for the
-   flat netlist leaves the USB pad groups' LUTs to the placer; binding the
-   pad groups by prefix again, where no logic is shared, is the next step.
-   The only routed image (55da490, 87%) met clk_core, tx_sclk and
-   clk_sdram and missed rx_sclk (105.46 MHz, on a Gray pointer synchronizer
-   of an inbound bridge, which now has a register after it) and clk_usb
-   (60.91 MHz, on the USB bus split, since rebuilt).
-2. Routing converges slowly even at 79.4% of the LUT cells. Router2's heat
+1. The routed image of 95d3bfe (seed 4, `runs/full/mended_image.rst`)
+   misses clk_sdram by 0.08 ns (123.70 MHz against 125), on the trace
+   ring's load decision, whose LUTs the placer spread over x 28 to 75 of
+   the trace region (6.58 of 8.08 ns routing). Every other clock meets its
+   target, clk_usb by 0.05 ns and rx_sclk by 0.42 ns. The release bar of
+   `make pnr-seeds` needs seed 1 and one other seed to meet every clock,
+   and seed 1 did not finish routing (128,102 arcs left after 6,048 s).
+   Seeds 5 and 6 had 10,354 and 24,381 arcs left after 6,072 and
+   5,300 s when this was written. The SDRAM turn-on budget also fails on the routed image
+   (known issue 6).
+2. Routing time differs widely between seeds. Seed 4 of 95d3bfe, the
+   placement with the shortest wire (729,687), routed in 5,735 s; seeds 1
+   and 3 (821,813 and 785,699) still had 128,102 and 109,831 arcs left
+   after about 6,000 s and were stopped, and seed 2 sat in router1's first
+   iterations ripping up every arc it routed, with the arc count unchanged
+   for 3,000 iterations, as seed 4 of the 51a9be9 netlist did for 11,000,
+   and was stopped. Router2 diverged on every earlier image. Router2's heat
    maps of the 88.8% image placed the densest congestion in the tile
    buffers' own logic (write steering with the ECC injection masks, SECDED
-   decode, bank rotation), which moving them did not relieve. Router1 on the
-   79.4% image ran, on its best seed, about 1,000 s ahead of the 87% image
-   of 55da490, which took 10,659 s, and on the other three seeds well
-   behind it. Neither the area cut to 79.4% nor the move of the tile
-   buffers (tried on the 88.8% image) has brought the route under three
-   hours, and router2 diverged on the smaller image too; the best figure is
-   seed 4 with 25,397 arcs left after 5,369 s. Four seeds in
-   one working session therefore need runs started at its beginning, and
-   the tile buffers' write steering and injection masks, which draw the most
-   overuse, are the part left to restructure.
+   decode, bank rotation), which was not restructured, so a release run
+   needs several seeds started together and about two hours for the best.
 3. Units above their estimates (95d3bfe, LUT equivalents of both
    instances in the image's unit report): engines 42,329 and 66 EBR
    against 30,000 and 8, tile buffers 6,963 against 3,000, level buffers
@@ -162,8 +151,14 @@ routing did not finish within the two hours given to each seed
    present pipeline does not give. No full-length run of a mixed-size
    1080p frame exists, and no release run (`make release`) has been made.
 6. The output enables of the USB data and SDRAM data pins come from a LUT,
-   because this flow gives a tristate pin no registered T input; the
-   SDRAM turn-on path has a 6.6 ns limit. All I/O cell delays in
+   because this flow gives a tristate pin no registered T input. On the
+   routed image of 95d3bfe the SDRAM data enable reaches sdram_dq[23] in
+   11.09 ns, against the 6.6 ns that SDRAM turn-on allows, so the first
+   word of a write burst is driven late on sdram_dq[16] to sdram_dq[31],
+   whose last hop from the enable's inverter is 9.8 to 10.9 ns
+   (`doc/io_budget.rst`); one enable register per half of the bus, held
+   beside its pins, is the fix left. The USB T paths (at most 8.37 ns)
+   meet their 11.5 ns. All I/O cell delays in
    `doc/io_budget.rst` are assumed figures, and the host bridge assumes the
    FT601 holds TXE_N high for at least two clock edges. A refused USB word
    is sampled again six edges after its refusal. The host FIFOs use a

@@ -59,3 +59,12 @@ The whole check takes 2 min 45 s at JOBS=3 (7 min 50 s of CPU, the longest case 
 ## Not checked
 
 The receive link's mend has not been run against the accounting check. The netlist build compiles the acceptance and outbound probes out, and the tolerant cases are not run on the netlist. The check time at JOBS=6 was not measured.
+
+## After the mends
+
+On the RTL of 95d3bfe, `make -C tests/top check JOBS=6` passes 28 of 30 runs (single_burst_32x32 added meanwhile), with two listed misses. rx_stop_in_release, short_blocks_behind_long, the six USB power-up runs and the four HIGH_WATER runs pass. resets still fails, with 78 and 81 of 120 unaccounted, all of them in blocks sent before the link realigned after DOMAIN_RESET bit 0, because the rx reset still clears the expected tags; the TU of the accepted block now leaves. single_overflow_onset refuses its first block 125.3 us into the overload.
+
+```
+FAIL resets: candidate 0 every TU exact, damaged, reported lost or in a transmit restart's gap, 78 unaccounted: inputs 12 to 89 (epoch 0, tags 12 to 89, block not accepted)
+FAIL resets: candidate 1 every TU exact, damaged, reported lost or in a transmit restart's gap, 81 unaccounted: inputs 9 to 89 (epoch 0, tags 9 to 89, block not accepted)
+```
