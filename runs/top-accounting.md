@@ -58,7 +58,7 @@ The whole check takes 2 min 45 s at JOBS=3 (7 min 50 s of CPU, the longest case 
 
 ## Not checked
 
-The receive link's mend has not been run against the accounting check. The netlist build compiles the acceptance and outbound probes out, and the tolerant cases are not run on the netlist. The check time at JOBS=6 was not measured.
+The netlist build compiles the acceptance and outbound probes out, and the tolerant cases are not run on the netlist. At JOBS=6 the whole check took 1 min 39 s on 95d3bfe.
 
 ## After the mends
 
