@@ -58,7 +58,7 @@ The whole check takes 2 min 45 s at JOBS=3 (7 min 50 s of CPU, the longest case 
 
 ## Not checked
 
-The netlist build compiles the acceptance and outbound probes out, and the tolerant cases are not run on the netlist. At JOBS=6 the whole check took 1 min 39 s on 95d3bfe.
+The netlist build compiles the acceptance and outbound probes out, and the tolerant cases are not run on the netlist. At JOBS=6 the whole check ran in 84 s on 95d3bfe, with the testbench already built.
 
 ## After the mends
 
