@@ -97,8 +97,8 @@ about 1,500       203,681   178,493   71,146    75,858    99,916
 about 2,700       173,627   152,085   42,493    42,035    56,602
 about 4,000       148,420   134,804   26,746    25,938    33,841
 about 5,200       137,787   117,407   14,724    15,806    \-
-last reading      128,102   109,831   0         10,354    24,381
-                  at 6,048  at 6,229  at 5,735  at 6,072  at 5,300
+end               128,102   109,831   0         0         0
+                  at 6,048  at 6,229  at 5,735  at 7,784  at 7,468
 ================  ========  ========  ========  ========  ========
 
 Seed 4, the placement with the shortest wire, routed completely in 5,735 s
@@ -132,7 +132,27 @@ Seed 4, from the routed timing report (``scripts/pnr_summary.py`` on its
    run                     exit 1
    seed 4: clk_sdram: 123.70 MHz below 125.0
 
-Every clock of the image meets its target except clk_sdram, which misses by
+Seeds 5 and 6 finished routing later (7,784 and 7,468 s):
+
+=========  ======  ======  ======  ======
+Clock      Target  Seed 4  Seed 5  Seed 6
+=========  ======  ======  ======  ======
+clk_core   54      59.50   61.24   60.63
+rx_sclk    120     126.39  99.01   106.48
+tx_sclk    120     149.66  145.05  152.35
+clk_sdram  125     123.70  139.08  145.77
+clk_usb    100     100.50  101.92  99.36
+=========  ======  ======  ======  ======
+
+Both have no hold violation and 1,693 crossing arcs within their bounds
+(largest Gray pointer skew 3.57 and 4.09 ns). Seed 5 misses rx_sclk on an
+inbound bridge's synchronized read pointer, placed at (70,2) while its
+write-level logic sits at (10,62), 6.16 ns of one route, as in 55da490.
+Seed 6 misses rx_sclk on a training nibble routed from (20,27) to (3,88)
+(4.37 ns) and clk_usb by 0.07 ns, and usb_data[9]'s input route is 1.45 ns
+against its 1.30 ns limit. No seed meets every clock.
+
+On seed 4, every clock of the image meets its target except clk_sdram, which misses by
 0.08 ns. nextpnr exits 1 on that miss and writes its report, routed netlist
 and configuration all the same, and the summary fails the seed, as it must.
 The placer's estimates were 16 to 30% below the routed figures.
@@ -203,10 +223,12 @@ green and the transmit link yellow-green.
 Not run or not met
 ==================
 
-clk_sdram misses 125 MHz by 0.08 ns on the only routed seed, and the SDRAM
+No routed seed meets every clock (seed 4 misses clk_sdram by 0.08 ns, seeds
+5 and 6 miss rx_sclk by 1.77 and 1.06 ns), and the SDRAM
 turn-on budget fails by 4.5 ns on its routed T paths, so the release bar
 (seed 1 and one other seed meeting every clock) is not met. Seeds 1 and 3
-did not finish routing. The netlist smoke test and the netlist four-state
+did not finish routing. The bitstream and the T-path figures are of seed 4
+only. The netlist smoke test and the netlist four-state
 run were not repeated on the netlist of 95d3bfe. The seeds ran beside each
 other, the unit and top-level test runs and one CI run on the same machine,
 which slowed them by an amount that was not measured. The crossing check

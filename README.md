@@ -93,7 +93,7 @@ met (known issue 1).
 | Line coverage | 92.2% of the RTL's lines (4,319 of 4,683) by the top-level testbench on the RTL of 5267056 (`make coverage`), with the lines not reached listed by file and unit in its output; the tile buffers reach 79.8% and the engine 89.5% |
 | Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image of 95d3bfe every synchronizer and handshake arc is within its bounds (1,693 arcs listed, 0 failed; worst synchronizer arc 4.86 ns against 8.33) and the skew between the routed bits of each of 34 synchronized Gray pointers and handshakes is at most 3.80 ns, against one source period |
 | Synthesis and pack of the whole image | run in CI, flattened before mapping; 66,565 LUT equivalents before packing (the per-unit table prints in CI), 66,635 LUT cells after packing (79.7% of the device, against the specification's budget of 80%), 67,962 flip-flops (81%), 176 EBR (32 free, of which the quantization matrices need 30), 96 MULT18X18D, 121 I/O logic cells; every one of 77,623 index selects checked for sign (95d3bfe, `runs/full/mended_image.rst`) |
-| Place and route | the image of 95d3bfe (79.7%) routed on seed 4 of `make pnr-seeds` in 1 h 59 min (router1): clk_core 59.50 MHz against 54, rx_sclk 126.39 and tx_sclk 149.66 against 120, clk_usb 100.50 against 100 met, clk_sdram 123.70 against 125 not met; no hold violation; bitstream packed by `make bitstream SEED=4` (`runs/full/mended_image.rst`, placement picture `runs/full/mended_placement.png`); earlier images in `runs/full/product_image.rst` (55da490, routed) and `runs/full/routed_image.rst` (5267056, not routed) |
+| Place and route | the image of 95d3bfe (79.7%) routed on seed 4 of `make pnr-seeds` in 1 h 59 min (router1): clk_core 59.50 MHz against 54, rx_sclk 126.39 and tx_sclk 149.66 against 120, clk_usb 100.50 against 100 met, clk_sdram 123.70 against 125 not met; no hold violation; seeds 5 and 6 routed too and met clk_sdram but missed rx_sclk (99.01 and 106.48 MHz); bitstream packed by `make bitstream SEED=4` (`runs/full/mended_image.rst`, placement picture `runs/full/mended_placement.png`); earlier images in `runs/full/product_image.rst` (55da490, routed) and `runs/full/routed_image.rst` (5267056, not routed) |
 | CI run | 2d4890e: 27 passed, 0 failed, 11 minutes on this machine beside four place and route runs; 3c9de39: 27 passed, 0 failed, 16 minutes |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
 
@@ -106,8 +106,12 @@ met (known issue 1).
    target, clk_usb by 0.05 ns and rx_sclk by 0.42 ns. The release bar of
    `make pnr-seeds` needs seed 1 and one other seed to meet every clock,
    and seed 1 did not finish routing (128,102 arcs left after 6,048 s).
-   Seeds 5 and 6 had 10,354 and 24,381 arcs left after 6,072 and
-   5,300 s when this was written. The SDRAM turn-on budget also fails on the routed image
+   Seeds 5 and 6 routed (7,784 and 7,468 s) and met clk_sdram (139.08 and
+   145.77 MHz) but missed rx_sclk (99.01 and 106.48 MHz), on an inbound
+   bridge's synchronized read pointer placed 60 rows from its logic and on
+   a training nibble routed across the device; seed 6 also missed clk_usb
+   (99.36 MHz) and usb_data[9]'s input route limit (1.45 ns against 1.30).
+   The SDRAM turn-on budget also fails on the routed image
    (known issue 6).
 2. Routing time differs widely between seeds. Seed 4 of 95d3bfe, the
    placement with the shortest wire (729,687), routed in 5,735 s; seeds 1
