@@ -221,25 +221,26 @@ std::vector<int16_t> tu_coefficients(const InputTu &tu) {
     return raster;
 }
 
+// a TU appended to a candidate's link stream, tagged in arrival order
+void add_input(int candidate, Tu tu) {
+    tu.desc.tag = uint16_t(bench->inputs[candidate].size());
+    InputTu input{tu.desc, tu_payload(tu)};
+    bench->pending[candidate].push_back(tu_words(input.words));
+    bench->inputs[candidate].push_back(input);
+}
+
 void add_tus(StimulusKind kind, uint32_t seed, int count) {
     StimulusConfig config;
     config.kind = kind;
     config.seed = seed;
     config.tus = count;
     std::array<std::vector<Tu>, 2> streams = generate(config);
-    for (int candidate = 0; candidate < 2; candidate++) {
-        uint16_t tag = uint16_t(bench->inputs[candidate].size());
-        for (Tu &tu : streams[candidate]) {
+    for (int candidate = 0; candidate < 2; candidate++)
+        for (const Tu &tu : streams[candidate]) {
             if (count > 0 && int(bench->inputs[candidate].size()) >= count)
                 break;
-            tu.desc.tag = tag++;
-            InputTu input;
-            input.desc = tu.desc;
-            input.words = tu_payload(tu);
-            bench->pending[candidate].push_back(tu_words(input.words));
-            bench->inputs[candidate].push_back(input);
+            add_input(candidate, tu);
         }
-    }
 }
 
 // the downstream TU stream of one candidate, split into record and level words
@@ -1199,15 +1200,8 @@ void add_link_tus(int candidate, StimulusKind kind, uint32_t seed, int count) {
     config.seed = seed;
     config.tus = count;
     std::vector<Tu> stream = generate(config)[candidate];
-    for (int n = 0; n < count && n < int(stream.size()); n++) {
-        InputTu input;
-        input.desc = stream[n].desc;
-        input.desc.tag = uint16_t(bench->inputs[candidate].size());
-        stream[n].desc = input.desc;
-        input.words = tu_payload(stream[n]);
-        bench->pending[candidate].push_back(tu_words(input.words));
-        bench->inputs[candidate].push_back(input);
-    }
+    for (int n = 0; n < count && n < int(stream.size()); n++)
+        add_input(candidate, stream[n]);
 }
 
 // one TILE command per 200 link words, so TUs also split across commands
@@ -1489,14 +1483,8 @@ void single_overflow_steps(uint32_t seed) {
     config.tus = kRecoveryTus;
     std::array<std::vector<Tu>, 2> streams = generate(config);
     for (int candidate = 0; candidate < 2; candidate++)
-        for (Tu &tu : streams[candidate]) {
-            InputTu input;
-            tu.desc.tag = uint16_t(bench->inputs[candidate].size());
-            input.desc = tu.desc;
-            input.words = tu_payload(tu);
-            bench->pending[candidate].push_back(tu_words(input.words));
-            bench->inputs[candidate].push_back(input);
-        }
+        for (const Tu &tu : streams[candidate])
+            add_input(candidate, tu);
 
     bench->steps.push_back({WaitAligned, 1000000});
     bench->steps.push_back({PushCandidate, kOverloadTus});
@@ -1783,14 +1771,9 @@ int pin_case_setup(const std::string &name, uint32_t seed) {
         stimulus.seed = seed;
         stimulus.tus = 96;
         std::vector<Tu> tus = generate(stimulus)[0];
-        for (Tu &tu : tus) {
-            if (tu.desc.log2_size != 5)
-                continue;
-            tu.desc.tag = uint16_t(bench->inputs[0].size());
-            InputTu input{tu.desc, tu_payload(tu)};
-            bench->pending[0].push_back(tu_words(input.words));
-            bench->inputs[0].push_back(input);
-        }
+        for (const Tu &tu : tus)
+            if (tu.desc.log2_size == 5)
+                add_input(0, tu);
         bench->steps = {{WaitAligned, 1000000}, {PushAtMarker, 0}, {WaitDone, 1000000}};
         for (int candidate = 0; candidate < 2; candidate++) {
             uint16_t base = uint16_t(0x0110 + 0x10 * candidate);
