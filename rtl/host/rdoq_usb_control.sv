@@ -97,82 +97,144 @@ module rdoq_usb_control #(
   // to write and tail the end of what the pad groups hold. Sequence numbers
   // carry one bit more than a slot index, so that a full queue differs from
   // an empty one.
-  logic [SW-1:0] head, tail, next_write, expected, launch, launch_from;
-  logic ignore_next, accepted, refused, passed, closing, launch_valid;
-
-  assign accepted = write_seen && !txe_in && !ignore_next;
-  assign refused = write_seen && txe_in && !ignore_next;
-  assign expected = refused ? head : next_write;
+  logic [SW-1:0] head, tail, next_write, launch;
+  logic ignore_next;
 
   // words on their way to the pads
   // The slot registers are the command that leaves for the pad groups. Each
   // line stage follows one edge behind, so line[2] is the slot whose word the
   // pad groups load into their output registers at the next edge.
   typedef enum logic [2:0] {IDLE, READ_OPEN, READ, READ_CLOSE, WRITE, WRITE_CLOSE} state_t;
-  state_t state, state_next;
-  logic slot_drive, slot_valid, drive_next;
+  state_t state;
+  logic slot_drive, slot_valid;
   logic [SW-1:0] slot_sequence;
   logic [2:0] line_valid, line_drive;
   logic [SW-1:0] line_sequence [3];
   logic [5:0] burst;
   logic [1:0] settle;
 
-  assign write = state == WRITE && !txe_in && !burst[5] && line_valid[2] && line_sequence[2] == expected;
+  typedef struct packed {
+    state_t        state;
+    logic          drive;
+    logic          enable;
+    logic          write;
+    logic          accepted;
+    logic          refused;
+    logic          launch_valid;
+    logic [SW-1:0] launch_from;
+    logic [SW-1:0] launch;
+    logic [SW-1:0] next_write;
+  } step_t;
 
-  // A word that reaches the pads while it is due but is not written, and a
-  // refused word, restart the stream from the word due, because every word
-  // behind it in the line is out of order.
-  assign passed = line_valid[2] && line_sequence[2] == expected && !write;
-  assign launch_from = refused || passed || state != WRITE ? expected : launch;
-  assign launch_valid = state == WRITE && !closing && launch_from != tail;
+  // compares and increments of the registered sequence numbers
+  logic [SW-1:0] head_up, next_up, launch_up;
+  logic due_head, due_next, next_at_head, next_past_head, head_at_tail, next_at_tail, launch_at_tail;
 
-  assign closing = state == WRITE && !write && expected == head + SW'(accepted) && !write_strobe && !ignore_next &&
-                   (txe_in || burst[5] || expected == tail);
+  assign head_up = head + 1'b1;
+  assign next_up = next_write + 1'b1;
+  assign launch_up = launch + 1'b1;
+  assign due_head = line_valid[2] && line_sequence[2] == head;
+  assign due_next = line_valid[2] && line_sequence[2] == next_write;
+  assign next_at_head = next_write == head;
+  assign next_past_head = next_write == head_up;
+  assign head_at_tail = head == tail;
+  assign next_at_tail = next_write == tail;
+  assign launch_at_tail = launch == tail;
 
-  always_comb begin
-    state_next = state;
-    drive_next = slot_drive;
+  // txe_in comes from its pad register over the longest route of the domain,
+  // so the next values are worked out for both of its levels from the
+  // compares above, and txe_in only picks one of them at the end.
+  function automatic step_t step(input logic txe);
+    step_t next;
+    logic accepting, refusing, from_head, due, writing, passed, restart, closing;
+    logic [SW-1:0] launch_from;
+
+    accepting = write_seen && !txe && !ignore_next;
+    refusing = write_seen && txe && !ignore_next;
+
+    // the word due is the head after a refusal and next_write otherwise
+    from_head = refusing;
+    due = from_head ? due_head : due_next;
+    writing = state == WRITE && !txe && !burst[5] && due;
+
+    // A word that reaches the pads while it is due but is not written, and a
+    // refused word, restart the stream from the word due, because every word
+    // behind it in the line is out of order.
+    passed = due && !writing;
+    restart = refusing || passed || state != WRITE;
+    launch_from = restart ? (from_head ? head : next_write) : launch;
+    closing = state == WRITE && !writing && (from_head || (accepting ? next_past_head : next_at_head)) &&
+              !write_strobe && !ignore_next && (txe || burst[5] || (from_head ? head_at_tail : next_at_tail));
+
+    next.write = writing;
+    next.accepted = accepting;
+    next.refused = refusing;
+    next.launch_from = launch_from;
+    next.launch_valid = state == WRITE && !closing &&
+                        !(restart ? (from_head ? head_at_tail : next_at_tail) : launch_at_tail);
+    next.launch = !next.launch_valid ? launch_from : restart ? (from_head ? head_up : next_up) : launch_up;
+    next.next_write = from_head ? head : writing ? next_up : next_write;
+
+    next.state = state;
+    next.drive = slot_drive;
     case (state)
       IDLE: begin
-        if (head != tail && !txe_in) begin
-          state_next = WRITE;
-          drive_next = 1'b1;
+        if (head != tail && !txe) begin
+          next.state = WRITE;
+          next.drive = 1'b1;
         end else if (!rxf_in && !almost_full) begin
-          state_next = READ_OPEN;
+          next.state = READ_OPEN;
         end
       end
 
-      READ_OPEN: state_next = READ;
+      READ_OPEN: next.state = READ;
 
       READ: begin
         if (rxf_in || almost_full)
-          state_next = READ_CLOSE;
+          next.state = READ_CLOSE;
       end
 
-      READ_CLOSE: state_next = IDLE;
+      READ_CLOSE: next.state = IDLE;
 
       WRITE: begin
         if (closing) begin
-          state_next = WRITE_CLOSE;
-          drive_next = 1'b0;
+          next.state = WRITE_CLOSE;
+          next.drive = 1'b0;
         end
       end
 
       // the drive command needs four edges to reach every pad group's enable
       WRITE_CLOSE: begin
         if (settle == 2'd3)
-          state_next = IDLE;
+          next.state = IDLE;
       end
 
-      default: state_next = IDLE;
+      default: next.state = IDLE;
     endcase
+
+    // output enable one edge ahead
+    next.enable = state == READ_CLOSE ? 1'b0 :
+                  state == IDLE && !(head != tail && !txe) && !rxf_in && !almost_full ? 1'b1 :
+                  output_enable;
+    return next;
+  endfunction
+
+  step_t ready_step, busy_step, taken;
+  logic accepted, refused;
+
+  always_comb begin
+    ready_step = step(1'b0);
+    busy_step = step(1'b1);
   end
 
-  // read strobe and output enable one edge ahead
+  assign taken = txe_in ? busy_step : ready_step;
+  assign write = taken.write;
+  assign enable_next = taken.enable;
+  assign accepted = taken.accepted;
+  assign refused = taken.refused;
+
+  // read strobe one edge ahead
   assign read_next = state == READ_OPEN || (state == READ && !rxf_in && !almost_full);
-  assign enable_next = state == READ_CLOSE ? 1'b0 :
-                       state == IDLE && !(head != tail && !txe_in) && !rxf_in && !almost_full ? 1'b1 :
-                       output_enable;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -197,7 +259,7 @@ module rdoq_usb_control #(
       freed <= 1'b0;
       order_error <= 1'b0;
     end else begin
-      state <= state_next;
+      state <= taken.state;
       write_strobe <= write;
       read_strobe <= read_next;
       output_enable <= enable_next;
@@ -210,13 +272,13 @@ module rdoq_usb_control #(
 
       head <= head + SW'(accepted);
       tail <= tail + SW'(loaded);
-      next_write <= expected + SW'(write);
+      next_write <= taken.next_write;
       freed <= accepted;
 
-      slot_drive <= drive_next;
-      slot_valid <= launch_valid;
-      slot_sequence <= launch_from;
-      launch <= launch_from + SW'(launch_valid);
+      slot_drive <= taken.drive;
+      slot_valid <= taken.launch_valid;
+      slot_sequence <= taken.launch_from;
+      launch <= taken.launch;
       line_valid <= {line_valid[1:0], slot_valid};
       line_drive <= {line_drive[1:0], slot_drive};
       line_sequence[0] <= slot_sequence;

@@ -422,29 +422,41 @@ module rdoq_sdram_ctrl #(
 
   // pad registers
   // Every register here sits in an i/o cell, so each drives only its own pad or
-  // is the only load of its pad, and none has a clock enable.
+  // is the only load of its pad, and none has a clock enable. They take an
+  // active-high reset from a register of their own, which reaches the i/o
+  // cells without a lut.
   (* syn_useioff *) logic [2:0] command_pad;
   (* syn_useioff *) logic [12:0] address_pad;
   (* syn_useioff *) logic [1:0] bank_pad;
   (* syn_useioff *) logic dqm_pad;
   (* syn_useioff *) logic [31:0] dq_out;
-  logic dq_drive;
+  logic pad_reset;
+  logic [31:0] dq_drive;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
+      pad_reset <= 1'b1;
+    else
+      pad_reset <= 1'b0;
+  end
+
+  always_ff @(posedge clk or posedge pad_reset) begin
+    if (pad_reset) begin
       command_pad <= CMD_NOP;
       address_pad <= '0;
       bank_pad <= '0;
       dqm_pad <= 1'b1;
-      dq_drive <= 1'b0;
     end else begin
       command_pad <= command;
       address_pad <= address;
       bank_pad <= bank;
       dqm_pad <= dqm;
-      dq_drive <= drive;
     end
   end
+
+  // data enables, one register a pin placed beside it, which keeps the
+  // enable's route within the turn-on time of a write
+  rdoq_flop_bank #(.COPIES(32)) dq_enable (.clk, .reset(pad_reset), .d(drive), .q(dq_drive));
 
   assign {sdram_ras_n, sdram_cas_n, sdram_we_n} = command_pad;
   assign sdram_a = address_pad;
@@ -456,7 +468,9 @@ module rdoq_sdram_ctrl #(
   always_ff @(posedge clk)
     dq_out <= wr_data;
 
-  assign sdram_dq = dq_drive ? dq_out : 'z;
+  for (genvar i = 0; i < 32; i++) begin : g_dq
+    assign sdram_dq[i] = dq_drive[i] ? dq_out[i] : 1'bz;
+  end
 
   // read capture on the falling edge, where the data eye of the shifted sdram clock sits
   (* syn_useioff *) logic [31:0] dq_fall;

@@ -125,8 +125,11 @@ module rdoq_trace_ring #(
     end
   end
 
+  // The record is free whenever it is not filled, so it follows the stage
+  // then and load drives no enable. A word in it that is not filled is never
+  // taken, because wr_valid is low unless a record or its high word waits.
   always_ff @(posedge clk) begin
-    if (load)
+    if (!filled)
       record <= stage[63:0];
     if (!upper)
       high_word <= record[63:32];

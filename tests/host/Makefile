@@ -22,7 +22,7 @@ $(BUILD)/tb_host: tb_host.sv $(SOURCES)
 # of rewinding to it; the sed must change the line
 $(BUILD)/no_rewind/rdoq_usb_control.sv: $(ROOT)/rtl/host/rdoq_usb_control.sv
 	mkdir -p $(dir $@)
-	sed 's/assign expected = refused ? head : next_write;/assign expected = next_write;/' $< > $@
+	sed "s/from_head = refusing;/from_head = 1'b0;/" $< > $@
 	! cmp -s $< $@
 
 $(BUILD)/tb_host_no_rewind: tb_host.sv $(SOURCES) $(BUILD)/no_rewind/rdoq_usb_control.sv
