@@ -131,7 +131,8 @@ two-stage synchronizer, and rx_rst_n reaches it through two flops on
 rx_sclk. The link's stores, release sides, counters and register handshake
 take the core reset, synchronized into rx_sclk, and so does the rx side of
 each inbound FIFO (``rx_store_rst_n``), so that an rx reset keeps the
-stored blocks, the FIFO words and the counts.
+stored blocks, the expected sequence numbers and tags, the FIFO words and
+the counts.
 
 The USB reset bit is a pulse, because the host reaches the register through
 the domain that it resets. Bits 11:8 of DOMAIN_RESET and STATUS show the

@@ -65,9 +65,9 @@ Plan review
        either side empties both sides through a handshake.
      - top-level clock_stop scenario (realigned 68.4 us after the clock
        returned) and resets scenario (rx, tx, sdram and usb each reset
-       alone in mid-traffic, with a register read behind each release; a
-       listed miss of the TU accounting, because the TUs sent while the
-       link retrains after an rx reset are not reported lost).
+       alone in mid-traffic, with a register read behind each release,
+       and every TU sent while the link retrains after the rx reset named
+       by a lost report).
        The access in the first cycle after a reset is made in the unit
        testbenches: speed bridge (each side reset alone six times with a
        transfer in that cycle), receive link (rx_reset and core_reset

@@ -1066,9 +1066,13 @@ rx       The receive link drops the block in progress, retrains on the next
          stored and the words in the inbound FIFOs are kept and reach the
          engines as rx_sclk runs, so their TUs leave whole. Behind them, the
          TU left open in each candidate is completed with zero coefficients
-         and leaves with its record's dmg bit set. The first header of each
-         candidate after the reset is not counted as a gap, and its first
-         descriptor releases no lost report. While rx_sclk is stopped the
+         and leaves with its record's dmg bit set. Expected sequence
+         numbers and tags are kept. An upstream that kept sending while the
+         link retrained shows a gap at its first header after the reset,
+         which counter 4 (missing blocks) counts, and a lost report naming
+         the TUs sent meanwhile leaves ahead of its first descriptor. An
+         upstream that restarted sets rst, and its tags start again at 0
+         with no lost report. While rx_sclk is stopped the
          kept words wait, and a TU that they would complete stays open in
          its engine until rx_sclk returns or a core reset. Register reads of
          the receive link keep working while rx_sclk runs.

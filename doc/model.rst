@@ -109,7 +109,9 @@ Member                                            Use
 ``push(word)``, ``push(words)``                   one or more link words
 ``output(candidate)``, ``take(candidate)``        link-side words released so far
 ``counters()``                                    ``RxCounters``
-``reset()``                                       receiver reset alone
+``reset()``                                       receiver reset alone, a loss of
+                                                  alignment that keeps E(c), R(c) and T(c)
+                                                  and is not counted
 ``aligned()``                                     a marker has been seen and not timed out
 ================================================  ==============================================
 

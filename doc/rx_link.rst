@@ -309,7 +309,6 @@ Flags  Action of the release side before the record's payload
 00     none
 10     cut: the open TU is completed as damaged and resync is set
 11     cut and tag restart: as 10, then T(c) = 0
-01     cut and tags cleared: as 10, then T(c) is unset
 =====  ==================================================================
 
 The record queue of each candidate holds 16 records. The release side reads
@@ -494,27 +493,32 @@ gearing clock comes near the release.
 Resets
 ======
 
-The link has two resets in rx_sclk. The framing side (training, alignment
-and the block check with its candidate tables and the block in progress)
-takes the rx reset and the clock loss. The store side (write pointers,
-records and their queues, both release sides with their stores, output
-queues and T(c), the counters and the register handshake) takes core_rst_n
-only, released on rx_sclk. The bridges' inbound FIFOs take the same core
-reset on their rx side, so an rx reset alone leaves them alone.
+The link has two resets in rx_sclk. The framing side (training, alignment,
+the block check with its error bits and the block in progress) takes the rx
+reset and the clock loss. The store side (E(c), R(c) and the missed flags,
+write pointers, records and their queues, both release sides with their
+stores, output queues and T(c), the counters and the register handshake)
+takes core_rst_n only, released on rx_sclk. The bridges' inbound FIFOs take
+the same core reset on their rx side, so an rx reset alone leaves them
+alone.
 
-A reset of the rx domain alone (rx_rst_n low, or rx_clock_lost) clears
-training, framing, the block in progress and every sequence, epoch, missed
-and error state. A block whose trailer the check had taken is in the store
-with its record, because a good trailer moves the write pointer and forms
-the record in one store-side cycle. The store side sees the framing side
-enter reset and sets a cut with tags cleared for both candidates, which
-waits behind the records already queued. The stored blocks therefore leave
-whole once rx_sclk runs, and after them each candidate's open TU is
-completed as damaged, resync is set and T(c) is unset. The first block of
-each candidate is not counted as missing, because the expected sequence
-numbers are cleared. cand0_valid and cand1_valid follow the store side, so
-words keep leaving during an rx reset, and no word is offered while the
-store side is in reset.
+A reset of the rx domain alone (rx_rst_n low, or rx_clock_lost) acts on the
+candidate tables as a loss of alignment does. It clears training, framing
+and the block in progress, and both error bits become unknown. A block whose
+trailer the check had taken is in the store with its record, because a good
+trailer moves the write pointer and forms the record in one store-side
+cycle. The store side sees the framing side enter reset and sets a cut for
+both candidates, which waits behind the records already queued. An abandoned
+block keeps the tag restart of its header, because the store side holds that
+flag until the block has an outcome. The stored blocks therefore leave whole
+once rx_sclk runs, and after them each candidate's open TU is completed as
+damaged and resync is set. E(c), R(c) and T(c) are kept. An upstream that
+kept sending while the link retrained shows a gap at its first header after
+the reset, which is counted as missing, and its first descriptor releases a
+lost report from T(c) for the TUs sent meanwhile. An upstream that restarted
+sets ``rst`` in its first block and starts its candidate afresh. cand0_valid
+and cand1_valid follow the store side, so words keep leaving during an rx
+reset, and no word is offered while the store side is in reset.
 
 rx_rst_n is passed through two flops on rx_sclk before it resets the framing
 side, so that reset is asserted just after a clock edge and the store side,
@@ -576,10 +580,10 @@ the room in the store is defined by the specification. The lag covers a
 whole block, so a block refused at a payload word changes its decision
 before the reference reaches the header. At an rx reset or a clock loss the
 reference takes exactly the words that the check had brought to a block
-outcome, then completes its open TUs and starts afresh, and the stored
-blocks must still arrive. At a core reset the words not yet sent are
-dropped from the expected stream. A separate check compares
-every aligned word with the word sent, starting at the marker on which the
+outcome and then loses alignment without counting it, so it keeps its
+candidate tables, and the stored blocks must still arrive. At a core reset
+the words not yet sent are dropped from the expected stream. A separate
+check compares every aligned word with the word sent, starting at the marker on which the
 receiver aligned. Every output word is compared with the reference, and the
 counters with the reference totals at the end. A counter that reads 0xFFFF is
 only checked to be no larger than the reference total. A model in the
@@ -609,6 +613,13 @@ clock_stop        forwarded clock stopped for 3 us in mid-traffic,
                   measured
 rx_reset          rx_rst_n pulsed at full load (bursts only), read in the
                   first cycle after the reset, time measured
+rx_reset_lost     rx_rst_n pulsed at full load while both candidates keep
+                  sending. One lost report of each candidate must name
+                  every TU that started in a block sent before the marker
+                  on which the link aligned again
+rx_reset_restart  transmitter restarted at full load, and rx_rst_n pulsed
+                  while the first admitted block with ``rst`` is open, so
+                  the tag restart must survive the abandoned block
 core_reset        core_rst_n pulsed at full load, counters cleared, read in
                   the first cycle after the reset, time measured
 overflow          candidate 0 bridge not ready for 4,000 words at full load
@@ -667,7 +678,9 @@ short_blocks      candidate 0 alone, 12 TUs of 32x32, each in a block of
                   must fail its case: a header error read that leaves out
                   the waiting count and drops it, one that leaves it
                   waiting, release sides that take the rx reset
-                  (rx_reset), a store write without the overrun check
+                  (rx_reset), the tag restart of an abandoned block left
+                  out at an rx reset (rx_reset_restart), a store write
+                  without the overrun check
                   (overflow), a good-CRC header of bad length counted as a
                   header error (header_length), a room without the credit
                   of the block being read (burst) and a record limit of one
@@ -725,7 +738,7 @@ every case of the table above              pass                 pass
 header_length, header errors               0 each               0
 group_jitter, seeds aligned in 959 us      32                   all 32
 planted output fault                       caught               caught
-planted RTL faults of ``plants.txt`` (7)   caught               caught
+planted RTL faults of ``plants.txt`` (8)   caught               caught
 clock return to first payload word         68 us                1 ms
 rx reset alone to first payload word       666 us               1 ms
 core reset alone to first payload word     665 us               1 ms

@@ -433,10 +433,12 @@ rx       The receive link drops the block in progress and retrains on the
          next bursts. The blocks it has stored, its record and output
          queues and both inbound FIFOs keep their words, which leave once
          rx_sclk runs. Behind them the open TU of each candidate is
-         completed as damaged. Expected sequence numbers, epochs and tags
-         are cleared, so the first header after the reset resyncs without
-         counting a gap. Receive counters are kept. DOMAIN_RESET bit 0 and
-         a loss of rx_sclk act alike. The stores and the rx side of the
+         completed as damaged. The receiver otherwise acts as when it
+         loses alignment, so E(c), T(c), R(c) and the missed flag are
+         kept. An upstream that kept sending shows a gap at its next
+         header, and its first descriptor releases a lost report for the
+         TUs sent meanwhile. Receive counters are kept. DOMAIN_RESET bit 0
+         and a loss of rx_sclk act alike. The stores and the rx side of the
          inbound FIFOs take the core reset only. If rx_sclk never returns,
          their words and a TU partly delivered to the core wait until a
          core reset.

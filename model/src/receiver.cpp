@@ -35,12 +35,15 @@ std::vector<LinkWord> LinkReceiver::take(int candidate) {
     return words;
 }
 
+// A receiver reset alone acts as a loss of alignment that is not counted. E(c), R(c),
+// T(c) and the missed flag are kept, so an upstream that kept sending shows a gap.
 void LinkReceiver::reset() {
     state_ = State::Outside;
     block_.clear();
     for (int candidate = 0; candidate < 2; candidate++) {
         complete_damaged(candidate);
-        candidate_[candidate] = Candidate();
+        candidate_[candidate].resync = true;
+        candidate_[candidate].error_known = false;
     }
     aligned_ = false;
     since_marker_ = 0;

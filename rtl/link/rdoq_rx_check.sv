@@ -209,7 +209,7 @@ module rdoq_rx_check (
   logic [1:0]  pending_cut;
   logic [1:0]  queue_idle;
   logic [1:0]  pending_zero;
-  logic [1:0]  pending_clear;
+  logic        open_zero;
   logic        framing_up;
 
   logic        block_cand;
@@ -430,13 +430,6 @@ module rdoq_rx_check (
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      expected_valid <= '0;
-      last_seq[0] <= '0;
-      last_seq[1] <= '0;
-      epoch_valid <= '0;
-      epoch[0] <= '0;
-      epoch[1] <= '0;
-      missed <= '0;
       error_known <= '0;
       error_bit <= '0;
       write_address <= '0;
@@ -454,12 +447,7 @@ module rdoq_rx_check (
       count_missing <= '0;
       count_protocol <= '0;
       count_overflow <= '0;
-      d_cut <= '0;
-      d_zero <= '0;
     end else begin
-      logic [1:0] add_cut;
-      logic [1:0] add_zero;
-
       store_write <= '0;
       count_accepted <= '0;
       count_header_error <= '0;
@@ -470,8 +458,6 @@ module rdoq_rx_check (
       count_overflow <= '0;
       store_address <= write_address[8:0];
       store_data <= c_word;
-      add_cut = '0;
-      add_zero = '0;
 
       if (c_header_error)
         count_header_error[c_error_cand] <= 1'b1;
@@ -489,17 +475,8 @@ module rdoq_rx_check (
           count_missing[cand_c] <= 1'b1;
         end else if (c_expected && error_known[cand_c] && c_word[29] != error_bit[cand_c])
           count_protocol[cand_c] <= 1'b1;
-        epoch_valid[cand_c] <= 1'b1;
-        epoch[cand_c] <= c_word[10:8];
-        missed[cand_c] <= !header_admit;
-        if (header_admit) begin
-          expected_valid[cand_c] <= 1'b1;
-          last_seq[cand_c] <= c_word[47:32];
-        end else begin
+        if (!header_admit)
           count_overflow[cand_c] <= 1'b1;
-          add_cut[cand_c] = header_restart || header_gap;
-          add_zero[cand_c] = header_restart;
-        end
       end
 
       // payload words go to consecutive addresses, and a good block moves the candidate's
@@ -509,15 +486,10 @@ module rdoq_rx_check (
         write_address <= write_address + 1'b1;
       end
 
-      // overrun: refused as at its header, with E(c) put back
+      // overrun: refused as at its header
       if (block_overrun) begin
         block_store <= 1'b0;
         count_overflow[block_cand] <= 1'b1;
-        missed[block_cand] <= 1'b1;
-        expected_valid[block_cand] <= prior_valid;
-        last_seq[block_cand] <= prior_seq;
-        add_cut[block_cand] = block_cut;
-        add_zero[block_cand] = block_zero;
       end
 
       // trailer: rule 6, then release or drop
@@ -536,23 +508,72 @@ module rdoq_rx_check (
 
           if (!trailer_bad)
             count_accepted[block_cand] <= 1'b1;
-          else begin
-            add_cut[block_cand] = 1'b1;
-            add_zero[block_cand] = block_zero;
-          end
         end
       end
 
       // alignment lost inside a block or between blocks
-      if (c_abort && block_open) begin
+      if (c_abort && block_open)
         block_open <= 1'b0;
+      if (c_link_down)
+        error_known <= '0;
+    end
+
+  // Sequence state and block outcomes take the store-side reset, so a reset of the framing
+  // side keeps E(c), R(c) and the missed flag as a loss of alignment does. The outcomes
+  // are registered here because that reset can follow the edge that decided them.
+  always_ff @(posedge clk or negedge store_rst_n)
+    if (!store_rst_n) begin
+      expected_valid <= '0;
+      last_seq[0] <= '0;
+      last_seq[1] <= '0;
+      epoch_valid <= '0;
+      epoch[0] <= '0;
+      epoch[1] <= '0;
+      missed <= '0;
+      d_cut <= '0;
+      d_zero <= '0;
+    end else begin
+      logic [1:0] add_cut;
+      logic [1:0] add_zero;
+      add_cut = '0;
+      add_zero = '0;
+
+      // header: rules 2, 3 and 5
+      if (c_header) begin
+        epoch_valid[cand_c] <= 1'b1;
+        epoch[cand_c] <= c_word[10:8];
+        missed[cand_c] <= !header_admit;
+        if (header_admit) begin
+          expected_valid[cand_c] <= 1'b1;
+          last_seq[cand_c] <= c_word[47:32];
+        end else begin
+          add_cut[cand_c] = header_restart || header_gap;
+          add_zero[cand_c] = header_restart;
+        end
+      end
+
+      // overrun: E(c) put back
+      if (block_overrun) begin
+        missed[block_cand] <= 1'b1;
+        expected_valid[block_cand] <= prior_valid;
+        last_seq[block_cand] <= prior_seq;
         add_cut[block_cand] = block_cut;
         add_zero[block_cand] = block_zero;
       end
-      if (c_link_down) begin
-        add_cut = 2'b11;
-        error_known <= '0;
+
+      // failed trailer
+      if (c_trailer && block_open && block_store && trailer_bad) begin
+        add_cut[block_cand] = 1'b1;
+        add_zero[block_cand] = block_zero;
       end
+
+      // alignment lost
+      if (c_abort && block_open) begin
+        add_cut[block_cand] = block_cut;
+        add_zero[block_cand] = block_zero;
+      end
+      if (c_link_down)
+        add_cut = 2'b11;
 
       d_cut <= add_cut;
       d_zero <= add_zero;
@@ -570,6 +591,7 @@ module rdoq_rx_check (
       block_first <= '0;
       block_cut <= 1'b0;
       block_zero <= 1'b0;
+      open_zero <= 1'b0;
     end else begin
       d_trailer_good <= 1'b0;
       if (c_header) begin
@@ -580,15 +602,23 @@ module rdoq_rx_check (
         block_cut <= header_restart || header_gap;
         block_zero <= header_restart;
       end
+
+      // Keep the tag restart of an admitted block until its outcome, because a reset of the
+      // framing side abandons the block without one.
+      if (c_header)
+        open_zero <= header_restart && header_admit;
+      else if (!block_open || block_overrun || c_trailer || c_abort)
+        open_zero <= 1'b0;
+
       if (c_trailer && block_open && block_store && !trailer_bad) begin
         write_pointer[block_cand] <= write_address;
         d_trailer_good <= 1'b1;
       end
     end
 
-  // record flags: 10 cut, 11 cut and tag restart, 01 cut and tags cleared
-  function automatic logic [1:0] record_flags(input logic cut, input logic zero, input logic clear);
-    return zero ? 2'b11 : clear ? 2'b01 : {cut, 1'b0};
+  // record flags: 10 cut, 11 cut and tag restart
+  function automatic logic [1:0] record_flags(input logic cut, input logic zero);
+    return {cut || zero, zero};
   endfunction
 
   // Records, a stage after the block outcomes. The block's own fields still hold here,
@@ -597,21 +627,21 @@ module rdoq_rx_check (
     if (!store_rst_n) begin
       pending_cut <= '0;
       pending_zero <= '0;
-      pending_clear <= '0;
       framing_up <= 1'b0;
       queue_idle <= '0;
       record_push <= '0;
       record <= '0;
     end else begin
       logic [1:0] take;
+      logic [1:0] abandoned_zero;
       take = '0;
+      abandoned_zero = '0;
       record_push <= '0;
 
       if (d_trailer_good) begin
         record_push[block_cand] <= 1'b1;
         record <= {1'b1, block_last, block_first,
-                   record_flags(block_cut | pending_cut[block_cand], block_zero | pending_zero[block_cand],
-                                pending_clear[block_cand])};
+                   record_flags(block_cut | pending_cut[block_cand], block_zero | pending_zero[block_cand])};
         take[block_cand] = 1'b1;
       end else begin
         // A cut with no payload waits for an empty queue or rides on the next block. The
@@ -622,7 +652,7 @@ module rdoq_rx_check (
           if ((pending_cut[c] || pending_zero[c]) && queue_idle[c] && !pushed) begin
             pushed = 1'b1;
             record_push[c] <= 1'b1;
-            record <= {18'd0, record_flags(pending_cut[c], pending_zero[c], pending_clear[c])};
+            record <= {18'd0, record_flags(pending_cut[c], pending_zero[c])};
             take[c] = 1'b1;
           end
       end
@@ -630,19 +660,16 @@ module rdoq_rx_check (
       for (int c = 0; c < 2; c++) begin
         queue_idle[c] <= records_held[c] == 0 && record_push == '0 && !take[c];
       end
-      pending_cut <= pending_cut & ~take | d_cut;
-      pending_zero <= pending_zero & ~take | d_zero;
-      pending_clear <= pending_clear & ~take;
 
-      // A reset of the framing side cuts both candidates and clears their tags once the
-      // stored blocks are out. Its assertion is seen here only in a cycle edge of its own
-      // source or with rx_sclk stopped, so it is safe to sample.
+      // A reset of the framing side abandons the open block and cuts both candidates once
+      // the stored blocks are out, and T(c) is kept. Its assertion is seen here only in a
+      // cycle edge of its own source or with rx_sclk stopped, so it is safe to sample.
       framing_up <= rst_n;
-      if (framing_up && !rst_n) begin
-        pending_cut <= 2'b11;
-        pending_zero <= '0;
-        pending_clear <= 2'b11;
-      end
+      if (framing_up && !rst_n)
+        abandoned_zero[block_cand] = open_zero;
+
+      pending_cut <= pending_cut & ~take | d_cut | (framing_up && !rst_n ? 2'b11 : 2'b00);
+      pending_zero <= pending_zero & ~take | d_zero | abandoned_zero;
     end
 
 endmodule

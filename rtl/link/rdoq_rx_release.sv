@@ -6,8 +6,7 @@ module rdoq_rx_release (
   input  logic [8:0]   store_address,
   input  logic [63:0]  store_data,
 
-  // payload flag, last offset, first TU offset and two flags: cut, cut and tag restart,
-  // or cut and tags cleared
+  // payload flag, last offset, first TU offset and two flags: cut, or cut and tag restart
   input  logic         record_push,
   input  logic [19:0]  record,
   output logic [4:0]   record_count,
@@ -179,7 +178,7 @@ module rdoq_rx_release (
       pad_room <= out_count <= 5'd12;
     end
 
-  assign record_plain = !head[1] && !head[0] && head[19];
+  assign record_plain = !head[1] && head[19];
   assign queue_pop = state == IDLE && head_ready && (record_plain || pipe_empty);
 
   // registered, because nothing enters the pipeline while the state is not READ
@@ -276,7 +275,7 @@ module rdoq_rx_release (
       count_resync <= 1'b0;
 
       case (state)
-        // a record with a cut or tag restart waits until the words ahead of it are out
+        // a record with a cut waits until the words ahead of it are out
         IDLE:
           if (queue_pop) begin
             {rec_payload, rec_last, rec_first, rec_cut, rec_zero} <= head;
@@ -287,7 +286,7 @@ module rdoq_rx_release (
 
         // damaged completion of the open TU, then the record's own flags
         PAD:
-          if ((rec_cut || rec_zero) && tu_open) begin
+          if (rec_cut && tu_open) begin
             if (pad_room) begin
               out_push <= 1'b1;
               tu_remaining <= tu_remaining - 1'b1;
@@ -296,10 +295,10 @@ module rdoq_rx_release (
               count_damaged <= tu_last;
             end
           end else begin
-            if (rec_cut || rec_zero)
+            if (rec_cut)
               resync <= 1'b1;
             if (rec_zero) begin
-              tag_valid <= rec_cut;
+              tag_valid <= 1'b1;
               tag_expected <= '0;
             end
             state <= rec_payload ? READ : IDLE;

@@ -52,6 +52,21 @@ std::vector<uint64_t> bad_payload;
 std::vector<uint16_t> bad_tags[2];
 std::vector<std::pair<uint16_t, int>> lost_reports[2];
 
+// Blocks whose header went out while the receiver was held in reset or training, before
+// the marker on which it aligned again, with the tags of the TUs that start in them.
+struct UnseenBlock {
+    uint64_t header_at = 0;
+    int candidate = 0;
+    std::vector<uint16_t> tags;
+};
+bool unseen_open = false;
+uint64_t unseen_end = UINT64_MAX;
+bool unseen_capture = false;
+UnseenBlock unseen_block;
+int unseen_first = rdoq::kNoFirst;
+std::vector<uint64_t> unseen_payload;
+std::vector<UnseenBlock> unseen;
+
 std::deque<rdoq::LinkWord> pending[2];
 std::vector<rdoq::LinkWord> expected[2];
 size_t next_expected[2] = {0, 0};
@@ -124,15 +139,22 @@ void trim_sent() {
     }
 }
 
-// tags of the TUs that start in the skipped block, from its first offset on
-void skipped_block_tags() {
-    std::vector<uint16_t> &tags = bad_tags[bad_candidate];
-    size_t position = size_t(bad_first);
-    while (position < bad_payload.size()) {
-        rdoq::TuDesc desc = rdoq::decode_descriptor(bad_payload[position]);
-        tags.push_back(uint16_t(bad_payload[position] >> 48));
+// tags of the TUs that start in a block, from its first offset on
+std::vector<uint16_t> block_tags(const std::vector<uint64_t> &payload, int first) {
+    std::vector<uint16_t> tags;
+    size_t position = size_t(first);
+    while (position < payload.size()) {
+        rdoq::TuDesc desc = rdoq::decode_descriptor(payload[position]);
+        tags.push_back(uint16_t(payload[position] >> 48));
         position += 1 + (size_t(1) << (2 * desc.log2_size - 2));
     }
+    return tags;
+}
+
+void skipped_block_tags() {
+    std::vector<uint16_t> &tags = bad_tags[bad_candidate];
+    std::vector<uint16_t> found = block_tags(bad_payload, bad_first);
+    tags.insert(tags.end(), found.begin(), found.end());
     if (tags.empty())
         fail("test input: the skipped block starts no TU", bad_candidate, 0);
     for (uint64_t word : bad_payload)
@@ -145,9 +167,17 @@ void rewrite_header(uint64_t &word) {
     if (tx_frame_left > 0) {
         if (bad_candidate >= 0 && tx_frame_left > 1)
             bad_payload.push_back(word);
+        if (unseen_capture && tx_frame_left > 1)
+            unseen_payload.push_back(word);
         if (--tx_frame_left == 1 && bad_candidate >= 0) {
             skipped_block_tags();
             bad_candidate = -1;
+        }
+        if (tx_frame_left == 1 && unseen_capture) {
+            unseen_capture = false;
+            unseen_block.tags = block_tags(unseen_payload, unseen_first);
+            if (unseen_block.header_at < unseen_end)
+                unseen.push_back(unseen_block);
         }
         return;
     }
@@ -157,6 +187,13 @@ void rewrite_header(uint64_t &word) {
     if (header.length < 1 || header.length > rdoq::kMaxPayload)
         return;
     tx_frame_left = header.length + 1;
+    if (unseen_open) {
+        unseen_capture = true;
+        unseen_block.header_at = sent_base + sent.size();
+        unseen_block.candidate = header.candidate;
+        unseen_first = header.first;
+        unseen_payload.clear();
+    }
     if (bad_length[header.candidate] < 0)
         return;
     bad_candidate = header.candidate;
@@ -350,6 +387,12 @@ void tb_aligned(int latest) {
     if (marker < 0)
         fail("receiver aligned but no marker was sent", 0, 0);
     wire_next = marker < 0 ? -1 : marker + wire_offset - latest;
+    if (unseen_open && marker >= 0) {
+        unseen_open = false;
+        unseen_end = uint64_t(marker);
+        while (!unseen.empty() && unseen.back().header_at >= unseen_end)
+            unseen.pop_back();
+    }
 }
 
 void tb_word(unsigned long long data) {
@@ -395,15 +438,13 @@ void reference_until(long long checked) {
 }
 
 // A reset of the framing side or a clock loss: the stored blocks still leave, then every
-// open TU is completed as damaged and the candidate tables start afresh.
+// open TU is completed as damaged. The candidate tables are kept, as at a loss of alignment.
 void tb_reference_restart(long long checked) {
     reference_until(checked);
     if (reference) {
         reference->reset();
         collect();
-        add_counters(reference->counters());
     }
-    reference.reset();
     decisions.clear();
     wire_next = -1;
 }
@@ -534,6 +575,52 @@ void tb_bad_length_check() {
                     bad_tags[candidate].size(), reported.size());
         if (reported != bad_tags[candidate])
             fail("lost reports differ from the TUs of the skipped block", candidate, 0);
+    }
+}
+
+// blocks sent from here until the receiver aligns again can never reach it
+void tb_unseen_open() {
+    unseen_open = true;
+    unseen_end = UINT64_MAX;
+    unseen.clear();
+}
+
+// One lost report of each candidate must name every TU that started in those blocks, and
+// candidate 0 must have sent some.
+void tb_unseen_check() {
+    if (unseen_open)
+        fail("the receiver did not align again", 0, 0);
+    for (int candidate = 0; candidate < 2; candidate++) {
+        std::vector<uint16_t> tags;
+        size_t blocks = 0;
+        for (const UnseenBlock &block : unseen)
+            if (block.candidate == candidate) {
+                blocks++;
+                tags.insert(tags.end(), block.tags.begin(), block.tags.end());
+            }
+        if (tags.empty()) {
+            std::printf("     candidate %d: %zu blocks sent while the link retrained, no TU started\n", candidate,
+                        blocks);
+            if (candidate == 0)
+                fail("no TU of candidate 0 sent while the link retrained", candidate, 0);
+            continue;
+        }
+        uint16_t low = *std::min_element(tags.begin(), tags.end());
+        uint16_t high = *std::max_element(tags.begin(), tags.end());
+        bool named = false;
+        for (const auto &report : lost_reports[candidate])
+            if (report.first <= low && int(report.first) + report.second > int(high)) {
+                named = true;
+                std::printf("     candidate %d: %zu blocks with tags %u to %u sent while the link retrained, "
+                            "lost report for %u to %u\n", candidate, blocks, unsigned(low), unsigned(high),
+                            unsigned(report.first), unsigned(report.first + report.second - 1));
+            }
+        if (!named) {
+            std::printf("     candidate %d: %zu blocks with tags %u to %u sent while the link retrained, "
+                        "%zu lost reports, none names them all\n", candidate, blocks, unsigned(low),
+                        unsigned(high), lost_reports[candidate].size());
+            fail("TUs sent while the link retrained not reported lost", candidate, 0);
+        }
     }
 }
 

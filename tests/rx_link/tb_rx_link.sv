@@ -30,6 +30,8 @@ module tb_rx_link;
   import "DPI-C" function int tb_tx_bad_length_waiting();
   import "DPI-C" function int tb_bad_length_tags(input int candidate);
   import "DPI-C" function void tb_bad_length_check();
+  import "DPI-C" function void tb_unseen_open();
+  import "DPI-C" function void tb_unseen_check();
 
   localparam int CORE_HALF_PS = 9259;
 
@@ -579,7 +581,7 @@ module tb_rx_link;
         tus = 1600;
         policy = "random:200:256:1:40";
       end
-      "rx_reset", "core_reset": begin
+      "rx_reset", "rx_reset_lost", "rx_reset_restart", "core_reset": begin
         tus = 4000;
         policy = "random:200:256:1:0";
       end
@@ -727,6 +729,34 @@ module tb_rx_link;
         // access in the first cycle after the reset ends
         bus(1'b0, 8'h12, 32'h0, value);
         measure("rx reset alone, bursts only", released);
+      end
+
+      // both upstreams keep sending while the link retrains
+      "rx_reset_lost": begin
+        wait_words(30_000);
+        rx_rst_n = 1'b0;
+        wait (!dut.fabric.link_rst_n);
+        #1;
+        tb_reference_restart(checked_words);
+        tb_unseen_open();
+        #(1_000_000);
+        @(posedge core_clk);
+        rx_rst_n = 1'b1;
+      end
+
+      // the upstream restarts, and the link is reset while a block carrying rst is open
+      "rx_reset_restart": begin
+        wait_words(30_000);
+        tb_tx_restart();
+        wait (dut.fabric.check.block_open && dut.fabric.check.block_store && dut.fabric.check.block_zero);
+        $display("     rx reset inside the restart block of candidate %0d", dut.fabric.check.block_cand);
+        rx_rst_n = 1'b0;
+        wait (!dut.fabric.link_rst_n);
+        #1;
+        tb_reference_restart(checked_words);
+        #(1_000_000);
+        @(posedge core_clk);
+        rx_rst_n = 1'b1;
       end
 
       // the receive counters are core registers, so the reference counts start again
@@ -916,6 +946,8 @@ module tb_rx_link;
       end
       tb_bad_length_check();
     end
+    if (scenario == "rx_reset_lost")
+      tb_unseen_check();
     if (scenario == "burst" || scenario == "short_blocks") begin
       $display("     blocks refused: %0d", refusals);
       if (refusals != 0)

@@ -84,7 +84,7 @@ met (known issue 1).
 | Pin and bank plan | every port pinned, checked against the Trellis database on every CI run |
 | SRAM wrappers, clock-gate pass, carry map, per-unit report | built and tested; every memory lands in EBR; adders of five bits or more map onto carry chains that nextpnr does not pad (`make -C tests/carry check` proves the map) |
 | RDOQ engine | bit-exact with the model (`make -C tests/engine check`, 70,898 checks); 48 MULT18X18D and 33 EBR; 21,182 LUT cells packed alone, 25,091 flip-flops; out of context 74.09 and 76.27 MHz on seeds 1 and 2 against 72 (52d82bc, `runs/engine-area.md`) |
-| Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, matched and skewed lanes, and a trace captured to SDRAM, read back over USB and replayed identically; in the clock stop, reset, 256-TU stall and stop-in-release cases every TU sent must leave exact, completed as damaged, named by a lost report or inside the downstream tag gap of a transmit reset, matched by tag within each upstream restart, which clock_stop, short_stop, stall_256 and rx_stop_in_release (an upstream clock stop while an accepted block is released) meet and resets does not (known issue 16); a register scenario reads and writes the whole register map through the USB pins and times every acknowledge; test tiles of every TU size injected into each engine over the USB pins beside link traffic, with their trace replayed; a trace ring wrapped and a readback refused during capture; a trace readback cut by a USB reset and the next one answered; one candidate alone at the full link rate with its refused blocks reported lost and recovery after it; one candidate's 24 TUs of 32x32 in 256-word blocks back to back taken whole; short blocks right behind a long one admitted; the USB strobes and data enables inactive through the usb reset from six random power-up states, with clk_usb from power-up and starting only at the reset's release; trace HIGH_WATER at 0 after a board reset from four power-up states (28 of 30 runs pass; single_overflow_onset and resets are listed misses, known issues 9 and 16) |
+| Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, matched and skewed lanes, and a trace captured to SDRAM, read back over USB and replayed identically; in the clock stop, reset, 256-TU stall and stop-in-release cases every TU sent must leave exact, completed as damaged, named by a lost report or inside the downstream tag gap of a transmit reset, matched by tag within each upstream restart, which clock_stop, short_stop, stall_256, rx_stop_in_release (an upstream clock stop while an accepted block is released) and resets meet; a register scenario reads and writes the whole register map through the USB pins and times every acknowledge; test tiles of every TU size injected into each engine over the USB pins beside link traffic, with their trace replayed; a trace ring wrapped and a readback refused during capture; a trace readback cut by a USB reset and the next one answered; one candidate alone at the full link rate with its refused blocks reported lost and recovery after it; one candidate's 24 TUs of 32x32 in 256-word blocks back to back taken whole; short blocks right behind a long one admitted; the USB strobes and data enables inactive through the usb reset from six random power-up states, with clk_usb from power-up and starting only at the reset's release; trace HIGH_WATER at 0 after a board reset from four power-up states (29 of 30 runs pass; single_overflow_onset is a listed miss, known issue 9) |
 | Realignment without host action | 68 us after a 20 us upstream clock stop, 269.5 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification; in the receive link testbench, alignment on the preamble marker at 68.45 us on all 32 seeds of two lane groups with their own data jitter of 120 ps peak to peak |
 | Full-length runs | outside CI: 4x4 TUs at the full link rate, one 1080p luma frame (129,600 TUs) per candidate, every TU exact with inbound high-water marks of 34 and 39 words of 2,048 and outbound marks of 10 words of 1,024 (RTL of 5267056, 618 s); the refused-block wrap with 65,536 blocks refused in a row passes (RTL of 5267056, 9,598 s beside other runs; `runs/full-length.md`) |
 | Unit timing out of context | engine 74.09 and 76.27 MHz against 72; receive link 166.94 and 160.62 MHz and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 195.7 and 182.0, clk_core 120.2 and 140.4 MHz; tile and level buffers 101.36 and 94.99, 83.70 and 77.33 MHz against 72 (`runs/`, unit documents) |
@@ -255,15 +255,9 @@ met (known issue 1).
     of three blocks ahead of a waiting slot, which no test drives to its
     limit. The engine's per-TU values rest on the two idle slots after every
     TU, which two assertions check.
-16. An rx reset clears the expected sequence numbers and tags, as the
-    specification's rx row gives, so TUs that an upstream which did not
-    restart sends while the link retrains leave with neither a record nor a
-    lost report. The top-level accounting check fails for it in the resets
-    case after DOMAIN_RESET bit 0 (78 and 81 of 120 TUs, all in blocks sent
-    before the link realigned), a listed miss. Blocks accepted before an rx
-    reset now leave after it (rx_stop_in_release passes). If the receive
-    clock never returns, the stored words and a TU partly delivered to an
-    engine wait until a core reset, with no flag meanwhile.
+16. If the receive clock stops and never returns, the stored words and a
+    TU partly delivered to an engine wait until a core reset, with no flag
+    meanwhile.
 17. Test weaknesses: a top-level known miss is matched on the scenario's
     name, so a listed case hides any other failure of that case; the
     tolerant cases' accounting and the power-up cases are compiled out of
