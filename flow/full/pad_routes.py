@@ -19,6 +19,17 @@ if os.environ.get("PAD_LIMITS"):
         name, in_limit, out_limit = entry.rsplit(":", 2)
         LIMITS[name] = (float(in_limit), float(out_limit))
 
+# enable path limits in ns: SDRAM turn-on 6.6 and USB turn-off 11.5, each less
+# a t_out of 5.0 (I/O budget, pad registers)
+ENABLE_LIMITS = {"sdram_dq": 1.6, "usb_data": 6.5, "usb_be": 6.5}
+if os.environ.get("ENABLE_LIMITS"):
+    ENABLE_LIMITS = {}
+    for entry in os.environ["ENABLE_LIMITS"].split(","):
+        bus, limit = entry.rsplit(":", 1)
+        ENABLE_LIMITS[bus] = float(limit)
+CLOCK_TO_OUT = 0.46
+LUT_DELAY = 0.21
+
 report = os.environ["PAD_REPORT"]
 
 
@@ -69,4 +80,37 @@ with open(report, "w") as out:
             failed += not ok
             shown = f"{delay:8.2f}" if delay is not None else f"{'-':>8}"
             out.write(f"{pad:14} {kind:9} {flop:60} {shown} {limit:6.2f}  {'met' if ok else 'FAILED'}\n")
+
+    # Output enables: the enable flop, nextpnr's tristate inverter and the
+    # pin's T input, with the clock-to-out and LUT delays that this nextpnr's
+    # path reports give, against the I/O budget's turn-on and turn-off times
+    # less the whole t_out of the pin.
+    out.write(f"{'pin':14} {'enable flop':69} {'path ns':>8} {'limit':>6}  result\n")
+    for name, cell in sorted(as_dict(ctx.cells).items()):
+        if cell.type != "TRELLIS_IO":
+            continue
+        ports = as_dict(cell.ports)
+        if "T" not in ports or ports["T"].net is None or "B" not in ports or ports["B"].net is None:
+            continue
+        pin = ports["B"].net.name
+        if not any(pin.startswith(f"{bus}[") for bus in ENABLE_LIMITS) or pin in LIMITS:
+            continue
+        limit = ENABLE_LIMITS[pin.split("[")[0]]
+        enable = ports["T"].net
+        inverter = enable.driver.cell
+        path, flop = None, "no enable flop"
+        if inverter is not None and inverter.type == "TRELLIS_COMB":
+            inputs = [(port_name, port) for port_name, port in as_dict(inverter.ports).items()
+                      if port_name in ("A", "B", "C", "D") and port.net is not None]
+            if len(inputs) == 1 and inputs[0][1].net.driver.cell is not None and \
+                    inputs[0][1].net.driver.cell.type == "TRELLIS_FF":
+                flop = inputs[0][1].net.driver.cell.name
+                first = route_ns(inputs[0][1].net, inverter.name, inputs[0][0])
+                last = route_ns(enable, name, "T")
+                if first is not None and last is not None:
+                    path = CLOCK_TO_OUT + first + LUT_DELAY + last
+        ok = path is not None and path <= limit
+        failed += not ok
+        shown = f"{path:8.2f}" if path is not None else f"{'-':>8}"
+        out.write(f"{pin:14} {flop:69} {shown} {limit:6.2f}  {'met' if ok else 'FAILED'}\n")
     out.write(f"pad routes: {failed} failed\n")

@@ -454,9 +454,12 @@ module rdoq_sdram_ctrl #(
     end
   end
 
-  // data enables, one register a pin placed beside it, which keeps the
-  // enable's route within the turn-on time of a write
-  rdoq_flop_bank #(.COPIES(32)) dq_enable (.clk, .reset(pad_reset), .d(drive), .q(dq_drive));
+  // Data enables, one register a pin placed beside it. The bus is driven from
+  // the cycle before WRITE, in which the plan of the write is made and no
+  // command goes out, so the enable's path to the pins has a whole cycle
+  // more than the first data word. The last read word was captured at least
+  // two cycles earlier.
+  rdoq_flop_bank #(.COPIES(32)) dq_enable (.clk, .reset(pad_reset), .d(drive || plan && next_write), .q(dq_drive));
 
   assign {sdram_ras_n, sdram_cas_n, sdram_we_n} = command_pad;
   assign sdram_a = address_pad;

@@ -134,6 +134,13 @@ module sdram_model #(
   logic [31:0] dq_drive = 'z;
   assign dq = dq_drive;
 
+  // a bit that the part drives and the pin does not follow is driven from both sides
+  always @(dq or dq_drive) begin
+    for (int i = 0; i < 32; i++)
+      if ((dq_drive[i] === 1'b0 || dq_drive[i] === 1'b1) && dq[i] !== dq_drive[i])
+        violation($sformatf("bus driven from both sides on dq[%0d]", i));
+  end
+
   task automatic check_since(input real since, input real limit, input string what);
     if ($realtime - since < limit - 0.001)
       violation($sformatf("%s %0.2f ns, needs %0.2f ns", what, $realtime - since, limit));

@@ -698,8 +698,9 @@ module tb_trace;
           $sformatf("handshake: host and unit agree on all %0d starts", starts));
     $display("  corner: phase %0.2f, clock out %0.2f, data out %0.2f, data in %0.2f ns", phase, clock_out,
              data_out, data_in);
-    check(memory.violations == 0, $sformatf("sdram model: %0d commands, %0d refreshes, %0d timing violations",
-                                            memory.commands, memory.refreshes, memory.violations));
+    check(memory.violations == 0, $sformatf("sdram model: %0d commands, %0d refreshes, %0d timing violations%s",
+                                            memory.commands, memory.refreshes, memory.violations,
+                                            memory.violations == 0 ? "" : {", last: ", memory.last_violation}));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
