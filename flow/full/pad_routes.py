@@ -19,9 +19,10 @@ if os.environ.get("PAD_LIMITS"):
         name, in_limit, out_limit = entry.rsplit(":", 2)
         LIMITS[name] = (float(in_limit), float(out_limit))
 
-# enable path limits in ns: SDRAM turn-on 6.6 and USB turn-off 11.5, each less
-# a t_out of 5.0 (I/O budget, pad registers)
-ENABLE_LIMITS = {"sdram_dq": 1.6, "usb_data": 6.5, "usb_be": 6.5}
+# enable path limits in ns: SDRAM turn-on 14.6, as the enable rises a cycle
+# before WRITE, and USB turn-off 11.5, each less a t_out of 5.0 (I/O budget,
+# pad registers)
+ENABLE_LIMITS = {"sdram_dq": 9.6, "usb_data": 6.5, "usb_be": 6.5}
 if os.environ.get("ENABLE_LIMITS"):
     ENABLE_LIMITS = {}
     for entry in os.environ["ENABLE_LIMITS"].split(","):
