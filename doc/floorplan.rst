@@ -37,16 +37,26 @@ beside the flip-flops, multipliers and block RAMs that stay bound.
 =========  ====================================  =======  =====  ==================================================
 Region     Cell prefixes                         x        y      Content and reason
 =========  ====================================  =======  =====  ==================================================
-receive    ``rx_link.``                          2-22     2-93   receive link, beside its pads in bank 6
+receive    ``rx_link.``                          2-24     34-93  receive link, around its pads in bank 6 (y 47 to
+                                                                 83), so that no lane's logic sits more than 50
+                                                                 rows from its pins
 transmit   ``tx_link.``                          104-124  2-93   transmit link, beside the bank 2 and 3 pads
 trace      ``trace.``                            23-103   2-25   trace unit and SDRAM controller, under the top
                                                                  banks
+dq_low     ``trace.ctrl.dq_enable.g_copy[i].``,  49-71    2-4    data enable flops of sdram_dq bits 15:0, in the
+           i = 0 to 15                                           rows against their pins
+dq_high    ``trace.ctrl.dq_enable.g_copy[i].``,  101-121  2-4    data enable flops of sdram_dq bits 31:16
+           i = 16 to 31
 lane0      ``g_lane[0].engine.``,                2-124    2-46   engine 0 with tile and level buffer 0,
            ``g_lane[0].tile_buffer.``,                           multiplier rows 10 and 34, block RAM rows 22 and
            ``g_lane[0].level_buffer.``                           46
 lane1      ``g_lane[1].engine.``,                2-124    47-93  engine 1 with tile and level buffer 1,
            ``g_lane[1].tile_buffer.``,                           multiplier row 58, block RAM rows 70 and 82
            ``g_lane[1].level_buffer.``
+inbound0   ``g_lane[0].bridge.u_inbound.``       2-36     20-46  inbound FIFO of lane 0 between the receive link
+                                                                 and its lane, so that its rx_sclk side and
+                                                                 synchronizers stay beside the receive link
+inbound1   ``g_lane[1].bridge.u_inbound.``       2-36     47-72  inbound FIFO of lane 1
 host       ``host.``                             23-103   76-93  command parser, register bus master, tile
                                                                  injector and the host crossing FIFOs
 usb_ctrl   ``host.usb.control.``                 2-30     2-20   USB FIFO control, beside the flags and strobes in
@@ -54,14 +64,17 @@ usb_ctrl   ``host.usb.control.``                 2-30     2-20   USB FIFO contro
 usb_near   ``host.usb.near.``                    2-52     2-20   pad group of usb_data bits 31:24 in bank 0
 usb_left   ``host.usb.left.``                    2-30     76-93  pad group of usb_data bits 9:0 in bank 8
 usb_right  ``host.usb.right.``                   96-124   76-93  pad group of usb_data bits 23:10 in bank 4
-usb_ad3    ``host.usb.left.pad[9].fabric.``      14-22    86-93  fabric registers of usb_data[9], within a few
-                                                                 tiles of AD3
+usb_ad3    ``host.usb.left.pad[9].fabric.``      15-21    92-93  fabric registers of usb_data[9], in the two rows
+                                                                 against AD3 (x 18, y 95)
 =========  ====================================  =======  =====  ==================================================
 
-The speed bridges, the top-level logic and the register hops between the
-USB parts (``host.usb.hop_``) are left to the placer. Each bridge has one
-side in a link domain and one in the core, and each hop chain joins two
-corners of the FIFO pins, so the placer spreads it along its route. The USB
+The outbound FIFOs and control of the speed bridges, the top-level logic
+and the register hops between the USB parts (``host.usb.hop_``) are left to
+the placer. Each bridge has one side in a link domain and one in the core,
+and each hop chain joins two corners of the FIFO pins, so the placer spreads
+it along its route. The inbound FIFOs are bound because the placer, with the
+crossing untimed, once put the last stage of a synchronized read pointer 60
+rows from the logic that reads it, which cost rx_sclk 2.1 ns. The USB
 pad group regions are 18 rows deep, although their cells fit in a few rows,
 because with regions of 7 or 8 rows against the pins the legalizer of
 nextpnr 0.11.1 had not finished after 80 minutes on seed 1, and with 18 rows
