@@ -74,7 +74,7 @@ the placer. Each bridge has one side in a link domain and one in the core,
 and each hop chain joins two corners of the FIFO pins, so the placer spreads
 it along its route. The inbound FIFOs are bound because the placer, with the
 crossing untimed, once put the last stage of a synchronized read pointer 60
-rows from the logic that reads it, which cost rx_sclk 2.1 ns. The USB
+rows from the logic that reads it (rx_sclk 99.01 MHz on seed 5 of 95d3bfe). The USB
 pad group regions are 18 rows deep, although their cells fit in a few rows,
 because with regions of 7 or 8 rows against the pins the legalizer of
 nextpnr 0.11.1 had not finished after 80 minutes on seed 1, and with 18 rows
