@@ -94,7 +94,7 @@ with open(report, "w") as out:
         if "T" not in ports or ports["T"].net is None or "B" not in ports or ports["B"].net is None:
             continue
         pin = ports["B"].net.name
-        if not any(pin.startswith(f"{bus}[") for bus in ENABLE_LIMITS) or pin in LIMITS:
+        if not any(pin.startswith(f"{bus}[") for bus in ENABLE_LIMITS):
             continue
         limit = ENABLE_LIMITS[pin.split("[")[0]]
         enable = ports["T"].net

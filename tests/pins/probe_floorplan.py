@@ -7,11 +7,10 @@ import re
 
 here = os.path.dirname(os.path.abspath(__file__))
 floorplan = open(os.path.join(here, "..", "..", "flow", "full", "floorplan.py")).read()
-regions = ast.literal_eval(re.search(r"^REGIONS = (\[.*?^\])", floorplan, re.S | re.M).group(1))
-box = [region for region in regions if region[0] == "usb_ad3"]
+box = re.findall(r'^\s*\(("usb_ad3", \[.*\], \d+, \d+, \d+, \d+)\),$', floorplan, re.M)
 if len(box) != 1:
     raise SystemExit("probe floorplan: no usb_ad3 region in the floorplan script")
-_, _, x0, y0, x1, y1 = box[0]
+_, _, x0, y0, x1, y1 = ast.literal_eval(f"({box[0]})")
 ctx.createRectangularRegion("usb_ad3", x0, y0, x1, y1)
 
 placed = 0

@@ -21,6 +21,8 @@ PAD_ROUTES = ROOT / "flow" / "full" / "pad_routes.py"
 FLOORPLAN = Path(__file__).resolve().parent / "probe_floorplan.py"
 # the route limits of usb_data[9] in the I/O budget
 PAD_LIMITS = (1.3, 2.5)
+# the probe's enable path against a limit that any route meets
+ENABLE_LIMIT = 20.0
 
 
 def run(command, log, extra_env=None):
@@ -94,7 +96,8 @@ def main():
         code, _ = run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7", "--seed", "1",
                        "--json", str(netlist), "--lpf", str(LPF), "--textcfg", str(config),
                        "--pre-place", str(FLOORPLAN), "--post-route", str(PAD_ROUTES)], work / "pnr.log",
-                      {"PAD_REPORT": str(pad_report), "PAD_LIMITS": f"pad[0]:{PAD_LIMITS[0]}:{PAD_LIMITS[1]}"})
+                      {"PAD_REPORT": str(pad_report), "PAD_LIMITS": f"pad[0]:{PAD_LIMITS[0]}:{PAD_LIMITS[1]}",
+                       "ENABLE_LIMITS": f"pad:{ENABLE_LIMIT}"})
         if code != 0 or not config.is_file():
             record(f"{case}_pnr", False, f"nextpnr rc {code}, see {work / 'pnr.log'}")
             continue
@@ -102,21 +105,27 @@ def main():
             text = pad_report.read_text() if pad_report.is_file() else ""
             arcs = re.findall(r"^pad\[0\]\s+(input|output)\s+\S+\s+([\d.]+)\s+[\d.]+\s+(met|FAILED)$", text, re.M)
             summary = re.search(r"^pad routes: (\d+) failed$", text, re.M)
+            enables = re.findall(r"^pad\[0\]\s+\S+\s+([\d.]+)\s+[\d.]+\s+(met|FAILED)$", text, re.M)
             record(f"{case}_pad_routes_met", summary is not None and summary.group(1) == "0"
-                   and {kind for kind, _, _ in arcs} == {"input", "output"} and all(ok == "met" for _, _, ok in arcs),
-                   f"see {pad_report}")
+                   and {kind for kind, _, _ in arcs} == {"input", "output"} and all(ok == "met" for _, _, ok in arcs)
+                   and len(enables) == 1 and enables[0][1] == "met", f"see {pad_report}")
             for kind, delay, _ in arcs:
                 print(f"  {case}: pad[0] {kind} route {delay} ns")
+            for delay, _ in enables:
+                print(f"  {case}: pad[0] enable path {delay} ns")
 
             planted = work / "pad_routes_planted.txt"
             planted.unlink(missing_ok=True)
             run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7", "--seed", "1",
                  "--json", str(netlist), "--lpf", str(LPF), "--pre-place", str(FLOORPLAN),
                  "--post-route", str(PAD_ROUTES)], work / "pnr_planted.log",
-                {"PAD_REPORT": str(planted), "PAD_LIMITS": "pad[0]:0.05:0.05"})
+                {"PAD_REPORT": str(planted), "PAD_LIMITS": "pad[0]:0.05:0.05", "ENABLE_LIMITS": "pad:0.05"})
             text = planted.read_text() if planted.is_file() else ""
             summary = re.search(r"^pad routes: (\d+) failed$", text, re.M)
             record(f"{case}_pad_routes_planted_limit_fails", summary is not None and int(summary.group(1)) > 0,
+                   f"see {planted}")
+            record(f"{case}_enable_path_planted_limit_fails",
+                   re.search(r"^pad\[0\]\s+\S+\s+[\d.]+\s+0\.05\s+FAILED$", text, re.M) is not None,
                    f"see {planted}")
         text = config.read_text()
         probe_words = io_logic_words(text, io_logic[SPICB0_PIN]["location"], probe_site)
