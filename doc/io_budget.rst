@@ -150,9 +150,9 @@ SDR SDRAM
 
 Every SDRAM output (address, bank, RAS_N, CAS_N, WE_N, DQM and DQ) leaves an
 output register in its own I/O cell, clocked on the rising edge of clk_sdram
-(125 MHz, 8 ns). The DQ output enable is the one exception. It comes from a
-fabric flop through the tristate inverter that nextpnr adds, as explained
-under Pad registers below. The pin clock sdram_clk is CLKOS of the SDRAM PLL
+(125 MHz, 8 ns). The DQ output enables are the one exception. They come
+from fabric flops through the tristate inverters that nextpnr adds, as
+explained under Pad registers below. The pin clock sdram_clk is CLKOS of the SDRAM PLL
 through an ODDRX1F and lags clk_sdram by the phase p. The RTL sets CPHASE 7
 and FPHASE 0 with CLKOS_DIV 5 on a 625 MHz VCO, which is 3 x 1.6 = 4.8 ns
 (216 degrees). Read data is captured by the input register of each DQ I/O
@@ -394,37 +394,46 @@ synthesis flow infers each tristate pin as a ``$_TBUF_``, and nextpnr
 adds, so a flop can never drive T directly. An ODDRX1F cannot drive T
 either, since nextpnr accepts its output only on the pin's data input, and
 the tristate register of the DDR I/O cells (TSHX2DQA) exists only in the
-DQS mode. The enable is one fabric flop, and each pin's T comes from a LUT
-with that flop as its only input, so T cannot glitch. Its delay is covered
-by the protocol, not by a register:
+DQS mode. Each pin's T therefore comes from a LUT whose only input is an
+enable flop, so T cannot glitch. The USB enables are one flop for each pad
+group. The SDRAM data pins have a flop each, held in the rows against their
+half of the bus (floorplan regions dq_low and dq_high), and all 32 load in
+the plan cycle of a write, one cycle before the edge that sends WRITE with
+the first data word. The SDRAM pad registers take their reset from a flop
+of their own, which reaches their I/O cells without a LUT.
+
+The enable path is the enable flop's clock-to-out, the route to the
+inverter, the inverter and the route to T. ``flow/full/pad_routes.py``
+sums it after routing from the routed net delays and the cell delays of
+nextpnr's path reports (0.46 ns clock-to-out, 0.21 ns LUT). The I/O cell
+then turns its driver on or off within t_out, taken whole (5.0 ns), so the
+limits below are the protocol's times less 5.0 ns. The protocol covers the
+rest:
 
 * USB turn-on: the enable rises one edge before the first WR_N and data
   leave their registers, and the FT601 samples the first word one cycle
-  after that, so the T path, launched up to 1.0 ns late, may take
+  after that, so the path, launched up to 1.0 ns late, may take
   20 - 1.0 - 1.0 - 0.5 = 17.5 ns. OE_N rises at least one cycle before the
   enable, at the FT601 by 1.0 + 5.0 + 0.5 = 6.5 ns, so the FT601 must
-  release the bus within 10.5 - 6.5 = 4.0 ns plus the shortest T path.
+  release the bus within 10.5 - 6.5 = 4.0 ns plus the shortest path.
 * USB turn-off: the enable falls at the edge that ends a write, and OE_N
   falls no sooner than the next edge, so the FT601 sees OE_N low no sooner
   than 10 + 2.5 + 0.5 = 13.0 ns after it. The pins must be released by then,
-  so the T path must stay under 13.0 - 1.0 - 0.5 = 11.5 ns plus the FT601's
-  output turn-on time.
-* SDRAM turn-on: the enable rises at the edge that sends WRITE with the
-  first data word, so the T path must meet the write setup of the first
-  word by itself. At p = 4.8 ns the pin must be driven by
-  p + 3.5 + 0.5 - 1.5 - 0.7 = 6.6 ns, against the 5.0 ns of t_out.
+  so the path and t_out must stay under 13.0 - 1.0 - 0.5 = 11.5 ns plus the
+  FT601's output turn-on time. The limit is 6.5 ns.
+* SDRAM turn-on: the first data word must be on the pins by
+  p + 3.5 + 0.5 - 1.5 - 0.7 = 6.6 ns after the edge that sends WRITE
+  (p = 4.8 ns). The enable rises at the edge before, so the path and t_out
+  have 8 + 6.6 = 14.6 ns and the limit is 9.6 ns. The bus is free then,
+  because the controller leaves READ_DRAIN only after the last read word is
+  in its fabric register and plans a write no sooner than the cycle after,
+  so the enable reaches the pins at least two cycles after the edge that
+  captured the last word, and the SDRAM releases the bus within tAC of the
+  edge after its last word. The SDRAM model of the trace testbench flags a
+  bit that it drives while the pin does not follow it.
 * SDRAM turn-off: the enable falls with the terminate after the last write
   beat, and a READ reaches the pins at least two edges later, so the SDRAM
   drives the bus no sooner than four cycles after the enable falls.
-
-In the routed image of 95d3bfe (seed 4, ``runs/full/mended_image.rst``)
-the worst SDRAM T path is 11.09 ns, from the enable register to
-sdram_dq[23], against the 6.6 ns of SDRAM turn-on, so the budget fails and
-the first word of a write burst is not driven in time on the upper half of
-the bus. The last hop, from the enable's inverter to the pin, is 9.8 to
-10.9 ns on sdram_dq[16] to sdram_dq[31] and 2.0 to 3.5 ns on sdram_dq[0] to
-sdram_dq[15]. The worst USB T path is 8.37 ns (usb_data[5]), inside its
-11.5 ns.
 
 The USB data, byte enables and strobes have pull-ups in the LPF, so an idle
 or unpowered FIFO reads as inactive.

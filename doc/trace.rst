@@ -339,7 +339,10 @@ SDRAM interface timing
 
 Every output (address, bank, RAS_N, CAS_N, WE_N, DQM and DQ) leaves an
 output register in its I/O cell, clocked on the rising edge of clk_sdram.
-The DQ output enable leaves a fabric flop on the same edge. sdram_clk is
+The DQ output enables leave 32 fabric flops, one beside each pin, which
+load in the plan cycle of a write, so the bus is driven from the cycle
+before WRITE and the enable's path has a cycle more than the data. The pad
+registers take an active-high reset from a flop of their own. sdram_clk is
 the phase-shifted PLL output through an ODDRX1F. Read data is captured in
 the input register of each DQ I/O cell on the falling edge of clk_sdram and
 moved to a fabric flop on the rising edge half a cycle later. The first

@@ -12,8 +12,6 @@ REGIONS = [
     ("receive", ["rx_link."], 2, 34, 24, 93),
     ("transmit", ["tx_link."], 104, 2, 124, 93),
     ("trace", ["trace."], 23, 2, 103, 25),
-    ("dq_low", [f"trace.ctrl.dq_enable.g_copy[{i}]." for i in range(16)], 49, 2, 71, 4),
-    ("dq_high", [f"trace.ctrl.dq_enable.g_copy[{i}]." for i in range(16, 32)], 101, 2, 121, 4),
     ("lane0", ["g_lane[0].engine.", "g_lane[0].tile_buffer.", "g_lane[0].level_buffer."], 2, 2, 124, 46),
     ("lane1", ["g_lane[1].engine.", "g_lane[1].tile_buffer.", "g_lane[1].level_buffer."], 2, 47, 124, 93),
     ("inbound0", ["g_lane[0].bridge.u_inbound."], 2, 20, 36, 46),
@@ -23,17 +21,17 @@ REGIONS = [
     ("usb_near", ["host.usb.near."], 2, 2, 52, 20),
     ("usb_left", ["host.usb.left."], 2, 76, 30, 93),
     ("usb_right", ["host.usb.right."], 96, 76, 124, 93),
-    ("usb_ad3", ["host.usb.left.pad[9].fabric."], 15, 92, 21, 93),
+    ("usb_ad3", ["host.usb.left.pad[9].fabric."], 14, 86, 22, 93),
 ]
 
 # The USB pad group boxes are 18 rows deep although their cells fit in a few rows. With boxes of 7 or 8 rows
 # against the pins, seed 1 was still in nextpnr 0.11.1's strict legalisation after 80 minutes, and with these
 # boxes it legalised in under five.
-# usb_data[9] on AD3 (x 18, y 95) has fabric registers, which its input route limit of 1.30 ns holds to the
-# two rows against the pin (1.21 ns from y 93, 1.45 ns from y 90). The receive box covers the lane pins
-# (y 47 to 83) and keeps the training logic within 60 rows of them. Each inbound FIFO sits between the
-# receive box and its lane, so its rx_sclk side and synchronizers stay beside the receive link. The SDRAM data
-# enables have a flop a pin, held in the rows against each half of the bus.
+# usb_data[9] on AD3 (x 18, y 95) has fabric registers, which its budget needs within a few tiles of the pin.
+# With boxes of two or three rows against the pins, for those registers and for the SDRAM data enables, two
+# seeds were still in the strict legalisation after 20 minutes, so the SDRAM enables are left to the placer. The
+# receive box covers the lane pins (y 47 to 83) with 13 rows to spare above, and each inbound FIFO sits between
+# the receive box and its lane, so its rx_sclk side and synchronizers stay beside the receive link.
 # The USB hops join the three corners of the FIFO pins and are left to the placer, which spreads each chain
 # along its route. A cell goes to the region, or to this list, whose prefix of its name is the longest.
 UNPLACED = ["host.usb.hop_"]
