@@ -43,10 +43,6 @@ receive    ``rx_link.``                          2-24     34-93  receive link, a
 transmit   ``tx_link.``                          104-124  2-93   transmit link, beside the bank 2 and 3 pads
 trace      ``trace.``                            23-103   2-25   trace unit and SDRAM controller, under the top
                                                                  banks
-dq_low     ``trace.ctrl.dq_enable.g_copy[i].``,  49-71    2-4    data enable flops of sdram_dq bits 15:0, in the
-           i = 0 to 15                                           rows against their pins
-dq_high    ``trace.ctrl.dq_enable.g_copy[i].``,  101-121  2-4    data enable flops of sdram_dq bits 31:16
-           i = 16 to 31
 lane0      ``g_lane[0].engine.``,                2-124    2-46   engine 0 with tile and level buffer 0,
            ``g_lane[0].tile_buffer.``,                           multiplier rows 10 and 34, block RAM rows 22 and
            ``g_lane[0].level_buffer.``                           46
@@ -64,8 +60,8 @@ usb_ctrl   ``host.usb.control.``                 2-30     2-20   USB FIFO contro
 usb_near   ``host.usb.near.``                    2-52     2-20   pad group of usb_data bits 31:24 in bank 0
 usb_left   ``host.usb.left.``                    2-30     76-93  pad group of usb_data bits 9:0 in bank 8
 usb_right  ``host.usb.right.``                   96-124   76-93  pad group of usb_data bits 23:10 in bank 4
-usb_ad3    ``host.usb.left.pad[9].fabric.``      15-21    92-93  fabric registers of usb_data[9], in the two rows
-                                                                 against AD3 (x 18, y 95)
+usb_ad3    ``host.usb.left.pad[9].fabric.``      14-22    86-93  fabric registers of usb_data[9], within a few
+                                                                 tiles of AD3
 =========  ====================================  =======  =====  ==================================================
 
 The outbound FIFOs and control of the speed bridges, the top-level logic
@@ -78,7 +74,10 @@ rows from the logic that reads it (rx_sclk 99.01 MHz on seed 5 of 95d3bfe). The 
 pad group regions are 18 rows deep, although their cells fit in a few rows,
 because with regions of 7 or 8 rows against the pins the legalizer of
 nextpnr 0.11.1 had not finished after 80 minutes on seed 1, and with 18 rows
-it finished in under five.
+it finished in under five. With boxes of two and three rows against the
+pins for the usb_data[9] registers and the SDRAM data enables, two seeds
+were still in the legalizer after 20 minutes, so the SDRAM enable flops are
+left to the placer and the usb_data[9] box keeps eight rows.
 
 Fill
 ====
