@@ -718,9 +718,10 @@ train_now is an OR of AND terms over the levels of the four groups. Groups 0
 and 1 hold the even lanes and groups 2 and 3 the odd ones, so during a fine
 stage the count of the half that is not searched is the pair level of its two
 groups and no lane is masked. Added on carry chains, the count held rx_sclk to
-149.99 and 154.25 MHz. Seed 2 meets 160 MHz by 0.6 MHz, on a path of the training sequencer
-from the stage timer through the result select into the reset of a lane's
-reference flags, six lookups with routing about two thirds of it.
+149.99 and 154.25 MHz. With the store-side sequence state of the rx reset
+mend, seed 2 misses 160 MHz at 154.85 MHz, on a path from the check's block
+state through a carry chain into the register read select (6.46 ns, two
+thirds of it routing), and seed 1 meets it at 168.41 MHz.
 The store overrun flag is registered from the words held a cycle before,
 so its subtraction and compare stay out of the paths of the flag's users.
 
@@ -745,11 +746,11 @@ core reset alone to first payload word     665 us               1 ms
 matched lanes, retrain to first word       591 us               1 ms
 matched lanes with jitter, the same        591 us               1 ms
 counter read at the link's bus             9 to 10 core cycles
-rx_sclk out of context, seeds 1 and 2      166.94, 160.62 MHz   160 MHz
-core_clk out of context, seeds 1 and 2     204.04, 210.79 MHz   160 MHz
-LUT cells (TRELLIS_COMB)                   4,238                2,500 planned
-LUT4, CCU2C                                3,318, 285
-Flip-flops                                 3,496
+rx_sclk out of context, seeds 1 and 2      168.41, 154.85 MHz   160 MHz
+core_clk out of context, seeds 1 and 2     234.85, 230.10 MHz   160 MHz
+LUT cells (TRELLIS_COMB)                   4,224                2,500 planned
+LUT4, CCU2C                                3,304, 285
+Flip-flops                                 3,495
 DP16KD                                     4                    4
 Distributed RAM (TRELLIS_DPR16X4)          58
 =========================================  ===================  ================
@@ -764,7 +765,8 @@ Module                     LUT4    CCU2C   DPR  FF      Cells
 ``rdoq_rx_clock_monitor``  31      4       0    19      39
 =========================  ======  ======  ===  ======  =======
 
-The module figures come from a synthesis with the hierarchy kept. The unit is
+The module figures come from a synthesis with the hierarchy kept, on the
+RTL of 68e3a16, before the reset split of the check. The unit is
 still 1.6 times the planned LUT count. The work that every lane does in every
 word takes about 830 LUT4 (the deskew select about 180, the bit slip select
 about 140, the marker search about 140 and the search state with its results
