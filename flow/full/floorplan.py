@@ -9,13 +9,11 @@ import re
 # the device at row 46: lane 0 holds multiplier rows 10 and 34 and block RAM rows 22 and 46, lane 1 holds
 # multiplier row 58 and block RAM rows 70 and 82. The link, trace and host regions overlap the lanes.
 REGIONS = [
-    ("receive", ["rx_link."], 2, 34, 24, 93),
+    ("receive", ["rx_link."], 2, 2, 22, 93),
     ("transmit", ["tx_link."], 104, 2, 124, 93),
     ("trace", ["trace."], 23, 2, 103, 25),
     ("lane0", ["g_lane[0].engine.", "g_lane[0].tile_buffer.", "g_lane[0].level_buffer."], 2, 2, 124, 46),
     ("lane1", ["g_lane[1].engine.", "g_lane[1].tile_buffer.", "g_lane[1].level_buffer."], 2, 47, 124, 93),
-    ("inbound0", ["g_lane[0].bridge.u_inbound."], 2, 20, 36, 46),
-    ("inbound1", ["g_lane[1].bridge.u_inbound."], 2, 47, 36, 72),
     ("host", ["host."], 23, 76, 103, 93),
     ("usb_ctrl", ["host.usb.control."], 2, 2, 30, 20),
     ("usb_near", ["host.usb.near."], 2, 2, 52, 20),
@@ -30,8 +28,8 @@ REGIONS = [
 # usb_data[9] on AD3 (x 18, y 95) has fabric registers, which its budget needs within a few tiles of the pin.
 # With boxes of two or three rows against the pins, for those registers and for the SDRAM data enables, two
 # seeds were still in the strict legalisation after 20 minutes, so the SDRAM enables are left to the placer. The
-# receive box covers the lane pins (y 47 to 83) with 13 rows to spare above, and each inbound FIFO sits between
-# the receive box and its lane, so its rx_sclk side and synchronizers stay beside the receive link.
+# receive box is the left edge. With it cut to y 34-93 around the lane pins and a box for each inbound FIFO,
+# six seeds were still in the strict legalisation after 16 minutes, where these boxes took under seven.
 # The USB hops join the three corners of the FIFO pins and are left to the placer, which spreads each chain
 # along its route. A cell goes to the region, or to this list, whose prefix of its name is the longest.
 UNPLACED = ["host.usb.hop_"]
