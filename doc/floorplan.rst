@@ -37,9 +37,7 @@ beside the flip-flops, multipliers and block RAMs that stay bound.
 =========  ====================================  =======  =====  ==================================================
 Region     Cell prefixes                         x        y      Content and reason
 =========  ====================================  =======  =====  ==================================================
-receive    ``rx_link.``                          2-24     34-93  receive link, around its pads in bank 6 (y 47 to
-                                                                 83), so that no lane's logic sits more than 50
-                                                                 rows from its pins
+receive    ``rx_link.``                          2-22     2-93   receive link, beside its pads in bank 6
 transmit   ``tx_link.``                          104-124  2-93   transmit link, beside the bank 2 and 3 pads
 trace      ``trace.``                            23-103   2-25   trace unit and SDRAM controller, under the top
                                                                  banks
@@ -49,10 +47,6 @@ lane0      ``g_lane[0].engine.``,                2-124    2-46   engine 0 with t
 lane1      ``g_lane[1].engine.``,                2-124    47-93  engine 1 with tile and level buffer 1,
            ``g_lane[1].tile_buffer.``,                           multiplier row 58, block RAM rows 70 and 82
            ``g_lane[1].level_buffer.``
-inbound0   ``g_lane[0].bridge.u_inbound.``       2-36     20-46  inbound FIFO of lane 0 between the receive link
-                                                                 and its lane, so that its rx_sclk side and
-                                                                 synchronizers stay beside the receive link
-inbound1   ``g_lane[1].bridge.u_inbound.``       2-36     47-72  inbound FIFO of lane 1
 host       ``host.``                             23-103   76-93  command parser, register bus master, tile
                                                                  injector and the host crossing FIFOs
 usb_ctrl   ``host.usb.control.``                 2-30     2-20   USB FIFO control, beside the flags and strobes in
@@ -64,13 +58,16 @@ usb_ad3    ``host.usb.left.pad[9].fabric.``      14-22    86-93  fabric register
                                                                  tiles of AD3
 =========  ====================================  =======  =====  ==================================================
 
-The outbound FIFOs and control of the speed bridges, the top-level logic
-and the register hops between the USB parts (``host.usb.hop_``) are left to
-the placer. Each bridge has one side in a link domain and one in the core,
-and each hop chain joins two corners of the FIFO pins, so the placer spreads
-it along its route. The inbound FIFOs are bound because the placer, with the
-crossing untimed, once put the last stage of a synchronized read pointer 60
-rows from the logic that reads it (rx_sclk 99.01 MHz on seed 5 of 95d3bfe). The USB
+The speed bridges, the top-level logic and the register hops between the
+USB parts (``host.usb.hop_``) are left to the placer. Each bridge has one
+side in a link domain and one in the core, and each hop chain joins two
+corners of the FIFO pins, so the placer spreads it along its route. With
+the crossing untimed, the placer once put the last stage of an inbound
+FIFO's synchronized read pointer 60 rows from the logic that reads it
+(rx_sclk 99.01 MHz on seed 5 of 95d3bfe). A box for each inbound FIFO,
+with the receive box cut to rows 34 to 93, kept six seeds in the legalizer
+for more than 16 minutes, where the boxes of the table take under seven,
+so neither is used. The USB
 pad group regions are 18 rows deep, although their cells fit in a few rows,
 because with regions of 7 or 8 rows against the pins the legalizer of
 nextpnr 0.11.1 had not finished after 80 minutes on seed 1, and with 18 rows
