@@ -258,7 +258,11 @@ met (known issue 1).
     TU, which two assertions check.
 16. If the receive clock stops and never returns, the stored words and a
     TU partly delivered to an engine wait until a core reset, with no flag
-    meanwhile.
+    meanwhile. An rx reset keeps the expected sequence numbers and epochs,
+    so an upstream that restarts a multiple of eight times while the link
+    retrains, with every block that carries its restart lost, shows a
+    sequence gap rather than a tag restart, because the epoch has three
+    bits. The Murphi model leaves out a receiver reset.
 17. Test weaknesses: a top-level known miss is matched on the scenario's
     name, so a listed case hides any other failure of that case; the
     tolerant cases' accounting and the power-up cases are compiled out of
