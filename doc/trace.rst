@@ -567,9 +567,14 @@ ring size        1     195.7 MHz, pass     120.2 MHz, pass
 ring size        2     182.0 MHz, pass     140.4 MHz, pass
 mark held        1     189.1 MHz, pass     130.8 MHz, pass
 mark held        2     190.4 MHz, pass     141.0 MHz, pass
+69ffb5c          1     181.7 MHz, pass     132.0 MHz, pass
+69ffb5c          2     182.0 MHz, pass     130.6 MHz, pass
 ===============  ====  ==================  ==================
 
-The mark held rows hold HIGH_WATER while the record FIFO is closed.
+The mark held rows hold HIGH_WATER while the record FIFO is closed. The
+69ffb5c rows add the ring's record loading whenever it is not filled, the
+SDRAM pad reset flop and the 32 data enable flops of the FPGA view of
+rdoq_flop_bank.
 
 The b33560d rows are the registered port again with the tools of the ring
 size rows, which add the RING_WORDS register. The clk_core path of ring
