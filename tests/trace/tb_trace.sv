@@ -670,6 +670,8 @@ module tb_trace;
   endtask
 
   initial begin
+    string last;
+
     void'($value$plusargs("seed=%d", seed));
     if ($test$plusargs("reset")) begin
       power_up_pointers();
@@ -698,9 +700,11 @@ module tb_trace;
           $sformatf("handshake: host and unit agree on all %0d starts", starts));
     $display("  corner: phase %0.2f, clock out %0.2f, data out %0.2f, data in %0.2f ns", phase, clock_out,
              data_out, data_in);
+    last = "";
+    if (memory.violations != 0)
+      last = {", last: ", memory.last_violation};
     check(memory.violations == 0, $sformatf("sdram model: %0d commands, %0d refreshes, %0d timing violations%s",
-                                            memory.commands, memory.refreshes, memory.violations,
-                                            memory.violations == 0 ? "" : {", last: ", memory.last_violation}));
+                                            memory.commands, memory.refreshes, memory.violations, last));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
