@@ -204,6 +204,15 @@ inverter to the pin is 9.8 to 10.9 ns on sdram_dq[16] to sdram_dq[31] and
 2.0 to 3.5 ns on the lower half. The worst USB T path is 8.37 ns
 (usb_data[5]) against 11.5 ns.
 
+Correction, from a later reading: the "delay" of an endpoint in the
+report's detailed net timings is the arrival time at that pin, which
+carries the clock network's delay to the launching flop and every cell and
+route before the pin, not the delay of the last route. The figures above
+are such arrival times. On a two-pin probe the arrival at T was 7.15 ns
+where the path from the enable flop's clock was 2.04 ns. The routed enable
+paths of later images are summed from route delays by
+``flow/full/pad_routes.py``.
+
 Bitstream
 =========
 
