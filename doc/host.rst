@@ -227,14 +227,22 @@ Instance            Placed        Content
 
 The post-placement estimate for clk_usb (seed 1, nextpnr 0.11.1, without
 routing) rose from 44.69 MHz with one USB module near the bottom to
-116.90 MHz with the split, against 100 MHz. The routed figure is not yet
-known.
+116.90 MHz with the split, against 100 MHz. Routed, clk_usb reached 100.50
+MHz on seed 4 of 95d3bfe, on a path from TXE_N's input register through
+eight LUTs and a carry chain into the control part's launch registers. The
+control part now works out its next values for both levels of TXE_N from
+precomputed compares and increments of its sequence numbers, and TXE_N
+only selects one of them (103.89 MHz on seed 3 of 69ffb5c).
 
 Each pad group (``near``, ``left`` and ``right``) holds its own bits of a
 16-slot transmit queue in distributed RAM, its own output enable register
 and its own data input and output registers. A pad group loads its output
 registers only from its own queue slice and enable register, and these
-only from its arrival registers.
+only from its arrival registers. Each data pin's T input is driven from an
+enable flop of its own in the group, which follows the group's enable
+register exactly. The left and right groups' enables are equal, and
+synthesis had merged them into one flop whose enable path reached
+usb_data[3] in 7.94 ns (seed 3 of 69ffb5c).
 
 Write
 -----

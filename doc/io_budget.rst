@@ -395,11 +395,12 @@ adds, so a flop can never drive T directly. An ODDRX1F cannot drive T
 either, since nextpnr accepts its output only on the pin's data input, and
 the tristate register of the DDR I/O cells (TSHX2DQA) exists only in the
 DQS mode. Each pin's T therefore comes from a LUT whose only input is an
-enable flop, so T cannot glitch. The USB enables are one flop for each pad
-group. The SDRAM data pins have a flop each, held in the rows against their
-half of the bus (floorplan regions dq_low and dq_high), and all 32 load in
-the plan cycle of a write, one cycle before the edge that sends WRITE with
-the first data word. The SDRAM pad registers take their reset from a flop
+enable flop, so T cannot glitch. Every USB data pin and every SDRAM data
+pin has an enable flop of its own (``rdoq_flop_bank``, whose FPGA view
+keeps the copies apart in synthesis). The USB flops sit in their pin's pad
+group region. The 32 SDRAM flops are left to the placer, and all of them
+load in the plan cycle of a write, one cycle before the edge that sends
+WRITE with the first data word. The SDRAM pad registers take their reset from a flop
 of their own, which reaches their I/O cells without a LUT.
 
 The enable path is the enable flop's clock-to-out, the route to the

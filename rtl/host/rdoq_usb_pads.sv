@@ -106,6 +106,23 @@ module rdoq_usb_pads #(
       drive <= present_drive;
   end
 
-  assign usb_data = drive ? data_out : 'z;
+  // Each pin has an enable flop of its own in the pad group, because the
+  // groups' single enables are equal and synthesis would merge them into one
+  // flop far from most of their pins. They follow drive exactly.
+  logic [WIDTH-1:0] pin_drive;
+
+  rdoq_flop_bank #(.COPIES(WIDTH)) pin_enable (.clk, .reset(!arst_n), .d(reset_n && present_drive), .q(pin_drive));
+
+  for (genvar i = 0; i < WIDTH; i++) begin : g_pin
+    assign usb_data[i] = pin_drive[i] ? data_out[i] : 1'bz;
+  end
+
+`ifndef SYNTHESIS
+  // not checked at time 0, where Verilator runs this block once on power-up values
+  always_ff @(posedge clk) begin
+    if ($time != 0 && reset_n && pin_drive != {WIDTH{drive}})
+      $error("rdoq_usb_pads: a pin enable differs from the group's enable");
+  end
+`endif
 
 endmodule

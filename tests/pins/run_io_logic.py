@@ -21,6 +21,8 @@ PAD_ROUTES = ROOT / "flow" / "full" / "pad_routes.py"
 FLOORPLAN = Path(__file__).resolve().parent / "probe_floorplan.py"
 # the route limits of usb_data[9] in the I/O budget
 PAD_LIMITS = (1.3, 2.5)
+# the pad group's enable flops, in the view and with the cell declaration of the full image's synthesis
+FLOPS = f"{ROOT / 'rtl' / 'common' / 'fpga' / 'rdoq_flop_bank.sv'} -v {ROOT / 'flow' / 'yosys' / 'trellis_ff_bb.v'}"
 # the probe's enable path against a limit that any route meets
 ENABLE_LIMIT = 20.0
 
@@ -83,7 +85,7 @@ def main():
             stale.unlink(missing_ok=True)
 
         code, _ = run(["yosys", "-q", "-p",
-                       f"read_slang -G FABRIC_BITS={fabric_bits} --top usb_pads_probe {args.pads} {PROBE}; "
+                       f"read_slang -G FABRIC_BITS={fabric_bits} --top usb_pads_probe {args.pads} {FLOPS} {PROBE}; "
                        f"synth_ecp5 -top usb_pads_probe -json {netlist}"], work / "synth.log")
         if code != 0 or not netlist.is_file():
             record(f"{case}_synth", False, f"yosys rc {code}, see {work / 'synth.log'}")

@@ -10,6 +10,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 SUMMARY = ROOT / "scripts" / "pnr_summary.py"
 PADS = Path("rtl/host/rdoq_usb_pads.sv")
+# the pad group's enable flops, in the view and with the cell declaration of the full image's synthesis
+FLOPS = "rtl/common/fpga/rdoq_flop_bank.sv -v flow/yosys/trellis_ff_bb.v"
 PROBE = Path("tests/cases/pins/usb_pads_probe.sv")
 LPF = Path("tests/cases/pins/usb_pads_probe.lpf")
 POST_ROUTE = Path("flow/full/post_route.py")
@@ -90,7 +92,7 @@ def route_probe(build):
 
     synth_log = build / "synth.log"
     result = subprocess.run(["yosys", "-q", "-l", str(synth_log), "-p",
-                             f"read_slang -G FABRIC_BITS=1 --top usb_pads_probe {PADS} {PROBE}; "
+                             f"read_slang -G FABRIC_BITS=1 --top usb_pads_probe {PADS} {FLOPS} {PROBE}; "
                              f"synth_ecp5 -top usb_pads_probe -json {netlist}"],
                             cwd=ROOT, capture_output=True, text=True, env=dict(os.environ, TMPDIR="/tmp"))
     if result.returncode != 0 or not netlist.is_file():
