@@ -37,7 +37,12 @@ beside the flip-flops, multipliers and block RAMs that stay bound.
 =========  ====================================  =======  =====  ==================================================
 Region     Cell prefixes                         x        y      Content and reason
 =========  ====================================  =======  =====  ==================================================
-receive    ``rx_link.``                          2-22     2-93   receive link, beside its pads in bank 6
+receive    ``rx_link.``, and of each inbound     2-22     2-93   receive link, beside its pads in bank 6, and
+           bank ``u_rptr_sync.``,                                the read pointer synchronizers and write-side
+           ``rptr_gray_wside`` and                               level registers of the inbound FIFOs
+           ``g_write_level_pipe.``
+dq_enable  ``trace.ctrl.dq_enable.g_copy[``      38-72    2-8    the 32 SDRAM data enable flops, beside the
+                                                                 controller that loads them
 transmit   ``tx_link.``                          104-124  2-93   transmit link, beside the bank 2 and 3 pads
 trace      ``trace.``                            23-103   2-25   trace unit and SDRAM controller, under the top
                                                                  banks
@@ -58,23 +63,27 @@ usb_ad3    ``host.usb.left.pad[9].fabric.``      14-22    86-93  fabric register
                                                                  tiles of AD3
 =========  ====================================  =======  =====  ==================================================
 
-The speed bridges, the top-level logic and the register hops between the
-USB parts (``host.usb.hop_``) are left to the placer. Each bridge has one
-side in a link domain and one in the core, and each hop chain joins two
-corners of the FIFO pins, so the placer spreads it along its route. With
-the crossing untimed, the placer once put the last stage of an inbound
-FIFO's synchronized read pointer 60 rows from the logic that reads it
-(rx_sclk 99.01 MHz on seed 5 of 95d3bfe). A box for each inbound FIFO,
-with the receive box cut to rows 34 to 93, kept six seeds in the legalizer
-for more than 16 minutes, where the boxes of the table take under seven,
-so neither is used. The USB
+The rest of the speed bridges, the top-level logic and the register hops
+between the USB parts (``host.usb.hop_``) are left to the placer. Each
+bridge has one side in a link domain and one in the core, and each hop
+chain joins two corners of the FIFO pins, so the placer spreads it along
+its route. With the crossing untimed, the placer put the last stage of an
+inbound FIFO's synchronized read pointer 60 rows and more from the logic
+that reads it (rx_sclk 99.01 MHz on seed 5 of 95d3bfe, 109.54 MHz on seed 2
+of 69ffb5c), so those flops are bound to the receive box. A box for each
+whole inbound FIFO, with the receive box cut to rows 34 to 93, kept six
+seeds in the legalizer for more than 16 minutes, where the boxes of the
+table took under seven. The SDRAM data enable flops are kept beside the
+controller, because their one load net reached a flop beside sdram_dq[17]
+in 2.87 ns on seed 2 of 69ffb5c (clk_sdram 118.12 MHz), and their path to
+the pins has a whole cycle. The USB
 pad group regions are 18 rows deep, although their cells fit in a few rows,
 because with regions of 7 or 8 rows against the pins the legalizer of
 nextpnr 0.11.1 had not finished after 80 minutes on seed 1, and with 18 rows
 it finished in under five. With boxes of two and three rows against the
 pins for the usb_data[9] registers and the SDRAM data enables, two seeds
-were still in the legalizer after 20 minutes, so the SDRAM enable flops are
-left to the placer and the usb_data[9] box keeps eight rows.
+were still in the legalizer after 20 minutes, so the usb_data[9] box keeps
+eight rows.
 
 Fill
 ====
