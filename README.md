@@ -88,11 +88,11 @@ met (known issue 1).
 | Realignment without host action | 68 us after a 20 us upstream clock stop, 269.5 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification; in the receive link testbench, alignment on the preamble marker at 68.45 us on all 32 seeds of two lane groups with their own data jitter of 120 ps peak to peak |
 | Full-length runs | outside CI: 4x4 TUs at the full link rate, one 1080p luma frame (129,600 TUs) per candidate, every TU exact with inbound high-water marks of 34 and 39 words of 2,048 and outbound marks of 10 words of 1,024 (RTL of 5267056, 618 s); the refused-block wrap with 65,536 blocks refused in a row passes (RTL of 5267056, 9,598 s beside other runs; `runs/full-length.md`) |
 | Unit timing out of context | engine 74.09 and 76.27 MHz against 72; receive link 168.41 and 154.85 MHz (3d75888) and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 181.7 and 182.0, clk_core 132.0 and 130.6 MHz (69ffb5c); tile and level buffers 101.36 and 94.99, 83.70 and 77.33 MHz against 72 (`runs/`, unit documents) |
-| Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of 5267056, the one placed for the release, passes the clean (50 checks) and registers (2,038 checks, no acknowledge times, known issue 14) scenarios with every TU of both candidates exact; the planted LUT fault in the transmit CRC fails it (0 of 24 and 0 of 24 TUs exact); its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
-| Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL; `make -C tests/fourstate netlist-check` (outside CI) runs it on the synthesized image of 5267056, which passes over 80 us with the three plants caught (`doc/netlist_test.rst`) |
+| Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of dbe2d75 passes the clean (50 checks) and registers (2,038 checks, no acknowledge times, known issue 14) scenarios with every TU of both candidates exact, as did the image of 69ffb5c; the planted LUT fault in the transmit CRC failed it on the image of 5267056 (0 of 24 and 0 of 24 TUs exact) and was not run again; its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
+| Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL; `make -C tests/fourstate netlist-check` (outside CI) runs it on the synthesized image, which passes over 80 us with the three plants caught on the images of 69ffb5c and dbe2d75 (compiled in 1,186 s, run in 485 s on dbe2d75) (`doc/netlist_test.rst`) |
 | Line coverage | 92.2% of the RTL's lines (4,319 of 4,683) by the top-level testbench on the RTL of 5267056 (`make coverage`), with the lines not reached listed by file and unit in its output; the tile buffers reach 79.8% and the engine 89.5% |
 | Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image of 95d3bfe every synchronizer and handshake arc is within its bounds (1,693 arcs listed, 0 failed; worst synchronizer arc 4.86 ns against 8.33) and the skew between the routed bits of each of 34 synchronized Gray pointers and handshakes is at most 3.80 ns, against one source period |
-| Synthesis and pack of the whole image | run in CI, flattened before mapping; 66,565 LUT equivalents before packing (the per-unit table prints in CI), 66,635 LUT cells after packing (79.7% of the device, against the specification's budget of 80%), 67,962 flip-flops (81%), 176 EBR (32 free, of which the quantization matrices need 30), 96 MULT18X18D, 121 I/O logic cells; every one of 77,623 index selects checked for sign (95d3bfe, `runs/full/mended_image.rst`) |
+| Synthesis and pack of the whole image | run in CI, flattened before mapping; 66,634 LUT equivalents before packing (the per-unit table prints in CI), 66,704 LUT cells after packing (79.8% of the device, against the specification's budget of 80%), 68,171 flip-flops (81.5%), 176 EBR (32 free, of which the quantization matrices need 30), 96 MULT18X18D, 121 I/O logic cells; every one of 77,876 index selects checked for sign (dbe2d75, `runs/full/timing_mends.rst`) |
 | Place and route | the image of 95d3bfe (79.7%) routed on seed 4 of `make pnr-seeds` in 1 h 59 min (router1): clk_core 59.50 MHz against 54, rx_sclk 126.39 and tx_sclk 149.66 against 120, clk_usb 100.50 against 100 met, clk_sdram 123.70 against 125 not met; no hold violation; seeds 5 and 6 routed too and met clk_sdram but missed rx_sclk (99.01 and 106.48 MHz); bitstream packed by `make bitstream SEED=4` (`runs/full/mended_image.rst`, placement picture `runs/full/mended_placement.png`); earlier images in `runs/full/product_image.rst` (55da490, routed) and `runs/full/routed_image.rst` (5267056, not routed) |
 | CI run | 2d4890e: 27 passed, 0 failed, 11 minutes on this machine beside four place and route runs; 3c9de39: 27 passed, 0 failed, 16 minutes |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
