@@ -41,7 +41,8 @@ def read_regions(path):
     tree = ast.parse(open(path).read())
     for node in tree.body:
         if isinstance(node, ast.Assign) and any(getattr(t, "id", None) == "REGIONS" for t in node.targets):
-            return ast.literal_eval(node.value)
+            # the list may build prefixes in comprehensions, so it is evaluated with no names in scope
+            return eval(compile(ast.Expression(node.value), path, "eval"), {"__builtins__": {}})
     raise SystemExit("no REGIONS list in " + path)
 
 
