@@ -113,7 +113,9 @@ device     66,429 of 83,640     67,913 of 83,640     176 of 208    96 of 156
 
 The lanes hold 67.6% and 63.6% of their LUT sites, against 79.4% for the
 device, because the regions overlap and the cells left to the placer take
-sites inside them.
+sites inside them. The regions of 1e38f7d add dq_enable (32 of 1,960
+flip-flop sites) and bind 176 synchronizer and level flops of the inbound
+FIFOs to the receive region.
 
 Congestion
 ==========
