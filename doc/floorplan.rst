@@ -72,8 +72,10 @@ inbound FIFO's synchronized read pointer 60 rows and more from the logic
 that reads it (rx_sclk 99.01 MHz on seed 5 of 95d3bfe, 109.54 MHz on seed 2
 of 69ffb5c), so those flops are bound to the receive box. A box for each
 whole inbound FIFO, with the receive box cut to rows 34 to 93, kept six
-seeds in the legalizer for more than 16 minutes, where the boxes of the
-table took under seven. The SDRAM data enable flops are kept beside the
+seeds in the legalizer for more than 16 minutes, where without those boxes
+every seed passed it within 20 minutes of the start. With the regions of
+the table five of eight seeds of dbe2d75 were stopped in the legalizer
+after 23 to 37 minutes. The SDRAM data enable flops are kept beside the
 controller, because their one load net reached a flop beside sdram_dq[17]
 in 2.87 ns on seed 2 of 69ffb5c (clk_sdram 118.12 MHz), and their path to
 the pins has a whole cycle. The USB

@@ -436,5 +436,13 @@ rest:
   beat, and a READ reaches the pins at least two edges later, so the SDRAM
   drives the bus no sooner than four cycles after the enable falls.
 
+On seed 3 of 69ffb5c (``runs/full/timing_mends.rst``) the SDRAM enable
+paths are 4.87 ns at worst (sdram_dq[26]) against 9.6 ns. In that image
+synthesis had merged the equal enables of the left and right USB pad
+groups into one flop, and the paths of usb_data[0] to usb_data[6] took 6.65
+to 7.94 ns against 6.5 ns, so USB turn-off failed there by up to 1.44 ns
+under these assumptions. Each USB data pin now has an enable flop of its
+own in its pad group, and no routed image of that RTL exists yet.
+
 The USB data, byte enables and strobes have pull-ups in the LPF, so an idle
 or unpowered FIFO reads as inactive.

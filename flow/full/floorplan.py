@@ -33,10 +33,11 @@ REGIONS = [
 # seeds were still in the strict legalisation after 20 minutes. The SDRAM enable flops sit beside the
 # controller instead, where the one net that loads them stays short, and their cycle-early enable leaves the
 # route to the far pins a whole cycle. The receive box is the left edge. With it cut to y 34-93 around the lane
-# pins and a box for each inbound FIFO, six seeds were still in the strict legalisation after 16 minutes, where
-# these boxes took under seven. The inbound FIFOs' read pointer synchronizers and their write-side level
-# registers go to the receive box, because the placer, with the crossing untimed, pulled them towards the
-# read side, 60 rows and more from the logic that reads them.
+# pins and a box for each inbound FIFO, six seeds were still in the strict legalisation after 16 minutes and
+# were stopped; without those boxes every seed passed it within 20 minutes of the start, and with the regions
+# below five of eight seeds were stopped in it after 23 to 37 minutes. The inbound FIFOs' read pointer
+# synchronizers and their write-side level registers go to the receive box, because the placer, with the
+# crossing untimed, pulled them towards the read side, 60 rows and more from the logic that reads them.
 # The USB hops join the three corners of the FIFO pins and are left to the placer, which spreads each chain
 # along its route. A cell goes to the region, or to this list, whose prefix of its name is the longest.
 UNPLACED = ["host.usb.hop_"]

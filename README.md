@@ -64,15 +64,14 @@ Icarus Verilog 13, rumur from Debian for `make model`. Build outputs go to
 
 ## Status
 
-Figures below come from the CI run of commit 2d4890e (`bash .ci/run` on a
-clean clone, empty HOME; the commits after it change only documents and
-records) and from the runs that the records in `runs/` name. The RTL and
-synthesis flow are those of commit 95d3bfe. Its image meets the
-specification's utilization budget and is placed and routed: seed 4 meets
-every clock but clk_sdram, which it misses by 0.08 ns, with no hold
-violation, every routed crossing and pad route within its bounds and a
-bitstream packed (`runs/full/mended_image.rst`). The release bar is not
-met (known issue 1).
+Figures below come from the CI run named in the CI row and from the runs
+that the records in `runs/` name. The RTL and synthesis flow are those of
+commit dbe2d75, and the floorplan that of 1e38f7d. The routed image is that
+of 69ffb5c, which differs from dbe2d75 only in the USB data pins' enable
+flops: seed 3 meets every clock with no hold violation, every routed
+crossing and usb_data[9]'s pad routes within their bounds and a bitstream
+packed, and fails the USB enable path check on seven pins
+(`runs/full/timing_mends.rst`). The release bar is not met (known issue 1).
 
 | Item | State |
 |---|---|
@@ -91,36 +90,32 @@ met (known issue 1).
 | Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of dbe2d75 passes the clean (50 checks) and registers (2,038 checks, no acknowledge times, known issue 14) scenarios with every TU of both candidates exact, as did the image of 69ffb5c; the planted LUT fault in the transmit CRC failed it on the image of 5267056 (0 of 24 and 0 of 24 TUs exact) and was not run again; its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
 | Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL; `make -C tests/fourstate netlist-check` (outside CI) runs it on the synthesized image, which passes over 80 us with the three plants caught on the images of 69ffb5c and dbe2d75 (compiled in 1,186 s, run in 485 s on dbe2d75) (`doc/netlist_test.rst`) |
 | Line coverage | 92.2% of the RTL's lines (4,319 of 4,683) by the top-level testbench on the RTL of 5267056 (`make coverage`), with the lines not reached listed by file and unit in its output; the tile buffers reach 79.8% and the engine 89.5% |
-| Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image of 95d3bfe every synchronizer and handshake arc is within its bounds (1,693 arcs listed, 0 failed; worst synchronizer arc 4.86 ns against 8.33) and the skew between the routed bits of each of 34 synchronized Gray pointers and handshakes is at most 3.80 ns, against one source period |
+| Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image of 69ffb5c (seed 3) every synchronizer and handshake arc is within its bounds (1,693 arcs listed, 0 failed; worst synchronizer arc 4.71 ns against 8.33) and the skew between the routed bits of each of 34 synchronized Gray pointers and handshakes is at most 3.65 ns, against one source period |
 | Synthesis and pack of the whole image | run in CI, flattened before mapping; 66,634 LUT equivalents before packing (the per-unit table prints in CI), 66,704 LUT cells after packing (79.8% of the device, against the specification's budget of 80%), 68,171 flip-flops (81.5%), 176 EBR (32 free, of which the quantization matrices need 30), 96 MULT18X18D, 121 I/O logic cells; every one of 77,876 index selects checked for sign (dbe2d75, `runs/full/timing_mends.rst`) |
-| Place and route | the image of 95d3bfe (79.7%) routed on seed 4 of `make pnr-seeds` in 1 h 59 min (router1): clk_core 59.50 MHz against 54, rx_sclk 126.39 and tx_sclk 149.66 against 120, clk_usb 100.50 against 100 met, clk_sdram 123.70 against 125 not met; no hold violation; seeds 5 and 6 routed too and met clk_sdram but missed rx_sclk (99.01 and 106.48 MHz); bitstream packed by `make bitstream SEED=4` (`runs/full/mended_image.rst`, placement picture `runs/full/mended_placement.png`); earlier images in `runs/full/product_image.rst` (55da490, routed) and `runs/full/routed_image.rst` (5267056, not routed) |
+| Place and route | the image of 69ffb5c (79.7%) routed on seed 3 (router1, 3,701 s of routing): clk_core 63.69 MHz against 54, rx_sclk 123.67 and tx_sclk 133.49 against 120, clk_sdram 140.86 against 125 and clk_usb 103.89 against 100, all met, no hold violation; the enable paths of usb_data[0] to [6] fail their 6.5 ns (7.94 ns at worst, known issue 6); seeds 2 and 6 routed and missed rx_sclk (109.54, 115.26 MHz) and seed 2 clk_sdram (118.12 MHz); bitstream of seed 3 packed by `make bitstream SEED=3` (`runs/full/timing_mends.rst`, placement picture `runs/full/timing_placement.png`); earlier images in `runs/full/mended_image.rst` (95d3bfe), `runs/full/product_image.rst` (55da490) and `runs/full/routed_image.rst` (5267056) |
 | CI run | 2d4890e: 27 passed, 0 failed, 11 minutes on this machine beside four place and route runs; 3c9de39: 27 passed, 0 failed, 16 minutes |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
 
 ## Known issues
 
-1. The routed image of 95d3bfe (seed 4, `runs/full/mended_image.rst`)
-   misses clk_sdram by 0.08 ns (123.70 MHz against 125), on the trace
-   ring's load decision, whose LUTs the placer spread over x 28 to 75 of
-   the trace region (6.58 of 8.08 ns routing). Every other clock meets its
-   target, clk_usb by 0.05 ns and rx_sclk by 0.42 ns. The release bar of
-   `make pnr-seeds` needs seed 1 and one other seed to meet every clock,
-   and seed 1 did not finish routing (128,102 arcs left after 6,048 s).
-   Seeds 5 and 6 routed (7,784 and 7,468 s) and met clk_sdram (139.08 and
-   145.77 MHz) but missed rx_sclk (99.01 and 106.48 MHz), on an inbound
-   bridge's synchronized read pointer placed 60 rows from its logic and on
-   a training nibble routed across the device; seed 6 also missed clk_usb
-   (99.36 MHz) and usb_data[9]'s input route limit (1.45 ns against 1.30).
-   The SDRAM turn-on budget also fails on the routed image
-   (known issue 6).
-2. Routing time differs widely between seeds. Seed 4 of 95d3bfe, the
-   placement with the shortest wire (729,687), routed in 5,735 s; seeds 1
-   and 3 (821,813 and 785,699) still had 128,102 and 109,831 arcs left
-   after about 6,000 s and were stopped, and seed 2 sat in router1's first
-   iterations ripping up every arc it routed, with the arc count unchanged
-   for 3,000 iterations, as seed 4 of the 51a9be9 netlist did for 11,000,
-   and was stopped. Router2 diverged on every earlier image. Router2's heat
-   maps of the 88.8% image placed the densest congestion in the tile
+1. No image meets the release bar of `make pnr-seeds`, which needs seed 1
+   and one other seed to meet every check. Seed 3 of 69ffb5c meets every
+   clock, hold, the crossing bounds and usb_data[9]'s pad routes, but fails
+   the USB enable path check (known issue 6); seed 1 of that image was
+   stopped while routing. Seeds 2 and 6 missed rx_sclk on an inbound
+   FIFO's synchronized read pointer placed far from its logic, which the
+   floorplan of 1e38f7d binds to the receive box. The image of dbe2d75,
+   with those regions, has no routed seed: seeds 1 to 4 and 7 were stopped
+   in strict legalisation after 23 to 37 minutes, and seeds 5, 6 and 8
+   were still routing when this stop came (`runs/full/timing_mends.rst`).
+2. Place and route time differs widely between seeds. In nextpnr's
+   strict legalisation some seeds pass in minutes and others were still in
+   it after 16 to 37 minutes and were stopped: six seeds of 69ffb5c with a
+   box for each inbound FIFO and the receive box cut to rows 34 to 93, and
+   seeds 1 to 4 and 7 of dbe2d75 with the regions of 1e38f7d. Which box
+   holds the legalizer was not isolated. Routed seeds of 69ffb5c took 3,701
+   to 5,706 s of router1. Router2 diverged on every earlier image, and its
+   heat maps of the 88.8% image placed the densest congestion in the tile
    buffers' own logic (write steering with the ECC injection masks, SECDED
    decode, bank rotation), which was not restructured, so a release run
    needs several seeds started together and about two hours for the best.
@@ -154,15 +149,21 @@ met (known issue 1).
    so a second bank written in the background needs a free port that the
    present pipeline does not give. No full-length run of a mixed-size
    1080p frame exists, and no release run (`make release`) has been made.
-6. The output enables of the USB data and SDRAM data pins come from a LUT,
-   because this flow gives a tristate pin no registered T input. On the
-   routed image of 95d3bfe the SDRAM data enable reaches sdram_dq[23] in
-   11.09 ns, against the 6.6 ns that SDRAM turn-on allows, so the first
-   word of a write burst is driven late on sdram_dq[16] to sdram_dq[31],
-   whose last hop from the enable's inverter is 9.8 to 10.9 ns
-   (`doc/io_budget.rst`); one enable register per half of the bus, held
-   beside its pins, is the fix left. The USB T paths (at most 8.37 ns)
-   meet their 11.5 ns. All I/O cell delays in
+6. The output enables of the USB data and SDRAM data pins pass a LUT that
+   nextpnr adds, because this flow gives a tristate pin no registered T
+   input. The routed enable paths are summed after routing and checked
+   against the turn-on and turn-off times less the whole t_out of the pin
+   (`doc/io_budget.rst`). On seed 3 of 69ffb5c the SDRAM enables, which
+   rise a cycle before WRITE, take at most 4.87 ns against 9.6 ns, and the
+   enables of usb_data[0] to [6] fail: synthesis had merged the left and
+   right pad groups' equal enables into one flop, whose path reached
+   usb_data[3] in 7.94 ns against 6.5 ns. dbe2d75 gives each USB data pin
+   an enable flop of its own (2.23 ns on the pin probe), which no routed
+   image has yet shown on the full bus. The earlier T-path figures of
+   `runs/full/mended_image.rst` were arrival times, not route delays. The
+   SDRAM model flags a bus driven from both sides only in the trace
+   testbench; the top-level testbench's SDRAM model does not. All I/O cell
+   delays in
    `doc/io_budget.rst` are assumed figures, and the host bridge assumes the
    FT601 holds TXE_N high for at least two clock edges. A refused USB word
    is sampled again six edges after its refusal. The host FIFOs use a
@@ -180,7 +181,8 @@ met (known issue 1).
    of the RTL elaborated by slang and written as plain Verilog, because
    Icarus 13 cannot compile the RTL source (array-valued localparams,
    functions returning unpacked arrays); the direct run is a listed miss.
-   The netlist smoke test is not run in CI (about 50 minutes). Line
+   The netlist smoke test is not run in CI (its testbench build took 1,473 s
+   on the image of dbe2d75). Line
    coverage counts no continuous assignment, and counts the 174 lines of
    functions that only build constants as never reached.
 8. A transmit reset flushes whole TUs from the outbound FIFOs, and the
@@ -245,8 +247,8 @@ met (known issue 1).
 14. The synthesized image is mapped flat, so the netlist smoke test has no
     net for the register bus's valid and acknowledge and checks no
     acknowledge time on the netlist, and the netlist four-state run
-    (`make -C tests/fourstate netlist-check`) takes Icarus about 45 minutes
-    to compile and 15 minutes to run. The project's LUT4 and CCU2C models give X
+    (`make -C tests/fourstate netlist-check`) took Icarus 1,186 s to
+    compile and 485 s to run on the image of dbe2d75. The project's LUT4 and CCU2C models give X
     on any X input; the four-state netlist run uses select-tree models of
     its own that do not.
 15. Every crossing FIFO registers its synchronized Gray pointers once more
@@ -276,3 +278,12 @@ met (known issue 1).
     window and no clock jitter. The block store's overrun check is one to
     two words conservative, so a block that exactly fills its last free
     words is refused at that word.
+18. Synthesis merges flops of equal inputs across units. The control part's
+    and the three USB pad groups' registers of the feeder's load are one
+    flop named after the right pad group, which the floorplan binds to the
+    bottom right, so clk_usb's worst path on seed 3 of 69ffb5c runs from
+    there to the near pad group at the top left (9.63 ns, 8.75 ns of it
+    routing; 103.89 MHz). Keeping those registers apart, as the data
+    enables now are, is the step left. The SDRAM controller's enable flops
+    are loaded from the plan of a write through four LUTs and one net to
+    all 32 flops, the clk_sdram path of the routed seeds.
