@@ -121,7 +121,15 @@ Image      Scenario   Exact TUs (of 24 each)      Checks
 5267056    registers  24, 24                      2,038, 0 failed (105 s)
 9effa33    clean      24, 24                      50, 0 failed
 9effa33    registers  24, 24                      4,922, 0 failed
+69ffb5c    clean      24, 24                      50, 0 failed (16 s)
+69ffb5c    registers  24, 24                      2,038, 0 failed (62 s)
+dbe2d75    clean      24, 24                      50, 0 failed (24 s)
+dbe2d75    registers  24, 24                      2,038, 0 failed (66 s)
 =========  =========  ==========================  =============================
+
+The images of commits 69ffb5c and dbe2d75 are mapped flat as 5267056 is, so
+their registers runs check no acknowledge time either. The planted CRC
+fault below was not run on them.
 
 The first run of this test, on the image of commit 9b7436c, failed both
 scenarios. Every record arrived but the level words differed, because six
@@ -222,7 +230,8 @@ The netlist run on the image of commit 5267056, the one placed for the
 release, passes:
 no control output is unknown over 80 us, and the three plants are caught
 (``4 passed, 0 failed``). Icarus took 2,862 s and 5.5 GB to compile it and
-867 s to run it. Its first run, on the image of commit b33560d with the
+867 s to run it. The images of commits 69ffb5c and dbe2d75 pass the same way
+(dbe2d75: compiled in 1,186 s, run in 485 s). Its first run, on the image of commit b33560d with the
 ``sim/ecp5`` models and the aliases kept, failed over 3 us: ``test[3:2]``
 read X from 1.46 us to the end, while the test select was 0 and only inputs
 that the select masks (the trace valid flags of the engines, themselves X)

@@ -67,8 +67,8 @@ Icarus Verilog 13, rumur from Debian for `make model`. Build outputs go to
 Figures below come from the CI run named in the CI row and from the runs
 that the records in `runs/` name. The RTL and synthesis flow are those of
 commit dbe2d75, and the floorplan that of 1e38f7d. The routed image is that
-of 69ffb5c, which differs from dbe2d75 only in the USB data pins' enable
-flops: seed 3 meets every clock with no hold violation, every routed
+of 69ffb5c with the regions of d59acbf, whose RTL differs from dbe2d75 only
+in the USB data pins' enable flops: seed 3 meets every clock with no hold violation, every routed
 crossing and usb_data[9]'s pad routes within their bounds and a bitstream
 packed, and fails the USB enable path check on seven pins
 (`runs/full/timing_mends.rst`). The release bar is not met (known issue 1).
