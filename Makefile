@@ -110,7 +110,8 @@ pnr-seeds: crossings
 	-$(MAKE) -k -j$(words $(RELEASE_SEEDS)) $(addprefix pnr-seed-,$(RELEASE_SEEDS))
 	python3 scripts/pnr_summary.py --bar $(foreach seed,$(RELEASE_SEEDS),$(call seed_dir,$(seed))/report.json)
 
-pnr-seed-%:
+# the post-route crossing check reads the crossing list, so a seed started alone makes it first
+pnr-seed-%: crossings
 	SEED=$* PNR_QUIET=1 $(PNR_SETTINGS) bash flow/full/pnr.sh
 
 place: crossings

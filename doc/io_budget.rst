@@ -442,7 +442,8 @@ synthesis had merged the equal enables of the left and right USB pad
 groups into one flop, and the paths of usb_data[0] to usb_data[6] took 6.65
 to 7.94 ns against 6.5 ns, so USB turn-off failed there by up to 1.44 ns
 under these assumptions. Each USB data pin now has an enable flop of its
-own in its pad group, and no routed image of that RTL exists yet.
+own in its pad group. The one routed seed of that RTL missed clk_usb and
+its post-route checks were not read, so its enable paths were not measured.
 
 The USB data, byte enables and strobes have pull-ups in the LPF, so an idle
 or unpowered FIFO reads as inactive.

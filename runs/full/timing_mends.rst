@@ -159,9 +159,18 @@ wire       \-      807,345 784,596 767,941
 
 clk_usb's estimate fell from 66 to 74 MHz on the seeds of 69ffb5c to 52 to
 55 MHz; the path behind it was not read, because nextpnr prints critical
-paths only after routing. When this record was written, seed 8 had 16,204
-arcs left after 4,149 s of router1, and seeds 5 and 6 about 91,000 and
-96,000 after 5,600 s; the stop ended them, so the image of dbe2d75 has no
-routed result, and the per-pin USB enables and the synchronizer binding
-are shown only by the pin probe (2.23 ns enable path) and by the
-placement.
+paths only after routing. Seed 8 finished routing after about 5,300 s of
+router1, and nextpnr's log gives clk_core 62.24, rx_sclk 121.46, tx_sclk
+125.93 and clk_sdram 152.35 MHz, met, and clk_usb 85.56 MHz against 100,
+not met. Its clk_usb path runs from the control part's reset arrival flop
+at (20,19) to the AND of reset and drive that loads the left pad group's
+pin enables, at (96,88), and back to the left group's flops at (19,88),
+11.02 ns of routing: the enable flops are kept apart, but synthesis merged
+the groups' equal reset registers and the AND that feeds them. The
+post-route script then stopped on a missing crossing list
+(``make pnr-seed-N`` did not make it, which it now does), so nextpnr wrote
+no report, routed netlist or configuration for seed 8, and its crossing,
+hold and pad checks were not read. Seeds 5 and 6, still routing with about
+90,000 arcs left, were stopped for the same reason. The image of dbe2d75
+therefore has no signed-off seed, and its USB enable paths on the full bus
+were not measured.

@@ -105,9 +105,11 @@ packed, and fails the USB enable path check on seven pins
    stopped while routing. Seeds 2 and 6 missed rx_sclk on an inbound
    FIFO's synchronized read pointer placed far from its logic, which the
    floorplan of 1e38f7d binds to the receive box. The image of dbe2d75,
-   with those regions, has no routed seed: seeds 1 to 4 and 7 were stopped
-   in strict legalisation after 23 to 37 minutes, and seeds 5, 6 and 8
-   were still routing when this stop came (`runs/full/timing_mends.rst`).
+   with those regions, has no signed-off seed: seeds 1 to 4 and 7 were
+   stopped in strict legalisation after 23 to 37 minutes, seed 8 routed
+   but missed clk_usb (85.56 MHz, known issue 18) and its report was lost
+   to a post-route stop on a missing crossing list, and seeds 5 and 6 were
+   stopped while routing (`runs/full/timing_mends.rst`).
 2. Place and route time differs widely between seeds. In nextpnr's
    strict legalisation some seeds pass in minutes and others were still in
    it after 16 to 37 minutes and were stopped: six seeds of 69ffb5c with a
@@ -158,8 +160,8 @@ packed, and fails the USB enable path check on seven pins
    enables of usb_data[0] to [6] fail: synthesis had merged the left and
    right pad groups' equal enables into one flop, whose path reached
    usb_data[3] in 7.94 ns against 6.5 ns. dbe2d75 gives each USB data pin
-   an enable flop of its own (2.23 ns on the pin probe), which no routed
-   image has yet shown on the full bus. The earlier T-path figures of
+   an enable flop of its own (2.23 ns on the pin probe), whose paths on the
+   full bus were not measured (known issue 1). The earlier T-path figures of
    `runs/full/mended_image.rst` were arrival times, not route delays. The
    SDRAM model flags a bus driven from both sides only in the trace
    testbench; the top-level testbench's SDRAM model does not. All I/O cell
@@ -283,7 +285,11 @@ packed, and fails the USB enable path check on seven pins
     flop named after the right pad group, which the floorplan binds to the
     bottom right, so clk_usb's worst path on seed 3 of 69ffb5c runs from
     there to the near pad group at the top left (9.63 ns, 8.75 ns of it
-    routing; 103.89 MHz). Keeping those registers apart, as the data
-    enables now are, is the step left. The SDRAM controller's enable flops
+    routing; 103.89 MHz). In dbe2d75 the pin enable flops are kept apart,
+    but the groups' reset registers and the AND of reset and drive that
+    loads them are merged, so seed 8 of that image missed clk_usb at 85.56
+    MHz on a path from the control part at (20,19) through that AND at
+    (96,88) to the left group's flops at (19,88). Keeping each group's
+    arrival and reset registers and that AND apart is the step left. The SDRAM controller's enable flops
     are loaded from the plan of a write through four LUTs and one net to
     all 32 flops, the clk_sdram path of the routed seeds.
