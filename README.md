@@ -93,7 +93,7 @@ packed, and fails the USB enable path check on seven pins
 | Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image of 69ffb5c (seed 3) every synchronizer and handshake arc is within its bounds (1,693 arcs listed, 0 failed; worst synchronizer arc 4.71 ns against 8.33) and the skew between the routed bits of each of 34 synchronized Gray pointers and handshakes is at most 3.65 ns, against one source period |
 | Synthesis and pack of the whole image | run in CI, flattened before mapping; 66,634 LUT equivalents before packing (the per-unit table prints in CI), 66,704 LUT cells after packing (79.8% of the device, against the specification's budget of 80%), 68,171 flip-flops (81.5%), 176 EBR (32 free, of which the quantization matrices need 30), 96 MULT18X18D, 121 I/O logic cells; every one of 77,876 index selects checked for sign (dbe2d75, `runs/full/timing_mends.rst`) |
 | Place and route | the image of 69ffb5c (79.7%) routed on seed 3 (router1, 3,701 s of routing): clk_core 63.69 MHz against 54, rx_sclk 123.67 and tx_sclk 133.49 against 120, clk_sdram 140.86 against 125 and clk_usb 103.89 against 100, all met, no hold violation; the enable paths of usb_data[0] to [6] fail their 6.5 ns (7.94 ns at worst, known issue 6); seeds 2 and 6 routed and missed rx_sclk (109.54, 115.26 MHz) and seed 2 clk_sdram (118.12 MHz); bitstream of seed 3 packed by `make bitstream SEED=3`; the image of dbe2d75 routed only on seed 8, which missed clk_usb (85.56 MHz) and left no report (known issue 1) (`runs/full/timing_mends.rst`, placement picture `runs/full/timing_placement.png`); earlier images in `runs/full/mended_image.rst` (95d3bfe), `runs/full/product_image.rst` (55da490) and `runs/full/routed_image.rst` (5267056) |
-| CI run | 196d882: 27 passed, 0 failed, 11.7 minutes on this machine beside three place and route runs (`bash .ci/run` on a clean clone, empty HOME; the commits after it change only documents and records); 424c9e5: 27 passed, 0 failed, 10.7 minutes |
+| CI run | 9c29c5d: 27 passed, 0 failed, 10.3 minutes on this machine (`bash .ci/run` on a clean clone, empty HOME; the commits after it change only the README); 196d882: 27 passed, 0 failed, 11.7 minutes beside three place and route runs |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
 
 ## Known issues
