@@ -1,16 +1,20 @@
 # The full image keeps the fabric registers of usb_data[9] in the usb_ad3 box of
 # its floorplan. The probe puts those of pad[0] in the same box, read from the
 # floorplan script so that the two cannot differ.
-import ast
 import os
-import re
+import sys
 
+# the floorplan's region list is read by the placement picture's reader, with no bytecode cache in the tree
+sys.dont_write_bytecode = True
 here = os.path.dirname(os.path.abspath(__file__))
-floorplan = open(os.path.join(here, "..", "..", "flow", "full", "floorplan.py")).read()
-box = re.findall(r'^\s*\(("usb_ad3", \[.*\], \d+, \d+, \d+, \d+)\),$', floorplan, re.M)
+sys.path.insert(0, os.path.join(here, "..", "..", "scripts"))
+from placement_png import read_regions  # noqa: E402
+
+box = [region for region in read_regions(os.path.join(here, "..", "..", "flow", "full", "floorplan.py"))
+       if region[0] == "usb_ad3"]
 if len(box) != 1:
     raise SystemExit("probe floorplan: no usb_ad3 region in the floorplan script")
-_, _, x0, y0, x1, y1 = ast.literal_eval(f"({box[0]})")
+_, _, x0, y0, x1, y1 = box[0]
 ctx.createRectangularRegion("usb_ad3", x0, y0, x1, y1)
 
 placed = 0
