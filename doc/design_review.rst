@@ -279,13 +279,14 @@ Findings during design
    * - D5
      - A candidate that runs alone at the full link rate (the other has
        nothing to send) delivers 120 M words/s against the 108 M words/s of
-       its core-side path, and after about 210 us the receive link refuses
-       blocks.
+       its core-side path (90 M words/s for 4x4 TUs), and after at least
+       210 us (about 128 us for 4x4 TUs) the receive link refuses blocks.
      - medium
      - No change to the design. The limit is stated in the specification's
        core-side rates, and the faults case runs the link at 86% so that
        its single-candidate tail stays inside it.
      - top-level faults scenario at 86% of the link rate (overflow
-       counter 0, every TU exact). The limit itself is shown only by an
-       earlier run of the same scenario at the full rate, whose overflow
-       counter read 5.
+       counter 0, every TU exact), single_overflow (a lone candidate at the
+       full rate, every refusal reported) and single_overflow_onset (first
+       refusal of 4x4 TUs 125.3 us into the burst, checked against 128 us
+       within 10%)

@@ -502,21 +502,26 @@ Core-side rates
 ---------------
 
 Every core-side path moves two words per 54 MHz cycle, 108 M words/s, so a
-candidate's 58.3 M words/s at g = 1 loads it to 54%. A single candidate can fill
-the whole link only in bursts. At 120 M words/s in and 108 M words/s out,
+candidate's 58.3 M words/s at g = 1 loads it to 54%. The engine takes one
+group per cycle and at most two idle cycles per TU, so a 4x4 TU (five words)
+can take three cycles, and a candidate of 4x4 TUs drains 90 M words/s. A
+single candidate can fill the whole link only in bursts. At 120 M words/s in,
 the 2,048-word inbound FIFO and the 512-word block store of a candidate
-absorb about 210 us of it, after which the receive link refuses blocks
+absorb at least 210 us of it, and 4x4 TUs, which also fill the tile buffer's
+256-entry descriptor queue (1,280 words), fill the 3,840 words at 30 M
+words/s, so their first block is refused about 128 us into the burst. After
+that the receive link refuses blocks
 (rule 5) and the next descriptor reports their TUs lost. Blocks are refused
 whole, the TU that a refused run cuts is completed as damaged (rule 3), and
 no TU leaves corrupt. The receive link reports the lost TUs of a candidate
 only at that candidate's next descriptor. The upstream
 board must therefore keep each candidate's share of the link below 90%
-averaged over 200 us, which 1080p60 traffic does with a wide margin. The
+averaged over 200 us, and below 75% averaged over 150 us for 4x4 TUs, which
+1080p60 traffic does with a wide margin. The
 outbound FIFO of each bridge holds 1,024 words. The transmit link refuses a
 candidate's words for at most 850 of its cycles (7.1 us), in which the core
 side writes at most 765 words, and results that arrive faster than the link
-takes them for longer wait in the level buffer. The engine takes one
-group per cycle and at most two idle cycles per TU. At g = 1 it needs
+takes them for longer wait in the level buffer. At g = 1 the engine needs
 3 x 11.664 = 35.0 M cycles/s of 54 M, a load of 65%. Larger TUs load it
 less.
 

@@ -1656,9 +1656,10 @@ void own_finish() {
                 (unsigned long long)model.damaged_tus, (unsigned long long)model.missing_blocks);
 
     if (own->onset) {
-        check(first_refusal >= 0 && first_refusal - first_header >= 200.0,
-              "no block refused in the first 200 us of the overload, against the about 210 us that the "
-              "inbound FIFO and block store absorb");
+        // about 128 us for 4x4 TUs, from the inbound FIFO, block store and descriptor queue
+        double onset = first_refusal - first_header;
+        check(first_refusal >= 0 && onset >= 115.0 && onset <= 141.0,
+              "first block refused within 10% of 128 us into the overload of 4x4 TUs");
         std::printf("%s: first candidate 0 header at %.1f us, first refusal %.1f us later, at block %zu\n",
                     bench->scenario.c_str(), first_header, first_refusal - first_header, first_refused_block);
     } else if (own->overflow) {

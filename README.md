@@ -83,11 +83,11 @@ packed, and fails the USB enable path check on seven pins
 | Pin and bank plan | every port pinned, checked against the Trellis database on every CI run |
 | SRAM wrappers, clock-gate pass, carry map, per-unit report | built and tested; every memory lands in EBR; adders of five bits or more map onto carry chains that nextpnr does not pad (`make -C tests/carry check` proves the map) |
 | RDOQ engine | bit-exact with the model (`make -C tests/engine check`, 70,898 checks); 48 MULT18X18D and 33 EBR; 21,182 LUT cells packed alone, 25,091 flip-flops; out of context 74.09 and 76.27 MHz on seeds 1 and 2 against 72 (52d82bc, `runs/engine-area.md`) |
-| Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, matched and skewed lanes, and a trace captured to SDRAM, read back over USB and replayed identically; in the clock stop, reset, 256-TU stall and stop-in-release cases every TU sent must leave exact, completed as damaged, named by a lost report or inside the downstream tag gap of a transmit reset, matched by tag within each upstream restart, which clock_stop, short_stop, stall_256, rx_stop_in_release (an upstream clock stop while an accepted block is released) and resets meet; a register scenario reads and writes the whole register map through the USB pins and times every acknowledge; test tiles of every TU size injected into each engine over the USB pins beside link traffic, with their trace replayed; a trace ring wrapped and a readback refused during capture; a trace readback cut by a USB reset and the next one answered; one candidate alone at the full link rate with its refused blocks reported lost and recovery after it; one candidate's 24 TUs of 32x32 in 256-word blocks back to back taken whole; short blocks right behind a long one admitted; the USB strobes and data enables inactive through the usb reset from six random power-up states, with clk_usb from power-up and starting only at the reset's release; trace HIGH_WATER at 0 after a board reset from four power-up states (29 of 30 runs pass; single_overflow_onset is a listed miss, known issue 9) |
+| Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, matched and skewed lanes, and a trace captured to SDRAM, read back over USB and replayed identically; in the clock stop, reset, 256-TU stall and stop-in-release cases every TU sent must leave exact, completed as damaged, named by a lost report or inside the downstream tag gap of a transmit reset, matched by tag within each upstream restart, which clock_stop, short_stop, stall_256, rx_stop_in_release (an upstream clock stop while an accepted block is released) and resets meet; a register scenario reads and writes the whole register map through the USB pins and times every acknowledge; test tiles of every TU size injected into each engine over the USB pins beside link traffic, with their trace replayed; a trace ring wrapped and a readback refused during capture; a trace readback cut by a USB reset and the next one answered; one candidate alone at the full link rate with its refused blocks reported lost and recovery after it; one candidate's 24 TUs of 32x32 in 256-word blocks back to back taken whole; short blocks right behind a long one admitted; the USB strobes and data enables inactive through the usb reset from six random power-up states, with clk_usb from power-up and starting only at the reset's release; trace HIGH_WATER at 0 after a board reset from four power-up states (30 of 30 pass; single_overflow_onset checks the first refusal of a lone candidate of 4x4 TUs against the specification's 128 us) |
 | Realignment without host action | 68 us after a 20 us upstream clock stop, 269.5 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification; in the receive link testbench, alignment on the preamble marker at 68.45 us on all 32 seeds of two lane groups with their own data jitter of 120 ps peak to peak |
 | Full-length runs | outside CI: 4x4 TUs at the full link rate, one 1080p luma frame (129,600 TUs) per candidate, every TU exact with inbound high-water marks of 34 and 39 words of 2,048 and outbound marks of 10 words of 1,024 (RTL of 5267056, 618 s); the refused-block wrap with 65,536 blocks refused in a row passes (RTL of 5267056, 9,598 s beside other runs; `runs/full-length.md`) |
 | Unit timing out of context | engine 74.09 and 76.27 MHz against 72; receive link 168.41 and 154.85 MHz (3d75888) and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 181.7 and 182.0, clk_core 132.0 and 130.6 MHz (69ffb5c); tile and level buffers 101.36 and 94.99, 83.70 and 77.33 MHz against 72 (`runs/`, unit documents) |
-| Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of dbe2d75 passes the clean (50 checks) and registers (2,038 checks, no acknowledge times, known issue 14) scenarios with every TU of both candidates exact, as did the image of 69ffb5c; the planted LUT fault in the transmit CRC failed it on the image of 5267056 (0 of 24 and 0 of 24 TUs exact) and was not run again; its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
+| Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of dbe2d75 passes the clean (50 checks) and registers (2,038 checks, no acknowledge times, known issue 13) scenarios with every TU of both candidates exact, as did the image of 69ffb5c; the planted LUT fault in the transmit CRC failed it on the image of 5267056 (0 of 24 and 0 of 24 TUs exact) and was not run again; its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
 | Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL; `make -C tests/fourstate netlist-check` (outside CI) runs it on the synthesized image, which passes over 80 us with the three plants caught on the images of 69ffb5c and dbe2d75 (compiled in 1,186 s, run in 485 s on dbe2d75) (`doc/netlist_test.rst`) |
 | Line coverage | 92.2% of the RTL's lines (4,319 of 4,683) by the top-level testbench on the RTL of 5267056 (`make coverage`), with the lines not reached listed by file and unit in its output; the tile buffers reach 79.8% and the engine 89.5% |
 | Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image of 69ffb5c (seed 3) every synchronizer and handshake arc is within its bounds (1,693 arcs listed, 0 failed; worst synchronizer arc 4.71 ns against 8.33) and the skew between the routed bits of each of 34 synchronized Gray pointers and handshakes is at most 3.65 ns, against one source period |
@@ -107,7 +107,7 @@ packed, and fails the USB enable path check on seven pins
    floorplan of 1e38f7d binds to the receive box. The image of dbe2d75,
    with those regions, has no signed-off seed: seeds 1 to 4 and 7 were
    stopped in strict legalisation after 23 to 37 minutes, seed 8 routed
-   but missed clk_usb (85.56 MHz, known issue 18) and its report was lost
+   but missed clk_usb (85.56 MHz, known issue 17) and its report was lost
    to a post-route stop on a missing crossing list, and seeds 5 and 6 were
    stopped while routing (`runs/full/timing_mends.rst`).
 2. Place and route time differs widely between seeds. In nextpnr's
@@ -189,21 +189,7 @@ packed, and fails the USB enable path check on seven pins
    functions that only build constants as never reached.
 8. A transmit reset flushes whole TUs from the outbound FIFOs, and the
    downstream board sees only a tag gap for them, with no lost report.
-9. A single candidate sending 4x4 TUs alone at the full link rate has its
-   first block refused 125.3 us into the burst, where the specification's
-   core-side rates give about 210 us. The receive link refuses nothing until
-   the inbound FIFO is full (high-water 2,046 words), but an engine takes
-   up to three cycles for each 4x4 TU (specification, core-side rates), so
-   the core side drains 5 words in 3 cycles of 54 MHz, 90 M words/s rather
-   than 108 M, and the FIFO and block store fill sooner than the
-   specification's figure assumes. The
-   top-level case `single_overflow_onset` is a listed miss for it.
-   `single_overflow` shows the outcome: 24 blocks refused, 1,231 TUs
-   reported lost and 17 completed as damaged, all equal to the model, no TU
-   corrupt, and 800 of 800 TUs exact afterwards. Lost TUs are reported only
-   at the candidate's next descriptor. Balanced 1080p60 traffic is far
-   inside the limit.
-10. A TILE command sent before its engine is selected is refused and its
+9. A TILE command sent before its engine is selected is refused and its
     words are dropped, so the host must set the select and send it again.
     Register reads that time out return 0 in the
     receive range and 0xBAD0_ADD5 in the transmit range. A receive
@@ -220,7 +206,7 @@ packed, and fails the USB enable path check on seven pins
     ends. The injection select can be changed safely only while that
     candidate's link traffic is idle, because the host cannot see TU
     boundaries on the link; the inject case keeps to that by its pacing.
-11. The Murphi block-checker model is cut to two TUs on candidate 0 and one
+10. The Murphi block-checker model is cut to two TUs on candidate 0 and one
     on candidate 1 with one fault per run, and leaves out alignment loss.
     The refused-block sequence wrap passes at full length, with 65,536
     blocks refused in a row (`make -C tests/rx_link full-length`, 2 h 40
@@ -229,7 +215,7 @@ packed, and fails the USB enable path check on seven pins
     its refused blocks. Lost reports name a TU by its 16-bit tag and the
     model counts the same way; whether that count is what a user needs was
     not looked into.
-12. The per-position quantization matrices are sized in the specification
+11. The per-position quantization matrices are sized in the specification
     but not built. The engine's cost paths are sized for the first
     release's weight of 256, and its lanes split the quantizer's shift
     between the scale and a four-way select that holds for scales below
@@ -237,7 +223,7 @@ packed, and fails the USB enable path check on seven pins
     and the saturations of u and lmax (about 14 LUTs a lane), which the
     first release's scales never reach and which its lanes no longer
     build. The image leaves the 30 EBR that the change needs and 2 more.
-13. The receive link misses its out-of-context aim of 160 MHz on seed 2
+12. The receive link misses its out-of-context aim of 160 MHz on seed 2
     (154.85 MHz, on a path from the block check through a carry chain into
     the register read select) and meets it on seed 1 (168.41 MHz), on the
     RTL of 3d75888; the image's target for rx_sclk is 120 MHz. The transmit link meets 160 MHz. The engine meets 72 MHz out of context at 74.09 and
@@ -246,41 +232,41 @@ packed, and fails the USB enable path check on seven pins
     decision (`runs/engine-area.md`). Only header errors are read in bursts while waiting in the
     receive counter test; rule 4 and training events wait only in normal
     traffic.
-14. The synthesized image is mapped flat, so the netlist smoke test has no
+13. The synthesized image is mapped flat, so the netlist smoke test has no
     net for the register bus's valid and acknowledge and checks no
     acknowledge time on the netlist, and the netlist four-state run
     (`make -C tests/fourstate netlist-check`) took Icarus 1,186 s to
     compile and 485 s to run on the image of dbe2d75. The project's LUT4 and CCU2C models give X
     on any X input; the four-state netlist run uses select-tree models of
     its own that do not.
-15. Every crossing FIFO registers its synchronized Gray pointers once more
+14. Every crossing FIFO registers its synchronized Gray pointers once more
     before its compares, so a FIFO reopens one cycle later after a reset,
     and the outbound high-water mark reads about 10 words where it read 5
     to 7. The outbound FIFO holds 1,024 words on the transmit link's bound
     of three blocks ahead of a waiting slot, which no test drives to its
     limit. The engine's per-TU values rest on the two idle slots after every
     TU, which two assertions check.
-16. If the receive clock stops and never returns, the stored words and a
+15. If the receive clock stops and never returns, the stored words and a
     TU partly delivered to an engine wait until a core reset, with no flag
     meanwhile. An rx reset keeps the expected sequence numbers and epochs,
     so an upstream that restarts a multiple of eight times while the link
     retrains, with every block that carries its restart lost, shows a
     sequence gap rather than a tag restart, because the epoch has three
     bits. The Murphi model leaves out a receiver reset.
-17. Test weaknesses: a top-level known miss is matched on the scenario's
+16. Test weaknesses: a top-level known miss is matched on the scenario's
     name, so a listed case hides any other failure of that case; the
     tolerant cases' accounting and the power-up cases are compiled out of
     the netlist build; the power-up cases force one edge on each domain
     reset at time 0, because Verilator applies an asynchronous reset only
     at an edge, and data lines are checked at their drive flops, not at the
-    pins. The receive training's 959 us worst case holds by derivation
+    pins. The receive training's 963 us worst case holds by derivation
     without jitter; with the I/O budget's 200 ps of data jitter and bursts
     only it rests on the group_jitter case (32 seeds, 120 ps peak to peak).
     The lane model has no IDDRX2F setup and hold
     window and no clock jitter. The block store's overrun check is one to
     two words conservative, so a block that exactly fills its last free
     words is refused at that word.
-18. Synthesis merges flops of equal inputs across units. The control part's
+17. Synthesis merges flops of equal inputs across units. The control part's
     and the three USB pad groups' registers of the feeder's load are one
     flop named after the right pad group, which the floorplan binds to the
     bottom right, so clk_usb's worst path on seed 3 of 69ffb5c runs from
