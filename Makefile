@@ -56,7 +56,7 @@ coverage:
 # edited during a run is not missed
 SYNTH_INPUTS := flow/full/synth.tcl flow/yosys/carry.tcl flow/yosys/carry_map.v flow/yosys/clock_gate.tcl \
   flow/yosys/clock_gate_to_enable.cc flow/yosys/ccu2c_bb.v flow/yosys/trellis_ff_bb.v scripts/carry_ends.py \
-  scripts/unit_report.py scripts/check_index_signs.py \
+  scripts/unit_report.py scripts/check_index_signs.py scripts/check_pad_groups.py \
   $(SYNTH_RTL)
 
 $(FULL)/inputs.sha256: FORCE
@@ -68,6 +68,7 @@ $(FULL)/rdoq_top.json: $(FULL)/inputs.sha256
 	SYNTH_SOURCES="$(SYNTH_RTL)" SYNTH_INCLUDES="$(INCLUDES)" SYNTH_OUT=$(FULL) yosys -q -l $(FULL)/synth.log -c flow/full/synth.tcl
 	python3 scripts/unit_report.py --netlist $@ --top rdoq_top > $(FULL)/units.txt || { cat $(FULL)/units.txt; rm -f $@; exit 1; }
 	cat $(FULL)/units.txt
+	python3 scripts/check_pad_groups.py --json $@ || { rm -f $@; exit 1; }
 	# a narrow signed index reads differently in synthesis and in Verilator
 	TMPDIR=/tmp python3 scripts/check_index_signs.py --top rdoq_top --keep-hierarchy --allow-use-before-declare \
 	  -D SYNTHESIS $(INCLUDES) -v $$(yosys-config --datdir)/ecp5/cells_bb.v -v $(FULL)/dp16kd.v \

@@ -41,8 +41,6 @@ receive    ``rx_link.``, and of each inbound     2-22     2-93   receive link, b
            bank ``u_rptr_sync.``,                                the read pointer synchronizers and write-side
            ``rptr_gray_wside`` and                               level registers of the inbound FIFOs
            ``g_write_level_pipe.``
-dq_enable  ``trace.ctrl.dq_enable.g_copy[``      38-72    2-8    the 32 SDRAM data enable flops, beside the
-                                                                 controller that loads them
 transmit   ``tx_link.``                          104-124  2-93   transmit link, beside the bank 2 and 3 pads
 trace      ``trace.``                            23-103   2-25   trace unit and SDRAM controller, under the top
                                                                  banks
@@ -115,9 +113,8 @@ device     66,429 of 83,640     67,913 of 83,640     176 of 208    96 of 156
 
 The lanes hold 67.6% and 63.6% of their LUT sites, against 79.4% for the
 device, because the regions overlap and the cells left to the placer take
-sites inside them. The regions of 1e38f7d add dq_enable (32 of 1,960
-flip-flop sites) and bind 176 synchronizer and level flops of the inbound
-FIFOs to the receive region.
+sites inside them. The receive region holds 176 synchronizer and level
+flops of the inbound FIFOs beyond these figures.
 
 Congestion
 ==========

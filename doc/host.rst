@@ -220,9 +220,9 @@ Instance            Placed        Content
 ``usb.right``       bottom right  data bits 23:10
 ``usb``             host region   feeder (response FIFO side), collector
                                   (command FIFO side), reset
-``usb.hop_*``       free          two flops per signal, placed along the
-                                  route, cleared by ``usb_arst_n`` only in
-                                  the reset hops
+``usb.hop_*``       free          two flops per signal and hop, placed
+                                  along the route, cleared by ``usb_arst_n``
+                                  only in the reset hops
 ==================  ============  ===============================================
 
 The post-placement estimate for clk_usb (seed 1, nextpnr 0.11.1, without
@@ -240,9 +240,14 @@ and its own data input and output registers. A pad group loads its output
 registers only from its own queue slice and enable register, and these
 only from its arrival registers. Each data pin's T input is driven from an
 enable flop of its own in the group, which follows the group's enable
-register exactly. The left and right groups' enables are equal, and
-synthesis had merged them into one flop whose enable path reached
-usb_data[3] in 7.94 ns (seed 3 of 69ffb5c).
+register exactly. The groups' arrival registers, their reset and the hops
+take equal inputs, and synthesis merges flops of equal inputs into one,
+which would then sit far from most of its loads. They are therefore flop
+banks (``rdoq_flop_bank``), whose FPGA view makes each flop a cell of its
+own, as are the pin enable flops. After synthesis, ``scripts/check_pad_groups.py``
+stops the build when a group's pin enables load from a flop outside the
+group or a flop feeds both far groups. The netlist of dbe2d75, in which the
+groups' reset and drive registers were merged, fails it.
 
 Write
 -----

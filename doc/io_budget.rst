@@ -398,8 +398,8 @@ DQS mode. Each pin's T therefore comes from a LUT whose only input is an
 enable flop, so T cannot glitch. Every USB data pin and every SDRAM data
 pin has an enable flop of its own (``rdoq_flop_bank``, whose FPGA view
 keeps the copies apart in synthesis). The USB flops sit in their pin's pad
-group region. The 32 SDRAM flops sit beside the controller (floorplan
-region dq_enable), and all of them load in the plan cycle of a write, one
+group region. The 32 SDRAM flops sit in the trace region with the
+controller, and all of them load in the plan cycle of a write, one
 cycle before the edge that sends WRITE with the first data word. The SDRAM pad registers take their reset from a flop
 of their own, which reaches their I/O cells without a LUT.
 

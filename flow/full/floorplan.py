@@ -12,7 +12,6 @@ REGIONS = [
     ("receive", ["rx_link."] + [f"g_lane[{lane}].bridge.u_inbound.g_bank[{bank}].u_bank.{name}" for lane in (0, 1)
                                 for bank in (0, 1) for name in ("u_rptr_sync.", "rptr_gray_wside", "g_write_level_pipe.")],
      2, 2, 22, 93),
-    ("dq_enable", ["trace.ctrl.dq_enable.g_copy["], 38, 2, 72, 8),
     ("transmit", ["tx_link."], 104, 2, 124, 93),
     ("trace", ["trace."], 23, 2, 103, 25),
     ("lane0", ["g_lane[0].engine.", "g_lane[0].tile_buffer.", "g_lane[0].level_buffer."], 2, 2, 124, 46),
@@ -30,12 +29,13 @@ REGIONS = [
 # boxes it legalised in under five.
 # usb_data[9] on AD3 (x 18, y 95) has fabric registers, which its budget needs within a few tiles of the pin.
 # With boxes of two or three rows against the pins, for those registers and for the SDRAM data enables, two
-# seeds were still in the strict legalisation after 20 minutes. The SDRAM enable flops sit beside the
-# controller instead, where the one net that loads them stays short, and their cycle-early enable leaves the
-# route to the far pins a whole cycle. The receive box is the left edge. With it cut to y 34-93 around the lane
-# pins and a box for each inbound FIFO, six seeds were still in the strict legalisation after 16 minutes and
-# were stopped; without those boxes every seed passed it within 20 minutes of the start, and with the regions
-# below five of eight seeds were stopped in it after 23 to 37 minutes. The inbound FIFOs' read pointer
+# seeds were still in the strict legalisation after 20 minutes. The SDRAM enable flops stay in the trace box,
+# because their cycle-early enable leaves the route to the far pins a whole cycle. With a box of their own
+# beside the controller and the inbound FIFO cells below in the receive box, five of eight seeds were stopped
+# in the strict legalisation after 23 to 37 minutes.
+# The receive box is the left edge. With it cut to y 34-93 around the lane pins and a box for each inbound
+# FIFO, six seeds were still in the strict legalisation after 16 minutes and were stopped; without those boxes
+# every seed passed it within 20 minutes of the start. The inbound FIFOs' read pointer
 # synchronizers and their write-side level registers go to the receive box, because the placer, with the
 # crossing untimed, pulled them towards the read side, 60 rows and more from the logic that reads them.
 # The USB hops join the three corners of the FIFO pins and are left to the placer, which spreads each chain

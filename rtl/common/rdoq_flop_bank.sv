@@ -1,18 +1,25 @@
 module rdoq_flop_bank #(
-  parameter int COPIES = 2
+  parameter int COPIES = 2,
+  parameter bit RESET = 1'b1
 ) (
   input  logic              clk,
   input  logic              reset,
-  input  logic              d,
+  input  logic [COPIES-1:0] d,
   output logic [COPIES-1:0] q
 );
 
-  // copies of one flop, each for its own group of loads
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset)
-      q <= '0;
-    else
-      q <= {COPIES{d}};
+  // flops that stay apart, each for its own group of loads
+  if (RESET) begin : g_reset
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset)
+        q <= '0;
+      else
+        q <= d;
+    end
+  end else begin : g_plain
+    always_ff @(posedge clk) begin
+      q <= d;
+    end
   end
 
 endmodule

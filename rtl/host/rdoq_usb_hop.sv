@@ -9,15 +9,16 @@ module rdoq_usb_hop #(
 
   // Plain flops with nothing between them, so that each stage is a route
   // only. They carry no reset, and the reset that travels beside the data
-  // flushes them.
-  logic [WIDTH-1:0] stage [STAGES];
+  // flushes them. Hops to different groups carry equal bits, and banks keep
+  // each hop's flops its own.
+  logic [WIDTH-1:0] stage [STAGES+1];
 
-  always_ff @(posedge clk) begin
-    stage[0] <= d;
-    for (int i = 1; i < STAGES; i++)
-      stage[i] <= stage[i-1];
+  assign stage[0] = d;
+
+  for (genvar i = 0; i < STAGES; i++) begin : g_stage
+    rdoq_flop_bank #(.COPIES(WIDTH), .RESET(1'b0)) flops (.clk, .reset(1'b0), .d(stage[i]), .q(stage[i+1]));
   end
 
-  assign q = stage[STAGES-1];
+  assign q = stage[STAGES];
 
 endmodule

@@ -22,24 +22,21 @@ module rdoq_usb_pads #(
   output logic [WIDTH-1:0] received
 );
 
-  // arrival registers
-  // reset_n is cleared by the domain reset at once and released through the hop
+  // Arrival registers. The groups' registers take equal inputs, and banks
+  // keep each group's own beside its pins. reset_n is cleared by the domain
+  // reset at once and released through the hop.
   logic reset_n, load, present_drive;
   logic [WIDTH-1:0] load_data;
   logic [IW-1:0] present_index;
 
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n)
-      reset_n <= 1'b0;
-    else
-      reset_n <= feed_reset_n;
-  end
+  rdoq_flop_bank #(.COPIES(1)) arrival_reset (.clk, .reset(!arst_n), .d(feed_reset_n), .q(reset_n));
+
+  rdoq_flop_bank #(.COPIES(IW + 2), .RESET(1'b0)) arrival (
+    .clk, .reset(1'b0), .d({feed_load, command_drive, command_index}), .q({load, present_drive, present_index})
+  );
 
   always_ff @(posedge clk) begin
-    load <= feed_load;
     load_data <= feed_data;
-    present_drive <= command_drive;
-    present_index <= command_index;
   end
 
   // queue slice
@@ -106,12 +103,10 @@ module rdoq_usb_pads #(
       drive <= present_drive;
   end
 
-  // Each pin has an enable flop of its own in the pad group, because the
-  // groups' single enables are equal and synthesis would merge them into one
-  // flop far from most of their pins. They follow drive exactly.
+  // each pin has an enable flop of its own, which follows drive exactly
   logic [WIDTH-1:0] pin_drive;
 
-  rdoq_flop_bank #(.COPIES(WIDTH)) pin_enable (.clk, .reset(!arst_n), .d(reset_n && present_drive), .q(pin_drive));
+  rdoq_flop_bank #(.COPIES(WIDTH)) pin_enable (.clk, .reset(!arst_n), .d({WIDTH{reset_n && present_drive}}), .q(pin_drive));
 
   for (genvar i = 0; i < WIDTH; i++) begin : g_pin
     assign usb_data[i] = pin_drive[i] ? data_out[i] : 1'bz;

@@ -8,15 +8,11 @@ module rdoq_usb_reset_hop #(
 );
 
   // The domain reset clears every stage, so a copy left from before a clock
-  // stop cannot release the far part early when clk_usb returns.
+  // stop cannot release the far part early when clk_usb returns. Each hop
+  // keeps its own flops, as the data hops do.
   logic [STAGES-1:0] stage;
 
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n)
-      stage <= '0;
-    else
-      stage <= {stage[STAGES-2:0], d};
-  end
+  rdoq_flop_bank #(.COPIES(STAGES)) flops (.clk, .reset(!arst_n), .d({stage[STAGES-2:0], d}), .q(stage));
 
   assign q = stage[STAGES-1];
 

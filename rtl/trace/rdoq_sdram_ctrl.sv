@@ -459,7 +459,7 @@ module rdoq_sdram_ctrl #(
   // command goes out, so the enable's path to the pins has a whole cycle
   // more than the first data word. The last read word was captured at least
   // two cycles earlier.
-  rdoq_flop_bank #(.COPIES(32)) dq_enable (.clk, .reset(pad_reset), .d(drive || plan && next_write), .q(dq_drive));
+  rdoq_flop_bank #(.COPIES(32)) dq_enable (.clk, .reset(pad_reset), .d({32{drive || plan && next_write}}), .q(dq_drive));
 
   assign {sdram_ras_n, sdram_cas_n, sdram_we_n} = command_pad;
   assign sdram_a = address_pad;

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import sys
+
+# Each USB pad group must load its pin enables and its registers from flops of its own. Synthesis merges flops
+# of equal inputs, and a flop shared by two groups sits far from the pins of at least one of them.
+GROUPS = ["host.usb.near.", "host.usb.left.", "host.usb.right."]
+FAR_GROUPS = ["host.usb.left.", "host.usb.right."]
+THROUGH = {"LUT4": ["A", "B", "C", "D"], "CCU2C": ["A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN"],
+           "TRELLIS_DPR16X4": ["DI", "WAD", "RAD", "WRE"]}
+OUTPUTS = {"LUT4": ["Z"], "CCU2C": ["S0", "S1", "COUT"], "TRELLIS_DPR16X4": ["DO"], "TRELLIS_FF": ["Q"]}
+
+
+def load(path):
+    module = json.load(open(path))["modules"]
+    if "rdoq_top" not in module:
+        sys.exit(f"{path}: no module rdoq_top")
+    cells = module["rdoq_top"]["cells"]
+    driver = {}
+    for name, cell in cells.items():
+        for port in OUTPUTS.get(cell["type"], []):
+            for bit in cell["connections"].get(port, []):
+                if isinstance(bit, int):
+                    driver[bit] = name
+    return cells, driver
+
+
+def source_flops(cells, driver, bits):
+    # flops reached from the bits backwards through combinational cells
+    found, seen, work = set(), set(), [bit for bit in bits if isinstance(bit, int)]
+    while work:
+        bit = work.pop()
+        if bit in seen or bit not in driver:
+            continue
+        seen.add(bit)
+        name = driver[bit]
+        cell = cells[name]
+        if cell["type"] == "TRELLIS_FF":
+            found.add(name)
+        elif cell["type"] in THROUGH:
+            for port in THROUGH[cell["type"]]:
+                work.extend(bit for bit in cell["connections"].get(port, []) if isinstance(bit, int))
+        else:
+            sys.exit(f"unexpected cell type {cell['type']} ({name}) in a pad group's input cone")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description="check that the USB pad groups share no flops")
+    parser.add_argument("--json", required=True)
+    args = parser.parse_args()
+    cells, driver = load(args.json)
+
+    failures = 0
+    fan_in = {}
+    for group in GROUPS:
+        flops = [name for name, cell in cells.items() if name.startswith(group) and cell["type"] == "TRELLIS_FF"]
+        enables = [name for name in flops if name.startswith(group + "pin_enable.")]
+        if not flops or not enables:
+            print(f"FAIL {group} has no flops or no pin enable flops in the netlist")
+            failures += 1
+            continue
+
+        # pin enables from the group's own registers
+        for name in enables:
+            outside = sorted(flop for flop in source_flops(cells, driver, cells[name]["connections"]["DI"])
+                             if not flop.startswith(group))
+            if outside:
+                print(f"FAIL {name} loads from {', '.join(outside[:3])}")
+                failures += 1
+
+        bits = []
+        for name in flops:
+            for port in ("DI", "CE"):
+                bits.extend(cells[name]["connections"].get(port, []))
+        fan_in[group] = {flop for flop in source_flops(cells, driver, bits) if not flop.startswith(group)}
+        print(f"{group} {len(flops)} flops, {len(enables)} pin enables, {len(fan_in[group])} flops feeding them")
+
+    # the far groups receive through hops of their own
+    shared = sorted(fan_in.get(FAR_GROUPS[0], set()) & fan_in.get(FAR_GROUPS[1], set()))
+    for name in shared:
+        print(f"FAIL {name} feeds both far pad groups")
+    failures += len(shared)
+
+    print("pad groups:", "FAILED" if failures else "ok")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
