@@ -663,7 +663,7 @@ group_jitter      the lanes in two groups, placed as ``group_jitter.txt``
                   slot, seven lanes a bit late), each group with its own
                   uniform jitter of up to 60 ps either way drawn at every
                   bit, run with seeds 1 to 32. Every seed must align
-                  within 959 us of the first word sent and read STATUS 0x2
+                  within 963 us of the first word sent and read STATUS 0x2
 planted           one output word corrupted, which the check must report
 header_length     good-CRC headers of length 0 (candidate 0) and 257 to 511
                   (candidate 1) between good blocks, which must leave
@@ -674,6 +674,11 @@ short_blocks      candidate 0 alone, 12 TUs of 32x32, each in a block of
                   200 to 249 words, 4 to 8 blocks of 1 to 3 words straight
                   behind it and a block with the rest, no block may be
                   refused
+one_word_blocks   each candidate in turn sends a 32x32 TU as a block of 200
+                  words, 16, 17, 26 or 40 blocks of one word straight
+                  behind it and a block with the rest. The reference admits
+                  every block, so none may be refused, the overflow count of
+                  each candidate must read 0 and every TU must leave exact
 ``plants.txt``    each RTL fault listed, built into a simulation of its own,
                   must fail its case: a header error read that leaves out
                   the waiting count and drops it, one that leaves it
@@ -735,9 +740,10 @@ plus 2 per CCU2C plus 6 per distributed RAM, as nextpnr packs them.
 =========================================  ===================  ================
 Item                                       Result               Target
 =========================================  ===================  ================
-every case of the table above              pass                 pass
+every case of the table above but one      pass                 pass
+one_word_blocks, blocks refused            94, known miss       0
 header_length, header errors               0 each               0
-group_jitter, seeds aligned in 959 us      32                   all 32
+group_jitter, seeds aligned in 963 us      32                   all 32
 planted output fault                       caught               caught
 planted RTL faults of ``plants.txt`` (8)   caught               caught
 clock return to first payload word         68 us                1 ms

@@ -15,7 +15,7 @@ RTL := $(ROOT)/rtl/common/rdoq_pkg.sv $(ROOT)/rtl/mem/sram_1r1w.sv \
 JITTER_SEEDS := $(shell seq 1 32)
 SCENARIOS := faults clock_stop rx_reset rx_reset_lost rx_reset_restart core_reset overflow overflow_short retrain matched matched_jitter \
              restart_dropped restart_lost error_unknown retrain_open refused_wrap \
-             counters waiting header_length header_length_rounds burst short_blocks $(addprefix group_jitter:,$(JITTER_SEEDS))
+             counters waiting header_length header_length_rounds burst short_blocks one_word_blocks $(addprefix group_jitter:,$(JITTER_SEEDS))
 
 .PHONY: all check model ooc clean full-length
 

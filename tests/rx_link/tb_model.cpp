@@ -67,6 +67,14 @@ int unseen_first = rdoq::kNoFirst;
 std::vector<uint64_t> unseen_payload;
 std::vector<UnseenBlock> unseen;
 
+// One-word block rounds: sequence numbers and tags run on from round to round, and the
+// reference admits every block, because a store of 512 words always has room for them.
+bool every_block_fits = false;
+bool one_word_started[2] = {false, false};
+uint16_t one_word_seq[2] = {0, 0};
+uint16_t one_word_tag[2] = {0, 0};
+std::vector<rdoq::LinkWord> one_word_sent[2];
+
 std::deque<rdoq::LinkWord> pending[2];
 std::vector<rdoq::LinkWord> expected[2];
 size_t next_expected[2] = {0, 0};
@@ -369,12 +377,76 @@ void tb_tx_inject_short_blocks(int seed, int tus) {
     }
 }
 
+// the reference takes no admission from the receiver
+void tb_reference_admits_all() { every_block_fits = true; }
+
+// A 32x32 TU of one candidate in a block of 200 words, count blocks of one word straight
+// behind it and a block with the rest. The other candidate must stay idle.
+void tb_tx_inject_one_word_blocks(int seed, int candidate, int count) {
+    candidate &= 1;
+    if (transmitter->busy() || !injected.empty())
+        fail("blocks injected beside other traffic", candidate, 0);
+    if (count < 1 || count > 56)
+        fail("test input: one-word blocks leave no word for the last block", candidate, 0);
+    std::mt19937 random(uint32_t(seed) * 7561u + uint32_t(one_word_tag[candidate]) * 2u + uint32_t(candidate));
+
+    rdoq::TuDesc desc;
+    desc.tag = one_word_tag[candidate]++;
+    desc.log2_size = 5;
+    desc.component = int(random() & 1);
+    desc.scan = int(random() % 3);
+    desc.qp = int(random() % 52);
+    desc.sign_hiding = (random() & 1) != 0;
+    std::vector<uint64_t> words;
+    words.push_back(rdoq::encode_descriptor(desc));
+    for (int word = 0; word < 256; word++)
+        words.push_back(uint64_t(random()) << 32 | random());
+    std::vector<rdoq::LinkWord> tu = rdoq::tu_words(words);
+    one_word_sent[candidate].insert(one_word_sent[candidate].end(), tu.begin(), tu.end());
+
+    std::vector<int> lengths(1, 200);
+    lengths.insert(lengths.end(), size_t(count), 1);
+    lengths.push_back(int(words.size()) - 200 - count);
+
+    size_t next = 0;
+    for (size_t block = 0; block < lengths.size(); block++) {
+        std::vector<uint64_t> payload(words.begin() + long(next), words.begin() + long(next) + lengths[block]);
+        next += size_t(lengths[block]);
+        rdoq::BlockHeader header;
+        header.seq = one_word_seq[candidate]++;
+        header.candidate = candidate;
+        header.rst = !one_word_started[candidate];
+        header.length = lengths[block];
+        header.first = block == 0 ? 0 : rdoq::kNoFirst;
+        one_word_started[candidate] = true;
+        injected.push_back(rdoq::encode_header(header));
+        injected.insert(injected.end(), payload.begin(), payload.end());
+        injected.push_back(rdoq::encode_trailer(payload, false));
+    }
+}
+
+// every TU of the rounds must leave exact and whole, with no lost report
+void tb_one_word_check() {
+    for (int candidate = 0; candidate < 2; candidate++) {
+        uint64_t damaged = 0;
+        for (const rdoq::LinkWord &word : expected[candidate])
+            damaged += word.dmg;
+        std::printf("     candidate %d: %zu TUs sent, %zu lost reports received\n", candidate,
+                    one_word_sent[candidate].size() / 257, lost_reports[candidate].size());
+        if (expected[candidate] != one_word_sent[candidate] || damaged != 0)
+            fail("reference output differs from the TUs sent", candidate, 0);
+        if (!lost_reports[candidate].empty())
+            fail("lost report", candidate, 0);
+    }
+}
+
 // the receiver's aligned word stream, one call per valid word
 // the first aligned word comes earlier by the latest lane's arrival in the marker window
 void tb_aligned(int latest) {
     if (!reference) {
         reference = std::make_unique<rdoq::LinkReceiver>(rdoq::Payload::Descriptor, true);
-        reference->set_admission(admit);
+        if (!every_block_fits)
+            reference->set_admission(admit);
     } else
         lag.push_back({Event::Align, 0});
 

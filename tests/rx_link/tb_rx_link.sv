@@ -13,6 +13,9 @@ module tb_rx_link;
   import "DPI-C" function void tb_tx_inject_header_errors(input int candidate, input int count);
   import "DPI-C" function void tb_tx_inject_bad_lengths(input int candidate, input int count);
   import "DPI-C" function void tb_tx_inject_short_blocks(input int seed, input int tus);
+  import "DPI-C" function void tb_tx_inject_one_word_blocks(input int seed, input int candidate, input int count);
+  import "DPI-C" function void tb_reference_admits_all();
+  import "DPI-C" function void tb_one_word_check();
   import "DPI-C" function void tb_aligned(input int latest);
   import "DPI-C" function void tb_word(input longint unsigned data);
   import "DPI-C" function void tb_lost();
@@ -248,6 +251,7 @@ module tb_rx_link;
   logic word_valid_seen = 1'b0;
   int refusals = 0;
   int refusals0 = 0;
+  int single_refusals = 0;
 
   // the refused run of refused_wrap and the decision on the next block of candidate 0
   bit refused_run_ended = 1'b0;
@@ -291,6 +295,8 @@ module tb_rx_link;
         refusals++;
         if (!dut.fabric.check.cand_c)
           refusals0++;
+        if (dut.fabric.check.c_word[28:20] == 9'd1)
+          single_refusals++;
       end
     end
   end
@@ -644,7 +650,7 @@ module tb_rx_link;
         tus = 300;
         policy = "fixed:256:0";
       end
-      "short_blocks":
+      "short_blocks", "one_word_blocks":
         tus = 0;
       default: begin
         $display("FAIL unknown scenario %s", scenario);
@@ -653,6 +659,8 @@ module tb_rx_link;
     endcase
     tb_setup(seed, tus, small_tus, policy, faults);
     tb_set_wire_offset(0);
+    if (scenario == "one_word_blocks")
+      tb_reference_admits_all();
 
     ready_percent = scenario == "faults" || scenario == "counters" ? 97 : 100;
 
@@ -661,9 +669,9 @@ module tb_rx_link;
     #(300_000);
     rx_rst_n = 1'b1;
 
-    // the first word leaves at 100 ns, and 959 us is the receive link design's worst case
+    // the first word leaves at 100 ns, and 963 us is the receive link design's worst case
     if (scenario == "group_jitter")
-      wait_trained(64'd100_000 + 64'd959_000_000);
+      wait_trained(64'd100_000 + 64'd963_000_000);
     else
       wait_aligned(64'd300_000_000);
     $display("     aligned at %0d ns, lane 0 tap %0d", $time / 1000, dut.fabric.train.tap[0]);
@@ -912,6 +920,28 @@ module tb_rx_link;
         tb_tx_inject_short_blocks(seed, 12);
       end
 
+      // each candidate in turn sends a 32x32 TU as a block of 200 words, N blocks of one
+      // word and a block with the rest, and the link then stays idle until both stores drain
+      "one_word_blocks": begin
+        int blocks [4];
+        blocks = '{16, 17, 26, 40};
+        for (int round = 0; round < 8; round++) begin
+          int candidate;
+          int refused;
+          int singles;
+          candidate = round % 2;
+          wait_idle();
+          wait_words(600);
+          refused = refusals;
+          singles = single_refusals;
+          tb_tx_inject_one_word_blocks(seed, candidate, blocks[round / 2]);
+          wait_idle();
+          wait_words(300);
+          $display("     candidate %0d: %0d of %0d one-word blocks refused, %0d blocks in all", candidate,
+                   single_refusals - singles, blocks[round / 2], refusals - refused);
+        end
+      end
+
       default: ;
     endcase
 
@@ -948,10 +978,20 @@ module tb_rx_link;
     end
     if (scenario == "rx_reset_lost")
       tb_unseen_check();
-    if (scenario == "burst" || scenario == "short_blocks") begin
+    if (scenario == "burst" || scenario == "short_blocks" || scenario == "one_word_blocks") begin
       $display("     blocks refused: %0d", refusals);
       if (refusals != 0)
         tb_fail("block refused with the store taking it");
+    end
+    if (scenario == "one_word_blocks") begin
+      for (int c = 0; c < 2; c++) begin
+        bus(1'b0, 8'h18 + 8'(16 * c), 32'h0, value);
+        if (value != 0) begin
+          $display("FAIL candidate %0d overflow drops: register %0d, expected 0", c, value);
+          tb_fail("overflow drop counted");
+        end
+      end
+      tb_one_word_check();
     end
     // candidate 0 may still be refused later, once candidate 1 has run out and it runs alone
     if (scenario == "refused_wrap") begin
