@@ -290,3 +290,18 @@ Findings during design
        full rate, every refusal reported) and single_overflow_onset (first
        refusal of 4x4 TUs 125.3 us into the burst, checked against 128 us
        within 10%)
+   * - D6
+     - A candidate sends a 200-word block and then one-word blocks right
+       behind it. Every block needs a record, and the long block keeps its
+       record until its words leave at the core-side rate, so a 16-record
+       queue refused 2 to 26 of 16 to 40 one-word blocks that fitted in the
+       store, and their TU left damaged.
+     - high
+     - A block is admitted on the store's room alone. Behind its 16-entry
+       queue each candidate keeps 512 records in one EBR, one for every
+       store word, so the queue cannot fill before the store. The receive
+       link takes 6 EBR instead of 4 and the image 178 of 208, which leaves
+       the 30 that the per-position quantization matrices need.
+     - receive link one_word_blocks, short_blocks and overflow_short (202
+       records held at the peak), and a simulation assertion on a push into
+       a full queue

@@ -265,17 +265,17 @@ with the inverted high half of the first payload word.
 The trailer word goes through the same CRC step as the payload. Its low half
 is the inverted CRC of the payload and the trailer flags, so a good block
 always leaves the register at the residue 0xC704DD7B, and the trailer is
-checked against that constant. The second stage compares the sequence number
-with E(c) as seq + ~last, which is seq - E(c) in one adder because E(c) is
-kept as the last admitted number, and it compares the room of both candidates
-before the header's candidate selects one.
+checked against that constant. The second stage tests the sequence number
+for equality with E(c) and forms the gap seq - E(c) beside the test, so no
+zero test follows the subtraction, and it compares the room of both
+candidates before the header's candidate selects one.
 
 Each candidate keeps the following tables in the check.
 
 ==============  =====  ========================================================
 Table           Bits   Content
 ==============  =====  ========================================================
-E(c)            1+16   expected sequence number, kept as the number of the last
+E(c)            1+16   expected sequence number, one more than that of the last
                        admitted header
 R(c)            1+3    restart epoch of the last header
 missed          1      a block was refused since the last admitted header
@@ -293,8 +293,7 @@ to 0 for a tag restart, before it releases any word of the block. A block
 that fails rule 6 passes its cut on to the next block of its candidate, or
 to a record without payload when the candidate's record queue is empty.
 
-Each candidate has a 512-word block store (two DP16KD, four for the link) used
-as a ring. Payload words are written to consecutive addresses as they
+Each candidate has a 512-word block store (two DP16KD) used as a ring. Payload words are written to consecutive addresses as they
 arrive, and at the trailer a good block moves the candidate's write pointer
 past them and becomes a record for the release side in the same cycle. A
 failed or abandoned block leaves the write pointer where it was, so the
@@ -311,8 +310,29 @@ Flags  Action of the release side before the record's payload
 11     cut and tag restart: as 10, then T(c) = 0
 =====  ==================================================================
 
-The record queue of each candidate holds 16 records. The release side reads
-the words of a record back to back. A word passes the
+Each candidate's record queue is a 16-entry distributed RAM in front of the
+head register, backed by a 512 x 20 block RAM (one DP16KD), so the link holds
+six DP16KD. A record is written into the small queue while the block RAM is
+empty and no refill is in flight, and into the block RAM otherwise. The
+block RAM refills the small queue a record a cycle through its read latch and
+output register, so a record pushed into a short queue reaches the head as
+fast as it would without the block RAM, and records leave in the order in
+which they were pushed.
+
+The queue never overflows, and a simulation assertion in the release side
+checks that no push finds the block RAM full. Every queued record with
+payload holds at least one store word, and those words lie between the read
+limit and the write pointer, which are at most 512 words apart. A record
+without payload is pushed only into an empty queue, so at most one is held.
+A candidate therefore holds at most 513 records. Records arrive at most one
+every three cycles (a block has a header, a payload word and a trailer), and
+leave the small queue at most one every two cycles. While the block RAM holds
+records it refills the small queue a record a cycle, so the small queue soon
+holds 13 or more records and keeps them, and the block RAM holds at most 500.
+The overflow_short case holds up to 202 records of one candidate, 187 of them
+in the block RAM.
+
+The release side reads the words of a record back to back. A word passes the
 store's read latch, the store's output register and the rule 7 register, and
 rule 7 writes into a 16-word output queue in front of the bridge. A stage
 holds while the stage after it is full, which only a lost report causes, and
@@ -336,8 +356,8 @@ Refused blocks
 
 The wire cannot be stopped, so a block that does not fit is refused (rule
 5). At its header a block of candidate c is refused when its length exceeds
-the room of c's store, or when 13 or more records are held in c's queue,
-which leaves room for the three that can be in flight. The room is the free
+the room of c's store. The record queue does not limit admission, because it
+holds a record for every block that the store can hold. The room is the free
 words plus the words of the block being read that are not yet read, because
 those leave ahead of the words that would overwrite them. It is registered
 from the write position of c (the write address of an open block of c) and
@@ -623,8 +643,8 @@ rx_reset_restart  transmitter restarted at full load, and rx_rst_n pulsed
 core_reset        core_rst_n pulsed at full load, counters cleared, read in
                   the first cycle after the reset, time measured
 overflow          candidate 0 bridge not ready for 4,000 words at full load
-overflow_short    the same with blocks of 1 to 4 words, which fill the record
-                  queue before the store
+overflow_short    the same with blocks of 1 to 4 words, which fill the
+                  record queue's block RAM
 retrain           retrain requested over the register bus, realignment count
 matched           every lane with the same skew, no jitter and a steady bit
                   period, then a retrain on bursts only, time measured
@@ -688,8 +708,8 @@ one_word_blocks   each candidate in turn sends a 32x32 TU as a block of 200
                   without the overrun check
                   (overflow), a good-CRC header of bad length counted as a
                   header error (header_length), a room without the credit
-                  of the block being read (burst) and a record limit of one
-                  held record (short_blocks)
+                  of the block being read (burst) and a record block RAM
+                  addressed as 16 entries (overflow_short)
 ================  ===========================================================
 
 ``make -C tests/rx_link full-length`` runs refused_wrap at the length of the
@@ -714,7 +734,11 @@ decisions that feed many registers are taken from registered flags: the
 sequencer state is one-hot, the move compares, the stage end, the end of the
 wait for a training word and the slot classification flag are registered, the
 counter store grants reads a cycle ahead, and the check applies its records a
-stage after the block outcomes.
+stage after the block outcomes. The record queue takes its room, direct-write
+and block RAM occupancy flags from registers, and counts the records that it
+holds in a claim pointer, so a pop only moves the head pointer and reaches no
+adder. The marker search registers each lane's slip unconditionally and
+applies the lane's hit a stage later.
 
 The training word count has no carry chain. The 0x5 and 0xA classes are
 registered beside the nibbles, each group of four lanes is registered as a
@@ -723,11 +747,9 @@ train_now is an OR of AND terms over the levels of the four groups. Groups 0
 and 1 hold the even lanes and groups 2 and 3 the odd ones, so during a fine
 stage the count of the half that is not searched is the pair level of its two
 groups and no lane is masked. Added on carry chains, the count held rx_sclk to
-149.99 and 154.25 MHz. With the store-side sequence state of the rx reset
-mend, seed 2 misses 160 MHz at 154.85 MHz, on a path from the check's block
-state through a carry chain into the register read select (6.46 ns, two
-thirds of it routing), and seed 1 meets it at 168.41 MHz.
-The store overrun flag is registered from the words held a cycle before,
+149.99 and 154.25 MHz. The sequence match is an equality test against E(c),
+because a zero test of the gap behind its subtraction held seed 2 to
+154.85 MHz. The store overrun flag is registered from the words held a cycle before,
 so its subtraction and compare stay out of the paths of the flag's users.
 
 Results
@@ -752,28 +774,29 @@ core reset alone to first payload word     665 us               1 ms
 matched lanes, retrain to first word       591 us               1 ms
 matched lanes with jitter, the same        591 us               1 ms
 counter read at the link's bus             9 to 10 core cycles
-rx_sclk out of context, seeds 1 and 2      168.41, 154.85 MHz   160 MHz
-core_clk out of context, seeds 1 and 2     234.85, 230.10 MHz   160 MHz
-LUT cells (TRELLIS_COMB)                   4,224                2,500 planned
-LUT4, CCU2C                                3,304, 285
-Flip-flops                                 3,495
-DP16KD                                     4                    4
+rx_sclk out of context, seeds 1 and 2      168.89, 172.65 MHz   160 MHz
+core_clk out of context, seeds 1 and 2     263.50, 260.15 MHz   160 MHz
+LUT cells (TRELLIS_COMB)                   4,466                2,500 planned
+LUT4, CCU2C                                3,404, 356
+Flip-flops                                 3,548
+DP16KD                                     6                    6 planned
 Distributed RAM (TRELLIS_DPR16X4)          58
 =========================================  ===================  ================
 
 =========================  ======  ======  ===  ======  =======
 Module                     LUT4    CCU2C   DPR  FF      Cells
 =========================  ======  ======  ===  ======  =======
-``rdoq_rx_train``          1,434   78      2    1,548   1,602
-``rdoq_rx_check``          765     72      0    667     909
-``rdoq_rx_release``, each  190     49      22   295     420
-``rdoq_rx_regs``           595     50      12   618     767
+``rdoq_rx_train``          1,457   74      2    1,540   1,617
+``rdoq_rx_check``          833     78      0    667     989
+``rdoq_rx_release``, each  255     77      22   347     541
+``rdoq_rx_regs``           582     46      12   618     746
 ``rdoq_rx_clock_monitor``  31      4       0    19      39
 =========================  ======  ======  ===  ======  =======
 
-The module figures come from a synthesis with the hierarchy kept, on the
-RTL of 68e3a16, before the reset split of the check. The unit is
-still 1.6 times the planned LUT count. The work that every lane does in every
+The module figures come from a synthesis with the hierarchy kept
+(``read_slang --keep-hierarchy``, ``synth_ecp5 -nowidelut -noflatten``) of
+the RTL that this page describes. The unit is 1.8 times the planned LUT
+count. The work that every lane does in every
 word takes about 830 LUT4 (the deskew select about 180, the bit slip select
 about 140, the marker search about 140 and the search state with its results
 about 370), and the CRC-8 and CRC-32 of a 64-bit word per cycle about 430. No

@@ -587,9 +587,9 @@ The matrices of HEVC give 254 distinct groups (6 of 4x4, 24 of 8x8, 96 of
 The engine's lanes split the shift by Q - 8 between the scale and a
 four-way select, which holds for scales below 2^15 only, so the change also
 restores a full shifter in each lane, about 480 LUTs an engine. The image
-holds 176 of the device's 208 EBR since the outbound FIFOs were halved
-(speed bridge design, Outbound depth), which leaves the 30 that the change
-needs and 2 more.
+holds 178 of the device's 208 EBR with the outbound FIFOs halved (speed
+bridge design, Outbound depth), which leaves exactly the 30 that the change
+needs.
 
 ==============================  ============
 Addition per engine             LUTs (est.)

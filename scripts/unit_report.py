@@ -12,7 +12,7 @@ PLAN = [
     (r"g_lane\[\d+\]\.tile_buffer\.", "Coefficient tile buffer", 2, 3000, 34, 0),
     (r"g_lane\[\d+\]\.level_buffer\.", "Level buffer and packer", 2, 2400, 34, 0),
     (r"g_lane\[\d+\]\.bridge\.", "Speed bridge", 2, 2400, 32, 0),
-    (r"rx_link\.", "LVDS receive link", 1, 2500, 4, 0),
+    (r"rx_link\.", "LVDS receive link", 1, 2500, 6, 0),
     (r"tx_link\.", "LVDS transmit link", 1, 2000, 4, 0),
     (r"trace\.", "Trace and SDRAM controller", 1, 3500, 8, 0),
     (r"host\.", "Host bridge and register bus", 1, 2500, 4, 0),

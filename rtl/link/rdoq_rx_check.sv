@@ -20,7 +20,7 @@ module rdoq_rx_check (
   // block records, one queue per candidate
   output logic [1:0]   record_push,
   output logic [19:0]  record,
-  input  logic [4:0]   records_held [2],
+  input  logic [1:0]   records_held,
 
   // counter events per candidate
   output logic [1:0]   count_accepted,
@@ -193,7 +193,7 @@ module rdoq_rx_check (
 
   // candidate state and block outcomes
   logic [1:0]  expected_valid;
-  logic [15:0] last_seq [2];
+  logic [15:0] expected_seq [2];
   logic [1:0]  epoch_valid;
   logic [2:0]  epoch [2];
   logic [1:0]  missed;
@@ -247,7 +247,6 @@ module rdoq_rx_check (
   logic c_missed;
   logic c_expected;
   logic c_store_fits;
-  logic c_records_fit;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -275,7 +274,6 @@ module rdoq_rx_check (
       c_missed <= 1'b0;
       c_expected <= 1'b0;
       c_store_fits <= 1'b0;
-      c_records_fit <= 1'b0;
     end else begin
       c_header <= 1'b0;
       c_payload <= 1'b0;
@@ -286,30 +284,20 @@ module rdoq_rx_check (
       c_word <= b_word;
 
       // Header comparisons against the candidate tables, which no header changes for two
-      // more cycles. E(c) is kept as the last admitted sequence number, so the gap to it
-      // is seq - last - 1, one adder with the last number inverted.
-      begin
-        logic [15:0] gap;
-        gap = b_word[47:32] + ~last_seq[b_word[31]];
-        c_seq_match <= gap == 16'd0;
-        c_seq_gap <= gap;
-      end
+      // more cycles. The match is an equality test of its own, so that no zero test
+      // follows the gap's subtraction.
+      c_seq_match <= b_word[47:32] == expected_seq[b_word[31]];
+      c_seq_gap <= b_word[47:32] - expected_seq[b_word[31]];
       // rule 2 and the parts of rule 3 that no trailer changes
       c_restart <= b_word[30] || epoch_valid[b_word[31]] && b_word[10:8] != epoch[b_word[31]];
       c_missed <= missed[b_word[31]];
       c_expected <= expected_valid[b_word[31]];
-      // Both candidates are compared and the header's candidate selects. Up to three
-      // records can be in flight beside the count (a trailer, its result and a push), so
-      // the 16-entry queue takes a block while at most 12 are held.
+      // both candidates are compared and the header's candidate selects
       begin
         logic [1:0] fits;
-        logic [1:0] record_fits;
-        for (int c = 0; c < 2; c++) begin
+        for (int c = 0; c < 2; c++)
           fits[c] = {1'b0, b_word[28:20]} <= store_room[c];
-          record_fits[c] = records_held[c] <= 5'd12;
-        end
         c_store_fits <= fits[b_word[31]];
-        c_records_fit <= record_fits[b_word[31]];
       end
       b_valid_1 <= b_valid;
       marker_good <= 1'b0;
@@ -396,8 +384,8 @@ module rdoq_rx_check (
     if (c_header && !header_restart && header_gap)
       missing_blocks <= header_missing;
 
-  // a block is refused when its words or its record would not fit
-  assign header_admit = c_store_fits && c_records_fit;
+  // a block is refused when its words would not fit
+  assign header_admit = c_store_fits;
 
   // Room per candidate: the free words plus the words of the block being read that are
   // not read yet, because those leave ahead of the words that would overwrite them. The
@@ -468,7 +456,7 @@ module rdoq_rx_check (
         block_store <= header_admit;
         write_address <= write_pointer[cand_c];
         prior_valid <= expected_valid[cand_c];
-        prior_seq <= last_seq[cand_c];
+        prior_seq <= expected_seq[cand_c];
         if (header_restart)
           error_known[cand_c] <= 1'b0;
         else if (header_gap) begin
@@ -524,8 +512,8 @@ module rdoq_rx_check (
   always_ff @(posedge clk or negedge store_rst_n)
     if (!store_rst_n) begin
       expected_valid <= '0;
-      last_seq[0] <= '0;
-      last_seq[1] <= '0;
+      expected_seq[0] <= '0;
+      expected_seq[1] <= '0;
       epoch_valid <= '0;
       epoch[0] <= '0;
       epoch[1] <= '0;
@@ -545,7 +533,7 @@ module rdoq_rx_check (
         missed[cand_c] <= !header_admit;
         if (header_admit) begin
           expected_valid[cand_c] <= 1'b1;
-          last_seq[cand_c] <= c_word[47:32];
+          expected_seq[cand_c] <= c_word[47:32] + 1'b1;
         end else begin
           add_cut[cand_c] = header_restart || header_gap;
           add_zero[cand_c] = header_restart;
@@ -556,7 +544,7 @@ module rdoq_rx_check (
       if (block_overrun) begin
         missed[block_cand] <= 1'b1;
         expected_valid[block_cand] <= prior_valid;
-        last_seq[block_cand] <= prior_seq;
+        expected_seq[block_cand] <= prior_seq;
         add_cut[block_cand] = block_cut;
         add_zero[block_cand] = block_zero;
       end
@@ -658,7 +646,7 @@ module rdoq_rx_check (
       end
 
       for (int c = 0; c < 2; c++) begin
-        queue_idle[c] <= records_held[c] == 0 && record_push == '0 && !take[c];
+        queue_idle[c] <= !records_held[c] && record_push == '0 && !take[c];
       end
 
       // A reset of the framing side abandons the open block and cuts both candidates once

@@ -115,7 +115,7 @@ module rdoq_rx_fabric #(
   logic [9:0]  read_limit [2];
   logic [1:0]  record_push;
   logic [19:0] record;
-  logic [4:0]  records_held [2];
+  logic [1:0]  records_held;
   logic [1:0]  count_accepted;
   logic [1:0]  count_header_error;
   logic [1:0]  count_crc_error;
@@ -170,7 +170,7 @@ module rdoq_rx_fabric #(
       .store_data(store_data),
       .record_push(record_push[c]),
       .record(record),
-      .record_count(records_held[c]),
+      .records_held(records_held[c]),
       .read_position(read_position[c]),
       .read_limit(read_limit[c]),
       .out_valid(out_valid[c]),

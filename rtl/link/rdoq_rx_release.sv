@@ -9,7 +9,7 @@ module rdoq_rx_release (
   // payload flag, last offset, first TU offset and two flags: cut, or cut and tag restart
   input  logic         record_push,
   input  logic [19:0]  record,
-  output logic [4:0]   record_count,
+  output logic         records_held,
 
   // words read from the store, and the end of the last block taken for reading, with a
   // wrap bit
@@ -29,42 +29,110 @@ module rdoq_rx_release (
 
   import rdoq_pkg::*;
 
-  // record queue, with the record at its head read out into a register
+  // Record queue. A record goes into the 16-entry queue in front of the head while the
+  // block RAM behind it is empty and no refill is in flight, and into the block RAM
+  // otherwise. The block RAM refills the queue a record a cycle, so a record pushed into a
+  // short queue reaches the head as fast as with the small queue alone.
   logic [19:0] queue [16];
   logic [19:0] head;
   logic head_ready;
-  logic [3:0] queue_head;
-  logic [3:0] queue_tail;
-  logic [4:0] queue_count;
+  logic [4:0] queue_head;
+  logic [4:0] queue_tail;
+  logic [4:0] queue_claim;
+  logic [4:0] queue_claimed;
   logic queue_pop;
+  logic queue_room;
+  logic queue_direct;
+  logic queue_write;
+  logic [19:0] queue_data;
+
+  logic [8:0] spill_write;
+  logic [8:0] spill_read;
+  logic [9:0] spill_count;
+  logic spill_held;
+  logic spill_next;
+  logic spill_push;
+  logic spill_fetch;
+  logic [1:0] fetch_stage;
+  logic [19:0] spill_data;
+
+  // queue_claim counts the entries and the refills in flight, so a pop moves a pointer
+  // only. The room and direct flags are registered from pointers a cycle old, which
+  // leaves a place for the claim that can come meanwhile.
+  assign queue_claimed = queue_claim - queue_head;
+  assign spill_push = record_push && !queue_direct;
+  assign spill_fetch = spill_held && queue_room;
+  assign spill_next = spill_push || spill_count > 10'd1 || spill_count == 10'd1 && !spill_fetch;
+
+  // the read latch and output register, two cycles from read to queue
+  sram_1r1w #(.DEPTH(512), .WIDTH(20), .OUTPUT_REGISTER(1'b1)) spill (
+    .clk(clk),
+    .we(spill_push),
+    .waddr(spill_write),
+    .wdata(record),
+    .re(spill_fetch),
+    .raddr(spill_read),
+    .oce(1'b1),
+    .rdata(spill_data)
+  );
+
+  assign queue_write = record_push && queue_direct || fetch_stage[1];
+  assign queue_data = fetch_stage[1] ? spill_data : record;
 
   always_ff @(posedge clk)
-    if (record_push)
-      queue[queue_tail] <= record;
+    if (queue_write)
+      queue[queue_tail[3:0]] <= queue_data;
 
   always_ff @(posedge clk)
-    head <= queue[queue_head];
+    head <= queue[queue_head[3:0]];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       head_ready <= 1'b0;
     else
-      head_ready <= queue_count != 0 && !queue_pop;
+      head_ready <= queue_tail != queue_head && !queue_pop;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       queue_head <= '0;
       queue_tail <= '0;
-      queue_count <= '0;
+      queue_claim <= '0;
+      queue_room <= 1'b1;
+      queue_direct <= 1'b1;
+      spill_write <= '0;
+      spill_read <= '0;
+      spill_count <= '0;
+      spill_held <= 1'b0;
+      fetch_stage <= '0;
     end else begin
-      if (record_push)
+      if (queue_write)
         queue_tail <= queue_tail + 1'b1;
       if (queue_pop)
         queue_head <= queue_head + 1'b1;
-      queue_count <= queue_count + 5'(record_push) - 5'(queue_pop);
+      if (record_push && queue_direct || spill_fetch)
+        queue_claim <= queue_claim + 1'b1;
+      queue_room <= queue_claimed <= 5'd14;
+      queue_direct <= queue_claimed <= 5'd14 && !spill_next && !spill_fetch && !fetch_stage[0];
+
+      if (spill_push)
+        spill_write <= spill_write + 1'b1;
+      if (spill_fetch)
+        spill_read <= spill_read + 1'b1;
+      spill_count <= spill_count + 10'(spill_push) - 10'(spill_fetch);
+      spill_held <= spill_next;
+      fetch_stage <= {fetch_stage[0], spill_fetch};
     end
 
-  assign record_count = queue_count;
+  assign records_held = queue_claim != queue_head || spill_held;
+
+`ifndef SYNTHESIS
+  // Every queued payload record holds a store word between the read limit and the write
+  // pointer, and a record without payload enters only an empty queue, so a push never
+  // finds the block RAM full.
+  always_ff @(posedge clk)
+    if (rst_n && spill_push && spill_count == 10'd512)
+      $error("rdoq_rx_release: record pushed into a full queue");
+`endif
 
   // Block store, a ring of 512 words that admitted blocks fill in order. Its read latch
   // and output register are the first two pipeline stages, because the latch alone has

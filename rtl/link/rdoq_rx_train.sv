@@ -180,10 +180,10 @@ module rdoq_rx_train #(
       s = nibble[i][0] ? 2'd0 : nibble[i][1] ? 2'd1 : nibble[i][2] ? 2'd2 : 2'd3;
       hit = train_recent && zero_1[i] && lead_valid[i] && nibble[i] != 4'h0 && s == lead_slip[i];
       lane_hit[i] <= hit;
-      lane_slip_found[i] <= hit ? lead_slip[i] : 2'd0;
+      lane_slip_found[i] <= lead_slip[i];
+      marker_slip[i] <= lane_hit[i] ? lane_slip_found[i] : 2'd0;
     end
     marker_hit <= lane_hit;
-    marker_slip <= lane_slip_found;
     marker_any <= |lane_hit;
   end
 

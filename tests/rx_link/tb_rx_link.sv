@@ -243,7 +243,8 @@ module tb_rx_link;
   always @(posedge rx_sclk) begin
     if (dut.fabric.candidate[0].release_unit.out_count > 16 || dut.fabric.candidate[1].release_unit.out_count > 16)
       tb_fail("output queue overflow");
-    if (dut.fabric.candidate[0].release_unit.queue_count > 16 || dut.fabric.candidate[1].release_unit.queue_count > 16)
+    if (5'(dut.fabric.candidate[0].release_unit.queue_tail - dut.fabric.candidate[0].release_unit.queue_head) > 16 ||
+        5'(dut.fabric.candidate[1].release_unit.queue_tail - dut.fabric.candidate[1].release_unit.queue_head) > 16)
       tb_fail("record queue overflow");
   end
 

@@ -285,7 +285,7 @@ module tb_top;
   always @(posedge dut.rx_sclk)
     for (int c = 0; c < 2; c++)
       if (dut.rx_link.fabric.check.count_accepted[c])
-        tb_accepted(c, int'(dut.rx_link.fabric.check.epoch[c]), int'(dut.rx_link.fabric.check.last_seq[c]));
+        tb_accepted(c, int'(dut.rx_link.fabric.check.epoch[c]), int'(16'(dut.rx_link.fabric.check.expected_seq[c] - 1'b1)));
 `endif
 
   // result records handed to the outbound bridges, which a transmit restart can flush
