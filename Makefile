@@ -55,7 +55,7 @@ coverage:
 # dates, so that a build folder kept across checkouts is reused and a source
 # edited during a run is not missed
 SYNTH_INPUTS := flow/full/synth.tcl flow/yosys/carry.tcl flow/yosys/carry_map.v flow/yosys/clock_gate.tcl \
-  flow/yosys/clock_gate_to_enable.cc flow/yosys/ccu2c_bb.v flow/yosys/trellis_ff_bb.v scripts/carry_ends.py \
+  flow/yosys/clock_gate_to_enable.cc flow/yosys/ccu2c_bb.v flow/yosys/trellis_bb.v scripts/carry_ends.py \
   scripts/unit_report.py scripts/check_index_signs.py scripts/check_pad_groups.py \
   $(SYNTH_RTL)
 
@@ -72,7 +72,7 @@ $(FULL)/rdoq_top.json: $(FULL)/inputs.sha256
 	# a narrow signed index reads differently in synthesis and in Verilator
 	TMPDIR=/tmp python3 scripts/check_index_signs.py --top rdoq_top --keep-hierarchy --allow-use-before-declare \
 	  -D SYNTHESIS $(INCLUDES) -v $$(yosys-config --datdir)/ecp5/cells_bb.v -v $(FULL)/dp16kd.v \
-	  -v flow/yosys/ccu2c_bb.v -v flow/yosys/trellis_ff_bb.v $(SYNTH_RTL) || { rm -f $@; exit 1; }
+	  -v flow/yosys/ccu2c_bb.v -v flow/yosys/trellis_bb.v $(SYNTH_RTL) || { rm -f $@; exit 1; }
 
 synth: $(FULL)/rdoq_top.json
 

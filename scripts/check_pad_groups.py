@@ -3,7 +3,7 @@ import argparse
 import json
 import sys
 
-# Each USB pad group must load its pin enables and its registers from flops of its own. Synthesis merges flops
+# Each USB pad group must load its pin release flops and its registers from flops of its own. Synthesis merges flops
 # of equal inputs, and a flop shared by two groups sits far from the pins of at least one of them.
 GROUPS = ["host.usb.near.", "host.usb.left.", "host.usb.right."]
 FAR_GROUPS = ["host.usb.left.", "host.usb.right."]
@@ -56,13 +56,13 @@ def main():
     fan_in = {}
     for group in GROUPS:
         flops = [name for name, cell in cells.items() if name.startswith(group) and cell["type"] == "TRELLIS_FF"]
-        enables = [name for name in flops if name.startswith(group + "pin_enable.")]
+        enables = [name for name in flops if ".release_flops." in name[len(group) - 1:]]
         if not flops or not enables:
-            print(f"FAIL {group} has no flops or no pin enable flops in the netlist")
+            print(f"FAIL {group} has no flops or no pin release flops in the netlist")
             failures += 1
             continue
 
-        # pin enables from the group's own registers
+        # pin release flops from the group's own registers
         for name in enables:
             outside = sorted(flop for flop in source_flops(cells, driver, cells[name]["connections"]["DI"])
                              if not flop.startswith(group))
@@ -75,13 +75,39 @@ def main():
             for port in ("DI", "CE"):
                 bits.extend(cells[name]["connections"].get(port, []))
         fan_in[group] = {flop for flop in source_flops(cells, driver, bits) if not flop.startswith(group)}
-        print(f"{group} {len(flops)} flops, {len(enables)} pin enables, {len(fan_in[group])} flops feeding them")
+        print(f"{group} {len(flops)} flops, {len(enables)} pin release flops, {len(fan_in[group])} flops feeding them")
 
     # the far groups receive through hops of their own
     shared = sorted(fan_in.get(FAR_GROUPS[0], set()) & fan_in.get(FAR_GROUPS[1], set()))
     for name in shared:
         print(f"FAIL {name} feeds both far pad groups")
     failures += len(shared)
+
+    # Every bidirectional pin takes its T input straight from a flop of its own, since nextpnr puts an
+    # inverting LUT on the enable of an inferred tristate buffer, and that LUT lengthens the enable path.
+    pins = [(name, cell) for name, cell in cells.items() if cell["type"] == "TRELLIS_IO"
+            and any(isinstance(bit, int) for bit in cell["connections"].get("T", []))]
+    tbufs = [name for name, cell in cells.items() if cell["type"] == "$_TBUF_"]
+    for name in tbufs:
+        print(f"FAIL {name} is an inferred tristate buffer, whose enable nextpnr inverts in a LUT")
+    failures += len(tbufs)
+    t_flops = {}
+    for name, cell in pins:
+        bit = cell["connections"]["T"][0]
+        flop = driver.get(bit)
+        if flop is None or cells[flop]["type"] != "TRELLIS_FF":
+            print(f"FAIL {name} takes T from {flop} ({cells[flop]['type'] if flop else 'no driver'}), not a flop")
+            failures += 1
+        else:
+            t_flops.setdefault(flop, []).append(name)
+    for flop, users in sorted(t_flops.items()):
+        if len(users) > 1:
+            print(f"FAIL {flop} drives T of {len(users)} pins")
+            failures += 1
+    if not pins:
+        print("FAIL no bidirectional pin with a T input in the netlist")
+        failures += 1
+    print(f"{len(pins)} bidirectional pins, {len(t_flops)} flops on their T inputs")
 
     print("pad groups:", "FAILED" if failures else "ok")
     return 1 if failures else 0

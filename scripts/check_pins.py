@@ -336,14 +336,17 @@ def io_registers_json(path, top):
             if isinstance(bit, int):
                 bit_names[bit] = f"{name}[{offset + index}]" if vector else name
 
-    # nets one tristate buffer away from a pin count as the pin
+    # nets one tristate buffer or I/O cell away from a pin count as the pin
     pin_of = dict(bit_names)
+    sides = {"$_TBUF_": ("Y", ("A", "E")), "TRELLIS_IO": ("B", ("I", "T", "O"))}
     for cell in module["cells"].values():
-        if cell["type"] == "$_TBUF_":
-            pad = cell["connections"]["Y"][0]
-            if pad in bit_names:
-                for port in ("A", "E"):
-                    net = cell["connections"][port][0]
+        pad_port, inner = sides.get(cell["type"], (None, ()))
+        if pad_port is None or not cell["connections"].get(pad_port):
+            continue
+        pad = cell["connections"][pad_port][0]
+        if pad in bit_names:
+            for port in inner:
+                for net in cell["connections"].get(port, [])[:1]:
                     if isinstance(net, int):
                         pin_of.setdefault(net, bit_names[pad])
 

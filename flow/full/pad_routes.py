@@ -82,11 +82,12 @@ with open(report, "w") as out:
             shown = f"{delay:8.2f}" if delay is not None else f"{'-':>8}"
             out.write(f"{pad:14} {kind:9} {flop:60} {shown} {limit:6.2f}  {'met' if ok else 'FAILED'}\n")
 
-    # Output enables: the enable flop, nextpnr's tristate inverter and the
-    # pin's T input, with the clock-to-out and LUT delays that this nextpnr's
-    # path reports give, against the I/O budget's turn-on and turn-off times
-    # less the whole t_out of the pin.
-    out.write(f"{'pin':14} {'enable flop':69} {'path ns':>8} {'limit':>6}  result\n")
+    # Output enables: the release flop and the route to the pin's T input, with
+    # the clock-to-out delay that this nextpnr's path reports give, against the
+    # I/O budget's turn-on and turn-off times less the whole t_out of the pin.
+    # A pin whose T comes through a LUT (an inferred tristate buffer, which
+    # nextpnr inverts) adds that LUT and its input route.
+    out.write(f"{'pin':14} {'release flop':69} {'path ns':>8} {'limit':>6}  result\n")
     for name, cell in sorted(as_dict(ctx.cells).items()):
         if cell.type != "TRELLIS_IO":
             continue
@@ -98,16 +99,19 @@ with open(report, "w") as out:
             continue
         limit = ENABLE_LIMITS[pin.split("[")[0]]
         enable = ports["T"].net
-        inverter = enable.driver.cell
-        path, flop = None, "no enable flop"
-        if inverter is not None and inverter.type == "TRELLIS_COMB":
-            inputs = [(port_name, port) for port_name, port in as_dict(inverter.ports).items()
+        driver = enable.driver.cell
+        path, flop = None, "no release flop"
+        last = route_ns(enable, name, "T")
+        if driver is not None and driver.type == "TRELLIS_FF" and last is not None:
+            flop = driver.name
+            path = CLOCK_TO_OUT + last
+        elif driver is not None and driver.type == "TRELLIS_COMB":
+            inputs = [(port_name, port) for port_name, port in as_dict(driver.ports).items()
                       if port_name in ("A", "B", "C", "D") and port.net is not None]
             if len(inputs) == 1 and inputs[0][1].net.driver.cell is not None and \
                     inputs[0][1].net.driver.cell.type == "TRELLIS_FF":
-                flop = inputs[0][1].net.driver.cell.name
-                first = route_ns(inputs[0][1].net, inverter.name, inputs[0][0])
-                last = route_ns(enable, name, "T")
+                flop = inputs[0][1].net.driver.cell.name + " (through a LUT)"
+                first = route_ns(inputs[0][1].net, driver.name, inputs[0][0])
                 if first is not None and last is not None:
                     path = CLOCK_TO_OUT + first + LUT_DELAY + last
         ok = path is not None and path <= limit

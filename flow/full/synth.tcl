@@ -15,7 +15,7 @@ set handle [open $out/dp16kd.v w]
 puts $handle $dp16kd
 close $handle
 
-read_slang --top rdoq_top --keep-hierarchy --allow-use-before-declare -D SYNTHESIS {*}$includes -v $library/cells_bb.v -v $out/dp16kd.v -v flow/yosys/ccu2c_bb.v -v flow/yosys/trellis_ff_bb.v {*}$sources
+read_slang --top rdoq_top --keep-hierarchy --allow-use-before-declare -D SYNTHESIS {*}$includes -v $library/cells_bb.v -v $out/dp16kd.v -v flow/yosys/ccu2c_bb.v -v flow/yosys/trellis_bb.v {*}$sources
 hierarchy -check -top rdoq_top
 
 # clock gates become enables before anything else touches them

@@ -18,7 +18,7 @@ set handle [open $out/dp16kd.v w]
 puts $handle $dp16kd
 close $handle
 
-read_slang --top $top -D SYNTHESIS {*}$includes -v $library/cells_bb.v -v $out/dp16kd.v -v [file join [file dirname [info script]] .. yosys ccu2c_bb.v] -v [file join [file dirname [info script]] .. yosys trellis_ff_bb.v] {*}$sources
+read_slang --top $top -D SYNTHESIS {*}$includes -v $library/cells_bb.v -v $out/dp16kd.v -v [file join [file dirname [info script]] .. yosys ccu2c_bb.v] -v [file join [file dirname [info script]] .. yosys trellis_bb.v] {*}$sources
 hierarchy -check -top $top
 
 synth_ecp5_carry -nowidelut -top $top

@@ -1,6 +1,7 @@
 module rdoq_flop_bank #(
   parameter int COPIES = 2,
-  parameter bit RESET = 1'b1
+  parameter bit RESET = 1'b1,
+  parameter bit RESET_VALUE = 1'b0
 ) (
   input  logic              clk,
   input  logic              reset,
@@ -12,7 +13,7 @@ module rdoq_flop_bank #(
   if (RESET) begin : g_reset
     always_ff @(posedge clk or posedge reset) begin
       if (reset)
-        q <= '0;
+        q <= {COPIES{RESET_VALUE}};
       else
         q <= d;
     end

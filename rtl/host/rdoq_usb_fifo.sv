@@ -112,7 +112,7 @@ module rdoq_usb_fifo #(
   );
 
   // control part and bits 31:24
-  logic command_drive, near_drive, near_pad_drive, received, freed, order_seen;
+  logic command_drive, near_drive, received, freed, order_seen;
   logic [IW-1:0] command_index, near_index;
   logic [7:0] near_received;
 
@@ -124,15 +124,13 @@ module rdoq_usb_fifo #(
     .received, .freed, .order_error(order_seen)
   );
 
-  rdoq_usb_pads #(.WIDTH(8), .SLOTS(SLOTS)) near (
+  rdoq_usb_pads #(.WIDTH(8), .SLOTS(SLOTS), .BYTE_ENABLES(1'b1)) near (
     .clk, .arst_n,
-    .usb_data(usb_data[31:24]), .drive(near_pad_drive),
+    .usb_data(usb_data[31:24]), .usb_be,
     .command_drive(near_drive), .command_index(near_index),
     .feed_reset_n(top_reset_n), .feed_load(top_load), .feed_data(top_data),
     .received(near_received)
   );
-
-  assign usb_be = near_pad_drive ? 4'b1111 : 'z;
 
   // far pad groups
   logic left_drive, right_drive;
@@ -152,7 +150,7 @@ module rdoq_usb_fifo #(
   // bitstream database, so its registers stay in the fabric
   rdoq_usb_pads #(.WIDTH(10), .SLOTS(SLOTS), .FABRIC_BITS(10'b10_0000_0000)) left (
     .clk, .arst_n,
-    .usb_data(usb_data[9:0]), .drive(),
+    .usb_data(usb_data[9:0]), .usb_be(),
     .command_drive(left_drive), .command_index(left_index),
     .feed_reset_n(left_reset_n), .feed_load(left_load), .feed_data(left_data),
     .received(left_received)
@@ -160,7 +158,7 @@ module rdoq_usb_fifo #(
 
   rdoq_usb_pads #(.WIDTH(14), .SLOTS(SLOTS)) right (
     .clk, .arst_n,
-    .usb_data(usb_data[23:10]), .drive(),
+    .usb_data(usb_data[23:10]), .usb_be(),
     .command_drive(right_drive), .command_index(right_index),
     .feed_reset_n(right_reset_n), .feed_load(right_load), .feed_data(right_data),
     .received(right_received)

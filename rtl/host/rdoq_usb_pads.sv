@@ -2,13 +2,15 @@ module rdoq_usb_pads #(
   parameter int WIDTH = 10,
   parameter int SLOTS = 16,
   parameter logic [WIDTH-1:0] FABRIC_BITS = '0,
+  // the group that also drives the byte enables, high in every written word
+  parameter bit BYTE_ENABLES = 1'b0,
   localparam int IW = $clog2(SLOTS)
 ) (
   input  logic             clk,
   input  logic             arst_n,
 
   inout  wire  [WIDTH-1:0] usb_data,
-  output logic             drive,
+  inout  wire  [3:0]       usb_be,
 
   // word to present, from the control part
   input  logic             command_drive,
@@ -58,7 +60,7 @@ module rdoq_usb_pads #(
   // pad registers
   // A bit set in FABRIC_BITS keeps both of its registers in the fabric, for a
   // pin whose I/O logic ecppack cannot configure.
-  logic [WIDTH-1:0] data_in, data_out, next_out;
+  logic [WIDTH-1:0] data_in, data_out, next_out, pin_in;
 
   assign next_out = slots[present_index];
 
@@ -67,7 +69,7 @@ module rdoq_usb_pads #(
       logic captured, presented;
 
       always_ff @(posedge clk) begin
-        captured <= usb_data[i];
+        captured <= pin_in[i];
         presented <= next_out[i];
       end
 
@@ -78,7 +80,7 @@ module rdoq_usb_pads #(
       (* syn_useioff *) logic presented;
 
       always_ff @(posedge clk) begin
-        captured <= usb_data[i];
+        captured <= pin_in[i];
         presented <= next_out[i];
       end
 
@@ -91,32 +93,38 @@ module rdoq_usb_pads #(
     received <= data_in;
   end
 
-  // The enable takes the domain reset itself, so the bus is released even
-  // while reset_n, which follows it, has not changed, and is held until
-  // reset_n rises.
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n)
-      drive <= 1'b0;
-    else if (!reset_n)
-      drive <= 1'b0;
-    else
-      drive <= present_drive;
-  end
+  // Each pin has a release flop of its own. The flops take the domain reset
+  // itself, so the bus is released even while reset_n, which follows it, has
+  // not changed, and stay released until reset_n rises.
+  logic release_next;
+  logic [WIDTH-1:0] pin_released;
 
-  // each pin has an enable flop of its own, which follows drive exactly
-  logic [WIDTH-1:0] pin_drive;
+  assign release_next = !(reset_n && present_drive);
 
-  rdoq_flop_bank #(.COPIES(WIDTH)) pin_enable (.clk, .reset(!arst_n), .d({WIDTH{reset_n && present_drive}}), .q(pin_drive));
+  rdoq_tristate_pads #(.WIDTH(WIDTH)) pins (
+    .clk, .reset(!arst_n), .release_next({WIDTH{release_next}}), .data_out, .data_in(pin_in),
+    .released(pin_released), .pad(usb_data)
+  );
 
-  for (genvar i = 0; i < WIDTH; i++) begin : g_pin
-    assign usb_data[i] = pin_drive[i] ? data_out[i] : 1'bz;
+  // the byte enables follow the data pins of this group
+  logic [3:0] be_released;
+
+  if (BYTE_ENABLES) begin : g_be
+    rdoq_tristate_pads #(.WIDTH(4)) be_pins (
+      .clk, .reset(!arst_n), .release_next({4{release_next}}), .data_out(4'b1111), .data_in(),
+      .released(be_released), .pad(usb_be)
+    );
+  end else begin : g_no_be
+    assign be_released = '1;
   end
 
 `ifndef SYNTHESIS
   // not checked at time 0, where Verilator runs this block once on power-up values
   always_ff @(posedge clk) begin
-    if ($time != 0 && reset_n && pin_drive != {WIDTH{drive}})
-      $error("rdoq_usb_pads: a pin enable differs from the group's enable");
+    if ($time != 0 && pin_released != {WIDTH{pin_released[0]}})
+      $error("rdoq_usb_pads: the release flops of a group differ");
+    if ($time != 0 && BYTE_ENABLES && be_released != {4{pin_released[0]}})
+      $error("rdoq_usb_pads: a byte enable differs from the group's data pins");
   end
 `endif
 

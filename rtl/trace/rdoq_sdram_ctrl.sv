@@ -431,7 +431,7 @@ module rdoq_sdram_ctrl #(
   (* syn_useioff *) logic dqm_pad;
   (* syn_useioff *) logic [31:0] dq_out;
   logic pad_reset;
-  logic [31:0] dq_drive;
+  logic [31:0] dq_pin;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -454,33 +454,32 @@ module rdoq_sdram_ctrl #(
     end
   end
 
-  // Data enables, one register a pin placed beside it. The bus is driven from
-  // the cycle before WRITE, in which the plan of the write is made and no
-  // command goes out, so the enable's path to the pins has a whole cycle
-  // more than the first data word. The last read word was captured at least
-  // two cycles earlier.
-  rdoq_flop_bank #(.COPIES(32)) dq_enable (.clk, .reset(pad_reset), .d({32{drive || plan && next_write}}), .q(dq_drive));
-
   assign {sdram_ras_n, sdram_cas_n, sdram_we_n} = command_pad;
   assign sdram_a = address_pad;
   assign sdram_ba = bank_pad;
   assign sdram_dqm = dqm_pad;
 
-  // the data register loads in every cycle, since the output enable decides
+  // the data register loads in every cycle, since the release flops decide
   // whether a word reaches the bus, and so the take drives no enable here
   always_ff @(posedge clk)
     dq_out <= wr_data;
 
-  for (genvar i = 0; i < 32; i++) begin : g_dq
-    assign sdram_dq[i] = dq_drive[i] ? dq_out[i] : 1'bz;
-  end
+  // Data pins, each with a release flop of its own. The bus is driven from
+  // the cycle before WRITE, in which the plan of the write is made and no
+  // command goes out, so the release's path to the pins has a whole cycle
+  // more than the first data word. The last read word was captured at least
+  // two cycles earlier.
+  rdoq_tristate_pads #(.WIDTH(32)) dq_pins (
+    .clk, .reset(pad_reset), .release_next({32{!(drive || plan && next_write)}}), .data_out(dq_out),
+    .data_in(dq_pin), .released(), .pad(sdram_dq)
+  );
 
   // read capture on the falling edge, where the data eye of the shifted sdram clock sits
   (* syn_useioff *) logic [31:0] dq_fall;
   logic [31:0] dq_in;
 
   always_ff @(negedge clk)
-    dq_fall <= sdram_dq;
+    dq_fall <= dq_pin;
 
   always_ff @(posedge clk)
     dq_in <= dq_fall;

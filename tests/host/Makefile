@@ -2,7 +2,8 @@ ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/top/tests/host
 
 SOURCES := $(ROOT)/rtl/common/rdoq_pkg.sv $(ROOT)/rtl/common/cdc_sync.sv $(ROOT)/rtl/common/cdc_sync_reset.sv \
-  $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/rdoq_flop_bank.sv $(ROOT)/rtl/mem/sram_1r1w_2clk.sv \
+  $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/rdoq_flop_bank.sv $(ROOT)/rtl/common/rdoq_tristate_pads.sv \
+  $(ROOT)/rtl/mem/sram_1r1w_2clk.sv \
   $(ROOT)/rtl/bridge/cdc_reset_handshake.sv $(ROOT)/rtl/bridge/cdc_fifo_bank.sv $(ROOT)/rtl/bridge/cdc_fifo.sv \
   $(wildcard $(ROOT)/rtl/host/*.sv)
 # An asynchronous reset that is low from time 0 acts in Verilator only with

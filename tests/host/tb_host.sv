@@ -183,14 +183,18 @@ module tb_host;
   // it is asserted, with or without clk_usb
   int strobe_errors = 0;
 
+  // a pin of a group is driven while its release flop is low
+  wire [3:0] pins_driven = {~&dut.usb.near.be_released, ~&dut.usb.near.pin_released, ~&dut.usb.left.pin_released,
+                            ~&dut.usb.right.pin_released};
+
   always begin
     wait (!usb_rst_n);
     #1;
     while (!usb_rst_n) begin
-      if (!usb_wr_n || !usb_rd_n || !usb_oe_n || dut.usb.near.drive || dut.usb.left.drive || dut.usb.right.drive) begin
+      if (!usb_wr_n || !usb_rd_n || !usb_oe_n || |pins_driven) begin
         if (strobe_errors < 3)
-          $display("FAIL usb strobes in reset at %0t: wr_n %b rd_n %b oe_n %b, drive %b%b%b", $time, usb_wr_n, usb_rd_n,
-                   usb_oe_n, dut.usb.near.drive, dut.usb.left.drive, dut.usb.right.drive);
+          $display("FAIL usb strobes in reset at %0t: wr_n %b rd_n %b oe_n %b, driven (be, near, left, right) %b", $time,
+                   usb_wr_n, usb_rd_n, usb_oe_n, pins_driven);
         strobe_errors++;
       end
       #1;
@@ -272,8 +276,8 @@ module tb_host;
     end
     usb_clock_on = 0;
     #3 usb_rst_n = 0;
-    #1 $display("  clock stop in a %s: wr_n %b rd_n %b oe_n %b, drive %b%b%b 1 ns into the reset", kind, usb_wr_n,
-                usb_rd_n, usb_oe_n, dut.usb.near.drive, dut.usb.left.drive, dut.usb.right.drive);
+    #1 $display("  clock stop in a %s: wr_n %b rd_n %b oe_n %b, driven (be, near, left, right) %b 1 ns into the reset",
+                kind, usb_wr_n, usb_rd_n, usb_oe_n, pins_driven);
     #999 usb_clock_on = 1;
     repeat (20) @(posedge clk_usb);
     usb_rst_n = 1;

@@ -21,8 +21,8 @@ PAD_ROUTES = ROOT / "flow" / "full" / "pad_routes.py"
 FLOORPLAN = Path(__file__).resolve().parent / "probe_floorplan.py"
 # the route limits of usb_data[9] in the I/O budget
 PAD_LIMITS = (1.3, 2.5)
-# the pad group's enable flops, in the view and with the cell declaration of the full image's synthesis
-FLOPS = f"{ROOT / 'rtl' / 'common' / 'fpga' / 'rdoq_flop_bank.sv'} -v {ROOT / 'flow' / 'yosys' / 'trellis_ff_bb.v'}"
+# the pad group's release flops and I/O cells, in the view and with the cell declaration of the full image's synthesis
+FLOPS = f"{ROOT / 'rtl' / 'common' / 'fpga' / 'rdoq_flop_bank.sv'} {ROOT / 'rtl' / 'common' / 'fpga' / 'rdoq_tristate_pads.sv'} -v {ROOT / 'flow' / 'yosys' / 'trellis_bb.v'}"
 # the probe's enable path against a limit that any route meets
 ENABLE_LIMIT = 20.0
 

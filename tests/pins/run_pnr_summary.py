@@ -10,8 +10,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 SUMMARY = ROOT / "scripts" / "pnr_summary.py"
 PADS = Path("rtl/host/rdoq_usb_pads.sv")
-# the pad group's enable flops, in the view and with the cell declaration of the full image's synthesis
-FLOPS = "rtl/common/fpga/rdoq_flop_bank.sv -v flow/yosys/trellis_ff_bb.v"
+# the pad group's release flops and I/O cells, in the view and with the cell declaration of the full image's synthesis
+FLOPS = "rtl/common/fpga/rdoq_flop_bank.sv rtl/common/fpga/rdoq_tristate_pads.sv -v flow/yosys/trellis_bb.v"
 PROBE = Path("tests/cases/pins/usb_pads_probe.sv")
 LPF = Path("tests/cases/pins/usb_pads_probe.lpf")
 POST_ROUTE = Path("flow/full/post_route.py")

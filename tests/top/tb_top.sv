@@ -213,7 +213,9 @@ module tb_top;
   wire usb_driving = 1'b0;
 `else
   wire usb_in_reset = !dut.resets.usb_arst_n || !dut.usb_rst_n;
-  wire usb_driving = dut.host.usb.near.drive || dut.host.usb.left.drive || dut.host.usb.right.drive;
+  // a pin is driven while its release flop is low
+  wire usb_driving = ~&dut.host.usb.near.pin_released || ~&dut.host.usb.near.be_released ||
+                     ~&dut.host.usb.left.pin_released || ~&dut.host.usb.right.pin_released;
 `endif
 
   always @(posedge usb_clk) begin

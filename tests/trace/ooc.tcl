@@ -13,7 +13,7 @@ set handle [open $out/dp16kd.v w]
 puts $handle $dp16kd
 close $handle
 
-read_slang --top rdoq_trace -D SYNTHESIS -v $library/cells_bb.v -v $out/dp16kd.v -v [file join [file dirname [info script]] .. .. flow yosys trellis_ff_bb.v] {*}$sources
+read_slang --top rdoq_trace -D SYNTHESIS -v $library/cells_bb.v -v $out/dp16kd.v -v [file join [file dirname [info script]] .. .. flow yosys trellis_bb.v] {*}$sources
 hierarchy -check -top rdoq_trace
 
 # without pads the data bus tristate has nowhere to go, so it becomes a plain

@@ -1,6 +1,7 @@
 module rdoq_flop_bank #(
   parameter int COPIES = 2,
-  parameter bit RESET = 1'b1
+  parameter bit RESET = 1'b1,
+  parameter bit RESET_VALUE = 1'b0
 ) (
   input  logic              clk,
   input  logic              reset,
@@ -14,7 +15,7 @@ module rdoq_flop_bank #(
   for (genvar i = 0; i < COPIES; i++) begin : g_copy
     if (RESET) begin : g_reset
       TRELLIS_FF #(
-        .GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("ASYNC"), .REGSET("RESET")
+        .GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("ASYNC"), .REGSET(RESET_VALUE ? "SET" : "RESET")
       ) flop (
         .CLK(clk), .LSR(reset), .DI(d[i]), .Q(q[i])
       );

@@ -13,7 +13,7 @@ module usb_pads_probe #(
 
   rdoq_usb_pads #(.WIDTH(2), .SLOTS(16), .FABRIC_BITS(FABRIC_BITS)) pads (
     .clk, .arst_n(feed_reset_n),
-    .usb_data(pad), .drive(),
+    .usb_data(pad), .usb_be(),
     .command_drive, .command_index,
     .feed_reset_n, .feed_load, .feed_data,
     .received
