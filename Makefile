@@ -87,9 +87,11 @@ crossings: $(FULL)/rdoq_top.json
 pin-table:
 	python3 scripts/pin_table.py --lpf $(LPF) --output doc/pin_table.rst
 
+# the packed image against the first release's limits of the specification
 pack: $(FULL)/rdoq_top.json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only \
 	  --report $(FULL)/pack.json -l $(FULL)/pack.log -q
+	python3 scripts/check_utilization.py --log $(FULL)/pack.log
 
 # TIMING_ALLOW_FAIL=1 only for a first run, whose record must say so; place and
 # route split the run, so that a kept placement can be routed again

@@ -73,7 +73,7 @@ whole inbound FIFO, with the receive box cut to rows 34 to 93, kept six
 seeds in the legalizer for more than 16 minutes, where without those boxes
 every seed passed it within 20 minutes of the start. With the regions of
 the table five of eight seeds of dbe2d75 were stopped in the legalizer
-after 23 to 37 minutes. The SDRAM data enable flops are kept beside the
+after 23 to 37 minutes. The SDRAM data release flops are kept beside the
 controller, because their one load net reached a flop beside sdram_dq[17]
 in 2.87 ns on seed 2 of 69ffb5c (clk_sdram 118.12 MHz), and their path to
 the pins has a whole cycle. The USB

@@ -235,19 +235,24 @@ precomputed compares and increments of its sequence numbers, and TXE_N
 only selects one of them (103.89 MHz on seed 3 of 69ffb5c).
 
 Each pad group (``near``, ``left`` and ``right``) holds its own bits of a
-16-slot transmit queue in distributed RAM, its own output enable register
-and its own data input and output registers. A pad group loads its output
-registers only from its own queue slice and enable register, and these
-only from its arrival registers. Each data pin's T input is driven from an
-enable flop of its own in the group, which follows the group's enable
-register exactly. The groups' arrival registers, their reset and the hops
-take equal inputs, and synthesis merges flops of equal inputs into one,
-which would then sit far from most of its loads. They are therefore flop
-banks (``rdoq_flop_bank``), whose FPGA view makes each flop a cell of its
-own, as are the pin enable flops. After synthesis, ``scripts/check_pad_groups.py``
-stops the build when a group's pin enables load from a flop outside the
-group or a flop feeds both far groups. The netlist of dbe2d75, in which the
-groups' reset and drive registers were merged, fails it.
+16-slot transmit queue in distributed RAM and its own data input and output
+registers. A pad group loads its output registers only from its own queue
+slice, and that only from its arrival registers. Each data pin's T input is
+driven by a release flop of its own in the group (``rdoq_tristate_pads``,
+whose FPGA view places the pin's I/O cell with the flop on T), loaded from
+the group's arrival registers and set by the usb domain's reset. The near
+group also drives the four byte enables, high in every word it writes, from
+four release flops that load with its data pins'. The groups' arrival
+registers, their reset and the hops take equal inputs, and synthesis merges
+flops of equal inputs into one, which would then sit far from most of its
+loads. They are therefore flop banks (``rdoq_flop_bank``), whose FPGA view
+makes each flop a cell of its own, as are the release flops. After
+synthesis, ``scripts/check_pad_groups.py`` stops the build when a group's
+release flops load from a flop outside the group, a flop feeds both far
+groups, or a pin's T input comes from anything but a flop of its own. The
+netlist of dbe2d75, in which the groups' reset and drive registers were
+merged, fails it, and so does that of 1549960, whose T inputs nextpnr
+inverts in LUTs of its own.
 
 Write
 -----
@@ -339,7 +344,7 @@ at the fourth edge after the bridge is opened, so no load or free slot in
 flight is counted on one side only. A USB reset also clears each part's
 copy of the reset, and the hop stages that carry it, directly from the
 domain's asynchronous assertion (``usb_arst_n`` of the reset block). The
-strobe and drive-enable registers take ``usb_arst_n`` as their own
+strobe registers and the pins' release flops take ``usb_arst_n`` as their own
 asynchronous reset and are held at their reset values by the part's copy
 until it is released through the hop. WR_N, RD_N and OE_N are therefore
 high, and the data and byte enable pins are not driven, while the domain is

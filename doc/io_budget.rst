@@ -151,7 +151,7 @@ SDR SDRAM
 Every SDRAM output (address, bank, RAS_N, CAS_N, WE_N, DQM and DQ) leaves an
 output register in its own I/O cell, clocked on the rising edge of clk_sdram
 (125 MHz, 8 ns). The DQ output enables are the one exception. They come
-from fabric flops through the tristate inverters that nextpnr adds, as
+from release flops in the fabric straight to the T inputs of the pins, as
 explained under Pad registers below. The pin clock sdram_clk is CLKOS of the SDRAM PLL
 through an ODDRX1F and lags clk_sdram by the phase p. The RTL sets CPHASE 7
 and FPHASE 0 with CLKOS_DIV 5 on a 625 MHz VCO, which is 3 x 1.6 = 4.8 ns
@@ -384,29 +384,36 @@ WE_N, DQM
 sdram_clk                           1      ODDRX1F
 ==================================  =====  ======================================
 
-No flop with the attribute was left in the fabric, no I/O logic was placed
-on AD3, and the T input of each of the 68 bidirectional pins (usb_data,
-usb_be, sdram_dq) is driven by a LUT.
+No flop with the attribute was left in the fabric and no I/O logic was
+placed on AD3. Packing the image of commit 5b01ec2 gives the same 121 I/O
+logic cells.
 
-The output enables of the bidirectional pins stay in the fabric. The
-synthesis flow infers each tristate pin as a ``$_TBUF_``, and nextpnr
-0.11.1 turns that into the pin's T input through an inverting LUT that it
-adds, so a flop can never drive T directly. An ODDRX1F cannot drive T
-either, since nextpnr accepts its output only on the pin's data input, and
-the tristate register of the DDR I/O cells (TSHX2DQA) exists only in the
-DQS mode. Each pin's T therefore comes from a LUT whose only input is an
-enable flop, so T cannot glitch. Every USB data pin and every SDRAM data
-pin has an enable flop of its own (``rdoq_flop_bank``, whose FPGA view
-keeps the copies apart in synthesis). The USB flops sit in their pin's pad
+The output enables of the bidirectional pins stay in the fabric, as
+release flops, whose output is high when the pin is released. A tristate
+buffer inferred from the RTL reaches nextpnr 0.11.1 as an enable, which it
+turns into the pin's T input through an inverting LUT that it adds. The
+FPGA view of ``rdoq_tristate_pads`` therefore instantiates each pin's I/O
+cell (TRELLIS_IO, bidirectional) and drives its T input from a release flop
+of its own, set by the reset, with nothing between, so T cannot glitch.
+An ODDRX1F cannot drive T, since nextpnr accepts its output only on the
+pin's data input, and the tristate register of the DDR I/O cells
+(TSHX2DQA) exists only in the DQS mode, so the release flops stay in the
+fabric. Every USB data pin, every USB byte enable and every SDRAM data pin
+has a release flop of its own (``rdoq_flop_bank``, whose FPGA view keeps
+the copies apart in synthesis). After synthesis,
+``scripts/check_pad_groups.py`` stops the build when a pin's T input comes
+from anything but a flop of its own or a tristate buffer is left to
+nextpnr; the netlist of 1549960, where all 68 were inferred, fails it. The
+USB flops sit in their pin's pad
 group region. The 32 SDRAM flops sit in the trace region with the
-controller, and all of them load in the plan cycle of a write, one
+controller, and all of them clear in the plan cycle of a write, one
 cycle before the edge that sends WRITE with the first data word. The SDRAM pad registers take their reset from a flop
 of their own, which reaches their I/O cells without a LUT.
 
-The enable path is the enable flop's clock-to-out, the route to the
-inverter, the inverter and the route to T. ``flow/full/pad_routes.py``
-sums it after routing from the routed net delays and the cell delays of
-nextpnr's path reports (0.46 ns clock-to-out, 0.21 ns LUT). The I/O cell
+The enable path is the release flop's clock-to-out and the route to T.
+``flow/full/pad_routes.py`` sums it after routing from the routed net delay
+and the clock-to-out of nextpnr's path reports (0.46 ns); a T input that
+came through a LUT would add that LUT (0.21 ns) and its input route. The I/O cell
 then turns its driver on or off within t_out, taken whole (5.0 ns), so the
 limits below are the protocol's times less 5.0 ns. The protocol covers the
 rest:

@@ -573,8 +573,8 @@ mark held        2     190.4 MHz, pass     141.0 MHz, pass
 
 The mark held rows hold HIGH_WATER while the record FIFO is closed. The
 69ffb5c rows add the ring's record loading whenever it is not filled, the
-SDRAM pad reset flop and the 32 data enable flops of the FPGA view of
-rdoq_flop_bank.
+SDRAM pad reset flop and 32 data enable flops of the FPGA view of
+rdoq_flop_bank, which are now the release flops of rdoq_tristate_pads.
 
 The b33560d rows are the registered port again with the tools of the ring
 size rows, which add the RING_WORDS register. The clk_core path of ring
