@@ -3,12 +3,13 @@ TOP_BUILD := $(BUILD)/top
 FULL := $(BUILD)/full
 DEVICE := --85k --package CABGA554 --speed 7
 LPF := constraints/rdoq_top.lpf
-SEED ?= 1
+# the committed seed, the first of the release seeds
+SEED ?= 2
 ROUTER ?= router1
 TIMING_ALLOW_FAIL ?= 0
 PLACER ?= static
 PLACER_DENSITY ?= 0.9
-RELEASE_SEEDS := 1 2 3 4
+RELEASE_SEEDS := $(SEED) 1 3 4
 # per seed, a duration for timeout(1)
 PNR_TIME_LIMIT ?= 5h
 

@@ -232,7 +232,10 @@ MHz on seed 4 of 95d3bfe, on a path from TXE_N's input register through
 eight LUTs and a carry chain into the control part's launch registers. The
 control part now works out its next values for both levels of TXE_N from
 precomputed compares and increments of its sequence numbers, and TXE_N
-only selects one of them (103.89 MHz on seed 3 of 69ffb5c).
+only selects one of them (103.89 MHz on seed 3 of 69ffb5c). With each pad
+group's arrival and reset registers kept apart, clk_usb reached 119.22 MHz
+on seed 2 of 5b01ec2 (``runs/full/signoff_image.rst``), on a path inside
+the control part from the write strobe's state to its taken register.
 
 Each pad group (``near``, ``left`` and ``right``) holds its own bits of a
 16-slot transmit queue in distributed RAM and its own data input and output

@@ -443,14 +443,16 @@ rest:
   beat, and a READ reaches the pins at least two edges later, so the SDRAM
   drives the bus no sooner than four cycles after the enable falls.
 
-On seed 3 of 69ffb5c (``runs/full/timing_mends.rst``) the SDRAM enable
-paths are 4.87 ns at worst (sdram_dq[26]) against 9.6 ns. In that image
-synthesis had merged the equal enables of the left and right USB pad
-groups into one flop, and the paths of usb_data[0] to usb_data[6] took 6.65
-to 7.94 ns against 6.5 ns, so USB turn-off failed there by up to 1.44 ns
-under these assumptions. Each USB data pin now has an enable flop of its
-own in its pad group. The one routed seed of that RTL missed clk_usb and
-its post-route checks were not read, so its enable paths were not measured.
+On seed 2 of 5b01ec2 (``runs/full/signoff_image.rst``), with each release
+flop on its pin's T input, the enable paths are at most 3.76 ns on the USB
+data pins (usb_data[30]) and 1.61 ns on the byte enables against 6.5 ns,
+and at most 3.39 ns on the SDRAM data pins (sdram_dq[9]) against 9.6 ns.
+On seeds 4 and 5 of 1549960, where nextpnr's inverter LUT stood between
+flop and T, the USB data paths took up to 6.03 and 5.11 ns and the SDRAM
+paths up to 3.49 and 3.37 ns; on seed 3 of 69ffb5c, where synthesis had
+merged the equal enables of the left and right USB pad groups into one
+flop, the paths of usb_data[0] to usb_data[6] took 6.65 to 7.94 ns, so USB
+turn-off failed there by up to 1.44 ns under these assumptions.
 
 The USB data, byte enables and strobes have pull-ups in the LPF, so an idle
 or unpowered FIFO reads as inactive.

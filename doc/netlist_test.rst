@@ -125,10 +125,17 @@ Image      Scenario   Exact TUs (of 24 each)      Checks
 69ffb5c    registers  24, 24                      2,038, 0 failed (62 s)
 dbe2d75    clean      24, 24                      50, 0 failed (24 s)
 dbe2d75    registers  24, 24                      2,038, 0 failed (66 s)
+1549960    clean      24, 24                      50, 0 failed
+1549960    registers  24, 24                      2,038, 0 failed
+5b01ec2    clean      24, 24                      50, 0 failed (19 s)
+5b01ec2    registers  24, 24                      2,038, 0 failed (98 s)
 =========  =========  ==========================  =============================
 
-The images of commits 69ffb5c and dbe2d75 are mapped flat as 5267056 is, so
-their registers runs check no acknowledge time either. The planted CRC
+The images of commits 69ffb5c, dbe2d75, 1549960 and 5b01ec2 are mapped flat
+as 5267056 is, so their registers runs check no acknowledge time either.
+The run times of 1549960 were not kept. The image of 5b01ec2 instantiates
+the I/O cells of its 68 bidirectional pins, which take the project's
+TRELLIS_IO model; its testbench build took 1,688 s. The planted CRC
 fault below was not run on them.
 
 The first run of this test, on the image of commit 9b7436c, failed both
@@ -230,8 +237,10 @@ The netlist run on the image of commit 5267056, the one placed for the
 release, passes:
 no control output is unknown over 80 us, and the three plants are caught
 (``4 passed, 0 failed``). Icarus took 2,862 s and 5.5 GB to compile it and
-867 s to run it. The images of commits 69ffb5c and dbe2d75 pass the same way
-(dbe2d75: compiled in 1,186 s, run in 485 s). Its first run, on the image of commit b33560d with the
+867 s to run it. The images of commits 69ffb5c, dbe2d75, 1549960 and
+5b01ec2 pass the same way (dbe2d75: compiled in 1,186 s, run in 485 s;
+1549960: 1,702 s and 449 s; 5b01ec2: 1,526 s and 487 s, beside place and
+route runs). Its first run, on the image of commit b33560d with the
 ``sim/ecp5`` models and the aliases kept, failed over 3 us: ``test[3:2]``
 read X from 1.46 us to the end, while the test select was 0 and only inputs
 that the select masks (the trace valid flags of the engines, themselves X)

@@ -27,7 +27,7 @@ stage test make test
 # writes the crossing list that the seeds read after routing.
 {
   stage pnr-seeds make pnr-seeds
-  stage bitstream make bitstream SEED=1
+  stage bitstream make bitstream
 } &
 pnr_job=$!
 

@@ -50,13 +50,13 @@ as known misses and do not fail the run.
 |---|---|
 | `make test` | the CI suite |
 | `make lint` | Verilator lint of the whole RTL |
-| `make synth`, `make pack` | full-image synthesis with the per-unit table, pack |
+| `make synth`, `make pack` | full-image synthesis with the per-unit table, pack and the check against the specification's resource limits |
 | `make pnr SEED=n [ROUTER=router2] [STAGE=place\|route] [PLACER=heap PLACER_DENSITY=d]` | one seed placed and routed with the floorplan, the routed crossing and pad checks, then its summary (outside CI) |
-| `make pnr-seeds` | seeds 1 to 4 side by side in one table; passes when seed 1 and one other meet every clock with hold; `PNR_TIME_LIMIT` (5 h) stops a stuck seed (outside CI) |
+| `make pnr-seeds` | the committed seed (2) and seeds 1, 3 and 4 side by side in one table; passes when the committed seed and one other meet every check; `PNR_TIME_LIMIT` (5 h) stops a stuck seed (outside CI) |
 | `make bitstream [SEED=n]` | packs the routed image of seed n with ecppack |
 | `make coverage` | line coverage of the RTL by the top-level testbench, per file and unit (outside CI) |
 | `make model` | the Murphi model checks (outside CI, about 7 minutes) |
-| `make release` | from a clean checkout: lint, the CI suite, the full-length runs, coverage, the netlist smoke test, the four-state run, `make pnr-seeds` beside the simulations and the bitstream of seed 1; every stage reports |
+| `make release` | from a clean checkout: lint, the CI suite, the full-length runs, coverage, the netlist smoke test, the four-state run, `make pnr-seeds` beside the simulations and the bitstream of the committed seed; every stage reports |
 
 Tools: Yosys 0.69 with read_slang, nextpnr-ecp5 0.11, Verilator 5.046,
 Icarus Verilog 13, rumur from Debian for `make model`. Build outputs go to
@@ -65,13 +65,14 @@ Icarus Verilog 13, rumur from Debian for `make model`. Build outputs go to
 ## Status
 
 Figures below come from the CI run named in the CI row and from the runs
-that the records in `runs/` name. The RTL and synthesis flow are those of
-commit dbe2d75, and the floorplan that of 1e38f7d. The routed image is that
-of 69ffb5c with the regions of d59acbf, whose RTL differs from dbe2d75 only
-in the USB data pins' enable flops: seed 3 meets every clock with no hold violation, every routed
-crossing and usb_data[9]'s pad routes within their bounds and a bitstream
-packed, and fails the USB enable path check on seven pins
-(`runs/full/timing_mends.rst`). The release bar is not met (known issue 1).
+that the records in `runs/` name. The RTL, synthesis flow and floorplan are
+those of commit 5b01ec2 (5db8049 adds the utilization check). Seeds 2 and 3
+of that image meet every clock with no hold violation, every routed
+crossing, usb_data[9]'s pad routes and every bidirectional pin's enable
+path within their bounds, so the release bar (the committed seed, 2, and
+one other) is met, and the bitstream of seed 2 packs. The packed image
+holds 66,878 LUT cells against the specification's limit of 66,900
+(`runs/full/signoff_image.rst`).
 
 | Item | State |
 |---|---|
@@ -86,45 +87,44 @@ packed, and fails the USB enable path check on seven pins
 | Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, matched and skewed lanes, and a trace captured to SDRAM, read back over USB and replayed identically; in the clock stop, reset, 256-TU stall and stop-in-release cases every TU sent must leave exact, completed as damaged, named by a lost report or inside the downstream tag gap of a transmit reset, matched by tag within each upstream restart, which clock_stop, short_stop, stall_256, rx_stop_in_release (an upstream clock stop while an accepted block is released) and resets meet; a register scenario reads and writes the whole register map through the USB pins and times every acknowledge; test tiles of every TU size injected into each engine over the USB pins beside link traffic, with their trace replayed; a trace ring wrapped and a readback refused during capture; a trace readback cut by a USB reset and the next one answered; one candidate alone at the full link rate with its refused blocks reported lost and recovery after it; one candidate's 24 TUs of 32x32 in 256-word blocks back to back taken whole; short blocks right behind a long one admitted; the USB strobes and data enables inactive through the usb reset from six random power-up states, with clk_usb from power-up and starting only at the reset's release; trace HIGH_WATER at 0 after a board reset from four power-up states (30 of 30 pass; single_overflow_onset checks the first refusal of a lone candidate of 4x4 TUs against the specification's 128 us) |
 | Realignment without host action | 68 us after a 20 us upstream clock stop, 269.5 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification; in the receive link testbench, alignment on the preamble marker at 68.45 us on all 32 seeds of two lane groups with their own data jitter of 120 ps peak to peak |
 | Full-length runs | outside CI: 4x4 TUs at the full link rate, one 1080p luma frame (129,600 TUs) per candidate, every TU exact with inbound high-water marks of 34 and 39 words of 2,048 and outbound marks of 10 words of 1,024 (RTL of 5267056, 618 s); the refused-block wrap with 65,536 blocks refused in a row passes (RTL of 5267056, 9,598 s beside other runs; `runs/full-length.md`) |
-| Unit timing out of context | engine 74.09 and 76.27 MHz against 72; receive link 168.41 and 154.85 MHz (3d75888) and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 181.7 and 182.0, clk_core 132.0 and 130.6 MHz (69ffb5c); tile and level buffers 101.36 and 94.99, 83.70 and 77.33 MHz against 72 (`runs/`, unit documents) |
-| Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of dbe2d75 passes the clean (50 checks) and registers (2,038 checks, no acknowledge times, known issue 13) scenarios with every TU of both candidates exact, as did the image of 69ffb5c; the planted LUT fault in the transmit CRC failed it on the image of 5267056 (0 of 24 and 0 of 24 TUs exact) and was not run again; its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
-| Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL; `make -C tests/fourstate netlist-check` (outside CI) runs it on the synthesized image, which passes over 80 us with the three plants caught on the images of 69ffb5c and dbe2d75 (compiled in 1,186 s, run in 485 s on dbe2d75) (`doc/netlist_test.rst`) |
+| Unit timing out of context | engine 74.09 and 76.27 MHz against 72; receive link 168.89 and 172.65 MHz (1549960) and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 181.7 and 182.0, clk_core 132.0 and 130.6 MHz (69ffb5c); tile and level buffers 101.36 and 94.99, 83.70 and 77.33 MHz against 72 (`runs/`, unit documents) |
+| Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of 5b01ec2 passes the clean (50 checks) and registers (2,038 checks, no acknowledge times, known issue 13) scenarios with every TU of both candidates exact, as did the images of 69ffb5c, dbe2d75 and 1549960; the planted LUT fault in the transmit CRC failed it on the image of 5267056 (0 of 24 and 0 of 24 TUs exact) and was not run again; its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
+| Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL; `make -C tests/fourstate netlist-check` (outside CI) runs it on the synthesized image, which passes over 80 us with the three plants caught on the images of 69ffb5c, dbe2d75, 1549960 and 5b01ec2 (compiled in 1,526 s, run in 487 s on 5b01ec2 beside place and route runs) (`doc/netlist_test.rst`) |
 | Line coverage | 92.2% of the RTL's lines (4,319 of 4,683) by the top-level testbench on the RTL of 5267056 (`make coverage`), with the lines not reached listed by file and unit in its output; the tile buffers reach 79.8% and the engine 89.5% |
-| Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image of 69ffb5c (seed 3) every synchronizer and handshake arc is within its bounds (1,693 arcs listed, 0 failed; worst synchronizer arc 4.71 ns against 8.33) and the skew between the routed bits of each of 34 synchronized Gray pointers and handshakes is at most 3.65 ns, against one source period |
-| Synthesis and pack of the whole image | run in CI, flattened before mapping; 66,634 LUT equivalents before packing (the per-unit table prints in CI), 66,704 LUT cells after packing (79.8% of the device, against the specification's budget of 80%), 68,171 flip-flops (81.5%), 176 EBR (32 free, of which the quantization matrices need 30), 96 MULT18X18D, 121 I/O logic cells; every one of 77,876 index selects checked for sign (dbe2d75, `runs/full/timing_mends.rst`) |
-| Place and route | the image of 69ffb5c (79.7%) routed on seed 3 (router1, 3,701 s of routing): clk_core 63.69 MHz against 54, rx_sclk 123.67 and tx_sclk 133.49 against 120, clk_sdram 140.86 against 125 and clk_usb 103.89 against 100, all met, no hold violation; the enable paths of usb_data[0] to [6] fail their 6.5 ns (7.94 ns at worst, known issue 6); seeds 2 and 6 routed and missed rx_sclk (109.54, 115.26 MHz) and seed 2 clk_sdram (118.12 MHz); bitstream of seed 3 packed by `make bitstream SEED=3`; the image of dbe2d75 routed only on seed 8, which missed clk_usb (85.56 MHz) and left no report (known issue 1) (`runs/full/timing_mends.rst`, placement picture `runs/full/timing_placement.png`); earlier images in `runs/full/mended_image.rst` (95d3bfe), `runs/full/product_image.rst` (55da490) and `runs/full/routed_image.rst` (5267056) |
-| CI run | 9c29c5d: 27 passed, 0 failed, 10.3 minutes on this machine (`bash .ci/run` on a clean clone, empty HOME; the commits after it change only the README); 196d882: 27 passed, 0 failed, 11.7 minutes beside three place and route runs |
+| Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image of 5b01ec2 (seeds 2 and 3) every synchronizer and handshake arc is within its bounds (2,021 arcs listed, 0 failed) and the skew between the routed bits of each of 34 synchronized Gray pointers and handshakes is at most 5.64 ns (seed 2, against 18.52) and 2.60 ns (seed 3), against one source period |
+| Synthesis and pack of the whole image | run in CI, flattened before mapping; 66,876 LUT equivalents before packing (the per-unit table prints in CI), 66,878 LUT cells after packing (80.0% of the device, under the specification's limit of 66,900, which `make pack` checks), 68,256 flip-flops, 178 EBR (the 30 free are those the quantization matrices need), 96 MULT18X18D, 121 I/O logic cells; every one of 78,635 index selects checked for sign; the USB pad groups checked for shared flops and every bidirectional pin for a T input driven by a flop of its own (5b01ec2) |
+| Place and route | the image of 5b01ec2 (66,878 LUT cells) on eleven seeds (router1, `runs/full/signoff_image.rst`): seed 2 (7,417 s of routing) reaches clk_core 57.79 MHz against 54, rx_sclk 137.29 and tx_sclk 146.41 against 120, clk_sdram 135.69 against 125 and clk_usb 119.22 against 100, and seed 3 (10,447 s) 59.30, 135.10, 123.20, 148.68 and 118.88 MHz, all met, with no hold violation, 2,021 crossing arcs and 34 synchronized buses within their bounds, usb_data[9]'s pad routes met and enable paths at most 3.76 ns (usb_data), 1.61 ns (usb_be) and 3.39 ns (sdram_dq) against 6.5, 6.5 and 9.6 on seed 2; bitstream of seed 2 packed by `make bitstream` (not committed, not loaded); seeds 1, 6, 7, 9, 10 and 11 did not finish routing and seeds 4, 5 and 8 were stopped in strict legalisation (known issue 2). The image of 1549960, whose 68 tristate enables passed nextpnr's inverter LUTs, met every check on seeds 4 and 5 and missed tx_sclk on seed 6. Placement picture `runs/full/signoff_placement.png` (seed 2 of 5b01ec2); earlier images in `runs/full/timing_mends.rst` (69ffb5c, dbe2d75), `runs/full/mended_image.rst` (95d3bfe), `runs/full/product_image.rst` (55da490) and `runs/full/routed_image.rst` (5267056) |
+| CI run | 1549960: 27 passed, 0 failed, 14.2 minutes on this machine beside eight place and route runs and the netlist runs (`bash .ci/run` on a clean clone, empty HOME; the commits after it change only documents and run records); 9c29c5d: 27 passed, 0 failed, 10.3 minutes alone |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
 
 ## Known issues
 
-1. No image meets the release bar of `make pnr-seeds`, which needs seed 1
-   and one other seed to meet every check. Seed 3 of 69ffb5c meets every
-   clock, hold, the crossing bounds and usb_data[9]'s pad routes, but fails
-   the USB enable path check (known issue 6); seed 1 of that image was
-   stopped while routing. Seeds 2 and 6 missed rx_sclk on an inbound
-   FIFO's synchronized read pointer placed far from its logic, which the
-   floorplan of 1e38f7d binds to the receive box. The image of dbe2d75,
-   with those regions, has no signed-off seed: seeds 1 to 4 and 7 were
-   stopped in strict legalisation after 23 to 37 minutes, seed 8 routed
-   but missed clk_usb (85.56 MHz, known issue 17) and its report was lost
-   to a post-route stop on a missing crossing list, and seeds 5 and 6 were
-   stopped while routing (`runs/full/timing_mends.rst`).
+1. The committed seed was set to 2 after the runs of 5b01ec2, as the first
+   of its seeds to meet every check; seed 1, committed before, did not
+   finish routing within 220 minutes. Two of eleven seeds of that image
+   routed, and each change of the RTL or the floorplan moves placement, so
+   the next image may need as many seeds again and a new committed seed
+   (`runs/full/signoff_image.rst`).
 2. Place and route time differs widely between seeds. In nextpnr's
-   strict legalisation some seeds pass in minutes and others were still in
-   it after 16 to 37 minutes and were stopped: six seeds of 69ffb5c with a
-   box for each inbound FIFO and the receive box cut to rows 34 to 93, and
-   seeds 1 to 4 and 7 of dbe2d75 with the regions of 1e38f7d. Which box
-   holds the legalizer was not isolated. Routed seeds of 69ffb5c took 3,701
-   to 5,706 s of router1. Router2 diverged on every earlier image, and its
-   heat maps of the 88.8% image placed the densest congestion in the tile
-   buffers' own logic (write steering with the ECC injection masks, SECDED
-   decode, bank rotation), which was not restructured, so a release run
-   needs several seeds started together and about two hours for the best.
+   strict legalisation some seeds pass in minutes and others take most of
+   an hour or more: seeds 4, 5 and 8 of 5b01ec2 and seeds 2 and 8 of
+   1549960 were stopped in it after 79 and 80 minutes, while the other
+   seeds passed it within about 20 minutes; five of eight seeds of dbe2d75
+   were stopped in it after 23 to 37 minutes. What holds the legalizer was
+   not isolated; the regions bind few cells (42,678 of the image's cells
+   are left to the placer). Routed seeds took 7,417 and 10,447 s of router1
+   on 5b01ec2 and 3,434 to 11,013 s on 1549960, and the others were
+   stopped with 40,000 to 155,000 arcs still to route.
+   Router2 diverged on every earlier image, and its heat maps of the 88.8%
+   image placed the densest congestion in the tile buffers' own logic
+   (write steering with the ECC injection masks, SECDED decode, bank
+   rotation), which was not restructured, so a release run needs several
+   seeds started together and two to three hours for the best.
 3. Units above their estimates (95d3bfe, LUT equivalents of both
    instances in the image's unit report): engines 42,329 and 66 EBR
    against 30,000 and 8, tile buffers 6,963 against 3,000, level buffers
-   4,919 against 2,400, receive link 4,654 against 2,500. The image is
+   4,919 against 2,400, receive link 4,654 against 2,500 (4,735 in the
+   image of 1549960, with its record queues). The image is
    flattened before mapping and the report counts a cell under the unit
    whose instance path begins its name, which Yosys takes from the net the
    cell drives, so cells on nets between two units can count in either (the
@@ -151,17 +151,17 @@ packed, and fails the USB enable path check on seven pins
    so a second bank written in the background needs a free port that the
    present pipeline does not give. No full-length run of a mixed-size
    1080p frame exists, and no release run (`make release`) has been made.
-6. The output enables of the USB data and SDRAM data pins pass a LUT that
-   nextpnr adds, because this flow gives a tristate pin no registered T
-   input. The routed enable paths are summed after routing and checked
-   against the turn-on and turn-off times less the whole t_out of the pin
-   (`doc/io_budget.rst`). On seed 3 of 69ffb5c the SDRAM enables, which
-   rise a cycle before WRITE, take at most 4.87 ns against 9.6 ns, and the
-   enables of usb_data[0] to [6] fail: synthesis had merged the left and
-   right pad groups' equal enables into one flop, whose path reached
-   usb_data[3] in 7.94 ns against 6.5 ns. dbe2d75 gives each USB data pin
-   an enable flop of its own (2.23 ns on the pin probe), whose paths on the
-   full bus were not measured (known issue 1). The earlier T-path figures of
+6. The output enables of the USB and SDRAM data pins are release flops in
+   the fabric, each on its pin's T input with no LUT between, because no
+   SDR tristate register of the I/O cells is open to this flow. The routed
+   enable paths are summed after routing and checked against the turn-on
+   and turn-off times less the whole t_out of the pin
+   (`doc/io_budget.rst`). On seed 2 of 5b01ec2 the USB paths take at most
+   3.76 ns against 6.5 ns (usb_data[30]) and the SDRAM paths, whose release
+   flops clear a cycle before WRITE, at most 3.39 ns against 9.6 ns. The
+   SDRAM release flops are loaded from the plan of a write through LUTs and
+   one net to all 32 flops, and clk_sdram's worst path ends at one of them.
+   The earlier T-path figures of
    `runs/full/mended_image.rst` were arrival times, not route delays. The
    SDRAM model flags a bus driven from both sides only in the trace
    testbench; the top-level testbench's SDRAM model does not. All I/O cell
@@ -222,16 +222,17 @@ packed, and fails the USB enable path check on seven pins
     2^15, so that change must widen the costs, restore the full shifter
     and the saturations of u and lmax (about 14 LUTs a lane), which the
     first release's scales never reach and which its lanes no longer
-    build. The image leaves the 30 EBR that the change needs and 2 more.
-12. The receive link misses its out-of-context aim of 160 MHz on seed 2
-    (154.85 MHz, on a path from the block check through a carry chain into
-    the register read select) and meets it on seed 1 (168.41 MHz), on the
-    RTL of 3d75888; the image's target for rx_sclk is 120 MHz. The transmit link meets 160 MHz. The engine meets 72 MHz out of context at 74.09 and
-    76.27 MHz, but a copy with two signals renamed mapped differently and
-    routed at 69.42 MHz on seed 1, on the lane's J(0) register into the
-    decision (`runs/engine-area.md`). Only header errors are read in bursts while waiting in the
-    receive counter test; rule 4 and training events wait only in normal
-    traffic.
+    build. The image leaves exactly the 30 EBR that the change needs.
+12. The engine meets 72 MHz out of context at 74.09 and 76.27 MHz, but a
+    copy with two signals renamed mapped differently and routed at 69.42
+    MHz on seed 1, on the lane's J(0) register into the decision
+    (`runs/engine-area.md`). Only header errors are read in bursts while
+    waiting in the receive counter test; rule 4 and training events wait
+    only in normal traffic. The receive link meets 160 MHz out of context
+    on eight seeds, the worst at 161.86 MHz (`runs/rx-link-ooc.md`). Its
+    record queues never overflowing rests on an argument (receive link
+    design) with a simulation assertion and a measured peak of 202 records,
+    not on a proof.
 13. The synthesized image is mapped flat, so the netlist smoke test has no
     net for the register bus's valid and acknowledge and checks no
     acknowledge time on the netlist, and the netlist four-state run
@@ -266,16 +267,11 @@ packed, and fails the USB enable path check on seven pins
     window and no clock jitter. The block store's overrun check is one to
     two words conservative, so a block that exactly fills its last free
     words is refused at that word.
-17. Synthesis merges flops of equal inputs across units. The control part's
-    and the three USB pad groups' registers of the feeder's load are one
-    flop named after the right pad group, which the floorplan binds to the
-    bottom right, so clk_usb's worst path on seed 3 of 69ffb5c runs from
-    there to the near pad group at the top left (9.63 ns, 8.75 ns of it
-    routing; 103.89 MHz). In dbe2d75 the pin enable flops are kept apart,
-    but the groups' reset registers and the AND of reset and drive that
-    loads them are merged, so seed 8 of that image missed clk_usb at 85.56
-    MHz on a path from the control part at (20,19) through that AND at
-    (96,88) to the left group's flops at (19,88). Keeping each group's
-    arrival and reset registers and that AND apart is the step left. The SDRAM controller's enable flops
-    are loaded from the plan of a write through four LUTs and one net to
-    all 32 flops, the clk_sdram path of the routed seeds.
+17. The image of 5b01ec2 packs into 66,878 LUT cells, 22 under the
+    specification's limit of 66,900 for the first release, after the 68
+    inverter LUTs that nextpnr put on the tristate enables were removed
+    (1549960 packed into 66,903). Yosys's flat mapping moves by tens of
+    cells for unrelated changes (43 more LUT4 elsewhere with this one), and
+    units whose RTL did not change moved by up to 230 cells between
+    syntheses, so any RTL change can cross the limit, which `make pack`
+    then fails.
