@@ -96,12 +96,12 @@ Seed    clk_core  rx_sclk  tx_sclk  sdram    clk_usb  hold   pads   result
 target  54        120      120      125      100
 2       57.79     137.29   146.41   135.69   119.22   0      met    every check met, 7,417 s routing
 3       59.30     135.10   123.20   148.68   118.88   0      met    every check met, 10,447 s routing
-1                                                                 stopped at the time limit, 87,423
-                                                                  arcs left after 9,160 s of routing
-6                                                                 stopped at the time limit, 86,286
-                                                                  arcs left after 7,857 s of routing
-7                                                                 stopped at the time limit, 40,079
-                                                                  arcs left after 6,814 s of routing
+1                                                                 stopped at the time limit, 87,400
+                                                                  arcs left after 9,611 s of routing
+6                                                                 stopped at the time limit, 83,251
+                                                                  arcs left after 8,635 s of routing
+7                                                                 stopped at the time limit, 33,999
+                                                                  arcs left after 7,555 s of routing
 9                                                                 stopped, 91,102 arcs left after
                                                                   3,058 s of routing
 10                                                                stopped, 105,877 arcs left after
