@@ -9,7 +9,8 @@ ROUTER ?= router1
 TIMING_ALLOW_FAIL ?= 0
 PLACER ?= static
 PLACER_DENSITY ?= 0.9
-RELEASE_SEEDS := $(SEED) 1 3 4
+# the committed seed first, then three others, never the same seed twice
+RELEASE_SEEDS := $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4))
 # per seed, a duration for timeout(1)
 PNR_TIME_LIMIT ?= 5h
 

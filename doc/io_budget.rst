@@ -412,8 +412,8 @@ of their own, which reaches their I/O cells without a LUT.
 
 The enable path is the release flop's clock-to-out and the route to T.
 ``flow/full/pad_routes.py`` sums it after routing from the routed net delay
-and the clock-to-out of nextpnr's path reports (0.46 ns); a T input that
-came through a LUT would add that LUT (0.21 ns) and its input route. The I/O cell
+and the clock-to-out of nextpnr's path reports (0.46 ns), and fails a T
+input that no flop drives directly. The I/O cell
 then turns its driver on or off within t_out, taken whole (5.0 ns), so the
 limits below are the protocol's times less 5.0 ns. The protocol covers the
 rest:

@@ -569,12 +569,16 @@ mark held        1     189.1 MHz, pass     130.8 MHz, pass
 mark held        2     190.4 MHz, pass     141.0 MHz, pass
 69ffb5c          1     181.7 MHz, pass     132.0 MHz, pass
 69ffb5c          2     182.0 MHz, pass     130.6 MHz, pass
+release flops    1     191.9 MHz, pass     152.8 MHz, pass
+release flops    2     176.5 MHz, pass     136.9 MHz, pass
 ===============  ====  ==================  ==================
 
 The mark held rows hold HIGH_WATER while the record FIFO is closed. The
 69ffb5c rows add the ring's record loading whenever it is not filled, the
 SDRAM pad reset flop and 32 data enable flops of the FPGA view of
-rdoq_flop_bank, which are now the release flops of rdoq_tristate_pads.
+rdoq_flop_bank. The release flops rows are the tree after 5a00a6d, whose
+data pins are rdoq_tristate_pads with its 32 release flops; the run keeps
+the generic view of that module, whose tristate it turns into plain logic.
 
 The b33560d rows are the registered port again with the tools of the ring
 size rows, which add the RING_WORDS register. The clk_core path of ring

@@ -56,7 +56,7 @@ def main():
     fan_in = {}
     for group in GROUPS:
         flops = [name for name, cell in cells.items() if name.startswith(group) and cell["type"] == "TRELLIS_FF"]
-        enables = [name for name in flops if ".release_flops." in name[len(group) - 1:]]
+        enables = [name for name in flops if ".release_flops." in name]
         if not flops or not enables:
             print(f"FAIL {group} has no flops or no pin release flops in the netlist")
             failures += 1

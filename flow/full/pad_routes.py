@@ -29,7 +29,6 @@ if os.environ.get("ENABLE_LIMITS"):
         bus, limit = entry.rsplit(":", 1)
         ENABLE_LIMITS[bus] = float(limit)
 CLOCK_TO_OUT = 0.46
-LUT_DELAY = 0.21
 
 report = os.environ["PAD_REPORT"]
 
@@ -85,8 +84,7 @@ with open(report, "w") as out:
     # Output enables: the release flop and the route to the pin's T input, with
     # the clock-to-out delay that this nextpnr's path reports give, against the
     # I/O budget's turn-on and turn-off times less the whole t_out of the pin.
-    # A pin whose T comes through a LUT (an inferred tristate buffer, which
-    # nextpnr inverts) adds that LUT and its input route.
+    # A T input that no flop drives directly fails.
     out.write(f"{'pin':14} {'release flop':69} {'path ns':>8} {'limit':>6}  result\n")
     for name, cell in sorted(as_dict(ctx.cells).items()):
         if cell.type != "TRELLIS_IO":
@@ -105,15 +103,6 @@ with open(report, "w") as out:
         if driver is not None and driver.type == "TRELLIS_FF" and last is not None:
             flop = driver.name
             path = CLOCK_TO_OUT + last
-        elif driver is not None and driver.type == "TRELLIS_COMB":
-            inputs = [(port_name, port) for port_name, port in as_dict(driver.ports).items()
-                      if port_name in ("A", "B", "C", "D") and port.net is not None]
-            if len(inputs) == 1 and inputs[0][1].net.driver.cell is not None and \
-                    inputs[0][1].net.driver.cell.type == "TRELLIS_FF":
-                flop = inputs[0][1].net.driver.cell.name + " (through a LUT)"
-                first = route_ns(inputs[0][1].net, driver.name, inputs[0][0])
-                if first is not None and last is not None:
-                    path = CLOCK_TO_OUT + first + LUT_DELAY + last
         ok = path is not None and path <= limit
         failed += not ok
         shown = f"{path:8.2f}" if path is not None else f"{'-':>8}"

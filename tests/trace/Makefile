@@ -88,7 +88,8 @@ $(BUILD)/tb_sdram_model.vvp: tb_sdram_model.sv $(MODEL) | $(BUILD)
 # out of context at the unit targets, sdram side 167 MHz and core side 72 MHz
 OOC := $(BUILD)/ooc
 SEEDS ?= 1 2
-SYNTH_RTL := $(subst /rtl/common/rdoq_tristate_pads.sv,/rtl/common/fpga/rdoq_tristate_pads.sv,$(subst /rtl/common/rdoq_flop_bank.sv,/rtl/common/fpga/rdoq_flop_bank.sv,$(subst /rtl/mem/sram_1r1w_2clk.sv,/rtl/mem/fpga/ebr_tile.sv $(ROOT)/rtl/mem/fpga/sram_1r1w_2clk.sv,$(RTL))))
+# the pads keep their generic view, whose tristate ooc.tcl turns into a plain output
+SYNTH_RTL := $(subst /rtl/common/rdoq_flop_bank.sv,/rtl/common/fpga/rdoq_flop_bank.sv,$(subst /rtl/mem/sram_1r1w_2clk.sv,/rtl/mem/fpga/ebr_tile.sv $(ROOT)/rtl/mem/fpga/sram_1r1w_2clk.sv,$(RTL)))
 
 $(OOC)/rdoq_trace.json: ooc.tcl $(SYNTH_RTL)
 	mkdir -p $(OOC)
