@@ -762,8 +762,8 @@ plus 2 per CCU2C plus 6 per distributed RAM, as nextpnr packs them.
 =========================================  ===================  ================
 Item                                       Result               Target
 =========================================  ===================  ================
-every case of the table above but one      pass                 pass
-one_word_blocks, blocks refused            94, known miss       0
+every case of the table above              pass                 pass
+one_word_blocks, blocks refused            0                    0
 header_length, header errors               0 each               0
 group_jitter, seeds aligned in 963 us      32                   all 32
 planted output fault                       caught               caught
