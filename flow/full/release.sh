@@ -33,6 +33,7 @@ pnr_job=$!
 
 stage rx-full-length make -C tests/rx_link full-length
 stage top-full-length make -C tests/top full-length
+stage top-frame make -C tests/top full-length-frame
 stage coverage make coverage
 stage netlist-smoke make netlist-smoke
 stage fourstate make -C tests/fourstate check

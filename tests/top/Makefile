@@ -11,7 +11,7 @@ RTL := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 PRIMITIVES := $(wildcard $(ROOT)/sim/ecp5/*.v)
 SCENARIOS ?= clean matched faults drift full_rate_4x4 table_commit short_stop clock_stop resets stall_256 trace registers \
              trace_wrap trace_usb_reset inject single_overflow single_overflow_onset rx_stop_in_release \
-             short_blocks_behind_long single_burst_32x32 $(POWER_UP_SCENARIOS)
+             short_blocks_behind_long single_burst_32x32 frame_1080p $(POWER_UP_SCENARIOS)
 
 # a name.n runs scenario name from the random power-up state of Verilator seed n
 POWER_UP_SCENARIOS := $(foreach seed,1 2 3 4,usb_reset_strobes.$(seed) trace_high_water_reset.$(seed)) \
@@ -23,7 +23,7 @@ VERILATOR_FLAGS := --binary --timing -j $(JOBS) --top-module tb_top -Wno-fatal -
   --x-assign unique --x-initial unique -O2 $(addprefix -I,$(sort $(dir $(RTL)))) \
   -CFLAGS "-std=c++17 -O2 -I$(MODEL_DIR)/include" -LDFLAGS "$(MODEL_LIB)"
 
-.PHONY: all check coverage clean netlist-check full-length
+.PHONY: all check coverage clean netlist-check full-length full-length-frame
 
 all: $(BUILD)/tb_top
 
@@ -64,6 +64,17 @@ full-length: $(BUILD)/tb_top
 	  code=$$?; grep -E "^FAIL|Error|fatal" $(BUILD)/full_rate_4x4_$(FULL_TUS).log | head -8; \
 	  grep -E "register 03|candidate [01],|peak|passed" $(BUILD)/full_rate_4x4_$(FULL_TUS).log; \
 	  echo "ran in $$(tail -n 1 $(BUILD)/full_rate_4x4_$(FULL_TUS).time)"; test $$code -eq 0
+
+# frame_1080p over the whole frame, whose candidate 1 has 79,602 TUs, outside CI
+FRAME_TUS ?= 79602
+
+full-length-frame: $(BUILD)/tb_top
+	/usr/bin/time -f '%e s, %M kB' -o $(BUILD)/frame_1080p_$(FRAME_TUS).time \
+	  $(BUILD)/tb_top +scenario=frame_1080p +seed=1 +tus=$(FRAME_TUS) > $(BUILD)/frame_1080p_$(FRAME_TUS).log 2>&1; \
+	  code=$$?; grep -E "^FAIL|Error|fatal" $(BUILD)/frame_1080p_$(FRAME_TUS).log | head -8; \
+	  grep -E "frame,|high-water|refused|result|candidate [01],|passed" $(BUILD)/frame_1080p_$(FRAME_TUS).log \
+	  | grep -v "^FAIL"; \
+	  echo "ran in $$(tail -n 1 $(BUILD)/frame_1080p_$(FRAME_TUS).time)"; test $$code -eq 0
 
 # line coverage, built and run beside the check binary
 COVERAGE := $(BUILD)/coverage

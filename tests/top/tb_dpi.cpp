@@ -1,8 +1,10 @@
 #include "rdoq/link.h"
 #include "rdoq/model.h"
 #include "rdoq/stimulus.h"
+#include "verilated.h"
 
 #include <algorithm>
+#include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <deque>
@@ -43,6 +45,7 @@ enum Command {
     ArmStop = 26,
     Chunks = 27,
     PushAtMarker = 28,
+    PaceFrame = 29,
 };
 
 // tb_power_up flags
@@ -189,6 +192,18 @@ struct Bench {
     int last_candidate = 0;
     double first_header = -1;
     double last_header = -1;
+
+    // a frame offered at the 1080p60 group rate: the link word at which each TU is due, when it
+    // was pushed, and when its result record left the transmit link
+    bool frame = false;
+    bool pacing = false;
+    uint64_t pace_start = 0;
+    double pace_start_ns = 0;
+    size_t released[2] = {0, 0};
+    std::vector<uint64_t> due_word[2];
+    std::vector<double> offered_ns[2];
+    std::vector<double> result_ns[2];
+    size_t scanned[2] = {0, 0};
 };
 
 Bench *bench = nullptr;
@@ -1851,11 +1866,160 @@ void burst_finish() {
     }
 }
 
+// 1080p60 4:2:0 gives each candidate 194,400 groups in 16.67 ms, which is 2,000,000 link words
+const uint64_t kFrameGroups = 194400;
+const uint64_t kFrameWords = 2000000;
+const double kWordNs = 25.0 / 3.0;
+const size_t kFrameShortTus = 100;
+
+// Every result must leave within this time of its TU's offer: the 12,288 words that one
+// candidate's block store, inbound FIFO, tile and level buffers and outbound FIFO hold, drained at
+// half the link's payload rate, with the last upstream blocks and the transmit link's refusal.
+const double kResultBoundNs = 225000;
+
+double now_ns() {
+    const VerilatedContext *context = Verilated::threadContextp();
+    return double(context->time()) * std::pow(10.0, context->timeprecision() + 9);
+}
+
+int frame_setup(const std::string &name, uint32_t seed, int tus) {
+    if (name != "frame_1080p")
+        return -1;
+    TxConfig config;
+    config.policy.kind = BlockPolicy::Fixed;
+    bench->transmitter = LinkTransmitter(config);
+    bench->frame = true;
+    bench->timed = true;
+    bench->against_inputs = true;
+
+    // each TU is due once its last group is, so both candidates run at the frame's group rate
+    StimulusConfig stimulus;
+    stimulus.kind = StimulusKind::Frame;
+    stimulus.seed = seed;
+    std::array<std::vector<Tu>, 2> streams = generate(stimulus);
+    size_t count = tus > 0 ? size_t(tus) : kFrameShortTus;
+    uint64_t groups[2] = {0, 0};
+    for (int candidate = 0; candidate < 2; candidate++)
+        for (const Tu &tu : streams[candidate]) {
+            if (bench->inputs[candidate].size() == count)
+                break;
+            add_input(candidate, tu);
+            int size = 1 << tu.desc.log2_size;
+            groups[candidate] += uint64_t(size * size / 16);
+            bench->due_word[candidate].push_back((groups[candidate] * kFrameWords + kFrameGroups - 1) / kFrameGroups);
+        }
+    uint64_t last_due = std::max(bench->due_word[0].back(), bench->due_word[1].back());
+    bool whole = bench->inputs[0].size() == streams[0].size() && bench->inputs[1].size() == streams[1].size();
+    if (whole)
+        check(groups[0] == kFrameGroups && groups[1] == kFrameGroups, "194,400 groups in each candidate's frame");
+    std::printf("%s: %s, %zu and %zu TUs of %llu and %llu groups, offered over %.1f us\n", name.c_str(),
+                whole ? "whole frame" : "first TUs of the frame", bench->inputs[0].size(), bench->inputs[1].size(),
+                (unsigned long long)groups[0], (unsigned long long)groups[1], double(last_due) * kWordNs / 1000);
+
+    bench->steps = {{WaitAligned, 1000000}, {PaceFrame, 0},
+                    {WaitDone, int64_t(double(last_due) * kWordNs) + 1000000}};
+    for (int candidate = 0; candidate < 2; candidate++) {
+        uint16_t base = uint16_t(0x0110 + 0x10 * candidate);
+        read_model(base, [candidate] { return uint32_t(bench->transmitter.blocks_built(candidate)); }, kRxDomain);
+        for (int k = 1; k < 9; k++)
+            read_equal(uint16_t(base + k), 0, kRxDomain);
+    }
+    for (uint16_t address : {0x0300, 0x0301, 0x0310, 0x0311})
+        read_register(address, Store, 0);
+    bench->steps.push_back({WaitHost, 100000});
+    return 0;
+}
+
+// TUs whose time has come go to the upstream transmitter
+void pace_frame() {
+    uint64_t word = bench->sent.size() - bench->pace_start;
+    double now = now_ns();
+    bool left = false;
+    for (int candidate = 0; candidate < 2; candidate++) {
+        size_t &next = bench->released[candidate];
+        const std::vector<uint64_t> &due = bench->due_word[candidate];
+        for (; next < due.size() && due[next] <= word; next++) {
+            bench->transmitter.push(candidate, bench->pending[candidate][next]);
+            bench->offered_ns[candidate].push_back(now);
+        }
+        left = left || next < due.size();
+    }
+    if (!left) {
+        bench->pacing = false;
+        bench->pending[0].clear();
+        bench->pending[1].clear();
+    }
+}
+
+void frame_finish() {
+    const char *name = bench->scenario.c_str();
+    uint32_t marks[4];
+    const uint16_t mark_address[4] = {0x0300, 0x0301, 0x0310, 0x0311};
+    for (int k = 0; k < 4; k++) {
+        marks[k] = read_value(mark_address[k]);
+        uint32_t depth = k % 2 ? 1024 : 2048;
+        char text[96];
+        std::snprintf(text, sizeof text, "high-water mark %04x read and below the FIFO depth of %u words",
+                      unsigned(mark_address[k]), depth);
+        check(marks[k] < depth, text);
+    }
+    std::printf("%s: inbound high-water %u and %u words of 2048, outbound %u and %u of 1024\n", name, marks[0],
+                marks[2], marks[1], marks[3]);
+
+    // the netlist keeps no probe of the receive check
+    if (bench->bus_probe) {
+        for (int candidate = 0; candidate < 2; candidate++)
+            check(bench->headers[candidate] == bench->transmitter.blocks_built(candidate),
+                  "the receive check saw every block of candidate " + std::to_string(candidate));
+        check(bench->refused[0] + bench->refused[1] == 0, "no block refused");
+        std::printf("%s: headers seen %zu and %zu of %llu and %llu blocks sent, %zu and %zu refused\n", name,
+                    bench->headers[0], bench->headers[1], (unsigned long long)bench->transmitter.blocks_built(0),
+                    (unsigned long long)bench->transmitter.blocks_built(1), bench->refused[0], bench->refused[1]);
+    }
+
+    // results in TU order, each against the offer of its TU
+    double last_due_ns = 0, last_result_ns = 0, worst = 0;
+    int worst_candidate = 0;
+    size_t worst_tu = 0;
+    for (int candidate = 0; candidate < 2; candidate++) {
+        const std::vector<double> &offered = bench->offered_ns[candidate];
+        const std::vector<double> &result = bench->result_ns[candidate];
+        check(offered.size() == bench->inputs[candidate].size() && result.size() == offered.size(),
+              "candidate " + std::to_string(candidate) + " every TU offered and its result out, " +
+                  std::to_string(result.size()) + " of " + std::to_string(offered.size()));
+        last_due_ns = std::max(last_due_ns, double(bench->due_word[candidate].back()) * kWordNs);
+        if (!result.empty())
+            last_result_ns = std::max(last_result_ns, result.back() - bench->pace_start_ns);
+        for (size_t n = 0; n < std::min(offered.size(), result.size()); n++)
+            if (result[n] - offered[n] > worst) {
+                worst = result[n] - offered[n];
+                worst_candidate = candidate;
+                worst_tu = n;
+            }
+    }
+    std::string bound = std::to_string(int(kResultBoundNs / 1000)) + " us";
+    check(worst <= kResultBoundNs, "every result out within " + bound + " of its TU's offer");
+    check(last_result_ns <= last_due_ns + kResultBoundNs, "last result out within " + bound + " of the frame's end");
+    std::printf("%s: last result out %.1f us after the frame start, %.1f us after its end at %.1f us, margin "
+                "%.1f us to the bound of %s\n",
+                name, last_result_ns / 1000, (last_result_ns - last_due_ns) / 1000, last_due_ns / 1000,
+                (last_due_ns + kResultBoundNs - last_result_ns) / 1000, bound.c_str());
+    std::printf("%s: longest time from offer to result %.1f us, candidate %d TU %zu\n", name, worst / 1000,
+                worst_candidate, worst_tu);
+
+    // with +plant_drop one TU goes missing from the model side, which the comparison must report
+    if (bench->plant_drop && bench->inputs[0].size() > 1) {
+        size_t dropped = bench->inputs[0].size() / 2;
+        bench->inputs[0].erase(bench->inputs[0].begin() + long(dropped));
+        std::printf("%s: planted drop of input %zu of candidate 0 from the model side\n", name, dropped);
+    }
+}
+
 }  // namespace
 
 extern "C" {
 
-// tus sets the length of full_rate_4x4 and is 0 for its default of 400
+// tus sets the length of full_rate_4x4 and frame_1080p, and is 0 for their defaults
 int tb_setup(const char *scenario, int seed, int tus) {
     bench = new Bench;
     bench->scenario = scenario;
@@ -1864,6 +2028,8 @@ int tb_setup(const char *scenario, int seed, int tus) {
     if (own_setup(name, uint32_t(seed)) == 0)
         return 0;
     if (pin_case_setup(name, uint32_t(seed)) == 0)
+        return 0;
+    if (frame_setup(name, uint32_t(seed), tus) == 0)
         return 0;
 
     TxConfig config;
@@ -2006,6 +2172,8 @@ int tb_setup(const char *scenario, int seed, int tus) {
 }
 
 uint64_t tb_upstream_word() {
+    if (bench->pacing)
+        pace_frame();
     if (!bench->chunks.empty() && !bench->transmitter.busy()) {
         bench->transmitter.push(0, bench->chunks.front());
         bench->chunks.pop_front();
@@ -2079,6 +2247,13 @@ void tb_downstream_word(uint64_t word) {
     if (dump && count++ < 40000)
         std::printf("down %016llx\n", (unsigned long long)word);
     bench->downstream.push(word);
+    if (bench->frame)
+        for (int candidate = 0; candidate < 2; candidate++) {
+            const std::vector<LinkWord> &output = bench->downstream.output(candidate);
+            for (; bench->scanned[candidate] < output.size(); bench->scanned[candidate]++)
+                if (output[bench->scanned[candidate]].eot)
+                    bench->result_ns[candidate].push_back(now_ns());
+        }
     if (bench->downstream.counters().restarts != bench->downstream_restart_count) {
         bench->downstream_restart_count = bench->downstream.counters().restarts;
         for (int candidate = 0; candidate < 2; candidate++)
@@ -2198,6 +2373,7 @@ int tb_command(uint64_t *argument) {
                                      bench->steps.front().command == ArmStop ||
                                      bench->steps.front().command == Chunks ||
                                      bench->steps.front().command == PushAtMarker ||
+                                     bench->steps.front().command == PaceFrame ||
                                      bench->steps.front().command == HostWrite ||
                                      bench->steps.front().command == HostRead ||
                                      bench->steps.front().command == HostRaw ||
@@ -2235,6 +2411,13 @@ int tb_command(uint64_t *argument) {
         }
         if (host.command == PushAtMarker) {
             bench->push_at_marker = true;
+            bench->steps.pop_front();
+            continue;
+        }
+        if (host.command == PaceFrame) {
+            bench->pacing = true;
+            bench->pace_start = bench->sent.size();
+            bench->pace_start_ns = now_ns();
             bench->steps.pop_front();
             continue;
         }
@@ -2437,6 +2620,8 @@ int tb_finish() {
     }
     if (bench->scenario == "single_burst_32x32")
         burst_finish();
+    if (bench->frame)
+        frame_finish();
     if (own)
         own_finish();
     else if (bench->tolerant)

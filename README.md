@@ -84,9 +84,9 @@ holds 66,878 LUT cells against the specification's limit of 66,900
 | Pin and bank plan | every port pinned, checked against the Trellis database on every CI run |
 | SRAM wrappers, clock-gate pass, carry map, per-unit report | built and tested; every memory lands in EBR; adders of five bits or more map onto carry chains that nextpnr does not pad (`make -C tests/carry check` proves the map) |
 | RDOQ engine | bit-exact with the model (`make -C tests/engine check`, 70,898 checks); 48 MULT18X18D and 33 EBR; 21,182 LUT cells packed alone, 25,091 flip-flops; out of context 74.09 and 76.27 MHz on seeds 1 and 2 against 72 (52d82bc, `runs/engine-area.md`) |
-| Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, matched and skewed lanes, and a trace captured to SDRAM, read back over USB and replayed identically; in the clock stop, reset, 256-TU stall and stop-in-release cases every TU sent must leave exact, completed as damaged, named by a lost report or inside the downstream tag gap of a transmit reset, matched by tag within each upstream restart, which clock_stop, short_stop, stall_256, rx_stop_in_release (an upstream clock stop while an accepted block is released) and resets meet; a register scenario reads and writes the whole register map through the USB pins and times every acknowledge; test tiles of every TU size injected into each engine over the USB pins beside link traffic, with their trace replayed; a trace ring wrapped and a readback refused during capture; a trace readback cut by a USB reset and the next one answered; one candidate alone at the full link rate with its refused blocks reported lost and recovery after it; one candidate's 24 TUs of 32x32 in 256-word blocks back to back taken whole; short blocks right behind a long one admitted; the USB strobes and data enables inactive through the usb reset from six random power-up states, with clk_usb from power-up and starting only at the reset's release; trace HIGH_WATER at 0 after a board reset from four power-up states (30 of 30 pass; single_overflow_onset checks the first refusal of a lone candidate of 4x4 TUs against the specification's 128 us) |
+| Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, matched and skewed lanes, and a trace captured to SDRAM, read back over USB and replayed identically; in the clock stop, reset, 256-TU stall and stop-in-release cases every TU sent must leave exact, completed as damaged, named by a lost report or inside the downstream tag gap of a transmit reset, matched by tag within each upstream restart, which clock_stop, short_stop, stall_256, rx_stop_in_release (an upstream clock stop while an accepted block is released) and resets meet; a register scenario reads and writes the whole register map through the USB pins and times every acknowledge; test tiles of every TU size injected into each engine over the USB pins beside link traffic, with their trace replayed; a trace ring wrapped and a readback refused during capture; a trace readback cut by a USB reset and the next one answered; one candidate alone at the full link rate with its refused blocks reported lost and recovery after it; one candidate's 24 TUs of 32x32 in 256-word blocks back to back taken whole; short blocks right behind a long one admitted; the USB strobes and data enables inactive through the usb reset from six random power-up states, with clk_usb from power-up and starting only at the reset's release; trace HIGH_WATER at 0 after a board reset from four power-up states; the first 100 TUs of each candidate of the model's mixed-size 1080p frame offered at the 1080p60 group rate, every result out within 225 us of its TU's offer (31 of 31 pass; single_overflow_onset checks the first refusal of a lone candidate of 4x4 TUs against the specification's 128 us) |
 | Realignment without host action | 68 us after a 20 us upstream clock stop, 269.5 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification; in the receive link testbench, alignment on the preamble marker at 68.45 us on all 32 seeds of two lane groups with their own data jitter of 120 ps peak to peak |
-| Full-length runs | outside CI: 4x4 TUs at the full link rate, one 1080p luma frame (129,600 TUs) per candidate, every TU exact with inbound high-water marks of 34 and 39 words of 2,048 and outbound marks of 10 words of 1,024 (RTL of 5267056, 618 s); the refused-block wrap with 65,536 blocks refused in a row passes (RTL of 5267056, 9,598 s beside other runs; `runs/full-length.md`) |
+| Full-length runs | outside CI: 4x4 TUs at the full link rate, one 1080p luma frame (129,600 TUs) per candidate, every TU exact with inbound high-water marks of 34 and 39 words of 2,048 and outbound marks of 10 words of 1,024 (RTL of 5267056, 618 s); the refused-block wrap with 65,536 blocks refused in a row passes (RTL of 5267056, 9,598 s beside other runs); the model's whole mixed-size 1080p 4:2:0 frame (194,400 groups per candidate, 5,010 and 79,602 TUs of every size) offered at the 1080p60 group rate passes in real time, every TU exact, no block refused, inbound high-water marks of 34 and 57 words and outbound marks of 249 and 235, the last result out 6.5 us after the 16,666.7 us frame period against a bound of 225 us (`make -C tests/top full-length-frame`, RTL of 5b01ec2, 771 s; `runs/full-length.md`) |
 | Unit timing out of context | engine 74.09 and 76.27 MHz against 72; receive link 168.89 and 172.65 MHz (1549960) and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 181.7 and 182.0, clk_core 132.0 and 130.6 MHz (69ffb5c); tile and level buffers 101.36 and 94.99, 83.70 and 77.33 MHz against 72 (`runs/`, unit documents) |
 | Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of 5b01ec2 passes the clean (50 checks) and registers (2,038 checks, no acknowledge times, known issue 13) scenarios with every TU of both candidates exact, as did the images of 69ffb5c, dbe2d75 and 1549960; the planted LUT fault in the transmit CRC failed it on the image of 5267056 (0 of 24 and 0 of 24 TUs exact) and was not run again; its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
 | Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL; `make -C tests/fourstate netlist-check` (outside CI) runs it on the synthesized image, which passes over 80 us with the three plants caught on the images of 69ffb5c, dbe2d75, 1549960 and 5b01ec2 (compiled in 1,526 s, run in 487 s on 5b01ec2 beside place and route runs) (`doc/netlist_test.rst`) |
@@ -149,8 +149,8 @@ holds 66,878 LUT cells against the specification's limit of 66,900
    specification. Commits are rare, but the figure is not met. The lanes'
    rate files are read on both ports of their block RAMs in every cycle,
    so a second bank written in the background needs a free port that the
-   present pipeline does not give. No full-length run of a mixed-size
-   1080p frame exists, and no release run (`make release`) has been made.
+   present pipeline does not give. No release run (`make release`) has
+   been made.
 6. The output enables of the USB and SDRAM data pins are release flops in
    the fabric, each on its pin's T input with no LUT between, because no
    SDR tristate register of the I/O cells is open to this flow. The routed
@@ -266,7 +266,12 @@ holds 66,878 LUT cells against the specification's limit of 66,900
     The lane model has no IDDRX2F setup and hold
     window and no clock jitter. The block store's overrun check is one to
     two words conservative, so a block that exactly fills its last free
-    words is refused at that word.
+    words is refused at that word. The 1080p frame run offers its TUs at a
+    constant group rate in the model's order (the luma plane, then both
+    chroma planes), not in CTU bursts with their chroma, on one seed, with
+    no fault, table commit or trace capture meanwhile; its 225 us bound
+    comes from buffer depths and is loose, and its CI length carries only
+    luma TUs, 32x32 on candidate 0.
 17. The image of 5b01ec2 packs into 66,878 LUT cells, 22 under the
     specification's limit of 66,900 for the first release, after the 68
     inverter LUTs that nextpnr put on the tristate enables were removed

@@ -207,3 +207,118 @@ same machine. `make -C tests/top full-length` passed in 618 s: 129,600 of
 words and outbound marks of 10 and 10 words of 1,024. `make -C tests/rx_link
 full-length` passed in 9,598 s with the same outcome as before: candidate 0
 reported 30,472 lost TUs and 1 damaged, candidate 1 526 lost and 56 damaged.
+
+## Mixed-size 1080p frame at the 1080p60 rate
+
+The scenario frame_1080p sends the model's frame stimulus (seed 1) through the
+top level over the link and compares every TU with the model. The frame is a
+1080p 4:2:0 picture of 194,400 groups per candidate. Candidate 0 carries 5,010
+TUs, 2,933 of them 32x32, and candidate 1 carries 79,602, of which 76,040 are
+4x4, so every size is present and candidate 1's tags wrap once. The run was
+made on commit 60e49c3, whose RTL is that of 5b01ec2, with nothing under
+`rtl/` or `model/` changed.
+
+The upstream offers the frame at the 1080p60 rate. Each TU is pushed to the
+testbench transmitter (blocks of up to 256 words, no idle words) at the link
+word at which its last group is due, with 194,400 groups of each candidate in
+2,000,000 words (16,666.7 us). That is 98.4 M words/s, 83% of the 118.4 M
+words/s of payload capacity in the specification's Budgets, Link load. The
+full link rate was not used. At that rate the candidates share the link until
+candidate 0's 782,610 words are out, and candidate 1's last 74,592 words
+(7,340 TUs, 6,994 of them 4x4) then fill the link alone for about 630 us. The
+Core-side rates section allows a candidate of 4x4 TUs at most 75% of the link
+over 150 us, so no upstream may send that stream.
+
+Besides the exact comparison in tag order with no lost, damaged or missing
+record, the scenario requires that the receive check saw every block sent and
+refused none, that the receive counters read blocks accepted equal to blocks
+sent and zero for counters 1 to 8 (with their acknowledge times), and that the
+four bridge high-water marks stay below the FIFO depths of 2,048 words inbound
+and 1,024 outbound. It also requires every result to leave the transmit link
+within 225 us of its TU's offer, which puts the last result of the whole frame
+within the frame period plus 225 us. The offer is the push to the upstream
+transmitter and the result time is the release of the downstream block that
+holds the record's last word, so both links and the upstream queue are inside
+the measured time. The bound follows from what one candidate can hold ahead of
+a result, counted in output words, because a record is the size of a
+descriptor and no more level words leave than coefficient words arrive.
+
+| Held ahead of a result, one candidate | Words |
+|---|---|
+| receive block store | 512 |
+| inbound FIFO | 2,048 |
+| tile buffer (1,024 groups) and descriptor queue (256 TUs) | 4,352 |
+| level buffer (1,024 groups) and record store (256 TUs) | 4,352 |
+| outbound FIFO | 1,024 |
+| total | 12,288 |
+
+With both candidates busy the transmit link alternates blocks, so a candidate
+gets at least half of 118.4 M words/s, and 12,288 words take at most 207.6 us.
+The upstream adds the TU's own block behind one of the other candidate and a
+training burst (2 x 258 + 68 words, 4.9 us), and the transmit link may refuse
+a candidate for 7.1 us. The sum, 219.6 us, was rounded up to 225 us, which
+leaves about 5 us for the engine and crossing pipelines and the transmit
+link's block close. The plusarg `+tus=N` cuts the frame to its first N TUs per
+candidate, at the same group rate. CI runs the default of 100, which is offered
+over 548.7 us, and `make -C tests/top full-length-frame` runs the whole frame
+with `FRAME_TUS=79602`, the larger candidate's count.
+
+```
+make -C tests/top BUILD=<build>/tb_top MODEL_BUILD=<build>/model JOBS=4 check SCENARIOS=frame_1080p
+make -C tests/top BUILD=<build>/tb_top MODEL_BUILD=<build>/model full-length-frame
+```
+
+| TUs per candidate | Result | Inbound high-water, bridge 0, 1 (words) | Outbound | Last result after the offer ends | Longest offer to result | Simulated | Wall time |
+|---|---|---|---|---|---|---|---|
+| 100 (CI) | pass, 100 of 100 exact on each | 34, 54 | 12, 12 | 11.7 us | 16.0 us | 644 us | 34.1 s |
+| whole frame (5,010 and 79,602) | pass, every TU exact on each | 34, 57 | 249, 235 | 6.5 us | 21.5 us | 16.8 ms | 771 s |
+
+The whole frame passes in real time, with its last result 218.5 us inside the
+bound. Its log:
+
+```
+frame_1080p: whole frame, 5010 and 79602 TUs of 194400 and 194400 groups, offered over 16666.7 us
+frame_1080p: level buffer 0 peak residency 46 TUs
+frame_1080p: 22 register reads, 22 acknowledge times checked
+frame_1080p: inbound high-water 34 and 57 words of 2048, outbound 249 and 235 of 1024
+frame_1080p: headers seen 5923 and 15854 of 5923 and 15854 blocks sent, 0 and 0 refused
+frame_1080p: last result out 16673.1 us after the frame start, 6.5 us after its end at 16666.7 us, margin 218.5 us to the bound of 225 us
+frame_1080p: longest time from offer to result 21.5 us, candidate 0 TU 4110
+frame_1080p: candidate 0, 5010 TUs sent, 5010 records out, 5010 exact
+frame_1080p: candidate 1, 79602 TUs sent, 79602 records out, 79602 exact
+frame_1080p: 253937 passed, 0 failed
+ran in 770.83 s, 168584 kB
+```
+
+The outbound marks of 249 and 235 words are far above the 10 words of the
+4x4 run at the full link rate. A large TU's level words reach the outbound
+FIFO at up to two words per core cycle (108 M words/s), while the transmit
+link gives each of two busy candidates about 59 M words/s. The marks stay
+below the 765 words that the Core-side rates allow the core side to write
+while the transmit link refuses a candidate.
+
+With `+plant_drop` the scenario removes input 50 of candidate 0 from the model
+side after the run. The 100-TU case then fails as it must, with 649 checks
+passed and 51 failed and a non-zero exit:
+
+```
+frame_1080p: planted drop of input 50 of candidate 0 from the model side
+FAIL frame_1080p: candidate 0 levels and record of tag 50
+FAIL frame_1080p: candidate 0 every TU delivered
+frame_1080p: candidate 0, 99 TUs sent, 100 records out, 50 exact
+```
+
+The timing checks were seen to fail in a copy of the testbench outside the
+tree with the bound set to 10 us, where both failed with a margin of -1.7 us.
+`make -C tests/top check JOBS=4` passed 31 of 31 cases in 2 min 26 s beside
+the whole-frame run.
+
+Only seed 1 and lane skew seed 1 were run. The offer is smooth, at a constant
+group rate over the luma plane and then both chroma planes in the order of
+the model's frame, so the bursts of an encoder that sends each CTU with its
+chroma are not represented. The 225 us bound comes from buffer depths and is
+loose, so a device that falls behind within its buffers still passes it. The
+CI length holds only 32x32 TUs of candidate 0 and no chroma, and the tag wrap
+of candidate 1 occurs only in the whole frame. No trace capture, table commit
+or link fault runs during the frame, and `make release` does not yet call the
+new target.
