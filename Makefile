@@ -143,7 +143,7 @@ netlist-smoke: $(FULL)/rdoq_top.json
 release:
 	test "$(TIMING_ALLOW_FAIL)" = 0
 	test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release needs a clean checkout"; exit 1; }
-	BUILD=$(BUILD) bash flow/full/release.sh
+	bash flow/full/release.sh $(BUILD)
 
 clean-top:
 	rm -rf $(TOP_BUILD)

@@ -3,6 +3,8 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
+# the unit makefiles would take these from the environment and share one folder
+unset BUILD MODEL_BUILD
 logs=build/top/ci
 mkdir -p "$logs"
 known=.ci/known_misses

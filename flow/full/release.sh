@@ -1,7 +1,10 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
-logs=$BUILD/release
+# the unit makefiles take BUILD from the environment, so the folder comes as an argument
+build=$1
+unset BUILD
+logs=$build/release
 mkdir -p "$logs"
 rm -f "$logs"/*.log "$logs/results.txt"
 
@@ -31,12 +34,12 @@ stage test make test
 } &
 pnr_job=$!
 
-stage rx-full-length make -C tests/rx_link full-length
-stage top-full-length make -C tests/top full-length
-stage top-frame make -C tests/top full-length-frame
+stage rx-full-length make -C tests/rx_link full-length BUILD="$build/rx_link" MODEL_BUILD="$build/model"
+stage top-full-length make -C tests/top full-length BUILD="$build/tb_top" MODEL_BUILD="$build/model"
+stage top-frame make -C tests/top full-length-frame BUILD="$build/tb_top" MODEL_BUILD="$build/model"
 stage coverage make coverage
 stage netlist-smoke make netlist-smoke
-stage fourstate make -C tests/fourstate check
+stage fourstate make -C tests/fourstate check BUILD="$build/top/tests/fourstate"
 wait "$pnr_job"
 
 echo
