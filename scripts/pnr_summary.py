@@ -180,7 +180,7 @@ def summarize(report_path, clocks):
             failures.append(f"pad routes: {match.group(1)} failed")
     hold_cell = "unread" if log is None else f"{log['hold']} violations"
     extra = {"hold": hold_cell, "crossings": crossing_cell, "buses": bus_cell, "pad routes": pad_cell,
-             "run": status_text}
+             "run": re.sub(r"^stopped at the time limit of", "time limit", status_text)}
     return cells, extra, failures
 
 

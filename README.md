@@ -72,7 +72,9 @@ crossing, usb_data[9]'s pad routes and every bidirectional pin's enable
 path within their bounds, so the release bar (the committed seed, 2, and
 one other) is met, and the bitstream of seed 2 packs. The packed image
 holds 66,878 LUT cells against the specification's limit of 66,900
-(`runs/full/signoff_image.rst`).
+(`runs/full/signoff_image.rst`). A release run (`make release`) of 60e49c3
+rebuilt that image from a clean checkout in another folder and routed seeds
+2 and 3 to the same bytes, and its bitstream matched (`runs/release.md`).
 
 | Item | State |
 |---|---|
@@ -86,11 +88,11 @@ holds 66,878 LUT cells against the specification's limit of 66,900
 | RDOQ engine | bit-exact with the model (`make -C tests/engine check`, 70,898 checks); 48 MULT18X18D and 33 EBR; 21,182 LUT cells packed alone, 25,091 flip-flops; out of context 74.09 and 76.27 MHz on seeds 1 and 2 against 72 (52d82bc, `runs/engine-area.md`) |
 | Main path end to end | the top-level testbench drives the real top level through the pads and matches the model exactly on every TU size, through bit errors, drops, sequence gaps, a flipped trailer flag, a table commit in flight, matched and skewed lanes, and a trace captured to SDRAM, read back over USB and replayed identically; in the clock stop, reset, 256-TU stall and stop-in-release cases every TU sent must leave exact, completed as damaged, named by a lost report or inside the downstream tag gap of a transmit reset, matched by tag within each upstream restart, which clock_stop, short_stop, stall_256, rx_stop_in_release (an upstream clock stop while an accepted block is released) and resets meet; a register scenario reads and writes the whole register map through the USB pins and times every acknowledge; test tiles of every TU size injected into each engine over the USB pins beside link traffic, with their trace replayed; a trace ring wrapped and a readback refused during capture; a trace readback cut by a USB reset and the next one answered; one candidate alone at the full link rate with its refused blocks reported lost and recovery after it; one candidate's 24 TUs of 32x32 in 256-word blocks back to back taken whole; short blocks right behind a long one admitted; the USB strobes and data enables inactive through the usb reset from six random power-up states, with clk_usb from power-up and starting only at the reset's release; trace HIGH_WATER at 0 after a board reset from four power-up states; the first 100 TUs of each candidate of the model's mixed-size 1080p frame offered at the 1080p60 group rate, every result out within 225 us of its TU's offer (31 of 31 pass; single_overflow_onset checks the first refusal of a lone candidate of 4x4 TUs against the specification's 128 us) |
 | Realignment without host action | 68 us after a 20 us upstream clock stop, 269.5 us after a 0.5 us stop with the gearing two bits away, under the 1 ms of the specification; in the receive link testbench, alignment on the preamble marker at 68.45 us on all 32 seeds of two lane groups with their own data jitter of 120 ps peak to peak |
-| Full-length runs | outside CI: 4x4 TUs at the full link rate, one 1080p luma frame (129,600 TUs) per candidate, every TU exact with inbound high-water marks of 34 and 39 words of 2,048 and outbound marks of 10 words of 1,024 (RTL of 5267056, 618 s); the refused-block wrap with 65,536 blocks refused in a row passes (RTL of 5267056, 9,598 s beside other runs); the model's whole mixed-size 1080p 4:2:0 frame (194,400 groups per candidate, 5,010 and 79,602 TUs of every size) offered at the 1080p60 group rate passes in real time, every TU exact, no block refused, inbound high-water marks of 34 and 57 words and outbound marks of 249 and 235, the last result out 6.5 us after the 16,666.7 us frame period against a bound of 225 us (`make -C tests/top full-length-frame`, RTL of 5b01ec2, 771 s; `runs/full-length.md`) |
+| Full-length runs | outside CI: 4x4 TUs at the full link rate, one 1080p luma frame (129,600 TUs) per candidate, every TU exact with inbound high-water marks of 34 and 39 words of 2,048 and outbound marks of 10 words of 1,024 (RTL of 5b01ec2, 418 s in the release run of 60e49c3); the refused-block wrap with 65,536 blocks refused in a row passes (RTL of 5b01ec2, 4,726 s in the same run); the model's whole mixed-size 1080p 4:2:0 frame (194,400 groups per candidate, 5,010 and 79,602 TUs of every size) offered at the 1080p60 group rate passes in real time, every TU exact, no block refused, inbound high-water marks of 34 and 57 words and outbound marks of 249 and 235, the last result out 6.5 us after the 16,666.7 us frame period against a bound of 225 us (`make -C tests/top full-length-frame`, RTL of 5b01ec2, 771 s; `runs/full-length.md`) |
 | Unit timing out of context | engine 74.09 and 76.27 MHz against 72; receive link 168.89 and 172.65 MHz (1549960) and transmit link 163.56 and 169.95 MHz against 160; trace clk_sdram 181.7 and 182.0, clk_core 132.0 and 130.6 MHz (69ffb5c); tile and level buffers 101.36 and 94.99, 83.70 and 77.33 MHz against 72 (`runs/`, unit documents) |
 | Netlist smoke test | `make netlist-smoke` runs the top-level testbench around the synthesized image with project models of every cell; the image of 5b01ec2 passes the clean (50 checks) and registers (2,038 checks, no acknowledge times, known issue 13) scenarios with every TU of both candidates exact, as did the images of 69ffb5c, dbe2d75 and 1549960; the planted LUT fault in the transmit CRC failed it on the image of 5267056 (0 of 24 and 0 of 24 TUs exact) and was not run again; its first run found the buffers' signed row indexes (fixed in 8187c08) (`doc/netlist_test.rst`) |
 | Four-state run | `make -C tests/fourstate check` (in CI): no control output of the top level is X or Z after its domain's reset over 80 us, with three planted faults caught; on a slang-elaborated copy of the RTL; `make -C tests/fourstate netlist-check` (outside CI) runs it on the synthesized image, which passes over 80 us with the three plants caught on the images of 69ffb5c, dbe2d75, 1549960 and 5b01ec2 (compiled in 1,526 s, run in 487 s on 5b01ec2 beside place and route runs) (`doc/netlist_test.rst`) |
-| Line coverage | 92.2% of the RTL's lines (4,319 of 4,683) by the top-level testbench on the RTL of 5267056 (`make coverage`), with the lines not reached listed by file and unit in its output; the tile buffers reach 79.8% and the engine 89.5% |
+| Line coverage | 92.3% of the RTL's lines (4,399 of 4,765) by the top-level testbench on the RTL of 5b01ec2 (`make coverage` in the release run of 60e49c3), with the lines not reached listed by file and unit in its output; the tile buffers reach 79.8% and the engine 89.8% |
 | Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image of 5b01ec2 (seeds 2 and 3) every synchronizer and handshake arc is within its bounds (2,021 arcs listed, 0 failed) and the skew between the routed bits of each of 34 synchronized Gray pointers and handshakes is at most 5.64 ns (seed 2, against 18.52) and 2.60 ns (seed 3), against one source period |
 | Synthesis and pack of the whole image | run in CI, flattened before mapping; 66,876 LUT equivalents before packing (the per-unit table prints in CI), 66,878 LUT cells after packing (80.0% of the device, under the specification's limit of 66,900, which `make pack` checks), 68,256 flip-flops, 178 EBR (the 30 free are those the quantization matrices need), 96 MULT18X18D, 121 I/O logic cells; every one of 78,635 index selects checked for sign; the USB pad groups checked for shared flops and every bidirectional pin for a T input driven by a flop of its own (5b01ec2) |
 | Place and route | the image of 5b01ec2 (66,878 LUT cells) on eleven seeds (router1, `runs/full/signoff_image.rst`): seed 2 (7,417 s of routing) reaches clk_core 57.79 MHz against 54, rx_sclk 137.29 and tx_sclk 146.41 against 120, clk_sdram 135.69 against 125 and clk_usb 119.22 against 100, and seed 3 (10,447 s) 59.30, 135.10, 123.20, 148.68 and 118.88 MHz, all met, with no hold violation, 2,021 crossing arcs and 34 synchronized buses within their bounds, usb_data[9]'s pad routes met and enable paths at most 3.76 ns (usb_data), 1.61 ns (usb_be) and 3.39 ns (sdram_dq) against 6.5, 6.5 and 9.6 on seed 2; bitstream of seed 2 packed by `make bitstream` (not committed, not loaded); seeds 1, 6, 7, 9, 10 and 11 did not finish routing and seeds 4, 5 and 8 were stopped in strict legalisation (known issue 2). The image of 1549960, whose 68 tristate enables passed nextpnr's inverter LUTs, met every check on seeds 4 and 5 and missed tx_sclk on seed 6. Placement picture `runs/full/signoff_placement.png` (seed 2 of 5b01ec2); earlier images in `runs/full/timing_mends.rst` (69ffb5c, dbe2d75), `runs/full/mended_image.rst` (95d3bfe), `runs/full/product_image.rst` (55da490) and `runs/full/routed_image.rst` (5267056) |
@@ -110,8 +112,10 @@ holds 66,878 LUT cells against the specification's limit of 66,900
    an hour or more: seeds 4, 5 and 8 of 5b01ec2 and seeds 2 and 8 of
    1549960 were stopped in it after 79 and 80 minutes, while the other
    seeds passed it within about 20 minutes; five of eight seeds of dbe2d75
-   were stopped in it after 23 to 37 minutes. What holds the legalizer was
-   not isolated; the regions bind few cells (42,678 of the image's cells
+   were stopped in it after 23 to 37 minutes. In the release run seed 4 of
+   5b01ec2 left it after about 170 minutes and seed 2 after about 30, beside
+   other runs. What holds the legalizer was not isolated (stack samples of
+   the stripped nextpnr binary named no function); the regions bind few cells (42,678 of the image's cells
    are left to the placer). Routed seeds took 7,417 and 10,447 s of router1
    on 5b01ec2 and 3,434 to 11,013 s on 1549960, and the others were
    stopped with 34,000 to 155,000 arcs still to route.
@@ -149,8 +153,11 @@ holds 66,878 LUT cells against the specification's limit of 66,900
    specification. Commits are rare, but the figure is not met. The lanes'
    rate files are read on both ports of their block RAMs in every cycle,
    so a second bank written in the background needs a free port that the
-   present pipeline does not give. No release run (`make release`) has
-   been made.
+   present pipeline does not give. The release run of 60e49c3 met the
+   release bar and passed every stage but two, coverage and the netlist
+   smoke test, which failed on their build folder before running and passed
+   when run by hand on the same checkout (`runs/release.md`). The release
+   script with that mend and the whole-frame run has not been run whole.
 6. The output enables of the USB and SDRAM data pins are release flops in
    the fabric, each on its pin's T input with no LUT between, because no
    SDR tristate register of the I/O cells is open to this flow. The routed
