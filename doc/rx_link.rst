@@ -319,18 +319,19 @@ output register, so a record pushed into a short queue reaches the head as
 fast as it would without the block RAM, and records leave in the order in
 which they were pushed.
 
-The queue never overflows, and a simulation assertion in the release side
-checks that no push finds the block RAM full. Every queued record with
-payload holds at least one store word, and those words lie between the read
-limit and the write pointer, which are at most 512 words apart. A record
-without payload is pushed only into an empty queue, so at most one is held.
-A candidate therefore holds at most 513 records. Records arrive at most one
-every three cycles (a block has a header, a payload word and a trailer), and
-leave the small queue at most one every two cycles. While the block RAM holds
-records it refills the small queue a record a cycle, so the small queue soon
-holds 13 or more records and keeps them, and the block RAM holds at most 500.
-The overflow_short case holds up to 202 records of one candidate, 187 of them
-in the block RAM.
+The queue never overflows. Every queued record with payload holds at least
+one store word, and those words lie between the read limit and the write
+pointer, which are at most 512 words apart. A record without payload is
+pushed only into an empty queue, so at most one is held, and a candidate
+holds at most 513 records. While the block RAM holds records it refills the
+small queue a record a cycle, so the block RAM holds at most 499. These
+bounds and the order of the records are proven (Verification, Record queue
+proof), and a simulation assertion in the release side also fails a push
+into a full block RAM. Two records of one candidate can be pushed one cycle
+apart, when a record without payload that waited for an empty queue meets
+the record of a block whose trailer passed meanwhile. The overflow_short
+case holds up to 202 records of one candidate, 187 of them in the block
+RAM.
 
 The release side reads the words of a record back to back. A word passes the
 store's read latch, the store's output register and the rule 7 register, and
@@ -718,6 +719,67 @@ case file, with 65,536 blocks of candidate 0 refused in a row
 so the block after the run carries the number that E(0) expects. The run
 passes, exactly 65,536 blocks refused in a row and the next one admitted,
 in 2 h 33 min (``runs/full-length.md``).
+
+Record queue proof
+------------------
+
+``make -C formal/rx_queue check`` proves the record queue with SymbiYosys
+on the RTL as read by read_slang, by k-induction of depth 6 with yices. One
+harness wraps a release side, the other the check with both release sides
+connected as in ``rdoq_rx_fabric``. The harnesses state the invariants that
+make the properties inductive. The check prints a line for each task and
+fails when sby, ABC or yices is missing or a task is not decided as
+expected, a time-out after 900 s included.
+
+=====================  ========================================================
+Task                   Proven or shown
+=====================  ========================================================
+bound                  no push finds the block RAM full, the block RAM holds
+                       at most 499 records and the small queue at most 16,
+                       assuming at most 513 records held
+order                  the k-th record taken is the k-th pushed, with its
+                       contents, under the same assumption
+words                  the 513 records and everything of bound and order,
+                       from the check side's contract instead (the pushed
+                       records' words at most 512 ahead of read_position, and
+                       a record without payload only into an empty queue);
+                       taking a record sets read_limit to the end of its words
+store                  that contract on the check side, and that each payload
+                       record covers exactly the words written since the one
+                       before it and no store write lands on an unread word
+reach, passage,        covers showing that the assumptions admit a record
+spacing                taken through the small queue (step 4) and through the
+                       block RAM (step 47), and two records one cycle apart
+                       (step 10)
+=====================  ========================================================
+
+Both block RAMs of a release side have their read data cut, so a read may
+return any value, except at one freely chosen address of the record block
+RAM in order and words, which is modelled exactly. In store the header CRC-8
+and the CRC-32 are cut as well, and the link words and the bridge's ready are
+free inputs. Each cut only adds behaviour. The store task assumes a reset in
+the first cycle, that a store-side reset holds the framing side in reset (a
+core reset sets rx_clock_lost at once through the clock monitor), and two
+release-side facts of the cycle before that words proves. words uses the
+properties of store in the same cycle and store uses those of words one
+cycle late, so in the first cycle in which any failed, those of store would
+still hold and then those of words would too. That joining step is argued
+and not checked by a tool.
+
+Five faults, each built into a copy of its RTL file, must fail their proofs
+and break a property in a trace from reset: the small queue's room flag at
+15 claims (queue_bound at step 23), a direct write beside a refill in flight
+(a record lost at step 21), a record block RAM of 256 entries (spill_room in
+a 600-cycle simulation at cycle 283, where the RTL as written peaks at 497
+records), a record end one word short (read_exact at step 4) and a
+queue_idle that ignores records_held (empty_for_cut at step 14). The whole
+check takes about 3 minutes with ``make -j4`` and runs in CI.
+
+Progress, the contents of the words, training and alignment are not proven.
+The proofs use the ASIC view of the block RAMs, not their DP16KD mapping.
+With a store-side reset alone, while framing goes on, a block whose header
+came during the reset would be recorded as one word long, so the bound rests
+on the reset wiring of the link.
 
 Timing and resources
 ====================

@@ -61,6 +61,7 @@ STEP_SECONDS=$((SECONDS - mutation_start)) run_step mutation 60 bash -c "cat $lo
 
 # rtl and pins
 run_step lint 600 make lint
+run_step formal-rx-queue 900 make -j4 -C formal/rx_queue check BUILD="$root/build/formal/rx_queue"
 run_step pin-table 120 bash -c "python3 scripts/pin_table.py --lpf constraints/rdoq_top.lpf \
   --output $logs/pin_table.rst && diff -u doc/pin_table.rst $logs/pin_table.rst"
 

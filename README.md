@@ -30,7 +30,7 @@ specification of every value that leaves the device.
 | `rtl/` | RTL by unit, `rtl/mem` ASIC memory views, `rtl/mem/fpga` their DP16KD mapping |
 | `sim/` | behavioural models of the ECP5 primitives and of the SDRAM, written for this project |
 | `model/` | C++17 model library and the `rdoq_model` tool |
-| `formal/link/` | Murphi models, run by `make model` |
+| `formal/link/`, `formal/rx_queue/` | Murphi models, run by `make model`; SymbiYosys proofs of the receive link's record queues, run in CI |
 | `flow/` | full-image, out-of-context and Yosys pass flows |
 | `constraints/` | the LPF |
 | `scripts/` | pin, crossing, document and planted-fault checks, CI driver |
@@ -59,7 +59,8 @@ as known misses and do not fail the run.
 | `make release` | from a clean checkout: lint, the CI suite, the full-length runs, coverage, the netlist smoke test, the four-state run, `make pnr-seeds` beside the simulations and the bitstream of the committed seed; every stage reports |
 
 Tools: Yosys 0.69 with read_slang, nextpnr-ecp5 0.11, Verilator 5.046,
-Icarus Verilog 13, rumur from Debian for `make model`. Build outputs go to
+Icarus Verilog 13, SymbiYosys 0.68 with yices and ABC, rumur from Debian
+for `make model`. Build outputs go to
 `build/`.
 
 ## Status
@@ -82,6 +83,7 @@ rebuilt that image from a clean checkout in another folder and routed seeds
 | C++ model and tool | built; `make -C model check` passes; a 1080p frame of 388,800 groups in about 1 s |
 | Model tests written from the specification | 108 hand-worked cases pass; 14 planted model bugs all caught |
 | Murphi link models | both pass within five minutes each (`make model`); planted rule faults are caught |
+| Record queue proof | `make -C formal/rx_queue check` (in CI, about 3 minutes): k-induction proves that no record push finds a receive link record queue full (at most 513 records held, at most 499 in its block RAM) and that records leave in push order, from the check side's store words, with five planted faults caught (receive link design, Record queue proof) |
 | Top level with every board port, PLLs, resets | built; 54 MHz core clock exactly, 240 MHz transmit, 125 MHz SDRAM with a 4.8 ns pin clock lag, USB clock deskewed by the fourth PLL; the USB bus and SDRAM registers sit in the I/O cells, except those of usb_data[9], whose pin has no configurable I/O logic and whose flops are held beside it |
 | Pin and bank plan | every port pinned, checked against the Trellis database on every CI run |
 | SRAM wrappers, clock-gate pass, carry map, per-unit report | built and tested; every memory lands in EBR; adders of five bits or more map onto carry chains that nextpnr does not pad (`make -C tests/carry check` proves the map) |
@@ -236,10 +238,12 @@ rebuilt that image from a clean checkout in another folder and routed seeds
     (`runs/engine-area.md`). Only header errors are read in bursts while
     waiting in the receive counter test; rule 4 and training events wait
     only in normal traffic. The receive link meets 160 MHz out of context
-    on eight seeds, the worst at 161.86 MHz (`runs/rx-link-ooc.md`). Its
-    record queues never overflowing rests on an argument (receive link
-    design) with a simulation assertion and a measured peak of 202 records,
-    not on a proof.
+    on eight seeds, the worst at 161.86 MHz (`runs/rx-link-ooc.md`). The
+    proof of its record queues assumes that a store-side reset holds the
+    framing side in reset, which the clock monitor gives today but no check
+    guards, joins its release-side and check-side halves by an argument
+    that no tool checks, uses the ASIC view of the block RAMs and proves no
+    progress.
 13. The synthesized image is mapped flat, so the netlist smoke test has no
     net for the register bus's valid and acknowledge and checks no
     acknowledge time on the netlist, and the netlist four-state run
