@@ -303,5 +303,6 @@ Findings during design
        link takes 6 EBR instead of 4 and the image 178 of 208, which leaves
        the 30 that the per-position quantization matrices need.
      - receive link one_word_blocks, short_blocks and overflow_short (202
-       records held at the peak), and a simulation assertion on a push into
-       a full queue
+       records held at the peak), a simulation assertion on a push into a
+       full queue, and the record queue proof (no push into a full queue,
+       records in push order)

@@ -754,17 +754,20 @@ spacing                taken through the small queue (step 4) and through the
 =====================  ========================================================
 
 Both block RAMs of a release side have their read data cut, so a read may
-return any value, except at one freely chosen address of the record block
-RAM in order and words, which is modelled exactly. In store the header CRC-8
-and the CRC-32 are cut as well, and the link words and the bridge's ready are
-free inputs. Each cut only adds behaviour. The store task assumes a reset in
-the first cycle, that a store-side reset holds the framing side in reset (a
-core reset sets rx_clock_lost at once through the clock monitor), and two
-release-side facts of the cycle before that words proves. words uses the
-properties of store in the same cycle and store uses those of words one
-cycle late, so in the first cycle in which any failed, those of store would
-still hold and then those of words would too. That joining step is argued
-and not checked by a tool.
+return any value, except at one freely chosen address of the record block RAM
+in order and words, which is modelled exactly. In store the header CRC-8 and
+the CRC-32 are cut as well, and the link words and the bridge's ready are free
+inputs. Each cut only adds behaviour. For the record that it follows, words
+assumes what it proves of every record, that the record ahead was read exactly
+up to the followed record's start and that this start lies within 512 words of
+read_limit, so that part is an induction over the records. The store task
+assumes a reset in the first cycle, that a store-side reset holds the framing
+side in reset (a core reset sets rx_clock_lost at once through the clock
+monitor), and two release-side facts of the cycle before that words proves.
+words uses the properties of store in the same cycle and store uses those of
+words one cycle late, so in the first cycle in which any failed, those of
+store would still hold and then those of words would too. That joining step is
+argued and not checked by a tool.
 
 Five faults, each built into a copy of its RTL file, must fail their proofs
 and break a property in a trace from reset: the small queue's room flag at
