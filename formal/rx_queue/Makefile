@@ -25,24 +25,27 @@ check: tools
 tools:
 	@for tool in $(TOOLS); do command -v $$tool > /dev/null || { echo "$$tool not found"; exit 1; }; done
 
+# one sby task against its expected outcome, into its result line and exit code
+proof = sh $(HERE)/run_proof.sh $(BUILD) $@ $(1) $@ $(2) > $(RESULTS)/$@; echo $$? > $(RESULTS)/$@.code
+
 # release side under the record count, record order, and the count from the store words
 bound order words: | $(RESULTS)
-	sh $(HERE)/run_proof.sh $(BUILD) $@ release_queue.sby $@ proven > $(RESULTS)/$@; echo $$? > $(RESULTS)/$@.code
+	$(call proof,release_queue.sby,proven)
 
 reach: | $(RESULTS)
-	sh $(HERE)/run_proof.sh $(BUILD) $@ release_queue.sby $@ covered > $(RESULTS)/$@; echo $$? > $(RESULTS)/$@.code
+	$(call proof,release_queue.sby,covered)
 
 # a record that passes the block RAM and is taken, found by ABC far sooner than by a cover run
 passage: | $(RESULTS)
-	sh $(HERE)/run_proof.sh $(BUILD) $@ release_queue.sby $@ breaks:spill_passage > $(RESULTS)/$@; echo $$? > $(RESULTS)/$@.code
+	$(call proof,release_queue.sby,breaks:spill_passage)
 
 # check side
 store: | $(RESULTS)
-	sh $(HERE)/run_proof.sh $(BUILD) $@ check_store.sby $@ proven > $(RESULTS)/$@; echo $$? > $(RESULTS)/$@.code
+	$(call proof,check_store.sby,proven)
 
-# two records of one candidate within three cycles, which the receive link design rules out
+# two records of one candidate within three cycles
 spacing: | $(RESULTS)
-	sh $(HERE)/run_proof.sh $(BUILD) $@ check_store.sby $@ covered > $(RESULTS)/$@; echo $$? > $(RESULTS)/$@.code
+	$(call proof,check_store.sby,covered)
 
 $(PLANTS): | $(RESULTS)
 	sh $(HERE)/run_plant.sh $(BUILD) $@ > $(RESULTS)/$@; echo $$? > $(RESULTS)/$@.code

@@ -41,13 +41,8 @@ result=""
 
 # the proofs, which must not pass
 for proof in $(echo "$proofs" | tr ',' ' '); do
-  timeout 900 sby -f -d "$work/$proof" "$here/$sby" "$proof" > "$work/$proof.log" 2>&1
-  status=$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' "$work/$proof.log" | tail -n 1)
-  if [ "$status" != FAIL ] && [ "$status" != UNKNOWN ]; then
-    echo "$name: FAIL, $proof gave ${status:-no status} on the planted copy (log $work/$proof.log)"
-    exit 1
-  fi
-  result="$result$proof $status, "
+  outcome=$(sh "$here/run_proof.sh" "$work" "$proof" "$sby" "$proof" open) || { echo "$name: FAIL, $outcome"; exit 1; }
+  result="$result$proof $(echo "$outcome" | sed 's/.*not proven (\([A-Z]*\)).*/\1/'), "
 done
 
 # a trace from reset that breaks the property
@@ -74,15 +69,9 @@ if [ "$witness" = fill ]; then
     exit 1
   fi
 else
-  timeout 900 sby -f -d "$work/$witness" "$here/$sby" "$witness" > "$work/$witness.log" 2>&1
-  found=$(grep "summary:   failed assertion" "$work/$witness.log" | grep "[.\\]$property at" | head -n 1)
-  if grep -q "DONE (FAIL" "$work/$witness.log" && [ -n "$found" ] &&
-     grep -q "Assertion .*$property .* failed" "$work/$witness.log"; then
-    result="${result}$property fails at step $(echo "$found" | sed 's/.* step //')"
-  else
-    echo "$name: FAIL, $witness did not break $property (log $work/$witness.log)"
-    exit 1
-  fi
+  outcome=$(sh "$here/run_proof.sh" "$work" "$witness" "$sby" "$witness" "breaks:$property") ||
+    { echo "$name: FAIL, $outcome"; exit 1; }
+  result="${result}$property fails at step $(echo "$outcome" | sed 's/.* at step \([0-9]*\),.*/\1/')"
 fi
 
 echo "$name: caught, $result, $(( $(date +%s) - start )) s"
