@@ -98,7 +98,7 @@ rebuilt that image from a clean checkout in another folder and routed seeds
 | Clock crossings | every crossing of the synthesized image classified by `make crossings` (31 groups, 0 failed; two gearing-reset waivers with their proofs in the link documents); in the routed image of 5b01ec2 (seeds 2 and 3) every synchronizer and handshake arc is within its bounds (2,021 arcs listed, 0 failed) and the skew between the routed bits of each of 34 synchronized Gray pointers and handshakes is at most 5.64 ns (seed 2, against 18.52) and 2.60 ns (seed 3), against one source period |
 | Synthesis and pack of the whole image | run in CI, flattened before mapping; 66,876 LUT equivalents before packing (the per-unit table prints in CI), 66,878 LUT cells after packing (80.0% of the device, under the specification's limit of 66,900, which `make pack` checks), 68,256 flip-flops, 178 EBR (the 30 free are those the quantization matrices need), 96 MULT18X18D, 121 I/O logic cells; every one of 78,635 index selects checked for sign; the USB pad groups checked for shared flops and every bidirectional pin for a T input driven by a flop of its own (5b01ec2) |
 | Place and route | the image of 5b01ec2 (66,878 LUT cells) on eleven seeds (router1, `runs/full/signoff_image.rst`): seed 2 (7,417 s of routing) reaches clk_core 57.79 MHz against 54, rx_sclk 137.29 and tx_sclk 146.41 against 120, clk_sdram 135.69 against 125 and clk_usb 119.22 against 100, and seed 3 (10,447 s) 59.30, 135.10, 123.20, 148.68 and 118.88 MHz, all met, with no hold violation, 2,021 crossing arcs and 34 synchronized buses within their bounds, usb_data[9]'s pad routes met and enable paths at most 3.76 ns (usb_data), 1.61 ns (usb_be) and 3.39 ns (sdram_dq) against 6.5, 6.5 and 9.6 on seed 2; bitstream of seed 2 packed by `make bitstream` (not committed, not loaded); seeds 1, 6, 7, 9, 10 and 11 did not finish routing and seeds 4, 5 and 8 were stopped in strict legalisation (known issue 2). The image of 1549960, whose 68 tristate enables passed nextpnr's inverter LUTs, met every check on seeds 4 and 5 and missed tx_sclk on seed 6. Placement picture `runs/full/signoff_placement.png` (seed 2 of 5b01ec2); earlier images in `runs/full/timing_mends.rst` (69ffb5c, dbe2d75), `runs/full/mended_image.rst` (95d3bfe), `runs/full/product_image.rst` (55da490) and `runs/full/routed_image.rst` (5267056) |
-| CI run | 54e2d44: 28 passed, 0 failed, 15.6 minutes on this machine alone (`bash .ci/run` on a clean clone, empty HOME; the commits after it change only documents); 80c8480: 27 passed, 0 failed, 13.7 minutes, with BUILD and MODEL_BUILD set in the environment and nothing written to them |
+| CI run | 78cefe3: 28 passed, 0 failed, 15.7 minutes on this machine alone (`bash .ci/run` on a clean clone, empty HOME; the commit after it changes only this README); 80c8480: 27 passed, 0 failed, 13.7 minutes, with BUILD and MODEL_BUILD set in the environment and nothing written to them |
 | Planted faults in CI | three drawn faults (two in RTL, one in the LPF), each caught |
 
 ## Known issues
